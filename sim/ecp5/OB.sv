@@ -1,0 +1,6 @@
+// ---------------------------------------------------------------------------
+// OB.sv : ECP5 output buffer, simulation model
+// ---------------------------------------------------------------------------
+module OB (input wire I, output wire O);
+  assign O = I;
+endmodule
