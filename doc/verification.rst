@@ -1,0 +1,497 @@
+.. ===========================================================================
+.. verification.rst : scenarios, run records and the reference model
+.. ===========================================================================
+
+############
+Verification
+############
+
+1. Design
+=========
+
+The engine is verified against a bit-exact transaction model written in
+Python (package ``vnet`` under ``model/``). A scenario file describes one
+run: the configuration, the initial table contents, the host's behaviour and
+the timed stimulus. The top-level testbench plays the scenario against the
+RTL and writes a run record of everything that crossed the core's
+boundaries, together with the decisions that depend on timing alone. The
+checker replays the record through the model and compares every output
+frame and message byte for byte.
+
+The model is updated at the serialization point of the engine, which is the
+order in which the miss_tracker takes channel completions. The record gives
+that order, so every lookup, update and reply is applied in exactly the
+order the RTL applied it. Results that depend on timing alone (OVERLOAD, a
+full hold buffer or entry table, the hold bound, entry release and link
+state) are taken from the record and checked against the conditions that
+permit them. Everything else is predicted.
+
+The checker is run as follows.
+
+.. code-block:: sh
+
+   PYTHONPATH=model python3 -m vnet.check tests/cases/ci_mixed.scn build/tb/ci_mixed.rec
+
+It exits with status 0 only when every check passed, and it ends with one
+line ``N passed, N failed``. A missing, truncated or unparsable record is a
+failure.
+
+2. Scenario Format
+==================
+
+2.1 General
+-----------
+
+A scenario is a text file in ``tests/cases/`` with the suffix ``.scn``. The
+first line is ``vnet-scenario 1``. Every other line holds a keyword and a
+fixed number of fields separated by blanks, so that the testbench can read
+it with ``$fscanf``. Text after ``#`` is a comment. Configuration lines come
+first. Event lines start with their time in nanoseconds, counted from the
+end of configuration (the first link-up after power-on and the register
+writes), and their times never decrease.
+
+Field encodings are given in the table below.
+
+==============  ==========================================================
+Field           Encoding
+==============  ==========================================================
+KEY             40 hex digits, packed ``key_t`` (VNI, family, reserved,
+                address with IPv4 in the low 32 bits)
+VALUE           32 hex digits (IPv4 underlay as ``::ffff:a.b.c.d``)
+META            8 hex digits, packed ``meta_t``
+MAC             12 hex digits
+IPV4, IPV6      8 or 32 hex digits
+FRAME           hex string of the frame bytes without FCS, ``-`` if empty
+decimal fields  port, slot, channel, bucket, index, times, counts
+``-``           empty optional field
+==============  ==========================================================
+
+2.2 Configuration
+-----------------
+
+The configuration keywords are listed below. The testbench writes the
+registers from ``port_mac`` to ``route`` before time 0 and preloads the
+SDRAM models from ``slot`` and ``overflow`` lines before the clk_sdram reset
+is released.
+
+=====================================================  =====================================================
+Line                                                   Meaning
+=====================================================  =====================================================
+``name TEXT``                                          Scenario name
+``port_mac PORT MAC``                                  MAC address of port 0 to 3
+``underlay_ipv4 IPV4``                                 Engine's underlay IPv4 address
+``underlay_ipv6 IPV6``                                 Engine's underlay IPv6 address
+``vxlan_port N``                                       VXLAN UDP port (4789 when absent)
+``hold_bound_ns N``                                    Hold bound register (200,000 when absent)
+``nexthop INDEX PORT MAC``                             Next-hop entry: egress port and outer destination MAC
+``route VNI FAMILY PREFIX LENGTH VALUE NEXTHOP``       Prefix of a network, FAMILY 4 or 6, PREFIX 32 hex
+                                                       digits, route target VALUE and next hop
+``key KEY CHANNEL BUCKET``                             Channel and bucket of every key the scenario uses
+``slot CHANNEL BUCKET SLOT KEY VALUE META``            SDRAM slot contents at start (overflow bit clear)
+``overflow CHANNEL BUCKET``                            Overflow bit of a bucket at start
+``host KEY VALUE META SLOT``                           Entry held by the host, SLOT is the slot named by
+                                                       ``write_slot`` in a HOST reply or ``-``
+``host_reply_ns N``                                    Host reply delay (20,000 when absent)
+``host_punt_ns N``                                     Delay before a punted frame is returned or delivered
+``host_query_ns N``                                    Delay before a PUNT_ANSWER
+``host_retry_ns N``                                    Resend time of unacknowledged updates, 0 for link-up only
+``reply KEY DELAY LOSE``                               Reply delay of one key, and how many of its first
+                                                       requests and punts the host leaves unanswered
+=====================================================  =====================================================
+
+A bucket word address, bank, row and column follow from ``slot`` lines as
+in the shared SDRAM map (slot s of bucket b at words 40b+10s to 40b+10s+9,
+key words first, word 9 the metadata). The overflow bit is bit 0 of word 9
+of slot 0.
+
+2.3 Events
+----------
+
+The event keywords are listed below. Every host message named here is built
+as in section 4.4.
+
+=====================================================  =====================================================
+Line                                                   Action of the testbench
+=====================================================  =====================================================
+``T tenant VNI FRAME RPORT RFRAME``                    Host sends MSG_TENANT. If the frame is punted, the
+                                                       host returns RFRAME to port RPORT (both ``-``: the
+                                                       host discards it)
+``T update OP SEQ KEY VALUE META``                     Host sends MSG_UPDATE, OP one of ``insert``,
+                                                       ``delete``, ``set_ovf``, ``clear_ovf``
+``T direct PORT FRAME``                                Host sends MSG_DIRECT with ``returned`` clear
+``T reg_write ADDR DATA``                              Host sends MSG_REG_WRITE (4 and 8 hex digits)
+``T port_in PORT FRAME FLAGS``                         PHY model sends a frame to the port, FLAGS ``-``,
+                                                       ``bad_fcs`` (corrupted FCS) or ``rx_error`` (RX_ER
+                                                       asserted in the frame)
+``T link_drop DURATION``                               Host link clock and lanes stop for DURATION ns
+``T crc_error DIRECTION CLASS COUNT``                  The next COUNT cells of CLASS in DIRECTION
+                                                       (``to_core`` or ``to_host``) carry a bad CRC
+``T reset DOMAIN DURATION``                            Reset of one domain for DURATION ns, DOMAIN one of
+                                                       ``core``, ``sdram``, ``tx125``, ``rxc0`` to ``rxc3``,
+                                                       ``link_rx``, ``link_tx``
+``T end``                                              End of stimulus
+=====================================================  =====================================================
+
+Every tenant frame of a scenario is a distinct byte string, so the host
+finds the event of a punted frame by comparing bytes.
+
+2.4 Host Behaviour
+------------------
+
+The host model of the testbench acts on the messages it receives as given
+below. Delays are counted from the arrival of the message at the host.
+
+=================  =====================================================================
+Message received   Action
+=================  =====================================================================
+REQUEST            After the reply delay, sends MSG_REPLY with the request's entry and
+                   generation. A key in the host table gets its entry block. A key that
+                   is not gets ``absent`` and a block holding the key alone. With
+                   ``overload`` set the reply also has ``fill_line`` and the bucket image
+                   of the key from the host mirror. Without it, a ``host`` line with a
+                   SLOT gives ``write_slot`` and that slot.
+PUNT (outbound)    After ``host_punt_ns`` sends MSG_DIRECT with ``returned``, the entry,
+                   the generation, RPORT and RFRAME of the tenant event, then handles the
+                   request as a REQUEST. A discarded frame is returned with an empty
+                   payload, which carries only the token.
+PUNT (inbound)     Delivers the frame to its own stack and then handles the request.
+PUNT_QUERY         After ``host_query_ns`` sends MSG_PUNT_ANSWER with the entry and
+                   generation, and ``returned`` set only if the frame was sent back.
+UPDATE_ACK         Forgets the update of that sequence number.
+=================  =====================================================================
+
+The host keeps a mirror of the SDRAM buckets, built from the ``slot`` and
+``overflow`` lines and changed by every update and ``write_slot`` reply when
+it is sent. INSERT writes the slot holding the key, otherwise the lowest
+invalid slot, and is FULL when neither exists. DELETE clears the slot
+holding the key. SET_OVF and CLEAR_OVF change only the overflow bit. A
+``reply`` line with LOSE greater than zero makes the host ignore that many
+requests or punts of the key, discarding the punted frames.
+
+When the link goes down the host discards every punted frame that it has
+not returned and every reply not yet sent, and it reports link-up only after
+that. After link-up it sends again every update that has no
+acknowledgement, in the original order and with the original sequence
+number. After a clk_sdram reset, once the STATUS message reports the
+SDRAM initialized, it reloads the table by sending INSERT for every valid
+slot of the mirror, slot 0 first, and SET_OVF for every overflowed bucket,
+and it sets the table-ready bit of each channel when every reload update
+of that channel has been acknowledged. Replies leave out of order because
+each key can have its own delay (``reply`` lines).
+
+3. Record Format
+================
+
+3.1 General
+-----------
+
+A record is a text file whose first line is ``vnet-record 1`` and whose
+last line is ``TIME end``, written when the run has ended normally. Every
+other line is ``TIME KIND FIELDS`` with TIME in picoseconds of simulation
+time. Frames and messages are hex byte strings without FCS. A message is
+its header word followed by its payload, cut to the ``length`` field.
+``cpl``, ``dec`` and ``rel`` carry the packed struct printed with ``%h``.
+
+3.2 Lines
+---------
+
+The line kinds, their fields and their probe points are listed below.
+
+=================================  ================================================================
+Line                               Probe point and contents
+=================================  ================================================================
+``T epoch``                        Scenario time 0 (written once, after configuration)
+``T port_in PORT FRAME FLAGS``     PHY model transmit, at the SFD, FLAGS as in the scenario
+``T port_out PORT FRAME FLAGS``    PHY model receive, at the SFD, FCS removed, FLAGS ``-`` or
+                                   ``bad_fcs``
+``T msg_in CLASS MESSAGE``         Receive message streams of host_link, when the core takes the
+                                   header word (CLASS 0 control, 1 frame, 2 punt)
+``T msg_out CLASS MESSAGE``        Transmit message streams of host_link, when host_link takes the
+                                   header word
+``T host_send CLASS MESSAGE``      Optional, host model sends a message
+``T host_recv CLASS MESSAGE``      Optional, host model receives a message
+``T cpl CHANNEL CPL``              ``chan_cpl_t`` when the miss_tracker takes it from channel 0 or 1
+``T dec DECISION``                 ``decision_t`` at the miss_tracker's decision output
+``T rel DECISION``                 ``decision_t`` on the first word of a released frame
+``T expire ENTRY GEN N``           Entry passes the hold bound and discards N held frames
+``T free ENTRY GEN``               Entry becomes free
+``T token ENTRY GEN``              Returned-punt token taken by the miss_tracker
+``T link up|down``                 ``link_up`` at the miss_tracker changes
+``T sdram CHANNEL valid|lost``     Table-lost state of a channel changes
+``T reset DOMAIN assert|release``  Reset of one domain asserted or released
+``T end``                          Run ended with every queue empty
+=================================  ================================================================
+
+A ``dec`` line of a HOLD or PUNT that allocates an entry carries the entry
+index and generation. The checker binds the entry from the REQUEST or PUNT
+message when it is seen, and from the decision otherwise.
+
+3.3 Order Within a Cycle
+------------------------
+
+Lines of one clk_core cycle are written in this order: ``reset``, ``link``,
+``sdram``, ``msg_in``, ``port_in``, ``expire``, ``free``, ``token``,
+``cpl``, ``dec``, ``rel``, ``msg_out``, ``port_out``. This follows the
+order within a cycle at the completion point, so a ``cpl`` line is judged
+against every line above it. Lines of different times are in time order.
+
+4. Model
+========
+
+4.1 Tables and Lookups
+----------------------
+
+The model holds the SDRAM image of every bucket of both channels, loaded
+from the scenario, and a direct-mapped cache of 256 lines per channel
+(line b[7:0]). A line holds either a copy of the SDRAM bucket or the image
+of a fill_line reply. Channel and bucket come from the committed H3 matrix
+and the multiply-high reduction, as ``vnet_pkg::h3`` and ``bucket_of``.
+Lookup results, slot writes, the overflow byte and reply forms follow
+the specification (sections 3.1 to 3.3) exactly.
+
+Each ``cpl`` line is applied in record order. A lookup completion is
+compared with the result that the model's bucket gives, including value
+and next hop for HIT. A bucket whose last updates may have been lost in a
+clk_core reset (completed but not acknowledged) holds several candidate
+images until a result picks one. After ``sdram CHANNEL lost`` the channel's
+images are empty and its lookups may complete as HOST until ``valid``.
+
+4.2 Miss Tracking
+-----------------
+
+The model keeps the live entries by key, each with its index, generation,
+hold list, punt state and the value that its frames will use. A lookup
+completion is decided by the rows of the specification's decision table
+(section 4.3). The decision is read from the matching ``dec`` line and
+must be one that the rows permit. Replies resolve an entry when key, index
+and generation match, updates of a live key change its value, and
+releases, expiries and frees are taken from ``rel``, ``expire`` and
+``free`` lines and checked against the entry's state.
+
+4.3 Frames and Messages
+-----------------------
+
+Each input frame is parsed as the tunnel parses it. Output frames are
+built byte for byte with the encapsulation of the specification (section
+7), with IPv4 header checksum, IPv6 UDP checksum, flow hash, UDP source
+port and flow label, and padded to 60 bytes at the ports. Host-link
+messages are built from the ``hdr_*_t`` structs (first field at the top
+bits, header word first), entry blocks of 48 bytes and bucket images of
+160 bytes. ``vnet.pkg.check_against_sv()`` compares every struct layout
+with ``rtl/common/vnet_pkg.sv``, and the checker stops when they differ.
+
+5. Checking
+===========
+
+5.1 Matching
+------------
+
+Every prediction belongs to a flow and a destination (a port, or a class
+of the host link). A flow is a key with its ingress. DIRECT frames that are
+not returned punts, exceptions without a lookup, REQUEST messages of one
+key and the UPDATE_ACK messages of one channel form flows of their own. An
+output must equal the oldest outstanding prediction of some flow at its
+destination, so flows keep their order and different flows may leave in
+any order. A prediction becomes optional, so it may be missing, when the
+output can be lost for reasons of timing alone. The cases are given below.
+
+===============================================  ==========================================
+Case                                             Predictions made optional
+===============================================  ==========================================
+Link down at prediction, or goes down later      Messages to the host
+clk_core reset                                   Every outstanding prediction
+clk_tx125 reset                                  Frames to the ports
+rgmii_rxc reset of port n                        Exceptions of port n without a lookup
+===============================================  ==========================================
+
+An output that matches no prediction is reported as out of order when it
+equals a later prediction of its flow, as differing at a byte offset when
+a prediction of the same length differs in a tenth of its bytes or fewer,
+and as unexpected otherwise. A required prediction left at the end of the
+record is reported as missing, as is an input frame whose lookup never
+completed unless a reset of clk_core or of its port's receive clock came
+within 20 us of it.
+
+5.2 Timing-Only Decisions
+-------------------------
+
+Decisions that depend on timing alone are taken from the record and
+checked against the conditions that permit them, given below.
+
+=====================================  ============================================================
+Decision                               Permitted when
+=====================================  ============================================================
+OVERLOAD                               The frame arrived before the model cached its bucket, and at
+                                       least 16 completions of the channel fall between the frame's
+                                       arrival and its completion
+DROP_LIST_FULL, or PUNT for HOST       Descriptors of held frames plus frames released in the last
+                                       20 us reach 512, or the words of held frames (96 outbound,
+                                       100 inbound each) plus released ones leave less than a
+                                       maximum frame of the ingress
+DROP_NO_ENTRY                          All 256 entries are live
+DROP_LINK_DOWN                         The last ``link`` line says down
+HOST while table lost                  Between a clk_sdram reset and ``sdram valid``
+``expire``                             Entry live, not releasing, aged at least the bound less 1 us,
+                                       N equal to its held frames. An entry past the bound by more
+                                       than 5 us without ``expire`` fails
+``free``                               Hold list empty and released, or expired without a punt, or
+                                       expired with PUNT_ANSWER or with reply and token
+``rel``                                Entry resolved (and token arrived for an outbound punt),
+                                       frame at the head of its list, value as the model gives
+``link down``                          A link drop, CRC errors or a reset of clk_core or a link
+                                       domain in the scenario within the preceding 1 ms, and link-up
+                                       within 1 ms after the cause ends
+=====================================  ============================================================
+
+5.3 Result
+----------
+
+The checker prints one line per failure and ends with ``N passed, N
+failed``. Passed counts the frames and messages that matched. Failed counts
+every output that did not match, every missing prediction and every
+broken rule of section 5.2 or of the result comparison. The exit status is
+0 only with no failure and at least one match. STATUS messages are parsed
+and counted but not compared, and REG_DATA is compared without its data
+field.
+
+6. Reference Run
+================
+
+``python3 -m vnet.play SCENARIO RECORD`` plays a scenario through the same
+rules with a simple timing model (an SDRAM read of 460 ns, a host link
+latency of 1 us, ports at 1 Gb/s) and the host behaviour of section 2.4,
+and writes a record that a correct engine could produce. It gives the
+testbench an example of every line kind and checks the checker. It does
+not play CRC errors (the messages of the class are lost instead), clk_sdram
+or clk_tx125 resets, MAC overflow or stalls.
+
+Every committed scenario was played and checked with the commands below,
+and all 21 ended with 0 failed. The checker was also run on records
+changed by hand: a missing record, a record cut short, an unparsable line,
+one flipped byte of a port frame, two frames of one flow swapped, and a
+HIT turned into an OVERLOAD on a cached bucket. Each one ended with
+exit status 1 and named the fault.
+
+.. code-block:: sh
+
+   export PYTHONPATH=model
+   python3 -m vnet.play tests/cases/ci_mixed.scn build/model/ci_mixed.rec
+   python3 -m vnet.check tests/cases/ci_mixed.scn build/model/ci_mixed.rec
+
+7. Service-Rate Mode
+====================
+
+``python3 -m vnet.rates`` runs the lookup path alone for a traffic mix and
+reports hit, punt and drop rates. Each of the eight port directions
+carries frames of one size at a fraction of line rate (20 bytes of
+preamble and gap per frame). Keys are drawn with Zipf popularity and are
+in SDRAM, at the host only (overflowed bucket) or in neither. Each channel
+has a 256-line direct-mapped cache filled at read issue, a 16-deep read
+queue (a lookup that finds 16 reads outstanding is OVERLOAD) and an SDRAM
+that holds the bus for 40 words at 70% efficiency (57.1 cycles at
+125 MHz), plus 9 cycles for a bucket that crosses a 2 KB row. Misses live
+one host round trip (20 us), held frames take their words of the 2,048
+and entries come from the 256. The options are the fields of
+``vnet.rates.Mix``.
+
+The rates below were produced by ``python3 -m vnet.rates --size S
+--duration-ms 10 --seed 1`` with the default mix (100,000 keys, Zipf 0.9,
+80% in SDRAM, 5% at the host only), and the last row by adding
+``--keys 3000000 --zipf 0 --sdram-fraction 1 --host-fraction 0``.
+
+======================  =========  =========  =========  =========  ========  ============
+Run                     Cache hit  SDRAM hit  Prefix     Host miss  Punt      p99.9 read
+======================  =========  =========  =========  =========  ========  ============
+256 B, default mix      21.1 %     60.7 %     13.4 %     4.8 %      0.0 %     2.90 us
+114 B, default mix      21.5 %     46.3 %     10.8 %     3.9 %      17.4 %    7.57 us
+256 B, every lookup     0.1 %      99.9 %     0          0          0.0 %     4.37 us
+misses
+======================  =========  =========  =========  =========  ========  ============
+
+No run dropped a frame. At 114 bytes the two channels read 4.33 million
+buckets a second and the excess is punted, as the budget expects.
+
+8. Scenarios
+============
+
+``scripts/gen_cases.py`` writes the scenarios below into ``tests/cases/``
+(``--check`` fails when a committed file differs from its output). Long
+runs are generated on demand with ``--long NAME --frames N --seed S``
+into ``build/cases/``. The generator keeps the host's view of the table, so
+each tenant event carries the frame that the host would return if it were
+punted, and it builds overflowed buckets from keys that share one H3 hash
+(H3 is linear, so keys that differ by a kernel vector of the matrix
+collide).
+
+==========================  ===========================================================
+Scenario                    Contents
+==========================  ===========================================================
+ci_mixed                    210 tenants, IPv4 and IPv6 inner and outer, cache and SDRAM
+                            hits, routes, host misses, unknown keys, source-check
+                            failures, per-key reply delays, updates, one link drop
+dr01_update_lookup          Update and lookup of one bucket, uncached and cached
+dr02_hold_full              Hold space full while a key is held, new misses after it
+dr03_punt_port_full         Outbound punt returned while its port queue is full
+dr04_entries_full           More than 256 misses live at once
+dr05_overload_flow          Burst of uncached lookups, then one flow continues
+dr06_crc_errors             40 bad cells in each class and direction, then traffic
+dr07_late_reply             Reply after a 50 us bound, with entries reused meanwhile
+dr08_reset_DOMAIN           One scenario per domain (core, sdram, tx125, rxc0, rxc2,
+                            link_rx, link_tx), traffic before, during and right after
+a1_overload_refill          OVERLOAD punts answered with fill_line images
+a2_reply_order              Out-of-order replies, updates of live keys, punt with
+                            held frames
+a3_lost_punt                A punt the host loses, PUNT_QUERY and PUNT_ANSWER
+a4_overflow_bit             Slot writes in an overflowed bucket, SET_OVF, CLEAR_OVF
+a5_ack_after_write          FULL and NOT_FOUND among writes, link drop, resent updates
+a6_core_reset_punt          clk_core reset with punts outstanding
+==========================  ===========================================================
+
+OVERLOAD, a full hold space and entry reuse depend on the RTL's timing, so
+the scenarios that aim at them (dr02 to dr05, dr07, a1) create the load
+that causes them but cannot force them. The reference run reached
+OVERLOAD, DROP_LIST_FULL, DROP_NO_ENTRY, punts, expiries and PUNT_QUERY in
+them. Whether the RTL does is seen in the checker's counters
+(``--counters``).
+
+9. Decisions Taken Here
+=======================
+
+The rules below were fixed for verification where the other documents
+were silent at the time of writing.
+
+* Scenario times are counted from the end of configuration, marked by the
+  ``epoch`` line of the record.
+* The host matches a punted tenant frame by its bytes, and returns a
+  discarded outbound punt as a returned DIRECT with an empty payload.
+* An outbound inner frame whose TCP or UDP ports are cut off after a whole
+  IP header is looked up with zero ports. An IPv4 inner header with a
+  version other than 4 or an IHL below 5, or an IPv6 header with a version
+  other than 6, is EXC_MALFORMED.
+* An inbound EXC_MALFORMED carries the VNI of the VXLAN header.
+* A receive frame whose SFD falls in a reset of clk_core or of its port's
+  receive clock is dropped at the MAC.
+* PUNT_QUERY is predicted with the ingress of the allocating frame and
+  ``overload`` clear, once at the expiry and then any number of times until
+  the entry is freed.
+* The host's INSERT mirror takes the slot holding the key, else the lowest
+  invalid slot, the same rule as the channel.
+
+10. Limitations
+===============
+
+The points below are not checked, or are checked more loosely than the
+specification states.
+
+* Order within a flow is checked per destination. Frames of one flow that
+  change port after an update are not compared in time across ports.
+* The OVERLOAD and full-hold checks are necessary conditions, not exact
+  ones, because the model does not know when a frame entered its channel
+  or when a held frame was copied out.
+* After a clk_tx125 reset every outstanding port prediction becomes
+  optional, not only the frame that was cut.
+* STATUS contents, register reads, counters, prefix root switches and
+  next-hop writes during a run are not modelled. Routes and next hops are
+  the scenario's for the whole run.
+* The service-rate mode has no update engine beyond a read and a slot
+  write per update, no hazard stalls, and no host link limit.

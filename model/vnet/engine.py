@@ -1,0 +1,974 @@
+# ---------------------------------------------------------------------------
+# engine.py : transaction model replayed against a run record
+# ---------------------------------------------------------------------------
+"""Replays a run record through the transaction model.
+
+``Checker(scenario, record).run()`` returns a ``Report`` with the matched
+count, the failures (each a text line) and counters. The model state is
+changed only by record lines, in record order: inputs (``port_in``,
+``msg_in``), completions (``cpl``), and the timing-only events (``free``,
+``expire``, ``token``, ``rel``, ``link``, ``sdram``, ``reset``). Every output
+(``port_out``, ``msg_out``) must match a prediction.
+"""
+import collections
+import dataclasses
+
+from . import frames, hashing, pkg, tables
+from .prefix import PrefixTable
+
+ABSENT = "absent"
+PS_PER_NS = 1000
+US = 1_000_000          # ps
+
+# checking margins (ps)
+BOUND_EARLY = 1 * US            # age is counted in 1 us units
+BOUND_LATE = 5 * US             # expiry must follow the bound within this
+RECENT_RELEASE = 20 * US        # released frames may still hold buffer space
+RESET_WINDOW = 20 * US          # inputs this close to a reset may be lost
+LINK_CAUSE_WINDOW = 1000 * US   # link loss must follow a cause within this
+LINK_RETURN = 1000 * US         # link returns within this after its cause ends
+MAX_WORDS = {True: 96, False: 100}   # reservation of a held frame, outbound or inbound
+
+
+@dataclasses.dataclass
+class Frame:
+    ingress: int
+    data: bytes               # inner frame outbound, received frame inbound
+    key: int
+    vni: int
+    inner: bytes
+    parsed: frames.Inner
+    source_value: int
+    arrival: int
+    tag: int = None
+    released_at: int = None
+
+    @property
+    def outbound(self):
+        return self.ingress == pkg.INGRESS_HOST
+
+    @property
+    def flow(self):
+        return (self.key, self.ingress)
+
+
+@dataclasses.dataclass
+class Entry:
+    key: int
+    index: int
+    gen: int
+    allocated: int
+    holds: list
+    punt_ingress: int = None
+    overload: bool = False
+    resolved: bool = False
+    token_needed: bool = False
+    token_done: bool = False
+    releasing: bool = False
+    expired: bool = False
+    answered: bool = False
+    target: object = None
+    late_reported: bool = False
+    timed_out: bool = False
+    ingress: int = 0
+
+
+@dataclasses.dataclass
+class Expect:
+    dest: tuple
+    flow: object
+    options: list
+    mask: bytes
+    optional: bool
+    time: int
+    text: str
+    on_match: object = None
+    seen: bool = False
+
+    def matches(self, data):
+        for option in self.options:
+            if len(option) != len(data):
+                continue
+            if self.mask is None:
+                if option == data:
+                    return True
+            elif all((a ^ b) & m == 0 for a, b, m in zip(option, data, self.mask)):
+                return True
+        return False
+
+
+@dataclasses.dataclass
+class Report:
+    passed: int = 0
+    failures: list = dataclasses.field(default_factory=list)
+    counters: collections.Counter = dataclasses.field(default_factory=collections.Counter)
+
+    def fail(self, text):
+        self.failures.append(text)
+
+
+def _header_mask(layout, *fields, payload_bytes=0):
+    mask = (1 << 128) - 1
+    shift = pkg.width(layout)
+    for name, bits in layout:
+        shift -= bits
+        if name in fields:
+            mask &= ~(((1 << bits) - 1) << shift)
+    return mask.to_bytes(16, "big") + b"\xff" * payload_bytes
+
+
+class Checker:
+
+    def __init__(self, scenario, record):
+        self.scenario = scenario
+        self.record = record
+        self.report = Report()
+        self.table = tables.Table()
+        self.table.load(scenario.slots, scenario.overflows)
+        self.caches = [tables.Cache(), tables.Cache()]
+        self.prefixes = PrefixTable(scenario.routes)
+        self.completions = [[], []]          # completion times per channel
+        self.pending = collections.defaultdict(collections.deque)   # flow -> frames
+        self.updates = [collections.defaultdict(collections.deque), collections.defaultdict(collections.deque)]
+        self.replies = [collections.deque(), collections.deque()]
+        self.entries = {}                    # key -> Entry
+        self.last_gen = {}
+        self.queues = collections.defaultdict(dict)   # dest -> flow -> deque
+        self.queries = {}                    # (entry, gen) -> Expect
+        self.unacked = {}                    # (channel, seq) -> (bucket, images before)
+        self.link_up = False
+        self.link_down_since = 0
+        self.lost = [False, False]
+        self.sdram_reset_at = None
+        self.resets = collections.defaultdict(list)   # domain -> [assert, release]
+        self.in_reset = set()
+        self.epoch = None
+        self.returned_direct = set()
+        self.recent_releases = collections.deque()
+        self.lost_frames = []
+        self.host_outs = collections.defaultdict(list)
+        self.decisions = self._index_decisions()
+        self.now = 0
+
+    # =====================================================================
+    # Helpers
+    # =====================================================================
+
+    def fail(self, line, text):
+        self.report.fail(f"{line}: {text}")
+
+    def _index_decisions(self):
+        index = collections.defaultdict(collections.deque)
+        for position, line in enumerate(self.record.lines):
+            if line.kind == "dec":
+                decision = line.fields["decision"]
+                index[(decision["ingress"], decision["frame_tag"], decision["key"])].append(position)
+        return index
+
+    def expect(self, dest, flow, data, text, mask=None, alternatives=(), on_match=None, optional=False):
+        if dest[0] == "port":
+            data = frames.pad(data)
+            alternatives = [frames.pad(item) for item in alternatives]
+        else:
+            optional = optional or not self.link_up
+        item = Expect(dest, flow, [data] + list(alternatives), mask, optional, self.now, text, on_match)
+        self.queues[dest].setdefault(flow, collections.deque()).append(item)
+        return item
+
+    def expect_host(self, kind, payload, flow, text, mask_fields=(), alternatives=(), on_match=None, **fields):
+        data = pkg.message(kind, payload, **fields)
+        mask = None
+        if mask_fields:
+            mask = _header_mask(pkg.HEADER_OF[kind], *mask_fields, payload_bytes=len(payload))
+        options = [pkg.message(kind, payload, **dict(fields, **alt)) for alt in alternatives]
+        return self.expect(("host", pkg.msg_class(kind)), flow, data, text, mask, options, on_match)
+
+    def observe(self, dest, data, line, what):
+        best = None
+        for flow, queue in self.queues[dest].items():
+            found = None
+            for position, item in enumerate(queue):
+                # a required match further on wins over an optional one, since
+                # the skipped optional items can no longer leave in order
+                if item.matches(data) and (found is None or not item.optional):
+                    found = (flow, position, item)
+                if not item.optional:
+                    break
+            if found is not None and (best is None or found[2].time < best[2].time):
+                best = found
+        if best is None:
+            for flow, queue in self.queues[dest].items():
+                for position, item in enumerate(queue):
+                    if item.matches(data):
+                        self.fail(line, f"{what} left out of order in its flow: {item.text}")
+                        del queue[position]
+                        if not queue:
+                            del self.queues[dest][flow]
+                        return None
+            nearest = self._nearest(dest, data)
+            if nearest is not None:
+                flow, position, item, offset = nearest
+                self.fail(line, f"{what} differs from {item.text} first at byte {offset}: "
+                                f"{data[offset:offset + 8].hex()} for {item.options[0][offset:offset + 8].hex()}")
+                queue = self.queues[dest][flow]
+                del queue[position]
+                if not queue:
+                    del self.queues[dest][flow]
+                return None
+            self.fail(line, f"unexpected {what} {self._describe(dest, data)}")
+            return None
+        flow, position, item = best
+        queue = self.queues[dest][flow]
+        for _ in range(position + 1):
+            queue.popleft()
+        if not queue:
+            del self.queues[dest][flow]
+        self.report.passed += 1
+        if item.on_match:
+            item.on_match(data)
+        return item
+
+    def _nearest(self, dest, data):
+        """Head prediction of a flow of the same length that differs in the
+        fewest bytes (at most a tenth of them)."""
+        best = None
+        for flow, queue in self.queues[dest].items():
+            for position, item in enumerate(queue):
+                option = item.options[0]
+                if len(option) == len(data):
+                    differing = [index for index, (a, b) in enumerate(zip(option, data)) if a != b]
+                    if len(differing) <= len(data) // 10 and (best is None or len(differing) < best[0]):
+                        best = (len(differing), (flow, position, item, differing[0] if differing else 0))
+                if not item.optional:
+                    break
+        return None if best is None else best[1]
+
+    @staticmethod
+    def _describe(dest, data):
+        if dest[0] == "host":
+            return pkg.describe_message(data)
+        return f"{len(data)} bytes {data[:34].hex()}"
+
+    def make_optional(self, predicate):
+        for dest, flows in self.queues.items():
+            for queue in flows.values():
+                for item in queue:
+                    if predicate(item):
+                        item.optional = True
+
+    def scenario_time(self, nanoseconds):
+        return None if self.epoch is None else self.epoch + nanoseconds * PS_PER_NS
+
+    def recently_reset(self, domain, time, window=RESET_WINDOW):
+        for start, end in self.resets.get(domain, []):
+            stop = end if end is not None else float("inf")
+            if start - window <= time <= stop + window:
+                return True
+        return False
+
+    # =====================================================================
+    # Frame outcomes
+    # =====================================================================
+
+    def forward(self, frame, value, nexthop, text):
+        if frame.outbound:
+            port, mac = self.scenario.nexthops.get(nexthop, (0, 0))
+            data = frames.encapsulate(frame.inner, frame.vni, value, mac, self.scenario.port_macs.get(port, 0),
+                                      self.scenario.underlay_ipv4, self.scenario.underlay_ipv6,
+                                      self.scenario.vxlan_port, frame.parsed.flow_hash())
+            self.expect(("port", port), frame.flow, data, f"{text} {pkg.key_text(frame.key)} to port {port}")
+            return
+        port = frame.ingress - 1
+        if frame.source_value == value:
+            self.expect_host(pkg.MSG_INBOUND, frame.inner, frame.flow, f"{text} inbound {pkg.key_text(frame.key)}",
+                             port=port, vni=frame.vni)
+        else:
+            self.exception(frame, pkg.EXC_SOURCE_CHECK, frame.flow)
+
+    def exception(self, frame, reason, flow):
+        self.expect_host(pkg.MSG_EXCEPTION, frame.data, flow, f"exception {pkg.EXC_NAMES[reason]}",
+                         ingress=frame.ingress, reason=reason, vni=frame.vni)
+
+    def route(self, frame, text):
+        target = self.prefixes.match(frame.vni, frame.parsed.ipv6, pkg.key_addr(frame.key))
+        if target is None:
+            self.exception(frame, pkg.EXC_NO_ROUTE, frame.flow)
+        else:
+            self.forward(frame, target[0], target[1], text + " route")
+        return target
+
+    # =====================================================================
+    # Inputs
+    # =====================================================================
+
+    def on_port_in(self, line):
+        port, data, flags = line.fields["port"], line.fields["frame"], line.fields["flags"]
+        self.report.counters["port_in"] += 1
+        if flags or len(data) < pkg.MIN_FRAME_BYTES or len(data) > pkg.OUTER_MAX_BYTES:
+            self.report.counters["port_in_dropped_at_mac"] += 1
+            return
+        ingress = port + 1
+        if "core" in self.in_reset or f"rxc{port}" in self.in_reset:
+            self.report.counters["port_in_dropped_in_reset"] += 1
+            return
+        try:
+            outer = frames.decapsulate(data, self.scenario.port_macs.get(port, -1), self.scenario.underlay_ipv4,
+                                       self.scenario.underlay_ipv6, self.scenario.vxlan_port)
+        except frames.NotVxlan:
+            self.expect_host(pkg.MSG_EXCEPTION, data, ("direct-exception", ingress), "exception NOT_VXLAN",
+                             ingress=ingress, reason=pkg.EXC_NOT_VXLAN, vni=0)
+            return
+        except frames.Malformed as error:
+            self.expect_host(pkg.MSG_EXCEPTION, data, ("direct-exception", ingress), "exception MALFORMED",
+                             ingress=ingress, reason=pkg.EXC_MALFORMED, vni=getattr(error, "vni", 0))
+            return
+        key = frames.key_of(outer.vni, outer.parsed, outbound=False)
+        frame = Frame(ingress, data, key, outer.vni, outer.inner, outer.parsed, outer.source_value, line.time)
+        self.pending[frame.flow].append(frame)
+
+    def on_msg_in(self, line):
+        data = line.fields["message"]
+        kind, header, payload = pkg.parse_message(data)
+        self.report.counters["msg_in " + pkg.MSG_NAMES[kind]] += 1
+        if kind == pkg.MSG_TENANT:
+            self.tenant(line, header, payload)
+        elif kind == pkg.MSG_DIRECT:
+            self.direct(line, header, payload)
+        elif kind == pkg.MSG_UPDATE:
+            key, value, meta = pkg.parse_entry_block(payload)
+            channel, bucket = hashing.locate(key)
+            self.updates[channel][header["seq"]].append((header["op"], key, value, meta, bucket))
+        elif kind == pkg.MSG_REPLY:
+            key, value, meta = pkg.parse_entry_block(payload)
+            channel, bucket = hashing.locate(key)
+            image = payload[48:]
+            self.replies[channel].append((header, key, value, meta, bucket, image))
+        elif kind == pkg.MSG_REG_READ:
+            self.expect_host(pkg.MSG_REG_DATA, b"", ("reg",), "register data", mask_fields=("data",),
+                             addr=header["addr"], tag=header["tag"])
+        elif kind == pkg.MSG_PUNT_ANSWER:
+            for entry in self.entries.values():
+                if entry.index == header["entry"] and entry.gen == header["gen"] and entry.expired:
+                    entry.answered = True
+
+    def tenant(self, line, header, payload):
+        vni = header["vni"]
+        holder = Frame(0, payload, 0, vni, payload, None, 0, line.time)
+        if len(payload) > pkg.INNER_MAX_BYTES:
+            self.exception(holder, pkg.EXC_TOO_LONG, ("direct-exception", 0))
+            return
+        try:
+            parsed = frames.parse_inner(payload)
+        except frames.Malformed:
+            self.exception(holder, pkg.EXC_MALFORMED, ("direct-exception", 0))
+            return
+        key = frames.key_of(vni, parsed, outbound=True)
+        frame = Frame(0, payload, key, vni, payload, parsed, 0, line.time)
+        self.pending[frame.flow].append(frame)
+
+    def direct(self, line, header, payload):
+        port = header["port"]
+        flow = ("direct", port)
+        if header["returned"]:
+            self.returned_direct.add((header["entry"], header["gen"]))
+            for entry in self.entries.values():
+                if entry.index == header["entry"] and entry.gen == header["gen"]:
+                    flow = (entry.key, entry.punt_ingress)
+        if payload:
+            self.expect(("port", port), flow, payload, f"direct frame to port {port}")
+
+    # =====================================================================
+    # Completions
+    # =====================================================================
+
+    def on_cpl(self, line):
+        channel, cpl = line.fields["channel"], line.fields["cpl"]
+        self.check_ages(line)
+        op = cpl["op"]
+        if op == pkg.OP_LOOKUP:
+            self.lookup(line, channel, cpl)
+        elif op in (pkg.OP_INSERT, pkg.OP_DELETE, pkg.OP_SET_OVF, pkg.OP_CLEAR_OVF):
+            self.update(line, channel, cpl)
+        elif op == pkg.OP_REFILL:
+            self.refill(line, channel, cpl)
+        else:
+            self.fail(line, f"completion with unknown op {op}")
+        self.completions[channel].append(line.time)
+
+    def lookup_results(self, channel, bucket, key):
+        cached = self.caches[channel].image(bucket)
+        if cached is not None:
+            return [(cached, tables.lookup(cached, key))], True
+        return [(image, tables.lookup(image, key)) for image in self.table.images(channel, bucket)], False
+
+    def lookup(self, line, channel, cpl):
+        key, ingress, tag = cpl["key"], cpl["ingress"], cpl["frame_tag"]
+        queue = self.pending.get((key, ingress))
+        if not queue:
+            self.fail(line, f"lookup completion for {pkg.key_text(key)} ingress {ingress} without a waiting frame")
+            return
+        frame = queue.popleft()
+        frame.tag = tag
+        expected_channel, bucket = hashing.locate(key)
+        if channel != expected_channel:
+            self.fail(line, f"{pkg.key_text(key)} completed on channel {channel}, hash gives {expected_channel}")
+
+        result = cpl["result"]
+        value, nexthop = cpl["value"], cpl["nexthop"]
+        lost = self.lost[channel] or self.sdram_reset_at is not None
+        cache = self.caches[channel]
+        if result == pkg.RES_OVERLOAD:
+            self.report.counters["OVERLOAD"] += 1
+            self.check_overload(line, channel, bucket, frame)
+        elif result == pkg.RES_HOST and lost:
+            self.report.counters["HOST while table lost"] += 1
+        else:
+            outcomes, from_cache = self.lookup_results(channel, bucket, key)
+            wanted = (result, value if result == pkg.RES_HIT else 0, nexthop if result == pkg.RES_HIT else 0)
+            keep = [image for image, outcome in outcomes if outcome == wanted]
+            if not keep:
+                model = outcomes[0][1]
+                self.fail(line, f"lookup {pkg.key_text(key)}: RTL {pkg.RES_NAMES.get(result)} value {value:x} "
+                                f"nexthop {nexthop}, model {pkg.RES_NAMES[model[0]]} value {model[1]:x} nexthop {model[2]}")
+            elif not from_cache:
+                self.table.set_images(channel, bucket, keep)
+            if not cache.holds(bucket) and not lost:
+                cache.fill(bucket, None, self.now)
+        self.report.counters[pkg.RES_NAMES.get(result, "?")] += 1
+        self.decide(line, frame, result, value, nexthop)
+
+    def check_overload(self, line, channel, bucket, frame):
+        filled = self.caches[channel].filled_at(bucket)
+        if filled is not None and filled < frame.arrival:
+            self.fail(line, f"OVERLOAD for {pkg.key_text(frame.key)} whose bucket {bucket} was cached "
+                            f"{(frame.arrival - filled) / US:.2f} us before the frame arrived")
+        since = sum(1 for time in self.completions[channel] if time >= frame.arrival)
+        if since < pkg.SDRAM_READ_QUEUE:
+            self.fail(line, f"OVERLOAD for {pkg.key_text(frame.key)} with only {since} channel completions "
+                            f"since the frame arrived, 16 reads cannot have been outstanding")
+
+    def hold_full_permitted(self, frame):
+        while self.recent_releases and self.recent_releases[0][0] < self.now - RECENT_RELEASE:
+            self.recent_releases.popleft()
+        held = [held for entry in self.entries.values() for held in entry.holds]
+        descriptors = len(held) + len(self.recent_releases)
+        words = sum(MAX_WORDS[held.outbound] for held in held)
+        words += sum(item[1] for item in self.recent_releases)
+        return descriptors + 1 > pkg.HOLD_DESC or pkg.HOLD_WORDS - words < MAX_WORDS[frame.outbound]
+
+    def find_decision(self, line, frame):
+        positions = self.decisions.get((frame.ingress, frame.tag, frame.key))
+        position = None
+        while positions:
+            candidate = positions.popleft()
+            if self.record.lines[candidate].number > line.number:
+                position = candidate
+                break
+        if position is None:
+            return None
+        decision_line = self.record.lines[position]
+        decision_line.fields["used"] = True
+        return decision_line.fields["decision"]
+
+    def decide(self, line, frame, result, value, nexthop):
+        decision = self.find_decision(line, frame)
+        if decision is None:
+            self.fail(line, f"no decision for {pkg.key_text(frame.key)} ingress {frame.ingress} tag {frame.tag}")
+            return
+        action, reason = decision["action"], decision["reason"]
+        entry = self.entries.get(frame.key)
+
+        # permitted decisions, first row that applies
+        if entry is not None:
+            if entry.expired:
+                options = [(pkg.ACT_DROP, pkg.DROP_EXPIRED)]
+            else:
+                options = [(pkg.ACT_HOLD, pkg.DROP_NONE)]
+                if self.hold_full_permitted(frame):
+                    options.append((pkg.ACT_DROP, pkg.DROP_LIST_FULL))
+        elif result == pkg.RES_HIT:
+            options = [(pkg.ACT_FORWARD, pkg.DROP_NONE)]
+        elif result == pkg.RES_PREFIX:
+            options = [(pkg.ACT_PREFIX, pkg.DROP_NONE)]
+        elif result in (pkg.RES_HOST, pkg.RES_OVERLOAD):
+            if not self.link_up:
+                options = [(pkg.ACT_DROP, pkg.DROP_LINK_DOWN)]
+            elif len(self.entries) >= pkg.ENTRIES:
+                options = [(pkg.ACT_DROP, pkg.DROP_NO_ENTRY)]
+            elif result == pkg.RES_HOST:
+                options = [(pkg.ACT_HOLD, pkg.DROP_NONE)]
+                if self.hold_full_permitted(frame):
+                    options.append((pkg.ACT_PUNT, pkg.DROP_NONE))
+            else:
+                options = [(pkg.ACT_PUNT, pkg.DROP_NONE)]
+        else:
+            self.fail(line, f"lookup result {result} is not a lookup result")
+            return
+
+        chosen = (action, reason if action == pkg.ACT_DROP else pkg.DROP_NONE)
+        if chosen not in options:
+            names = ", ".join(f"{pkg.ACT_NAMES[a]}/{pkg.DROP_NAMES[r]}" for a, r in options)
+            self.fail(line, f"decision {pkg.ACT_NAMES.get(action)}/{pkg.DROP_NAMES.get(reason)} for "
+                            f"{pkg.key_text(frame.key)} ingress {frame.ingress}, permitted {names}")
+            chosen = options[0]
+        action = chosen[0]
+        self.report.counters["decision " + pkg.ACT_NAMES[action]] += 1
+        if action == pkg.ACT_DROP:
+            self.report.counters["drop " + pkg.DROP_NAMES[chosen[1]]] += 1
+
+        if action == pkg.ACT_FORWARD:
+            if (decision["value"], decision["nexthop"]) != (value, nexthop):
+                self.fail(line, "FORWARD decision carries another value or next hop than its completion")
+            self.forward(frame, value, nexthop, "hit")
+        elif action == pkg.ACT_PREFIX:
+            self.route(frame, "prefix")
+        elif action == pkg.ACT_HOLD and entry is not None:
+            entry.holds.append(frame)
+        elif action == pkg.ACT_HOLD:
+            self.allocate(line, frame, decision["entry"], decision["gen"], punt=False, overload=False)
+        elif action == pkg.ACT_PUNT:
+            self.allocate(line, frame, decision["entry"], decision["gen"], punt=True,
+                          overload=result == pkg.RES_OVERLOAD)
+
+    def allocate(self, line, frame, index, gen, punt, overload):
+        live = {entry.index for entry in self.entries.values()}
+        if index in live:
+            self.fail(line, f"entry {index} allocated while live")
+        if self.last_gen.get(index) == gen:
+            self.fail(line, f"entry {index} reallocated with the same generation {gen}")
+        entry = Entry(frame.key, index, gen, line.time, [], ingress=frame.ingress)
+        self.entries[frame.key] = entry
+        if not punt:
+            entry.holds.append(frame)
+
+            def bind(data, entry=entry):
+                header = pkg.unpack(pkg.HDR_REQUEST_T, int.from_bytes(data[:16], "big"))
+                entry.index, entry.gen = header["entry"], header["gen"]
+                self.last_gen[entry.index] = entry.gen
+
+            self.last_gen[index] = gen
+            self.expect_host(pkg.MSG_REQUEST, pkg.entry_block(frame.key), ("request", frame.key),
+                             f"request {pkg.key_text(frame.key)}", mask_fields=("entry", "gen"), on_match=bind,
+                             ingress=frame.ingress, entry=index, gen=gen, overload=0)
+            return
+        self.last_gen[index] = gen
+        entry.punt_ingress = frame.ingress
+        entry.overload = overload
+        entry.token_needed = frame.outbound
+        self.expect_host(pkg.MSG_PUNT, pkg.entry_block(frame.key) + frame.data, frame.flow,
+                         f"punt {pkg.key_text(frame.key)}", ingress=frame.ingress, entry=index, gen=gen,
+                         overload=int(overload))
+
+    def update(self, line, channel, cpl):
+        seq = cpl["update_seq"]
+        queue = self.updates[channel].get(seq)
+        if not queue:
+            self.fail(line, f"update completion seq {seq} on channel {channel} without an UPDATE message")
+            return
+        op, key, value, meta, bucket = queue.popleft()
+        if op != cpl["op"] or key != cpl["key"]:
+            self.fail(line, f"update completion seq {seq} differs from its message in op or key")
+        result = cpl["result"]
+        images = self.table.images(channel, bucket)
+        cache = self.caches[channel]
+        cached = cache.image(bucket)
+        view = [cached] if cached is not None else images
+        outcomes = [tables.apply_update(image, op, key, value, meta) for image in view]
+        permitted = {outcome[0] for outcome in outcomes}
+        if self.sdram_reset_at is not None or self.lost[channel]:
+            permitted.add(pkg.RES_HOST)
+        if result not in permitted:
+            names = "/".join(pkg.RES_NAMES[item] for item in sorted(permitted))
+            self.fail(line, f"{pkg.OP_NAMES[op]} {pkg.key_text(key)} result {pkg.RES_NAMES.get(result)}, model {names}")
+            result = outcomes[0][0]
+        self.report.counters[f"{pkg.OP_NAMES[op]} {pkg.RES_NAMES.get(result)}"] += 1
+        self.unacked[(channel, seq)] = (bucket, list(images))
+        if result != pkg.RES_HOST:
+            if op in (pkg.OP_INSERT, pkg.OP_DELETE):
+                if cached is not None:
+                    if op == pkg.OP_INSERT:
+                        _, slot, new_cached = tables.insert(cached, key, value, meta)
+                    else:
+                        _, slot, new_cached = tables.delete(cached, key)
+                    cache.fill(bucket, new_cached, self.now)
+                    written = tables.insert_meta(meta) if op == pkg.OP_INSERT else 0
+                    written_key, written_value = (key, value) if op == pkg.OP_INSERT else (0, 0)
+                    new_images = images if slot is None else [
+                        tables.write_slot(image, slot, written_key, written_value, written) for image in images]
+                else:
+                    new_images = [image for res, image in
+                                  (tables.apply_update(item, op, key, value, meta) for item in images)
+                                  if res == result] or images
+                    cache.fill(bucket, None, self.now)
+            else:
+                flag = int(op == pkg.OP_SET_OVF)
+                new_images = [tables.set_overflow(image, flag) for image in images]
+                if cached is not None:
+                    cache.fill(bucket, tables.set_overflow(cached, flag), self.now)
+            self.table.set_images(channel, bucket, new_images)
+
+            entry = self.entries.get(key)
+            if entry is not None and result == pkg.RES_DONE:
+                if op == pkg.OP_INSERT:
+                    entry.target = ABSENT if pkg.meta_prefix(meta) else (value, pkg.meta_nexthop(meta))
+                elif op == pkg.OP_DELETE:
+                    entry.target = ABSENT
+
+        options = []
+        if result != pkg.RES_HOST and (self.sdram_reset_at is not None or self.lost[channel]):
+            options = [{"result": pkg.RES_HOST}]
+
+        def acked(data, channel=channel, seq=seq):
+            self.unacked.pop((channel, seq), None)
+
+        self.expect_host(pkg.MSG_UPDATE_ACK, b"", ("ack", channel), f"ack seq {seq}", alternatives=options,
+                         on_match=acked, seq=seq, result=result)
+
+    def refill(self, line, channel, cpl):
+        if not self.replies[channel]:
+            self.fail(line, f"refill completion on channel {channel} without a REPLY message")
+            return
+        header, key, value, meta, bucket, image = self.replies[channel].popleft()
+        if (key, header["entry"], header["gen"]) != (cpl["key"], cpl["entry"], cpl["gen"]):
+            self.fail(line, "refill completion differs from the oldest REPLY of its channel")
+        flags = pkg.unpack(pkg.REPLY_FLAGS_T, header["flags"])
+        cache = self.caches[channel]
+        self.report.counters["refill"] += 1
+        if flags["absent"]:
+            pass
+        elif flags["fill_line"]:
+            try:
+                cache.fill(bucket, pkg.parse_bucket_image(image), self.now)
+            except ValueError as error:
+                self.fail(line, f"fill_line reply: {error}")
+        elif flags["write_slot"]:
+            slot = flags["slot"]
+            new_meta = tables.insert_meta(meta)
+            images = [tables.write_slot(item, slot, key, value, new_meta) for item in self.table.images(channel, bucket)]
+            self.table.set_images(channel, bucket, images)
+            cached = cache.image(bucket)
+            if cached is not None:
+                cache.fill(bucket, tables.write_slot(cached, slot, key, value, new_meta), self.now)
+            else:
+                cache.fill(bucket, None, self.now)
+
+        entry = self.entries.get(key)
+        if entry is None or entry.index != header["entry"] or entry.gen != header["gen"] or entry.resolved \
+                or entry.timed_out:
+            self.report.counters["unmatched reply"] += 1
+            return
+        entry.resolved = True
+        if flags["absent"] or pkg.meta_prefix(meta):
+            entry.target = ABSENT
+        else:
+            entry.target = (value, pkg.meta_nexthop(meta))
+        self.start_release(entry)
+
+    def start_release(self, entry):
+        if entry.resolved and (not entry.token_needed or entry.token_done):
+            entry.releasing = True
+
+    # =====================================================================
+    # Timing-only events
+    # =====================================================================
+
+    def entry_at(self, index, gen):
+        for entry in self.entries.values():
+            if entry.index == index and entry.gen == gen:
+                return entry
+        return None
+
+    def on_rel(self, line):
+        decision = line.fields["decision"]
+        entry = self.entries.get(decision["key"])
+        frame = None
+        if entry is not None:
+            frame = next((held for held in entry.holds if (held.ingress, held.tag) ==
+                          (decision["ingress"], decision["frame_tag"])), None)
+        if frame is None:
+            self.fail(line, f"release of {pkg.key_text(decision['key'])} tag {decision['frame_tag']} that is not held")
+            return
+        if entry.holds[0] is not frame:
+            self.fail(line, f"release of {pkg.key_text(frame.key)} out of hold-list order")
+        if not entry.releasing:
+            self.fail(line, f"release of {pkg.key_text(frame.key)} before its reply"
+                            + (" and token" if entry.token_needed else ""))
+        entry.holds.remove(frame)
+        self.recent_releases.append((line.time, (len(frame.data) + 15) // 16))
+        self.report.counters["released"] += 1
+        action = decision["action"]
+        if entry.target == ABSENT:
+            target = self.prefixes.match(frame.vni, frame.parsed.ipv6, pkg.key_addr(frame.key))
+            wanted = (pkg.ACT_NOROUTE, 0, 0) if target is None else (pkg.ACT_FORWARD,) + tuple(target)
+            if target is None:
+                self.exception(frame, pkg.EXC_NO_ROUTE, frame.flow)
+            else:
+                self.forward(frame, target[0], target[1], "released")
+        else:
+            wanted = (pkg.ACT_FORWARD,) + tuple(entry.target or (0, 0))
+            self.forward(frame, *(entry.target or (0, 0)), "released")
+        got = (action, decision["value"], decision["nexthop"])
+        if action == pkg.ACT_NOROUTE:
+            got = (action, 0, 0)
+        if got != wanted:
+            self.fail(line, f"release decision {pkg.ACT_NAMES.get(action)} value {decision['value']:x} nexthop "
+                            f"{decision['nexthop']}, model {pkg.ACT_NAMES[wanted[0]]} value {wanted[1]:x} "
+                            f"nexthop {wanted[2]}")
+
+    def on_free(self, line):
+        entry = self.entry_at(line.fields["entry"], line.fields["gen"])
+        if entry is None:
+            self.fail(line, f"free of entry {line.fields['entry']} gen {line.fields['gen']} that is not live")
+            return
+        if entry.holds:
+            self.fail(line, f"entry {entry.index} freed with {len(entry.holds)} frames still held")
+        done = entry.releasing or (entry.expired and entry.answered) or (
+            entry.expired and entry.resolved and (not entry.token_needed or entry.token_done)) or (
+            entry.punt_ingress is None and entry.timed_out)
+        if not done:
+            self.fail(line, f"entry {entry.index} freed before its reply, token or answer")
+        del self.entries[entry.key]
+        self.queries.pop((entry.index, entry.gen), None)
+        self.report.counters["entries freed"] += 1
+
+    def on_expire(self, line):
+        index, gen, discarded = line.fields["entry"], line.fields["gen"], line.fields["discarded"]
+        entry = self.entry_at(index, gen)
+        if entry is None:
+            self.fail(line, f"expiry of entry {index} gen {gen} that is not live")
+            return
+        age = line.time - entry.allocated
+        bound = self.scenario.hold_bound_ns * PS_PER_NS
+        if entry.releasing or age < bound - BOUND_EARLY:
+            self.fail(line, f"entry {index} expired after {age / US:.1f} us, bound {bound / US:.1f} us"
+                            + (" while releasing" if entry.releasing else ""))
+        if discarded != len(entry.holds):
+            self.fail(line, f"entry {index} discarded {discarded} frames, model holds {len(entry.holds)}")
+        self.report.counters["expired"] += 1
+        self.report.counters["discarded at bound"] += len(entry.holds)
+        entry.holds = []
+        if entry.punt_ingress is None:
+            entry.timed_out = True
+            return
+        entry.expired = True
+        data = pkg.message(pkg.MSG_PUNT_QUERY, pkg.entry_block(entry.key), ingress=entry.ingress, entry=index,
+                           gen=gen)
+        self.queries[(index, gen)] = Expect(("host", pkg.CLASS_PUNT), None, [data], None, not self.link_up,
+                                            line.time, f"punt query entry {index}")
+
+    def on_token(self, line):
+        entry = self.entry_at(line.fields["entry"], line.fields["gen"])
+        if (line.fields["entry"], line.fields["gen"]) not in self.returned_direct:
+            self.fail(line, f"token of entry {line.fields['entry']} without a returned DIRECT")
+        if entry is None or not entry.token_needed:
+            self.report.counters["stale token"] += 1
+            return
+        entry.token_done = True
+        self.start_release(entry)
+
+    def on_link(self, line):
+        up = line.fields["state"] == "up"
+        if up == self.link_up:
+            return
+        self.link_up = up
+        if not up:
+            self.link_down_since = line.time
+            self.report.counters["link down"] += 1
+            self.check_link_cause(line)
+            self.make_optional(lambda item: item.dest[0] == "host")
+            for query in self.queries.values():
+                query.optional = True
+        elif self.epoch is not None and line.time - self.link_down_since > LINK_RETURN:
+            cause_end = self.cause_end(self.link_down_since)
+            if cause_end is not None and line.time - cause_end > LINK_RETURN:
+                self.fail(line, f"link returned {(line.time - cause_end) / US:.0f} us after its cause ended")
+
+    def causes(self):
+        for event in self.scenario.events:
+            start = self.scenario_time(event.time)
+            if event.kind == "link_drop":
+                yield start, start + event.fields["duration"] * PS_PER_NS
+            elif event.kind == "crc_error":
+                yield start, start
+            elif event.kind == "reset" and event.fields["domain"] in ("core", "link_rx", "link_tx"):
+                yield start, start + event.fields["duration"] * PS_PER_NS
+
+    def check_link_cause(self, line):
+        if self.epoch is None:
+            return
+        for start, end in self.causes():
+            if start - RESET_WINDOW <= line.time <= end + LINK_CAUSE_WINDOW:
+                return
+        for domain in ("core", "link_rx", "link_tx"):
+            if self.recently_reset(domain, line.time, LINK_CAUSE_WINDOW):
+                return
+        self.fail(line, "link went down without a link drop, CRC errors or reset to cause it")
+
+    def cause_end(self, down_time):
+        ends = [end for start, end in self.causes() if start - RESET_WINDOW <= down_time <= end + LINK_CAUSE_WINDOW]
+        for spans in (self.resets.get(domain, []) for domain in ("core", "link_rx", "link_tx")):
+            ends += [end for start, end in spans if end is not None and start <= down_time + RESET_WINDOW]
+        return max(ends) if ends else None
+
+    def on_sdram(self, line):
+        channel, state = line.fields["channel"], line.fields["state"]
+        if state == "lost":
+            self.lost[channel] = True
+            self.table.clear_channel(channel)
+            self.caches[channel].clear()
+            self.report.counters["table lost"] += 1
+        else:
+            self.lost[channel] = False
+            if not any(self.lost):
+                self.sdram_reset_at = None
+
+    def on_reset(self, line):
+        domain, state = line.fields["domain"], line.fields["state"]
+        if state == "assert":
+            self.in_reset.add(domain)
+            self.resets[domain].append([line.time, None])
+            self.report.counters["reset " + domain] += 1
+        else:
+            self.in_reset.discard(domain)
+            if self.resets[domain]:
+                self.resets[domain][-1][1] = line.time
+            return
+        if domain == "core":
+            self.core_reset(line)
+        elif domain == "sdram":
+            self.sdram_reset_at = line.time
+        elif domain == "tx125":
+            self.make_optional(lambda item: item.dest[0] == "port")
+        elif domain.startswith("rxc"):
+            ingress = int(domain[3:]) + 1
+            self.make_optional(lambda item: item.flow == ("direct-exception", ingress))
+            # the frame still being received is cut and dropped by the MAC
+            for flow, queue in self.pending.items():
+                for frame in list(queue):
+                    if frame.ingress == ingress and frame.arrival + len(frame.data) * 8 * PS_PER_NS > line.time:
+                        queue.remove(frame)
+                        self.lost_frames.append((frame, "rxc reset"))
+
+    def core_reset(self, line):
+        self.make_optional(lambda item: True)
+        for flow, queue in self.pending.items():
+            self.lost_frames += [(frame, "core reset") for frame in queue]
+        self.pending.clear()
+        self.entries.clear()
+        self.last_gen.clear()
+        self.queries.clear()
+        for channel in (0, 1):
+            self.caches[channel].clear()
+            self.updates[channel].clear()
+            self.replies[channel].clear()
+        # an update whose acknowledgement was not seen may have lost its SDRAM write
+        for (channel, seq), (bucket, before) in self.unacked.items():
+            self.table.set_images(channel, bucket, self.table.images(channel, bucket) + before)
+        self.unacked.clear()
+
+    def check_ages(self, line):
+        bound = self.scenario.hold_bound_ns * PS_PER_NS
+        for entry in self.entries.values():
+            if entry.releasing or entry.expired or entry.late_reported or entry.timed_out:
+                continue
+            if line.time - entry.allocated > bound + BOUND_LATE:
+                entry.late_reported = True
+                self.fail(line, f"entry {entry.index} ({pkg.key_text(entry.key)}) passed the hold bound "
+                                f"without expiring")
+
+    # =====================================================================
+    # Outputs
+    # =====================================================================
+
+    def on_port_out(self, line):
+        port, data, flags = line.fields["port"], line.fields["frame"], line.fields["flags"]
+        if flags == "bad_fcs":
+            if self.recently_reset("tx125", line.time):
+                self.report.counters["frame cut by tx125 reset"] += 1
+            else:
+                self.fail(line, f"port {port} sent a frame with a bad FCS")
+            return
+        self.observe(("port", port), data, line, f"frame on port {port}")
+
+    def on_msg_out(self, line):
+        data = line.fields["message"]
+        kind, header, _ = pkg.parse_message(data)
+        self.report.counters["msg_out " + pkg.MSG_NAMES[kind]] += 1
+        self.host_outs[line.fields["cls"]].append(data)
+        if kind == pkg.MSG_STATUS:
+            self.report.counters["STATUS not checked"] += 1
+            return
+        if kind == pkg.MSG_PUNT_QUERY:
+            query = self.queries.get((header["entry"], header["gen"]))
+            if query is None or not query.matches(data):
+                self.fail(line, f"unexpected {pkg.describe_message(data)}")
+            else:
+                query.seen = True
+                self.report.passed += 1
+            return
+        self.observe(("host", line.fields["cls"]), data, line, "message")
+
+    def on_host_recv(self, line):
+        sent = self.host_outs[line.fields["cls"]]
+        data = line.fields["message"]
+        while sent and sent[0] != data:
+            sent.pop(0)
+        if not sent:
+            self.fail(line, f"host received a message the core never sent: {pkg.describe_message(data)}")
+        else:
+            sent.pop(0)
+
+    # =====================================================================
+    # Run
+    # =====================================================================
+
+    def run(self):
+        handlers = {
+            "port_in": self.on_port_in, "msg_in": self.on_msg_in, "cpl": self.on_cpl,
+            "rel": self.on_rel, "free": self.on_free, "expire": self.on_expire, "token": self.on_token,
+            "link": self.on_link, "sdram": self.on_sdram, "reset": self.on_reset,
+            "port_out": self.on_port_out, "msg_out": self.on_msg_out, "host_recv": self.on_host_recv,
+        }
+        for line in self.record.lines:
+            self.now = line.time
+            if line.kind == "epoch":
+                self.epoch = line.time
+                continue
+            handler = handlers.get(line.kind)
+            if handler is not None:
+                try:
+                    handler(line)
+                except ValueError as error:
+                    self.fail(line, f"malformed contents: {error}")
+        self.finish()
+        return self.report
+
+    def finish(self):
+        end = self.record.lines[-1]
+        if self.epoch is None:
+            self.report.fail("record has no 'epoch' line, so scenario times cannot be placed")
+        for line in self.record.lines:
+            if line.kind == "dec" and not line.fields.get("used"):
+                self.fail(line, f"decision for tag {line.fields['decision']['frame_tag']} without a completion")
+        for dest, flows in self.queues.items():
+            for queue in flows.values():
+                for item in queue:
+                    if not item.optional:
+                        self.report.fail(f"missing {item.text} (predicted at {item.time} ps)")
+        for query in self.queries.values():
+            if not query.seen and not query.optional:
+                self.report.fail(f"missing {query.text}")
+        for flow, queue in self.pending.items():
+            for frame in queue:
+                self.lost_frames.append((frame, None))
+        for frame, reason in self.lost_frames:
+            if reason is not None or self.recently_reset(f"rxc{frame.ingress - 1}", frame.arrival) \
+                    or self.recently_reset("core", frame.arrival):
+                self.report.counters["frames lost in reset"] += 1
+                continue
+            self.report.fail(f"frame of {pkg.key_text(frame.key)} ingress {frame.ingress} arriving at "
+                             f"{frame.arrival} ps never completed its lookup")
+        if not self.link_up and self.epoch is not None:
+            cause = self.cause_end(self.link_down_since)
+            if cause is None or end.time - cause > LINK_RETURN:
+                self.report.fail("link still down at the end of the run")

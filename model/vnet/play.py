@@ -1,0 +1,624 @@
+# ---------------------------------------------------------------------------
+# play.py : reference run of a scenario with simple timing
+# ---------------------------------------------------------------------------
+"""python3 -m vnet.play SCENARIO RECORD
+
+Plays a scenario through the engine rules with a simple timing model and
+the host behaviour of doc/verification.rst, and writes the record that a
+correct engine could produce. The record is an example for the testbench
+and a self-check of the checker. It is not a model of the RTL's timing.
+Not played: CRC errors (messages of the class are lost instead), clk_sdram
+and clk_tx125 resets (only the reset lines are written), MAC overflow and
+every stall of the host or the ports.
+"""
+import argparse
+import collections
+import heapq
+import itertools
+import sys
+
+from . import frames, hashing, pkg, record, scenario, tables
+from .prefix import PrefixTable
+
+NS = 1000
+US = 1000 * NS
+CYCLE = 11_111                    # clk_core period in ps
+LINK_LATENCY = 1 * US
+SDRAM_READ = 460 * NS             # one bucket read at 70% efficiency
+SDRAM_LATENCY = 300 * NS
+CACHE_LATENCY = 100 * NS
+MAX_WORDS = {True: 96, False: 100}
+EPOCH = 10 * US
+
+
+class Play:
+
+    def __init__(self, plan):
+        self.plan = plan
+        self.writer = record.Writer()
+        self.queue = []
+        self.counter = itertools.count()
+        self.table = tables.Table()
+        self.table.load(plan.slots, plan.overflows)
+        self.mirror = tables.Table()
+        self.mirror.load(plan.slots, plan.overflows)
+        self.host_table = {key: (value, meta) for key, (value, meta, _) in plan.host.items()}
+        self.host_slots = {key: slot for key, (_, _, slot) in plan.host.items()}
+        self.prefixes = PrefixTable(plan.routes)
+        self.lines = [{}, {}]                     # cache: line -> bucket
+        self.channel_free = [0, 0]
+        self.channel_last = [0, 0]
+        self.ack_last = [0, 0]
+        self.reads = [[], []]                     # completion times of outstanding reads
+        self.entries = {}                         # key -> dict
+        self.free_index = list(range(pkg.ENTRIES))
+        self.generation = [0] * pkg.ENTRIES
+        self.hold_words = 0
+        self.hold_desc = 0
+        self.tags = [0] * 5
+        self.port_busy = [0] * 4
+        self.rx_resets = [[], [], [], []]
+        self.link_up = True
+        self.link_epoch = 0
+        self.in_reset = False
+        self.unacked = collections.OrderedDict()  # seq -> message
+        self.punts = {}                           # (entry, gen) -> {returned, answered}
+        self.pending_tenants = []
+        self.lose = {key: lose for key, (_, lose) in plan.replies.items()}
+        self.crc = collections.Counter()
+
+    # =====================================================================
+    # Scheduling and output
+    # =====================================================================
+
+    def at(self, time, action, *args):
+        heapq.heappush(self.queue, (int(time), next(self.counter), action, args))
+
+    def write(self, time, kind, *fields):
+        self.lines_out.append((int(time), next(self.counter), kind, fields))
+
+    def run(self):
+        self.lines_out = []
+        self.write(EPOCH - 5 * US, "link", "up")
+        self.write(EPOCH, "epoch")
+        for event in self.plan.events:
+            self.at(EPOCH + event.time * NS, self.stimulus, event)
+        while self.queue:
+            time, _, action, args = heapq.heappop(self.queue)
+            action(time, *args)
+        self.lines_out.sort(key=lambda item: (item[0], item[1]))
+        last = 0
+        for time, _, kind, fields in self.lines_out:
+            self.writer.add(time, kind, *fields)
+            last = time
+        self.writer.add(last + 1000, "end")
+        return self.writer.text()
+
+    # =====================================================================
+    # Host
+    # =====================================================================
+
+    def host_send(self, time, data):
+        kind = data[0]
+        cls = pkg.msg_class(kind)
+        if self.crc[("to_core", cls)] > 0:
+            self.crc[("to_core", cls)] -= 1
+            return
+        arrival = time + LINK_LATENCY + len(data) * 840
+        self.at(arrival, self.core_receive, data, self.link_epoch)
+
+    def stimulus(self, time, event):
+        kind, fields = event.kind, event.fields
+        if kind == "tenant":
+            self.pending_tenants.append((fields["frame"], fields["return_port"], fields["return_frame"]))
+            if self.link_up:
+                self.host_send(time, pkg.message(pkg.MSG_TENANT, fields["frame"], vni=fields["vni"]))
+        elif kind == "update":
+            op = pkg.OP_BY_NAME[fields["op"]]
+            data = pkg.message(pkg.MSG_UPDATE, pkg.entry_block(fields["key"], fields["value"], fields["meta"]),
+                               op=op, seq=fields["seq"])
+            self.unacked[fields["seq"]] = data
+            channel, bucket = hashing.locate(fields["key"])
+            image = self.mirror.images(channel, bucket)[0]
+            self.mirror.set_images(channel, bucket, [tables.apply_update(image, op, fields["key"], fields["value"],
+                                                                        fields["meta"])[1]])
+            if self.link_up:
+                self.host_send(time, data)
+        elif kind == "direct":
+            if self.link_up:
+                self.host_send(time, pkg.message(pkg.MSG_DIRECT, fields["frame"], port=fields["port"]))
+        elif kind == "port_in":
+            self.write(time, "port_in", fields["port"], fields["frame"], fields["flags"])
+            if not fields["flags"] and not self.in_reset:
+                done = time + len(fields["frame"]) * 8 * NS
+                self.at(done, self.port_frame, fields["port"], fields["frame"], time)
+        elif kind == "link_drop":
+            self.link_down(time + 1 * US, time + fields["duration"] * NS + 50 * US)
+        elif kind == "crc_error":
+            cls = scenario.CLASSES.index(fields["cls"])
+            self.crc[(fields["direction"], cls)] += fields["count"]
+        elif kind == "reset":
+            self.reset(time, fields["domain"], fields["duration"] * NS)
+
+    def host_receive(self, time, data, epoch):
+        if epoch != self.link_epoch:
+            return
+        kind, header, payload = pkg.parse_message(data)
+        cls = pkg.msg_class(kind)
+        if self.crc[("to_host", cls)] > 0:
+            self.crc[("to_host", cls)] -= 1
+            return
+        self.write(time, "host_recv", cls, data)
+        if kind in (pkg.MSG_REQUEST, pkg.MSG_PUNT):
+            key = pkg.parse_entry_block(payload)[0]
+            if self.lose.get(key, 0) > 0:
+                self.lose[key] -= 1
+                self.punts[(header["entry"], header["gen"])] = {"returned": False}
+                return
+            delay = self.plan.replies.get(key, (self.plan.host_reply_ns, 0))[0] * NS
+            if kind == pkg.MSG_PUNT:
+                self.punts[(header["entry"], header["gen"])] = {"returned": False}
+                if header["ingress"] == pkg.INGRESS_HOST:
+                    frame = payload[48:]
+                    self.at(time + self.plan.host_punt_ns * NS, self.host_return, frame, header, self.link_epoch)
+            self.at(time + delay, self.host_reply, key, header, self.link_epoch)
+        elif kind == pkg.MSG_PUNT_QUERY:
+            self.at(time + self.plan.host_query_ns * NS, self.host_answer, header, self.link_epoch)
+        elif kind == pkg.MSG_UPDATE_ACK:
+            self.unacked.pop(header["seq"], None)
+
+    def host_return(self, time, frame, header, epoch):
+        if epoch != self.link_epoch:
+            return
+        port, data = 0, b""
+        for index, (sent, return_port, return_frame) in enumerate(self.pending_tenants):
+            if sent == frame:
+                port, data = return_port or 0, return_frame
+                del self.pending_tenants[index]
+                break
+        self.punts[(header["entry"], header["gen"])]["returned"] = True
+        self.host_send(time, pkg.message(pkg.MSG_DIRECT, data, port=port, returned=1, entry=header["entry"],
+                                         gen=header["gen"]))
+
+    def host_reply(self, time, key, header, epoch):
+        if epoch != self.link_epoch:
+            return
+        channel, bucket = hashing.locate(key)
+        flags = {"absent": 0, "write_slot": 0, "fill_line": 0, "slot": 0}
+        payload = pkg.entry_block(key)
+        if key in self.host_table:
+            value, meta = self.host_table[key]
+            payload = pkg.entry_block(key, value, meta)
+        else:
+            flags["absent"] = 1
+        if header["overload"]:
+            flags["fill_line"] = 1
+            image = self.mirror.images(channel, bucket)[0]
+            payload += pkg.bucket_image(image)
+        elif key in self.host_table and self.host_slots.get(key) is not None:
+            flags["write_slot"], flags["slot"] = 1, self.host_slots[key]
+        self.host_send(time, pkg.message(pkg.MSG_REPLY, payload, entry=header["entry"], gen=header["gen"],
+                                         flags=pkg.pack(pkg.REPLY_FLAGS_T, **flags)))
+
+    def host_answer(self, time, header, epoch):
+        if epoch != self.link_epoch:
+            return
+        returned = self.punts.get((header["entry"], header["gen"]), {}).get("returned", False)
+        self.host_send(time, pkg.message(pkg.MSG_PUNT_ANSWER, entry=header["entry"], gen=header["gen"],
+                                         returned=int(returned)))
+
+    # =====================================================================
+    # Link and resets
+    # =====================================================================
+
+    def link_down(self, down, up):
+        if not self.link_up:
+            return
+        self.at(down, self.set_link, False)
+        self.at(up, self.set_link, True)
+
+    def set_link(self, time, up):
+        if up == self.link_up:
+            return
+        self.link_up = up
+        self.link_epoch += 1
+        self.write(time, "link", "up" if up else "down")
+        if up:
+            for data in list(self.unacked.values()):
+                self.host_send(time + 1 * US, data)
+
+    def reset(self, time, domain, duration):
+        self.write(time, "reset", domain, "assert")
+        self.write(time + duration, "reset", domain, "release")
+        if domain == "core":
+            self.in_reset = True
+            self.at(time, self.core_reset)
+            self.at(time + duration, self.core_release)
+            self.link_down(time + CYCLE, time + duration + 50 * US)
+        elif domain.startswith("rxc"):
+            self.rx_resets[int(domain[3:])].append((time, time + duration))
+        elif domain in ("link_rx", "link_tx"):
+            self.link_down(time + 1 * US, time + duration + 50 * US)
+
+    def core_reset(self, time):
+        self.entries.clear()
+        self.free_index = list(range(pkg.ENTRIES))
+        self.generation = [0] * pkg.ENTRIES
+        self.hold_words = self.hold_desc = 0
+        self.lines = [{}, {}]
+        self.reads = [[], []]
+        self.tags = [0] * 5
+        self.core_epoch = getattr(self, "core_epoch", 0) + 1
+
+    def core_release(self, time):
+        self.in_reset = False
+
+    # =====================================================================
+    # Core inputs
+    # =====================================================================
+
+    def core_receive(self, time, data, epoch):
+        if epoch != self.link_epoch or self.in_reset:
+            return
+        kind, header, payload = pkg.parse_message(data)
+        self.write(time, "msg_in", pkg.msg_class(kind), data)
+        if kind == pkg.MSG_TENANT:
+            self.tunnel(time, 0, payload, header["vni"], payload, None)
+        elif kind == pkg.MSG_DIRECT:
+            self.direct(time, header, payload)
+        elif kind == pkg.MSG_UPDATE:
+            key, value, meta = pkg.parse_entry_block(payload)
+            self.channel_request(time, {"op": header["op"], "key": key, "value": value, "meta": meta,
+                                        "seq": header["seq"]})
+        elif kind == pkg.MSG_REPLY:
+            key, value, meta = pkg.parse_entry_block(payload)
+            flags = pkg.unpack(pkg.REPLY_FLAGS_T, header["flags"])
+            self.channel_request(time, {"op": pkg.OP_REFILL, "key": key, "value": value, "meta": meta,
+                                        "entry": header["entry"], "gen": header["gen"], "flags": flags,
+                                        "image": payload[48:]})
+        elif kind == pkg.MSG_PUNT_ANSWER:
+            entry = self.entry_by_index(header["entry"], header["gen"])
+            if entry is not None and entry["expired"]:
+                self.free(time + CYCLE, entry)
+
+    def port_frame(self, time, port, data, start):
+        if len(data) < pkg.MIN_FRAME_BYTES or len(data) > pkg.OUTER_MAX_BYTES or self.in_reset:
+            return
+        for begin, end in self.rx_resets[port]:
+            if begin <= time and start <= end:
+                return
+        ingress = port + 1
+        try:
+            outer = frames.decapsulate(data, self.plan.port_macs.get(port), self.plan.underlay_ipv4,
+                                       self.plan.underlay_ipv6, self.plan.vxlan_port)
+        except frames.NotVxlan:
+            self.to_host(time, pkg.message(pkg.MSG_EXCEPTION, data, ingress=ingress, reason=pkg.EXC_NOT_VXLAN))
+            return
+        except frames.Malformed as error:
+            self.to_host(time, pkg.message(pkg.MSG_EXCEPTION, data, ingress=ingress, reason=pkg.EXC_MALFORMED,
+                                           vni=getattr(error, "vni", 0)))
+            return
+        self.tunnel(time, ingress, data, outer.vni, outer.inner, outer)
+
+    def tunnel(self, time, ingress, data, vni, inner, outer):
+        if ingress == 0:
+            if len(data) > pkg.INNER_MAX_BYTES:
+                self.to_host(time, pkg.message(pkg.MSG_EXCEPTION, data, ingress=0, reason=pkg.EXC_TOO_LONG, vni=vni))
+                return
+            try:
+                parsed = frames.parse_inner(data)
+            except frames.Malformed:
+                self.to_host(time, pkg.message(pkg.MSG_EXCEPTION, data, ingress=0, reason=pkg.EXC_MALFORMED, vni=vni))
+                return
+            source_value = 0
+        else:
+            parsed, source_value = outer.parsed, outer.source_value
+        key = frames.key_of(vni, parsed, outbound=ingress == 0)
+        tag = self.tags[ingress]
+        self.tags[ingress] = (tag + 1) & 0xFF
+        frame = {"ingress": ingress, "data": data, "vni": vni, "inner": inner, "parsed": parsed,
+                 "source": source_value, "key": key, "tag": tag}
+        self.channel_request(time + 200 * NS, {"op": pkg.OP_LOOKUP, "key": key, "frame": frame})
+
+    def direct(self, time, header, payload):
+        if payload:
+            self.to_port(time, header["port"], payload)
+        if header["returned"]:
+            self.write(time + 2 * CYCLE, "token", header["entry"], header["gen"])
+            entry = self.entry_by_index(header["entry"], header["gen"])
+            if entry is not None and entry["token_needed"]:
+                entry["token_done"] = True
+                self.try_release(time + 2 * CYCLE, entry)
+
+    # =====================================================================
+    # Channels
+    # =====================================================================
+
+    def channel_request(self, time, request):
+        channel, bucket = hashing.locate(request["key"])
+        request["bucket"] = bucket
+        cached = self.lines[channel].get(bucket & 0xFF) == bucket
+        self.reads[channel] = [done for done in self.reads[channel] if done > time]
+        start = max(time, self.channel_free[channel])
+        self.channel_free[channel] = start + CYCLE
+        result_time = start + CACHE_LATENCY
+        request["overload"] = False
+        if request["op"] == pkg.OP_LOOKUP and not cached and len(self.reads[channel]) >= pkg.SDRAM_READ_QUEUE:
+            request["overload"] = True
+        elif not cached and request["op"] != pkg.OP_REFILL:
+            sdram_start = max(start, self.reads[channel][-1] if self.reads[channel] else 0)
+            done = sdram_start + SDRAM_READ + SDRAM_LATENCY
+            self.reads[channel].append(done)
+            result_time = done
+        complete = max(result_time, self.channel_last[channel] + CYCLE)
+        self.channel_last[channel] = complete
+        self.at(complete, self.complete, channel, request, getattr(self, "core_epoch", 0))
+
+    def complete(self, time, channel, request, epoch):
+        if epoch != getattr(self, "core_epoch", 0):
+            return
+        key, bucket, op = request["key"], request["bucket"], request["op"]
+        image = self.table.images(channel, bucket)[0]
+        cpl = {"op": op, "key": key, "update_seq": request.get("seq", 0)}
+        if op == pkg.OP_LOOKUP:
+            frame = request["frame"]
+            cpl.update(ingress=frame["ingress"], frame_tag=frame["tag"])
+            if request["overload"]:
+                result, value, nexthop = pkg.RES_OVERLOAD, 0, 0
+            else:
+                line = self.lines[channel].get(bucket & 0xFF)
+                if isinstance(line, tuple) and line[0] == bucket:
+                    image = line[1]
+                result, value, nexthop = tables.lookup(image, key)
+                if self.lines[channel].get(bucket & 0xFF) != bucket and not (
+                        isinstance(line, tuple) and line[0] == bucket):
+                    self.lines[channel][bucket & 0xFF] = bucket
+            cpl.update(result=result, value=value, nexthop=nexthop)
+            self.write(time, "cpl", channel, cpl)
+            self.decide(time, frame, result, value, nexthop)
+        elif op == pkg.OP_REFILL:
+            flags = request["flags"]
+            cpl.update(result=pkg.RES_DONE, entry=request["entry"], gen=request["gen"],
+                       reply=pkg.pack(pkg.REPLY_FLAGS_T, **flags))
+            self.write(time, "cpl", channel, cpl)
+            if flags["absent"]:
+                pass
+            elif flags["fill_line"]:
+                self.lines[channel][bucket & 0xFF] = (bucket, pkg.parse_bucket_image(request["image"]))
+            elif flags["write_slot"]:
+                meta = tables.insert_meta(request["meta"])
+                self.table.set_images(channel, bucket, [tables.write_slot(image, flags["slot"], key,
+                                                                          request["value"], meta)])
+                self.lines[channel][bucket & 0xFF] = bucket
+            entry = self.entries.get(key)
+            if entry is not None and entry["index"] == request["entry"] and entry["gen"] == request["gen"] \
+                    and not entry["resolved"]:
+                entry["resolved"] = True
+                absent = flags["absent"] or pkg.meta_prefix(request["meta"])
+                entry["target"] = None if absent else (request["value"], pkg.meta_nexthop(request["meta"]))
+                self.try_release(time, entry)
+        else:
+            result, new_image = tables.apply_update(image, op, key, request["value"], request["meta"])
+            self.table.set_images(channel, bucket, [new_image])
+            if op in (pkg.OP_INSERT, pkg.OP_DELETE):
+                self.lines[channel][bucket & 0xFF] = bucket
+            cpl.update(result=result)
+            self.write(time, "cpl", channel, cpl)
+            entry = self.entries.get(key)
+            if entry is not None and result == pkg.RES_DONE:
+                if op == pkg.OP_INSERT:
+                    entry["target"] = None if pkg.meta_prefix(request["meta"]) else (
+                        request["value"], pkg.meta_nexthop(request["meta"]))
+                elif op == pkg.OP_DELETE:
+                    entry["target"] = None
+            ack_time = time + (SDRAM_READ if result == pkg.RES_DONE else 0) + CYCLE
+            ack_time = max(ack_time, self.ack_last[channel] + CYCLE)
+            self.ack_last[channel] = ack_time
+            self.to_host(ack_time, pkg.message(pkg.MSG_UPDATE_ACK, seq=request["seq"], result=result))
+
+    # =====================================================================
+    # Miss tracker
+    # =====================================================================
+
+    def hold_room(self, frame):
+        outbound = frame["ingress"] == 0
+        return self.hold_desc < pkg.HOLD_DESC and pkg.HOLD_WORDS - self.hold_words >= MAX_WORDS[outbound]
+
+    def hold(self, frame, entry):
+        self.hold_desc += 1
+        self.hold_words += MAX_WORDS[frame["ingress"] == 0]
+        entry["holds"].append(frame)
+
+    def decision(self, time, frame, action, reason=0, value=0, nexthop=0, entry=0, gen=0):
+        self.write(time, "dec", {"ingress": frame["ingress"], "frame_tag": frame["tag"], "action": action,
+                                 "reason": reason, "key": frame["key"], "value": value, "nexthop": nexthop,
+                                 "entry": entry, "gen": gen})
+
+    def decide(self, time, frame, result, value, nexthop):
+        key = frame["key"]
+        entry = self.entries.get(key)
+        time += 2 * CYCLE
+        if entry is not None:
+            if entry["expired"]:
+                self.decision(time, frame, pkg.ACT_DROP, pkg.DROP_EXPIRED)
+            elif self.hold_room(frame):
+                self.decision(time, frame, pkg.ACT_HOLD, entry=entry["index"], gen=entry["gen"])
+                self.hold(frame, entry)
+                if entry["releasing"]:
+                    self.release_next(time, entry)
+            else:
+                self.decision(time, frame, pkg.ACT_DROP, pkg.DROP_LIST_FULL)
+        elif result == pkg.RES_HIT:
+            self.decision(time, frame, pkg.ACT_FORWARD, value=value, nexthop=nexthop)
+            self.forward(time, frame, value, nexthop)
+        elif result == pkg.RES_PREFIX:
+            self.decision(time, frame, pkg.ACT_PREFIX)
+            self.route(time, frame)
+        elif not self.link_up:
+            self.decision(time, frame, pkg.ACT_DROP, pkg.DROP_LINK_DOWN)
+        elif not self.free_index:
+            self.decision(time, frame, pkg.ACT_DROP, pkg.DROP_NO_ENTRY)
+        else:
+            index = self.free_index.pop(0)
+            self.generation[index] = (self.generation[index] + 1) & 0xFF
+            gen = self.generation[index]
+            entry = {"key": key, "index": index, "gen": gen, "holds": [], "resolved": False, "releasing": False,
+                     "expired": False, "token_needed": False, "token_done": False, "target": None,
+                     "punt": False, "allocated": time, "live": True}
+            self.entries[key] = entry
+            self.at(time + self.plan.hold_bound_ns * NS, self.bound, entry)
+            block = pkg.entry_block(key)
+            if result == pkg.RES_HOST and self.hold_room(frame):
+                self.decision(time, frame, pkg.ACT_HOLD, entry=index, gen=gen)
+                self.hold(frame, entry)
+                self.to_host(time, pkg.message(pkg.MSG_REQUEST, block, ingress=frame["ingress"], entry=index,
+                                               gen=gen))
+            else:
+                overload = int(result == pkg.RES_OVERLOAD)
+                self.decision(time, frame, pkg.ACT_PUNT, entry=index, gen=gen)
+                entry["punt"] = True
+                entry["punt_ingress"] = frame["ingress"]
+                entry["token_needed"] = frame["ingress"] == 0
+                self.to_host(time, pkg.message(pkg.MSG_PUNT, block + frame["data"], ingress=frame["ingress"],
+                                               entry=index, gen=gen, overload=overload))
+
+    def entry_by_index(self, index, gen):
+        for entry in self.entries.values():
+            if entry["index"] == index and entry["gen"] == gen:
+                return entry
+        return None
+
+    def try_release(self, time, entry):
+        if entry["resolved"] and (not entry["token_needed"] or entry["token_done"]) and not entry["releasing"]:
+            entry["releasing"] = True
+            if entry["expired"]:
+                self.free(time + CYCLE, entry)
+                return
+            self.release_next(time + CYCLE, entry)
+
+    def release_next(self, time, entry):
+        if entry.get("walking"):
+            return
+        entry["walking"] = True
+        self.at(time, self.release_step, entry)
+
+    def release_step(self, time, entry):
+        if not entry["live"]:
+            return
+        if not entry["holds"]:
+            entry["walking"] = False
+            self.free(time + CYCLE, entry)
+            return
+        frame = entry["holds"].pop(0)
+        self.hold_desc -= 1
+        self.hold_words -= MAX_WORDS[frame["ingress"] == 0]
+        if entry["target"] is None:
+            target = self.prefixes.match(frame["vni"], frame["parsed"].ipv6, pkg.key_addr(frame["key"]))
+            action = pkg.ACT_NOROUTE if target is None else pkg.ACT_FORWARD
+        else:
+            target, action = entry["target"], pkg.ACT_FORWARD
+        value, nexthop = target if target else (0, 0)
+        self.write(time, "rel", {"ingress": frame["ingress"], "frame_tag": frame["tag"], "action": action,
+                                 "key": frame["key"], "value": value, "nexthop": nexthop})
+        if action == pkg.ACT_NOROUTE:
+            self.exception(time, frame, pkg.EXC_NO_ROUTE)
+        else:
+            self.forward(time, frame, value, nexthop)
+        self.at(time + 8 * CYCLE, self.release_step, entry)
+
+    def free(self, time, entry):
+        if not entry["live"] or entry.get("freeing"):
+            return
+        entry["freeing"] = True
+        self.at(time, self.do_free, entry)
+
+    def do_free(self, time, entry):
+        if not entry["live"] or self.entries.get(entry["key"]) is not entry:
+            return
+        if entry["holds"]:
+            entry["freeing"] = False
+            self.release_next(time, entry)
+            return
+        entry["live"] = False
+        del self.entries[entry["key"]]
+        self.free_index.append(entry["index"])
+        self.write(time, "free", entry["index"], entry["gen"])
+
+    def bound(self, time, entry):
+        if not entry["live"] or entry["releasing"] or self.entries.get(entry["key"]) is not entry:
+            return
+        discarded = len(entry["holds"])
+        for frame in entry["holds"]:
+            self.hold_desc -= 1
+            self.hold_words -= MAX_WORDS[frame["ingress"] == 0]
+        entry["holds"] = []
+        self.write(time, "expire", entry["index"], entry["gen"], discarded)
+        if not entry["punt"]:
+            self.free(time + CYCLE, entry)
+            return
+        entry["expired"] = True
+        self.query(time + CYCLE, entry)
+
+    def query(self, time, entry):
+        if not entry["live"] or self.entries.get(entry["key"]) is not entry:
+            return
+        self.to_host(time, pkg.message(pkg.MSG_PUNT_QUERY, pkg.entry_block(entry["key"]),
+                                       ingress=entry["punt_ingress"], entry=entry["index"], gen=entry["gen"]))
+        self.at(time + self.plan.hold_bound_ns * NS, self.query, entry)
+
+    # =====================================================================
+    # Outputs
+    # =====================================================================
+
+    def forward(self, time, frame, value, nexthop):
+        if frame["ingress"] == 0:
+            port, mac = self.plan.nexthops.get(nexthop, (0, 0))
+            data = frames.encapsulate(frame["inner"], frame["vni"], value, mac, self.plan.port_macs.get(port, 0),
+                                      self.plan.underlay_ipv4, self.plan.underlay_ipv6, self.plan.vxlan_port,
+                                      frame["parsed"].flow_hash())
+            self.to_port(time, port, data)
+        elif frame["source"] == value:
+            self.to_host(time, pkg.message(pkg.MSG_INBOUND, frame["inner"], port=frame["ingress"] - 1,
+                                           vni=frame["vni"]))
+        else:
+            self.exception(time, frame, pkg.EXC_SOURCE_CHECK)
+
+    def route(self, time, frame):
+        target = self.prefixes.match(frame["vni"], frame["parsed"].ipv6, pkg.key_addr(frame["key"]))
+        if target is None:
+            self.exception(time, frame, pkg.EXC_NO_ROUTE)
+        else:
+            self.forward(time, frame, *target)
+
+    def exception(self, time, frame, reason):
+        self.to_host(time, pkg.message(pkg.MSG_EXCEPTION, frame["data"], ingress=frame["ingress"], reason=reason,
+                                       vni=frame["vni"]))
+
+    def to_port(self, time, port, data):
+        data = frames.pad(data)
+        start = max(time + 300 * NS, self.port_busy[port])
+        self.port_busy[port] = start + (len(data) + 24) * 8 * NS
+        self.write(start, "port_out", port, data, None)
+
+    def to_host(self, time, data):
+        if not self.link_up:
+            return
+        time += 100 * NS
+        self.write(time, "msg_out", pkg.msg_class(data[0]), data)
+        self.at(time + LINK_LATENCY, self.host_receive, data, self.link_epoch)
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="vnet.play")
+    parser.add_argument("scenario")
+    parser.add_argument("record")
+    args = parser.parse_args(argv)
+    plan = scenario.read(args.scenario)
+    text = Play(plan).run()
+    with open(args.record, "w") as handle:
+        handle.write(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
