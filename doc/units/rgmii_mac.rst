@@ -1,0 +1,335 @@
+=========
+rgmii_mac
+=========
+
+1. Design
+=========
+
+rgmii_mac is one Gigabit Ethernet port. Four instances serve ports 0 to 3.
+Each has three clock domains: receive runs on the port's own receive clock
+(rgmii_rxc[n]), transmit runs on clk_tx125, and the frame-bus side runs on
+clk_core. Only 1000 Mb/s operation is supported, so every RGMII clock cycle
+carries one byte, its low nibble on the rising edge and its high nibble on
+the falling edge.
+
+Receive captures RXD[3:0] and RX_CTL with IDDRX1F, finds the preamble and
+SFD, checks the FCS, strips it, checks the length, and writes the frame in
+32-bit words into a clock-crossing FIFO (rtl/common/cdc_fifo.sv) that makes
+a frame visible to clk_core only at its last word. A one-bit status FIFO
+beside it carries the verdict of each frame. The clk_core side reads the
+verdict first, then either gathers the frame into 128-bit frame-bus words
+or reads it and discards it. The tunnels therefore see only good frames
+(specification 7.3).
+
+Transmit narrows 128-bit frame-bus words to 32-bit words in clk_core and
+writes them into a second clock-crossing FIFO that also commits at the last
+word. The transmitter in clk_tx125 starts a frame only when the FIFO shows
+a word, and by then the whole frame is in the FIFO, so it cannot underrun.
+It sends seven preamble bytes and the SFD, the frame, zero padding up to 60
+bytes, the FCS and a gap of 12 idle bytes. TXD[3:0], TX_CTL and TXC leave
+through ODDRX1F.
+
+The output of each data FIFO passes a two-entry register slice before any
+decision is taken on it, because the block RAM's clock-to-output delay
+leaves too little of the cycle otherwise. Event pulses from the two line
+domains reach clk_core as gray-coded counts (section 8), so bursts of events
+are never lost.
+
+2. Ports
+========
+
+The ports are listed below. The RGMII signals are the fabric side of the
+pad buffers, which vnet_top places, and each must connect to its pad with
+nothing in between so that the DDR cells are placed in the I/O logic.
+
+=============  ====  ========  ===========  =================================================
+Port           Dir   Width     Clock        Description
+=============  ====  ========  ===========  =================================================
+clk_core       in    1         -            Core clock, 90 MHz
+rst_core       in    1         clk_core     Synchronized reset of clk_core
+rgmii_rxc      in    1         -            Receive clock of the port, 125 MHz, from its PCLK pin
+rst_rxc        in    1         rgmii_rxc    Synchronized reset of the port's receive domain
+clk_tx125      in    1         -            Transmit clock, 125 MHz
+rst_tx125      in    1         clk_tx125    Synchronized reset of clk_tx125
+rgmii_rxd      in    4         rgmii_rxc    RXD[3:0] from the pad
+rgmii_rx_ctl   in    1         rgmii_rxc    RX_CTL from the pad
+rgmii_txd      out   4         clk_tx125    TXD[3:0] to the pad
+rgmii_tx_ctl   out   1         clk_tx125    TX_CTL to the pad
+rgmii_txc      out   1         clk_tx125    TXC to the pad, edge-aligned with the data
+rx_word        out   fword_t   clk_core     Received frames to tunnel_in
+rx_valid       out   1         clk_core     rx_word valid
+rx_ready       in    1         clk_core     tunnel_in takes rx_word
+tx_word        in    fword_t   clk_core     Frames to send, from egress_queues
+tx_valid       in    1         clk_core     tx_word valid
+tx_ready       out   1         clk_core     The MAC takes tx_word
+events         out   9         clk_core     One-cycle event pulses (section 5)
+=============  ====  ========  ===========  =================================================
+
+3. Receive
+==========
+
+3.1 Framing
+-----------
+
+A frame starts when RX_DV is asserted with 0x55 or 0xD5 on the line. Any
+number of 0x55 bytes may precede the SFD (0xD5). Any other byte before the
+SFD discards the event until RX_DV falls. The frame runs from the byte after
+the SFD to the fall of RX_DV. RX_DV is the value on the rising edge of RX_CTL,
+and RX_ER is the exclusive OR of its two edges.
+
+The bytes after the SFD pass a four-byte delay line, so the four bytes left
+in it when RX_DV falls are the FCS and are never written. The CRC-32 is run
+over every byte after the SFD, and the frame is good when the register holds
+the residue 0xDEBB20E3 at the end. The checks applied, in order of priority,
+are listed below. Each frame gives exactly one event.
+
+========  =====================================================  ==============
+Priority  Condition                                              Event bit
+========  =====================================================  ==============
+1         Not admitted to the FIFO, or cut by a full FIFO        RX_OVERFLOW
+2         Under 60 bytes or over 1,592 bytes without the FCS     RX_LENGTH
+3         RX_ER asserted while RX_DV was high                    RX_CODE
+4         FCS residue wrong                                      RX_FCS
+5         None of the above                                      RX_FRAME
+========  =====================================================  ==============
+
+Only a frame that ends with RX_FRAME reaches rx_word. An over-length frame
+stops writing at 1,592 bytes.
+
+3.2 FIFO admission
+------------------
+
+A frame is admitted at its first write to the data FIFO, when the status
+FIFO and the data FIFO both have room and no terminator is pending. A frame
+that is refused is not written at all. A frame whose later write finds the
+data FIFO full is cut, and its words already in the FIFO must still be
+closed so that the reader stays in step. The receiver then writes one last
+word with a bad verdict as soon as there is room, and refuses new frames
+until it has done so. The data FIFO holds more than two maximum frames, so
+the words of one cut frame can never fill it.
+
+Admission at the first write, rather than at the SFD, gives the FIFO about
+18 cycles to leave reset when a frame starts in the first cycle after an
+rgmii_rxc reset, against the 7 or so cycles that the FIFO needs.
+
+3.3 clk_core side
+-----------------
+
+The reader takes one verdict, then the frame's 32-bit words up to the one
+marked last. A good frame is gathered four words to a 128-bit word, first
+byte in data[127:120], with ``empty`` set on the last word. A bad frame is
+read and dropped at one word a cycle. ``error`` is never set except by the
+reset case of section 7.
+
+4. Transmit
+===========
+
+The clk_core side takes one 128-bit word and writes it as one to four 32-bit
+words, one a cycle. ``error`` on the last word is carried to the last 32-bit
+word. A frame that reaches 1,592 bytes and goes on is ended there with an
+error mark, and its remaining words are taken and dropped, so a frame never
+exceeds the FIFO.
+
+The transmitter sends each frame as below. After the twelfth gap byte the
+next frame starts at once if the FIFO shows a word.
+
+======================  =======================================================
+Field                   Bytes
+======================  =======================================================
+Preamble                7 of 0x55
+SFD                     0xD5
+Frame                   As given, 1 to 1,592 bytes
+Padding                 Zero bytes up to 60 bytes of frame
+FCS                     Complement of the CRC-32, least significant byte first
+Gap                     12 idle bytes (TX_EN low)
+======================  =======================================================
+
+A frame marked ``error`` is sent with the CRC not complemented, which is
+never a valid FCS, so the link partner drops it (TX_STOMP). A frame whose
+FIFO is cleared by a clk_core reset while it is being sent is ended the
+same way at the next byte.
+
+TXC is the output of an ODDRX1F with D0 = 1 and D1 = 0, so it leaves with
+the same delay as the data and edge-aligned with it. The design relies on
+the PHY running in RGMII-ID mode and adding the 2 ns clock delay at its
+TXC input, and no delay is added in the FPGA.
+
+5. Event bits
+=============
+
+The event bits, one-cycle pulses in clk_core, are listed below.
+
+====  =============  ==========  ===============================================================
+Bit   Name           Source      Counted when
+====  =============  ==========  ===============================================================
+0     RX_FRAME       rgmii_rxc   A good frame is committed to the receive FIFO
+1     RX_FCS         rgmii_rxc   A frame is dropped for its FCS
+2     RX_LENGTH      rgmii_rxc   A frame is dropped for its length
+3     RX_CODE        rgmii_rxc   A frame is dropped for RX_ER
+4     RX_OVERFLOW    rgmii_rxc   A frame is dropped because the receive FIFO was full
+5     RX_ABORT       clk_core    A good frame is cut by an rgmii_rxc reset while clk_core reads it
+6     TX_FRAME       clk_tx125   A frame is sent with a good FCS
+7     TX_STOMP       clk_tx125   A frame is sent with an inverted FCS
+8     TX_ABORT       clk_core    A frame is cut by a clk_tx125 reset while clk_core writes it
+====  =============  ==========  ===============================================================
+
+6. Buffers
+==========
+
+The unit's share of the requirements' 12 DP16KD for four MACs is three
+blocks per port. The FIFOs are sized as follows.
+
+================  =================  ==========  ========================================================
+FIFO              Words              DP16KD      Derivation
+================  =================  ==========  ========================================================
+Receive data      1,024 x 35 bits    2           4,096 bytes, over two maximum frames (2 x 1,592 bytes)
+Receive status    16 x 1 bit         0 (LUT)     One verdict per frame in the data FIFO
+Transmit data     512 x 36 bits      1           2,048 bytes, one maximum frame plus 456 bytes
+================  =================  ==========  ========================================================
+
+Receive. The clk_core side reads 32 bits at 90 MHz (360 MB/s) against 125
+MB/s on the line, so the FIFO fills only while tunnel_in holds rx_ready low.
+It then absorbs 4,096 bytes, 32.8 us of line rate, before frames are counted
+as RX_OVERFLOW. A frame is also refused while the status FIFO holds 16
+verdicts, which can happen before the data FIFO is full only when more than
+16 frames under 256 bytes are waiting.
+
+Transmit. A frame can be committed only when all of it fits, so the FIFO
+must hold a maximum frame. The clk_core side writes 4 bytes a cycle at 90
+MHz, 2.9 times the line rate, so a 1,592-byte frame is written in 4.4 us
+while the frame before it takes 12.9 us to send. The next frame is therefore
+whole in the FIFO before the current one ends, and frames of 256 bytes and
+up leave back to back at line rate.
+
+7. Resets
+=========
+
+Each domain's reset acts on its own side of the unit, and a reset on either
+side of a FIFO clears the whole FIFO (specification 9.2). The effect of each
+reset alone is given below.
+
+=============  ===========================================================================
+Reset          Effect
+=============  ===========================================================================
+rst_rxc        Receive framing restarts and the receive FIFOs are cleared. The frame on
+               the line is lost, and so are committed frames not yet read. A frame that
+               clk_core was forwarding is ended with a last word marked ``error``
+               (RX_ABORT) as soon as rx_ready allows, and tunnel_in drops it. A frame that starts in the
+               first cycle after the reset ends is received.
+rst_tx125      The transmitter and its FIFO are cleared. The frame on the line is cut by
+               the ODDRX1F reset and not counted. The clk_core side holds tx_ready low
+               during the reset, then takes and drops the rest of the frame it was
+               writing (TX_ABORT). Frames already committed to the FIFO are lost.
+               egress_queues keeps its queued frames.
+rst_core       The clk_core side and both FIFOs are cleared, and the receive framing is
+               reset with them so that the tail of a cleared frame is never committed.
+               A frame being sent is ended with an inverted FCS. tx_ready is low and
+               rx_valid is low during the reset.
+=============  ===========================================================================
+
+8. Clock crossings
+==================
+
+The crossings of one port are listed below. The bound is the largest routed
+delay allowed from the launching register to the first synchronizer
+register.
+
+====  =====================  ======================  ======================================  ========
+No.   From, to               Carries                 Synchronizer                            Bound
+====  =====================  ======================  ======================================  ========
+1     rgmii_rxc, clk_core    Receive data words      cdc_fifo 1,024 deep, commit at last     8.00 ns
+2     rgmii_rxc, clk_core    Frame verdicts          cdc_fifo 16 deep, commit at each word   8.00 ns
+3     rgmii_rxc, clk_core    Five receive events     4-bit gray count per event, sync_bit    8.00 ns
+4     clk_core, clk_tx125    Transmit data words     cdc_fifo 512 deep, commit at last       8.00 ns
+5     clk_tx125, clk_core    Two transmit events     4-bit gray count per event, sync_bit    8.00 ns
+6     rgmii_rxc, clk_tx125,  Domain resets           reset_sync, 3 stages                    none
+      clk_core (each way)
+====  =====================  ======================  ======================================  ========
+
+The largest routed cross-domain delays of the out-of-context runs are 1.55
+ns or less (runs/ports_ooc.md, run M4).
+
+An event is counted in its line domain, and clk_core emits one pulse for
+each step of the synchronized count, at most one a cycle. A line domain
+produces at most one event of a kind every two of its cycles (16 ns), and
+clk_core takes one every 11.1 ns,
+so the count never runs more than a few steps ahead of its 16-step range.
+
+9. RGMII timing budget
+======================
+
+9.1 Receive
+-----------
+
+The PHY must run in RGMII-ID mode, so it delays RXC against the data and
+each edge of RXC falls near the middle of the data eye. The budget for one
+DDR half period (4.0 ns) is given below. Figures marked A are assumed and
+must be checked against the PHY and board finally used. The PHY figures
+are the integrated-delay transmitter figures of "Reduced Gigabit Media
+Independent Interface (RGMII)", version 2.0, timing table.
+
+=======================================================  ===========  ===========
+Item                                                     Setup (ns)   Hold (ns)
+=======================================================  ===========  ===========
+Data valid around the RXC edge at the PHY pins (A)       1.20         1.20
+Board skew between RXC and RXD or RX_CTL (A)             -0.10        -0.10
+Available at the FPGA pins                               1.10         1.10
+IDDRX1F needs, clock on a PCLK pin, data centered (A)    0.60         0.60
+Margin                                                   0.50         0.50
+=======================================================  ===========  ===========
+
+The IDDRX1F figures must be replaced by those of "ECP5 and ECP5-5G Family
+Data Sheet", section on generic DDR input timing, for speed grade 8 with
+the clock on a PCLK pin. The receive clock stays on its PCLK pin and the
+primary clock network, and RXD and RX_CTL go straight from their pads into
+the IDDRX1F, so the figure holds whatever the placement.
+
+9.2 Transmit
+------------
+
+TXD, TX_CTL and TXC leave through ODDRX1F cells of one bank from the same
+clock, so they are edge-aligned at the pins. The PHY's internal delay of
+TXC provides the setup, and the rest of the 4.0 ns half period the hold
+(4.0 less the longest delay of 2.5).
+
+=======================================================  ===========  ===========
+Item                                                     Setup (ns)   Hold (ns)
+=======================================================  ===========  ===========
+PHY internal TXC delay, 1.5 to 2.5 (A)                   1.50         1.50
+Output skew between ODDRX1F pins of one bank (A)         -0.30        -0.30
+Board skew between TXC and TXD or TX_CTL (A)             -0.10        -0.10
+Available at the PHY                                     1.10         1.10
+PHY needs, integrated delay, RGMII version 2.0 (A)       1.00         1.00
+Margin                                                   0.10         0.10
+=======================================================  ===========  ===========
+
+The transmit margin is small and depends on the PHY's delay range, so the
+PHY chosen must state its TXC delay and receive setup and hold.
+
+10. Verification
+================
+
+The unit testbench (tests/unit/rgmii_mac/run.sh, Verilator --binary
+--timing) connects the MAC to a behavioural PHY that loops transmitted
+frames back. The PHY's receive clock sweeps between -100 and +100 ppm of
+125 MHz, and the PHY delays RXC by 2 ns against the data and samples TXD 2
+ns after each TXC edge, as RGMII-ID does. The checks are listed below.
+
+=====================================================================  ==========================================
+Check                                                                  Stimulus
+=====================================================================  ==========================================
+Looped frames equal the sent frames padded to 60 bytes                 31 frames of 1 to 1,592 bytes, stalls on
+                                                                       both clk_core ports
+FCS, runt, over-length and RX_ER frames dropped and counted            12 frames injected at the PHY
+Transmit gap exactly 12 bytes, all frames looped back intact           120 frames of 256 bytes back to back
+No receive loss at line rate with the PHY clock at +100 and -100 ppm   60 frames of 256 bytes at each extreme
+Overflow: delivered frames intact and in order, the rest counted       20 frames of 1,000 bytes, rx_ready low
+Reset of rgmii_rxc mid-frame, next frame in the first cycle after it   Preamble on the line in that cycle
+Reset of rgmii_rxc while clk_core forwards a frame                     Frame ends with ``error``, RX_ABORT
+Reset of clk_tx125 mid-frame                                           Cut frame bad on the wire, others intact
+Error-marked frame                                                     Sent with an inverted FCS, TX_STOMP
+Reset of clk_core in mid-traffic                                       No corrupt frame, traffic resumes
+The checks reject a corrupted frame                                    Expected byte flipped (+break_check)
+=====================================================================  ==========================================
+
+The results and timing figures of the runs are kept in runs/ports_ooc.md.
