@@ -1,0 +1,312 @@
+=========
+reg_block
+=========
+
+1. Design
+=========
+
+reg_block is the engine's register bus. It takes the control-class receive
+stream of the host link, turns UPDATE and REPLY messages into channel
+requests, serves REG_WRITE and REG_READ, and sends UPDATE_ACK, REG_DATA and
+STATUS messages on the control-class transmit stream. It holds the
+configuration registers, the next-hop table, the staging registers of the
+prefix table, the event counters of every unit and the SPI flash master.
+Everything runs in clk_core. The register map is given in
+register_map.rst.
+
+The unit uses 5 DP16KD: 3 for the next-hop table, 1 for the event counters
+and 1 for the flash page buffer.
+
+2. Ports
+========
+
+The ports are listed below. Every stream is valid/ready.
+
+==============  ====  ====================  =====================================================
+Port            Dir   Width                 Description
+==============  ====  ====================  =====================================================
+clk             in    1                     clk_core
+rst             in    1                     Synchronized reset of clk_core
+ctl_rx_data     in    fword_t               Control-class messages from host_link
+ctl_rx_valid    in    1
+ctl_rx_ready    out   1                     Low during reset
+ctl_tx_data     out   fword_t               UPDATE_ACK, REG_DATA and STATUS, one word each
+ctl_tx_valid    out   1
+ctl_tx_ready    in    1
+upd_valid       out   2                     Update or reply for channel A (bit 0) or B (bit 1)
+upd_ready       in    2
+upd_req         out   chan_req_t            Request, shared by both channels
+upd_bucket      out   bucket_t              Bucket image of a fill_line reply
+ack_valid       in    2                     Acknowledgement of channel A or B
+ack_ready       out   2
+ack_seq         in    2 x 16                Sequence number per channel
+ack_result      in    2 x result_t          Result per channel
+nh_rd_en        in    1                     Next-hop read enable (tunnel_out)
+nh_rd_addr      in    10                    Next-hop index
+nh_rd_port      out   2                     Egress port, the cycle after nh_rd_en
+nh_rd_mac       out   48                    Outer destination MAC, the cycle after nh_rd_en
+pfx_wr_valid    out   1                     Prefix table write
+pfx_wr_ready    in    1
+pfx_wr_addr     out   PREFIX_ADDR_W
+pfx_wr_data     out   PREFIX_DATA_W
+port_mac        out   4 x 48                MAC address of ports 0 to 3
+underlay_ipv4   out   32                    Underlay IPv4 source address
+underlay_ipv6   out   128                   Underlay IPv6 source address
+vxlan_port      out   16                    VXLAN UDP port
+hold_bound_us   out   16                    Hold bound in microseconds
+table_loaded    out   2                     Table-loaded bit of channel A and B
+table_reloaded  out   2                     One-cycle pulse per channel when the host writes 1
+link_up         in    1                     Host link state
+sdram_ready     in    2                     Controller initialized, per channel
+sdram_lost      in    2                     Contents lost, per channel (level)
+board_status    in    8                     PLL locks and host presence, synchronized
+reset_request   out   RESET_DOMAINS         Domain reset requests, held 16 cycles
+phy_reset       out   4                     PHY reset, per port
+led_user        out   1                     User LED
+mdc             out   1                     MDIO clock, written by the host
+mdio_out        out   1                     MDIO data out
+mdio_oe         out   1                     MDIO output enable
+mdio_in         in    1                     MDIO pin, synchronized inside
+flash_sck       out   1                     Flash clock, to USRMCLK
+flash_cs_n      out   1
+flash_mosi      out   1
+flash_miso      in    1
+count_events    in    EVENT_COUNT           Event pulses of every unit
+events          out   4                     The unit's own event pulses (section 9)
+==============  ====  ====================  =====================================================
+
+The parameters are listed below.
+
+==============  ===========  ==========================================================
+Parameter       Default      Meaning
+==============  ===========  ==========================================================
+EVENT_COUNT     64           Number of counters, 3 to 512
+PREFIX_ADDR_W   12           Width of the prefix table address, set by prefix_engine
+PREFIX_DATA_W   64           Width of a prefix table word, at most 512
+RESET_DOMAINS   9            Bits of the reset request register
+SHIPPED_OFFSET  0x400000     First byte above the golden region, a multiple of 64 KB
+SPI_DIVIDER     2            Half period of the flash clock in clk_core cycles
+==============  ===========  ==========================================================
+
+3. Control Messages
+===================
+
+3.1 Receive
+-----------
+
+Messages are handled one at a time in arrival order, so updates and replies
+reach the channels in the order the host sent them. The header decides the
+expected payload, as listed below. A message that breaks any rule of its
+row, ends early, runs past its length or carries ``error`` or a nonzero
+``empty`` on its last word is dropped whole and counted (MALFORMED), and so
+is a message of any other type.
+
+=============  ==================================  ============================================
+Message        Rule                                Action
+=============  ==================================  ============================================
+UPDATE         Length 48, op INSERT, DELETE,       Request for the channel of the key
+               SET_OVF or CLEAR_OVF
+REPLY          Length 48, or 208 with fill_line   OP_REFILL request with entry, gen and flags,
+                                                   and the bucket image with fill_line
+REG_WRITE      Length 0, header word only          Register write
+REG_READ       Length 0, header word only          Register read and one REG_DATA
+=============  ==================================  ============================================
+
+For UPDATE and REPLY the entry block (three words) is followed, with
+fill_line, by the bucket image (ten words, slot 0 first). The key's hash is
+taken with ``vnet_pkg::h3`` in one cycle and reduced with
+``vnet_pkg::bucket_of`` in the next, and the request is then offered to the
+channel given by hash bit 0 until that channel takes it. The message after
+it is not taken before. A request carries ingress 0, frame tag 0 and the
+sequence number of an UPDATE (0 for a REPLY). From the last payload word to
+the offer takes 3 cycles.
+
+3.2 Transmit
+------------
+
+Every message sent is one header word with ``last`` set. REG_DATA echoes the
+address and tag of its REG_READ. UPDATE_ACK carries the sequence number
+and result of a channel acknowledgement, and the two channels are served in
+turn. STATUS carries the status word (register 0x0002, bits 15:0) in header
+bits 87:72.
+
+A STATUS is due while the link is up and the status word differs from the
+last one sent. The sent copy is cleared while the link is down, so every
+link-up sends one. The priority is REG_DATA, then STATUS, then UPDATE_ACK.
+An acknowledgement is also held back in the cycle in which a loss of SDRAM
+contents arrives, so the STATUS reporting the loss always leaves before an
+acknowledgement of result HOST. While the link is down, acknowledgements
+keep flowing so that the channels never stall.
+
+3.3 Table Loss
+--------------
+
+The lost input of a channel rises at a clk_sdram reset and stays high until
+the channel, on its table_reloaded pulse, has sent CLEAR_LOST to its
+controller. Its rising edge clears the
+table-loaded bit and sets the channel's contents-lost bit. The host's write
+of table-loaded then takes effect even while the input is still high, and
+clears the contents-lost bit. The lost inputs read 1 for a few cycles after
+a clk_core reset, so they are ignored for 7 cycles after it, and a level
+still high then counts as a loss. A clk_core reset alone therefore leaves
+contents-lost at 0 and table-loaded at 0, and the host sets table-loaded
+again without a reload.
+
+4. Next-Hop Table
+=================
+
+The table holds 1,024 entries of 50 bits (egress port in bits 49:48, MAC in
+47:0) in 3 DP16KD of 1,024 x 18. Port A serves the host's writes and
+read-back through the NH registers, port B the read port of tunnel_out. The
+read data appears in the cycle after ``nh_rd_en`` and holds until the next
+read. It comes straight from the block RAM, whose clock-to-output delay
+(about 4 ns at speed grade 8 in the place-and-route timing model) must be
+allowed for by the reader.
+
+A read of an entry by port B in the same cycle as its write by port A
+returns undefined data. The host must therefore never rewrite an entry that
+a mapping points to. It writes a free index and then updates the mappings.
+The table is not cleared by a reset.
+
+5. Prefix Table Writes
+======================
+
+The host writes the data words (PREFIX_DATA, word *k* holding bits
+32\ *k*\ +31 to 32\ *k*) and the address, then writes 1 to PREFIX_COMMAND.
+Address and data are copied to the write port at that command, so the
+staging registers may be written again at once. A second command waits in
+the control stream until the previous write has been taken.
+
+6. Event Counters
+=================
+
+Every bit of ``count_events`` has a 32-bit counter, kept in one DP16KD of
+512 x 32. Each bit first counts in a pre-counter of ceil(log2(EVENT_COUNT +
+1)) bits. A sweep visits one counter a cycle: it reads the counter, adds
+the pre-count taken at the read and writes the sum two cycles later. A
+counter is visited every EVENT_COUNT cycles, so its pre-counter sees at
+most EVENT_COUNT events between visits and never overflows.
+
+A register read of a counter waits for the sweep's next write of it and
+returns the value written, at most EVENT_COUNT + 2 cycles later. The value
+is then at most one sweep old. Counters wrap at 2^32. A reset or a write of
+1 to COUNTER_CLEAR starts a clearing sweep, which writes each counter with
+the events of its pre-counter alone. The counter order is set where the
+units are joined in vnet_core.
+
+7. Flash Master
+===============
+
+7.1 Layout
+----------
+
+The flash (128 Mbit, assumed) is divided as listed below.
+
+========  ==========  ===========  ===================================================
+Region    Offset      Size         Contents
+========  ==========  ===========  ===================================================
+Golden    0x000000    4 MB         Golden image, with the dual-boot arrangement
+Shipped   0x400000    4 MB         Shipped image
+User      0x800000    8 MB         Host data
+========  ==========  ===========  ===================================================
+
+7.2 Operations
+--------------
+
+The host sets FLASH_ADDR and FLASH_LENGTH, fills the page buffer for a
+program, and writes the operation code to FLASH_COMMAND. The operations and
+the flash commands they send are listed below (a common SPI NOR command set
+is assumed).
+
+=========  ====  ===================================  ============================================
+Operation  Code  Flash commands                       Refused when
+=========  ====  ===================================  ============================================
+Read       1     READ (0x03), address, data           Length 0 or above 256
+Erase      2     WREN (0x06), SECTOR ERASE (0xD8),    Sector base below SHIPPED_OFFSET
+                 then RDSR (0x05) until WIP clears
+Program    3     WREN (0x06), PAGE PROGRAM (0x02),    Start address below SHIPPED_OFFSET, length
+                 data, then RDSR until WIP clears     0 or above 256
+=========  ====  ===================================  ============================================
+
+A command written while the master is busy is refused, and so is any other
+code. A refused command sends nothing to the flash, sets the refused bit of
+FLASH_STATUS and is counted (FLASH_REFUSED). An accepted command clears the
+refused and done bits, and done is set when the operation ends. A program
+that crosses a page boundary wraps within the page, as the flash does. The
+master sends no other command, so the golden region can be read but never
+erased or programmed.
+
+Read data is stored big-endian, byte 4\ *k* of the operation in bits 31:24
+of buffer word *k*, and the last word is left-aligned with its unused low
+bytes zero. The engine owns the buffer while busy, so buffer accesses are
+made only while FLASH_STATUS shows idle.
+
+7.3 Timing
+----------
+
+SCK runs at clk_core / (2 x SPI_DIVIDER), 22.5 MHz by default, in SPI mode
+0. MOSI changes after a falling edge and MISO is sampled in the cycle that
+raises SCK, half a period (22 ns) after the falling edge on which the flash
+drives it. CS_n stays high for 16 cycles (178 ns) between commands. SCK
+leaves on the CCLK pin through USRMCLK, instantiated in vnet_top.
+
+8. Resets
+=========
+
+A clk_core reset returns every register to its reset value (register map),
+drops a message in progress, clears the transmit register and starts a
+clearing sweep of the counters. The next-hop table keeps its contents. A
+flash operation in progress is cut with CS_n raised, so an erase or program
+already sent completes in the flash while the master reads idle. Every
+stream port is not-ready, and upd_valid low, while reset is high. A message
+offered in the first cycle after the reset is taken.
+
+The reset request register holds its bits for 16 cycles (178 ns) after a
+write, so the request outlives a clk_core reset that it causes. The
+reference-clock domain in vnet_top catches it and holds the domain reset.
+
+9. Event Bits
+=============
+
+The unit's own event bits, one-cycle pulses in clk_core, are listed below.
+
+====  ===============  ===========================================================
+Bit   Name             Counted when
+====  ===============  ===========================================================
+0     UPDATE           An UPDATE is taken by its channel
+1     REPLY            A REPLY is taken by its channel
+2     MALFORMED        A control message is dropped (section 3.1)
+3     FLASH_REFUSED    A flash command is refused (section 7.2)
+====  ===============  ===========================================================
+
+10. Verification
+================
+
+The unit testbench (tests/unit/reg_block/run.sh, Verilator --binary
+--timing) drives the control stream with random ready on every output,
+models both channels and the prefix port, and connects a behavioural SPI
+flash that checks write enable, command framing and busy polling. Expected
+channels and buckets come from gen_vectors.py, which computes H3 and the
+range reduction from the model's matrix, apart from the RTL. The checks are
+listed below.
+
+=====================================================================  ==========================================
+Check                                                                  Stimulus
+=====================================================================  ==========================================
+Register write and read-back, defaults, configuration outputs          Every configuration register
+UPDATE to the right channel, bucket, op, seq, key, value and metadata  48 keys, IPv4 and IPv6, all four ops
+REPLY with entry, gen and flags, bucket image slot 0 first             8 replies with and without fill_line
+Malformed messages dropped, the next good one dispatched               Bad length, early last, bad op, TENANT
+UPDATE_ACK per channel in order                                        Six acknowledgements on each channel
+STATUS at link-up, on table-loaded and on a loss, before a HOST ack    Loss and HOST ack in one cycle
+Next-hop read port and read-back                                       16 entries
+Prefix write port with address and data held                           3 writes, ready mostly low
+Reset request held for 16 cycles                                       One request
+Counters equal to the pulses sent, clear                               20 bits, one firing every cycle
+Flash erase, program and read-back of the shipped region               One sector, one page, a 13-byte read
+Golden-region erase and program refused and counted, read allowed      Erase at 0, program and erase below it
+Reset in mid-message, access in the first cycle after it               Half an UPDATE, then REG_READ
+Loss pending across a clk_core reset reported, none without one        Two resets
+=====================================================================  ==========================================
+
+The results and the out-of-context timing are kept in runs/top_ooc.md.
