@@ -1,0 +1,327 @@
+==========================================
+lookup_chan: exact-table lookup channel
+==========================================
+
+1. Design
+=========
+
+Each of the two channels owns one SDRAM and the buckets whose hash has the
+channel's bit. A channel runs one ordered pipeline in clk_core (90 MHz). Table
+updates and host replies enter ahead of lookups, every operation is serialized
+at the arbiter, and completions leave in exactly that order. A lookup that
+enters after an update sees the update's effect, in the cache and in SDRAM.
+
+The channel holds a direct-mapped cache of 256 buckets. A lookup reads its
+cache line, compares the four slots in parallel and ends in HIT, PREFIX or
+HOST. When the line holds another bucket, the channel queues a bucket read and
+completes the lookup when the bucket arrives. At most 16 reads are in flight,
+and a lookup that misses while all 16 are taken ends in OVERLOAD without a
+read. Every update is a read-modify-write of its bucket. It is applied at the
+head of the completion queue, where it rewrites the whole cache line and
+queues one masked SDRAM write.
+
+2. Ports
+========
+
+All ports are in clk_core. The streams are valid/ready, and a transfer takes
+place in a cycle in which both are high. The port list is given below.
+
+=====================  ===  =============  ==============================================
+Port                   Dir  Type           Description
+=====================  ===  =============  ==============================================
+clk                    in   logic          clk_core
+rst                    in   logic          synchronized clk_core reset, active high
+upd_valid              in   logic          update or reply offered
+upd_ready              out  logic          update taken
+upd_req                in   chan_req_t     INSERT, DELETE, SET_OVF, CLEAR_OVF or REFILL
+upd_image              in   bucket_t       bucket image of a fill_line reply, else unused
+lko_valid              in   logic          lookup from tunnel_out offered
+lko_ready              out  logic          lookup taken
+lko_req                in   chan_req_t     OP_LOOKUP with key, bucket, ingress, frame tag
+lki_valid              in   logic          lookup from tunnel_in offered
+lki_ready              out  logic          lookup taken
+lki_req                in   chan_req_t     as lko_req
+cpl_valid              out  logic          completion offered to the miss_tracker
+cpl_ready              in   logic          completion taken
+cpl                    out  chan_cpl_t     completion, in channel order
+ack_valid              out  logic          acknowledgement offered to reg_block
+ack_ready              in   logic          acknowledgement taken
+ack_seq                out  logic [15:0]   update_seq of the acknowledged update
+ack_result             out  result_t       RES_DONE, RES_FULL or RES_NOT_FOUND
+table_reloaded         in   logic          one-cycle pulse, the host has reloaded the table
+table_lost             out  logic          level, SDRAM contents lost and not yet reloaded
+sd_cmd_valid           out  logic          command to sdram_ctrl offered
+sd_cmd_ready           in   logic          command taken
+sd_cmd                 out  sd_cmd_t       READ_BUCKET, WRITE_SLOT, WRITE_FLAGS, CLEAR_LOST
+sd_rd_valid            in   logic          bucket word offered
+sd_rd_ready            out  logic          bucket word taken
+sd_rd_data             in   logic [127:0]  bucket bytes 16k to 16k+15, first byte in 127:120
+sd_rd_last             in   logic          tenth word of a bucket
+sd_wr_done             in   logic          one-cycle pulse per SDRAM write, in write order
+sd_ready               in   logic          SDRAM initialized and its crossing up
+sd_lost                in   logic          SDRAM contents lost since the last CLEAR_LOST
+events                 out  logic [13:0]   one-cycle event pulses, section 5
+=====================  ===  =============  ==============================================
+
+The sd_cmd_t type and its command codes are defined in sdram_pkg
+(rtl/sdram_ctrl/sdram_pkg.sv). The channel's sd_* ports connect one to one to
+the clk_core side of its sdram_ctrl, with sd_rd_data 128 bits wide.
+
+A REFILL is classified by its reply flags in this order of precedence: absent
+writes nothing, fill_line writes upd_image into the cache line, and write_slot
+writes the named slot like an INSERT. A REFILL without any of the three flags
+writes nothing.
+
+3. Operation
+============
+
+3.1 Arbiter and hazard table
+----------------------------
+
+The arbiter takes one operation when the front engine is idle. An update or
+reply is taken first. Otherwise the two lookup streams alternate, and a
+stream whose head is blocked lets the other one pass.
+
+The hazard table has eight entries. An INSERT, DELETE, SET_OVF, CLEAR_OVF, a
+write_slot reply and a fill_line reply each take an entry for their bucket
+when they are accepted. An entry is freed when its operation leaves the
+completion queue, after the cache line has been written and the SDRAM write
+queued. Any later request of a bucket held in the table waits at the arbiter.
+An update also waits while the table is full, and a fill_line reply waits
+while the previous fill_line image is still held.
+
+3.2 Cache
+---------
+
+The cache is one 512 x 720-bit RAM, two rows per line, indexed by bucket[7:0].
+The row layout is given below.
+
+======  =========  ================================================
+Row     Bits       Contents
+======  =========  ================================================
+0       639:0      keys of slots 0 to 3, slot 0 in 639:480
+0       643:640    valid flag of slots 0 to 3
+0       647:644    prefix_flag of slots 0 to 3
+0       658:648    tag, bucket[18:8]
+1       639:128    values of slots 0 to 3, slot 0 in 639:512
+1       127:0      metadata words of slots 0 to 3, slot 0 in 127:96
+======  =========  ================================================
+
+The remaining bits are written as zero. Line valid bits are kept in 256
+flip-flops so that they can all be cleared in one cycle. The RAM has one read
+and one write port, and it serves one row pair at a time, either a read of
+both rows or a write of both rows, so a line is never seen half written.
+Writes take precedence.
+
+3.3 Front engine
+----------------
+
+The front engine serves one operation at a time. A lookup reads row 0 and
+row 1 of its line, compares the tag and the four keys in the next cycle, and
+decides in the cycle after that. The decision rules are given below, first
+match first.
+
+=====================================================  ===========================
+Condition                                              Outcome
+=====================================================  ===========================
+sd_lost or not sd_ready                                HOST
+tag hit, a valid slot matches the key                  HIT, or PREFIX when the
+                                                       first matching slot has
+                                                       prefix_flag
+tag hit, no slot matches                               HOST when slot 0 metadata
+                                                       bit 0 (overflow) is set,
+                                                       else PREFIX
+miss, all 16 read slots taken                          OVERLOAD, no read
+miss                                                   bucket read, decided later
+=====================================================  ===========================
+
+Updates do not read the cache. An INSERT, DELETE, SET_OVF, CLEAR_OVF or
+write_slot reply takes a read slot and queues a bucket read, waiting while no
+slot is free or while sd_ready is low. A fill_line reply and a reply that
+writes nothing go straight into the completion queue.
+
+3.4 Completion queue and back end
+---------------------------------
+
+The completion queue holds 32 entries in distributed RAM. The back end works
+on the queue head only. A resolved entry leaves as it is. For a bucket read
+the back end waits for the ten data words, compares the fetched bucket and
+then:
+
+* a lookup takes its result by the rules of section 3.3 and writes the bucket
+  into its cache line, unless the fill was dropped;
+* an update is applied to the fetched bucket, the new image is written into the
+  cache line, and WRITE_SLOT or WRITE_FLAGS is queued when the result is
+  RES_DONE;
+* a fill_line reply writes its image into the cache line, with no SDRAM access.
+
+The update rules are given below.
+
+===============  ========================================  =============  ==============
+Operation        Slot written                              Result         SDRAM write
+===============  ========================================  =============  ==============
+INSERT           first slot with the key, else first       RES_DONE       WRITE_SLOT
+                 empty slot
+INSERT           none, bucket full                         RES_FULL       none
+DELETE           first slot with the key, cleared          RES_DONE       WRITE_SLOT
+DELETE           none                                      RES_NOT_FOUND  none
+REFILL           slot reply.slot (write_slot)              RES_DONE       WRITE_SLOT
+SET_OVF          slot 0 metadata byte 0 = 8'h01            RES_DONE       WRITE_FLAGS
+CLEAR_OVF        slot 0 metadata byte 0 = 8'h00            RES_DONE       WRITE_FLAGS
+===============  ========================================  =============  ==============
+
+A written slot takes the request's key, value and metadata with the valid flag
+set, and a cleared slot is all zero. Byte 0 of the metadata word belongs to
+the bucket, so INSERT, DELETE and REFILL keep it in the cache, and the
+controller masks it in SDRAM. Only SET_OVF and CLEAR_OVF change it.
+
+Because every SDRAM write is queued from the queue head, writes leave the
+channel in channel order, and sdram_ctrl reports them done in that order.
+
+3.5 Fill drop
+-------------
+
+Each read slot records its bucket. When an update or a fill_line reply is
+accepted, every read slot already holding its bucket is marked, and the fill
+of a marked read is not written into the cache. The lookup that issued the
+read still takes its result from the fetched bucket, since it entered before
+the update. Because fills and updates are applied at the queue head in channel
+order, a stale fill could not survive the later update's line write, so the
+drop removes a redundant write rather than a hazard.
+
+3.6 Completions and acknowledgements
+------------------------------------
+
+A completion carries the request's op, key, ingress, frame_tag, update_seq,
+entry, gen and reply, and the result. Its value and nexthop are those of the
+matching slot for a lookup and those of the request for an update or reply.
+Replies complete as RES_DONE.
+
+INSERT, DELETE, SET_OVF and CLEAR_OVF are acknowledged in channel order. An
+acknowledgement of RES_DONE waits for the sd_wr_done of its write. RES_FULL and
+RES_NOT_FOUND wait only for the acknowledgements ahead of them. A write_slot
+reply waits for its own write-done in the same queue but is not acknowledged.
+The acknowledgement queue has 16 entries, and the back end stalls while it is
+full.
+
+4. Pipeline and stalls
+======================
+
+The cycle counts below are those of the RTL with no stalls.
+
+=====================================  =========  ====================================
+Step                                   Cycles     Stalls
+=====================================  =========  ====================================
+arbiter to front engine                1          hazard, table full, front busy
+cache read pair                        2          back-end write pair
+compare and decide                     2          queue full, command port busy,
+                                                  read slot (updates)
+queue head, resolved entry             3          cpl_ready, acknowledgement queue
+queue head, bucket read                6          data words, cache port, command port
+=====================================  =========  ====================================
+
+A lookup thus occupies the front engine for six cycles, which gives 15 million
+lookups a second per channel at 90 MHz. The back end retires a resolved entry
+every three cycles.
+
+5. Event bits
+=============
+
+The event bits are given below, in order.
+
+===  ===============  ===================================================
+Bit  Name             Pulse
+===  ===============  ===================================================
+0    lookup           a lookup is accepted
+1    hit              a lookup completes as HIT
+2    prefix           a lookup completes as PREFIX
+3    host             a lookup completes as HOST
+4    overload         a lookup completes as OVERLOAD
+5    read             a bucket read is queued
+6    update           an update or reply is accepted
+7    full             an INSERT completes as RES_FULL
+8    not_found        a DELETE completes as RES_NOT_FOUND
+9    fill             a fetched bucket is written into its line for a lookup
+10   fill_drop        a fetched bucket is not written because of an update
+11   hazard_wait      a cycle in which a request waits on the hazard table
+12   sdram_loss       sd_ready falls
+13   read_framing     sd_rd_last does not mark the tenth word
+===  ===============  ===================================================
+
+6. RAM use
+==========
+
+The cache takes 19 DP16KD in 512 x 36 mode. The 20th block of the 720-bit row
+is not needed, because bits 719:659 of row 0 and 719:640 of row 1 are constant
+and are removed by synthesis. The completion queue (32 x 394 bits) is mapped
+to distributed RAM, and the hazard table, read slots and acknowledgement queue
+are flip-flops.
+
+7. Reset and SDRAM loss
+=======================
+
+A clk_core reset clears the cache line valid bits, the hazard table, the read
+slots, the completion and acknowledgement queues and every engine state. No
+port accepts a transfer while rst is high, and a request offered in the first
+cycle after rst falls is taken. SDRAM contents are kept. The sdram_ctrl
+crossing drops the reads and write-done reports of commands taken before the
+reset, so no stale bucket reaches the channel.
+
+A clk_sdram reset is seen as sd_ready falling. Every outstanding read is then
+abandoned, so the lookups waiting for it complete as HOST and an update waiting
+for it completes as RES_DONE without a write. Writes queued but not yet
+reported done count as done. All line valid bits are cleared, and cleared again
+when sd_ready rises. While sd_ready is low, lookups complete as HOST and updates
+wait. After the SDRAM is initialized, sd_lost stays high and every lookup
+completes as HOST until table_reloaded is pulsed. The channel then queues
+CLEAR_LOST behind its writes, and sdram_ctrl clears sd_lost when it reaches
+that command. A table_reloaded pulse that is still pending when sd_ready falls
+is discarded. Acknowledgements given while the table is marked lost confirm
+order only, because the host reloads the whole table.
+
+8. Timing
+=========
+
+The unit has not been shown to meet 120 MHz. Its out-of-context run on seed 1
+did not finish routing, and placement estimated 57.28 MHz. The run, the
+suspected cause and the fixes to try are recorded in runs/lookup_chan_ooc.md.
+
+9. Verification
+===============
+
+tests/unit/lookup_chan/run.sh lints the unit with verilator -Wall and runs the
+testbench with a model of the SDRAM side that serves commands in order with
+random delays, and a reference table applied in acceptance order. Every
+completion and acknowledgement is checked against the reference, and every
+RES_DONE acknowledgement against the number of write-done pulses seen. The
+directed cases are listed below.
+
+==============================================  ==================================
+Case                                            Covers
+==============================================  ==================================
+dr01_update_then_lookup_uncached_and_cached     update and lookup of one bucket
+                                                back to back, uncached and cached
+fill_drop                                       read issued before SET_OVF is not
+                                                filled, line refreshed by the update
+overload_at_sixteen_reads                       16 reads held, the 17th lookup ends
+                                                in OVERLOAD, in channel order
+fill_line_cache_only                            fill_line and absent replies make no
+                                                SDRAM access
+overflow_kept_on_delete_slot0                   overflow survives INSERT and DELETE
+                                                of slot 0
+ack_after_write_done                            acknowledgements wait for write-done,
+                                                NOT_FOUND and FULL keep their order
+full_and_prefix_results                         FULL, PREFIX by flag and by miss,
+                                                write_slot reply
+sdram_loss_host_until_reload                    loss in mid-traffic, HOST until
+                                                table_reloaded
+core_reset_mid_traffic                          clk_core reset in mid-traffic and a
+                                                lookup in the first cycle after it
+scoreboard_rejects_stale_value                  the scoreboard fails on a wrong value
+random_3000_ops_seed_1, _seed_7                 random traffic on six buckets of two
+                                                lines with stalls on every port
+==============================================  ==================================
+
+OVERLOAD is accepted for any lookup in the random cases because it depends on
+timing alone. The SDRAM side is a model of the controller's interface, not the
+controller itself.

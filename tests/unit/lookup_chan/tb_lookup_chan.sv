@@ -1,0 +1,881 @@
+// ---------------------------------------------------------------------------
+// tb_lookup_chan.sv : lookup channel testbench with SDRAM-side model
+// ---------------------------------------------------------------------------
+`timescale 1ns / 1ps
+
+module tb_lookup_chan;
+  import vnet_pkg::*;
+  import sdram_pkg::*;
+
+  // =========================================================================
+  // Clock, reset, DUT
+  // =========================================================================
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #5.555 clk = ~clk;
+
+  logic      upd_valid, upd_ready;
+  chan_req_t upd_req;
+  bucket_t   upd_image;
+  logic      lko_valid, lko_ready;
+  chan_req_t lko_req;
+  logic      lki_valid, lki_ready;
+  chan_req_t lki_req;
+  logic      cpl_valid, cpl_ready;
+  chan_cpl_t cpl;
+  logic      ack_valid, ack_ready;
+  logic [15:0] ack_seq;
+  result_t   ack_result;
+  logic      table_reloaded;
+  logic      table_lost;
+  logic      sd_cmd_valid, sd_cmd_ready;
+  sd_cmd_t   sd_cmd;
+  logic      sd_rd_valid, sd_rd_ready;
+  logic [127:0] sd_rd_data;
+  logic      sd_rd_last;
+  logic      sd_wr_done;
+  logic      sd_ready;
+  logic      sd_lost;
+  logic [13:0] events;
+
+  lookup_chan dut (.*);
+
+  // =========================================================================
+  // Test bookkeeping
+  // =========================================================================
+
+  bit debug = $test$plusargs("debug");
+  int passed = 0;
+  int failed = 0;
+  int errors = 0;
+  string test_name;
+
+  task automatic fail(string msg);
+    errors++;
+    if (errors < 20) $display("  ERROR [%s] %0t: %s", test_name, $time, msg);
+  endtask
+
+  task automatic begin_test(string name);
+    test_name = name;
+    errors    = 0;
+  endtask
+
+  task automatic end_test();
+    if (errors == 0) begin
+      passed++;
+      $display("PASS %s", test_name);
+    end else begin
+      failed++;
+      $display("FAIL %s (%0d errors)", test_name, errors);
+    end
+  endtask
+
+  // event counters
+  int ev_count [14];
+  always @(posedge clk)
+    for (int i = 0; i < 14; i++) if (events[i]) ev_count[i]++;
+
+  localparam int EV_HIT = 1, EV_OVERLOAD = 4, EV_READ = 5, EV_FILL = 9,
+                 EV_FILL_DROP = 10, EV_LOSS = 12, EV_FRAMING = 13;
+
+  // =========================================================================
+  // SDRAM-side model
+  // =========================================================================
+  // Serves commands in order with a random delay, returns each bucket as ten
+  // 128-bit words and reports each write done after its own delay.
+
+  bucket_t   mem [int];
+  sd_cmd_t   cmdq [$];
+  logic [128:0] rdq [$];
+  int        doneq [$];
+  bit        hold_service = 0;
+  bit        hold_done    = 0;
+  int        lat_min = 4, lat_max = 30;
+  int        reads_served  = 0;
+  int        writes_served = 0;
+  int        dones_sent    = 0;
+  int        cmd_stall_pct = 0;
+  int        rd_stall_pct  = 0;
+  bit        model_up = 0;
+  bit        model_lost = 1;
+
+  sd_cmd_t   cur_cmd;
+  bit        cur_busy = 0;
+  int        cur_wait = 0;
+
+  assign sd_ready = model_up;
+  assign sd_lost  = model_lost;
+
+  function automatic bucket_t mem_get(int b);
+    if (mem.exists(b)) return mem[b];
+    return '0;
+  endfunction
+
+  task automatic serve(sd_cmd_t c);
+    bucket_t img;
+    logic [BUCKET_W-1:0] flat;
+    img = mem_get(int'(c.bucket));
+    case (c.kind)
+      SD_READ_BUCKET: begin
+        flat = img;
+        for (int w = 0; w < 10; w++)
+          rdq.push_back({w == 9, flat[BUCKET_W - 1 - 128 * w -: 128]});
+        reads_served++;
+      end
+      SD_WRITE_SLOT: begin
+        slot_t s;
+        s = c.data;
+        s.meta[7:0] = img[c.slot].meta[7:0];
+        img[c.slot] = s;
+        mem[int'(c.bucket)] = img;
+        writes_served++;
+        doneq.push_back($urandom_range(lat_max, 1));
+      end
+      SD_WRITE_FLAGS: begin
+        img[0].meta[7:0] = c.data[7:0];
+        mem[int'(c.bucket)] = img;
+        writes_served++;
+        doneq.push_back($urandom_range(lat_max, 1));
+      end
+      SD_CLEAR_LOST: model_lost = 1'b0;
+      default: ;
+    endcase
+  endtask
+
+  logic rd_valid_r = 0;
+  logic [128:0] rd_word_r;
+  logic cmd_ready_r = 0;
+  logic done_r = 0;
+  assign sd_rd_valid  = rd_valid_r;
+  assign sd_rd_data   = rd_word_r[127:0];
+  assign sd_rd_last   = rd_word_r[128];
+  assign sd_cmd_ready = cmd_ready_r & model_up;
+  assign sd_wr_done   = done_r;
+
+  always @(posedge clk) begin
+    // command intake
+    if (sd_cmd_valid && sd_cmd_ready) begin
+      cmdq.push_back(sd_cmd);
+      if (debug) $display("%0t cmd %0d bucket %0d slot %0d", $time, sd_cmd.kind, sd_cmd.bucket, sd_cmd.slot);
+    end
+    cmd_ready_r <= ($urandom_range(99, 0) >= cmd_stall_pct);
+
+    // service in order
+    if (model_up && !hold_service) begin
+      if (cur_busy) begin
+        if (cur_wait > 0) cur_wait--;
+        else begin
+          serve(cur_cmd);
+          cur_busy = 0;
+        end
+      end else if (cmdq.size() > 0) begin
+        cur_cmd  = cmdq.pop_front();
+        cur_busy = 1;
+        cur_wait = $urandom_range(lat_max, lat_min);
+      end
+    end
+
+    // read data stream
+    if (rd_valid_r && sd_rd_ready) begin
+      void'(rdq.pop_front());
+      rd_valid_r <= 1'b0;
+    end
+    if (!(rd_valid_r && !sd_rd_ready)) begin
+      if (rdq.size() > 0 && $urandom_range(99, 0) >= rd_stall_pct) begin
+        rd_valid_r <= 1'b1;
+        rd_word_r  <= rdq[0];
+      end
+    end
+
+    // write done pulses in order
+    done_r <= 1'b0;
+    if (!hold_done && doneq.size() > 0) begin
+      if (doneq[0] > 0) doneq[0]--;
+      else begin
+        void'(doneq.pop_front());
+        done_r <= 1'b1;
+        dones_sent++;
+      end
+    end
+  end
+
+  // SDRAM reset as seen from clk_core: everything in flight is gone
+  task automatic sdram_loss(int down_cycles);
+    model_up   = 0;
+    model_lost = 1;
+    cmdq.delete();
+    rdq.delete();
+    doneq.delete();
+    cur_busy   = 0;
+    rd_valid_r = 0;
+    mem.delete();
+    repeat (down_cycles) @(posedge clk);
+    model_up = 1;
+  endtask
+
+  // =========================================================================
+  // Request drivers
+  // =========================================================================
+
+  typedef struct {
+    chan_req_t req;
+    bit        image_from_ref;
+  } upd_item_t;
+
+  upd_item_t upd_q [$];
+  chan_req_t lko_q [$];
+  chan_req_t lki_q [$];
+  int        lk_stall_pct = 0;
+  int        cpl_stall_pct = 0;
+  int        ack_stall_pct = 0;
+
+  bucket_t ref_mem [int];
+
+  function automatic bucket_t ref_get(int b);
+    if (ref_mem.exists(b)) return ref_mem[b];
+    return '0;
+  endfunction
+
+  // drivers refresh after the monitor has popped what the DUT took
+  logic lko_gate = 1, lki_gate = 1;
+  initial begin
+    upd_valid = 0;
+    lko_valid = 0;
+    lki_valid = 0;
+  end
+
+  task automatic refresh_drivers();
+    if (!(lko_valid && !lko_ready)) lko_gate = $urandom_range(99, 0) >= lk_stall_pct;
+    if (!(lki_valid && !lki_ready)) lki_gate = $urandom_range(99, 0) >= lk_stall_pct;
+    upd_valid <= upd_q.size() > 0;
+    upd_req   <= upd_q.size() > 0 ? upd_q[0].req : '0;
+    upd_image <= (upd_q.size() > 0 && upd_q[0].image_from_ref) ? ref_get(int'(upd_q[0].req.bucket))
+                                                               : '0;
+    lko_valid <= lko_q.size() > 0 && lko_gate;
+    lko_req   <= lko_q.size() > 0 ? lko_q[0] : '0;
+    lki_valid <= lki_q.size() > 0 && lki_gate;
+    lki_req   <= lki_q.size() > 0 ? lki_q[0] : '0;
+    cpl_ready <= $urandom_range(99, 0) >= cpl_stall_pct;
+    ack_ready <= $urandom_range(99, 0) >= ack_stall_pct;
+  endtask
+
+  // =========================================================================
+  // Reference table and scoreboard
+  // =========================================================================
+  // The table is applied at acceptance, which is the channel order. Each
+  // completion must match, except that a lookup may end in OVERLOAD.
+
+  typedef struct {
+    op_t         op;
+    result_t     result;
+    key_t        key;
+    value_t      value;
+    logic [9:0]  nexthop;
+    logic [15:0] seq;
+    int          writes_before;
+    bit          check_value;
+  } expect_t;
+
+  expect_t exp_cpl [$];
+  expect_t exp_ack [$];
+  int      writes_total = 0;
+  int      overloads_seen = 0;
+  bit      ref_lost = 0;
+  bit      allow_host = 0;
+  bit      loss_window = 0;
+  int      cpl_count = 0;
+  chan_cpl_t cpl_log [$];
+
+  function automatic slot_t make_slot(key_t k, value_t v, meta_t m);
+    slot_t s;
+    s.key   = k;
+    s.value = v;
+    s.meta  = m;
+    s.meta.valid = 1'b1;
+    return s;
+  endfunction
+
+  task automatic predict(chan_req_t r, bucket_t image);
+    expect_t e;
+    bucket_t b;
+    int      hit, empty;
+    b = ref_get(int'(r.bucket));
+    e.op = r.op;
+    e.key = r.key;
+    e.seq = r.update_seq;
+    e.value = r.value;
+    e.nexthop = r.meta.nexthop;
+    e.check_value = 1;
+    e.result = RES_DONE;
+    hit = -1;
+    empty = -1;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (b[s].meta.valid && b[s].key == r.key) hit = s;
+      if (!b[s].meta.valid) empty = s;
+    end
+
+    case (r.op)
+      OP_LOOKUP: begin
+        e.check_value = 0;
+        if (ref_lost) e.result = RES_HOST;
+        else if (hit >= 0) begin
+          e.result = b[hit].meta.prefix_flag ? RES_PREFIX : RES_HIT;
+          e.value = b[hit].value;
+          e.nexthop = b[hit].meta.nexthop;
+          e.check_value = 1;
+        end else e.result = b[0].meta.overflow ? RES_HOST : RES_PREFIX;
+      end
+      OP_INSERT: begin
+        int s;
+        s = (hit >= 0) ? hit : empty;
+        if (s >= 0) begin
+          logic [7:0] keep;
+          keep = b[s].meta[7:0];
+          b[s] = make_slot(r.key, r.value, r.meta);
+          b[s].meta[7:0] = keep;
+          writes_total++;
+        end else e.result = RES_FULL;
+      end
+      OP_DELETE: begin
+        if (hit >= 0) begin
+          logic [7:0] keep;
+          keep = b[hit].meta[7:0];
+          b[hit] = '0;
+          b[hit].meta[7:0] = keep;
+          writes_total++;
+        end else e.result = RES_NOT_FOUND;
+      end
+      OP_SET_OVF, OP_CLEAR_OVF: begin
+        b[0].meta[7:0] = {7'd0, r.op == OP_SET_OVF};
+        writes_total++;
+      end
+      OP_REFILL: begin
+        if (!r.reply.absent && !r.reply.fill_line && r.reply.write_slot) begin
+          logic [7:0] keep;
+          keep = b[r.reply.slot].meta[7:0];
+          b[r.reply.slot] = make_slot(r.key, r.value, r.meta);
+          b[r.reply.slot].meta[7:0] = keep;
+          writes_total++;
+        end
+      end
+      default: ;
+    endcase
+    ref_mem[int'(r.bucket)] = b;
+    e.writes_before = writes_total;
+    exp_cpl.push_back(e);
+    if (r.op inside {OP_INSERT, OP_DELETE, OP_SET_OVF, OP_CLEAR_OVF}) exp_ack.push_back(e);
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      // acceptance order
+      if (upd_valid && upd_ready) begin
+        predict(upd_req, upd_image);
+        void'(upd_q.pop_front());
+      end
+      if (lko_valid && lko_ready) begin
+        predict(lko_req, '0);
+        void'(lko_q.pop_front());
+      end
+      if (lki_valid && lki_ready) begin
+        predict(lki_req, '0);
+        void'(lki_q.pop_front());
+      end
+
+      // completions
+      if (cpl_valid && cpl_ready) begin
+        expect_t e;
+        if (debug) $display("%0t cpl op %0d res %0d key %0d", $time, cpl.op, cpl.result, cpl.key.vni);
+        cpl_count++;
+        cpl_log.push_back(cpl);
+        if (exp_cpl.size() == 0) fail("completion with nothing expected");
+        else begin
+          e = exp_cpl.pop_front();
+          if (cpl.op != e.op || cpl.key != e.key)
+            fail($sformatf("completion out of order: op %0d, expected op %0d", cpl.op, e.op));
+          else if (e.op == OP_LOOKUP && cpl.result == RES_OVERLOAD)
+            overloads_seen++;
+          else if (e.op == OP_LOOKUP && allow_host && cpl.result == RES_HOST)
+            ;
+          else if (cpl.result != e.result)
+            fail($sformatf("op %0d result %0d, expected %0d", cpl.op, cpl.result, e.result));
+          else if (e.check_value && (cpl.value != e.value || cpl.nexthop != e.nexthop))
+            fail($sformatf("op %0d value %h, expected %h", cpl.op, cpl.value, e.value));
+        end
+      end
+
+      // acknowledgements wait for their writes
+      if (ack_valid && ack_ready) begin
+        expect_t e;
+        if (exp_ack.size() == 0) fail("ack with nothing expected");
+        else begin
+          e = exp_ack.pop_front();
+          if (ack_seq != e.seq || ack_result != e.result)
+            fail($sformatf("ack seq %0d result %0d, expected seq %0d result %0d",
+                           ack_seq, ack_result, e.seq, e.result));
+          if (e.result == RES_DONE && !loss_window && dones_sent < e.writes_before)
+            fail($sformatf("ack seq %0d before its write was done (%0d of %0d)",
+                           ack_seq, dones_sent, e.writes_before));
+        end
+      end
+    end
+    refresh_drivers();
+  end
+
+  // =========================================================================
+  // Helpers
+  // =========================================================================
+
+  function automatic key_t make_key(int id);
+    key_t k;
+    k = '0;
+    k.vni  = 24'(id * 7 + 1);
+    k.ipv6 = id[0];
+    k.addr = {32'hfd00_0000, 32'(id), 32'(id * 3), 32'(id ^ 32'h5a5a)};
+    return k;
+  endfunction
+
+  function automatic value_t make_value(int id, int version);
+    return {32'(id), 32'(version), 64'hc0de_0000_0000_0000 | 64'(id * 13 + version)};
+  endfunction
+
+  function automatic meta_t make_meta(int nexthop, bit prefix);
+    meta_t m;
+    m = '0;
+    m.valid       = 1'b1;
+    m.prefix_flag = prefix;
+    m.nexthop     = 10'(nexthop);
+    return m;
+  endfunction
+
+  int seq_next = 1;
+
+  function automatic chan_req_t req_lookup(int key_id, int bucket);
+    chan_req_t r;
+    r = '0;
+    r.op        = OP_LOOKUP;
+    r.key       = make_key(key_id);
+    r.bucket    = 19'(bucket);
+    r.ingress   = 3'(key_id % 5);
+    r.frame_tag = 8'(key_id);
+    return r;
+  endfunction
+
+  task automatic push_update(op_t op, int key_id, int bucket, int version, bit prefix = 0);
+    upd_item_t it;
+    it.req            = '0;
+    it.req.op         = op;
+    it.req.key        = make_key(key_id);
+    it.req.bucket     = 19'(bucket);
+    it.req.value      = make_value(key_id, version);
+    it.req.meta       = make_meta(key_id * 3 + version, prefix);
+    it.req.update_seq = 16'(seq_next++);
+    it.image_from_ref = 0;
+    upd_q.push_back(it);
+  endtask
+
+  task automatic push_refill(int key_id, int bucket, int version, bit absent, bit write_slot,
+                             bit fill_line, int slot);
+    upd_item_t it;
+    it.req                  = '0;
+    it.req.op               = OP_REFILL;
+    it.req.key              = make_key(key_id);
+    it.req.bucket           = 19'(bucket);
+    it.req.value            = make_value(key_id, version);
+    it.req.meta             = make_meta(key_id * 3 + version, 0);
+    it.req.entry            = 8'(key_id);
+    it.req.gen              = 8'(version);
+    it.req.reply.absent     = absent;
+    it.req.reply.write_slot = write_slot;
+    it.req.reply.fill_line  = fill_line;
+    it.req.reply.slot       = 2'(slot);
+    it.image_from_ref       = fill_line;
+    upd_q.push_back(it);
+  endtask
+
+  task automatic wait_idle(int limit = 20000);
+    int n;
+    n = 0;
+    while ((upd_q.size() || lko_q.size() || lki_q.size() || exp_cpl.size() || exp_ack.size())
+           && n < limit) begin
+      @(posedge clk);
+      n++;
+    end
+    repeat (5) @(posedge clk);
+    if (n >= limit)
+      fail($sformatf("time-out: %0d upd, %0d lko, %0d lki, %0d cpl, %0d ack pending",
+                     upd_q.size(), lko_q.size(), lki_q.size(), exp_cpl.size(), exp_ack.size()));
+  endtask
+
+  task automatic core_reset();
+    @(negedge clk);
+    rst = 1;
+    repeat (3) @(negedge clk);
+    rst = 0;
+  endtask
+
+  task automatic check_mem_matches_ref();
+    foreach (ref_mem[b])
+      if (mem_get(b) != ref_mem[b]) fail($sformatf("SDRAM bucket %0d differs from the table", b));
+  endtask
+
+  task automatic fresh_start();
+    ref_mem.delete();
+    mem.delete();
+    exp_cpl.delete();
+    exp_ack.delete();
+    upd_q.delete();
+    lko_q.delete();
+    lki_q.delete();
+    core_reset();
+    writes_total = dones_sent;
+    model_lost = 0;
+    ref_lost   = 0;
+    allow_host = 0;
+  endtask
+
+  // =========================================================================
+  // Tests
+  // =========================================================================
+
+  // DR-01: update and lookup of one bucket back to back, uncached and cached
+  task automatic test_dr01();
+    begin_test("dr01_update_then_lookup_uncached_and_cached");
+    fresh_start();
+    // K1 -> V1 in SDRAM, bucket uncached
+    mem[300] = '0;
+    mem[300][1] = make_slot(make_key(1), make_value(1, 1), make_meta(5, 0));
+    ref_mem[300] = mem[300];
+    lko_q.push_back(req_lookup(9, 77));        // another bucket first
+    push_update(OP_INSERT, 1, 300, 2);         // K1 -> V2
+    lko_q.push_back(req_lookup(1, 300));       // must see V2
+    wait_idle();
+    // cached: fill first, then update and lookup back to back
+    lki_q.push_back(req_lookup(1, 300));
+    wait_idle();
+    push_update(OP_INSERT, 1, 300, 3);
+    lki_q.push_back(req_lookup(1, 300));
+    lko_q.push_back(req_lookup(1, 300));
+    wait_idle();
+    // lookup ahead of the update sees the old value
+    lko_q.push_back(req_lookup(1, 300));
+    repeat (2) @(posedge clk);
+    push_update(OP_DELETE, 1, 300, 0);
+    lki_q.push_back(req_lookup(1, 300));
+    wait_idle();
+    check_mem_matches_ref();
+    end_test();
+  endtask
+
+  // a fill whose read was issued errors_before an update of the bucket is dropped
+  task automatic test_fill_drop();
+    int drops, fills;
+    begin_test("fill_drop");
+    fresh_start();
+    mem[4100] = '0;
+    mem[4100][0] = make_slot(make_key(20), make_value(20, 1), make_meta(1, 0));
+    ref_mem[4100] = mem[4100];
+    hold_service = 1;
+    drops = ev_count[EV_FILL_DROP];
+    fills = ev_count[EV_FILL];
+    lko_q.push_back(req_lookup(20, 4100));     // misses, read held
+    repeat (20) @(posedge clk);
+    push_update(OP_SET_OVF, 20, 4100, 0);      // issued after the read
+    repeat (20) @(posedge clk);
+    hold_service = 0;
+    wait_idle();
+    if (ev_count[EV_FILL_DROP] - drops != 1) fail("fill was not dropped");
+    if (ev_count[EV_FILL] != fills) fail("dropped fill wrote the cache");
+    // the update's own read refreshed the line, so this hits in the cache
+    fills = ev_count[EV_READ];
+    lko_q.push_back(req_lookup(21, 4100));     // miss in bucket with overflow -> HOST
+    lko_q.push_back(req_lookup(20, 4100));
+    wait_idle();
+    if (ev_count[EV_READ] != fills) fail("line not refreshed by the update");
+    check_mem_matches_ref();
+    end_test();
+  endtask
+
+  // sixteen reads in flight, the seventeenth lookup ends in OVERLOAD
+  task automatic test_overload();
+    int reads, over;
+    begin_test("overload_at_sixteen_reads");
+    fresh_start();
+    hold_service = 1;
+    reads = ev_count[EV_READ];
+    over  = overloads_seen;
+    for (int i = 0; i < 17; i++) lko_q.push_back(req_lookup(100 + i, 1000 + i));
+    repeat (400) @(posedge clk);
+    if (ev_count[EV_READ] - reads != 16)
+      fail($sformatf("%0d reads issued, expected 16", ev_count[EV_READ] - reads));
+    if (cmdq.size() != 16) fail("model did not receive 16 reads");
+    hold_service = 0;
+    wait_idle();
+    if (overloads_seen - over != 1) fail("no OVERLOAD for the 17th lookup");
+    if (cpl_log[$].result != RES_OVERLOAD) fail("OVERLOAD not last in channel order");
+    end_test();
+  endtask
+
+  // fill_line writes the cache line only
+  task automatic test_fill_line();
+    int reads, writes, hits;
+    begin_test("fill_line_cache_only");
+    fresh_start();
+    // the host's image holds K30, SDRAM holds nothing for the bucket
+    ref_mem[2222] = '0;
+    ref_mem[2222][2] = make_slot(make_key(30), make_value(30, 4), make_meta(7, 0));
+    reads  = reads_served;
+    writes = writes_served;
+    hits   = ev_count[EV_HIT];
+    push_refill(30, 2222, 4, 0, 0, 1, 0);
+    lki_q.push_back(req_lookup(30, 2222));
+    wait_idle();
+    if (reads_served != reads)   fail("fill_line read SDRAM");
+    if (writes_served != writes) fail("fill_line wrote SDRAM");
+    if (ev_count[EV_HIT] - hits != 1) fail("lookup after fill_line did not hit");
+    // an absent reply writes nothing
+    push_refill(31, 2222, 1, 1, 1, 0, 3);
+    lki_q.push_back(req_lookup(30, 2222));
+    wait_idle();
+    if (writes_served != writes) fail("absent reply wrote SDRAM");
+    end_test();
+  endtask
+
+  // A4: the overflow bit survives INSERT and DELETE of slot 0
+  task automatic test_overflow_kept();
+    begin_test("overflow_kept_on_delete_slot0");
+    fresh_start();
+    push_update(OP_SET_OVF, 40, 555, 0);
+    push_update(OP_INSERT, 40, 555, 1);        // lands in slot 0
+    push_update(OP_DELETE, 40, 555, 0);
+    lko_q.push_back(req_lookup(40, 555));      // miss in marked bucket -> HOST
+    wait_idle();
+    if (!mem_get(555)[0].meta.overflow) fail("overflow bit lost in SDRAM");
+    if (mem_get(555)[0].meta.valid)     fail("slot 0 not deleted");
+    push_update(OP_INSERT, 41, 555, 1);
+    push_update(OP_CLEAR_OVF, 41, 555, 0);
+    push_update(OP_DELETE, 41, 555, 0);
+    lko_q.push_back(req_lookup(41, 555));      // PREFIX now
+    wait_idle();
+    if (mem_get(555)[0].meta.overflow) fail("CLEAR_OVF not applied");
+    check_mem_matches_ref();
+    end_test();
+  endtask
+
+  // A5: acks wait for the write-done, FULL and NOT_FOUND keep channel order
+  task automatic test_ack_after_done();
+    int acks;
+    begin_test("ack_after_write_done");
+    fresh_start();
+    hold_done = 1;
+    push_update(OP_INSERT, 50, 600, 1);
+    push_update(OP_DELETE, 51, 601, 0);        // NOT_FOUND
+    for (int i = 0; i < 5; i++) push_update(OP_INSERT, 52 + i, 602, 1);  // fifth is FULL
+    repeat (600) @(posedge clk);
+    if (exp_ack.size() != 7) fail($sformatf("%0d acks left errors_before any write done, expected 7",
+                                            exp_ack.size()));
+    hold_done = 0;
+    wait_idle();
+    check_mem_matches_ref();
+    end_test();
+  endtask
+
+  // SDRAM loss: reads in flight end as HOST, then HOST until reloaded
+  task automatic test_sdram_loss();
+    int loss;
+    begin_test("sdram_loss_host_until_reload");
+    fresh_start();
+    mem[700] = '0;
+    mem[700][0] = make_slot(make_key(60), make_value(60, 1), make_meta(2, 0));
+    ref_mem[700] = mem[700];
+    lko_q.push_back(req_lookup(60, 700));
+    wait_idle();
+    hold_service = 1;
+    allow_host = 1;
+    loss_window = 1;
+    for (int i = 0; i < 4; i++) lko_q.push_back(req_lookup(61 + i, 710 + i));
+    push_update(OP_INSERT, 70, 720, 1);
+    repeat (100) @(posedge clk);
+    loss = ev_count[EV_LOSS];
+    ref_mem.delete();
+    ref_lost = 1;
+    sdram_loss(50);
+    hold_service = 0;
+    wait_idle();
+    writes_total = dones_sent;
+    if (ev_count[EV_LOSS] - loss != 1) fail("loss not seen");
+    allow_host = 0;
+    loss_window = 0;
+    // the line of bucket 700 was cached, but lookups still end in HOST
+    lko_q.push_back(req_lookup(60, 700));
+    push_update(OP_INSERT, 60, 700, 5);
+    lki_q.push_back(req_lookup(60, 700));
+    wait_idle();
+    @(negedge clk) table_reloaded = 1;
+    @(negedge clk) table_reloaded = 0;
+    repeat (60) @(posedge clk);
+    if (table_lost) fail("lost status not cleared after reload");
+    ref_lost = 0;
+    lki_q.push_back(req_lookup(60, 700));
+    wait_idle();
+    end_test();
+  endtask
+
+  // clk_core reset in mid-traffic, then an access in the first cycle after it
+  task automatic test_core_reset();
+    begin_test("core_reset_mid_traffic");
+    fresh_start();
+    for (int i = 0; i < 12; i++) begin
+      push_update(OP_INSERT, 80 + i, 800 + (i % 3), 1);
+      lko_q.push_back(req_lookup(80 + i, 800 + (i % 3)));
+    end
+    repeat (150) @(posedge clk);
+    @(negedge clk);
+    rst = 1;
+    upd_q.delete();
+    lko_q.delete();
+    lki_q.delete();
+    exp_cpl.delete();
+    exp_ack.delete();
+    // the model finishes what it took, as the SDRAM side does
+    repeat (3) @(negedge clk);
+    while (cmdq.size() || cur_busy || doneq.size()) @(negedge clk);
+    rdq.delete();
+    rd_valid_r = 0;
+    ref_mem.delete();
+    foreach (mem[b]) ref_mem[b] = mem[b];
+    writes_total = dones_sent;
+    lko_q.push_back(req_lookup(80, 800));
+    rst = 0;
+    allow_host = 1;               // SDRAM status still synchronizing
+    wait_idle();
+    allow_host = 0;
+    for (int i = 0; i < 12; i++) lko_q.push_back(req_lookup(80 + i, 800 + (i % 3)));
+    wait_idle();
+    check_mem_matches_ref();
+    end_test();
+  endtask
+
+  // full and prefix results
+  task automatic test_full_prefix();
+    begin_test("full_and_prefix_results");
+    fresh_start();
+    for (int i = 0; i < 5; i++) push_update(OP_INSERT, 90 + i, 900, 1, i == 1);
+    lko_q.push_back(req_lookup(91, 900));      // prefix flag -> PREFIX
+    lko_q.push_back(req_lookup(92, 900));      // HIT
+    lko_q.push_back(req_lookup(94, 900));      // never inserted -> PREFIX
+    push_refill(95, 900, 2, 0, 1, 0, 3);       // write_slot overwrites slot 3
+    lki_q.push_back(req_lookup(95, 900));
+    lki_q.push_back(req_lookup(93, 900));      // was in slot 3
+    wait_idle();
+    check_mem_matches_ref();
+    end_test();
+  endtask
+
+  // random traffic on colliding lines with stalls everywhere
+  task automatic test_random(int ops, int seed);
+    int r;
+    begin_test($sformatf("random_%0d_ops_seed_%0d", ops, seed));
+    fresh_start();
+    void'($urandom(seed));
+    lk_stall_pct = 20;
+    cpl_stall_pct = 25;
+    ack_stall_pct = 30;
+    cmd_stall_pct = 15;
+    rd_stall_pct = 20;
+    lat_min = 2;
+    lat_max = 60;
+    for (int i = 0; i < ops; i++) begin
+      int key_id, bucket, kind;
+      key_id = $urandom_range(29, 0);
+      // six buckets on two cache lines
+      bucket = (key_id % 6 < 3) ? (key_id % 3) * 256 + 17 : (key_id % 3) * 256 + 18;
+      kind = $urandom_range(99, 0);
+      if (kind < 35)      lko_q.push_back(req_lookup(key_id, bucket));
+      else if (kind < 70) lki_q.push_back(req_lookup(key_id, bucket));
+      else if (kind < 82) push_update(OP_INSERT, key_id, bucket, i);
+      else if (kind < 90) push_update(OP_DELETE, key_id, bucket, 0);
+      else if (kind < 92) push_update(kind[0] ? OP_SET_OVF : OP_CLEAR_OVF, key_id, bucket, 0);
+      else if (kind < 95) push_refill(key_id, bucket, i, 0, 1, 0, $urandom_range(3, 0));
+      else if (kind < 98) push_refill(key_id, bucket, i, 0, 0, 1, 0);
+      else                push_refill(key_id, bucket, i, 1, 0, 0, 0);
+      if ($urandom_range(3, 0) == 0) repeat ($urandom_range(8, 0)) @(posedge clk);
+    end
+    wait_idle(200000);
+    check_mem_matches_ref();
+    r = overloads_seen;
+    $display("  random: %0d completions, %0d overloads, %0d reads, %0d writes", cpl_count, r,
+             reads_served, writes_served);
+    $display("  events so far: %0d hit, %0d prefix, %0d host, %0d full, %0d not_found, %0d fill_drop",
+             ev_count[1], ev_count[2], ev_count[3], ev_count[7], ev_count[8], ev_count[EV_FILL_DROP]);
+    lk_stall_pct = 0;
+    cpl_stall_pct = 0;
+    ack_stall_pct = 0;
+    cmd_stall_pct = 0;
+    rd_stall_pct = 0;
+    lat_min = 4;
+    lat_max = 30;
+    end_test();
+  endtask
+
+  // the scoreboard itself must reject a wrong value
+  task automatic test_scoreboard_rejects();
+    int errors_before;
+    begin_test("scoreboard_rejects_stale_value");
+    fresh_start();
+    push_update(OP_INSERT, 5, 42, 1);
+    wait_idle();
+    errors_before = errors;
+    // corrupt the reference, so the lookup's HIT value no longer matches
+    ref_mem[42][0].value = ~ref_mem[42][0].value;
+    lko_q.push_back(req_lookup(5, 42));
+    wait_idle();
+    if (errors == errors_before) begin
+      errors = errors_before + 1;
+      $display("  ERROR [%s]: scoreboard accepted a wrong value", test_name);
+    end else begin
+      $display("  (the error above was provoked on purpose and is expected)");
+      errors = errors_before;
+    end
+    end_test();
+  endtask
+
+  initial begin
+    table_reloaded = 0;
+    cpl_ready = 1;
+    ack_ready = 1;
+    repeat (5) @(posedge clk);
+    rst = 0;
+    model_up = 1;
+    model_lost = 0;
+
+    test_dr01();
+    test_fill_drop();
+    test_overload();
+    test_fill_line();
+    test_overflow_kept();
+    test_ack_after_done();
+    test_full_prefix();
+    test_sdram_loss();
+    test_core_reset();
+    test_scoreboard_rejects();
+    test_random(3000, 1);
+    test_random(3000, 7);
+
+    if (ev_count[EV_FRAMING] != 0) begin
+      $display("FAIL read framing errors seen");
+      failed++;
+    end
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $display("FAIL global time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
