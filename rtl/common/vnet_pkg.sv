@@ -3,6 +3,9 @@
 // ---------------------------------------------------------------------------
 package vnet_pkg;
 
+  // Every unit uses only some of the shared constants.
+  /* verilator lint_off UNUSEDPARAM */
+
   // =========================================================================
   // Table formats
   // =========================================================================
@@ -352,10 +355,14 @@ package vnet_pkg;
   endfunction
 
   // bit 0 picks the channel, bits 31:1 are scaled to 0 .. 419,429
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [BUCKET_IDX_W-1:0] bucket_of(logic [31:0] hash);
     logic [49:0] product;
     product = {19'd0, hash[31:1]} * 50'(BUCKETS_PER_CHAN);
     return product[49:31];
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage
