@@ -1,0 +1,148 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# scn_to_cmd.py : scenario to testbench command file
+# ---------------------------------------------------------------------------
+"""python3 tests/top/scn_to_cmd.py SCENARIO COMMANDS
+
+Reads a scenario with vnet.scenario and writes the flat command file that
+tb_top reads with $fscanf: register writes for the configuration, SDRAM
+words to preload, the host mirror and host table, reply policies and the
+timed events. Every line is a keyword and a fixed number of blank-separated
+fields, decimal or fixed-width hexadecimal.
+"""
+import pathlib
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
+
+from vnet import pkg, scenario, tables  # noqa: E402
+
+# ===========================================================================
+# Register map
+# ===========================================================================
+
+A_TABLE_LOADED = 0x0003
+A_RESET_REQUEST = 0x0004
+A_HOLD_BOUND = 0x0007
+A_VXLAN_PORT = 0x0008
+A_UNDERLAY_IPV4 = 0x0009
+A_UNDERLAY_IPV6 = 0x000C
+A_PORT_MAC = 0x0010
+A_NH_INDEX = 0x0020
+A_NH_ENTRY_HI = 0x0021
+A_NH_ENTRY_LO = 0x0022
+A_NH_COMMAND = 0x0023
+
+# Bit of each domain in the reset request register (register map, 3.3).
+RESET_BITS = {"core": 0, "sdram": 1, "tx125": 2, "rxc0": 3, "rxc1": 4, "rxc2": 5, "rxc3": 6,
+              "link_tx": 7, "link_rx": 8}
+
+
+def config_writes(plan):
+    writes = []
+    for port in sorted(plan.port_macs):
+        mac = plan.port_macs[port]
+        writes.append((A_PORT_MAC + 2 * port, mac >> 32))
+        writes.append((A_PORT_MAC + 2 * port + 1, mac & 0xFFFF_FFFF))
+    writes.append((A_UNDERLAY_IPV4, plan.underlay_ipv4))
+    for word in range(4):
+        writes.append((A_UNDERLAY_IPV6 + word, (plan.underlay_ipv6 >> (96 - 32 * word)) & 0xFFFF_FFFF))
+    writes.append((A_VXLAN_PORT, plan.vxlan_port))
+    writes.append((A_HOLD_BOUND, plan.hold_bound_ns // 1000))
+    for index in sorted(plan.nexthops):
+        port, mac = plan.nexthops[index]
+        writes.append((A_NH_INDEX, index))
+        writes.append((A_NH_ENTRY_HI, (port << 16) | (mac >> 32)))
+        writes.append((A_NH_ENTRY_LO, mac & 0xFFFF_FFFF))
+        writes.append((A_NH_COMMAND, 1))
+    return writes
+
+
+def route_writes(plan):
+    """Prefix table writes, from the prefix engine's image compiler when it
+    exists. None when it does not."""
+    try:
+        from vnet import prefix_image  # noqa: F401
+    except ImportError:
+        return None
+    return list(prefix_image.table_writes(plan.routes))
+
+
+def bucket_words(image):
+    words = []
+    for key, value, meta in image:
+        words += [(key >> (128 - 32 * i)) & 0xFFFF_FFFF for i in range(5)]
+        words += [(value >> (96 - 32 * i)) & 0xFFFF_FFFF for i in range(4)]
+        words.append(meta)
+    return words
+
+
+def main(argv):
+    if len(argv) != 3:
+        print(__doc__.strip().splitlines()[0])
+        return 2
+    plan = scenario.read(argv[1])
+    table = tables.Table()
+    table.load(plan.slots, plan.overflows)
+    out = [f"name {plan.name.split()[0] if plan.name else 'unnamed'}"]
+
+    for name in ("hold_bound_ns", "host_reply_ns", "host_punt_ns", "host_query_ns", "host_retry_ns"):
+        out.append(f"{name} {getattr(plan, name)}")
+    for name in scenario.DOMAINS:
+        out.append(f"reset_bit {name} {RESET_BITS[name]}")
+
+    for address, data in config_writes(plan):
+        out.append(f"reg {address:04x} {data:08x}")
+    routes = route_writes(plan)
+    if routes is None:
+        out.append(f"routes_unloaded {len(plan.routes)}")
+    else:
+        for address, data in routes:
+            out.append(f"reg {address:04x} {data:08x}")
+    out.append(f"table_loaded {A_TABLE_LOADED:04x} {A_RESET_REQUEST:04x}")
+
+    for channel in (0, 1):
+        for bucket in sorted(table.buckets[channel]):
+            image = table.images(channel, bucket)[0]
+            for offset, word in enumerate(bucket_words(image)):
+                out.append(f"preload {channel} {40 * bucket + offset} {word:08x}")
+            for slot, (key, value, meta) in enumerate(image):
+                out.append(f"mirror {channel} {bucket} {slot} {key:040x} {value:032x} {meta:08x}")
+    for key in sorted(plan.host):
+        value, meta, slot = plan.host[key]
+        out.append(f"host {key:040x} {value:032x} {meta:08x} {-1 if slot is None else slot}")
+    for key in sorted(plan.replies):
+        delay, lose = plan.replies[key]
+        out.append(f"reply {key:040x} {delay} {lose}")
+
+    for event in plan.events:
+        fields = event.fields
+        if event.kind == "tenant":
+            rport = -1 if fields["return_port"] is None else fields["return_port"]
+            text = f"{fields['vni']} {fields['frame'].hex() or '-'} {rport} {fields['return_frame'].hex() or '-'}"
+        elif event.kind == "update":
+            text = (f"{pkg.OP_BY_NAME[fields['op']]} {fields['seq']} {fields['key']:040x} "
+                    f"{fields['value']:032x} {fields['meta']:08x}")
+        elif event.kind == "direct":
+            text = f"{fields['port']} {fields['frame'].hex() or '-'}"
+        elif event.kind == "reg_write":
+            text = f"{fields['addr']:04x} {fields['data']:08x}"
+        elif event.kind == "port_in":
+            text = f"{fields['port']} {fields['frame'].hex() or '-'} {fields['flags'] or '-'}"
+        elif event.kind == "link_drop":
+            text = f"{fields['duration']}"
+        elif event.kind == "crc_error":
+            text = f"{int(fields['direction'] == 'to_core')} {scenario.CLASSES.index(fields['cls'])} {fields['count']}"
+        elif event.kind == "reset":
+            text = f"{fields['domain']} {fields['duration']}"
+        else:
+            text = "0"
+        out.append(f"event {event.time} {event.kind} {text}")
+    if not plan.events or plan.events[-1].kind != "end":
+        out.append(f"event {plan.events[-1].time if plan.events else 0} end 0")
+    pathlib.Path(argv[2]).write_text("\n".join(out) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))

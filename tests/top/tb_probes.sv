@@ -1,0 +1,238 @@
+// ---------------------------------------------------------------------------
+// tb_probes.sv : record probes bound into the engine's units
+// ---------------------------------------------------------------------------
+// The probes attach by module name, so they need no instance path. A unit
+// instantiated twice or four times is told apart by the last index or the
+// letter a or b in its instance path.
+`timescale 1ps/1ps
+package tb_probe_pkg;
+  import tb_pkg::*;
+
+  bit     recording;          // reset and table-state lines from the epoch on
+  string  reset_state[string];
+  string  sdram_state[int];
+  int     sdram_resets;
+
+  function automatic int path_index(string path);
+    int value = -1;
+    int digits = 0;
+    int number = 0;
+    for (int i = 0; i < path.len(); i++) begin
+      byte c = path[i];
+      if (c >= "0" && c <= "9") begin
+        number = (digits == 0) ? int'(c - "0") : number * 10 + int'(c - "0");
+        digits++;
+      end else begin
+        if (digits != 0) value = number;
+        digits = 0;
+      end
+    end
+    if (digits != 0) value = number;
+    return value;
+  endfunction
+
+  // channel from "..._a", "..._b", "[0]" or "[1]" in the instance path
+  function automatic int channel_of_path(string path);
+    for (int i = path.len() - 2; i >= 0; i--)
+      if (path[i] == "_" && (path[i + 1] == "a" || path[i + 1] == "b") &&
+          (i + 2 == path.len() || path[i + 2] == "." || path[i + 2] == "_"))
+        return path[i + 1] == "a" ? 0 : 1;
+    return path_index(path) == 1 ? 1 : 0;
+  endfunction
+
+  function automatic void note_reset(string domain, bit asserted);
+    string state = asserted ? "assert" : "release";
+    if (asserted && domain == "sdram") sdram_resets++;
+    if (reset_state.exists(domain) && reset_state[domain] == state) return;
+    reset_state[domain] = state;
+    if (recording) record_log::add("reset", $sformatf("%s %s", domain, state));
+  endfunction
+
+  function automatic void note_sdram(int channel, bit lost);
+    string state = lost ? "lost" : "valid";
+    if (sdram_state.exists(channel) && sdram_state[channel] == state) return;
+    sdram_state[channel] = state;
+    if (recording) record_log::add("sdram", $sformatf("%0d %s", channel, state));
+  endfunction
+endpackage
+
+// ===========================================================================
+// host_link: messages each way, link state, link and core resets
+// ===========================================================================
+
+module tb_probe_stream
+  import tb_pkg::*;
+  import vnet_pkg::*;
+#(
+  parameter string KIND = "msg_in",
+  parameter int    CLS  = 0
+) (
+  input logic   clk,
+  input logic   valid,
+  input logic   ready,
+  input fword_t word
+);
+
+  record_line line;
+  bytes_t     data;
+  bit         open_message = 0;
+
+  // a message ends at its last word or at the length of its header
+  always @(posedge clk)
+    if (valid && ready) begin
+      int length;
+      if (!open_message) begin
+        line = record_log::start(KIND);
+        data.delete();
+        open_message = 1;
+      end
+      put_word(data, word.data, 16);
+      length = (data.size() >= 3) ? 16 + {data[1], data[2]} : 16;
+      if (word.last || data.size() >= length) begin
+        if (word.last && data.size() < length)
+          $display("%t probe: %s message of %0d bytes, length field %0d", $time, KIND, data.size(),
+                   length - 16);
+        while (data.size() > length) void'(data.pop_back());
+        line.text = $sformatf("%0d %s", CLS, bytes_to_hex(data));
+        line.complete = 1;
+        open_message = 0;
+      end
+    end
+
+endmodule
+
+module tb_probe_link
+  import tb_pkg::*;
+(
+  input logic clk_core,
+  input logic core_reset,
+  input logic link_tx_reset,
+  input logic link_rx_reset,
+  input logic link_up
+);
+
+  logic link_seen = 1'b0;
+
+  always @(posedge clk_core)
+    if (link_up !== link_seen) begin
+      link_seen = link_up;
+      record_log::add("link", link_up ? "up" : "down");
+    end
+
+  always @(core_reset)    tb_probe_pkg::note_reset("core", core_reset);
+  always @(link_tx_reset) tb_probe_pkg::note_reset("link_tx", link_tx_reset);
+  always @(link_rx_reset) tb_probe_pkg::note_reset("link_rx", link_rx_reset);
+
+endmodule
+
+bind host_link tb_probe_link u_tb_probe_link (.clk_core, .core_reset, .link_tx_reset, .link_rx_reset, .link_up);
+
+bind host_link tb_probe_stream #(.KIND("msg_in"), .CLS(0)) u_tb_probe_rx0 (
+  .clk(clk_core), .valid(rx_control_valid), .ready(rx_control_ready), .word(rx_control_word));
+bind host_link tb_probe_stream #(.KIND("msg_in"), .CLS(1)) u_tb_probe_rx1 (
+  .clk(clk_core), .valid(rx_frame_valid), .ready(rx_frame_ready), .word(rx_frame_word));
+bind host_link tb_probe_stream #(.KIND("msg_in"), .CLS(2)) u_tb_probe_rx2 (
+  .clk(clk_core), .valid(rx_punt_valid), .ready(rx_punt_ready), .word(rx_punt_word));
+bind host_link tb_probe_stream #(.KIND("msg_out"), .CLS(0)) u_tb_probe_tx0 (
+  .clk(clk_core), .valid(tx_control_valid), .ready(tx_control_ready), .word(tx_control_word));
+bind host_link tb_probe_stream #(.KIND("msg_out"), .CLS(1)) u_tb_probe_tx1 (
+  .clk(clk_core), .valid(tx_frame_valid), .ready(tx_frame_ready), .word(tx_frame_word));
+bind host_link tb_probe_stream #(.KIND("msg_out"), .CLS(2)) u_tb_probe_tx2 (
+  .clk(clk_core), .valid(tx_punt_valid), .ready(tx_punt_ready), .word(tx_punt_word));
+
+// ===========================================================================
+// lookup_chan: completions and the table-lost state
+// ===========================================================================
+
+module tb_probe_lookup_chan
+  import tb_pkg::*;
+  import vnet_pkg::*;
+(
+  input logic      clk,
+  input logic      cpl_valid,
+  input logic      cpl_ready,
+  input chan_cpl_t cpl,
+  input logic      table_lost
+);
+
+  int channel;
+
+  initial channel = tb_probe_pkg::channel_of_path($sformatf("%m"));
+
+  always @(posedge clk) begin
+    if (cpl_valid && cpl_ready) record_log::add("cpl", $sformatf("%0d %h", channel, cpl));
+    tb_probe_pkg::note_sdram(channel, table_lost);
+  end
+
+endmodule
+
+bind lookup_chan tb_probe_lookup_chan u_tb_probe (.clk, .cpl_valid, .cpl_ready, .cpl, .table_lost);
+
+// ===========================================================================
+// tunnel_out: first word of each released frame
+// ===========================================================================
+
+module tb_probe_release
+  import tb_pkg::*;
+  import vnet_pkg::*;
+(
+  input logic      clk,
+  input logic      release_valid,
+  input logic      release_ready,
+  input fword_t    release_word,
+  input decision_t release_decision
+);
+
+  bit inside_frame = 0;
+
+  always @(posedge clk)
+    if (release_valid && release_ready) begin
+      if (!inside_frame) record_log::add("rel", $sformatf("%h", release_decision));
+      inside_frame = !release_word.last;
+    end
+
+endmodule
+
+bind tunnel_out tb_probe_release u_tb_probe (.clk, .release_valid, .release_ready, .release_word,
+                                             .release_decision);
+
+// ===========================================================================
+// egress_queues: returned-punt tokens taken by the miss_tracker
+// ===========================================================================
+
+module tb_probe_token
+  import tb_pkg::*;
+  import vnet_pkg::*;
+(
+  input logic               clk,
+  input logic               token_valid,
+  input logic               token_ready,
+  input logic [ENTRY_W-1:0] token_entry,
+  input logic [GEN_W-1:0]   token_gen
+);
+
+  always @(posedge clk)
+    if (token_valid && token_ready) record_log::add("token", $sformatf("%0d %0d", token_entry, token_gen));
+
+endmodule
+
+bind egress_queues tb_probe_token u_tb_probe (.clk, .token_valid, .token_ready, .token_entry, .token_gen);
+
+// ===========================================================================
+// sdram_ctrl and rgmii_mac: domain resets
+// ===========================================================================
+
+module tb_probe_sdram_reset (input logic sdram_rst);
+  always @(sdram_rst) tb_probe_pkg::note_reset("sdram", sdram_rst);
+endmodule
+
+bind sdram_ctrl tb_probe_sdram_reset u_tb_probe (.sdram_rst);
+
+module tb_probe_mac_reset (input logic rst_rxc, input logic rst_tx125);
+  string rxc_name;
+  initial rxc_name = $sformatf("rxc%0d", tb_probe_pkg::path_index($sformatf("%m")));
+  always @(rst_rxc)   tb_probe_pkg::note_reset(rxc_name, rst_rxc);
+  always @(rst_tx125) tb_probe_pkg::note_reset("tx125", rst_tx125);
+endmodule
+
+bind rgmii_mac tb_probe_mac_reset u_tb_probe (.rst_rxc, .rst_tx125);

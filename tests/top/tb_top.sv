@@ -1,0 +1,838 @@
+// ---------------------------------------------------------------------------
+// tb_top.sv : device-pin testbench playing one scenario
+// ---------------------------------------------------------------------------
+`timescale 1ps/1ps
+module tb_top;
+  import tb_pkg::*;
+  import vnet_pkg::*;
+
+  // =========================================================================
+  // Board
+  // =========================================================================
+
+  logic clk_25m = 1'b0;
+  logic reset_n = 1'b0;
+  logic host_present_n = 1'b0;
+
+  always #20_000 clk_25m = ~clk_25m;
+
+  initial #2_000_000 reset_n = 1'b1;
+
+  // =========================================================================
+  // Device pins
+  // =========================================================================
+
+  wire [3:0]  rgmii_rxc, rgmii_rx_ctl, rgmii_txc, rgmii_tx_ctl;
+  wire [15:0] rgmii_rxd, rgmii_txd;
+  wire        mdc;
+  wire        mdio;
+  wire        link_rxclk_p, link_txclk_p;
+  wire [15:0] link_rx_p, link_tx_p;
+  wire        sdram_a_clk, sdram_a_cke, sdram_a_cs_n, sdram_a_ras_n, sdram_a_cas_n, sdram_a_we_n;
+  wire [1:0]  sdram_a_ba;
+  wire [12:0] sdram_a_addr;
+  wire [3:0]  sdram_a_dqm;
+  wire [31:0] sdram_a_dq;
+  wire        sdram_b_clk, sdram_b_cke, sdram_b_cs_n, sdram_b_ras_n, sdram_b_cas_n, sdram_b_we_n;
+  wire [1:0]  sdram_b_ba;
+  wire [12:0] sdram_b_addr;
+  wire [3:0]  sdram_b_dqm;
+  wire [31:0] sdram_b_dq;
+  wire [3:0]  phy_reset_n;
+  wire        host_alert_n;
+  wire [2:0]  led;
+  wire        flash_cs_n, flash_mosi, flash_miso;
+  wire        flash_sck;
+
+  pullup (mdio);
+
+  vnet_top u_dut (
+    .clk_25m, .reset_n, .host_alert_n, .host_present_n, .led, .phy_reset_n, .mdc, .mdio,
+    .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
+    .link_rxclk_p, .link_rx_p, .link_txclk_p, .link_tx_p,
+    .sdram_a_clk, .sdram_a_cke, .sdram_a_cs_n, .sdram_a_ras_n, .sdram_a_cas_n, .sdram_a_we_n,
+    .sdram_a_ba, .sdram_a_addr, .sdram_a_dqm, .sdram_a_dq,
+    .sdram_b_clk, .sdram_b_cke, .sdram_b_cs_n, .sdram_b_ras_n, .sdram_b_cas_n, .sdram_b_we_n,
+    .sdram_b_ba, .sdram_b_addr, .sdram_b_dqm, .sdram_b_dq,
+    .flash_cs_n, .flash_mosi, .flash_miso);
+
+  // =========================================================================
+  // Device models
+  // =========================================================================
+
+  // each PHY's receive clock sits at its own offset within 100 ppm
+  function automatic real ppm_of(int port);
+    case (port)
+      0:       return -85.0;
+      1:       return -30.0;
+      2:       return 40.0;
+      default: return 85.0;
+    endcase
+  endfunction
+
+  for (genvar p = 0; p < 4; p++) begin : g_phy
+    rgmii_phy #(.PORT(p), .PPM_BASE(ppm_of(p)), .PPM_SWING(12.0), .DRIFT_PERIOD_PS(97.0e6 + 31.0e6 * p)) u_phy (
+      .rxc(rgmii_rxc[p]), .rxd(rgmii_rxd[4 * p +: 4]), .rx_ctl(rgmii_rx_ctl[p]),
+      .txc(rgmii_txc[p]), .txd(rgmii_txd[4 * p +: 4]), .tx_ctl(rgmii_tx_ctl[p]),
+      .reset_n(phy_reset_n[p]));
+  end
+
+  host_chip #(.SEED(11)) u_host (
+    .link_clk_out(link_rxclk_p), .lanes_out(link_rx_p),
+    .link_clk_in(link_txclk_p), .lanes_in(link_tx_p));
+
+  sdr_sdram #(.NAME("sdram_a")) u_sdram_a (
+    .clk(sdram_a_clk), .cke(sdram_a_cke), .cs_n(sdram_a_cs_n), .ras_n(sdram_a_ras_n),
+    .cas_n(sdram_a_cas_n), .we_n(sdram_a_we_n), .ba(sdram_a_ba), .a(sdram_a_addr),
+    .dqm(sdram_a_dqm), .dq(sdram_a_dq));
+
+  sdr_sdram #(.NAME("sdram_b")) u_sdram_b (
+    .clk(sdram_b_clk), .cke(sdram_b_cke), .cs_n(sdram_b_cs_n), .ras_n(sdram_b_ras_n),
+    .cas_n(sdram_b_cas_n), .we_n(sdram_b_we_n), .ba(sdram_b_ba), .a(sdram_b_addr),
+    .dqm(sdram_b_dqm), .dq(sdram_b_dq));
+
+  // CCLK has no port, so the flash takes it from the USRMCLK instance
+  assign flash_sck = u_dut.u_usrmclk.cclk;
+
+  spi_flash u_flash (.sck(flash_sck), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso));
+
+  // =========================================================================
+  // Scenario contents
+  // =========================================================================
+
+  class scenario_event;
+    longint time_ns;
+    string  kind;
+    string  field[5];
+  endclass
+
+  class bucket_image;
+    logic [159:0] key[4];
+    logic [127:0] value[4];
+    logic [31:0]  meta[4];
+  endclass
+
+  class held_tenant;
+    bytes_t frame;
+    int     return_port;
+    bytes_t return_frame;
+  endclass
+
+  class sent_update;
+    int     seq;
+    int     channel;
+    bytes_t data;
+  endclass
+
+  string         scenario_name;
+  longint        hold_bound_ns, host_reply_ns, host_punt_ns, host_query_ns, host_retry_ns;
+  int            reset_bit[string];
+  int            config_address[$];
+  logic [31:0]   config_data[$];
+  int            routes_unloaded;
+  int            table_loaded_address, reset_request_address;
+  int            preload_channel[$];
+  int            preload_word[$];
+  logic [31:0]   preload_data[$];
+  bucket_image   mirror[longint];
+  logic [127:0]  host_value[string];
+  logic [31:0]   host_meta[string];
+  int            host_slot[string];
+  longint        reply_delay[string];
+  int            reply_lose[string];
+  scenario_event events[$];
+
+  // =========================================================================
+  // Command file
+  // =========================================================================
+
+  function automatic string next_word(int handle);
+    string word;
+    if ($fscanf(handle, "%s", word) != 1) return "";
+    return word;
+  endfunction
+
+  function automatic logic [159:0] hex160(string text);
+    logic [159:0] value = '0;
+    for (int i = 0; i < text.len(); i++) value = {value[155:0], 4'(text.substr(i, i).atohex())};
+    return value;
+  endfunction
+
+  function automatic int fields_of(string kind);
+    case (kind)
+      "tenant":    return 4;
+      "update":    return 5;
+      "direct":    return 2;
+      "reg_write": return 2;
+      "port_in":   return 3;
+      "link_drop": return 1;
+      "crc_error": return 3;
+      "reset":     return 2;
+      "end":       return 1;
+      default:     return -1;
+    endcase
+  endfunction
+
+  task automatic read_commands(string path);
+    int    handle;
+    string keyword;
+    handle = $fopen(path, "r");
+    if (handle == 0) $fatal(1, "tb_top: cannot read %s", path);
+    forever begin
+      keyword = next_word(handle);
+      if (keyword == "") break;
+      case (keyword)
+        "name":          scenario_name = next_word(handle);
+        "hold_bound_ns": hold_bound_ns = next_word(handle).atoi();
+        "host_reply_ns": host_reply_ns = next_word(handle).atoi();
+        "host_punt_ns":  host_punt_ns  = next_word(handle).atoi();
+        "host_query_ns": host_query_ns = next_word(handle).atoi();
+        "host_retry_ns": host_retry_ns = next_word(handle).atoi();
+        "reset_bit": begin
+          string domain;
+          domain = next_word(handle);
+          reset_bit[domain] = next_word(handle).atoi();
+        end
+        "reg": begin
+          config_address.push_back(next_word(handle).atohex());
+          config_data.push_back(32'(next_word(handle).atohex()));
+        end
+        "routes_unloaded": routes_unloaded = next_word(handle).atoi();
+        "table_loaded": begin
+          table_loaded_address  = next_word(handle).atohex();
+          reset_request_address = next_word(handle).atohex();
+        end
+        "preload": begin
+          preload_channel.push_back(next_word(handle).atoi());
+          preload_word.push_back(next_word(handle).atoi());
+          preload_data.push_back(32'(next_word(handle).atohex()));
+        end
+        "mirror": begin
+          int          channel, bucket, slot;
+          longint      index;
+          bucket_image image;
+          channel = next_word(handle).atoi();
+          bucket  = next_word(handle).atoi();
+          slot    = next_word(handle).atoi();
+          index   = (longint'(channel) << 20) | bucket;
+          if (!mirror.exists(index)) begin
+            image = new;
+            mirror[index] = image;
+          end
+          image = mirror[index];
+          image.key[slot]   = hex160(next_word(handle));
+          image.value[slot] = 128'(hex160(next_word(handle)));
+          image.meta[slot]  = 32'(hex160(next_word(handle)));
+        end
+        "host": begin
+          string key;
+          key = next_word(handle);
+          host_value[key] = 128'(hex160(next_word(handle)));
+          host_meta[key]  = 32'(hex160(next_word(handle)));
+          host_slot[key]  = next_word(handle).atoi();
+        end
+        "reply": begin
+          string key;
+          key = next_word(handle);
+          reply_delay[key] = next_word(handle).atoi();
+          reply_lose[key]  = next_word(handle).atoi();
+        end
+        "event": begin
+          scenario_event item;
+          int count;
+          item = new;
+          item.time_ns = next_word(handle).atoi();
+          item.kind = next_word(handle);
+          count = fields_of(item.kind);
+          if (count < 0) $fatal(1, "tb_top: unknown event %s", item.kind);
+          for (int i = 0; i < count; i++) item.field[i] = next_word(handle);
+          events.push_back(item);
+        end
+        default: $fatal(1, "tb_top: unknown command %s", keyword);
+      endcase
+    end
+    $fclose(handle);
+  endtask
+
+  // =========================================================================
+  // Message builders
+  // =========================================================================
+
+  function automatic bytes_t message(logic [127:0] header, bytes_t payload);
+    bytes_t data;
+    header[119:104] = 16'(payload.size());
+    put_word(data, header, 16);
+    foreach (payload[i]) data.push_back(payload[i]);
+    return data;
+  endfunction
+
+  function automatic bytes_t entry_block(logic [159:0] key, logic [127:0] value, logic [31:0] meta);
+    bytes_t data;
+    for (int i = 0; i < 20; i++) data.push_back(key[159 - 8 * i -: 8]);
+    for (int i = 0; i < 16; i++) data.push_back(value[127 - 8 * i -: 8]);
+    for (int i = 0; i < 4; i++)  data.push_back(meta[31 - 8 * i -: 8]);
+    for (int i = 0; i < 8; i++)  data.push_back(8'd0);
+    return data;
+  endfunction
+
+  function automatic string key_text(logic [159:0] key);
+    return $sformatf("%040x", key);
+  endfunction
+
+  function automatic logic [159:0] key_of_block(bytes_t data, int offset);
+    logic [159:0] key = '0;
+    for (int i = 0; i < 20; i++) key = {key[151:0], data[offset + i]};
+    return key;
+  endfunction
+
+  function automatic longint bucket_index(logic [159:0] key);
+    logic [31:0] hash;
+    hash = h3(key_t'(key));
+    return (longint'(hash[0]) << 20) | longint'(bucket_of(hash));
+  endfunction
+
+  // =========================================================================
+  // Host mirror of the SDRAM buckets
+  // =========================================================================
+
+  function automatic bucket_image image_of(longint index);
+    bucket_image image;
+    if (!mirror.exists(index)) begin
+      image = new;
+      for (int s = 0; s < 4; s++) begin
+        image.key[s] = '0;
+        image.value[s] = '0;
+        image.meta[s] = '0;
+      end
+      mirror[index] = image;
+    end
+    return mirror[index];
+  endfunction
+
+  function automatic logic [31:0] insert_meta(logic [31:0] meta, logic [31:0] old);
+    return {1'b1, meta[30], 12'd0, meta[17:8], old[7:0]};
+  endfunction
+
+  function automatic void mirror_write(bucket_image image, int slot, logic [159:0] key, logic [127:0] value,
+                                       logic [31:0] meta);
+    image.key[slot]   = key;
+    image.value[slot] = value;
+    image.meta[slot]  = {meta[31:8], image.meta[slot][7:0]};
+  endfunction
+
+  function automatic void mirror_update(int op, logic [159:0] key, logic [127:0] value, logic [31:0] meta);
+    bucket_image image;
+    int          slot;
+    image = image_of(bucket_index(key));
+    slot = -1;
+    for (int s = 0; s < 4; s++)
+      if (slot < 0 && image.meta[s][31] && image.key[s] == key) slot = s;
+    case (op)
+      1: begin
+        for (int s = 0; s < 4; s++) if (slot < 0 && !image.meta[s][31]) slot = s;
+        if (slot >= 0) mirror_write(image, slot, key, value, insert_meta(meta, 0));
+      end
+      2: if (slot >= 0) mirror_write(image, slot, '0, '0, '0);
+      4: image.meta[0][0] = 1'b1;
+      5: image.meta[0][0] = 1'b0;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic bytes_t mirror_bytes(logic [159:0] key);
+    bucket_image image;
+    bytes_t      data;
+    bytes_t      block;
+    image = image_of(bucket_index(key));
+    for (int s = 0; s < 4; s++) begin
+      block = entry_block(image.key[s], image.value[s], image.meta[s]);
+      for (int i = 0; i < 40; i++) data.push_back(block[i]);
+    end
+    return data;
+  endfunction
+
+  // =========================================================================
+  // Host state
+  // =========================================================================
+
+  string      command_path, record_path;
+  longint     timeout_ps;
+  int         link_epoch;
+  held_tenant tenants[$];
+  sent_update unacked[$];
+  bit         punt_returned[int];
+  int         host_pending;
+  logic [31:0] reg_data[int];
+  int         reg_tag;
+  bit         core_reset_requested;
+  bit         sdram_reset_requested;
+  bit         reload_running;
+  int         reload_seq;
+  bit         config_pending;
+  longint     epoch_ps;
+  bit         started;
+
+  // the record is written out, without its end line, before the run stops
+  function automatic void stop_run(string reason);
+    $display("tb_top: %s", reason);
+    if (record_path != "") record_log::close_cut_short();
+    $fatal(1, "tb_top: %s", reason);
+  endfunction
+
+  function automatic void host_send(bytes_t data);
+    if (u_host.up) u_host.send(data);
+  endfunction
+
+  task automatic reg_write(int address, logic [31:0] data);
+    hdr_reg_t header;
+    bytes_t   empty;
+    header = '0;
+    header.kind = MSG_REG_WRITE;
+    header.addr = 16'(address);
+    header.data = data;
+    host_send(message(header, empty));
+  endtask
+
+  task automatic reg_read(int address, output logic [31:0] data, output bit ok);
+    hdr_reg_t header;
+    bytes_t   empty;
+    longint   deadline;
+    int       tag;
+    tag = ++reg_tag;
+    header = '0;
+    header.kind = MSG_REG_READ;
+    header.addr = 16'(address);
+    header.tag  = 16'(tag);
+    host_send(message(header, empty));
+    deadline = $time + 200_000_000;
+    while (!reg_data.exists(tag) && $time < deadline) #(200_000);
+    ok = reg_data.exists(tag);
+    data = ok ? reg_data[tag] : '0;
+  endtask
+
+  task automatic write_configuration();
+    longint deadline;
+    config_pending = 1;
+    foreach (config_address[i]) reg_write(config_address[i], config_data[i]);
+    reg_write(table_loaded_address, 32'd3);
+    deadline = $time + 200_000_000;
+    while (u_host.queued() != 0 && u_host.up && $time < deadline) #(100_000);
+    if (u_host.queued() != 0 && u_host.up)
+      stop_run($sformatf("%0d register writes still waiting for link credit after 200 us", u_host.queued()));
+    #(2_000_000);
+    config_pending = 0;
+  endtask
+
+  function automatic void resend_unacked();
+    foreach (unacked[i]) host_send(unacked[i].data);
+  endfunction
+
+  // =========================================================================
+  // Host answers
+  // =========================================================================
+
+  task automatic send_reply(logic [159:0] key, int entry, int gen, bit overload, int epoch, longint delay_ps);
+    hdr_reply_t header;
+    bytes_t     payload;
+    bytes_t     image;
+    string      text;
+    host_pending++;
+    #(delay_ps);
+    host_pending--;
+    if (epoch != link_epoch) return;
+    text = key_text(key);
+    header = '0;
+    header.kind  = MSG_REPLY;
+    header.entry = 8'(entry);
+    header.gen   = 8'(gen);
+    if (host_value.exists(text)) begin
+      payload = entry_block(key, host_value[text], host_meta[text]);
+    end else begin
+      payload = entry_block(key, '0, '0);
+      header.flags.absent = 1'b1;
+    end
+    if (overload) begin
+      header.flags.fill_line = 1'b1;
+      image = mirror_bytes(key);
+      foreach (image[i]) payload.push_back(image[i]);
+    end else if (host_value.exists(text) && host_slot[text] >= 0) begin
+      bucket_image bucket;
+      header.flags.write_slot = 1'b1;
+      header.flags.slot = 2'(host_slot[text]);
+      bucket = image_of(bucket_index(key));
+      mirror_write(bucket, host_slot[text], key, host_value[text],
+                   insert_meta(host_meta[text], 0));
+    end
+    host_send(message(header, payload));
+  endtask
+
+  task automatic return_punt(bytes_t frame, int entry, int gen, int epoch);
+    hdr_direct_t header;
+    bytes_t      payload;
+    int          port;
+    host_pending++;
+    #(host_punt_ns * 1000);
+    host_pending--;
+    if (epoch != link_epoch) return;
+    port = 0;
+    foreach (tenants[i])
+      if (tenants[i].frame == frame) begin
+        port = tenants[i].return_port < 0 ? 0 : tenants[i].return_port;
+        payload = tenants[i].return_frame;
+        tenants.delete(i);
+        break;
+      end
+    punt_returned[(entry << 8) | gen] = 1;
+    header = '0;
+    header.kind     = MSG_DIRECT;
+    header.port     = 2'(port);
+    header.returned = 1'b1;
+    header.entry    = 8'(entry);
+    header.gen      = 8'(gen);
+    host_send(message(header, payload));
+  endtask
+
+  task automatic answer_query(int entry, int gen, int epoch);
+    hdr_punt_answer_t header;
+    bytes_t           empty;
+    host_pending++;
+    #(host_query_ns * 1000);
+    host_pending--;
+    if (epoch != link_epoch) return;
+    header = '0;
+    header.kind     = MSG_PUNT_ANSWER;
+    header.entry    = 8'(entry);
+    header.gen      = 8'(gen);
+    header.returned = punt_returned.exists((entry << 8) | gen) ? punt_returned[(entry << 8) | gen] : 1'b0;
+    host_send(message(header, empty));
+  endtask
+
+  // After a clk_sdram reset the mirror is written back with INSERT, slot 0
+  // first, and SET_OVF, two updates in every 4 us at most.
+  task automatic reload_tables();
+    hdr_update_t header;
+    bytes_t      block;
+    sent_update  update;
+    reload_running = 1;
+    foreach (mirror[index]) begin
+      for (int s = 0; s < 5; s++) begin
+        bucket_image image;
+        image = mirror[index];
+        if (s < 4 && !image.meta[s][31]) continue;
+        if (s == 4 && !image.meta[0][0]) continue;
+        header = '0;
+        header.kind = MSG_UPDATE;
+        header.op   = (s == 4) ? OP_SET_OVF : OP_INSERT;
+        header.seq  = 16'(reload_seq++);
+        block = (s == 4) ? entry_block(image.key[0], '0, '0) :
+                           entry_block(image.key[s], image.value[s], image.meta[s]);
+        update = new;
+        update.seq = header.seq;
+        update.channel = int'(index >> 20);
+        update.data = message(header, block);
+        unacked.push_back(update);
+        host_send(update.data);
+        #(2_000_000);
+      end
+    end
+    while (unacked.size() != 0) #(1_000_000);
+    reg_write(table_loaded_address, 32'd3);
+    reload_running = 0;
+  endtask
+
+  task automatic handle_message(link_message item);
+    bytes_t       data;
+    logic [127:0] header;
+    logic [159:0] key;
+    string        text;
+    int           entry, gen;
+    longint       delay_ps;
+    data = item.data;
+    if (item.error || data.size() < 16) return;
+    record_log::add("host_recv", $sformatf("%0d %s", item.cls, bytes_to_hex(data)));
+    header = word_of(data, 0);
+    entry  = int'(header[100:93]);
+    gen    = int'(header[92:85]);
+    case (data[0])
+      8'h83, 8'h84: begin
+        key  = key_of_block(data, 16);
+        text = key_text(key);
+        if (reply_lose.exists(text) && reply_lose[text] > 0) begin
+          reply_lose[text]--;
+          punt_returned[(entry << 8) | gen] = 0;
+          return;
+        end
+        delay_ps = (reply_delay.exists(text) ? reply_delay[text] : host_reply_ns) * 1000;
+        if (data[0] == 8'h83) begin
+          punt_returned[(entry << 8) | gen] = 0;
+          if (header[103:101] == 3'd0) begin
+            bytes_t frame;
+            for (int i = 64; i < data.size(); i++) frame.push_back(data[i]);
+            fork return_punt(frame, entry, gen, link_epoch); join_none
+          end
+        end
+        fork send_reply(key, entry, gen, header[84], link_epoch, delay_ps); join_none
+      end
+      8'h88: fork answer_query(int'(header[100:93]), int'(header[92:85]), link_epoch); join_none
+      8'h85: begin
+        int seq;
+        int channel;
+        seq = int'(header[103:88]);
+        channel = -1;
+        foreach (unacked[i]) if (unacked[i].seq == seq) channel = unacked[i].channel;
+        // an acknowledgement also confirms the earlier updates of its channel
+        if (channel >= 0)
+          while (1) begin
+            int position;
+            position = -1;
+            foreach (unacked[i]) if (position < 0 && unacked[i].channel == channel) position = i;
+            if (position < 0) break;
+            if (unacked[position].seq == seq) begin
+              unacked.delete(position);
+              break;
+            end
+            unacked.delete(position);
+          end
+      end
+      8'h86: reg_data[int'(header[55:40])] = header[87:56];
+      8'h87: begin
+        logic [15:0] status;
+        status = header[87:72];
+        if (sdram_reset_requested && status[2:1] == 2'b11 && !reload_running && started) begin
+          sdram_reset_requested = 0;
+          fork reload_tables(); join_none
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  initial begin
+    forever begin
+      #(100_000);
+      while (u_host.inbox.size() != 0) handle_message(u_host.inbox.pop_front());
+    end
+  end
+
+  // link state seen by the host
+  initial forever begin
+    @(u_host.down_event);
+    link_epoch++;
+  end
+
+  initial forever begin
+    @(u_host.up_event);
+    if (started) begin
+      if (core_reset_requested) begin
+        core_reset_requested = 0;
+        write_configuration();
+      end
+      resend_unacked();
+    end
+  end
+
+  // SDRAM contents go when the controller's clk_sdram reset is seen
+  int sdram_resets_seen;
+
+  initial forever begin
+    #(50_000);
+    if (tb_probe_pkg::sdram_resets != sdram_resets_seen) begin
+      sdram_resets_seen = tb_probe_pkg::sdram_resets;
+      if (started) begin
+        u_sdram_a.contents_lost();
+        u_sdram_b.contents_lost();
+      end
+    end
+  end
+
+  // =========================================================================
+  // Events
+  // =========================================================================
+
+  task automatic play(scenario_event item);
+    case (item.kind)
+      "tenant": begin
+        held_tenant  tenant;
+        hdr_tenant_t header;
+        tenant = new;
+        tenant.frame        = hex_to_bytes(item.field[1]);
+        tenant.return_port  = item.field[2].atoi();
+        tenant.return_frame = hex_to_bytes(item.field[3]);
+        tenants.push_back(tenant);
+        header = '0;
+        header.kind = MSG_TENANT;
+        header.vni  = 24'(item.field[0].atoi());
+        host_send(message(header, tenant.frame));
+      end
+      "update": begin
+        hdr_update_t  header;
+        sent_update   update;
+        logic [159:0] key;
+        logic [127:0] value;
+        logic [31:0]  meta;
+        key   = hex160(item.field[2]);
+        value = 128'(hex160(item.field[3]));
+        meta  = 32'(hex160(item.field[4]));
+        header = '0;
+        header.kind = MSG_UPDATE;
+        header.op   = op_t'(item.field[0].atoi());
+        header.seq  = 16'(item.field[1].atoi());
+        update = new;
+        update.seq = item.field[1].atoi();
+        update.channel = int'(bucket_index(key) >> 20);
+        update.data = message(header, entry_block(key, value, meta));
+        unacked.push_back(update);
+        mirror_update(item.field[0].atoi(), key, value, meta);
+        host_send(update.data);
+      end
+      "direct": begin
+        hdr_direct_t header;
+        header = '0;
+        header.kind = MSG_DIRECT;
+        header.port = 2'(item.field[0].atoi());
+        host_send(message(header, hex_to_bytes(item.field[1])));
+      end
+      "reg_write": reg_write(item.field[0].atohex(), 32'(item.field[1].atohex()));
+      "port_in": begin
+        int     port;
+        bytes_t frame;
+        string  flags;
+        port  = item.field[0].atoi();
+        frame = hex_to_bytes(item.field[1]);
+        flags = item.field[2] == "-" ? "" : item.field[2];
+        case (port)
+          0: g_phy[0].u_phy.send(frame, flags);
+          1: g_phy[1].u_phy.send(frame, flags);
+          2: g_phy[2].u_phy.send(frame, flags);
+          default: g_phy[3].u_phy.send(frame, flags);
+        endcase
+      end
+      "link_drop": fork u_host.drop(longint'(item.field[0].atoi()) * 1000); join_none
+      "crc_error": u_host.corrupt(item.field[0].atoi() != 0, item.field[1].atoi(), item.field[2].atoi());
+      "reset": begin
+        if (!reset_bit.exists(item.field[0])) stop_run($sformatf("no reset bit for %s", item.field[0]));
+        if (item.field[0] == "core")  core_reset_requested = 1;
+        if (item.field[0] == "sdram") sdram_reset_requested = 1;
+        reg_write(reset_request_address, 32'(1) << reset_bit[item.field[0]]);
+      end
+      default: ;
+    endcase
+  endtask
+
+  function automatic bit quiet();
+    bit phys_idle;
+    phys_idle = g_phy[0].u_phy.idle() && g_phy[1].u_phy.idle() && g_phy[2].u_phy.idle() &&
+                g_phy[3].u_phy.idle();
+    return phys_idle && u_host.queued() == 0 && host_pending == 0 && !reload_running;
+  endfunction
+
+  // =========================================================================
+  // Run
+  // =========================================================================
+
+
+  initial begin
+    logic [31:0] status;
+    bit          ok;
+    longint      last_serial;
+    longint      quiet_since;
+    longint      deadline;
+
+    if (!$value$plusargs("cmd=%s", command_path)) $fatal(1, "tb_top: +cmd=FILE missing");
+    if (!$value$plusargs("record=%s", record_path)) $fatal(1, "tb_top: +record=FILE missing");
+    if (!$value$plusargs("timeout_us=%d", timeout_ps)) timeout_ps = 5_000;
+    timeout_ps *= 1_000_000;
+    hold_bound_ns = 200_000;
+    host_reply_ns = 20_000;
+    host_punt_ns  = 20_000;
+    host_query_ns = 5_000;
+    reload_seq    = 16'hF000;
+    read_commands(command_path);
+    if (host_retry_ns != 0) $fatal(1, "tb_top: host_retry_ns other than 0 is not played");
+    record_log::open(record_path);
+    $display("tb_top: scenario %s, %0d events, %0d configuration writes, %0d SDRAM words",
+             scenario_name, events.size(), config_address.size(), preload_word.size());
+    if (routes_unloaded != 0)
+      $display("tb_top: %0d routes not loaded, no prefix table image compiler", routes_unloaded);
+
+    fork
+      begin
+        #(timeout_ps);
+        stop_run($sformatf("TIMEOUT at %0t, record cut short", $time));
+      end
+    join_none
+
+    // link, configuration, SDRAM initialization and preload
+    wait (u_host.up);
+    #(5_000_000);
+    write_configuration();
+    deadline = $time + 100_000_000;
+    do begin
+      reg_read(16'h0002, status, ok);
+      if (!ok) stop_run("no REG_DATA for the status register");
+      if (status[2:1] != 2'b11) #(20_000_000);
+      if ($time > deadline && deadline != 0) begin
+        $display("tb_top: SDRAM not ready 100 us after configuration, status %04x", status[15:0]);
+        deadline = 0;
+      end
+    end while (status[2:1] != 2'b11);
+    foreach (preload_word[i]) begin
+      if (preload_channel[i] == 0) u_sdram_a.poke(preload_word[i], preload_data[i]);
+      else                         u_sdram_b.poke(preload_word[i], preload_data[i]);
+    end
+    reg_write(table_loaded_address, 32'd3);
+    reg_read(table_loaded_address, status, ok);
+    if (!ok || status[1:0] != 2'b11) $display("tb_top: table-loaded bits read back as %b", status[1:0]);
+
+    epoch_ps = $time;
+    record_log::add("epoch");
+    tb_probe_pkg::recording = 1;
+    sdram_resets_seen = tb_probe_pkg::sdram_resets;
+    started = 1;
+
+    fork
+      forever begin
+        #(1_000_000);
+        record_log::flush();
+      end
+    join_none
+
+    // timed events
+    foreach (events[i]) begin
+      longint at;
+      at = epoch_ps + events[i].time_ns * 1000;
+      if (at > $time) #(at - $time);
+      while (config_pending) #(100_000);
+      if (events[i].kind == "end") break;
+      play(events[i]);
+    end
+
+    // drain until quiet for 50 us
+    deadline = $time + 2 * hold_bound_ns * 1000 + 200_000_000;
+    last_serial = record_log::serial;
+    quiet_since = $time;
+    while ($time < deadline) begin
+      #(1_000_000);
+      if (record_log::serial != last_serial || !quiet()) begin
+        last_serial = record_log::serial;
+        quiet_since = $time;
+      end else if ($time - quiet_since >= 50_000_000) begin
+        break;
+      end
+    end
+    if ($time >= deadline) begin
+      stop_run($sformatf("TIMEOUT, the engine was still busy %0d us after the last event",
+                         (deadline - epoch_ps) / 1_000_000));
+    end
+
+    record_log::close_with_end();
+    $display("tb_top: %0d record lines, sdram_a %0d violations, sdram_b %0d, flash %0d",
+             record_log::written, u_sdram_a.violations, u_sdram_b.violations, u_flash.violations);
+    $display("tb_top: host link %0d ups, %0d downs, %0d CRC drops, %0d gaps", u_host.link_ups,
+             u_host.link_downs, u_host.crc_dropped, u_host.gaps);
+    if (u_sdram_a.violations + u_sdram_b.violations + u_flash.violations != 0)
+      $fatal(1, "tb_top: device model violations");
+    $finish;
+  end
+
+endmodule
