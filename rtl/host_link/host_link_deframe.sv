@@ -1,0 +1,177 @@
+// ---------------------------------------------------------------------------
+// host_link_deframe.sv : receive cell delineation and CRC check
+// ---------------------------------------------------------------------------
+module host_link_deframe
+  import host_link_pkg::*;
+#(
+  parameter int WATCHDOG_BEATS = 1024
+) (
+  input  logic              clk,
+  input  logic              rst,
+
+  input  logic [BEAT_W-1:0] beat,
+  input  logic              beat_valid,
+
+  output rx_entry_t         entry,
+  output logic              entry_valid,
+  input  logic              entry_ready,
+
+  output logic              align_lost
+);
+
+  // =========================================================================
+  // Beat checks, one stage ahead
+  // =========================================================================
+  // The CRC is linear, so the data terms of each beat are formed here and
+  // only the register terms stay in the CRC loop.
+
+  localparam logic [31:0] INIT_TERM = crc32_beat(CRC32_INIT, 64'd0);
+
+  logic [BEAT_W-1:0] beat_d;
+  logic              valid_d;
+  logic              header_d, marker_hi_d, marker_lo_d;
+  logic [31:0]       data_term_d, trailer_term_d;
+  logic [4:0]        payload_beats_d;
+
+  always_ff @(posedge clk) begin
+    beat_d          <= beat;
+    header_d        <= header_ok(beat);
+    marker_hi_d     <= beat == spread(TRAIN_MARK_HI);
+    marker_lo_d     <= beat == spread(TRAIN_MARK_LO);
+    data_term_d     <= crc32_beat(32'd0, beat);
+    trailer_term_d  <= crc32_half(32'd0, beat[31:0]) ^ beat[63:32];
+    payload_beats_d <= 5'((9'(beat[55:48]) + 9'd7) >> 3);
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) valid_d <= 1'b0;
+    else     valid_d <= beat_valid;
+
+  // =========================================================================
+  // Cells
+  // =========================================================================
+
+  typedef enum logic [1:0] {S_HEADER, S_PAYLOAD, S_TRAILER, S_HUNT} state_t;
+
+  state_t       state;
+  cell_hdr_t    header;
+  logic [4:0]   beats_left;
+  logic         odd_beat;
+  logic [63:0]  upper_half;
+  logic [127:0] held_word;
+  logic [31:0]  crc;
+  logic [31:0]  residue;
+  logic         finishing;
+  logic         first_entry;
+  logic         marker_seen;
+  logic [10:0]  quiet_beats;
+
+  // sync and hcrc were checked when the header arrived
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic rx_entry_t make_entry(cell_hdr_t fields, logic [127:0] data);
+    rx_entry_t result;
+    result             = '0;
+    result.data        = data;
+    result.cls         = fields.cls;
+    result.first       = fields.first;
+    result.last        = fields.last;
+    result.bytes       = fields.bytes;
+    result.count       = fields.count;
+    result.ret_control = fields.ret_control;
+    result.ret_frame   = fields.ret_frame;
+    result.ret_punt    = fields.ret_punt;
+    return result;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state       <= S_HEADER;
+      entry_valid <= 1'b0;
+      align_lost  <= 1'b0;
+      marker_seen <= 1'b0;
+      quiet_beats <= '0;
+      first_entry <= 1'b0;
+      finishing   <= 1'b0;
+      beats_left  <= '0;
+      odd_beat    <= 1'b0;
+    end else begin
+      entry_valid <= 1'b0;
+      finishing   <= 1'b0;
+
+      // a push the crossing cannot take would break a cell silently
+      if (entry_valid && !entry_ready) align_lost <= 1'b1;
+
+      if (valid_d) begin
+        if (quiet_beats == 11'(WATCHDOG_BEATS)) align_lost <= 1'b1;
+        else                                    quiet_beats <= quiet_beats + 1'b1;
+
+        case (state)
+          S_HEADER, S_HUNT: begin
+            marker_seen <= marker_hi_d;
+            if (marker_seen && marker_lo_d) align_lost <= 1'b1;
+
+            if (header_d) begin
+              header      <= beat_d;
+              crc         <= INIT_TERM ^ data_term_d;
+              beats_left  <= payload_beats_d;
+              odd_beat    <= 1'b0;
+              first_entry <= 1'b1;
+              held_word   <= '0;
+              state       <= payload_beats_d == 5'd0 ? S_TRAILER : S_PAYLOAD;
+            end else if (state == S_HEADER) begin
+              if (!finishing) entry <= '0;
+              entry.framing <= 1'b1;
+              entry_valid   <= 1'b1;
+              state         <= S_HUNT;
+            end
+          end
+
+          S_PAYLOAD: begin
+            crc        <= crc32_beat(crc, 64'd0) ^ data_term_d;
+            beats_left <= beats_left - 1'b1;
+            odd_beat   <= !odd_beat;
+
+            if (!odd_beat) begin
+              upper_half <= beat_d;
+              if (beats_left == 5'd1) held_word <= {beat_d, 64'd0};
+            end else if (beats_left == 5'd1) begin
+              held_word <= {upper_half, beat_d};
+            end else begin
+              entry            <= make_entry(header, {upper_half, beat_d});
+              entry.has_word   <= 1'b1;
+              entry.cell_start <= first_entry;
+              entry_valid      <= 1'b1;
+              first_entry      <= 1'b0;
+            end
+
+            if (beats_left == 5'd1) state <= S_TRAILER;
+          end
+
+          S_TRAILER: begin
+            entry            <= make_entry(header, held_word);
+            entry.has_word   <= header.bytes != 8'd0;
+            entry.cell_start <= first_entry;
+            entry.cell_end   <= 1'b1;
+            entry.error      <= beat_d[0];
+            residue          <= crc32_half(crc, 32'd0) ^ trailer_term_d;
+            finishing        <= 1'b1;
+            marker_seen      <= 1'b0;
+            state            <= S_HEADER;
+          end
+
+          default: ;
+        endcase
+      end
+
+      // The CRC verdict is taken one cycle after the trailer. No other entry
+      // can fall in that cycle, because the next cell is at most at its header.
+      if (finishing) begin
+        entry.good  <= residue == 32'd0;
+        entry_valid <= 1'b1;
+        if (residue == 32'd0) quiet_beats <= '0;
+      end
+    end
+  end
+
+endmodule
