@@ -89,8 +89,8 @@ Line                                                   Meaning
 ``key KEY CHANNEL BUCKET``                             Channel and bucket of every key the scenario uses
 ``slot CHANNEL BUCKET SLOT KEY VALUE META``            SDRAM slot contents at start (overflow bit clear)
 ``overflow CHANNEL BUCKET``                            Overflow bit of a bucket at start
-``host KEY VALUE META SLOT``                           Entry held by the host, SLOT is the slot named by
-                                                       ``write_slot`` in a HOST reply or ``-``
+``host KEY VALUE META SLOT``                           Entry held by the host at time 0, SLOT is the slot
+                                                       named by ``write_slot`` in a HOST reply or ``-``
 ``host_reply_ns N``                                    Host reply delay (20,000 when absent)
 ``host_punt_ns N``                                     Delay before a punted frame is returned or delivered
 ``host_query_ns N``                                    Delay before a PUNT_ANSWER
@@ -145,11 +145,14 @@ below. Delays are counted from the arrival of the message at the host.
 Message received   Action
 =================  =====================================================================
 REQUEST            After the reply delay, sends MSG_REPLY with the request's entry and
-                   generation. A key in the host table gets its entry block. A key that
-                   is not gets ``absent`` and a block holding the key alone. With
-                   ``overload`` set the reply also has ``fill_line`` and the bucket image
-                   of the key from the host mirror. Without it, a ``host`` line with a
-                   SLOT gives ``write_slot`` and that slot.
+                   generation, built from the host table as it stands after every update
+                   already sent. A key in the table gets its entry block, taken from the
+                   mirror when the key is in its bucket there. A key that is not gets
+                   ``absent`` and a block holding the key alone. With ``overload`` set
+                   the reply also has ``fill_line`` and the mirror's image of the key's
+                   bucket. Without it, a ``host`` line with a SLOT gives ``write_slot``,
+                   naming the slot that holds the key in the mirror if one does and SLOT
+                   otherwise.
 PUNT (outbound)    After ``host_punt_ns`` sends MSG_DIRECT with ``returned``, the entry,
                    the generation, RPORT and RFRAME of the tenant event, then handles the
                    request as a REQUEST. A discarded frame is returned with an empty
@@ -160,11 +163,16 @@ PUNT_QUERY         After ``host_query_ns`` sends MSG_PUNT_ANSWER with the entry 
 UPDATE_ACK         Forgets the update of that sequence number.
 =================  =====================================================================
 
-The host keeps a mirror of the SDRAM buckets, built from the ``slot`` and
-``overflow`` lines and changed by every update and ``write_slot`` reply when
-it is sent. INSERT writes the slot holding the key, otherwise the lowest
-invalid slot, and is FULL when neither exists. DELETE clears the slot
-holding the key. SET_OVF and CLEAR_OVF change only the overflow bit. A
+The host table starts with every valid ``slot`` line and every ``host``
+line. The host also keeps a mirror of the SDRAM buckets, built from the
+``slot`` and ``overflow`` lines. Both are changed by every update when it is
+sent, and the mirror also by every ``write_slot`` reply, so a reply always
+reflects the updates sent before it. INSERT sets the key's entry in the
+table and, in the mirror, writes the slot holding the key, otherwise the
+lowest invalid slot, and is FULL when neither exists. DELETE removes the
+key's entry and clears the slot holding it. SET_OVF and CLEAR_OVF change
+only the overflow bit. An entry block taken from the mirror has bits 7:0 of
+its metadata cleared, because they belong to the bucket. A
 ``reply`` line with LOSE greater than zero makes the host ignore that many
 requests or punts of the key, discarding the punted frames.
 
@@ -212,6 +220,8 @@ Line                               Probe point and contents
 ``T host_recv CLASS MESSAGE``      Optional, host model receives a message
 ``T cpl CHANNEL CPL``              ``chan_cpl_t`` when the miss_tracker takes it from channel 0 or 1
 ``T dec DECISION``                 ``decision_t`` at the miss_tracker's decision output
+``T copy DESC``                    Last word of a held frame taken from the hold write stream of
+                                   tunnel_out or tunnel_in, DESC its descriptor (``hold_desc``)
 ``T rel DECISION``                 ``decision_t`` on the first word of a released frame
 ``T expire ENTRY GEN N``           Entry passes the hold bound and discards N held frames
 ``T free ENTRY GEN``               Entry becomes free
@@ -224,16 +234,21 @@ Line                               Probe point and contents
 
 A ``dec`` line of a HOLD or PUNT that allocates an entry carries the entry
 index and generation. The checker binds the entry from the REQUEST or PUNT
-message when it is seen, and from the decision otherwise.
+message when it is seen, and from the decision otherwise. A ``dec`` line of
+a HOLD carries the descriptor of the frame in ``desc``, and its ``copy``
+line follows when the tunnel has written the frame into the hold buffer.
+A record without ``copy`` lines therefore fails at the first release.
 
 3.3 Order Within a Cycle
 ------------------------
 
 Lines of one clk_core cycle are written in this order: ``reset``, ``link``,
 ``sdram``, ``msg_in``, ``port_in``, ``expire``, ``free``, ``token``,
-``cpl``, ``dec``, ``rel``, ``msg_out``, ``port_out``. This follows the
-order within a cycle at the completion point, so a ``cpl`` line is judged
-against every line above it. Lines of different times are in time order.
+``cpl``, ``dec``, ``copy``, ``rel``, ``msg_out``, ``port_out``. This follows
+the order within a cycle at the completion point, so a ``cpl`` line is
+judged against every line above it. A copy that ends in the cycle of a
+completion may or may not be seen by its decision, and the checker accepts
+either. Lines of different times are in time order.
 
 4. Model
 ========
@@ -266,7 +281,10 @@ completion is decided by the rows of the specification's decision table
 must be one that the rows permit. Replies resolve an entry when key, index
 and generation match, updates of a live key change its value, and
 releases, expiries and frees are taken from ``rel``, ``expire`` and
-``free`` lines and checked against the entry's state.
+``free`` lines and checked against the entry's state. The model also keeps
+every reserved hold descriptor with its frame and whether its ``copy`` line
+has been seen, which gives the hold space in use (the specification,
+section 4.2).
 
 4.3 Frames and Messages
 -----------------------
@@ -324,10 +342,16 @@ Decision                               Permitted when
 OVERLOAD                               The frame arrived before the model cached its bucket, and at
                                        least 16 completions of the channel fall between the frame's
                                        arrival and its completion
-DROP_LIST_FULL, or PUNT for HOST       Descriptors of held frames plus frames released in the last
-                                       20 us reach 512, or the words of held frames (96 outbound,
-                                       100 inbound each) plus released ones leave less than a
-                                       maximum frame of the ingress
+DROP_LIST_FULL, or PUNT for HOST       Reserved descriptors plus frames released in the last 20 us
+                                       reach 512, or fewer words are free than a maximum frame of
+                                       the ingress (96 outbound, 100 inbound). A reserved frame uses
+                                       that maximum until its ``copy`` line of an earlier cycle and
+                                       its own words after it, and a frame released in the last
+                                       20 us its own words
+HOLD                                   Not all 512 descriptors reserved and at least a maximum frame
+                                       of the ingress free, counting only the frames still held and
+                                       a copy that ends in this cycle as ended. The descriptor is not
+                                       reserved for another frame
 DROP_NO_ENTRY                          All 256 entries are live
 DROP_LINK_DOWN                         The last ``link`` line says down
 HOST while table lost                  Between a clk_sdram reset and ``sdram valid``
@@ -336,8 +360,10 @@ HOST while table lost                  Between a clk_sdram reset and ``sdram val
                                        than 5 us without ``expire`` fails
 ``free``                               Hold list empty and released, or expired without a punt, or
                                        expired with PUNT_ANSWER or with reply and token
+``copy``                               Descriptor reserved by a HOLD and not yet copied
 ``rel``                                Entry resolved (and token arrived for an outbound punt),
-                                       frame at the head of its list, value as the model gives
+                                       frame at the head of its list and copied, value as the
+                                       model gives
 ``link down``                          A link drop, CRC errors or a reset of clk_core or a link
                                        domain in the scenario within the preceding 1 ms, and link-up
                                        within 1 ms after the cause ends
@@ -359,18 +385,28 @@ field.
 
 ``python3 -m vnet.play SCENARIO RECORD`` plays a scenario through the same
 rules with a simple timing model (an SDRAM read of 460 ns, a host link
-latency of 1 us, ports at 1 Gb/s) and the host behaviour of section 2.4,
+latency of 1 us, ports at 1 Gb/s, and a hold copy of one word per clk_core
+cycle that starts at the decision) and the host behaviour of section 2.4,
 and writes a record that a correct engine could produce. It gives the
 testbench an example of every line kind and checks the checker. It does
 not play CRC errors (the messages of the class are lost instead), clk_sdram
-or clk_tx125 resets, MAC overflow or stalls.
+or clk_tx125 resets, MAC overflow or stalls. Host messages are not queued
+on the link, so frames that a scenario sends at one time reach the core
+together.
 
-Every committed scenario was played and checked with the commands below,
-and all 21 ended with 0 failed. The checker was also run on records
-changed by hand: a missing record, a record cut short, an unparsable line,
-one flipped byte of a port frame, two frames of one flow swapped, and a
-HIT turned into an OVERLOAD on a cached bucket. Each one ended with
-exit status 1 and named the fault.
+Every committed scenario was played and checked with the commands below
+(``bash tests/model/reference.sh`` runs them all), and all 21 ended with 0
+failed. The checker was also run on records changed by hand: a missing
+record, a record cut short, an unparsable line, one flipped byte of a port
+frame, two frames of one flow swapped, and a HIT turned into an OVERLOAD on
+a cached bucket. Each one ended with exit status 1 and named the fault. The
+hold rules were tried the same way on reference records of small cases: a
+DROP_LIST_FULL for the 22nd held frame of 1,411 bytes (179 words still free
+once the 21 copies are counted), a HOLD after the space had filled, a
+second HOLD at a descriptor still in use, a ``copy`` line moved behind the
+release of its frame, and a ``copy`` into a free descriptor. Each one was
+reported as a failure. The earlier rule, which counted 96 words for every
+held frame, accepted the first of them.
 
 .. code-block:: sh
 
@@ -430,7 +466,7 @@ ci_mixed                    210 tenants, IPv4 and IPv6 inner and outer, cache an
                             hits, routes, host misses, unknown keys, source-check
                             failures, per-key reply delays, updates, one link drop
 dr01_update_lookup          Update and lookup of one bucket, uncached and cached
-dr02_hold_full              Hold space full while a key is held, new misses after it
+dr02_hold_full              Hold space full while keys are held, then new misses punted
 dr03_punt_port_full         Outbound punt returned while its port queue is full
 dr04_entries_full           More than 256 misses live at once
 dr05_overload_flow          Burst of uncached lookups, then one flow continues
@@ -439,8 +475,9 @@ dr07_late_reply             Reply after a 50 us bound, with entries reused meanw
 dr08_reset_DOMAIN           One scenario per domain (core, sdram, tx125, rxc0, rxc2,
                             link_rx, link_tx), traffic before, during and right after
 a1_overload_refill          OVERLOAD punts answered with fill_line images
-a2_reply_order              Out-of-order replies, updates of live keys, punt with
-                            held frames
+a2_reply_order              Out-of-order replies, updates of live keys, an outbound
+                            punt with the hold space full and frames of its key held
+                            behind it
 a3_lost_punt                A punt the host loses, PUNT_QUERY and PUNT_ANSWER
 a4_overflow_bit             Slot writes in an overflowed bucket, SET_OVF, CLEAR_OVF
 a5_ack_after_write          FULL and NOT_FOUND among writes, link drop, resent updates
@@ -448,11 +485,15 @@ a6_core_reset_punt          clk_core reset with punts outstanding
 ==========================  ===========================================================
 
 OVERLOAD, a full hold space and entry reuse depend on the RTL's timing, so
-the scenarios that aim at them (dr02 to dr05, dr07, a1) create the load
-that causes them but cannot force them. The reference run reached
-OVERLOAD, DROP_LIST_FULL, DROP_NO_ENTRY, punts, expiries and PUNT_QUERY in
-them. Whether the RTL does is seen in the checker's counters
-(``--counters``).
+the scenarios that aim at them (dr02 to dr05, dr07, a1 to a3) create the
+load that causes them but cannot force them. The hold space is filled with
+24 frames of 1,400 bytes sent at the link rate. Each takes 88 words once
+copied, 23 of them leave 24 words free, and the copy of each has ended
+before the next frame is decided, because the hold copy runs at 11.5 Gb/s
+against the link's 9.6 Gb/s. The reference run reached OVERLOAD,
+DROP_LIST_FULL, DROP_NO_ENTRY, punts of HOST results with the hold space
+full (dr02, dr03, a2, a3), expiries and PUNT_QUERY in them. Whether the RTL
+does is seen in the checker's counters (``--counters``).
 
 9. Decisions Taken Here
 =======================
@@ -476,6 +517,17 @@ were silent at the time of writing.
   the entry is freed.
 * The host's INSERT mirror takes the slot holding the key, else the lowest
   invalid slot, the same rule as the channel.
+* The host table holds every valid ``slot`` line as well as the ``host``
+  lines, since SDRAM mirrors the host's table (H1). A ``write_slot`` reply
+  names the slot that already holds the key when an update has placed it
+  there, to keep one slot per key (H2).
+* The words that a held frame uses once copied are those of the frame
+  alone, ceil(L/16) for L bytes (the inner frame outbound, the received
+  frame inbound), the same measure as the 96 and 100 words of a maximum
+  frame.
+* A held frame whose entry passes the hold bound before its copy has ended
+  keeps its descriptor and its space until the copy ends, because the
+  tunnel still writes it into the hold buffer.
 
 10. Limitations
 ===============
@@ -485,9 +537,14 @@ specification states.
 
 * Order within a flow is checked per destination. Frames of one flow that
   change port after an update are not compared in time across ports.
-* The OVERLOAD and full-hold checks are necessary conditions, not exact
-  ones, because the model does not know when a frame entered its channel
-  or when a held frame was copied out.
+* The OVERLOAD check is a necessary condition, not an exact one, because
+  the model does not know when a frame entered its channel.
+* The hold-space checks are exact for the frames still held, given the
+  ``copy`` lines. A released frame may keep its space for up to 20 us in
+  the DROP_LIST_FULL check and none in the HOLD check, and a frame
+  discarded at the bound before its copy counts in the first and not in
+  the second, because the specification does not say when their space is
+  given back.
 * After a clk_tx125 reset every outstanding port prediction becomes
   optional, not only the frame that was cut.
 * STATUS contents, register reads, counters, prefix root switches and

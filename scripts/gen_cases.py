@@ -34,6 +34,13 @@ MAPPED = 0xFFFF << 32
 HOST_LINK_NS_PER_BYTE = 0.84      # 9.6 Gb/s with framing
 PORT_NS_PER_BYTE = 8
 
+# 24 held frames of 1,400 bytes (88 words each once copied) fill the 2,048
+# words. They are sent at the link rate, which the hold copy outruns, so that
+# each copy has ended before the next decision, and the next step waits
+# COPY_SETTLE_NS for the last copies.
+HOLD_FILL = 24
+COPY_SETTLE_NS = 5_000
+
 # ===========================================================================
 # Key collisions
 # ===========================================================================
@@ -250,12 +257,11 @@ class Builder:
         image = self.mirror.get((channel, bucket), tables.EMPTY_BUCKET)
         result, image = tables.apply_update(image, code, key, value, meta)
         self.mirror[(channel, bucket)] = image
+        # host lines keep the table at the start, and the host applies updates as it sends them
         if op == "insert":
             self.host[key] = (value, meta)
-            self.scenario.host[key] = (value, meta, None)
         elif op == "delete":
             self.host.pop(key, None)
-            self.scenario.host.pop(key, None)
         self.scenario.add(self.time, "update", op=op, seq=self.seq, key=key, value=value if op == "insert" else 0,
                           meta=meta if op == "insert" else 0)
         self.time += 60
@@ -445,6 +451,7 @@ def hold_pressure(name, seed, description, keys, frames_per_key, reply_delay, si
     for round_index in range(frames_per_key):
         for key in chosen:
             send_to(builder, key, size=size, gap=0)
+    builder.at(builder.time + COPY_SETTLE_NS)
     for index, key in enumerate(chosen[:4]):
         receive_from(builder, index, key, population.values[key], size=size, gap=0)
     if extra:
@@ -482,8 +489,9 @@ def dr03():
     builder.scenario.host_punt_ns = 10_000
     builder.at(2_000)
     # fill the hold space with held misses
-    for key in population.host_only[:21]:
-        send_to(builder, key, size=1400, gap=0)
+    for key in population.host_only[:HOLD_FILL]:
+        send_to(builder, key, size=1400)
+    builder.at(builder.time + COPY_SETTLE_NS)
     # the port queue fills with large hits, then a miss is punted and followed by its own frames
     for index in range(60):
         send_to(builder, port0[index % len(port0)], size=1400, gap=0)
@@ -588,7 +596,7 @@ def a1():
 def a2():
     builder = Builder("a2_reply_order", 202, "A2: replies and updates in control-class order, release after "
                                              "reply and token, updates of a live key.")
-    population = Population(builder, tenants=20, hosts_per_tenant=2, overflow_buckets=6, host_only_per_bucket=4)
+    population = Population(builder, tenants=20, hosts_per_tenant=2, overflow_buckets=9, host_only_per_bucket=4)
     rng = builder.rng
     keys = population.host_only
     delays = (40_000, 10_000, 25_000, 5_000)
@@ -604,9 +612,14 @@ def a2():
     builder.update("delete", keys[1])
     send_to(builder, keys[0], gap=0)
     send_to(builder, keys[1], gap=0)
-    # outbound punt with the hold space full, then frames of its key
-    for key in keys[8:29]:
-        send_to(builder, key, size=1400, gap=0)
+    # outbound punt with the hold space full, then frames of its key held
+    # once the first replies of the fill have released some of the space
+    for key in keys[8:8 + HOLD_FILL]:
+        builder.scenario.replies[key] = (40_000, 0)
+        send_to(builder, key, size=1400)
+    builder.at(builder.time + COPY_SETTLE_NS)
+    send_to(builder, keys[-1], gap=0)
+    builder.at(builder.time + 15_000)
     send_to(builder, keys[-1], gap=0)
     send_to(builder, keys[-1], gap=0)
     return builder.finish(tail=300_000)
@@ -622,8 +635,9 @@ def a3():
     for key in population.host_only[:-1]:
         builder.scenario.replies[key] = (100_000, 0)
     builder.at(2_000)
-    for key in population.host_only[:21]:
-        send_to(builder, key, size=1400, gap=0)
+    for key in population.host_only[:HOLD_FILL]:
+        send_to(builder, key, size=1400)
+    builder.at(builder.time + COPY_SETTLE_NS)
     send_to(builder, lost, gap=0)
     builder.at(builder.time + 20_000)
     send_to(builder, lost, gap=0)

@@ -7,8 +7,8 @@
 count, the failures (each a text line) and counters. The model state is
 changed only by record lines, in record order: inputs (``port_in``,
 ``msg_in``), completions (``cpl``), and the timing-only events (``free``,
-``expire``, ``token``, ``rel``, ``link``, ``sdram``, ``reset``). Every output
-(``port_out``, ``msg_out``) must match a prediction.
+``expire``, ``token``, ``copy``, ``rel``, ``link``, ``sdram``, ``reset``).
+Every output (``port_out``, ``msg_out``) must match a prediction.
 """
 import collections
 import dataclasses
@@ -27,7 +27,7 @@ RECENT_RELEASE = 20 * US        # released frames may still hold buffer space
 RESET_WINDOW = 20 * US          # inputs this close to a reset may be lost
 LINK_CAUSE_WINDOW = 1000 * US   # link loss must follow a cause within this
 LINK_RETURN = 1000 * US         # link returns within this after its cause ends
-MAX_WORDS = {True: 96, False: 100}   # reservation of a held frame, outbound or inbound
+MAX_WORDS = {True: 96, False: 100}   # reservation of a held frame until its copy ends
 
 
 @dataclasses.dataclass
@@ -41,11 +41,27 @@ class Frame:
     source_value: int
     arrival: int
     tag: int = None
-    released_at: int = None
+    desc: int = None
+    copied_at: int = None
+    discarded: bool = False
 
     @property
     def outbound(self):
         return self.ingress == pkg.INGRESS_HOST
+
+    @property
+    def words(self):
+        return (len(self.data) + pkg.WORD_BYTES - 1) // pkg.WORD_BYTES
+
+    @property
+    def copied(self):
+        return self.copied_at is not None
+
+    def reservation(self, before=None):
+        """Hold words in use: a maximum frame of the ingress until the copy
+        has ended (before time ``before`` when given), then its own words."""
+        copied = self.copied if before is None else self.copied and self.copied_at < before
+        return self.words if copied else MAX_WORDS[self.outbound]
 
     @property
     def flow(self):
@@ -144,10 +160,12 @@ class Checker:
         self.in_reset = set()
         self.epoch = None
         self.returned_direct = set()
-        self.recent_releases = collections.deque()
+        self.recent_releases = collections.deque()   # (time, words) of frames leaving the hold buffer
+        self.descriptors = {}                # descriptor -> frame, reserved from HOLD to release
         self.lost_frames = []
         self.host_outs = collections.defaultdict(list)
         self.decisions = self._index_decisions()
+        self.copy_times = self._index_copies()
         self.now = 0
 
     # =====================================================================
@@ -163,6 +181,13 @@ class Checker:
             if line.kind == "dec":
                 decision = line.fields["decision"]
                 index[(decision["ingress"], decision["frame_tag"], decision["key"])].append(position)
+        return index
+
+    def _index_copies(self):
+        index = collections.defaultdict(collections.deque)
+        for line in self.record.lines:
+            if line.kind == "copy":
+                index[line.fields["desc"]].append(line.time)
         return index
 
     def expect(self, dest, flow, data, text, mask=None, alternatives=(), on_match=None, optional=False):
@@ -448,13 +473,41 @@ class Checker:
                             f"since the frame arrived, 16 reads cannot have been outstanding")
 
     def hold_full_permitted(self, frame):
+        """The hold space may be full: every reservation not yet copied in
+        an earlier cycle counts a maximum frame, and frames released in the
+        last 20 us may still hold their space."""
         while self.recent_releases and self.recent_releases[0][0] < self.now - RECENT_RELEASE:
             self.recent_releases.popleft()
-        held = [held for entry in self.entries.values() for held in entry.holds]
-        descriptors = len(held) + len(self.recent_releases)
-        words = sum(MAX_WORDS[held.outbound] for held in held)
+        descriptors = len(self.descriptors) + len(self.recent_releases)
+        words = sum(held.reservation(self.now) for held in self.descriptors.values())
         words += sum(item[1] for item in self.recent_releases)
         return descriptors + 1 > pkg.HOLD_DESC or pkg.HOLD_WORDS - words < MAX_WORDS[frame.outbound]
+
+    def hold_surely_full(self, frame):
+        """The hold space is full even when every released frame and every
+        frame discarded at the bound has given its space back, and a copy
+        that ends in this cycle counts as ended."""
+        live = [held for held in self.descriptors.values() if not held.discarded]
+        words = 0
+        for held in live:
+            upcoming = self.copy_times.get(held.desc)
+            ending = not held.copied and upcoming and upcoming[0] <= self.now
+            words += held.words if ending else held.reservation()
+        return len(live) + 1 > pkg.HOLD_DESC or pkg.HOLD_WORDS - words < MAX_WORDS[frame.outbound]
+
+    def reserve(self, line, frame, desc):
+        holder = self.descriptors.get(desc)
+        if holder is not None:
+            self.fail(line, f"HOLD of {pkg.key_text(frame.key)} tag {frame.tag} at descriptor {desc}, which still "
+                            f"holds {pkg.key_text(holder.key)} tag {holder.tag}")
+            return
+        frame.desc = desc
+        self.descriptors[desc] = frame
+
+    def unreserve(self, frame):
+        if frame.desc is not None and self.descriptors.get(frame.desc) is frame:
+            del self.descriptors[frame.desc]
+            self.recent_releases.append((self.now, frame.words))
 
     def find_decision(self, line, frame):
         positions = self.decisions.get((frame.ingress, frame.tag, frame.key))
@@ -483,7 +536,7 @@ class Checker:
             if entry.expired:
                 options = [(pkg.ACT_DROP, pkg.DROP_EXPIRED)]
             else:
-                options = [(pkg.ACT_HOLD, pkg.DROP_NONE)]
+                options = [] if self.hold_surely_full(frame) else [(pkg.ACT_HOLD, pkg.DROP_NONE)]
                 if self.hold_full_permitted(frame):
                     options.append((pkg.ACT_DROP, pkg.DROP_LIST_FULL))
         elif result == pkg.RES_HIT:
@@ -496,7 +549,7 @@ class Checker:
             elif len(self.entries) >= pkg.ENTRIES:
                 options = [(pkg.ACT_DROP, pkg.DROP_NO_ENTRY)]
             elif result == pkg.RES_HOST:
-                options = [(pkg.ACT_HOLD, pkg.DROP_NONE)]
+                options = [] if self.hold_surely_full(frame) else [(pkg.ACT_HOLD, pkg.DROP_NONE)]
                 if self.hold_full_permitted(frame):
                     options.append((pkg.ACT_PUNT, pkg.DROP_NONE))
             else:
@@ -511,6 +564,8 @@ class Checker:
             self.fail(line, f"decision {pkg.ACT_NAMES.get(action)}/{pkg.DROP_NAMES.get(reason)} for "
                             f"{pkg.key_text(frame.key)} ingress {frame.ingress}, permitted {names}")
             chosen = options[0]
+        if action == pkg.ACT_HOLD and chosen[0] == pkg.ACT_HOLD:
+            self.reserve(line, frame, decision["desc"])
         action = chosen[0]
         self.report.counters["decision " + pkg.ACT_NAMES[action]] += 1
         if action == pkg.ACT_DROP:
@@ -693,8 +748,11 @@ class Checker:
         if not entry.releasing:
             self.fail(line, f"release of {pkg.key_text(frame.key)} before its reply"
                             + (" and token" if entry.token_needed else ""))
+        if frame.desc is not None and not frame.copied:
+            self.fail(line, f"release of {pkg.key_text(frame.key)} tag {frame.tag} before its copy into "
+                            f"descriptor {frame.desc} ended")
         entry.holds.remove(frame)
-        self.recent_releases.append((line.time, (len(frame.data) + 15) // 16))
+        self.unreserve(frame)
         self.report.counters["released"] += 1
         action = decision["action"]
         if entry.target == ABSENT:
@@ -746,6 +804,11 @@ class Checker:
             self.fail(line, f"entry {index} discarded {discarded} frames, model holds {len(entry.holds)}")
         self.report.counters["expired"] += 1
         self.report.counters["discarded at bound"] += len(entry.holds)
+        for frame in entry.holds:
+            # a frame not yet copied keeps its descriptor and space until its copy ends
+            frame.discarded = True
+            if frame.copied:
+                self.unreserve(frame)
         entry.holds = []
         if entry.punt_ingress is None:
             entry.timed_out = True
@@ -755,6 +818,22 @@ class Checker:
                            gen=gen)
         self.queries[(index, gen)] = Expect(("host", pkg.CLASS_PUNT), None, [data], None, not self.link_up,
                                             line.time, f"punt query entry {index}")
+
+    def on_copy(self, line):
+        desc = line.fields["desc"]
+        if self.copy_times.get(desc):
+            self.copy_times[desc].popleft()
+        frame = self.descriptors.get(desc)
+        if frame is None and self.recently_reset("core", line.time):
+            self.report.counters["copy cut by core reset"] += 1
+            return
+        if frame is None or frame.copied:
+            self.fail(line, f"copy into descriptor {desc}, which holds no frame waiting for its copy")
+            return
+        frame.copied_at = line.time
+        self.report.counters["held frames copied"] += 1
+        if frame.discarded:
+            self.unreserve(frame)
 
     def on_token(self, line):
         entry = self.entry_at(line.fields["entry"], line.fields["gen"])
@@ -857,6 +936,8 @@ class Checker:
         self.entries.clear()
         self.last_gen.clear()
         self.queries.clear()
+        self.descriptors.clear()
+        self.recent_releases.clear()
         for channel in (0, 1):
             self.caches[channel].clear()
             self.updates[channel].clear()
@@ -925,7 +1006,8 @@ class Checker:
     def run(self):
         handlers = {
             "port_in": self.on_port_in, "msg_in": self.on_msg_in, "cpl": self.on_cpl,
-            "rel": self.on_rel, "free": self.on_free, "expire": self.on_expire, "token": self.on_token,
+            "rel": self.on_rel, "copy": self.on_copy, "free": self.on_free, "expire": self.on_expire,
+            "token": self.on_token,
             "link": self.on_link, "sdram": self.on_sdram, "reset": self.on_reset,
             "port_out": self.on_port_out, "msg_out": self.on_msg_out, "host_recv": self.on_host_recv,
         }

@@ -27,7 +27,8 @@ LINK_LATENCY = 1 * US
 SDRAM_READ = 460 * NS             # one bucket read at 70% efficiency
 SDRAM_LATENCY = 300 * NS
 CACHE_LATENCY = 100 * NS
-MAX_WORDS = {True: 96, False: 100}
+MAX_WORDS = {True: 96, False: 100}   # hold reservation before the copy, outbound or inbound
+COPY_EXTRA = {True: 1, False: 2}     # descriptor and source words ahead of a held copy
 EPOCH = 10 * US
 
 
@@ -42,7 +43,9 @@ class Play:
         self.table.load(plan.slots, plan.overflows)
         self.mirror = tables.Table()
         self.mirror.load(plan.slots, plan.overflows)
-        self.host_table = {key: (value, meta) for key, (value, meta, _) in plan.host.items()}
+        self.host_table = {key: (value, meta & ~0xFF) for key, value, meta in plan.slots.values()
+                           if pkg.meta_valid(meta)}
+        self.host_table.update({key: (value, meta) for key, (value, meta, _) in plan.host.items()})
         self.host_slots = {key: slot for key, (_, _, slot) in plan.host.items()}
         self.prefixes = PrefixTable(plan.routes)
         self.lines = [{}, {}]                     # cache: line -> bucket
@@ -53,8 +56,10 @@ class Play:
         self.entries = {}                         # key -> dict
         self.free_index = list(range(pkg.ENTRIES))
         self.generation = [0] * pkg.ENTRIES
-        self.hold_words = 0
-        self.hold_desc = 0
+        self.reserved = {}                        # descriptor -> held frame
+        self.desc_free = collections.deque(range(pkg.HOLD_DESC))
+        self.copy_free = [0, 0]                   # hold stream of tunnel_out, tunnel_in
+        self.core_epoch = 0
         self.tags = [0] * 5
         self.port_busy = [0] * 4
         self.rx_resets = [[], [], [], []]
@@ -122,6 +127,10 @@ class Play:
             image = self.mirror.images(channel, bucket)[0]
             self.mirror.set_images(channel, bucket, [tables.apply_update(image, op, fields["key"], fields["value"],
                                                                         fields["meta"])[1]])
+            if op == pkg.OP_INSERT:
+                self.host_table[fields["key"]] = (fields["value"], fields["meta"])
+            elif op == pkg.OP_DELETE:
+                self.host_table.pop(fields["key"], None)
             if self.link_up:
                 self.host_send(time, data)
         elif kind == "direct":
@@ -180,23 +189,39 @@ class Play:
         self.host_send(time, pkg.message(pkg.MSG_DIRECT, data, port=port, returned=1, entry=header["entry"],
                                          gen=header["gen"]))
 
+    def host_entry(self, key, image):
+        """Entry of the host table after every update sent so far. A key in
+        its SDRAM bucket is answered from the mirror, so that the entry block
+        and a bucket image never disagree."""
+        slot = tables.find(image, key)
+        if slot is not None:
+            return slot, image[slot][1], image[slot][2] & ~0xFF
+        if key in self.host_table:
+            return None, *self.host_table[key]
+        return None, None, None
+
     def host_reply(self, time, key, header, epoch):
         if epoch != self.link_epoch:
             return
         channel, bucket = hashing.locate(key)
+        image = self.mirror.images(channel, bucket)[0]
+        slot, value, meta = self.host_entry(key, image)
         flags = {"absent": 0, "write_slot": 0, "fill_line": 0, "slot": 0}
         payload = pkg.entry_block(key)
-        if key in self.host_table:
-            value, meta = self.host_table[key]
-            payload = pkg.entry_block(key, value, meta)
-        else:
+        if value is None:
             flags["absent"] = 1
+        else:
+            payload = pkg.entry_block(key, value, meta)
         if header["overload"]:
             flags["fill_line"] = 1
-            image = self.mirror.images(channel, bucket)[0]
             payload += pkg.bucket_image(image)
-        elif key in self.host_table and self.host_slots.get(key) is not None:
-            flags["write_slot"], flags["slot"] = 1, self.host_slots[key]
+        elif value is not None and self.host_slots.get(key) is not None:
+            # name the key's own slot when an update placed it, so that no
+            # bucket holds the key twice
+            target = self.host_slots[key] if slot is None else slot
+            flags["write_slot"], flags["slot"] = 1, target
+            self.mirror.set_images(channel, bucket, [tables.write_slot(image, target, key, value,
+                                                                       tables.insert_meta(meta))])
         self.host_send(time, pkg.message(pkg.MSG_REPLY, payload, entry=header["entry"], gen=header["gen"],
                                          flags=pkg.pack(pkg.REPLY_FLAGS_T, **flags)))
 
@@ -244,11 +269,13 @@ class Play:
         self.entries.clear()
         self.free_index = list(range(pkg.ENTRIES))
         self.generation = [0] * pkg.ENTRIES
-        self.hold_words = self.hold_desc = 0
+        self.reserved = {}
+        self.desc_free = collections.deque(range(pkg.HOLD_DESC))
+        self.copy_free = [0, 0]
         self.lines = [{}, {}]
         self.reads = [[], []]
         self.tags = [0] * 5
-        self.core_epoch = getattr(self, "core_epoch", 0) + 1
+        self.core_epoch += 1
 
     def core_release(self, time):
         self.in_reset = False
@@ -352,10 +379,10 @@ class Play:
             result_time = done
         complete = max(result_time, self.channel_last[channel] + CYCLE)
         self.channel_last[channel] = complete
-        self.at(complete, self.complete, channel, request, getattr(self, "core_epoch", 0))
+        self.at(complete, self.complete, channel, request, self.core_epoch)
 
     def complete(self, time, channel, request, epoch):
-        if epoch != getattr(self, "core_epoch", 0):
+        if epoch != self.core_epoch:
             return
         key, bucket, op = request["key"], request["bucket"], request["op"]
         image = self.table.images(channel, bucket)[0]
@@ -390,9 +417,8 @@ class Play:
                 self.table.set_images(channel, bucket, [tables.write_slot(image, flags["slot"], key,
                                                                           request["value"], meta)])
                 self.lines[channel][bucket & 0xFF] = bucket
-            entry = self.entries.get(key)
-            if entry is not None and entry["index"] == request["entry"] and entry["gen"] == request["gen"] \
-                    and not entry["resolved"]:
+            entry = self.reply_entry(key, request["entry"], request["gen"])
+            if entry is not None:
                 entry["resolved"] = True
                 absent = flags["absent"] or pkg.meta_prefix(request["meta"])
                 entry["target"] = None if absent else (request["value"], pkg.meta_nexthop(request["meta"]))
@@ -420,19 +446,59 @@ class Play:
     # Miss tracker
     # =====================================================================
 
-    def hold_room(self, frame):
+    @staticmethod
+    def frame_words(frame):
+        return (len(frame["data"]) + pkg.WORD_BYTES - 1) // pkg.WORD_BYTES
+
+    def hold_used(self, time):
+        """Words reserved at ``time``: a maximum frame of the ingress until
+        the copy has ended in an earlier cycle, then the frame's own words."""
+        used = 0
+        for frame in self.reserved.values():
+            if frame["copy_time"] < time:
+                used += self.frame_words(frame)
+            else:
+                used += MAX_WORDS[frame["ingress"] == 0]
+        return used
+
+    def hold_room(self, time, frame):
         outbound = frame["ingress"] == 0
-        return self.hold_desc < pkg.HOLD_DESC and pkg.HOLD_WORDS - self.hold_words >= MAX_WORDS[outbound]
+        return len(self.reserved) < pkg.HOLD_DESC and \
+            pkg.HOLD_WORDS - self.hold_used(time) >= MAX_WORDS[outbound]
 
-    def hold(self, frame, entry):
-        self.hold_desc += 1
-        self.hold_words += MAX_WORDS[frame["ingress"] == 0]
+    def hold(self, time, frame, entry):
+        desc = self.desc_free.popleft()
+        self.reserved[desc] = frame
+        frame["desc"] = desc
+        frame["copied"] = frame["discarded"] = False
+
+        # copy when the decision is known, behind the tunnel's earlier copies
+        outbound = frame["ingress"] == 0
+        tunnel = 0 if outbound else 1
+        start = max(time, self.copy_free[tunnel])
+        frame["copy_time"] = start + (self.frame_words(frame) + COPY_EXTRA[outbound]) * CYCLE
+        self.copy_free[tunnel] = frame["copy_time"]
+        self.at(frame["copy_time"], self.copied, frame, self.core_epoch)
         entry["holds"].append(frame)
+        return desc
 
-    def decision(self, time, frame, action, reason=0, value=0, nexthop=0, entry=0, gen=0):
+    def copied(self, time, frame, epoch):
+        if epoch != self.core_epoch:
+            return
+        frame["copied"] = True
+        self.write(time, "copy", frame["desc"])
+        if frame["discarded"]:
+            self.unreserve(frame)
+
+    def unreserve(self, frame):
+        if self.reserved.get(frame["desc"]) is frame:
+            del self.reserved[frame["desc"]]
+            self.desc_free.append(frame["desc"])
+
+    def decision(self, time, frame, action, reason=0, value=0, nexthop=0, entry=0, gen=0, desc=0):
         self.write(time, "dec", {"ingress": frame["ingress"], "frame_tag": frame["tag"], "action": action,
                                  "reason": reason, "key": frame["key"], "value": value, "nexthop": nexthop,
-                                 "entry": entry, "gen": gen})
+                                 "desc": desc, "entry": entry, "gen": gen})
 
     def decide(self, time, frame, result, value, nexthop):
         key = frame["key"]
@@ -441,9 +507,9 @@ class Play:
         if entry is not None:
             if entry["expired"]:
                 self.decision(time, frame, pkg.ACT_DROP, pkg.DROP_EXPIRED)
-            elif self.hold_room(frame):
-                self.decision(time, frame, pkg.ACT_HOLD, entry=entry["index"], gen=entry["gen"])
-                self.hold(frame, entry)
+            elif self.hold_room(time, frame):
+                desc = self.hold(time, frame, entry)
+                self.decision(time, frame, pkg.ACT_HOLD, entry=entry["index"], gen=entry["gen"], desc=desc)
                 if entry["releasing"]:
                     self.release_next(time, entry)
             else:
@@ -468,9 +534,9 @@ class Play:
             self.entries[key] = entry
             self.at(time + self.plan.hold_bound_ns * NS, self.bound, entry)
             block = pkg.entry_block(key)
-            if result == pkg.RES_HOST and self.hold_room(frame):
-                self.decision(time, frame, pkg.ACT_HOLD, entry=index, gen=gen)
-                self.hold(frame, entry)
+            if result == pkg.RES_HOST and self.hold_room(time, frame):
+                desc = self.hold(time, frame, entry)
+                self.decision(time, frame, pkg.ACT_HOLD, entry=index, gen=gen, desc=desc)
                 self.to_host(time, pkg.message(pkg.MSG_REQUEST, block, ingress=frame["ingress"], entry=index,
                                                gen=gen))
             else:
@@ -487,6 +553,16 @@ class Play:
             if entry["index"] == index and entry["gen"] == gen:
                 return entry
         return None
+
+    def reply_entry(self, key, index, gen):
+        """Live entry that a reply resolves: same key, index and generation,
+        not yet resolved."""
+        entry = self.entries.get(key)
+        if entry is None or not entry["live"] or entry["resolved"]:
+            return None
+        if entry["key"] != key or entry["index"] != index or entry["gen"] != gen:
+            return None
+        return entry
 
     def try_release(self, time, entry):
         if entry["resolved"] and (not entry["token_needed"] or entry["token_done"]) and not entry["releasing"]:
@@ -509,9 +585,13 @@ class Play:
             entry["walking"] = False
             self.free(time + CYCLE, entry)
             return
-        frame = entry["holds"].pop(0)
-        self.hold_desc -= 1
-        self.hold_words -= MAX_WORDS[frame["ingress"] == 0]
+        frame = entry["holds"][0]
+        if not frame["copied"]:
+            # release waits at a descriptor whose copy has not ended
+            self.at(max(frame["copy_time"], time + CYCLE), self.release_step, entry)
+            return
+        entry["holds"].pop(0)
+        self.unreserve(frame)
         if entry["target"] is None:
             target = self.prefixes.match(frame["vni"], frame["parsed"].ipv6, pkg.key_addr(frame["key"]))
             action = pkg.ACT_NOROUTE if target is None else pkg.ACT_FORWARD
@@ -519,7 +599,7 @@ class Play:
             target, action = entry["target"], pkg.ACT_FORWARD
         value, nexthop = target if target else (0, 0)
         self.write(time, "rel", {"ingress": frame["ingress"], "frame_tag": frame["tag"], "action": action,
-                                 "key": frame["key"], "value": value, "nexthop": nexthop})
+                                 "key": frame["key"], "value": value, "nexthop": nexthop, "desc": frame["desc"]})
         if action == pkg.ACT_NOROUTE:
             self.exception(time, frame, pkg.EXC_NO_ROUTE)
         else:
@@ -549,8 +629,10 @@ class Play:
             return
         discarded = len(entry["holds"])
         for frame in entry["holds"]:
-            self.hold_desc -= 1
-            self.hold_words -= MAX_WORDS[frame["ingress"] == 0]
+            # a frame not yet copied keeps its reservation until the copy ends
+            frame["discarded"] = True
+            if frame["copied"]:
+                self.unreserve(frame)
         entry["holds"] = []
         self.write(time, "expire", entry["index"], entry["gen"], discarded)
         if not entry["punt"]:

@@ -35,6 +35,7 @@ FIELDS = {
     "free": ("entry", "gen"),
     "expire": ("entry", "gen", "discarded"),
     "token": ("entry", "gen"),
+    "copy": ("desc",),
     "link": ("state",),
     "sdram": ("channel", "state"),
     "reset": ("domain", "state"),

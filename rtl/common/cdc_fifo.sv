@@ -60,7 +60,7 @@ module cdc_fifo #(
     return bin;
   endfunction
 
-  logic [ADDR_W:0] wptr, rptr;
+  logic [ADDR_W:0] wptr, wptr_commit, wptr_shown, rptr;
   logic [ADDR_W:0] wptr_gray, rptr_gray;
   logic [ADDR_W:0] wptr_gray_at_rd, rptr_gray_at_wr;
   logic [ADDR_W:0] wptr_at_rd, rptr_at_wr;
@@ -92,15 +92,18 @@ module cdc_fifo #(
   always_ff @(posedge wr_clk or posedge wr_side_rst) begin
     if (wr_side_rst) begin
       wptr        <= '0;
+      wptr_commit <= '0;
+      wptr_shown  <= '0;
       wptr_gray   <= '0;
     end else begin
       if (push) wptr <= wptr + 1'b1;
+      if (push && (wr_last || !COMMIT_LAST)) wptr_commit <= wptr + 1'b1;
 
-      // only whole transfers become visible to the reader
-      if (!COMMIT_LAST) begin
-        wptr_gray <= to_gray(wptr + {{ADDR_W{1'b0}}, push});
-      end else if (push && wr_last) begin
-        wptr_gray   <= to_gray(wptr + 1'b1);
+      // The pointer shown to the reader steps by one word a cycle toward the
+      // committed one, so its gray code never changes more than one bit.
+      if (wptr_shown != wptr_commit) begin
+        wptr_shown <= wptr_shown + 1'b1;
+        wptr_gray  <= to_gray(wptr_shown + 1'b1);
       end
     end
   end
