@@ -106,7 +106,7 @@ REPLY_FLAGS_T = [("absent", 1), ("write_slot", 1), ("fill_line", 1), ("slot", 2)
 
 CHAN_CPL_T = [
     ("op", 3), ("result", 3), ("key", 160), ("value", 128), ("nexthop", 10),
-    ("ingress", 3), ("frame_tag", 8), ("update_seq", 16), ("entry", 8),
+    ("ingress", 3), ("frame_tag", 8), ("frame_words", 8), ("update_seq", 16), ("entry", 8),
     ("gen", 8), ("reply", 5),
 ]
 DECISION_T = [
@@ -119,7 +119,7 @@ HDR_DIRECT_T = [("kind", 8), ("length", 16), ("port", 2), ("returned", 1), ("ent
                 ("gen", 8), ("zero", 85)]
 HDR_UPDATE_T = [("kind", 8), ("length", 16), ("op", 3), ("seq", 16), ("zero", 85)]
 HDR_REPLY_T = [("kind", 8), ("length", 16), ("entry", 8), ("gen", 8), ("flags", 5),
-               ("zero", 83)]
+               ("seq", 16), ("zero", 67)]
 HDR_REG_T = [("kind", 8), ("length", 16), ("addr", 16), ("data", 32), ("tag", 16),
              ("zero", 40)]
 HDR_PUNT_ANSWER_T = [("kind", 8), ("length", 16), ("entry", 8), ("gen", 8), ("returned", 1),

@@ -146,7 +146,8 @@ package vnet_pkg;
     meta_t                   meta;        // updates and replies
     ingress_t                ingress;     // lookups
     frame_tag_t              frame_tag;   // lookups
-    logic [15:0]             update_seq;  // updates, echoed in the ack
+    logic [7:0]              frame_words; // lookups, hold-buffer words of the frame
+    logic [15:0]             update_seq;  // updates and replies, echoed in the ack
     logic [ENTRY_W-1:0]      entry;       // replies
     logic [GEN_W-1:0]        gen;         // replies
     reply_flags_t            reply;       // replies
@@ -161,6 +162,7 @@ package vnet_pkg;
     logic [NEXTHOP_W-1:0] nexthop;
     ingress_t             ingress;
     frame_tag_t           frame_tag;
+    logic [7:0]           frame_words;
     logic [15:0]          update_seq;
     logic [ENTRY_W-1:0]   entry;
     logic [GEN_W-1:0]     gen;
@@ -276,7 +278,8 @@ package vnet_pkg;
     logic [ENTRY_W-1:0] entry;
     logic [GEN_W-1:0]   gen;
     reply_flags_t       flags;
-    logic [82:0]        zero;
+    logic [15:0]        seq;       // table-message number, shared with UPDATE
+    logic [66:0]        zero;
   } hdr_reply_t;             // payload: entry block, then bucket image with fill_line
 
   typedef struct packed {

@@ -19,8 +19,8 @@ MAPPED = 0xFFFF << 32
 # ===========================================================================
 
 CPL = [("op", 3), ("result", 3), ("key", 160), ("value", 128), ("nexthop", 10),
-       ("ingress", 3), ("frame_tag", 8), ("update_seq", 16), ("entry", 8), ("gen", 8),
-       ("reply", 5)]
+       ("ingress", 3), ("frame_tag", 8), ("frame_words", 8), ("update_seq", 16), ("entry", 8),
+       ("gen", 8), ("reply", 5)]
 DEC = [("ingress", 3), ("frame_tag", 8), ("action", 3), ("reason", 3), ("key", 160),
        ("value", 128), ("nexthop", 10), ("desc", 9), ("entry", 8), ("gen", 8)]
 
@@ -30,7 +30,7 @@ HEADERS = {
     0x02: [("port", 103, 102), ("returned", 101, 101), ("entry", 100, 93), ("gen", 92, 85)],
     0x03: [("op", 103, 101), ("seq", 100, 85)],
     0x04: [("entry", 103, 96), ("gen", 95, 88), ("absent", 87, 87), ("write_slot", 86, 86),
-           ("fill_line", 85, 85), ("slot", 84, 83)],
+           ("fill_line", 85, 85), ("slot", 84, 83), ("seq", 82, 67)],
     0x05: [("addr", 103, 88), ("data", 87, 56), ("tag", 55, 40)],
     0x06: [("addr", 103, 88), ("data", 87, 56), ("tag", 55, 40)],
     0x07: [("entry", 103, 96), ("gen", 95, 88), ("returned", 87, 87)],

@@ -173,7 +173,7 @@ def test_message_header_bits(kind):
     model_fields = dict(fields)
     if kind == 0x04:
         # reply flags are one packed field in the model
-        model_fields = {name: fields[name] for name in ("entry", "gen")}
+        model_fields = {name: fields[name] for name in ("entry", "gen", "seq")}
         model_fields["flags"] = ((fields["absent"] << 4) | (fields["write_slot"] << 3)
                                  | (fields["fill_line"] << 2) | fields["slot"])
     message = pkg.message(kind, payload, **model_fields)
