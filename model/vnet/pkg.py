@@ -112,6 +112,7 @@ CHAN_CPL_T = [
 DECISION_T = [
     ("ingress", 3), ("frame_tag", 8), ("action", 3), ("reason", 3), ("key", 160),
     ("value", 128), ("nexthop", 10), ("desc", 9), ("entry", 8), ("gen", 8),
+    ("overload", 1),
 ]
 
 HDR_TENANT_T = [("kind", 8), ("length", 16), ("vni", 24), ("zero", 80)]
@@ -130,6 +131,7 @@ HDR_EXCEPTION_T = [("kind", 8), ("length", 16), ("ingress", 3), ("reason", 4), (
 HDR_REQUEST_T = [("kind", 8), ("length", 16), ("ingress", 3), ("entry", 8), ("gen", 8),
                  ("overload", 1), ("zero", 84)]
 HDR_ACK_T = [("kind", 8), ("length", 16), ("seq", 16), ("result", 3), ("zero", 85)]
+HDR_STATUS_T = [("kind", 8), ("length", 16), ("zero_hi", 16), ("status", 16), ("zero_lo", 72)]
 
 HEADER_OF = {
     MSG_TENANT: HDR_TENANT_T, MSG_DIRECT: HDR_DIRECT_T, MSG_UPDATE: HDR_UPDATE_T,
@@ -137,7 +139,7 @@ HEADER_OF = {
     MSG_REG_DATA: HDR_REG_T, MSG_PUNT_ANSWER: HDR_PUNT_ANSWER_T,
     MSG_INBOUND: HDR_INBOUND_T, MSG_EXCEPTION: HDR_EXCEPTION_T,
     MSG_PUNT: HDR_REQUEST_T, MSG_REQUEST: HDR_REQUEST_T, MSG_PUNT_QUERY: HDR_REQUEST_T,
-    MSG_UPDATE_ACK: HDR_ACK_T,
+    MSG_UPDATE_ACK: HDR_ACK_T, MSG_STATUS: HDR_STATUS_T,
 }
 
 SV_STRUCTS = {
@@ -147,7 +149,7 @@ SV_STRUCTS = {
     "hdr_update_t": HDR_UPDATE_T, "hdr_reply_t": HDR_REPLY_T, "hdr_reg_t": HDR_REG_T,
     "hdr_punt_answer_t": HDR_PUNT_ANSWER_T, "hdr_inbound_t": HDR_INBOUND_T,
     "hdr_exception_t": HDR_EXCEPTION_T, "hdr_request_t": HDR_REQUEST_T,
-    "hdr_ack_t": HDR_ACK_T,
+    "hdr_ack_t": HDR_ACK_T, "hdr_status_t": HDR_STATUS_T,
 }
 
 

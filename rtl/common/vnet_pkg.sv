@@ -200,8 +200,9 @@ package vnet_pkg;
     value_t               value;
     logic [NEXTHOP_W-1:0] nexthop;
     logic [DESC_W-1:0]    desc;    // ACT_HOLD
-    logic [ENTRY_W-1:0]   entry;   // ACT_PUNT
-    logic [GEN_W-1:0]     gen;     // ACT_PUNT
+    logic [ENTRY_W-1:0]   entry;   // ACT_PUNT and ACT_HOLD
+    logic [GEN_W-1:0]     gen;     // ACT_PUNT and ACT_HOLD
+    logic                 overload; // ACT_PUNT: the request asks for a line fill
   } decision_t;
 
   // =========================================================================
@@ -342,6 +343,14 @@ package vnet_pkg;
     result_t     result;
     logic [84:0] zero;
   } hdr_ack_t;
+
+  typedef struct packed {
+    msg_type_t   kind;
+    logic [15:0] length;
+    logic [15:0] zero_hi;
+    logic [15:0] status;   // status word of the register map
+    logic [71:0] zero_lo;
+  } hdr_status_t;
 
   // =========================================================================
   // H3 hash and range reduction

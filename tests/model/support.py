@@ -22,7 +22,8 @@ CPL = [("op", 3), ("result", 3), ("key", 160), ("value", 128), ("nexthop", 10),
        ("ingress", 3), ("frame_tag", 8), ("frame_words", 8), ("update_seq", 16), ("entry", 8),
        ("gen", 8), ("reply", 5)]
 DEC = [("ingress", 3), ("frame_tag", 8), ("action", 3), ("reason", 3), ("key", 160),
-       ("value", 128), ("nexthop", 10), ("desc", 9), ("entry", 8), ("gen", 8)]
+       ("value", 128), ("nexthop", 10), ("desc", 9), ("entry", 8), ("gen", 8),
+       ("overload", 1)]
 
 # header fields by message type: (name, msb, lsb) of the 128-bit header word
 HEADERS = {

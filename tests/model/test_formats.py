@@ -142,11 +142,11 @@ def test_struct_layouts():
 
 def test_record_struct_text_round_trip():
     fields = dict(ingress=3, frame_tag=0xA5, action=2, reason=0, key=key_of(9, 0x0A000009),
-                  value=0xFFFFC0000202, nexthop=517, desc=300, entry=77, gen=200)
+                  value=0xFFFFC0000202, nexthop=517, desc=300, entry=77, gen=200, overload=1)
     writer = record.Writer()
     writer.add(1000, "dec", fields)
     text = writer.lines[-1].split()[2]
-    assert len(text) == 85          # 340 bits
+    assert len(text) == 86          # 341 bits
     assert unpack_struct(DEC, int(text, 16)) == fields
     assert int(text, 16) == pack_struct(DEC, **fields)
 
