@@ -60,31 +60,34 @@ MSG_REPLY         0x04   to engine    control  hdr_reply_t         Entry block (
                                                                    image with fill_line (208)
 MSG_REG_WRITE     0x05   to engine    control  hdr_reg_t           None (0)
 MSG_REG_READ      0x06   to engine    control  hdr_reg_t           None (0)
-MSG_PUNT_ANSWER   0x07   to engine    punt     hdr_punt_answer_t   None (0)
+MSG_PUNT_ANSWER   0x07   to engine    punt     hdr_punt_answer_t   Entry block with the key (48)
 MSG_INBOUND       0x81   to host      frame    hdr_inbound_t       Inner frame (up to 1,522)
 MSG_EXCEPTION     0x82   to host      frame    hdr_exception_t     Frame, section 3.4 (up to 1,592)
-MSG_PUNT          0x83   to host      punt     hdr_request_t       Entry block with the key, then the
-                                                                   frame (up to 1,640)
+MSG_PUNT          0x83   to host      punt or  hdr_request_t       Entry block with the key, then the
+                                      frame                        frame (up to 1,640)
 MSG_REQUEST       0x84   to host      control  hdr_request_t       Entry block with the key (48)
 MSG_UPDATE_ACK    0x85   to host      control  hdr_ack_t           None (0)
 MSG_REG_DATA      0x86   to host      control  hdr_reg_t           None (0)
-MSG_STATUS        0x87   to host      control  Section 3.3         None (0)
+MSG_STATUS        0x87   to host      control  hdr_status_t        None (0)
 MSG_PUNT_QUERY    0x88   to host      punt     hdr_request_t       Entry block with the key (48)
 ================  =====  ===========  =======  ==================  ======================================
 
-A message of a type that does not belong to the receiving end or class is
-discarded whole and counted. A TENANT shorter than its headers or longer
-than 1,522 bytes is not discarded but answered with an exception
+The class of MSG_PUNT depends on its ingress. A punt of ingress 0 travels
+in the punt class, and a punt of ingress 1 to 4 in the frame class, behind
+the earlier INBOUND and EXCEPTION messages of its port (specification
+4.5). A message of a type that does not belong to the receiving end or
+class is discarded whole and counted. A TENANT shorter than its headers or
+longer than 1,522 bytes is not discarded but answered with an exception
 (specification 7.1). A REPLY must have length 208 when fill_line is set
-and 48 otherwise.
+and 48 otherwise, and a PUNT_ANSWER length 48.
 
 3.2 Payload Blocks
 ==================
 
-An entry block is 48 bytes, laid out as below. In REQUEST, PUNT and
-PUNT_QUERY only the key is filled and the rest is zero, in a REPLY with
-absent only the key is used, and an UPDATE uses the fields given in
-specification 3.2.
+An entry block is 48 bytes, laid out as below. In REQUEST, PUNT,
+PUNT_QUERY and PUNT_ANSWER only the key is filled and the rest is zero, in
+a REPLY with absent only the key is used, and an UPDATE uses the fields
+given in specification 3.2.
 
 =======  =========  ===========================================
 Bytes    Field      Contents
@@ -139,12 +142,13 @@ Bits      Field       Meaning
 127:120   kind        Message type
 119:104   length      Payload length in bytes
 103:101   op          Update operation (op_t)
-100:85    seq         Sequence number, echoed in UPDATE_ACK
+100:85    seq         Table-message number (specification 3.5)
 84:0      zero        Zero
 ========  ==========  ============================================================
 
 MSG_REPLY uses ``hdr_reply_t``. Entry and gen are those of the request or
-punt that it answers, and the flags are those of specification 3.3.
+punt that it answers, the flags are those of specification 3.3, and seq
+is numbered with the UPDATE messages.
 
 ========  ==========  ============================================================
 Bits      Field       Meaning
@@ -154,7 +158,8 @@ Bits      Field       Meaning
 103:96    entry       Miss entry index
 95:88     gen         Generation of the entry
 87:83     flags       reply_flags_t: absent (87), write_slot (86), fill_line (85), slot (84:83)
-82:0      zero        Zero
+82:67     seq         Table-message number (specification 3.5)
+66:0      zero        Zero
 ========  ==========  ============================================================
 
 MSG_REG_WRITE, MSG_REG_READ and MSG_REG_DATA use ``hdr_reg_t``. REG_DATA
@@ -171,7 +176,9 @@ Bits      Field       Meaning
 39:0      zero        Zero
 ========  ==========  ============================================================
 
-MSG_PUNT_ANSWER uses ``hdr_punt_answer_t``.
+MSG_PUNT_ANSWER uses ``hdr_punt_answer_t``, followed by an entry block
+holding the key of the PUNT_QUERY that it answers. Entry, gen and key
+together select the entry (specification 4.7).
 
 ========  ==========  ============================================================
 Bits      Field       Meaning
@@ -228,24 +235,27 @@ Bits      Field       Meaning
 83:0      zero        Zero
 ========  ==========  ============================================================
 
-MSG_UPDATE_ACK uses ``hdr_ack_t``. The result is DONE (4), FULL (5),
-NOT_FOUND (6), or HOST (2) for an update not applied because its channel's
-table was lost (specification 3.6).
+MSG_UPDATE_ACK uses ``hdr_ack_t`` and acknowledges one UPDATE or REPLY.
+The result of an update is DONE (4), FULL (5), NOT_FOUND (6), or HOST (2)
+when it was not applied because its channel's SDRAM was lost or
+initializing (specification 3.6). The result of a reply is DONE, or HOST
+for a write_slot reply in the same case. The acknowledgement of a repeat
+carries the result of the first application.
 
 ========  ==========  ============================================================
 Bits      Field       Meaning
 ========  ==========  ============================================================
 127:120   kind        Message type
 119:104   length      Payload length in bytes
-103:88    seq         Sequence number, echoed in UPDATE_ACK
-87:85     result      result_t of the update
+103:88    seq         Number of the acknowledged UPDATE or REPLY
+87:85     result      result_t of that message
 84:0      zero        Zero
 ========  ==========  ============================================================
 
-MSG_STATUS has no ``vnet_pkg`` struct. Its header carries the status word
-of the register map in bits 87:72, and bits 103:88 and 71:0 are zero. It
-is sent at every link-up and whenever the status word changes while the
-link is up, and one STATUS carries every change since the last one.
+MSG_STATUS uses ``hdr_status_t``. Its header carries the status word of
+the register map in bits 87:72, and bits 103:88 and 71:0 are zero. It is
+sent at every link-up and whenever the status word changes while the link
+is up, and one STATUS carries every change since the last one.
 
 3.4 Frames in Messages
 ======================
@@ -294,7 +304,8 @@ every register, its reset value and its access.
 ========================
 
 The miss_tracker's completion point decides every order that section 5.2
-does not leave free. Within one clk_core cycle, changes of link state,
+does not leave free. Within one clk_core cycle, changes of link state
+(with the frees at link-up of specification 4.8), punt-sent reports,
 hold-bound expiries and entry frees, and returned-punt tokens take effect
 before the completion taken in that cycle, in that order.
 
@@ -312,12 +323,13 @@ O1    Update and lookup of one bucket     The order in which they enter the chan
                                           enters after the update sees it, even when its bucket was being
                                           read, and one that entered before completes with the old contents.
                                           When both reach the arbiter in one cycle the update enters first.
-O2    Two updates, or an update and a     Applied in the order the host sent them (one control class, one
-      reply, of one key                   channel). The last one written stands in SDRAM and cache, and the
-                                          last to complete gives the value of a live entry (specification
-                                          4.6).
-O3    Updates of two channels             Each channel's acknowledgements leave in its completion order. The
-                                          interleaving of the two channels' acknowledgements is free.
+O2    Two updates, or an update and a     Applied in their number order (one control class, one channel).
+      reply, of one key                   The last one written stands in SDRAM and cache, and the last to
+                                          complete gives the value of a live entry (specification 4.6).
+O3    Table messages of two channels      Each channel's acknowledgements leave in its completion order. The
+                                          interleaving of the two channels' acknowledgements is free, and a
+                                          message for one channel may reach it before an earlier message for
+                                          the other.
 O4    Two replies for one entry           The first that matches key and generation resolves the entry. The
                                           second is counted as unmatched and has only its channel effect.
 O5    Reply and hold-bound expiry         Decided at the completion point (5.1). A reply completing after
@@ -325,7 +337,8 @@ O5    Reply and hold-bound expiry         Decided at the completion point (5.1).
                                           counts towards freeing the expired entry (specification 4.7).
 O6    Reply and token of one punt         Either order. The entry releases when it has both.
 O7    PUNT_ANSWER and reply or token      Whichever completes the freeing condition of specification 4.7
-      of an expired entry                 first frees the entry. The other is counted and ignored.
+      of an expired entry                 first frees the entry. The other is counted and ignored, and so is
+                                          a PUNT_ANSWER whose key differs from the entry's.
 O8    Punted frame and held frames of     The punted frame leaves first: written to its port queue before the
       its key                             first held frame is released (outbound), delivered by the host
                                           before the reply (inbound).
@@ -336,9 +349,12 @@ O9    Direct and released frames at one   A returned DIRECT is written before th
 O10   Frames of one key from two          Each flow (key and ingress) keeps its order. The order between the
       ingresses                           two flows is free.
 O11   Frames to the host from several     Order is kept within each flow and free between flows and between
-      ports                               message classes.
+      ports                               message classes. An inbound PUNT is in the frame class, so it keeps
+                                          its place among the INBOUND and EXCEPTION messages of its port.
 O12   PUNT_QUERY, REQUEST and PUNT        Order between classes is free. Within the punt class messages keep
-                                          the order in which they were sent.
+                                          the order in which they were sent. An entry's first PUNT_QUERY is
+                                          sent only after the header of its PUNT has been taken by the link,
+                                          and its age runs from that point.
 O13   STATUS and UPDATE_ACK               A STATUS reporting table loss is sent before any acknowledgement of
                                           result HOST. Otherwise the order is free.
 O14   Register write and traffic          A write takes effect in one cycle. Frames in flight at that cycle
@@ -366,5 +382,29 @@ O20   Link-down and a message in flight   A message cut by the link going down i
                                           already delivered to the core is acted on.
 O21   SDRAM read and write of one         Served in the order they were queued in the channel.
       bucket
+O22   A lost table message and later      A message whose number is ahead of TABLE_SEQ is discarded and not
+      ones                                acknowledged. The lost message and every later one are applied only
+                                          when the host sends them again from the lost one.
+O23   A repeat and its first copy         The repeat is not applied. Its acknowledgement, with the result of
+                                          the first copy, leaves after every table message taken before it
+                                          has been acknowledged.
+O24   TABLE_SEQ write and table           Applied in control-class order. A table message taken after the
+      messages                            write is checked against the written number.
+O25   Register message and earlier        The register message is handled only after every earlier UPDATE
+      table messages                      and REPLY has been taken by its channel.
+O26   Update or write_slot reply and      Completes at once as HOST and is not applied while the SDRAM is
+      an SDRAM reset                      initializing. One whose SDRAM access was outstanding at the reset
+                                          is acknowledged as HOST after the STATUS that reports the loss.
+O27   fill_line reply and lookups of      The image is written when the reply enters the channel, and a
+      its bucket                          lookup that enters after it sees the image. A read of the bucket
+                                          issued before the reply has its fill dropped, and a fill of
+                                          another bucket of the same cache line evicts the image.
+O28   Link-up and expired outbound        Once every punt-class message received before link-up has been
+      entries                             handled, each expired outbound entry whose punt was sent before
+                                          link-up is freed. A token or PUNT_ANSWER for it arriving later is
+                                          counted and ignored.
+O29   Acknowledgement of an update and    The acknowledgement leaves only after the miss_tracker has taken
+      a token or release of its key       the update's completion, so every frame released after the host
+                                          can see the acknowledgement uses the new value.
 ====  ==================================  ===================================================================
 

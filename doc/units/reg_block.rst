@@ -106,7 +106,7 @@ Message        Rule                                Action
 =============  ==================================  ============================================
 UPDATE         Length 48, op INSERT, DELETE,       Request for the channel of the key
                SET_OVF or CLEAR_OVF
-REPLY          Length 48, or 208 with fill_line   OP_REFILL request with entry, gen and flags,
+REPLY          Length 48, or 208 with fill_line    OP_REFILL request with entry, gen and flags,
                                                    and the bucket image with fill_line
 REG_WRITE      Length 0, header word only          Register write
 REG_READ       Length 0, header word only          Register read and one REG_DATA
