@@ -237,11 +237,12 @@ package vnet_pkg;
   localparam logic [1:0] CLASS_FRAME   = 2'd1;
   localparam logic [1:0] CLASS_PUNT    = 2'd2;
 
-  function automatic logic [1:0] msg_class(msg_type_t kind);
+  // Inbound punts stay in the frame class, behind the flow's earlier frames.
+  function automatic logic [1:0] msg_class(msg_type_t kind, ingress_t ingress);
     case (kind)
       MSG_TENANT, MSG_INBOUND, MSG_EXCEPTION:        return CLASS_FRAME;
-      MSG_DIRECT, MSG_PUNT, MSG_PUNT_ANSWER,
-      MSG_PUNT_QUERY:                                return CLASS_PUNT;
+      MSG_PUNT:      return (ingress == INGRESS_HOST) ? CLASS_PUNT : CLASS_FRAME;
+      MSG_DIRECT, MSG_PUNT_ANSWER, MSG_PUNT_QUERY:   return CLASS_PUNT;
       default:                                       return CLASS_CONTROL;
     endcase
   endfunction
