@@ -21,6 +21,12 @@ module cdc_fifo #(
   output logic [WIDTH-1:0] rd_data
 );
 
+  // pointer wrap needs a power-of-two depth; capacity is DEPTH plus the
+  // output register
+  if (DEPTH < 2 || (1 << ADDR_W) != DEPTH) begin : g_bad_depth
+    $error("cdc_fifo: DEPTH must be a power of two of at least 2");
+  end
+
   // -------------------------------------------------------------------------
   // Joint reset
   // -------------------------------------------------------------------------
