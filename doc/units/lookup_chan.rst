@@ -12,13 +12,19 @@ at the arbiter, and completions leave in exactly that order. A lookup that
 enters after an update sees the update's effect, in the cache and in SDRAM.
 
 The channel holds a direct-mapped cache of 256 buckets. A lookup reads its
-cache line, compares the four slots in parallel and ends in HIT, PREFIX or
-HOST. When the line holds another bucket, the channel queues a bucket read and
-completes the lookup when the bucket arrives. At most 16 reads are in flight,
-and a lookup that misses while all 16 are taken ends in OVERLOAD without a
-read. Every update is a read-modify-write of its bucket. It is applied at the
-head of the completion queue, where it rewrites the whole cache line and
-queues one masked SDRAM write.
+cache line, compares the four slots in two registered stages and ends in HIT,
+PREFIX or HOST. When the line holds another bucket, the channel queues a
+bucket read and completes the lookup when the bucket arrives. At most 16 reads
+are in flight, and a lookup that misses while all 16 are taken ends in
+OVERLOAD without a read. Every update is a read-modify-write of its bucket.
+It is applied at the head of the completion queue, where the fetched bucket
+streams slot by slot into the cache line, the target slot is rewritten, and
+one masked SDRAM write is queued.
+
+No wide bucket image is held in flip-flops except the fill_line image of the
+update port. The cache is kept as four slot RAMs, the back end handles one
+slot (320 bits) at a time, and the front engine keeps only the picked slot of
+row 1.
 
 2. Ports
 ========
@@ -37,7 +43,8 @@ upd_req                in   chan_req_t     INSERT, DELETE, SET_OVF, CLEAR_OVF or
 upd_image              in   bucket_t       bucket image of a fill_line reply, else unused
 lko_valid              in   logic          lookup from tunnel_out offered
 lko_ready              out  logic          lookup taken
-lko_req                in   chan_req_t     OP_LOOKUP with key, bucket, ingress, frame tag
+lko_req                in   chan_req_t     OP_LOOKUP with key, bucket, ingress, frame tag,
+                                           frame words
 lki_valid              in   logic          lookup from tunnel_in offered
 lki_ready              out  logic          lookup taken
 lki_req                in   chan_req_t     as lko_req
@@ -65,7 +72,13 @@ events                 out  logic [13:0]   one-cycle event pulses, section 5
 
 The sd_cmd_t type and its command codes are defined in sdram_pkg
 (rtl/sdram_ctrl/sdram_pkg.sv). The channel's sd_* ports connect one to one to
-the clk_core side of its sdram_ctrl, with sd_rd_data 128 bits wide.
+the clk_core side of its sdram_ctrl, with sd_rd_data 128 bits wide. The data
+field of sd_cmd is meaningful for WRITE_SLOT and WRITE_FLAGS only.
+
+A lookup's value, metadata, update_seq, entry, gen and reply fields are not
+used, and its completion carries zero in update_seq, entry, gen and reply. The
+request's op, key, ingress, frame_tag and frame_words are passed through to
+the completion for every operation.
 
 A REFILL is classified by its reply flags in this order of precedence: absent
 writes nothing, fill_line writes upd_image into the cache line, and write_slot
@@ -80,7 +93,10 @@ writes nothing.
 
 The arbiter takes one operation when the front engine is idle. An update or
 reply is taken first. Otherwise the two lookup streams alternate, and a
-stream whose head is blocked lets the other one pass.
+stream whose head is blocked lets the other one pass. The hazard check of
+each stream head is registered, so a head is taken in its second cycle of
+being offered at the earliest. A hazard entry set in one cycle is always
+seen, because the front engine is busy in the cycle after it takes an update.
 
 The hazard table has eight entries. An INSERT, DELETE, SET_OVF, CLEAR_OVF, a
 write_slot reply and a fill_line reply each take an entry for their bucket
@@ -93,33 +109,48 @@ while the previous fill_line image is still held.
 3.2 Cache
 ---------
 
-The cache is one 512 x 720-bit RAM, two rows per line, indexed by bucket[7:0].
-The row layout is given below.
+The cache is four slot RAMs of 512 x 174 bits, one per slot, each addressed
+by {bucket[7:0], row}. The row layout of slot RAM s is given below.
 
-======  =========  ================================================
+======  =========  ==================================================
 Row     Bits       Contents
-======  =========  ================================================
-0       639:0      keys of slots 0 to 3, slot 0 in 639:480
-0       643:640    valid flag of slots 0 to 3
-0       647:644    prefix_flag of slots 0 to 3
-0       658:648    tag, bucket[18:8]
-1       639:128    values of slots 0 to 3, slot 0 in 639:512
-1       127:0      metadata words of slots 0 to 3, slot 0 in 127:96
-======  =========  ================================================
+======  =========  ==================================================
+0       159:0      key of slot s
+0       160        valid flag of slot s
+0       161        prefix_flag of slot s
+0       172:162    tag, bucket[18:8]
+0       173        overflow, slot 0 metadata bit 0 (read from slot 0)
+1       159:32     value of slot s
+1       31:0       metadata word of slot s
+======  =========  ==================================================
 
-The remaining bits are written as zero. Line valid bits are kept in 256
-flip-flops so that they can all be cleared in one cycle. The RAM has one read
-and one write port, and it serves one row pair at a time, either a read of
-both rows or a write of both rows, so a line is never seen half written.
-Writes take precedence.
+The tag and the overflow bit are written into every slot RAM but read from
+slot 0 only. Reads take the same row of all four RAMs. Writes go to one slot
+row at a time from one shared write bus. The read port of each RAM has a
+synchronous clear, so a read can return zero for the slots that are not
+wanted.
+
+A line is rewritten only under the line lock. The back end takes the lock for
+the whole sequence of writes to a line, and it does not start a sequence
+while the front engine is between its row 0 request and its row 1 request on
+the same line. The front engine does not request row 0 of a locked line. A
+line is therefore never read half written.
+
+Line valid bits are kept in a 256 x 1 distributed RAM. A line is marked valid
+or invalid at the end of its write sequence. A clk_core reset, an SDRAM loss
+and the rise of sd_ready each start a sweep that clears all 256 bits in 256
+cycles. During the sweep every line reads invalid and no write sequence
+finishes.
 
 3.3 Front engine
 ----------------
 
-The front engine serves one operation at a time. A lookup reads row 0 and
-row 1 of its line, compares the tag and the four keys in the next cycle, and
-decides in the cycle after that. The decision rules are given below, first
-match first.
+The front engine serves one operation at a time. A lookup requests row 0 of
+its line, registers the four keys and flags, compares them with its key in
+two registered stages (a difference bit per key byte, then the reduction and
+the first matching slot), then requests row 1 with every slot but the picked
+one cleared, and decides. The decision rules are given below, first match
+first.
 
 =====================================================  ===========================
 Condition                                              Outcome
@@ -128,12 +159,16 @@ sd_lost or not sd_ready                                HOST
 tag hit, a valid slot matches the key                  HIT, or PREFIX when the
                                                        first matching slot has
                                                        prefix_flag
-tag hit, no slot matches                               HOST when slot 0 metadata
-                                                       bit 0 (overflow) is set,
-                                                       else PREFIX
+tag hit, no slot matches                               HOST when the overflow bit
+                                                       is set, else PREFIX
 miss, all 16 read slots taken                          OVERLOAD, no read
 miss                                                   bucket read, decided later
 =====================================================  ===========================
+
+The cache part of the decision is registered one cycle before the commit.
+Only the SDRAM status is evaluated in the commit cycle itself. The read slot
+count used for OVERLOAD can therefore be one cycle old, and slots are only
+freed in that cycle.
 
 Updates do not read the cache. An INSERT, DELETE, SET_OVF, CLEAR_OVF or
 write_slot reply takes a read slot and queues a bucket read, waiting while no
@@ -143,17 +178,27 @@ writes nothing go straight into the completion queue.
 3.4 Completion queue and back end
 ---------------------------------
 
-The completion queue holds 32 entries in distributed RAM. The back end works
-on the queue head only. A resolved entry leaves as it is. For a bucket read
-the back end waits for the ten data words, compares the fetched bucket and
-then:
+The completion queue holds 32 entries of 399 bits in distributed RAM. An
+entry is written in the cycle after its commit, and the queue counts as full
+one entry early. The back end moves the oldest entry into its head register
+and works on it alone. A resolved entry leaves as it is. For a bucket read the
+back end waits until the whole bucket is available, and for a fill_line reply
+it uses the captured image.
 
-* a lookup takes its result by the rules of section 3.3 and writes the bucket
-  into its cache line, unless the fill was dropped;
-* an update is applied to the fetched bucket, the new image is written into the
-  cache line, and WRITE_SLOT or WRITE_FLAGS is queued when the result is
+The bucket streams in as ten 128-bit words. Two words are kept, and each slot
+is cut from them into the slot register when its last byte arrives (words 2,
+4, 7 and 9). In the two cycles after a slot is loaded its rows are written
+into the cache line, and its key is compared with the head's key in two
+registered stages. For SET_OVF and CLEAR_OVF the new byte 0 is written into
+slot 0 as it passes. After the last slot:
+
+* a lookup takes its result by the rules of section 3.3, from the first
+  matching slot, and its line is marked valid unless the fill was dropped;
+* an update decides its target slot and result by the rules below, loads the
+  new slot into the slot register, rewrites both rows of the target slot, and
+  queues WRITE_SLOT or WRITE_FLAGS from the slot register when the result is
   RES_DONE;
-* a fill_line reply writes its image into the cache line, with no SDRAM access.
+* a fill_line reply only marks its line valid.
 
 The update rules are given below.
 
@@ -170,10 +215,11 @@ SET_OVF          slot 0 metadata byte 0 = 8'h01            RES_DONE       WRITE_
 CLEAR_OVF        slot 0 metadata byte 0 = 8'h00            RES_DONE       WRITE_FLAGS
 ===============  ========================================  =============  ==============
 
-A written slot takes the request's key, value and metadata with the valid flag
-set, and a cleared slot is all zero. Byte 0 of the metadata word belongs to
-the bucket, so INSERT, DELETE and REFILL keep it in the cache, and the
-controller masks it in SDRAM. Only SET_OVF and CLEAR_OVF change it.
+A written slot takes the request's key, value and metadata bits 31:8 with the
+valid flag set, and a cleared slot is all zero. Byte 0 of the metadata word
+belongs to the bucket, so INSERT, DELETE and REFILL keep the fetched byte 0
+in the cache, and the controller masks it in SDRAM. Only SET_OVF and CLEAR_OVF
+change it.
 
 Because every SDRAM write is queued from the queue head, writes leave the
 channel in channel order, and sdram_ctrl reports them done in that order.
@@ -181,21 +227,22 @@ channel in channel order, and sdram_ctrl reports them done in that order.
 3.5 Fill drop
 -------------
 
-Each read slot records its bucket. When an update or a fill_line reply is
-accepted, every read slot already holding its bucket is marked, and the fill
-of a marked read is not written into the cache. The lookup that issued the
-read still takes its result from the fetched bucket, since it entered before
-the update. Because fills and updates are applied at the queue head in channel
-order, a stale fill could not survive the later update's line write, so the
-drop removes a redundant write rather than a hazard.
+Each read slot records its bucket. In the cycle after an update or a
+fill_line reply is accepted, every read slot already holding its bucket is
+marked, and the fill of a marked read is not written into the cache. When the
+mark arrives during the fill, the line is left invalid at its end. The lookup
+that issued the read still takes its result from the fetched bucket, since it
+entered before the update. Because fills and updates are applied at the queue
+head in channel order, a stale fill could not survive the later update's line
+write, so the drop removes a redundant write rather than a hazard.
 
 3.6 Completions and acknowledgements
 ------------------------------------
 
-A completion carries the request's op, key, ingress, frame_tag, update_seq,
-entry, gen and reply, and the result. Its value and nexthop are those of the
-matching slot for a lookup and those of the request for an update or reply.
-Replies complete as RES_DONE.
+A completion carries the request's op, key, ingress, frame_tag, frame_words,
+update_seq, entry, gen and reply, and the result. Its value and nexthop are
+those of the matching slot for a lookup and those of the request for an update
+or reply. Replies complete as RES_DONE.
 
 INSERT, DELETE, SET_OVF and CLEAR_OVF are acknowledged in channel order. An
 acknowledgement of RES_DONE waits for the sd_wr_done of its write. RES_FULL and
@@ -212,17 +259,23 @@ The cycle counts below are those of the RTL with no stalls.
 =====================================  =========  ====================================
 Step                                   Cycles     Stalls
 =====================================  =========  ====================================
-arbiter to front engine                1          hazard, table full, front busy
-cache read pair                        2          back-end write pair
-compare and decide                     2          queue full, command port busy,
+arbiter to front engine                1          head offered for less than a cycle,
+                                                  hazard, table full, front busy
+row 0 request                          1          line lock
+row 0 register, compare stages         3
+row 1 request and register             2
+commit                                 1          queue full, command port busy,
                                                   read slot (updates)
 queue head, resolved entry             3          cpl_ready, acknowledgement queue
-queue head, bucket read                6          data words, cache port, command port
+queue head, bucket read                19         data words, front engine on the
+                                                  line, command port
+queue head, update with slot write     21         as above
 =====================================  =========  ====================================
 
-A lookup thus occupies the front engine for six cycles, which gives 15 million
-lookups a second per channel at 90 MHz. The back end retires a resolved entry
-every three cycles.
+A lookup thus occupies the front engine for eight cycles, which gives 11.25
+million lookups a second per channel at 90 MHz against at most 3.73 million.
+The back end retires a resolved entry every three cycles and a fetched bucket
+every 19, while the SDRAM delivers one bucket in at least 29 clk_core cycles.
 
 5. Event bits
 =============
@@ -241,8 +294,8 @@ Bit  Name             Pulse
 6    update           an update or reply is accepted
 7    full             an INSERT completes as RES_FULL
 8    not_found        a DELETE completes as RES_NOT_FOUND
-9    fill             a fetched bucket is written into its line for a lookup
-10   fill_drop        a fetched bucket is not written because of an update
+9    fill             a fetched bucket is left valid in its line for a lookup
+10   fill_drop        a fetched bucket is not kept because of an update
 11   hazard_wait      a cycle in which a request waits on the hazard table
 12   sdram_loss       sd_ready falls
 13   read_framing     sd_rd_last does not mark the tenth word
@@ -251,27 +304,29 @@ Bit  Name             Pulse
 6. RAM use
 ==========
 
-The cache takes 19 DP16KD in 512 x 36 mode. The 20th block of the 720-bit row
-is not needed, because bits 719:659 of row 0 and 719:640 of row 1 are constant
-and are removed by synthesis. The completion queue (32 x 394 bits) is mapped
-to distributed RAM, and the hazard table, read slots and acknowledgement queue
-are flip-flops.
+The cache takes 20 DP16KD, five for each slot RAM of 512 x 174 bits. The
+completion queue (32 x 399 bits), the acknowledgement queue (16 x 21 bits)
+and the line valid bits (256 x 1) are distributed RAM, 224 DPR16X4 in all.
+The hazard table and the read slots are flip-flops, because every entry is
+compared at once. The fill_line image is a 1,280-bit register.
 
 7. Reset and SDRAM loss
 =======================
 
-A clk_core reset clears the cache line valid bits, the hazard table, the read
-slots, the completion and acknowledgement queues and every engine state. No
-port accepts a transfer while rst is high, and a request offered in the first
-cycle after rst falls is taken. SDRAM contents are kept. The sdram_ctrl
-crossing drops the reads and write-done reports of commands taken before the
-reset, so no stale bucket reaches the channel.
+A clk_core reset clears the hazard table, the read slots, the completion and
+acknowledgement queues and every engine state, and starts the line valid
+sweep. No port accepts a transfer while rst is high. A request offered in the
+first cycle after rst falls is taken in the cycle after that, because the
+hazard check is registered. SDRAM contents are kept. The sdram_ctrl crossing
+drops the reads and write-done reports of commands taken before the reset, so
+no stale bucket reaches the channel.
 
 A clk_sdram reset is seen as sd_ready falling. Every outstanding read is then
 abandoned, so the lookups waiting for it complete as HOST and an update waiting
-for it completes as RES_DONE without a write. Writes queued but not yet
-reported done count as done. All line valid bits are cleared, and cleared again
-when sd_ready rises. While sd_ready is low, lookups complete as HOST and updates
+for it completes as RES_DONE without a write. A bucket that was streaming is
+abandoned too, and its line is left invalid. Writes queued but not yet
+reported done count as done. The line valid sweep runs, and runs again when
+sd_ready rises. While sd_ready is low, lookups complete as HOST and updates
 wait. After the SDRAM is initialized, sd_lost stays high and every lookup
 completes as HOST until table_reloaded is pulsed. The channel then queues
 CLEAR_LOST behind its writes, and sdram_ctrl clears sd_lost when it reaches
@@ -279,12 +334,40 @@ that command. A table_reloaded pulse that is still pending when sd_ready falls
 is discarded. Acknowledgements given while the table is marked lost confirm
 order only, because the host reloads the whole table.
 
-8. Timing
-=========
+8. Synthesis and timing
+=======================
 
-The unit has not been shown to meet 120 MHz. Its out-of-context run on seed 1
-did not finish routing, and placement estimated 57.28 MHz. The run, the
-suspected cause and the fixes to try are recorded in runs/lookup_chan_ooc.md.
+Synthesis with Yosys 0.69 (synth_ecp5 -nowidelut) and out-of-context place
+and route with nextpnr-ecp5 0.11.1 at 120 MHz gave the figures below. Each
+figure names its run in runs/lookup_chan_ooc.md.
+
+The figures of the netlist described here (run lc4) and of the first
+netlist are given below.
+
+==============================  ==========  ==========
+Figure                          First       lc4
+==============================  ==========  ==========
+LUT4                            9,994       6,157
+DPR16X4 (distributed RAM)       206         224
+CCU2C                           27          32
+Flip-flops                      7,115       5,829
+DP16KD                          19          20
+Routed, seed 1                  not routed  123.90 MHz
+Routed, seed 2                  not run     128.35 MHz
+==============================  ==========  ==========
+
+Both seeds meet 120 MHz, a third above clk_core, with 3.2% and 7.0% to
+spare. The worst path of seed 1 runs from the queue read pointer through the
+queue-not-empty compare to the enable of the head register (8.07 ns). Later
+trial netlists (runs lc5 to lc8) registered that compare and others, and
+fell within or below the spread between seeds, so they were not kept.
+
+The unit stays above its estimate of 3,500 LUTs. The largest remaining
+structures are the fill_line image with its word select (about 1,400 LUTs
+and 1,400 flip-flops, measured on run lc2 against a variant without it), the
+five key comparators and the slot register with its two sources. The
+fill_line image arrives as a parallel 1,280-bit port, so every path into the
+slot datapath costs about one LUT per image bit.
 
 9. Verification
 ===============
@@ -320,8 +403,12 @@ core_reset_mid_traffic                          clk_core reset in mid-traffic an
 scoreboard_rejects_stale_value                  the scoreboard fails on a wrong value
 random_3000_ops_seed_1, _seed_7                 random traffic on six buckets of two
                                                 lines with stalls on every port
+line_lock_held                                  assertion over every case: no slot
+                                                RAM write to a line while the front
+                                                engine is reading it
 ==============================================  ==================================
 
 OVERLOAD is accepted for any lookup in the random cases because it depends on
 timing alone. The SDRAM side is a model of the controller's interface, not the
-controller itself.
+controller itself, and lookup_chan and sdram_ctrl have not been simulated
+together in this testbench.

@@ -84,10 +84,25 @@ enabled.
 Every group is opened with ACTIVE and its last burst carries auto precharge,
 so all banks are closed between groups. The controller holds the current job
 and the next one. While the current job transfers data, the next group is
-activated whenever its bank is idle, which hides the activate of the second
-group of a bucket and, for buckets in different banks, the activate of the
-next bucket. Bursts follow each other every 8 cycles. A write burst waits 12
-cycles after a read burst, so that the last read word has left the bus.
+activated whenever its bank is idle and no burst of the current group is due,
+which hides the activate of the second group of a bucket and, for buckets in
+different banks, the activate of the next bucket. Bursts follow each other
+every 8 cycles. A write burst waits 12 cycles after a read burst, so that the
+last read word has left the bus.
+
+The scheduler decides from flip-flops. Every timer keeps a registered flag
+for its zero state, computed from the timer's next value. The swap of the
+next job into the current slot is registered, and so are the per-burst flags
+of the current job (more bursts, second group, group end, job end). An ACTIVE
+waits whenever a burst of the current group could be due by its group and
+burst gap alone, without looking at tRCD and the turnaround, so the burst
+decision is not on the activate path. tRCD is counted per group rather
+than per bank, which is the same condition because a group's bank was idle
+until the group's own ACTIVE. A group end marks its bank closed one
+cycle late with its wait shortened by one, so the bank reopens in the same
+cycle as before. A command is taken from the command FIFO only into an empty
+decode stage, which costs no throughput because every job lasts longer than
+two cycles.
 
 4. SDRAM timing
 ===============
@@ -119,7 +134,9 @@ refresh is never later than 880 + 64 + 12 cycles, 7.65 us, after the previous
 one.
 
 Initialization waits 200 us with CKE high and NOP, then issues PRECHARGE ALL,
-8 AUTO REFRESH and LOAD MODE (13'h033). It then writes zero to the whole part in
+8 AUTO REFRESH and LOAD MODE (13'h033). Each initialization command is
+registered once more before the command stage, so all of them leave one
+cycle later than their step begins, with unchanged spacing. It then writes zero to the whole part in
 jobs of 8 bursts, which takes about 140 ms, because a part that powers up with
 random contents would show random valid flags. ready rises when the clear is
 finished.
@@ -244,18 +261,40 @@ so the sweep confirms the latency and the phase direction, not the margin.
 
 A bucket takes 40 data cycles. Bursts of consecutive buckets in different
 banks follow without a gap. Two consecutive buckets in one bank lose about 6
-cycles to the precharge and activate. The testbench read 64 random buckets
-back to back at 2.58 million buckets a second, 83% of the data bus, against
-the 2.19 million (70%) that the bucket-read budget requires.
+cycles to the precharge and activate. The testbench (case bucket_read_rate)
+read 64 random buckets back to back in 24,831 ns, 2.58 million buckets a
+second and 82% of the data bus, against the 2.19 million (70%) that the
+bucket-read budget requires. The scheduler of section 3 took 22 ns longer
+for the same buckets than the one it replaced.
 
 9. RAM and logic
 ================
 
 The read data FIFO takes 4 DP16KD. The command FIFO and write-done FIFO are
-distributed RAM. Synthesis figures are recorded in runs/lookup_chan_ooc.md.
-Out of context, with plain flip-flops in place of the IOLOGIC cells, the
-controller reached 133.10 MHz on clk_sdram (seed 1) and 125.60 MHz (seed 2)
-against a target of 166 MHz, so it meets 125 MHz with no useful margin.
+distributed RAM. Synthesis and out-of-context timing, with plain flip-flops in
+place of the IOLOGIC cells, gave the figures below. Each names its run in
+runs/lookup_chan_ooc.md.
+
+==============================  ==========  ==========
+Figure                          First       sd11
+==============================  ==========  ==========
+LUT4                            1,215       951
+DPR16X4 (distributed RAM)       86          86
+CCU2C                           149         150
+Flip-flops                      2,028       2,152
+DP16KD                          4           4
+clk_sdram, seed 1               133.10 MHz  161.52 MHz
+clk_sdram, seed 2               125.60 MHz  165.98 MHz
+clk_core, seed 1                136.76 MHz  139.02 MHz
+clk_core, seed 2                141.90 MHz  151.38 MHz
+==============================  ==========  ==========
+
+The controller meets 125 MHz with 29% and 33% to spare, but it misses the
+166 MHz target, by 0.02 MHz on seed 2 and 2.7% on seed 1. The remaining
+paths run through the write side of the read data FIFO (rtl/common/cdc_fifo.sv)
+and through the two adders of the command decode. With its real pad module
+the controller synthesizes to 918 LUT4, 2,097 flip-flops, 57 ODDRX1F, 32
+IDDRX1F and 32 TRELLIS_IO.
 
 10. Reset behaviour
 ===================
@@ -270,13 +309,16 @@ A clk_core reset clears the core side of the FIFOs. Jobs already taken from
 the command FIFO still run, so the SDRAM stays consistent, but the bucket
 words and write-done reports of every job taken before the reset are dropped,
 so the channel never sees a stale or partial bucket. The SDRAM contents are
-kept.
+kept. Jobs are counted one cycle after they are taken and one cycle after
+they finish. This is safe because no job is taken while the reset is seen in
+clk_sdram and none finishes within a cycle of being taken.
 
 11. Verification
 ================
 
 tests/unit/sdram_ctrl/run.sh lints the unit and runs the controller against a
-behavioural SDR SDRAM model of the assumed part. The model checks the
+behavioural SDR SDRAM model of the assumed part, with the ECP5 primitive
+models of sim/ecp5 (ODDRX1F, IDDRX1F, BB and OFS1P3DX). The model checks the
 power-up wait, the initialization order and mode word, tRCD, tRP, tRC, tRAS,
 tWR, tRFC, tRRD, tMRD, each refresh interval against 7.8125 us, command setup
 and hold at the part, bursts to open banks, and burst alignment. The

@@ -19,6 +19,9 @@ module lookup_chan
   input  chan_req_t          upd_req,
   input  bucket_t            upd_image,
 
+  // a lookup's value, metadata, sequence, entry, generation and reply
+  // fields are not used, and its completion carries zero in them
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic               lko_valid,
   output logic               lko_ready,
   input  chan_req_t          lko_req,
@@ -26,6 +29,7 @@ module lookup_chan
   input  logic               lki_valid,
   output logic               lki_ready,
   input  chan_req_t          lki_req,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic               cpl_valid,
   input  logic               cpl_ready,
@@ -57,7 +61,7 @@ module lookup_chan
   localparam int T_W   = $clog2(READ_SLOTS);
   localparam int H_W   = $clog2(HAZARD_ENTRIES);
   localparam int A_W   = $clog2(ACK_DEPTH);
-  localparam int ROW_W = 720;
+  localparam int ROW_W = 174;   // one slot row of the cache
 
   // =========================================================================
   // Event bits
@@ -89,6 +93,14 @@ module lookup_chan
     K_NONE        // reply that writes nothing
   } kind_t;
 
+  // metadata bits 31:8; byte 0 belongs to the bucket and is never queued
+  typedef struct packed {
+    logic        valid;
+    logic        prefix_flag;
+    logic [11:0] reserved_hi;
+    logic [9:0]  nexthop;
+  } meta_hi_t;
+
   typedef struct packed {
     logic                    miss;
     logic                    fill_line;
@@ -98,10 +110,11 @@ module lookup_chan
     result_t                 result;
     key_t                    key;
     value_t                  value;
-    meta_t                   meta;
+    meta_hi_t                meta;
     logic [BUCKET_IDX_W-1:0] bucket;
     ingress_t                ingress;
     frame_tag_t              frame_tag;
+    logic [7:0]              frame_words;
     logic [15:0]             update_seq;
     logic [ENTRY_W-1:0]      entry;
     logic [GEN_W-1:0]        gen;
@@ -125,29 +138,6 @@ module lookup_chan
     return K_NONE;
   endfunction
 
-  // cache row layout: row 0 keys and flags, row 1 values and metadata
-  function automatic logic [ROW_W-1:0] row0_of(bucket_t image, logic [CACHE_TAG_W-1:0] tag);
-    logic [ROW_W-1:0] row;
-    row = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      row[640 - 160*s - 1 -: 160] = image[s].key;
-      row[640 + s]                = image[s].meta.valid;
-      row[644 + s]                = image[s].meta.prefix_flag;
-    end
-    row[648 +: CACHE_TAG_W] = tag;
-    return row;
-  endfunction
-
-  function automatic logic [ROW_W-1:0] row1_of(bucket_t image);
-    logic [ROW_W-1:0] row;
-    row = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      row[640 - 128*s - 1 -: 128] = image[s].value;
-      row[128 - 32*s - 1 -: 32]   = image[s].meta;
-    end
-    return row;
-  endfunction
-
   function automatic logic [SLOTS-1:0] first_of(logic [SLOTS-1:0] bits);
     return bits & ~(bits - 1'b1);
   endfunction
@@ -158,6 +148,15 @@ module lookup_chan
     for (int s = 0; s < SLOTS; s++)
       if (onehot[s]) index = 2'(s);
     return index;
+  endfunction
+
+  // first stage of a key compare: one difference bit per key byte
+  function automatic logic [19:0] byte_diff(key_t a, key_t b);
+    logic [159:0] x;
+    logic [19:0]  diff;
+    x = a ^ b;
+    for (int j = 0; j < 20; j++) diff[j] = |x[8*j +: 8];
+    return diff;
   endfunction
 
   // =========================================================================
@@ -239,6 +238,7 @@ module lookup_chan
   logic                    trk_free;
   logic [BUCKET_IDX_W-1:0] trk_alloc_bucket;
   logic                    drop_mark;
+  logic [BUCKET_IDX_W-1:0] drop_bucket;
 
   assign trk_full = &trk_valid;
 
@@ -253,7 +253,7 @@ module lookup_chan
       // fill drop for reads issued before this update
       if (drop_mark)
         for (int i = 0; i < READ_SLOTS; i++)
-          if (trk_valid[i] && trk_bucket[i] == upd_req.bucket) trk_nofill[i] <= 1'b1;
+          if (trk_valid[i] && trk_bucket[i] == drop_bucket) trk_nofill[i] <= 1'b1;
 
       if (loss) trk_abandon <= trk_abandon | trk_valid;
 
@@ -277,69 +277,42 @@ module lookup_chan
   // =========================================================================
   // Bucket cache
   // =========================================================================
-  // 256 lines of two 720-bit rows in one 512 x 720 RAM. The port runs one
-  // read pair or one write pair at a time, so a row pair is never torn.
+  // Four slot RAMs of 512 x 174 bits, one per slot, two rows per line:
+  // row 0 holds {overflow, tag, prefix_flag, valid, key}, row 1 {value,
+  // metadata}. The overflow bit is slot 0's metadata bit 0, copied into
+  // row 0 so that a miss can be decided without row 1.
+  // Reads take the same row of all four, writes go to one slot row at a time
+  // from a shared bus. A line is rewritten only under the line lock, which
+  // the front engine respects, so it is never read half written.
 
-  logic [CACHE_LINES-1:0]  line_valid;
+  (* ram_style = "distributed" *) logic line_valid [CACHE_LINES];
+  logic                    sweep;
+  logic [CACHE_IDX_W-1:0]  sweep_line;
+  logic                    finish_valid;
+  logic                    finish_write;
 
-  logic                    port_rd_req, port_wr_req;
-  logic                    port_rd_grant, port_wr_grant;
-  logic                    port_second;
-  logic                    port_second_write;
-  logic                    port_wr_done;
+  logic                    ram_rd_en;
+  logic                    ram_rd_row;
+  logic [CACHE_IDX_W-1:0]  ram_rd_line;
+  logic [ROW_W-1:0]        ram_rd_data [SLOTS];
+  logic [SLOTS-1:0]        ram_wr_en;
+  logic                    ram_wr_row;
+  logic [CACHE_IDX_W-1:0]  ram_wr_line;
+  logic [ROW_W-1:0]        ram_wr_data;
 
-  logic [CACHE_IDX_W-1:0]  front_line;
-  logic [CACHE_IDX_W-1:0]  back_line;
-  logic [CACHE_TAG_W-1:0]  back_tag;
-  bucket_t                 back_image;
+  logic [SLOTS-1:0]        ram_rd_clear;
 
-  logic                    ram_wr_en, ram_rd_en;
-  logic [8:0]              ram_wr_addr, ram_rd_addr;
-  logic [ROW_W-1:0]        ram_wr_data, ram_rd_data;
-
-  assign port_wr_grant = !port_second && port_wr_req;
-  assign port_rd_grant = !port_second && !port_wr_req && port_rd_req;
-  assign port_wr_done  = port_second && port_second_write;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      port_second       <= 1'b0;
-      port_second_write <= 1'b0;
-    end else begin
-      port_second       <= port_wr_grant | port_rd_grant;
-      port_second_write <= port_wr_grant;
-    end
-  end
-
-  always_comb begin
-    ram_wr_en   = port_wr_grant | port_wr_done;
-    ram_wr_addr = {back_line, port_wr_done};
-    ram_wr_data = port_wr_done ? row1_of(back_image) : row0_of(back_image, back_tag);
-    ram_rd_en   = port_rd_grant | (port_second & ~port_second_write);
-    ram_rd_addr = {front_line, port_second};
-  end
-
-  sdp_ram #(.WIDTH(ROW_W), .DEPTH(2 * CACHE_LINES)) u_cache (
-    .wr_clk  (clk),
-    .wr_en   (ram_wr_en),
-    .wr_addr (ram_wr_addr),
-    .wr_data (ram_wr_data),
-    .rd_clk  (clk),
-    .rd_en   (ram_rd_en),
-    .rd_addr (ram_rd_addr),
-    .rd_data (ram_rd_data)
-  );
-
-  // line valid bits live in flops so that a reset or an SDRAM loss clears
-  // every line in one cycle
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      line_valid <= '0;
-    end else if (loss || ready_rise) begin
-      line_valid <= '0;
-    end else if (port_wr_done) begin
-      line_valid[back_line] <= 1'b1;
-    end
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_ram
+    lookup_slot_ram #(.WIDTH(ROW_W), .DEPTH(2 * CACHE_LINES)) u_ram (
+      .clk      (clk),
+      .wr_en    (ram_wr_en[s]),
+      .wr_addr  ({ram_wr_line, ram_wr_row}),
+      .wr_data  (ram_wr_data),
+      .rd_en    (ram_rd_en),
+      .rd_clear (ram_rd_clear[s]),
+      .rd_addr  ({ram_rd_line, ram_rd_row}),
+      .rd_data  (ram_rd_data[s])
+    );
   end
 
   // =========================================================================
@@ -348,25 +321,31 @@ module lookup_chan
 
   (* ram_style = "distributed" *) qent_t q_mem [QUEUE_DEPTH];
 
+  // An entry is written in the cycle after its commit, from the front
+  // registers, which hold until the next request is taken. Space is
+  // registered and counted conservatively, one entry short, because the
+  // front engine never commits in two cycles running.
   logic [Q_W:0]   q_wr, q_rd;
-  logic           q_push, q_pop;
+  logic           q_push, q_write, q_pop;
   logic           q_space, q_any;
-  qent_t          q_in, q_head;
+  qent_t          q_in;
 
-  assign q_space = (q_wr - q_rd) != (Q_W + 1)'(QUEUE_DEPTH);
-  assign q_any   = q_wr != q_rd;
-  assign q_head  = q_mem[q_rd[Q_W-1:0]];
+  assign q_any = q_wr != q_rd;
 
   always_ff @(posedge clk)
-    if (q_push) q_mem[q_wr[Q_W-1:0]] <= q_in;
+    if (q_write) q_mem[q_wr[Q_W-1:0]] <= q_in;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      q_wr <= '0;
-      q_rd <= '0;
+      q_wr    <= '0;
+      q_rd    <= '0;
+      q_write <= 1'b0;
+      q_space <= 1'b0;
     end else begin
-      if (q_push) q_wr <= q_wr + 1'b1;
-      if (q_pop)  q_rd <= q_rd + 1'b1;
+      q_write <= q_push;
+      q_space <= (q_wr - q_rd) < (Q_W + 1)'(QUEUE_DEPTH - 1);
+      if (q_write) q_wr <= q_wr + 1'b1;
+      if (q_pop)   q_rd <= q_rd + 1'b1;
     end
   end
 
@@ -374,12 +353,17 @@ module lookup_chan
   // SDRAM command port
   // =========================================================================
   // The queue head writes, the front engine reads and a reload notice goes
-  // last. Writes therefore leave in channel order.
+  // last. Writes therefore leave in channel order. The data field is only
+  // meaningful for writes and always carries the back end's slot register.
 
-  logic    back_cmd_req,  back_cmd_grant;
-  logic    front_cmd_req, front_cmd_grant;
-  logic    clear_pending, clear_grant;
-  sd_cmd_t back_cmd, front_cmd;
+  logic                    back_cmd_req,  back_cmd_grant;
+  logic                    front_cmd_req, front_cmd_grant;
+  logic                    clear_pending, clear_grant;
+  sd_kind_t                back_kind;
+  logic [1:0]              back_slot;
+  logic [BUCKET_IDX_W-1:0] back_bucket;
+  logic [BUCKET_IDX_W-1:0] front_bucket;
+  slot_t                   stage;
 
   assign back_cmd_grant  = back_cmd_req & sd_cmd_ready;
   assign front_cmd_grant = front_cmd_req & ~back_cmd_req & sd_cmd_ready;
@@ -387,9 +371,16 @@ module lookup_chan
 
   always_comb begin
     sd_cmd_valid = back_cmd_req | front_cmd_req | clear_pending;
-    if (back_cmd_req)       sd_cmd = back_cmd;
-    else if (front_cmd_req) sd_cmd = front_cmd;
-    else                    sd_cmd = '{kind: SD_CLEAR_LOST, default: '0};
+    sd_cmd.data  = stage;
+    if (back_cmd_req) begin
+      sd_cmd.kind   = back_kind;
+      sd_cmd.bucket = back_bucket;
+      sd_cmd.slot   = back_slot;
+    end else begin
+      sd_cmd.kind   = front_cmd_req ? SD_READ_BUCKET : SD_CLEAR_LOST;
+      sd_cmd.bucket = front_bucket;
+      sd_cmd.slot   = '0;
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -404,12 +395,17 @@ module lookup_chan
   // =========================================================================
   // Updates and replies go first. A request whose bucket has an update in
   // flight waits, and the other lookup stream may pass it.
+  //
+  // The hazard check of each stream head is registered, so a head is taken
+  // no earlier than its second cycle. A new hazard entry cannot be missed,
+  // because the front engine is busy in the cycle after it is set.
 
   kind_t     upd_kind;
   logic      front_idle;
   logic      fill_busy;
   logic      upd_blocked, lko_blocked, lki_blocked;
   logic      upd_go, lko_go, lki_go;
+  logic      any_go;
   logic      lki_last;
   logic      upd_takes_hazard;
 
@@ -417,32 +413,54 @@ module lookup_chan
                                     upd_req.reply.fill_line, upd_req.reply.write_slot);
   assign upd_takes_hazard = (upd_kind == K_RMW) || (upd_kind == K_FILL_LINE);
 
-  assign upd_blocked = hazard_hit(upd_req.bucket, haz_valid, haz_bucket);
-  assign lko_blocked = hazard_hit(lko_req.bucket, haz_valid, haz_bucket);
-  assign lki_blocked = hazard_hit(lki_req.bucket, haz_valid, haz_bucket);
+  logic upd_held, lko_held, lki_held;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      upd_held <= 1'b0;
+      lko_held <= 1'b0;
+      lki_held <= 1'b0;
+    end else begin
+      upd_held <= upd_valid && !upd_go;
+      lko_held <= lko_valid && !lko_go;
+      lki_held <= lki_valid && !lki_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    upd_blocked <= hazard_hit(upd_req.bucket, haz_valid, haz_bucket);
+    lko_blocked <= hazard_hit(lko_req.bucket, haz_valid, haz_bucket);
+    lki_blocked <= hazard_hit(lki_req.bucket, haz_valid, haz_bucket);
+  end
+
+  logic upd_offer, lko_offer, lki_offer;
+
+  assign upd_offer = upd_valid && upd_held;
+  assign lko_offer = lko_valid && lko_held;
+  assign lki_offer = lki_valid && lki_held;
 
   always_comb begin
     upd_go = 1'b0;
     lko_go = 1'b0;
     lki_go = 1'b0;
     if (front_idle) begin
-      if (upd_valid && !upd_blocked &&
+      if (upd_offer && !upd_blocked &&
           (!upd_takes_hazard || haz_free) &&
           !(upd_kind == K_FILL_LINE && fill_busy))
         upd_go = 1'b1;
-      else if (lko_valid && !lko_blocked && (!lki_valid || lki_blocked || lki_last))
+      else if (lko_offer && !lko_blocked && (!lki_offer || lki_blocked || lki_last))
         lko_go = 1'b1;
-      else if (lki_valid && !lki_blocked)
+      else if (lki_offer && !lki_blocked)
         lki_go = 1'b1;
     end
   end
 
+  assign any_go    = upd_go | lko_go | lki_go;
   assign upd_ready = upd_go;
   assign lko_ready = lko_go;
   assign lki_ready = lki_go;
 
   assign haz_set   = upd_go && upd_takes_hazard;
-  assign drop_mark = haz_set;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)         lki_last <= 1'b0;
@@ -450,9 +468,16 @@ module lookup_chan
     else if (lko_go) lki_last <= 1'b0;
   end
 
+  // Read slots of the update's bucket are marked one cycle after acceptance,
+  // from the registered request. No read can be issued in between, because
+  // the front engine is busy with the update.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) drop_mark <= 1'b0;
+    else     drop_mark <= haz_set;
+
   // fill_line image, one in flight
-  bucket_t fill_image;
-  logic    fill_done;
+  logic [BUCKET_W-1:0] fill_image;
+  logic                fill_done;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)                                     fill_busy <= 1'b0;
@@ -466,100 +491,204 @@ module lookup_chan
   // =========================================================================
   // Front engine
   // =========================================================================
+  // A lookup reads row 0 of its line, compares the tag and the four keys in
+  // two registered stages, then reads row 1 and keeps only the picked slot.
 
   typedef enum logic [2:0] {
-    F_IDLE, F_READ, F_ROW0, F_ROW1, F_COMPARE, F_COMMIT
+    F_IDLE, F_READ, F_ROW0, F_CMP1, F_CMP2, F_READ1, F_ROW1, F_COMMIT
   } fstate_t;
 
   fstate_t                 fstate;
-  chan_req_t               f_req;
+  op_t                     f_op;
   kind_t                   f_kind;
+  key_t                    f_key;
+  logic [BUCKET_IDX_W-1:0] f_bucket;
+  ingress_t                f_ingress;
+  frame_tag_t              f_frame_tag;
+  logic [7:0]              f_frame_words;
+  value_t                  f_req_value;
+  meta_hi_t                f_req_meta;
+  logic [15:0]             f_update_seq;
+  logic [ENTRY_W-1:0]      f_entry;
+  logic [GEN_W-1:0]        f_gen;
+  reply_flags_t            f_reply;
   logic                    f_hazard_taken;
   logic [H_W-1:0]          f_hazard;
-  logic [ROW_W-1:0]        row0_q, row1_q;
-  logic                    f_line_valid;
-  logic                    f_tag_hit;
-  logic [SLOTS-1:0]        f_match;
 
-  assign front_idle  = (fstate == F_IDLE) && !rst;
-  assign front_line  = f_req.bucket[CACHE_IDX_W-1:0];
-  assign port_rd_req = (fstate == F_READ);
+  logic                    line_locked;
+  logic                    f_grant;
+  logic                    f_line_valid;
+  logic [ROW_W-1:0]        row0_q [SLOTS];
+  logic [159:0]            row1_q [SLOTS];
+  logic [19:0]             f_diff [SLOTS];
+  logic [SLOTS-1:0]        f_valid1, f_prefix1;
+  logic                    f_tag_eq;
+  logic [SLOTS-1:0]        f_pick;
+  logic                    f_any;
+  logic                    f_tag_hit;
+  logic                    f_pick_prefix;
+  logic                    f_overflow;
+
+  assign front_idle   = (fstate == F_IDLE) && !rst;
+  assign front_bucket = f_bucket;
+  assign f_grant      = (fstate == F_READ) && !line_locked;
+
+  // row 1 is read for the picked slot only, the others read as zero
+  assign ram_rd_en    = f_grant || (fstate == F_READ1);
+  assign ram_rd_row   = (fstate == F_READ1);
+  assign ram_rd_line  = f_bucket[CACHE_IDX_W-1:0];
+
+  always_comb
+    for (int s = 0; s < SLOTS; s++) ram_rd_clear[s] = (fstate == F_READ1) && !f_pick[s];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       fstate <= F_IDLE;
     end else begin
       case (fstate)
-        F_IDLE:    if (upd_go || lko_go || lki_go)
-                     fstate <= (upd_go && upd_kind != K_LOOKUP) ? F_COMMIT : F_READ;
-        F_READ:    if (port_rd_grant) fstate <= F_ROW0;
-        F_ROW0:    fstate <= F_ROW1;
-        F_ROW1:    fstate <= F_COMPARE;
-        F_COMPARE: fstate <= F_COMMIT;
-        F_COMMIT:  if (q_push) fstate <= F_IDLE;
-        default:   fstate <= F_IDLE;
+        F_IDLE:   if (any_go)
+                    fstate <= (upd_go && upd_kind != K_LOOKUP) ? F_COMMIT : F_READ;
+        F_READ:   if (f_grant) fstate <= F_ROW0;
+        F_ROW0:   fstate <= F_CMP1;
+        F_CMP1:   fstate <= F_CMP2;
+        F_CMP2:   fstate <= F_READ1;
+        F_READ1:  fstate <= F_ROW1;
+        F_ROW1:   fstate <= F_COMMIT;
+        F_COMMIT: if (q_push) fstate <= F_IDLE;
+        default:  fstate <= F_IDLE;
       endcase
     end
   end
 
+  // request register; fields that only updates carry read zero for lookups
   always_ff @(posedge clk) begin
-    if (upd_go) begin
-      f_req          <= upd_req;
-      f_kind         <= upd_kind;
-      f_hazard_taken <= upd_takes_hazard;
+    if (any_go) begin
+      if (upd_go) begin
+        f_op          <= upd_req.op;
+        f_key         <= upd_req.key;
+        f_bucket      <= upd_req.bucket;
+        f_ingress     <= upd_req.ingress;
+        f_frame_tag   <= upd_req.frame_tag;
+        f_frame_words <= upd_req.frame_words;
+      end else if (lko_go) begin
+        f_op          <= lko_req.op;
+        f_key         <= lko_req.key;
+        f_bucket      <= lko_req.bucket;
+        f_ingress     <= lko_req.ingress;
+        f_frame_tag   <= lko_req.frame_tag;
+        f_frame_words <= lko_req.frame_words;
+      end else begin
+        f_op          <= lki_req.op;
+        f_key         <= lki_req.key;
+        f_bucket      <= lki_req.bucket;
+        f_ingress     <= lki_req.ingress;
+        f_frame_tag   <= lki_req.frame_tag;
+        f_frame_words <= lki_req.frame_words;
+      end
+
+      f_kind         <= upd_go ? upd_kind : K_LOOKUP;
+      f_hazard_taken <= upd_go && upd_takes_hazard;
       f_hazard       <= haz_set_idx;
-    end else if (lko_go || lki_go) begin
-      f_req          <= lko_go ? lko_req : lki_req;
-      f_kind         <= K_LOOKUP;
-      f_hazard_taken <= 1'b0;
-      f_hazard       <= '0;
-    end
 
-    if (port_rd_grant) f_line_valid <= line_valid[front_line];
-    if (fstate == F_ROW0) row0_q <= ram_rd_data;
-    if (fstate == F_ROW1) row1_q <= ram_rd_data;
-
-    // tag and key compare
-    if (fstate == F_COMPARE) begin
-      f_tag_hit <= f_line_valid &&
-                   row0_q[648 +: CACHE_TAG_W] == f_req.bucket[BUCKET_IDX_W-1:CACHE_IDX_W];
-      for (int s = 0; s < SLOTS; s++)
-        f_match[s] <= row0_q[640 + s] && row0_q[640 - 160*s - 1 -: 160] == f_req.key;
+      if (upd_go) begin
+        f_req_value  <= upd_req.value;
+        f_req_meta   <= upd_req.meta[31:8];
+        f_update_seq <= upd_req.update_seq;
+        f_entry      <= upd_req.entry;
+        f_gen        <= upd_req.gen;
+        f_reply      <= upd_req.reply;
+      end else begin
+        f_req_value  <= '0;
+        f_req_meta   <= '0;
+        f_update_seq <= '0;
+        f_entry      <= '0;
+        f_gen        <= '0;
+        f_reply      <= '0;
+      end
     end
   end
 
-  // lookup result
-  logic [SLOTS-1:0] f_pick;
-  value_t           f_value;
-  meta_t            f_meta;
-  logic             f_overflow;
-  result_t          f_result;
-  logic             f_miss;
-  logic             f_offline;
+  assign drop_bucket = f_bucket;
 
-  assign f_offline = sd_lost || !sd_ready;
-  assign f_pick    = first_of(f_match);
-  assign f_overflow = row1_q[96];   // slot 0 metadata bit 0
+  // row 0, compare stage 1
+  always_ff @(posedge clk) begin
+    // The line cannot change while the front engine holds it, except by a
+    // clear of every line, and a clear comes with sd_ready or sd_lost
+    // forcing HOST. Its valid bit can therefore be read a cycle late.
+    if (fstate == F_ROW0) f_line_valid <= line_valid[ram_rd_line] && !sweep;
+
+    if (fstate == F_ROW0)
+      for (int s = 0; s < SLOTS; s++) row0_q[s] <= ram_rd_data[s];
+
+    if (fstate == F_CMP1) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        f_diff[s]    <= byte_diff(row0_q[s][159:0], f_key);
+        f_valid1[s]  <= row0_q[s][160];
+        f_prefix1[s] <= row0_q[s][161];
+      end
+      f_tag_eq   <= row0_q[0][172:162] == f_bucket[BUCKET_IDX_W-1:CACHE_IDX_W];
+      f_overflow <= row0_q[0][173];
+    end
+  end
+
+  // compare stage 2, then row 1 of the picked slot only
+  logic [SLOTS-1:0] f_match;
+
+  always_comb
+    for (int s = 0; s < SLOTS; s++) f_match[s] = f_valid1[s] && f_diff[s] == '0;
+
+  always_ff @(posedge clk) begin
+    if (fstate == F_CMP2) begin
+      f_pick        <= first_of(f_match);
+      f_any         <= |f_match;
+      f_pick_prefix <= |(first_of(f_match) & f_prefix1);
+      f_tag_hit     <= f_line_valid && f_tag_eq;
+    end
+
+    if (fstate == F_ROW1) begin
+      for (int s = 0; s < SLOTS; s++) row1_q[s] <= ram_rd_data[s][159:0];
+    end else if (any_go) begin
+      for (int s = 0; s < SLOTS; s++) row1_q[s] <= '0;
+    end
+
+  end
+
+  // lookup result
+  value_t   f_value;
+  meta_hi_t f_meta;
+  result_t  f_result;
+  logic     f_miss;
+  logic     f_offline;
 
   always_comb begin
     f_value = '0;
     f_meta  = '0;
-    for (int s = 0; s < SLOTS; s++)
-      if (f_pick[s]) begin
-        f_value = row1_q[640 - 128*s - 1 -: 128];
-        f_meta  = row1_q[128 - 32*s - 1 -: 32];
-      end
+    for (int s = 0; s < SLOTS; s++) begin
+      f_value = f_value | row1_q[s][159:32];
+      f_meta  = f_meta  | row1_q[s][31:8];
+    end
   end
 
-  always_comb begin
-    f_miss   = 1'b0;
-    f_result = RES_PREFIX;
-    if (f_offline)                    f_result = RES_HOST;
-    else if (f_tag_hit && |f_match)   f_result = f_meta.prefix_flag ? RES_PREFIX : RES_HIT;
-    else if (f_tag_hit)               f_result = f_overflow ? RES_HOST : RES_PREFIX;
-    else if (trk_full)                f_result = RES_OVERLOAD;
-    else                              f_miss   = 1'b1;
-  end
+  assign f_offline = sd_lost || !sd_ready;
+
+  // The cache part of the decision is registered in F_ROW1. The read slots
+  // can only be freed meanwhile, so an OVERLOAD taken from the registered
+  // count is still a permitted outcome. The SDRAM status is used live.
+  result_t f_cached_result;
+  logic    f_cached_miss;
+
+  always_ff @(posedge clk)
+    if (fstate == F_ROW1) begin
+      f_cached_miss   <= 1'b0;
+      f_cached_result <= RES_PREFIX;
+      if (f_tag_hit && f_any)  f_cached_result <= f_pick_prefix ? RES_PREFIX : RES_HIT;
+      else if (f_tag_hit)      f_cached_result <= f_overflow ? RES_HOST : RES_PREFIX;
+      else if (trk_full)       f_cached_result <= RES_OVERLOAD;
+      else                     f_cached_miss   <= 1'b1;
+    end
+
+  assign f_miss   = !f_offline && f_cached_miss;
+  assign f_result = f_offline ? RES_HOST : f_cached_result;
 
   // commit conditions
   logic front_commit;
@@ -575,273 +704,418 @@ module lookup_chan
   end
 
   assign front_cmd_req = (fstate == F_COMMIT) && f_needs_read && q_space && !trk_full && sd_ready;
-  assign front_cmd     = '{kind: SD_READ_BUCKET, bucket: f_req.bucket, default: '0};
 
   assign front_commit = (fstate == F_COMMIT) && q_space &&
                         (f_needs_read ? front_cmd_grant : 1'b1);
 
   assign trk_alloc        = front_commit && f_needs_read;
-  assign trk_alloc_bucket = f_req.bucket;
+  assign trk_alloc_bucket = f_bucket;
+
+  // =========================================================================
+  // Queue input
+  // =========================================================================
+
+  assign q_push = front_commit;
+
+  result_t c_result;
+  logic    c_miss;
+
+  always_ff @(posedge clk)
+    if (front_commit) begin
+      c_result <= (f_kind == K_LOOKUP) ? f_result : RES_DONE;
+      c_miss   <= f_needs_read;
+    end
+
+  always_comb begin
+    q_in             = '0;
+    q_in.op          = f_op;
+    q_in.key         = f_key;
+    q_in.bucket      = f_bucket;
+    q_in.ingress     = f_ingress;
+    q_in.frame_tag   = f_frame_tag;
+    q_in.frame_words = f_frame_words;
+    q_in.update_seq  = f_update_seq;
+    q_in.entry       = f_entry;
+    q_in.gen         = f_gen;
+    q_in.reply       = f_reply;
+    q_in.has_hazard  = f_hazard_taken;
+    q_in.hazard      = f_hazard;
+    q_in.fill_line   = (f_kind == K_FILL_LINE);
+    q_in.miss        = c_miss;
+    q_in.result      = c_result;
+    q_in.value       = (f_kind == K_LOOKUP) ? f_value : f_req_value;
+    q_in.meta        = (f_kind == K_LOOKUP) ? f_meta  : f_req_meta;
+  end
 
   // =========================================================================
   // Back end
   // =========================================================================
-  // Works on the queue head in channel order: emits resolved entries, and
-  // for a bucket read compares, applies the update, writes the cache line
-  // and queues the SDRAM write.
+  // Works on the queue head in channel order. A fetched bucket, or a
+  // fill_line image, streams through a two-word gearbox into the slot
+  // register one slot at a time. Each slot is compared with the head's key
+  // and written into the cache line as it passes, and an update then
+  // rewrites its target slot and queues the SDRAM write.
 
-  typedef enum logic [2:0] {
-    B_IDLE, B_COMPARE, B_APPLY, B_WRITE, B_EMIT
+  typedef enum logic [3:0] {
+    B_LOAD, B_START, B_STREAM, B_TAIL, B_DECIDE, B_PATCH0, B_PATCH1,
+    B_FINISH, B_COMMAND, B_EMIT
   } bstate_t;
 
   bstate_t          bstate;
-
-  // bucket assembly
-  logic [BUCKET_W-1:0] asm_flat;
-  bucket_t          asm_image;
-  logic [3:0]       asm_count;
-  logic             asm_full;
-  logic             asm_release;
-
-  assign sd_rd_ready = !asm_full && !rst;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      asm_count <= '0;
-      asm_full  <= 1'b0;
-    end else if (loss) begin
-      asm_count <= '0;
-      asm_full  <= 1'b0;
-    end else begin
-      if (asm_release) asm_full <= 1'b0;
-      if (sd_rd_valid && sd_rd_ready) begin
-        if (sd_rd_last) begin
-          asm_full  <= 1'b1;
-          asm_count <= '0;
-        end else begin
-          asm_count <= asm_count + 1'b1;
-        end
-      end
-    end
-  end
-
-  // word 0 carries bucket bytes 0 to 15
-  always_ff @(posedge clk)
-    for (int w = 0; w < 10; w++)
-      if (sd_rd_valid && sd_rd_ready && asm_count == 4'(w))
-        asm_flat[(BUCKET_W - 1) - 128 * w -: 128] <= sd_rd_data;
-
-  assign asm_image = asm_flat;
-
-  // head decisions
-  logic             head_nofill;
-  logic             head_abandoned;
-  logic [SLOTS-1:0] b_match, b_empty;
-  logic [SLOTS-1:0] b_pick;
+  qent_t            hd;
   result_t          b_result;
-  value_t           b_value;
-  logic             b_prefix_flag;
-  logic [NEXTHOP_W-1:0] b_nexthop;
-  logic             b_write_line;
-  logic             b_write_cmd;
-  logic             b_cmd_sent;
-  logic             b_line_sent;
+  logic             b_locked;        // line lock held
+  logic             b_aborted;
   logic             b_needs_write;
-  logic             b_fill_line;
-  sd_cmd_t          b_cmd;
+  logic             b_cmd_sent;
+  logic [3:0]       b_word;
+  logic [1:0]       b_tail;
+  logic [127:0]     gear1, gear0;    // the two previous words
+  logic [1:0]       stage_slot;
+  logic             stage_fresh;     // slot register loaded last cycle
+  logic             stage_second;
+  logic [SLOTS-1:0] b_match, b_empty;
+  logic             b_found;
+  logic [7:0]       b_byte0 [SLOTS];
+  logic             b_overflow;
+  value_t           pend_value, b_value;
+  logic [9:0]       pend_nexthop, b_nexthop;
+  logic             pend_prefix, b_prefix;
+  logic [1:0]       b_target;
+
+  logic             head_nofill, head_abandoned;
+  logic             head_lookup;
+  logic             head_flags;
+  logic             front_near;
+  logic             start_writes;
+  logic             start_resolved;
+  logic             start_abandon;
+  logic             start_stream;
+  logic             take;
+  logic             slot_done;
+  logic             slot_odd;
+  logic [127:0]     src_word;
+  slot_t            extract;
+  slot_t            new_slot;
+  logic             patch_load;
+  logic [SLOTS-1:0] d_match_pick, d_empty_pick;
+  result_t          d_result;
+  logic [1:0]       d_target;
+  logic             emit_go;
+  logic             ack_space;
+  logic             cpl_load;
+  logic             head_acks;
+  logic             head_writes;
 
   assign head_nofill    = trk_nofill[trk_rd];
   assign head_abandoned = trk_abandon[trk_rd];
+  assign head_lookup    = hd.op == OP_LOOKUP;
+  assign head_flags     = hd.op == OP_SET_OVF || hd.op == OP_CLEAR_OVF;
 
-  // update application
-  logic [SLOTS-1:0] a_match_pick, a_empty_pick, a_target;
-  logic             a_replace;
-  logic             a_flags;
-  slot_t            a_slot;
-  result_t          a_result;
-  bucket_t          a_image;
+  // the line lock, seen from both engines
+  assign line_locked = b_locked && hd.bucket[CACHE_IDX_W-1:0] == f_bucket[CACHE_IDX_W-1:0];
+  assign front_near  = (fstate == F_READ || fstate == F_ROW0 || fstate == F_CMP1 ||
+                        fstate == F_CMP2 || fstate == F_READ1) &&
+                       hd.bucket[CACHE_IDX_W-1:0] == f_bucket[CACHE_IDX_W-1:0];
+  assign start_writes   = !(head_lookup && head_nofill);
+  assign start_resolved = !hd.miss && !hd.fill_line;
+  assign start_abandon  = hd.miss && (head_abandoned || loss);
+  assign start_stream   = !start_resolved && !start_abandon && (hd.fill_line || sd_rd_valid) &&
+                          !(start_writes && front_near);
+
+  // stream source and gearbox; bucket word j holds bytes 16j to 16j+15
+  logic [127:0] fill_word;
+  logic [3:0]   fill_next;
+
+  assign fill_next = (bstate == B_STREAM) ? b_word + 1'b1 : 4'd0;
+
+  always_ff @(posedge clk)
+    for (int w = 0; w < 10; w++)
+      if (fill_next == 4'(w)) fill_word <= fill_image[BUCKET_W - 1 - 128 * w -: 128];
+
+  assign src_word = hd.fill_line ? fill_word : sd_rd_data;
+
+  assign sd_rd_ready = (bstate == B_STREAM) && !hd.fill_line && !loss;
+  assign take        = (bstate == B_STREAM) && (hd.fill_line || (sd_rd_valid && !loss));
+
+  // slots end in words 2, 4, 7 and 9, at alternating byte offsets
+  assign slot_done = take && (b_word == 4'd2 || b_word == 4'd4 || b_word == 4'd7 || b_word == 4'd9);
+  assign slot_odd  = b_word == 4'd4 || b_word == 4'd9;
+  assign extract   = slot_odd ? {gear1[63:0], gear0, src_word} : {gear1, gear0, src_word[127:64]};
+
+  always_ff @(posedge clk)
+    if (take) begin
+      gear1 <= gear0;
+      gear0 <= src_word;
+    end
+
+  // new content of the target slot, and the SDRAM write data
+  always_comb begin
+    new_slot = '0;
+    case (hd.op)
+      OP_INSERT, OP_REFILL: begin
+        new_slot.key   = hd.key;
+        new_slot.value = hd.value;
+        new_slot.meta  = {1'b1, hd.meta[22:0], b_byte0[d_target]};
+      end
+      OP_DELETE:
+        new_slot.meta[7:0] = b_byte0[d_target];
+      default:
+        new_slot.meta[7:0] = {7'd0, hd.op == OP_SET_OVF};
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_done) begin
+      stage      <= extract;
+      stage_slot <= b_word == 4'd2 ? 2'd0 : b_word == 4'd4 ? 2'd1 : b_word == 4'd7 ? 2'd2 : 2'd3;
+    end else if (patch_load) begin
+      stage      <= new_slot;
+      stage_slot <= d_target;
+    end
+  end
+
+  // back-end compare, two registered stages behind the slot register
+  logic [19:0] b_diff;
+  logic        b_valid1;
+  logic [1:0]  b_slot1;
+  logic        b_stage2;
+  logic        b_hit2;
+  logic        b_match_now;
+
+  assign b_match_now = b_valid1 && b_diff == '0;
+
+  always_ff @(posedge clk) begin
+    if (stage_fresh) begin
+      b_diff       <= byte_diff(stage.key, hd.key);
+      b_valid1     <= stage.meta.valid;
+      b_slot1      <= stage_slot;
+      b_byte0[stage_slot] <= stage.meta[7:0];
+      pend_value   <= stage.value;
+      pend_nexthop <= stage.meta.nexthop;
+      pend_prefix  <= stage.meta.prefix_flag;
+      if (stage_slot == 2'd0) b_overflow <= stage.meta.overflow;
+    end
+    if (b_hit2) begin
+      b_value   <= pend_value;
+      b_nexthop <= pend_nexthop;
+      b_prefix  <= pend_prefix;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      stage_fresh  <= 1'b0;
+      stage_second <= 1'b0;
+      b_stage2     <= 1'b0;
+      b_hit2       <= 1'b0;
+      b_found      <= 1'b0;
+      b_match      <= '0;
+      b_empty      <= '0;
+    end else begin
+      stage_fresh  <= slot_done;
+      stage_second <= stage_fresh;
+      b_stage2     <= stage_fresh;
+      b_hit2       <= b_stage2 && b_match_now && !b_found;
+      if (bstate == B_START) begin
+        b_found <= 1'b0;
+        b_match <= '0;
+        b_empty <= '0;
+      end else if (b_stage2) begin
+        b_found          <= b_found | b_match_now;
+        b_match[b_slot1] <= b_match_now;
+        b_empty[b_slot1] <= !b_valid1;
+      end
+    end
+  end
+
+  // cache writes: each streamed slot in the two cycles after it is loaded,
+  // then the target slot of an update
+  logic        patch_row0, patch_row1;
+  logic        write_row0, write_row1;
+  logic [7:0]  write_byte0;
+
+  assign patch_row0 = bstate == B_PATCH0;
+  assign patch_row1 = bstate == B_PATCH1;
+  assign write_row0 = patch_row0 || (b_locked && stage_fresh && bstate != B_DECIDE);
+  assign write_row1 = patch_row1 || (b_locked && stage_second && bstate != B_DECIDE &&
+                                     bstate != B_PATCH0);
+
+  // SET_OVF and CLEAR_OVF change byte 0 of slot 0 as it streams past
+  assign write_byte0 = (head_flags && !patch_row0 && !patch_row1 && stage_slot == 2'd0)
+                       ? {7'd0, hd.op == OP_SET_OVF} : stage.meta[7:0];
 
   always_comb begin
-    a_match_pick = first_of(b_match);
-    a_empty_pick = first_of(b_empty);
-    a_target     = '0;
-    a_replace    = 1'b0;
-    a_flags      = 1'b0;
-    a_result     = RES_DONE;
-    a_slot       = '0;
+    ram_wr_line = hd.bucket[CACHE_IDX_W-1:0];
+    ram_wr_row  = write_row1;
+    ram_wr_data = write_row1
+                  ? {14'd0, stage.value, stage.meta[31:8], write_byte0}
+                  : {write_byte0[0], hd.bucket[BUCKET_IDX_W-1:CACHE_IDX_W],
+                     stage.meta.prefix_flag, stage.meta.valid, stage.key};
+    ram_wr_en   = '0;
+    if (write_row0 || write_row1) ram_wr_en[stage_slot] = 1'b1;
+  end
 
-    case (q_head.op)
+  // update rules at the end of the stream
+  always_comb begin
+    d_match_pick = first_of(b_match);
+    d_empty_pick = first_of(b_empty);
+    d_target     = '0;
+    d_result     = RES_DONE;
+    case (hd.op)
+      OP_LOOKUP:
+        d_result = b_found ? (b_prefix ? RES_PREFIX : RES_HIT)
+                           : (b_overflow ? RES_HOST : RES_PREFIX);
       OP_INSERT: begin
-        a_target  = |b_match ? a_match_pick : a_empty_pick;
-        a_replace = |b_match || |b_empty;
-        a_result  = a_replace ? RES_DONE : RES_FULL;
-        a_slot    = '{key: q_head.key, value: q_head.value, meta: q_head.meta};
+        d_target = index_of(|b_match ? d_match_pick : d_empty_pick);
+        d_result = (|b_match || |b_empty) ? RES_DONE : RES_FULL;
       end
       OP_DELETE: begin
-        a_target  = a_match_pick;
-        a_replace = |b_match;
-        a_result  = a_replace ? RES_DONE : RES_NOT_FOUND;
+        d_target = index_of(d_match_pick);
+        d_result = |b_match ? RES_DONE : RES_NOT_FOUND;
       end
-      OP_REFILL: begin
-        a_target  = 4'b0001 << q_head.reply.slot;
-        a_replace = 1'b1;
-        a_slot    = '{key: q_head.key, value: q_head.value, meta: q_head.meta};
-      end
-      OP_SET_OVF, OP_CLEAR_OVF: a_flags = 1'b1;
+      OP_REFILL: d_target = hd.reply.slot;
       default: ;
     endcase
-
-    a_slot.meta.valid = (q_head.op != OP_DELETE);
-
-    // byte 0 of the metadata belongs to the bucket and is never replaced
-    a_image = asm_image;
-    for (int s = 0; s < SLOTS; s++)
-      if (a_replace && a_target[s]) begin
-        a_image[s]              = a_slot;
-        a_image[s].meta[7:0]    = asm_image[s].meta[7:0];
-      end
-    if (a_flags)
-      a_image[0].meta[7:0] = {7'd0, q_head.op == OP_SET_OVF};
   end
 
-  // lookup result from the fetched bucket
-  always_comb begin
-    b_pick        = first_of(b_match);
-    b_value       = '0;
-    b_prefix_flag = 1'b0;
-    b_nexthop     = '0;
-    for (int s = 0; s < SLOTS; s++)
-      if (b_pick[s]) begin
-        b_value       = asm_image[s].value;
-        b_prefix_flag = asm_image[s].meta.prefix_flag;
-        b_nexthop     = asm_image[s].meta.nexthop;
-      end
-  end
+  assign patch_load = bstate == B_DECIDE && !hd.fill_line && !head_lookup;
 
+  // state machine
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      bstate <= B_IDLE;
-    end else begin
-      case (bstate)
-        B_IDLE:
-          if (q_any) begin
-            if (q_head.fill_line || !q_head.miss)                     bstate <= B_WRITE;
-            else if (head_abandoned || loss)                          bstate <= B_EMIT;
-            else if (asm_full)                                        bstate <= B_COMPARE;
-          end
-        B_COMPARE: bstate <= B_APPLY;
-        B_APPLY:   bstate <= B_WRITE;
-        B_WRITE:   if ((b_line_sent || !b_write_line) && (b_cmd_sent || !b_write_cmd))
-                     bstate <= B_EMIT;
-        B_EMIT:    if (q_pop) bstate <= B_IDLE;
-        default:   bstate <= B_IDLE;
-      endcase
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (bstate == B_COMPARE)
-      for (int s = 0; s < SLOTS; s++) begin
-        b_match[s] <= asm_image[s].meta.valid && asm_image[s].key == q_head.key;
-        b_empty[s] <= !asm_image[s].meta.valid;
-      end
-  end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      b_write_line  <= 1'b0;
-      b_write_cmd   <= 1'b0;
-      b_line_sent   <= 1'b0;
-      b_cmd_sent    <= 1'b0;
-      b_needs_write <= 1'b0;
-      b_fill_line   <= 1'b0;
+      bstate        <= B_LOAD;
       b_result      <= RES_DONE;
+      b_locked      <= 1'b0;
+      b_aborted     <= 1'b0;
+      b_needs_write <= 1'b0;
+      b_cmd_sent    <= 1'b0;
+      b_word        <= '0;
+      b_tail        <= '0;
+      b_target      <= '0;
     end else begin
       case (bstate)
-        B_IDLE:
-          if (q_any) begin
-            b_line_sent   <= 1'b0;
-            b_cmd_sent    <= 1'b0;
-            b_needs_write <= 1'b0;
-            b_fill_line   <= q_head.fill_line;
-            b_write_line  <= q_head.fill_line;
-            b_write_cmd   <= 1'b0;
-            b_result      <= q_head.miss ? (q_head.op == OP_LOOKUP ? RES_HOST : RES_DONE)
-                                         : q_head.result;
-          end
-        B_APPLY:
-          if (q_head.op == OP_LOOKUP) begin
-            b_result     <= |b_match ? (b_prefix_flag ? RES_PREFIX : RES_HIT)
-                                     : (asm_image[0].meta.overflow ? RES_HOST : RES_PREFIX);
-            b_write_line <= !head_nofill;
-          end else begin
-            b_result      <= a_result;
-            b_write_line  <= 1'b1;
-            b_write_cmd   <= a_result == RES_DONE;
-            b_needs_write <= a_result == RES_DONE;
-          end
-        B_WRITE: begin
-          if (port_wr_grant) b_line_sent <= 1'b1;
-          if (back_cmd_grant) b_cmd_sent <= 1'b1;
-          // an SDRAM loss voids the write, the table is reloaded anyway
-          if (!sd_ready) begin
-            b_write_cmd   <= 1'b0;
-            b_needs_write <= 1'b0;
+        B_LOAD:
+          if (q_any) bstate <= B_START;
+
+        B_START: begin
+          b_result      <= hd.miss ? (head_lookup ? RES_HOST : RES_DONE) : hd.result;
+          b_needs_write <= 1'b0;
+          b_cmd_sent    <= 1'b0;
+          b_aborted     <= 1'b0;
+          b_word        <= '0;
+          if (start_resolved || start_abandon) begin
+            bstate <= B_EMIT;
+          end else if (start_stream) begin
+            bstate   <= B_STREAM;
+            b_locked <= start_writes;
           end
         end
-        default: ;
+
+        B_STREAM:
+          if (!hd.fill_line && loss) begin
+            b_aborted <= 1'b1;
+            bstate    <= B_FINISH;
+          end else if (take) begin
+            b_word <= b_word + 1'b1;
+            if (b_word == 4'd9) begin
+              b_tail <= 2'd2;
+              bstate <= B_TAIL;
+            end
+          end
+
+        B_TAIL:
+          if (b_tail == '0) bstate <= B_DECIDE;
+          else              b_tail <= b_tail - 1'b1;
+
+        B_DECIDE: begin
+          b_target <= d_target;
+          if (!hd.fill_line) b_result <= d_result;
+          if (!hd.fill_line && !head_lookup && d_result == RES_DONE) begin
+            b_needs_write <= 1'b1;
+            bstate        <= head_flags ? B_FINISH : B_PATCH0;
+          end else begin
+            bstate        <= B_FINISH;
+          end
+        end
+
+        B_PATCH0: bstate <= B_PATCH1;
+        B_PATCH1: bstate <= B_FINISH;
+
+        B_FINISH:
+          if (!(b_locked && sweep)) begin
+            b_locked <= 1'b0;
+            bstate   <= B_COMMAND;
+          end
+
+        B_COMMAND:
+          // an SDRAM loss voids the write, the table is reloaded anyway
+          if (!b_needs_write || !sd_ready) begin
+            b_needs_write <= 1'b0;
+            bstate        <= B_EMIT;
+          end else if (back_cmd_grant) begin
+            b_cmd_sent <= 1'b1;
+            bstate     <= B_EMIT;
+          end
+
+        B_EMIT:
+          if (emit_go) bstate <= B_LOAD;
+
+        default: bstate <= B_LOAD;
       endcase
     end
   end
 
-  // write image and command, captured for the write pair
-  always_ff @(posedge clk) begin
-    if (bstate == B_IDLE && q_any && q_head.fill_line) begin
-      back_image <= fill_image;
-    end else if (bstate == B_APPLY) begin
-      back_image <= a_image;
-      b_cmd.bucket <= q_head.bucket;
-      if (a_flags) begin
-        b_cmd.kind <= SD_WRITE_FLAGS;
-        b_cmd.slot <= 2'd0;
-        b_cmd.data <= {312'd0, a_image[0].meta[7:0]};
-      end else begin
-        b_cmd.kind <= SD_WRITE_SLOT;
-        b_cmd.slot <= index_of(a_target);
-        b_cmd.data <= a_slot;
-      end
-    end
-    if (bstate == B_IDLE && q_any) begin
-      back_line <= q_head.bucket[CACHE_IDX_W-1:0];
-      back_tag  <= q_head.bucket[BUCKET_IDX_W-1:CACHE_IDX_W];
+  // head register, loaded as the entry leaves the queue memory
+  assign q_pop = bstate == B_LOAD && q_any;
+
+  always_ff @(posedge clk)
+    if (q_pop) hd <= q_mem[q_rd[Q_W-1:0]];
+
+  // Line valid bits are kept in distributed RAM. A reset, an SDRAM loss
+  // and its recovery start a sweep that clears every line in 256 cycles,
+  // during which every line reads invalid and no sequence finishes. A line
+  // is marked at the end of its sequence, valid or not, because the front
+  // engine does not read it while locked.
+  assign finish_valid = !b_aborted && !(head_lookup && head_nofill);
+  assign finish_write = bstate == B_FINISH && b_locked && !sweep;
+
+  always_ff @(posedge clk)
+    if (sweep)             line_valid[sweep_line] <= 1'b0;
+    else if (finish_write) line_valid[hd.bucket[CACHE_IDX_W-1:0]] <= finish_valid;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      sweep      <= 1'b1;
+      sweep_line <= '0;
+    end else if (loss || ready_rise) begin
+      sweep      <= 1'b1;
+      sweep_line <= '0;
+    end else if (sweep) begin
+      sweep_line <= sweep_line + 1'b1;
+      if (sweep_line == '1) sweep <= 1'b0;
     end
   end
 
-  assign port_wr_req  = (bstate == B_WRITE) && b_write_line && !b_line_sent && !port_second;
-  assign back_cmd_req = (bstate == B_WRITE) && b_write_cmd && !b_cmd_sent && sd_ready;
-  assign back_cmd     = b_cmd;
+  assign back_cmd_req = (bstate == B_COMMAND) && b_needs_write && !b_cmd_sent && sd_ready;
+  assign back_kind    = head_flags ? SD_WRITE_FLAGS : SD_WRITE_SLOT;
+  assign back_slot    = head_flags ? 2'd0 : b_target;
+  assign back_bucket  = hd.bucket;
 
   // emit
-  logic    emit_go;
-  logic    ack_space;
-  logic    cpl_load;
-  logic    head_acks;
-  logic    head_writes;
 
-  assign head_acks      = (q_head.op == OP_INSERT) || (q_head.op == OP_DELETE) ||
-                          (q_head.op == OP_SET_OVF) || (q_head.op == OP_CLEAR_OVF);
-  assign head_writes    = b_needs_write;
+  assign head_acks   = (hd.op == OP_INSERT) || (hd.op == OP_DELETE) ||
+                       (hd.op == OP_SET_OVF) || (hd.op == OP_CLEAR_OVF);
+  assign head_writes = b_needs_write;
 
-  assign cpl_load = !cpl_valid || cpl_ready;
-  assign emit_go  = (bstate == B_EMIT) && cpl_load &&
-                    (!(head_acks || head_writes) || ack_space);
-  assign q_pop    = emit_go;
+  assign cpl_load  = !cpl_valid || cpl_ready;
+  assign emit_go   = (bstate == B_EMIT) && cpl_load &&
+                     (!(head_acks || head_writes) || ack_space);
 
-  assign trk_free    = emit_go && q_head.miss;
-  assign asm_release = emit_go && q_head.miss && !head_abandoned && asm_full;
-  assign fill_done   = emit_go && q_head.fill_line;
-  assign haz_clear   = emit_go && q_head.has_hazard;
-  assign haz_clear_idx = q_head.hazard;
+  assign trk_free      = emit_go && hd.miss;
+  assign fill_done     = emit_go && hd.fill_line;
+  assign haz_clear     = emit_go && hd.has_hazard;
+  assign haz_clear_idx = hd.hazard;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -855,53 +1129,23 @@ module lookup_chan
 
   always_ff @(posedge clk) begin
     if (emit_go) begin
-      cpl.op         <= q_head.op;
-      cpl.result     <= b_result;
-      cpl.key        <= q_head.key;
-      cpl.ingress    <= q_head.ingress;
-      cpl.frame_tag  <= q_head.frame_tag;
-      cpl.update_seq <= q_head.update_seq;
-      cpl.entry      <= q_head.entry;
-      cpl.gen        <= q_head.gen;
-      cpl.reply      <= q_head.reply;
-      if (q_head.op == OP_LOOKUP && q_head.miss) begin
+      cpl.op          <= hd.op;
+      cpl.result      <= b_result;
+      cpl.key         <= hd.key;
+      cpl.ingress     <= hd.ingress;
+      cpl.frame_tag   <= hd.frame_tag;
+      cpl.frame_words <= hd.frame_words;
+      cpl.update_seq  <= hd.update_seq;
+      cpl.entry       <= hd.entry;
+      cpl.gen         <= hd.gen;
+      cpl.reply       <= hd.reply;
+      if (head_lookup && hd.miss) begin
         cpl.value   <= b_value;
         cpl.nexthop <= b_nexthop;
       end else begin
-        cpl.value   <= q_head.value;
-        cpl.nexthop <= q_head.meta.nexthop;
+        cpl.value   <= hd.value;
+        cpl.nexthop <= hd.meta.nexthop;
       end
-    end
-  end
-
-  // =========================================================================
-  // Queue input
-  // =========================================================================
-
-  assign q_push = front_commit;
-
-  always_comb begin
-    q_in            = '0;
-    q_in.op         = f_req.op;
-    q_in.key        = f_req.key;
-    q_in.bucket     = f_req.bucket;
-    q_in.ingress    = f_req.ingress;
-    q_in.frame_tag  = f_req.frame_tag;
-    q_in.update_seq = f_req.update_seq;
-    q_in.entry      = f_req.entry;
-    q_in.gen        = f_req.gen;
-    q_in.reply      = f_req.reply;
-    q_in.has_hazard = f_hazard_taken;
-    q_in.hazard     = f_hazard;
-    q_in.fill_line  = (f_kind == K_FILL_LINE);
-    q_in.miss       = f_needs_read;
-    q_in.result     = (f_kind == K_LOOKUP) ? f_result : RES_DONE;
-    if (f_kind == K_LOOKUP) begin
-      q_in.value = f_value;
-      q_in.meta  = f_meta;
-    end else begin
-      q_in.value = f_req.value;
-      q_in.meta  = f_req.meta;
     end
   end
 
@@ -911,7 +1155,7 @@ module lookup_chan
   // Entries leave in channel order. One that wrote SDRAM waits for its
   // write-done, which the controller reports in the same order.
 
-  ackent_t         ack_mem [ACK_DEPTH];
+  (* ram_style = "distributed" *) ackent_t ack_mem [ACK_DEPTH];
   logic [A_W:0]    ack_wr, ack_rd;
   logic [5:0]      done_credit;
   logic [5:0]      writes_out;
@@ -929,7 +1173,7 @@ module lookup_chan
 
   always_ff @(posedge clk)
     if (emit_go && (head_acks || head_writes))
-      ack_mem[ack_wr[A_W-1:0]] <= '{seq: q_head.update_seq, result: b_result,
+      ack_mem[ack_wr[A_W-1:0]] <= '{seq: hd.update_seq, result: b_result,
                                     emit: head_acks, needs_write: head_writes};
 
   always_ff @(posedge clk or posedge rst) begin
@@ -959,25 +1203,32 @@ module lookup_chan
   // Events
   // =========================================================================
 
+  logic [3:0] rd_word;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                         rd_word <= '0;
+    else if (loss)                   rd_word <= '0;
+    else if (sd_rd_valid && sd_rd_ready) rd_word <= sd_rd_last ? 4'd0 : rd_word + 1'b1;
+
   always_comb begin
     event_pulse               = '0;
     event_pulse[EV_LOOKUP]    = lko_go | lki_go;
     event_pulse[EV_UPDATE]    = upd_go;
     event_pulse[EV_READ]      = trk_alloc;
-    event_pulse[EV_HIT]       = emit_go && q_head.op == OP_LOOKUP && b_result == RES_HIT;
-    event_pulse[EV_PREFIX]    = emit_go && q_head.op == OP_LOOKUP && b_result == RES_PREFIX;
-    event_pulse[EV_HOST]      = emit_go && q_head.op == OP_LOOKUP && b_result == RES_HOST;
-    event_pulse[EV_OVERLOAD]  = emit_go && q_head.op == OP_LOOKUP && b_result == RES_OVERLOAD;
+    event_pulse[EV_HIT]       = emit_go && head_lookup && b_result == RES_HIT;
+    event_pulse[EV_PREFIX]    = emit_go && head_lookup && b_result == RES_PREFIX;
+    event_pulse[EV_HOST]      = emit_go && head_lookup && b_result == RES_HOST;
+    event_pulse[EV_OVERLOAD]  = emit_go && head_lookup && b_result == RES_OVERLOAD;
     event_pulse[EV_FULL]      = emit_go && b_result == RES_FULL;
     event_pulse[EV_NOT_FOUND] = emit_go && b_result == RES_NOT_FOUND;
-    event_pulse[EV_FILL]      = port_wr_grant && !b_fill_line && q_head.op == OP_LOOKUP;
-    event_pulse[EV_FILL_DROP] = bstate == B_APPLY && q_head.op == OP_LOOKUP && head_nofill;
-    event_pulse[EV_HAZARD]    = front_idle && ((upd_valid && upd_blocked) ||
-                                               (lko_valid && lko_blocked) ||
-                                               (lki_valid && lki_blocked));
+    event_pulse[EV_FILL]      = bstate == B_FINISH && head_lookup && b_locked && finish_valid;
+    event_pulse[EV_FILL_DROP] = bstate == B_FINISH && head_lookup && !b_aborted && head_nofill;
+    event_pulse[EV_HAZARD]    = front_idle && ((upd_offer && upd_blocked) ||
+                                               (lko_offer && lko_blocked) ||
+                                               (lki_offer && lki_blocked));
     event_pulse[EV_LOSS]      = loss;
     event_pulse[EV_FRAMING]   = sd_rd_valid && sd_rd_ready &&
-                                (sd_rd_last != (asm_count == 4'd9));
+                                (sd_rd_last != (rd_word == 4'd9));
   end
 
   always_ff @(posedge clk or posedge rst)

@@ -162,6 +162,10 @@ module sdram_ctrl
     logic [3:0]   split;      // bursts in the first group
     logic [23:0]  second;     // first word of the second group
     logic [2:0]   offset;     // first data word within the first burst
+    logic         writes;
+    logic         reports;    // write-done is reported at the last burst
+    logic         has_bursts;
+    logic         two_groups;
     logic [319:0] data;
   } job_t;
 
@@ -176,7 +180,12 @@ module sdram_ctrl
     job.data   = data;
     to_row_end = 7'd64 - {1'b0, job.base[8:3]};
     job.split  = (to_row_end < 7'(bursts)) ? to_row_end[3:0] : bursts;
-    job.second = job.base + {17'd0, job.split, 3'd0};
+    // a second group always starts at column 0 of the next row
+    job.second = {job.base[23:9] + 15'd1, 9'd0};
+    job.writes     = kind != J_READ;
+    job.reports    = kind == J_SLOT || kind == J_FLAGS;
+    job.has_bursts = bursts != '0;
+    job.two_groups = job.split < bursts;
     return job;
   endfunction
 
@@ -231,6 +240,7 @@ module sdram_ctrl
   logic [15:0]  init_count;
   logic [3:0]   init_refreshes;
   logic [24:0]  fill_word;
+  logic         fill_more;
   logic         fill_issue;
   logic         init_cmd;
   logic [3:0]   init_ctl;       // cs_n, ras_n, cas_n, we_n
@@ -250,6 +260,7 @@ module sdram_ctrl
       init_count     <= 16'(INIT_WAIT);
       init_refreshes <= 4'd8;
       fill_word      <= '0;
+      fill_more      <= FILL_WORDS > 0;
       initialized    <= 1'b0;
     end else begin
       if (init_count != '0) init_count <= init_count - 1'b1;
@@ -276,8 +287,11 @@ module sdram_ctrl
         I_MODE:
           if (init_count == '0) istate <= (FILL_WORDS > 0) ? I_FILL : I_RUN;
         I_FILL: begin
-          if (fill_issue) fill_word <= fill_word + 25'd64;
-          if (fill_word >= 25'(FILL_WORDS) && engine_idle) istate <= I_RUN;
+          if (fill_issue) begin
+            fill_word <= fill_word + 25'd64;
+            fill_more <= fill_word + 25'd64 < 25'(FILL_WORDS);
+          end
+          if (!fill_more && engine_idle) istate <= I_RUN;
         end
         I_RUN: initialized <= 1'b1;
         default: istate <= I_RUN;
@@ -298,27 +312,36 @@ module sdram_ctrl
       init_count_q <= init_count;
     end
 
-  always_comb begin
-    init_cmd  = 1'b0;
-    init_ctl  = C_NOP;
-    init_addr = '0;
-    case (istate)
-      I_PRECHARGE: if (istate_q == I_WAIT) begin
-                     init_cmd  = 1'b1;
-                     init_ctl  = C_PRECHARGE;
-                     init_addr = 13'h0400;   // all banks
-                   end
-      I_REFRESH:   if (init_count == 16'(T_RFC) && init_count_q != 16'(T_RFC)) begin
-                     init_cmd = 1'b1;
-                     init_ctl = C_REFRESH;
-                   end
-      I_MODE:      if (istate_q == I_REFRESH) begin
-                     init_cmd  = 1'b1;
-                     init_ctl  = C_MODE;
-                     init_addr = MODE_WORD;
-                   end
-      default: ;
-    endcase
+  // Init commands are registered once more before the command stage, to
+  // keep the wide counter compares off the scheduling path. Every init
+  // command moves by one cycle, so their spacing is unchanged.
+  always_ff @(posedge sdram_clk or posedge sdram_rst) begin
+    if (sdram_rst) begin
+      init_cmd  <= 1'b0;
+      init_ctl  <= C_NOP;
+      init_addr <= '0;
+    end else begin
+      init_cmd  <= 1'b0;
+      init_ctl  <= C_NOP;
+      init_addr <= '0;
+      case (istate)
+        I_PRECHARGE: if (istate_q == I_WAIT) begin
+                       init_cmd  <= 1'b1;
+                       init_ctl  <= C_PRECHARGE;
+                       init_addr <= 13'h0400;   // all banks
+                     end
+        I_REFRESH:   if (init_count == 16'(T_RFC) && init_count_q != 16'(T_RFC)) begin
+                       init_cmd <= 1'b1;
+                       init_ctl <= C_REFRESH;
+                     end
+        I_MODE:      if (istate_q == I_REFRESH) begin
+                       init_cmd  <= 1'b1;
+                       init_ctl  <= C_MODE;
+                       init_addr <= MODE_WORD;
+                     end
+        default: ;
+      endcase
+    end
   end
 
   // =========================================================================
@@ -330,17 +353,41 @@ module sdram_ctrl
   job_t        cur, nxt;
   logic        cur_valid, nxt_valid;
   logic [3:0]  cur_index;
-  logic [23:0] cur_addr;
+  logic [10:0] cur_addr;       // bank and column of the next burst
   logic        cur_act0, cur_act1, nxt_act0;
   logic        cur_swap;
   logic        do_burst, do_act, do_refresh;
   logic        swap_now;
   logic        nxt_free;
 
-  assign running_or_fill = (istate == I_RUN) || (istate == I_FILL);
-  assign swap_now   = cur_swap && !do_burst;
+  // per-burst state of the current job, registered for the next burst
+  logic        cur_more;       // cur_index < bursts
+  logic        cur_more2;      // cur_index + 1 < bursts
+  logic        cur_group;      // cur_index >= split
+  logic        cur_close;      // burst ends a group
+  logic        cur_last;       // burst ends the job
+
+  // Decoded states, one cycle behind istate. Entering FILL or RUN a cycle
+  // later is harmless, and FILL is left only once fill_more is low.
+  logic in_run, in_fill;
+
+  always_ff @(posedge sdram_clk or posedge sdram_rst)
+    if (sdram_rst) begin
+      in_run          <= 1'b0;
+      in_fill         <= 1'b0;
+      running_or_fill <= 1'b0;
+    end else begin
+      in_run          <= istate == I_RUN;
+      in_fill         <= istate == I_FILL;
+      running_or_fill <= istate == I_RUN || istate == I_FILL;
+    end
+
+  // A burst needs cur_more and a swap needs its absence, so the two never
+  // coincide. The swap condition is computed from next-cycle state and
+  // registered, because it enables every flip-flop of the job slot.
+  assign swap_now   = cur_swap;
   assign nxt_free   = !nxt_valid || swap_now;
-  assign fill_issue = (istate == I_FILL) && nxt_free && fill_word < 25'(FILL_WORDS);
+  assign fill_issue = in_fill && nxt_free && fill_more;
 
   // decode stage between the command FIFO and the next-job slot
   logic         dec_valid;
@@ -350,8 +397,11 @@ module sdram_ctrl
   logic [3:0]   dec_bursts;
   logic [319:0] dec_data;
 
-  assign dec_take  = dec_valid && nxt_free && (istate == I_RUN);
-  assign job_ready = (istate == I_RUN) && !core_rst_at_sd && (!dec_valid || dec_take);
+  assign dec_take  = dec_valid && nxt_free && in_run;
+  // A command is taken only into an empty decode stage. Every job lasts
+  // longer than two cycles, so this costs no throughput and keeps the job
+  // slots off the FIFO read path.
+  assign job_ready = in_run && !core_rst_at_sd && !dec_valid;
 
   always_ff @(posedge sdram_clk or posedge sdram_rst) begin
     if (sdram_rst)                   dec_valid <= 1'b0;
@@ -370,10 +420,12 @@ module sdram_ctrl
   // =========================================================================
   // Bank state and command scheduling
   // =========================================================================
+  // Every timer keeps a registered zero flag that is computed from the
+  // timer's next value, so the burst and activate decisions start from
+  // flip-flops.
 
   logic [3:0]   bank_open;
   logic [4:0]   bank_wait [4];
-  logic [1:0]   rcd_wait  [4];
   logic [1:0]   rrd_wait;
   logic [3:0]   burst_gap;
   logic [3:0]   turn_gap;
@@ -381,66 +433,102 @@ module sdram_ctrl
   logic         refresh_pending;
   logic         banks_quiet;
 
-  always_comb begin
-    banks_quiet = (bank_open == '0);
-    for (int b = 0; b < 4; b++)
-      if (bank_wait[b] != '0) banks_quiet = 1'b0;
-  end
+  logic [3:0]   bank_idle;      // closed and past its precharge or refresh
+  logic [3:0]   idle_base;      // idle unless opened or refreshed last cycle
+  logic [3:0]   opened;         // ACTIVE issued last cycle
+  logic         refreshed;      // REFRESH issued last cycle
+  logic         closing;        // group closed by last cycle's burst
+  logic [1:0]   closing_bank;
+  logic         closing_write;
+  logic         rcd_done0;      // tRCD met for the current job's first group
+  logic         rcd_done1;      // and for its second group
+  logic [1:0]   rcd_wait0, rcd_wait1, rcd_wait2;   // the third for the next job
+  logic         rrd_done;
+  logic         gap_done;
+  logic         turn_done;
 
+  assign banks_quiet = &bank_idle;
   assign engine_idle = !cur_valid && !nxt_valid && !dec_valid && banks_quiet;
 
   // current burst
   logic [1:0]  burst_bank;
-  logic        burst_group;
   logic        burst_act;
-  logic        burst_close;
   logic        burst_write;
   logic        burst_ok;
 
   assign burst_bank  = cur_addr[10:9];
-  assign burst_group = (cur_index >= cur.split);
-  assign burst_act   = burst_group ? cur_act1 : cur_act0;
-  assign burst_close = (cur_index == cur.split - 1'b1) || (cur_index == cur.bursts - 1'b1);
-  assign burst_write = (cur.kind != J_READ);
-  assign burst_ok    = cur_valid && (cur_index < cur.bursts) && burst_act &&
-                       rcd_wait[burst_bank] == '0 && burst_gap == '0 &&
-                       (!burst_write || turn_gap == '0);
+  assign burst_act   = cur_group ? cur_act1 : cur_act0;
+  assign burst_write = cur.writes;
+  assign burst_ok    = cur_valid && cur_more && burst_act && (cur_group ? rcd_done1 : rcd_done0) &&
+                       gap_done && (!burst_write || turn_done);
 
   // next group to open, in order
+  logic        need0, need1, need2;
   logic        act_pick;
   logic [14:0] act_page;     // row and bank of the group
   logic [1:0]  act_slot;     // 0 cur first, 1 cur second, 2 next first
+  logic        act_idle;
   logic        act_ok;
+
+  assign need0 = cur_valid && cur.has_bursts && !cur_act0;
+  assign need1 = cur_valid && cur.two_groups && !cur_act1;
+  assign need2 = nxt_valid && nxt.has_bursts && !nxt_act0;
 
   always_comb begin
     act_pick = 1'b1;
     act_slot = 2'd0;
     act_page = cur.base[23:9];
-    if (cur_valid && cur.bursts != '0 && !cur_act0) begin
+    act_idle = bank_idle[cur.base[10:9]];
+    if (need0) begin
       act_slot = 2'd0;
       act_page = cur.base[23:9];
-    end else if (cur_valid && cur.split < cur.bursts && !cur_act1) begin
+      act_idle = bank_idle[cur.base[10:9]];
+    end else if (need1) begin
       act_slot = 2'd1;
       act_page = cur.second[23:9];
-    end else if (nxt_valid && nxt.bursts != '0 && !nxt_act0) begin
+      act_idle = bank_idle[cur.second[10:9]];
+    end else if (need2) begin
       act_slot = 2'd2;
       act_page = nxt.base[23:9];
+      act_idle = bank_idle[nxt.base[10:9]];
     end else begin
       act_pick = 1'b0;
     end
   end
 
-  assign act_ok = act_pick && running_or_fill && !refresh_pending &&
-                  !bank_open[act_page[1:0]] && bank_wait[act_page[1:0]] == '0 &&
-                  rrd_wait == '0;
+  assign act_ok = act_pick && running_or_fill && !refresh_pending && act_idle && rrd_done;
 
   assign do_burst   = running_or_fill && burst_ok;
-  assign do_act     = !do_burst && act_ok;
+  // An ACTIVE waits whenever a burst of the current group could be due,
+  // without looking at tRCD and the turnaround. That keeps the burst
+  // decision off the activate path and delays an ACTIVE by a few cycles
+  // at most.
+  logic may_burst;
+
+  assign may_burst  = cur_valid && cur_more && burst_act && gap_done;
+  assign do_act     = !may_burst && act_ok;
   assign do_refresh = running_or_fill && !do_burst && refresh_pending && banks_quiet;
 
   // job slot movement
-  assign cur_swap = (!cur_valid || cur_index >= cur.bursts) && burst_gap <= 4'd1 &&
-                    (nxt_valid || cur_valid);
+  logic [3:0] next_index;
+  logic       cur_valid_next, cur_more_next, nxt_valid_next;
+  logic       swap_next;
+
+  assign next_index = cur_index + 1'b1;
+
+  always_comb begin
+    cur_valid_next = swap_now ? nxt_valid : cur_valid;
+    if (swap_now)      cur_more_next = nxt_valid && nxt.has_bursts;
+    else if (do_burst) cur_more_next = cur_more2;
+    else               cur_more_next = cur_more;
+    nxt_valid_next = dec_take || fill_issue || (nxt_valid && !swap_now);
+    swap_next      = (!cur_valid_next || !cur_more_next) && !do_burst && burst_gap <= 4'd2 &&
+                     (nxt_valid_next || cur_valid_next);
+  end
+
+  always_ff @(posedge sdram_clk or posedge sdram_rst)
+    if (sdram_rst) cur_swap <= 1'b0;
+    else           cur_swap <= swap_next;
 
   always_ff @(posedge sdram_clk or posedge sdram_rst) begin
     if (sdram_rst) begin
@@ -450,6 +538,11 @@ module sdram_ctrl
       cur_act0  <= 1'b0;
       cur_act1  <= 1'b0;
       nxt_act0  <= 1'b0;
+      cur_more  <= 1'b0;
+      cur_more2 <= 1'b0;
+      cur_group <= 1'b0;
+      cur_close <= 1'b0;
+      cur_last  <= 1'b0;
       lost_flag <= 1'b1;
     end else begin
       if (do_act) begin
@@ -461,15 +554,24 @@ module sdram_ctrl
       end
 
       if (do_burst) begin
-        cur_index <= cur_index + 1'b1;
-        cur_addr  <= cur_addr + 24'd8;
+        cur_index <= next_index;
+        cur_addr  <= cur_addr + 11'd8;
+        cur_more  <= cur_more2;
+        cur_more2 <= next_index + 1'b1 < cur.bursts;
+        cur_group <= next_index >= cur.split;
+        cur_close <= next_index == cur.split - 1'b1 || next_index == cur.bursts - 1'b1;
+        cur_last  <= next_index == cur.bursts - 1'b1;
       end
 
       if (swap_now) begin
         cur_valid <= nxt_valid;
-        cur       <= nxt;
-        cur_addr  <= nxt.base;
+        cur_addr  <= nxt.base[10:0];
         cur_index <= '0;
+        cur_more  <= nxt_valid && nxt.has_bursts;
+        cur_more2 <= nxt.bursts > 4'd1;
+        cur_group <= nxt.split == '0;
+        cur_close <= nxt.split == 4'd1 || nxt.bursts == 4'd1;
+        cur_last  <= nxt.bursts == 4'd1;
         cur_act0  <= nxt_act0 || (do_act && act_slot == 2'd2);
         cur_act1  <= 1'b0;
         nxt_valid <= 1'b0;
@@ -477,17 +579,71 @@ module sdram_ctrl
         if (nxt_valid && nxt.kind == J_CLEAR) lost_flag <= 1'b0;
       end
 
+      // a fill job writes zero words and leaves the data field unused
       if (dec_take) begin
         nxt       <= make_job(dec_kind, dec_word, dec_bursts, dec_data);
         nxt_valid <= 1'b1;
       end else if (fill_issue) begin
-        nxt       <= make_job(J_FILL, fill_word[23:0], 4'd8, '0);
+        nxt       <= make_job(J_FILL, fill_word[23:0], 4'd8, nxt.data);
         nxt_valid <= 1'b1;
       end
     end
   end
 
-  // timers
+  // the job itself is enabled by the registered swap alone
+  always_ff @(posedge sdram_clk)
+    if (swap_now) cur <= nxt;
+
+  // tRCD is kept per group rather than per bank. A group's bank was idle
+  // until the group's own ACTIVE, so the two are the same condition.
+  function automatic logic [1:0] rcd_step(logic [1:0] wait_count);
+    return (wait_count != '0) ? wait_count - 1'b1 : 2'd0;
+  endfunction
+
+  always_ff @(posedge sdram_clk or posedge sdram_rst) begin
+    if (sdram_rst) begin
+      rcd_wait0 <= '0;
+      rcd_wait1 <= '0;
+      rcd_wait2 <= '0;
+      rcd_done0 <= 1'b1;
+      rcd_done1 <= 1'b1;
+    end else begin
+      rcd_wait0 <= rcd_step(rcd_wait0);
+      rcd_wait1 <= rcd_step(rcd_wait1);
+      rcd_wait2 <= rcd_step(rcd_wait2);
+      rcd_done0 <= rcd_wait0 <= 2'd1;
+      rcd_done1 <= rcd_wait1 <= 2'd1;
+
+      if (swap_now) begin
+        rcd_wait0 <= rcd_step(rcd_wait2);
+        rcd_done0 <= rcd_wait2 <= 2'd1;
+        rcd_wait1 <= '0;
+        rcd_done1 <= 1'b1;
+        rcd_wait2 <= '0;
+      end
+
+      if (do_act) begin
+        case ({swap_now, act_slot})
+          3'b0_00: begin rcd_wait0 <= 2'(T_RCD); rcd_done0 <= 1'b0; end
+          3'b0_01: begin rcd_wait1 <= 2'(T_RCD); rcd_done1 <= 1'b0; end
+          3'b0_10: rcd_wait2 <= 2'(T_RCD);
+          default: begin rcd_wait0 <= 2'(T_RCD); rcd_done0 <= 1'b0; end
+        endcase
+      end
+    end
+  end
+
+  // Timers and their next-cycle flags. A bank that is idle stays idle
+  // unless it is opened or refreshed, and a bank that is not idle cannot
+  // be, so its idle flag for the next cycle needs no decision of this one.
+  logic [3:0] bank_act;
+
+  always_comb
+    for (int b = 0; b < 4; b++) begin
+      bank_act[b]  = do_act && act_page[1:0] == 2'(b);
+      bank_idle[b] = idle_base[b] && !opened[b] && !refreshed;
+    end
+
   always_ff @(posedge sdram_clk or posedge sdram_rst) begin
     if (sdram_rst) begin
       bank_open       <= '0;
@@ -496,18 +652,38 @@ module sdram_ctrl
       turn_gap        <= '0;
       refresh_timer   <= 12'(REFRESH_GAP);
       refresh_pending <= 1'b0;
+      idle_base       <= '1;
+      opened          <= '0;
+      refreshed       <= 1'b0;
+      closing         <= 1'b0;
+      closing_bank    <= '0;
+      closing_write   <= 1'b0;
+      rcd_done0       <= 1'b1;
+      rcd_done1       <= 1'b1;
+      rcd_wait0       <= '0;
+      rcd_wait1       <= '0;
+      rcd_wait2       <= '0;
+      rrd_done        <= 1'b1;
+      gap_done        <= 1'b1;
+      turn_done       <= 1'b1;
       for (int b = 0; b < 4; b++) begin
         bank_wait[b] <= '0;
-        rcd_wait[b]  <= '0;
       end
     end else begin
       for (int b = 0; b < 4; b++) begin
         if (bank_wait[b] != '0) bank_wait[b] <= bank_wait[b] - 1'b1;
-        if (rcd_wait[b]  != '0) rcd_wait[b]  <= rcd_wait[b] - 1'b1;
       end
       if (rrd_wait  != '0) rrd_wait  <= rrd_wait - 1'b1;
       if (burst_gap != '0) burst_gap <= burst_gap - 1'b1;
       if (turn_gap  != '0) turn_gap  <= turn_gap - 1'b1;
+
+      for (int b = 0; b < 4; b++)
+        idle_base[b] <= bank_idle[b] || (!bank_open[b] && bank_wait[b] <= 5'd1);
+      opened      <= bank_act;
+      refreshed   <= do_refresh;
+      rrd_done    <= !do_act && rrd_wait <= 2'd1;
+      gap_done    <= !do_burst && burst_gap <= 4'd1;
+      turn_done   <= !(do_burst && !burst_write) && turn_gap <= 4'd1;
 
       if (running_or_fill) begin
         if (refresh_timer == '0) begin
@@ -521,17 +697,23 @@ module sdram_ctrl
       if (do_act) begin
         bank_open[act_page[1:0]] <= 1'b1;
         bank_wait[act_page[1:0]] <= 5'(T_RC);
-        rcd_wait[act_page[1:0]]  <= 2'(T_RCD);
         rrd_wait                  <= 2'(T_RRD);
       end
 
       if (do_burst) begin
         burst_gap <= 4'(BL);
         if (!burst_write) turn_gap <= 4'(READ_TO_WRITE);
-        if (burst_close) begin
-          bank_open[burst_bank] <= 1'b0;
-          bank_wait[burst_bank] <= burst_write ? 5'(WRITE_CLOSE) : 5'(READ_CLOSE);
-        end
+      end
+
+      // A closing burst marks its bank one cycle late, with the wait cut by
+      // one. The bank stays open in between, so no decision can see it idle
+      // early, and it reopens in the same cycle as before.
+      closing       <= do_burst && cur_close;
+      closing_bank  <= burst_bank;
+      closing_write <= burst_write;
+      if (closing) begin
+        bank_open[closing_bank] <= 1'b0;
+        bank_wait[closing_bank] <= closing_write ? 5'(WRITE_CLOSE - 1) : 5'(READ_CLOSE - 1);
       end
 
       if (do_refresh) begin
@@ -606,20 +788,22 @@ module sdram_ctrl
       word_index <= '0;
     end else begin
       ctl_next <= C_NOP;
+      if (init_cmd)        ctl_next <= init_ctl;
+      else if (do_burst)   ctl_next <= burst_write ? C_WRITE : C_READ;
+      else if (do_act)     ctl_next <= C_ACTIVE;
+      else if (do_refresh) ctl_next <= C_REFRESH;
+
+      // Bank and address are loaded every cycle, because the part ignores
+      // them on NOP and REFRESH. Only the command bits wait for the decision.
       if (init_cmd) begin
-        ctl_next  <= init_ctl;
-        addr_next <= init_addr;
         ba_next   <= '0;
-      end else if (do_burst) begin
-        ctl_next  <= burst_write ? C_WRITE : C_READ;
+        addr_next <= init_addr;
+      end else if (burst_ok) begin
         ba_next   <= burst_bank;
-        addr_next <= {2'd0, burst_close, 1'b0, cur_addr[8:0]};
-      end else if (do_act) begin
-        ctl_next  <= C_ACTIVE;
+        addr_next <= {2'd0, cur_close, 1'b0, cur_addr[8:0]};
+      end else begin
         ba_next   <= act_page[1:0];
         addr_next <= act_page[14:2];
-      end else if (do_refresh) begin
-        ctl_next  <= C_REFRESH;
       end
 
       cke_q  <= 1'b1;
@@ -656,16 +840,19 @@ module sdram_ctrl
   // the first retimed word.
 
   logic [31:0] dq_retimed;
-  logic [READ_LATENCY+6:0] read_marks;
+  logic [READ_LATENCY+5:0] read_marks;
   logic        word_valid;
 
   always_ff @(posedge sdram_clk) dq_retimed <= dq_capture;
 
   always_ff @(posedge sdram_clk or posedge sdram_rst)
     if (sdram_rst) read_marks <= '0;
-    else           read_marks <= {read_marks[READ_LATENCY+5:0], do_burst && !burst_write};
+    else           read_marks <= {read_marks[READ_LATENCY+4:0], do_burst && !burst_write};
 
-  assign word_valid = |read_marks[READ_LATENCY-1 +: 8];
+  // the word-valid window is taken one stage early and registered
+  always_ff @(posedge sdram_clk or posedge sdram_rst)
+    if (sdram_rst) word_valid <= 1'b0;
+    else           word_valid <= |read_marks[READ_LATENCY-2 +: 8];
 
   // pack four words, drop buckets the core side no longer expects
   logic [5:0]  bucket_word;
@@ -675,27 +862,39 @@ module sdram_ctrl
   logic [4:0]  writes_out;
   logic [4:0]  writes_drop;
   logic        bucket_end;
+  logic        bucket_end_q;   // counters follow one cycle late
   logic        read_taken, write_taken, write_finished;
+  logic        read_taken_q, write_taken_q;
 
   assign read_taken     = job_valid && job_ready && job_cmd.kind == SD_READ_BUCKET;
   assign write_taken    = job_valid && job_ready &&
                           (job_cmd.kind == SD_WRITE_SLOT || job_cmd.kind == SD_WRITE_FLAGS);
-  assign write_finished = do_burst && burst_write && (cur.kind == J_SLOT || cur.kind == J_FLAGS) &&
-                          cur_index == cur.bursts - 1'b1;
+  assign write_finished = do_burst && cur.reports && cur_last;
   assign bucket_end     = word_valid && bucket_word == 6'd39;
 
   assign push_valid = word_valid && bucket_word[1:0] == 2'd3 && reads_drop == '0;
   assign push_word  = {bucket_end, pack, dq_retimed};
-  assign done_push  = write_finished && writes_drop == '0;
+  // Write jobs are counted as finished one cycle after their last burst is
+  // decided, and the write-done report leaves in that cycle.
+  logic write_done_q;
+
+  always_ff @(posedge sdram_clk or posedge sdram_rst)
+    if (sdram_rst) write_done_q <= 1'b0;
+    else           write_done_q <= write_finished;
+
+  assign done_push = write_done_q && writes_drop == '0;
 
   always_ff @(posedge sdram_clk or posedge sdram_rst) begin
     if (sdram_rst) begin
-      bucket_word <= '0;
-      reads_out   <= '0;
-      reads_drop  <= '0;
-      writes_out  <= '0;
-      writes_drop <= '0;
-      overrun     <= 1'b0;
+      bucket_word   <= '0;
+      reads_out     <= '0;
+      read_taken_q  <= 1'b0;
+      bucket_end_q  <= 1'b0;
+      write_taken_q <= 1'b0;
+      reads_drop    <= '0;
+      writes_out    <= '0;
+      writes_drop   <= '0;
+      overrun       <= 1'b0;
     end else begin
       if (word_valid) begin
         bucket_word <= bucket_end ? 6'd0 : bucket_word + 1'b1;
@@ -707,16 +906,21 @@ module sdram_ctrl
         endcase
       end
 
-      reads_out  <= reads_out + 5'(read_taken) - 5'(bucket_end);
-      writes_out <= writes_out + 5'(write_taken) - 5'(write_finished);
+      // Jobs are counted one cycle after they are taken. No job is taken
+      // while core_rst_at_sd is high, and none finishes within a cycle.
+      read_taken_q  <= read_taken;
+      write_taken_q <= write_taken;
+      bucket_end_q  <= bucket_end;
+      reads_out     <= reads_out + 5'(read_taken_q) - 5'(bucket_end_q);
+      writes_out    <= writes_out + 5'(write_taken_q) - 5'(write_done_q);
 
       // a clk_core reset forgets every job taken so far
       if (core_rst_at_sd) begin
-        reads_drop  <= reads_out + 5'(read_taken) - 5'(bucket_end);
-        writes_drop <= writes_out + 5'(write_taken) - 5'(write_finished);
+        reads_drop  <= reads_out + 5'(read_taken_q) - 5'(bucket_end_q);
+        writes_drop <= writes_out + 5'(write_taken_q) - 5'(write_done_q);
       end else begin
-        if (bucket_end && reads_drop != '0)     reads_drop  <= reads_drop - 1'b1;
-        if (write_finished && writes_drop != '0) writes_drop <= writes_drop - 1'b1;
+        if (bucket_end_q && reads_drop != '0)   reads_drop  <= reads_drop - 1'b1;
+        if (write_done_q && writes_drop != '0)   writes_drop <= writes_drop - 1'b1;
       end
 
       if ((push_valid && !push_ready) || (done_push && !done_room)) overrun <= 1'b1;

@@ -23,7 +23,7 @@ rtl=(
   "$root/rtl/common/h3_pkg.sv"
   "$root/rtl/common/vnet_pkg.sv"
   "$root/rtl/sdram_ctrl/sdram_pkg.sv"
-  "$root/rtl/common/sdp_ram.sv"
+  "$root/rtl/lookup_chan/lookup_slot_ram.sv"
   "$root/rtl/lookup_chan/lookup_chan.sv"
 )
 for f in "${rtl[@]}" "$root/tests/unit/lookup_chan/tb_lookup_chan.sv"; do

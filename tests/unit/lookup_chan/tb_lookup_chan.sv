@@ -424,6 +424,22 @@ module tb_lookup_chan;
   end
 
   // =========================================================================
+  // Line lock
+  // =========================================================================
+  // No slot RAM row of a line may be written between the front engine's row 0
+  // request and its row 1 request on that line (front states 2 to 5), or the
+  // two rows it reads could come from different buckets.
+
+  int lock_violations = 0;
+
+  always @(posedge clk)
+    if (!rst && dut.ram_wr_en != '0 && dut.ram_wr_line == dut.ram_rd_line &&
+        (dut.f_grant || (dut.fstate >= 3'd2 && dut.fstate <= 3'd5))) begin
+      lock_violations++;
+      fail($sformatf("line %0d written while the front engine reads it", dut.ram_wr_line));
+    end
+
+  // =========================================================================
   // Helpers
   // =========================================================================
 
@@ -866,6 +882,13 @@ module tb_lookup_chan;
     if (ev_count[EV_FRAMING] != 0) begin
       $display("FAIL read framing errors seen");
       failed++;
+    end
+    if (lock_violations != 0) begin
+      $display("FAIL line_lock_held (%0d writes into a line being read)", lock_violations);
+      failed++;
+    end else begin
+      $display("PASS line_lock_held");
+      passed++;
     end
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -32,7 +32,7 @@ prims=(
   "$root/sim/ecp5/ODDRX1F.sv"
   "$root/sim/ecp5/IDDRX1F.sv"
   "$root/sim/ecp5/BB.sv"
-  "$here/OFS1P3DX.sv"
+  "$root/sim/ecp5/OFS1P3DX.sv"
 )
 bench=(
   "$here/sdr_sdram_model.sv"

@@ -3,122 +3,227 @@
 Tools: Yosys 0.69 (read_slang, synth_ecp5 -nowidelut), nextpnr-ecp5 0.11.1,
 LFE5U-85F, CABGA756, speed 8. Targets are a third above the operating clock:
 lookup_chan at 120 MHz (clk_core 90 MHz), sdram_ctrl at 166 MHz (clk_sdram
-125 MHz) with its clk_core side at 120 MHz.
+125 MHz) with its clk_core side at 120 MHz. Seeds 1 and 2 of each run were
+placed and routed side by side. From runs lc2 and sd5 on, each nextpnr ran
+on one thread (--threads 1). The runs before used the default.
 
-## Commands
+## 1. Commands
 
 ```
 yosys -p "read_slang rtl/common/h3_pkg.sv rtl/common/vnet_pkg.sv \
-  rtl/sdram_ctrl/sdram_pkg.sv rtl/common/sdp_ram.sv rtl/lookup_chan/lookup_chan.sv \
-  --top lookup_chan; synth_ecp5 -nowidelut -top lookup_chan -json lookup_chan.json"
+  rtl/sdram_ctrl/sdram_pkg.sv rtl/lookup_chan/lookup_slot_ram.sv \
+  rtl/lookup_chan/lookup_chan.sv --top lookup_chan; \
+  synth_ecp5 -nowidelut -top lookup_chan -json lookup_chan.json; stat"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-  --json lookup_chan.json --freq 120 --seed 1
+  --placer static --threads 1 --json lookup_chan.json --freq 120 \
+  --seed N --report report_sN.json
 
-yosys -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
-  read_slang rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/cdc_fifo.sv \
-  rtl/sdram_ctrl/sdram_pkg.sv rtl/sdram_ctrl/sdram_pads.sv rtl/sdram_ctrl/sdram_ctrl.sv \
-  --top sdram_ctrl; synth_ecp5 -nowidelut -top sdram_ctrl -json sdram_ctrl.json"
+yosys -p "read_slang rtl/common/reset_sync.sv rtl/common/sync_bit.sv \
+  rtl/common/cdc_fifo.sv rtl/sdram_ctrl/sdram_pkg.sv \
+  tests/unit/sdram_ctrl/ooc_pads.sv rtl/sdram_ctrl/sdram_ctrl.sv \
+  --top sdram_ctrl; synth_ecp5 -nowidelut -top sdram_ctrl -json sdram_ctrl.json; stat"
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+  --placer static --threads 1 --json sdram_ctrl.json --freq 166 \
+  --seed N --report report_sN.json --pre-pack clocks.py
 ```
 
-The timed sdram_ctrl netlist replaces rtl/sdram_ctrl/sdram_pads.sv with
-tests/unit/sdram_ctrl/ooc_pads.sv, which holds plain flip-flops in place of
-the IOLOGIC cells. With the real pad module, nextpnr refuses the run because
-every I/O cell must be located in the LPF, and an LPF makes it treat the
-clk_core ports as pins too. The clocks were set with a pre-pack script:
+clocks.py holds `ctx.addClock("sdram_clk", 166)`, `ctx.addClock("capture_clk",
+166)` and `ctx.addClock("core_clk", 120)`. The timed sdram_ctrl netlist uses
+tests/unit/sdram_ctrl/ooc_pads.sv, plain flip-flops in place of the IOLOGIC
+cells, because an out-of-context run has no pins to place I/O cells on. The
+critical paths below are read from the --report files. No run used
+--timing-allow-fail, so every run that missed its target ended with the
+nextpnr error "Max frequency ... FAIL".
+
+## 2. Where the lookup_chan LUTs were
+
+The first netlist was read before technology mapping (synth_ecp5 -run
+begin:map_ram, then a dump of every mux, compare and flip-flop cell with its
+source line). The estimate below counts one LUT per mux bit and per XOR bit,
+so it overstates compares, but it ranks the structures.
+
+| Structure in the first netlist                                   | Mux/XOR bits | Flip-flops |
+|------------------------------------------------------------------|--------------|------------|
+| update applied to the 1,280-bit fetched bucket                   | 1,280        |            |
+| write image register loaded from two 1,280-bit sources           | 2,560        | 1,280      |
+| row select in front of the 720-bit cache write port              | 659          |            |
+| value and metadata select of the matching slot, cache and fetch  | 1,196        |            |
+| request register loaded from three 390-bit inputs                | 1,202        | 400        |
+| SDRAM command mux, 343 bits from two sources                     | 686          |            |
+| key compares, 4 x 160 bits on the cache rows and on the fetch    | 640 + XOR    |            |
+| line valid bits, 256, written by index and cleared together      | 768          | 256        |
+| hazard table and read-slot compares                              | 400          |            |
+| bucket assembly, cache row registers, fill_line image            |              | 4,000      |
+| completion queue, 32 x 394 bits                                  | 206 DPR16X4  |            |
+
+The wide image paths, not the compare logic, were the cost. They also made
+placement spread: 1,280-bit buses with two sources each fanned out to 19
+block RAMs and back.
+
+## 3. lookup_chan runs
+
+| Run      | Change                                                         | LUT4  | DPR16X4 | FF    | DP16KD | Seed 1 MHz     | Seed 2 MHz |
+|----------|----------------------------------------------------------------|-------|---------|-------|--------|----------------|------------|
+| baseline | first netlist                                                  | 9,994 | 206     | 7,115 | 19     | 57.28 placed, not routed | not run |
+| lc1      | four slot RAMs, slot-serial back end, two-stage key compare    | 8,347 | 208     | 5,921 | 20     | 85.27          | 82.56      |
+| lc2      | hazard check registered, fill word registered, line valid read in two steps, acknowledgement queue in LUT RAM | 7,106 | 208 | 6,071 | 20 | 93.41 | 96.75 |
+| lc3      | row 1 cleared in the block RAM output, queue space and write registered, cache decision registered | 6,639 | 208 | 6,084 | 20 | 115.21 | 110.30 |
+| lc4      | line valid bits in LUT RAM with a clearing sweep               | 6,157 | 224     | 5,829 | 20     | 123.90         | 128.35     |
+| lc5      | line compare registered, F_READ two cycles                     | 6,187 | 224     | 5,831 | 20     | 126.28         | 116.54     |
+| lc6      | queue-not-empty registered                                     | 6,173 | 224     | 5,832 | 20     | 118.08         | stopped    |
+| lc7      | fill_line word pointer one-hot                                 | 5,940 | 224     | 5,841 | 20     | 119.10         | 112.23     |
+| lc8      | lc7 without the registered line compare                        | 5,924 | 224     | 5,839 | 20     | 117.37         | 116.89     |
+
+lc7 was also routed on seed 3 and reached 122.53 MHz. Seed 2 of lc6 was
+stopped in the router when lc7 replaced it. The netlist kept is lc4: it is
+the only one that met 120 MHz on both seeds, and rtl/lookup_chan holds its
+source.
+
+lc1. The baseline ran 19 minutes in the router and stopped with 8,279 arcs
+unrouted. lc1 routed in about 3 minutes. Its critical path was the arbiter:
 
 ```
-ctx.addClock("sdram_clk", 166)
-ctx.addClock("capture_clk", 166)
-ctx.addClock("core_clk", 120)
+clk-to-q 0.40  haz_bucket_TRELLIS_FF_Q_82.Q
+logic    0.18  upd_valid_LUT4_B_Z_LUT4_Z_1_D_LUT4_Z_1_D_LUT4_Z_3_D_LUT4_Z_D_LUT4_Z_1.F
+...                                   (five levels of hazard compare and priority)
+logic    0.18  upd_go_LUT4_Z.F
+routing  2.18  -> fill_image_TRELLIS_FF_Q_775
+setup    0.00  fill_image_TRELLIS_FF_Q_775.CE        11.73 ns
 ```
 
-## Synthesis
+The cause was the hazard compare of the offered buckets (19 bits against
+eight entries) in the same cycle as the acceptance, which enables 1,280
+image flip-flops. The fix registers the compare, so a stream head is taken in
+its second offered cycle. A hazard entry set in one cycle cannot be missed,
+because the front engine is busy in the next.
 
-| Unit | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | IOLOGIC cells |
-|---|---|---|---|---|---|---|
-| lookup_chan | 9,994 | 27 | 206 | 7,115 | 19 | none |
-| sdram_ctrl with pads | 1,215 | 149 | 86 | 2,028 | 4 | 57 ODDRX1F, 32 IDDRX1F, 32 TRELLIS_IO |
+lc2. The critical path became the queue: `q_rd -> q_space (carry chain) ->
+f_needs_read -> q_mem.0.103$DPRAM_COMB3.WRE`, 10.71 ns. The space compare,
+the commit decision and the write enable of 200 LUT RAM cells were in one
+cycle. The fix registers the space flag one entry short and writes the entry
+in the cycle after the commit, from the front registers, which hold until the
+next request is taken. A variant synthesis of lc2 measured three structures:
+the fill_line word select and image cost 1,415 LUTs and 1,408 flip-flops, the
+row 1 masking 474 LUTs, and the line valid bits 525 LUTs.
 
-In sdram_ctrl, the 32 DQ output-enable flip-flops (OFS1P3DX) carry
-syn_useioff, so nextpnr is asked to pack them into IOLOGIC. That packing was
-not exercised, because no run placed the pads.
+lc3. Row 1 of the unpicked slots is now cleared by the synchronous output
+reset of the block RAM (lookup_slot_ram), which removed the masking. The
+critical path was `f_bucket -> line lock compare -> f_grant ->
+g_slot_ram[1].u_ram.mem.0.3.CEB`, 8.68 ns, with 1.8 ns of routing to the
+block RAM enables. lc4 moved the line valid bits into LUT RAM and passed on
+both seeds, with `q_rd -> q_pop -> hd CE` at 8.07 ns as its worst path.
 
-lookup_chan uses 9,994 LUT4 against the estimate of 3,500 per channel. The
-largest contributors are the 1,280-bit image paths of the back end (update
-application, the write image register with two sources, and the row select
-in front of the cache write port), the two 4 x 160-bit key comparators (one
-on the cache rows, one on the fetched bucket), and the 32-entry completion
-queue of 394-bit entries in distributed RAM. The cache takes 19 DP16KD, not
-20, because 61 bits of row 0 and 80 bits of row 1 are constant.
+lc5 to lc8 registered the line compare (F_READ then lasts two cycles), the
+queue-not-empty flag and the fill_line word pointer, each taken from the
+critical path of the run before. lc5 seed 2 failed on `fill_next -> 10-way
+decode -> fill_word`, 8.58 ns, which lc7 replaces with a one-hot pointer,
+saving 217 LUTs. lc7 and lc8 then failed on the arbiter, from the registered
+offer flags through the acceptance to the 400 flip-flops of the request
+register (8.40 and 8.91 ns). Between lc4 and lc8 the netlists differ in a few
+registers while the achieved clock of one seed moves by up to 9%, so the
+spread between placements is as large as the later fixes, and none of them
+is kept.
 
-## Timing
+## 4. sdram_ctrl runs
 
-sdram_ctrl went through three fixes on seed 1. The first netlist decoded the
-command (bucket times 40, which Yosys mapped to a MULT18X18D, plus the slot
-offset and the row-end split) between the command FIFO output and the
-next-job register. A decode register was added. The second critical path ran
-from the job swap through the burst decision and a variable word select into
-the write data register. A staging register for decided commands was added,
-so the write data word is selected from registered indices, which moved
-READ_LATENCY from 8 to 9. The remaining path runs from the current-job
-registers through the burst and activate decision to the clock enable of the
-command staging register.
+| Run      | Change                                                                 | LUT4  | FF    | clk_sdram seed 1 | seed 2 | clk_core seed 1 | seed 2 |
+|----------|------------------------------------------------------------------------|-------|-------|------------------|--------|-----------------|--------|
+| baseline | first netlist                                                          | 1,215 | 2,028 | 133.10           | 125.60 | 136.76          | 141.90 |
+| sd1      | timer zero flags and per-burst flags registered, init commands registered, address loaded every cycle | 1,258 | 2,140 | 133.56 | 132.82 | 170.13 | 161.13 |
+| sd2      | job swap registered, second group start as a row increment             | 1,278 | 2,140 | 133.71           | 130.65 | 189.83          | 185.12 |
+| sd3      | decoded run and fill states, fill jobs keep the data field             | 962   | 2,143 | 140.39           | 128.95 | 164.91          | 191.68 |
+| sd4      | job register in its own block, enabled by the swap alone               | 966   | 2,143 | 146.58           | 150.44 | 169.69          | 164.07 |
+| sd5      | bank quiet flag from idle flags, job counters one cycle late           | 960   | 2,144 | 155.35           | 157.06 | 161.81          | 161.29 |
+| sd6      | ACTIVE waits on a due burst, idle flags from registered parts          | 933   | 2,149 | 151.88           | 163.69 | 173.10          | 180.73 |
+| sd7      | command taken into an empty decode stage, write-done push registered   | 933   | 2,150 | 166.39           | 157.90 | 154.23          | 150.65 |
+| sd8      | group end closes its bank one cycle late, write-done counted late      | 944   | 2,154 | 153.35           | 164.20 | 169.06          | 186.15 |
+| sd9      | word-valid window registered, bucket end counted late, next more-flag  | 919   | 2,156 | 157.18           | 159.57 | 166.72          | 170.56 |
+| sd10     | burst address cut to bank and column                                   | 920   | 2,156 | 157.80           | 162.89 | 156.47          | 163.80 |
+| sd11     | tRCD kept per group instead of per bank                                | 951   | 2,152 | 161.52           | 165.98 | 139.02          | 151.38 |
+| sd12     | bucket word formed a cycle before the command is taken                 | 920   | 2,174 | 124.53           | 128.67 | 173.91          | 170.74 |
+| sd13     | sd12 with the slot offset as a table                                   | 923   | 2,174 | 161.84           | 152.28 | 175.59          | 179.15 |
 
-| Run | Change | sdram_clk | core_clk |
-|---|---|---|---|
-| seed 1 | first netlist | 80.85 MHz | 133.14 MHz |
-| seed 1 | command decode register | 111.92 MHz | 161.42 MHz |
-| seed 1 | command staging register | 133.10 MHz | 136.76 MHz |
-| seed 2 | same netlist | 125.60 MHz | 141.90 MHz |
-
-Report lines of the last seed 1 run:
-
-```
-Info: Max frequency for clock  'core_clk': 136.76 MHz (PASS at 120.00 MHz)
-ERROR: Max frequency for clock 'sdram_clk': 133.10 MHz (FAIL at 166.00 MHz)
-Info: Max delay posedge capture_clk -> posedge sdram_clk  : 1.12 ns
-Info: 	        TRELLIS_COMB:    2153/  83640     2%
-```
-
-sdram_ctrl misses its 166 MHz target. It passes the 125 MHz operating clock
-by 0.49 ns on seed 1 and by 0.04 ns on seed 2, which is no margin. The fix is
-to register the per-bank readiness and the next burst's eligibility one cycle
-ahead, so that the decision is a few LUT levels from flip-flops. This was not
-done.
-
-The capture_clk to sdram_clk path is reported by nextpnr as a cross-clock
-delay (1.12 ns in the stand-in netlist) and is not checked against the phase
-relation. Its budget is in doc/units/sdram_ctrl.rst section 7.3, and it must
-be read from the routed top-level design.
-
-lookup_chan was placed on seed 1 at 120 MHz and did not finish routing.
-Placement estimated 57.28 MHz. The router was stopped after 1,158 s with
-8,279 arcs still unrouted and its rate of progress falling, so there is no
-routed figure and no critical path. Report lines:
+The baseline limit was the one named in the record before: from the
+current-job registers through the burst and activate decision to the clock
+enable of the command staging register. The first fixes followed it:
 
 ```
-Info: 	              DP16KD:      19/    208     9%
-Info: 	        TRELLIS_COMB:   11322/  83640    13%
-Info: 	        TRELLIS_RAMW:     206/  10455     1%
-Info: Max frequency for clock 'clk': 57.28 MHz (FAIL at 120.00 MHz)
-Info:     143000 |    43749      99237 |  579   421 |      8279|      65.12    1158.22|
+sd1 seed 1  nxt_valid -> burst_write -> cur_addr CE -> cur_TRELLIS_FF_Q_16.CE   7.49 ns
+sd2 seed 2  istate -> dec_take, fill_issue -> nxt_TRELLIS_FF_Q_3.LSR            7.65 ns
+sd4 seed 1  cur_more -> do_burst -> do_act -> idle_next -> banks_quiet            6.82 ns
+sd5 seed 1  cur_more -> do_burst -> do_act -> bank_act -> idle_next              6.44 ns
 ```
 
-The likely cause is the width of the cache paths rather than logic depth:
-the 720-bit write data of one port fans out to 19 DP16KD spread over the
-block RAM rows, each bit selected between row 0 and row 1 of a 1,280-bit
-image with two sources, and the 720-bit read data returns to one set of row
-registers. This is an inference from the netlist, not from a timing report.
-The fixes to try are a registered, row-shaped write image (so that the RAM
-inputs come straight from flip-flops), the DP16KD output register on the
-read side, one key comparator shared by the front and back ends, and
-placement of the channel beside its block RAM columns.
+Each was cut by registering a flag one cycle ahead from next-state values:
+timer zero flags, the per-burst flags of the current job, the job swap and
+the decoded init states. The activate path was shortened by letting an
+ACTIVE wait whenever a burst of the current group could be due, without
+looking at tRCD and the turnaround, and by building the bank idle flag from
+registered parts. The bucket_read_rate case of tests/unit/sdram_ctrl/run.sh
+measured 24,831 ns for 64 buckets after these changes against 24,809 ns
+before, 2.58 million buckets a second either way.
 
-## Not run or not met
+From sd7 on, the remaining paths alternate between the scheduler, the
+decode adders and the write side of the shared read data FIFO:
 
-* lookup_chan: routing not finished, no routed frequency, 120 MHz not shown.
-* sdram_ctrl: 166 MHz not met, 133.10 MHz best.
-* sdram_ctrl with its IOLOGIC cells was synthesized but not placed, so the
-  IOLOGIC packing of the ODDRX1F, IDDRX1F and output-enable registers is
-  unchecked.
-* Only seeds 1 and 2 were run for sdram_ctrl and seed 1 for lookup_chan.
+```
+sd11 seed 1  u_done_fifo.u_peer_at_wr.meta -> (6 levels) -> u_read_fifo.push
+             -> u_read_fifo.mem.0.2.ADA1                                      6.19 ns
+sd11 seed 2  u_cmd_fifo.rd_data -> bucket x 40 + slot offset (two carry chains)
+             -> dec_word_TRELLIS_FF_Q_16.DI                                   6.02 ns
+```
+
+The first lies inside rtl/common/cdc_fifo.sv (the full flag is computed from
+a gray-to-binary conversion of the synchronized pointer in the push cycle),
+which this unit does not own. sd12 moved the bucket multiply a cycle ahead
+of the command acceptance, but wrote the slot offset as `10 * slot`, which
+Yosys mapped to a MULT18X18D (3.07 ns on the critical path, 124.53 MHz).
+sd13 corrected that and reached 161.84 and 152.28 MHz, no better than sd11.
+The netlist kept is sd11, the best on both seeds, and rtl/sdram_ctrl holds
+its source.
+
+The capture_clk to sdram_clk transfer is reported by nextpnr as a cross-clock
+delay (1.14 ns in sd11) and is not checked against the phase relation. Its
+budget is in doc/units/sdram_ctrl.rst section 7.3, and it must be read from
+the routed top-level design.
+
+## 5. sdram_ctrl with its IOLOGIC cells
+
+With rtl/top/vnet_io_cells.sv and -DSYNTHESIS, which declare BB and OFS1P3DX
+for read_slang, the controller with its real pad module synthesizes to
+918 LUT4, 2,097 flip-flops, 150 CCU2C, 86 DPR16X4, 4 DP16KD, 57 ODDRX1F,
+32 IDDRX1F and 32 TRELLIS_IO. It was not placed, because an out-of-context run cannot
+locate I/O cells, so the IOLOGIC packing of the ODDRX1F, IDDRX1F and
+output-enable registers is unchecked.
+
+## 6. Line lock check
+
+The line lock is the one rule that keeps a two-row cache read consistent,
+so the testbench asserts it in every case (line_lock_held: no slot RAM write
+to a line between the front engine's row 0 request and its row 1 request).
+A copy of rtl/lookup_chan/lookup_chan.sv under build/ with the lock compare
+tied low and the back end's start check removed was run through
+tests/unit/lookup_chan/tb_lookup_chan.sv once:
+
+```
+FAIL core_reset_mid_traffic (3 errors)
+FAIL random_3000_ops_seed_1 (1040 errors)
+FAIL random_3000_ops_seed_7 (1102 errors)
+FAIL line_lock_held (2127 writes into a line being read)
+9 passed, 4 failed
+```
+
+The unchanged source passes all 14 checks.
+
+## 7. Not run or not met
+
+* sdram_ctrl misses 166 MHz on clk_sdram: 161.52 MHz on seed 1 and 165.98
+  MHz on seed 2 (run sd11). Its clk_core side meets 120 MHz on both.
+* lookup_chan meets 120 MHz on both seeds (run lc4) but uses 6,157 LUT4 and
+  224 DPR16X4 against an estimate of 3,500 LUTs.
+* Only seeds 1 and 2 were run for each netlist (and seed 3 for lc7). No run
+  used the committed top-level seed or placement constraints.
+* The per-structure LUT figures of section 2 come from a pre-mapping dump and
+  are estimates. The variant figures of lc2 come from full synthesis.
+* lookup_chan and sdram_ctrl have not been simulated together, and the
+  capture_clk transfer of sdram_ctrl is not timed by the tool.
