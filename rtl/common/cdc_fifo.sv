@@ -77,7 +77,12 @@ module cdc_fifo #(
     .clk(wr_clk), .rst(wr_side_rst), .d(rptr_gray), .q(rptr_gray_at_wr));
 
   assign wptr_at_rd = from_gray(wptr_gray_at_rd);
-  assign rptr_at_wr = from_gray(rptr_gray_at_wr);
+
+  // The converted read pointer is registered: an older value only makes the
+  // FIFO look fuller, so the extra cycle is safe.
+  always_ff @(posedge wr_clk or posedge wr_side_rst)
+    if (wr_side_rst) rptr_at_wr <= '0;
+    else             rptr_at_wr <= from_gray(rptr_gray_at_wr);
 
   // -------------------------------------------------------------------------
   // Write side
