@@ -27,21 +27,26 @@ given by vnet_pkg::msg_class.
 1.1 Clocks
 ----------
 
-The transmit edge clock (link_tx_eclk, 300 MHz) comes from PLL B. The receive
-edge clock is the forwarded receive clock pin. Each edge clock passes an
-ECLKBRIDGECS, so that it reaches the edge clock trees of banks 7 and 2, then
-one ECLKSYNCB per bank, and a CLKDIVF divides it by 2 into the geared domain.
+The transmit edge clock (link_tx_eclk, 300 MHz) comes from PLL B and the
+receive edge clock from the forwarded receive clock pin on bank 2. Each edge
+clock passes an ECLKBRIDGECS and then a single ECLKSYNCB, which is placed on
+the bridge's own synchronizer, so only one can follow each bridge. Its output
+drives the edge clock trees of both banks 7 and 2, each through an edge clock
+buffer that the packer adds, and a CLKDIVF divides it by 2 into the geared
+domain. The transmit bridge and its ECLKSYNCB are placed on the left side and
+the receive ones on the right, and both CLKDIVF on the right (bank 2) side.
 The clock domains of the unit are listed below.
 
-============= ========= =============================================
+============= ========= ======================================================
 Domain        Frequency Source
-============= ========= =============================================
-link_tx_eclk  300 MHz   PLL B, bridge, ECLKSYNCB of banks 7 and 2
-link_tx_sclk  150 MHz   CLKDIVF (DIV 2.0) of the bank 7 transmit ECLK
-link_rx_eclk  300 MHz   Receive clock pin, bridge, ECLKSYNCB of banks 2 and 7
-link_rx_sclk  150 MHz   CLKDIVF (DIV 2.0) of the bank 2 receive ECLK
+============= ========= ======================================================
+link_tx_eclk  300 MHz   PLL B, bridge and its ECLKSYNCB, ECLK1 of banks 7 and 2
+link_tx_sclk  150 MHz   CLKDIVF (DIV 2.0) of link_tx_eclk
+link_rx_eclk  300 MHz   Receive clock pin, bridge and its ECLKSYNCB, ECLK0 of
+                        banks 2 and 7
+link_rx_sclk  150 MHz   CLKDIVF (DIV 2.0) of link_rx_eclk
 clk_core      90 MHz    Core clock
-============= ========= =============================================
+============= ========= ======================================================
 
 Every register on a geared path is clocked by link_tx_sclk or link_rx_sclk.
 No fabric logic runs on an edge clock.
@@ -87,11 +92,14 @@ header can never equal the marker beat, because its three top bits are 101.
 ------------------
 
 The receiver sweeps all 16 DELAYF together from tap 0 to tap 127. At each tap
-it waits 8 cycles and then watches 4 blocks. For every lane it takes a
+it waits at least 8 cycles, up to a block boundary, and then watches 4
+blocks. For every lane it takes a
 signature, the raw words at positions 0 and 8 of its own 16-cycle counter, and
-marks the tap stable when the signature is the same in all 4 blocks. The lane
-is set to the middle of its longest run of stable taps with one signature. A
-lane whose longest run is shorter than 8 taps fails, and training restarts.
+marks the tap stable when the signature is the same in all 4 blocks. The runs
+of stable taps of the 16 lanes are then updated one lane per cycle, which takes
+18 cycles, before the delays step to the next tap. The lane is set to the
+middle of its longest run of stable taps with one signature. A lane whose
+longest run is shorter than 8 taps fails, and training restarts.
 
 With a tap of about 25 ps (assumed) the range is 3.2 ns, 1.9 UI, so it always
 holds at least one eye edge and most of an eye.
@@ -199,8 +207,8 @@ discarded whole and counted.
 
 The receiver expects a header at every cell boundary. A header whose CRC-16
 fails loses the cell boundary, so the receiver hunts: it tests every following
-beat as a header until one passes. A cell whose CRC-32 fails is dropped and
-counted, and nothing is replayed. A message of which any cell is lost is
+beat as a header until one passes. A cell whose CRC-32 fails, or whose trailer
+bits 31:1 are not all zero, is dropped and counted, and nothing is replayed. A message of which any cell is lost is
 discarded whole, because a class's messages are delivered only when complete
 (section 5.2). A cell that continues no message, a non-last cell of fewer than
 128 bytes and a message above 16 cells are discarded the same way.
@@ -238,8 +246,9 @@ header of every cell the receiver's end sends, in three ways:
   a gap in the count, at once.
 
 A running total that is lost with a bad cell is made up by the next one. A
-class that has a message waiting and no credit for 2^19 clk_core cycles
-(5.83 ms) forces a retrain, so a leak can never stop a class for good.
+class that has a message waiting and no credit for 2^19 consecutive clk_core
+cycles (5.83 ms at 90 MHz) forces a retrain, so a leak can never stop a class
+for good.
 
 The frame class needs the most credit. A credit returns about 1 us after its
 cell is sent (two pipelines, two crossings and up to one full cell's wait for a
@@ -254,7 +263,16 @@ DP16KD), split into a region per class: control at words 0 to 255, frame at
 message becomes visible to the core only after its last cell has passed its
 CRC-32. A dropped cell or a broken message is removed by moving the write
 pointer back. The three classes share the read port, with a 4-word output
-queue per class.
+queue per class in LUT RAM. A read is chosen in one cycle and issued to the
+RAM in the next.
+
+Each entry from the crossing passes one register stage before the writer.
+The writer judges room from the pointers of the cycle before, less one word
+when that cycle wrote the class, and the reader judges committed words the
+same way. Both judgements can only err towards waiting, and a partner that
+keeps within its credit never meets the difference, because a credit is
+returned only after the core has taken the word. The credits that the
+writer returns reach the running totals two cycles later.
 
 When the link goes down, a class that is part way through delivering a
 message delivers the rest of it and then skips every other message already
@@ -278,9 +296,9 @@ run for the transmit edge clock only after core_reset or link_tx_reset,
 because stopping the forwarded clock at any other time would disturb the
 partner.
 
-Each tap of the sweep takes 8 to 24 cycles to settle and 64 to observe, so
-the sweep takes about 72 us, and alignment, deskew, checking and the handshake
-take a few microseconds more. A training attempt that does not reach
+Each tap of the sweep takes 14 cycles to settle, 64 to observe and 18 to
+update the runs, so the sweep takes about 82 us, and alignment, deskew,
+checking and the handshake take a few microseconds more. A training attempt that does not reach
 link-up within 2^15 clk_core cycles (364 us) starts again. The link is up
 within 1 ms of the receive clock returning, provided that the partner trains
 in the same time.
@@ -434,16 +452,27 @@ destination clock period.
 
 ``tests/unit/host_link/run.sh`` lints the unit with Verilator -Wall, checks the
 CRCs against their standard check values and the idle cell of section 4.1,
-checks the I/O primitive models, and runs two units joined lane to lane. The
-link testbench skews the lanes of each direction over 0 to 1.0 UI, drifts both
-edge clocks over 1,664 to 1,670 ps half periods, and sends messages of all
-three classes both ways with random stalls, early stream ends and error marks.
-Each message is checked word for word and in order. The testbench then injects
-120 single-bit errors into one direction carrying frame messages only, stops a
-transmit edge clock for 30 us, resets clk_core at one end and link_rx at the
-other, and stalls a receive stream until the starvation bound fires. After
-each step it checks that the link returns, that every stream delivers again,
-and, once idle, that every credit is back with its sender.
+checks the XOR-matrix CRCs against the bit-serial ones, checks the I/O
+primitive models, and runs two units joined lane to lane. The link testbench
+skews the lanes of each direction over 0 to 1.0 UI, drifts both edge clocks
+over 1,664 to 1,670 ps half periods, and sends messages of all three classes
+both ways with random stalls, early stream ends and error marks, then one
+class at a time. Each message is checked word for word and in order. The
+testbench then injects 120 single-bit errors into one direction carrying frame
+messages only, stops a transmit edge clock for 30 us, resets clk_core at one
+end and link_rx at the other, and stalls a receive stream until the starvation
+bound fires. After each step it checks that the link returns, that every
+stream delivers again, and, once idle, that every credit is back with its
+sender.
+
+A cell decoder in the testbench watches each end's transmit pins. It is
+written from sections 2 and 4.1 alone, with its own CRCs, and shares no code
+with the unit. It checks that every cell sent while the link is up passes
+both CRCs, that the class, first, last, bytes and count fields of every cell
+follow the cells sent before it, and that every returned total lies between
+the far end's cells of that class and that number less the class's credit.
+Once the link is idle each returned total must equal the far end's cells of
+its class.
 
 The primitive models in sim/ecp5 follow the behaviour of ECP5 and ECP5-5G
 High-Speed I/O Interface (sections on generic DDR x2 interfaces, input delay,
@@ -453,26 +482,30 @@ wires are ideal apart from their skew, so the testbench shows the protocol and
 logic, not the eye margins.
 
 In the run recorded in runs/host_link_ooc.md (tests/unit/host_link/run.sh,
-44 of 44 checks passed), the link came up 76.2 us after reset, 76.2 us after
-the stopped clock returned and 76.6 us after the clk_core reset. The 120 bit
-errors dropped 116 cells for their CRC-32 and made the receiver hunt 4 times,
-and 70 frame messages were lost, more than the 64 frame credits, with the link
+57 of 57 checks passed), the link came up 90.0 us after reset, 89.9 us after
+the stopped clock returned and 90.5 us after the clk_core reset. The 120 bit
+errors dropped 112 cells for their CRC-32 and made the receiver hunt 7 times,
+and 78 frame messages were lost, more than the 64 frame credits, with the link
 up throughout.
 
 12. Known limitations
 =====================
 
-The unit does not meet its out-of-context timing targets (about 85 MHz in the
-geared domains against 200 MHz, and 74 to 80 MHz in clk_core against 120 MHz)
-and synthesizes to about 7,300 LUT4 and 570 CCU2C against the 4,000 LUTs of
-its estimate. The figures, causes and next steps are in runs/host_link_ooc.md.
+The unit does not meet its out-of-context timing targets. The best figures
+are 147.7 MHz in link_rx_sclk and 185.6 MHz in link_tx_sclk against 200 MHz,
+and 101.4 MHz in clk_core against 120 MHz (run 8 of runs/host_link_ooc.md).
+It synthesizes to 5,250 LUT4 and 380 CCU2C against the 4,000 LUTs of its
+estimate. The whole design was placed with this unit's edge clocks, but not
+routed. The figures, causes and remaining paths are in runs/host_link_ooc.md.
 
 A cell lost from the end of a class's traffic keeps its credit until the class
 sends again, since only the next good cell of the class reveals the gap. A
 class that loses every credit this way is recovered only by the starvation
 retrain.
 
-The unit testbench joins two copies of this unit, so it shows that the unit
-agrees with itself. It does not run a host chip model written separately from
-this document.
+The unit testbench joins two copies of this unit. Its cell decoder checks
+the cell format and the credit fields independently, but the message
+reassembly, the training handshake and the retrain rules are still checked
+only against another copy of the unit, not a separately written host chip
+model.
 

@@ -23,7 +23,8 @@ module host_link_deframe
   // Beat checks, one stage ahead
   // =========================================================================
   // The CRC is linear, so the data terms of each beat are formed here and
-  // only the register terms stay in the CRC loop.
+  // only the register terms stay in the CRC loop. A trailer must have bits
+  // 31:1 zero, so only bit 0 enters its term and the rest is checked apart.
 
   localparam logic [31:0] INIT_TERM = crc32_beat(CRC32_INIT, 64'd0);
 
@@ -31,21 +32,39 @@ module host_link_deframe
   logic              valid_d;
   logic              header_d, marker_hi_d, marker_lo_d;
   logic [31:0]       data_term_d, trailer_term_d;
+  logic              trailer_zero_d;
   logic [4:0]        payload_beats_d;
 
+  // the header CRC-16 takes a stage of its own
+  logic [BEAT_W-1:0] beat_a;
+  logic [15:0]       hcrc_a;
+  logic              fields_ok_a, valid_a;
+
   always_ff @(posedge clk) begin
-    beat_d          <= beat;
-    header_d        <= header_ok(beat);
-    marker_hi_d     <= beat == spread(TRAIN_MARK_HI);
-    marker_lo_d     <= beat == spread(TRAIN_MARK_LO);
-    data_term_d     <= crc32_beat(32'd0, beat);
-    trailer_term_d  <= crc32_half(32'd0, beat[31:0]) ^ beat[63:32];
-    payload_beats_d <= 5'((9'(beat[55:48]) + 9'd7) >> 3);
+    beat_a      <= beat;
+    hcrc_a      <= crc16_header_fast(beat[63:16]);
+    fields_ok_a <= header_fields_ok(beat[63:61], beat[60], beat[59:58], beat[55:48]);
+  end
+
+  always_ff @(posedge clk) begin
+    beat_d          <= beat_a;
+    header_d        <= fields_ok_a && beat_a[15:0] == hcrc_a;
+    marker_hi_d     <= beat_a == spread(TRAIN_MARK_HI);
+    marker_lo_d     <= beat_a == spread(TRAIN_MARK_LO);
+    data_term_d     <= crc32_data_term(beat_a);
+    trailer_term_d  <= (beat_a[0] ? crc32_half_data_term(32'd1) : 32'd0) ^ beat_a[63:32];
+    trailer_zero_d  <= beat_a[31:1] == '0;
+    payload_beats_d <= 5'((9'(beat_a[55:48]) + 9'd7) >> 3);
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) valid_d <= 1'b0;
-    else     valid_d <= beat_valid;
+    if (rst) begin
+      valid_a <= 1'b0;
+      valid_d <= 1'b0;
+    end else begin
+      valid_a <= beat_valid;
+      valid_d <= valid_a;
+    end
 
   // =========================================================================
   // Cells
@@ -61,6 +80,7 @@ module host_link_deframe
   logic [127:0] held_word;
   logic [31:0]  crc;
   logic [31:0]  residue;
+  logic         trailer_zero;
   logic         finishing;
   logic         first_entry;
   logic         marker_seen;
@@ -128,7 +148,7 @@ module host_link_deframe
           end
 
           S_PAYLOAD: begin
-            crc        <= crc32_beat(crc, 64'd0) ^ data_term_d;
+            crc        <= crc32_beat_state(crc) ^ data_term_d;
             beats_left <= beats_left - 1'b1;
             odd_beat   <= !odd_beat;
 
@@ -154,7 +174,8 @@ module host_link_deframe
             entry.cell_start <= first_entry;
             entry.cell_end   <= 1'b1;
             entry.error      <= beat_d[0];
-            residue          <= crc32_half(crc, 32'd0) ^ trailer_term_d;
+            residue          <= crc32_half_state(crc) ^ trailer_term_d;
+            trailer_zero     <= trailer_zero_d;
             finishing        <= 1'b1;
             marker_seen      <= 1'b0;
             state            <= S_HEADER;
@@ -167,9 +188,9 @@ module host_link_deframe
       // The CRC verdict is taken one cycle after the trailer. No other entry
       // can fall in that cycle, because the next cell is at most at its header.
       if (finishing) begin
-        entry.good  <= residue == 32'd0;
+        entry.good  <= residue == 32'd0 && trailer_zero;
         entry_valid <= 1'b1;
-        if (residue == 32'd0) quiet_beats <= '0;
+        if (residue == 32'd0 && trailer_zero) quiet_beats <= '0;
       end
     end
   end

@@ -32,21 +32,20 @@ module host_link_io
   // =========================================================================
   // Edge clocks
   // =========================================================================
-  // Each edge clock crosses the bridge and feeds one ECLKSYNCB per bank, so
-  // lanes 0 to 7 (bank 7) and 8 to 15 (bank 2) see the same source.
+  // Each edge clock passes its bridge and then one ECLKSYNCB, which sits on
+  // the bridge's own synchronizer and feeds the edge clock trees of banks 7
+  // and 2. A second ECLKSYNCB behind the same bridge has no site to go to.
 
-  logic tx_bridged, tx_eclk_left, tx_eclk_right;
-  logic rx_bridged, rx_eclk_left, rx_eclk_right;
+  logic tx_bridged, tx_eclk;
+  logic rx_bridged, rx_eclk;
 
   ECLKBRIDGECS u_tx_bridge (.CLK0(link_tx_eclk), .CLK1(1'b0), .SEL(1'b0), .ECSOUT(tx_bridged));
-  ECLKSYNCB    u_tx_sync_left  (.ECLKI(tx_bridged), .STOP(tx_stop), .ECLKO(tx_eclk_left));
-  ECLKSYNCB    u_tx_sync_right (.ECLKI(tx_bridged), .STOP(tx_stop), .ECLKO(tx_eclk_right));
-  CLKDIVF #(.DIV("2.0")) u_tx_div (.CLKI(tx_eclk_left), .RST(tx_div_reset), .ALIGNWD(1'b0), .CDIVX(tx_sclk));
+  ECLKSYNCB    u_tx_sync   (.ECLKI(tx_bridged), .STOP(tx_stop), .ECLKO(tx_eclk));
+  CLKDIVF #(.DIV("2.0")) u_tx_div (.CLKI(tx_eclk), .RST(tx_div_reset), .ALIGNWD(1'b0), .CDIVX(tx_sclk));
 
   ECLKBRIDGECS u_rx_bridge (.CLK0(link_rx_clk), .CLK1(1'b0), .SEL(1'b0), .ECSOUT(rx_bridged));
-  ECLKSYNCB    u_rx_sync_left  (.ECLKI(rx_bridged), .STOP(rx_stop), .ECLKO(rx_eclk_left));
-  ECLKSYNCB    u_rx_sync_right (.ECLKI(rx_bridged), .STOP(rx_stop), .ECLKO(rx_eclk_right));
-  CLKDIVF #(.DIV("2.0")) u_rx_div (.CLKI(rx_eclk_right), .RST(rx_div_reset), .ALIGNWD(1'b0), .CDIVX(rx_sclk));
+  ECLKSYNCB    u_rx_sync   (.ECLKI(rx_bridged), .STOP(rx_stop), .ECLKO(rx_eclk));
+  CLKDIVF #(.DIV("2.0")) u_rx_div (.CLKI(rx_eclk), .RST(rx_div_reset), .ALIGNWD(1'b0), .CDIVX(rx_sclk));
 
   // =========================================================================
   // Transmit lanes and forwarded clock
@@ -58,14 +57,14 @@ module host_link_io
 
     ODDRX2F u_oddr (
       .SCLK(tx_sclk),
-      .ECLK(lane < LANES/2 ? tx_eclk_left : tx_eclk_right),
+      .ECLK(tx_eclk),
       .RST(tx_div_reset),
       .D0(nibble[3]), .D1(nibble[2]), .D2(nibble[1]), .D3(nibble[0]),
       .Q(link_tx_lane[lane]));
   end
 
   ODDRX2F u_tx_clk (
-    .SCLK(tx_sclk), .ECLK(tx_eclk_left), .RST(tx_div_reset),
+    .SCLK(tx_sclk), .ECLK(tx_eclk), .RST(tx_div_reset),
     .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0),
     .Q(link_tx_clk));
 
@@ -88,7 +87,7 @@ module host_link_io
     IDDRX2F u_iddr (
       .D(delayed),
       .SCLK(rx_sclk),
-      .ECLK(lane < LANES/2 ? rx_eclk_left : rx_eclk_right),
+      .ECLK(rx_eclk),
       .RST(rx_div_reset),
       .ALIGNWD(1'b0),
       .Q0(q0), .Q1(q1), .Q2(q2), .Q3(q3));

@@ -114,11 +114,108 @@ package host_link_pkg;
 
   localparam logic [31:0] CRC32_INIT = 32'hFFFF_FFFF;
 
+  // =========================================================================
+  // CRCs as XOR matrices
+  // =========================================================================
+  // The bit-serial loops above unroll into XOR chains 13 to 17 LUTs deep,
+  // which synthesis does not rebalance. Row i of each matrix selects the
+  // inputs whose XOR gives CRC bit i, so every bit becomes one balanced tree.
+
+  function automatic logic [31:0][63:0] crc32_data_matrix();
+    logic [31:0][63:0] rows;
+    logic [31:0]       column;
+    rows = '0;
+    for (int j = 0; j < 64; j++) begin
+      column = crc32_beat(32'd0, 64'd1 << j);
+      for (int i = 0; i < 32; i++) rows[i][j] = column[i];
+    end
+    return rows;
+  endfunction
+
+  function automatic logic [31:0][31:0] crc32_half_data_matrix();
+    logic [31:0][31:0] rows;
+    logic [31:0]       column;
+    rows = '0;
+    for (int j = 0; j < 32; j++) begin
+      column = crc32_half(32'd0, 32'd1 << j);
+      for (int i = 0; i < 32; i++) rows[i][j] = column[i];
+    end
+    return rows;
+  endfunction
+
+  // the register advanced over 64 or 32 zero bits
+  function automatic logic [31:0][31:0] crc32_state_matrix(int bits);
+    logic [31:0][31:0] rows;
+    logic [31:0]       column;
+    rows = '0;
+    for (int j = 0; j < 32; j++) begin
+      column = bits == 64 ? crc32_beat(32'd1 << j, 64'd0) : crc32_half(32'd1 << j, 32'd0);
+      for (int i = 0; i < 32; i++) rows[i][j] = column[i];
+    end
+    return rows;
+  endfunction
+
+  function automatic logic [15:0][47:0] crc16_header_matrix();
+    logic [15:0][47:0] rows;
+    logic [15:0]       column;
+    rows = '0;
+    for (int j = 0; j < 48; j++) begin
+      column = crc16_header(48'd1 << j) ^ crc16_header(48'd0);
+      for (int i = 0; i < 16; i++) rows[i][j] = column[i];
+    end
+    return rows;
+  endfunction
+
+  localparam logic [31:0][63:0] CRC32_DATA       = crc32_data_matrix();
+  localparam logic [31:0][31:0] CRC32_HALF_DATA  = crc32_half_data_matrix();
+  localparam logic [31:0][31:0] CRC32_BEAT_STATE = crc32_state_matrix(64);
+  localparam logic [31:0][31:0] CRC32_HALF_STATE = crc32_state_matrix(32);
+  localparam logic [15:0][47:0] CRC16_HEADER     = crc16_header_matrix();
+  localparam logic [15:0]       CRC16_HEADER_INIT = crc16_header(48'd0);
+
+  // CRC-32 of a beat from a zero register (the data term)
+  function automatic logic [31:0] crc32_data_term(logic [63:0] bits);
+    logic [31:0] result;
+    for (int i = 0; i < 32; i++) result[i] = ^(bits & CRC32_DATA[i]);
+    return result;
+  endfunction
+
+  function automatic logic [31:0] crc32_half_data_term(logic [31:0] bits);
+    logic [31:0] result;
+    for (int i = 0; i < 32; i++) result[i] = ^(bits & CRC32_HALF_DATA[i]);
+    return result;
+  endfunction
+
+  // a register advanced over a zero beat or half beat (the register term)
+  function automatic logic [31:0] crc32_beat_state(logic [31:0] crc);
+    logic [31:0] result;
+    for (int i = 0; i < 32; i++) result[i] = ^(crc & CRC32_BEAT_STATE[i]);
+    return result;
+  endfunction
+
+  function automatic logic [31:0] crc32_half_state(logic [31:0] crc);
+    logic [31:0] result;
+    for (int i = 0; i < 32; i++) result[i] = ^(crc & CRC32_HALF_STATE[i]);
+    return result;
+  endfunction
+
+  function automatic logic [15:0] crc16_header_fast(logic [47:0] bits);
+    logic [15:0] result;
+    for (int i = 0; i < 16; i++) result[i] = ^(bits & CRC16_HEADER[i]) ^ CRC16_HEADER_INIT[i];
+    return result;
+  endfunction
+
+  // every header check but the CRC-16
+  function automatic logic header_fields_ok(logic [2:0] sync, logic reserved, logic [1:0] cls,
+                                            logic [7:0] bytes);
+    if (sync != CELL_SYNC || reserved) return 1'b0;
+    if (cls == CLASS_IDLE)             return bytes == 8'd0;
+    return bytes != 8'd0 && bytes <= 8'(CELL_BYTES_MAX);
+  endfunction
+
   function automatic logic header_ok(logic [63:0] beat);
-    if (beat[63:61] != CELL_SYNC || beat[60])     return 1'b0;
-    if (beat[15:0] != crc16_header(beat[63:16])) return 1'b0;
-    if (beat[59:58] == CLASS_IDLE)                return beat[55:48] == 8'd0;
-    return beat[55:48] != 8'd0 && beat[55:48] <= 8'(CELL_BYTES_MAX);
+    return header_fields_ok(beat[63:61], beat[60], beat[59:58], beat[55:48]) &&
+           beat[15:0] == crc16_header_fast(beat[63:16]);
   endfunction
 
   // =========================================================================

@@ -28,22 +28,34 @@ module host_link_rxbuf
 
   localparam int PTR_W  = 11;
 
-  // entries that crossed before a retrain belong to the old credit epoch
-  logic entry_valid, cell_entry;
-  assign entry_valid = entry_in_valid && enable && !flush;
-  assign cell_entry  = entry_valid && (entry.has_word || entry.cell_end);
   localparam int WORD_W = 144;
 
   typedef logic [PTR_W-1:0] ptr_t;
 
-  function automatic logic [RXBUF_ADDR_W-1:0] address(int cls, logic [RXBUF_ADDR_W-1:0] ptr);
-    return RXBUF_ADDR_W'(region_base(cls)) + (ptr & RXBUF_ADDR_W'(region_size(cls) - 1));
+  // Region base plus the pointer modulo the region size, written out to
+  // avoid an adder for the frame region (512 words from word 256).
+  function automatic logic [RXBUF_ADDR_W-1:0] address(int cls, logic [8:0] ptr);
+    case (cls)
+      0:       return {2'b00, ptr[7:0]};
+      1:       return {ptr[8], !ptr[8], ptr[7:0]};
+      default: return {2'b11, ptr[7:0]};
+    endcase
   endfunction
 
   // RAM word: data, last, empty, error, cell end
   function automatic logic [WORD_W-1:0] pack(logic [127:0] data, logic last, logic [3:0] empty,
                                             logic error, logic cell_end);
     return {9'd0, cell_end, error, empty, last, data};
+  endfunction
+
+  // returned totals of a header, by class
+  function automatic logic [CLASSES-1:0][7:0] returned_of(logic [7:0] control, logic [7:0] frame,
+                                                          logic [7:0] punt);
+    logic [CLASSES-1:0][7:0] totals;
+    totals[CLASS_CONTROL] = control;
+    totals[CLASS_FRAME]   = frame;
+    totals[CLASS_PUNT]    = punt;
+    return totals;
   endfunction
 
   // =========================================================================
@@ -63,30 +75,70 @@ module host_link_rxbuf
     .rd_clk(clk), .rd_en(ram_re), .rd_addr(ram_raddr), .rd_data(ram_rdata));
 
   // =========================================================================
+  // Entry stage
+  // =========================================================================
+  // Entries that crossed before a retrain belong to the old credit epoch and
+  // are dropped on entry. One still in this stage at the flush is undone by
+  // the flush itself, which resets every pointer and total it could touch.
+
+  rx_entry_t          in;
+  logic               in_valid;
+  logic [1:0]         cls;
+  logic               idle;
+  logic               entry_valid, cell_entry;
+
+  always_ff @(posedge clk) begin
+    in <= entry;
+    if (rst) in_valid <= 1'b0;
+    else     in_valid <= entry_in_valid && enable && !flush;
+  end
+
+  assign idle        = in.cls == CLASS_IDLE;
+  assign cls         = idle ? CLASS_CONTROL : in.cls;
+  assign entry_valid = in_valid;
+  assign cell_entry  = entry_valid && (in.has_word || in.cell_end);
+
+  // =========================================================================
   // Writer
   // =========================================================================
 
   ptr_t [CLASSES-1:0]       write_ptr, commit_ptr, read_ptr;
+  ptr_t [CLASSES-1:0]       write_plus, commit_plus;
   logic [CLASSES-1:0]       in_message, discarding, overflowed;
   logic [CLASSES-1:0][4:0]  message_cells;
   logic [CLASSES-1:0][7:0]  expected;
+  logic [CLASSES-1:0]       room_one, room_two, wrote;
 
   ptr_t [CLASSES-1:0]       write_next, commit_next;
   logic [CLASSES-1:0]       in_message_next, discarding_next, overflowed_next;
   logic [CLASSES-1:0][4:0]  message_cells_next;
   logic [CLASSES-1:0][7:0]  expected_next;
   logic [CLASSES-1:0][7:0]  partner_next;
-  logic [CLASSES-1:0][7:0]  return_now;
+  logic [CLASSES-1:0][4:0]  return_cells, cells_q;
+  logic [CLASSES-1:0][7:0]  return_lost, lost_q, return_q;
+  logic [CLASSES-1:0]       return_one, one_q;
   logic                     crc_next, framing_next, lost_next, dropped_next;
-  logic [1:0]               cls;
-  logic                     space, broken;
+  logic                     restart, space, broken, gap;
+  ptr_t                     base_plus;
+  logic [4:0]               cells_so_far;
   logic [7:0]               lost;
 
+  for (genvar c = 0; c < CLASSES; c++) begin : g_pointers
+    assign write_plus[c]  = write_ptr[c] + 1'b1;
+    assign commit_plus[c] = commit_ptr[c] + 1'b1;
+  end
+
+  // Room is judged from the pointers of the cycle before, less one word if
+  // that cycle wrote the class. Reads and drops since then only free words,
+  // and a partner within its credit never needs them that soon, because a
+  // credit leaves only after the core has taken the word.
+  assign space = wrote[cls] ? room_two[cls] : room_one[cls];
+  assign gap   = in.count != expected[cls];
+  assign lost  = in.count - expected[cls];
+
   always_comb begin
-    cls                  = entry.cls;
-    space              = 1'b0;
+    restart            = 1'b0;
     broken             = 1'b0;
-    lost               = '0;
     write_next         = write_ptr;
     commit_next        = commit_ptr;
     in_message_next    = in_message;
@@ -95,92 +147,94 @@ module host_link_rxbuf
     message_cells_next = message_cells;
     expected_next      = expected;
     partner_next       = partner_returned;
-    return_now         = '0;
+    return_cells       = '0;
+    return_lost        = '0;
+    return_one         = '0;
     crc_next           = 1'b0;
-    framing_next       = 1'b0;
+    framing_next       = entry_valid && in.framing;
     lost_next          = 1'b0;
     dropped_next       = 1'b0;
     ram_we             = 1'b0;
-    ram_waddr          = '0;
-    ram_wdata          = '0;
+    ram_wdata          = pack(in.data, 1'b0, 4'd0, 1'b0, 1'b0);
 
-    framing_next = entry_valid && entry.framing;
+    // a new message ends any unfinished one
+    if (cell_entry && !idle && in.cell_start) begin
+      overflowed_next[cls] = 1'b0;
+      if (in.first) begin
+        restart                 = in_message[cls];
+        in_message_next[cls]    = 1'b1;
+        message_cells_next[cls] = '0;
+        discarding_next[cls]    = 1'b0;
+      end else begin
+        discarding_next[cls] = !in_message[cls];
+      end
+    end
 
-    if (cell_entry && entry.cls == CLASS_IDLE) begin
-      if (entry.cell_end && entry.good)
-        partner_next = {entry.ret_control, entry.ret_frame, entry.ret_punt};
-      else if (entry.cell_end)
+    // Credit returns leave as terms that are summed over the next two
+    // cycles. A restart leaves the new message without cells, so the two
+    // cell terms can be merged with OR.
+    base_plus    = restart ? commit_plus[cls] : write_plus[cls];
+    cells_so_far = message_cells_next[cls];
+    ram_waddr    = address(int'(cls), restart ? commit_ptr[cls][8:0] : write_ptr[cls][8:0]);
+
+    if (cell_entry && idle) begin
+      if (in.cell_end && in.good)
+        partner_next = returned_of(in.ret_control, in.ret_frame, in.ret_punt);
+      else if (in.cell_end)
         crc_next = 1'b1;
     end else if (cell_entry) begin
-      // a new message ends any unfinished one
-      if (entry.cell_start) begin
-        overflowed_next[cls] = 1'b0;
-        if (entry.first) begin
-          if (in_message[cls]) begin
-            write_next[cls]   = commit_ptr[cls];
-            return_now[cls]   = 8'(message_cells[cls]);
-            dropped_next    = 1'b1;
-          end
-          in_message_next[cls]    = 1'b1;
-          message_cells_next[cls] = '0;
-          discarding_next[cls]    = 1'b0;
-        end else begin
-          discarding_next[cls] = !in_message[cls];
-        end
+      if (restart) begin
+        write_next[cls] = commit_ptr[cls];
+        return_cells[cls] = message_cells[cls];
+        dropped_next    = 1'b1;
       end
 
-      space = (write_next[cls] - read_ptr[cls]) < ptr_t'(region_size(int'(cls)));
-
       // words before the last are written as they come
-      if (!entry.cell_end && entry.has_word && !discarding_next[cls]) begin
+      if (!in.cell_end && in.has_word && !discarding_next[cls]) begin
         if (space) begin
-          ram_we        = 1'b1;
-          ram_waddr     = address(int'(cls), write_next[cls][RXBUF_ADDR_W-1:0]);
-          ram_wdata     = pack(entry.data, 1'b0, 4'd0, 1'b0, 1'b0);
-          write_next[cls] = write_next[cls] + 1'b1;
+          ram_we          = 1'b1;
+          write_next[cls] = base_plus;
         end else begin
           overflowed_next[cls] = 1'b1;
         end
       end
 
-      if (entry.cell_end && !entry.good) begin
+      if (in.cell_end && !in.good) begin
         crc_next = 1'b1;
         if (!discarding_next[cls] && in_message_next[cls]) begin
           write_next[cls]      = commit_ptr[cls];
-          return_now[cls]      = return_now[cls] + 8'(message_cells_next[cls]);
+          return_cells[cls]    = return_cells[cls] | cells_so_far;
           in_message_next[cls] = 1'b0;
-          dropped_next       = 1'b1;
+          dropped_next         = 1'b1;
         end
-      end else if (entry.cell_end) begin
-        partner_next = {entry.ret_control, entry.ret_frame, entry.ret_punt};
+      end else if (in.cell_end) begin
+        partner_next = returned_of(in.ret_control, in.ret_frame, in.ret_punt);
 
         // cells missing from the count return their credit now
-        lost             = entry.count - expected[cls];
-        expected_next[cls] = entry.count + 1'b1;
-        if (lost != 8'd0) lost_next = 1'b1;
-        return_now[cls] = return_now[cls] + lost;
+        expected_next[cls] = in.count + 1'b1;
+        lost_next          = gap;
+        return_lost[cls]   = lost;
 
-        broken = overflowed_next[cls] || !entry.has_word || !space ||
-                 (lost != 8'd0 && !entry.first) ||
-                 (!entry.last && entry.bytes != 8'(CELL_BYTES_MAX)) ||
-                 (!entry.last && message_cells_next[cls] == 5'(MESSAGE_CELLS_MAX - 1));
+        broken = overflowed_next[cls] || !in.has_word || !space || (gap && !in.first) ||
+                 (!in.last && in.bytes != 8'(CELL_BYTES_MAX)) ||
+                 (!in.last && cells_so_far == 5'(MESSAGE_CELLS_MAX - 1));
 
         if (discarding_next[cls]) begin
-          return_now[cls] = return_now[cls] + 8'd1;
+          return_one[cls] = 1'b1;
         end else if (broken) begin
           write_next[cls]      = commit_ptr[cls];
-          return_now[cls]      = return_now[cls] + 8'(message_cells_next[cls]) + 8'd1;
+          return_cells[cls]    = return_cells[cls] | cells_so_far;
+          return_one[cls]      = 1'b1;
           in_message_next[cls] = 1'b0;
-          dropped_next       = 1'b1;
+          dropped_next         = 1'b1;
         end else begin
-          ram_we                = 1'b1;
-          ram_waddr             = address(int'(cls), write_next[cls][RXBUF_ADDR_W-1:0]);
-          ram_wdata             = pack(entry.data, entry.last, 4'(4'd0 - entry.bytes[3:0]),
-                                       entry.last && entry.error, 1'b1);
-          write_next[cls]         = write_next[cls] + 1'b1;
-          message_cells_next[cls] = message_cells_next[cls] + 1'b1;
-          if (entry.last) begin
-            commit_next[cls]        = write_next[cls];
+          ram_we                  = 1'b1;
+          ram_wdata               = pack(in.data, in.last, 4'(4'd0 - in.bytes[3:0]),
+                                         in.last && in.error, 1'b1);
+          write_next[cls]         = base_plus;
+          message_cells_next[cls] = cells_so_far + 1'b1;
+          if (in.last) begin
+            commit_next[cls]        = base_plus;
             in_message_next[cls]    = 1'b0;
             message_cells_next[cls] = '0;
           end
@@ -201,46 +255,72 @@ module host_link_rxbuf
     logic   epoch;
   } skid_t;
 
-  skid_t [CLASSES-1:0][SKID-1:0] skid;
+  skid_t                         skid_in;
   logic  [CLASSES-1:0][2:0]      skid_wp, skid_rp;
   logic  [CLASSES-1:0]           flush_pending, mid_message, issuable;
   ptr_t  [CLASSES-1:0]           flush_to;
   logic                          epoch;
-  logic                          inflight;
-  logic  [1:0]                   inflight_class;
-  logic                          inflight_epoch;
+  logic                          issue, inflight;
+  logic  [1:0]                   issue_class, inflight_class;
+  logic                          issue_epoch, inflight_epoch;
+  logic  [RXBUF_ADDR_W-1:0]      issue_address;
   logic  [1:0]                   last_read;
-  logic  [1:0]                   read_class;
+  logic                          pick;
+  logic  [1:0]                   pick_class;
+  logic  [CLASSES-1:0]           available, pending_q, pending_two_q, picked_q, skipped_q;
+
+  // Committed words are judged from the pointers of the cycle before. Commits
+  // only add words, a pick of that cycle takes one, and a skip makes the
+  // class wait a cycle.
+  for (genvar c = 0; c < CLASSES; c++) begin : g_available
+    assign available[c] = !skipped_q[c] && (picked_q[c] ? pending_two_q[c] : pending_q[c]);
+  end
   logic  [CLASSES-1:0]           taken;
 
+  assign skid_in = '{word: '{data:  ram_rdata[127:0], last: ram_rdata[128], empty: ram_rdata[132:129],
+                             error: ram_rdata[133]},
+                     cell_end: ram_rdata[134], epoch: inflight_epoch};
+
+  // Each output queue is a LUT RAM, since a register file with its read
+  // multiplexer cost about 1,200 LUTs.
   for (genvar c = 0; c < CLASSES; c++) begin : g_reader
     logic [2:0] held;
     logic       busy;
-    assign held = skid_wp[c] - skid_rp[c] + 3'(inflight && inflight_class == 2'(c));
-    assign busy = inflight && inflight_class == 2'(c);
-    assign issuable[c] = read_ptr[c] != commit_ptr[c] && held < 3'(SKID) &&
+    skid_t      queue [SKID];
+    skid_t      head;
+
+    always_ff @(posedge clk)
+      if (inflight && inflight_class == 2'(c)) queue[skid_wp[c][1:0]] <= skid_in;
+
+    assign head = queue[skid_rp[c][1:0]];
+    assign busy = (inflight && inflight_class == 2'(c)) || (issue && issue_class == 2'(c));
+    assign held = skid_wp[c] - skid_rp[c] + 3'(inflight && inflight_class == 2'(c)) +
+                  3'(issue && issue_class == 2'(c));
+    assign issuable[c] = available[c] && held < 3'(SKID) &&
                          !(flush_pending[c] && (busy || !mid_message[c]));
 
     assign out_valid[c] = skid_wp[c] != skid_rp[c];
-    assign out_word[c]  = skid[c][skid_rp[c][1:0]].word;
-    assign taken[c]     = out_valid[c] && out_ready[c] &&
-                          skid[c][skid_rp[c][1:0]].cell_end &&
-                          skid[c][skid_rp[c][1:0]].epoch == epoch;
+    assign out_word[c]  = head.word;
+    assign taken[c]     = out_valid[c] && out_ready[c] && head.cell_end && head.epoch == epoch;
   end
 
+  // The choice is registered and the RAM read follows a cycle later, so up
+  // to two reads are in flight before a word reaches its queue.
   always_comb begin
-    ram_re     = 1'b0;
-    read_class = '0;
+    pick       = 1'b0;
+    pick_class = '0;
     for (int step = 1; step <= CLASSES; step++) begin
       logic [1:0] candidate;
       candidate = 2'((int'(last_read) + step) % CLASSES);
-      if (!ram_re && issuable[candidate]) begin
-        ram_re     = 1'b1;
-        read_class = candidate;
+      if (!pick && issuable[candidate]) begin
+        pick       = 1'b1;
+        pick_class = candidate;
       end
     end
-    ram_raddr = address(int'(read_class), read_ptr[read_class][RXBUF_ADDR_W-1:0]);
   end
+
+  assign ram_re    = issue;
+  assign ram_raddr = issue_address;
 
   // =========================================================================
   // State
@@ -258,12 +338,27 @@ module host_link_rxbuf
       expected         <= '0;
       partner_returned <= '0;
       returned         <= '0;
+      cells_q          <= '0;
+      lost_q           <= '0;
+      one_q            <= '0;
+      return_q         <= '0;
+      room_one         <= '1;
+      room_two         <= '1;
+      wrote            <= '0;
       skid_wp          <= '0;
       skid_rp          <= '0;
       flush_pending    <= '0;
       flush_to         <= '0;
       mid_message      <= '0;
       epoch            <= 1'b0;
+      pending_q        <= '0;
+      pending_two_q    <= '0;
+      picked_q         <= '0;
+      skipped_q        <= '0;
+      issue            <= 1'b0;
+      issue_class      <= '0;
+      issue_epoch      <= 1'b0;
+      issue_address    <= '0;
       inflight         <= 1'b0;
       inflight_class   <= '0;
       inflight_epoch   <= 1'b0;
@@ -279,36 +374,54 @@ module host_link_rxbuf
       ev_dropped <= dropped_next;
 
       // reads
-      inflight       <= ram_re;
-      inflight_class <= read_class;
+      for (int c = 0; c < CLASSES; c++) begin
+        pending_q[c]     <= read_ptr[c] != commit_ptr[c];
+        pending_two_q[c] <= read_ptr[c] != commit_ptr[c] && read_ptr[c] + 1'b1 != commit_ptr[c];
+        picked_q[c]      <= pick && pick_class == 2'(c);
+        skipped_q[c]     <= 1'b0;
+      end
+      issue          <= pick;
+      issue_class    <= pick_class;
+      issue_address  <= address(int'(pick_class), read_ptr[pick_class][8:0]);
       // the rest of a message cut by a retrain still belongs to the old epoch
-      inflight_epoch <= flush_pending[read_class] ? !epoch : epoch;
-      if (ram_re) begin
-        read_ptr[read_class] <= read_ptr[read_class] + 1'b1;
-        last_read            <= read_class;
+      issue_epoch    <= flush_pending[pick_class] ? !epoch : epoch;
+      inflight       <= issue;
+      inflight_class <= issue_class;
+      inflight_epoch <= issue_epoch;
+      if (pick) begin
+        read_ptr[pick_class] <= read_ptr[pick_class] + 1'b1;
+        last_read            <= pick_class;
       end
 
       if (inflight) begin
-        skid[inflight_class][skid_wp[inflight_class][1:0]] <=
-          '{word: '{data:  ram_rdata[127:0], last: ram_rdata[128], empty: ram_rdata[132:129],
-                    error: ram_rdata[133]},
-            cell_end: ram_rdata[134], epoch: inflight_epoch};
         skid_wp[inflight_class]     <= skid_wp[inflight_class] + 1'b1;
         mid_message[inflight_class] <= !ram_rdata[128];
       end
 
       for (int c = 0; c < CLASSES; c++) begin
         if (out_valid[c] && out_ready[c]) skid_rp[c] <= skid_rp[c] + 1'b1;
-        returned[c] <= returned[c] + return_now[c] + 8'(taken[c]);
+        returned[c] <= returned[c] + return_q[c] + 8'(taken[c]);
 
         // skip what was committed before the link went down
-        if (flush_pending[c] && !mid_message[c] && !(inflight && inflight_class == 2'(c))) begin
+        if (flush_pending[c] && !mid_message[c] && !(inflight && inflight_class == 2'(c)) &&
+            !(issue && issue_class == 2'(c))) begin
           read_ptr[c]      <= flush_to[c];
+          skipped_q[c]     <= 1'b1;
           flush_pending[c] <= 1'b0;
         end
       end
 
       // writes
+      cells_q       <= return_cells;
+      lost_q        <= return_lost;
+      one_q         <= return_one;
+      for (int c = 0; c < CLASSES; c++)
+        return_q[c] <= 8'(cells_q[c]) + lost_q[c] + 8'(one_q[c]);
+      for (int c = 0; c < CLASSES; c++) begin
+        room_one[c] <= (write_ptr[c] - read_ptr[c]) < ptr_t'(region_size(c));
+        room_two[c] <= (write_ptr[c] - read_ptr[c]) < ptr_t'(region_size(c) - 1);
+        wrote[c]    <= ram_we && cls == 2'(c);
+      end
       write_ptr     <= write_next;
       commit_ptr    <= commit_next;
       in_message    <= in_message_next;
@@ -330,6 +443,10 @@ module host_link_rxbuf
         expected         <= '0;
         partner_returned <= '0;
         returned         <= '0;
+        cells_q          <= '0;
+        lost_q           <= '0;
+        one_q            <= '0;
+        return_q         <= '0;
         flush_pending    <= '1;
         flush_to         <= commit_ptr;
       end

@@ -33,6 +33,9 @@ module host_link_train
     S_TRAINED, S_CELLS
   } state_t;
 
+  // sweep pipeline, one lane per cycle and two stages deep
+  localparam int STEP_CYCLES = LANES + 2;
+
   state_t      state;
   logic [3:0]  block_count;
   logic [9:0]  wait_count;
@@ -40,9 +43,11 @@ module host_link_train
   logic [2:0]  window_block;
   logic [3:0]  good_blocks;
   logic [1:0]  ready_run;
-  logic        fail;
+  logic        fail_now, fail;
 
-  logic [LANES-1:0] lane_stable, lane_eye_ok, lane_aligned, lane_captured;
+  logic [LANES-1:0] lane_stable, lane_eye_ok, lane_aligned, lane_captured, lane_reached;
+  logic [LANES-1:0][7:0] lane_sig_ref;
+  logic [LANES-1:0][6:0] lane_target;
   logic [LANES-1:0] lane_marker;
   logic [LANES-1:0] lane_delay_ok;
   logic [LANES-1:0][3:0] lane_offset;
@@ -51,7 +56,8 @@ module host_link_train
   logic [LANES-1:0]      move_next;
   logic signed [4:0] widest;
 
-  logic [BEAT_W-1:0] beat_q, beat_prev;
+  logic [BEAT_W-1:0] beat_q;
+  logic              is_hi, is_lo, is_fill, is_ready, was_hi;
   logic [3:0]        beat_index;
 
   // =========================================================================
@@ -75,12 +81,6 @@ module host_link_train
     logic [11:0] history;
     logic [3:0]  sig_a, sig_b;
     logic [7:0]  sig_ref;
-    logic [7:0]  run_sig;
-    logic [6:0]  run_start, best_start;
-    logic [7:0]  run_len, best_len;
-    logic [7:0]  run_len_next;
-    logic [6:0]  run_start_next;
-    logic [6:0]  target;
     logic [1:0]  rotation;
     logic [2:0]  hits;
     logic [3:0]  aligned_word;
@@ -94,18 +94,7 @@ module host_link_train
 
     always_ff @(posedge clk) history <= {history[7:0], word_now};
 
-    // centering sweep
-    always_comb begin
-      run_len_next   = 8'd0;
-      run_start_next = run_start;
-      if (lane_stable[lane] && run_len != 0 && sig_ref == run_sig) begin
-        run_len_next = run_len + 1'b1;
-      end else if (lane_stable[lane]) begin
-        run_len_next   = 8'd1;
-        run_start_next = tap;
-      end
-    end
-
+    // tap signature, stable over the observed blocks
     always_ff @(posedge clk) begin
       if (block_count == 4'd0) sig_a <= word_now;
       if (block_count == 4'd8) sig_b <= word_now;
@@ -118,30 +107,21 @@ module host_link_train
           lane_stable[lane] <= 1'b0;
         end
       end
-
-      if (state == S_LOAD) begin
-        run_len  <= '0;
-        best_len <= '0;
-        best_start <= '0;
-      end else if (state == S_STEP) begin
-        run_len   <= run_len_next;
-        run_start <= run_start_next;
-        if (lane_stable[lane] && !(run_len != 0 && sig_ref == run_sig)) run_sig <= sig_ref;
-        if (run_len_next > best_len) begin
-          best_len   <= run_len_next;
-          best_start <= run_start_next;
-        end
-      end
     end
 
-    assign target            = best_start + 7'(best_len[7:1]);
-    assign lane_eye_ok[lane] = best_len >= 8'(MIN_EYE_TAPS);
+    assign lane_sig_ref[lane] = sig_ref;
 
-    // centering moves, one per two cycles
+    // centering moves, one per two cycles until the target tap
+    always_ff @(posedge clk)
+      if (state != S_CENTER_MOVE)                lane_reached[lane] <= 1'b0;
+      else if (wait_count[7:1] == lane_target[lane]) lane_reached[lane] <= 1'b1;
+
     always_comb begin
       move_next[lane] = 1'b0;
-      if (state == S_STEP && tap != 7'd127) move_next[lane] = 1'b1;
-      if (state == S_CENTER_MOVE && !wait_count[0] && wait_count[7:1] < target)
+      if (state == S_STEP && wait_count[4:0] == 5'(STEP_CYCLES - 1) && tap != 7'd127)
+        move_next[lane] = 1'b1;
+      if (state == S_CENTER_MOVE && !wait_count[0] && !lane_reached[lane] &&
+          wait_count[7:1] != lane_target[lane])
         move_next[lane] = 1'b1;
     end
 
@@ -207,6 +187,82 @@ module host_link_train
     assign deskewed[BEAT_W-1-4*lane -: 4] = fifo[read_delay];
   end
 
+  // =========================================================================
+  // Centering sweep, one lane per cycle
+  // =========================================================================
+  // The runs of stable taps of all lanes sit in a 16-word LUT RAM, and one
+  // pipeline updates them in turn during the STEP_CYCLES of each tap.
+
+  typedef struct packed {
+    logic [7:0] run_sig;
+    logic [6:0] run_start;
+    logic [7:0] run_len;
+    logic [6:0] best_start;
+    logic [7:0] best_len;
+  } sweep_t;
+
+  sweep_t     sweep_mem [LANES];
+  sweep_t     sweep_rd, sweep_p2, sweep_wr;
+  logic [3:0] sweep_rd_lane, sweep_wr_lane;
+  logic       sweep_we;
+  logic [3:0] lane_p1, lane_p2;
+  logic       valid_p1, valid_p2, stable_p1, continuing;
+  logic [7:0] ref_p1;
+
+  // the lane's signature and stability
+  always_ff @(posedge clk) begin
+    valid_p1  <= state == S_STEP && wait_count[4:0] < 5'(LANES);
+    lane_p1   <= wait_count[3:0];
+    stable_p1 <= lane_stable[wait_count[3:0]];
+    ref_p1    <= lane_sig_ref[wait_count[3:0]];
+  end
+
+  // extend or restart its run
+  assign sweep_rd_lane = state == S_STEP ? lane_p1 : wait_count[3:0];
+  assign sweep_rd      = sweep_mem[sweep_rd_lane];
+  assign continuing    = stable_p1 && sweep_rd.run_len != 8'd0 && ref_p1 == sweep_rd.run_sig;
+
+  always_ff @(posedge clk) begin
+    valid_p2 <= valid_p1;
+    lane_p2  <= lane_p1;
+    sweep_p2 <= sweep_rd;
+    if (continuing) begin
+      sweep_p2.run_len <= sweep_rd.run_len + 1'b1;
+    end else if (stable_p1) begin
+      sweep_p2.run_sig   <= ref_p1;
+      sweep_p2.run_start <= tap;
+      sweep_p2.run_len   <= 8'd1;
+    end else begin
+      sweep_p2.run_len <= 8'd0;
+    end
+  end
+
+  // keep the longest run, or clear every lane in S_LOAD
+  always_comb begin
+    sweep_wr      = sweep_p2;
+    sweep_we      = valid_p2;
+    sweep_wr_lane = lane_p2;
+    if (sweep_p2.run_len > sweep_p2.best_len) begin
+      sweep_wr.best_len   = sweep_p2.run_len;
+      sweep_wr.best_start = sweep_p2.run_start;
+    end
+    if (state == S_LOAD) begin
+      sweep_wr      = '0;
+      sweep_we      = 1'b1;
+      sweep_wr_lane = wait_count[3:0];
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (sweep_we) sweep_mem[sweep_wr_lane] <= sweep_wr;
+
+  // eye centers, one lane per cycle while the delays reload
+  always_ff @(posedge clk)
+    if (state == S_CENTER_LOAD) begin
+      lane_target[wait_count[3:0]] <= sweep_rd.best_start + 7'(sweep_rd.best_len[7:1]);
+      lane_eye_ok[wait_count[3:0]] <= sweep_rd.best_len >= 8'(MIN_EYE_TAPS);
+    end
+
   // largest offset from lane 0, signed, one lane per cycle
   logic signed [4:0] candidate;
   assign candidate = $signed({lane_offset[wait_count[3:0]][3], lane_offset[wait_count[3:0]]});
@@ -221,18 +277,22 @@ module host_link_train
 
   always_ff @(posedge clk) begin
     beat_q    <= deskewed;
-    beat_prev <= beat_q;
+    is_hi     <= deskewed == spread(TRAIN_MARK_HI);
+    is_lo     <= deskewed == spread(TRAIN_MARK_LO);
+    is_fill   <= deskewed == spread(TRAIN_FILL);
+    is_ready  <= deskewed == spread(TRAIN_READY);
+    was_hi    <= is_hi;
   end
 
   logic expected_ok;
 
   always_comb begin
     case (beat_index)
-      4'd0:    expected_ok = beat_q == spread(TRAIN_MARK_HI);
-      4'd1:    expected_ok = beat_q == spread(TRAIN_MARK_LO);
+      4'd0:    expected_ok = is_hi;
+      4'd1:    expected_ok = is_lo;
       4'(TRAIN_STATUS_BEAT):
-               expected_ok = beat_q == spread(TRAIN_FILL) || beat_q == spread(TRAIN_READY);
-      default: expected_ok = beat_q == spread(TRAIN_FILL);
+               expected_ok = is_fill || is_ready;
+      default: expected_ok = is_fill;
     endcase
   end
 
@@ -246,18 +306,25 @@ module host_link_train
   // =========================================================================
 
   always_comb begin
-    fail = 1'b0;
+    fail_now = 1'b0;
     case (state)
-      S_CENTER_LOAD: fail = !(&lane_eye_ok);
-      S_ALIGN:       fail = wait_count == 10'd1023;
-      S_CAPTURE:     fail = wait_count == 10'd63;
-      S_DELAYS:      fail = 1'b0;
-      S_LOCK:        fail = wait_count == 10'd63 || (wait_count == 10'd2 && !(&lane_delay_ok));
-      S_CHECK:       fail = !expected_ok;
-      S_TRAINED:     fail = !expected_ok && !cell_start;
-      default:       fail = 1'b0;
+      S_CENTER_MOVE: fail_now = wait_count == 10'd0 && !(&lane_eye_ok);
+      S_ALIGN:       fail_now = wait_count == 10'd1023;
+      S_CAPTURE:     fail_now = wait_count == 10'd63;
+      S_DELAYS:      fail_now = 1'b0;
+      S_LOCK:        fail_now = wait_count == 10'd63 || (wait_count == 10'd2 && !(&lane_delay_ok));
+      S_CHECK:       fail_now = !expected_ok;
+      S_TRAINED:     fail_now = !expected_ok && !cell_start;
+      default:       fail_now = 1'b0;
     endcase
   end
+
+  // The verdict is registered to keep the wide checks out of the state
+  // fan-out. A restart takes one cycle to act, so the verdict of that cycle,
+  // still in the old state, is ignored.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) fail <= 1'b0;
+    else     fail <= fail_now && !fail;
 
   // Reset asynchronously, since a lost receive clock would otherwise leave
   // aligned and partner_ready standing for the transmitter to act on.
@@ -278,7 +345,7 @@ module host_link_train
     end else begin
       wait_count <= wait_count + 1'b1;
       beat_index <= beat_index + 1'b1;
-      beat_valid <= cells || cell_start;
+      beat_valid <= cells || (cell_start && !fail);
 
       if (fail) begin
         state         <= S_LOAD;
@@ -289,7 +356,7 @@ module host_link_train
       end else begin
         case (state)
           // all delays to tap 0
-          S_LOAD: if (wait_count == 10'd7) begin
+          S_LOAD: if (wait_count == 10'd15) begin
             state      <= S_SETTLE;
             tap        <= '0;
             wait_count <= '0;
@@ -302,9 +369,12 @@ module host_link_train
           end
           S_OBSERVE: if (block_count == 4'd15) begin
             window_block <= window_block + 1'b1;
-            if (window_block == 3'(WINDOW_BLOCKS - 1)) state <= S_STEP;
+            if (window_block == 3'(WINDOW_BLOCKS - 1)) begin
+              state      <= S_STEP;
+              wait_count <= '0;
+            end
           end
-          S_STEP: begin
+          S_STEP: if (wait_count[4:0] == 5'(STEP_CYCLES - 1)) begin
             wait_count <= '0;
             if (tap == 7'd127) begin
               state <= S_CENTER_LOAD;
@@ -315,7 +385,7 @@ module host_link_train
           end
 
           // centre every lane
-          S_CENTER_LOAD: if (wait_count[1]) begin
+          S_CENTER_LOAD: if (wait_count[3:0] == 4'd15) begin
             state      <= S_CENTER_MOVE;
             wait_count <= '0;
           end
@@ -325,7 +395,7 @@ module host_link_train
           end
 
           // word alignment
-          S_ALIGN: if (wait_count >= 10'd16 && &lane_aligned) begin
+          S_ALIGN: if (|wait_count[9:4] && &lane_aligned) begin
             state      <= S_CAPTURE;
             wait_count <= '0;
           end
@@ -341,8 +411,7 @@ module host_link_train
             state      <= S_LOCK;
             wait_count <= '0;
           end
-          S_LOCK: if (wait_count >= 10'd4 && beat_q == spread(TRAIN_MARK_LO) &&
-                      beat_prev == spread(TRAIN_MARK_HI)) begin
+          S_LOCK: if (|wait_count[9:2] && is_lo && was_hi) begin
             state       <= S_CHECK;
             beat_index  <= 4'd2;
             good_blocks <= '0;
@@ -359,7 +428,7 @@ module host_link_train
           end
           S_TRAINED: begin
             if (beat_index == 4'(TRAIN_STATUS_BEAT)) begin
-              if (beat_q == spread(TRAIN_READY)) begin
+              if (is_ready) begin
                 if (ready_run != 2'd2) ready_run <= ready_run + 1'b1;
                 if (ready_run >= 2'd1) partner_ready <= 1'b1;
               end else begin

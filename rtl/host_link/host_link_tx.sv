@@ -2,6 +2,7 @@
 // host_link_tx.sv : transmit training blocks, cells and idle fill
 // ---------------------------------------------------------------------------
 module host_link_tx
+  import vnet_pkg::*;
   import host_link_pkg::*;
 #(
   parameter int READY_BLOCKS = 8
@@ -43,7 +44,12 @@ module host_link_tx
   tx_word_t   head;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign buffer_full = (write_ptr - read_ptr) == 5'(BUF_DEPTH);
+  // Ready is registered from the fill of the cycle before, which can have
+  // grown by one word since, so it falls at 15 words.
+  always_ff @(posedge clk)
+    if (rst) buffer_full <= 1'b0;
+    else     buffer_full <= write_ptr - read_ptr >= 5'(BUF_DEPTH - 1);
+
   assign word_ready  = !buffer_full;
   assign take        = word_valid && word_ready;
   assign head        = buffer[read_ptr[3:0]];
@@ -59,7 +65,8 @@ module host_link_tx
     end else begin
       if (take) write_ptr <= write_ptr + 1'b1;
       if (pop)  read_ptr  <= read_ptr + 1'b1;
-      whole_cells <= whole_cells + 5'(take && word.cell_end) - 5'(start_cell);
+      if (take && word.cell_end && !start_cell)      whole_cells <= whole_cells + 1'b1;
+      else if (start_cell && !(take && word.cell_end)) whole_cells <= whole_cells - 1'b1;
     end
 
   // =========================================================================
@@ -123,15 +130,16 @@ module host_link_tx
   kind_t             stage_kind;
   logic [BEAT_W-1:0] stage_beat;
 
-  cell_hdr_t   header;
-  logic [4:0]  head_beats;
+  cell_hdr_t   header, header_q;
+  logic        cell_ready_q;
+  logic [4:0]  head_beats, head_beats_q;
 
   always_comb begin
     header             = '0;
     header.sync        = CELL_SYNC;
-    header.ret_control = returned_q[23:16];
-    header.ret_frame   = returned_q[15:8];
-    header.ret_punt    = returned_q[7:0];
+    header.ret_control = returned_q[8*CLASS_CONTROL +: 8];
+    header.ret_frame   = returned_q[8*CLASS_FRAME +: 8];
+    header.ret_punt    = returned_q[8*CLASS_PUNT +: 8];
     if (whole_cells != 0) begin
       header.cls   = head.cls;
       header.first = head.first;
@@ -141,11 +149,21 @@ module host_link_tx
     end else begin
       header.cls   = CLASS_IDLE;
     end
-    header.hcrc = crc16_header(header[63:16]);
+    header.hcrc = crc16_header_fast(header[63:16]);
   end
 
   assign head_beats = 5'((9'(head.bytes) + 9'd7) >> 3);
-  assign start_cell = cells && cell_state == C_START && whole_cells != 0;
+
+  // The next header is prepared a cycle ahead. C_START always follows
+  // C_TRAILER, which pops nothing, and whole_cells only falls in C_START, so
+  // the prepared header is still that of the head cell.
+  always_ff @(posedge clk) begin
+    header_q     <= header;
+    cell_ready_q <= whole_cells != 0;
+    head_beats_q <= head_beats;
+  end
+
+  assign start_cell = cells && cell_state == C_START && cell_ready_q;
   assign pop        = cells && cell_state == C_PAYLOAD && (odd_beat || beats_left == 5'd1);
 
   always_ff @(posedge clk)
@@ -163,10 +181,10 @@ module host_link_tx
       case (cell_state)
         C_START: begin
           stage_kind <= K_HEADER;
-          stage_beat <= header;
+          stage_beat <= header_q;
           error_flag <= 1'b0;
           odd_beat   <= 1'b0;
-          beats_left <= head_beats;
+          beats_left <= head_beats_q;
           cell_state <= start_cell ? C_PAYLOAD : C_TRAILER;
         end
         C_PAYLOAD: begin
@@ -191,7 +209,8 @@ module host_link_tx
   // CRC and output register
   // =========================================================================
   // The CRC is linear, so the data terms of each beat are formed one stage
-  // ahead and only the register terms stay in the CRC loop.
+  // ahead and only the register terms stay in the CRC loop. Trailer bits
+  // 31:1 are always zero, so the error flag alone forms the trailer term.
 
   localparam logic [31:0] INIT_TERM = crc32_beat(CRC32_INIT, 64'd0);
 
@@ -202,8 +221,8 @@ module host_link_tx
 
   always_ff @(posedge clk) begin
     last_beat <= stage_beat;
-    data_term <= crc32_beat(32'd0, stage_beat);
-    flag_term <= crc32_half(32'd0, stage_beat[31:0]);
+    data_term <= crc32_data_term(stage_beat);
+    flag_term <= stage_beat[0] ? crc32_half_data_term(32'd1) : 32'd0;
   end
 
   always_ff @(posedge clk)
@@ -215,9 +234,9 @@ module host_link_tx
       last_kind <= stage_kind;
 
       if (last_kind == K_HEADER)  crc <= INIT_TERM ^ data_term;
-      if (last_kind == K_PAYLOAD) crc <= crc32_beat(crc, 64'd0) ^ data_term;
+      if (last_kind == K_PAYLOAD) crc <= crc32_beat_state(crc) ^ data_term;
 
-      if (last_kind == K_TRAILER) beat <= {crc32_half(crc, 32'd0) ^ flag_term, last_beat[31:0]};
+      if (last_kind == K_TRAILER) beat <= {crc32_half_state(crc) ^ flag_term, last_beat[31:0]};
       else                        beat <= last_beat;
     end
 

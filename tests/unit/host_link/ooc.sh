@@ -5,7 +5,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/host_link
-out=$root/build/host_link/ooc
+out=${OUT:-$root/build/host_link/ooc}
 mkdir -p "$out"
 cd "$root"
 

@@ -32,7 +32,8 @@ if ! command -v verilator >/dev/null; then
   fail "verilator not found"
   finish
 fi
-for file in $(cat "$here/files.txt") tests/unit/host_link/tb_host_link.sv tests/unit/host_link/tb_parts.sv; do
+for file in $(cat "$here/files.txt") tests/unit/host_link/tb_host_link.sv tests/unit/host_link/cell_monitor.sv \
+            tests/unit/host_link/tb_parts.sv; do
   [ -f "$file" ] || { fail "missing $file"; finish; }
 done
 
@@ -79,7 +80,8 @@ fi
 # =========================================================================
 
 if verilator --binary --timing -j $jobs --timescale 1ps/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
-     -Irtl/common -Irtl/host_link $rtl $models tests/unit/host_link/tb_host_link.sv \
+     -Irtl/common -Irtl/host_link $rtl $models tests/unit/host_link/cell_monitor.sv \
+     tests/unit/host_link/tb_host_link.sv \
      --top-module tb_host_link --Mdir "$out/link" -o tb_host_link > "$out/link_build.log" 2>&1; then
   timeout 1500 "$out/link/tb_host_link" > "$out/link.log" 2>&1
   absorb "$out/link.log" "tb_host_link"

@@ -138,6 +138,26 @@ module tb_host_link;
   end
 
   // =========================================================================
+  // Cell monitors at the transmit pins
+  // =========================================================================
+
+  logic [SIDES-1:0][2:0][7:0] wire_tally;
+  longint                     wire_training_at [SIDES];
+  longint                     wire_cells_at [SIDES];
+  logic [SIDES-1:0]           wire_in_cells;
+
+  for (genvar side = 0; side < SIDES; side++) begin : g_monitor
+    localparam int FAR = 1 - side;
+
+    cell_monitor #(.NAME(side == 0 ? "A" : "B")) u_monitor (
+      .line_clk(tx_clk[side]), .lanes(tx_lane[side]), .sender_up(link_up[side]),
+      .peer_tally(wire_tally[FAR]), .peer_training_at(wire_training_at[FAR]),
+      .peer_cells_at(wire_cells_at[FAR]), .peer_in_cells(wire_in_cells[FAR]),
+      .tally(wire_tally[side]), .training_at(wire_training_at[side]),
+      .cells_at(wire_cells_at[side]), .in_cells(wire_in_cells[side]));
+  end
+
+  // =========================================================================
   // Checks
   // =========================================================================
 
@@ -428,6 +448,46 @@ module tb_host_link;
     return 1'b1;
   endfunction
 
+  // returned totals decoded at one end's pins against the cells decoded at
+  // the other end's pins, class by class
+  function automatic bit wire_totals_home();
+    for (int side = 0; side < SIDES; side++)
+      for (int cls = 0; cls < CLASSES; cls++) begin
+        logic [7:0] back;
+        back = side == 0 ? g_monitor[0].u_monitor.returned[cls] : g_monitor[1].u_monitor.returned[cls];
+        $display("pins: side %0d returns %0d for class %0d, side %0d sent %0d", side, back, cls,
+                 1 - side, wire_tally[1 - side][cls]);
+        if (!wire_in_cells[side] || back != wire_tally[1 - side][cls]) return 1'b0;
+      end
+    return 1'b1;
+  endfunction
+
+  function automatic int monitor_count(string what);
+    int total;
+    total = 0;
+    case (what)
+      "count":    total = g_monitor[0].u_monitor.count_errors + g_monitor[1].u_monitor.count_errors;
+      "returned": total = g_monitor[0].u_monitor.returned_errors + g_monitor[1].u_monitor.returned_errors;
+      "format":   total = g_monitor[0].u_monitor.format_errors + g_monitor[1].u_monitor.format_errors;
+      "break":    total = g_monitor[0].u_monitor.breaks_while_up + g_monitor[1].u_monitor.breaks_while_up;
+      "data":     total = g_monitor[0].u_monitor.data_cells + g_monitor[1].u_monitor.data_cells;
+      "checks":   total = g_monitor[0].u_monitor.returned_checks + g_monitor[1].u_monitor.returned_checks;
+      default:    total = -1;
+    endcase
+    return total;
+  endfunction
+
+  task automatic check_pins(string when);
+    check(monitor_count("data") > 1000 && monitor_count("break") == 0,
+          $sformatf("%s: %0d cells decoded at the pins, none broken while the link was up",
+                    when, monitor_count("data")));
+    check(monitor_count("count") == 0 && monitor_count("format") == 0,
+          $sformatf("%s: class, count, first, last and bytes fields at the pins consistent", when));
+    check(monitor_count("checks") > 1000 && monitor_count("returned") == 0,
+          $sformatf("%s: returned totals at the pins within each class's credit of the far end's cells (%0d headers, %0d errors)",
+                    when, monitor_count("checks"), monitor_count("returned")));
+  endtask
+
   task automatic quiesce();
     source_on = '0;
     #20_000_000;
@@ -506,10 +566,23 @@ module tb_host_link;
     check(errors_seen == 0, "clean traffic delivered intact and in order");
     check(event_count[0][EV_CRC_ERROR] == 0 && event_count[1][EV_CRC_ERROR] == 0,
           "no CRC errors on a clean link");
+    check_pins("clean traffic");
+
     if (plant_fault) begin
       $display("%0d passed, %0d failed", passed, failed);
       $finish;
     end
+
+    // One class at a time, since the round-robin keeps the cell counts of
+    // busy classes close and would hide a total carried in the wrong field.
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      source_on = '0;
+      for (int side = 0; side < SIDES; side++) source_on[side][cls] = 1'b1;
+      #10_000_000;
+    end
+    quiesce();
+    check(wire_totals_home(), "returned totals at the pins equal the far end's cells per class after one class at a time");
+    check_pins("one class at a time");
 
     // CRC errors, more than the frame class has credits
     allow_loss();
@@ -543,6 +616,7 @@ module tb_host_link;
     check(all_grew(baseline, 10), "traffic continues after the bit errors");
     quiesce();
     check(credits_home(), "every credit returned after the errors");
+    check(wire_totals_home(), "returned totals at the pins equal the far end's cells per class once idle");
     source_on = '1;
 
     // receive clock loss and return
@@ -619,6 +693,8 @@ module tb_host_link;
 
     quiesce();
     check(credits_home(), "every credit returned at the end");
+    check(wire_totals_home(), "returned totals at the pins equal the far end's cells per class at the end");
+    check_pins("whole run");
     check(errors_seen == 0, $sformatf("scoreboard errors (%0d)", errors_seen));
     for (int side = 0; side < SIDES; side++)
       $display("side %0d received %0d %0d %0d messages, events %p", side,

@@ -60,6 +60,22 @@ module tb_parts;
     check(crc32_half(crc32_beat(CRC32_INIT, "12345678"), "9abc") == crc32_bytes("123456789abc"),
           "half-beat CRC-32 continues the beat CRC");
 
+    begin
+      bit same;
+      same = 1'b1;
+      repeat (200) begin
+        logic [63:0] bits;
+        logic [31:0] start;
+        bits  = {$urandom, $urandom};
+        start = $urandom;
+        if ((crc32_data_term(bits) ^ crc32_beat_state(start)) != crc32_beat(start, bits)) same = 1'b0;
+        if ((crc32_half_data_term(bits[31:0]) ^ crc32_half_state(start)) != crc32_half(start, bits[31:0]))
+          same = 1'b0;
+        if (crc16_header_fast(bits[47:0]) != crc16_header(bits[47:0])) same = 1'b0;
+      end
+      check(same, "CRC XOR matrices agree with the bit-serial CRCs on 200 random beats");
+    end
+
     idle       = '0;
     idle.sync  = CELL_SYNC;
     idle.cls   = CLASS_IDLE;

@@ -1,13 +1,14 @@
-# host_link out-of-context timing
+# host_link out-of-context timing and whole-design placement
 
 ## Runs
 
 The unit was synthesized with `yosys read_slang` and `synth_ecp5 -nowidelut`, and
 placed and routed alone with `nextpnr-ecp5 --85k --package CABGA756 --speed 8
 --out-of-context --placer static`. Both steps are in `tests/unit/host_link/ooc.sh`
-(two seeds at a time, `SEEDS` to change them). The clocks were set by a pre-pack
-script: link_tx_eclk and link_rx_clk at 200 MHz, standing for the two 150 MHz
-geared domains, and clk_core at 120 MHz.
+(two seeds side by side, `SEEDS` to change them, `OUT` for the output folder).
+The clocks were set by a pre-pack script: link_tx_eclk and link_rx_clk at
+200 MHz, standing for the two 150 MHz geared domains, and clk_core at 120 MHz.
+The figures below are the final ones after routing.
 
 The unit cannot be routed out of context with its I/O primitives, because
 nextpnr places DELAYF, IDDRX2F and ODDRX2F only beside a pin:
@@ -22,67 +23,180 @@ IOLOGIC is timed, and the IOLOGIC itself, the edge clocks and the bridges are no
 
 ## Results
 
-Synthesis of the unit with its I/O primitives (final RTL) gives the cells below,
-against the 4,000 LUTs and 8 DP16KD of the requirements.
+The table gives the maximum frequency of each clock in MHz (target in
+brackets) and the cells of the unit with its I/O primitives.
 
-    LUT4 7322, CCU2C 571, TRELLIS_FF 5781, TRELLIS_DPR16X4 127, DP16KD 8,
-    IDDRX2F 16, ODDRX2F 17, DELAYF 16
+| Run | RTL                                          | Seed | link_rx (200) | link_tx (200) | clk_core (120) | LUT4  | CCU2C |
+|-----|----------------------------------------------|------|---------------|---------------|----------------|-------|-------|
+| 1   | first complete RTL                           | 1    | 29.0          | 64.6          | 62.8           |       |       |
+| 2   | deskew max sequential, CRC data terms        | 1    | 87.8          | 86.7          | 77.6           |       |       |
+| 3   | run 2 and quiet-count fix                    | 1    | 87.7          | 81.5          | 79.9           | 7,322 | 571   |
+| 3   | same                                         | 2    | 85.4          | 86.4          | 75.8           | 7,322 | 571   |
+| 4   | CRCs as XOR matrices                         | 1    | 102.7         | 143.3         | 73.3           | 6,893 | 574   |
+| 4   | same                                         | 2    | 95.4          | 158.5         | 71.8           | 6,893 | 574   |
+| 5   | writer stage, shared sweep, LUT RAM queues   | 1    | 101.6         | 159.5         | 97.1           | 5,292 | 363   |
+| 5   | same                                         | 2    | 112.8         | 151.2         | 94.3           | 5,292 | 363   |
+| 6   | training flags, header ahead, read issue     | 1    | 129.6         | 179.5         | 108.1          | 5,227 | 359   |
+| 6   | same                                         | 2    | 124.1         | 165.4         | 101.7          | 5,227 | 359   |
+| 7   | training verdict, CRC-16 stage, return terms | 1    | 135.2         | 164.6         | 99.3           | 5,199 | 381   |
+| 7   | same                                         | 2    | 133.3         | 125.8         | 109.1          | 5,199 | 381   |
+| 8   | registered transmit ready (final RTL)        | 1    | 137.3         | 185.6         | 99.4           | 5,250 | 380   |
+| 8   | same                                         | 2    | 147.7         | 181.1         | 101.4          | 5,250 | 380   |
 
-Every clock fails. The figures after routing are given below (MHz, target in
-brackets).
+Run 8 also uses 4,145 TRELLIS_FF, 239 TRELLIS_DPR16X4 and 8 DP16KD, with
+16 IDDRX2F, 17 ODDRX2F, 16 DELAYF, 2 ECLKBRIDGECS, 2 ECLKSYNCB and 2 CLKDIVF.
 
-| Run | RTL                                   | Seed | link_rx (200) | link_tx (200) | clk_core (120) |
-|-----|---------------------------------------|------|---------------|---------------|----------------|
-| 1   | first complete RTL                    | 1    | 29.0          | 64.6          | 62.8           |
-| 2   | deskew max sequential, CRC data terms | 1    | 87.8          | 86.7          | 77.6           |
-| 3   | final (run 2 and quiet-count fix)     | 1    | 87.7          | 81.5          | 79.9           |
-| 3   | final                                 | 2    | 85.4          | 86.4          | 75.8           |
-| 3   | final, default placer (no `--placer static`) | 1 | 85.4      | 85.7          | 74.1           |
+## Cause and fix
 
-Run 1 failed the receive domain on the deskew maximum, which compared the 16
-lane offsets in one cycle. It now takes one lane per cycle. The two CRC-32
-loops over a 64-bit beat limited both geared domains, so the data terms of
-each beat are now formed one stage ahead and only the register terms stay in
-the loop (the CRC is linear). The transmit credit check was registered and the
-next cell of each class is worked out before the class choice.
+In run 3 the worst path of each geared domain was a CRC. The bit-serial CRC
+functions unrolled into XOR chains that synthesis did not rebalance, 17 LUTs
+deep in the transmit register loop and 13 in the deframer's data term:
 
-In run 3 the worst paths are the CRC-32 register loop of the transmitter
-(3.10 ns of logic, 8.48 to 9.17 ns of routing), the data-term tree of the
-deframer fed from the deskewed beat (2.73 ns logic, 8.67 ns routing) and, in
-clk_core, the receive buffer writer from the crossing output to its write
-pointer (3.76 ns logic, 8.76 ns routing). Routing is about three quarters of
-every path. The default placer gives the same figures, so the loss is not
-the static placer's, and the logic alone of the transmit CRC loop (about 3 ns) and the
-writer (about 4 ns) already leave little of a 5 ns period.
+    Info:   clk-to-q  0.40  0.40 Source u_tx.crc_TRELLIS_FF_Q_11.Q
+    Info:      setup  0.00 12.27 Source u_tx.crc_TRELLIS_FF_Q_5.DI
+    Info: 3.10 ns logic, 9.17 ns routing
+
+Every CRC is now one XOR matrix row per bit, computed at elaboration from
+the bit-serial function (run 4). The unit testbench checks the matrices
+against the bit-serial functions on 200 random beats. The trailer's bits 31:1
+are zero, so the transmitter forms its trailer term from the error flag alone
+and the receiver drops a trailer with any of those bits set.
+
+The receive buffer writer in clk_core then led (in_message to write_ptr,
+12.5 ns in run 3, with two carry chains on the way). Entries now pass a
+register stage before the writer, room is judged from registered flags of the
+cycle before, a count gap is an equality test, and the credit returns are
+summed over two later cycles. The output queues moved to LUT RAM (the register
+files and their read multiplexers had cost about 1,200 LUTs), the read choice is
+registered ahead of the RAM address, and region addresses need no adder.
+
+The per-lane sweep of training (run length, best run, eye target) took about
+16 copies of the same logic and led the receive domain in run 4. One pipeline
+now serves the 16 lanes in turn from a 16-word LUT RAM during an 18-cycle step
+per tap, which lengthens the sweep by about 10 us. Training compares the
+deskewed beat against the four patterns one stage early, and its restart
+verdict is registered. The deframer checks the header CRC-16 in a stage of its
+own. The transmitter prepares the next header a cycle ahead and registers its
+ready.
+
+The worst paths of run 8 are given below.
+
+    link_rx   u_train.was_hi_..._FF_Q_1.Q -> u_train.sweep_p2_TRELLIS_FF_Q_17.DI   7.28 ns (2.02 logic)
+    link_tx   u_tx_cross.rptr_TRELLIS_FF_Q_1.Q -> u_tx_cross.rd_data_..._Q_30.CE   5.39 ns (1.48 logic)
+    clk_core  u_rxbuf.issue_class_TRELLIS_FF_Q.Q -> u_rxbuf.read_ptr_..._Q_2.DI   10.06 ns (3.11 logic)
+
+The transmit path now lies inside the shared cdc_fifo (empty test through the
+gray decode into the read register's enable). The clk_core path is the reader's
+choice, from the queue fill with its two reads in flight through the
+round-robin to the read pointer. The receive path runs through the training
+sequencer into the sweep pipeline.
+
+## Whole design
+
+Place and route of the whole design failed in the packer's bindings:
+
+    ERROR: Cell 'u_host_link.u_io.u_tx_sync_left' cannot be bound to bel 'X0/Y46/BRGECLKSYNC1' since it is already bound to cell 'u_host_link.u_io.u_tx_sync_right'
+
+nextpnr-ecp5 places an ECLKSYNCB whose ECLKI comes from an ECLKBRIDGECS on the
+bridge's own BRGECLKSYNC site, so each bridge can take only one. host_link_io now
+has one bridge and one ECLKSYNCB per direction, whose output drives the
+IOLOGIC of both banks and a CLKDIVF. The STOP and divider reset sequence is
+unchanged.
+
+The whole design did not synthesize in the repository at the time (an
+unfinished unit outside host_link failed elaboration, BB and OFS1P3DX have no
+declaration in cells_bb.v, and an SDRAM IOLOGIC had two clocks at packing).
+The runs below therefore used a copy of the tree in which the unfinished units
+that vnet_top does not instantiate were left out, BB and OFS1P3DX were declared
+as black boxes, and the SDRAM read registers were clocked by clk_sdram. None
+of these changes is in the repository.
+
+| Run | host_link RTL | Step | Result |
+|-----|---------------|------|--------|
+| A   | two ECLKSYNCB per direction | `--pack-only` | passed |
+| A   | same | place, `--no-route`, seed 1 | failed with the binding error above (`--placer static` stopped on a checkBelAvail assertion instead) |
+| B   | one ECLKSYNCB per bridge, run 3 logic with the credit fix | `--pack-only` | passed |
+| B   | same | place, `--no-route`, seed 1 | placed, program finished normally (7 min 37 s) |
+| C   | final RTL (run 8) | `--pack-only` | passed |
+| C   | same | place, `--no-route`, seed 1 | placed, program finished normally (6 min 49 s) |
+
+In runs B and C the packer promoted the edge clocks as follows.
+
+    Info: Promoted 'u_host_link.u_io.tx_eclk' to bank 7 ECLK1.
+    Info: Promoted 'u_host_link.u_io.tx_eclk' to bank 2 ECLK1.
+    Info: Promoted 'u_host_link.u_io.rx_eclk' to bank 7 ECLK0.
+    Info: Promoted 'u_host_link.u_io.rx_eclk' to bank 2 ECLK0.
+
+The pre-place script of run C printed these sites.
+
+    ECLKBRIDGECS u_host_link.u_io.u_tx_bridge  X0/Y46/ECLKBRIDGECS1
+    ECLKSYNCB    u_host_link.u_io.u_tx_sync    X0/Y46/BRGECLKSYNC1
+    CLKDIVF      u_host_link.u_io.u_tx_div     X126/Y46/CLKDIV1
+    ECLKBRIDGECS u_host_link.u_io.u_rx_bridge  X126/Y46/ECLKBRIDGECS0
+    ECLKSYNCB    u_host_link.u_io.u_rx_sync    X126/Y46/BRGECLKSYNC0
+    CLKDIVF      u_host_link.u_io.u_rx_div     X126/Y46/CLKDIV0
+    TRELLIS_ECLKBUF tx_eclk, banks 7 and 2     X0/Y46/ECLKBUF1, X126/Y46/ECLKBUF1
+    TRELLIS_ECLKBUF rx_eclk, banks 7 and 2     X0/Y46/ECLKBUF0, X126/Y46/ECLKBUF0
+
+Before routing, run B estimated the geared domains at 88.5 MHz (tx_sclk) and
+75.9 MHz (rx_sclk) against 150 MHz with the run 3 logic of the unit, and run C
+at 141.6 MHz and 100.8 MHz with the final logic. These are placement
+estimates of a design whose other units also fail their clocks (clk_core
+51.0 MHz against 90 MHz in run C), not routed figures.
 
 ## Simulation
 
-The same RTL passed all 44 checks of `tests/unit/host_link/run.sh` (lint, CRC
-vectors, primitive models, two units joined lane to lane with 0 to 1.0 UI lane
-skew and drifting edge clocks, and the planted byte error that the scoreboard
-must reject). Lines from its testbench log:
+An earlier run of `tests/unit/host_link/run.sh` (44 of 44 checks) found two
+faults that were fixed before run 3. With the receive clock stopped, the
+receive training flags were held by a synchronous reset that had no clock, so
+the far transmitter went to cells at once and the link needed a training
+time-out (440 us) to return. The training flags now reset asynchronously. A
+message cut by a retrain and finished afterwards returned its credits into the
+new credit epoch and starved the punt class. Its words are now tagged with the
+old epoch.
 
-    link up after 76200 ns
-    PASS bit errors detected (116 CRC, 4 framing)
-    PASS frame messages dropped (70) exceed the class credit
-    link back 76200 ns after the clock returned
-    link back 76630 ns after the clk_core reset
-    24 passed, 0 failed
+The top-level testbench then found that both ends swapped the control and punt
+credit totals: the transmitter put the punt total in the ret_ctl field and the
+receiver read ret_ctl into the punt class. Two copies of the unit agree with
+each other, so the unit test had passed. The testbench now decodes the cells
+at each end's transmit pins with its own decoder and CRCs written from the
+cell format, checks the count field of every cell against the cells of its
+class, and checks every returned total against the cells that the other end
+sent. A phase sends one class at a time, since the round-robin keeps the cell
+counts of busy classes within a credit of each other. On the RTL with the
+swap, `run.sh` ended with 51 passed and 5 failed:
 
-An earlier run of the same testbench found two faults that were fixed before
-these figures. With the receive clock stopped, the receive training flags were
-held by a synchronous reset that had no clock, so the far transmitter went to
-cells at once and the link needed a training time-out (440 us) to return. The
-training flags now reset asynchronously. A message cut by a retrain and finished
-afterwards returned its credits into the new credit epoch and starved the punt
-class. Its words are now tagged with the old epoch.
+    FAIL returned totals at the pins equal the far end's cells per class after one class at a time
+    FAIL one class at a time: returned totals at the pins within each class's credit of the far end's cells (4988 headers, 7049 errors)
+
+The fix takes each total by its class index at both ends. The final RTL
+(run 8, with comments edited since) passed all 57 checks. Lines from its
+testbench log:
+
+    link up after 89960 ns
+    PASS returned totals at the pins equal the far end's cells per class after one class at a time
+    PASS bit errors detected (112 CRC, 7 framing)
+    PASS frame messages dropped (78) exceed the class credit
+    link back 89900 ns after the clock returned
+    link back 90500 ns after the clk_core reset
+    PASS whole run: returned totals at the pins within each class's credit of the far end's cells (19386 headers, 0 errors)
+    57 passed, 0 failed
+
+The same testbench with the swap put back into a copy of the final RTL also
+failed the same five checks (31 passed and 5 failed in the link testbench
+alone), so the check still catches the fault.
+
+The matrix check of tb_parts was run once on a copy of the package with one
+bit of one data-term row flipped, and failed as it must
+(`FAIL CRC XOR matrices agree with the bit-serial CRCs on 200 random beats`).
 
 ## Not met and not checked
 
-The unit meets none of its three out-of-context targets and is over its LUT
-estimate by a factor of about two. The remaining steps are a two-beat CRC
-lookahead or a 32-bit datapath in the CRC loops, a pipeline stage between the
-receive crossing and the buffer writer, and sharing the per-lane sweep logic
-across lanes. Hold time, the IOLOGIC and edge-clock paths, the crossings'
-routed delays and a placement beside banks 7 and 2 were not checked, since the
-stand-in run cannot show them.
+No clock of the unit meets its out-of-context target. The best figures are
+147.7 MHz (link_rx) and 185.6 MHz (link_tx) against 200 MHz, and 101.4 MHz
+(clk_core) against 120 MHz, all from run 8. The unit takes 5,250 LUT4 and
+380 CCU2C against the 4,000 LUTs of its estimate. The remaining causes are
+the reader choice in clk_core, the training sequencer and the cdc_fifo read
+side, which is shared code. Hold time, the IOLOGIC and edge-clock paths, the
+crossings' routed delays and a placement beside banks 7 and 2 were not checked,
+since the stand-in run cannot show them. The whole design was not routed.
