@@ -37,7 +37,8 @@ def main():
     if len(sys.argv) != 2:
         raise SystemExit("usage: synth_report.py STAT_FILE")
     counts = parse(open(sys.argv[1]).read())
-    unmapped = [name for name in counts if name.startswith("$")]
+    # $scopeinfo cells only keep the names of flattened scopes
+    unmapped = [name for name in counts if name.startswith("$") and name != "$scopeinfo"]
     for name in WATCH:
         print(f"{name:12s} {counts.get(name, 0):8d}")
     others = sorted(set(counts) - set(WATCH))
