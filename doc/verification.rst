@@ -70,9 +70,11 @@ decimal fields  port, slot, channel, bucket, index, times, counts
 -----------------
 
 The configuration keywords are listed below. The testbench writes the
-registers from ``port_mac`` to ``route`` before time 0 and preloads the
-SDRAM models from ``slot`` and ``overflow`` lines before the clk_sdram reset
-is released.
+registers from ``port_mac`` to ``route`` before time 0. The SDRAM
+controllers clear the whole part at initialization (specification 3.6), so
+the testbench loads the SDRAM models from the ``slot`` and ``overflow``
+lines once both controllers report initialization done, and then sets both
+table-loaded bits.
 
 =====================================================  =====================================================
 Line                                                   Meaning
@@ -94,7 +96,8 @@ Line                                                   Meaning
 ``host_reply_ns N``                                    Host reply delay (20,000 when absent)
 ``host_punt_ns N``                                     Delay before a punted frame is returned or delivered
 ``host_query_ns N``                                    Delay before a PUNT_ANSWER
-``host_retry_ns N``                                    Resend time of unacknowledged updates, 0 for link-up only
+``host_retry_ns N``                                    Resend time of unacknowledged table messages, 0 for
+                                                       the 50 us of H8
 ``reply KEY DELAY LOSE``                               Reply delay of one key, and how many of its first
                                                        requests and punts the host leaves unanswered
 =====================================================  =====================================================
@@ -117,7 +120,8 @@ Line                                                   Action of the testbench
                                                        host returns RFRAME to port RPORT (both ``-``: the
                                                        host discards it)
 ``T update OP SEQ KEY VALUE META``                     Host sends MSG_UPDATE, OP one of ``insert``,
-                                                       ``delete``, ``set_ovf``, ``clear_ovf``
+                                                       ``delete``, ``set_ovf``, ``clear_ovf``. SEQ only
+                                                       labels the line (section 2.4)
 ``T direct PORT FRAME``                                Host sends MSG_DIRECT with ``returned`` clear
 ``T reg_write ADDR DATA``                              Host sends MSG_REG_WRITE (4 and 8 hex digits)
 ``T port_in PORT FRAME FLAGS``                         PHY model sends a frame to the port, FLAGS ``-``,
@@ -158,10 +162,20 @@ PUNT (outbound)    After ``host_punt_ns`` sends MSG_DIRECT with ``returned``, th
                    request as a REQUEST. A discarded frame is returned with an empty
                    payload, which carries only the token.
 PUNT (inbound)     Delivers the frame to its own stack and then handles the request.
-PUNT_QUERY         After ``host_query_ns`` sends MSG_PUNT_ANSWER with the entry and
-                   generation, and ``returned`` set only if the frame was sent back.
-UPDATE_ACK         Forgets the update of that sequence number.
+PUNT_QUERY         After ``host_query_ns`` sends MSG_PUNT_ANSWER with the entry, the
+                   generation and an entry block holding the query's key, and
+                   ``returned`` set only if the frame was sent back.
+UPDATE_ACK         Marks the table message of that number acknowledged, and no other.
+REG_DATA           Ends the TABLE_SEQ read-back after link-up (below).
 =================  =====================================================================
+
+The host numbers every UPDATE and REPLY when it sends it, from one counter
+that starts at 0, the reset value of TABLE_SEQ. The SEQ field of an
+``update`` line is therefore only a label. The host keeps every table
+message from its oldest unacknowledged one on. When the oldest has waited
+``host_retry_ns`` (50 us when the line gives 0) since it was last sent, the
+host sends every unacknowledged message again, oldest first and with its
+original number.
 
 The host table starts with every valid ``slot`` line and every ``host``
 line. The host also keeps a mirror of the SDRAM buckets, built from the
@@ -178,14 +192,16 @@ requests or punts of the key, discarding the punted frames.
 
 When the link goes down the host discards every punted frame that it has
 not returned and every reply not yet sent, and it reports link-up only after
-that. After link-up it sends again every update that has no
-acknowledgement, in the original order and with the original sequence
-number. After a clk_sdram reset, once the STATUS message reports the
-SDRAM initialized, it reloads the table by sending INSERT for every valid
-slot of the mirror, slot 0 first, and SET_OVF for every overflowed bucket,
-and it sets the table-ready bit of each channel when every reload update
-of that channel has been acknowledged. Replies leave out of order because
-each key can have its own delay (``reply`` lines).
+that. After link-up it writes TABLE_SEQ with the number of its oldest
+unacknowledged table message, reads the register back, and only then sends
+again, in order, every table message from that number on, including those
+acknowledged meanwhile (section 9). After a clk_sdram reset, once the STATUS
+message reports the SDRAM initialized, it reloads the table by sending
+INSERT for every valid slot of the mirror, slot 0 first, and SET_OVF for
+every overflowed bucket, and it sets the table-loaded bit of each channel
+when every reload update of that channel has been acknowledged. Replies
+leave out of order because each key can have its own delay (``reply``
+lines).
 
 3. Record Format
 ================
@@ -226,6 +242,8 @@ Line                               Probe point and contents
 ``T expire ENTRY GEN N``           Entry passes the hold bound and discards N held frames
 ``T free ENTRY GEN``               Entry becomes free
 ``T token ENTRY GEN``              Returned-punt token taken by the miss_tracker
+``T sent ENTRY GEN``               Punt-sent report taken by the miss_tracker (a PUNT header taken
+                                   by host_link, or a PUNT dropped while the link is down)
 ``T link up|down``                 ``link_up`` at the miss_tracker changes
 ``T sdram CHANNEL valid|lost``     Table-lost state of a channel changes
 ``T reset DOMAIN assert|release``  Reset of one domain asserted or released
@@ -237,15 +255,18 @@ index and generation. The checker binds the entry from the REQUEST or PUNT
 message when it is seen, and from the decision otherwise. A ``dec`` line of
 a HOLD carries the descriptor of the frame in ``desc``, and its ``copy``
 line follows when the tunnel has written the frame into the hold buffer.
-A record without ``copy`` lines therefore fails at the first release.
+A record without ``copy`` lines therefore fails at the first release. A
+punted entry ages from its ``sent`` line, so a record without them fails
+at the first expiry of a punted entry.
 
 3.3 Order Within a Cycle
 ------------------------
 
 Lines of one clk_core cycle are written in this order: ``reset``, ``link``,
-``sdram``, ``msg_in``, ``port_in``, ``expire``, ``free``, ``token``,
-``cpl``, ``dec``, ``copy``, ``rel``, ``msg_out``, ``port_out``. This follows
-the order within a cycle at the completion point, so a ``cpl`` line is
+``sdram``, ``msg_in``, ``port_in``, ``sent``, ``expire``, ``free``,
+``token``, ``cpl``, ``dec``, ``copy``, ``rel``, ``msg_out``, ``port_out``.
+This follows the order within a cycle at the completion point (interface
+section 5.1), so a ``cpl`` line is
 judged against every line above it. A copy that ends in the cycle of a
 completion may or may not be seen by its decision, and the checker accepts
 either. Lines of different times are in time order.
@@ -262,14 +283,23 @@ from the scenario, and a direct-mapped cache of 256 lines per channel
 of a fill_line reply. Channel and bucket come from the committed H3 matrix
 and the multiply-high reduction, as ``vnet_pkg::h3`` and ``bucket_of``.
 Lookup results, slot writes, the overflow byte and reply forms follow
-the specification (sections 3.1 to 3.3) exactly.
+the specification (sections 3.1 to 3.3) exactly. A fill_line reply writes
+its image into the line whether or not ``absent`` is set, and a write_slot
+reply writes its slot only when neither flag is set. A fill_line image is
+not counted as cached for the OVERLOAD check when a lookup of another
+bucket of the same line filled the line after the reply was received,
+because that fill may have landed after the image (interface O27).
 
 Each ``cpl`` line is applied in record order. A lookup completion is
 compared with the result that the model's bucket gives, including value
 and next hop for HIT. A bucket whose last updates may have been lost in a
 clk_core reset (completed but not acknowledged) holds several candidate
 images until a result picks one. After ``sdram CHANNEL lost`` the channel's
-images are empty and its lookups may complete as HOST until ``valid``.
+images and cache lines are empty, and its lookups may complete as HOST until
+``valid``, when every line is cleared again (CLEAR_LOST). From a clk_sdram
+reset to ``valid`` an update or a write_slot reply may complete as HOST and
+is then not applied, a fill_line image is not kept, and an acknowledgement
+predicted as DONE may arrive as HOST.
 
 4.2 Miss Tracking
 -----------------
@@ -281,12 +311,35 @@ completion is decided by the rows of the specification's decision table
 must be one that the rows permit. Replies resolve an entry when key, index
 and generation match, updates of a live key change its value, and
 releases, expiries and frees are taken from ``rel``, ``expire`` and
-``free`` lines and checked against the entry's state. The model also keeps
-every reserved hold descriptor with its frame and whether its ``copy`` line
-has been seen, which gives the hold space in use (the specification,
-section 4.2).
+``free`` lines and checked against the entry's state. An entry with a punt
+ages from its ``sent`` line and any other from its allocation. A
+PUNT_ANSWER counts only when its entry block holds the entry's key. The
+last generation of each entry index is kept across a clk_core reset, as
+the engine keeps its generations. The model also keeps every reserved hold
+descriptor with its frame, its ``frame_words`` from the completion, and
+whether its ``copy`` line has been seen, which gives the hold space in use
+(the specification, section 4.2). A lookup completion must carry
+frame_words of ceil(L/16) plus 1 for an outbound frame of L bytes (the
+inner frame) and plus 2 for an inbound one (the received frame).
 
-4.3 Frames and Messages
+4.3 Table Messages
+------------------
+
+The model keeps TABLE_SEQ as reg_block does (specification 3.5). It starts
+at 0, is set by a REG_WRITE to its address and returns to 0 at a clk_core
+reset. Each UPDATE or REPLY in a ``msg_in`` line is sorted by its number
+into next, gap or repeat. A next message joins the queue of its channel,
+and every update or refill completion must belong to the oldest message of
+that queue, with the same number, op and key. A gap is expected neither to
+complete nor to be acknowledged. A repeat must not complete, and its
+acknowledgement is predicted once every table message taken before it has
+been acknowledged, with the result last recorded for its number. The
+result is left open when the number was last applied before a clk_core
+reset, because the specification does not say whether reg_block keeps its
+results across that reset. A REG_DATA answer to a read of TABLE_SEQ must
+carry the model's value.
+
+4.4 Frames and Messages
 -----------------------
 
 Each input frame is parsed as the tunnel parses it. Output frames are
@@ -307,10 +360,12 @@ with ``rtl/common/vnet_pkg.sv``, and the checker stops when they differ.
 Every prediction belongs to a flow and a destination (a port, or a class
 of the host link). A flow is a key with its ingress. DIRECT frames that are
 not returned punts, exceptions without a lookup, REQUEST messages of one
-key and the UPDATE_ACK messages of one channel form flows of their own. An
-output must equal the oldest outstanding prediction of some flow at its
-destination, so flows keep their order and different flows may leave in
-any order. A prediction becomes optional, so it may be missing, when the
+key, the UPDATE_ACK messages of one channel and the acknowledgement of each
+repeat form flows of their own. An inbound PUNT is predicted in the frame
+class as part of its flow, so it must keep its place among the INBOUND and
+EXCEPTION messages of that flow. An output must equal the oldest
+outstanding prediction of some flow at its destination, so flows keep
+their order and different flows may leave in any order. A prediction becomes optional, so it may be missing, when the
 output can be lost for reasons of timing alone. The cases are given below.
 
 ===============================================  ==========================================
@@ -343,23 +398,28 @@ OVERLOAD                               The frame arrived before the model cached
                                        least 16 completions of the channel fall between the frame's
                                        arrival and its completion
 DROP_LIST_FULL, or PUNT for HOST       Reserved descriptors plus frames released in the last 20 us
-                                       reach 512, or fewer words are free than a maximum frame of
-                                       the ingress (96 outbound, 100 inbound). A reserved frame uses
-                                       that maximum until its ``copy`` line of an earlier cycle and
-                                       its own words after it, and a frame released in the last
-                                       20 us its own words
-HOLD                                   Not all 512 descriptors reserved and at least a maximum frame
-                                       of the ingress free, counting only the frames still held and
-                                       a copy that ends in this cycle as ended. The descriptor is not
-                                       reserved for another frame
+                                       reach 512, or fewer words are free than the frame's
+                                       frame_words, with every reserved frame and every frame
+                                       released in the last 20 us counted at its own frame_words
+HOLD                                   Not all 512 descriptors reserved and at least the frame's
+                                       frame_words free, counting the frames still held and the
+                                       discarded frames whose copy has not ended, and a discarded
+                                       frame whose copy ends in this cycle as freed. The descriptor
+                                       is not reserved for another frame
 DROP_NO_ENTRY                          All 256 entries are live
 DROP_LINK_DOWN                         The last ``link`` line says down
 HOST while table lost                  Between a clk_sdram reset and ``sdram valid``
+``sent``                               Entry live with a punt that has not been reported yet
 ``expire``                             Entry live, not releasing, aged at least the bound less 1 us,
-                                       N equal to its held frames. An entry past the bound by more
-                                       than 5 us without ``expire`` fails
+                                       N equal to its held frames. A punted entry must have its
+                                       ``sent`` line. An entry past the bound by more than 5 us
+                                       without ``expire`` fails
 ``free``                               Hold list empty and released, or expired without a punt, or
-                                       expired with PUNT_ANSWER or with reply and token
+                                       expired with PUNT_ANSWER or with reply and token, or expired
+                                       outbound with its punt reported sent before the last link-up
+                                       while the link is up. Such an outbound entry still live
+                                       100 us after link-up fails
+UPDATE_ACK with result HOST            A STATUS message has left since the last clk_sdram reset
 ``copy``                               Descriptor reserved by a HOLD and not yet copied
 ``rel``                                Entry resolved (and token arrived for an outbound punt),
                                        frame at the head of its list and copied, value as the
@@ -378,7 +438,7 @@ every output that did not match, every missing prediction and every
 broken rule of section 5.2 or of the result comparison. The exit status is
 0 only with no failure and at least one match. STATUS messages are parsed
 and counted but not compared, and REG_DATA is compared without its data
-field.
+field except for a read of TABLE_SEQ.
 
 6. Reference Run
 ================
@@ -388,25 +448,42 @@ rules with a simple timing model (an SDRAM read of 460 ns, a host link
 latency of 1 us, ports at 1 Gb/s, and a hold copy of one word per clk_core
 cycle that starts at the decision) and the host behaviour of section 2.4,
 and writes a record that a correct engine could produce. It gives the
-testbench an example of every line kind and checks the checker. It does
-not play CRC errors (the messages of the class are lost instead), clk_sdram
-or clk_tx125 resets, MAC overflow or stalls. Host messages are not queued
+testbench an example of every line kind and checks the checker. Its
+reg_block applies the TABLE_SEQ rule, and its host numbers table messages,
+sends them again after 50 us and writes TABLE_SEQ after link-up, so a CRC
+error on a table message or its acknowledgement is followed through the
+gap, the resend and the repeat. A punt is reported sent when its header
+leaves, so the reference run never shows a punt held back in the engine.
+It does not play CRC errors on cells (the next messages of the class are
+lost whole instead), clk_sdram or clk_tx125 resets (only their ``reset``
+lines are written), MAC overflow or stalls. Host messages are not queued
 on the link, so frames that a scenario sends at one time reach the core
-together.
+together, though each class keeps its order. A reference run that is still
+busy 10 ms after its last event stops with an error, so a lock-up of the
+table-message protocol fails instead of running on.
 
 Every committed scenario was played and checked with the commands below
-(``bash tests/model/reference.sh`` runs them all), and all 21 ended with 0
+(``bash tests/model/reference.sh`` runs them all), and all 28 ended with 0
 failed. The checker was also run on records changed by hand: a missing
 record, a record cut short, an unparsable line, one flipped byte of a port
 frame, two frames of one flow swapped, and a HIT turned into an OVERLOAD on
-a cached bucket. Each one ended with exit status 1 and named the fault. The
-hold rules were tried the same way on reference records of small cases: a
-DROP_LIST_FULL for the 22nd held frame of 1,411 bytes (179 words still free
-once the 21 copies are counted), a HOLD after the space had filled, a
-second HOLD at a descriptor still in use, a ``copy`` line moved behind the
-release of its frame, and a ``copy`` into a free descriptor. Each one was
-reported as a failure. The earlier rule, which counted 96 words for every
-held frame, accepted the first of them.
+a cached bucket. Each one ended with exit status 1 and named the fault.
+The model tests (``bash tests/model/run.sh``) change reference records of
+small cases in the same way for the table-message and punt rules: a
+completion of a gap, two completions swapped, an acknowledgement repeated,
+an acknowledgement of a gap, a repeat acknowledged with a new result or
+applied again, a wrong TABLE_SEQ read-back, a HOST acknowledgement before
+the STATUS of the loss, a fill_line reply completing as HOST, a removed or
+late ``sent`` line, a PUNT_ANSWER with another key, a generation reused
+after a clk_core reset, a free moved before link-up, an OVERLOAD after an
+absent fill_line reply, an absent write_slot reply whose slot the checker
+would have written, a changed frame_words, and a DROP_LIST_FULL for a frame
+that fitted the last 63 words. Each one was reported as a failure. The
+hand-changed hold records listed in earlier versions of this section
+(DROP_LIST_FULL with 179 words free, HOLD after the space had filled, a
+second HOLD at a descriptor in use, a ``copy`` behind its release and a
+``copy`` into a free descriptor) were run under the earlier reservation of
+a maximum frame and have not been repeated since.
 
 .. code-block:: sh
 
@@ -482,18 +559,44 @@ a3_lost_punt                A punt the host loses, PUNT_QUERY and PUNT_ANSWER
 a4_overflow_bit             Slot writes in an overflowed bucket, SET_OVF, CLEAR_OVF
 a5_ack_after_write          FULL and NOT_FOUND among writes, link drop, resent updates
 a6_core_reset_punt          clk_core reset with punts outstanding
+dr21_lost_table_message     An UPDATE, a write_slot REPLY and an UPDATE_ACK lost to CRC
+                            errors, a later UPDATE of the same channel discarded as a
+                            gap, the resend from the lost one and a repeat
+dr22_inbound_punt_order     Inbound flows through a burst of uncached lookups, so some
+                            of their frames are punted in the frame class
+dr24_reset_stale_reply      Replies in flight and unacknowledged at a clk_core reset,
+                            sent again after link-up, then new misses of the same keys
+dr26_sdram_reset_update     Updates outstanding at a clk_sdram reset, an UPDATE 2 us
+                            after it, lookups of both channels meanwhile
+dr27_link_loss_punt         Outbound punt outstanding during a link loss longer than
+                            the 50 us bound, then frames of its key after link-up
+dr28_absent_fill_line       Keys routed by prefix that get OVERLOAD, absent fill_line
+                            replies, then the same keys again
+dr29_hold_exact             A burst of 240 small held frames, then inbound held frames
+                            of 1,522 inner bytes (101 words each) and one of 366 that
+                            take the last 28 words, and one frame that finds no room
 ==========================  ===========================================================
 
 OVERLOAD, a full hold space and entry reuse depend on the RTL's timing, so
-the scenarios that aim at them (dr02 to dr05, dr07, a1 to a3) create the
-load that causes them but cannot force them. The hold space is filled with
-24 frames of 1,400 bytes sent at the link rate. Each takes 88 words once
-copied, 23 of them leave 24 words free, and the copy of each has ended
-before the next frame is decided, because the hold copy runs at 11.5 Gb/s
-against the link's 9.6 Gb/s. The reference run reached OVERLOAD,
-DROP_LIST_FULL, DROP_NO_ENTRY, punts of HOST results with the hold space
-full (dr02, dr03, a2, a3), expiries and PUNT_QUERY in them. Whether the RTL
-does is seen in the checker's counters (``--counters``).
+the scenarios that aim at them (dr02 to dr05, dr07, dr22, dr28, dr29, a1 to
+a3) create the load that causes them but cannot force them. The hold space
+is filled with 24 frames of 1,400 bytes sent at the link rate. Each
+reserves 89 words (88 of frame and the descriptor word), 23 of them leave 1
+word free, and the copy of each has ended before the next frame is
+decided, because the hold copy runs at 11.5 Gb/s against the link's 9.6
+Gb/s. The reference run reached OVERLOAD, DROP_LIST_FULL, DROP_NO_ENTRY,
+punts of HOST results with the hold space full (dr02, dr03, a2, a3, dr27),
+expiries and PUNT_QUERY in them. In dr21 it discarded one gap, sent one
+repeat and applied the lost messages after the resend, in dr22 it punted 4
+inbound frames in the frame class, in dr24 two replies from before the
+reset completed unmatched, in dr27 the expired punted entries were freed
+at link-up, in dr28 16 absent replies carried fill_line images, and in
+dr29 the frame of 366 bytes was held and the last one dropped as
+DROP_LIST_FULL. Whether the RTL does the same is seen in the checker's
+counters (``--counters``). The reference run cannot starve the punt class,
+so nothing here holds a PUNT in the engine past the bound (DR-23), and it
+does not play the clk_sdram reset of dr26 (DR-26, DR-30 and DR-31 are seen
+only in the RTL run).
 
 9. Decisions Taken Here
 =======================
@@ -505,10 +608,10 @@ were silent at the time of writing.
   ``epoch`` line of the record.
 * The host matches a punted tenant frame by its bytes, and returns a
   discarded outbound punt as a returned DIRECT with an empty payload.
-* An outbound inner frame whose TCP or UDP ports are cut off after a whole
-  IP header is looked up with zero ports. An IPv4 inner header with a
-  version other than 4 or an IHL below 5, or an IPv6 header with a version
-  other than 6, is EXC_MALFORMED.
+* An inner frame whose TCP or UDP ports are cut off after its fixed IP
+  header, or whose IPv4 options run past its end, is looked up with zero
+  ports. Only a frame shorter than the 20 or 40 bytes of the fixed header
+  is EXC_MALFORMED.
 * An inbound EXC_MALFORMED carries the VNI of the VXLAN header.
 * A receive frame whose SFD falls in a reset of clk_core or of its port's
   receive clock is dropped at the MAC.
@@ -521,13 +624,28 @@ were silent at the time of writing.
   lines, since SDRAM mirrors the host's table (H1). A ``write_slot`` reply
   names the slot that already holds the key when an update has placed it
   there, to keep one slot per key (H2).
-* The words that a held frame uses once copied are those of the frame
-  alone, ceil(L/16) for L bytes (the inner frame outbound, the received
-  frame inbound), the same measure as the 96 and 100 words of a maximum
-  frame.
-* A held frame whose entry passes the hold bound before its copy has ended
-  keeps its descriptor and its space until the copy ends, because the
-  tunnel still writes it into the hold buffer.
+* The model's host writes TABLE_SEQ at register address 0x000A, because
+  the register map does not list the register yet. The testbench takes the
+  address from ``+table_seq``.
+* The host numbers its first table message 0 and ignores the SEQ field of
+  ``update`` lines.
+* After link-up the host sends again every table message from its oldest
+  unacknowledged number on, not only the unacknowledged ones. The two
+  channels' acknowledgements interleave freely (interface O3), so a later
+  message of one channel can be acknowledged while an earlier one of the
+  other channel is not. TABLE_SEQ is then set back below the acknowledged
+  message, and a host that skipped it would leave every later message a
+  gap for ever. The reference run of ``scripts/gen_cases.py --long
+  long_check --frames 6000 --seed 11`` locked up this way, with 347 table
+  messages unacknowledged from number 568, before the rule was added, and
+  it ended with 8,143 passed and 0 failed after it. The resend after 50 us keeps to the unacknowledged messages,
+  because TABLE_SEQ does not move back then.
+* An expired outbound entry whose punt was sent before link-up must be
+  freed within 100 us of link-up. The specification gives no time, and
+  100 us covers the 75 us that a DIRECT can wait for room in its port
+  queue (units/egress_queues.rst, section 7).
+* A HOST acknowledgement is accepted once any STATUS message has left
+  after the clk_sdram reset. The checker does not read the STATUS word.
 
 10. Limitations
 ===============
@@ -539,16 +657,25 @@ specification states.
   change port after an update are not compared in time across ports.
 * The OVERLOAD check is a necessary condition, not an exact one, because
   the model does not know when a frame entered its channel.
-* The hold-space checks are exact for the frames still held, given the
-  ``copy`` lines. A released frame may keep its space for up to 20 us in
-  the DROP_LIST_FULL check and none in the HOLD check, and a frame
-  discarded at the bound before its copy counts in the first and not in
-  the second, because the specification does not say when their space is
-  given back.
+* The hold-space checks are exact for the frames still held and the
+  discarded frames, given the ``copy`` lines. A released frame may keep its
+  space for up to 20 us in the DROP_LIST_FULL check and none in the HOLD
+  check, because the record does not show when its release has read its
+  last word.
+* The expiry bound is checked to 1 us early and 5 us late. The
+  specification gives no tolerance.
+* A table message whose header was taken (``msg_in``) and which was then
+  cut by the link going down is still counted as taken. The record does
+  not show the cut.
+* The reference run reports each punt sent as its header leaves, so its
+  records never exercise the age of a punt held back in the engine.
 * After a clk_tx125 reset every outstanding port prediction becomes
   optional, not only the frame that was cut.
 * STATUS contents, register reads, counters, prefix root switches and
   next-hop writes during a run are not modelled. Routes and next hops are
   the scenario's for the whole run.
 * The service-rate mode has no update engine beyond a read and a slot
-  write per update, no hazard stalls, and no host link limit.
+  write per update, no hazard stalls, and no host link limit. Its held
+  frames take ceil(L/16) words without the descriptor words, and entries
+  live one round trip whatever the reply acceptance (DR-25), so its punt and
+  drop counts at 114 bytes are not a cover of DR-25.

@@ -34,10 +34,11 @@ MAPPED = 0xFFFF << 32
 HOST_LINK_NS_PER_BYTE = 0.84      # 9.6 Gb/s with framing
 PORT_NS_PER_BYTE = 8
 
-# 24 held frames of 1,400 bytes (88 words each once copied) fill the 2,048
-# words. They are sent at the link rate, which the hold copy outruns, so that
-# each copy has ended before the next decision, and the next step waits
-# COPY_SETTLE_NS for the last copies.
+# 24 held frames of 1,400 bytes fill the 2,048 words: 23 of them reserve 89
+# words each (88 of frame and the descriptor word) and leave 1 free. They are
+# sent at the link rate, which the hold copy outruns, so that each copy has
+# ended before the next decision, and the next step waits COPY_SETTLE_NS for
+# the last copies.
 HOLD_FILL = 24
 COPY_SETTLE_NS = 5_000
 
@@ -708,12 +709,202 @@ def a6():
     return builder.finish()
 
 
+def same_channel(keys, count):
+    """The first ``count`` keys of the channel that holds the most of them."""
+    by_channel = ([], [])
+    for key in keys:
+        by_channel[hashing.locate(key)[0]].append(key)
+    chosen = max(by_channel, key=len)
+    return chosen[:count]
+
+
+def dr21():
+    builder = Builder("dr21_lost_table_message", 121,
+                      "DR-21: an UPDATE, a write_slot REPLY and an UPDATE_ACK lost to CRC errors; the later "
+                      "messages are discarded as a gap and everything is sent again from the lost one.")
+    population = Population(builder, tenants=12, hosts_per_tenant=2, overflow_buckets=2, host_only_per_bucket=2)
+    rng = builder.rng
+    first, second = same_channel(population.sdram, 2)
+    builder.at(2_000)
+    send_to(builder, first, gap=2_000)
+
+    # the INSERT of the first key is lost, the second one is ahead of TABLE_SEQ
+    builder.event("crc_error", direction="to_core", cls="control", count=1)
+    builder.update("insert", first, remote_value(rng, False), 5)
+    builder.update("insert", second, remote_value(rng, True), 6)
+    send_to(builder, first, gap=1_000)
+    send_to(builder, second, gap=80_000)
+    send_to(builder, first, gap=1_000)
+    send_to(builder, second, gap=5_000)
+
+    # a lost acknowledgement makes the host send a repeat
+    builder.event("crc_error", direction="to_host", cls="control", count=1)
+    builder.update("delete", second)
+    builder.at(builder.time + 80_000)
+    send_to(builder, second, gap=5_000)
+
+    # a write_slot reply lost on its way to the engine
+    missing = population.host_only[0]
+    channel, bucket = builder.scenario.keys[missing]
+    value, meta = builder.host[missing]
+    builder.scenario.host[missing] = (value, meta, 3)
+    builder.scenario.replies[missing] = (10_000, 0)
+    send_to(builder, missing, gap=0)
+    send_to(builder, missing, gap=5_000)
+    builder.event("crc_error", direction="to_core", cls="control", count=1)
+    builder.at(builder.time + 100_000)
+    send_to(builder, missing, gap=1_000)
+    return builder.finish()
+
+
+def dr22():
+    builder = Builder("dr22_inbound_punt_order", 122,
+                      "DR-22: inbound flows run through a burst of uncached lookups, so some of their frames "
+                      "are punted in the frame class between INBOUND frames of the same flow.")
+    rng = builder.rng
+    population = Population(builder, tenants=220, hosts_per_tenant=3, overflow_buckets=4, host_only_per_bucket=2)
+    builder.scenario.host_punt_ns = 15_000
+    flows = rng.sample(population.sdram, 4)
+    burst = [key for key in rng.sample(population.sdram, 320) if key not in flows]
+    builder.at(2_000)
+    for index, key in enumerate(burst):
+        send_to(builder, key, size=64, gap=0)
+        if index % 10 == 9:
+            port = (index // 10) % 4
+            receive_from(builder, port, flows[port], population.values[flows[port]], size=96, gap=0)
+    for round_index in range(6):
+        for port, key in enumerate(flows):
+            receive_from(builder, port, key, population.values[key], size=96, gap=0)
+    return builder.finish()
+
+
+def dr24():
+    builder = Builder("dr24_reset_stale_reply", 124,
+                      "DR-24: replies in flight and unacknowledged at a clk_core reset are sent again after "
+                      "link-up and must not match the entries allocated after the reset.")
+    population = Population(builder, tenants=10, hosts_per_tenant=1, overflow_buckets=4, host_only_per_bucket=4)
+    keys = population.host_only[:12]
+    for index, key in enumerate(keys):
+        builder.scenario.replies[key] = (19_000 + 300 * index, 0)
+    builder.at(2_000)
+    for key in keys:
+        send_to(builder, key, gap=0)
+    builder.at(builder.time + 30_000)
+    builder.event("reset", domain="core", duration=2_000)
+    builder.at(builder.time + 120_000)
+    for key in keys:
+        send_to(builder, key, gap=0)
+    for index, key in enumerate(keys[:6]):
+        receive_from(builder, index % 4, key, population.values[key], gap=0)
+    return builder.finish()
+
+
+def dr26():
+    builder = Builder("dr26_sdram_reset_update", 126,
+                      "DR-26 and DR-31: updates outstanding at a clk_sdram reset and an UPDATE 2 us after it; "
+                      "lookups go on completing as HOST and nothing waits for the SDRAM clear.")
+    population = Population(builder, tenants=20, hosts_per_tenant=2, overflow_buckets=2, host_only_per_bucket=2)
+    rng = builder.rng
+    builder.at(2_000)
+    for key in population.sdram[:20]:
+        send_to(builder, key, gap=300)
+    for key in population.sdram[20:23]:
+        builder.update("insert", key, remote_value(rng, False), 2)
+    builder.event("reset", domain="sdram", duration=1_000)
+    builder.at(builder.time + 2_000)
+    builder.update("insert", population.sdram[23], remote_value(rng, True), 3)
+    for index, key in enumerate(population.sdram[:40]):
+        if index % 2:
+            send_to(builder, key, gap=300)
+        else:
+            receive_from(builder, index % 4, key, population.values[key], gap=300)
+    return builder.finish()
+
+
+def dr27():
+    builder = Builder("dr27_link_loss_punt", 127,
+                      "DR-27: an outbound punt is outstanding when the host link is lost for longer than the "
+                      "hold bound; its key must be served again right after link-up.")
+    builder.scenario.hold_bound_ns = 50_000
+    population = Population(builder, tenants=10, hosts_per_tenant=1, overflow_buckets=8, host_only_per_bucket=4)
+    for key in population.host_only:
+        builder.scenario.replies[key] = (40_000, 0)
+    builder.scenario.host_punt_ns = 40_000
+    punted = population.host_only[HOLD_FILL]
+    builder.at(2_000)
+    for key in population.host_only[:HOLD_FILL]:
+        send_to(builder, key, size=1400)
+    builder.at(builder.time + COPY_SETTLE_NS)
+    send_to(builder, punted, gap=0)
+    send_to(builder, punted, gap=2_000)
+    builder.event("link_drop", duration=150_000)
+    builder.at(builder.time + 260_000)
+    for _ in range(3):
+        send_to(builder, punted, gap=500)
+    for key in population.sdram[:4]:
+        send_to(builder, key, gap=500)
+    return builder.finish()
+
+
+def dr28():
+    builder = Builder("dr28_absent_fill_line", 128,
+                      "DR-28: keys routed by prefix get OVERLOAD; the absent reply still fills the line, so "
+                      "their later frames end in PREFIX from the cache.")
+    rng = builder.rng
+    population = Population(builder, tenants=220, hosts_per_tenant=3, overflow_buckets=4, host_only_per_bucket=2)
+    builder.scenario.host_punt_ns = 15_000
+    routed = population.routed[:20]
+    burst = rng.sample(population.sdram, 300)
+    builder.at(2_000)
+    for index, key in enumerate(burst):
+        send_to(builder, key, size=64, gap=0)
+        if index % 15 == 14:
+            send_to(builder, routed[index // 15], size=64, gap=0)
+    builder.at(builder.time + 60_000)
+    for key in routed:
+        send_to(builder, key, size=64, gap=300)
+    return builder.finish()
+
+
+def dr29():
+    builder = Builder("dr29_hold_exact", 129,
+                      "DR-29: held frames reserve exactly their copy: a burst of small held frames, then "
+                      "inbound maximum frames that fill the hold buffer to its last word.")
+    builder.scenario.hold_bound_ns = 1_000_000
+    population = Population(builder, tenants=10, hosts_per_tenant=1, overflow_buckets=6, host_only_per_bucket=4)
+    small = population.host_only[:4]
+    large = [key for key in population.host_only[4:] if frames.is_mapped(population.values[key])][:4]
+    for key in population.host_only:
+        builder.scenario.replies[key] = (150_000, 0)
+    builder.at(2_000)
+    for round_index in range(60):
+        for key in small:
+            send_to(builder, key, size=60, gap=0)
+    builder.at(builder.time + 200_000)
+
+    # inbound copies of the largest frame behind an IPv4 outer header, then
+    # one that takes the last words and one that finds no room
+    outer = 50
+    words = pkg.copy_words(pkg.INNER_MAX_BYTES + outer, outbound=False)
+    count = pkg.HOLD_WORDS // words
+    for index in range(count):
+        key = large[index % 4]
+        receive_from(builder, index % 4, key, population.values[key], size=pkg.INNER_MAX_BYTES, gap=0)
+    rest = pkg.HOLD_WORDS - count * words
+    last = (rest - pkg.COPY_EXTRA_WORDS[False]) * pkg.WORD_BYTES - outer
+    receive_from(builder, 0, large[0], population.values[large[0]], size=last, gap=0)
+    receive_from(builder, 1, large[1], population.values[large[1]], size=100, gap=0)
+    return builder.finish(tail=600_000)
+
+
+
 def ci_set():
     cases = [
         mixed("ci_mixed", 1, 400, "Mixed traffic of 210 tenants, IPv4 and IPv6 inner and outer, with "
                                   "updates and one link drop."),
         dr01(), dr02(), dr03(), dr04(), dr05(), dr06(), dr07(),
         a1(), a2(), a3(), a4(), a5(), a6(),
+        dr21(), dr22(), dr24(), dr26(), dr27(), dr28(), dr29(),
     ]
     for domain, duration in (("core", 2_000), ("sdram", 2_000), ("tx125", 1_000), ("rxc0", 1_000),
                              ("rxc2", 1_000), ("link_rx", 5_000), ("link_tx", 5_000)):

@@ -7,7 +7,7 @@
 count, the failures (each a text line) and counters. The model state is
 changed only by record lines, in record order: inputs (``port_in``,
 ``msg_in``), completions (``cpl``), and the timing-only events (``free``,
-``expire``, ``token``, ``copy``, ``rel``, ``link``, ``sdram``, ``reset``).
+``expire``, ``token``, ``sent``, ``copy``, ``rel``, ``link``, ``sdram``, ``reset``).
 Every output (``port_out``, ``msg_out``) must match a prediction.
 """
 import collections
@@ -27,7 +27,8 @@ RECENT_RELEASE = 20 * US        # released frames may still hold buffer space
 RESET_WINDOW = 20 * US          # inputs this close to a reset may be lost
 LINK_CAUSE_WINDOW = 1000 * US   # link loss must follow a cause within this
 LINK_RETURN = 1000 * US         # link returns within this after its cause ends
-MAX_WORDS = {True: 96, False: 100}   # reservation of a held frame until its copy ends
+LINK_UP_FREE = 100 * US         # expired outbound entries go within this of link-up
+FILL_MEMORY = 1000 * US         # lookup fills kept for the fill_line eviction check
 
 
 @dataclasses.dataclass
@@ -44,6 +45,7 @@ class Frame:
     desc: int = None
     copied_at: int = None
     discarded: bool = False
+    frame_words: int = None   # hold words reserved for the frame, from its completion
 
     @property
     def outbound(self):
@@ -51,17 +53,13 @@ class Frame:
 
     @property
     def words(self):
-        return (len(self.data) + pkg.WORD_BYTES - 1) // pkg.WORD_BYTES
+        if self.frame_words is not None:
+            return self.frame_words
+        return pkg.copy_words(len(self.data), self.outbound)
 
     @property
     def copied(self):
         return self.copied_at is not None
-
-    def reservation(self, before=None):
-        """Hold words in use: a maximum frame of the ingress until the copy
-        has ended (before time ``before`` when given), then its own words."""
-        copied = self.copied if before is None else self.copied and self.copied_at < before
-        return self.words if copied else MAX_WORDS[self.outbound]
 
     @property
     def flow(self):
@@ -87,6 +85,33 @@ class Entry:
     late_reported: bool = False
     timed_out: bool = False
     ingress: int = 0
+    sent_at: int = None       # punt-sent report
+
+    @property
+    def age_start(self):
+        return self.allocated if self.punt_ingress is None else self.sent_at
+
+
+@dataclasses.dataclass
+class TableMessage:
+    """An UPDATE or REPLY taken by reg_block, applied or a repeat."""
+    seq: int
+    kind: int
+    channel: int
+    op: int
+    key: int
+    value: int
+    meta: int
+    bucket: int
+    header: dict
+    image: bytes
+    time: int
+    repeat: bool = False
+    expect: object = None     # its UPDATE_ACK prediction
+
+    def settled(self):
+        """Acknowledged, or its acknowledgement may be lost."""
+        return self.expect is not None and (self.expect.seen or self.expect.optional)
 
 
 @dataclasses.dataclass
@@ -100,6 +125,10 @@ class Expect:
     text: str
     on_match: object = None
     seen: bool = False
+
+    def add_option(self, data):
+        if data not in self.options:
+            self.options.append(data)
 
     def matches(self, data):
         for option in self.options:
@@ -144,18 +173,23 @@ class Checker:
         self.caches = [tables.Cache(), tables.Cache()]
         self.prefixes = PrefixTable(scenario.routes)
         self.completions = [[], []]          # completion times per channel
+        self.fills = [collections.deque(), collections.deque()]     # (time, bucket) of lookup fills
         self.pending = collections.defaultdict(collections.deque)   # flow -> frames
-        self.updates = [collections.defaultdict(collections.deque), collections.defaultdict(collections.deque)]
-        self.replies = [collections.deque(), collections.deque()]
+        self.table_seq = 0                   # TABLE_SEQ of reg_block
+        self.taken = []                      # table messages taken, until their acknowledgement
+        self.in_channel = [collections.deque(), collections.deque()]   # applied, not yet completed
+        self.results = {}                    # seq bits 11:0 -> (seq, result of the last application)
         self.entries = {}                    # key -> Entry
-        self.last_gen = {}
+        self.last_gen = {}                   # kept across a clk_core reset, as the generations are
         self.queues = collections.defaultdict(dict)   # dest -> flow -> deque
         self.queries = {}                    # (entry, gen) -> Expect
         self.unacked = {}                    # (channel, seq) -> (bucket, images before)
         self.link_up = False
         self.link_down_since = 0
+        self.link_up_since = 0
         self.lost = [False, False]
         self.sdram_reset_at = None
+        self.status_since_loss = True        # a STATUS left since the last clk_sdram reset
         self.resets = collections.defaultdict(list)   # domain -> [assert, release]
         self.in_reset = set()
         self.epoch = None
@@ -206,7 +240,7 @@ class Checker:
         if mask_fields:
             mask = _header_mask(pkg.HEADER_OF[kind], *mask_fields, payload_bytes=len(payload))
         options = [pkg.message(kind, payload, **dict(fields, **alt)) for alt in alternatives]
-        return self.expect(("host", pkg.msg_class(kind)), flow, data, text, mask, options, on_match)
+        return self.expect(("host", pkg.class_of_message(data)), flow, data, text, mask, options, on_match)
 
     def observe(self, dest, data, line, what):
         best = None
@@ -249,6 +283,7 @@ class Checker:
         if not queue:
             del self.queues[dest][flow]
         self.report.passed += 1
+        item.seen = True
         if item.on_match:
             item.on_match(data)
         return item
@@ -359,22 +394,75 @@ class Checker:
             self.tenant(line, header, payload)
         elif kind == pkg.MSG_DIRECT:
             self.direct(line, header, payload)
-        elif kind == pkg.MSG_UPDATE:
-            key, value, meta = pkg.parse_entry_block(payload)
-            channel, bucket = hashing.locate(key)
-            self.updates[channel][header["seq"]].append((header["op"], key, value, meta, bucket))
-        elif kind == pkg.MSG_REPLY:
-            key, value, meta = pkg.parse_entry_block(payload)
-            channel, bucket = hashing.locate(key)
-            image = payload[48:]
-            self.replies[channel].append((header, key, value, meta, bucket, image))
+        elif kind in (pkg.MSG_UPDATE, pkg.MSG_REPLY):
+            self.table_message(line, kind, header, payload)
+        elif kind == pkg.MSG_REG_WRITE:
+            if header["addr"] == pkg.REG_TABLE_SEQ:
+                self.table_seq = header["data"] & 0xFFFF
         elif kind == pkg.MSG_REG_READ:
+            on_match = None
+            if header["addr"] == pkg.REG_TABLE_SEQ:
+                def on_match(data, wanted=self.table_seq, line=line):
+                    got = pkg.parse_message(data)[1]["data"]
+                    if got != wanted:
+                        self.fail(line, f"TABLE_SEQ read {got:#x}, model {wanted:#x}")
             self.expect_host(pkg.MSG_REG_DATA, b"", ("reg",), "register data", mask_fields=("data",),
-                             addr=header["addr"], tag=header["tag"])
+                             on_match=on_match, addr=header["addr"], tag=header["tag"])
         elif kind == pkg.MSG_PUNT_ANSWER:
-            for entry in self.entries.values():
-                if entry.index == header["entry"] and entry.gen == header["gen"] and entry.expired:
-                    entry.answered = True
+            key = pkg.parse_entry_block(payload)[0] if len(payload) >= pkg.ENTRY_BLOCK_BYTES else None
+            entry = self.entry_at(header["entry"], header["gen"])
+            if entry is not None and entry.expired and entry.key == key:
+                entry.answered = True
+            else:
+                self.report.counters["unmatched PUNT_ANSWER"] += 1
+
+    def table_message(self, line, kind, header, payload):
+        """reg_block's check of an UPDATE or REPLY against TABLE_SEQ."""
+        key, value, meta = pkg.parse_entry_block(payload)
+        channel, bucket = hashing.locate(key)
+        seq = header["seq"]
+        sort = pkg.table_message_kind(seq, self.table_seq)
+        self.report.counters[f"table message {sort}"] += 1
+        if sort == "gap":
+            return
+        op = header["op"] if kind == pkg.MSG_UPDATE else pkg.OP_REFILL
+        message = TableMessage(seq, kind, channel, op, key, value, meta, bucket, header, payload[48:], line.time,
+                               repeat=sort == "repeat")
+        self.taken.append(message)
+        if sort == "next":
+            self.table_seq = (self.table_seq + 1) % pkg.SEQ_MODULUS
+            self.in_channel[channel].append(message)
+        self.release_repeats()
+
+    def release_repeats(self):
+        """Predicts the acknowledgement of each repeat once every table
+        message taken before it is acknowledged, with the result of its
+        last application."""
+        waiting = False
+        for message in self.taken:
+            if message.repeat and message.expect is None and not waiting:
+                stored = self.results.get(message.seq % pkg.ACK_RESULTS_KEPT)
+                known = stored is not None and stored[0] == message.seq
+                if not known:
+                    self.report.counters["repeat with unknown first result"] += 1
+                message.expect = self.expect_host(
+                    pkg.MSG_UPDATE_ACK, b"", ("repeat", message.seq), f"ack of repeat seq {message.seq}",
+                    mask_fields=() if known else ("result",), on_match=self.ack_seen(message),
+                    seq=message.seq, result=stored[1] if known else 0)
+            if not message.settled():
+                waiting = True
+        while self.taken and self.taken[0].settled():
+            self.taken.pop(0)
+
+    def ack_seen(self, message):
+        def seen(data, message=message):
+            result = pkg.parse_message(data)[1]["result"]
+            if result == pkg.RES_HOST and not self.status_since_loss:
+                self.report.fail(f"ack of seq {message.seq} with result HOST before the STATUS that reports "
+                                 f"the table loss")
+            self.unacked.pop((message.channel, message.seq), None)
+            self.release_repeats()
+        return seen
 
     def tenant(self, line, header, payload):
         vni = header["vni"]
@@ -434,6 +522,11 @@ class Checker:
             return
         frame = queue.popleft()
         frame.tag = tag
+        frame.frame_words = cpl["frame_words"]
+        wanted_words = pkg.copy_words(len(frame.data), frame.outbound)
+        if frame.frame_words != wanted_words:
+            self.fail(line, f"lookup {pkg.key_text(key)} ingress {ingress} carries frame_words "
+                            f"{frame.frame_words}, the copy of {len(frame.data)} bytes takes {wanted_words}")
         expected_channel, bucket = hashing.locate(key)
         if channel != expected_channel:
             self.fail(line, f"{pkg.key_text(key)} completed on channel {channel}, hash gives {expected_channel}")
@@ -459,6 +552,9 @@ class Checker:
                 self.table.set_images(channel, bucket, keep)
             if not cache.holds(bucket) and not lost:
                 cache.fill(bucket, None, self.now)
+                self.fills[channel].append((self.now, bucket))
+                while self.fills[channel][0][0] < self.now - FILL_MEMORY:
+                    self.fills[channel].popleft()
         self.report.counters[pkg.RES_NAMES.get(result, "?")] += 1
         self.decide(line, frame, result, value, nexthop)
 
@@ -473,27 +569,28 @@ class Checker:
                             f"since the frame arrived, 16 reads cannot have been outstanding")
 
     def hold_full_permitted(self, frame):
-        """The hold space may be full: every reservation not yet copied in
-        an earlier cycle counts a maximum frame, and frames released in the
-        last 20 us may still hold their space."""
+        """The hold space may be full for this frame: every reserved frame
+        counts its frame_words, and frames released in the last 20 us may
+        still hold theirs."""
         while self.recent_releases and self.recent_releases[0][0] < self.now - RECENT_RELEASE:
             self.recent_releases.popleft()
         descriptors = len(self.descriptors) + len(self.recent_releases)
-        words = sum(held.reservation(self.now) for held in self.descriptors.values())
+        words = sum(held.words for held in self.descriptors.values())
         words += sum(item[1] for item in self.recent_releases)
-        return descriptors + 1 > pkg.HOLD_DESC or pkg.HOLD_WORDS - words < MAX_WORDS[frame.outbound]
+        return descriptors + 1 > pkg.HOLD_DESC or pkg.HOLD_WORDS - words < frame.words
 
     def hold_surely_full(self, frame):
-        """The hold space is full even when every released frame and every
-        frame discarded at the bound has given its space back, and a copy
-        that ends in this cycle counts as ended."""
-        live = [held for held in self.descriptors.values() if not held.discarded]
-        words = 0
-        for held in live:
+        """The hold space is full even when every released frame has given
+        its space back, and a discarded frame whose copy ends in this cycle
+        counts as freed."""
+        held_now = []
+        for held in self.descriptors.values():
             upcoming = self.copy_times.get(held.desc)
             ending = not held.copied and upcoming and upcoming[0] <= self.now
-            words += held.words if ending else held.reservation()
-        return len(live) + 1 > pkg.HOLD_DESC or pkg.HOLD_WORDS - words < MAX_WORDS[frame.outbound]
+            if not (held.discarded and ending):
+                held_now.append(held)
+        words = sum(held.words for held in held_now)
+        return len(held_now) + 1 > pkg.HOLD_DESC or pkg.HOLD_WORDS - words < frame.words
 
     def reserve(self, line, frame, desc):
         holder = self.descriptors.get(desc)
@@ -614,15 +711,42 @@ class Checker:
                          f"punt {pkg.key_text(frame.key)}", ingress=frame.ingress, entry=index, gen=gen,
                          overload=int(overload))
 
-    def update(self, line, channel, cpl):
-        seq = cpl["update_seq"]
-        queue = self.updates[channel].get(seq)
+    def table_completion(self, line, channel, cpl):
+        """The oldest applied table message of the channel, which the
+        completion must belong to."""
+        queue = self.in_channel[channel]
         if not queue:
-            self.fail(line, f"update completion seq {seq} on channel {channel} without an UPDATE message")
+            self.fail(line, f"{pkg.OP_NAMES.get(cpl['op'])} completion seq {cpl['update_seq']} on channel "
+                            f"{channel} without a table message taken for it")
+            return None
+        message = queue.popleft()
+        if (cpl["update_seq"], cpl["op"], cpl["key"]) != (message.seq, message.op, message.key):
+            self.fail(line, f"{pkg.OP_NAMES.get(cpl['op'])} completion seq {cpl['update_seq']} differs from the "
+                            f"oldest table message of channel {channel} (seq {message.seq}, "
+                            f"{pkg.OP_NAMES[message.op]} {pkg.key_text(message.key)})")
+        return message
+
+    def table_lost(self, channel):
+        return self.lost[channel] or self.sdram_reset_at is not None
+
+    def acknowledge(self, message, result):
+        """Predicts the UPDATE_ACK of an applied table message, in its
+        channel's completion order."""
+        self.results[message.seq % pkg.ACK_RESULTS_KEPT] = (message.seq, result)
+        alternatives = []
+        if result != pkg.RES_HOST and self.table_lost(message.channel):
+            alternatives = [{"result": pkg.RES_HOST}]
+        message.expect = self.expect_host(pkg.MSG_UPDATE_ACK, b"", ("ack", message.channel),
+                                          f"ack seq {message.seq}", alternatives=alternatives,
+                                          on_match=self.ack_seen(message), seq=message.seq, result=result)
+        self.release_repeats()
+
+    def update(self, line, channel, cpl):
+        message = self.table_completion(line, channel, cpl)
+        if message is None:
             return
-        op, key, value, meta, bucket = queue.popleft()
-        if op != cpl["op"] or key != cpl["key"]:
-            self.fail(line, f"update completion seq {seq} differs from its message in op or key")
+        op, key, value, meta, bucket, seq = message.op, message.key, message.value, message.meta, \
+            message.bucket, message.seq
         result = cpl["result"]
         images = self.table.images(channel, bucket)
         cache = self.caches[channel]
@@ -630,15 +754,15 @@ class Checker:
         view = [cached] if cached is not None else images
         outcomes = [tables.apply_update(image, op, key, value, meta) for image in view]
         permitted = {outcome[0] for outcome in outcomes}
-        if self.sdram_reset_at is not None or self.lost[channel]:
+        if self.table_lost(channel):
             permitted.add(pkg.RES_HOST)
         if result not in permitted:
             names = "/".join(pkg.RES_NAMES[item] for item in sorted(permitted))
             self.fail(line, f"{pkg.OP_NAMES[op]} {pkg.key_text(key)} result {pkg.RES_NAMES.get(result)}, model {names}")
             result = outcomes[0][0]
         self.report.counters[f"{pkg.OP_NAMES[op]} {pkg.RES_NAMES.get(result)}"] += 1
-        self.unacked[(channel, seq)] = (bucket, list(images))
         if result != pkg.RES_HOST:
+            self.unacked[(channel, seq)] = (bucket, list(images))
             if op in (pkg.OP_INSERT, pkg.OP_DELETE):
                 if cached is not None:
                     if op == pkg.OP_INSERT:
@@ -668,44 +792,50 @@ class Checker:
                     entry.target = ABSENT if pkg.meta_prefix(meta) else (value, pkg.meta_nexthop(meta))
                 elif op == pkg.OP_DELETE:
                     entry.target = ABSENT
-
-        options = []
-        if result != pkg.RES_HOST and (self.sdram_reset_at is not None or self.lost[channel]):
-            options = [{"result": pkg.RES_HOST}]
-
-        def acked(data, channel=channel, seq=seq):
-            self.unacked.pop((channel, seq), None)
-
-        self.expect_host(pkg.MSG_UPDATE_ACK, b"", ("ack", channel), f"ack seq {seq}", alternatives=options,
-                         on_match=acked, seq=seq, result=result)
+        self.acknowledge(message, result)
 
     def refill(self, line, channel, cpl):
-        if not self.replies[channel]:
-            self.fail(line, f"refill completion on channel {channel} without a REPLY message")
+        message = self.table_completion(line, channel, cpl)
+        if message is None:
             return
-        header, key, value, meta, bucket, image = self.replies[channel].popleft()
-        if (key, header["entry"], header["gen"]) != (cpl["key"], cpl["entry"], cpl["gen"]):
-            self.fail(line, "refill completion differs from the oldest REPLY of its channel")
+        header, key, value, meta, bucket, image = message.header, message.key, message.value, message.meta, \
+            message.bucket, message.image
+        if (header["entry"], header["gen"], header["flags"]) != (cpl["entry"], cpl["gen"], cpl["reply"]):
+            self.fail(line, f"refill completion seq {message.seq} differs from its REPLY in entry, generation "
+                            f"or flags")
         flags = pkg.unpack(pkg.REPLY_FLAGS_T, header["flags"])
         cache = self.caches[channel]
+        lost = self.table_lost(channel)
+        writes_slot = flags["write_slot"] and not flags["absent"] and not flags["fill_line"]
+        permitted = {pkg.RES_DONE} | ({pkg.RES_HOST} if writes_slot and lost else set())
+        result = cpl["result"]
+        if result not in permitted:
+            names = "/".join(pkg.RES_NAMES[item] for item in sorted(permitted))
+            self.fail(line, f"refill {pkg.key_text(key)} result {pkg.RES_NAMES.get(result)}, model {names}")
+            result = pkg.RES_DONE
         self.report.counters["refill"] += 1
-        if flags["absent"]:
-            pass
-        elif flags["fill_line"]:
+
+        # fill_line whether or not absent is set, write_slot only without either
+        if flags["fill_line"] and not lost:
             try:
-                cache.fill(bucket, pkg.parse_bucket_image(image), self.now)
+                filled = pkg.parse_bucket_image(image)
             except ValueError as error:
                 self.fail(line, f"fill_line reply: {error}")
-        elif flags["write_slot"]:
+            else:
+                cache.fill(bucket, filled, None if self.evicted(channel, bucket, message.time) else self.now)
+        elif writes_slot and result == pkg.RES_DONE:
             slot = flags["slot"]
             new_meta = tables.insert_meta(meta)
-            images = [tables.write_slot(item, slot, key, value, new_meta) for item in self.table.images(channel, bucket)]
-            self.table.set_images(channel, bucket, images)
+            images = self.table.images(channel, bucket)
+            self.unacked[(channel, message.seq)] = (bucket, list(images))
+            self.table.set_images(channel, bucket, [tables.write_slot(item, slot, key, value, new_meta)
+                                                    for item in images])
             cached = cache.image(bucket)
             if cached is not None:
                 cache.fill(bucket, tables.write_slot(cached, slot, key, value, new_meta), self.now)
             else:
                 cache.fill(bucket, None, self.now)
+        self.acknowledge(message, result)
 
         entry = self.entries.get(key)
         if entry is None or entry.index != header["entry"] or entry.gen != header["gen"] or entry.resolved \
@@ -718,6 +848,12 @@ class Checker:
         else:
             entry.target = (value, pkg.meta_nexthop(meta))
         self.start_release(entry)
+
+    def evicted(self, channel, bucket, since):
+        """A lookup of another bucket of the line filled it after the reply
+        was taken, so its fill may have landed after the image (O27)."""
+        return any(time >= since and other != bucket and other & 0xFF == bucket & 0xFF
+                   for time, other in self.fills[channel])
 
     def start_release(self, entry):
         if entry.resolved and (not entry.token_needed or entry.token_done):
@@ -782,12 +918,18 @@ class Checker:
             self.fail(line, f"entry {entry.index} freed with {len(entry.holds)} frames still held")
         done = entry.releasing or (entry.expired and entry.answered) or (
             entry.expired and entry.resolved and (not entry.token_needed or entry.token_done)) or (
-            entry.punt_ingress is None and entry.timed_out)
+            entry.punt_ingress is None and entry.timed_out) or self.settled_at_link_up(entry)
         if not done:
             self.fail(line, f"entry {entry.index} freed before its reply, token or answer")
         del self.entries[entry.key]
         self.queries.pop((entry.index, entry.gen), None)
         self.report.counters["entries freed"] += 1
+
+    def settled_at_link_up(self, entry):
+        """Expired outbound entry whose punt was sent before the last
+        link-up, which the host has settled."""
+        return entry.expired and entry.punt_ingress == pkg.INGRESS_HOST and entry.sent_at is not None \
+            and self.link_up and entry.sent_at < self.link_up_since
 
     def on_expire(self, line):
         index, gen, discarded = line.fields["entry"], line.fields["gen"], line.fields["discarded"]
@@ -795,7 +937,11 @@ class Checker:
         if entry is None:
             self.fail(line, f"expiry of entry {index} gen {gen} that is not live")
             return
-        age = line.time - entry.allocated
+        if entry.age_start is None:
+            self.fail(line, f"entry {index} expired before its punt was reported sent")
+            age = 0
+        else:
+            age = line.time - entry.age_start
         bound = self.scenario.hold_bound_ns * PS_PER_NS
         if entry.releasing or age < bound - BOUND_EARLY:
             self.fail(line, f"entry {index} expired after {age / US:.1f} us, bound {bound / US:.1f} us"
@@ -814,8 +960,8 @@ class Checker:
             entry.timed_out = True
             return
         entry.expired = True
-        data = pkg.message(pkg.MSG_PUNT_QUERY, pkg.entry_block(entry.key), ingress=entry.ingress, entry=index,
-                           gen=gen)
+        data = pkg.message(pkg.MSG_PUNT_QUERY, pkg.entry_block(entry.key), ingress=entry.punt_ingress,
+                           entry=index, gen=gen)
         self.queries[(index, gen)] = Expect(("host", pkg.CLASS_PUNT), None, [data], None, not self.link_up,
                                             line.time, f"punt query entry {index}")
 
@@ -834,6 +980,17 @@ class Checker:
         self.report.counters["held frames copied"] += 1
         if frame.discarded:
             self.unreserve(frame)
+
+    def on_sent(self, line):
+        entry = self.entry_at(line.fields["entry"], line.fields["gen"])
+        if entry is None or entry.punt_ingress is None:
+            self.fail(line, f"punt-sent report of entry {line.fields['entry']} gen {line.fields['gen']}, "
+                            f"which has no punt")
+        elif entry.sent_at is not None:
+            self.fail(line, f"second punt-sent report of entry {entry.index}")
+        else:
+            entry.sent_at = line.time
+            self.report.counters["punts reported sent"] += 1
 
     def on_token(self, line):
         entry = self.entry_at(line.fields["entry"], line.fields["gen"])
@@ -857,7 +1014,10 @@ class Checker:
             self.make_optional(lambda item: item.dest[0] == "host")
             for query in self.queries.values():
                 query.optional = True
-        elif self.epoch is not None and line.time - self.link_down_since > LINK_RETURN:
+            self.release_repeats()
+            return
+        self.link_up_since = line.time
+        if self.epoch is not None and line.time - self.link_down_since > LINK_RETURN:
             cause_end = self.cause_end(self.link_down_since)
             if cause_end is not None and line.time - cause_end > LINK_RETURN:
                 self.fail(line, f"link returned {(line.time - cause_end) / US:.0f} us after its cause ended")
@@ -897,7 +1057,9 @@ class Checker:
             self.caches[channel].clear()
             self.report.counters["table lost"] += 1
         else:
+            # CLEAR_LOST also clears every line written while the table was lost
             self.lost[channel] = False
+            self.caches[channel].clear()
             if not any(self.lost):
                 self.sdram_reset_at = None
 
@@ -916,6 +1078,12 @@ class Checker:
             self.core_reset(line)
         elif domain == "sdram":
             self.sdram_reset_at = line.time
+            self.status_since_loss = False
+            # a DONE update whose write is still queued is acknowledged as HOST
+            for message in self.taken:
+                if message.expect is not None and not message.expect.seen:
+                    message.expect.add_option(pkg.message(pkg.MSG_UPDATE_ACK, seq=message.seq,
+                                                          result=pkg.RES_HOST))
         elif domain == "tx125":
             self.make_optional(lambda item: item.dest[0] == "port")
         elif domain.startswith("rxc"):
@@ -934,14 +1102,15 @@ class Checker:
             self.lost_frames += [(frame, "core reset") for frame in queue]
         self.pending.clear()
         self.entries.clear()
-        self.last_gen.clear()
         self.queries.clear()
+        self.table_seq = 0
+        self.taken = []
+        self.results = {}
         self.descriptors.clear()
         self.recent_releases.clear()
         for channel in (0, 1):
             self.caches[channel].clear()
-            self.updates[channel].clear()
-            self.replies[channel].clear()
+            self.in_channel[channel].clear()
         # an update whose acknowledgement was not seen may have lost its SDRAM write
         for (channel, seq), (bucket, before) in self.unacked.items():
             self.table.set_images(channel, bucket, self.table.images(channel, bucket) + before)
@@ -950,9 +1119,17 @@ class Checker:
     def check_ages(self, line):
         bound = self.scenario.hold_bound_ns * PS_PER_NS
         for entry in self.entries.values():
-            if entry.releasing or entry.expired or entry.late_reported or entry.timed_out:
+            if entry.late_reported or entry.timed_out:
                 continue
-            if line.time - entry.allocated > bound + BOUND_LATE:
+            if entry.expired:
+                if self.settled_at_link_up(entry) and line.time - self.link_up_since > LINK_UP_FREE:
+                    entry.late_reported = True
+                    self.fail(line, f"expired outbound entry {entry.index} ({pkg.key_text(entry.key)}) still "
+                                    f"live {LINK_UP_FREE // US} us after link-up")
+                continue
+            if entry.releasing or entry.age_start is None:
+                continue
+            if line.time - entry.age_start > bound + BOUND_LATE:
                 entry.late_reported = True
                 self.fail(line, f"entry {entry.index} ({pkg.key_text(entry.key)}) passed the hold bound "
                                 f"without expiring")
@@ -978,6 +1155,7 @@ class Checker:
         self.host_outs[line.fields["cls"]].append(data)
         if kind == pkg.MSG_STATUS:
             self.report.counters["STATUS not checked"] += 1
+            self.status_since_loss = True
             return
         if kind == pkg.MSG_PUNT_QUERY:
             query = self.queries.get((header["entry"], header["gen"]))
@@ -1007,7 +1185,7 @@ class Checker:
         handlers = {
             "port_in": self.on_port_in, "msg_in": self.on_msg_in, "cpl": self.on_cpl,
             "rel": self.on_rel, "copy": self.on_copy, "free": self.on_free, "expire": self.on_expire,
-            "token": self.on_token,
+            "token": self.on_token, "sent": self.on_sent,
             "link": self.on_link, "sdram": self.on_sdram, "reset": self.on_reset,
             "port_out": self.on_port_out, "msg_out": self.on_msg_out, "host_recv": self.on_host_recv,
         }
@@ -1027,6 +1205,8 @@ class Checker:
 
     def finish(self):
         end = self.record.lines[-1]
+        self.now = end.time
+        self.check_ages(end)
         if self.epoch is None:
             self.report.fail("record has no 'epoch' line, so scenario times cannot be placed")
         for line in self.record.lines:

@@ -73,22 +73,18 @@ def parse_inner(frame):
     if ethertype == ETH_IPV4:
         if len(frame) < l3 + 20:
             raise Malformed("IPv4 header cut short")
-        if frame[l3] >> 4 != 4 or frame[l3] & 0xF < 5:
-            raise Malformed("bad IPv4 version or IHL")
-        l4 = l3 + 4 * (frame[l3] & 0xF)
-        if len(frame) < l4:
-            raise Malformed("IPv4 options cut short")
+        ihl = frame[l3] & 0xF
+        l4 = l3 + 4 * ihl
         protocol = frame[l3 + 9]
         flags_offset = _u16(frame, l3 + 6)
         fragment = bool(flags_offset & 0x2000) or bool(flags_offset & 0x1FFF)
+        fragment = fragment or ihl < 5
         source = int.from_bytes(frame[l3 + 12:l3 + 16], "big")
         destination = int.from_bytes(frame[l3 + 16:l3 + 20], "big")
         ipv6 = False
     elif ethertype == ETH_IPV6:
         if len(frame) < l3 + 40:
             raise Malformed("IPv6 header cut short")
-        if frame[l3] >> 4 != 6:
-            raise Malformed("bad IPv6 version")
         protocol = frame[l3 + 6]
         fragment = protocol == IPV6_FRAGMENT
         source = int.from_bytes(frame[l3 + 8:l3 + 24], "big")
@@ -98,7 +94,8 @@ def parse_inner(frame):
     else:
         raise Malformed(f"EtherType {ethertype:#06x}")
     source_port = destination_port = 0
-    # ports missing from a frame cut short after its IP header count as zero
+    # no IP field is checked, so an IHL below 5 (counted with the fragments)
+    # or ports cut off only give zero ports
     if protocol in (PROTO_TCP, PROTO_UDP) and not fragment and len(frame) >= l4 + 4:
         source_port = _u16(frame, l4)
         destination_port = _u16(frame, l4 + 2)
@@ -160,9 +157,10 @@ def encapsulate(inner_frame, vni, value, destination_mac, source_mac, underlay_i
 
 
 def decapsulate(frame, port_mac, underlay_ipv4, underlay_ipv6, vxlan_port):
-    """Classify a port frame. A frame that is not VXLAN to this engine, or
-    that does not hold the whole IP packet of its IP length, raises NotVxlan.
-    An inner frame that is neither IPv4 nor IPv6 raises Malformed."""
+    """Classify a port frame. A frame that is not VXLAN to this engine
+    raises NotVxlan. The inner frame runs to the end of the received frame,
+    whatever the IP and UDP lengths say. An inner frame that is neither IPv4
+    nor IPv6 raises Malformed."""
     if len(frame) < 14 or int.from_bytes(frame[0:6], "big") != port_mac:
         raise NotVxlan("destination MAC")
     ethertype, l3 = _l3_offset(frame, NotVxlan)
@@ -179,7 +177,6 @@ def decapsulate(frame, port_mac, underlay_ipv4, underlay_ipv6, vxlan_port):
             raise NotVxlan("IPv4 destination")
         source_value = MAPPED_PREFIX | int.from_bytes(frame[l3 + 12:l3 + 16], "big")
         udp = l3 + 20
-        ip_end = l3 + _u16(frame, l3 + 2)
     elif ethertype == ETH_IPV6:
         if len(frame) < l3 + 40 + 8 + 8:
             raise NotVxlan("short IPv6")
@@ -191,7 +188,6 @@ def decapsulate(frame, port_mac, underlay_ipv4, underlay_ipv6, vxlan_port):
             raise NotVxlan("IPv6 destination")
         source_value = int.from_bytes(frame[l3 + 8:l3 + 24], "big")
         udp = l3 + 40
-        ip_end = udp + _u16(frame, l3 + 4)
     else:
         raise NotVxlan(f"EtherType {ethertype:#06x}")
     if _u16(frame, udp + 2) != vxlan_port:
@@ -199,9 +195,7 @@ def decapsulate(frame, port_mac, underlay_ipv4, underlay_ipv6, vxlan_port):
     if not frame[udp + 8] & 0x08:
         raise NotVxlan("VXLAN I flag")
     vni = int.from_bytes(frame[udp + 12:udp + 15], "big")
-    if ip_end > len(frame) or ip_end < udp + 16:
-        raise NotVxlan("IP length")
-    inner = frame[udp + 16:ip_end]
+    inner = frame[udp + 16:]
     try:
         parsed = parse_inner(inner)
     except Malformed as error:

@@ -37,6 +37,10 @@ INNER_MAX_BYTES = 1522
 OUTER_MAX_BYTES = 1592
 MIN_FRAME_BYTES = 60
 HEADER_BYTES = 16
+COPY_EXTRA_WORDS = {True: 1, False: 2}    # descriptor (and source) words of a held copy, outbound or inbound
+SEQ_MODULUS = 65_536
+SEQ_WINDOW = 32_768
+ACK_RESULTS_KEPT = 4_096
 
 # ===========================================================================
 # Enumerations
@@ -78,22 +82,51 @@ MSG_NAMES = {
     0x85: "UPDATE_ACK", 0x86: "REG_DATA", 0x87: "STATUS", 0x88: "PUNT_QUERY",
 }
 
+INGRESS_HOST = 0
+
+# register address of TABLE_SEQ, which the register map does not list yet
+REG_TABLE_SEQ = 0x000A
+
 CLASS_CONTROL, CLASS_FRAME, CLASS_PUNT = 0, 1, 2
 CLASS_NAMES = {0: "control", 1: "frame", 2: "punt"}
 
 
-def msg_class(kind):
+def msg_class(kind, ingress=INGRESS_HOST):
+    """Credit class, as vnet_pkg::msg_class. An inbound PUNT keeps to the
+    frame class of its port's INBOUND and EXCEPTION messages."""
     if kind in (MSG_TENANT, MSG_INBOUND, MSG_EXCEPTION):
         return CLASS_FRAME
-    if kind in (MSG_DIRECT, MSG_PUNT, MSG_PUNT_ANSWER, MSG_PUNT_QUERY):
+    if kind == MSG_PUNT:
+        return CLASS_PUNT if ingress == INGRESS_HOST else CLASS_FRAME
+    if kind in (MSG_DIRECT, MSG_PUNT_ANSWER, MSG_PUNT_QUERY):
         return CLASS_PUNT
     return CLASS_CONTROL
+
+
+def class_of_message(data):
+    """Credit class of a whole message (header word first)."""
+    kind = data[0]
+    ingress = (int.from_bytes(data[:HEADER_BYTES], "big") >> 101) & 0x7 if kind == MSG_PUNT else 0
+    return msg_class(kind, ingress)
 
 
 EXC_NOT_VXLAN, EXC_SOURCE_CHECK, EXC_NO_ROUTE, EXC_MALFORMED, EXC_TOO_LONG = 1, 2, 3, 4, 5
 EXC_NAMES = {1: "NOT_VXLAN", 2: "SOURCE_CHECK", 3: "NO_ROUTE", 4: "MALFORMED", 5: "TOO_LONG"}
 
-INGRESS_HOST = 0
+
+def table_message_kind(seq, expected):
+    """'next', 'gap' or 'repeat' for a table message numbered ``seq`` when
+    TABLE_SEQ holds ``expected``."""
+    distance = (seq - expected) % SEQ_MODULUS
+    if distance == 0:
+        return "next"
+    return "gap" if distance < SEQ_WINDOW else "repeat"
+
+
+def copy_words(length, outbound):
+    """Hold-buffer words of a held frame of ``length`` bytes (frame_words)."""
+    return (length + WORD_BYTES - 1) // WORD_BYTES + COPY_EXTRA_WORDS[bool(outbound)]
+
 
 # ===========================================================================
 # Packed structs (first field at the top bits)
@@ -344,9 +377,49 @@ def check_against_sv(path=None):
                 fields.append((match.group(2), _sv_width(match.group(1), params)))
         if fields != SV_STRUCTS[name]:
             problems.append(f"{name}: package {fields} model {SV_STRUCTS[name]}")
+    problems += _check_msg_class(text)
     for name, value in (("BUCKETS_PER_CHAN", BUCKETS_PER_CHAN), ("ENTRIES", ENTRIES),
                         ("HOLD_DESC", HOLD_DESC), ("HOLD_WORDS", HOLD_WORDS),
                         ("CACHE_LINES", CACHE_LINES), ("NEXTHOP_ENTRIES", NEXTHOP_ENTRIES)):
         if params.get(name) != value:
             problems.append(f"{name}: package {params.get(name)} model {value}")
+    return problems
+
+
+def _check_msg_class(text):
+    """Compares the case items of vnet_pkg::msg_class with msg_class here,
+    for ingress 0 and for a port."""
+    match = re.search(r"function\s+automatic\s+logic\s*\[1:0\]\s+msg_class\s*\((.*?)\);(.*?)endfunction",
+                      text, re.S)
+    if match is None:
+        return ["msg_class: function not found in the package"]
+    if "ingress" not in match.group(1):
+        return ["msg_class: the package function takes no ingress"]
+    classes = {"CLASS_CONTROL": CLASS_CONTROL, "CLASS_FRAME": CLASS_FRAME, "CLASS_PUNT": CLASS_PUNT}
+    codes = {name: code for code, name in MSG_NAMES.items()}
+    problems = []
+    default = None
+    seen = {}
+    for line in match.group(2).splitlines():
+        line = line.split("//")[0].strip()
+        item = re.fullmatch(r"(.+?):\s*return\s+(.+?);", line)
+        if item is None:
+            continue
+        labels, result = item.group(1), item.group(2)
+        ternary = re.fullmatch(r"\(ingress\s*==\s*INGRESS_HOST\)\s*\?\s*(\w+)\s*:\s*(\w+)", result)
+        host, port = (ternary.group(1), ternary.group(2)) if ternary else (result, result)
+        if host not in classes or port not in classes:
+            problems.append(f"msg_class: unparsed case item '{line}'")
+            continue
+        if labels.strip() == "default":
+            default = (classes[host], classes[port])
+            continue
+        for label in labels.split(","):
+            name = label.strip().removeprefix("MSG_")
+            seen[codes.get(name)] = (classes[host], classes[port])
+    for code in MSG_NAMES:
+        package = seen.get(code, default)
+        model = (msg_class(code, INGRESS_HOST), msg_class(code, 1))
+        if package != model:
+            problems.append(f"msg_class({MSG_NAMES[code]}): package {package} model {model}")
     return problems

@@ -7,9 +7,9 @@ Plays a scenario through the engine rules with a simple timing model and
 the host behaviour of doc/verification.rst, and writes the record that a
 correct engine could produce. The record is an example for the testbench
 and a self-check of the checker. It is not a model of the RTL's timing.
-Not played: CRC errors (messages of the class are lost instead), clk_sdram
-and clk_tx125 resets (only the reset lines are written), MAC overflow and
-every stall of the host or the ports.
+Not played: CRC errors on cells (the next messages of the class are lost
+whole instead), clk_sdram and clk_tx125 resets (only the reset lines are
+written), MAC overflow and every stall of the host or the ports.
 """
 import argparse
 import collections
@@ -27,9 +27,11 @@ LINK_LATENCY = 1 * US
 SDRAM_READ = 460 * NS             # one bucket read at 70% efficiency
 SDRAM_LATENCY = 300 * NS
 CACHE_LATENCY = 100 * NS
-MAX_WORDS = {True: 96, False: 100}   # hold reservation before the copy, outbound or inbound
-COPY_EXTRA = {True: 1, False: 2}     # descriptor and source words ahead of a held copy
 EPOCH = 10 * US
+RETRY = 50 * US                   # H8 resend time when the scenario gives none
+LINK_UP_SETTLE = 2 * US           # punt path idle after link-up
+TABLE_SEQ_TAG = 0x7AB5            # tag of the host's TABLE_SEQ read-back
+SETTLE_LIMIT = 10_000 * US        # a run still busy this long after its last event has locked up
 
 
 class Play:
@@ -65,9 +67,24 @@ class Play:
         self.rx_resets = [[], [], [], []]
         self.link_up = True
         self.link_epoch = 0
+        self.link_up_time = 0
         self.in_reset = False
-        self.unacked = collections.OrderedDict()  # seq -> message
+        self.class_arrival = collections.Counter()   # last arrival at the core per class
         self.punts = {}                           # (entry, gen) -> {returned, answered}
+
+        # host: table messages numbered from one counter, kept until acknowledged
+        self.next_seq = 0
+        self.window = collections.OrderedDict()   # seq -> message, from the oldest unacknowledged on
+        self.acked = set()                        # acknowledged numbers inside the window
+        self.last_sent = {}
+        self.table_hold = False                   # from link-up to the TABLE_SEQ read-back
+        self.retry = plan.host_retry_ns * NS if plan.host_retry_ns else RETRY
+
+        # reg_block: TABLE_SEQ and the acknowledgements of taken messages
+        self.table_seq = 0
+        self.results = {}                         # seq bits 11:0 -> (seq, result)
+        self.taken = collections.deque()          # table messages taken, in order
+        self.acked_until = 0                      # latest ack time of messages left the queue
         self.pending_tenants = []
         self.lose = {key: lose for key, (_, lose) in plan.replies.items()}
         self.crc = collections.Counter()
@@ -88,8 +105,14 @@ class Play:
         self.write(EPOCH, "epoch")
         for event in self.plan.events:
             self.at(EPOCH + event.time * NS, self.stimulus, event)
+        last_event = max((event.time for event in self.plan.events), default=0)
+        deadline = EPOCH + last_event * NS + SETTLE_LIMIT
         while self.queue:
             time, _, action, args = heapq.heappop(self.queue)
+            if time > deadline:
+                raise RuntimeError(f"still busy {SETTLE_LIMIT // US} us after the last event, "
+                                   f"{len(self.window) - len(self.acked)} table messages unacknowledged "
+                                   f"from seq {self.oldest_seq()}")
             action(time, *args)
         self.lines_out.sort(key=lambda item: (item[0], item[1]))
         last = 0
@@ -104,13 +127,42 @@ class Play:
     # =====================================================================
 
     def host_send(self, time, data):
-        kind = data[0]
-        cls = pkg.msg_class(kind)
+        cls = pkg.class_of_message(data)
         if self.crc[("to_core", cls)] > 0:
             self.crc[("to_core", cls)] -= 1
             return
-        arrival = time + LINK_LATENCY + len(data) * 840
+        # a class delivers its messages in the order sent
+        arrival = max(time + LINK_LATENCY + len(data) * 840, self.class_arrival[cls] + CYCLE)
+        self.class_arrival[cls] = arrival
         self.at(arrival, self.core_receive, data, self.link_epoch)
+
+    def table_send(self, time, kind, payload, **fields):
+        """Numbers a table message and keeps it until its acknowledgement."""
+        seq = self.next_seq
+        self.next_seq = (seq + 1) % pkg.SEQ_MODULUS
+        self.window[seq] = pkg.message(kind, payload, seq=seq, **fields)
+        if self.link_up and not self.table_hold:
+            self.transmit(time, seq)
+
+    def transmit(self, time, seq):
+        self.last_sent[seq] = time
+        self.host_send(time, self.window[seq])
+        self.at(time + self.retry, self.retry_check, self.link_epoch)
+
+    def retry_check(self, time, epoch):
+        if epoch != self.link_epoch or self.table_hold or not self.window:
+            return
+        oldest = next(iter(self.window))
+        if time - self.last_sent[oldest] >= self.retry:
+            self.resend(time)
+
+    def resend(self, time, every=False):
+        """Go-back-N from the oldest unacknowledged message, oldest first.
+        After link-up (``every``) the acknowledged ones in between go again
+        too, because TABLE_SEQ has been set back below them."""
+        for seq in list(self.window):
+            if every or seq not in self.acked:
+                self.transmit(time, seq)
 
     def stimulus(self, time, event):
         kind, fields = event.kind, event.fields
@@ -120,9 +172,6 @@ class Play:
                 self.host_send(time, pkg.message(pkg.MSG_TENANT, fields["frame"], vni=fields["vni"]))
         elif kind == "update":
             op = pkg.OP_BY_NAME[fields["op"]]
-            data = pkg.message(pkg.MSG_UPDATE, pkg.entry_block(fields["key"], fields["value"], fields["meta"]),
-                               op=op, seq=fields["seq"])
-            self.unacked[fields["seq"]] = data
             channel, bucket = hashing.locate(fields["key"])
             image = self.mirror.images(channel, bucket)[0]
             self.mirror.set_images(channel, bucket, [tables.apply_update(image, op, fields["key"], fields["value"],
@@ -131,8 +180,9 @@ class Play:
                 self.host_table[fields["key"]] = (fields["value"], fields["meta"])
             elif op == pkg.OP_DELETE:
                 self.host_table.pop(fields["key"], None)
-            if self.link_up:
-                self.host_send(time, data)
+            # the scenario's SEQ labels the update, and the host numbers it
+            self.table_send(time, pkg.MSG_UPDATE, pkg.entry_block(fields["key"], fields["value"], fields["meta"]),
+                            op=op)
         elif kind == "direct":
             if self.link_up:
                 self.host_send(time, pkg.message(pkg.MSG_DIRECT, fields["frame"], port=fields["port"]))
@@ -153,7 +203,7 @@ class Play:
         if epoch != self.link_epoch:
             return
         kind, header, payload = pkg.parse_message(data)
-        cls = pkg.msg_class(kind)
+        cls = pkg.class_of_message(data)
         if self.crc[("to_host", cls)] > 0:
             self.crc[("to_host", cls)] -= 1
             return
@@ -172,9 +222,21 @@ class Play:
                     self.at(time + self.plan.host_punt_ns * NS, self.host_return, frame, header, self.link_epoch)
             self.at(time + delay, self.host_reply, key, header, self.link_epoch)
         elif kind == pkg.MSG_PUNT_QUERY:
-            self.at(time + self.plan.host_query_ns * NS, self.host_answer, header, self.link_epoch)
+            key = pkg.parse_entry_block(payload)[0]
+            self.at(time + self.plan.host_query_ns * NS, self.host_answer, header, key, self.link_epoch)
         elif kind == pkg.MSG_UPDATE_ACK:
-            self.unacked.pop(header["seq"], None)
+            # an acknowledgement confirms its own message only
+            if header["seq"] in self.window:
+                self.acked.add(header["seq"])
+            while self.window and next(iter(self.window)) in self.acked:
+                seq, _ = self.window.popitem(last=False)
+                self.acked.discard(seq)
+                self.last_sent.pop(seq, None)
+        elif kind == pkg.MSG_REG_DATA and header["tag"] == TABLE_SEQ_TAG and self.table_hold:
+            if header["data"] & 0xFFFF != self.oldest_seq():
+                raise RuntimeError(f"TABLE_SEQ read back as {header['data']:#x}")
+            self.table_hold = False
+            self.resend(time, every=True)
 
     def host_return(self, time, frame, header, epoch):
         if epoch != self.link_epoch:
@@ -222,15 +284,26 @@ class Play:
             flags["write_slot"], flags["slot"] = 1, target
             self.mirror.set_images(channel, bucket, [tables.write_slot(image, target, key, value,
                                                                        tables.insert_meta(meta))])
-        self.host_send(time, pkg.message(pkg.MSG_REPLY, payload, entry=header["entry"], gen=header["gen"],
-                                         flags=pkg.pack(pkg.REPLY_FLAGS_T, **flags)))
+        self.table_send(time, pkg.MSG_REPLY, payload, entry=header["entry"], gen=header["gen"],
+                        flags=pkg.pack(pkg.REPLY_FLAGS_T, **flags))
 
-    def host_answer(self, time, header, epoch):
+    def host_answer(self, time, header, key, epoch):
         if epoch != self.link_epoch:
             return
         returned = self.punts.get((header["entry"], header["gen"]), {}).get("returned", False)
-        self.host_send(time, pkg.message(pkg.MSG_PUNT_ANSWER, entry=header["entry"], gen=header["gen"],
-                                         returned=int(returned)))
+        self.host_send(time, pkg.message(pkg.MSG_PUNT_ANSWER, pkg.entry_block(key), entry=header["entry"],
+                                         gen=header["gen"], returned=int(returned)))
+
+    def oldest_seq(self):
+        return next(iter(self.window)) if self.window else self.next_seq
+
+    def host_link_up(self, time, epoch):
+        """H8 after link-up: TABLE_SEQ gets the oldest unacknowledged number
+        and is read back before the table messages are sent again."""
+        if epoch != self.link_epoch:
+            return
+        self.host_send(time, pkg.message(pkg.MSG_REG_WRITE, addr=pkg.REG_TABLE_SEQ, data=self.oldest_seq()))
+        self.host_send(time, pkg.message(pkg.MSG_REG_READ, addr=pkg.REG_TABLE_SEQ, tag=TABLE_SEQ_TAG))
 
     # =====================================================================
     # Link and resets
@@ -249,8 +322,23 @@ class Play:
         self.link_epoch += 1
         self.write(time, "link", "up" if up else "down")
         if up:
-            for data in list(self.unacked.values()):
-                self.host_send(time + 1 * US, data)
+            # no table message leaves before TABLE_SEQ has been written and read back
+            self.table_hold = True
+            self.link_up_time = time
+            self.at(time + 1 * US, self.host_link_up, self.link_epoch)
+            self.at(time + LINK_UP_SETTLE, self.link_up_free, self.link_epoch)
+        else:
+            self.table_hold = False
+
+    def link_up_free(self, time, epoch):
+        """Expired outbound entries whose punt was sent before link-up are
+        settled by the host, so they are freed."""
+        if epoch != self.link_epoch:
+            return
+        for entry in list(self.entries.values()):
+            if entry["expired"] and entry.get("punt_ingress") == 0 and entry.get("sent") is not None \
+                    and entry["sent"] < self.link_up_time:
+                self.free(time, entry)
 
     def reset(self, time, domain, duration):
         self.write(time, "reset", domain, "assert")
@@ -266,15 +354,17 @@ class Play:
             self.link_down(time + 1 * US, time + duration + 50 * US)
 
     def core_reset(self, time):
+        # generations live in block RAM that the reset does not clear
         self.entries.clear()
         self.free_index = list(range(pkg.ENTRIES))
-        self.generation = [0] * pkg.ENTRIES
         self.reserved = {}
         self.desc_free = collections.deque(range(pkg.HOLD_DESC))
         self.copy_free = [0, 0]
         self.lines = [{}, {}]
         self.reads = [[], []]
         self.tags = [0] * 5
+        self.table_seq = 0
+        self.taken.clear()
         self.core_epoch += 1
 
     def core_release(self, time):
@@ -288,25 +378,73 @@ class Play:
         if epoch != self.link_epoch or self.in_reset:
             return
         kind, header, payload = pkg.parse_message(data)
-        self.write(time, "msg_in", pkg.msg_class(kind), data)
+        self.write(time, "msg_in", pkg.class_of_message(data), data)
         if kind == pkg.MSG_TENANT:
             self.tunnel(time, 0, payload, header["vni"], payload, None)
         elif kind == pkg.MSG_DIRECT:
             self.direct(time, header, payload)
-        elif kind == pkg.MSG_UPDATE:
-            key, value, meta = pkg.parse_entry_block(payload)
-            self.channel_request(time, {"op": header["op"], "key": key, "value": value, "meta": meta,
-                                        "seq": header["seq"]})
-        elif kind == pkg.MSG_REPLY:
-            key, value, meta = pkg.parse_entry_block(payload)
-            flags = pkg.unpack(pkg.REPLY_FLAGS_T, header["flags"])
-            self.channel_request(time, {"op": pkg.OP_REFILL, "key": key, "value": value, "meta": meta,
-                                        "entry": header["entry"], "gen": header["gen"], "flags": flags,
-                                        "image": payload[48:]})
+        elif kind in (pkg.MSG_UPDATE, pkg.MSG_REPLY):
+            self.table_message(time, kind, header, payload)
+        elif kind == pkg.MSG_REG_WRITE:
+            if header["addr"] == pkg.REG_TABLE_SEQ:
+                self.table_seq = header["data"] & 0xFFFF
+        elif kind == pkg.MSG_REG_READ:
+            value = self.table_seq if header["addr"] == pkg.REG_TABLE_SEQ else 0
+            self.to_host(time, pkg.message(pkg.MSG_REG_DATA, addr=header["addr"], data=value, tag=header["tag"]))
         elif kind == pkg.MSG_PUNT_ANSWER:
             entry = self.entry_by_index(header["entry"], header["gen"])
-            if entry is not None and entry["expired"]:
+            if entry is not None and entry["expired"] and entry["key"] == pkg.parse_entry_block(payload)[0]:
                 self.free(time + CYCLE, entry)
+
+    def table_message(self, time, kind, header, payload):
+        """reg_block: the next number is applied, a gap discarded, a repeat
+        acknowledged again with its last result."""
+        seq = header["seq"]
+        sort = pkg.table_message_kind(seq, self.table_seq)
+        if sort == "gap":
+            return
+        item = {"seq": seq, "repeat": sort == "repeat", "time": time, "ack": None}
+        self.taken.append(item)
+        if sort == "repeat":
+            self.acknowledge_repeats()
+            return
+        self.table_seq = (self.table_seq + 1) % pkg.SEQ_MODULUS
+        key, value, meta = pkg.parse_entry_block(payload)
+        request = {"key": key, "value": value, "meta": meta, "seq": seq, "taken": item}
+        if kind == pkg.MSG_UPDATE:
+            request["op"] = header["op"]
+        else:
+            request.update(op=pkg.OP_REFILL, entry=header["entry"], gen=header["gen"],
+                           flags=pkg.unpack(pkg.REPLY_FLAGS_T, header["flags"]), image=payload[48:])
+        self.channel_request(time, request)
+
+    def acknowledge(self, time, channel, request, result, write):
+        """UPDATE_ACK in channel order, after the SDRAM write of a message
+        that writes."""
+        ack_time = time + (SDRAM_READ if write else 0) + CYCLE
+        ack_time = max(ack_time, self.ack_last[channel] + CYCLE)
+        self.ack_last[channel] = ack_time
+        request["taken"]["ack"] = ack_time
+        self.results[request["seq"] % pkg.ACK_RESULTS_KEPT] = (request["seq"], result)
+        self.to_host(ack_time, pkg.message(pkg.MSG_UPDATE_ACK, seq=request["seq"], result=result))
+        self.acknowledge_repeats()
+
+    def acknowledge_repeats(self):
+        """A repeat is acknowledged once every message taken before it has
+        been acknowledged."""
+        latest = self.acked_until
+        for item in self.taken:
+            if item["ack"] is None and item["repeat"]:
+                seq = item["seq"]
+                stored = self.results.get(seq % pkg.ACK_RESULTS_KEPT)
+                result = stored[1] if stored is not None and stored[0] == seq else pkg.RES_DONE
+                item["ack"] = max(latest, item["time"]) + CYCLE
+                self.to_host(item["ack"], pkg.message(pkg.MSG_UPDATE_ACK, seq=seq, result=result))
+            if item["ack"] is None:
+                break
+            latest = max(latest, item["ack"])
+        while self.taken and self.taken[0]["ack"] is not None:
+            self.acked_until = max(self.acked_until, self.taken.popleft()["ack"])
 
     def port_frame(self, time, port, data, start):
         if len(data) < pkg.MIN_FRAME_BYTES or len(data) > pkg.OUTER_MAX_BYTES or self.in_reset:
@@ -344,7 +482,7 @@ class Play:
         tag = self.tags[ingress]
         self.tags[ingress] = (tag + 1) & 0xFF
         frame = {"ingress": ingress, "data": data, "vni": vni, "inner": inner, "parsed": parsed,
-                 "source": source_value, "key": key, "tag": tag}
+                 "source": source_value, "key": key, "tag": tag, "words": pkg.copy_words(len(data), ingress == 0)}
         self.channel_request(time + 200 * NS, {"op": pkg.OP_LOOKUP, "key": key, "frame": frame})
 
     def direct(self, time, header, payload):
@@ -364,7 +502,8 @@ class Play:
     def channel_request(self, time, request):
         channel, bucket = hashing.locate(request["key"])
         request["bucket"] = bucket
-        cached = self.lines[channel].get(bucket & 0xFF) == bucket
+        line = self.lines[channel].get(bucket & 0xFF)
+        cached = line == bucket or (isinstance(line, tuple) and line[0] == bucket)
         self.reads[channel] = [done for done in self.reads[channel] if done > time]
         start = max(time, self.channel_free[channel])
         self.channel_free[channel] = start + CYCLE
@@ -377,6 +516,9 @@ class Play:
             done = sdram_start + SDRAM_READ + SDRAM_LATENCY
             self.reads[channel].append(done)
             result_time = done
+        if request["op"] == pkg.OP_REFILL and request["flags"]["fill_line"]:
+            # the image is written when the channel takes the reply, absent or not
+            self.lines[channel][bucket & 0xFF] = (bucket, pkg.parse_bucket_image(request["image"]))
         complete = max(result_time, self.channel_last[channel] + CYCLE)
         self.channel_last[channel] = complete
         self.at(complete, self.complete, channel, request, self.core_epoch)
@@ -389,7 +531,7 @@ class Play:
         cpl = {"op": op, "key": key, "update_seq": request.get("seq", 0)}
         if op == pkg.OP_LOOKUP:
             frame = request["frame"]
-            cpl.update(ingress=frame["ingress"], frame_tag=frame["tag"])
+            cpl.update(ingress=frame["ingress"], frame_tag=frame["tag"], frame_words=frame["words"])
             if request["overload"]:
                 result, value, nexthop = pkg.RES_OVERLOAD, 0, 0
             else:
@@ -408,15 +550,13 @@ class Play:
             cpl.update(result=pkg.RES_DONE, entry=request["entry"], gen=request["gen"],
                        reply=pkg.pack(pkg.REPLY_FLAGS_T, **flags))
             self.write(time, "cpl", channel, cpl)
-            if flags["absent"]:
-                pass
-            elif flags["fill_line"]:
-                self.lines[channel][bucket & 0xFF] = (bucket, pkg.parse_bucket_image(request["image"]))
-            elif flags["write_slot"]:
+            writes_slot = flags["write_slot"] and not flags["absent"] and not flags["fill_line"]
+            if writes_slot:
                 meta = tables.insert_meta(request["meta"])
                 self.table.set_images(channel, bucket, [tables.write_slot(image, flags["slot"], key,
                                                                           request["value"], meta)])
                 self.lines[channel][bucket & 0xFF] = bucket
+            self.acknowledge(time, channel, request, pkg.RES_DONE, writes_slot)
             entry = self.reply_entry(key, request["entry"], request["gen"])
             if entry is not None:
                 entry["resolved"] = True
@@ -437,34 +577,16 @@ class Play:
                         request["value"], pkg.meta_nexthop(request["meta"]))
                 elif op == pkg.OP_DELETE:
                     entry["target"] = None
-            ack_time = time + (SDRAM_READ if result == pkg.RES_DONE else 0) + CYCLE
-            ack_time = max(ack_time, self.ack_last[channel] + CYCLE)
-            self.ack_last[channel] = ack_time
-            self.to_host(ack_time, pkg.message(pkg.MSG_UPDATE_ACK, seq=request["seq"], result=result))
+            self.acknowledge(time, channel, request, result, result == pkg.RES_DONE)
 
     # =====================================================================
     # Miss tracker
     # =====================================================================
 
-    @staticmethod
-    def frame_words(frame):
-        return (len(frame["data"]) + pkg.WORD_BYTES - 1) // pkg.WORD_BYTES
-
-    def hold_used(self, time):
-        """Words reserved at ``time``: a maximum frame of the ingress until
-        the copy has ended in an earlier cycle, then the frame's own words."""
-        used = 0
-        for frame in self.reserved.values():
-            if frame["copy_time"] < time:
-                used += self.frame_words(frame)
-            else:
-                used += MAX_WORDS[frame["ingress"] == 0]
-        return used
-
-    def hold_room(self, time, frame):
-        outbound = frame["ingress"] == 0
-        return len(self.reserved) < pkg.HOLD_DESC and \
-            pkg.HOLD_WORDS - self.hold_used(time) >= MAX_WORDS[outbound]
+    def hold_room(self, frame):
+        """A descriptor and exactly the frame's words are free."""
+        used = sum(held["words"] for held in self.reserved.values())
+        return len(self.reserved) < pkg.HOLD_DESC and pkg.HOLD_WORDS - used >= frame["words"]
 
     def hold(self, time, frame, entry):
         desc = self.desc_free.popleft()
@@ -473,10 +595,9 @@ class Play:
         frame["copied"] = frame["discarded"] = False
 
         # copy when the decision is known, behind the tunnel's earlier copies
-        outbound = frame["ingress"] == 0
-        tunnel = 0 if outbound else 1
+        tunnel = 0 if frame["ingress"] == 0 else 1
         start = max(time, self.copy_free[tunnel])
-        frame["copy_time"] = start + (self.frame_words(frame) + COPY_EXTRA[outbound]) * CYCLE
+        frame["copy_time"] = start + frame["words"] * CYCLE
         self.copy_free[tunnel] = frame["copy_time"]
         self.at(frame["copy_time"], self.copied, frame, self.core_epoch)
         entry["holds"].append(frame)
@@ -507,7 +628,7 @@ class Play:
         if entry is not None:
             if entry["expired"]:
                 self.decision(time, frame, pkg.ACT_DROP, pkg.DROP_EXPIRED)
-            elif self.hold_room(time, frame):
+            elif self.hold_room(frame):
                 desc = self.hold(time, frame, entry)
                 self.decision(time, frame, pkg.ACT_HOLD, entry=entry["index"], gen=entry["gen"], desc=desc)
                 if entry["releasing"]:
@@ -532,11 +653,11 @@ class Play:
                      "expired": False, "token_needed": False, "token_done": False, "target": None,
                      "punt": False, "allocated": time, "live": True}
             self.entries[key] = entry
-            self.at(time + self.plan.hold_bound_ns * NS, self.bound, entry)
             block = pkg.entry_block(key)
-            if result == pkg.RES_HOST and self.hold_room(time, frame):
+            if result == pkg.RES_HOST and self.hold_room(frame):
                 desc = self.hold(time, frame, entry)
                 self.decision(time, frame, pkg.ACT_HOLD, entry=index, gen=gen, desc=desc)
+                self.at(time + self.plan.hold_bound_ns * NS, self.bound, entry)
                 self.to_host(time, pkg.message(pkg.MSG_REQUEST, block, ingress=frame["ingress"], entry=index,
                                                gen=gen))
             else:
@@ -546,7 +667,7 @@ class Play:
                 entry["punt_ingress"] = frame["ingress"]
                 entry["token_needed"] = frame["ingress"] == 0
                 self.to_host(time, pkg.message(pkg.MSG_PUNT, block + frame["data"], ingress=frame["ingress"],
-                                               entry=index, gen=gen, overload=overload))
+                                               entry=index, gen=gen, overload=overload), punt=entry)
 
     def entry_by_index(self, index, gen):
         for entry in self.entries.values():
@@ -682,11 +803,21 @@ class Play:
         self.port_busy[port] = start + (len(data) + 24) * 8 * NS
         self.write(start, "port_out", port, data, None)
 
-    def to_host(self, time, data):
+    def to_host(self, time, data, punt=None):
+        self.at(time + 100 * NS, self.emit, data, punt, self.core_epoch)
+
+    def emit(self, time, data, punt, epoch):
+        """host_link takes the header. A punt is reported sent then, or when
+        it is dropped because the link is down, and its entry ages from it."""
+        if epoch != self.core_epoch:
+            return
+        if punt is not None and punt["live"]:
+            punt["sent"] = time
+            self.write(time, "sent", punt["index"], punt["gen"])
+            self.at(time + self.plan.hold_bound_ns * NS, self.bound, punt)
         if not self.link_up:
             return
-        time += 100 * NS
-        self.write(time, "msg_out", pkg.msg_class(data[0]), data)
+        self.write(time, "msg_out", pkg.class_of_message(data), data)
         self.at(time + LINK_LATENCY, self.host_receive, data, self.link_epoch)
 
 

@@ -35,6 +35,7 @@ FIELDS = {
     "free": ("entry", "gen"),
     "expire": ("entry", "gen", "discarded"),
     "token": ("entry", "gen"),
+    "sent": ("entry", "gen"),
     "copy": ("desc",),
     "link": ("state",),
     "sdram": ("channel", "state"),
@@ -117,7 +118,7 @@ def parse(text):
                 message_kind, _, _ = pkg.parse_message(fields["message"])
             except ValueError as error:
                 raise RecordError(f"line {number}: {error}") from None
-            if pkg.msg_class(message_kind) != fields["cls"]:
+            if pkg.class_of_message(fields["message"]) != fields["cls"]:
                 raise RecordError(f"line {number}: {pkg.MSG_NAMES[message_kind]} in class {fields['cls']}")
         if kind == "end":
             record.ended = True

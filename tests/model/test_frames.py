@@ -61,13 +61,21 @@ def test_ports_cut_short_count_as_zero():
     assert parsed_tuple(frames.parse_inner(frame)) == (False, SOURCE4, DESTINATION4, 17, 0, 0)
 
 
+IP_FIELDS_NOT_CHECKED = pytest.mark.xfail(strict=True, reason="specification 7.1: no IP field is checked beyond "
+                                                               "the EtherType and the length, so the IP version "
+                                                               "and IHL are not checked")
+
+
 @pytest.mark.parametrize("frame", [
     ethernet(1, 2, 0x0806, bytes(28)),                                             # ARP
     ethernet(1, 2, 0x0800, bytes([0x45]) + bytes(10)),                             # IPv4 cut short
-    ethernet(1, 2, 0x0800, ipv4_packet(SOURCE4, DESTINATION4, 17, bytes(8), version_ihl=0x44)),
-    ethernet(1, 2, 0x0800, ipv4_packet(SOURCE4, DESTINATION4, 17, bytes(8), version_ihl=0x65)),
+    pytest.param(ethernet(1, 2, 0x0800, ipv4_packet(SOURCE4, DESTINATION4, 17, bytes(8), version_ihl=0x44)),
+                 marks=IP_FIELDS_NOT_CHECKED),
+    pytest.param(ethernet(1, 2, 0x0800, ipv4_packet(SOURCE4, DESTINATION4, 17, bytes(8), version_ihl=0x65)),
+                 marks=IP_FIELDS_NOT_CHECKED),
     ethernet(1, 2, 0x86DD, ipv6_packet(SOURCE6, DESTINATION6, 17, bytes(8))[:30]),  # IPv6 cut short
-    ethernet(1, 2, 0x86DD, bytes([0x40]) + ipv6_packet(SOURCE6, DESTINATION6, 17, bytes(8))[1:]),
+    pytest.param(ethernet(1, 2, 0x86DD, bytes([0x40]) + ipv6_packet(SOURCE6, DESTINATION6, 17, bytes(8))[1:]),
+                 marks=IP_FIELDS_NOT_CHECKED),
     ethernet(1, 2, 0x0800, ipv4_packet(SOURCE4, DESTINATION4, 17, bytes(8)), vlan=1)[:12]
     + b"\x81\x00\x00\x01\x81\x00\x00\x02\x08\x00" + bytes(40),                       # two tags
     bytes(10),
@@ -230,6 +238,12 @@ def test_decapsulate(source, inner_name):
     assert parsed_tuple(outer.parsed) == parsed_tuple(frames.parse_inner(inner))
 
 
+INNER_TO_FRAME_END = pytest.mark.xfail(strict=True, reason="specification 7.2: the inner frame runs to the end of "
+                                                           "the received frame and no IP or UDP length field is "
+                                                           "checked")
+
+
+@INNER_TO_FRAME_END
 def test_decapsulate_one_vlan_tag_and_trailer():
     inner = INNERS["inner4"]
     outer = decapsulate(outer_frame(inner, vlan=0x0064, trailer=bytes(11)))
@@ -266,7 +280,8 @@ NOT_VXLAN = {
 }
 
 
-@pytest.mark.parametrize("case", sorted(NOT_VXLAN))
+@pytest.mark.parametrize("case", [pytest.param(name, marks=INNER_TO_FRAME_END)
+                                  if name.endswith("_length_past_frame") else name for name in sorted(NOT_VXLAN)])
 def test_not_vxlan(case):
     frame = outer_frame(INNERS["inner4"], **NOT_VXLAN[case])
     with pytest.raises(frames.NotVxlan):
