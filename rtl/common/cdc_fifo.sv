@@ -69,14 +69,12 @@ module cdc_fifo #(
   logic [ADDR_W:0] wptr, wptr_commit, wptr_shown, rptr;
   logic [ADDR_W:0] wptr_gray, rptr_gray;
   logic [ADDR_W:0] wptr_gray_at_rd, rptr_gray_at_wr;
-  logic [ADDR_W:0] wptr_at_rd, rptr_at_wr;
+  logic [ADDR_W:0] rptr_at_wr;
 
   sync_bit #(.WIDTH(ADDR_W + 1)) u_wptr_sync (
     .clk(rd_clk), .rst(rd_side_rst), .d(wptr_gray), .q(wptr_gray_at_rd));
   sync_bit #(.WIDTH(ADDR_W + 1)) u_rptr_sync (
     .clk(wr_clk), .rst(wr_side_rst), .d(rptr_gray), .q(rptr_gray_at_wr));
-
-  assign wptr_at_rd = from_gray(wptr_gray_at_rd);
 
   // The converted read pointer is registered: an older value only makes the
   // FIFO look fuller, so the extra cycle is safe.
@@ -126,7 +124,9 @@ module cdc_fifo #(
   logic empty;
   logic fetch;
 
-  assign empty = (rptr == wptr_at_rd);
+  // rptr_gray always holds the gray code of rptr, so empty needs no
+  // conversion of the synchronized pointer
+  assign empty = (rptr_gray == wptr_gray_at_rd);
   assign fetch = rd_up && !empty && (!rd_valid || rd_ready);
 
   always_ff @(posedge rd_clk)
