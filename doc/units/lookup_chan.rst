@@ -19,12 +19,14 @@ are in flight, and a lookup that misses while all 16 are taken ends in
 OVERLOAD without a read. Every update is a read-modify-write of its bucket.
 It is applied at the head of the completion queue, where the fetched bucket
 streams slot by slot into the cache line, the target slot is rewritten, and
-one masked SDRAM write is queued.
+one masked SDRAM write is queued. A fill_line reply is different: its bucket
+image is written into the cache line by the front engine before the reply is
+accepted, so it never waits for the queue.
 
-No wide bucket image is held in flip-flops except the fill_line image of the
-update port. The cache is kept as four slot RAMs, the back end handles one
-slot (320 bits) at a time, and the front engine keeps only the picked slot of
-row 1.
+No wide bucket image is held in flip-flops. The cache is kept as four slot
+RAMs, the back end handles one slot (320 bits) at a time, the front engine
+keeps only the picked slot of row 1, and a fill_line image is read from the
+update port one slot row at a time.
 
 2. Ports
 ========
@@ -38,9 +40,10 @@ Port                   Dir  Type           Description
 clk                    in   logic          clk_core
 rst                    in   logic          synchronized clk_core reset, active high
 upd_valid              in   logic          update or reply offered
-upd_ready              out  logic          update taken
+upd_ready              out  logic          update or reply accepted
 upd_req                in   chan_req_t     INSERT, DELETE, SET_OVF, CLEAR_OVF or REFILL
-upd_image              in   bucket_t       bucket image of a fill_line reply, else unused
+upd_image              in   bucket_t       bucket image of a fill_line reply, else unused,
+                                           held while upd_valid is high
 lko_valid              in   logic          lookup from tunnel_out offered
 lko_ready              out  logic          lookup taken
 lko_req                in   chan_req_t     OP_LOOKUP with key, bucket, ingress, frame tag,
@@ -53,8 +56,8 @@ cpl_ready              in   logic          completion taken
 cpl                    out  chan_cpl_t     completion, in channel order
 ack_valid              out  logic          acknowledgement offered to reg_block
 ack_ready              in   logic          acknowledgement taken
-ack_seq                out  logic [15:0]   update_seq of the acknowledged update
-ack_result             out  result_t       RES_DONE, RES_FULL or RES_NOT_FOUND
+ack_seq                out  logic [15:0]   update_seq of the acknowledged update or reply
+ack_result             out  result_t       RES_DONE, RES_FULL, RES_NOT_FOUND or RES_HOST
 table_reloaded         in   logic          one-cycle pulse, the host has reloaded the table
 table_lost             out  logic          level, SDRAM contents lost and not yet reloaded
 sd_cmd_valid           out  logic          command to sdram_ctrl offered
@@ -66,7 +69,8 @@ sd_rd_data             in   logic [127:0]  bucket bytes 16k to 16k+15, first byt
 sd_rd_last             in   logic          tenth word of a bucket
 sd_wr_done             in   logic          one-cycle pulse per SDRAM write, in write order
 sd_ready               in   logic          SDRAM initialized and its crossing up
-sd_lost                in   logic          SDRAM contents lost since the last CLEAR_LOST
+sd_lost                in   logic          SDRAM contents lost since the last CLEAR_LOST,
+                                           the same signal as reg_block's sdram_lost
 events                 out  logic [13:0]   one-cycle event pulses, section 5
 =====================  ===  =============  ==============================================
 
@@ -78,12 +82,21 @@ field of sd_cmd is meaningful for WRITE_SLOT and WRITE_FLAGS only.
 A lookup's value, metadata, update_seq, entry, gen and reply fields are not
 used, and its completion carries zero in update_seq, entry, gen and reply. The
 request's op, key, ingress, frame_tag and frame_words are passed through to
-the completion for every operation.
+the completion for every operation, and update_seq is passed through for
+every update and reply.
 
-A REFILL is classified by its reply flags in this order of precedence: absent
-writes nothing, fill_line writes upd_image into the cache line, and write_slot
-writes the named slot like an INSERT. A REFILL without any of the three flags
-writes nothing.
+A REFILL is classified by its reply flags as below. fill_line is applied
+whether or not absent is set, and write_slot only when neither of the other
+two flags is set.
+
+====================================  =========================================
+Flags                                 Effect in the channel
+====================================  =========================================
+fill_line, with or without absent     upd_image written into the cache line
+write_slot alone                      named slot written like an INSERT
+absent alone, absent with write_slot  nothing written
+none                                  nothing written
+====================================  =========================================
 
 3. Operation
 ============
@@ -91,20 +104,20 @@ writes nothing.
 3.1 Arbiter and hazard table
 ----------------------------
 
-The arbiter takes one operation when the front engine is idle. An update or
+The arbiter starts one operation when the front engine is idle. An update or
 reply is taken first. Otherwise the two lookup streams alternate, and a
 stream whose head is blocked lets the other one pass. The hazard check of
 each stream head is registered, so a head is taken in its second cycle of
 being offered at the earliest. A hazard entry set in one cycle is always
 seen, because the front engine is busy in the cycle after it takes an update.
 
-The hazard table has eight entries. An INSERT, DELETE, SET_OVF, CLEAR_OVF, a
-write_slot reply and a fill_line reply each take an entry for their bucket
-when they are accepted. An entry is freed when its operation leaves the
-completion queue, after the cache line has been written and the SDRAM write
-queued. Any later request of a bucket held in the table waits at the arbiter.
-An update also waits while the table is full, and a fill_line reply waits
-while the previous fill_line image is still held.
+The hazard table has eight entries. An INSERT, DELETE, SET_OVF, CLEAR_OVF and
+a write_slot reply each take an entry for their bucket when they are
+accepted. An entry is freed when its operation leaves the completion queue,
+after the cache line has been written and the SDRAM write queued. Any later
+request of a bucket held in the table waits at the arbiter, a fill_line reply
+included. An update also waits while the table is full. A fill_line reply
+takes no entry, because its line is written before it is accepted.
 
 3.2 Cache
 ---------
@@ -126,21 +139,25 @@ Row     Bits       Contents
 
 The tag and the overflow bit are written into every slot RAM but read from
 slot 0 only. Reads take the same row of all four RAMs. Writes go to one slot
-row at a time from one shared write bus. The read port of each RAM has a
+row at a time from one shared write bus, driven by the back end or, for a
+fill_line image, by the front engine. The read port of each RAM has a
 synchronous clear, so a read can return zero for the slots that are not
 wanted.
 
 A line is rewritten only under the line lock. The back end takes the lock for
 the whole sequence of writes to a line, and it does not start a sequence
 while the front engine is between its row 0 request and its row 1 request on
-the same line. The front engine does not request row 0 of a locked line. A
-line is therefore never read half written.
+the same line, or is writing a fill_line image to any line. The front engine
+does not request row 0 of a locked line, and it starts an image only when the
+back end holds no lock. A line is therefore never read half written, and the
+two engines never drive the write bus in one cycle.
 
 Line valid bits are kept in a 256 x 1 distributed RAM. A line is marked valid
-or invalid at the end of its write sequence. A clk_core reset, an SDRAM loss
-and the rise of sd_ready each start a sweep that clears all 256 bits in 256
-cycles. During the sweep every line reads invalid and no write sequence
-finishes.
+or invalid at the end of its write sequence, and a fill_line image marks its
+line valid with its last row. A clk_core reset, an SDRAM loss, the rise of
+sd_ready and the CLEAR_LOST command each start a sweep that clears all 256
+bits in 256 cycles. During the sweep every line reads invalid, no write
+sequence finishes and no image is started.
 
 3.3 Front engine
 ----------------
@@ -171,19 +188,28 @@ count used for OVERLOAD can therefore be one cycle old, and slots are only
 freed in that cycle.
 
 Updates do not read the cache. An INSERT, DELETE, SET_OVF, CLEAR_OVF or
-write_slot reply takes a read slot and queues a bucket read, waiting while no
-slot is free or while sd_ready is low. A fill_line reply and a reply that
-writes nothing go straight into the completion queue.
+write_slot reply takes a read slot and queues a bucket read, waiting only
+while no slot is free. When sd_ready is low at its commit it takes no slot
+and is queued as resolved with RES_HOST. A reply that writes nothing goes
+straight into the completion queue with RES_DONE.
+
+A fill_line reply waits until the back end holds no line lock and no sweep
+runs, then writes the eight rows of its image (slot 0 row 0 first) into its
+line, one row a cycle, and marks the line valid with the last row. The row
+written in each cycle is selected from upd_image and registered one cycle
+ahead. upd_ready is raised with the last row, so the image is in the line
+when the reply is accepted, and the reply is then queued as resolved with
+RES_DONE. When sd_ready is low the reply is accepted at once and writes
+nothing.
 
 3.4 Completion queue and back end
 ---------------------------------
 
-The completion queue holds 32 entries of 399 bits in distributed RAM. An
+The completion queue holds 32 entries of 398 bits in distributed RAM. An
 entry is written in the cycle after its commit, and the queue counts as full
 one entry early. The back end moves the oldest entry into its head register
 and works on it alone. A resolved entry leaves as it is. For a bucket read the
-back end waits until the whole bucket is available, and for a fill_line reply
-it uses the captured image.
+back end waits until the whole bucket is available.
 
 The bucket streams in as ten 128-bit words. Two words are kept, and each slot
 is cut from them into the slot register when its last byte arrives (words 2,
@@ -197,8 +223,7 @@ slot 0 as it passes. After the last slot:
 * an update decides its target slot and result by the rules below, loads the
   new slot into the slot register, rewrites both rows of the target slot, and
   queues WRITE_SLOT or WRITE_FLAGS from the slot register when the result is
-  RES_DONE;
-* a fill_line reply only marks its line valid.
+  RES_DONE.
 
 The update rules are given below.
 
@@ -228,13 +253,14 @@ channel in channel order, and sdram_ctrl reports them done in that order.
 -------------
 
 Each read slot records its bucket. In the cycle after an update or a
-fill_line reply is accepted, every read slot already holding its bucket is
+fill_line reply is started, every read slot already holding its bucket is
 marked, and the fill of a marked read is not written into the cache. When the
 mark arrives during the fill, the line is left invalid at its end. The lookup
 that issued the read still takes its result from the fetched bucket, since it
-entered before the update. Because fills and updates are applied at the queue
-head in channel order, a stale fill could not survive the later update's line
-write, so the drop removes a redundant write rather than a hazard.
+entered before the update. For an RMW update the drop removes a redundant
+write, because the later update rewrites the line at the queue head anyway.
+For a fill_line image it is required, because the image is written at once
+and an older fill of the same bucket would otherwise overwrite it.
 
 3.6 Completions and acknowledgements
 ------------------------------------
@@ -242,14 +268,47 @@ write, so the drop removes a redundant write rather than a hazard.
 A completion carries the request's op, key, ingress, frame_tag, frame_words,
 update_seq, entry, gen and reply, and the result. Its value and nexthop are
 those of the matching slot for a lookup and those of the request for an update
-or reply. Replies complete as RES_DONE.
+or reply.
 
-INSERT, DELETE, SET_OVF and CLEAR_OVF are acknowledged in channel order. An
-acknowledgement of RES_DONE waits for the sd_wr_done of its write. RES_FULL and
-RES_NOT_FOUND wait only for the acknowledgements ahead of them. A write_slot
-reply waits for its own write-done in the same queue but is not acknowledged.
-The acknowledgement queue has 16 entries, and the back end stalls while it is
-full.
+Every update and every reply is acknowledged with its own update_seq, in
+channel order. An acknowledgement enters the acknowledgement queue when the
+miss_tracker takes its completion and leaves it through an output register,
+so it is offered two cycles after the completion was taken at the earliest.
+One whose operation wrote SDRAM also waits for the sd_wr_done of its write.
+The results carried are given below.
+
+===========================================================  ===============
+Operation                                                    ack_result
+===========================================================  ===============
+update applied, or write_slot reply applied                  RES_DONE, FULL
+                                                             or NOT_FOUND as
+                                                             completed
+fill_line reply, reply that writes nothing                   RES_DONE
+update or write_slot reply while sd_ready is low             RES_HOST
+update or write_slot reply whose read was outstanding at     RES_HOST
+an SDRAM loss, or whose write could not be queued
+update or write_slot reply whose write was queued but not    RES_HOST
+reported done at an SDRAM loss
+===========================================================  ===============
+
+In the last row the completion has already left with RES_DONE, and only the
+acknowledgement carries RES_HOST. An acknowledgement of RES_HOST is offered
+only after sd_lost has been high for one cycle. reg_block holds every
+acknowledgement in the cycle in which its sdram_lost input rises and then
+sends the STATUS that reports the loss first (units/reg_block.rst, section
+3.2), so sd_lost must be the same signal as reg_block's sdram_lost. The
+acknowledgement queue has 16 entries of 20 bits. Its room is registered from
+the count of the cycle before, and the back end stalls while 14 or more were
+held, which keeps one entry for a push in that cycle and one for the
+completion register.
+
+Write outcomes are taken in the order of the writes. Reported dones are
+counted, and at an SDRAM loss the writes queued but not yet reported done
+are counted as lost. Each acknowledgement that wrote SDRAM takes a done while
+any is counted and a lost write otherwise. No new write is queued while lost
+writes are still counted, so no later done can overtake them. That wait ends
+as soon as reg_block has taken their acknowledgements, long before the
+SDRAM is initialized again.
 
 4. Pipeline and stalls
 ======================
@@ -266,16 +325,25 @@ row 0 register, compare stages         3
 row 1 request and register             2
 commit                                 1          queue full, command port busy,
                                                   read slot (updates)
+fill_line image                        9          back end lock, sweep
 queue head, resolved entry             3          cpl_ready, acknowledgement queue
 queue head, bucket read                19         data words, front engine on the
                                                   line, command port
-queue head, update with slot write     21         as above
+queue head, update with slot write     21         as above, lost writes still
+                                                  counted
 =====================================  =========  ====================================
 
-A lookup thus occupies the front engine for eight cycles, which gives 11.25
-million lookups a second per channel at 90 MHz against at most 3.73 million.
-The back end retires a resolved entry every three cycles and a fetched bucket
-every 19, while the SDRAM delivers one bucket in at least 29 clk_core cycles.
+A lookup occupies the front engine for eight cycles, which gives 11.25
+million lookups a second per channel at 90 MHz. A fill_line reply occupies it
+for eleven cycles (the case dr25_fill_line_at_acceptance_with_16_reads_held
+measured 11 cycles between acceptances with all 16 reads held), 8.18 million
+a second, and any other update or reply for two. At 114 bytes a channel must
+serve at most 3.73 million lookups, 1.54 million replies and 0.22 million
+updates a second. With every reply a fill_line, that is 3.73 x 8 + 1.54 x 11
++ 0.22 x 2 = 47.2 million front engine cycles a second, 52% of the 90
+million. The back end retires a resolved entry every three cycles and a
+fetched bucket every 19, while the SDRAM delivers one bucket in at least 29
+clk_core cycles.
 
 5. Event bits
 =============
@@ -305,10 +373,10 @@ Bit  Name             Pulse
 ==========
 
 The cache takes 20 DP16KD, five for each slot RAM of 512 x 174 bits. The
-completion queue (32 x 399 bits), the acknowledgement queue (16 x 21 bits)
-and the line valid bits (256 x 1) are distributed RAM, 224 DPR16X4 in all.
+completion queue (32 x 398 bits), the acknowledgement queue (16 x 20 bits)
+and the line valid bits (256 x 1) are distributed RAM, 223 DPR16X4 in all.
 The hazard table and the read slots are flip-flops, because every entry is
-compared at once. The fill_line image is a 1,280-bit register.
+compared at once.
 
 7. Reset and SDRAM loss
 =======================
@@ -321,18 +389,25 @@ hazard check is registered. SDRAM contents are kept. The sdram_ctrl crossing
 drops the reads and write-done reports of commands taken before the reset, so
 no stale bucket reaches the channel.
 
-A clk_sdram reset is seen as sd_ready falling. Every outstanding read is then
-abandoned, so the lookups waiting for it complete as HOST and an update waiting
-for it completes as RES_DONE without a write. A bucket that was streaming is
-abandoned too, and its line is left invalid. Writes queued but not yet
-reported done count as done. The line valid sweep runs, and runs again when
-sd_ready rises. While sd_ready is low, lookups complete as HOST and updates
-wait. After the SDRAM is initialized, sd_lost stays high and every lookup
-completes as HOST until table_reloaded is pulsed. The channel then queues
-CLEAR_LOST behind its writes, and sdram_ctrl clears sd_lost when it reaches
-that command. A table_reloaded pulse that is still pending when sd_ready falls
-is discarded. Acknowledgements given while the table is marked lost confirm
-order only, because the host reloads the whole table.
+A clk_sdram reset is seen as sd_ready falling, with sd_lost high. Every
+outstanding read is then abandoned, so the lookups waiting for it complete as
+HOST and an update or write_slot reply waiting for it completes as RES_HOST
+without a write. A bucket that was streaming is abandoned too, and its line
+is left invalid. An update whose write has not been queued completes as
+RES_HOST, and writes queued but not yet reported done are acknowledged as
+RES_HOST (section 3.6). The line valid sweep runs, and runs again when
+sd_ready rises.
+
+While sd_ready is low nothing waits in the channel for the SDRAM. Lookups
+complete as HOST, updates and write_slot replies complete at once as RES_HOST
+without a read, and every other reply writes nothing. Once sd_ready has
+risen, updates and replies are applied normally, which is how the host
+reloads the table, while sd_lost stays high and every lookup completes as
+HOST. On table_reloaded the channel queues CLEAR_LOST behind its writes,
+sdram_ctrl clears sd_lost when it reaches that command, and the channel
+starts a sweep as the command is taken, so no line written while the table
+was lost (a fill_line image among them) outlives the lost state. A
+table_reloaded pulse that is still pending when sd_ready falls is discarded.
 
 8. Synthesis and timing
 =======================
@@ -341,33 +416,36 @@ Synthesis with Yosys 0.69 (synth_ecp5 -nowidelut) and out-of-context place
 and route with nextpnr-ecp5 0.11.1 at 120 MHz gave the figures below. Each
 figure names its run in runs/lookup_chan_ooc.md.
 
-The figures of the netlist described here (run lc4) and of the first
-netlist are given below.
+The figures of the netlist described here (run lc11), of the netlist before
+fill_line images moved to the front engine (run lc4) and of the first netlist
+are given below.
 
-==============================  ==========  ==========
-Figure                          First       lc4
-==============================  ==========  ==========
-LUT4                            9,994       6,157
-DPR16X4 (distributed RAM)       206         224
-CCU2C                           27          32
-Flip-flops                      7,115       5,829
-DP16KD                          19          20
-Routed, seed 1                  not routed  123.90 MHz
-Routed, seed 2                  not run     128.35 MHz
-==============================  ==========  ==========
+==============================  ==========  ==========  ==========
+Figure                          First       lc4         lc11
+==============================  ==========  ==========  ==========
+LUT4                            9,994       6,157       6,273
+DPR16X4 (distributed RAM)       206         224         223
+CCU2C                           27          32          40
+Flip-flops                      7,115       5,829       4,628
+DP16KD                          19          20          20
+Routed, seed 1                  not routed  123.90 MHz  135.57 MHz
+Routed, seed 2                  not run     128.35 MHz  129.32 MHz
+==============================  ==========  ==========  ==========
 
-Both seeds meet 120 MHz, a third above clk_core, with 3.2% and 7.0% to
-spare. The worst path of seed 1 runs from the queue read pointer through the
-queue-not-empty compare to the enable of the head register (8.07 ns). Later
-trial netlists (runs lc5 to lc8) registered that compare and others, and
-fell within or below the spread between seeds, so they were not kept.
+Both seeds meet 120 MHz, a third above clk_core, with 13.0% and 7.8% to
+spare. The worst path of seed 1 runs from the hazard table through the
+arbiter to the bucket register of a new hazard entry (7.38 ns), and that of
+seed 2 from the back end state through the read-word take to the slot
+register (7.73 ns). Removing the 1,280-bit fill_line image register saved
+1,201 flip-flops against lc4. The first netlist of this change (lc9) failed
+at 107.86 and 110.39 MHz on the write-outcome counters of the
+acknowledgements, and lc10 at 115.05 MHz on seed 2 on the room compare of
+the acknowledgement queue, before both were registered.
 
 The unit stays above its estimate of 3,500 LUTs. The largest remaining
-structures are the fill_line image with its word select (about 1,400 LUTs
-and 1,400 flip-flops, measured on run lc2 against a variant without it), the
-five key comparators and the slot register with its two sources. The
-fill_line image arrives as a parallel 1,280-bit port, so every path into the
-slot datapath costs about one LUT per image bit.
+structures are the five key comparators, the slot register with its two
+sources, the 8:1 row select of the fill_line image and the write bus shared
+by the two engines. Their shares were not measured for lc11.
 
 9. Verification
 ===============
@@ -375,40 +453,69 @@ slot datapath costs about one LUT per image bit.
 tests/unit/lookup_chan/run.sh lints the unit with verilator -Wall and runs the
 testbench with a model of the SDRAM side that serves commands in order with
 random delays, and a reference table applied in acceptance order. Every
-completion and acknowledgement is checked against the reference, and every
-RES_DONE acknowledgement against the number of write-done pulses seen. The
-directed cases are listed below.
+completion and acknowledgement is checked against the reference, every
+RES_DONE acknowledgement against the number of write-done pulses seen, and
+every acknowledgement against the cycle in which its completion was taken.
+The directed cases are listed below.
 
-==============================================  ==================================
-Case                                            Covers
-==============================================  ==================================
-dr01_update_then_lookup_uncached_and_cached     update and lookup of one bucket
-                                                back to back, uncached and cached
-fill_drop                                       read issued before SET_OVF is not
-                                                filled, line refreshed by the update
-overload_at_sixteen_reads                       16 reads held, the 17th lookup ends
-                                                in OVERLOAD, in channel order
-fill_line_cache_only                            fill_line and absent replies make no
-                                                SDRAM access
-overflow_kept_on_delete_slot0                   overflow survives INSERT and DELETE
-                                                of slot 0
-ack_after_write_done                            acknowledgements wait for write-done,
-                                                NOT_FOUND and FULL keep their order
-full_and_prefix_results                         FULL, PREFIX by flag and by miss,
-                                                write_slot reply
-sdram_loss_host_until_reload                    loss in mid-traffic, HOST until
-                                                table_reloaded
-core_reset_mid_traffic                          clk_core reset in mid-traffic and a
-                                                lookup in the first cycle after it
-scoreboard_rejects_stale_value                  the scoreboard fails on a wrong value
-random_3000_ops_seed_1, _seed_7                 random traffic on six buckets of two
-                                                lines with stalls on every port
-line_lock_held                                  assertion over every case: no slot
-                                                RAM write to a line while the front
-                                                engine is reading it
-==============================================  ==================================
+==================================================  ==================================
+Case                                                Covers
+==================================================  ==================================
+dr01_update_then_lookup_uncached_and_cached         update and lookup of one bucket
+                                                    back to back, uncached and cached
+fill_drop                                           read issued before SET_OVF is not
+                                                    filled, line refreshed by the update
+overload_at_sixteen_reads                           16 reads held, the 17th lookup ends
+                                                    in OVERLOAD, in channel order
+fill_line_cache_only                                fill_line and absent replies make no
+                                                    SDRAM access
+overflow_kept_on_delete_slot0                       overflow survives INSERT and DELETE
+                                                    of slot 0
+ack_after_write_done                                acknowledgements wait for write-done,
+                                                    NOT_FOUND and FULL keep their order
+full_and_prefix_results                             FULL, PREFIX by flag and by miss,
+                                                    write_slot reply
+sdram_loss_host_until_reload                        loss in mid-traffic, HOST until
+                                                    table_reloaded, the waiting update
+                                                    acknowledged as HOST
+core_reset_mid_traffic                              clk_core reset in mid-traffic and a
+                                                    lookup in the first cycle after it
+scoreboard_rejects_stale_value                      the scoreboard fails on a wrong value
+dr25_fill_line_at_acceptance_with_16_reads_held     11 fill_line replies accepted at most
+                                                    12 cycles apart with 16 reads held,
+                                                    no hazard entry or wait, lookups
+                                                    behind them hit without a read, the
+                                                    held read of an imaged bucket dropped
+dr26_updates_complete_at_once_while_initializing    updates and replies of every kind and
+                                                    lookups complete with sd_ready low,
+                                                    no read offered and no cache write,
+                                                    reload applied while sd_lost is high
+dr28_fill_line_applied_with_absent                  absent fill_line fills the line, HIT
+                                                    and PREFIX without a read, write_slot
+                                                    with absent or fill_line writes no
+                                                    SDRAM
+dr30_clear_lost_invalidates_lines                   an image written while lost is gone
+                                                    after CLEAR_LOST, the lookup reads
+                                                    SDRAM
+dr31_abandoned_updates_acknowledged_host            writes and reads outstanding at a
+                                                    loss acknowledged as HOST, with
+                                                    sd_lost rising five cycles after
+                                                    sd_ready falls
+random_3000_ops_seed_1, _seed_7                     random traffic on six buckets of two
+                                                    lines with stalls on every port,
+                                                    fill_line replies included
+ack_order_held                                      assertion over every case: no
+                                                    acknowledgement before its completion
+                                                    was taken, no HOST acknowledgement
+                                                    before sd_lost was high for a cycle
+line_lock_held                                      assertion over every case: no slot
+                                                    RAM write to a line while the front
+                                                    engine is reading it, no image row
+                                                    while the back end holds a lock
+==================================================  ==================================
 
 OVERLOAD is accepted for any lookup in the random cases because it depends on
 timing alone. The SDRAM side is a model of the controller's interface, not the
 controller itself, and lookup_chan and sdram_ctrl have not been simulated
-together in this testbench.
+together in this testbench. The model raises sd_ready and sd_lost together,
+except in the dr31 case.

@@ -93,7 +93,11 @@ last read word has left the bus.
 The scheduler decides from flip-flops. Every timer keeps a registered flag
 for its zero state, computed from the timer's next value. The swap of the
 next job into the current slot is registered, and so are the per-burst flags
-of the current job (more bursts, second group, group end, job end). An ACTIVE
+of the current job (more bursts, second group, group end, job end). The group
+to activate next (its slot, bank and row) is chosen from the state of the
+cycle before and registered. That choice is out of date only in the cycle
+after an ACTIVE, in which tRRD forbids another ACTIVE anyway, and in the
+cycle after a swap, in which no ACTIVE is issued. An ACTIVE
 waits whenever a burst of the current group could be due by its group and
 burst gap alone, without looking at tRCD and the turnaround, so the burst
 decision is not on the activate path. tRCD is counted per group rather
@@ -262,10 +266,10 @@ so the sweep confirms the latency and the phase direction, not the margin.
 A bucket takes 40 data cycles. Bursts of consecutive buckets in different
 banks follow without a gap. Two consecutive buckets in one bank lose about 6
 cycles to the precharge and activate. The testbench (case bucket_read_rate)
-read 64 random buckets back to back in 24,831 ns, 2.58 million buckets a
+read 64 random buckets back to back in 24,842 ns, 2.58 million buckets a
 second and 82% of the data bus, against the 2.19 million (70%) that the
-bucket-read budget requires. The scheduler of section 3 took 22 ns longer
-for the same buckets than the one it replaced.
+bucket-read budget requires. The registered choice of the next ACTIVE
+(run sd15) added 11 ns to the 24,831 ns of the scheduler before it.
 
 9. RAM and logic
 ================
@@ -275,26 +279,29 @@ distributed RAM. Synthesis and out-of-context timing, with plain flip-flops in
 place of the IOLOGIC cells, gave the figures below. Each names its run in
 runs/lookup_chan_ooc.md.
 
-==============================  ==========  ==========
-Figure                          First       sd11
-==============================  ==========  ==========
-LUT4                            1,215       951
-DPR16X4 (distributed RAM)       86          86
-CCU2C                           149         150
-Flip-flops                      2,028       2,152
-DP16KD                          4           4
-clk_sdram, seed 1               133.10 MHz  161.52 MHz
-clk_sdram, seed 2               125.60 MHz  165.98 MHz
-clk_core, seed 1                136.76 MHz  139.02 MHz
-clk_core, seed 2                141.90 MHz  151.38 MHz
-==============================  ==========  ==========
+==============================  ==========  ==========  ==========
+Figure                          First       sd11        sd15
+==============================  ==========  ==========  ==========
+LUT4                            1,215       951         939
+DPR16X4 (distributed RAM)       86          86          86
+CCU2C                           149         150         150
+Flip-flops                      2,028       2,152       2,190
+DP16KD                          4           4           4
+clk_sdram, seed 1               133.10 MHz  161.52 MHz  159.85 MHz
+clk_sdram, seed 2               125.60 MHz  165.98 MHz  171.76 MHz
+clk_core, seed 1                136.76 MHz  139.02 MHz  185.56 MHz
+clk_core, seed 2                141.90 MHz  151.38 MHz  182.18 MHz
+==============================  ==========  ==========  ==========
 
-The controller meets 125 MHz with 29% and 33% to spare, but it misses the
-166 MHz target, by 0.02 MHz on seed 2 and 2.7% on seed 1. The remaining
-paths run through the write side of the read data FIFO (rtl/common/cdc_fifo.sv)
-and through the two adders of the command decode. With its real pad module
-the controller synthesizes to 918 LUT4, 2,097 flip-flops, 57 ODDRX1F, 32
-IDDRX1F and 32 TRELLIS_IO.
+The controller meets 125 MHz on both seeds. Against the 166 MHz target it
+passes on seed 2 and misses by 3.7% on seed 1. The worst path of seed 1 lies
+inside the command FIFO (rtl/common/cdc_fifo.sv), from the synchronized write
+pointer through its gray-to-binary conversion and the empty compare to the
+clock enable of the 343-bit read register (6.26 ns). The worst path of seed 2
+is the burst decision to the write data index (5.82 ns). With its real pad
+module the sd11 source synthesized to 918 LUT4, 2,097 flip-flops, 57 ODDRX1F,
+32 IDDRX1F and 32 TRELLIS_IO (run record, section 5). The sd15 source has not
+been synthesized with its pad module.
 
 10. Reset behaviour
 ===================

@@ -89,7 +89,7 @@ module lookup_chan
   typedef enum logic [1:0] {
     K_LOOKUP,     // cache read and compare
     K_RMW,        // bucket read, applied at the queue head
-    K_FILL_LINE,  // host bucket image into the cache line
+    K_FILL_LINE,  // host bucket image into the cache line at acceptance
     K_NONE        // reply that writes nothing
   } kind_t;
 
@@ -103,7 +103,6 @@ module lookup_chan
 
   typedef struct packed {
     logic                    miss;
-    logic                    fill_line;
     logic                    has_hazard;
     logic [H_W-1:0]          hazard;
     op_t                     op;
@@ -124,17 +123,15 @@ module lookup_chan
   typedef struct packed {
     logic [15:0] seq;
     result_t     result;
-    logic        emit;
     logic        needs_write;
   } ackent_t;
 
-  // an absent reply wins over fill_line, and fill_line over write_slot
+  // fill_line applies whatever absent says, write_slot only alone
   function automatic kind_t kind_of(op_t op, logic absent, logic fill_line, logic write_slot);
     if (op == OP_LOOKUP)     return K_LOOKUP;
     if (op != OP_REFILL)     return K_RMW;
-    if (absent)              return K_NONE;
     if (fill_line)           return K_FILL_LINE;
-    if (write_slot)          return K_RMW;
+    if (write_slot && !absent) return K_RMW;
     return K_NONE;
   endfunction
 
@@ -164,6 +161,8 @@ module lookup_chan
   // =========================================================================
 
   logic [EVENTS-1:0] event_pulse;
+  logic              b_locked;        // back end holds the line lock
+  logic              lost_any;        // writes lost at an SDRAM loss not yet acknowledged
 
   logic sd_ready_q;
   logic loss;
@@ -399,19 +398,23 @@ module lookup_chan
   // The hazard check of each stream head is registered, so a head is taken
   // no earlier than its second cycle. A new hazard entry cannot be missed,
   // because the front engine is busy in the cycle after it is set.
+  //
+  // A fill_line reply is started by upd_go but accepted (upd_ready) only
+  // once its image is in the cache line, because the image is read from
+  // upd_image over the eight write cycles.
 
   kind_t     upd_kind;
   logic      front_idle;
-  logic      fill_busy;
   logic      upd_blocked, lko_blocked, lki_blocked;
   logic      upd_go, lko_go, lki_go;
   logic      any_go;
   logic      lki_last;
   logic      upd_takes_hazard;
+  logic      fill_accept;
 
   assign upd_kind         = kind_of(upd_req.op, upd_req.reply.absent,
                                     upd_req.reply.fill_line, upd_req.reply.write_slot);
-  assign upd_takes_hazard = (upd_kind == K_RMW) || (upd_kind == K_FILL_LINE);
+  assign upd_takes_hazard = upd_kind == K_RMW;
 
   logic upd_held, lko_held, lki_held;
 
@@ -421,7 +424,7 @@ module lookup_chan
       lko_held <= 1'b0;
       lki_held <= 1'b0;
     end else begin
-      upd_held <= upd_valid && !upd_go;
+      upd_held <= upd_valid && !upd_ready;
       lko_held <= lko_valid && !lko_go;
       lki_held <= lki_valid && !lki_go;
     end
@@ -444,9 +447,7 @@ module lookup_chan
     lko_go = 1'b0;
     lki_go = 1'b0;
     if (front_idle) begin
-      if (upd_offer && !upd_blocked &&
-          (!upd_takes_hazard || haz_free) &&
-          !(upd_kind == K_FILL_LINE && fill_busy))
+      if (upd_offer && !upd_blocked && (!upd_takes_hazard || haz_free))
         upd_go = 1'b1;
       else if (lko_offer && !lko_blocked && (!lki_offer || lki_blocked || lki_last))
         lko_go = 1'b1;
@@ -456,7 +457,7 @@ module lookup_chan
   end
 
   assign any_go    = upd_go | lko_go | lki_go;
-  assign upd_ready = upd_go;
+  assign upd_ready = (upd_go && upd_kind != K_FILL_LINE) || fill_accept;
   assign lko_ready = lko_go;
   assign lki_ready = lki_go;
 
@@ -468,34 +469,23 @@ module lookup_chan
     else if (lko_go) lki_last <= 1'b0;
   end
 
-  // Read slots of the update's bucket are marked one cycle after acceptance,
-  // from the registered request. No read can be issued in between, because
-  // the front engine is busy with the update.
+  // Read slots of the update's bucket are marked one cycle after it is
+  // taken, from the registered request. No read can be issued in between,
+  // because the front engine is busy with the update.
   always_ff @(posedge clk or posedge rst)
     if (rst) drop_mark <= 1'b0;
-    else     drop_mark <= haz_set;
-
-  // fill_line image, one in flight
-  logic [BUCKET_W-1:0] fill_image;
-  logic                fill_done;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)                                     fill_busy <= 1'b0;
-    else if (upd_go && upd_kind == K_FILL_LINE)  fill_busy <= 1'b1;
-    else if (fill_done)                          fill_busy <= 1'b0;
-  end
-
-  always_ff @(posedge clk)
-    if (upd_go && upd_kind == K_FILL_LINE) fill_image <= upd_image;
+    else     drop_mark <= upd_go && (upd_takes_hazard || upd_kind == K_FILL_LINE);
 
   // =========================================================================
   // Front engine
   // =========================================================================
   // A lookup reads row 0 of its line, compares the tag and the four keys in
   // two registered stages, then reads row 1 and keeps only the picked slot.
+  // A fill_line reply writes its image into the line, one slot row a cycle.
 
-  typedef enum logic [2:0] {
-    F_IDLE, F_READ, F_ROW0, F_CMP1, F_CMP2, F_READ1, F_ROW1, F_COMMIT
+  typedef enum logic [3:0] {
+    F_IDLE, F_READ, F_ROW0, F_CMP1, F_CMP2, F_READ1, F_ROW1, F_COMMIT,
+    F_FWAIT, F_FILL
   } fstate_t;
 
   fstate_t                 fstate;
@@ -533,6 +523,37 @@ module lookup_chan
   assign front_bucket = f_bucket;
   assign f_grant      = (fstate == F_READ) && !line_locked;
 
+  // fill_line sequence
+  logic             fill_start, fill_skip, fill_last;
+  logic [2:0]       fill_index;         // {slot, row} being written
+  logic [ROW_W-1:0] fill_row;
+
+  // The back end starts no line sequence while the front engine fills, so
+  // waiting for its lock to drop gives the fill the write port and the line.
+  assign fill_skip   = (fstate == F_FWAIT) && !sd_ready;
+  assign fill_start  = (fstate == F_FWAIT) && sd_ready && !b_locked && !sweep;
+  assign fill_last   = (fstate == F_FILL) && fill_index == 3'd7;
+  assign fill_accept = fill_skip || fill_last;
+
+  function automatic logic [ROW_W-1:0] image_row(bucket_t image, logic [2:0] index,
+                                                  logic [CACHE_TAG_W-1:0] tag);
+    slot_t slot;
+    slot = image[index[2:1]];
+    if (index[0]) return {14'd0, slot.value, slot.meta};
+    return {image[0].meta.overflow, tag, slot.meta.prefix_flag, slot.meta.valid, slot.key};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (fstate == F_FWAIT)     fill_index <= 3'd0;
+    else if (fstate == F_FILL) fill_index <= fill_index + 1'b1;
+
+    // the row written next cycle
+    if (fstate == F_FWAIT)
+      fill_row <= image_row(upd_image, 3'd0, f_bucket[BUCKET_IDX_W-1:CACHE_IDX_W]);
+    else
+      fill_row <= image_row(upd_image, fill_index + 1'b1, f_bucket[BUCKET_IDX_W-1:CACHE_IDX_W]);
+  end
+
   // row 1 is read for the picked slot only, the others read as zero
   assign ram_rd_en    = f_grant || (fstate == F_READ1);
   assign ram_rd_row   = (fstate == F_READ1);
@@ -547,7 +568,11 @@ module lookup_chan
     end else begin
       case (fstate)
         F_IDLE:   if (any_go)
-                    fstate <= (upd_go && upd_kind != K_LOOKUP) ? F_COMMIT : F_READ;
+                    fstate <= !upd_go                  ? F_READ  :
+                              upd_kind == K_FILL_LINE  ? F_FWAIT : F_COMMIT;
+        F_FWAIT:  if (fill_skip) fstate <= F_COMMIT;
+                  else if (fill_start) fstate <= F_FILL;
+        F_FILL:   if (fill_last) fstate <= F_COMMIT;
         F_READ:   if (f_grant) fstate <= F_ROW0;
         F_ROW0:   fstate <= F_CMP1;
         F_CMP1:   fstate <= F_CMP2;
@@ -694,16 +719,17 @@ module lookup_chan
   logic front_commit;
   logic f_needs_read;
 
+  // An update that finds the SDRAM initializing completes at once as HOST.
   always_comb begin
     f_needs_read = 1'b0;
     case (f_kind)
       K_LOOKUP: f_needs_read = f_miss;
-      K_RMW:    f_needs_read = 1'b1;
+      K_RMW:    f_needs_read = sd_ready;
       default:  f_needs_read = 1'b0;
     endcase
   end
 
-  assign front_cmd_req = (fstate == F_COMMIT) && f_needs_read && q_space && !trk_full && sd_ready;
+  assign front_cmd_req = (fstate == F_COMMIT) && f_needs_read && q_space && !trk_full;
 
   assign front_commit = (fstate == F_COMMIT) && q_space &&
                         (f_needs_read ? front_cmd_grant : 1'b1);
@@ -722,7 +748,8 @@ module lookup_chan
 
   always_ff @(posedge clk)
     if (front_commit) begin
-      c_result <= (f_kind == K_LOOKUP) ? f_result : RES_DONE;
+      c_result <= (f_kind == K_LOOKUP)           ? f_result :
+                  (f_kind == K_RMW && !sd_ready) ? RES_HOST : RES_DONE;
       c_miss   <= f_needs_read;
     end
 
@@ -740,7 +767,6 @@ module lookup_chan
     q_in.reply       = f_reply;
     q_in.has_hazard  = f_hazard_taken;
     q_in.hazard      = f_hazard;
-    q_in.fill_line   = (f_kind == K_FILL_LINE);
     q_in.miss        = c_miss;
     q_in.result      = c_result;
     q_in.value       = (f_kind == K_LOOKUP) ? f_value : f_req_value;
@@ -750,11 +776,11 @@ module lookup_chan
   // =========================================================================
   // Back end
   // =========================================================================
-  // Works on the queue head in channel order. A fetched bucket, or a
-  // fill_line image, streams through a two-word gearbox into the slot
-  // register one slot at a time. Each slot is compared with the head's key
-  // and written into the cache line as it passes, and an update then
-  // rewrites its target slot and queues the SDRAM write.
+  // Works on the queue head in channel order. A fetched bucket streams
+  // through a two-word gearbox into the slot register one slot at a time.
+  // Each slot is compared with the head's key and written into the cache
+  // line as it passes, and an update then rewrites its target slot and
+  // queues the SDRAM write.
 
   typedef enum logic [3:0] {
     B_LOAD, B_START, B_STREAM, B_TAIL, B_DECIDE, B_PATCH0, B_PATCH1,
@@ -764,7 +790,6 @@ module lookup_chan
   bstate_t          bstate;
   qent_t            hd;
   result_t          b_result;
-  logic             b_locked;        // line lock held
   logic             b_aborted;
   logic             b_needs_write;
   logic             b_cmd_sent;
@@ -794,7 +819,6 @@ module lookup_chan
   logic             take;
   logic             slot_done;
   logic             slot_odd;
-  logic [127:0]     src_word;
   slot_t            extract;
   slot_t            new_slot;
   logic             patch_load;
@@ -814,39 +838,30 @@ module lookup_chan
 
   // the line lock, seen from both engines
   assign line_locked = b_locked && hd.bucket[CACHE_IDX_W-1:0] == f_bucket[CACHE_IDX_W-1:0];
-  assign front_near  = (fstate == F_READ || fstate == F_ROW0 || fstate == F_CMP1 ||
-                        fstate == F_CMP2 || fstate == F_READ1) &&
-                       hd.bucket[CACHE_IDX_W-1:0] == f_bucket[CACHE_IDX_W-1:0];
+  assign front_near  = ((fstate == F_READ || fstate == F_ROW0 || fstate == F_CMP1 ||
+                         fstate == F_CMP2 || fstate == F_READ1) &&
+                        hd.bucket[CACHE_IDX_W-1:0] == f_bucket[CACHE_IDX_W-1:0]) ||
+                       fstate == F_FWAIT || fstate == F_FILL;
   assign start_writes   = !(head_lookup && head_nofill);
-  assign start_resolved = !hd.miss && !hd.fill_line;
+  assign start_resolved = !hd.miss;
   assign start_abandon  = hd.miss && (head_abandoned || loss);
-  assign start_stream   = !start_resolved && !start_abandon && (hd.fill_line || sd_rd_valid) &&
+  assign start_stream   = !start_resolved && !start_abandon && sd_rd_valid &&
                           !(start_writes && front_near);
 
-  // stream source and gearbox; bucket word j holds bytes 16j to 16j+15
-  logic [127:0] fill_word;
-  logic [3:0]   fill_next;
-
-  assign fill_next = (bstate == B_STREAM) ? b_word + 1'b1 : 4'd0;
-
-  always_ff @(posedge clk)
-    for (int w = 0; w < 10; w++)
-      if (fill_next == 4'(w)) fill_word <= fill_image[BUCKET_W - 1 - 128 * w -: 128];
-
-  assign src_word = hd.fill_line ? fill_word : sd_rd_data;
-
-  assign sd_rd_ready = (bstate == B_STREAM) && !hd.fill_line && !loss;
-  assign take        = (bstate == B_STREAM) && (hd.fill_line || (sd_rd_valid && !loss));
+  // gearbox; bucket word j holds bytes 16j to 16j+15
+  assign sd_rd_ready = (bstate == B_STREAM) && !loss;
+  assign take        = (bstate == B_STREAM) && sd_rd_valid && !loss;
 
   // slots end in words 2, 4, 7 and 9, at alternating byte offsets
   assign slot_done = take && (b_word == 4'd2 || b_word == 4'd4 || b_word == 4'd7 || b_word == 4'd9);
   assign slot_odd  = b_word == 4'd4 || b_word == 4'd9;
-  assign extract   = slot_odd ? {gear1[63:0], gear0, src_word} : {gear1, gear0, src_word[127:64]};
+  assign extract   = slot_odd ? {gear1[63:0], gear0, sd_rd_data}
+                              : {gear1, gear0, sd_rd_data[127:64]};
 
   always_ff @(posedge clk)
     if (take) begin
       gear1 <= gear0;
-      gear0 <= src_word;
+      gear0 <= sd_rd_data;
     end
 
   // new content of the target slot, and the SDRAM write data
@@ -954,6 +969,15 @@ module lookup_chan
                      stage.meta.prefix_flag, stage.meta.valid, stage.key};
     ram_wr_en   = '0;
     if (write_row0 || write_row1) ram_wr_en[stage_slot] = 1'b1;
+
+    // a fill_line image, while the back end holds no lock
+    if (fstate == F_FILL) begin
+      ram_wr_line = f_bucket[CACHE_IDX_W-1:0];
+      ram_wr_row  = fill_index[0];
+      ram_wr_data = fill_row;
+      ram_wr_en   = '0;
+      ram_wr_en[fill_index[2:1]] = 1'b1;
+    end
   end
 
   // update rules at the end of the stream
@@ -979,7 +1003,7 @@ module lookup_chan
     endcase
   end
 
-  assign patch_load = bstate == B_DECIDE && !hd.fill_line && !head_lookup;
+  assign patch_load = bstate == B_DECIDE && !head_lookup;
 
   // state machine
   always_ff @(posedge clk or posedge rst) begin
@@ -999,7 +1023,8 @@ module lookup_chan
           if (q_any) bstate <= B_START;
 
         B_START: begin
-          b_result      <= hd.miss ? (head_lookup ? RES_HOST : RES_DONE) : hd.result;
+          // a read abandoned at an SDRAM loss ends in HOST, updates included
+          b_result      <= hd.miss ? RES_HOST : hd.result;
           b_needs_write <= 1'b0;
           b_cmd_sent    <= 1'b0;
           b_aborted     <= 1'b0;
@@ -1013,8 +1038,9 @@ module lookup_chan
         end
 
         B_STREAM:
-          if (!hd.fill_line && loss) begin
+          if (loss) begin
             b_aborted <= 1'b1;
+            b_result  <= RES_HOST;
             bstate    <= B_FINISH;
           end else if (take) begin
             b_word <= b_word + 1'b1;
@@ -1030,8 +1056,8 @@ module lookup_chan
 
         B_DECIDE: begin
           b_target <= d_target;
-          if (!hd.fill_line) b_result <= d_result;
-          if (!hd.fill_line && !head_lookup && d_result == RES_DONE) begin
+          b_result <= d_result;
+          if (!head_lookup && d_result == RES_DONE) begin
             b_needs_write <= 1'b1;
             bstate        <= head_flags ? B_FINISH : B_PATCH0;
           end else begin
@@ -1049,8 +1075,9 @@ module lookup_chan
           end
 
         B_COMMAND:
-          // an SDRAM loss voids the write, the table is reloaded anyway
+          // a write that the SDRAM loss prevents is reported as HOST
           if (!b_needs_write || !sd_ready) begin
+            if (b_needs_write) b_result <= RES_HOST;
             b_needs_write <= 1'b0;
             bstate        <= B_EMIT;
           end else if (back_cmd_grant) begin
@@ -1072,23 +1099,29 @@ module lookup_chan
   always_ff @(posedge clk)
     if (q_pop) hd <= q_mem[q_rd[Q_W-1:0]];
 
-  // Line valid bits are kept in distributed RAM. A reset, an SDRAM loss
-  // and its recovery start a sweep that clears every line in 256 cycles,
-  // during which every line reads invalid and no sequence finishes. A line
-  // is marked at the end of its sequence, valid or not, because the front
-  // engine does not read it while locked.
+  // Line valid bits are kept in distributed RAM. A reset, an SDRAM loss,
+  // its recovery and CLEAR_LOST start a sweep that clears every line in 256
+  // cycles, during which every line reads invalid and no sequence finishes.
+  // A line is marked at the end of its sequence, valid or not, because the
+  // front engine does not read it while locked. A fill_line image marks its
+  // line with its last row. The back end holds no lock then, so the two
+  // never write in one cycle.
+  logic fill_mark;
+
   assign finish_valid = !b_aborted && !(head_lookup && head_nofill);
   assign finish_write = bstate == B_FINISH && b_locked && !sweep;
+  assign fill_mark    = fill_last && sd_ready && !sweep;
 
   always_ff @(posedge clk)
     if (sweep)             line_valid[sweep_line] <= 1'b0;
     else if (finish_write) line_valid[hd.bucket[CACHE_IDX_W-1:0]] <= finish_valid;
+    else if (fill_mark)    line_valid[f_bucket[CACHE_IDX_W-1:0]] <= 1'b1;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       sweep      <= 1'b1;
       sweep_line <= '0;
-    end else if (loss || ready_rise) begin
+    end else if (loss || ready_rise || clear_grant) begin
       sweep      <= 1'b1;
       sweep_line <= '0;
     end else if (sweep) begin
@@ -1097,25 +1130,26 @@ module lookup_chan
     end
   end
 
-  assign back_cmd_req = (bstate == B_COMMAND) && b_needs_write && !b_cmd_sent && sd_ready;
+  assign back_cmd_req = (bstate == B_COMMAND) && b_needs_write && !b_cmd_sent && sd_ready &&
+                        !lost_any;
   assign back_kind    = head_flags ? SD_WRITE_FLAGS : SD_WRITE_SLOT;
   assign back_slot    = head_flags ? 2'd0 : b_target;
   assign back_bucket  = hd.bucket;
 
   // emit
 
-  assign head_acks   = (hd.op == OP_INSERT) || (hd.op == OP_DELETE) ||
-                       (hd.op == OP_SET_OVF) || (hd.op == OP_CLEAR_OVF);
+  // Every update and reply is acknowledged, a lookup never.
+  assign head_acks   = !head_lookup;
   assign head_writes = b_needs_write;
 
   assign cpl_load  = !cpl_valid || cpl_ready;
-  assign emit_go   = (bstate == B_EMIT) && cpl_load &&
-                     (!(head_acks || head_writes) || ack_space);
+  assign emit_go   = (bstate == B_EMIT) && cpl_load && (!head_acks || ack_space);
 
   assign trk_free      = emit_go && hd.miss;
-  assign fill_done     = emit_go && hd.fill_line;
   assign haz_clear     = emit_go && hd.has_hazard;
   assign haz_clear_idx = hd.hazard;
+
+  logic cpl_acks, cpl_writes;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -1129,6 +1163,8 @@ module lookup_chan
 
   always_ff @(posedge clk) begin
     if (emit_go) begin
+      cpl_acks        <= head_acks;
+      cpl_writes      <= head_writes;
       cpl.op          <= hd.op;
       cpl.result      <= b_result;
       cpl.key         <= hd.key;
@@ -1152,50 +1188,101 @@ module lookup_chan
   // =========================================================================
   // Acknowledgements
   // =========================================================================
-  // Entries leave in channel order. One that wrote SDRAM waits for its
-  // write-done, which the controller reports in the same order.
+  // An entry joins the queue when the miss_tracker takes its completion, so
+  // a live entry already holds the new value when the host learns of it.
+  // Entries leave in channel order through an output register. One that
+  // wrote SDRAM first takes the oldest write outcome: a reported done, or a
+  // write that an SDRAM loss left unfinished, which is acknowledged as HOST.
+  // New writes wait while unfinished ones are still counted, so no later
+  // done can overtake them.
 
   (* ram_style = "distributed" *) ackent_t ack_mem [ACK_DEPTH];
   logic [A_W:0]    ack_wr, ack_rd;
-  logic [5:0]      done_credit;
+  logic [5:0]      credit_done, credit_lost;
   logic [5:0]      writes_out;
   ackent_t         ack_head;
-  logic            ack_any, ack_head_ready, ack_retire;
+  logic            ack_push, ack_any, ack_move, ack_retire;
+  logic            done_any;
+  logic            use_done, use_lost;
+  logic            done_in;
+  logic            loss_seen;
+  logic            out_valid, out_host;
+  logic [15:0]     out_seq;
+  result_t         out_result;
 
-  assign ack_space      = (ack_wr - ack_rd) != (A_W + 1)'(ACK_DEPTH);
-  assign ack_any        = ack_wr != ack_rd;
-  assign ack_head       = ack_mem[ack_rd[A_W-1:0]];
-  assign ack_head_ready = ack_any && (!ack_head.needs_write || done_credit != '0);
-  assign ack_valid      = ack_head_ready && ack_head.emit;
-  assign ack_seq        = ack_head.seq;
-  assign ack_result     = ack_head.result;
-  assign ack_retire     = ack_head_ready && (!ack_head.emit || ack_ready);
+  // Room is registered from the count of the cycle before, so it keeps one
+  // entry for that cycle's push and one for the completion register.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) ack_space <= 1'b0;
+    else     ack_space <= (ack_wr - ack_rd) < (A_W + 1)'(ACK_DEPTH - 2);
+  assign ack_push  = cpl_valid && cpl_ready && cpl_acks;
+  assign ack_any   = ack_wr != ack_rd;
+  assign ack_head  = ack_mem[ack_rd[A_W-1:0]];
+  assign done_any  = credit_done != '0;
+  assign lost_any  = credit_lost != '0;
+  assign ack_move  = ack_any && !out_valid && (!ack_head.needs_write || done_any || lost_any);
+  assign use_done  = ack_move && ack_head.needs_write && done_any;
+  assign use_lost  = ack_move && ack_head.needs_write && !done_any;
+
+  // A HOST acknowledgement waits until sd_lost has been high for a cycle,
+  // so reg_block has seen the loss and sends its STATUS first.
+  assign ack_valid  = out_valid && (!out_host || loss_seen);
+  assign ack_seq    = out_seq;
+  assign ack_result = out_result;
+  assign ack_retire = ack_valid && ack_ready;
 
   always_ff @(posedge clk)
-    if (emit_go && (head_acks || head_writes))
-      ack_mem[ack_wr[A_W-1:0]] <= '{seq: hd.update_seq, result: b_result,
-                                    emit: head_acks, needs_write: head_writes};
+    if (ack_push)
+      ack_mem[ack_wr[A_W-1:0]] <= '{seq: cpl.update_seq, result: cpl.result,
+                                    needs_write: cpl_writes};
+
+  always_ff @(posedge clk)
+    if (ack_move) begin
+      out_seq    <= ack_head.seq;
+      out_result <= use_lost ? RES_HOST : ack_head.result;
+      out_host   <= use_lost || ack_head.result == RES_HOST;
+    end
+
+  // a done reported in the cycle of a loss is counted with the lost writes
+  assign done_in = sd_wr_done && !loss;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       ack_wr      <= '0;
       ack_rd      <= '0;
-      done_credit <= '0;
+      out_valid   <= 1'b0;
+      credit_done <= '0;
+      credit_lost <= '0;
       writes_out  <= '0;
+      loss_seen   <= 1'b0;
     end else begin
-      if (emit_go && (head_acks || head_writes)) ack_wr <= ack_wr + 1'b1;
-      if (ack_retire) ack_rd <= ack_rd + 1'b1;
+      if (ack_push) ack_wr <= ack_wr + 1'b1;
+      if (ack_move) ack_rd <= ack_rd + 1'b1;
 
-      // writes lost with the SDRAM count as done
-      if (loss) begin
-        done_credit <= done_credit + writes_out + 6'(sd_wr_done)
-                       - 6'(ack_retire && ack_head.needs_write);
-        writes_out  <= '0;
-      end else begin
-        done_credit <= done_credit + 6'(sd_wr_done)
-                       - 6'(ack_retire && ack_head.needs_write);
-        writes_out  <= writes_out + 6'(back_cmd_grant) - 6'(sd_wr_done);
-      end
+      if (ack_move)        out_valid <= 1'b1;
+      else if (ack_retire) out_valid <= 1'b0;
+
+      if (loss)         loss_seen <= 1'b0;
+      else if (sd_lost) loss_seen <= 1'b1;
+
+      case ({done_in, use_done})
+        2'b10:   credit_done <= credit_done + 1'b1;
+        2'b01:   credit_done <= credit_done - 1'b1;
+        default: ;
+      endcase
+
+      // No write is queued while lost_any, so a second loss finds none out.
+      if (loss && !lost_any) credit_lost <= writes_out;
+      else if (use_lost)     credit_lost <= credit_lost - 1'b1;
+
+      if (loss)
+        writes_out <= '0;
+      else
+        case ({back_cmd_grant, sd_wr_done})
+          2'b10:   writes_out <= writes_out + 1'b1;
+          2'b01:   writes_out <= writes_out - 1'b1;
+          default: ;
+        endcase
     end
   end
 
@@ -1213,7 +1300,7 @@ module lookup_chan
   always_comb begin
     event_pulse               = '0;
     event_pulse[EV_LOOKUP]    = lko_go | lki_go;
-    event_pulse[EV_UPDATE]    = upd_go;
+    event_pulse[EV_UPDATE]    = upd_valid && upd_ready;
     event_pulse[EV_READ]      = trk_alloc;
     event_pulse[EV_HIT]       = emit_go && head_lookup && b_result == RES_HIT;
     event_pulse[EV_PREFIX]    = emit_go && head_lookup && b_result == RES_PREFIX;

@@ -462,41 +462,60 @@ module sdram_ctrl
   assign burst_ok    = cur_valid && cur_more && burst_act && (cur_group ? rcd_done1 : rcd_done0) &&
                        gap_done && (!burst_write || turn_done);
 
-  // next group to open, in order
+  // Next group to open, in order. The choice is registered from the state
+  // of the cycle before, so the activate decision starts from flip-flops.
+  // It can be stale only in the cycle after an ACTIVE, which tRRD already
+  // blocks, and in the cycle after a swap, which is masked.
   logic        need0, need1, need2;
+  logic        cand_pick;
+  logic [14:0] cand_page;
+  logic [1:0]  cand_slot;
   logic        act_pick;
   logic [14:0] act_page;     // row and bank of the group
   logic [1:0]  act_slot;     // 0 cur first, 1 cur second, 2 next first
   logic        act_idle;
   logic        act_ok;
+  logic        swapped;
 
   assign need0 = cur_valid && cur.has_bursts && !cur_act0;
   assign need1 = cur_valid && cur.two_groups && !cur_act1;
   assign need2 = nxt_valid && nxt.has_bursts && !nxt_act0;
 
   always_comb begin
-    act_pick = 1'b1;
-    act_slot = 2'd0;
-    act_page = cur.base[23:9];
-    act_idle = bank_idle[cur.base[10:9]];
+    cand_pick = 1'b1;
+    cand_slot = 2'd0;
+    cand_page = cur.base[23:9];
     if (need0) begin
-      act_slot = 2'd0;
-      act_page = cur.base[23:9];
-      act_idle = bank_idle[cur.base[10:9]];
+      cand_slot = 2'd0;
+      cand_page = cur.base[23:9];
     end else if (need1) begin
-      act_slot = 2'd1;
-      act_page = cur.second[23:9];
-      act_idle = bank_idle[cur.second[10:9]];
+      cand_slot = 2'd1;
+      cand_page = cur.second[23:9];
     end else if (need2) begin
-      act_slot = 2'd2;
-      act_page = nxt.base[23:9];
-      act_idle = bank_idle[nxt.base[10:9]];
+      cand_slot = 2'd2;
+      cand_page = nxt.base[23:9];
     end else begin
-      act_pick = 1'b0;
+      cand_pick = 1'b0;
     end
   end
 
-  assign act_ok = act_pick && running_or_fill && !refresh_pending && act_idle && rrd_done;
+  always_ff @(posedge sdram_clk or posedge sdram_rst)
+    if (sdram_rst) begin
+      act_pick <= 1'b0;
+      swapped  <= 1'b0;
+    end else begin
+      act_pick <= cand_pick;
+      swapped  <= swap_now;
+    end
+
+  always_ff @(posedge sdram_clk) begin
+    act_slot <= cand_slot;
+    act_page <= cand_page;
+  end
+
+  assign act_idle = bank_idle[act_page[1:0]];
+  assign act_ok   = act_pick && !swapped && running_or_fill && !refresh_pending && act_idle &&
+                    rrd_done;
 
   assign do_burst   = running_or_fill && burst_ok;
   // An ACTIVE waits whenever a burst of the current group could be due,

@@ -76,7 +76,7 @@ module tb_lookup_chan;
   always @(posedge clk)
     for (int i = 0; i < 14; i++) if (events[i]) ev_count[i]++;
 
-  localparam int EV_HIT = 1, EV_OVERLOAD = 4, EV_READ = 5, EV_FILL = 9,
+  localparam int EV_HIT = 1, EV_OVERLOAD = 4, EV_READ = 5, EV_FILL = 9, EV_HAZARD = 11,
                  EV_FILL_DROP = 10, EV_LOSS = 12, EV_FRAMING = 13;
 
   // =========================================================================
@@ -221,6 +221,8 @@ module tb_lookup_chan;
   typedef struct {
     chan_req_t req;
     bit        image_from_ref;
+    bit        image_given;
+    bucket_t   image;
   } upd_item_t;
 
   upd_item_t upd_q [$];
@@ -250,8 +252,12 @@ module tb_lookup_chan;
     if (!(lki_valid && !lki_ready)) lki_gate = $urandom_range(99, 0) >= lk_stall_pct;
     upd_valid <= upd_q.size() > 0;
     upd_req   <= upd_q.size() > 0 ? upd_q[0].req : '0;
-    upd_image <= (upd_q.size() > 0 && upd_q[0].image_from_ref) ? ref_get(int'(upd_q[0].req.bucket))
-                                                               : '0;
+    if (upd_q.size() > 0 && upd_q[0].image_given)
+      upd_image <= upd_q[0].image;
+    else if (upd_q.size() > 0 && upd_q[0].image_from_ref)
+      upd_image <= ref_get(int'(upd_q[0].req.bucket));
+    else
+      upd_image <= '0;
     lko_valid <= lko_q.size() > 0 && lko_gate;
     lko_req   <= lko_q.size() > 0 ? lko_q[0] : '0;
     lki_valid <= lki_q.size() > 0 && lki_gate;
@@ -275,7 +281,17 @@ module tb_lookup_chan;
     logic [15:0] seq;
     int          writes_before;
     bit          check_value;
+    bit          rmw;      // reads and writes SDRAM when applied
+    bit          wrote;
   } expect_t;
+
+  // completions of updates and replies taken, by sequence number and cycle
+  longint  cpl_taken_at [int];
+  longint  cycle = 0;
+  bit      sd_lost_before = 0;
+  int      host_ack_early = 0;
+  int      ack_before_cpl = 0;
+  int      fill_while_locked = 0;
 
   expect_t exp_cpl [$];
   expect_t exp_ack [$];
@@ -308,6 +324,17 @@ module tb_lookup_chan;
     e.nexthop = r.meta.nexthop;
     e.check_value = 1;
     e.result = RES_DONE;
+    e.wrote = 0;
+    e.rmw = r.op inside {OP_INSERT, OP_DELETE, OP_SET_OVF, OP_CLEAR_OVF} ||
+            (r.op == OP_REFILL && r.reply.write_slot && !r.reply.absent && !r.reply.fill_line);
+    // while the SDRAM initializes, an update or write_slot reply is not applied
+    if (!model_up && e.rmw) begin
+      e.result = RES_HOST;
+      e.writes_before = writes_total;
+      exp_cpl.push_back(e);
+      exp_ack.push_back(e);
+      return;
+    end
     hit = -1;
     empty = -1;
     for (int s = SLOTS - 1; s >= 0; s--) begin
@@ -335,6 +362,7 @@ module tb_lookup_chan;
           b[s] = make_slot(r.key, r.value, r.meta);
           b[s].meta[7:0] = keep;
           writes_total++;
+          e.wrote = 1;
         end else e.result = RES_FULL;
       end
       OP_DELETE: begin
@@ -344,11 +372,13 @@ module tb_lookup_chan;
           b[hit] = '0;
           b[hit].meta[7:0] = keep;
           writes_total++;
+          e.wrote = 1;
         end else e.result = RES_NOT_FOUND;
       end
       OP_SET_OVF, OP_CLEAR_OVF: begin
         b[0].meta[7:0] = {7'd0, r.op == OP_SET_OVF};
         writes_total++;
+        e.wrote = 1;
       end
       OP_REFILL: begin
         if (!r.reply.absent && !r.reply.fill_line && r.reply.write_slot) begin
@@ -357,6 +387,7 @@ module tb_lookup_chan;
           b[r.reply.slot] = make_slot(r.key, r.value, r.meta);
           b[r.reply.slot].meta[7:0] = keep;
           writes_total++;
+          e.wrote = 1;
         end
       end
       default: ;
@@ -364,7 +395,7 @@ module tb_lookup_chan;
     ref_mem[int'(r.bucket)] = b;
     e.writes_before = writes_total;
     exp_cpl.push_back(e);
-    if (r.op inside {OP_INSERT, OP_DELETE, OP_SET_OVF, OP_CLEAR_OVF}) exp_ack.push_back(e);
+    if (r.op != OP_LOOKUP) exp_ack.push_back(e);
   endtask
 
   always @(posedge clk) begin
@@ -389,6 +420,7 @@ module tb_lookup_chan;
         if (debug) $display("%0t cpl op %0d res %0d key %0d", $time, cpl.op, cpl.result, cpl.key.vni);
         cpl_count++;
         cpl_log.push_back(cpl);
+        if (cpl.op != OP_LOOKUP) cpl_taken_at[int'(cpl.update_seq)] = cycle;
         if (exp_cpl.size() == 0) fail("completion with nothing expected");
         else begin
           e = exp_cpl.pop_front();
@@ -418,10 +450,36 @@ module tb_lookup_chan;
             fail($sformatf("ack seq %0d before its write was done (%0d of %0d)",
                            ack_seq, dones_sent, e.writes_before));
         end
+        // the miss_tracker must have taken the completion in an earlier cycle
+        if (!cpl_taken_at.exists(int'(ack_seq)) || cpl_taken_at[int'(ack_seq)] >= cycle) begin
+          ack_before_cpl++;
+          fail($sformatf("ack seq %0d before its completion was taken", ack_seq));
+        end
+      end
+
+      // a HOST acknowledgement only once sd_lost has been high for a cycle
+      if (ack_valid && ack_result == RES_HOST && !sd_lost_before) begin
+        host_ack_early++;
+        fail($sformatf("HOST ack seq %0d offered before the loss was reported", ack_seq));
       end
     end
+    sd_lost_before = sd_lost;
+    cycle++;
     refresh_drivers();
   end
+
+  // fill_line acceptance times, and activity while the SDRAM initializes
+  longint fill_accept_at [$];
+  int     down_reads = 0;
+  int     down_cache_writes = 0;
+
+  always @(posedge clk)
+    if (!rst) begin
+      if (upd_valid && upd_ready && upd_req.op == OP_REFILL && upd_req.reply.fill_line)
+        fill_accept_at.push_back(cycle);
+      if (!model_up && sd_cmd_valid && sd_cmd.kind == SD_READ_BUCKET) down_reads++;
+      if (!model_up && dut.ram_wr_en != '0) down_cache_writes++;
+    end
 
   // =========================================================================
   // Line lock
@@ -437,6 +495,12 @@ module tb_lookup_chan;
         (dut.f_grant || (dut.fstate >= 3'd2 && dut.fstate <= 3'd5))) begin
       lock_violations++;
       fail($sformatf("line %0d written while the front engine reads it", dut.ram_wr_line));
+    end
+
+  always @(posedge clk)
+    if (!rst && dut.fstate == dut.F_FILL && dut.b_locked) begin
+      fill_while_locked++;
+      fail("fill_line image written while the back end holds a line lock");
     end
 
   // =========================================================================
@@ -488,6 +552,7 @@ module tb_lookup_chan;
     it.req.meta       = make_meta(key_id * 3 + version, prefix);
     it.req.update_seq = 16'(seq_next++);
     it.image_from_ref = 0;
+    it.image_given    = 0;
     upd_q.push_back(it);
   endtask
 
@@ -506,8 +571,17 @@ module tb_lookup_chan;
     it.req.reply.write_slot = write_slot;
     it.req.reply.fill_line  = fill_line;
     it.req.reply.slot       = 2'(slot);
+    it.req.update_seq       = 16'(seq_next++);
     it.image_from_ref       = fill_line;
+    it.image_given          = 0;
     upd_q.push_back(it);
+  endtask
+
+  // a fill_line reply whose image is given, not taken from the table
+  task automatic push_fill_image(int key_id, int bucket, bucket_t image, bit absent = 0);
+    push_refill(key_id, bucket, 0, absent, 0, 1, 0);
+    upd_q[$].image_given = 1;
+    upd_q[$].image       = image;
   endtask
 
   task automatic wait_idle(int limit = 20000);
@@ -531,6 +605,17 @@ module tb_lookup_chan;
     rst = 0;
   endtask
 
+  // At an SDRAM loss, updates still waiting for their read complete as HOST,
+  // and those whose write is not yet done are acknowledged as HOST.
+  task automatic expect_abandoned();
+    foreach (exp_cpl[i])
+      if (exp_cpl[i].rmw) exp_cpl[i].result = RES_HOST;
+    foreach (exp_ack[i])
+      if (exp_ack[i].rmw && (!cpl_taken_at.exists(int'(exp_ack[i].seq)) ||
+                             (exp_ack[i].wrote && dones_sent < exp_ack[i].writes_before)))
+        exp_ack[i].result = RES_HOST;
+  endtask
+
   task automatic check_mem_matches_ref();
     foreach (ref_mem[b])
       if (mem_get(b) != ref_mem[b]) fail($sformatf("SDRAM bucket %0d differs from the table", b));
@@ -549,6 +634,7 @@ module tb_lookup_chan;
     model_lost = 0;
     ref_lost   = 0;
     allow_host = 0;
+    cpl_taken_at.delete();
   endtask
 
   // =========================================================================
@@ -716,6 +802,7 @@ module tb_lookup_chan;
     loss = ev_count[EV_LOSS];
     ref_mem.delete();
     ref_lost = 1;
+    expect_abandoned();
     sdram_loss(50);
     hold_service = 0;
     wait_idle();
@@ -835,6 +922,222 @@ module tb_lookup_chan;
     end_test();
   endtask
 
+
+  function automatic bucket_t image_with(int key_id, int slot, int version);
+    bucket_t b;
+    b = '0;
+    b[slot] = make_slot(make_key(key_id), make_value(key_id, version), make_meta(key_id, 0));
+    return b;
+  endfunction
+
+  // DR-25: fill_line images are written at acceptance, with all 16 reads held
+  task automatic test_dr25_fill_at_acceptance();
+    int reads, hazard, hits, drops;
+    longint first, gap, widest;
+    begin_test("dr25_fill_line_at_acceptance_with_16_reads_held");
+    fresh_start();
+    for (int i = 0; i < 10; i++) begin
+      mem[3000 + i]     = image_with(120 + i, i % 4, 1);
+      ref_mem[3000 + i] = mem[3000 + i];
+    end
+    mem[1000]     = image_with(110, 1, 1);
+    ref_mem[1000] = mem[1000];
+    hold_service = 1;
+    for (int i = 0; i < 16; i++) lko_q.push_back(req_lookup(110 + i, 1000 + i));
+    repeat (300) @(posedge clk);
+    if (!dut.trk_full) fail("16 reads are not all outstanding");
+    reads  = ev_count[EV_READ];
+    hazard = ev_count[EV_HAZARD];
+    hits   = ev_count[EV_HIT];
+    drops  = ev_count[EV_FILL_DROP];
+    fill_accept_at.delete();
+    for (int i = 0; i < 10; i++) push_refill(120 + i, 3000 + i, 1, 0, 0, 1, 0);
+    push_refill(110, 1000, 1, 0, 0, 1, 0);      // bucket of the first held read
+    // the queue holds 31 entries, so only four lookups join while the reads wait
+    for (int i = 0; i < 3; i++) lki_q.push_back(req_lookup(120 + i, 3000 + i));
+    lki_q.push_back(req_lookup(110, 1000));
+    repeat (400) @(posedge clk);
+    if (fill_accept_at.size() != 11)
+      fail($sformatf("%0d of 11 fill_line replies accepted with the reads held",
+                     fill_accept_at.size()));
+    widest = 0;
+    for (int i = 1; i < fill_accept_at.size(); i++) begin
+      gap = fill_accept_at[i] - fill_accept_at[i-1];
+      if (gap > widest) widest = gap;
+    end
+    $display("  fill_line acceptance interval at most %0d cycles", widest);
+    if (widest > 12) fail($sformatf("fill_line replies accepted %0d cycles apart", widest));
+    if (lki_q.size() != 0) fail("lookups behind the images were not taken");
+    if (ev_count[EV_HAZARD] != hazard) fail("a request waited on the hazard table");
+    if (dut.haz_valid != '0) fail("a fill_line reply holds a hazard entry");
+    hold_service = 0;
+    for (int i = 3; i < 10; i++) lki_q.push_back(req_lookup(120 + i, 3000 + i));
+    wait_idle();
+    if (ev_count[EV_READ] != reads) fail("a lookup behind an image read SDRAM");
+    if (ev_count[EV_HIT] - hits != 12)
+      fail($sformatf("%0d hits, expected 12 (the held read of key 110 and 11 behind images)",
+                     ev_count[EV_HIT] - hits));
+    if (ev_count[EV_FILL_DROP] - drops != 1) fail("the read issued before the image was filled");
+    // the held read's data did not overwrite the image
+    lko_q.push_back(req_lookup(110, 1000));
+    wait_idle();
+    if (ev_count[EV_READ] != reads) fail("image lost to an older fill");
+    end_test();
+  endtask
+
+  // DR-26: while the SDRAM initializes, nothing waits for it
+  task automatic test_dr26_initializing();
+    int reads_before, acks_host;
+    begin_test("dr26_updates_complete_at_once_while_initializing");
+    fresh_start();
+    push_update(OP_INSERT, 130, 1300, 1);
+    wait_idle();
+    model_up   = 0;
+    model_lost = 1;
+    cmdq.delete();
+    rdq.delete();
+    doneq.delete();
+    cur_busy   = 0;
+    rd_valid_r = 0;
+    mem.delete();
+    ref_mem.delete();
+    ref_lost = 1;
+    repeat (20) @(posedge clk);
+    down_reads = 0;
+    down_cache_writes = 0;
+    reads_before = reads_served;
+    push_update(OP_INSERT, 131, 1301, 1);
+    push_update(OP_DELETE, 130, 1300, 0);
+    push_update(OP_SET_OVF, 131, 1301, 0);
+    push_refill(132, 1302, 1, 0, 1, 0, 2);                         // write_slot
+    push_fill_image(133, 1303, image_with(133, 0, 1));             // fill_line
+    push_refill(134, 1304, 1, 1, 0, 0, 0);                         // absent
+    push_refill(135, 1305, 1, 0, 0, 0, 0);                         // none
+    lko_q.push_back(req_lookup(130, 1300));
+    lki_q.push_back(req_lookup(133, 1303));
+    push_update(OP_CLEAR_OVF, 131, 1301, 0);
+    wait_idle(2000);
+    if (down_reads != 0) fail($sformatf("%0d reads offered while initializing", down_reads));
+    if (down_cache_writes != 0)
+      fail($sformatf("%0d cache writes while initializing", down_cache_writes));
+    // initialized but not yet reloaded: updates apply, lookups report HOST
+    model_up = 1;
+    repeat (300) @(posedge clk);
+    push_update(OP_INSERT, 131, 1301, 2);
+    lko_q.push_back(req_lookup(131, 1301));
+    wait_idle();
+    @(negedge clk) table_reloaded = 1;
+    @(negedge clk) table_reloaded = 0;
+    repeat (300) @(posedge clk);
+    ref_lost = 0;
+    lko_q.push_back(req_lookup(131, 1301));
+    wait_idle();
+    check_mem_matches_ref();
+    end_test();
+  endtask
+
+  // DR-28: fill_line applies with absent set, write_slot only alone
+  task automatic test_dr28_fill_with_absent();
+    int reads, writes, hits, prefixes;
+    begin_test("dr28_fill_line_applied_with_absent");
+    fresh_start();
+    mem[1400]     = image_with(140, 3, 1);
+    ref_mem[1400] = mem[1400];
+    reads    = reads_served;
+    writes   = writes_served;
+    push_refill(141, 1400, 1, 1, 0, 1, 0);     // absent and fill_line, key 141 not in it
+    wait_idle();
+    hits     = ev_count[EV_HIT];
+    prefixes = ev_count[2];
+    lko_q.push_back(req_lookup(141, 1400));    // PREFIX from the cache
+    lki_q.push_back(req_lookup(140, 1400));    // HIT from the cache
+    wait_idle();
+    if (reads_served != reads) fail("a lookup after an absent fill_line reply read SDRAM");
+    if (ev_count[EV_HIT] - hits != 1 || ev_count[2] - prefixes != 1)
+      fail("lookups after an absent fill_line reply did not use the image");
+    push_refill(142, 1400, 1, 1, 1, 0, 0);     // absent and write_slot: nothing
+    push_refill(143, 1400, 1, 0, 1, 1, 1);     // fill_line and write_slot: image only
+    lko_q.push_back(req_lookup(142, 1400));
+    wait_idle();
+    if (writes_served != writes) fail("write_slot applied together with absent or fill_line");
+    if (reads_served != reads) fail("a reply read SDRAM");
+    check_mem_matches_ref();
+    end_test();
+  endtask
+
+  // DR-30: CLEAR_LOST clears the lines written while the table was lost
+  task automatic test_dr30_clear_lost();
+    int reads, hits;
+    begin_test("dr30_clear_lost_invalidates_lines");
+    fresh_start();
+    ref_lost = 1;
+    sdram_loss(50);
+    ref_mem.delete();
+    repeat (300) @(posedge clk);               // recovery sweep done
+    // a stale image arrives while the table is lost
+    push_fill_image(150, 1500, image_with(150, 0, 1));
+    wait_idle();
+    @(negedge clk) table_reloaded = 1;
+    @(negedge clk) table_reloaded = 0;
+    repeat (300) @(posedge clk);
+    if (table_lost) fail("lost status not cleared");
+    ref_lost = 0;
+    reads = reads_served;
+    hits  = ev_count[EV_HIT];
+    lko_q.push_back(req_lookup(150, 1500));    // PREFIX from SDRAM, not the stale image
+    wait_idle();
+    if (reads_served == reads) fail("the line filled while lost outlived CLEAR_LOST");
+    if (ev_count[EV_HIT] != hits) fail("lookup hit a stale image");
+    end_test();
+  endtask
+
+  // DR-31: updates abandoned at the loss are acknowledged HOST, after sd_lost
+  task automatic test_dr31_abandoned();
+    int early, served_before;
+    begin_test("dr31_abandoned_updates_acknowledged_host");
+    fresh_start();
+    early = host_ack_early;
+    served_before = writes_served - dones_sent;
+    hold_done = 1;
+    push_update(OP_INSERT, 160, 1600, 1);      // written, done held
+    push_update(OP_INSERT, 161, 1601, 1);
+    push_refill(162, 1602, 1, 0, 1, 0, 1);     // write_slot, done held
+    repeat (700) @(posedge clk);               // after the reset sweep
+    if (writes_served - dones_sent - served_before != 3)
+      fail($sformatf("%0d writes outstanding at the loss, expected 3 (%0d cpl %0d ack %0d upd left, cmdq %0d)",
+                     writes_served - dones_sent - served_before, exp_cpl.size(), exp_ack.size(), upd_q.size(), cmdq.size()));
+    hold_service = 1;
+    push_update(OP_DELETE, 160, 1600, 0);      // read outstanding
+    push_update(OP_SET_OVF, 161, 1601, 0);
+    lko_q.push_back(req_lookup(160, 1600));
+    repeat (100) @(posedge clk);
+    loss_window = 1;
+    allow_host  = 1;
+    ref_lost    = 1;
+    expect_abandoned();
+    // sd_ready falls five cycles before sd_lost rises
+    model_up   = 0;
+    cmdq.delete();
+    rdq.delete();
+    doneq.delete();
+    cur_busy   = 0;
+    rd_valid_r = 0;
+    mem.delete();
+    ref_mem.delete();
+    repeat (5) @(posedge clk);
+    model_lost = 1;
+    hold_done = 0;
+    hold_service = 0;
+    wait_idle(2000);
+    if (host_ack_early != early) fail("HOST acknowledged before the loss was reported");
+    model_up = 1;
+    repeat (300) @(posedge clk);
+    writes_total = dones_sent;
+    loss_window = 0;
+    allow_host  = 0;
+    end_test();
+  endtask
+
   // the scoreboard itself must reject a wrong value
   task automatic test_scoreboard_rejects();
     int errors_before;
@@ -876,6 +1179,11 @@ module tb_lookup_chan;
     test_sdram_loss();
     test_core_reset();
     test_scoreboard_rejects();
+    test_dr25_fill_at_acceptance();
+    test_dr26_initializing();
+    test_dr28_fill_with_absent();
+    test_dr30_clear_lost();
+    test_dr31_abandoned();
     test_random(3000, 1);
     test_random(3000, 7);
 
@@ -883,8 +1191,17 @@ module tb_lookup_chan;
       $display("FAIL read framing errors seen");
       failed++;
     end
-    if (lock_violations != 0) begin
-      $display("FAIL line_lock_held (%0d writes into a line being read)", lock_violations);
+    if (ack_before_cpl != 0 || host_ack_early != 0) begin
+      $display("FAIL ack_order_held (%0d before their completion, %0d HOST before the loss)",
+               ack_before_cpl, host_ack_early);
+      failed++;
+    end else begin
+      $display("PASS ack_order_held");
+      passed++;
+    end
+    if (lock_violations != 0 || fill_while_locked != 0) begin
+      $display("FAIL line_lock_held (%0d writes into a line being read, %0d fill writes %s)",
+               lock_violations, fill_while_locked, "under a lock");
       failed++;
     end else begin
       $display("PASS line_lock_held");

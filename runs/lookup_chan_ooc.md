@@ -73,11 +73,13 @@ block RAMs and back.
 | lc6      | queue-not-empty registered                                     | 6,173 | 224     | 5,832 | 20     | 118.08         | stopped    |
 | lc7      | fill_line word pointer one-hot                                 | 5,940 | 224     | 5,841 | 20     | 119.10         | 112.23     |
 | lc8      | lc7 without the registered line compare                        | 5,924 | 224     | 5,839 | 20     | 117.37         | 116.89     |
+| lc9      | lc4 with fill_line images written by the front engine at acceptance, every update and reply acknowledged after its completion is taken, HOST results at an SDRAM loss | 6,122 | 223 | 4,612 | 20 | 107.86 | 110.39 |
+| lc10     | acknowledgements through an output register, write outcomes in one-step counters, writes held while lost writes are counted | 6,267 | 223 | 4,627 | 20 | 132.07 | 115.05 |
+| lc11     | lc10 with the acknowledgement room registered                  | 6,273 | 223     | 4,628 | 20     | 135.57         | 129.32     |
 
 lc7 was also routed on seed 3 and reached 122.53 MHz. Seed 2 of lc6 was
-stopped in the router when lc7 replaced it. The netlist kept is lc4: it is
-the only one that met 120 MHz on both seeds, and rtl/lookup_chan holds its
-source.
+stopped in the router when lc7 replaced it. The netlist kept then was lc4: it was
+the only one that met 120 MHz on both seeds.
 
 lc1. The baseline ran 19 minutes in the router and stopped with 8,279 arcs
 unrouted. lc1 routed in about 3 minutes. Its critical path was the arbiter:
@@ -124,6 +126,33 @@ registers while the achieved clock of one seed moves by up to 9%, so the
 spread between placements is as large as the later fixes, and none of them
 is kept.
 
+lc9 to lc11 follow the specification's fixes DR-25, DR-26, DR-28, DR-30 and
+DR-31 and the acknowledgement of every reply. The fill_line image no longer
+waits in a 1,280-bit register for the queue head. The front engine writes it
+into the line from the update port, one slot row a cycle, before it raises
+upd_ready, which removed 1,217 flip-flops. lc9 failed on both seeds on the
+new write-outcome counters of the acknowledgements:
+
+```
+lc9 seed 1  credit counters -> head outcome -> ack_result -> ack_retire
+            -> use_done/use_lost -> three-operand credit adders -> credit FF   9.27 ns
+```
+
+lc10 moved the queue head into an output register that is loaded only when
+empty, counted outcomes with one-step counters and held new SDRAM writes
+while writes lost at a loss are still counted, so no done can arrive behind
+them and the third counter went away. Seed 1 then passed and seed 2 failed on
+`ack_rd -> (ack_wr - ack_rd) < 15 (carry chain) -> emit_go -> haz_valid`,
+8.69 ns. lc11 registers that room flag from the count of the cycle before,
+one entry shorter, and passes both seeds:
+
+```
+lc11 seed 1  haz_valid -> upd_blocked, arbiter -> haz_set_idx -> haz_bucket   7.38 ns
+lc11 seed 2  bstate -> sd_rd_ready, take -> slot_done -> stage                7.73 ns
+```
+
+The netlist kept is lc11, and rtl/lookup_chan holds its source.
+
 ## 4. sdram_ctrl runs
 
 | Run      | Change                                                                 | LUT4  | FF    | clk_sdram seed 1 | seed 2 | clk_core seed 1 | seed 2 |
@@ -142,6 +171,8 @@ is kept.
 | sd11     | tRCD kept per group instead of per bank                                | 951   | 2,152 | 161.52           | 165.98 | 139.02          | 151.38 |
 | sd12     | bucket word formed a cycle before the command is taken                 | 920   | 2,174 | 124.53           | 128.67 | 173.91          | 170.74 |
 | sd13     | sd12 with the slot offset as a table                                   | 923   | 2,174 | 161.84           | 152.28 | 175.59          | 179.15 |
+| sd14     | sd11 source with cdc_fifo registering the converted read pointer on the write side | 947 | 2,171 | 162.79 | 149.16 | 193.69 | 175.10 |
+| sd15     | sd14 with the next ACTIVE chosen a cycle ahead and registered         | 939   | 2,190 | 159.85           | 171.76 | 185.56          | 182.18 |
 
 The baseline limit was the one named in the record before: from the
 current-job registers through the burst and activate decision to the clock
@@ -179,8 +210,34 @@ which this unit does not own. sd12 moved the bucket multiply a cycle ahead
 of the command acceptance, but wrote the slot offset as `10 * slot`, which
 Yosys mapped to a MULT18X18D (3.07 ns on the critical path, 124.53 MHz).
 sd13 corrected that and reached 161.84 and 152.28 MHz, no better than sd11.
-The netlist kept is sd11, the best on both seeds, and rtl/sdram_ctrl holds
-its source.
+sd11 was kept at that point, the best on both seeds.
+
+sd14 is the unchanged sd11 source after rtl/common/cdc_fifo.sv began to
+register the converted read pointer on its write side. The FIFO path left,
+and both seeds failed on the activate decision, seed 2 by 10%:
+
+```
+sd14 seed 2  cur/nxt job fields -> need0..2 -> group choice -> bank idle mux
+             -> act_ok -> do_act -> bank_act -> opened                        6.70 ns
+```
+
+sd15 registers the choice of the group to open (slot, bank and row) from the
+state of the cycle before. The choice is stale only in the cycle after an
+ACTIVE, which tRRD blocks already, and in the cycle after a swap, which is
+masked. tests/unit/sdram_ctrl/run.sh passed all nine checks with it, and
+bucket_read_rate measured 24,842 ns for the 64 buckets against 24,831 ns.
+Seed 2 now meets 166 MHz and seed 1 misses it on a path inside the command
+FIFO's read side, which has no registered conversion:
+
+```
+sd15 seed 1  u_cmd_fifo write pointer sync -> gray to binary -> empty
+             -> fetch -> rd_data CE (343 flip-flops)                          6.26 ns
+sd15 seed 2  need2 flags -> burst decision -> word_index CE                    5.82 ns
+```
+
+The netlist kept is sd15, and rtl/sdram_ctrl holds its source. The next fix
+belongs to rtl/common/cdc_fifo.sv, registering the converted write pointer on
+the read side as was done on the write side.
 
 The capture_clk to sdram_clk transfer is reported by nextpnr as a cross-clock
 delay (1.14 ns in sd11) and is not checked against the phase relation. Its
@@ -213,17 +270,45 @@ FAIL line_lock_held (2127 writes into a line being read)
 9 passed, 4 failed
 ```
 
-The unchanged source passes all 14 checks.
+The unchanged source passed all 14 checks then.
 
-## 7. Not run or not met
+## 7. Checks of the specification's fixes
 
-* sdram_ctrl misses 166 MHz on clk_sdram: 161.52 MHz on seed 1 and 165.98
-  MHz on seed 2 (run sd11). Its clk_core side meets 120 MHz on both.
-* lookup_chan meets 120 MHz on both seeds (run lc4) but uses 6,157 LUT4 and
-  224 DPR16X4 against an estimate of 3,500 LUTs.
+tests/unit/lookup_chan/run.sh with the lc11 source passes all 20 checks:
+lint, the 17 cases and the two assertions ack_order_held and line_lock_held.
+The new cases cover DR-25 (11 fill_line replies accepted 11 cycles apart
+with all 16 reads held, no hazard entry, lookups behind them hit), DR-26,
+DR-28, DR-30 and DR-31, and every update and reply is acknowledged in every
+case. tests/unit/sdram_ctrl/run.sh with the sd15 source passes all 9 checks.
+
+Each new check was seen to fail once. Copies of
+rtl/lookup_chan/lookup_chan.sv with one fault each were built under
+build/ and run through tests/unit/lookup_chan/tb_lookup_chan.sv:
+
+| Fault planted                                          | Checks that failed                                                   |
+|--------------------------------------------------------|----------------------------------------------------------------------|
+| acknowledgement queued at emit, not when taken         | random seed 1 and 7, ack_order_held (25 before their completion)     |
+| HOST acknowledgement not held for sd_lost              | dr31, ack_order_held (2 HOST before the loss)                        |
+| absent ahead of fill_line again                        | dr28                                                                 |
+| no sweep at CLEAR_LOST                                 | dr30                                                                 |
+| image started while the back end holds a lock          | random seed 1 and 7, line_lock_held (267 image rows under a lock)    |
+| update waits for sd_ready at its commit                | dr26 (time-out with the SDRAM down)                                  |
+| update abandoned at a loss completes as DONE           | sdram_loss_host_until_reload, dr31                                   |
+
+## 8. Not run or not met
+
+* sdram_ctrl misses 166 MHz on clk_sdram on seed 1: 159.85 MHz, and meets it
+  on seed 2 with 171.76 MHz (run sd15). The seed 1 path lies in the command
+  FIFO of rtl/common/cdc_fifo.sv. Its clk_core side meets 120 MHz on both.
+* lookup_chan meets 120 MHz on both seeds (run lc11) but uses 6,273 LUT4 and
+  223 DPR16X4 against an estimate of 3,500 LUTs.
 * Only seeds 1 and 2 were run for each netlist (and seed 3 for lc7). No run
   used the committed top-level seed or placement constraints.
 * The per-structure LUT figures of section 2 come from a pre-mapping dump and
   are estimates. The variant figures of lc2 come from full synthesis.
 * lookup_chan and sdram_ctrl have not been simulated together, and the
   capture_clk transfer of sdram_ctrl is not timed by the tool.
+* The lookup_chan testbench raises sd_ready and sd_lost in one cycle except
+  in case dr31. Its SDRAM side is a model, so the order of the loss STATUS
+  and a HOST acknowledgement through the real reg_block is not simulated.
+* sd15 was not synthesized with its pad module (section 5 is for sd11).
