@@ -39,11 +39,15 @@ module host_link_io
   logic tx_bridged, tx_eclk;
   logic rx_bridged, rx_eclk;
 
-  ECLKBRIDGECS u_tx_bridge (.CLK0(link_tx_eclk), .CLK1(1'b0), .SEL(1'b0), .ECSOUT(tx_bridged));
+  // CLK1 stays open: nextpnr reaches a bridge input only by dedicated
+  // clock routing, which a constant does not have
+  /* verilator lint_off PINCONNECTEMPTY */
+  ECLKBRIDGECS u_tx_bridge (.CLK0(link_tx_eclk), .CLK1(), .SEL(1'b0), .ECSOUT(tx_bridged));
   ECLKSYNCB    u_tx_sync   (.ECLKI(tx_bridged), .STOP(tx_stop), .ECLKO(tx_eclk));
   CLKDIVF #(.DIV("2.0")) u_tx_div (.CLKI(tx_eclk), .RST(tx_div_reset), .ALIGNWD(1'b0), .CDIVX(tx_sclk));
 
-  ECLKBRIDGECS u_rx_bridge (.CLK0(link_rx_clk), .CLK1(1'b0), .SEL(1'b0), .ECSOUT(rx_bridged));
+  ECLKBRIDGECS u_rx_bridge (.CLK0(link_rx_clk), .CLK1(), .SEL(1'b0), .ECSOUT(rx_bridged));
+  /* verilator lint_on PINCONNECTEMPTY */
   ECLKSYNCB    u_rx_sync   (.ECLKI(rx_bridged), .STOP(rx_stop), .ECLKO(rx_eclk));
   CLKDIVF #(.DIV("2.0")) u_rx_div (.CLKI(rx_eclk), .RST(rx_div_reset), .ALIGNWD(1'b0), .CDIVX(rx_sclk));
 
