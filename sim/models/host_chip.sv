@@ -57,11 +57,17 @@ module host_chip
     endcase
   endfunction
 
-  function automatic void send(bytes_t data);
+  function automatic link_message post(bytes_t data);
     link_message message = new;
-    message.cls  = class_of(data[0]);
-    message.data = data;
+    message.cls     = class_of(data[0]);
+    message.data    = data;
+    message.sent_ps = 0;
     tx_queue[message.cls].push_back(message);
+    return message;
+  endfunction
+
+  function automatic void send(bytes_t data);
+    void'(post(data));
   endfunction
 
   function automatic int queued();
@@ -240,6 +246,7 @@ module host_chip
           cells_sent[c]++;
           starve_beats[c] = 0;
           if (offset + count == total) begin
+            tx_queue[c][0].sent_ps = $time;
             void'(tx_queue[c].pop_front());
             tx_offset[c] = 0;
           end else begin

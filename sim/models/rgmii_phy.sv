@@ -41,7 +41,7 @@ module rgmii_phy
   bit         seen_sfd;
   bit         error_seen;
   bytes_t     received;
-  record_line out_line;
+  longint unsigned out_serial;   // open port_out line, by serial number
 
   function automatic void send(bytes_t frame, string flags);
     send_frames.push_back(frame);
@@ -152,8 +152,10 @@ module rgmii_phy
       if (error) error_seen = 1;
       if (!seen_sfd) begin
         if (data == 8'hD5) begin
+          record_line line;
           seen_sfd = 1;
-          out_line = record_log::start("port_out");
+          line = record_log::start("port_out");
+          out_serial = line.serial;
         end else if (data != 8'h55) begin
           $display("%t rgmii_phy %0d: preamble byte %02x", $time, PORT, data);
           error_seen = 1;
@@ -186,8 +188,7 @@ module rgmii_phy
     end
     if (!good) bad_frames++;
     frames_received++;
-    out_line.text     = $sformatf("%0d %s %s", PORT, bytes_to_hex(frame), good ? "-" : "bad_fcs");
-    out_line.complete = 1;
+    record_log::complete(out_serial, $sformatf("%0d %s %s", PORT, bytes_to_hex(frame), good ? "-" : "bad_fcs"));
   endfunction
 
 endmodule

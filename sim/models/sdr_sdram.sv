@@ -4,7 +4,9 @@
 // The checked figures are those of the specification's SDRAM table. Output
 // timing (tAC 5.4 ns, tOH 2.7 ns) and tRRD (12 ns) are assumed, being usual
 // for a CL 3 part at 125 MHz. Between tOH and tAC the data pins carry the
-// inverted word, so a capture in that window reads wrong data.
+// inverted word, so a capture in that window reads wrong data. The board
+// delays are those of the controller's read capture budget (clock path
+// 3.5 ns, return path 1.6 ns, assumed).
 `timescale 1ps/1ps
 module sdr_sdram #(
   parameter string NAME      = "sdram",
@@ -19,6 +21,8 @@ module sdr_sdram #(
   parameter int    T_MRD_CK  = 2,
   parameter int    T_AC      = 5_400,
   parameter int    T_OH      = 2_700,
+  parameter int    T_CLOCK_PATH  = 3_500,
+  parameter int    T_RETURN_PATH = 1_600,
   parameter longint T_REFI   = 7_812_500,
   parameter longint T_POWER_UP = 100_000_000,
   parameter int    MAX_POSTPONED = 8
@@ -54,14 +58,24 @@ module sdr_sdram #(
     memory[word] = data;
   endfunction
 
+  // Words never written read as garbage, except above a clear that the
+  // testbench cut short, where they read as the zero it would have written.
+  int clear_from = -1;
+
+  function automatic void cleared_from(int word);
+    clear_from = word;
+  endfunction
+
   function automatic logic [31:0] peek(int word);
-    return memory.exists(word) ? memory[word] : 32'hDEAD_BEEF ^ word;
+    if (memory.exists(word)) return memory[word];
+    return (clear_from >= 0 && word >= clear_from) ? 32'd0 : 32'hDEAD_BEEF ^ word;
   endfunction
 
   // A clk_sdram reset of the controller stops refresh, so the contents are
   // given up and the refresh check waits for the next initialization.
   function automatic void contents_lost();
     memory.delete();
+    clear_from = -1;
     lost_window = 1;
     initialized = 0;
     init_step   = 0;
@@ -203,7 +217,13 @@ module sdr_sdram #(
     out_word   = '0;
   end
 
-  always @(posedge clk) clock_edge();
+  // The part acts on the clock as it arrives, T_CLOCK_PATH after the pin.
+  // Sampling the other pins then equals giving every input trace the same
+  // delay, as long as the clock arrives before the next command leaves.
+  always @(posedge clk) begin
+    #(T_CLOCK_PATH);
+    clock_edge();
+  end
 
   task automatic clock_edge();
     command_t command;
@@ -408,7 +428,7 @@ module sdr_sdram #(
       void'(read_word.pop_front());
       fork
         begin
-          #(T_OH);
+          #(T_OH + T_RETURN_PATH);
           out_enable = lanes;
           out_word   = ~data;
           #(T_AC - T_OH);
@@ -418,7 +438,7 @@ module sdr_sdram #(
     end else if (out_enable != 0) begin
       fork
         begin
-          #(T_OH);
+          #(T_OH + T_RETURN_PATH);
           if (edge_time == now) out_enable = '0;
         end
       join_none

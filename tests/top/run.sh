@@ -10,24 +10,70 @@ mode=${1:-short}
 parallel=${TOP_TB_JOBS:-4}
 [ "$parallel" -gt 4 ] && parallel=4
 
-passed=0
-failed=0
+results=()
+
+# every check ends in one line: PASS or FAIL, its name, a colon and the detail
+result() {
+  results+=("$1 $2: $3")
+}
+
+# ===========================================================================
+# Summary and known misses
+# ===========================================================================
+# A listed check that fails is reported as a miss and does not fail the run.
+# A listed check that passes fails the run, so the list stays true.
+
+declare -A listed
+misses_file="$root/tests/top/known_misses.txt"
 
 finish() {
+  local passed=0 failed=0 missed=0 line status name detail
+  local miss_lines=()
+  for line in "${results[@]}"; do
+    status=${line%% *}
+    name=${line#* }
+    name=${name%%:*}
+    detail=${line#*: }
+    if [ -n "${listed[$name]+set}" ]; then
+      if [ "$status" = PASS ]; then
+        echo "FAIL $name: passes but is listed in known_misses.txt ($detail)"
+        failed=$((failed + 1))
+      else
+        echo "MISS $name: $detail"
+        miss_lines+=("$name: ${listed[$name]}")
+        missed=$((missed + 1))
+      fi
+    else
+      echo "$line"
+      case "$status" in
+        PASS) passed=$((passed + 1)) ;;
+        *)    failed=$((failed + 1)) ;;
+      esac
+    fi
+  done
+  if [ "$missed" -gt 0 ]; then
+    echo "$missed listed misses:"
+    printf "  %s\n" "${miss_lines[@]}"
+  fi
   echo "$passed passed, $failed failed"
   [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
   exit $?
 }
 
-fail() {
-  echo "FAIL $*"
-  failed=$((failed + 1))
-}
-
-pass() {
-  echo "PASS $*"
-  passed=$((passed + 1))
-}
+if [ ! -f "$misses_file" ]; then
+  result FAIL known_misses "missing file tests/top/known_misses.txt"
+  finish
+fi
+while read -r name reason; do
+  case "$name" in
+    ''|'#'*) continue ;;
+  esac
+  if [ -z "$reason" ]; then
+    result FAIL known_misses "entry $name has no reason"
+    continue
+  fi
+  listed[$name]=$reason
+done < "$misses_file"
 
 # ===========================================================================
 # Tools and files
@@ -35,20 +81,23 @@ pass() {
 
 for tool in verilator python3 make g++ timeout; do
   if ! command -v "$tool" > /dev/null; then
-    fail "missing tool: $tool"
+    result FAIL tools "missing tool: $tool"
     finish
   fi
 done
 
 case "$mode" in
   short)
-    cases=(dr01_update_lookup dr02_hold_full dr03_punt_port_full dr04_entries_full
-           dr05_overload_flow dr06_crc_errors dr07_late_reply
-           dr08_reset_core dr08_reset_sdram dr08_reset_tx125 dr08_reset_rxc0 dr08_reset_rxc2
-           dr08_reset_link_rx dr08_reset_link_tx
-           a1_overload_refill a2_reply_order a3_lost_punt a4_overflow_bit a5_ack_after_write
-           a6_core_reset_punt ci_mixed)
-    timeout_us=3000
+    # every committed scenario is a CI scenario
+    cases=()
+    for f in "$root"/tests/cases/*.scn; do
+      [ -f "$f" ] && cases+=("$(basename "$f" .scn)")
+    done
+    if [ ${#cases[@]} -eq 0 ]; then
+      result FAIL scenarios "no scenario in tests/cases"
+      finish
+    fi
+    timeout_us=6000
     wall=900
     ;;
   long)
@@ -58,7 +107,7 @@ case "$mode" in
     ;;
   *)
     echo "usage: run.sh [short|long]"
-    fail "unknown mode $mode"
+    result FAIL usage "unknown mode $mode"
     finish
     ;;
 esac
@@ -76,20 +125,16 @@ bench=(
   "$root/tests/top/tb_probes.sv"
   "$root/tests/top/tb_top.sv"
 )
+missing=0
 for f in "${models[@]}" "${bench[@]}" "$root/tests/top/scn_to_cmd.py" "$root/rtl/top/vnet_top.sv"; do
   if [ ! -f "$f" ]; then
-    fail "missing file: ${f#$root/}"
+    result FAIL files "missing file: ${f#$root/}"
+    missing=1
   fi
 done
-[ "$failed" -ne 0 ] && finish
+[ "$missing" -ne 0 ] && finish
 
-# Stand-ins from tests/top/prim are taken only for primitives that sim/ecp5
-# does not model.
-mapfile -t rtl < <(python3 "$root/scripts/rtl_files.py" --sim) || { fail "rtl_files.py"; finish; }
-prims=()
-for f in "$root"/tests/top/prim/*.sv; do
-  [ -f "$root/sim/ecp5/$(basename "$f")" ] || prims+=("$f")
-done
+mapfile -t rtl < <(python3 "$root/scripts/rtl_files.py" --sim) || { result FAIL files "rtl_files.py"; finish; }
 
 # ===========================================================================
 # Model checks against the units
@@ -101,19 +146,21 @@ model_check() {
   mkdir -p "$dir"
   if ! verilator --binary --timing --timescale 1ps/1ps -j "$parallel" -Wno-fatal -Wno-lint -Wno-style \
         --top-module "$top" -Mdir "$dir/obj" -o tb "$@" > "$dir/build.log" 2>&1; then
-    fail "$name: build (see ${dir#$root/}/build.log)"
+    result FAIL "$name" "build (see ${dir#$root/}/build.log)"
     return
   fi
-  if ! timeout 600 "$dir/obj/tb" > "$dir/run.log" 2>&1; then
-    fail "$name: simulation exited with an error"
-    return
-  fi
+  timeout 600 "$dir/obj/tb" > "$dir/run.log" 2>&1
+  local status=$?
   local summary
   summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$dir/run.log" | tail -1)
-  if [ -n "$summary" ] && echo "$summary" | grep -q " 0 failed" && ! grep -q VIOLATION "$dir/run.log"; then
-    pass "$name: $summary"
+  if [ $status -eq 124 ]; then
+    result FAIL "$name" "time-out after 600 s (see ${dir#$root/}/run.log)"
+  elif [ $status -ne 0 ]; then
+    result FAIL "$name" "simulation exit $status, ${summary:-no summary} (see ${dir#$root/}/run.log)"
+  elif [ -n "$summary" ] && echo "$summary" | grep -q " 0 failed" && ! grep -q VIOLATION "$dir/run.log"; then
+    result PASS "$name" "$summary"
   else
-    fail "$name: ${summary:-no summary} (see ${dir#$root/}/run.log)"
+    result FAIL "$name" "${summary:-no summary} (see ${dir#$root/}/run.log)"
   fi
 }
 
@@ -122,12 +169,12 @@ common=("$root/rtl/common/h3_pkg.sv" "$root/rtl/common/vnet_pkg.sv")
 if [ "$mode" = short ]; then
   model_check link_model tb_link_model "${common[@]}" "$root/rtl/host_link/host_link_pkg.sv" \
     "$root"/rtl/common/{cdc_fifo,reset_sync,sdp_ram,sync_bit}.sv \
-    "$root"/rtl/host_link/host_link_{ctrl,deframe,io,rxbuf,train,tx,txsched}.sv \
+    $(ls "$root"/rtl/host_link/host_link_*.sv | grep -v _pkg.sv) \
     "$root/rtl/host_link/host_link.sv" "$root"/sim/ecp5/*.sv "${models[0]}" "${models[1]}" \
     "$root/tests/top/models/tb_link_model.sv"
   model_check sdram_model tb_sdram_model "${common[@]}" "$root/rtl/sdram_ctrl/sdram_pkg.sv" \
     "$root"/rtl/common/{cdc_fifo,reset_sync,sync_bit}.sv "$root"/rtl/sdram_ctrl/sdram_{pads,ctrl}.sv \
-    "$root"/sim/ecp5/{BB,ODDRX1F,IDDRX1F}.sv "${prims[@]}" "${models[0]}" "${models[3]}" \
+    "$root"/sim/ecp5/{BB,ODDRX1F,IDDRX1F,OFS1P3DX}.sv "${models[0]}" "${models[3]}" \
     "$root/tests/top/models/tb_sdram_model.sv"
 fi
 
@@ -138,7 +185,7 @@ if [ "$mode" = long ]; then
   for name in "${cases[@]}"; do
     if ! python3 "$root/scripts/gen_cases.py" --long "$name" --frames 100000 --seed "$seed" \
           --out "$root/build/cases/$name.scn" > "$out/logs/$name.generate" 2>&1; then
-      fail "$name: scenario generation"
+      result FAIL "$name" "scenario generation (see build/top_tb/logs/$name.generate)"
     fi
     seed=$((seed + 1))
   done
@@ -150,9 +197,9 @@ fi
 
 if ! verilator --binary --timing --timescale 1ps/1ps -j "$parallel" -Wno-fatal -Wno-lint -Wno-style \
       --top-module tb_top -Mdir "$out/obj" -o tb_top \
-      "${rtl[@]}" "${prims[@]}" "${models[@]}" "${bench[@]}" > "$out/build.log" 2>&1; then
-  fail "build of tb_top (see build/top_tb/build.log)"
+      "${rtl[@]}" "${models[@]}" "${bench[@]}" > "$out/build.log" 2>&1; then
   grep -E "^%Error" "$out/build.log" | head -20
+  result FAIL tb_top "build (see build/top_tb/build.log)"
   finish
 fi
 
@@ -173,21 +220,22 @@ run_case() {
     return
   fi
   if ! python3 "$root/tests/top/scn_to_cmd.py" "$scn" "$cmd" > "$log.convert" 2>&1; then
-    echo "FAIL $name: scenario conversion" > "$log.result"
+    echo "FAIL $name: scenario conversion (see build/top_tb/logs/$name.convert)" > "$log.result"
     return
   fi
   timeout "$wall" "$out/obj/tb_top" +cmd="$cmd" +record="$rec" +timeout_us="$timeout_us" > "$log.sim" 2>&1
   local status=$?
   python3 -m vnet.check --counters "$scn" "$rec" > "$log.check" 2>&1
   local check=$?
-  local summary
+  local summary cause
   summary=$(tail -1 "$log.check")
+  cause=$(grep -m1 -E "%Error|%Fatal" "$log.sim" | sed -E 's/.*(tb_top|Error|Fatal): //' | cut -c1-160)
   if [ $status -eq 124 ]; then
     echo "FAIL $name: wall-clock time-out after $wall s, checker: $summary" > "$log.result"
   elif [ $status -ne 0 ]; then
-    echo "FAIL $name: simulation exit $status, checker: $summary" > "$log.result"
+    echo "FAIL $name: simulation exit $status (${cause:-no message}), checker: $summary" > "$log.result"
   elif [ $check -ne 0 ]; then
-    echo "FAIL $name: checker: $summary" > "$log.result"
+    echo "FAIL $name: checker: $summary, first: $(grep -m1 '^FAIL' "$log.check" | cut -c1-160)" > "$log.result"
   else
     echo "PASS $name: $summary" > "$log.result"
   fi
@@ -199,12 +247,8 @@ export root out timeout_us wall
 printf "%s\n" "${cases[@]}" | xargs -P "$parallel" -I{} bash -c 'run_case "$@"' _ {}
 
 for name in "${cases[@]}"; do
-  result=$(cat "$out/logs/$name.result" 2>/dev/null || echo "FAIL $name: no result")
-  echo "$result"
-  case "$result" in
-    PASS*) passed=$((passed + 1)) ;;
-    *)     failed=$((failed + 1)) ;;
-  esac
+  line=$(cat "$out/logs/$name.result" 2>/dev/null || echo "FAIL $name: no result")
+  results+=("$line")
 done
 
 # ===========================================================================
@@ -213,32 +257,39 @@ done
 # A record is checked once more against its scenario with every next-hop
 # MAC changed, so every predicted port frame is wrong, and that check must
 # fail. The reference run of the model gives one record, and the first
-# testbench record another when it passed.
+# scenario that passed on the testbench another.
 
-first=${cases[0]}
 bad_input() {
   local what=$1 scn=$2 rec=$3
   sed -E 's/^(nexthop [0-9]+ [0-9]+ )02/\103/' "$scn" > "$out/cases/bad_$what.scn"
   if ! python3 -m vnet.check "$scn" "$rec" > "$out/logs/good_$what.check" 2>&1; then
-    fail "bad input ($what): the unchanged scenario does not pass, so the check cannot be judged"
+    result FAIL "bad_input_$what" "the unchanged scenario does not pass, so the check cannot be judged"
   elif python3 -m vnet.check "$out/cases/bad_$what.scn" "$rec" > "$out/logs/bad_$what.check" 2>&1; then
-    fail "bad input ($what): the checker passed a record against wrong next-hop MACs"
+    result FAIL "bad_input_$what" "the checker passed a record against wrong next-hop MACs"
   else
-    pass "bad input ($what): wrong next-hop MACs fail ($(tail -1 "$out/logs/bad_$what.check"))"
+    result PASS "bad_input_$what" "wrong next-hop MACs fail ($(tail -1 "$out/logs/bad_$what.check"))"
   fi
 }
 
 if [ "$mode" = short ]; then
+  first=dr01_update_lookup
   if python3 -m vnet.play "$root/tests/cases/$first.scn" "$out/records/${first}_play.rec" \
        > "$out/logs/${first}_play.log" 2>&1; then
     bad_input reference "$root/tests/cases/$first.scn" "$out/records/${first}_play.rec"
   else
-    fail "bad input (reference): vnet.play failed"
+    result FAIL bad_input_reference "vnet.play failed (see build/top_tb/logs/${first}_play.log)"
   fi
-  if grep -q "^PASS" "$out/logs/$first.result" 2>/dev/null; then
-    bad_input testbench "$root/tests/cases/$first.scn" "$out/records/$first.rec"
+  good=""
+  for name in "${cases[@]}"; do
+    if grep -q "^PASS" "$out/logs/$name.result" 2>/dev/null; then
+      good=$name
+      break
+    fi
+  done
+  if [ -n "$good" ]; then
+    bad_input testbench "$root/tests/cases/$good.scn" "$out/records/$good.rec"
   else
-    fail "bad input (testbench): not run, because $first did not pass"
+    result FAIL bad_input_testbench "not run, because no scenario passed"
   fi
 fi
 

@@ -23,6 +23,7 @@ from vnet import pkg, scenario, tables  # noqa: E402
 
 A_TABLE_LOADED = 0x0003
 A_RESET_REQUEST = 0x0004
+A_TABLE_SEQ = 0x000A
 A_HOLD_BOUND = 0x0007
 A_VXLAN_PORT = 0x0008
 A_UNDERLAY_IPV4 = 0x0009
@@ -62,10 +63,10 @@ def route_writes(plan):
     """Prefix table writes, from the prefix engine's image compiler when it
     exists. None when it does not."""
     try:
-        from vnet import prefix_image  # noqa: F401
+        from vnet import prefix_image
     except ImportError:
         return None
-    return list(prefix_image.table_writes(plan.routes))
+    return prefix_image.register_writes(prefix_image.PrefixImage().load(plan.routes))
 
 
 def bucket_words(image):
@@ -100,6 +101,7 @@ def main(argv):
         for address, data in routes:
             out.append(f"reg {address:04x} {data:08x}")
     out.append(f"table_loaded {A_TABLE_LOADED:04x} {A_RESET_REQUEST:04x}")
+    out.append(f"table_seq {A_TABLE_SEQ:04x}")
 
     for channel in (0, 1):
         for bucket in sorted(table.buckets[channel]):

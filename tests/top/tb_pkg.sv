@@ -82,6 +82,7 @@ package tb_pkg;
     int     cls;
     bytes_t data;
     bit     error;
+    longint sent_ps;   // last cell built, 0 while still queued
   endclass
 
   // =========================================================================
@@ -116,17 +117,19 @@ package tb_pkg;
         "sdram":     return 3;
         "msg_in":    return 4;
         "port_in":   return 5;
-        "expire":    return 6;
-        "free":      return 7;
-        "token":     return 8;
-        "cpl":       return 9;
-        "dec":       return 10;
-        "rel":       return 11;
-        "msg_out":   return 12;
-        "port_out":  return 13;
-        "host_send": return 14;
-        "host_recv": return 15;
-        default:     return 16;
+        "sent":      return 6;
+        "expire":    return 7;
+        "free":      return 8;
+        "token":     return 9;
+        "cpl":       return 10;
+        "dec":       return 11;
+        "copy":      return 12;
+        "rel":       return 13;
+        "msg_out":   return 14;
+        "port_out":  return 15;
+        "host_send": return 16;
+        "host_recv": return 17;
+        default:     return 18;
       endcase
     endfunction
 
@@ -148,6 +151,26 @@ package tb_pkg;
       line.complete = 0;
       pending.push_back(line);
       return line;
+    endfunction
+
+    // completes the line that start() returned, found by its serial
+    static function void complete(longint unsigned number, string text);
+      foreach (pending[i])
+        if (pending[i].serial == number) begin
+          pending[i].text     = text;
+          pending[i].complete = 1;
+          return;
+        end
+      $fatal(1, "record: line %0d completed after it was written", number);
+    endfunction
+
+    // drops a line that start() returned, for a message that was cut
+    static function void cancel(longint unsigned number);
+      foreach (pending[i])
+        if (pending[i].serial == number) begin
+          pending.delete(i);
+          return;
+        end
     endfunction
 
     static function void add(string kind, string text = "");

@@ -68,33 +68,45 @@ module tb_probe_stream
   parameter int    CLS  = 0
 ) (
   input logic   clk,
+  input logic   rst,
   input logic   valid,
   input logic   ready,
   input fword_t word
 );
 
-  record_line line;
-  bytes_t     data;
-  bit         open_message = 0;
+  // The open line is kept by its serial number. A class handle kept here
+  // was found null at the message's end in Verilator 5.046 builds.
+  longint unsigned line_serial;
+  bytes_t          data;
+  bit              open_message = 0;
 
-  // a message ends at its last word or at the length of its header
+  // A message ends at its last word or at the length of its header. One
+  // cut by a clk_core reset, or ended early with an error mark, is dropped
+  // by the unit that takes it and leaves no line.
   always @(posedge clk)
-    if (valid && ready) begin
+    if (rst) begin
+      if (open_message) record_log::cancel(line_serial);
+      open_message = 0;
+    end else if (valid && ready) begin
       int length;
       if (!open_message) begin
+        record_line line;
         line = record_log::start(KIND);
+        line_serial = line.serial;
         data.delete();
         open_message = 1;
       end
       put_word(data, word.data, 16);
       length = (data.size() >= 3) ? 16 + {data[1], data[2]} : 16;
       if (word.last || data.size() >= length) begin
-        if (word.last && data.size() < length)
-          $display("%t probe: %s message of %0d bytes, length field %0d", $time, KIND, data.size(),
-                   length - 16);
-        while (data.size() > length) void'(data.pop_back());
-        line.text = $sformatf("%0d %s", CLS, bytes_to_hex(data));
-        line.complete = 1;
+        if (word.last && (data.size() < length || word.error)) begin
+          $display("%t probe: %s class %0d message of %0d bytes cut, length field %0d, error %0d", $time,
+                   KIND, CLS, data.size(), length - 16, word.error);
+          record_log::cancel(line_serial);
+        end else begin
+          while (data.size() > length) void'(data.pop_back());
+          record_log::complete(line_serial, $sformatf("%0d %s", CLS, bytes_to_hex(data)));
+        end
         open_message = 0;
       end
     end
@@ -128,17 +140,17 @@ endmodule
 bind host_link tb_probe_link u_tb_probe_link (.clk_core, .core_reset, .link_tx_reset, .link_rx_reset, .link_up);
 
 bind host_link tb_probe_stream #(.KIND("msg_in"), .CLS(0)) u_tb_probe_rx0 (
-  .clk(clk_core), .valid(rx_control_valid), .ready(rx_control_ready), .word(rx_control_word));
+  .clk(clk_core), .rst(core_reset), .valid(rx_control_valid), .ready(rx_control_ready), .word(rx_control_word));
 bind host_link tb_probe_stream #(.KIND("msg_in"), .CLS(1)) u_tb_probe_rx1 (
-  .clk(clk_core), .valid(rx_frame_valid), .ready(rx_frame_ready), .word(rx_frame_word));
+  .clk(clk_core), .rst(core_reset), .valid(rx_frame_valid), .ready(rx_frame_ready), .word(rx_frame_word));
 bind host_link tb_probe_stream #(.KIND("msg_in"), .CLS(2)) u_tb_probe_rx2 (
-  .clk(clk_core), .valid(rx_punt_valid), .ready(rx_punt_ready), .word(rx_punt_word));
+  .clk(clk_core), .rst(core_reset), .valid(rx_punt_valid), .ready(rx_punt_ready), .word(rx_punt_word));
 bind host_link tb_probe_stream #(.KIND("msg_out"), .CLS(0)) u_tb_probe_tx0 (
-  .clk(clk_core), .valid(tx_control_valid), .ready(tx_control_ready), .word(tx_control_word));
+  .clk(clk_core), .rst(core_reset), .valid(tx_control_valid), .ready(tx_control_ready), .word(tx_control_word));
 bind host_link tb_probe_stream #(.KIND("msg_out"), .CLS(1)) u_tb_probe_tx1 (
-  .clk(clk_core), .valid(tx_frame_valid), .ready(tx_frame_ready), .word(tx_frame_word));
+  .clk(clk_core), .rst(core_reset), .valid(tx_frame_valid), .ready(tx_frame_ready), .word(tx_frame_word));
 bind host_link tb_probe_stream #(.KIND("msg_out"), .CLS(2)) u_tb_probe_tx2 (
-  .clk(clk_core), .valid(tx_punt_valid), .ready(tx_punt_ready), .word(tx_punt_word));
+  .clk(clk_core), .rst(core_reset), .valid(tx_punt_valid), .ready(tx_punt_ready), .word(tx_punt_word));
 
 // ===========================================================================
 // lookup_chan: completions and the table-lost state
@@ -149,6 +161,7 @@ module tb_probe_lookup_chan
   import vnet_pkg::*;
 (
   input logic      clk,
+  input logic      rst,
   input logic      cpl_valid,
   input logic      cpl_ready,
   input chan_cpl_t cpl,
@@ -156,21 +169,107 @@ module tb_probe_lookup_chan
 );
 
   int channel;
+  int since_reset = 0;
 
   initial channel = tb_probe_pkg::channel_of_path($sformatf("%m"));
 
+  // The lost level comes through a synchronizer that reads 1 in a clk_core
+  // reset and a few cycles after it, which is no change of the table.
   always @(posedge clk) begin
     if (cpl_valid && cpl_ready) record_log::add("cpl", $sformatf("%0d %h", channel, cpl));
-    tb_probe_pkg::note_sdram(channel, table_lost);
+    if (rst) since_reset = 0;
+    else if (since_reset < 8) since_reset++;
+    else tb_probe_pkg::note_sdram(channel, table_lost);
   end
 
 endmodule
 
-bind lookup_chan tb_probe_lookup_chan u_tb_probe (.clk, .cpl_valid, .cpl_ready, .cpl, .table_lost);
+bind lookup_chan tb_probe_lookup_chan u_tb_probe (.clk, .rst, .cpl_valid, .cpl_ready, .cpl, .table_lost);
 
 // ===========================================================================
-// tunnel_out: first word of each released frame
+// miss_tracker: decisions, punt-sent reports, expiries and entry frees
 // ===========================================================================
+// The number of held frames that an expiry discards is kept here per entry:
+// one more for every HOLD decision, one less for every released frame. The
+// bind below reads the unit's S3 stage and release engine by name, so it
+// follows renames there.
+
+module tb_probe_miss_tracker
+  import tb_pkg::*;
+  import vnet_pkg::*;
+(
+  input logic               clk,
+  input logic               rst,
+  input logic               dec_valid,
+  input logic               dec_ready,
+  input decision_t          dec,
+  input logic               sent_valid,
+  input logic [ENTRY_W-1:0] sent_entry,
+  input logic [GEN_W-1:0]   sent_gen,
+  input logic               hold_now,
+  input logic               expire_now,
+  input logic               free_now,
+  input logic [ENTRY_W-1:0] s3_entry,
+  input logic [GEN_W-1:0]   s3_gen,
+  input logic               released_now,
+  input logic [ENTRY_W-1:0] released_entry
+);
+
+  int held[ENTRIES];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      foreach (held[i]) held[i] = 0;
+    end else begin
+      if (sent_valid) record_log::add("sent", $sformatf("%0d %0d", sent_entry, sent_gen));
+      if (dec_valid && dec_ready) record_log::add("dec", $sformatf("%h", dec));
+      if (expire_now) begin
+        record_log::add("expire", $sformatf("%0d %0d %0d", s3_entry, s3_gen, held[s3_entry]));
+        held[s3_entry] = 0;
+      end
+      if (free_now) record_log::add("free", $sformatf("%0d %0d", s3_entry, s3_gen));
+      if (hold_now) held[s3_entry]++;
+      if (released_now && held[released_entry] > 0) held[released_entry]--;
+    end
+  end
+
+endmodule
+
+bind miss_tracker tb_probe_miss_tracker u_tb_probe (
+  .clk, .rst, .dec_valid, .dec_ready, .dec,
+  .sent_valid     (punt_sent_valid),
+  .sent_entry     (punt_sent_entry),
+  .sent_gen       (punt_sent_gen),
+  .hold_now       (s3_valid && dec_push && dec_data.action == ACT_HOLD),
+  .expire_now     (s3_valid && s3.kind == K_SWEEP && next_state.expired && !s3_state.expired),
+  .free_now       (s3_valid && s3_events[13]),
+  .s3_entry       (s3_entry),
+  .s3_gen         (s3_state.gen),
+  .released_now   (rel_taken && rel_word.last && !rel_task.discard),
+  .released_entry (rel_task.entry));
+
+// ===========================================================================
+// tunnel_out and tunnel_in: hold copies and released frames
+// ===========================================================================
+
+module tb_probe_copy
+  import tb_pkg::*;
+  import vnet_pkg::*;
+(
+  input logic              clk,
+  input logic              hold_valid,
+  input logic              hold_ready,
+  input fword_t            hold_word,
+  input logic [DESC_W-1:0] hold_desc
+);
+
+  always @(posedge clk)
+    if (hold_valid && hold_ready && hold_word.last) record_log::add("copy", $sformatf("%0d", hold_desc));
+
+endmodule
+
+bind tunnel_out tb_probe_copy u_tb_probe_copy (.clk, .hold_valid, .hold_ready, .hold_word, .hold_desc);
+bind tunnel_in  tb_probe_copy u_tb_probe_copy (.clk, .hold_valid, .hold_ready, .hold_word, .hold_desc);
 
 module tb_probe_release
   import tb_pkg::*;
@@ -194,6 +293,8 @@ module tb_probe_release
 endmodule
 
 bind tunnel_out tb_probe_release u_tb_probe (.clk, .release_valid, .release_ready, .release_word,
+                                             .release_decision);
+bind tunnel_in  tb_probe_release u_tb_probe (.clk, .release_valid, .release_ready, .release_word,
                                              .release_decision);
 
 // ===========================================================================

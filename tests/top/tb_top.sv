@@ -97,6 +97,38 @@ module tb_top;
   spi_flash u_flash (.sck(flash_sck), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso));
 
   // =========================================================================
+  // SDRAM initialization clear
+  // =========================================================================
+  // The controllers clear all 16,777,216 words after initialization, which
+  // takes 134 ms, hours of simulation here. The clear is ended after its
+  // first CLEAR_WORDS words by holding fill_more low, and the SDRAM models
+  // then read every word above as zero, as a whole clear would leave it.
+
+  localparam int CLEAR_WORDS = 4096;
+
+  bit clear_cut_a, clear_cut_b;
+
+  always @(posedge u_dut.u_sdram_a.sdram_clk)
+    if (!clear_cut_a && u_dut.u_sdram_a.fill_word >= 25'(CLEAR_WORDS)) begin
+      force u_dut.u_sdram_a.fill_more = 1'b0;
+      clear_cut_a = 1;
+      u_sdram_a.cleared_from(CLEAR_WORDS);
+    end else if (clear_cut_a && u_dut.u_sdram_a.sdram_rst) begin
+      release u_dut.u_sdram_a.fill_more;
+      clear_cut_a = 0;
+    end
+
+  always @(posedge u_dut.u_sdram_b.sdram_clk)
+    if (!clear_cut_b && u_dut.u_sdram_b.fill_word >= 25'(CLEAR_WORDS)) begin
+      force u_dut.u_sdram_b.fill_more = 1'b0;
+      clear_cut_b = 1;
+      u_sdram_b.cleared_from(CLEAR_WORDS);
+    end else if (clear_cut_b && u_dut.u_sdram_b.sdram_rst) begin
+      release u_dut.u_sdram_b.fill_more;
+      clear_cut_b = 0;
+    end
+
+  // =========================================================================
   // Scenario contents
   // =========================================================================
 
@@ -118,10 +150,13 @@ module tb_top;
     bytes_t return_frame;
   endclass
 
-  class sent_update;
-    int     seq;
-    int     channel;
-    bytes_t data;
+  // UPDATE or REPLY, numbered from one host counter
+  class table_message;
+    int          seq;
+    bit          limited;   // UPDATE or write_slot REPLY, counted by H9
+    bit          paced;     // waits for H9, unlike a scenario update's first send
+    bytes_t      data;
+    link_message copy;      // host chip's copy of the latest send
   endclass
 
   string         scenario_name;
@@ -135,9 +170,9 @@ module tb_top;
   int            preload_word[$];
   logic [31:0]   preload_data[$];
   bucket_image   mirror[longint];
-  logic [127:0]  host_value[string];
+  logic [127:0]  host_value[string];   // host table, after every update sent
   logic [31:0]   host_meta[string];
-  int            host_slot[string];
+  int            host_slot[string];    // slot named by write_slot, from host lines
   longint        reply_delay[string];
   int            reply_lose[string];
   scenario_event events[$];
@@ -202,6 +237,7 @@ module tb_top;
           table_loaded_address  = next_word(handle).atohex();
           reset_request_address = next_word(handle).atohex();
         end
+        "table_seq": table_seq_address = next_word(handle).atohex();
         "preload": begin
           preload_channel.push_back(next_word(handle).atoi());
           preload_word.push_back(next_word(handle).atoi());
@@ -223,6 +259,10 @@ module tb_top;
           image.key[slot]   = hex160(next_word(handle));
           image.value[slot] = 128'(hex160(next_word(handle)));
           image.meta[slot]  = 32'(hex160(next_word(handle)));
+          if (image.meta[slot][31]) begin
+            host_value[key_text(image.key[slot])] = image.value[slot];
+            host_meta[key_text(image.key[slot])]  = {image.meta[slot][31:8], 8'd0};
+          end
         end
         "host": begin
           string key;
@@ -339,6 +379,42 @@ module tb_top;
     endcase
   endfunction
 
+  function automatic void table_update(int op, logic [159:0] key, logic [127:0] value, logic [31:0] meta);
+    case (op)
+      1: begin
+        host_value[key_text(key)] = value;
+        host_meta[key_text(key)]  = meta;
+      end
+      2: begin
+        host_value.delete(key_text(key));
+        host_meta.delete(key_text(key));
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // A key in its bucket of the mirror is answered from there, so that the
+  // entry block and a fill_line image never disagree.
+  function automatic bit host_entry(logic [159:0] key, output int slot, output logic [127:0] value,
+                                    output logic [31:0] meta);
+    bucket_image image;
+    image = image_of(bucket_index(key));
+    slot  = -1;
+    value = '0;
+    meta  = '0;
+    for (int s = 0; s < 4; s++)
+      if (slot < 0 && image.meta[s][31] && image.key[s] == key) slot = s;
+    if (slot >= 0) begin
+      value = image.value[slot];
+      meta  = {image.meta[slot][31:8], 8'd0};
+      return 1;
+    end
+    if (!host_value.exists(key_text(key))) return 0;
+    value = host_value[key_text(key)];
+    meta  = host_meta[key_text(key)];
+    return 1;
+  endfunction
+
   function automatic bytes_t mirror_bytes(logic [159:0] key);
     bucket_image image;
     bytes_t      data;
@@ -359,7 +435,6 @@ module tb_top;
   longint     timeout_ps;
   int         link_epoch;
   held_tenant tenants[$];
-  sent_update unacked[$];
   bit         punt_returned[int];
   int         host_pending;
   logic [31:0] reg_data[int];
@@ -367,7 +442,6 @@ module tb_top;
   bit         core_reset_requested;
   bit         sdram_reset_requested;
   bit         reload_running;
-  int         reload_seq;
   bit         config_pending;
   longint     epoch_ps;
   bit         started;
@@ -410,11 +484,13 @@ module tb_top;
     data = ok ? reg_data[tag] : '0;
   endtask
 
-  task automatic write_configuration();
+  // At power-up the table-loaded bits wait for the preload, because the
+  // write clears the lost state (H10).
+  task automatic write_configuration(bit table_loaded);
     longint deadline;
     config_pending = 1;
     foreach (config_address[i]) reg_write(config_address[i], config_data[i]);
-    reg_write(table_loaded_address, 32'd3);
+    if (table_loaded) reg_write(table_loaded_address, 32'd3);
     deadline = $time + 200_000_000;
     while (u_host.queued() != 0 && u_host.up && $time < deadline) #(100_000);
     if (u_host.queued() != 0 && u_host.up)
@@ -423,30 +499,120 @@ module tb_top;
     config_pending = 0;
   endtask
 
-  function automatic void resend_unacked();
-    foreach (unacked[i]) host_send(unacked[i].data);
+  // =========================================================================
+  // Table messages
+  // =========================================================================
+  // UPDATE and REPLY share one sequence counter. Every message stays in
+  // unacked until its own UPDATE_ACK arrives, and the host sends again from
+  // the oldest, in order, when that one has waited retry_ps since it left
+  // (go-back-N) and after every link-up.
+
+  table_message unacked[$];
+  table_message outgoing[$];
+  int           next_seq;
+  longint       retry_ps;
+  int           table_seq_address;
+  longint       limited_sent[$];
+  int           resends;
+
+  function automatic void send_table(table_message item);
+    unacked.push_back(item);
+    if (u_host.up) outgoing.push_back(item);
   endfunction
+
+  function automatic table_message new_table_message(logic [127:0] header, bytes_t payload, bit limited);
+    table_message item;
+    item = new;
+    item.seq     = next_seq;
+    item.limited = limited;
+    item.data    = message(header, payload);
+    next_seq     = (next_seq + 1) % 65536;
+    return item;
+  endfunction
+
+  function automatic void resend_unacked();
+    outgoing.delete();
+    foreach (unacked[i]) begin
+      unacked[i].paced  = 1;
+      unacked[i].copy   = null;
+      outgoing.push_back(unacked[i]);
+    end
+    resends++;
+  endfunction
+
+  function automatic int oldest_seq();
+    return unacked.size() != 0 ? unacked[0].seq : next_seq;
+  endfunction
+
+  // Replies, resends and reload updates keep H9 (2 in any 4.5 us). A
+  // scenario update leaves at the scenario's own time.
+  initial forever begin
+    table_message item;
+    if (outgoing.size() == 0 || !u_host.up) begin
+      #(100_000);
+      continue;
+    end
+    item = outgoing[0];
+    if (item.limited && item.paced && limited_sent.size() == 2 && $time < limited_sent[0] + 4_500_000) begin
+      #(100_000);
+      continue;
+    end
+    void'(outgoing.pop_front());
+    item.copy = u_host.post(item.data);
+    if (item.limited) begin
+      limited_sent.push_back($time);
+      if (limited_sent.size() > 2) void'(limited_sent.pop_front());
+    end
+  end
+
+  initial forever begin
+    #(1_000_000);
+    if (u_host.up && outgoing.size() == 0 && unacked.size() != 0 && unacked[0].copy != null &&
+        unacked[0].copy.sent_ps != 0 && $time - unacked[0].copy.sent_ps >= retry_ps) begin
+      $display("%t tb_top: no UPDATE_ACK for seq %0d after %0d us, %0d table messages sent again", $time,
+               unacked[0].seq, retry_ps / 1_000_000, unacked.size());
+      resend_unacked();
+    end
+  end
+
+  // After link-up TABLE_SEQ gets the oldest unacknowledged number and is
+  // read back before the resend.
+  task automatic restart_table_messages();
+    logic [31:0] data;
+    bit          ok;
+    reg_write(table_seq_address, 32'(oldest_seq()));
+    reg_read(table_seq_address, data, ok);
+    if (!u_host.up) return;
+    if (!ok || data[15:0] != 16'(oldest_seq()))
+      stop_run($sformatf("TABLE_SEQ read back as %0h (ok %0d), written %0h", data, ok, oldest_seq()));
+    resend_unacked();
+  endtask
 
   // =========================================================================
   // Host answers
   // =========================================================================
 
   task automatic send_reply(logic [159:0] key, int entry, int gen, bit overload, int epoch, longint delay_ps);
-    hdr_reply_t header;
-    bytes_t     payload;
-    bytes_t     image;
-    string      text;
+    hdr_reply_t   header;
+    bytes_t       payload;
+    bytes_t       image;
+    int           slot;
+    logic [127:0] value;
+    logic [31:0]  meta;
+    bit           known;
+    table_message item;
     host_pending++;
     #(delay_ps);
     host_pending--;
     if (epoch != link_epoch) return;
-    text = key_text(key);
     header = '0;
     header.kind  = MSG_REPLY;
     header.entry = 8'(entry);
     header.gen   = 8'(gen);
-    if (host_value.exists(text)) begin
-      payload = entry_block(key, host_value[text], host_meta[text]);
+    header.seq   = 16'(next_seq);
+    known = host_entry(key, slot, value, meta);
+    if (known) begin
+      payload = entry_block(key, value, meta);
     end else begin
       payload = entry_block(key, '0, '0);
       header.flags.absent = 1'b1;
@@ -455,15 +621,17 @@ module tb_top;
       header.flags.fill_line = 1'b1;
       image = mirror_bytes(key);
       foreach (image[i]) payload.push_back(image[i]);
-    end else if (host_value.exists(text) && host_slot[text] >= 0) begin
-      bucket_image bucket;
+    end else if (known && host_slot.exists(key_text(key)) && host_slot[key_text(key)] >= 0) begin
+      // name the key's own slot when an update placed it, so that no
+      // bucket holds the key twice
+      if (slot < 0) slot = host_slot[key_text(key)];
       header.flags.write_slot = 1'b1;
-      header.flags.slot = 2'(host_slot[text]);
-      bucket = image_of(bucket_index(key));
-      mirror_write(bucket, host_slot[text], key, host_value[text],
-                   insert_meta(host_meta[text], 0));
+      header.flags.slot = 2'(slot);
+      mirror_write(image_of(bucket_index(key)), slot, key, value, insert_meta(meta, 0));
     end
-    host_send(message(header, payload));
+    item = new_table_message(header, payload, header.flags.write_slot);
+    item.paced = 1;
+    send_table(item);
   endtask
 
   task automatic return_punt(bytes_t frame, int entry, int gen, int epoch);
@@ -492,9 +660,8 @@ module tb_top;
     host_send(message(header, payload));
   endtask
 
-  task automatic answer_query(int entry, int gen, int epoch);
+  task automatic answer_query(logic [159:0] key, int entry, int gen, int epoch);
     hdr_punt_answer_t header;
-    bytes_t           empty;
     host_pending++;
     #(host_query_ns * 1000);
     host_pending--;
@@ -504,15 +671,15 @@ module tb_top;
     header.entry    = 8'(entry);
     header.gen      = 8'(gen);
     header.returned = punt_returned.exists((entry << 8) | gen) ? punt_returned[(entry << 8) | gen] : 1'b0;
-    host_send(message(header, empty));
+    host_send(message(header, entry_block(key, '0, '0)));
   endtask
 
   // After a clk_sdram reset the mirror is written back with INSERT, slot 0
-  // first, and SET_OVF, two updates in every 4 us at most.
+  // first, and SET_OVF, paced as resends are.
   task automatic reload_tables();
-    hdr_update_t header;
-    bytes_t      block;
-    sent_update  update;
+    hdr_update_t  header;
+    bytes_t       block;
+    table_message item;
     reload_running = 1;
     foreach (mirror[index]) begin
       for (int s = 0; s < 5; s++) begin
@@ -523,16 +690,12 @@ module tb_top;
         header = '0;
         header.kind = MSG_UPDATE;
         header.op   = (s == 4) ? OP_SET_OVF : OP_INSERT;
-        header.seq  = 16'(reload_seq++);
+        header.seq  = 16'(next_seq);
         block = (s == 4) ? entry_block(image.key[0], '0, '0) :
                            entry_block(image.key[s], image.value[s], image.meta[s]);
-        update = new;
-        update.seq = header.seq;
-        update.channel = int'(index >> 20);
-        update.data = message(header, block);
-        unacked.push_back(update);
-        host_send(update.data);
-        #(2_000_000);
+        item = new_table_message(header, block, 1'b1);
+        item.paced = 1;
+        send_table(item);
       end
     end
     while (unacked.size() != 0) #(1_000_000);
@@ -573,26 +736,13 @@ module tb_top;
         end
         fork send_reply(key, entry, gen, header[84], link_epoch, delay_ps); join_none
       end
-      8'h88: fork answer_query(int'(header[100:93]), int'(header[92:85]), link_epoch); join_none
+      8'h88: fork answer_query(key_of_block(data, 16), entry, gen, link_epoch); join_none
+      // an acknowledgement confirms its own message only
       8'h85: begin
         int seq;
-        int channel;
         seq = int'(header[103:88]);
-        channel = -1;
-        foreach (unacked[i]) if (unacked[i].seq == seq) channel = unacked[i].channel;
-        // an acknowledgement also confirms the earlier updates of its channel
-        if (channel >= 0)
-          while (1) begin
-            int position;
-            position = -1;
-            foreach (unacked[i]) if (position < 0 && unacked[i].channel == channel) position = i;
-            if (position < 0) break;
-            if (unacked[position].seq == seq) begin
-              unacked.delete(position);
-              break;
-            end
-            unacked.delete(position);
-          end
+        for (int i = unacked.size() - 1; i >= 0; i--) if (unacked[i].seq == seq) unacked.delete(i);
+        for (int i = outgoing.size() - 1; i >= 0; i--) if (outgoing[i].seq == seq) outgoing.delete(i);
       end
       8'h86: reg_data[int'(header[55:40])] = header[87:56];
       8'h87: begin
@@ -618,6 +768,7 @@ module tb_top;
   initial forever begin
     @(u_host.down_event);
     link_epoch++;
+    outgoing.delete();
   end
 
   initial forever begin
@@ -625,9 +776,9 @@ module tb_top;
     if (started) begin
       if (core_reset_requested) begin
         core_reset_requested = 0;
-        write_configuration();
+        write_configuration(!sdram_reset_requested && !reload_running);
       end
-      resend_unacked();
+      restart_table_messages();
     end
   end
 
@@ -664,9 +815,9 @@ module tb_top;
         header.vni  = 24'(item.field[0].atoi());
         host_send(message(header, tenant.frame));
       end
+      // the scenario's SEQ field gives way to the host's own counter
       "update": begin
         hdr_update_t  header;
-        sent_update   update;
         logic [159:0] key;
         logic [127:0] value;
         logic [31:0]  meta;
@@ -676,14 +827,10 @@ module tb_top;
         header = '0;
         header.kind = MSG_UPDATE;
         header.op   = op_t'(item.field[0].atoi());
-        header.seq  = 16'(item.field[1].atoi());
-        update = new;
-        update.seq = item.field[1].atoi();
-        update.channel = int'(bucket_index(key) >> 20);
-        update.data = message(header, entry_block(key, value, meta));
-        unacked.push_back(update);
+        header.seq  = 16'(next_seq);
         mirror_update(item.field[0].atoi(), key, value, meta);
-        host_send(update.data);
+        table_update(item.field[0].atoi(), key, value, meta);
+        send_table(new_table_message(header, entry_block(key, value, meta), 1'b1));
       end
       "direct": begin
         hdr_direct_t header;
@@ -723,7 +870,8 @@ module tb_top;
     bit phys_idle;
     phys_idle = g_phy[0].u_phy.idle() && g_phy[1].u_phy.idle() && g_phy[2].u_phy.idle() &&
                 g_phy[3].u_phy.idle();
-    return phys_idle && u_host.queued() == 0 && host_pending == 0 && !reload_running;
+    return phys_idle && u_host.queued() == 0 && outgoing.size() == 0 && unacked.size() == 0 &&
+           host_pending == 0 && !reload_running;
   endfunction
 
   // =========================================================================
@@ -737,6 +885,7 @@ module tb_top;
     longint      last_serial;
     longint      quiet_since;
     longint      deadline;
+    longint      drain_start;
 
     if (!$value$plusargs("cmd=%s", command_path)) $fatal(1, "tb_top: +cmd=FILE missing");
     if (!$value$plusargs("record=%s", record_path)) $fatal(1, "tb_top: +record=FILE missing");
@@ -746,9 +895,10 @@ module tb_top;
     host_reply_ns = 20_000;
     host_punt_ns  = 20_000;
     host_query_ns = 5_000;
-    reload_seq    = 16'hF000;
+    table_seq_address = -1;
     read_commands(command_path);
-    if (host_retry_ns != 0) $fatal(1, "tb_top: host_retry_ns other than 0 is not played");
+    retry_ps = (host_retry_ns != 0 ? host_retry_ns : 50_000) * 1000;
+    if (table_seq_address < 0) $fatal(1, "tb_top: no TABLE_SEQ address in %s", command_path);
     record_log::open(record_path);
     $display("tb_top: scenario %s, %0d events, %0d configuration writes, %0d SDRAM words",
              scenario_name, events.size(), config_address.size(), preload_word.size());
@@ -765,7 +915,7 @@ module tb_top;
     // link, configuration, SDRAM initialization and preload
     wait (u_host.up);
     #(5_000_000);
-    write_configuration();
+    write_configuration(1'b0);
     deadline = $time + 100_000_000;
     do begin
       reg_read(16'h0002, status, ok);
@@ -808,6 +958,7 @@ module tb_top;
     end
 
     // drain until quiet for 50 us
+    drain_start = $time;
     deadline = $time + 2 * hold_bound_ns * 1000 + 200_000_000;
     last_serial = record_log::serial;
     quiet_since = $time;
@@ -821,8 +972,16 @@ module tb_top;
       end
     end
     if ($time >= deadline) begin
-      stop_run($sformatf("TIMEOUT, the engine was still busy %0d us after the last event",
-                         (deadline - epoch_ps) / 1_000_000));
+      string waiting, kind;
+      waiting = "";
+      if (unacked.size() != 0) begin
+        kind = "UPDATE";
+        if (unacked[0].data[0] == 8'h04) kind = "REPLY";
+        waiting = $sformatf(", %0d table messages unacknowledged, oldest %s seq %0d, %0d resends",
+                            unacked.size(), kind, unacked[0].seq, resends);
+      end
+      stop_run($sformatf("TIMEOUT, not quiet %0d us after the last event%s",
+                         (deadline - drain_start) / 1_000_000, waiting));
     end
 
     record_log::close_with_end();

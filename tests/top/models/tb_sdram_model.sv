@@ -5,19 +5,21 @@
 module tb_sdram_model;
   import sdram_pkg::*;
 
-  // the engine's capture clock is in phase with clk_sdram by default
-  parameter int CAPTURE_DELAY_PS = 0;
+  // phase of the forwarded SDRAM clock and read latency as vnet_top sets
+  // them (one coarse and six fine steps of the 625 MHz VCO)
+  parameter int FORWARD_DELAY_PS = 2800;
+  parameter int READ_LATENCY     = 9;
 
   // =========================================================================
   // Clocks and resets
   // =========================================================================
 
-  logic core_clk = 1'b0, sdram_clk = 1'b0, capture_clk;
+  logic core_clk = 1'b0, sdram_clk = 1'b0, forward_clk;
   logic core_rst = 1'b1, sdram_rst = 1'b1;
 
   always #5556 core_clk = ~core_clk;
   always #4000 sdram_clk = ~sdram_clk;
-  assign #(CAPTURE_DELAY_PS) capture_clk = sdram_clk;
+  assign #(FORWARD_DELAY_PS) forward_clk = sdram_clk;
 
   initial begin
     #100_000;
@@ -40,10 +42,10 @@ module tb_sdram_model;
   wire [3:0]  sd_dqm;
   wire [31:0] sd_dq;
 
-  sdram_ctrl #(.FILL_WORDS(4096)) u_ctrl (
+  sdram_ctrl #(.FILL_WORDS(4096), .READ_LATENCY(READ_LATENCY)) u_ctrl (
     .core_clk, .core_rst, .cmd_valid, .cmd_ready, .cmd,
     .rd_valid, .rd_ready(1'b1), .rd_data, .rd_last, .wr_done, .ready, .lost, .events(),
-    .sdram_clk, .sdram_rst, .capture_clk,
+    .sdram_clk, .sdram_rst, .forward_clk,
     .sd_clk, .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dqm, .sd_dq);
 
   sdr_sdram #(.NAME("sdram_a")) u_part (

@@ -1,110 +1,200 @@
 # Top-level testbench runs
 
-## Run of `tests/top/run.sh short`
+## 1. Run of `tests/top/run.sh short` with every unit joined
 
-The run was made on commit 25f950d with the working tree of that time, in
-which the top level holds the host link, the four MACs, both SDRAM
-controllers, reg_block and one lookup channel per SDRAM, while tunnel_in,
-the miss_tracker, the prefix engine and egress_queues are not yet wired in.
-Verilator 5.046 built the testbench against every source under `rtl/`, the
-primitive models under `sim/ecp5` and the OFS1P3DX stand-in of
-`tests/top/prim`.
+The run was made on HEAD 2add2ee with the working tree of 11:47, in which
+vnet_core (md5 8dfe6d0f) joins the host link, the four MACs, both SDRAM
+controllers and lookup channels, tunnel_out, tunnel_in, the miss_tracker,
+the prefix engine, egress_queues and reg_block. The RTL files of
+lookup_chan, miss_tracker, sdram_ctrl, the tunnels, vnet_core and vnet_top
+were uncommitted at the time. Verilator 5.046 built the testbench from
+every file under `rtl/` and `sim/ecp5/`, and all 28 scenarios of
+`tests/cases/` ran four at a time.
 
 ```
-FAIL link_model: 66 passed, 15 failed (see build/top_tb/link_model/run.log)
-FAIL sdram_model: 6 passed, 160 failed (see build/top_tb/sdram_model/run.log)
-FAIL dr01_update_lookup: simulation exit 1, checker: 0 passed, 1 failed
+PASS link_model: 153 passed, 0 failed
+PASS sdram_model: 166 passed, 0 failed
+FAIL dr01_update_lookup: checker: 25 passed, 11 failed, first: ... lookup 1007/10.239.0.2 ingress 0 carries frame_words 0, the copy of 128 bytes takes 9
+FAIL dr02_hold_full: simulation exit 1 (TIMEOUT, not quiet 600 us after the last event, 5 table messages unacknowledged, oldest REPLY seq 1, 20 resends)
 ...
-FAIL ci_mixed: simulation exit 1, checker: 0 passed, 1 failed
-PASS bad input (reference): wrong next-hop MACs fail (6 passed, 10 failed)
-FAIL bad input (testbench): not run, because dr01_update_lookup did not pass
-1 passed, 24 failed
+PASS bad_input_reference: wrong next-hop MACs fail (6 passed, 10 failed)
+FAIL bad_input_testbench: not run, because no scenario passed
+3 passed, 29 failed
 ```
 
-All 21 scenarios stop in the same place, 200 us after link-up, with the
-line below. The record holds the link-up and exactly 32 control messages.
+Every scenario failed. Three ran to their end (dr01, a5, dr27). The others
+stopped at the drain deadline because table messages stayed unacknowledged,
+and dr29 at the 3 ms limit of the run, which its 1 ms hold bound exceeds
+(the limit is now 6 ms). A record cut short fails the checker as a whole, so
+each one was also checked with an end line added by hand, which gives the
+counts and causes in the table below. The first failing line of every
+scenario is the same: a lookup completion with `frame_words` 0.
+
+The scenarios and their causes are listed below.
+
+| Scenario | End of run | Checked as ended | Causes after frame_words |
+|---|---|---|---|
+| a1_overload_refill | time-out, REPLY | 323 passed, 1,646 failed | none seen |
+| a2_reply_order | time-out, REPLY | 63 passed, 94 failed | refill with seq 0 |
+| a3_lost_punt | time-out, REPLY | 45 passed, 981 failed | punted entries never expire |
+| a4_overflow_bit | time-out, REPLY | 23 passed, 127 failed | refill with seq 0 |
+| a5_ack_after_write | ended | 32 passed, 17 failed | resent updates applied again |
+| a6_core_reset_punt | time-out, REPLY | 61 passed, 383 failed | refill with seq 0 |
+| ci_mixed | time-out, REPLY | 353 passed, 2,235 failed | refill with seq 0 |
+| dr01_update_lookup | ended | 25 passed, 11 failed | none |
+| dr02_hold_full | time-out, REPLY | 15 passed, 235 failed | refill with seq 0 |
+| dr03_punt_port_full | time-out, REPLY | 34 passed, 58 failed | refill with seq 0 |
+| dr04_entries_full | time-out, REPLY | 113 passed, 156 failed | none seen |
+| dr05_overload_flow | time-out, REPLY | 463 passed, 2,155 failed | none seen |
+| dr06_crc_errors | time-out, UPDATE | 213 passed, 204 failed | control class starved |
+| dr07_late_reply | time-out, REPLY | 329 passed, 4,569 failed | late expiry, refill with seq 0 |
+| dr08_reset_core | time-out, REPLY | 82 passed, 293 failed | none seen |
+| dr08_reset_link_rx | time-out, REPLY | 95 passed, 226 failed | none seen |
+| dr08_reset_link_tx | time-out, REPLY | 95 passed, 226 failed | none seen |
+| dr08_reset_rxc0 | time-out, REPLY | 202 passed, 812 failed | none seen |
+| dr08_reset_rxc2 | time-out, REPLY | 204 passed, 811 failed | none seen |
+| dr08_reset_sdram | time-out, REPLY | 371 passed, 4,599 failed | none seen |
+| dr08_reset_tx125 | time-out, REPLY | 202 passed, 813 failed | none seen |
+| dr21_lost_table_message | time-out, REPLY | 18 passed, 70 failed | resent update applied again |
+| dr22_inbound_punt_order | time-out, REPLY | 375 passed, 1,685 failed | none seen |
+| dr24_reset_stale_reply | time-out, REPLY | 43 passed, 1,077 failed | refill with seq 0, bad FCS at the reset |
+| dr26_sdram_reset_update | time-out, REPLY | 161 passed, 1,582 failed | refill with seq 0 |
+| dr27_link_loss_punt | ended | 43 passed, 33 failed | none |
+| dr28_absent_fill_line | time-out, REPLY | 343 passed, 1,373 failed | none seen |
+| dr29_hold_exact | 3 ms limit | 258 passed, 944 failed | none seen |
+
+### 1.1 Lookup requests without a word count
+
+tunnel_out and tunnel_in leave `chan_req_t.frame_words` at zero, and
+lookup_chan passes it on, so every lookup completion breaks the hold
+reservation rule of the second review (DR-29). No file under
+`rtl/tunnel_out`, `rtl/tunnel_in` or `rtl/tunnel_common` assigns the field.
+
+```
+FAIL line 341 (265126968 ps cpl): lookup 1007/10.239.0.2 ingress 0 carries frame_words 0, the copy of 128 bytes takes 9
+```
+
+### 1.2 Replies acknowledged with number 0
+
+reg_block passes a REPLY to its channel with `update_seq` 0
+(`upd_req.update_seq = is_reply ? 16'd0 : update_header.seq`, reg_block.sv
+line 307 at the time), and the channel acknowledges the refill with that
+number. The host keeps every REPLY from number 1 on as unacknowledged and
+sends its window again every 50 us until the drain deadline, which is why
+23 runs end in a time-out. reg_block also had no TABLE_SEQ check, so the
+resent updates of a5 and dr21 were applied a second time.
+
+```
+FAIL line 967 (657502800 ps cpl): refill completion seq 0 differs from the oldest table message of channel 0 (seq 1, refill 7275129/189.24.110.53)
+FAIL line 968 (657547248 ps msg_out): message differs from ack seq 1 first at byte 4: 0080000000000000 for 0180000000000000
+FAIL line 397 (408216192 ps cpl): insert completion seq 0 on channel 0 without a table message taken for it
+```
+
+### 1.3 Ageing of miss entries
+
+vnet_core ties the miss_tracker's punt-sent report to zero, so the record
+has no `sent` line and a punted entry never starts to age (a3). An entry
+without a punt expires late: in dr07 entry 248 was allocated at 266.9 us
+and expired at 331.9 us with a 50 us bound. The miss_tracker keeps ages in
+quarters of the bound and sweeps one entry every four cycles, so it
+expires between 1.0 and 1.25 bounds plus up to 11.4 us, while the checker
+fails an entry more than 5 us past the bound. The unit chapter and the
+verification document disagree here.
+
+### 1.4 Scenario and checker points
+
+dr06 corrupts the next 40 control cells in each direction. The class has
+32 credits, and a credit lost to a bad cell returns only with the next good
+cell, so the control class toward the engine stops after 32 bad cells and
+comes back only with the retrain at the starvation bound, after the drain
+deadline. The bad cells need to be spread among good ones to test DR-06.
+In dr24 ports 2 and 0 sent frames with an inverted FCS that the clk_core
+reset at 295.2 us cut, as the specification (section 9.2) requires, and
+the checker reports them as bad frames. The scenarios a5 and dr01 send
+three updates within 4.5 us, more than H9 allows, and the testbench plays
+them at the scenario's times.
+
+## 2. Testbench changes
+
+The host model now numbers UPDATE and REPLY messages from one counter
+that starts at 0, keeps each until its own UPDATE_ACK arrives, and sends
+every kept message again from the oldest when that one has waited 50 us
+since it left the host chip (`host_retry_ns` when a scenario gives it).
+After link-up it writes TABLE_SEQ (0x000A) with its oldest number, reads it
+back and then sends again. Replies, resends and reload updates keep H9.
+A reply takes its entry block from the host table after every INSERT and
+DELETE already sent, and from the mirror when the key is in its bucket
+there, so a fill_line image and its entry block agree. PUNT_ANSWER carries
+the query's key. The record gained `copy` lines from the hold write
+streams of both tunnels, `dec`, `sent`, `expire` and `free` lines from the
+miss_tracker, and `rel` lines from tunnel_in.
+
+Several failures found on the way were the testbench's own. They are
+listed below with the run before and after the fix.
+
+| Fault | Before | After |
+|---|---|---|
+| SDRAM model without board delays | every bucket read gave the inverted next word (dr01: 6 lookups HOST for HIT) | clock path 3.5 ns and return path 1.6 ns as in the read budget, dr01 lookups as the model |
+| Lost level read in a clk_core reset | `sdram lost` and `valid` lines at the reset, a6: lookups HOST for PREFIX | level ignored in the reset and 8 cycles after it |
+| Message probes not reset | a6 record unparsable (TENANT length 1400, 1216 bytes) | open line dropped at a clk_core reset |
+| Open record line kept as a class handle | null handle at the message's end in Verilator 5.046 | line kept by serial number |
+| Table-loaded written before the preload | lost state cleared while the SDRAM initialized | written after the preload (H10) |
+| Full SDRAM clear at every initialization | 134 ms of simulation, about 3.5 h a run | clear ended after 4,096 words by forcing `fill_more`, words above read as zero |
+
+The earlier finding that the controller captured reads wrongly (section 3)
+came from the missing board delays, not from the controller.
+
+## 3. Second run
+
+A second run was started at 12:14 on HEAD 6c08cb8. The top level did not
+build, because vnet_core connects `in_punt_valid`, `in_punt_ready` and
+`in_punt_word` of egress_queues, which the working tree no longer has.
+sdram_ctrl had replaced its capture clock by a forwarded clock, so the
+SDRAM model check was moved to `forward_clk` at 2.8 ns with READ_LATENCY 9,
+as vnet_top sets them. It then passed (166 passed, 0 failed).
+
+```
+%Error-PINNOTFOUND: rtl/top/vnet_core.sv:540:6: Pin not found: 'in_punt_valid'
+FAIL tb_top: build (see build/top_tb/build.log)
+```
+
+To try the host's table-message handling against the new reg_block, which
+holds TABLE_SEQ at 0x000A, four scenarios were run by hand on a copy of
+that working tree with egress_queues taken from HEAD. After the link-up of
+a5 the host wrote TABLE_SEQ and read it back as written, and no run timed
+out. dr21 failed only on `frame_words` (24 passed, 9 failed). a5 and a6
+also showed each table message completing in both channels, because the
+new reg_block drives one request per channel (`chan_req_t [1:0] upd_req`)
+while vnet_core still connects one shared `chan_req_t`. The testbench
+builds with `-Wno-lint`, so the width mismatch gave no message.
+
+```
+267527160 cpl 0 35ad5ee8...   INSERT 7034810/4.38.176.156, FULL
+267627168 cpl 1 31ad5ee8...   the same INSERT, DONE
+```
+
+## 4. Not run or not checked
+
+- TABLE_SEQ was written only in the hand runs of section 3, because it
+  entered the register map after run 1 and the top level did not build for
+  run 2.
+- The `expire` count is kept by the probe from HOLD decisions and released
+  frames, and the probe reads the miss_tracker's S3 stage and release
+  engine by name.
+- The SDRAM clear is cut short, so the top level never runs the full clear.
+- `run.sh long` was not run, and the bad-input check on a testbench record
+  was not run because no scenario passed.
+
+## 5. Earlier run on 25f950d
+
+The first run, with the host link, MACs, SDRAM controllers, reg_block and
+the lookup channels only, stopped in configuration in every scenario. The
+host link wrote the punt class's returned credit total into the control
+field of its cell headers and read the host's fields the same way round,
+so a host that follows the cell format ran out of control credit after 32
+cells. A copy with the fields swapped passed the link model check (153
+passed, 0 failed), and the host link has since been corrected.
 
 ```
 tb_top: 48 register writes still waiting for link credit after 200 us
 ```
-
-## Host link credit returns in the wrong classes
-
-The engine writes the punt class's returned total into the `ret_ctl` field
-of its cell headers and the control total into `ret_pnt`, and it reads the
-host's fields the same way round. The host link chapter (section 4.1) puts
-control in bits 39:32 and punt in bits 23:16. In `host_link_tx` the header
-takes `returned_q[23:16]`, which is element 2 (punt) of the packed class
-array, as `ret_control`, and `host_link_rxbuf` builds `partner_returned`
-from `{ret_control, ret_frame, ret_punt}`, which puts control into element
-2. Two engines would agree with each other, but a host that follows the
-chapter runs out of control credit after 32 cells and never gets punt
-credit. The link model shows it directly.
-
-```
-dbg host sent 32/132/0 returned 0/116/31 queued 28
-```
-
-A copy of the two files with the fields swapped, built under `build/` only,
-was used to check the host chip model itself.
-
-| Build                          | link_model              | dr01 at the top level                     |
-|--------------------------------|-------------------------|-------------------------------------------|
-| RTL as committed               | 66 passed, 15 failed    | stops after 32 REG_WRITE messages         |
-| Returned totals swapped (copy) | 153 passed, 0 failed    | all 79 writes taken, REG_DATA round trips |
-
-With the copy the link model trains, carries 150 messages of all three
-classes through the core loopback with random stalls, drops the cells it
-corrupts (5 control and 5 punt towards the engine, 6 frame towards the
-host) with the loss of exactly their messages, and is up again 76 us after
-a 20 us stop of its receive clock.
-
-## SDRAM read capture
-
-The SDRAM model drives each read word from tAC (5.4 ns, assumed) after a
-clock edge to tOH (2.7 ns, assumed) after the next one and drives the
-inverted word in between, because the specification's SDRAM table gives
-neither figure. Against sdram_ctrl as it stood at the run, the reads come
-back wrong with the default READ_LATENCY of 9 and the capture clock in
-phase with clk_sdram, which is the default of the clock unit.
-
-```
-FAIL bucket 0 word 0 read a5fffffe stored 5a000000 written 5a000000
-```
-
-Writes, DQM masking of byte lane 0, the flag write, the initialization
-sequence and refresh were all correct in that run (every stored word equal
-to what was written, no timing violation in 200 us). A sweep over the
-capture delay and READ_LATENCY gave the table below.
-
-| READ_LATENCY | Capture 0 ns  | 2 ns   | 4 ns   | 6 ns       |
-|--------------|---------------|--------|--------|------------|
-| 8            | inverted word | passes | passes | bus idle   |
-| 9            | inverted word | next   | next   | bus idle   |
-
-An earlier version of the controller passed with READ_LATENCY 7 and a
-4 ns capture delay, so the figure has moved with the RTL, and the capture
-phase and latency need the part's output timing written into the
-specification.
-
-## Bad input
-
-The checker was run on the model's own reference record of
-dr01_update_lookup against a copy of the scenario with every next-hop MAC
-changed. It failed as it must (6 passed, 10 failed). The same check on a
-testbench record was not run, because no scenario reached its end.
-
-## Not run or not checked
-
-- No scenario has reached its first event, so none of DR-01 to DR-08 or
-  A1 to A6 has been checked at the top level.
-- Once the link is fixed, every run will wait 16 ms of simulated time for
-  the SDRAM initialization clear, because the top level keeps the
-  controller's full FILL_WORDS. The short runs need a smaller figure for
-  simulation.
-- Routes are not loaded, because no prefix table image compiler exists,
-  so every PREFIX result will be predicted wrongly.
-- `run.sh long` was not run.
-- The dec, expire and free lines and the rel line of inbound frames have no
-  probe yet, because the miss_tracker, the prefix engine and tunnel_in are
-  not in the tree.
