@@ -1,3 +1,7 @@
+.. ===========================================================================
+.. miss_tracker.rst : miss tracker datasheet
+.. ===========================================================================
+
 =============================================
 miss_tracker: outstanding misses and hold lists
 =============================================
@@ -6,33 +10,36 @@ miss_tracker: outstanding misses and hold lists
 =========
 
 The miss_tracker is the completion point of the engine. It takes both
-channels' completions, one per cycle, and decides every lookup in channel
-order. A key that waits on the host has a live entry, and a live entry takes
-precedence over every lookup result, so every later frame of the key is
-appended to the entry's hold list behind the frames already held. The first
-HOST result of a key allocates an entry and sends one MSG_REQUEST, and
+channels' completions, at most one per cycle, and decides every lookup in
+channel order. A key that waits on the host has a live entry, and a live
+entry takes precedence over every lookup result, so every later frame of the
+key is appended to the entry's hold list behind the frames already held. The
+first HOST result of a key allocates an entry and sends one MSG_REQUEST, and
 repeated misses of the key are merged into it. An OVERLOAD result, or a HOST
-result when the hold buffer is full, allocates an entry and punts only the
+result when the hold space is full, allocates an entry and punts only the
 allocating frame.
 
 A reply resolves its entry only when key and generation match. Held frames
 are then released in order with the entry's newest value, or through the
-prefix port when the reply was ABSENT, and the entry is freed when its list is
-empty. For an outbound punt the release also waits for the returned-punt
-token. Updates that complete while their key is live change the value used by
-frames not yet released. The hold bound discards held frames, and an entry
-with an unanswered punt sends PUNT_QUERY every bound until PUNT_ANSWER frees
-it.
+prefix port when the entry has the absent mark, and the entry is freed when
+its list is empty. For an outbound punt the release also waits for the
+returned-punt token. Updates that complete while their key is live change
+the value used by frames not yet released. A punted entry starts to age when
+egress_queues reports its PUNT sent. At the hold bound the held frames are
+discarded, and an entry with a punt sends PUNT_QUERY every bound until a
+PUNT_ANSWER with its key and generation, its reply and token, or a link-up
+frees it.
 
-The unit has 256 entries (32 sets of 8 ways), a hold buffer of 2,048 words of
-144 bits in blocks of 8 words, and 512 hold descriptors. It runs in clk_core.
+The unit has 256 entries (32 sets of 8 ways), a hold buffer of 2,048 words
+of 144 bits kept in single words, and 512 hold descriptors. It runs in
+clk_core.
 
 2. Ports
 ========
 
-All ports are in clk_core and every stream is valid/ready. The port list is
-given below. The parameter TAG_W (default 16) is the prefix port's tag width
-and EVENTS (17) the width of ``events``.
+All ports are in clk_core and every stream is valid/ready. The parameter
+TAG_W (default 16) is the prefix port's tag width and EVENTS (18) the width
+of ``events``. The port list is given below.
 
 ==================  ===  =====================  ====================================================
 Port                Dir  Type                   Description
@@ -40,12 +47,13 @@ Port                Dir  Type                   Description
 clk                 in   logic                  clk_core
 rst                 in   logic                  Synchronized clk_core reset, active high
 link_up             in   logic                  Host link up (level)
+punt_idle           in   logic                  egress_queues holds no punt-class message (level)
 hold_bound_us       in   logic [15:0]           Hold bound in microseconds (200 after reset)
 cpl_a_valid         in   logic                  Completion of channel 0 offered
-cpl_a_ready         out  logic                  Completion taken (section 4.1)
+cpl_a_ready         out  logic                  Completion taken, from a register
 cpl_a               in   chan_cpl_t             Completion in channel order
 cpl_b_valid         in   logic                  Completion of channel 1 offered
-cpl_b_ready         out  logic                  Completion taken
+cpl_b_ready         out  logic                  Completion taken, from a register
 cpl_b               in   chan_cpl_t             Completion in channel order
 dec_valid           out  logic                  Decision to the prefix_engine (dec_in)
 dec_ready           in   logic                  Decision taken
@@ -74,12 +82,16 @@ query_ready         in   logic                  Word taken
 query_word          out  fword_t                Header, then 48-byte entry block, 4 words
 answer_valid        in   logic                  PUNT_ANSWER message word from egress_queues
 answer_ready        out  logic                  Word taken
-answer_word         in   fword_t                hdr_punt_answer_t header first
+answer_word         in   fword_t                hdr_punt_answer_t header, then the entry block
 token_valid         in   logic                  Returned-punt token from egress_queues
 token_ready         out  logic                  Token taken
 token_entry         in   logic [7:0]            Entry of the returned punt
 token_gen           in   logic [7:0]            Generation of the returned punt
-mt_req_valid        out  logic                  Prefix lookup for an ABSENT release
+punt_sent_valid     in   logic                  PUNT header taken by host_link, or dropped while the
+                                                link is down (one-cycle pulse, always taken)
+punt_sent_entry     in   logic [7:0]            Entry of the punt
+punt_sent_gen       in   logic [7:0]            Generation of the punt
+mt_req_valid        out  logic                  Prefix lookup for a frame with the absent mark
 mt_req_ready        in   logic                  Request taken
 mt_req_key          out  key_t                  Key of the entry
 mt_req_tag          out  logic [TAG_W-1:0]      Zero, one request is outstanding at a time
@@ -89,56 +101,74 @@ mt_rsp_tag          in   logic [TAG_W-1:0]      Not compared
 mt_rsp_action       in   action_t               ACT_FORWARD or ACT_NOROUTE
 mt_rsp_value        in   value_t                Route value
 mt_rsp_nexthop      in   logic [9:0]            Route next hop
-events              out  logic [16:0]           One-cycle event pulses (section 7)
+events              out  logic [17:0]           One-cycle event pulses (section 8)
 ==================  ===  =====================  ====================================================
 
-cpl_a_ready and cpl_b_ready depend on both valids, because the unit takes one
-completion a cycle and alternates between the channels. Every input is
-not-ready during reset and for 512 cycles after it (section 6). MSG_REQUEST
-and MSG_PUNT_QUERY carry hdr_request_t with length 48, ingress, entry,
-generation and the overload flag, then the entry block {key, 28 zero bytes}.
-For ACT_PUNT the decision carries entry and generation, and value[0] holds
-the overload flag.
+cpl_a_ready, cpl_b_ready, token_ready and answer_ready come from registers.
+hold_out_ready and hold_in_ready depend on the valids, because a copy is
+taken a whole frame at a time from one stream. Every input is not-ready
+during reset and for 32 cycles after it (section 7). punt_sent_valid has no
+ready, and a report may come every cycle. MSG_REQUEST and MSG_PUNT_QUERY
+carry hdr_request_t with length 48, ingress, entry, generation and the
+overload flag, then the entry block {key, 28 zero bytes}. For ACT_PUNT the
+decision carries entry, generation and ``overload``, and its value and next
+hop are zero.
+
+A PUNT_ANSWER is taken whole. It must be a header of type MSG_PUNT_ANSWER
+and length 48 followed by exactly three words, whose first 20 bytes are the
+key. Any other answer is counted in event 10 and changes nothing.
 
 3. Decisions
 ============
 
 A completion of OP_LOOKUP gives one decision, chosen in the order below.
 
-=============================================  ==============================  ===============
-Condition at S3                                Decision                        Entry
-=============================================  ==============================  ===============
-Live entry of the key, expired or discarding   ACT_DROP, DROP_EXPIRED          unchanged
-Live entry, no descriptor or 13 blocks free    ACT_DROP, DROP_LIST_FULL        unchanged
-Live entry                                     ACT_HOLD with descriptor        appended
-RES_HIT                                        ACT_FORWARD, value, next hop    none
-RES_PREFIX                                     ACT_PREFIX                      none
-HOST or OVERLOAD, link down                    ACT_DROP, DROP_LINK_DOWN        none
-HOST or OVERLOAD, set full or signature clash  ACT_DROP, DROP_NO_ENTRY         none
-RES_HOST, descriptor and 13 blocks free        ACT_HOLD, MSG_REQUEST sent      allocated
-RES_OVERLOAD, or RES_HOST with hold full       ACT_PUNT, entry, generation     allocated, punt
-=============================================  ==============================  ===============
+==================================================  ==============================  ===============
+Condition at S3                                     Decision                        Entry
+==================================================  ==============================  ===============
+Live entry of the key, expired or discarding        ACT_DROP, DROP_EXPIRED          unchanged
+Live entry, no descriptor or fewer free words than  ACT_DROP, DROP_LIST_FULL        unchanged
+frame_words
+Live entry                                          ACT_HOLD with descriptor        appended
+RES_HIT                                             ACT_FORWARD, value, next hop    none
+RES_PREFIX                                          ACT_PREFIX                      none
+HOST or OVERLOAD, link down                         ACT_DROP, DROP_LINK_DOWN        none
+HOST or OVERLOAD, set full or signature clash       ACT_DROP, DROP_NO_ENTRY         none
+RES_HOST, descriptor and frame_words free           ACT_HOLD, MSG_REQUEST sent      allocated
+RES_OVERLOAD, or RES_HOST with hold space full      ACT_PUNT, entry, generation     allocated, punt
+==================================================  ==============================  ===============
+
+A HOLD reserves a descriptor and exactly ``frame_words`` words of hold space
+at once. Free words are counted in words, so the hold space is full for a
+frame when fewer unreserved words remain than its frame_words. The words are
+returned when the frame has been released or discarded.
 
 Other operations change entries as follows.
 
-==========================================  ========================================================
-Operation                                   Effect
-==========================================  ========================================================
-OP_REFILL, key and generation match         Value (or ABSENT) stored, reply done, release if ready
-OP_REFILL, no match                         Counted, nothing else (the channel has refilled)
-INSERT or DELETE, RES_DONE, live key        Value replaced (DELETE marks it ABSENT)
-Token, generation match, outbound punt      Token seen, release if the reply is done
-PUNT_ANSWER, generation match, expired      Entry freed
-Sweep, age of 5 quarters, not ready         Held frames discarded, punted entry expires and sends
-                                            PUNT_QUERY, any other entry is freed
-Sweep, expired punt, 4 quarters since query PUNT_QUERY repeated
-==========================================  ========================================================
+=============================================  ========================================================
+Operation                                      Effect
+=============================================  ========================================================
+OP_REFILL, key and generation match            Value (or absent mark) stored, reply done. Release
+                                               starts when ready, or an expired entry is freed when
+                                               its token is in (or it is inbound)
+OP_REFILL, no match, or expired unpunted       Counted, nothing else (the channel has refilled)
+INSERT or DELETE, RES_DONE, live key           Value replaced (DELETE sets the absent mark)
+Token, generation match, outbound punt         Token seen. Release when the reply is done, or an
+                                               expired entry is freed
+PUNT_ANSWER, key and generation match, expired Entry freed
+Sweep, punted and not yet sent, report found   Punt marked sent, age starts
+Sweep, age of 5 quarters, not releasing        Held frames discarded, a punted entry expires and sends
+                                               PUNT_QUERY, any other entry is freed
+Sweep, expired punt, 4 quarters since query    PUNT_QUERY repeated
+Link-up scan, expired outbound punt sent in    Entry freed
+an earlier link epoch
+=============================================  ========================================================
 
-An entry is ready when its reply is done and, for an outbound punt, its token
-has been seen. A generation advances on every allocation and survives a
-clk_core reset. An entry's age is kept in quarters of the bound, so an entry
-expires between 1.0 and 1.25 bounds after allocation. The sweep visits one
-entry every four cycles (11.4 us for all 256), so a bound below 46 us can
+An entry is ready when its reply is done and, for an outbound punt, its
+token has been seen. A generation advances on every allocation and survives
+a clk_core reset. An entry's age is kept in quarters of the bound, so an
+entry expires between 1.0 and 1.25 bounds after its stamp. The sweep visits
+one entry every four cycles (11.4 us for all 256), so a bound below 46 us can
 expire late by up to one sweep.
 
 4. Completion pipeline
@@ -147,24 +177,31 @@ expire late by up to one sweep.
 4.1 Stages
 ----------
 
-The pipeline has four stages after the input choice. Every change of an
-entry goes through it, so S3 is the only writer of tags and entry state.
+Completions wait in one register slot per channel, and the slots take turns
+to fill a candidate register, which also holds the set and signature hashed
+from the key. Direct ops (link-up scan, sweep, release check, token and
+answer) fill a register of their own, highest first, and take precedence
+over the candidate. The chosen op waits in a two-entry queue in front of S1,
+so every choice is made from registers and S1's load only pops the queue.
+The pipeline has five stages after the queue. Every change of an entry goes
+through it, so S3 is the only writer of tags, entry rows and descriptor
+links.
 
 =====  ===========================================================================
 Stage  Work
 =====  ===========================================================================
-Q      One op chosen: release check, token, answer, sweep (every 4th cycle), then
-       the channels alternately. Set (5 bits) and signature (16 bits) are taken
-       from H3 of the key with its halves swapped. Ops that name an entry use its
-       upper 5 bits as the set.
+Q      The direct op, else the candidate completion, joins the queue. Set (5
+       bits) and signature (16 bits) come from H3 of the key with its halves
+       swapped. Ops that name an entry use its upper 5 bits as the set.
 S1     The 8 tags of the set are read from LUT RAM. A signature hit gives the
-       way, otherwise the lowest free way. The entry number is registered.
-S2     Entry state (36 bits), key and ingress are addressed in block RAM.
-R      The RAM outputs are held and the 160-bit key is compared. The result is
-       registered, because the RAM's clock-to-output delay (4.26 ns) leaves no
-       room for the compare in S3.
-S3     The decision is made, and tags, state, key, value and descriptor links
-       are written. Outputs are pushed.
+       way, otherwise the lowest free way.
+S2     The entry row {state, key} is addressed in block RAM, and the punt-sent
+       report of the entry is read.
+R      The block RAM's own output register.
+F      The row is copied into fabric registers. The key, generation, report and
+       age compares are made here and registered into S3.
+S3     The decision is made, and tags, entry row, value row, descriptor link and
+       counters are written. Outputs are pushed.
 =====  ===========================================================================
 
 A signature hit with a different key is a clash. The key is then treated as
@@ -175,84 +212,143 @@ share a signature.
 4.2 Stalls and bypasses
 -----------------------
 
-The pipeline has exactly two stalls and no bypass. The first is the rule the
-pipeline model checks (protocol_models section 4.2), and the second freezes
-every stage at once, so it changes no order.
+Nothing after S1 ever stalls. The pipeline has exactly one interlock and no
+bypass, and it is the rule that the pipeline model checks
+(units/protocol_models.rst, section 4.2): S1 waits while S2, R, F or S3 holds
+an op of its own set, because S3 writes the tags that S1 reads and the rows
+that S2 reads. The busy sets are kept in a register one cycle ahead. A run of
+ops in one set moves at one op per five cycles, 18 million a second, against
+at most 7.5 million frames a second at 114 bytes. A channel's slot takes a
+completion every second cycle at most, 45 million a second, and both
+together one a cycle. S1 also waits one cycle in
+two cases that only delay an op: behind a reply, whose value row is written
+in the empty S3 cycle that follows it, and while the release engine reads a
+value row.
 
-* S1 waits while S2, R or S3 holds an op of the same set, because S3 writes
-  the tags that S1 reads and the state that S2 reads. A run of ops in one set
-  moves at one op per four cycles, 22.5 million a second, against at most 7.5
-  million frames a second at 114 bytes.
-* The whole pipeline waits while S3 holds an op and any of the decision,
-  request, query or release queues is full.
-
-The entry lookup is a tag compare of 8 signatures and one 160-bit key compare
-a cycle later, so no stage holds a compare against 256 entries.
+An op that can push into the decision, request, query or task queue is
+admitted only while each of them has 10 free places (16 deep, registered),
+because up to nine admitted ops can still push ahead of it. A lookup is
+admitted only while 10 descriptors are ready or no other descriptor is free.
+Every push at S3 therefore finds room. The sweep and tokens are checked for
+room when they fill the direct-op register, and release checks and answers
+need none, so a release check is never held behind a full queue.
 
 4.3 Release engine
 ------------------
 
-The release engine takes one resolved or expired entry at a time from a queue
-of 8. It walks the list in order, waits for each descriptor's copy to have
-arrived, reads the entry's value when the frame starts (an S3 write to the
-same entry in that cycle makes it read again), asks the prefix port for an
-ABSENT entry, and sends the words on the release stream of the frame's
-ingress, one word every two cycles. After the last word it sends a release
-check through the pipeline. S3 frees the entry when the released descriptor
-is still the tail, otherwise the engine follows the link to the next one. The
-descriptor is returned to the free list after that check, so it cannot be
-appended to the same list again while its check is pending. An expired
+The release engine takes one resolved or expired entry at a time from the
+task queue. For each descriptor it waits for the copy's arrival mark, reads
+the first word address, reads the entry's value row when the frame starts
+(again when a value write to the entry met the read), asks the prefix port
+for a frame with the absent mark, and sends the words on the release stream
+of the frame's ingress, one word every two cycles. Each word is read on
+port B of the hold buffer and registered before it is offered. After the last
+word the frame's words are returned (section 4.4) and a release check goes
+through the pipeline. S3 frees the entry when the released descriptor is
+still the tail, otherwise the engine reads the descriptor link for the next
+frame. The descriptor is freed after the check and the link read, so it
+cannot join the same list again while its check is pending. An expired
 entry's frames are walked the same way without output.
 
 4.4 Hold buffer
 ---------------
 
-A hold copy is written in blocks of 8 words taken from a free list at the
-first word of each block, and blocks are linked in a block RAM of 256 links.
-At a HOLD decision 13 blocks are reserved (the largest copy, 97 words), and
-the unused part is returned at the copy's last word. The two hold streams are
-served a whole frame at a time.
+The hold buffer is a true dual-port RAM of 2,048 words of 144 bits. Each word
+holds 128 data bits and a 16-bit tag, laid out as below.
 
-5. Resources
+==========  =============  ======================================================
+Bits        Word           Contents
+==========  =============  ======================================================
+143         Every          ``last``
+138:128     Not last, free Address of the next word of the frame, or of the free
+                           list
+132:129     Last           ``empty``
+128         Last           ``error``
+==========  =============  ======================================================
+
+A copy is written one word a cycle on port A into single free words, each
+word naming the next. Words not used since reset are handed out in order.
+Freed frames are spliced whole onto one of three free lists by one write of
+their last word. A write on port A returns the word's old contents (read
+before write), which name the next free word of the list that the word came
+from, so the list's head is known again two cycles after it was used. With
+three lists taken in turn one head is always known, and a copy is taken at
+one word a cycle while the lists hold words. When the only free words are
+behind the head just taken, that head's word is read on port A without a
+write. The two hold streams are served a whole frame at a time.
+
+4.5 Descriptors
+---------------
+
+A descriptor's link row (desc_link) holds the next descriptor of its list and
+that frame's ingress and frame tag, and the entry row holds those of the head
+frame, so an append is one write at the tail. The first word address of each
+copy is held in desc_first, written at the copy's last word together with its
+arrival mark. Free descriptors are handed out from a ready queue of 8.
+Descriptors not used since reset fill it in order, freed ones go straight to
+it or, when it is full, onto a list linked through desc_link that is read
+back one descriptor at a time.
+
+5. Punts, the Hold Bound and Link-Up
+====================================
+
+A report on punt_sent sets the entry's report mark and stores its
+generation. The sweep takes the report up when the generation matches the
+entry's, marks the punt sent with the current link epoch and starts the age
+there, so an entry whose punt has not been reported never expires. The
+report can be taken up as late as one sweep (11.4 us) after it arrived,
+which only delays the first PUNT_QUERY. An allocation clears the mark.
+
+Every rising edge of link_up advances a two-bit link epoch. Once punt_idle is
+high after the edge, every entry is visited through the pipeline (one a
+cycle, sets in turn), and an expired outbound entry whose punt was marked
+sent in an earlier epoch is freed (event 17). A link-down during the visit
+stops it, and the next link-up starts it again. An entry that lives through
+four link-ups without being visited can be missed by the epoch compare and
+then waits for its next query and answer.
+
+6. Resources
 ============
 
-The RAMs and the figures from the out-of-context run (runs/miss_tracker_ooc.md)
-are given below.
+The stores and their mapping from the synthesis of run 10 in
+runs/miss_tracker_ooc.md are given below.
 
-=====================  ===============  ============================
-Store                  Size             Mapping
-=====================  ===============  ============================
-Hold buffer            2,048 x 144      16 DP16KD
-Entry key and ingress  256 x 164        block RAM
-Entry value            256 x 139        block RAM
-Entry state            256 x 36         block RAM
-Descriptor links       512 x 9          block RAM
-Descriptor ingress     512 x 11         block RAM
-Descriptor first block 512 x 8          block RAM
-Free descriptors       512 x 9          block RAM FIFO
-Free blocks            256 x 8          LUT RAM FIFO
-Tags                   8 x 32 x 17      LUT RAM
-Block links            256 x 8          LUT RAM
-=====================  ===============  ============================
+=======================  ===============  ============================
+Store                    Size             Mapping
+=======================  ===============  ============================
+Hold buffer              2,048 x 144      16 DP16KD, true dual port
+Entry rows               512 x 216        6 DP16KD
+Descriptor links         512 x 20         1 DP16KD
+Descriptor first words   512 x 11         1 DP16KD
+Punt-sent generations    256 x 8          LUT RAM
+Tags                     8 x 32 x 17      LUT RAM
+Output queues            16 deep          LUT RAM
+=======================  ===============  ============================
 
-Synthesis maps the unit to 31 DP16KD, 6,095 LUT4, 300 TRELLIS_DPR16X4 and
-4,013 flip-flops (run 4 of runs/miss_tracker_ooc.md). That exceeds the unit's
-estimate of 24 RAMs and 5,000 LUTs, because the entry tables use 256-deep
-blocks at half depth. The same run reaches 92.3 MHz out of context, above
-the 90 MHz clock but short of the 120 MHz check, so the unit does not yet close with margin.
+Row {0, e} of the entry RAM holds entry e's state (51 bits) and key, ingress
+and overload flag (164 bits), and row {1, e} its value, next hop and absent
+mark. The unit uses exactly its 24 blocks. Run 10 maps the unit to 8,213
+LUT4, 336 TRELLIS_DPR16X4 and 6,664 flip-flops, over the unit's estimate of
+5,000 LUTs. Out of context it reaches 94.64 MHz (seed 1) and 101.77 MHz
+(seed 2), above the 90 MHz clock but short of the 120 MHz check. The worst
+paths are the S1 tag compare and the hold writer's enable
+(runs/miss_tracker_ooc.md, sections 3 and 6).
 
-6. Reset
+7. Reset
 ========
 
-A clk_core reset empties every queue and pipeline stage, frees every entry
-and clears the arrival marks. For 512 cycles after it ends the free lists are
-refilled and the tags cleared, and every input port is not-ready. Held frames
-and frames in the hold buffer are lost. Generations are kept in block RAM and
-survive, so a reply to an allocation made before the reset does not match a
-new one of the same entry. The reset takes the host link down (engine rule),
-so the host has discarded every punt of the old entries before link-up.
+A clk_core reset empties every queue, slot and pipeline stage, frees every
+entry, and clears the arrival and report marks, the free word lists and the
+descriptor queue. For 32 cycles after it ends the tags are cleared and every
+input port is not-ready, so a transfer offered in the first cycle after the
+reset is held off and taken whole later. Held frames and frames in the hold
+buffer are lost. Generations are kept in the entry rows, which the reset does
+not clear, so a reply, token or answer for an allocation made before the
+reset does not match a new allocation of the same entry. The reset takes the
+host link down, so the host has settled every punt of the old entries before
+link-up.
 
-7. Events
+8. Events
 =========
 
 The event bits are listed below in order.
@@ -270,27 +366,53 @@ Bit  Name                 Pulse
 7    reply_matched        Reply matched its entry
 8    reply_unmatched      Reply counted only
 9    token_unmatched      Token matched no outbound punt
-10   answer_unmatched     PUNT_ANSWER matched no expired entry
+10   answer_unmatched     PUNT_ANSWER matched no expired entry, or malformed
 11   hold_discarded       Held frame discarded at the bound
 12   punt_query           PUNT_QUERY queued
 13   entry_freed          Entry freed
 14   update_live          Update changed the value of a live entry
 15   released             Held frame released
 16   signature_clash      DROP_NO_ENTRY caused by a signature clash
+17   linkup_freed         Expired outbound entry freed at link-up
 ===  ===================  ==================================================
 
-8. Verification
+9. Verification
 ===============
 
-tests/unit/miss_tracker/run.sh builds a Verilator testbench of the unit and
-runs a smoke sequence: a hit without entry, a miss with a merged miss and a
-merged hit, a mismatched reply, release of two held frames (one of 11 words
-over two blocks), an outbound punt whose release waits for the token and
-takes a later update's value, a drop while the link is down, an ABSENT
-release through the prefix port on the inbound stream, expiry of a held miss
-and a new allocation with the next generation, and an expired punt that
-sends PUNT_QUERY, drops its key and is freed by PUNT_ANSWER. It checks 51
-conditions. With the token wait removed from a copy of the RTL, it fails two
-of them (no release before the token, release with the update's value).
-Reset in mid-traffic, both channels at once, back-pressure on the outputs, a
-full hold buffer and the signature clash are not covered by it.
+tests/unit/miss_tracker/run.sh builds a Verilator testbench of the unit. The
+cases and what each checks are listed below.
+
+=======================================  ==============================================================
+Case                                     Checks
+=======================================  ==============================================================
+Basic rules                              Hit, merged miss and hit, mismatched reply, release in order
+                                         over many words, outbound punt waiting for reply and token with
+                                         a later update's value, link-down drop, absent release through
+                                         the prefix port, expiry of a held miss, expired punt with query,
+                                         DROP_EXPIRED and answer
+Punt-sent report                         No query and no ageing before the report, report with another
+                                         generation ignored, discards at expiry after the report
+PUNT_ANSWER                              Answers with another key, generation, length or word count
+                                         counted and ignored, the matching one frees
+Link-up                                  No free while punt_idle is low, only the expired outbound entry
+                                         reported before the link-up is freed, late token counted, the
+                                         entry reported after it is freed at the next link-up
+Full hold buffer                         Frames of 100 and 48 words fill 2,048 words exactly, the next
+                                         1-word frame is dropped before and after the copies, every frame
+                                         released intact, then a second fill of uneven frames through the
+                                         free lists on both hold streams
+All descriptors                          512 distinct descriptors, the 513th frame dropped, 512 frames
+                                         released in order, descriptors reused
+Both channels, back-pressure             40 completions on each channel at once with every output
+                                         stalled at random, one decision each in channel order, both hold
+                                         streams and both release streams at once, absent releases
+clk_core reset                           Reset in mid-traffic with back-pressure, no transfer in reset,
+                                         completions, a stale reply and a stale token offered in the first
+                                         cycle after it, held off and then taken whole, generation kept
+=======================================  ==============================================================
+
+Twelve faults were planted in copies of the RTL, and the test caught eleven
+(runs/miss_tracker_ooc.md, section 5). It does not cover an update that
+completes while the release engine reads the same entry's value row, so the
+repeated read is unchecked. A hold word offered in the first cycle after the
+reset is not tested, because no descriptor can be live then.

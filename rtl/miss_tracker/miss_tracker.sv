@@ -4,13 +4,14 @@
 module miss_tracker
   import vnet_pkg::*;
 #(
-  parameter int EVENTS = 17,
+  parameter int EVENTS = 18,
   parameter int TAG_W  = 16
 ) (
   input  logic                  clk,
   input  logic                  rst,
 
   input  logic                  link_up,
+  input  logic                  punt_idle,
   /* verilator lint_off UNUSEDSIGNAL */
   // the bound is used in quarters, its two low bits are below resolution
   input  logic [15:0]           hold_bound_us,
@@ -54,7 +55,7 @@ module miss_tracker
   input  logic                  answer_valid,
   output logic                  answer_ready,
   /* verilator lint_off UNUSEDSIGNAL */
-  // only the header fields and the last flag of a PUNT_ANSWER are used
+  // only the header fields, the key and the last flag of a PUNT_ANSWER are used
   input  fword_t                answer_word,
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -62,6 +63,10 @@ module miss_tracker
   output logic                  token_ready,
   input  logic [ENTRY_W-1:0]    token_entry,
   input  logic [GEN_W-1:0]      token_gen,
+
+  input  logic                  punt_sent_valid,
+  input  logic [ENTRY_W-1:0]    punt_sent_entry,
+  input  logic [GEN_W-1:0]      punt_sent_gen,
 
   output logic                  mt_req_valid,
   input  logic                  mt_req_ready,
@@ -87,25 +92,35 @@ module miss_tracker
   localparam int SETS       = 32;
   localparam int WAYS       = 8;
   localparam int SIG_W      = 16;
-  localparam int BLOCKS     = 256;
-  localparam int BLOCK_W    = 8;
-  localparam int FRAME_BLOCKS = 13;     // 97 words of the largest hold copy
-  localparam int INIT_STEPS = HOLD_DESC;
+  localparam int WORD_A_W   = 11;          // hold word address
+  localparam int LISTS      = 3;           // free word lists
+  localparam int DQ_DEPTH   = 12;          // descriptors ready for S3
+  localparam int QUEUE_ROOM = 10;          // ops that may push before S3 sees a full queue
+  localparam int ROW_W      = 216;         // entry RAM row, six blocks wide
 
   typedef enum logic [2:0] {
-    K_CPL, K_TOKEN, K_ANSWER, K_SWEEP, K_RCHK
+    K_CPL, K_TOKEN, K_ANSWER, K_SWEEP, K_RCHK, K_SCAN
   } op_kind_t;
 
+  // one op in the completion pipeline
   typedef struct packed {
-    op_kind_t            kind;
-    chan_cpl_t           cpl;
-    logic [4:0]          set;
-    logic [SIG_W-1:0]    sig;
-    logic [ENTRY_W-1:0]  entry;
-    logic [GEN_W-1:0]    gen;
-    logic [DESC_W-1:0]   desc;
-    logic                discard;
-  } op_t;
+    op_kind_t              kind;
+    op_t                   op;
+    result_t               result;
+    key_t                  key;
+    value_t                value;
+    logic [NEXTHOP_W-1:0]  nexthop;
+    ingress_t              ingress;
+    frame_tag_t            frame_tag;
+    logic [7:0]            words;
+    logic                  absent;
+    logic [ENTRY_W-1:0]    entry;
+    logic [GEN_W-1:0]      gen;
+    logic [DESC_W-1:0]     desc;
+    logic                  discard;     // K_RCHK: discard walk, K_ANSWER: bad message
+    logic [4:0]            set;
+    logic [SIG_W-1:0]      sig;
+  } pipe_op_t;
 
   typedef struct packed {
     logic [GEN_W-1:0]    gen;
@@ -113,9 +128,13 @@ module miss_tracker
     logic                outbound;
     logic                reply_done;
     logic                token;
+    logic                sent;
+    logic [1:0]          sent_epoch;
     logic                expired;
     logic                discarding;
+    logic                free_at_end;
     logic [DESC_W-1:0]   head;
+    logic [10:0]         head_info;     // ingress and frame tag of the head frame
     logic [DESC_W-1:0]   tail;
     logic                empty;
     logic [2:0]          stamp;
@@ -126,6 +145,11 @@ module miss_tracker
     ingress_t            ingress;
     logic                overload;
   } entry_key_t;
+
+  typedef struct packed {
+    entry_state_t        state;
+    entry_key_t          key;
+  } entry_row_t;
 
   typedef struct packed {
     value_t              value;
@@ -149,26 +173,39 @@ module miss_tracker
   typedef struct packed {
     logic [ENTRY_W-1:0]  entry;
     logic [DESC_W-1:0]   head;
+    logic [10:0]         head_info;
     key_t                key;
     logic                discard;
   } task_t;
 
+  // descriptor link: next descriptor of the list and that frame's ingress and tag
+  typedef struct packed {
+    logic [DESC_W-1:0]   next;
+    logic [10:0]         next_info;
+  } desc_link_t;
+
   // Set and signature come from H3 of the key with its halves swapped, so
   // keys that collide in a lookup channel's bucket spread over the sets.
-  function automatic logic [31:0] tracker_hash(key_t key);
+  /* verilator lint_off UNUSEDSIGNAL */
+  // set and signature use hash bits 20:0
+  function automatic logic [20:0] tracker_hash(key_t key);
     logic [159:0] bits;
+    logic [31:0]  hash;
     bits = key;
-    return h3({bits[79:0], bits[159:80]});
+    hash = h3({bits[79:0], bits[159:80]});
+    return hash[20:0];
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // =========================================================================
   // Reset and initialization
   // =========================================================================
-  // After reset the free lists are filled and the tags cleared, one step a
-  // cycle, and every input stays not-ready until that ends.
+  // After reset the tags are cleared, one set a cycle, and every input stays
+  // not-ready until that ends.
 
   logic               init_busy;
-  logic [9:0]         init_step;
+  logic [4:0]         init_step;
+  logic               up;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -176,9 +213,11 @@ module miss_tracker
       init_step <= '0;
     end else if (init_busy) begin
       init_step <= init_step + 1'b1;
-      if (init_step == 10'(INIT_STEPS - 1)) init_busy <= 1'b0;
+      if (init_step == 5'(SETS - 1)) init_busy <= 1'b0;
     end
   end
+
+  assign up = !rst && !init_busy;
 
   // =========================================================================
   // Hold bound clock
@@ -209,131 +248,294 @@ module miss_tracker
   end
 
   // =========================================================================
+  // Link epochs and the link-up scan
+  // =========================================================================
+  // Every link-up advances the epoch. Once the punt class is idle, every
+  // entry is visited, and expired outbound entries whose punt was reported
+  // in an earlier epoch are freed.
+
+  logic               link_q;
+  logic [1:0]         link_epoch;
+  logic               scan_wait, scan_run;
+  logic [ENTRY_W-1:0] scan_ptr;
+  logic               take_scan;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_q     <= 1'b0;
+      link_epoch <= '0;
+      scan_wait  <= 1'b0;
+      scan_run   <= 1'b0;
+      scan_ptr   <= '0;
+    end else begin
+      link_q <= link_up;
+      if (link_up && !link_q) begin
+        link_epoch <= link_epoch + 1'b1;
+        scan_wait  <= 1'b1;
+        scan_run   <= 1'b0;
+        scan_ptr   <= '0;
+      end else if (!link_up) begin
+        scan_wait <= 1'b0;
+        scan_run  <= 1'b0;
+      end else if (scan_wait && punt_idle) begin
+        scan_wait <= 1'b0;
+        scan_run  <= 1'b1;
+      end else if (take_scan) begin
+        scan_ptr <= scan_ptr + 1'b1;
+        if (scan_ptr == 8'd255) scan_run <= 1'b0;
+      end
+    end
+  end
+
+  // =========================================================================
   // Storage
   // =========================================================================
+  // Row {0, e} of the entry RAM holds entry e's state and key, row {1, e} its
+  // value. Collision handling is done in logic (value reads are checked for
+  // writes in flight, and S2 never reads a row that S3 writes), so the RAMs
+  // need no read-during-write emulation.
 
-  entry_state_t       state_mem [ENTRIES];
+  (* no_rw_check *) logic [ROW_W-1:0]   entry_mem [2 * ENTRIES];
+  (* no_rw_check *) desc_link_t         desc_link [HOLD_DESC];
+  (* no_rw_check *) logic [WORD_A_W-1:0] desc_first [HOLD_DESC];
+  (* no_rw_check *) logic [143:0]       hold_mem [HOLD_WORDS];
 
   // Generations start at zero after configuration and survive a reset.
   initial
-    for (int i = 0; i < ENTRIES; i++) state_mem[i] = '0;
-  entry_key_t         key_mem [ENTRIES];
-  entry_value_t       value_mem [ENTRIES];
-  logic [DESC_W-1:0]  desc_next [HOLD_DESC];
-  logic [10:0]        desc_info [HOLD_DESC];
-  logic [BLOCK_W-1:0] desc_first [HOLD_DESC];
+    for (int i = 0; i < 2 * ENTRIES; i++) entry_mem[i] = '0;
+
   logic [HOLD_DESC-1:0] arrived;
-  logic [BLOCK_W-1:0] block_next [BLOCKS];
-  logic [143:0]       hold_mem [HOLD_WORDS];
+
+  // punt-sent reports, taken up by the sweep
+  logic [ENTRIES-1:0] sent_flag;
+  (* ram_style = "distributed" *) logic [GEN_W-1:0] sent_gen [ENTRIES];
+
+  always_ff @(posedge clk)
+    if (punt_sent_valid) sent_gen[punt_sent_entry] <= punt_sent_gen;
+
+  // =========================================================================
+  // Completion input slots
+  // =========================================================================
+
+  logic               slot_a_valid, slot_b_valid;
+  chan_cpl_t          slot_a, slot_b;
+  logic               take_a, take_b, take_cand;
+  logic [20:0]        hash_a, hash_b;
+  logic               cand_valid, rr_b;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // the table-message number is not needed here
+  chan_cpl_t          cand;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [20:0]        cand_hash;
+
+  assign cpl_a_ready = up && !slot_a_valid;
+  assign cpl_b_ready = up && !slot_b_valid;
+
+  // The two slots take turns to fill the candidate, so the pipeline's op
+  // choice never muxes two completions.
+  always_comb begin
+    take_a = 1'b0;
+    take_b = 1'b0;
+    if (!cand_valid || take_cand) begin
+      if (slot_a_valid && (!rr_b || !slot_b_valid)) take_a = 1'b1;
+      else if (slot_b_valid)                        take_b = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_a_valid <= 1'b0;
+      slot_b_valid <= 1'b0;
+      cand_valid   <= 1'b0;
+      rr_b         <= 1'b0;
+    end else begin
+      if (cpl_a_valid && cpl_a_ready) slot_a_valid <= 1'b1;
+      else if (take_a)                slot_a_valid <= 1'b0;
+      if (cpl_b_valid && cpl_b_ready) slot_b_valid <= 1'b1;
+      else if (take_b)                slot_b_valid <= 1'b0;
+      if (take_a || take_b) cand_valid <= 1'b1;
+      else if (take_cand)   cand_valid <= 1'b0;
+      if (take_a) rr_b <= 1'b1;
+      if (take_b) rr_b <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cpl_a_valid && cpl_a_ready) slot_a <= cpl_a;
+    if (cpl_b_valid && cpl_b_ready) slot_b <= cpl_b;
+    if (take_a || take_b) begin
+      cand      <= take_b ? slot_b : slot_a;
+      cand_hash <= take_b ? hash_b : hash_a;
+    end
+  end
+
+  assign hash_a = tracker_hash(slot_a.key);
+  assign hash_b = tracker_hash(slot_b.key);
 
   // =========================================================================
   // Op selection
   // =========================================================================
+  // Highest first: link-up scan, sweep, release check, token, answer, then
+  // the channels in turn. Ops that can push into an output queue wait for
+  // room, and lookups also wait for enough ready descriptors, so S3 never
+  // stalls.
 
-  logic               s1_valid, s2_valid, r_valid, s3_valid;
-  op_t                s1, s2, r_op;
+  logic               s1_valid, s2_valid, r_valid, f_valid, s3_valid;
+  pipe_op_t           s1, s2, r_op, f_op;
   /* verilator lint_off UNUSEDSIGNAL */
-  // S3 takes its entry number from the S2 address, not from the op
-  op_t                s3;
+  // S3 takes entry and generation results from F, not from the op
+  pipe_op_t           s3;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic               stall;
   logic               s1_go, s1_load;
 
   logic               token_pending;
   logic [ENTRY_W-1:0] token_entry_q;
   logic [GEN_W-1:0]   token_gen_q;
-  logic               answer_pending, answer_in_msg;
+  logic               answer_pending;
+  logic [2:0]         answer_index;
+  logic               answer_bad;
   logic [ENTRY_W-1:0] answer_entry_q;
   logic [GEN_W-1:0]   answer_gen_q;
+  key_t               answer_key_q;
   logic               rchk_pending;
   logic [ENTRY_W-1:0] rchk_entry;
   logic [DESC_W-1:0]  rchk_desc;
   logic               rchk_discard;
   logic [1:0]         sweep_div;
   logic [ENTRY_W-1:0] sweep_ptr;
-  logic               rr_b;
+  logic               room, desc_enough, reply_gap;
 
-  op_t                q_op;
+  pipe_op_t           q_op;
   logic               q_valid;
-  logic               take_rchk, take_token, take_answer, take_sweep, take_a, take_b;
-  chan_cpl_t          cpl_pick;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0]        hash_a, hash_b, pick_hash;   // set and signature use bits 20:0
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic               take_rchk, take_token, take_answer, take_sweep;
+
+  // Direct ops (link-up scan, sweep, release check, token, answer) fill a
+  // register of their own, highest first, and take precedence over the
+  // completion candidate. An op that needs room has it checked when it
+  // fills the register. Both choices are made from registers alone, and
+  // chosen ops wait in a two-entry queue that S1's load only pops.
+  logic               dcand_valid;
+  pipe_op_t           dcand;
+  logic               dcand_fill;
+  pipe_op_t           dcand_next;
+  logic               cand_ok, take_dcand;
 
   always_comb begin
+    take_scan   = 1'b0;
+    take_sweep  = 1'b0;
     take_rchk   = 1'b0;
     take_token  = 1'b0;
     take_answer = 1'b0;
-    take_sweep  = 1'b0;
-    take_a      = 1'b0;
-    take_b      = 1'b0;
-    if (s1_load && !init_busy && !rst) begin
-      if (rchk_pending)                     take_rchk   = 1'b1;
-      else if (token_pending)               take_token  = 1'b1;
-      else if (answer_pending)              take_answer = 1'b1;
-      else if (sweep_div == 2'd3)           take_sweep  = 1'b1;
-      else if (cpl_a_valid && (!rr_b || !cpl_b_valid)) take_a = 1'b1;
-      else if (cpl_b_valid)                 take_b      = 1'b1;
+    dcand_next  = '0;
+    if (up && (!dcand_valid || take_dcand)) begin
+      if (scan_run) begin
+        take_scan        = 1'b1;
+        dcand_next.kind  = K_SCAN;
+        dcand_next.entry = {scan_ptr[4:0], scan_ptr[7:5]};
+      end else if (sweep_div == 2'd3 && room) begin
+        take_sweep       = 1'b1;
+        dcand_next.kind  = K_SWEEP;
+        dcand_next.entry = {sweep_ptr[4:0], sweep_ptr[7:5]};
+      end else if (rchk_pending) begin
+        take_rchk          = 1'b1;
+        dcand_next.kind    = K_RCHK;
+        dcand_next.entry   = rchk_entry;
+        dcand_next.desc    = rchk_desc;
+        dcand_next.discard = rchk_discard;
+      end else if (token_pending && room) begin
+        take_token       = 1'b1;
+        dcand_next.kind  = K_TOKEN;
+        dcand_next.entry = token_entry_q;
+        dcand_next.gen   = token_gen_q;
+      end else if (answer_pending) begin
+        take_answer        = 1'b1;
+        dcand_next.kind    = K_ANSWER;
+        dcand_next.entry   = answer_entry_q;
+        dcand_next.gen     = answer_gen_q;
+        dcand_next.key     = answer_key_q;
+        dcand_next.discard = answer_bad;
+      end
     end
+    dcand_next.set = dcand_next.entry[7:3];
+    dcand_fill = take_scan | take_sweep | take_rchk | take_token | take_answer;
   end
 
-  assign cpl_a_ready = take_a;
-  assign cpl_b_ready = take_b;
-  assign cpl_pick    = take_b ? cpl_b : cpl_a;
-  assign hash_a      = tracker_hash(cpl_a.key);
-  assign hash_b      = tracker_hash(cpl_b.key);
-  assign pick_hash   = take_b ? hash_b : hash_a;
+  always_ff @(posedge clk) begin
+    if (rst)             dcand_valid <= 1'b0;
+    else if (dcand_fill) dcand_valid <= 1'b1;
+    else if (take_dcand) dcand_valid <= 1'b0;
+
+    if (dcand_fill) dcand <= dcand_next;
+  end
+
+  assign cand_ok = cand_valid && room && (cand.op != OP_LOOKUP || desc_enough);
 
   always_comb begin
-    q_op         = '0;
-    q_op.cpl     = cpl_pick;
-    q_valid      = take_rchk | take_token | take_answer | take_sweep | take_a | take_b;
-    if (take_rchk) begin
-      q_op.kind    = K_RCHK;
-      q_op.entry   = rchk_entry;
-      q_op.desc    = rchk_desc;
-      q_op.discard = rchk_discard;
-    end else if (take_token) begin
-      q_op.kind  = K_TOKEN;
-      q_op.entry = token_entry_q;
-      q_op.gen   = token_gen_q;
-    end else if (take_answer) begin
-      q_op.kind  = K_ANSWER;
-      q_op.entry = answer_entry_q;
-      q_op.gen   = answer_gen_q;
-    end else if (take_sweep) begin
-      q_op.kind  = K_SWEEP;
-      q_op.entry = sweep_ptr;
+    q_op           = '0;
+    q_op.kind      = K_CPL;
+    q_op.op        = cand.op;
+    q_op.result    = cand.result;
+    q_op.key       = cand.key;
+    q_op.value     = cand.value;
+    q_op.nexthop   = cand.nexthop;
+    q_op.ingress   = cand.ingress;
+    q_op.frame_tag = cand.frame_tag;
+    q_op.words     = cand.frame_words;
+    q_op.absent    = cand.reply.absent;
+    q_op.entry     = cand.entry;
+    q_op.gen       = cand.gen;
+    // replies name their entry, lookups and updates hash
+    if (cand.op != OP_REFILL) begin
+      q_op.set = cand_hash[4:0];
+      q_op.sig = cand_hash[20:5];
     end else begin
-      q_op.kind  = K_CPL;
-      q_op.entry = cpl_pick.entry;
-      q_op.gen   = cpl_pick.gen;
+      q_op.set = cand.entry[7:3];
     end
+    if (dcand_valid) q_op = dcand;
+  end
 
-    // replies and direct ops name their entry, lookups and updates hash
-    if (q_op.kind == K_CPL && cpl_pick.op != OP_REFILL) begin
-      q_op.set = pick_hash[4:0];
-      q_op.sig = pick_hash[20:5];
+  pipe_op_t           q_slot0, q_slot1;
+  logic [1:0]         q_count;
+  logic               q_rd, q_wr, q_push, q_pop;
+
+  assign q_valid    = dcand_valid || cand_ok;
+  assign q_push     = q_valid && q_count != 2'd2;
+  assign q_pop      = s1_load && q_count != 2'd0;
+  assign take_dcand = q_push && dcand_valid;
+  assign take_cand  = q_push && !dcand_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      q_count <= '0;
+      q_rd    <= 1'b0;
+      q_wr    <= 1'b0;
     end else begin
-      q_op.set = q_op.entry[7:3];
+      q_count <= q_count + 2'(q_push) - 2'(q_pop);
+      if (q_push) q_wr <= !q_wr;
+      if (q_pop)  q_rd <= !q_rd;
     end
+    if (q_push && !q_wr) q_slot0 <= q_op;
+    if (q_push && q_wr)  q_slot1 <= q_op;
   end
 
   // =========================================================================
   // S1: tag read and way choice
   // =========================================================================
-  // S1 waits while S2, R or S3 holds an op of its own set, because S3 writes
-  // the tags and entry state that S1 and S2 read. No other bypass exists.
+  // S1 waits while S2, R, F or S3 holds an op of its own set, because S3
+  // writes the tags and entry rows that S1 and S2 read. No other bypass
+  // exists. S1 also holds its op for one cycle behind a reply, whose value
+  // row is written in the empty S3 cycle that follows, and while the release
+  // engine takes the entry RAM's read port.
 
   tag_t               s1_tag [WAYS];
   logic [ENTRY_W-1:0] s3_entry;
-  logic               s3_fire, tag_we;
+  logic               tag_we;
   tag_t               tag_wdata;
   logic [WAYS-1:0]    s1_sig_hit, s1_free;
   logic [2:0]         s1_hit_way, s1_free_way;
   logic               s1_hit, s1_any_free;
   logic               s1_direct;
+  logic               value_slot;
 
   // one tag RAM a way, cleared at initialization and written at S3
   for (genvar w = 0; w < WAYS; w++) begin : g_way
@@ -341,8 +543,8 @@ module miss_tracker
 
     always_ff @(posedge clk) begin
       if (init_busy) begin
-        if (init_step < 10'(SETS)) way_mem[init_step[4:0]] <= '0;
-      end else if (s3_fire && tag_we && s3_entry[2:0] == 3'(w)) begin
+        way_mem[init_step] <= '0;
+      end else if (s3_valid && tag_we && s3_entry[2:0] == 3'(w)) begin
         way_mem[s3_entry[7:3]] <= tag_wdata;
       end
     end
@@ -359,18 +561,29 @@ module miss_tracker
       if (s1_sig_hit[w]) s1_hit_way  = 3'(w);
       if (s1_free[w])    s1_free_way = 3'(w);
     end
-    s1_direct   = s1.kind != K_CPL || s1.cpl.op == OP_REFILL;
+    s1_direct   = s1.kind != K_CPL || s1.op == OP_REFILL;
     s1_any_free = |s1_free;
     s1_hit      = s1_direct ? s1_tag[s1.entry[2:0]].valid : |s1_sig_hit;
   end
 
-  assign s1_go   = s1_valid && !stall
-                   && !(s2_valid && s2.set == s1.set)
-                   && !(r_valid && r_op.set == s1.set)
-                   && !(s3_valid && s3.set == s1.set);
-  assign s1_load = !stall && (!s1_valid || s1_go);
+  // sets held by S2, R, F and S3, kept one cycle ahead
+  logic [SETS-1:0]    set_busy;
 
-  // S2 side information
+  assign s1_go   = s1_valid && !value_slot && !reply_gap && !set_busy[s1.set];
+  assign s1_load = !s1_valid || s1_go;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      set_busy <= '0;
+    end else begin
+      set_busy <= '0;
+      if (s1_go)    set_busy[s1.set]   <= 1'b1;
+      if (s2_valid) set_busy[s2.set]   <= 1'b1;
+      if (r_valid)  set_busy[r_op.set] <= 1'b1;
+      if (f_valid)  set_busy[f_op.set] <= 1'b1;
+    end
+  end
+
   logic               s2_hit, s2_any_free;
   logic [2:0]         s2_way;
 
@@ -379,61 +592,96 @@ module miss_tracker
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       r_valid  <= 1'b0;
+      f_valid  <= 1'b0;
       s3_valid <= 1'b0;
-    end else if (!stall) begin
-      if (s1_load) s1_valid <= q_valid;
+    end else begin
+      if (s1_load) s1_valid <= q_count != 2'd0;
       s2_valid <= s1_go;
       r_valid  <= s2_valid;
-      s3_valid <= r_valid;
+      f_valid  <= r_valid;
+      s3_valid <= f_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!stall) begin
-      if (s1_load) s1 <= q_op;
-      if (s1_go) begin
-        s2          <= s1;
-        s2_hit      <= s1_hit;
-        s2_any_free <= s1_any_free;
-        if (s1_direct)   s2_way <= s1.entry[2:0];
-        else if (s1_hit) s2_way <= s1_hit_way;
-        else             s2_way <= s1_free_way;
-      end
-      r_op <= s2;
-      s3   <= r_op;
+    if (s1_load) s1 <= q_rd ? q_slot1 : q_slot0;
+    if (s1_go) begin
+      s2          <= s1;
+      s2_hit      <= s1_hit;
+      s2_any_free <= s1_any_free;
+      if (s1_direct)   s2_way <= s1.entry[2:0];
+      else if (s1_hit) s2_way <= s1_hit_way;
+      else             s2_way <= s1_free_way;
     end
+    r_op <= s2;
+    f_op <= r_op;
+    s3   <= f_op;
   end
 
   // =========================================================================
-  // S2: entry RAM reads
+  // S2, R and F: entry RAM read
   // =========================================================================
+  // S2 addresses the RAM, R is the RAM's own output register, and F copies
+  // it into fabric registers, because the RAM's clock-to-output delay
+  // (4.26 ns) leaves no room for logic behind it. The key compare and the
+  // report match are made in F and registered into S3.
 
-  logic [ENTRY_W-1:0] s2_entry;
-  entry_state_t       r_state, s3_state;
-  entry_key_t         r_key, s3_key;
-  logic               r_hit, r_any_free, s3_hit, s3_any_free;
-  logic [ENTRY_W-1:0] r_entry;
-  logic               s3_key_match;
+  logic [ENTRY_W-1:0] s2_entry, r_entry, f_entry;
+  logic               r_hit, r_any_free, f_hit, f_any_free, s3_hit, s3_any_free;
+  logic               r_sent, f_sent;
+  logic [GEN_W-1:0]   r_sent_gen, f_sent_gen;
+  logic [ROW_W-1:0]   ram_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // the top bit of a row is spare
+  logic [ROW_W-1:0]   f_row_bits;
+  /* verilator lint_on UNUSEDSIGNAL */
+  entry_row_t         f_row, s3_row;
+  entry_state_t       s3_state;
+  entry_key_t         s3_key;
+  logic               s3_key_match, s3_gen_match, s3_report, s3_age_due, s3_query_due;
+  logic               s3_fit_plus, s3_fit_minus, reserved_last;
+  logic [11:0]        avail_plus, avail_minus;
+  logic               rel_value_read;
+  logic [ENTRY_W-1:0] rel_value_entry;
+  logic [8:0]         entry_raddr;
 
-  assign s2_entry = {s2.set, s2_way};
+  assign s2_entry    = {s2.set, s2_way};
+  assign entry_raddr = rel_value_read ? {1'b1, rel_value_entry} : {1'b0, s2_entry};
 
-  // R holds the block RAM outputs, and the key compare is registered into
-  // S3, because the RAM's clock-to-output delay leaves no room for it in S3.
+  always_ff @(posedge clk)
+    ram_q <= entry_mem[entry_raddr];
+
+  assign f_row = entry_row_t'(f_row_bits[ROW_W-2:0]);
+
   always_ff @(posedge clk) begin
-    if (!stall) begin
-      r_state      <= state_mem[s2_entry];
-      r_key        <= key_mem[s2_entry];
-      r_hit        <= s2_hit;
-      r_any_free   <= s2_any_free;
-      r_entry      <= s2_entry;
-      s3_state     <= r_state;
-      s3_key       <= r_key;
-      s3_hit       <= r_hit;
-      s3_any_free  <= r_any_free;
-      s3_entry     <= r_entry;
-      s3_key_match <= r_key.key == r_op.cpl.key;
-    end
+    r_entry    <= s2_entry;
+    r_hit      <= s2_hit;
+    r_any_free <= s2_any_free;
+    r_sent     <= sent_flag[s2_entry];
+    r_sent_gen <= sent_gen[s2_entry];
+
+    f_row_bits <= ram_q;
+    f_entry    <= r_entry;
+    f_hit      <= r_hit;
+    f_any_free <= r_any_free;
+    f_sent     <= r_sent;
+    f_sent_gen <= r_sent_gen;
+
+    s3_row       <= f_row;
+    s3_entry     <= f_entry;
+    s3_hit       <= f_hit;
+    s3_any_free  <= f_any_free;
+    s3_key_match <= f_row.key.key == f_op.key;
+    s3_gen_match <= f_row.state.gen == f_op.gen;
+    s3_report    <= f_sent && f_sent_gen == f_row.state.gen;
+    s3_age_due   <= 3'(epoch - f_row.state.stamp) >= 3'd5;
+    s3_fit_plus  <= avail_plus >= 12'(f_op.words);
+    s3_fit_minus <= avail_minus >= 12'(f_op.words);
+    s3_query_due <= 3'(epoch - f_row.state.stamp) >= 3'd4;
   end
+
+  assign s3_state = s3_row.state;
+  assign s3_key   = s3_row.key;
 
   // =========================================================================
   // S3: decide and write
@@ -443,80 +691,71 @@ module miss_tracker
   decision_t          dec_data;
   message_t           msg_data;
   task_t              task_data;
-  logic               state_we, key_we, value_we, next_we, info_we;
-  entry_state_t       state_wdata;
-  entry_key_t         key_wdata;
+  logic               row_we, value_we, value_later, link_we;
+  entry_row_t         row_wdata;
   entry_value_t       value_wdata;
-  logic               desc_pop;
-  logic [DESC_W-1:0]  desc_free_head;
-  logic               desc_free_any;
-  logic               reserve;
-  logic               rchk_done, rchk_more;
+  logic               desc_pop, reserve, sent_clear;
+  logic               rchk_more;
   logic [EVENTS-1:0]  s3_events;
-  logic               room;
-  logic [8:0]         avail_blocks;
-  logic [3:0]         dec_free, req_free, query_free, task_free;
+  logic [11:0]        avail_words;
+  logic [DESC_W-1:0]  dq_head;
+  logic               dq_any;
+  logic [4:0]         dec_free, req_free, query_free, task_free;
 
-  logic               key_match, live_match, clash, hold_ok, ready_now, lookup_op, update_op;
-  logic [GEN_W-1:0]   new_gen;
-  logic [2:0]         age;
+  logic               live_match, clash, hold_ok, ready_now, lookup_op, update_op, free_now;
+  entry_state_t       next_state;
+  logic [10:0]        s3_info;
 
-  // Room is registered with a margin of one, because S3 pushes at most one
-  // entry a cycle into each queue.
-  always_ff @(posedge clk)
-    if (rst) room <= 1'b0;
-    else     room <= dec_free > 4'd1 && req_free > 4'd1 && query_free > 4'd1 && task_free > 4'd1;
-
-  assign stall   = s3_valid && !room;
-  assign s3_fire = s3_valid && room;
+  assign s3_info = {s3.ingress, s3.frame_tag};
 
   always_comb begin
     dec_push    = 1'b0;
     req_push    = 1'b0;
     query_push  = 1'b0;
     task_push   = 1'b0;
-    state_we    = 1'b0;
+    row_we      = 1'b0;
     tag_we      = 1'b0;
-    key_we      = 1'b0;
     value_we    = 1'b0;
-    next_we     = 1'b0;
-    info_we     = 1'b0;
+    value_later = 1'b0;
+    link_we     = 1'b0;
     desc_pop    = 1'b0;
     reserve     = 1'b0;
-    rchk_done   = 1'b0;
+    sent_clear  = 1'b0;
     rchk_more   = 1'b0;
+    free_now    = 1'b0;
+    ready_now   = 1'b0;
     s3_events   = '0;
-    state_wdata = s3_state;
+    next_state  = s3_state;
+    row_wdata   = s3_row;
     tag_wdata   = '0;
-    key_wdata   = '0;
-    value_wdata = '0;
+
+    value_wdata         = '0;
+    value_wdata.value   = s3.value;
+    value_wdata.nexthop = s3.nexthop;
 
     dec_data           = '0;
-    dec_data.ingress   = s3.cpl.ingress;
-    dec_data.frame_tag = s3.cpl.frame_tag;
-    dec_data.key       = s3.cpl.key;
-    dec_data.value     = s3.cpl.value;
-    dec_data.nexthop   = s3.cpl.nexthop;
+    dec_data.ingress   = s3.ingress;
+    dec_data.frame_tag = s3.frame_tag;
+    dec_data.key       = s3.key;
+    dec_data.value     = s3.value;
+    dec_data.nexthop   = s3.nexthop;
 
     msg_data           = '0;
-    msg_data.key       = s3.cpl.key;
-    msg_data.ingress   = s3.cpl.ingress;
+    msg_data.key       = s3.key;
+    msg_data.ingress   = s3.ingress;
     msg_data.entry     = s3_entry;
 
-    task_data          = '0;
-    task_data.entry    = s3_entry;
-    task_data.head     = s3_state.head;
-    task_data.key      = s3_key.key;
+    task_data           = '0;
+    task_data.entry     = s3_entry;
+    task_data.head      = s3_state.head;
+    task_data.head_info = s3_state.head_info;
+    task_data.key       = s3_key.key;
 
-    key_match  = s3_key_match;
-    live_match = s3_hit && key_match;
-    clash      = s3_hit && !key_match;
-    hold_ok    = desc_free_any && avail_blocks >= 9'(FRAME_BLOCKS);
-    lookup_op  = s3.cpl.op == OP_LOOKUP;
-    update_op  = s3.cpl.op == OP_INSERT || s3.cpl.op == OP_DELETE;
-    new_gen    = s3_state.gen + 1'b1;
-    age        = epoch - s3_state.stamp;
-    ready_now  = 1'b0;
+    live_match = s3_hit && s3_key_match;
+    clash      = s3_hit && !s3_key_match;
+    hold_ok    = dq_any && (reserved_last ? s3_fit_minus : s3_fit_plus);
+    lookup_op  = s3.op == OP_LOOKUP;
+    update_op  = s3.op == OP_INSERT || s3.op == OP_DELETE;
 
     if (s3_valid) begin
       unique case (s3.kind)
@@ -537,21 +776,24 @@ module miss_tracker
                 dec_data.reason = DROP_LIST_FULL;
                 s3_events[3] = 1'b1;
               end else begin
-                dec_data.action = ACT_HOLD;
-                dec_data.desc   = desc_free_head;
-                desc_pop        = 1'b1;
-                reserve         = 1'b1;
-                info_we         = 1'b1;
-                state_we        = 1'b1;
-                state_wdata.tail  = desc_free_head;
-                state_wdata.empty = 1'b0;
-                if (s3_state.empty) state_wdata.head = desc_free_head;
-                else                next_we = 1'b1;
+                dec_data.action  = ACT_HOLD;
+                dec_data.desc    = dq_head;
+                desc_pop         = 1'b1;
+                reserve          = 1'b1;
+                row_we           = 1'b1;
+                next_state.tail  = dq_head;
+                next_state.empty = 1'b0;
+                if (s3_state.empty) begin
+                  next_state.head      = dq_head;
+                  next_state.head_info = s3_info;
+                end else begin
+                  link_we = 1'b1;
+                end
                 s3_events[2] = 1'b1;
               end
-            end else if (s3.cpl.result == RES_HIT) begin
+            end else if (s3.result == RES_HIT) begin
               dec_data.action = ACT_FORWARD;
-            end else if (s3.cpl.result == RES_PREFIX) begin
+            end else if (s3.result == RES_PREFIX) begin
               dec_data.action = ACT_PREFIX;
             end else if (!link_up) begin
               dec_data.action = ACT_DROP;
@@ -567,59 +809,57 @@ module miss_tracker
               tag_we          = 1'b1;
               tag_wdata.valid = 1'b1;
               tag_wdata.sig   = s3.sig;
-              key_we          = 1'b1;
-              key_wdata.key      = s3.cpl.key;
-              key_wdata.ingress  = s3.cpl.ingress;
-              key_wdata.overload = s3.cpl.result == RES_OVERLOAD;
-              value_we        = 1'b1;
-              state_we        = 1'b1;
-              state_wdata     = '0;
-              state_wdata.gen   = new_gen;
-              state_wdata.stamp = epoch;
-              state_wdata.empty = 1'b1;
+              row_we          = 1'b1;
+              sent_clear      = 1'b1;
+              next_state       = '0;
+              next_state.gen   = s3_state.gen + 1'b1;
+              next_state.stamp = epoch;
+              next_state.empty = 1'b1;
+              row_wdata.key.key      = s3.key;
+              row_wdata.key.ingress  = s3.ingress;
+              row_wdata.key.overload = s3.result == RES_OVERLOAD;
               dec_data.entry  = s3_entry;
-              dec_data.gen    = new_gen;
-              msg_data.gen    = new_gen;
-              if (s3.cpl.result == RES_HOST && hold_ok) begin
-                dec_data.action = ACT_HOLD;
-                dec_data.desc   = desc_free_head;
-                desc_pop        = 1'b1;
-                reserve         = 1'b1;
-                info_we         = 1'b1;
-                state_wdata.head  = desc_free_head;
-                state_wdata.tail  = desc_free_head;
-                state_wdata.empty = 1'b0;
-                req_push        = 1'b1;
-                s3_events[0]    = 1'b1;
+              dec_data.gen    = next_state.gen;
+              msg_data.gen    = next_state.gen;
+              if (s3.result == RES_HOST && hold_ok) begin
+                dec_data.action      = ACT_HOLD;
+                dec_data.desc        = dq_head;
+                desc_pop             = 1'b1;
+                reserve              = 1'b1;
+                next_state.head      = dq_head;
+                next_state.head_info = s3_info;
+                next_state.tail      = dq_head;
+                next_state.empty     = 1'b0;
+                req_push             = 1'b1;
+                s3_events[0]         = 1'b1;
               end else begin
-                // The tunnel takes the overload flag of a punt from value[0].
                 dec_data.action   = ACT_PUNT;
                 dec_data.value    = '0;
-                dec_data.value[0] = s3.cpl.result == RES_OVERLOAD;
                 dec_data.nexthop  = '0;
-                state_wdata.punted   = 1'b1;
-                state_wdata.outbound = s3.cpl.ingress == INGRESS_HOST;
-                s3_events[1]    = 1'b1;
+                dec_data.overload = s3.result == RES_OVERLOAD;
+                next_state.punted   = 1'b1;
+                next_state.outbound = s3.ingress == INGRESS_HOST;
+                s3_events[1]      = 1'b1;
               end
             end
-          end else if (s3.cpl.op == OP_REFILL) begin
-            if (s3_hit && key_match && s3_state.gen == s3.gen && !s3_state.reply_done) begin
-              state_we = 1'b1;
-              state_wdata.reply_done = 1'b1;
-              value_we = 1'b1;
-              value_wdata.value   = s3.cpl.value;
-              value_wdata.nexthop = s3.cpl.nexthop;
-              value_wdata.absent  = s3.cpl.reply.absent;
-              ready_now = !s3_state.punted || !s3_state.outbound || s3_state.token;
+          end else if (s3.op == OP_REFILL) begin
+            if (live_match && s3_gen_match && !s3_state.reply_done
+                && !(s3_state.expired && !s3_state.punted)) begin
+              row_we      = 1'b1;
+              value_later = 1'b1;
+              next_state.reply_done = 1'b1;
+              value_wdata.absent    = s3.absent;
               s3_events[7] = 1'b1;
+              if (s3_state.expired)
+                free_now = !s3_state.outbound || s3_state.token;
+              else
+                ready_now = !s3_state.punted || !s3_state.outbound || s3_state.token;
             end else begin
               s3_events[8] = 1'b1;
             end
-          end else if (update_op && s3.cpl.result == RES_DONE && live_match) begin
+          end else if (update_op && s3.result == RES_DONE && live_match) begin
             value_we = 1'b1;
-            value_wdata.value   = s3.cpl.value;
-            value_wdata.nexthop = s3.cpl.nexthop;
-            value_wdata.absent  = s3.cpl.op == OP_DELETE;
+            value_wdata.absent = s3.op == OP_DELETE;
             s3_events[14] = 1'b1;
           end
         end
@@ -628,58 +868,57 @@ module miss_tracker
         // Returned punt and punt answer
         // -------------------------------------------------------------------
         K_TOKEN: begin
-          if (s3_hit && s3_state.gen == s3.gen && s3_state.punted
-              && s3_state.outbound && !s3_state.token) begin
-            state_we = 1'b1;
-            state_wdata.token = 1'b1;
-            ready_now = s3_state.reply_done;
+          if (s3_hit && s3_gen_match && s3_state.punted && s3_state.outbound
+              && !s3_state.token) begin
+            row_we = 1'b1;
+            next_state.token = 1'b1;
+            if (s3_state.expired) free_now  = s3_state.reply_done;
+            else                  ready_now = s3_state.reply_done;
           end else begin
             s3_events[9] = 1'b1;
           end
         end
 
         K_ANSWER: begin
-          if (s3_hit && s3_state.gen == s3.gen && s3_state.expired) begin
-            if (s3_state.discarding) begin
-              // freed by the discard walk when it ends
-              state_we = 1'b1;
-              state_wdata.reply_done = 1'b1;
-              state_wdata.token      = 1'b1;
-            end else begin
-              tag_we = 1'b1;
-              s3_events[13] = 1'b1;
-            end
-          end else begin
+          if (s3_hit && s3_gen_match && s3_key_match && s3_state.expired && !s3.discard)
+            free_now = 1'b1;
+          else
             s3_events[10] = 1'b1;
-          end
         end
 
         // -------------------------------------------------------------------
         // Hold bound
         // -------------------------------------------------------------------
+        // An entry that is releasing does not age. A punted entry starts to
+        // age when the sweep finds its punt-sent report.
         K_SWEEP: begin
           if (s3_hit && !s3_state.discarding
               && !(s3_state.reply_done && (!s3_state.punted || !s3_state.outbound || s3_state.token))) begin
-            if (!s3_state.expired && age >= 3'd5) begin
-              state_we = 1'b1;
-              state_wdata.expired = 1'b1;
-              state_wdata.stamp   = epoch;
+            if (s3_state.punted && !s3_state.sent) begin
+              if (s3_report) begin
+                row_we = 1'b1;
+                next_state.sent       = 1'b1;
+                next_state.sent_epoch = link_epoch;
+                next_state.stamp      = epoch;
+              end
+            end else if (!s3_state.expired && s3_age_due) begin
+              row_we = 1'b1;
+              next_state.expired = 1'b1;
+              next_state.stamp   = epoch;
               if (!s3_state.empty) begin
                 task_push         = 1'b1;
                 task_data.discard = 1'b1;
-                state_wdata.discarding = 1'b1;
+                next_state.discarding = 1'b1;
               end else if (!s3_state.punted) begin
-                state_we = 1'b0;
-                tag_we   = 1'b1;
-                s3_events[13] = 1'b1;
+                free_now = 1'b1;
               end
               if (s3_state.punted) begin
                 query_push = 1'b1;
                 s3_events[12] = 1'b1;
               end
-            end else if (s3_state.expired && s3_state.punted && age >= 3'd4) begin
-              state_we = 1'b1;
-              state_wdata.stamp = epoch;
+            end else if (s3_state.expired && s3_state.punted && s3_query_due) begin
+              row_we = 1'b1;
+              next_state.stamp = epoch;
               query_push = 1'b1;
               s3_events[12] = 1'b1;
             end
@@ -694,46 +933,104 @@ module miss_tracker
         // End of a released or discarded frame
         // -------------------------------------------------------------------
         K_RCHK: begin
-          rchk_done = 1'b1;
           if (s3_state.tail != s3.desc) begin
             rchk_more = 1'b1;
-          end else if (!s3.discard
-                       || !s3_state.punted
-                       || (s3_state.reply_done && (!s3_state.outbound || s3_state.token))) begin
+          end else if (!s3.discard || !s3_state.punted || s3_state.free_at_end) begin
             tag_we = 1'b1;
             s3_events[13] = 1'b1;
           end else begin
-            state_we = 1'b1;
-            state_wdata.empty      = 1'b1;
-            state_wdata.discarding = 1'b0;
+            row_we = 1'b1;
+            next_state.empty      = 1'b1;
+            next_state.discarding = 1'b0;
+          end
+        end
+
+        // -------------------------------------------------------------------
+        // Link-up
+        // -------------------------------------------------------------------
+        K_SCAN: begin
+          if (s3_hit && s3_state.expired && s3_state.punted && s3_state.outbound
+              && s3_state.sent && s3_state.sent_epoch != link_epoch) begin
+            free_now = 1'b1;
+            s3_events[17] = 1'b1;
           end
         end
 
         default: ;
       endcase
 
+      // An expired entry is freed at once, or by its discard walk when that
+      // is still running.
+      if (free_now) begin
+        if (s3_state.discarding) begin
+          row_we = 1'b1;
+          next_state.free_at_end = 1'b1;
+        end else begin
+          row_we = 1'b0;
+          tag_we = 1'b1;
+          s3_events[13] = 1'b1;
+        end
+      end
+
       // an entry whose reply and token are in frees or starts its release
       if (ready_now) begin
-        if (s3_state.discarding) begin
-          // the discard walk frees it
-        end else if (s3_state.empty) begin
-          state_we = 1'b0;
-          tag_we   = 1'b1;
+        if (s3_state.empty) begin
+          row_we = 1'b0;
+          tag_we = 1'b1;
           s3_events[13] = 1'b1;
         end else begin
           task_push = 1'b1;
         end
       end
     end
+
+    row_wdata.state = next_state;
   end
 
+  // The value row of a reply is written in the empty cycle that follows it.
+  logic               vbuf_valid;
+  logic [ENTRY_W-1:0] vbuf_entry;
+  entry_value_t       vbuf_value;
+  logic               value_write;
+  logic [ENTRY_W-1:0] value_write_entry;
 
   always_ff @(posedge clk) begin
-    if (s3_fire && state_we) state_mem[s3_entry] <= state_wdata;
-    if (s3_fire && key_we)   key_mem[s3_entry]   <= key_wdata;
-    if (s3_fire && value_we) value_mem[s3_entry] <= value_wdata;
-    if (s3_fire && next_we)  desc_next[s3_state.tail] <= desc_free_head;
-    if (s3_fire && info_we)  desc_info[desc_free_head] <= {s3.cpl.ingress, s3.cpl.frame_tag};
+    if (rst) vbuf_valid <= 1'b0;
+    else     vbuf_valid <= s3_valid && value_later;
+    vbuf_entry <= s3_entry;
+    vbuf_value <= value_wdata;
+  end
+
+  assign value_write       = vbuf_valid || (s3_valid && value_we);
+  assign value_write_entry = vbuf_valid ? vbuf_entry : s3_entry;
+
+  logic               entry_we;
+  logic [8:0]         entry_waddr;
+  logic [ROW_W-1:0]   entry_wdata;
+
+  always_comb begin
+    entry_we    = vbuf_valid || (s3_valid && (value_we || row_we));
+    entry_waddr = {1'b0, s3_entry};
+    entry_wdata = ROW_W'(row_wdata);
+    if (vbuf_valid) begin
+      entry_waddr = {1'b1, vbuf_entry};
+      entry_wdata = ROW_W'(vbuf_value);
+    end else if (value_we) begin
+      entry_waddr = {1'b1, s3_entry};
+      entry_wdata = ROW_W'(value_wdata);
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (entry_we) entry_mem[entry_waddr] <= entry_wdata;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_flag <= '0;
+    end else begin
+      if (punt_sent_valid) sent_flag[punt_sent_entry] <= 1'b1;
+      if (s3_valid && sent_clear) sent_flag[s3_entry] <= 1'b0;
+    end
   end
 
   // =========================================================================
@@ -744,19 +1041,24 @@ module miss_tracker
   logic [ENTRY_W-1:0] rel_entry;
   logic [DESC_W-1:0]  rel_desc;
   logic               rel_discard;
+  logic               answer_header_ok;
 
-  assign token_ready  = !token_pending && !init_busy && !rst;
-  assign answer_ready = !answer_pending && !init_busy && !rst;
+  assign token_ready  = up && !token_pending;
+  assign answer_ready = up && !answer_pending;
+
+  // a PUNT_ANSWER is a header and an entry block of three words
+  assign answer_header_ok = answer_word.data[127:120] == MSG_PUNT_ANSWER
+                            && answer_word.data[119:104] == 16'd48;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       token_pending  <= 1'b0;
       answer_pending <= 1'b0;
-      answer_in_msg  <= 1'b0;
+      answer_index   <= '0;
+      answer_bad     <= 1'b0;
       rchk_pending   <= 1'b0;
       sweep_div      <= '0;
       sweep_ptr      <= '0;
-      rr_b           <= 1'b0;
     end else begin
       if (token_valid && token_ready) begin
         token_pending <= 1'b1;
@@ -766,13 +1068,24 @@ module miss_tracker
         token_pending <= 1'b0;
       end
 
-      // the header word of each PUNT_ANSWER names the entry
+      // words past the fourth, or a last word before it, spoil the message
       if (answer_valid && answer_ready) begin
-        answer_in_msg <= !answer_word.last;
-        if (!answer_in_msg) begin
+        unique case (answer_index)
+          3'd0: begin
+            answer_entry_q <= answer_word.data[103:96];
+            answer_gen_q   <= answer_word.data[95:88];
+          end
+          3'd1: answer_key_q[159:32] <= answer_word.data;
+          3'd2: answer_key_q[31:0]   <= answer_word.data[127:96];
+          default: ;
+        endcase
+        if (answer_index == 3'd0) answer_bad <= !answer_header_ok;
+        if (answer_word.last) begin
           answer_pending <= 1'b1;
-          answer_entry_q <= answer_word.data[103:96];
-          answer_gen_q   <= answer_word.data[95:88];
+          answer_index   <= '0;
+          if (answer_index != 3'd3) answer_bad <= 1'b1;
+        end else if (answer_index != 3'd4) begin
+          answer_index <= answer_index + 1'b1;
         end
       end else if (take_answer) begin
         answer_pending <= 1'b0;
@@ -787,17 +1100,13 @@ module miss_tracker
         rchk_pending <= 1'b0;
       end
 
-      if (!init_busy) begin
-        if (take_sweep) begin
-          sweep_div <= '0;
-          sweep_ptr <= sweep_ptr + 1'b1;
-        end else if (sweep_div != 2'd3) begin
-          sweep_div <= sweep_div + 1'b1;
-        end
+      if (take_sweep) begin
+        sweep_div <= '0;
+        sweep_ptr <= sweep_ptr + 1'b1;
+      end else if (up && sweep_div != 2'd3) begin
+        sweep_div <= sweep_div + 1'b1;
       end
 
-      if (take_a) rr_b <= 1'b1;
-      if (take_b) rr_b <= 1'b0;
     end
   end
 
@@ -805,37 +1114,45 @@ module miss_tracker
   // Output queues
   // =========================================================================
 
-  logic               dec_any;
   logic               req_any, query_any, task_any;
   message_t           req_head, query_head;
   task_t              task_head;
   logic               req_pop, query_pop, task_pop;
 
-  mt_fifo #(.WIDTH($bits(decision_t)), .DEPTH(8)) u_dec_fifo (
+  mt_fifo #(.WIDTH($bits(decision_t)), .DEPTH(16)) u_dec_fifo (
     .clk, .rst,
-    .push(s3_fire && dec_push), .push_data(dec_data),
-    .pop(dec_valid && dec_ready), .not_empty(dec_any), .head(dec),
+    .push(s3_valid && dec_push), .push_data(dec_data),
+    .pop(dec_valid && dec_ready), .not_empty(dec_valid), .head(dec),
     .free(dec_free));
 
-  assign dec_valid = dec_any;
-
-  mt_fifo #(.WIDTH($bits(message_t)), .DEPTH(8)) u_req_fifo (
+  mt_fifo #(.WIDTH($bits(message_t)), .DEPTH(16)) u_req_fifo (
     .clk, .rst,
-    .push(s3_fire && req_push), .push_data(msg_data),
+    .push(s3_valid && req_push), .push_data(msg_data),
     .pop(req_pop), .not_empty(req_any), .head(req_head),
     .free(req_free));
 
-  mt_fifo #(.WIDTH($bits(message_t)), .DEPTH(8)) u_query_fifo (
+  mt_fifo #(.WIDTH($bits(message_t)), .DEPTH(16)) u_query_fifo (
     .clk, .rst,
-    .push(s3_fire && query_push), .push_data(msg_data),
+    .push(s3_valid && query_push), .push_data(msg_data),
     .pop(query_pop), .not_empty(query_any), .head(query_head),
     .free(query_free));
 
-  mt_fifo #(.WIDTH($bits(task_t)), .DEPTH(8)) u_task_fifo (
+  mt_fifo #(.WIDTH($bits(task_t)), .DEPTH(16)) u_task_fifo (
     .clk, .rst,
-    .push(s3_fire && task_push), .push_data(task_data),
+    .push(s3_valid && task_push), .push_data(task_data),
     .pop(task_pop), .not_empty(task_any), .head(task_head),
     .free(task_free));
+
+  // Room counts every op that can still push before S3, so the queues
+  // never overflow and S3 never waits.
+  always_ff @(posedge clk)
+    if (rst) room <= 1'b0;
+    else     room <= dec_free >= 5'(QUEUE_ROOM) && req_free >= 5'(QUEUE_ROOM)
+                     && query_free >= 5'(QUEUE_ROOM) && task_free >= 5'(QUEUE_ROOM);
+
+  always_ff @(posedge clk)
+    if (rst) reply_gap <= 1'b0;
+    else     reply_gap <= s1_go && s1.kind == K_CPL && s1.op == OP_REFILL;
 
   // =========================================================================
   // REQUEST and PUNT_QUERY messages
@@ -887,170 +1204,360 @@ module miss_tracker
   end
 
   // =========================================================================
-  // Free lists
+  // Free descriptors
   // =========================================================================
+  // Descriptors never used since reset are handed out in order. Freed ones
+  // go straight to the ready queue, or onto a list linked through desc_link
+  // that is followed one read at a time. S3 takes the queue head.
 
-  logic               desc_push;
-  logic [DESC_W-1:0]  desc_push_data;
-  logic               block_pop, block_push;
-  logic [BLOCK_W-1:0] block_head, block_push_data;
-  logic               block_any;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [9:0]         desc_list_free;
-  logic [8:0]         block_list_free;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic               rel_desc_free, rel_block_free;
-  logic [BLOCK_W-1:0] rel_block;
+  logic [DESC_W-1:0]  dq [DQ_DEPTH];
+  logic [3:0]         dq_count;
+  logic [9:0]         desc_virgin;
+  logic [DESC_W-1:0]  dlist_head;
+  logic [9:0]         dlist_count;
+  logic               chase_busy, chase_wait;
+  logic               dfree_valid;
+  logic [DESC_W-1:0]  dfree_desc;
+  logic               dq_push, dq_pop;
+  logic [DESC_W-1:0]  dq_push_data;
+  logic               chase_start, dfree_to_queue, dfree_to_list, virgin_push;
+  logic               desc_read_release;
+  logic [DESC_W-1:0]  desc_raddr;
+  desc_link_t         desc_q, desc_f;
+  logic [10:0]        dq_outside;
 
-  assign desc_push      = init_busy || rel_desc_free;
-  assign desc_push_data = init_busy ? init_step[8:0] : rel_desc;
-  assign block_push     = (init_busy && init_step < 10'(BLOCKS)) || (!init_busy && rel_block_free);
-  assign block_push_data = init_busy ? init_step[7:0] : rel_block;
+  assign dq_any  = dq_count != 0;
+  assign dq_head = dq[0];
+  assign dq_pop  = s3_valid && desc_pop;
 
-  mt_fifo #(.WIDTH(DESC_W), .DEPTH(HOLD_DESC)) u_desc_free (
-    .clk, .rst,
-    .push(desc_push), .push_data(desc_push_data),
-    .pop(s3_fire && desc_pop), .not_empty(desc_free_any), .head(desc_free_head),
-    .free(desc_list_free));
+  // Up to nine admitted ops can still take a descriptor, so a lookup is
+  // admitted while ten are ready or every free one is.
+  assign dq_outside = 11'(dlist_count) + 11'(10'(HOLD_DESC) - desc_virgin)
+                      + 11'(chase_busy) + 11'(dfree_valid);
 
-  mt_fifo #(.WIDTH(BLOCK_W), .DEPTH(BLOCKS)) u_block_free (
-    .clk, .rst,
-    .push(block_push), .push_data(block_push_data),
-    .pop(block_pop), .not_empty(block_any), .head(block_head),
-    .free(block_list_free));
+  always_ff @(posedge clk)
+    if (rst) desc_enough <= 1'b0;
+    else     desc_enough <= dq_count >= 4'(QUEUE_ROOM) || dq_outside == '0;
+
+  // One push a cycle: a chased descriptor, else a freed one, else an unused
+  // one. While a chase is in flight nothing else is pushed, so its result
+  // always finds room.
+  assign dfree_to_queue = dfree_valid && !chase_busy && dq_count < 4'(DQ_DEPTH);
+  assign dfree_to_list  = dfree_valid && !dfree_to_queue && !chase_busy && !(s3_valid && link_we);
+  assign virgin_push    = desc_virgin != 10'(HOLD_DESC) && !chase_busy && !dfree_valid
+                          && dq_count < 4'(DQ_DEPTH);
+  assign chase_start    = !chase_busy && !dfree_valid && !desc_read_release && dlist_count != '0
+                          && desc_virgin == 10'(HOLD_DESC) && dq_count < 4'(DQ_DEPTH - 1);
+
+  always_comb begin
+    dq_push      = 1'b1;
+    dq_push_data = desc_virgin[DESC_W-1:0];
+    if (chase_wait)          dq_push_data = dlist_head;
+    else if (dfree_to_queue) dq_push_data = dfree_desc;
+    else if (!virgin_push)   dq_push      = 1'b0;
+  end
+
+  // desc_link read port: the release engine first, then the chase
+  assign desc_raddr = desc_read_release ? rel_desc : dlist_head;
+
+  always_ff @(posedge clk)
+    desc_q <= desc_link[desc_raddr];
+
+  // one write port: S3 appends, otherwise a freed descriptor joins the list
+  always_ff @(posedge clk) begin
+    if (s3_valid && link_we)
+      desc_link[s3_state.tail] <= '{next: dq_head, next_info: s3_info};
+    else if (dfree_to_list)
+      desc_link[dfree_desc] <= '{next: dlist_head, next_info: '0};
+  end
+
+  always_ff @(posedge clk) begin
+    desc_f <= desc_q;
+    if (dq_pop) for (int i = 0; i < DQ_DEPTH - 1; i++) dq[i] <= dq[i + 1];
+    if (dq_push) dq[dq_count - 4'(dq_pop)] <= dq_push_data;
+    if (rst) begin
+      dq_count    <= '0;
+      desc_virgin <= '0;
+      dlist_count <= '0;
+      chase_busy  <= 1'b0;
+      chase_wait  <= 1'b0;
+    end else begin
+      dq_count <= dq_count + 4'(dq_push) - 4'(dq_pop);
+      if (virgin_push && !chase_wait && !dfree_to_queue) desc_virgin <= desc_virgin + 1'b1;
+
+      // a chase reads the list head, which joins the queue two cycles later
+      if (chase_start) chase_busy <= 1'b1;
+      chase_wait <= chase_busy && !chase_wait;
+      if (chase_wait) begin
+        chase_busy  <= 1'b0;
+        dlist_head  <= desc_f.next;
+        dlist_count <= dlist_count - 1'b1;
+      end
+
+      if (dfree_to_list) begin
+        dlist_head  <= dfree_desc;
+        dlist_count <= dlist_count + 1'b1;
+      end
+    end
+  end
 
   // =========================================================================
-  // Hold writes
+  // Hold buffer writes
   // =========================================================================
-  // A frame is taken whole from one stream before the other is served.
-  // Each block of eight words is taken from the free list at its first word.
+  // A copy is written one word a cycle into free words linked through the
+  // spare tag bits: a word that is not the last holds the address of the
+  // next word of its frame, and a free word the next word of its free list.
+  // Words never used since reset are handed out in order. Freed frames are
+  // spliced whole onto one of three free lists. Writing a word on port A
+  // returns its old contents (read before write), which holds the next free
+  // word of the list it came from, two cycles later. Three lists used in
+  // turn keep one list's head known in every cycle. A frame is taken whole
+  // from one stream before the other is served.
+
+  logic [WORD_A_W-1:0] list_head [LISTS];
+  logic [11:0]        list_count [LISTS];
+  logic [LISTS-1:0]   list_known, list_reveal, list_nz;
+  logic [1:0]         short_list;
+  logic [11:0]        word_virgin;
+  logic               virgin_left;
 
   logic               wr_busy, wr_from_in;
   logic [DESC_W-1:0]  wr_desc;
-  logic [BLOCK_W-1:0] wr_block, wr_first;
-  logic [2:0]         wr_index;
-  logic [3:0]         wr_blocks;
-  logic               wr_take;
+  logic [WORD_A_W-1:0] wr_first;
+  logic               cur_valid, cur_reveal;
+  logic [WORD_A_W-1:0] cur;
+  logic [1:0]         cur_list;
+  logic               wr_sel_in, wr_valid, wr_take;
   fword_t             wr_word;
-  logic               wr_sel_in;
-  logic               wr_valid;
-  logic [BLOCK_W-1:0] wr_block_now;
-  logic [3:0]         wr_blocks_now;
-  logic               refund;
-  logic [3:0]         refund_blocks;
+  logic [DESC_W-1:0]  wr_desc_now;
 
-  assign wr_sel_in = wr_busy ? wr_from_in : (!hold_out_valid && hold_in_valid);
-  assign wr_valid  = wr_sel_in ? hold_in_valid : hold_out_valid;
-  assign wr_word   = wr_sel_in ? hold_in_word : hold_out_word;
-  assign wr_take   = wr_valid && !init_busy && !rst && (wr_index != 3'd0 || block_any);
+  logic               pick_ok, pick_virgin;
+  logic [1:0]         pick_list;
+  logic [WORD_A_W-1:0] pick_addr;
+
+  logic               splice_req, splice_go;
+  logic [WORD_A_W-1:0] splice_first, splice_last;
+  logic [6:0]         splice_count;
+  logic [1:0]         splice_list;
+  logic               splice_ok;
+  logic               reveal_go;
+
+  logic               a_we;
+  logic [WORD_A_W-1:0] a_addr;
+  logic [143:0]       a_din;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // only the link field of the old word is used
+  logic [143:0]       a_dout;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // source for the next word: unused words first, then any known list
+  always_comb begin
+    pick_ok   = virgin_left;
+    pick_list = '0;
+    for (int l = LISTS - 1; l >= 0; l--)
+      if (!virgin_left && list_known[l] && list_nz[l]) begin
+        pick_ok   = 1'b1;
+        pick_list = 2'(l);
+      end
+    pick_virgin = virgin_left;
+    pick_addr   = virgin_left ? word_virgin[WORD_A_W-1:0] : list_head[pick_list];
+  end
+
+  // splice target: the list that was shortest in the last cycle, if known,
+  // else any known list
+  always_comb begin
+    splice_ok   = list_known[short_list];
+    splice_list = short_list;
+    for (int l = LISTS - 1; l >= 0; l--)
+      if (!list_known[short_list] && list_known[l]) begin
+        splice_ok   = 1'b1;
+        splice_list = 2'(l);
+      end
+  end
+
+  always_ff @(posedge clk) begin
+    if (list_count[0] <= list_count[1] && list_count[0] <= list_count[2]) short_list <= 2'd0;
+    else if (list_count[1] <= list_count[2])                              short_list <= 2'd1;
+    else                                                                  short_list <= 2'd2;
+  end
+
+  assign splice_go   = up && splice_req && splice_ok;
+  assign wr_sel_in   = wr_busy ? wr_from_in : (!hold_out_valid && hold_in_valid);
+  assign wr_valid    = wr_sel_in ? hold_in_valid : hold_out_valid;
+  assign wr_word     = wr_sel_in ? hold_in_word : hold_out_word;
+  assign wr_desc_now = wr_busy ? wr_desc : (wr_sel_in ? hold_in_desc : hold_out_desc);
+
+  // When the only free words are behind the current word's own list, that
+  // list's next head is read on port A without a write.
+  assign reveal_go = up && !splice_req && wr_valid && cur_valid && !wr_word.last && !pick_ok
+                     && cur_reveal && list_nz[cur_list];
+
+  assign wr_take   = up && !splice_req && wr_valid && cur_valid && (wr_word.last || pick_ok);
   assign hold_out_ready = wr_take && !wr_sel_in;
   assign hold_in_ready  = wr_take && wr_sel_in;
-  assign block_pop      = wr_take && wr_index == 3'd0;
-  assign wr_block_now   = wr_index == 3'd0 ? block_head : wr_block;
-  assign wr_blocks_now  = wr_index == 3'd0 ? (wr_busy ? wr_blocks : 4'd0) + 4'd1 : wr_blocks;
-  assign refund         = wr_take && wr_word.last;
-  assign refund_blocks  = 4'(FRAME_BLOCKS) - wr_blocks_now;
+
+  always_comb begin
+    a_we   = 1'b0;
+    a_addr = cur;
+    a_din  = '0;
+    if (splice_go) begin
+      a_we   = 1'b1;
+      a_addr = splice_last;
+      a_din[128 +: WORD_A_W] = list_head[splice_list];
+    end else if (wr_take) begin
+      a_we          = 1'b1;
+      a_din[127:0]  = wr_word.data;
+      a_din[143]    = wr_word.last;
+      if (wr_word.last) a_din[132:128] = {wr_word.empty, wr_word.error};
+      else              a_din[128 +: WORD_A_W] = pick_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_we) hold_mem[a_addr] <= a_din;
+    a_dout <= hold_mem[a_addr];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wr_busy  <= 1'b0;
-      wr_index <= '0;
-    end else if (wr_take) begin
-      wr_busy  <= !wr_word.last;
-      wr_index <= wr_word.last ? 3'd0 : wr_index + 1'b1;
-    end
-  end
+      wr_busy     <= 1'b0;
+      cur_valid   <= 1'b0;
+      cur_reveal  <= 1'b0;
+      word_virgin <= '0;
+      virgin_left <= 1'b1;
+      list_known  <= '1;
+      list_reveal <= '0;
+      list_nz     <= '0;
+      for (int l = 0; l < LISTS; l++) list_count[l] <= '0;
+    end else begin
+      list_reveal <= '0;
+      for (int l = 0; l < LISTS; l++)
+        if (list_reveal[l]) begin
+          list_head[l]  <= a_dout[128 +: WORD_A_W];
+          list_known[l] <= 1'b1;
+        end
 
-  always_ff @(posedge clk) begin
-    if (wr_take) begin
-      hold_mem[{wr_block_now, wr_index}] <= {10'd0, wr_word.last, wr_word.empty, wr_word.error, wr_word.data};
-      wr_block  <= wr_block_now;
-      wr_blocks <= wr_blocks_now;
-      if (!wr_busy) begin
-        wr_from_in <= wr_sel_in;
-        wr_desc    <= wr_sel_in ? hold_in_desc : hold_out_desc;
-        wr_first   <= block_head;
+      if (splice_go) begin
+        list_head[splice_list]  <= splice_first;
+        list_count[splice_list] <= list_count[splice_list] + 12'(splice_count);
+        list_nz[splice_list]    <= 1'b1;
       end
-      if (wr_index == 3'd0 && wr_busy) block_next[wr_block] <= block_head;
-      if (wr_word.last)
-        desc_first[wr_busy ? wr_desc : (wr_sel_in ? hold_in_desc : hold_out_desc)]
-          <= wr_busy ? wr_first : block_head;
+
+      if (reveal_go) begin
+        list_reveal[cur_list] <= 1'b1;
+        cur_reveal            <= 1'b0;
+      end
+
+      if (wr_take) begin
+        wr_busy <= !wr_word.last;
+        if (!wr_busy) begin
+          wr_from_in <= wr_sel_in;
+          wr_desc    <= wr_desc_now;
+          wr_first   <= cur;
+        end
+        if (cur_reveal) list_reveal[cur_list] <= 1'b1;
+        if (wr_word.last) cur_valid <= 1'b0;
+      end
+
+      // take the next word's address, ahead of the word when idle
+      if ((wr_take && !wr_word.last) || (!cur_valid && !splice_go && pick_ok)) begin
+        cur        <= pick_addr;
+        cur_valid  <= 1'b1;
+        cur_list   <= pick_list;
+        cur_reveal <= !pick_virgin;
+        if (pick_virgin) begin
+          word_virgin <= word_virgin + 1'b1;
+          virgin_left <= word_virgin != 12'(HOLD_WORDS - 1);
+        end else begin
+          list_known[pick_list] <= 1'b0;
+          list_count[pick_list] <= list_count[pick_list] - 1'b1;
+          list_nz[pick_list]    <= list_count[pick_list] != 12'd1;
+        end
+      end
     end
   end
 
-  // arrival marks, cleared when a descriptor is handed out
-  logic [DESC_W-1:0]  wr_desc_now;
-  assign wr_desc_now = wr_busy ? wr_desc : (wr_sel_in ? hold_in_desc : hold_out_desc);
+  // First word and arrival mark of each copy. The mark is cleared when the
+  // descriptor joins the ready queue, where no list can name it.
+  always_ff @(posedge clk)
+    if (wr_take && wr_word.last) desc_first[wr_desc_now] <= wr_busy ? wr_first : cur;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       arrived <= '0;
     end else begin
-      if (s3_fire && desc_pop) arrived[desc_free_head] <= 1'b0;
-      if (refund) arrived[wr_desc_now] <= 1'b1;
+      if (dq_push) arrived[dq_push_data] <= 1'b0;
+      if (wr_take && wr_word.last) arrived[wr_desc_now] <= 1'b1;
     end
   end
 
-  // Blocks free and not reserved. Returns are counted a cycle late, and the
-  // reservation only picks one of two sums, to keep S3's path short.
-  logic [3:0]         refund_q;
-  logic               block_free_q;
-  logic [8:0]         avail_plus, avail_minus;
+  // Words free and not reserved. Returns are counted a cycle late. The
+  // register takes one of two sums, and F compares the next op's frame_words
+  // with both, so S3 only picks the compare that matches its own choice.
+  logic [6:0]         return_q;
 
-  assign avail_plus  = avail_blocks + 9'(refund_q) + 9'(block_free_q);
-  assign avail_minus = avail_plus - 9'(FRAME_BLOCKS);
+  assign avail_plus  = avail_words + 12'(return_q);
+  assign avail_minus = avail_plus - 12'(s3.words);
 
   always_ff @(posedge clk) begin
-    if (rst || init_busy) begin
-      avail_blocks <= 9'(BLOCKS);
-      refund_q     <= '0;
-      block_free_q <= 1'b0;
+    if (rst) begin
+      avail_words   <= 12'(HOLD_WORDS);
+      reserved_last <= 1'b0;
+      return_q      <= '0;
     end else begin
-      avail_blocks <= s3_fire && reserve ? avail_minus : avail_plus;
-      refund_q     <= refund ? refund_blocks : 4'd0;
-      block_free_q <= rel_block_free;
+      avail_words   <= s3_valid && reserve ? avail_minus : avail_plus;
+      reserved_last <= s3_valid && reserve;
+      return_q      <= splice_go ? splice_count : '0;
     end
   end
 
   // =========================================================================
   // Release engine
   // =========================================================================
-  // One task at a time, one frame at a time, one word every two cycles.
+  // One task at a time and one frame at a time. Each word is read on port B,
+  // registered, and offered two cycles after the one before it.
 
-  typedef enum logic [3:0] {
-    R_IDLE, R_ARRIVE, R_INFO, R_VALUE, R_PREFIX_REQ, R_PREFIX_RSP,
-    R_READ, R_WORD, R_CHECK, R_NEXT
+  typedef enum logic [4:0] {
+    R_IDLE, R_ARRIVE, R_FIRST, R_VALUE_REQ, R_VALUE, R_PREFIX_REQ, R_PREFIX_RSP,
+    R_READ, R_WAIT, R_WORD, R_SPLICE, R_CHECK, R_NEXT, R_LINK, R_FREE
   } rel_state_t;
 
   rel_state_t         rel_state;
   /* verilator lint_off UNUSEDSIGNAL */
-  task_t              rel_task;       // head is taken from the queue head
+  task_t              rel_task;       // head fields are copied out at the start
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [BLOCK_W-1:0] rel_block_q;
-  logic [2:0]         rel_index;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [143:0]       rel_data;       // bits 143:134 are spare tag bits
-  /* verilator lint_on UNUSEDSIGNAL */
-  entry_value_t       rel_value;
   logic [10:0]        rel_info;
+  logic [1:0]         rel_delay;
+  logic [WORD_A_W-1:0] rel_addr, b_addr;
+  logic [143:0]       b_dout;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // bits 142:139 of a hold word are spare
+  logic [143:0]       rel_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [6:0]         rel_count;
+  logic               value_stale;
+  entry_value_t       f_value;
   decision_t          rel_decision;
   fword_t             rel_word;
-  logic               rel_to_in;      // registered from the RAM output for timing
-  logic               rel_taken;
-  logic               rel_collide;
+  logic               rel_to_in;
+  logic               rel_offer, rel_taken;
+  logic [WORD_A_W-1:0] first_q, first_f;
   logic [EVENTS-1:0]  rel_events;
+  logic               rel_more;
+  desc_link_t         rel_link;
 
-  assign rel_entry     = rel_task.entry;
-  assign rel_discard   = rel_task.discard;
-  assign task_pop      = rel_state == R_IDLE && task_any;
+  assign rel_entry   = rel_task.entry;
+  assign rel_discard = rel_task.discard;
+  assign task_pop    = rel_state == R_IDLE && task_any;
 
   assign rel_word.data  = rel_data[127:0];
-  assign rel_word.error = rel_data[128];
-  assign rel_word.empty = rel_data[132:129];
-  assign rel_word.last  = rel_data[133];
+  assign rel_word.last  = rel_data[143];
+  assign rel_word.empty = rel_data[143] ? rel_data[132:129] : 4'd0;
+  assign rel_word.error = rel_data[143] && rel_data[128];
 
-  assign rel_out_valid    = rel_state == R_WORD && !rel_task.discard && !rel_to_in;
-  assign rel_in_valid     = rel_state == R_WORD && !rel_task.discard && rel_to_in;
+  assign rel_offer        = rel_state == R_WORD && !rel_task.discard;
+  assign rel_out_valid    = rel_offer && !rel_to_in;
+  assign rel_in_valid     = rel_offer && rel_to_in;
   assign rel_out_word     = rel_word;
   assign rel_in_word      = rel_word;
   assign rel_out_decision = rel_decision;
@@ -1058,52 +1565,89 @@ module miss_tracker
   assign rel_taken = rel_state == R_WORD
                      && (rel_task.discard || (rel_to_in ? rel_in_ready : rel_out_ready));
 
-  assign rel_block_free = rel_taken && (rel_word.last || rel_index == 3'd7);
-  assign rel_block      = rel_block_q;
-  assign rel_desc_free  = rel_state == R_NEXT && s3_fire && rchk_done;
-  assign rel_rchk_req   = rel_state == R_CHECK && !rchk_pending;
+  // port B reads the next word as soon as the current one is registered
+  assign b_addr = rel_state == R_WORD ? rel_data[128 +: WORD_A_W] : rel_addr;
+
+  always_ff @(posedge clk) begin
+    b_dout  <= hold_mem[b_addr];
+    first_q <= desc_first[rel_desc];
+    first_f <= first_q;
+  end
+
+  assign f_value = entry_value_t'(f_row_bits[$bits(entry_value_t)-1:0]);
+
+  // entry RAM read port for the value row, taken while S2 is empty
+  assign value_slot        = rel_state == R_VALUE_REQ;
+  assign rel_value_read    = rel_state == R_VALUE_REQ && !s2_valid;
+  assign rel_value_entry   = rel_task.entry;
+  assign desc_read_release = rel_state == R_LINK && rel_delay == 2'd2;
+
+  assign rel_rchk_req = rel_state == R_CHECK && !rchk_pending;
+  assign splice_req   = rel_state == R_SPLICE;
+  assign splice_first = first_f;
+  assign splice_last  = rel_addr;
+  assign splice_count = rel_count;
 
   assign mt_req_valid = rel_state == R_PREFIX_REQ;
   assign mt_req_key   = rel_task.key;
   assign mt_req_tag   = '0;
   assign mt_rsp_ready = rel_state == R_PREFIX_RSP;
 
-  // a value read that meets an S3 write of the same entry is repeated
-  assign rel_collide = s3_fire && value_we && s3_entry == rel_task.entry;
-
   always_ff @(posedge clk) begin
     rel_events <= '0;
     if (rst) begin
-      rel_state <= R_IDLE;
+      rel_state   <= R_IDLE;
+      dfree_valid <= 1'b0;
     end else begin
+      if (dfree_to_queue || dfree_to_list) dfree_valid <= 1'b0;
+
+      if (value_write && value_write_entry == rel_task.entry) value_stale <= 1'b1;
+
       unique case (rel_state)
         R_IDLE: if (task_any) begin
           rel_task  <= task_head;
           rel_desc  <= task_head.head;
+          rel_info  <= task_head.head_info;
           rel_state <= R_ARRIVE;
         end
+
+        // wait for the copy, then read its first word address
         R_ARRIVE: if (arrived[rel_desc]) begin
-          rel_info    <= desc_info[rel_desc];
-          rel_block_q <= desc_first[rel_desc];
-          rel_index   <= '0;
-          rel_state   <= R_INFO;
+          rel_delay <= 2'd2;
+          rel_state <= R_FIRST;
         end
-        R_INFO: begin
-          rel_to_in <= rel_info[10:8] != INGRESS_HOST;
-          rel_value <= value_mem[rel_task.entry];
-          if (!rel_collide) rel_state <= rel_task.discard ? R_READ : R_VALUE;
+        R_FIRST: begin
+          rel_delay <= rel_delay - 1'b1;
+          if (rel_delay == 2'd0) begin
+            rel_addr  <= first_f;
+            rel_count <= '0;
+            rel_to_in <= rel_info[10:8] != INGRESS_HOST;
+            rel_state <= rel_task.discard ? R_READ : R_VALUE_REQ;
+          end
+        end
+
+        // the value is read when the frame starts and read again when a
+        // value write to the entry met the read
+        R_VALUE_REQ: if (!s2_valid) begin
+          value_stale <= value_write && value_write_entry == rel_task.entry;
+          rel_delay   <= 2'd1;
+          rel_state   <= R_VALUE;
         end
         R_VALUE: begin
-          begin
+          rel_delay <= rel_delay - 1'b1;
+          if (rel_delay == 2'd0) begin
             rel_decision           <= '0;
             rel_decision.ingress   <= rel_info[10:8];
             rel_decision.frame_tag <= rel_info[7:0];
             rel_decision.key       <= rel_task.key;
             rel_decision.action    <= ACT_FORWARD;
-            rel_decision.value     <= rel_value.value;
-            rel_decision.nexthop   <= rel_value.nexthop;
+            rel_decision.value     <= f_value.value;
+            rel_decision.nexthop   <= f_value.nexthop;
             rel_decision.entry     <= rel_task.entry;
-            rel_state <= rel_value.absent ? R_PREFIX_REQ : R_READ;
+            if (value_stale || (value_write && value_write_entry == rel_task.entry))
+              rel_state <= R_VALUE_REQ;
+            else
+              rel_state <= f_value.absent ? R_PREFIX_REQ : R_READ;
           end
         end
         R_PREFIX_REQ: if (mt_req_ready) rel_state <= R_PREFIX_RSP;
@@ -1113,28 +1657,48 @@ module miss_tracker
           rel_decision.nexthop <= mt_rsp_nexthop;
           rel_state <= R_READ;
         end
-        R_READ: begin
-          rel_data  <= hold_mem[{rel_block_q, rel_index}];
+
+        // words
+        R_READ: rel_state <= R_WAIT;
+        R_WAIT: begin
+          rel_data  <= b_dout;
           rel_state <= R_WORD;
         end
         R_WORD: if (rel_taken) begin
-          rel_events[rel_task.discard ? 11 : 15] <= rel_word.last;
+          rel_count <= rel_count + 1'b1;
           if (rel_word.last) begin
-            rel_state <= R_CHECK;
+            rel_events[rel_task.discard ? 11 : 15] <= 1'b1;
+            rel_state <= R_SPLICE;
           end else begin
-            if (rel_index == 3'd7) rel_block_q <= block_next[rel_block_q];
-            rel_index <= rel_index + 1'b1;
-            rel_state <= R_READ;
+            rel_addr  <= rel_data[128 +: WORD_A_W];
+            rel_state <= R_WAIT;
           end
         end
-        R_CHECK: if (!rchk_pending) rel_state <= R_NEXT;
-        R_NEXT: if (s3_fire && rchk_done) begin
-          if (rchk_more) begin
-            rel_desc  <= desc_next[rel_desc];
-            rel_state <= R_ARRIVE;
-          end else begin
-            rel_state <= R_IDLE;
+
+        // return the words, then ask S3 whether the list goes on
+        R_SPLICE: if (splice_go) rel_state <= R_CHECK;
+        R_CHECK:  if (!rchk_pending) rel_state <= R_NEXT;
+        // A descriptor is freed only after the check, so it cannot join the
+        // same list again while the check is pending, and after its link has
+        // been read.
+        R_NEXT: if (s3_valid && s3.kind == K_RCHK) begin
+          rel_more  <= rchk_more;
+          rel_delay <= 2'd2;
+          rel_state <= rchk_more ? R_LINK : R_FREE;
+        end
+        R_LINK: begin
+          rel_delay <= rel_delay - 1'b1;
+          if (rel_delay == 2'd0) begin
+            rel_link  <= desc_f;
+            rel_state <= R_FREE;
           end
+        end
+        R_FREE: if (!dfree_valid) begin
+          dfree_valid <= 1'b1;
+          dfree_desc  <= rel_desc;
+          rel_desc    <= rel_link.next;
+          rel_info    <= rel_link.next_info;
+          rel_state   <= rel_more ? R_ARRIVE : R_IDLE;
         end
         default: rel_state <= R_IDLE;
       endcase
@@ -1147,7 +1711,7 @@ module miss_tracker
 
   always_ff @(posedge clk) begin
     if (rst) events <= '0;
-    else     events <= (s3_fire ? s3_events : '0) | rel_events;
+    else     events <= (s3_valid ? s3_events : '0) | rel_events;
   end
 
 endmodule

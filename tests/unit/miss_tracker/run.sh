@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
 # ---------------------------------------------------------------------------
-# run.sh : miss_tracker smoke test
+# run.sh : miss_tracker unit test
 # ---------------------------------------------------------------------------
 set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=$root/build/protocol/unit_miss_tracker
+out=$root/build/miss_tracker/unit
 
 command -v verilator >/dev/null || { echo "verilator not found"; echo "0 passed, 1 failed"; exit 1; }
 sources=(

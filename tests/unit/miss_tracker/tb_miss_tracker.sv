@@ -1,9 +1,11 @@
 // ---------------------------------------------------------------------------
-// tb_miss_tracker.sv : miss_tracker smoke testbench
+// tb_miss_tracker.sv : miss_tracker unit testbench
 // ---------------------------------------------------------------------------
 `timescale 1ns/1ps
 module tb_miss_tracker;
   import vnet_pkg::*;
+
+  localparam int EVENTS = 18;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -14,6 +16,7 @@ module tb_miss_tracker;
   // =========================================================================
 
   logic        link_up = 1'b1;
+  logic        punt_idle = 1'b1;
   logic [15:0] hold_bound_us = 16'd200;
 
   logic        cpl_a_valid = 1'b0, cpl_a_ready, cpl_b_valid = 1'b0, cpl_b_ready;
@@ -32,14 +35,16 @@ module tb_miss_tracker;
   fword_t      answer_word = '0;
   logic        token_valid = 1'b0, token_ready;
   logic [7:0]  token_entry = '0, token_gen = '0;
+  logic        punt_sent_valid = 1'b0;
+  logic [7:0]  punt_sent_entry = '0, punt_sent_gen = '0;
   logic        mt_req_valid, mt_req_ready = 1'b1, mt_rsp_valid = 1'b0, mt_rsp_ready;
   key_t        mt_req_key;
   logic [15:0] mt_req_tag;
   action_t     mt_rsp_action = ACT_NOROUTE;
-  logic [16:0] events;
+  logic [EVENTS-1:0] events;
 
   miss_tracker dut (
-    .clk, .rst, .link_up, .hold_bound_us,
+    .clk, .rst, .link_up, .punt_idle, .hold_bound_us,
     .cpl_a_valid, .cpl_a_ready, .cpl_a, .cpl_b_valid, .cpl_b_ready, .cpl_b,
     .dec_valid, .dec_ready, .dec,
     .hold_out_valid, .hold_out_ready, .hold_out_word, .hold_out_desc,
@@ -50,10 +55,37 @@ module tb_miss_tracker;
     .query_valid, .query_ready, .query_word,
     .answer_valid, .answer_ready, .answer_word,
     .token_valid, .token_ready, .token_entry, .token_gen,
+    .punt_sent_valid, .punt_sent_entry, .punt_sent_gen,
     .mt_req_valid, .mt_req_ready, .mt_req_key, .mt_req_tag,
     .mt_rsp_valid, .mt_rsp_ready, .mt_rsp_tag(16'd0), .mt_rsp_action,
     .mt_rsp_value('0), .mt_rsp_nexthop('0),
     .events);
+
+  // =========================================================================
+  // Back-pressure
+  // =========================================================================
+  // With stall_mode set, every output is stalled at random, three cycles in
+  // four taken on average.
+
+  bit stall_mode = 0;
+
+  always @(negedge clk) begin
+    if (stall_mode) begin
+      dec_ready     <= $urandom_range(3) != 0;
+      rel_out_ready <= $urandom_range(3) != 0;
+      rel_in_ready  <= $urandom_range(3) != 0;
+      request_ready <= $urandom_range(3) != 0;
+      query_ready   <= $urandom_range(3) != 0;
+      mt_req_ready  <= $urandom_range(3) != 0;
+    end else begin
+      dec_ready     <= 1'b1;
+      rel_out_ready <= 1'b1;
+      rel_in_ready  <= 1'b1;
+      request_ready <= 1'b1;
+      query_ready   <= 1'b1;
+      mt_req_ready  <= 1'b1;
+    end
+  end
 
   // =========================================================================
   // Collectors
@@ -65,7 +97,7 @@ module tb_miss_tracker;
   fword_t    released_words [$];
   decision_t released_decisions [$];
   logic      released_in [$];
-  int        event_count [17];
+  int        event_count [EVENTS];
 
   always @(posedge clk) begin
     if (dec_valid && dec_ready) decisions.push_back(dec);
@@ -81,7 +113,7 @@ module tb_miss_tracker;
       released_decisions.push_back(rel_in_decision);
       released_in.push_back(1'b1);
     end
-    for (int i = 0; i < 17; i++) if (events[i]) event_count[i]++;
+    for (int i = 0; i < EVENTS; i++) if (events[i]) event_count[i]++;
   end
 
   // =========================================================================
@@ -111,10 +143,9 @@ module tb_miss_tracker;
     return {96'h0000_0000_0000_0000_0000_ffff, 32'hc633_0000 + 32'(n)};
   endfunction
 
-  task automatic send_cpl(input op_t op, input result_t result, input key_t key,
-                          input ingress_t ingress, input logic [7:0] tag,
-                          input value_t value, input logic [7:0] entry = 0,
-                          input logic [7:0] gen = 0, input bit absent = 0);
+  function automatic chan_cpl_t make_cpl(op_t op, result_t result, key_t key, ingress_t ingress,
+                                         logic [7:0] tag, value_t value, logic [7:0] entry,
+                                         logic [7:0] gen, bit absent, int words);
     chan_cpl_t c;
     c = '0;
     c.op = op;
@@ -124,15 +155,34 @@ module tb_miss_tracker;
     c.nexthop = 10'd5;
     c.ingress = ingress;
     c.frame_tag = tag;
+    c.frame_words = 8'(words);
     c.entry = entry;
     c.gen = gen;
     c.reply.absent = absent;
+    return c;
+  endfunction
+
+  task automatic send_cpl(input op_t op, input result_t result, input key_t key,
+                          input ingress_t ingress, input logic [7:0] tag,
+                          input value_t value, input logic [7:0] entry = 0,
+                          input logic [7:0] gen = 0, input bit absent = 0, input int words = 1,
+                          input bit on_b = 0);
+    chan_cpl_t c;
+    c = make_cpl(op, result, key, ingress, tag, value, entry, gen, absent, words);
     @(negedge clk);
-    cpl_a = c;
-    cpl_a_valid = 1'b1;
-    do @(posedge clk); while (!cpl_a_ready);
-    @(negedge clk);
-    cpl_a_valid = 1'b0;
+    if (on_b) begin
+      cpl_b = c;
+      cpl_b_valid = 1'b1;
+      do @(posedge clk); while (!cpl_b_ready);
+      @(negedge clk);
+      cpl_b_valid = 1'b0;
+    end else begin
+      cpl_a = c;
+      cpl_a_valid = 1'b1;
+      do @(posedge clk); while (!cpl_a_ready);
+      @(negedge clk);
+      cpl_a_valid = 1'b0;
+    end
   endtask
 
   task automatic wait_cycles(input int n);
@@ -143,11 +193,12 @@ module tb_miss_tracker;
   // tasks that wait are not copied back by the simulator.
   decision_t d, d2;
   logic [7:0] msg_entry, msg_gen;
+  logic       msg_overload;
 
   task automatic next_decision(input string what);
     int waited = 0;
     decision_t got;
-    while (decisions.size() == 0 && waited < 200) begin
+    while (decisions.size() == 0 && waited < 400) begin
       @(posedge clk);
       waited++;
     end
@@ -159,6 +210,10 @@ module tb_miss_tracker;
     if ($test$plusargs("trace")) $display("%0t %s: action %0d reason %0d tag %0d desc %0d entry %0d gen %0d value %h", $time, what, d.action, d.reason, d.frame_tag, d.desc, d.entry, d.gen, d.value);
   endtask
 
+  function automatic logic [127:0] frame_data(int seed, int i);
+    return {32'(seed), 32'(i), 64'hfeed_0000_0000_0000};
+  endfunction
+
   task automatic hold_write(input logic [DESC_W-1:0] desc, input int words, input int seed,
                             input bit inbound = 0);
     for (int i = 0; i < words; i++) begin
@@ -167,20 +222,22 @@ module tb_miss_tracker;
         hold_in_valid = 1'b1;
         hold_in_desc  = desc;
         hold_in_word  = '0;
-        hold_in_word.data = {32'(seed), 32'(i), 64'hfeed_0000_0000_0000};
+        hold_in_word.data = frame_data(seed, i);
         hold_in_word.last = i == words - 1;
+        hold_in_word.empty = i == words - 1 ? 4'(seed) : 4'd0;
       end else begin
         hold_out_valid = 1'b1;
         hold_out_desc  = desc;
         hold_out_word  = '0;
-        hold_out_word.data = {32'(seed), 32'(i), 64'hfeed_0000_0000_0000};
+        hold_out_word.data = frame_data(seed, i);
         hold_out_word.last = i == words - 1;
+        hold_out_word.empty = i == words - 1 ? 4'(seed) : 4'd0;
       end
       do @(posedge clk); while (!(inbound ? hold_in_ready : hold_out_ready));
     end
     @(negedge clk);
-    hold_out_valid = 1'b0;
-    hold_in_valid  = 1'b0;
+    if (inbound) hold_in_valid = 1'b0;
+    else         hold_out_valid = 1'b0;
   endtask
 
   // checks one released frame of `words` words written with `seed`
@@ -189,7 +246,7 @@ module tb_miss_tracker;
                                 input string what);
     int waited = 0;
     bit data_ok = 1;
-    while (released_words.size() < words && waited < 2000) begin
+    while (released_words.size() < words && waited < 20000) begin
       @(posedge clk);
       waited++;
     end
@@ -197,13 +254,14 @@ module tb_miss_tracker;
     if (released_words.size() < words) return;
     for (int i = 0; i < words; i++) begin
       fword_t w;
-      decision_t d;
+      decision_t rd;
       logic in;
       w  = released_words.pop_front();
-      d  = released_decisions.pop_front();
+      rd = released_decisions.pop_front();
       in = released_in.pop_front();
-      if (w.data != {32'(seed), 32'(i), 64'hfeed_0000_0000_0000} || w.last != (i == words - 1)
-          || d.action != action || d.value != value || d.frame_tag != tag || in != inbound)
+      if (w.data != frame_data(seed, i) || w.last != (i == words - 1)
+          || w.empty != (i == words - 1 ? 4'(seed) : 4'd0)
+          || rd.action != action || rd.value != value || rd.frame_tag != tag || in != inbound)
         data_ok = 0;
     end
     check(data_ok, {what, ": released words, decision and stream"});
@@ -213,7 +271,7 @@ module tb_miss_tracker;
     int waited = 0;
     hdr_request_t header;
     fword_t q [$];
-    while ((kind == MSG_REQUEST ? requests.size() : queries.size()) < 4 && waited < 5000) begin
+    while ((kind == MSG_REQUEST ? requests.size() : queries.size()) < 4 && waited < 8000) begin
       @(posedge clk);
       waited++;
     end
@@ -221,28 +279,136 @@ module tb_miss_tracker;
     check(q.size() >= 4, {what, ": message of four words"});
     msg_entry = '0;
     msg_gen = '0;
+    msg_overload = 1'b0;
     if (q.size() < 4) return;
     header = q[0].data;
     check(header.kind == kind && header.length == 16'd48 && q[1].data == key[159:32]
           && q[2].data[127:96] == key[31:0] && q[3].last, {what, ": message fields"});
     msg_entry = header.entry;
     msg_gen = header.gen;
+    msg_overload = header.overload;
     if (kind == MSG_REQUEST) repeat (4) void'(requests.pop_front());
     else                     repeat (4) void'(queries.pop_front());
   endtask
+
+  // waits for a PUNT_QUERY of `key`, dropping queries of other keys
+  task automatic expect_query_of(input key_t key, input string what);
+    int waited = 0;
+    bit found = 0;
+    msg_entry = '0;
+    msg_gen = '0;
+    while (!found && waited < 8000) begin
+      if (queries.size() >= 4) begin
+        hdr_request_t header;
+        header = queries[0].data;
+        if (queries[1].data == key[159:32] && queries[2].data[127:96] == key[31:0]) begin
+          found = 1;
+          msg_entry = header.entry;
+          msg_gen = header.gen;
+        end
+        repeat (4) void'(queries.pop_front());
+      end else begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    check(found, {what, ": query of the key"});
+  endtask
+
+  task automatic send_token(input logic [7:0] entry, input logic [7:0] gen);
+    @(negedge clk);
+    token_valid = 1'b1;
+    token_entry = entry;
+    token_gen   = gen;
+    do @(posedge clk); while (!token_ready);
+    @(negedge clk) token_valid = 1'b0;
+  endtask
+
+  task automatic send_punt_sent(input logic [7:0] entry, input logic [7:0] gen);
+    @(negedge clk);
+    punt_sent_valid = 1'b1;
+    punt_sent_entry = entry;
+    punt_sent_gen   = gen;
+    @(negedge clk) punt_sent_valid = 1'b0;
+  endtask
+
+  // PUNT_ANSWER: header, then the entry block holding the key
+  task automatic send_answer(input logic [7:0] entry, input logic [7:0] gen, input key_t key,
+                             input int length = 48, input int words = 4);
+    hdr_punt_answer_t header;
+    logic [383:0] block;
+    header = '0;
+    header.kind = MSG_PUNT_ANSWER;
+    header.length = 16'(length);
+    header.entry = entry;
+    header.gen = gen;
+    block = {key, 224'd0};
+    for (int i = 0; i < words; i++) begin
+      @(negedge clk);
+      answer_valid = 1'b1;
+      answer_word = '0;
+      answer_word.data = i == 0 ? 128'(header) : block[383 - 128 * ((i - 1) % 3) -: 128];
+      answer_word.last = i == words - 1;
+      do @(posedge clk); while (!answer_ready);
+    end
+    @(negedge clk) answer_valid = 1'b0;
+  endtask
+
+  // A prefix responder answers every request of the prefix port with
+  // NOROUTE after a few cycles.
+  bit prefix_auto = 0;
+  int prefix_asked = 0;
+
+  always @(posedge clk) begin
+    if (prefix_auto && mt_req_valid && mt_req_ready) begin
+      prefix_asked++;
+      fork
+        begin
+          repeat (3) @(posedge clk);
+          @(negedge clk) mt_rsp_valid = 1'b1;
+          do @(posedge clk); while (!mt_rsp_ready);
+          @(negedge clk) mt_rsp_valid = 1'b0;
+        end
+      join_none
+    end
+  end
+
+  // =========================================================================
+  // Reset watch
+  // =========================================================================
+  // No port takes or offers a transfer while rst is high.
+
+  int reset_cycles = 0;
+  int reset_violations = 0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_cycles++;
+      if (cpl_a_ready || cpl_b_ready || hold_out_ready || hold_in_ready || token_ready
+          || answer_ready || mt_rsp_ready || dec_valid || rel_out_valid || rel_in_valid
+          || request_valid || query_valid || mt_req_valid)
+        reset_violations++;
+    end
+  end
 
   // =========================================================================
   // Sequence
   // =========================================================================
 
   logic [7:0] entry1, gen1, entry2, gen2, entry3, gen3;
-  int count_before;
+  int count_before, count_before2;
+  logic [DESC_W-1:0] descs [$];
+  int sizes [$];
 
   initial begin
-    for (int i = 0; i < 17; i++) event_count[i] = 0;
+    for (int i = 0; i < EVENTS; i++) event_count[i] = 0;
     wait_cycles(5);
     @(negedge clk) rst = 1'b0;
     wait_cycles(600);
+
+    // -----------------------------------------------------------------------
+    // Basic rules
+    // -----------------------------------------------------------------------
 
     // hit with no entry
     send_cpl(OP_LOOKUP, RES_HIT, make_key(1), INGRESS_HOST, 8'd1, make_value(1));
@@ -250,14 +416,15 @@ module tb_miss_tracker;
     check(d.action == ACT_FORWARD && d.value == make_value(1) && d.frame_tag == 8'd1, "hit forwards");
 
     // host miss, then a merged miss and a merged hit
-    send_cpl(OP_LOOKUP, RES_HOST, make_key(2), INGRESS_HOST, 8'd2, '0);
+    send_cpl(OP_LOOKUP, RES_HOST, make_key(2), INGRESS_HOST, 8'd2, '0, 0, 0, 0, 2);
     next_decision("miss");
     check(d.action == ACT_HOLD, "miss holds");
     expect_request(MSG_REQUEST, make_key(2), "request");
     entry1 = msg_entry;
     gen1 = msg_gen;
     check(gen1 == 8'd1, "first generation is 1");
-    send_cpl(OP_LOOKUP, RES_HIT, make_key(2), INGRESS_HOST, 8'd3, make_value(9));
+    check(!msg_overload, "request of a HOST result has overload clear");
+    send_cpl(OP_LOOKUP, RES_HIT, make_key(2), INGRESS_HOST, 8'd3, make_value(9), 0, 0, 0, 11);
     d2 = d;
     next_decision("merged hit");
     check(d.action == ACT_HOLD && d.desc != d2.desc, "hit behind a live entry holds");
@@ -284,10 +451,10 @@ module tb_miss_tracker;
     // outbound punt waits for reply and token, and takes the newest value
     send_cpl(OP_LOOKUP, RES_OVERLOAD, make_key(3), INGRESS_HOST, 8'd5, '0);
     next_decision("overload");
-    check(d.action == ACT_PUNT && d.value[0] == 1'b1, "overload punts with the overload flag");
+    check(d.action == ACT_PUNT && d.overload == 1'b1 && d.value == '0, "overload punts with the overload flag");
     entry2 = d.entry;
     gen2 = d.gen;
-    send_cpl(OP_LOOKUP, RES_HOST, make_key(3), INGRESS_HOST, 8'd6, '0);
+    send_cpl(OP_LOOKUP, RES_HOST, make_key(3), INGRESS_HOST, 8'd6, '0, 0, 0, 0, 3);
     next_decision("held behind punt");
     check(d.action == ACT_HOLD, "frame behind a punt holds");
     hold_write(d.desc, 3, 30);
@@ -296,12 +463,7 @@ module tb_miss_tracker;
     check(released_words.size() == 0, "no release before the token");
     send_cpl(OP_INSERT, RES_DONE, make_key(3), INGRESS_HOST, 8'd0, make_value(4));
     wait_cycles(5);
-    @(negedge clk);
-    token_valid = 1'b1;
-    token_entry = entry2;
-    token_gen   = gen2;
-    do @(posedge clk); while (!token_ready);
-    @(negedge clk) token_valid = 1'b0;
+    send_token(entry2, gen2);
     expect_release(3, 30, ACT_FORWARD, make_value(4), 8'd6, 0, "release after token with the update's value");
 
     // link down drops new misses
@@ -315,7 +477,7 @@ module tb_miss_tracker;
     link_up = 1'b1;
 
     // absent reply goes through the prefix port
-    send_cpl(OP_LOOKUP, RES_HOST, make_key(5), 3'd2, 8'd8, '0);
+    send_cpl(OP_LOOKUP, RES_HOST, make_key(5), 3'd2, 8'd8, '0, 0, 0, 0, 4);
     next_decision("inbound miss");
     check(d.action == ACT_HOLD, "inbound miss holds");
     expect_request(MSG_REQUEST, make_key(5), "inbound request");
@@ -341,7 +503,7 @@ module tb_miss_tracker;
     // hold bound expiry of a held miss, then a new allocation
     hold_bound_us = 16'd8;
     wait_cycles(3000);
-    send_cpl(OP_LOOKUP, RES_HOST, make_key(6), INGRESS_HOST, 8'd9, '0);
+    send_cpl(OP_LOOKUP, RES_HOST, make_key(6), INGRESS_HOST, 8'd9, '0, 0, 0, 0, 2);
     next_decision("miss to expire");
     expect_request(MSG_REQUEST, make_key(6), "request to expire");
     entry3 = msg_entry;
@@ -363,26 +525,475 @@ module tb_miss_tracker;
     next_decision("punt to expire");
     entry2 = d.entry;
     gen2 = d.gen;
+    send_punt_sent(entry2, gen2);
     expect_request(MSG_PUNT_QUERY, make_key(7), "punt query");
     entry3 = msg_entry;
     gen3 = msg_gen;
     check(entry3 == entry2 && gen3 == gen2, "query names the punt's entry");
+    check(msg_overload, "query of an OVERLOAD punt has overload set");
     send_cpl(OP_LOOKUP, RES_HIT, make_key(7), INGRESS_HOST, 8'd12, make_value(7));
     next_decision("after query");
     check(d.action == ACT_DROP && d.reason == DROP_EXPIRED, "key dropped while its punt is unanswered");
-    @(negedge clk);
-    answer_valid = 1'b1;
-    answer_word = '0;
-    answer_word.data[127:120] = MSG_PUNT_ANSWER;
-    answer_word.data[103:96] = entry2;
-    answer_word.data[95:88] = gen2;
-    answer_word.last = 1'b1;
-    do @(posedge clk); while (!answer_ready);
-    @(negedge clk) answer_valid = 1'b0;
+    send_answer(entry2, gen2, make_key(7));
     wait_cycles(20);
     send_cpl(OP_LOOKUP, RES_HIT, make_key(7), INGRESS_HOST, 8'd13, make_value(7));
     next_decision("after answer");
     check(d.action == ACT_FORWARD, "answer frees the entry");
+    wait_cycles(20);
+    queries.delete();
+
+    // -----------------------------------------------------------------------
+    // Punt-sent report and PUNT_ANSWER matching, outputs stalled
+    // -----------------------------------------------------------------------
+
+    stall_mode = 1;
+
+    send_cpl(OP_LOOKUP, RES_OVERLOAD, make_key(20), INGRESS_HOST, 8'd20, '0);
+    next_decision("punt without report");
+    entry1 = d.entry;
+    gen1 = d.gen;
+    send_cpl(OP_LOOKUP, RES_HIT, make_key(20), INGRESS_HOST, 8'd21, make_value(20), 0, 0, 0, 3);
+    next_decision("held behind an unreported punt");
+    check(d.action == ACT_HOLD, "frame behind an unreported punt holds");
+    hold_write(d.desc, 3, 200);
+    wait_cycles(3000);
+    check(queries.size() == 0, "no query before the punt-sent report");
+    send_cpl(OP_LOOKUP, RES_HIT, make_key(20), INGRESS_HOST, 8'd22, make_value(20), 0, 0, 0, 1);
+    next_decision("unreported punt after the bound");
+    check(d.action == ACT_HOLD, "an unreported punt does not age");
+    hold_write(d.desc, 1, 201);
+    send_punt_sent(entry1, gen1 + 8'd1);
+    wait_cycles(3000);
+    check(queries.size() == 0, "a report with another generation is ignored");
+    count_before = event_count[11];
+    send_punt_sent(entry1, gen1);
+    expect_request(MSG_PUNT_QUERY, make_key(20), "query after the report");
+    check(msg_entry == entry1 && msg_gen == gen1, "query after the report names the punt");
+    wait_cycles(100);
+    check(event_count[11] == count_before + 2, "held frames discarded when the reported punt expires");
+
+    count_before = event_count[10];
+    send_answer(entry1, gen1, make_key(21));
+    send_answer(entry1, gen1 + 8'd1, make_key(20));
+    send_answer(entry1, gen1, make_key(20), 32, 3);
+    send_answer(entry1, gen1, make_key(20), 48, 5);
+    wait_cycles(30);
+    check(event_count[10] == count_before + 4, "answers with another key, generation or length are counted");
+    send_cpl(OP_LOOKUP, RES_HIT, make_key(20), INGRESS_HOST, 8'd23, make_value(20));
+    next_decision("after unmatched answers");
+    check(d.action == ACT_DROP && d.reason == DROP_EXPIRED, "unmatched answers leave the entry expired");
+    send_answer(entry1, gen1, make_key(20));
+    wait_cycles(20);
+    check(event_count[10] == count_before + 4, "matching answer is not counted as unmatched");
+    send_cpl(OP_LOOKUP, RES_HIT, make_key(20), INGRESS_HOST, 8'd24, make_value(20));
+    next_decision("after matching answer");
+    check(d.action == ACT_FORWARD, "answer with key and generation frees the entry");
+    wait_cycles(20);
+    queries.delete();
+
+    // -----------------------------------------------------------------------
+    // Link-up frees expired outbound entries
+    // -----------------------------------------------------------------------
+
+    send_cpl(OP_LOOKUP, RES_OVERLOAD, make_key(21), INGRESS_HOST, 8'd30, '0);
+    next_decision("outbound punt");
+    entry1 = d.entry;
+    gen1 = d.gen;
+    send_punt_sent(entry1, gen1);
+    send_cpl(OP_LOOKUP, RES_OVERLOAD, make_key(22), 3'd3, 8'd31, '0);
+    next_decision("inbound punt");
+    entry2 = d.entry;
+    gen2 = d.gen;
+    send_punt_sent(entry2, gen2);
+    expect_query_of(make_key(21), "first expired punt");
+    expect_query_of(make_key(22), "second expired punt");
+    send_cpl(OP_LOOKUP, RES_OVERLOAD, make_key(23), INGRESS_HOST, 8'd32, '0);
+    next_decision("punt reported after link-up");
+    entry3 = d.entry;
+    gen3 = d.gen;
+
+    link_up = 1'b0;
+    punt_idle = 1'b0;
+    wait_cycles(200);
+    count_before = event_count[17];
+    count_before2 = event_count[13];
+    @(negedge clk) link_up = 1'b1;
+    send_punt_sent(entry3, gen3);
+    wait_cycles(1200);
+    check(event_count[17] == count_before, "no link-up free while the punt class is busy");
+    send_cpl(OP_LOOKUP, RES_HIT, make_key(21), INGRESS_HOST, 8'd33, make_value(21));
+    next_decision("before the punt class is idle");
+    check(d.action == ACT_DROP && d.reason == DROP_EXPIRED, "expired entry kept until the punt class is idle");
+    @(negedge clk) punt_idle = 1'b1;
+    wait_cycles(600);
+    check(event_count[17] == count_before + 1 && event_count[13] == count_before2 + 1,
+          "link-up frees only expired outbound entries reported before it");
+    send_cpl(OP_LOOKUP, RES_HIT, make_key(21), INGRESS_HOST, 8'd34, make_value(21));
+    next_decision("outbound key after link-up");
+    check(d.action == ACT_FORWARD, "outbound key forwards after link-up");
+    send_cpl(OP_LOOKUP, RES_HIT, make_key(22), 3'd3, 8'd35, make_value(22));
+    next_decision("inbound key after link-up");
+    check(d.action == ACT_DROP && d.reason == DROP_EXPIRED, "expired inbound entry waits for its answer");
+    count_before = event_count[9];
+    send_token(entry1, gen1);
+    wait_cycles(20);
+    check(event_count[9] == count_before + 1, "token of an entry freed at link-up is counted");
+
+    // the punt reported after the first link-up is freed at the next one
+    expect_query_of(make_key(22), "inbound query repeats");
+    expect_query_of(make_key(23), "query of the punt reported after link-up");
+    count_before = event_count[17];
+    @(negedge clk) link_up = 1'b0;
+    wait_cycles(50);
+    @(negedge clk) link_up = 1'b1;
+    wait_cycles(600);
+    check(event_count[17] == count_before + 1, "second link-up frees the later expired punt");
+    send_cpl(OP_LOOKUP, RES_HIT, make_key(23), INGRESS_HOST, 8'd36, make_value(23));
+    next_decision("third key after second link-up");
+    check(d.action == ACT_FORWARD, "outbound key of the second epoch forwards");
+    send_answer(entry2, gen2, make_key(22));
+    wait_cycles(20);
+    send_cpl(OP_LOOKUP, RES_HIT, make_key(22), 3'd3, 8'd37, make_value(22));
+    next_decision("inbound key after answer");
+    check(d.action == ACT_FORWARD, "inbound entry freed by its answer");
+    wait_cycles(20);
+    queries.delete();
+
+    // -----------------------------------------------------------------------
+    // Hold space in words, filled to the last word
+    // -----------------------------------------------------------------------
+
+    stall_mode = 0;
+    hold_bound_us = 16'd200;
+    wait_cycles(20);
+    count_before = event_count[3];
+    send_cpl(OP_LOOKUP, RES_HOST, make_key(30), INGRESS_HOST, 8'd0, '0, 0, 0, 0, 100);
+    next_decision("fill start");
+    expect_request(MSG_REQUEST, make_key(30), "fill request");
+    entry1 = msg_entry;
+    gen1 = msg_gen;
+    descs.delete();
+    sizes.delete();
+    descs.push_back(d.desc);
+    sizes.push_back(100);
+    for (int i = 1; i < 21; i++) begin
+      send_cpl(OP_LOOKUP, RES_HIT, make_key(30), INGRESS_HOST, 8'(i), make_value(30), 0, 0, 0,
+               i == 20 ? 48 : 100);
+      next_decision("fill frame");
+      check(d.action == ACT_HOLD, "frame held while its words are free");
+      descs.push_back(d.desc);
+      sizes.push_back(i == 20 ? 48 : 100);
+    end
+    send_cpl(OP_LOOKUP, RES_HIT, make_key(30), INGRESS_HOST, 8'd21, make_value(30), 0, 0, 0, 1);
+    next_decision("one word over");
+    check(d.action == ACT_DROP && d.reason == DROP_LIST_FULL, "no hold once 2,048 words are reserved");
+    for (int i = 0; i < 21; i++) hold_write(descs[i], sizes[i], 300 + i, i % 2);
+    send_cpl(OP_LOOKUP, RES_HIT, make_key(30), INGRESS_HOST, 8'd22, make_value(30), 0, 0, 0, 1);
+    next_decision("full after the copies");
+    check(d.action == ACT_DROP && d.reason == DROP_LIST_FULL, "full buffer stays full after the copies");
+    check(event_count[3] == count_before + 2, "list-full drops counted");
+    send_cpl(OP_REFILL, RES_DONE, make_key(30), INGRESS_HOST, 8'd0, make_value(31), entry1, gen1);
+    for (int i = 0; i < 21; i++)
+      expect_release(sizes[i], 300 + i, ACT_FORWARD, make_value(31), 8'(i), 0, "full buffer release");
+    wait_cycles(50);
+
+    // refill the buffer through the free lists with uneven frames
+    send_cpl(OP_LOOKUP, RES_HOST, make_key(31), 3'd1, 8'd0, '0, 0, 0, 0, 97);
+    next_decision("second fill start");
+    expect_request(MSG_REQUEST, make_key(31), "second fill request");
+    entry2 = msg_entry;
+    gen2 = msg_gen;
+    descs.delete();
+    sizes.delete();
+    descs.push_back(d.desc);
+    sizes.push_back(97);
+    begin
+      int total = 97;
+      int n = 1;
+      while (total < 2048) begin
+        int size;
+        size = 1 + (n * 37) % 102;
+        if (total + size > 2048) size = 2048 - total;
+        send_cpl(OP_LOOKUP, RES_HIT, make_key(31), 3'd1, 8'(n), make_value(31), 0, 0, 0, size);
+        next_decision("second fill frame");
+        check(d.action == ACT_HOLD, "uneven frame held");
+        descs.push_back(d.desc);
+        sizes.push_back(size);
+        total += size;
+        n++;
+      end
+      send_cpl(OP_LOOKUP, RES_HIT, make_key(31), 3'd1, 8'(n), make_value(31), 0, 0, 0, 1);
+      next_decision("second fill over");
+      check(d.action == ACT_DROP && d.reason == DROP_LIST_FULL, "second fill ends at 2,048 words");
+    end
+    fork
+      for (int i = 0; i < descs.size(); i += 2) hold_write(descs[i], sizes[i], 400 + i, 1);
+      for (int i = 1; i < descs.size(); i += 2) hold_write(descs[i], sizes[i], 400 + i, 0);
+    join
+    send_cpl(OP_REFILL, RES_DONE, make_key(31), 3'd1, 8'd0, make_value(32), entry2, gen2);
+    for (int i = 0; i < descs.size(); i++)
+      expect_release(sizes[i], 400 + i, ACT_FORWARD, make_value(32), 8'(i), 1, "second fill release");
+    wait_cycles(50);
+
+    // -----------------------------------------------------------------------
+    // All 512 descriptors
+    // -----------------------------------------------------------------------
+
+    count_before = event_count[3];
+    send_cpl(OP_LOOKUP, RES_HOST, make_key(40), INGRESS_HOST, 8'd0, '0, 0, 0, 0, 1);
+    next_decision("descriptor fill start");
+    expect_request(MSG_REQUEST, make_key(40), "descriptor fill request");
+    entry1 = msg_entry;
+    gen1 = msg_gen;
+    descs.delete();
+    descs.push_back(d.desc);
+    for (int i = 1; i < 512; i++) begin
+      send_cpl(OP_LOOKUP, RES_HIT, make_key(40), INGRESS_HOST, 8'(i), make_value(40), 0, 0, 0, 1);
+      next_decision("descriptor fill frame");
+      if (d.action != ACT_HOLD) check(0, "descriptor fill frame held");
+      descs.push_back(d.desc);
+    end
+    send_cpl(OP_LOOKUP, RES_HIT, make_key(40), INGRESS_HOST, 8'd0, make_value(40), 0, 0, 0, 1);
+    next_decision("descriptor 513");
+    check(d.action == ACT_DROP && d.reason == DROP_LIST_FULL, "no hold without a free descriptor");
+    begin
+      bit unique_ok = 1;
+      for (int i = 0; i < 512; i++)
+        for (int j = i + 1; j < 512; j++)
+          if (descs[i] == descs[j]) unique_ok = 0;
+      check(unique_ok, "512 distinct descriptors handed out");
+    end
+    for (int i = 0; i < 512; i++) hold_write(descs[i], 1, 500 + i);
+    send_cpl(OP_REFILL, RES_DONE, make_key(40), INGRESS_HOST, 8'd0, make_value(41), entry1, gen1);
+    begin
+      bit all_ok = 1;
+      for (int i = 0; i < 512; i++) begin
+        int failed_before;
+        failed_before = failed;
+        expect_release(1, 500 + i, ACT_FORWARD, make_value(41), 8'(i), 0, "descriptor fill release");
+        if (failed != failed_before) all_ok = 0;
+      end
+      check(all_ok, "all 512 frames released in order");
+    end
+    wait_cycles(50);
+    send_cpl(OP_LOOKUP, RES_HOST, make_key(41), INGRESS_HOST, 8'd1, '0, 0, 0, 0, 1);
+    next_decision("descriptor after release");
+    check(d.action == ACT_HOLD, "freed descriptors are handed out again");
+    expect_request(MSG_REQUEST, make_key(41), "request after descriptor fill");
+    entry1 = msg_entry;
+    gen1 = msg_gen;
+    hold_write(d.desc, 1, 600);
+    send_cpl(OP_REFILL, RES_DONE, make_key(41), INGRESS_HOST, 8'd0, make_value(42), entry1, gen1);
+    expect_release(1, 600, ACT_FORWARD, make_value(42), 8'd1, 0, "frame after descriptor fill");
+    wait_cycles(50);
+
+    // -----------------------------------------------------------------------
+    // Both channels at once, every output stalled at random
+    // -----------------------------------------------------------------------
+
+    stall_mode = 1;
+    prefix_auto = 1;
+    begin
+      int n_dec_a = 0, n_dec_b = 0;
+      bit order_ok = 1, action_ok = 1;
+      int last_a = -1, last_b = -1;
+      logic [DESC_W-1:0] desc_a [$], desc_b [$];
+      int tag_a [$], tag_b [$];
+      logic [7:0] entry_a [$], gen_a [$], entry_b [$], gen_b [$];
+      decision_t got;
+      fork
+        for (int i = 0; i < 40; i++)
+          send_cpl(OP_LOOKUP, i % 2 ? RES_HOST : RES_HIT, make_key(1000 + i), INGRESS_HOST,
+                   8'(i), make_value(1000 + i), 0, 0, 0, 2 + i % 5, 0);
+        for (int i = 0; i < 40; i++)
+          send_cpl(OP_LOOKUP, i % 2 ? RES_HOST : RES_PREFIX, make_key(2000 + i), 3'd1,
+                   8'(i), make_value(2000 + i), 0, 0, 0, 3 + i % 4, 1);
+      join
+      wait_cycles(400);
+      while (decisions.size() != 0) begin
+        got = decisions.pop_front();
+        if (got.ingress == INGRESS_HOST) begin
+          n_dec_a++;
+          if (int'(got.frame_tag) <= last_a) order_ok = 0;
+          last_a = got.frame_tag;
+          if (got.frame_tag % 2 ? got.action != ACT_HOLD : got.action != ACT_FORWARD) action_ok = 0;
+          if (got.action == ACT_HOLD) begin
+            desc_a.push_back(got.desc);
+            tag_a.push_back(got.frame_tag);
+          end
+        end else begin
+          n_dec_b++;
+          if (int'(got.frame_tag) <= last_b) order_ok = 0;
+          last_b = got.frame_tag;
+          if (got.frame_tag % 2 ? got.action != ACT_HOLD : got.action != ACT_PREFIX) action_ok = 0;
+          if (got.action == ACT_HOLD) begin
+            desc_b.push_back(got.desc);
+            tag_b.push_back(got.frame_tag);
+          end
+        end
+      end
+      check(n_dec_a == 40 && n_dec_b == 40, "both channels: one decision per completion");
+      check(order_ok, "both channels: each channel's decisions in its order");
+      check(action_ok, "both channels: each decision as its result asks");
+      for (int i = 0; i < 40; i++) begin
+        int waited;
+        waited = 0;
+        while (requests.size() < 4 && waited < 2000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (requests.size() >= 4) begin
+          hdr_request_t header;
+          header = requests[0].data;
+          if (header.ingress == INGRESS_HOST) begin
+            entry_a.push_back(header.entry);
+            gen_a.push_back(header.gen);
+          end else begin
+            entry_b.push_back(header.entry);
+            gen_b.push_back(header.gen);
+          end
+          repeat (4) void'(requests.pop_front());
+        end
+      end
+      check(entry_a.size() == 20 && entry_b.size() == 20, "both channels: one request per new miss");
+      fork
+        for (int i = 0; i < desc_a.size(); i++) hold_write(desc_a[i], 2 + tag_a[i] % 5, 700 + tag_a[i], 0);
+        for (int i = 0; i < desc_b.size(); i++) hold_write(desc_b[i], 3 + tag_b[i] % 4, 800 + tag_b[i], 1);
+      join
+      fork
+        for (int i = 0; i < entry_a.size(); i++)
+          send_cpl(OP_REFILL, RES_DONE, make_key(1001 + 2 * i), INGRESS_HOST, 8'd0,
+                   make_value(3000 + i), entry_a[i], gen_a[i], 0, 1, 0);
+        for (int i = 0; i < entry_b.size(); i++)
+          send_cpl(OP_REFILL, RES_DONE, make_key(2001 + 2 * i), 3'd1, 8'd0,
+                   make_value(4000 + i), entry_b[i], gen_b[i], 1, 1, 1);
+      join
+      begin
+        int waited = 0;
+        int want = 0;
+        for (int i = 0; i < 20; i++) want += 2 + tag_a[i] % 5 + 3 + tag_b[i] % 4;
+        while (released_words.size() < want && waited < 40000) begin
+          @(posedge clk);
+          waited++;
+        end
+        check(released_words.size() == want, "both channels: every held word released once");
+      end
+      begin
+        bit frames_ok = 1;
+        int out_next = 0, in_next = 0, out_word = 0, in_word = 0;
+        while (released_words.size() != 0) begin
+          fword_t w;
+          decision_t rd;
+          logic in;
+          int seed, words, index, word_index, tag;
+          w  = released_words.pop_front();
+          rd = released_decisions.pop_front();
+          in = released_in.pop_front();
+          index = in ? in_next : out_next;
+          word_index = in ? in_word : out_word;
+          if (index >= 20) begin
+            frames_ok = 0;
+            break;
+          end
+          tag = in ? tag_b[index] : tag_a[index];
+          seed = in ? 800 + tag : 700 + tag;
+          words = in ? 3 + tag % 4 : 2 + tag % 5;
+          if (w.data != frame_data(seed, word_index) || w.last != (word_index == words - 1)
+              || rd.frame_tag != 8'(tag)
+              || (in ? rd.action != ACT_NOROUTE
+                     : (rd.action != ACT_FORWARD || rd.value != make_value(3000 + index))))
+            frames_ok = 0;
+          if (w.last) begin
+            if (in) begin in_next++; in_word = 0; end
+            else    begin out_next++; out_word = 0; end
+          end else begin
+            if (in) in_word++;
+            else    out_word++;
+          end
+        end
+        check(frames_ok && out_next == 20 && in_next == 20,
+              "both channels: frames released whole, in list order, with their decisions");
+        check(prefix_asked == 20, "both channels: one prefix lookup per absent frame");
+      end
+    end
+    stall_mode = 0;
+    prefix_auto = 0;
+    wait_cycles(50);
+
+    // -----------------------------------------------------------------------
+    // clk_core reset in mid-traffic, then access in its first cycle
+    // -----------------------------------------------------------------------
+
+    send_cpl(OP_LOOKUP, RES_HOST, make_key(50), INGRESS_HOST, 8'd1, '0, 0, 0, 0, 2);
+    next_decision("before reset");
+    expect_request(MSG_REQUEST, make_key(50), "request before reset");
+    entry1 = msg_entry;
+    gen1 = msg_gen;
+    stall_mode = 1;
+    fork
+      begin
+        for (int i = 0; i < 30; i++)
+          send_cpl(OP_LOOKUP, RES_HIT, make_key(50), INGRESS_HOST, 8'(2 + i), make_value(50), 0, 0, 0, 2);
+      end
+      begin
+        wait_cycles(25);
+        @(negedge clk) rst = 1'b1;
+        wait_cycles(10);
+        // first cycle after reset: every input offered at once
+        @(negedge clk);
+        rst = 1'b0;
+        cpl_a = make_cpl(OP_LOOKUP, RES_HOST, make_key(50), INGRESS_HOST, 8'd100, '0, 0, 0, 0, 2);
+        cpl_a_valid = 1'b1;
+        cpl_b = make_cpl(OP_REFILL, RES_DONE, make_key(50), INGRESS_HOST, 8'd0, make_value(51),
+                         entry1, gen1, 0, 1);
+        cpl_b_valid = 1'b1;
+        token_valid = 1'b1;
+        token_entry = entry1;
+        token_gen = gen1;
+        #1;
+        check(cpl_a_ready == 1'b0 && cpl_b_ready == 1'b0 && token_ready == 1'b0,
+              "inputs held off in the first cycle after reset");
+      end
+    join_any
+    disable fork;
+    stall_mode = 0;
+    check(reset_cycles >= 10 && reset_violations == 0, "no transfer taken or offered during reset");
+    decisions.delete();
+    requests.delete();
+    released_words.delete();
+    released_decisions.delete();
+    released_in.delete();
+    count_before = event_count[8];
+    count_before2 = event_count[9];
+    fork
+      begin
+        do @(posedge clk); while (!cpl_a_ready);
+        @(negedge clk) cpl_a_valid = 1'b0;
+      end
+      begin
+        do @(posedge clk); while (!cpl_b_ready);
+        @(negedge clk) cpl_b_valid = 1'b0;
+      end
+      begin
+        do @(posedge clk); while (!token_ready);
+        @(negedge clk) token_valid = 1'b0;
+      end
+    join
+    next_decision("first completion after reset");
+    check(d.action == ACT_HOLD && d.frame_tag == 8'd100, "completion offered at reset end is taken whole");
+    expect_request(MSG_REQUEST, make_key(50), "request after reset");
+    check(msg_entry != entry1 || msg_gen != gen1, "allocation after reset has a new entry or generation");
+    if (msg_entry == entry1)
+      check(msg_gen == gen1 + 8'd1, "generation survives the reset");
+    wait_cycles(1000);
+    check(event_count[8] == count_before + 1, "reply from before the reset is unmatched");
+    check(event_count[9] == count_before2 + 1, "token from before the reset is unmatched");
+    check(decisions.size() == 0, "no decision from before the reset");
+    entry2 = msg_entry;
+    gen2 = msg_gen;
+    hold_write(d.desc, 2, 900);
+    send_cpl(OP_REFILL, RES_DONE, make_key(50), INGRESS_HOST, 8'd0, make_value(52), entry2, gen2);
+    expect_release(2, 900, ACT_FORWARD, make_value(52), 8'd100, 0, "release after reset");
 
     check(decisions.size() == 0, "no stray decisions");
     $display("%0d passed, %0d failed", passed, failed);
@@ -390,7 +1001,7 @@ module tb_miss_tracker;
   end
 
   initial begin
-    #5ms;
+    #20ms;
     $display("FAIL: time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;

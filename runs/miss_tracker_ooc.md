@@ -1,63 +1,175 @@
-# miss_tracker out-of-context timing
+# miss_tracker out-of-context runs
 
-Target: clk_core 90 MHz, checked at 120 MHz (a third above). Commands:
+## 1. Target and commands
+
+clk_core is 90 MHz, so the unit is checked at 120 MHz (a third above) on two
+seeds side by side. The unit's budget is 24 DP16KD and 5,000 LUTs.
 
     yosys -p "read_slang rtl/common/h3_pkg.sv rtl/common/vnet_pkg.sv \
               rtl/miss_tracker/mt_fifo.sv rtl/miss_tracker/miss_tracker.sv --top miss_tracker; \
-              synth_ecp5 -nowidelut -top miss_tracker -json miss_tracker.json"
-    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-      --json miss_tracker.json --freq 120 --placer static --seed 1
+              synth_ecp5 -nowidelut -top miss_tracker -json mt.json; stat"
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+      --json mt.json --freq 120 --seed N --report report_N.json
 
-Lint: `verilator --lint-only -Wall` clean (in-line waivers for unused bits
-only). Only seed 1 was run.
+Seeds 1 and 2 were run for every row below. "LUT4 (synth)" is the count
+from Yosys, "LUT4 (pnr)" the total that nextpnr reports, which also counts
+the LUTs used as distributed RAM and by carry chains. Lint is
+`verilator --lint-only -Wall`, clean with in-line waivers for unused bits.
 
-## Runs
+## 2. Runs
 
-| Run | Change | LUT4 | DPR16X4 | FF | DP16KD | Fmax (routed) | Result |
-|-----|--------|------|---------|----|--------|---------------|--------|
-| 1 | first RTL | 5,560 | 300 | 3,441 | 31 | 55.48 MHz | FAIL at 120 and at 90 |
-| 2 | RAM output stage R, key compare registered, block count sums precomputed | 5,484 | 300 | 4,011 | 31 | 76.09 MHz | FAIL |
-| 3 | queue room registered, hashes of both channels computed before the choice | 6,114 | 300 | 4,012 | 31 | 84.40 MHz | FAIL |
-| 4 | release stream's ingress registered | 6,095 | 300 | 4,013 | 31 | 92.33 MHz | FAIL at 120, above 90 |
+| Run | Change | LUT4 (synth) | LUT4 (pnr) | DPR16X4 | FF | DP16KD | Seed 1 | Seed 2 |
+|-----|--------|--------------|------------|---------|----|--------|--------|--------|
+| 4 | before this pass | 6,095 | 8,059 | 300 | 4,013 | 31 | 92.33 MHz | 92.62 MHz |
+| 5 | specification changes, word-granular hold buffer, entry rows, registered RAM outputs | 7,347 | 9,459 | 304 | 5,302 | 25 | 76.27 MHz | 73.22 MHz |
+| 6 | interlock from a busy-set register, completion candidate register, list flags registered, report generations in LUT RAM | 7,609 | 9,925 | 336 | 5,693 | 24 | 87.47 MHz | 91.89 MHz |
+| 7 | hold-space compare moved to F, arrival mark cleared when a descriptor is queued | 7,570 | 9,898 | 336 | 5,696 | 24 | 96.95 MHz | 105.09 MHz |
+| 8 | op register in front of S1 | 7,611 | 9,923 | 336 | 6,102 | 24 | 102.52 MHz | 98.57 MHz |
+| 9 | two-entry op queue (mapped to LUT RAM) | 7,649 | 10,541 | 430 | 5,731 | 24 | 100.59 MHz | 86.49 MHz |
+| 10 | direct-op register, op queue in flip-flops | 8,213 | 10,525 | 336 | 6,664 | 24 | 94.64 MHz | 101.77 MHz |
 
-Run 1 critical path (18.0 ns, 16 logic levels): the key RAM output
-(`clk-to-q 4.26 key_mem.0.0.DOB6`) through the 160-bit key compare, the
-decision, the hold reservation and the 9-bit block counter:
+Run 4 is the RTL as it stood before this pass. Seed 1 is the figure of its
+earlier record, and seed 2 was run in this pass on the same netlist.
 
-    Info:   clk-to-q  4.26  4.26 Source key_mem.0.0.DOB6
-    Info:      setup  0.00 18.02 Source avail_blocks_TRELLIS_FF_Q_7.DI
+## 3. Causes and fixes
 
-Fix: a stage R holds the RAM outputs and registers the key compare, and the
-reservation only selects between two sums of registered terms.
+Run 4, seed 2 (10.80 ns) ran from an unregistered block RAM output, as its
+seed 1 path did from the hold buffer's `last` bit:
 
-Run 2 critical path (13.1 ns): a queue count through the S3 stall, S1's load,
-the op choice and the H3 hash of the chosen completion into the tag RAM
-address (synthesis moved the S1 register behind the tag RAM). Fix: the room
-check is registered with a margin of one entry, and both channels are hashed
-before the choice.
+    Info:   clk-to-q  4.26  4.26 Source desc_next.0.0.DOB0
+    Info:      setup  0.00  10.80 Source desc_next.0.0_DOB6_TRELLIS_FF_Q.DI
 
-Run 3 critical path (11.85 ns): the descriptor RAM output
-(`clk-to-q 4.26 desc_info.0.0.DOB10`) through the release stream's
-ingress select, the release handshake and the block link read:
+Run 5 rewrote the unit to the specification as it stands (section 5) and
+registered every block RAM output in fabric before any logic: the entry row
+in a new stage F, the hold word in the release engine's word register, the
+descriptor link and first word one cycle behind their RAMs. No path in runs
+5 to 10 starts at a DP16KD output. The new free word lists then gave the
+worst path, from a list's known flag through the count compares of the
+splice choice into the list counts (13.11 ns), and on seed 2 the op choice
+through the 360-bit completion mux into the tag RAM read (13.66 ns):
 
-    Info:   clk-to-q  4.26  4.26 Source desc_info.0.0.DOB10
-    Info:      setup  0.00 11.85 Source block_next.0.0_DOB4_TRELLIS_FF_Q.DI
+    Info:   clk-to-q  0.40  0.40 Source list_known_TRELLIS_FF_Q_2.Q
+    Info:      setup  0.00  13.11 Source list_count[0]_TRELLIS_FF_Q_11.M
+    Info:   clk-to-q  0.40  0.40 Source s1_TRELLIS_FF_Q_184.Q
+    Info:      setup  0.00  13.66 Source g_way[0].way_mem.0.3_DO_1_TRELLIS_FF_Q_DI_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_2.DI
 
-Fix (run 4): the ingress select is registered one state after the RAM read.
-Run 4 reaches 92.33 MHz after routing, above the 90 MHz clock but without
-the margin that the 120 MHz check asks for.
+Run 6 kept non-zero flags and the shortest list in registers, chose the
+completion into a candidate register one cycle ahead, and replaced the four
+set compares of the S1 interlock by a busy-set register kept one cycle
+ahead. The hold-space compare at S3 then led, through the decision into the
+512 arrival marks (11.43 ns):
 
-## Status
+    Info:   clk-to-q  0.40  0.40 Source avail_words_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  11.43 Source arrived_TRELLIS_FF_Q_294.DI
 
-The unit does not meet 120 MHz. Run 4 closes 90 MHz with 2.6% margin on
-one seed, which is not the margin the check asks for. The RAM clock-to-output delay of 4.26 ns is the recurring cause:
-every path that starts at an unregistered DP16KD output and feeds control
-logic is short of time. The remaining candidates are the descriptor and value
-RAM reads of the release engine and the S3 decision into the queue pushes.
-The resources exceed the unit's estimate of 24 RAMs and 5,000 LUTs (31
-DP16KD, 6,095 LUT4 and 300 LUT RAMs in run 4).
+Run 7 compares the next op's frame_words with both values that the free
+word count can take at the end of the cycle, in F, and S3 only picks one.
+The arrival mark is cleared when a descriptor joins the ready queue, where
+no list can name it, so S3 no longer decodes it. The op choice into S1 led
+next (10.31 ns), and run 8 put a register between them. In run 8 the
+choice reached the candidate's load enable through S1's load (10.15 ns):
 
-Run 4 critical path (10.83 ns): the hold buffer output
-(`clk-to-q 4.26 hold_mem.0.14.DOB7`, the word's `last` bit) through the
-release handshake into the free block list count. The next step is to take
-`last` and the block end from a register rather than from the RAM output.
+    Info:   clk-to-q  0.40  0.40 Source s1_TRELLIS_FF_Q_16.Q
+    Info:      setup  0.00  10.15 Source cand_TRELLIS_FF_Q_149.CE
+
+Run 9 made the register a two-entry queue whose push depends on registers
+only. Yosys mapped the queue to LUT RAM, and the path from the op choice
+into its write port (11.56 ns on seed 2) made the run worse. Run 10 keeps
+the queue in flip-flops and gives the direct ops (scan, sweep, release
+check, token, answer) their own register, so the choice into the queue is a
+2:1 mux.
+
+Run 10 reached 94.64 and 101.77 MHz. Its worst path on seed 1 is the S1
+tag read: the set register through the LUT RAM of the tags, the eight 16-bit
+signature compares and the way choice into S2 (10.57 ns, 11 levels). On
+seed 2 it is the hold writer, from the initialization flag through the
+splice and stream choice and the write enable into the hold buffer's data
+input (9.83 ns):
+
+    Info:   clk-to-q  0.40  0.40 Source s1_TRELLIS_FF_Q_34_DI_LUT4_C_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_2.Q
+    Info:      setup  0.00  10.57 Source s2_way_TRELLIS_FF_Q_1.DI
+    Info:   clk-to-q  0.40  0.40 Source init_busy_TRELLIS_FF_Q.Q
+    Info:      setup  0.18  9.83 Source hold_mem.0.3.DIA8
+
+The next steps, not taken in this pass, are a register between the tag read
+and the signature compare (one more stage under the S1 interlock), and a
+registered stream choice and write enable in the hold writer. Between runs
+the figure of one seed moves by up to 15 MHz for changes that do not touch
+its path (runs 8 to 10), so single runs are a weak guide.
+
+## 4. RAM
+
+Before this pass the unit took 31 DP16KD. Yosys' memory mapping, counted
+per memory from the JSON netlist of run 4, gave:
+
+| Memory | Shape | DP16KD |
+|--------|-------|--------|
+| hold_mem | 2,048 x 134 used | 15 |
+| key_mem | 256 x 164 | 5 |
+| value_mem | 256 x 139 | 4 |
+| state_mem | 256 x 36 | 1 |
+| desc_next, desc_info, desc_first | 512 x 9, 11, 8 | 3 |
+| block_next | 256 x 8 | 1 |
+| u_block_free, u_desc_free (free lists) | 256 x 8, 512 x 9 | 2 |
+
+The entry tables used blocks of 512 words at half depth, and every small
+table took a block of its own, 16 blocks against the 8 left beside the hold
+buffer. Run 6 onwards uses 24:
+
+| Memory | Shape | DP16KD |
+|--------|-------|--------|
+| hold_mem, true dual port, links in the tag bits | 2,048 x 144 | 16 |
+| entry_mem, row {0,e} state and key, row {1,e} value | 512 x 216 | 6 |
+| desc_link | 512 x 20 | 1 |
+| desc_first | 512 x 11 | 1 |
+
+The block lists and both free-list FIFOs are gone. Free hold words are
+linked through the spare tag bits, and free descriptors through desc_link.
+In run 5 Yosys also put the 256 x 8 report generations into a block, and
+`ram_style = "distributed"` moved them to LUT RAM. The sizes of the
+specification (256 entries, 512 descriptors, 2,048 words of 144 bits) are
+unchanged. The unit still exceeds its 5,000 LUT estimate (run 10 row): the
+two H3 hashes of the completion slots, the 16-deep output queues in LUT RAM
+and the five pipeline registers of about 380 bits account for most of it.
+This was not reduced in this pass.
+
+## 5. Unit test and planted faults
+
+`tests/unit/miss_tracker/run.sh` (Verilator 5.046) passes 1,907 checks on
+the RTL of run 10. Each fault below was planted in a copy of that RTL and
+the test was run on it. All but the last were caught.
+
+| Fault | Checks that failed |
+|-------|--------------------|
+| Punt counted as sent without a report | 67, first "no query before the punt-sent report" |
+| PUNT_ANSWER key not compared | "answers with another key, generation or length are counted", "unmatched answers leave the entry expired" |
+| A 48-word frame refused while its words are free | "frame held while its words are free", "no hold once 2,048 words are reserved" and 6 more |
+| Link-up scan does not wait for punt_idle | "no link-up free while the punt class is busy", "expired entry kept until the punt class is idle" and 1 more |
+| Generation set to 1 on every allocation | "generation survives the reset" and 4 more |
+| Completion input ready during the post-reset initialization | "inputs held off in the first cycle after reset" and 2 more |
+| S1 interlock removed | "both channels: every held word released once" and 2 more |
+| Release ignores rel_out_ready | "both channels: every held word released once", "both channels: frames released whole" and 1 more |
+| Free word list head never read back (reveal read removed) | "full buffer stays full after the copies" and 23 more |
+| Splice returns one word too few | "full buffer stays full after the copies" and 61 more |
+| Release without the returned-punt token | "no release before the token", "release after token with the update's value" |
+| Value row never read again after a write met it | none (not caught, see section 6) |
+
+## 6. Status
+
+The unit does not meet the 120 MHz check. The best figures of this pass are
+102.52 and 98.57 MHz (run 8), and the RTL as committed is that of run 10
+(94.64 and 101.77 MHz). Every run from 7 on closes the 90 MHz clock on both
+seeds, by 5% or more, but none has the third of margin that the check asks
+for. The cause of the remaining paths is logic depth in three places (the S1
+tag compare, the hold writer's enable and data choice, and the op choice),
+no longer the RAM clock-to-output delay. This is the second pass on the
+unit's timing. The 24 blocks of the budget are met. The LUT count (8,213 in
+synthesis, 10,525 with LUT RAM and carries) exceeds the 5,000 estimate.
+
+Runs 5 to 10 were placed and routed only out of context, so the long routes
+from the two lookup channels on the sides of the die to the completion slots
+are not included. The planted faults of section 5 were run on the RTL of run
+10. One more fault was planted and not caught: with the value row read never
+repeated after a value write met it, every check still passes, because no
+case completes an update while the release engine is reading that entry's
+value. That window is not covered by the unit test.
