@@ -7,7 +7,9 @@ Register Map
 
 The registers are reached with REG_WRITE and REG_READ messages on the
 control class. Each register is a 32-bit word at a 16-bit word address.
-Writes take effect in the cycle after the message is taken, and a REG_DATA
+A register message is handled once every earlier UPDATE and REPLY has been
+taken by its channel, and a write then takes effect two cycles after that
+(three cycles after the message is taken when nothing waits). A REG_DATA
 message answers every REG_READ in order. Unlisted addresses and unused bits
 read as zero and ignore writes. Access is RW (read and write), RO (read
 only, writes ignored) or WO (write only, reads as zero). Every register
@@ -31,6 +33,7 @@ Address         Name                Access  Reset        Contents
 0x0007          HOLD_BOUND          RW      0x000000C8   Hold bound, 15:0, in microseconds (200)
 0x0008          VXLAN_PORT          RW      0x000012B5   VXLAN UDP port, 15:0 (4789)
 0x0009          UNDERLAY_IPV4       RW      0x00000000   Underlay IPv4 source address
+0x000A          TABLE_SEQ           RW      0x00000000   Next expected table-message number, 15:0 (3.9)
 0x000C-0x000F   UNDERLAY_IPV6       RW      0x00000000   Underlay IPv6 source, 0x000C holds bits 127:96
 0x0010-0x0017   PORT_MAC            RW      0x00000000   Port MAC addresses (3.6)
 0x0020          NH_INDEX            RW      0x00000000   Next-hop index, 9:0
@@ -156,22 +159,35 @@ Bits    Field              Meaning
 15:8    flash_status       Last flash status register read while polling
 ======  =================  ==================================================================
 
+3.9 TABLE_SEQ
+-------------
+
+Bits 15:0 hold the number that the next UPDATE or REPLY must carry to be
+applied (specification 3.5). A read returns that number, and a write sets
+it for the next table message, in control-class order. It advances by one
+for every table message applied and returns to 0 at a clk_core reset.
+
 4. Event Counters
 =================
 
 Counter *i* is at 0x0400 + *i* and counts bit *i* of the event vector that
-vnet_core builds. The current order is listed below. Units still to be
-joined in vnet_core append their bits after the last row.
+vnet_core builds. The order is listed below, and units joined later
+append their bits after the last row.
 
 ==========  ============================================================
 Counters    Source
 ==========  ============================================================
-0-3         reg_block event bits 0 to 3 (units/reg_block.rst, section 9)
-4-15        host_link event bits 0 to 11
-16-51       rgmii_mac port *n* event bits 0 to 8 at 16 + 9\ *n*
+0-5         reg_block event bits 0 to 5 (units/reg_block.rst, section 9)
+6-17        host_link event bits 0 to 11
+18-53       rgmii_mac port *n* event bits 0 to 8 at 18 + 9\ *n*
             (units/rgmii_mac.rst, section 5)
-52-59       SDRAM controller A bits 0 to 3, then B bits 0 to 3
+54-61       SDRAM controller A bits 0 to 3, then B bits 0 to 3
             (units/sdram_ctrl.rst, section 6)
-60-87       lookup_chan A bits 0 to 13, then B bits 0 to 13
+62-89       lookup_chan A bits 0 to 13, then B bits 0 to 13
             (units/lookup_chan.rst, section 5)
+90-103      tunnel_out bits 0 to 13 (units/tunnel_out.rst, section 8)
+104-118     tunnel_in bits 0 to 14 (units/tunnel_in.rst, section 8)
+119-125     egress_queues bits 0 to 6 (units/egress_queues.rst, section 6)
+126-130     prefix_engine bits 0 to 4 (units/prefix_engine.rst, section 6)
+131-148     miss_tracker bits 0 to 17 (units/miss_tracker.rst, section 8)
 ==========  ============================================================

@@ -6,16 +6,17 @@ reg_block
 =========
 
 reg_block is the engine's register bus. It takes the control-class receive
-stream of the host link, turns UPDATE and REPLY messages into channel
-requests, serves REG_WRITE and REG_READ, and sends UPDATE_ACK, REG_DATA and
-STATUS messages on the control-class transmit stream. It holds the
-configuration registers, the next-hop table, the staging registers of the
-prefix table, the event counters of every unit and the SPI flash master.
-Everything runs in clk_core. The register map is given in
-register_map.rst.
+stream of the host link, checks the number of every UPDATE and REPLY
+against TABLE_SEQ, turns the messages numbered next into channel requests,
+serves REG_WRITE and REG_READ, and sends UPDATE_ACK, REG_DATA and STATUS
+messages on the control-class transmit stream. It holds the configuration
+registers, the next-hop table, the staging registers of the prefix table,
+the result RAM of the table messages, the event counters of every unit and
+the SPI flash master. Everything runs in clk_core. The register map is
+given in register_map.rst.
 
-The unit uses 5 DP16KD: 3 for the next-hop table, 1 for the event counters
-and 1 for the flash page buffer.
+The unit uses 6 DP16KD: 3 for the next-hop table, 1 for the event counters,
+1 for the flash page buffer and 1 for the result RAM.
 
 2. Ports
 ========
@@ -33,13 +34,15 @@ ctl_rx_ready    out   1                     Low during reset
 ctl_tx_data     out   fword_t               UPDATE_ACK, REG_DATA and STATUS, one word each
 ctl_tx_valid    out   1
 ctl_tx_ready    in    1
-upd_valid       out   2                     Update or reply for channel A (bit 0) or B (bit 1)
+upd_valid       out   2                     Request for channel A (bit 0) or B (bit 1)
 upd_ready       in    2
-upd_req         out   chan_req_t            Request, shared by both channels
-upd_bucket      out   bucket_t              Bucket image of a fill_line reply
+upd_req         out   2 x chan_req_t        Request of each channel, held while its upd_valid
+                                            is high
+upd_bucket      out   2 x bucket_t          Bucket image of a fill_line reply, per channel, held
+                                            while its upd_valid is high
 ack_valid       in    2                     Acknowledgement of channel A or B
 ack_ready       out   2
-ack_seq         in    2 x 16                Sequence number per channel
+ack_seq         in    2 x 16                Number of the acknowledged message, per channel
 ack_result      in    2 x result_t          Result per channel
 nh_rd_en        in    1                     Next-hop read enable (tunnel_out)
 nh_rd_addr      in    10                    Next-hop index
@@ -58,7 +61,8 @@ table_loaded    out   2                     Table-loaded bit of channel A and B
 table_reloaded  out   2                     One-cycle pulse per channel when the host writes 1
 link_up         in    1                     Host link state
 sdram_ready     in    2                     Controller initialized, per channel
-sdram_lost      in    2                     Contents lost, per channel (level)
+sdram_lost      in    2                     Contents lost, per channel (level), the same net as
+                                            the channel's sd_lost
 board_status    in    8                     PLL locks and host presence, synchronized
 reset_request   out   RESET_DOMAINS         Domain reset requests, held 16 cycles
 phy_reset       out   4                     PHY reset, per port
@@ -72,8 +76,12 @@ flash_cs_n      out   1
 flash_mosi      out   1
 flash_miso      in    1
 count_events    in    EVENT_COUNT           Event pulses of every unit
-events          out   4                     The unit's own event pulses (section 9)
+events          out   6                     The unit's own event pulses (section 9)
 ==============  ====  ====================  =====================================================
+
+Channel c connects upd_valid[c], upd_ready[c], upd_req[c] and
+upd_bucket[c] to the update port of lookup_chan c, and ack_valid[c],
+ack_ready[c], ack_seq[c] and ack_result[c] to its acknowledgement port.
 
 The parameters are listed below.
 
@@ -94,63 +102,148 @@ SPI_DIVIDER     2            Half period of the flash clock in clk_core cycles
 3.1 Receive
 -----------
 
-Messages are handled one at a time in arrival order, so updates and replies
-reach the channels in the order the host sent them. The header decides the
+Messages are handled one at a time in arrival order. The header decides the
 expected payload, as listed below. A message that breaks any rule of its
 row, ends early, runs past its length or carries ``error`` or a nonzero
 ``empty`` on its last word is dropped whole and counted (MALFORMED), and so
-is a message of any other type.
+is a message of any other type. A dropped table message takes no number.
 
 =============  ==================================  ============================================
 Message        Rule                                Action
 =============  ==================================  ============================================
-UPDATE         Length 48, op INSERT, DELETE,       Request for the channel of the key
-               SET_OVF or CLEAR_OVF
-REPLY          Length 48, or 208 with fill_line    OP_REFILL request with entry, gen and flags,
-                                                   and the bucket image with fill_line
+UPDATE         Length 48, op INSERT, DELETE,       Numbered, then a request for the channel of
+               SET_OVF or CLEAR_OVF                the key
+REPLY          Length 48, or 208 with fill_line    Numbered, then an OP_REFILL request with
+                                                   entry, gen and flags, and the bucket image
+                                                   with fill_line
 REG_WRITE      Length 0, header word only          Register write
 REG_READ       Length 0, header word only          Register read and one REG_DATA
 =============  ==================================  ============================================
 
 For UPDATE and REPLY the entry block (three words) is followed, with
 fill_line, by the bucket image (ten words, slot 0 first). The key's hash is
-taken with ``vnet_pkg::h3`` in one cycle and reduced with
-``vnet_pkg::bucket_of`` in the next, and the request is then offered to the
-channel given by hash bit 0 until that channel takes it. The message after
-it is not taken before. A request carries ingress 0, frame tag 0 and the
-sequence number of an UPDATE (0 for a REPLY). From the last payload word to
-the offer takes 3 cycles.
+taken with ``vnet_pkg::h3`` in the cycle after the entry block and reduced
+with ``vnet_pkg::bucket_of`` in the next, so the channel (hash bit 0) is
+known before the image arrives. The image is shifted straight into the
+image register of that channel. A request carries ingress 0, frame tag 0,
+frame words 0 and the message's own number in ``update_seq``, for a REPLY
+as for an UPDATE, and the channel returns that number with the
+acknowledgement.
 
-3.2 Transmit
+With ready channels and back-to-back words, the receive stage takes an
+UPDATE or a REPLY without image every 7 cycles, and a fill_line REPLY every
+17 cycles (header, three entry words, two hash cycles, ten image words and
+the load). At the control-class load of specification 11.5 (3.09 million
+fill_line replies and 0.44 million updates a second) that is 55.6 million
+of the 90 million cycles a second.
+
+3.2 Table-Message Numbers
+-------------------------
+
+TABLE_SEQ (register 0x000A) holds the number expected next. A REG_WRITE
+sets it, a REG_READ returns it, and a reset sets it to 0. Every well-formed
+UPDATE and REPLY is sorted by d = (seq - TABLE_SEQ) modulo 65,536, with seq
+from its header, as below.
+
+================  ========  ===========================================================  ============
+d                 Kind      Handling                                                     Event
+================  ========  ===========================================================  ============
+0                 Next      Loaded into its channel's request register once that is      UPDATE or
+                            empty. TABLE_SEQ advances by one.                            REPLY
+1 to 32,767       Gap       Dropped. Not acknowledged.                                   TABLE_GAP
+32,768 to 65,535  Repeat    Not passed to a channel. Acknowledged with the stored        TABLE_REPEAT
+                            result (section 3.4).
+================  ========  ===========================================================  ============
+
+3.3 Channel Requests
+--------------------
+
+Each channel has one request register, made of its upd_valid, upd_req and
+upd_bucket. A message numbered next is loaded into the register of its
+channel when that register is empty, and the register empties when the
+channel raises upd_ready. A message for a full register waits in the
+receive stage together with every message behind it. A busy channel
+therefore holds back the other channel's messages only once a second
+message for it arrives, and the messages of one channel reach it in
+number order. A fill_line reply numbered next waits before its image for
+the register to empty, because the image is shifted into the register
+itself.
+
+A REG_WRITE or REG_READ is handled only when both request registers are
+empty, so every earlier table message has been taken by its channel. A
+write of TABLE_SEQ or of the table-loaded bits therefore keeps its place
+behind the table messages sent before it.
+
+3.4 Acknowledgements and Repeats
+--------------------------------
+
+An acknowledgement taken from a channel is sent as one UPDATE_ACK with its
+number and result, and the result is written into the result RAM at bits
+11:0 of the number. The two channels are served in turn. The result RAM
+holds 4,096 results of 3 bits in one DP16KD and is not cleared by a reset,
+so it holds the result of the last acknowledgement of each of the last
+4,096 numbers. H13 of specification 4.9 keeps every repeat within them. A
+repeat of a number that was last applied before a clk_core reset is
+acknowledged with the result stored before the reset.
+
+A counter holds the table messages that have been taken and not yet
+acknowledged. It counts up when a message is loaded into a request register
+and down when an acknowledgement is taken from a channel. A repeat waits in
+the receive stage until both request registers are empty and the counter
+is zero, so every table message taken before it has been acknowledged and
+the result of its first copy is in the RAM. The RAM is then read in two
+cycles, and the acknowledgement is sent with that result. Messages behind
+the repeat wait until it has been sent. No acknowledgement is taken from
+the channels during the read, so the read never meets a write, and the RAM
+is built without read-during-write bypass (``no_rw_check``).
+
+3.5 Transmit
 ------------
 
-Every message sent is one header word with ``last`` set. REG_DATA echoes the
-address and tag of its REG_READ. UPDATE_ACK carries the sequence number
-and result of a channel acknowledgement, and the two channels are served in
-turn. STATUS carries the status word (register 0x0002, bits 15:0) in header
-bits 87:72.
+Every message sent is one header word with ``last`` set. REG_DATA echoes
+the address and tag of its REG_READ, and STATUS carries the status word
+(register 0x0002, bits 15:0) in header bits 87:72. The priority is REG_DATA,
+then STATUS, then the acknowledgement of a repeat, then the channels'
+acknowledgements.
 
 A STATUS is due while the link is up and the status word differs from the
 last one sent. The sent copy is cleared while the link is down, so every
-link-up sends one. The priority is REG_DATA, then STATUS, then UPDATE_ACK.
-An acknowledgement is also held back in the cycle in which a loss of SDRAM
-contents arrives, so the STATUS reporting the loss always leaves before an
-acknowledgement of result HOST. While the link is down, acknowledgements
-keep flowing so that the channels never stall.
+link-up sends one. A loss of SDRAM contents also makes a STATUS due, from
+the cycle in which the channel's sdram_lost input rises until a STATUS has
+been loaded. No acknowledgement is loaded while a STATUS is due, so the
+STATUS that reports a loss leaves before every acknowledgement of result
+HOST that follows the loss (DR-31).
 
-3.3 Table Loss
+While the link is down no STATUS is due, and acknowledgements keep flowing
+so that the channels never stall. One of result HOST is taken and dropped
+in reg_block, with its result still written into the RAM, because it could
+otherwise wait in the transmit register and leave at link-up ahead of the
+STATUS. The others are sent and dropped by egress_queues. The host sends
+again every table message whose acknowledgement it has not seen (H8).
+
+The rule needs one property of lookup_chan. An acknowledgement of RES_HOST
+must be offered no earlier than the first cycle in which the channel's
+sd_lost is high, and sd_lost must be the same net as reg_block's sdram_lost
+of that channel. The rise holds every acknowledgement in its own cycle, so an
+offer in that cycle or any later one is sent after the STATUS, and no fixed
+delay between the two is needed. During the seven cycles after a clk_core
+reset, in which the lost inputs are ignored (section 3.6), acknowledgements
+of result HOST are held. units/lookup_chan.rst, section 3.6, offers such
+an acknowledgement only after sd_lost has been high for one cycle, which
+meets the rule.
+
+3.6 Table Loss
 --------------
 
 The lost input of a channel rises at a clk_sdram reset and stays high until
 the channel, on its table_reloaded pulse, has sent CLEAR_LOST to its
-controller. Its rising edge clears the
-table-loaded bit and sets the channel's contents-lost bit. The host's write
-of table-loaded then takes effect even while the input is still high, and
-clears the contents-lost bit. The lost inputs read 1 for a few cycles after
-a clk_core reset, so they are ignored for 7 cycles after it, and a level
-still high then counts as a loss. A clk_core reset alone therefore leaves
-contents-lost at 0 and table-loaded at 0, and the host sets table-loaded
-again without a reload.
+controller. Its rising edge clears the table-loaded bit and sets the
+channel's contents-lost bit. The host's write of table-loaded then takes
+effect even while the input is still high, and clears the contents-lost
+bit. The lost inputs read 1 for a few cycles after a clk_core reset, so
+they are ignored for 7 cycles after it, and a level still high then counts
+as a loss. A clk_core reset alone therefore leaves contents-lost at 0 and
+table-loaded at 0, and the host sets table-loaded again without a reload.
 
 4. Next-Hop Table
 =================
@@ -254,10 +347,12 @@ leaves on the CCLK pin through USRMCLK, instantiated in vnet_top.
 =========
 
 A clk_core reset returns every register to its reset value (register map),
-drops a message in progress, clears the transmit register and starts a
-clearing sweep of the counters. The next-hop table keeps its contents. A
-flash operation in progress is cut with CS_n raised, so an erase or program
-already sent completes in the flash while the master reads idle. Every
+TABLE_SEQ to 0 among them, drops a message in progress and the requests
+held for the channels, clears the in-flight counter and the transmit
+register, and starts a clearing sweep of the counters. The next-hop table
+and the result RAM keep their contents. A flash operation in progress is
+cut with CS_n raised, so an erase or program already sent completes in the
+flash while the master reads idle. Every
 stream port is not-ready, and upd_valid low, while reset is high. A message
 offered in the first cycle after the reset is taken.
 
@@ -273,40 +368,73 @@ The unit's own event bits, one-cycle pulses in clk_core, are listed below.
 ====  ===============  ===========================================================
 Bit   Name             Counted when
 ====  ===============  ===========================================================
-0     UPDATE           An UPDATE is taken by its channel
-1     REPLY            A REPLY is taken by its channel
+0     UPDATE           An UPDATE numbered next is loaded into a request register
+1     REPLY            A REPLY numbered next is loaded into a request register
 2     MALFORMED        A control message is dropped (section 3.1)
 3     FLASH_REFUSED    A flash command is refused (section 7.2)
+4     TABLE_GAP        A table message is dropped as a gap (section 3.2)
+5     TABLE_REPEAT     A table message is sorted as a repeat (section 3.2)
 ====  ===============  ===========================================================
 
 10. Verification
 ================
 
 The unit testbench (tests/unit/reg_block/run.sh, Verilator --binary
---timing) drives the control stream with random ready on every output,
+--timing) drives the control stream with random ready on the transmit side,
 models both channels and the prefix port, and connects a behavioural SPI
 flash that checks write enable, command framing and busy polling. Expected
 channels and buckets come from gen_vectors.py, which computes H3 and the
-range reduction from the model's matrix, apart from the RTL. The checks are
-listed below.
+range reduction from the model's matrix, apart from the RTL.
+
+Each channel model takes requests with random, stuck or constant ready and
+acknowledges them in order after random delays, with a result that it
+chooses itself. The testbench keeps its own TABLE_SEQ and sorts every table
+message it sends into next, gap or repeat, and it keeps the last result
+given for each number index. Every UPDATE_ACK on the transmit side must be
+the next acknowledgement taken from a channel, or the acknowledgement of
+the oldest repeat, with the stored result, sent only when every message
+taken before the repeat has been acknowledged. The checks are listed below.
 
 =====================================================================  ==========================================
 Check                                                                  Stimulus
 =====================================================================  ==========================================
-Register write and read-back, defaults, configuration outputs          Every configuration register
-UPDATE to the right channel, bucket, op, seq, key, value and metadata  48 keys, IPv4 and IPv6, all four ops
-REPLY with entry, gen and flags, bucket image slot 0 first             8 replies with and without fill_line
-Malformed messages dropped, the next good one dispatched               Bad length, early last, bad op, TENANT
-UPDATE_ACK per channel in order                                        Six acknowledgements on each channel
-STATUS at link-up, on table-loaded and on a loss, before a HOST ack    Loss and HOST ack in one cycle
+Register write and read-back, defaults, configuration outputs          Every configuration register, TABLE_SEQ
+Write in effect three cycles after its message is taken                VXLAN_PORT
+UPDATE to the right channel, bucket, op, own number, key, value and    48 keys, IPv4 and IPv6, all four ops
+metadata
+REPLY with entry, gen, flags and own number, bucket image slot 0       8 replies with and without fill_line
+first
+Malformed messages dropped and counted, taking no number               Bad length, early last, bad op, TENANT,
+                                                                       short image, error mark
+UPDATE_ACK for every applied message, own number and result            Every case, random acknowledgement delay
+Gaps dropped, not acknowledged, counted, TABLE_SEQ kept                +1 and +32,767
+Resend from the lost number applied once, in order                     Lost number, two gaps, then all three
+Repeats not applied, acknowledged with the first result after every    Three repeats, +32,768, a repeat while two
+earlier message, and the messages behind them held                     acknowledgements are owed, a repeat of a
+                                                                       message in flight
+Number wrap                                                            65,535 then 0
+Busy channel A does not hold channel B, a second message for A holds   Channel A stuck, B always ready
+the one behind it, A's requests in order
+Register messages wait for the held table message                      Write and read behind a held UPDATE
+fill_line images held per channel                                      Images for A, B and A with A stuck
+Receive rate with ready channels                                       Six fill_line replies, six updates
+Event counters of UPDATE, REPLY, MALFORMED, gap and repeat             All table cases above
+STATUS at link-up, on table-loaded and on a loss                       Link-up, table-loaded write, two losses
+HOST acknowledgement after the STATUS of its loss                      Offered in the cycle of the loss and one
+                                                                       cycle after it
+HOST acknowledgement dropped while the link is down, others sent,      Link down, then a repeat after link-up
+its repeat after the link-up STATUS
 Next-hop read port and read-back                                       16 entries
 Prefix write port with address and data held                           3 writes, ready mostly low
+Prefix data read-back, write-only and unlisted addresses read zero     3 words, 6 addresses
 Reset request held for 16 cycles                                       One request
-Counters equal to the pulses sent, clear                               20 bits, one firing every cycle
+Counters equal to the pulses sent, clear                               18 bits, one firing every cycle
 Flash erase, program and read-back of the shipped region               One sector, one page, a 13-byte read
 Golden-region erase and program refused and counted, read allowed      Erase at 0, program and erase below it
-Reset in mid-message, access in the first cycle after it               Half an UPDATE, then REG_READ
+Reset in mid-message with a held request, access in the first cycle    Half an UPDATE, then REG_READ, TABLE_SEQ,
+after it                                                               an UPDATE numbered 0 and its repeat
 Loss pending across a clk_core reset reported, none without one        Two resets
+No result RAM write during a repeat's read                             Assertion over the whole run
 =====================================================================  ==========================================
 
 The results and the out-of-context timing are kept in runs/top_ooc.md.

@@ -25,8 +25,8 @@ module reg_block
   // channel updates and acknowledgements
   output logic [1:0]                 upd_valid,
   input  logic [1:0]                 upd_ready,
-  output chan_req_t                  upd_req,
-  output bucket_t                    upd_bucket,
+  output chan_req_t [1:0]            upd_req,
+  output bucket_t [1:0]              upd_bucket,
   input  logic [1:0]                 ack_valid,
   output logic [1:0]                 ack_ready,
   input  logic [1:0][15:0]           ack_seq,
@@ -76,7 +76,7 @@ module reg_block
 
   // event counters
   input  logic [EVENT_COUNT-1:0]     count_events,
-  output logic [3:0]                 events
+  output logic [5:0]                 events
 );
 
   // =========================================================================
@@ -93,6 +93,7 @@ module reg_block
   localparam logic [15:0] A_HOLD_BOUND     = 16'h0007;
   localparam logic [15:0] A_VXLAN_PORT     = 16'h0008;
   localparam logic [15:0] A_UNDERLAY_IPV4  = 16'h0009;
+  localparam logic [15:0] A_TABLE_SEQ      = 16'h000A;
   localparam logic [15:0] A_UNDERLAY_IPV6  = 16'h000C;   // 4 words
   localparam logic [15:0] A_PORT_MAC       = 16'h0010;   // 2 words a port
   localparam logic [15:0] A_NH_INDEX       = 16'h0020;
@@ -125,30 +126,41 @@ module reg_block
   // Control receive
   // =========================================================================
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     R_HEADER,
-    R_PAYLOAD,
+    R_ENTRY,
     R_DRAIN,
     R_HASH,
     R_BUCKET,
-    R_DISPATCH,
+    R_IMAGE_WAIT,
+    R_IMAGE,
+    R_SORT,
+    R_REPEAT,
+    R_REPEAT_READ,
+    R_REPEAT_LATE,
+    R_REPEAT_SEND,
+    R_REG_WAIT,
     R_WRITE,
     R_READ,
     R_READ_WAIT,
     R_REPLY
   } rx_state_t;
 
-  rx_state_t         rx_state;
-  logic [127:0]      header;
-  logic [3:0]        expected;
-  logic [3:0]        received;
-  logic [383:0]      entry_block;
-  logic [BUCKET_W-1:0] image;
-  logic [31:0]       hash;
+  rx_state_t               rx_state;
+  logic [127:0]            header;
+  logic [3:0]              received;
+  logic [383:0]            entry_block;
+  logic [31:0]             hash;
   logic [BUCKET_IDX_W-1:0] bucket;
-  logic              channel;
-  logic              malformed;
-  logic              dispatched;
+  logic                    channel;
+  logic                    malformed;
+  logic                    fill_line;
+  logic [15:0]             table_seq;
+  logic [15:0]             number;
+  logic                    sort_next;
+  logic                    sort_repeat;
+  logic                    gap_seen;
+  logic                    repeat_seen;
 
   msg_type_t         header_kind;
   // header views use only their own fields
@@ -170,28 +182,35 @@ module reg_block
   assign rx_reply      = hdr_reply_t'(ctl_rx_data.data);
   assign rx_reg        = hdr_reg_t'(ctl_rx_data.data);
 
-  assign ctl_rx_ready = !rst && (rx_state == R_HEADER || rx_state == R_PAYLOAD ||
-                                 rx_state == R_DRAIN);
+  assign ctl_rx_ready = !rst && (rx_state == R_HEADER || rx_state == R_ENTRY ||
+                                 rx_state == R_IMAGE  || rx_state == R_DRAIN);
   assign rx_take      = ctl_rx_valid && ctl_rx_ready;
 
   // header checks
-  logic       header_ok;
-  logic [3:0] header_words;
+  logic        header_ok;
+  logic        header_table;
+  logic        header_fill;
+  logic [15:0] header_number;
+  logic [15:0] distance;
 
   always_comb begin
-    header_ok    = 1'b0;
-    header_words = 4'd0;
+    header_ok     = 1'b0;
+    header_table  = 1'b0;
+    header_fill   = 1'b0;
+    header_number = rx_update.seq;
     case (msg_type_t'(ctl_rx_data.data[127:120]))
       MSG_UPDATE: begin
-        header_words = 4'd3;
+        header_table = 1'b1;
         header_ok    = !ctl_rx_data.last && rx_update.length == 16'd48 &&
                        (rx_update.op == OP_INSERT || rx_update.op == OP_DELETE ||
                         rx_update.op == OP_SET_OVF || rx_update.op == OP_CLEAR_OVF);
       end
       MSG_REPLY: begin
-        header_words = rx_reply.flags.fill_line ? 4'd13 : 4'd3;
-        header_ok    = !ctl_rx_data.last &&
-                       rx_reply.length == (rx_reply.flags.fill_line ? 16'd208 : 16'd48);
+        header_table  = 1'b1;
+        header_fill   = rx_reply.flags.fill_line;
+        header_number = rx_reply.seq;
+        header_ok     = !ctl_rx_data.last &&
+                        rx_reply.length == (rx_reply.flags.fill_line ? 16'd208 : 16'd48);
       end
       MSG_REG_WRITE, MSG_REG_READ: begin
         header_ok = ctl_rx_data.last && !ctl_rx_data.error && rx_reg.length == 16'd0;
@@ -200,58 +219,85 @@ module reg_block
     endcase
   end
 
+  // next, gap or repeat against TABLE_SEQ
+  assign distance = header_number - table_seq;
+
+  // one request register a channel
+  logic [1:0]  pending_valid;
+  logic        table_busy;
+  logic        load_pending;
+  logic [9:0]  in_flight;
+  logic        ack_taken;
+
+  assign table_busy   = pending_valid != 2'b00;
+  assign load_pending = (rx_state == R_SORT) && sort_next && !pending_valid[channel];
+
   // register access stage
   logic        write_strobe;
   logic        read_done;
   logic [31:0] read_value;
   logic        reply_sent;
   logic        write_hold;
+  logic        repeat_sent;
+  logic [15:0] write_addr;
+  logic [31:0] write_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rx_state   <= R_HEADER;
-      malformed  <= 1'b0;
-      dispatched <= 1'b0;
-      received   <= '0;
-      expected   <= '0;
-      channel    <= 1'b0;
+      rx_state    <= R_HEADER;
+      malformed   <= 1'b0;
+      gap_seen    <= 1'b0;
+      repeat_seen <= 1'b0;
+      received    <= '0;
+      channel     <= 1'b0;
+      fill_line   <= 1'b0;
+      sort_next   <= 1'b0;
+      sort_repeat <= 1'b0;
+      table_seq   <= '0;
     end else begin
-      malformed  <= 1'b0;
-      dispatched <= 1'b0;
+      malformed   <= 1'b0;
+      gap_seen    <= 1'b0;
+      repeat_seen <= 1'b0;
+
+      if (write_strobe && write_addr == A_TABLE_SEQ) table_seq <= write_data[15:0];
 
       case (rx_state)
         R_HEADER: if (rx_take) begin
-          header   <= ctl_rx_data.data;
-          expected <= header_words;
-          received <= '0;
+          header      <= ctl_rx_data.data;
+          number      <= header_number;
+          fill_line   <= header_fill;
+          sort_next   <= header_table && distance == 16'd0;
+          sort_repeat <= header_table && distance[15];
+          received    <= '0;
           if (!header_ok) begin
             malformed <= 1'b1;
             rx_state  <= ctl_rx_data.last ? R_HEADER : R_DRAIN;
-          end else if (msg_type_t'(ctl_rx_data.data[127:120]) == MSG_REG_WRITE) begin
-            rx_state <= R_WRITE;
-          end else if (msg_type_t'(ctl_rx_data.data[127:120]) == MSG_REG_READ) begin
-            rx_state <= R_READ;
+          end else if (header_table) begin
+            rx_state <= R_ENTRY;
           end else begin
-            rx_state <= R_PAYLOAD;
+            rx_state <= R_REG_WAIT;
           end
         end
 
-        // entry block, then the bucket image of a fill_line reply
-        R_PAYLOAD: if (rx_take) begin
-          if (received < 4'd3) entry_block <= {entry_block[255:0], ctl_rx_data.data};
-          else                 image       <= {image[BUCKET_W-129:0], ctl_rx_data.data};
-          received <= received + 1'b1;
-          if (ctl_rx_data.last) begin
-            if (received + 1'b1 == expected && !ctl_rx_data.error &&
-                ctl_rx_data.empty == '0) begin
-              rx_state <= R_HASH;
-            end else begin
+        // Entry block. A fill_line image follows only after the channel is
+        // known, because it is shifted straight into that channel's register.
+        R_ENTRY: if (rx_take) begin
+          entry_block <= {entry_block[255:0], ctl_rx_data.data};
+          received    <= received + 1'b1;
+          if (received == 4'd2) begin
+            if (fill_line == ctl_rx_data.last) begin
+              malformed <= 1'b1;
+              rx_state  <= ctl_rx_data.last ? R_HEADER : R_DRAIN;
+            end else if (ctl_rx_data.last &&
+                         (ctl_rx_data.error || ctl_rx_data.empty != '0)) begin
               malformed <= 1'b1;
               rx_state  <= R_HEADER;
+            end else begin
+              rx_state <= R_HASH;
             end
-          end else if (received + 1'b1 == expected) begin
+          end else if (ctl_rx_data.last) begin
             malformed <= 1'b1;
-            rx_state  <= R_DRAIN;
+            rx_state  <= R_HEADER;
           end
         end
 
@@ -260,19 +306,69 @@ module reg_block
         // channel and bucket of the key
         R_HASH: begin
           hash     <= h3(key_t'(entry_block[383:224]));
+          received <= '0;
           rx_state <= R_BUCKET;
         end
 
         R_BUCKET: begin
-          bucket   <= bucket_of(hash);
-          channel  <= hash[0];
-          rx_state <= R_DISPATCH;
+          bucket  <= bucket_of(hash);
+          channel <= hash[0];
+          if (!fill_line)
+            rx_state <= R_SORT;
+          else if (sort_next && pending_valid[hash[0]])
+            rx_state <= R_IMAGE_WAIT;
+          else
+            rx_state <= R_IMAGE;
         end
 
-        R_DISPATCH: if (upd_ready[channel]) begin
-          dispatched <= 1'b1;
-          rx_state   <= R_HEADER;
+        R_IMAGE_WAIT: if (!(sort_next && pending_valid[channel])) rx_state <= R_IMAGE;
+
+        R_IMAGE: if (rx_take) begin
+          received <= received + 1'b1;
+          if (received == 4'd9) begin
+            if (!ctl_rx_data.last) begin
+              malformed <= 1'b1;
+              rx_state  <= R_DRAIN;
+            end else if (ctl_rx_data.error || ctl_rx_data.empty != '0) begin
+              malformed <= 1'b1;
+              rx_state  <= R_HEADER;
+            end else begin
+              rx_state <= R_SORT;
+            end
+          end else if (ctl_rx_data.last) begin
+            malformed <= 1'b1;
+            rx_state  <= R_HEADER;
+          end
         end
+
+        R_SORT: begin
+          if (sort_next) begin
+            if (!pending_valid[channel]) begin
+              table_seq <= table_seq + 1'b1;
+              rx_state  <= R_HEADER;
+            end
+          end else if (sort_repeat) begin
+            repeat_seen <= 1'b1;
+            rx_state    <= R_REPEAT;
+          end else begin
+            gap_seen <= 1'b1;
+            rx_state <= R_HEADER;
+          end
+        end
+
+        // A repeat is answered once every earlier table message has been
+        // acknowledged, so its first result is in the result RAM.
+        R_REPEAT: if (!table_busy && in_flight == '0) rx_state <= R_REPEAT_READ;
+
+        R_REPEAT_READ: rx_state <= R_REPEAT_LATE;
+
+        R_REPEAT_LATE: rx_state <= R_REPEAT_SEND;
+
+        R_REPEAT_SEND: if (repeat_sent) rx_state <= R_HEADER;
+
+        // register messages keep their place behind table messages
+        R_REG_WAIT: if (!table_busy)
+          rx_state <= (header_kind == MSG_REG_WRITE) ? R_WRITE : R_READ;
 
         R_WRITE: if (!write_hold) rx_state <= R_HEADER;
 
@@ -288,31 +384,67 @@ module reg_block
   end
 
   // =========================================================================
-  // Channel update request
+  // Channel requests
   // =========================================================================
 
-  logic is_reply;
+  logic      is_reply;
+  chan_req_t request;
+
   assign is_reply = (header_kind == MSG_REPLY);
 
-  assign upd_valid = (rx_state == R_DISPATCH) ? (channel ? 2'b10 : 2'b01) : 2'b00;
-
   always_comb begin
-    upd_req            = '0;
-    upd_req.op         = is_reply ? OP_REFILL : update_header.op;
-    upd_req.key        = key_t'(entry_block[383:224]);
-    upd_req.bucket     = bucket;
-    upd_req.value      = entry_block[223:96];
-    upd_req.meta       = meta_t'(entry_block[95:64]);
-    upd_req.ingress    = INGRESS_HOST;
-    upd_req.update_seq = is_reply ? 16'd0 : update_header.seq;
+    request            = '0;
+    request.op         = is_reply ? OP_REFILL : update_header.op;
+    request.key        = key_t'(entry_block[383:224]);
+    request.bucket     = bucket;
+    request.value      = entry_block[223:96];
+    request.meta       = meta_t'(entry_block[95:64]);
+    request.ingress    = INGRESS_HOST;
+    request.update_seq = number;
     if (is_reply) begin
-      upd_req.entry = reply_header.entry;
-      upd_req.gen   = reply_header.gen;
-      upd_req.reply = reply_header.flags;
+      request.entry = reply_header.entry;
+      request.gen   = reply_header.gen;
+      request.reply = reply_header.flags;
     end
   end
 
-  assign upd_bucket = bucket_t'(image);
+  logic [BUCKET_W-1:0] image [2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_valid <= 2'b00;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (load_pending && channel == 1'(c)) pending_valid[c] <= 1'b1;
+        else if (upd_ready[c])                pending_valid[c] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (load_pending && channel == 1'(c)) upd_req[c] <= request;
+      if (rx_state == R_IMAGE && rx_take && sort_next && channel == 1'(c))
+        image[c] <= {image[c][BUCKET_W-129:0], ctl_rx_data.data};
+    end
+  end
+
+  assign upd_valid     = pending_valid;
+  assign upd_bucket[0] = bucket_t'(image[0]);
+  assign upd_bucket[1] = bucket_t'(image[1]);
+
+  // table messages taken and not yet acknowledged
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_flight <= '0;
+    end else begin
+      case ({load_pending, ack_taken})
+        2'b10:   in_flight <= in_flight + 1'b1;
+        2'b01:   in_flight <= in_flight - 1'b1;
+        default: ;
+      endcase
+    end
+  end
 
   // =========================================================================
   // Next-hop table
@@ -352,12 +484,26 @@ module reg_block
   logic        counter_read;
   logic        counter_valid;
   logic [31:0] counter_data;
-  logic [15:0] counter_offset;
+  logic [COUNTER_INDEX_W-1:0] counter_index;
   logic        counter_in_range;
+  logic        in_flash_buffer;
+  logic        at_flash_command;
+  logic        at_prefix_command;
+  logic        at_counter_clear;
 
-  assign counter_offset   = reg_header.addr - A_COUNTER;
-  assign counter_in_range = reg_header.addr >= A_COUNTER &&
-                            counter_offset < 16'(EVENT_COUNT);
+  // The address is decoded in the cycle after the header, which a register
+  // message always spends in R_REG_WAIT, to keep the range compares off the
+  // write and flash command paths.
+  always_ff @(posedge clk) begin
+    counter_index     <= COUNTER_INDEX_W'(reg_header.addr - A_COUNTER);
+    counter_in_range  <= reg_header.addr >= A_COUNTER &&
+                         reg_header.addr - A_COUNTER < 16'(EVENT_COUNT);
+    in_flash_buffer   <= reg_header.addr >= A_FLASH_BUFFER &&
+                         reg_header.addr < A_FLASH_BUFFER + 16'd64;
+    at_flash_command  <= reg_header.addr == A_FLASH_COMMAND;
+    at_prefix_command <= reg_header.addr == A_PREFIX_COMMAND;
+    at_counter_clear  <= reg_header.addr == A_COUNTER_CLEAR;
+  end
 
   reg_counters #(.COUNT(EVENT_COUNT)) u_counters (
     .clk        (clk),
@@ -365,7 +511,7 @@ module reg_block
     .events     (count_events),
     .clear      (counter_clear),
     .read_req   (counter_read),
-    .read_index (COUNTER_INDEX_W'(counter_offset)),
+    .read_index (counter_index),
     .read_valid (counter_valid),
     .read_data  (counter_data)
   );
@@ -422,22 +568,16 @@ module reg_block
 
   sync_bit u_mdio_sync (.clk(clk), .rst(1'b0), .d(mdio_in), .q(mdio_sync));
 
-  logic        in_flash_buffer;
-  logic [15:0] write_addr;
-  logic [31:0] write_data;
-
-  assign write_addr      = reg_header.addr;
-  assign write_data      = reg_header.data;
-  assign write_strobe    = (rx_state == R_WRITE) && !write_hold;
-  assign in_flash_buffer = reg_header.addr >= A_FLASH_BUFFER &&
-                           reg_header.addr < A_FLASH_BUFFER + 16'd64;
+  assign write_addr   = reg_header.addr;
+  assign write_data   = reg_header.data;
+  assign write_strobe = (rx_state == R_WRITE) && !write_hold;
 
   // a prefix write waits until the previous one is taken
-  assign write_hold = (write_addr == A_PREFIX_COMMAND) && pfx_wr_valid;
+  assign write_hold = at_prefix_command && pfx_wr_valid;
 
-  assign flash_command      = write_strobe && write_addr == A_FLASH_COMMAND;
+  assign flash_command      = write_strobe && at_flash_command;
   assign flash_buffer_write = write_strobe && in_flash_buffer;
-  assign counter_clear      = write_strobe && write_addr == A_COUNTER_CLEAR && write_data[0];
+  assign counter_clear      = write_strobe && at_counter_clear && write_data[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -564,47 +704,79 @@ module reg_block
   // -------------------------------------------------------------------------
 
   logic [31:0] plain_value;
+  logic [31:0] plain_late;
+  logic [31:0] page_value [5];
+  logic [31:0] prefix_word [16];
+  logic [3:0]  word;
 
   assign status_word = {board_status, 1'b0, contents_lost, table_loaded,
                         sdram_ready, link_up};
+  assign word        = reg_header.addr[3:0];
 
   always_comb begin
-    plain_value = '0;
-    case (reg_header.addr)
-      A_ID:             plain_value = ID_VALUE;
-      A_SCRATCH:        plain_value = scratch;
-      A_STATUS:         plain_value = {15'd0, flash_busy, status_word};
-      A_TABLE_LOADED:   plain_value = {28'd0, contents_lost, table_loaded};
-      A_BOARD_CONTROL:  plain_value = {27'd0, led_user, phy_reset};
-      A_MDIO:           plain_value = {23'd0, mdio_sync, 5'd0, mdio_oe, mdio_out, mdc};
-      A_HOLD_BOUND:     plain_value = {16'd0, hold_bound_us};
-      A_VXLAN_PORT:     plain_value = {16'd0, vxlan_port};
-      A_UNDERLAY_IPV4:  plain_value = underlay_ipv4;
-      A_NH_INDEX:       plain_value = 32'(nh_index);
-      A_NH_ENTRY_HI:    plain_value = {14'd0, nh_entry[49:32]};
-      A_NH_ENTRY_LO:    plain_value = nh_entry[31:0];
-      A_PREFIX_ADDR:    plain_value = 32'(prefix_addr);
-      A_PREFIX_COMMAND: plain_value = {31'd0, pfx_wr_valid};
-      A_FLASH_ADDR:     plain_value = {8'd0, flash_addr};
-      A_FLASH_LENGTH:   plain_value = {23'd0, flash_length};
-      A_FLASH_STATUS:   plain_value = {16'd0, flash_status_byte, 5'd0,
-                                       flash_refused, flash_done, flash_busy};
-      default:          plain_value = '0;
-    endcase
-    for (int i = 0; i < 4; i++) begin
-      if (reg_header.addr == A_UNDERLAY_IPV6 + 16'(i))
-        plain_value = underlay_ipv6[127 - 32 * i -: 32];
-      if (reg_header.addr == A_PORT_MAC + 16'(2 * i))
-        plain_value = {16'd0, port_mac[i][47:32]};
-      if (reg_header.addr == A_PORT_MAC + 16'(2 * i + 1))
-        plain_value = port_mac[i][31:0];
-    end
-    for (int i = 0; i < PREFIX_WORDS; i++) begin
-      if (reg_header.addr == A_PREFIX_DATA + 16'(i))
-        for (int b = 0; b < 32; b++)
-          if (32 * i + b < PREFIX_DATA_W) plain_value[b] = prefix_data[32 * i + b];
+    for (int i = 0; i < 16; i++) begin
+      prefix_word[i] = '0;
+      for (int b = 0; b < 32; b++)
+        if (32 * i + b < PREFIX_DATA_W) prefix_word[i][b] = prefix_data[32 * i + b];
     end
   end
+
+  // Each page of 16 addresses is one case on the low address bits, and the
+  // pages are chosen by the high bits, so the multiplexer stays shallow for
+  // the widest prefix data.
+  always_comb begin
+    page_value[0] = '0;
+    case (word)
+      A_ID[3:0]:            page_value[0] = ID_VALUE;
+      A_SCRATCH[3:0]:       page_value[0] = scratch;
+      A_STATUS[3:0]:        page_value[0] = {15'd0, flash_busy, status_word};
+      A_TABLE_LOADED[3:0]:  page_value[0] = {28'd0, contents_lost, table_loaded};
+      A_BOARD_CONTROL[3:0]: page_value[0] = {27'd0, led_user, phy_reset};
+      A_MDIO[3:0]:          page_value[0] = {23'd0, mdio_sync, 5'd0, mdio_oe, mdio_out, mdc};
+      A_HOLD_BOUND[3:0]:    page_value[0] = {16'd0, hold_bound_us};
+      A_VXLAN_PORT[3:0]:    page_value[0] = {16'd0, vxlan_port};
+      A_UNDERLAY_IPV4[3:0]: page_value[0] = underlay_ipv4;
+      A_TABLE_SEQ[3:0]:     page_value[0] = {16'd0, table_seq};
+      4'hC, 4'hD, 4'hE, 4'hF:
+        page_value[0] = underlay_ipv6[127 - 32 * (int'(word) - 12) -: 32];
+      default:              page_value[0] = '0;
+    endcase
+
+    page_value[1] = '0;
+    if (!word[3])
+      page_value[1] = word[0] ? port_mac[word[2:1]][31:0] : {16'd0, port_mac[word[2:1]][47:32]};
+
+    page_value[2] = '0;
+    case (word)
+      A_NH_INDEX[3:0]:       page_value[2] = 32'(nh_index);
+      A_NH_ENTRY_HI[3:0]:    page_value[2] = {14'd0, nh_entry[49:32]};
+      A_NH_ENTRY_LO[3:0]:    page_value[2] = nh_entry[31:0];
+      A_PREFIX_ADDR[3:0]:    page_value[2] = 32'(prefix_addr);
+      A_PREFIX_COMMAND[3:0]: page_value[2] = {31'd0, pfx_wr_valid};
+      default:               page_value[2] = '0;
+    endcase
+
+    page_value[3] = prefix_word[word];
+
+    page_value[4] = '0;
+    case (word)
+      A_FLASH_ADDR[3:0]:   page_value[4] = {8'd0, flash_addr};
+      A_FLASH_LENGTH[3:0]: page_value[4] = {23'd0, flash_length};
+      A_FLASH_STATUS[3:0]: page_value[4] = {16'd0, flash_status_byte, 5'd0,
+                                             flash_refused, flash_done, flash_busy};
+      default:             page_value[4] = '0;
+    endcase
+
+    if (reg_header.addr[15:7] == '0 && reg_header.addr[6:4] <= 3'd4)
+      plain_value = page_value[reg_header.addr[6:4]];
+    else
+      plain_value = '0;
+  end
+
+  // Registered once more to keep the read multiplexer in a cycle of its own.
+  // A read is answered at least two cycles after its header is taken, so
+  // the value includes every earlier write.
+  always_ff @(posedge clk) plain_late <= plain_value;
 
   // Counters take up to one sweep. The flash buffer output is registered
   // once more, because the block RAM's clock-to-output delay leaves too
@@ -629,77 +801,135 @@ module reg_block
     if (rx_state == R_READ_WAIT && read_done) begin
       if (counter_in_range)     read_value <= counter_data;
       else if (in_flash_buffer) read_value <= buffer_late;
-      else                      read_value <= plain_value;
+      else                      read_value <= plain_late;
     end
   end
+
+  // =========================================================================
+  // Result RAM
+  // =========================================================================
+  // The result of every acknowledged table message is kept by bits 11:0 of
+  // its number for the acknowledgement of a repeat. The repeat's read
+  // starts only when nothing is in flight and acknowledgements are held off
+  // during it, so no_rw_check drops bypass logic that can never be used.
+
+  logic        ack_pick;
+  logic [2:0]  result_read;
+  result_t     repeat_result;
+  logic        repeat_reading;
+
+  (* no_rw_check *)
+  logic [2:0]  result_mem [4096];
+
+  always_ff @(posedge clk) begin
+    if (ack_taken) result_mem[ack_seq[ack_pick][11:0]] <= ack_result[ack_pick];
+    result_read <= result_mem[number[11:0]];
+    if (rx_state == R_REPEAT_LATE) repeat_result <= result_t'(result_read);
+  end
+
+  assign repeat_reading = (rx_state == R_REPEAT_READ || rx_state == R_REPEAT_LATE);
 
   // =========================================================================
   // Control transmit
   // =========================================================================
 
   logic        tx_free;
-  logic        ack_pick;
   logic        ack_last;
+  logic        ack_open;
+  logic        settling;
+  logic        chan_host;
+  logic        take_ack;
   logic        send_reply;
-  logic        send_ack;
   logic        send_status;
+  logic        send_repeat;
+  logic        load_ack;
+  logic        load_repeat;
   logic        status_due;
   logic [1:0]  lost_rise;
+  logic [1:0]  loss_unreported;
   logic [15:0] status_sent;
   hdr_reg_t    reply_word;
   hdr_ack_t    ack_word;
+  hdr_ack_t    repeat_word;
   logic [127:0] status_message;
 
-  // A STATUS goes ahead of acknowledgements, so a table loss is reported
-  // before any update acknowledged as HOST. While the link is down the
-  // acknowledgements still flow, so the channels never stall.
+  // A STATUS goes ahead of every acknowledgement, and a loss makes one due
+  // from the cycle it is seen until it has been sent, so the STATUS that
+  // reports a loss always leaves before an acknowledgement of result HOST.
+  // While the link is down acknowledgements still flow, so the channels
+  // never stall, but one of result HOST is dropped here rather than left in
+  // the transmit register, where it could leave ahead of the STATUS at
+  // link-up.
   assign lost_rise   = (lost_settle == '0) ? (sdram_lost & ~lost_seen) : 2'b00;
-  assign status_due  = link_up && (status_word != status_sent || lost_rise != '0);
+  assign settling    = (lost_settle != '0);
+  assign status_due  = link_up && (status_word != status_sent || lost_rise != '0 ||
+                                   loss_unreported != '0);
   assign tx_free     = !rst && (!ctl_tx_valid || ctl_tx_ready);
+  assign ack_open    = tx_free && !send_reply && !status_due;
   assign ack_pick    = ack_valid[~ack_last] ? ~ack_last : ack_last;
+  assign chan_host   = (ack_result[ack_pick] == RES_HOST);
+
   assign send_reply  = tx_free && rx_state == R_REPLY;
   assign send_status = tx_free && !send_reply && status_due && lost_rise == '0;
-  assign send_ack    = tx_free && !send_reply && !status_due && ack_valid[ack_pick];
+  assign send_repeat = ack_open && rx_state == R_REPEAT_SEND &&
+                       !(repeat_result == RES_HOST && settling);
+  assign take_ack    = ack_open && !send_repeat && !repeat_reading && ack_valid[ack_pick] &&
+                       !(chan_host && settling);
+  assign load_repeat = send_repeat && (link_up || repeat_result != RES_HOST);
+  assign load_ack    = take_ack && (link_up || !chan_host);
   assign reply_sent  = send_reply;
-  assign ack_ready   = send_ack ? (ack_pick ? 2'b10 : 2'b01) : 2'b00;
+  assign repeat_sent = send_repeat;
+  assign ack_taken   = take_ack;
+  assign ack_ready   = take_ack ? (ack_pick ? 2'b10 : 2'b01) : 2'b00;
 
   always_comb begin
-    reply_word        = '0;
-    reply_word.kind   = MSG_REG_DATA;
-    reply_word.addr   = reg_header.addr;
-    reply_word.data   = read_value;
-    reply_word.tag    = reg_header.tag;
-    ack_word          = '0;
-    ack_word.kind     = MSG_UPDATE_ACK;
-    ack_word.seq      = ack_seq[ack_pick];
-    ack_word.result   = ack_result[ack_pick];
-    status_message    = {MSG_STATUS, 16'd0, 16'd0, status_word, 72'd0};
+    reply_word         = '0;
+    reply_word.kind    = MSG_REG_DATA;
+    reply_word.addr    = reg_header.addr;
+    reply_word.data    = read_value;
+    reply_word.tag     = reg_header.tag;
+    ack_word           = '0;
+    ack_word.kind      = MSG_UPDATE_ACK;
+    ack_word.seq       = ack_seq[ack_pick];
+    ack_word.result    = ack_result[ack_pick];
+    repeat_word        = '0;
+    repeat_word.kind   = MSG_UPDATE_ACK;
+    repeat_word.seq    = number;
+    repeat_word.result = repeat_result;
+    status_message     = {MSG_STATUS, 16'd0, 16'd0, status_word, 72'd0};
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ctl_tx_valid   <= 1'b0;
-      ctl_tx_data    <= '0;
-      ack_last       <= 1'b1;
-      status_sent    <= '0;
+      ctl_tx_valid    <= 1'b0;
+      ctl_tx_data     <= '0;
+      ack_last        <= 1'b1;
+      status_sent     <= '0;
+      loss_unreported <= '0;
     end else begin
-      if (tx_free) ctl_tx_valid <= send_reply || send_ack || send_status;
+      if (tx_free) ctl_tx_valid <= send_reply || send_status || load_repeat || load_ack;
 
-      if (send_reply || send_ack || send_status) begin
+      if (send_reply || send_status || load_repeat || load_ack) begin
         ctl_tx_data.last  <= 1'b1;
         ctl_tx_data.empty <= '0;
         ctl_tx_data.error <= 1'b0;
       end
       if (send_reply)       ctl_tx_data.data <= reply_word;
-      else if (send_ack)    ctl_tx_data.data <= ack_word;
       else if (send_status) ctl_tx_data.data <= status_message;
+      else if (load_repeat) ctl_tx_data.data <= repeat_word;
+      else if (load_ack)    ctl_tx_data.data <= ack_word;
 
-      if (send_ack) ack_last <= ack_pick;
+      if (take_ack) ack_last <= ack_pick;
 
       // One STATUS carries every change since the last one. The sent copy
       // forgets the link while it is down, so every link-up sends one.
       if (!link_up)         status_sent <= '0;
       else if (send_status) status_sent <= status_word;
+
+      for (int c = 0; c < 2; c++) begin
+        if (lost_rise[c])     loss_unreported[c] <= 1'b1;
+        else if (send_status) loss_unreported[c] <= 1'b0;
+      end
     end
   end
 
@@ -711,10 +941,12 @@ module reg_block
     if (rst) begin
       events <= '0;
     end else begin
-      events[0] <= dispatched && !is_reply;
-      events[1] <= dispatched && is_reply;
+      events[0] <= load_pending && !is_reply;
+      events[1] <= load_pending && is_reply;
       events[2] <= malformed;
       events[3] <= flash_refused_pulse;
+      events[4] <= gap_seen;
+      events[5] <= repeat_seen;
     end
   end
 

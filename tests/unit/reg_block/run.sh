@@ -5,7 +5,7 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-OUT=$ROOT/build/top/reg_block_unit
+OUT=$ROOT/build/reg_block/unit
 HERE=$ROOT/tests/unit/reg_block
 mkdir -p "$OUT"
 

@@ -10,7 +10,7 @@ module tb_clocks;
   logic [8:0] reset_request = '0;
   logic [3:0] rgmii_rxc = '0;
 
-  logic       clk_core, clk_sdram, clk_sdram_capture, clk_tx125, link_tx_eclk;
+  logic       clk_core, clk_sdram, clk_sdram_forward, clk_tx125, link_tx_eclk;
   logic       rst_core, rst_sdram, rst_tx125;
   logic [3:0] rst_rxc;
   logic       link_tx_reset, link_rx_reset, board_reset;
@@ -19,7 +19,7 @@ module tb_clocks;
   always #20000 clk_25m = ~clk_25m;
   always #4000  rgmii_rxc = ~rgmii_rxc;
 
-  vnet_clocks #(.SDRAM_CPHASE(1), .CAPTURE_FPHASE(3)) dut (.*);
+  vnet_clocks #(.SDRAM_CPHASE(1), .FORWARD_FPHASE(3)) dut (.*);
 
   int passed = 0;
   int failed = 0;
@@ -68,18 +68,18 @@ module tb_clocks;
     measure(link_tx_eclk, period);
     check(period > 3330.0 && period < 3337.0, $sformatf("link_tx_eclk period %0.1f ps", period));
 
-    // phases: clk_sdram one VCO step (1.6 ns) and the capture clock 3/8
+    // phases: clk_sdram one VCO step (1.6 ns) and the SDRAM pin clock 3/8
     // step (0.6 ns) after clk_tx125
     @(posedge clk_tx125);
     rise_op = $realtime;
     fork
       begin @(posedge clk_sdram);         rise_os  = $realtime; end
-      begin @(posedge clk_sdram_capture); rise_os2 = $realtime; end
+      begin @(posedge clk_sdram_forward); rise_os2 = $realtime; end
     join
     check(rise_os - rise_op > 1550.0 && rise_os - rise_op < 1650.0,
           $sformatf("clk_sdram phase %0.0f ps", rise_os - rise_op));
     check(rise_os2 - rise_op > 550.0 && rise_os2 - rise_op < 650.0,
-          $sformatf("capture clock phase %0.0f ps", rise_os2 - rise_op));
+          $sformatf("SDRAM pin clock phase %0.0f ps", rise_os2 - rise_op));
 
     // one domain alone, request held 16 clk_core cycles as reg_block does
     @(posedge clk_core);

@@ -5,10 +5,14 @@
 reg_block runs on clk_core (90 MHz), so it is timed alone at 120 MHz, a
 third above. Synthesis was `yosys` with `read_slang` of h3_pkg, vnet_pkg,
 sync_bit and rtl/reg_block/*.sv, then `synth_ecp5 -nowidelut -top
-reg_block`, with the default parameters (64 counters, 64-bit prefix data).
-Place and route was `nextpnr-ecp5 --85k --package CABGA756 --speed 8
---out-of-context --freq 120 --placer static` on seeds 1 and 2, and seed 3
-after the fix.
+reg_block`. Place and route was `nextpnr-ecp5 --85k --package CABGA756
+--speed 8 --out-of-context --freq 120 --placer static`, two seeds side by
+side. The default parameters (64 counters, 64-bit prefix data) were timed
+as before, and from this pass on also the parameters that vnet_core uses
+(`-G EVENT_COUNT=149 -G PREFIX_ADDR_W=12 -G PREFIX_DATA_W=288`, called
+"core" below).
+
+### 1.1 First version
 
 The first synthesis mapped the next-hop table to 6 DP16KD of 2,048 x 9 with
 50 bypass registers, 8 blocks in all against the unit's 8. Yosys added
@@ -25,54 +29,134 @@ RAM output through the 32-bit adder back into the RAM:
     Info:   clk-to-q  4.10  4.10 Source u_counters.mem.0.0.DOA2
     Info:      setup  0.13  8.38 Source u_counters.mem.0.0.DIB13
 
-The DP16KD clock-to-output delay of about 4.1 ns left too little of the
-cycle. The counter sweep now registers the RAM output once more before the
-adder (a counter is written two cycles after it is read, so the counter
-count must be at least three), and the flash buffer read for a register
-read waits one more cycle. After the fix the worst path runs from the flash
-buffer output to the SPI byte register:
+The counter sweep now registers the RAM output once more before the adder
+(a counter is written two cycles after it is read, so the counter count
+must be at least three), and the flash buffer read for a register read
+waits one more cycle.
 
-    Info:   clk-to-q  4.26  4.26 Source u_flash.buffer.0.0.DOB11
-    Info:      setup  0.00  7.73 Source u_flash.byte_tx_TRELLIS_FF_Q_2.DI
+### 1.2 Numbered table messages and one request a channel
 
-| Run                         | LUT4  | FF    | DP16KD | MULT18X18D | Seed 1     | Seed 2     | Seed 3     |
-|-----------------------------|-------|-------|--------|------------|------------|------------|------------|
-| First synthesis             | 3,041 | 3,548 | 8      | 2          | not run    | not run    | not run    |
-| no_rw_check on both RAMs    | 2,956 | 3,389 | 5      | 2          | 123.61 MHz | 119.37 MHz | not run    |
-| RAM outputs registered      | 2,932 | 3,472 | 5      | 2          | 135.35 MHz | 129.35 MHz | 135.61 MHz |
+The second version checks every UPDATE and REPLY against TABLE_SEQ, keeps
+the results of the last 4,096 numbers in a block RAM for repeats, holds
+one request (with its bucket image) for each channel, and holds
+acknowledgements of result HOST behind the STATUS of a loss. The result
+RAM (4,096 x 3, `no_rw_check`) took the sixth DP16KD, and the second
+bucket image and the two request registers added about 2,100 flip-flops
+and no LUTs to speak of, because a shift or load register needs only the
+flip-flop's clock enable.
 
-The unit's estimate is 3,000 LUTs and 8 blocks, so it is within both, with
-little LUT margin. The top level will have about 60 counters or more, and
-the LUT count for that number was not measured.
+Its first netlist (run 2a) met 120 MHz with the default parameters but with
+little margin, and failed with the core parameters:
+
+    ERROR: Max frequency for clock 'clk': 116.77 MHz (FAIL at 120.00 MHz)
+    Info:   clk-to-q  0.40  0.40 Source header_TRELLIS_FF_Q_60.Q
+    Info:      setup  0.29  8.56 Source u_flash.count_TRELLIS_FF_Q_1.LSR
+
+The path ran from the register address in the header through the counter
+range compare (reg_block.sv, `reg_header.addr - A_COUNTER`) and the write
+strobe into the flash command logic. The address decode (counter range,
+flash buffer, flash command, prefix command, counter clear) is now
+registered in the cycle after the header, which a register message always
+spends in R_REG_WAIT. Run 2b then met timing with the default parameters,
+and the core parameters failed again, now on the read path:
+
+    ERROR: Max frequency for clock 'clk': 116.93 MHz (FAIL at 120.00 MHz)
+    Info:   clk-to-q  0.40  0.40 Source header_TRELLIS_FF_Q_46.Q
+    Info:      setup  0.00  8.55 Source read_value_TRELLIS_FF_Q_7.DI
+
+The register read multiplexer was a case on the address followed by loops
+over the IPv6, MAC and prefix data words, which synthesis turns into a
+priority chain of about twenty stages with nine prefix words. It is now a
+case on bits 3:0 within each page of 16 addresses and a choice of page by
+bits 6:4, and its output is registered once more (plain_late). A read is
+answered at least two cycles after its header is taken, so the value still
+includes every earlier write. In run 2c the worst path of the default
+netlist on seed 1 is the range reduction of the hash:
+
+    Info:   clk-to-q  0.40  0.40 Source hash_TRELLIS_FF_Q_10.Q
+    Info:      setup  0.00  7.40 Source bucket_TRELLIS_FF_Q_18.DI
+    Info: 4.87 ns logic, 2.53 ns routing
+
+The figures of each run are given below. LUT4, FF and DP16KD are from
+`stat` after synth_ecp5, and every run has 2 MULT18X18D.
+
+| Run                          | Parameters | LUT4  | FF    | DP16KD | Seed 1     | Seed 2     |
+|------------------------------|------------|-------|-------|--------|------------|------------|
+| First synthesis              | default    | 3,041 | 3,548 | 8      | not run    | not run    |
+| no_rw_check on both RAMs     | default    | 2,956 | 3,389 | 5      | 123.61 MHz | 119.37 MHz |
+| RAM outputs registered       | default    | 2,932 | 3,472 | 5      | 135.35 MHz | 129.35 MHz |
+| 2a numbered messages         | default    | 2,943 | 5,572 | 6      | 122.25 MHz | 120.54 MHz |
+| 2a numbered messages         | core       | 3,908 | 6,776 | 6      | 116.77 MHz | not run    |
+| 2b address decode registered | default    | 2,997 | 5,583 | 6      | 126.36 MHz | 128.01 MHz |
+| 2b address decode registered | core       | 4,053 | 6,789 | 6      | 116.93 MHz | not run    |
+| 2c read multiplexer by pages | default    | 3,001 | 5,615 | 6      | 135.10 MHz | 128.97 MHz |
+| 2c read multiplexer by pages | core       | 4,024 | 6,821 | 6      | 131.37 MHz | 133.28 MHz |
+
+The first version was also routed on seed 3 after its fix (135.61 MHz).
+With the default parameters the unit is at its estimate of 3,000 LUTs
+(3,001) and within its 8 blocks. With the core's 149 counters and 288-bit
+prefix data it takes 4,024 LUTs, a third over the estimate. The difference
+comes from the 85 extra counters (8-bit pre-counters with their adders) and
+the seven extra prefix staging words, and it was not broken down further.
+Hold timing is not reported by these out-of-context runs.
 
 ## 2. Unit tests
 
 `tests/unit/reg_block/run.sh` lints reg_block with `verilator --lint-only
--Wall`, then runs two Verilator testbenches: tb_reg_block (236 checks) and
+-Wall`, then runs two Verilator testbenches: tb_reg_block (303 checks) and
 tb_clocks (14 checks, vnet_clocks with the EHXPLLL model).
 
-    lint: clean (16 warnings inside vnet_pkg.sv)
-    236 passed, 0 failed
+    lint: clean (0 warnings inside vnet_pkg.sv)
+    303 passed, 0 failed
     14 passed, 0 failed
-    251 passed, 0 failed
+    318 passed, 0 failed
 
-The 16 lint warnings lie in rtl/common/vnet_pkg.sv (unused parameters, and
-unused bits in `bucket_of`), which this unit does not own. The script
-counts only warnings outside that file.
+The channel models of tb_reg_block now acknowledge what they were given,
+with results that they choose, and the testbench sorts every table message
+into next, gap or repeat with its own copy of TABLE_SEQ. Two checks of the
+first version were replaced because the specification changed. "One
+channel request at a time" contradicts one request register a channel, and
+is now "both channels held a request in one cycle" with the DR-25 checks.
+"UPDATE_ACK per channel in order" drove acknowledgements of numbers that no
+channel had been given, which the in-flight count no longer allows. Every
+UPDATE_ACK of the run is now matched against the acknowledgements taken
+from the channel models, in order, or against the oldest repeat. tb_clocks
+follows the renaming of the SDRAM pin clock in vnet_clocks
+(FORWARD_FPHASE, clk_sdram_forward), with the same phase check.
 
 The checks were seen to fail on planted faults, each in a copy of the
-design under build/:
+design under build/. The first three are from the first version, and the
+others were run on this version, with the testbench at 301 checks (before
+the two checks of write latency), by build/reg_block/mutants/run_mutants.sh
+(not committed).
 
 | Fault                                             | Caught by                                                          |
 |---------------------------------------------------|--------------------------------------------------------------------|
 | Flash erase guard removed (`refuse = 1'b0`)       | golden erase refused, no golden erase reached the flash, count     |
 | Channel taken from hash bit 1                     | update channel checks (first failure at update 1)                  |
 | PLL C with CLKFB_DIV 28 (VCO 1,120 MHz)           | EHXPLLL model: `VCO 1120.000 MHz outside 400.000 to 800.000 MHz`   |
+| Gaps applied as next (`!distance[15]`)            | 27 checks, first "gaps not passed to a channel"                    |
+| Repeat sent without waiting for in-flight messages | 8 checks, first "repeat 159 ... 60 of 62 taken"                   |
+| Loss rise and unreported loss not holding acks    | "HOST acknowledgement after the loss STATUS (117, 116)"            |
+| One request register for both channels            | 10 checks, first "channel B served while channel A holds"          |
+| HOST acknowledgement sent while the link is down  | 4 checks, first "unexpected UPDATE_ACK 23 result 2"                |
+| Register messages not waiting for table messages  | "register messages wait behind a held table message"               |
+| REPLY requests carrying number 0                  | 8 checks, "reply 0 request fields and own number" and on           |
+
+The loss fault is caught only by the case that offers the HOST
+acknowledgement in the cycle in which the loss rises. When it is offered a
+cycle later, the STATUS is already due from the changed status word.
 
 The testbench drivers first changed their inputs at the clock edge. In
 Verilator's timing mode the device sometimes sampled the new value, which
 duplicated messages and acknowledgements. Every driver now changes its
-inputs 1 ns after the edge.
+inputs 1 ns after the edge, and the channel models assign whole variables
+after the delay, because an index inside a loop was not evaluated when
+the delayed assignment was scheduled (every ready stayed low).
+
+Not checked in this testbench: reg_block together with the real
+lookup_chan, whose acknowledgement timing and HOST rule are modelled here
+only as stated in units/reg_block.rst, section 3.5.
 
 ## 3. Pin plan and constraints
 
