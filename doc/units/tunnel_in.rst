@@ -137,10 +137,11 @@ other action or ingress.
 The buffer is a 1,024 x 144 simple dual-port RAM (8 DP16KD) split into a
 256-word ring per port. Each frame occupies the outer source word, a
 descriptor word, a decision word and ceil(L/16) data words. A port's frame
-is started only when its ring has 103 free words (a maximum frame of 100
-words and the three extra words) and fewer than 32 of its frames are
-outstanding, so a frame is never stopped halfway for space and a full port
-never blocks the others.
+is started only when its ring has 104 free words and fewer than 32 of its
+frames are outstanding, so a frame is never stopped halfway for space and a
+full port never blocks the others. The 104 words are a maximum frame of 100
+words, the three extra words and one word because the check uses the
+pointers of the previous cycle, which can be one data word behind.
 
 The size follows from the requirement of one maximum frame plus 5 us of
 1 Gb/s:
@@ -149,37 +150,68 @@ The size follows from the requirement of one maximum frame plus 5 us of
 * A frame of L bytes stores at most (L + 63) / 16 words and takes L + 24
   bytes on the wire (preamble, FCS and gap). At 60 bytes this is 7 words
   per 5.25, so 5 us fills 54 words.
-* Admission leaves up to 153 words for frames waiting on decisions, which
+* Admission leaves up to 152 words for frames waiting on decisions, which
   covers 5 us at every frame size, and 32 tags cover 21 us of 60-byte
   frames.
 
 6. Pipeline and rates
 =====================
 
-A frame costs one selection cycle, one cycle per word, and seven cycles
-after its last word (two parse stages and a settling cycle, hash, bucket
-reduction and two descriptor writes), and the next frame waits for these.
-At 60 bytes this is 12 cycles, 7.5 million frames a second against 5.95
-million for four ports. A written decision holds the input off for one
-cycle, two cycles after it is taken.
+A frame costs a selection cycle, a start cycle in which the chosen port's
+pointers move, and one cycle per word. After the last word the finalize
+sequence below runs once per frame, and the last word of the next frame
+waits until it is over. The next frame is selected and its other words are
+taken meanwhile. Its capture words are written no earlier than two cycles
+after the last word, which bounds the steps that may read them.
+
+===== ============== ==========================================================
+Cycle Step           Work
+===== ============== ==========================================================
+1     F_PARSE        Outer 802.1Q tag, EtherType, MAC check, IP header bytes
+                     from l3
+2     F_FIELDS       IPv4 and IPv6 checks, UDP port, VXLAN flags and VNI,
+                     inner EtherType bytes, inner length, outer source
+3     F_CLASSIFY     VXLAN check, inner family, kind, inner IP lane. The
+                     outer source word is written from here on.
+4     F_LANES        Inner source from four aligned 32-bit lanes, key into
+                     the hash
+5-6   H3             Partial XOR of four 40-bit groups, then their XOR
+7-9   Reduction      3h and 51h, 13107h, 209715h (bucket = bits 48:30)
+10    F_WRITE_DESC   Descriptor written and request raised (waits for the
+                     port and until the previous request has been taken)
+===== ============== ==========================================================
+
+A frame that gets no lookup goes from F_LANES to F_WRITE_DESC at cycle 5.
+The source and descriptor writes hold the input off for one cycle each, as
+does a written decision, two cycles after it is taken. A VXLAN frame thus
+costs at least 11 cycles, 8.2 million frames a second against 3.7 million
+for four ports at 114 bytes, and a 60-byte frame that is not VXLAN costs 8
+cycles, 11.2 million a second against 5.95 million.
 
 The output side spends nine cycles on each frame besides its words, then
 emits the message header, skips the outer header words, and emits the inner
-frame realigned by 2, 6 or 10 bytes at one word per cycle. A 114-byte VXLAN
-frame takes about 20 cycles, 4.5 million frames a second against 3.7 million
-for four ports. A 60-byte frame sent to the host as EXC_NOT_VXLAN takes 16
-cycles, 5.6 million a second, which is below the 5.95 million of four ports
-at that size, so a sustained flood of minimum-size frames that are not VXLAN
-backs up into the MAC receive FIFOs.
+frame realigned by 2, 6 or 10 bytes at one word per cycle. Header words are
+built one at a time from registered fields as the emitter asks for them. A
+114-byte VXLAN frame takes about 20 cycles, 4.5 million frames a second
+against 3.7 million for four ports. A 60-byte frame sent to the host as
+EXC_NOT_VXLAN takes 16 cycles, 5.6 million a second, which is below the
+5.95 million of four ports at that size, so a sustained flood of
+minimum-size frames that are not VXLAN backs up into the MAC receive FIFOs.
+The cycle counts of this section are counted from the RTL states, not
+measured in a run.
 
 7. Reset
 ========
 
 ``rst`` clears every ring pointer, tag, decision flag, the request and every
 output valid. While it is high ``rx_ready``, ``decision_ready`` and
-``release_ready`` are low. Frames in the buffer are lost and a message being
-sent stops without its last word. The RAM contents are not cleared and are
-never read before being written.
+``release_ready`` are low, and from the second cycle of the reset no output
+is valid. Frames in the buffer are lost and a message being sent stops
+without its last word. Every unit that takes these outputs shares the
+reset, so the cut message is dropped there. A frame offered in the first
+cycle after ``rst`` falls is held off for two cycles (selection and start)
+and then taken. The RAM contents are not cleared and are never read before
+being written.
 
 8. Event bits
 =============
@@ -221,6 +253,20 @@ PUNT, NOROUTE, DROP, ten kinds of frame that are not VXLAN to the engine
 header, EtherType, short frame), inner ARP, error-marked and too-long
 frames, and random back-pressure on every stream. Request keys, buckets and
 channels and every event count are checked. A run with one corrupted output
-byte must fail. The testbench does not apply a reset during traffic.
+byte must fail. In the shuffled phases one decision in twenty is one that
+the unit must ignore and count as event 13 (a repeat in the next cycle,
+another port's or an invalid ingress, or a tag above 31). This check was
+seen to fail with the descriptor window left out of the awaited test.
+
+The last phase resets the unit while a message is partly sent and frames
+are entering on all four ports, with decisions and releases outstanding.
+The testbench drops everything in flight, as the MACs and the units that
+take the outputs would, checks that no port is ready and, from the second
+reset cycle, no output is valid, offers a new frame on port 2 from the
+first cycle after the reset and then sends random traffic. Every item after
+the reset must match whole, and no stream may end inside a message. The
+check was seen to fail with the emitter's output valid left out of its
+reset. The buffer RAM reports a read and a write of one word in one cycle
+in simulation.
 
 Resource and timing figures are recorded in runs/tunnel_ooc.md.

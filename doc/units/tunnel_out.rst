@@ -196,35 +196,76 @@ The size follows from the requirement of one maximum frame plus 5 us of
   which also fits. At 60-byte frames the buffer holds 4.4 us, at a rate the
   four ports could not drain in any case.
 
+The space and tag checks of the input use the pointers of the previous
+cycle. A cycle adds at most two words and one tag, so a header is taken
+only with 508 words or fewer in use and fewer than 127 tags out, and a data
+word only with 509 words or fewer in use. This leaves 510 usable words,
+above the 495 derived here.
+
 6. Pipeline and rates
 =====================
 
 Input takes one word per cycle. Each frame costs one cycle more when its
 descriptor is written and one for each decision written, because both use
-the RAM write port and decisions have priority. The lookup request is loaded
-six cycles after the last word (two parse stages and a settling cycle, key
-hash, flow hash with bucket reduction, descriptor write), and one H3 tree
-serves both hashes. The last word of the next frame waits until this
-sequence is over. A 256-byte frame takes 19 cycles at the input, 211 ns
-against 227 ns on a 9.6 Gb/s link. A decision is registered, checked and
-written to the buffer two cycles after it is taken.
+the RAM write port and decisions have priority. The inner frame sum for the
+IPv6 UDP checksum is kept in eight 16-bit lane accumulators, which take
+each word one cycle after it is taken. After the last word the
+finalize sequence below runs once per frame, and the last word of the next
+frame waits until it is over. The next frame's other words are taken
+meanwhile, and its capture words are written no earlier than two cycles
+after the last word, which is why every read of them falls in the first two
+steps.
 
-The output side spends eleven cycles on each frame besides its words
-(descriptor and decision reads, next-hop read, three checksum stages, header
-build, start and a settling cycle after the frame) and then emits the header
-words and the body at one word per cycle. A 256-byte frame to an IPv4
-underlay takes 33 cycles, which is 2.7 million frames a second against the
-1.8 million that four ports carry at that size.
+===== ============ ===========================================================
+Cycle Step         Work
+===== ============ ===========================================================
+1     F_PARSE      802.1Q tag, EtherType, IP header bytes from l3, IPv6 port
+                   word, IPv4 port lane
+2     F_FIELDS     Family and length checks, IPv4 port word, port conditions,
+                   lane sums to four
+3     F_CLASSIFY   Flow word into the hash, kind, lane sums to two
+4     F_KEY        Key into the hash, lane total
+5-6   H3           Partial XOR of four 40-bit groups, then their XOR (inner
+                   sum folded in cycle 5)
+6     F_FLOW       Flow hash taken
+7-9   Reduction    3h and 51h, 13107h, 209715h (bucket = bits 48:30)
+10    F_WRITE      Descriptor written and request raised (waits for the port
+                   and until the previous request has been taken)
+===== ============ ===========================================================
+
+The bucket reduction uses shifts and adds, because 419,430 is 2 x 3 x
+0x11111, and no multiplier is used. The last words of two frames are at
+least 11 cycles apart. A 256-byte
+frame takes 19 cycles at the input, 211 ns against 227 ns on a 9.6 Gb/s
+link, and a 60-byte frame 11 cycles (8.2 million frames a second). A
+decision is registered, checked and written to the buffer two cycles after
+it is taken. Buffer writes reach the RAM one cycle after they are decided,
+because its write port is registered.
+
+The output side spends nine cycles on each frame besides its words
+(descriptor and decision reads, next-hop read, three checksum stages with
+at most four terms added per stage, the zero check of the UDP checksum,
+start and a settling cycle after the frame) and two more inside the
+emitter. It then emits the header words and the body at one word per
+cycle. Header words are built one at a time from registered fields as the
+emitter asks for them. A 256-byte frame to an IPv4 underlay takes 31 cycles,
+which is 2.9 million frames a second against the 1.8 million that four
+ports carry at that size. The cycle counts of this section are counted
+from the RTL states, not measured in a run.
 
 7. Reset
 ========
 
 ``rst`` clears the buffer pointers, tags, decision flags, the request and
 every output valid. While it is high, ``tenant_ready``, ``decision_ready``
-and ``release_ready`` are low. Frames in the buffer are lost, a message
-being sent stops without its last word, and decisions and releases that
-arrive for frames before the reset are counted as event 11 or drained. The
-RAM contents are not cleared and are never read before being written.
+and ``release_ready`` are low, and from the second cycle of the reset no
+output is valid. Frames in the buffer are lost, a message being sent stops
+without its last word, and decisions and releases that arrive for frames
+before the reset are counted as event 11 or drained. Every unit that takes
+these outputs shares the reset, so the cut message is dropped there. A
+TENANT header offered in the first cycle after ``rst`` falls is taken in
+that cycle. The RAM contents are not cleared and are never read before
+being written.
 
 8. Event bits
 =============
@@ -264,7 +305,20 @@ release as FORWARD, NOROUTE or DROP merged with buffered frames, PUNT,
 NOROUTE, DROP, non-IP, short, too-long and error-marked frames, a non-TENANT
 message, and random back-pressure on every stream. Request keys, buckets and
 channels are compared with vnet_pkg's H3 and range reduction, and every
-event count is checked. A run with one corrupted output byte must fail. The
-testbench does not apply a reset during traffic.
+event count is checked. A run with one corrupted output byte must fail. In
+the shuffled phases one decision in twenty is one that the unit must ignore
+and count as event 11 (a repeat in the next cycle, another ingress, or a
+tag with bit 7 set). This check was seen to fail with the ingress test left
+out of the decision check.
+
+The last phase resets the unit while a message is partly sent and a frame
+is entering, with decisions and releases outstanding. The testbench drops
+everything in flight, as the units around it would, checks that no port is
+ready and, from the second reset cycle, no output is valid, offers a new
+frame in the first cycle after the reset and then sends random traffic.
+Every item after the reset must match whole, and no stream may end inside a
+message. The check was seen to fail with the emitter's output valid left out
+of its reset. The buffer RAM reports a read and a write of one word in one
+cycle in simulation, and run.sh checks that report on a colliding access.
 
 Resource and timing figures are recorded in runs/tunnel_ooc.md.

@@ -5,7 +5,6 @@ module tunnel_emit
   import vnet_pkg::*;
 #(
   parameter logic [15:0] CARRY_SET = 16'h0001,
-  parameter logic [15:0] PRIME_SET = 16'h0000,
   parameter int          SIDE_W    = 1
 ) (
   input  logic              clk,
@@ -14,13 +13,13 @@ module tunnel_emit
   // job, held stable from start until done
   input  logic              start,
   output logic              done,
-  input  logic [639:0]      head_words,
   input  logic [2:0]        head_count,
+  output logic [2:0]        head_index,
+  input  logic [127:0]      head_data,
   input  logic [127:0]      carry_init,
   input  logic [3:0]        carry_bytes,
   input  logic [2:0]        drop_words,
   input  logic              prime,
-  input  logic [3:0]        prime_shift,
   input  logic [6:0]        source_words,
   input  logic [10:0]       body_bytes,
   input  logic [SIDE_W-1:0] side,
@@ -38,30 +37,21 @@ module tunnel_emit
 );
 
   // -------------------------------------------------------------------------
-  // Byte shifts over the legal amounts only
+  // Byte shift over the legal amounts only
   // -------------------------------------------------------------------------
+  // A body word is the previous source word and the current one shifted
+  // down by carry_bytes, so only the raw previous word is kept. The amount is
+  // decoded into a one-hot register at start, which makes the shift an
+  // AND-OR over the legal amounts.
 
-  function automatic logic [127:0] shift_down(logic [127:0] data, logic [3:0] bytes);
+  logic [15:0] carry_hot;
+
+  function automatic logic [127:0] funnel(logic [127:0] earlier, logic [127:0] later,
+                                          logic [15:0] hot);
     logic [127:0] result;
     result = '0;
     for (int i = 0; i < 16; i++)
-      if (CARRY_SET[i] && bytes == 4'(i)) result = data >> (8 * i);
-    return result;
-  endfunction
-
-  function automatic logic [127:0] carry_of(logic [127:0] data, logic [3:0] bytes);
-    logic [127:0] result;
-    result = '0;
-    for (int i = 1; i < 16; i++)
-      if (CARRY_SET[i] && bytes == 4'(i)) result = data << (8 * (16 - i));
-    return result;
-  endfunction
-
-  function automatic logic [127:0] prime_of(logic [127:0] data, logic [3:0] bytes);
-    logic [127:0] result;
-    result = '0;
-    for (int i = 1; i < 16; i++)
-      if (PRIME_SET[i] && bytes == 4'(i)) result = data << (8 * i);
+      if (CARRY_SET[i]) result |= hot[i] ? 128'({earlier, later} >> (8 * i)) : '0;
     return result;
   endfunction
 
@@ -74,11 +64,10 @@ module tunnel_emit
   } phase_t;
 
   phase_t       phase;
-  logic [2:0]   head_index;
   logic [2:0]   drop_left;
   logic [6:0]   source_left;
   logic [10:0]  body_left;
-  logic [127:0] carry;
+  logic [127:0] previous;
   logic         take;
   logic         have_source;
   logic         body_last;
@@ -111,7 +100,8 @@ module tunnel_emit
       drop_left   <= '0;
       source_left <= '0;
       body_left   <= '0;
-      carry       <= '0;
+      previous       <= '0;
+      carry_hot   <= '0;
       out_word    <= '0;
       out_side    <= '0;
     end else begin
@@ -124,13 +114,14 @@ module tunnel_emit
           drop_left   <= drop_words;
           source_left <= source_words;
           body_left   <= body_bytes;
-          carry       <= carry_init;
+          previous       <= carry_init;
+          carry_hot   <= 16'd1 << carry_bytes;
           phase       <= head_count != 3'd0 ? HEAD : DROP;
         end
 
         HEAD: if (take) begin
           out_valid           <= 1'b1;
-          out_word.data       <= head_words[639 - 128 * head_index -: 128];
+          out_word.data       <= head_data;
           out_word.last       <= head_index == head_count - 3'd1 && body_left == 11'd0;
           out_word.empty      <= '0;
           out_word.error      <= 1'b0;
@@ -152,7 +143,7 @@ module tunnel_emit
           if (!have_source)
             phase <= BODY;
           else if (src_valid) begin
-            carry       <= prime_of(src_data, prime_shift);
+            previous       <= src_data;
             source_left <= source_left - 7'd1;
             phase       <= BODY;
           end
@@ -163,12 +154,12 @@ module tunnel_emit
             phase <= DRAIN;
           else if (take && (src_valid || !have_source)) begin
             out_valid      <= 1'b1;
-            out_word.data  <= carry | (have_source ? shift_down(src_data, carry_bytes) : '0);
+            out_word.data  <= funnel(previous, have_source ? src_data : '0, carry_hot);
             out_word.last  <= body_last;
             out_word.empty <= body_last ? 4'(11'd16 - body_left) : 4'd0;
             out_word.error <= 1'b0;
             out_side       <= side;
-            carry          <= have_source ? carry_of(src_data, carry_bytes) : '0;
+            previous          <= have_source ? src_data : '0;
             body_left      <= body_last ? 11'd0 : body_left - 11'd16;
             if (have_source) source_left <= source_left - 7'd1;
           end

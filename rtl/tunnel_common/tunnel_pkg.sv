@@ -9,6 +9,9 @@ package tunnel_pkg;
   // Protocol constants
   // =========================================================================
 
+  // Each unit uses only some of them.
+  /* verilator lint_off UNUSEDPARAM */
+
   localparam logic [15:0] ETH_VLAN = 16'h8100;
   localparam logic [15:0] ETH_IPV4 = 16'h0800;
   localparam logic [15:0] ETH_IPV6 = 16'h86DD;
@@ -16,6 +19,7 @@ package tunnel_pkg;
   localparam logic [7:0]  IP_UDP   = 8'd17;
 
   localparam logic [95:0] IPV4_MAPPED = {80'h0, 16'hFFFF};
+  /* verilator lint_on UNUSEDPARAM */
 
   // =========================================================================
   // Frame classes and jobs

@@ -34,10 +34,11 @@ module tunnel_in
   input  logic                 release_valid,
   output logic                 release_ready,
   /* verilator lint_off UNUSEDSIGNAL */
-  // the held descriptor gives the length, so last and empty go unread
+  // the held descriptor gives the length, so last and empty go unread, and
+  // a released frame needs only the ingress, action, value and next hop
   input  fword_t               release_word,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  decision_t            release_decision,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // hold write stream
   output logic                 hold_valid,
@@ -62,8 +63,7 @@ module tunnel_in
   localparam int TAG_W     = 5;
   localparam int MAX_WORDS = 100;
   localparam int RESERVE   = MAX_WORDS + 3;
-  localparam int CAPTURE   = 5;
-  localparam int INNER     = 4;
+  localparam int CAPTURE   = 8;
 
   // =========================================================================
   // Ingress buffers
@@ -75,12 +75,11 @@ module tunnel_in
   logic [REGION_W+1:0] wr_addr, rd_addr;
   logic [143:0]        wr_data, rd_data;
 
-  sdp_ram #(.WIDTH(144), .DEPTH(4 << REGION_W)) u_buffer (
-    .wr_clk (clk),
+  tunnel_ram #(.WIDTH(144), .DEPTH(4 << REGION_W)) u_buffer (
+    .clk    (clk),
     .wr_en  (wr_en),
     .wr_addr(wr_addr),
     .wr_data(wr_data),
-    .rd_clk (clk),
     .rd_en  (rd_en),
     .rd_addr(rd_addr),
     .rd_data(rd_data)
@@ -92,10 +91,12 @@ module tunnel_in
   logic [TAG_W:0]    tag_head [4];
   logic [3:0]        room, tags_free;
 
-  always_comb
+  // Space is judged from the pointers of the previous cycle, which can be
+  // one data word behind, so one more word is kept in reserve.
+  always_ff @(posedge clk)
     for (int p = 0; p < 4; p++) begin
-      room[p]      = (wr_ptr[p] - head_ptr[p]) <= (REGION_W+1)'((1 << REGION_W) - RESERVE);
-      tags_free[p] = (tag_next[p] - tag_head[p]) < (TAG_W+1)'(1 << TAG_W);
+      room[p]      <= (wr_ptr[p] - head_ptr[p]) <= (REGION_W+1)'((1 << REGION_W) - RESERVE - 1);
+      tags_free[p] <= (tag_next[p] - tag_head[p]) < (TAG_W+1)'(1 << TAG_W);
     end
 
   // =========================================================================
@@ -104,23 +105,35 @@ module tunnel_in
 
   logic [REGION_W-1:0]  slot_of [4 << TAG_W];
   logic [4:0]           job_of  [4 << TAG_W];
-  logic [(4<<TAG_W)-1:0] known, awaiting;
+  logic [(4<<TAG_W)-1:0] known;
 
   // =========================================================================
   // Decisions
   // =========================================================================
 
   // A decision is registered, checked against the awaited tags, and written
-  // a cycle later. The second stage also blocks a repeat of its own tag.
+  // a cycle later. A tag is awaited when its descriptor has been written
+  // (tag_desc counts them in order per port) and it is not yet known. The
+  // second stage also blocks a repeat of its own tag. The slot of an awaited
+  // tag cannot change, so its address is read during the check.
   logic             dec_in_valid, dec_good, dec_write, dec_bad;
   decision_t        dec_in, dec;
   logic [TAG_W+1:0] dec_in_index, dec_index;
-  logic [1:0]       dec_port;
+  logic [1:0]       dec_port, dec_in_port;
+  logic [REGION_W-1:0] dec_addr;
+  logic [TAG_W:0]   tag_desc [4];
+  logic [TAG_W:0]   port_head, port_desc;
+  logic             awaited;
 
   assign decision_ready = !rst;
-  assign dec_in_index   = {2'(dec_in.ingress - 3'd1), dec_in.frame_tag[TAG_W-1:0]};
+  assign dec_in_port    = 2'(dec_in.ingress - 3'd1);
+  assign dec_in_index   = {dec_in_port, dec_in.frame_tag[TAG_W-1:0]};
+  assign port_head      = tag_head[dec_in_port];
+  assign port_desc      = tag_desc[dec_in_port];
+  assign awaited        = (TAG_W+1)'(TAG_W'(dec_in.frame_tag[TAG_W-1:0] - port_head[TAG_W-1:0])) <
+                          port_desc - port_head && !known[dec_in_index];
   assign dec_good       = dec_in.ingress >= 3'd1 && dec_in.ingress <= 3'd4 &&
-                          dec_in.frame_tag[7:TAG_W] == '0 && awaiting[dec_in_index] &&
+                          dec_in.frame_tag[7:TAG_W] == '0 && awaited &&
                           !(dec_write && dec_index == dec_in_index);
   assign dec_port       = dec_index[TAG_W+1:TAG_W];
 
@@ -137,16 +150,19 @@ module tunnel_in
     dec_in    <= decision;
     dec       <= dec_in;
     dec_index <= dec_in_index;
+    dec_addr  <= slot_of[dec_in_index] + REGION_W'(2);
   end
 
   // =========================================================================
   // Frame input, one port at a time
   // =========================================================================
 
-  typedef enum logic {W_IDLE, W_DATA} write_state_t;
-  typedef enum logic [2:0] {
-    F_IDLE, F_PARSE, F_SETTLE, F_CLASSIFY, F_HASH, F_BUCKET, F_WRITE_SOURCE,
-    F_WRITE_DESC
+  typedef enum logic [1:0] {W_IDLE, W_START, W_DATA} write_state_t;
+
+  // finalize steps, one a cycle after the last word
+  typedef enum logic [3:0] {
+    F_IDLE, F_PARSE, F_FIELDS, F_CLASSIFY, F_LANES, F_HASH5, F_HASH6, F_HASH7,
+    F_HASH8, F_HASH9, F_WRITE_DESC
   } fin_state_t;
 
   write_state_t        write_state;
@@ -159,9 +175,10 @@ module tunnel_in
   logic [10:0]         length_now;
   logic [REGION_W-1:0] cur_slot;
   logic [TAG_W-1:0]    cur_tag;
+  logic [47:0]         cur_mac;
   logic [127:0]        capture [CAPTURE];
-  logic [127:0]        inner [INNER];
-  logic [127:0]        previous;
+  logic                source_pending;
+  logic                fin_idle, fin_writing;
 
   // round-robin over ports with room for a whole frame
   always_comb begin
@@ -178,13 +195,15 @@ module tunnel_in
   end
 
   assign word       = rx_word[port];
-  assign store      = words < 7'(MAX_WORDS);
   assign words_now  = words == 7'h7F ? words : words + 7'd1;
   assign length_now = {words_now, 4'd0} - 11'(word.empty);
 
+  // The last word waits for the finalize sequence of the previous frame,
+  // and data waits while a decision or descriptor uses the write port.
   always_comb begin
     rx_ready = '0;
-    if (!rst && write_state == W_DATA && !dec_write)
+    if (!rst && write_state == W_DATA && !dec_write && !source_pending &&
+        !fin_writing && (!word.last || fin_idle))
       rx_ready[port] = 1'b1;
   end
 
@@ -197,27 +216,36 @@ module tunnel_in
       port        <= '0;
       last_port   <= 2'd3;
       words       <= '0;
+      store       <= 1'b1;
       cur_slot    <= '0;
       cur_tag     <= '0;
+      cur_mac     <= '0;
       for (int p = 0; p < 4; p++) begin
         wr_ptr[p]   <= '0;
         tag_next[p] <= '0;
       end
     end else begin
       case (write_state)
-        W_IDLE: if (pick_valid && fin_state == F_IDLE) begin
-          port            <= pick;
-          last_port       <= pick;
-          cur_slot        <= wr_ptr[pick][REGION_W-1:0];
-          cur_tag         <= tag_next[pick][TAG_W-1:0];
-          wr_ptr[pick]    <= wr_ptr[pick] + (REGION_W+1)'(3);
-          tag_next[pick]  <= tag_next[pick] + 1'b1;
+        // the pick is registered before the port's pointers move
+        W_IDLE: if (pick_valid) begin
+          port        <= pick;
+          last_port   <= pick;
+          write_state <= W_START;
+        end
+        W_START: begin
+          cur_slot        <= wr_ptr[port][REGION_W-1:0];
+          cur_tag         <= tag_next[port][TAG_W-1:0];
+          cur_mac         <= port_mac[port];
+          wr_ptr[port]    <= wr_ptr[port] + (REGION_W+1)'(3);
+          tag_next[port]  <= tag_next[port] + 1'b1;
           words           <= '0;
+          store           <= 1'b1;
           write_state     <= W_DATA;
         end
         W_DATA: if (accept) begin
           if (store) wr_ptr[port] <= wr_ptr[port] + 1'b1;
           words <= words_now;
+          store <= words_now < 7'(MAX_WORDS);
           if (word.last) write_state <= W_IDLE;
         end
         default: write_state <= W_IDLE;
@@ -225,174 +253,185 @@ module tunnel_in
     end
   end
 
-  always_ff @(posedge clk)
-    if (write_state == W_IDLE && pick_valid && fin_state == F_IDLE)
-      slot_of[{pick, tag_next[pick][TAG_W-1:0]}] <= wr_ptr[pick][REGION_W-1:0];
-
-  // -------------------------------------------------------------------------
-  // Header capture and inner realignment
-  // -------------------------------------------------------------------------
-  // The inner frame starts 50, 54, 70 or 74 bytes in, so its first words
-  // are rebuilt from pairs of outer words as they arrive. The offset is
-  // known from words 0 and 1, well before the inner frame starts.
-
-  logic        early_vlan, early_ipv6;
-  logic [6:0]  early_offset;
-  logic [2:0]  skip;
-  logic [3:0]  shift;
-
-  assign early_vlan   = capture[0][31:16] == ETH_VLAN;
-  assign early_ipv6   = (early_vlan ? capture[1][127:112] : capture[0][31:16]) == ETH_IPV6;
-  assign early_offset = (early_vlan ? 7'd18 : 7'd14) + (early_ipv6 ? 7'd40 : 7'd20) + 7'd16;
-  assign skip         = early_offset[6:4];
-  assign shift        = early_offset[3:0];
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  // the bytes left out belong to the outer headers or the next word
-  function automatic logic [127:0] realign(logic [127:0] first, logic [127:0] second,
-                                           logic [3:0] bytes);
-    case (bytes)
-      4'd2:    return {first[111:0], second[127:112]};
-      4'd6:    return {first[79:0],  second[127:80]};
-      default: return {first[47:0],  second[127:48]};
-    endcase
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  logic [6:0] inner_index;
-  assign inner_index = words - 7'(skip) - 7'd1;
-
   always_ff @(posedge clk) begin
-    if (accept) begin
-      previous <= word.data;
-      if (words < 7'(CAPTURE)) capture[words[2:0]] <= word.data;
-      if (words > 7'(skip) && inner_index < 7'(INNER))
-        inner[inner_index[1:0]] <= realign(previous, word.data, shift);
-      if (word.last && words >= 7'(skip) && inner_index + 7'd1 < 7'(INNER))
-        inner[2'(inner_index + 7'd1)] <= realign(word.data, '0, shift);
-    end
+    if (write_state == W_START)
+      slot_of[{port, tag_next[port][TAG_W-1:0]}] <= wr_ptr[port][REGION_W-1:0];
+    // an offered word is held until taken, so it is captured when offered
+    if (write_state == W_DATA && rx_valid[port] && words < 7'(CAPTURE))
+      capture[words[2:0]] <= word.data;
   end
 
   // =========================================================================
   // Finalize: parse, hash, descriptors, request
   // =========================================================================
+  // The next frame writes capture word j no earlier than cycle 2 + j after
+  // this frame's last word, so F_PARSE and F_FIELDS may read every word,
+  // F_CLASSIFY words 1 and up and F_LANES words 2 and up.
 
-  logic [10:0]             fin_length;
-  logic [6:0]              fin_words;
-  logic                    fin_error, fin_long;
-  logic [1:0]              fin_port;
-  logic [TAG_W-1:0]        fin_tag;
-  logic [REGION_W-1:0]     fin_slot;
-  key_t                    fin_key;
-  frame_kind_t             fin_kind;
-  logic [127:0]            fin_source;
-  logic [23:0]             fin_vni;
-  logic [6:0]              fin_offset;
-  logic [31:0]             fin_hash;
-  logic [BUCKET_IDX_W-1:0] fin_bucket;
-  logic                    fin_channel;
-  logic                    req_free, source_write, desc_write;
+  logic [10:0]         fin_length;
+  logic [6:0]          fin_words;
+  logic                fin_error, fin_long;
+  logic [1:0]          fin_port;
+  logic [TAG_W-1:0]    fin_tag;
+  logic [REGION_W-1:0] fin_slot;
+  logic [47:0]         fin_mac;
+  frame_kind_t         fin_kind;
+  logic                fin_ipv6;
+  logic [127:0]        fin_source;
+  logic [23:0]         fin_vni;
+  logic [6:0]          fin_offset;
+  logic                source_write, desc_write;
 
-  // -------------------------------------------------------------------------
-  // Outer headers
-  // -------------------------------------------------------------------------
+  logic [7:0] octet [16 * CAPTURE];
 
-  // Field selection is registered at F_PARSE and the comparisons follow in
-  // F_CLASSIFY.
-  logic [7:0]   octet [16 * CAPTURE];
-  logic [7:0]   ip_now [40];
-  logic [7:0]   udp_now [16];
-  logic [7:0]   ip [40];
-  logic [7:0]   udp [16];
-  logic         outer_vlan, outer_ipv6, ipv4_ok, ipv6_ok, udp_ok, vxlan_ok;
-  logic         mac_ok, outer_v4_type, outer_v6_type;
-  logic [15:0]  outer_type;
-  logic [6:0]   outer_offset, offset_now;
-  logic [127:0] outer_source;
-  logic [23:0]  outer_vni;
-
-  always_comb begin
+  always_comb
     for (int w = 0; w < CAPTURE; w++)
       for (int b = 0; b < 16; b++)
         octet[16 * w + b] = capture[w][127 - 8 * b -: 8];
-  end
 
-  assign outer_vlan = {octet[12], octet[13]} == ETH_VLAN;
-  assign outer_type = outer_vlan ? {octet[16], octet[17]} : {octet[12], octet[13]};
-  assign outer_ipv6 = outer_type == ETH_IPV6;
+  // -------------------------------------------------------------------------
+  // F_PARSE: outer Ethernet, IP bytes from l3
+  // -------------------------------------------------------------------------
+  // IP header bytes 1 to 5 are never used.
 
-  always_comb begin
-    for (int i = 0; i < 40; i++)
-      ip_now[i] = outer_vlan ? octet[18 + i] : octet[14 + i];
-    for (int i = 0; i < 16; i++)
-      case ({outer_vlan, outer_ipv6})
-        2'b00:   udp_now[i] = octet[34 + i];
-        2'b01:   udp_now[i] = octet[54 + i];
-        2'b10:   udp_now[i] = octet[38 + i];
-        default: udp_now[i] = octet[58 + i];
-      endcase
-  end
+  logic        outer_vlan, outer_type4, outer_type6, mac_ok;
+  logic [7:0]  ip [40];
+  logic        vlan_now;
+  logic [15:0] type_now;
 
-  assign offset_now = (outer_vlan ? 7'd18 : 7'd14) + (outer_ipv6 ? 7'd40 : 7'd20) + 7'd16;
+  assign vlan_now = {octet[12], octet[13]} == ETH_VLAN;
+  assign type_now = vlan_now ? {octet[16], octet[17]} : {octet[12], octet[13]};
 
   always_ff @(posedge clk)
     if (fin_state == F_PARSE) begin
-      ip            <= ip_now;
-      udp           <= udp_now;
-      outer_offset  <= offset_now;
-      outer_v4_type <= outer_type == ETH_IPV4;
-      outer_v6_type <= outer_ipv6;
-      mac_ok        <= {octet[0], octet[1], octet[2], octet[3], octet[4], octet[5]} ==
-                       port_mac[fin_port];
+      outer_vlan  <= vlan_now;
+      outer_type4 <= type_now == ETH_IPV4;
+      outer_type6 <= type_now == ETH_IPV6;
+      mac_ok      <= {octet[0], octet[1], octet[2], octet[3], octet[4], octet[5]} == fin_mac;
+      for (int i = 0; i < 40; i++)
+        ip[i] <= (i >= 1 && i <= 5) ? 8'd0 : vlan_now ? octet[18 + i] : octet[14 + i];
     end
 
-  assign ipv4_ok = outer_v4_type && ip[0] == 8'h45 && ip[6][5:0] == 6'd0 &&
-                   ip[7] == 8'd0 && ip[9] == IP_UDP &&
-                   {ip[16], ip[17], ip[18], ip[19]} == underlay_ipv4;
+  // -------------------------------------------------------------------------
+  // F_FIELDS: IP checks, UDP and VXLAN fields, inner EtherType bytes
+  // -------------------------------------------------------------------------
+  // The inner frame starts at 50, 54, 70 or 74 (offset code {IPv6, VLAN}).
 
-  logic [127:0] ip_field6_src, ip_field6_dst;
+  logic [1:0]   offset_code;
+  logic [6:0]   offset_now;
+  logic         ipv4_ok, ipv6_ok;
+  logic [15:0]  udp_port;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // only the I flag is checked
+  logic [7:0]   vxlan_flags;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [23:0]  outer_vni;
+  logic [15:0]  inner_type_a, inner_type_b;
+  logic [10:0]  inner_length;
+  logic [127:0] source6, destination6;
+
+  assign offset_code = {outer_type6, outer_vlan};
+  assign offset_now  = (outer_vlan ? 7'd18 : 7'd14) + (outer_type6 ? 7'd40 : 7'd20) + 7'd16;
+
   always_comb
     for (int i = 0; i < 16; i++) begin
-      ip_field6_src[127 - 8 * i -: 8] = ip[8 + i];
-      ip_field6_dst[127 - 8 * i -: 8] = ip[24 + i];
+      source6[127 - 8 * i -: 8]      = ip[8 + i];
+      destination6[127 - 8 * i -: 8] = ip[24 + i];
     end
 
-  assign ipv6_ok = outer_v6_type && ip[0][7:4] == 4'd6 && ip[6] == IP_UDP &&
-                   ip_field6_dst == underlay_ipv6;
+  function automatic logic [7:0] at_offset(logic [7:0] bytes [16 * CAPTURE], logic [1:0] code,
+                                           int base);
+    case (code)
+      2'd0:    return bytes[base];
+      2'd1:    return bytes[base + 4];
+      2'd2:    return bytes[base + 20];
+      default: return bytes[base + 24];
+    endcase
+  endfunction
 
-  assign udp_ok = {udp[2], udp[3]} == vxlan_port && udp[8][3];
-
-  assign outer_source = outer_v6_type ? ip_field6_src
-                                   : {IPV4_MAPPED, ip[12], ip[13], ip[14], ip[15]};
-  assign outer_vni    = {udp[12], udp[13], udp[14]};
-  assign vxlan_ok     = mac_ok && (ipv4_ok || ipv6_ok) && udp_ok &&
-                        fin_length >= 11'(outer_offset);
+  always_ff @(posedge clk)
+    if (fin_state == F_FIELDS) begin
+      ipv4_ok      <= outer_type4 && ip[0] == 8'h45 && ip[6][5:0] == 6'd0 &&
+                      ip[7] == 8'd0 && ip[9] == IP_UDP &&
+                      {ip[16], ip[17], ip[18], ip[19]} == underlay_ipv4;
+      ipv6_ok      <= outer_type6 && ip[0][7:4] == 4'd6 && ip[6] == IP_UDP &&
+                      destination6 == underlay_ipv6;
+      // UDP destination port, VXLAN flags and VNI from the frame start
+      udp_port     <= {at_offset(octet, offset_code, 36), at_offset(octet, offset_code, 37)};
+      vxlan_flags  <= at_offset(octet, offset_code, 42);
+      outer_vni    <= {at_offset(octet, offset_code, 46), at_offset(octet, offset_code, 47),
+                       at_offset(octet, offset_code, 48)};
+      inner_type_a <= {at_offset(octet, offset_code, 62), at_offset(octet, offset_code, 63)};
+      inner_type_b <= {at_offset(octet, offset_code, 66), at_offset(octet, offset_code, 67)};
+      inner_length <= fin_length - 11'(offset_now);
+      fin_offset   <= offset_now;
+      fin_source   <= outer_type6 ? source6 : {IPV4_MAPPED, ip[12], ip[13], ip[14], ip[15]};
+    end
 
   // -------------------------------------------------------------------------
-  // Inner headers
+  // F_CLASSIFY: VXLAN and inner family
   // -------------------------------------------------------------------------
 
-  logic         inner_ok, inner_ipv6;
+  logic       inner_vlan, inner_ipv4, inner_ipv6;
+  logic       vxlan_ok;
+  logic [4:0] inner_lane;
+
+  assign inner_vlan = inner_type_a == ETH_VLAN;
+  assign inner_ipv4 = (inner_vlan ? inner_type_b : inner_type_a) == ETH_IPV4 &&
+                      inner_length >= (inner_vlan ? 11'd38 : 11'd34);
+  assign inner_ipv6 = (inner_vlan ? inner_type_b : inner_type_a) == ETH_IPV6 &&
+                      inner_length >= (inner_vlan ? 11'd58 : 11'd54);
+  assign vxlan_ok   = mac_ok && (ipv4_ok || ipv6_ok) && udp_port == vxlan_port &&
+                      vxlan_flags[3] && fin_length >= 11'(fin_offset);
+
+  always_ff @(posedge clk)
+    if (fin_state == F_CLASSIFY) begin
+      fin_ipv6   <= inner_ipv6;
+      fin_vni    <= vxlan_ok ? outer_vni : 24'd0;
+      fin_kind   <= fin_error ? KIND_ERROR : fin_long ? KIND_TOO_LONG :
+                    !vxlan_ok ? KIND_NOT_VXLAN : !(inner_ipv4 || inner_ipv6) ? KIND_MALFORMED :
+                    KIND_LOOKUP;
+      // the inner IP header starts at 4 x inner_lane, 14 or 18 bytes after
+      // the inner frame (every offset is 2 modulo 4)
+      inner_lane <= 5'(fin_offset[6:2]) + 5'd4 + 5'(inner_vlan);
+    end
+
+  // -------------------------------------------------------------------------
+  // F_LANES: inner source address into the hash
+  // -------------------------------------------------------------------------
+  // The inner source is four aligned 32-bit lanes, 8 to 23 bytes into the
+  // inner IP header (IPv4 uses the second).
+
+  logic [31:0]  lane [4];
   logic [127:0] inner_source;
+  logic [159:0] hash_in;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // only the channel bit of the key hash is used inbound
   logic [31:0]  hash_out;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [BUCKET_IDX_W-1:0] bucket_out;
 
-  /* verilator lint_off PINCONNECTEMPTY */
-  // only the source address is needed inbound
-  tunnel_inner_parse #(.BYTES(16 * INNER)) u_parse (
-    .clk        (clk),
-    .load       (fin_state == F_PARSE),
-    .head       ({inner[0], inner[1], inner[2], inner[3]}),
-    .length     (fin_length - 11'(offset_now)),
-    .ip_ok      (inner_ok),
-    .ipv6       (inner_ipv6),
-    .source     (inner_source),
-    .destination(),
-    .protocol   (),
-    .ports      ()
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      lane[i] = '0;
+      for (int start = 16; start <= 23; start++)
+        if (inner_lane == 5'(start))
+          for (int b = 0; b < 4; b++)
+            lane[i][31 - 8 * b -: 8] = octet[4 * (start + 2 + i) + b];
+    end
+    inner_source = fin_ipv6 ? {lane[0], lane[1], lane[2], lane[3]} : {96'd0, lane[1]};
+  end
+
+  always_ff @(posedge clk)
+    if (fin_state == F_LANES)
+      hash_in <= {outer_vni, fin_ipv6, 7'd0, inner_source};
+
+  tunnel_hash u_hash (
+    .clk   (clk),
+    .bits  (hash_in),
+    .hash  (hash_out),
+    .bucket(bucket_out)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
-
-  assign hash_out = h3(fin_key);
 
   // -------------------------------------------------------------------------
   // Sequence
@@ -406,83 +445,97 @@ module tunnel_in
     fin_desc.length       = fin_length;
     fin_desc.words        = fin_words;
     fin_desc.kind         = fin_kind;
-    fin_desc.ipv6         = fin_key.ipv6;
+    fin_desc.ipv6         = fin_ipv6;
     fin_desc.inner_offset = fin_offset;
     fin_desc.port         = fin_port;
   end
 
-  assign req_free     = !req_valid || req_ready;
-  assign source_write = fin_state == F_WRITE_SOURCE && !dec_write;
-  assign desc_write   = fin_state == F_WRITE_DESC && !dec_write &&
-                        (fin_kind != KIND_LOOKUP || req_free);
+  assign source_write = source_pending && !dec_write;
+  assign desc_write   = fin_state == F_WRITE_DESC && !dec_write && !source_pending &&
+                        (fin_kind != KIND_LOOKUP || !req_valid);
 
+  // fin_go is the accepted last word, written out from flip-flops and the
+  // input word rather than through rx_ready.
   logic fin_go;
-  assign fin_go = accept && word.last;
+  assign fin_go = write_state == W_DATA && rx_valid[port] && word.last && fin_idle &&
+                  !dec_write && !source_pending;
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && fin_go != (accept && word.last))
+      $error("tunnel_in: fin_go disagrees with the accepted last word");
+`endif
+
+  // The frame's fields are taken in every idle cycle, so the last word only
+  // has to move the state.
+  always_ff @(posedge clk)
+    if (fin_state == F_IDLE) begin
+      fin_length <= length_now;
+      fin_words  <= words_now > 7'(MAX_WORDS) ? 7'(MAX_WORDS) : words_now;
+      fin_error  <= word.error;
+      fin_long   <= words_now > 7'(MAX_WORDS) || length_now > 11'(OUTER_MAX_BYTES);
+      fin_port   <= port;
+      fin_tag    <= cur_tag;
+      fin_slot   <= cur_slot;
+      fin_mac    <= cur_mac;
+    end
+
+  // fin_idle and fin_writing copy two state decodes into flip-flops for the
+  // input ready.
   always_ff @(posedge clk) begin
     if (rst) begin
-      fin_state <= F_IDLE;
-      req_valid <= 1'b0;
+      fin_state      <= F_IDLE;
+      fin_idle       <= 1'b1;
+      fin_writing    <= 1'b0;
+      req_valid      <= 1'b0;
+      source_pending <= 1'b0;
     end else begin
       if (req_valid && req_ready) req_valid <= 1'b0;
+      if (fin_state == F_IDLE && fin_go) fin_idle <= 1'b0;
+      if (fin_state == F_HASH9 || (fin_state == F_LANES && fin_kind != KIND_LOOKUP))
+        fin_writing <= 1'b1;
+      if (desc_write) begin
+        fin_idle    <= 1'b1;
+        fin_writing <= 1'b0;
+      end
+      if (fin_state == F_FIELDS) source_pending <= 1'b1;
+      else if (source_write)     source_pending <= 1'b0;
 
       case (fin_state)
-        F_IDLE: if (fin_go) begin
-          fin_state  <= F_PARSE;
-          fin_length <= length_now;
-          fin_words  <= words_now > 7'(MAX_WORDS) ? 7'(MAX_WORDS) : words_now;
-          fin_error  <= word.error;
-          fin_long   <= words_now > 7'(MAX_WORDS) || length_now > 11'(OUTER_MAX_BYTES);
-          fin_port   <= port;
-          fin_tag    <= cur_tag;
-          fin_slot   <= cur_slot;
-        end
+        F_IDLE: if (fin_go) fin_state <= F_PARSE;
 
-        F_PARSE:  fin_state <= F_SETTLE;
-        F_SETTLE: fin_state <= F_CLASSIFY;
-
-        F_CLASSIFY: begin
-          fin_key    <= '{vni: outer_vni, ipv6: inner_ipv6, reserved: '0, addr: inner_source};
-          fin_source <= outer_source;
-          fin_vni    <= vxlan_ok ? outer_vni : 24'd0;
-          fin_offset <= outer_offset;
-          fin_kind   <= fin_error ? KIND_ERROR : fin_long ? KIND_TOO_LONG :
-                        !vxlan_ok ? KIND_NOT_VXLAN : !inner_ok ? KIND_MALFORMED :
-                        KIND_LOOKUP;
-          fin_state  <= F_HASH;
-        end
-
-        F_HASH: begin
-          fin_hash  <= hash_out;
-          fin_state <= F_BUCKET;
-        end
-
-        F_BUCKET: begin
-          fin_bucket  <= bucket_of(fin_hash);
-          fin_channel <= fin_hash[0];
-          fin_state   <= F_WRITE_SOURCE;
-        end
-
-        F_WRITE_SOURCE: if (source_write) fin_state <= F_WRITE_DESC;
+        // frames without a lookup skip the hash
+        F_LANES: fin_state <= fin_kind == KIND_LOOKUP ? F_HASH5 : F_WRITE_DESC;
 
         F_WRITE_DESC: if (desc_write) begin
-          if (fin_kind == KIND_LOOKUP) begin
-            req_valid     <= 1'b1;
-            req           <= '0;
-            req.op        <= OP_LOOKUP;
-            req.key       <= fin_key;
-            req.bucket    <= fin_bucket;
-            req.ingress   <= 3'(fin_port) + 3'd1;
-            req.frame_tag <= 8'(fin_tag);
-            req_channel   <= fin_channel;
-          end
+          if (fin_kind == KIND_LOOKUP) req_valid <= 1'b1;
           fin_state <= F_IDLE;
         end
 
-        default: fin_state <= F_IDLE;
+        default: fin_state <= fin_state_t'(fin_state + 4'd1);
       endcase
     end
   end
+
+  // The request register follows the finalize fields while it is empty,
+  // so that loading it never waits on the descriptor write, and a frame's
+  // request waits until the previous one has gone.
+  always_ff @(posedge clk)
+    if (!req_valid) begin
+      req           <= '0;
+      req.op        <= OP_LOOKUP;
+      req.key       <= key_t'(hash_in);
+      req.bucket    <= bucket_out;
+      req.ingress   <= 3'(fin_port) + 3'd1;
+      req.frame_tag <= 8'(fin_tag);
+      req_channel   <= hash_out[0];
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && (fin_idle != (fin_state == F_IDLE) || fin_writing != (fin_state == F_WRITE_DESC)))
+      $error("tunnel_in: fin_idle or fin_writing disagrees with fin_state");
+`endif
 
   // =========================================================================
   // Buffer write port
@@ -494,7 +547,7 @@ module tunnel_in
     wr_data = {16'd0, word.data};
     if (dec_write) begin
       wr_en   = 1'b1;
-      wr_addr = {dec_port, slot_of[dec_index] + REGION_W'(2)};
+      wr_addr = {dec_port, dec_addr};
       wr_data = payload_of(dec);
     end else if (source_write) begin
       wr_en   = 1'b1;
@@ -519,7 +572,6 @@ module tunnel_in
   } setup_state_t;
 
   setup_state_t     setup;
-  logic [2:0]       last_source;
   logic             job_ring;
   logic [1:0]       job_port;
   job_t             job;
@@ -542,21 +594,28 @@ module tunnel_in
       else     head_ready[p] <= tag_next[p] != tag_head[p] &&
                                 known[{2'(p), tag_head[p][TAG_W-1:0]}];
 
-  // round-robin over four port heads and the release stream
+  // Round-robin over four port heads and the release stream (source 4).
+  // later_sources marks the sources after the last one served, which go
+  // first.
+  logic [4:0] requests, later_sources, first_pick;
+
+  function automatic logic [4:0] lowest(logic [4:0] bits);
+    logic [4:0] result;
+    result = '0;
+    for (int i = 4; i >= 0; i--)
+      if (bits[i]) result = 5'(1) << i;
+    return result;
+  endfunction
+
+  assign requests     = {release_valid, head_ready};
+  assign first_pick   = (requests & later_sources) != '0 ? lowest(requests & later_sources)
+                                                         : lowest(requests);
+  assign choice_valid = requests != '0;
+
   always_comb begin
-    choice_valid = 1'b0;
-    choice       = last_source;
-    for (int i = 1; i <= 5; i++) begin
-      logic [3:0] sum;
-      logic [2:0] candidate;
-      sum       = 4'(last_source) + 4'(i);
-      candidate = sum >= 4'd5 ? 3'(sum - 4'd5) : sum[2:0];
-      if (!choice_valid &&
-          (candidate == 3'd4 ? release_valid : head_ready[candidate[1:0]])) begin
-        choice_valid = 1'b1;
-        choice       = candidate;
-      end
-    end
+    choice = '0;
+    for (int i = 0; i < 5; i++)
+      if (first_pick[i]) choice = 3'(i);
   end
 
   function automatic job_t release_job(ingress_t ingress, action_t action);
@@ -595,18 +654,32 @@ module tunnel_in
   // -------------------------------------------------------------------------
   // Header words and emitter job
   // -------------------------------------------------------------------------
+  // The emitter asks for header word word_index and this side builds it
+  // from registered fields, so no whole header is ever held.
 
   localparam logic [1:0] DEST_HOST = 2'd0;
   localparam logic [1:0] DEST_HOLD = 2'd1;
   localparam logic [1:0] DEST_PUNT = 2'd2;
 
-  logic [639:0] head_words;
+  typedef enum logic [1:0] {
+    H_INBOUND, H_EXCEPTION, H_HOLD, H_PUNT
+  } head_kind_t;
+
+  head_kind_t   head_kind;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // at most four header words
+  logic [2:0]   word_index;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [127:0] head_data;
+  logic [511:0] head_words;
   logic [2:0]   head_count;
   logic [2:0]   drop_words;
   logic         prime;
-  logic [3:0]   prime_shift, carry_bytes;
+  logic [3:0]   carry_bytes;
   logic [10:0]  body_bytes;
   logic [10:0]  job_side;
+  logic [15:0]  inbound_length, punt_length;
+  logic [10:0]  inner_bytes;
 
   hdr_inbound_t   inbound_header;
   hdr_exception_t exception_header;
@@ -619,7 +692,7 @@ module tunnel_in
   always_comb begin
     inbound_header        = '0;
     inbound_header.kind   = MSG_INBOUND;
-    inbound_header.length = 16'(job_desc.length - 11'(job_desc.inner_offset));
+    inbound_header.length = inbound_length;
     inbound_header.port   = job_desc.port;
     inbound_header.vni    = job_desc.vni;
 
@@ -640,41 +713,52 @@ module tunnel_in
 
     punt_header          = '0;
     punt_header.kind     = MSG_PUNT;
-    punt_header.length   = 16'(job_desc.length) + 16'd48;
+    punt_header.length   = punt_length;
     punt_header.ingress  = job_ingress;
     punt_header.entry    = job_payload[15:8];
     punt_header.gen      = job_payload[7:0];
     punt_header.overload = job_overload;
+
+    case (head_kind)
+      H_INBOUND: head_words = {inbound_header, 384'd0};
+      H_HOLD:    head_words = {job_source, job_desc, 256'd0};
+      H_PUNT:    head_words = {punt_header, entry_block(punt_key)};
+      default:   head_words = {exception_header, 384'd0};
+    endcase
+    head_data = head_words[511 - 128 * word_index[1:0] -: 128];
   end
 
   always_ff @(posedge clk) begin
+    if (setup == S_CHECK) begin
+      inbound_length <= 16'(job_desc.length - 11'(job_desc.inner_offset));
+      punt_length    <= 16'(job_desc.length) + 16'd48;
+      inner_bytes    <= job_desc.length - 11'(job_desc.inner_offset);
+    end
     if (setup == S_HEAD) begin
-      head_words  <= {exception_header, 512'd0};
+      head_kind   <= H_EXCEPTION;
       head_count  <= 3'd1;
       drop_words  <= '0;
       prime       <= 1'b0;
-      prime_shift <= '0;
       carry_bytes <= '0;
       body_bytes  <= job_desc.length;
       job_side    <= {DEST_HOST, job_payload[DESC_W-1:0]};
       case (job)
         JOB_FORWARD: if (job_match) begin
-          head_words  <= {inbound_header, 512'd0};
+          head_kind   <= H_INBOUND;
           drop_words  <= job_desc.inner_offset[6:4];
           prime       <= 1'b1;
-          prime_shift <= job_desc.inner_offset[3:0];
           carry_bytes <= 4'd0 - job_desc.inner_offset[3:0];
-          body_bytes  <= job_desc.length - 11'(job_desc.inner_offset);
+          body_bytes  <= inner_bytes;
         end
         JOB_NOT_VXLAN, JOB_MALFORMED, JOB_NO_ROUTE: ;
         JOB_HOLD: begin
           job_side[10:9] <= DEST_HOLD;
-          head_words     <= {job_source, job_desc, 384'd0};
+          head_kind      <= H_HOLD;
           head_count     <= 3'd2;
         end
         JOB_PUNT: begin
           job_side[10:9] <= DEST_PUNT;
-          head_words     <= {punt_header, entry_block(punt_key), 128'd0};
+          head_kind      <= H_PUNT;
           head_count     <= 3'd4;
         end
         default: begin
@@ -694,8 +778,8 @@ module tunnel_in
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      setup        <= S_IDLE;
-      last_source  <= 3'd4;
+      setup         <= S_IDLE;
+      later_sources <= '0;
       job_ring     <= 1'b0;
       job_port     <= '0;
       job          <= JOB_BAD;
@@ -711,7 +795,7 @@ module tunnel_in
     end else begin
       case (setup)
         S_IDLE: if (choice_valid) begin
-          last_source <= choice;
+          later_sources <= ~((first_pick << 1) - 5'd1);
           if (choice == 3'd4) begin
             job_ring   <= 1'b0;
             job_source <= release_word.data;
@@ -743,7 +827,8 @@ module tunnel_in
           job_desc     <= in_desc_t'(release_word.data);
           job          <= release_job(release_decision.ingress, release_decision.action);
           job_overload <= 1'b0;
-          job_payload  <= payload_of(release_decision);
+          // only FORWARD uses the payload of a released frame
+          job_payload  <= {release_decision.value, 6'd0, release_decision.nexthop};
           setup        <= S_CHECK;
         end
         S_CHECK: begin
@@ -782,16 +867,13 @@ module tunnel_in
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      known    <= '0;
-      awaiting <= '0;
+      known <= '0;
+      for (int p = 0; p < 4; p++) tag_desc[p] <= '0;
     end else begin
-      if (dec_write) begin
-        known[dec_index]    <= 1'b1;
-        awaiting[dec_index] <= 1'b0;
-      end
+      if (dec_write) known[dec_index] <= 1'b1;
       if (desc_write) begin
-        if (fin_kind == KIND_LOOKUP) awaiting[fin_index] <= 1'b1;
-        else                         known[fin_index]    <= 1'b1;
+        tag_desc[fin_port] <= tag_desc[fin_port] + 1'b1;
+        if (fin_kind != KIND_LOOKUP) known[fin_index] <= 1'b1;
       end
       if (retire) known[head_index] <= 1'b0;
     end
@@ -836,20 +918,19 @@ module tunnel_in
 
   tunnel_emit #(
     .CARRY_SET(16'h4441),
-    .PRIME_SET(16'h0444),
     .SIDE_W   (11)
   ) u_emit (
     .clk         (clk),
     .rst         (rst),
     .start       (setup == S_START),
     .done        (emit_done),
-    .head_words  (head_words),
     .head_count  (head_count),
+    .head_index  (word_index),
+    .head_data   (head_data),
     .carry_init  ('0),
     .carry_bytes (carry_bytes),
     .drop_words  (drop_words),
     .prime       (prime),
-    .prime_shift (prime_shift),
     .source_words(job_desc.words),
     .body_bytes  (body_bytes),
     .side        (job_side),

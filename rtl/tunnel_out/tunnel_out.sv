@@ -34,10 +34,11 @@ module tunnel_out
   input  logic                 release_valid,
   output logic                 release_ready,
   /* verilator lint_off UNUSEDSIGNAL */
-  // the held descriptor gives the length, so last and empty go unread
+  // the held descriptor gives the length, so last and empty go unread, and
+  // a released frame needs only the ingress, action, value and next hop
   input  fword_t               release_word,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  decision_t            release_decision,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // next-hop table
   output logic                 nexthop_read,
@@ -87,12 +88,11 @@ module tunnel_out
   logic [RING_W-1:0] wr_addr, rd_addr;
   logic [143:0]      wr_data, rd_data;
 
-  sdp_ram #(.WIDTH(144), .DEPTH(RING_WORDS)) u_buffer (
-    .wr_clk (clk),
+  tunnel_ram #(.WIDTH(144), .DEPTH(RING_WORDS)) u_buffer (
+    .clk    (clk),
     .wr_en  (wr_en),
     .wr_addr(wr_addr),
     .wr_data(wr_data),
-    .rd_clk (clk),
     .rd_en  (rd_en),
     .rd_addr(rd_addr),
     .rd_data(rd_data)
@@ -104,28 +104,46 @@ module tunnel_out
   assign used      = wr_ptr - head_ptr;
   assign tags_used = tag_next - tag_head;
 
+  // Space is judged from the pointers of the previous cycle. A cycle adds at
+  // most two words and one tag, so the limits keep that much in reserve.
+  logic room_header, room_data, tag_room;
+
+  always_ff @(posedge clk) begin
+    room_header <= used <= (RING_W+1)'(RING_WORDS - 4);
+    room_data   <= used <= (RING_W+1)'(RING_WORDS - 3);
+    tag_room    <= tags_used < 8'(TAGS - 1);
+  end
+
   // =========================================================================
   // Tag tables
   // =========================================================================
 
   (* ram_style = "distributed" *) logic [RING_W-1:0] slot_of [TAGS];
   logic [4:0]        job_of  [TAGS];
-  logic [TAGS-1:0]   known, awaiting;
+  logic [TAGS-1:0]   known;
 
   // =========================================================================
   // Decisions
   // =========================================================================
 
   // A decision is registered, checked against the awaited tags, and written
-  // a cycle later. The second stage also blocks a repeat of its own tag.
+  // a cycle later. A tag is awaited when its descriptor has been written
+  // (tag_desc counts them in order) and it is not yet known. The second
+  // stage also blocks a repeat of its own tag. The slot of an awaited tag
+  // cannot change, so its address is read during the check.
   logic             dec_in_valid, dec_good, dec_write, dec_bad;
   decision_t        dec_in, dec;
   logic [TAG_W-1:0] dec_in_tag;
+  logic [RING_W-1:0] dec_addr;
+  logic [7:0]       tag_desc;
+  logic             awaited;
 
   assign decision_ready = !rst;
   assign dec_in_tag     = dec_in.frame_tag[TAG_W-1:0];
-  assign dec_good       = dec_in.ingress == INGRESS_HOST && !dec_in.frame_tag[7] &&
-                          awaiting[dec_in_tag] && !(dec_write && dec.frame_tag[TAG_W-1:0] == dec_in_tag);
+  assign awaited        = 8'(TAG_W'(dec_in_tag - tag_head[TAG_W-1:0])) < 8'(tag_desc - tag_head) &&
+                          !known[dec_in_tag];
+  assign dec_good       = dec_in.ingress == INGRESS_HOST && !dec_in.frame_tag[7] && awaited &&
+                          !(dec_write && dec.frame_tag[TAG_W-1:0] == dec_in_tag);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -137,8 +155,9 @@ module tunnel_out
       dec_write    <= dec_in_valid && dec_good;
       dec_bad      <= dec_in_valid && !dec_good;
     end
-    dec_in <= decision;
-    dec    <= dec_in;
+    dec_in   <= decision;
+    dec      <= dec_in;
+    dec_addr <= slot_of[dec_in_tag] + 1'b1;
   end
 
   // =========================================================================
@@ -146,12 +165,16 @@ module tunnel_out
   // =========================================================================
 
   typedef enum logic [1:0] {W_HEADER, W_DATA, W_SKIP} write_state_t;
-  typedef enum logic [2:0] {
-    F_IDLE, F_PARSE, F_SETTLE, F_CLASSIFY, F_HASH_KEY, F_HASH_FLOW, F_WRITE
+
+  // finalize steps, one a cycle after the last word
+  typedef enum logic [3:0] {
+    F_IDLE, F_PARSE, F_FIELDS, F_CLASSIFY, F_KEY, F_HASH5, F_FLOW, F_HASH7,
+    F_HASH8, F_HASH9, F_WRITE
   } fin_state_t;
 
   write_state_t      write_state;
   fin_state_t        fin_state;
+  logic              fin_idle, fin_writing;
   /* verilator lint_off UNUSEDSIGNAL */
   // the length field is not trusted, the frame bus gives the length
   hdr_tenant_t       header;
@@ -167,8 +190,7 @@ module tunnel_out
   logic [6:0]        words_now;
 
   assign header     = hdr_tenant_t'(tenant_word.data);
-  assign last_ok    = !tenant_word.last || fin_state == F_IDLE;
-  assign store      = words < 7'(MAX_WORDS);
+  assign last_ok    = !tenant_word.last || fin_idle;
   assign words_now  = words == 7'h7F ? words : words + 7'd1;
   assign length_now = {words_now, 4'd0} - 11'(tenant_word.empty);
 
@@ -176,10 +198,9 @@ module tunnel_out
     tenant_ready = 1'b0;
     if (!rst)
       case (write_state)
-        W_HEADER: tenant_ready = used <= (RING_W+1)'(RING_WORDS - 2) &&
-                                 tags_used < 8'(TAGS) && last_ok;
-        W_DATA:   tenant_ready = !dec_write && fin_state != F_WRITE && last_ok &&
-                                 (!store || used != (RING_W+1)'(RING_WORDS));
+        W_HEADER: tenant_ready = room_header && tag_room && last_ok;
+        W_DATA:   tenant_ready = !dec_write && !fin_writing && last_ok &&
+                                 (!store || room_data);
         default:  tenant_ready = 1'b1;
       endcase
   end
@@ -193,23 +214,33 @@ module tunnel_out
   logic [6:0]        go_words;
   logic              go_error, go_long;
 
+  // fin_go is the accepted last word of a TENANT message, written out from
+  // flip-flops and the input word rather than through tenant_ready.
+  assign fin_go = tenant_valid && tenant_word.last && fin_idle &&
+                  (write_state == W_DATA ? !dec_write && (!store || room_data)
+                                         : write_state == W_HEADER && header.kind == MSG_TENANT &&
+                                           room_header && tag_room);
+
   always_comb begin
-    fin_go    = 1'b0;
     go_length = length_now;
     go_words  = words_now > 7'(MAX_WORDS) ? 7'(MAX_WORDS) : words_now;
     go_error  = tenant_word.error;
     go_long   = words_now > 7'(MAX_WORDS) || length_now > 11'(INNER_MAX_BYTES);
-    if (accept && tenant_word.last) begin
-      if (write_state == W_DATA) fin_go = 1'b1;
-      if (write_state == W_HEADER && header.kind == MSG_TENANT) begin
-        fin_go    = 1'b1;
-        go_length = '0;
-        go_words  = '0;
-        go_error  = 1'b0;
-        go_long   = 1'b0;
-      end
+    if (write_state == W_HEADER) begin
+      go_length = '0;
+      go_words  = '0;
+      go_error  = 1'b0;
+      go_long   = 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && fin_go != (accept && tenant_word.last &&
+                           (write_state == W_DATA ||
+                            (write_state == W_HEADER && header.kind == MSG_TENANT))))
+      $error("tunnel_out: fin_go disagrees with the accepted last word");
+`endif
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -217,6 +248,7 @@ module tunnel_out
       wr_ptr      <= '0;
       tag_next    <= '0;
       words       <= '0;
+      store       <= 1'b1;
       cur_slot    <= '0;
       cur_tag     <= '0;
       cur_vni     <= '0;
@@ -230,6 +262,7 @@ module tunnel_out
             wr_ptr                 <= wr_ptr + (RING_W+1)'(2);
             tag_next               <= tag_next + 8'd1;
             words                  <= '0;
+            store                  <= 1'b1;
             if (!tenant_word.last) write_state <= W_DATA;
           end else if (!tenant_word.last) begin
             write_state <= W_SKIP;
@@ -238,6 +271,7 @@ module tunnel_out
         W_DATA: begin
           if (store) wr_ptr <= wr_ptr + 1'b1;
           words <= words_now;
+          store <= words_now < 7'(MAX_WORDS);
           if (tenant_word.last) write_state <= W_HEADER;
         end
         default: if (tenant_word.last) write_state <= W_HEADER;
@@ -248,78 +282,195 @@ module tunnel_out
   always_ff @(posedge clk) begin
     if (accept && write_state == W_HEADER)
       slot_of[tag_next[TAG_W-1:0]] <= wr_ptr[RING_W-1:0];
-    if (accept && write_state == W_DATA && words < 7'(CAPTURE))
+    // an offered word is held until taken, so it is captured when offered
+    if (tenant_valid && write_state == W_DATA && words < 7'(CAPTURE))
       capture[words[2:0]] <= tenant_word.data;
   end
 
   // -------------------------------------------------------------------------
   // Inner frame sum for the IPv6 UDP checksum
   // -------------------------------------------------------------------------
+  // Each of the eight 16-bit lanes of the bus has its own accumulator, so a
+  // word costs one short add. Words are added one cycle after they are
+  // taken, and the lanes are added up after the last word.
 
-  logic        part_valid;
-  logic [18:0] part_sum;
-  logic [31:0] sum_acc;
+  logic [22:0]  lane_sum [8];
+  logic [127:0] kept;
+  logic         kept_valid, lane_clear;
 
   always_ff @(posedge clk) begin
+    kept <= keep_bytes(tenant_word.data, tenant_word.last ? tenant_word.empty : 4'd0);
     if (rst) begin
-      part_valid <= 1'b0;
-      sum_acc    <= '0;
+      kept_valid <= 1'b0;
+      lane_clear <= 1'b1;
     end else begin
-      part_valid <= data_write;
-      if (accept && write_state == W_HEADER)
-        sum_acc <= '0;
-      else if (part_valid)
-        sum_acc <= sum_acc + 32'(part_sum);
+      kept_valid <= data_write;
+      lane_clear <= accept && write_state == W_HEADER;
     end
-    part_sum <= word_sum(keep_bytes(tenant_word.data,
-                                    tenant_word.last ? tenant_word.empty : 4'd0));
   end
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 8; i++)
+      lane_sum[i] <= (lane_clear ? 23'd0 : lane_sum[i]) +
+                     (kept_valid ? 23'(kept[16*i +: 16]) : 23'd0);
 
   // =========================================================================
   // Finalize: parse, hash, descriptor, request
   // =========================================================================
+  // The capture words stay readable for two cycles after the last word,
+  // because the next frame writes word j no earlier than cycle 2 + j. Every
+  // read of them is therefore done in F_PARSE and F_FIELDS.
 
-  logic [10:0]             fin_length;
-  logic [6:0]              fin_words;
-  logic                    fin_error, fin_long;
-  logic [23:0]             fin_vni;
-  logic [TAG_W-1:0]        fin_tag;
-  logic [RING_W-1:0]       fin_slot;
-  key_t                    fin_key;
-  logic [159:0]            fin_flow;
-  frame_kind_t             fin_kind;
-  logic                    fin_ipv6;
-  logic [31:0]             fin_sum, fin_hash, fin_flow_hash;
-  logic [15:0]             fin_csum;
-  logic [BUCKET_IDX_W-1:0] fin_bucket;
-  logic                    fin_channel;
-  logic                    req_free;
+  logic [10:0]       fin_length;
+  logic [6:0]        fin_words;
+  logic              fin_error, fin_long;
+  logic [23:0]       fin_vni;
+  logic [TAG_W-1:0]  fin_tag;
+  logic [RING_W-1:0] fin_slot;
+  frame_kind_t       fin_kind;
+  logic              fin_ipv6;
+  logic [31:0]       fin_flow_hash;
+  logic [15:0]       fin_csum;
 
-  logic         parse_ok, parse_ipv6;
-  logic [127:0] parse_source, parse_destination;
-  logic [7:0]   parse_protocol;
-  logic [15:0]  parse_ports;
+  logic [7:0] octet [16 * CAPTURE];
+
+  always_comb
+    for (int w = 0; w < CAPTURE; w++)
+      for (int b = 0; b < 16; b++)
+        octet[16 * w + b] = capture[w][127 - 8 * b -: 8];
+
+  // -------------------------------------------------------------------------
+  // F_PARSE: Ethernet, IP bytes from l3, lane sums to four
+  // -------------------------------------------------------------------------
+  // IP header bytes 1 to 5 are never used.
+
+  logic        vlan, type4, type6;
+  logic [7:0]  ip [40];
+  logic [31:0] port6;
+  logic [4:0]  port_lane;
+  logic [23:0] sum4 [4];
+  logic        vlan_now;
+  logic [15:0] type_now;
+  logic [3:0]  ihl_now;
+
+  assign vlan_now = {octet[12], octet[13]} == ETH_VLAN;
+  assign type_now = vlan_now ? {octet[16], octet[17]} : {octet[12], octet[13]};
+  assign ihl_now  = vlan_now ? octet[18][3:0] : octet[14][3:0];
+
+  always_ff @(posedge clk)
+    if (fin_state == F_PARSE) begin
+      vlan      <= vlan_now;
+      type4     <= type_now == ETH_IPV4;
+      type6     <= type_now == ETH_IPV6;
+      for (int i = 0; i < 40; i++)
+        ip[i] <= (i >= 1 && i <= 5) ? 8'd0 : vlan_now ? octet[18 + i] : octet[14 + i];
+      for (int i = 0; i < 4; i++)
+        port6[31 - 8 * i -: 8] <= vlan_now ? octet[58 + i] : octet[54 + i];
+      // the IPv4 ports start 4 x (IHL + vlan) bytes after byte 14
+      port_lane <= 5'(ihl_now) + 5'(vlan_now);
+    end
+
+  // -------------------------------------------------------------------------
+  // F_FIELDS: family, port word and port conditions
+  // -------------------------------------------------------------------------
+
+  logic        is4, is6, ports4_ok, ports6_ok;
+  logic [31:0] port4, port4_now;
+  logic [25:0] sum2 [2];
+  logic        fragment, l4_proto4, l4_proto6;
+  logic [10:0] l4_end4;
+
+  always_comb begin
+    port4_now = '0;
+    for (int q = 5; q <= 16; q++)
+      if (port_lane == 5'(q))
+        for (int i = 0; i < 4; i++)
+          port4_now[31 - 8 * i -: 8] = octet[14 + 4 * q + i];
+  end
+
+  assign fragment  = ip[6][5] || {ip[6][4:0], ip[7]} != 13'd0;
+  assign l4_proto4 = ip[9] == IP_TCP || ip[9] == IP_UDP;
+  assign l4_proto6 = ip[6] == IP_TCP || ip[6] == IP_UDP;
+  assign l4_end4   = {4'd0, port_lane, 2'b00} + 11'd18;
+
+  always_ff @(posedge clk)
+    if (fin_state == F_FIELDS) begin
+      is4       <= type4 && fin_length >= (vlan ? 11'd38 : 11'd34);
+      is6       <= type6 && fin_length >= (vlan ? 11'd58 : 11'd54);
+      port4     <= port4_now;
+      ports4_ok <= l4_proto4 && !fragment && ip[0][3:0] >= 4'd5 && fin_length >= l4_end4;
+      ports6_ok <= l4_proto6 && fin_length >= (vlan ? 11'd62 : 11'd58);
+      for (int i = 0; i < 4; i++)
+        sum4[i] <= 24'(lane_sum[2 * i]) + 24'(lane_sum[2 * i + 1]);
+    end
+
+  // -------------------------------------------------------------------------
+  // F_CLASSIFY and F_KEY: flow word, then key, into the hash
+  // -------------------------------------------------------------------------
+  // One hash pipeline takes the flow word in F_CLASSIFY and the key in F_KEY.
+  // The key then stays in hash_in, so the bucket and channel stay valid in
+  // F_WRITE however long it waits.
+
+  logic [127:0] source, destination;
+  logic [7:0]   protocol;
+  logic [31:0]  port_word;
+  logic [15:0]  ports;
+  logic [159:0] hash_in;
   logic [31:0]  hash_out;
+  logic [BUCKET_IDX_W-1:0] bucket_out;
+  logic [25:0]  sum_total;
+  key_t         key_now;
 
-  tunnel_inner_parse #(.BYTES(16 * CAPTURE)) u_parse (
-    .clk        (clk),
-    .load       (fin_state == F_PARSE),
-    .head       ({capture[0], capture[1], capture[2], capture[3], capture[4], capture[5]}),
-    .length     (fin_length),
-    .ip_ok      (parse_ok),
-    .ipv6       (parse_ipv6),
-    .source     (parse_source),
-    .destination(parse_destination),
-    .protocol   (parse_protocol),
-    .ports      (parse_ports)
+  always_comb begin
+    source      = '0;
+    destination = '0;
+    if (is6) begin
+      for (int i = 0; i < 16; i++) begin
+        source[127 - 8 * i -: 8]      = ip[8 + i];
+        destination[127 - 8 * i -: 8] = ip[24 + i];
+      end
+    end else begin
+      source[31:0]      = {ip[12], ip[13], ip[14], ip[15]};
+      destination[31:0] = {ip[16], ip[17], ip[18], ip[19]};
+    end
+    protocol  = is6 ? ip[6] : ip[9];
+    port_word = is6 ? port6 : port4;
+    ports     = (is6 ? ports6_ok : ports4_ok) ? port_word[31:16] ^ port_word[15:0] : 16'd0;
+    key_now   = '{vni: fin_vni, ipv6: is6, reserved: '0, addr: destination};
+  end
+
+  always_ff @(posedge clk) begin
+    if (fin_state == F_CLASSIFY) begin
+      hash_in   <= {source ^ destination, ports, protocol, 8'h00};
+      fin_ipv6  <= is6;
+      fin_kind  <= fin_error ? KIND_ERROR : fin_long ? KIND_TOO_LONG :
+                   !(is4 || is6) ? KIND_MALFORMED : KIND_LOOKUP;
+      sum2[0]   <= 26'(sum4[0]) + 26'(sum4[1]);
+      sum2[1]   <= 26'(sum4[2]) + 26'(sum4[3]);
+    end
+    if (fin_state == F_KEY) begin
+      hash_in   <= key_now;
+      sum_total <= sum2[0] + sum2[1];
+    end
+    if (fin_state == F_HASH5)
+      fin_csum <= fold(32'(sum_total));
+    if (fin_state == F_FLOW)
+      fin_flow_hash <= hash_out;
+  end
+
+  tunnel_hash u_hash (
+    .clk   (clk),
+    .bits  (hash_in),
+    .hash  (hash_out),
+    .bucket(bucket_out)
   );
 
-  // one H3 tree serves the key and then the flow word
-  assign hash_out = h3(fin_state == F_HASH_KEY ? fin_key : key_t'(fin_flow));
+  // -------------------------------------------------------------------------
+  // Sequence and request
+  // -------------------------------------------------------------------------
 
-  assign req_free   = !req_valid || req_ready;
   assign desc_write = fin_state == F_WRITE && !dec_write &&
-                      (fin_kind != KIND_LOOKUP || req_free);
+                      (fin_kind != KIND_LOOKUP || !req_valid);
 
   out_desc_t fin_desc;
 
@@ -334,72 +485,68 @@ module tunnel_out
     fin_desc.sum       = fin_csum;
   end
 
+  // The frame's fields are taken in every idle cycle, so the last word only
+  // has to move the state.
+  always_ff @(posedge clk)
+    if (fin_state == F_IDLE) begin
+      fin_length <= go_length;
+      fin_words  <= go_words;
+      fin_error  <= go_error;
+      fin_long   <= go_long;
+      fin_vni    <= write_state == W_HEADER ? header.vni : cur_vni;
+      fin_tag    <= write_state == W_HEADER ? tag_next[TAG_W-1:0] : cur_tag;
+      fin_slot   <= write_state == W_HEADER ? wr_ptr[RING_W-1:0] : cur_slot;
+    end
+
+  // fin_idle and fin_writing copy two state decodes into flip-flops for the
+  // input ready.
   always_ff @(posedge clk) begin
     if (rst) begin
-      fin_state <= F_IDLE;
-      req_valid <= 1'b0;
+      fin_state   <= F_IDLE;
+      fin_idle    <= 1'b1;
+      fin_writing <= 1'b0;
+      req_valid   <= 1'b0;
     end else begin
       if (req_valid && req_ready) req_valid <= 1'b0;
+      if (fin_state == F_IDLE && fin_go) fin_idle <= 1'b0;
+      if (fin_state == F_HASH9)          fin_writing <= 1'b1;
+      if (desc_write) begin
+        fin_idle    <= 1'b1;
+        fin_writing <= 1'b0;
+      end
 
       case (fin_state)
-        F_IDLE: if (fin_go) begin
-          fin_state  <= F_PARSE;
-          fin_length <= go_length;
-          fin_words  <= go_words;
-          fin_error  <= go_error;
-          fin_long   <= go_long;
-          fin_vni    <= write_state == W_HEADER ? header.vni : cur_vni;
-          fin_tag    <= write_state == W_HEADER ? tag_next[TAG_W-1:0] : cur_tag;
-          fin_slot   <= write_state == W_HEADER ? wr_ptr[RING_W-1:0] : cur_slot;
-        end
-
-        F_PARSE: begin
-          fin_sum   <= sum_acc + (part_valid ? 32'(part_sum) : 32'd0);
-          fin_state <= F_SETTLE;
-        end
-
-        F_SETTLE: fin_state <= F_CLASSIFY;
-
-        F_CLASSIFY: begin
-          fin_key   <= '{vni: fin_vni, ipv6: parse_ipv6, reserved: '0, addr: parse_destination};
-          fin_flow  <= {parse_source ^ parse_destination, parse_ports, parse_protocol, 8'h00};
-          fin_ipv6  <= parse_ipv6;
-          fin_csum  <= fold(fin_sum);
-          fin_kind  <= fin_error ? KIND_ERROR : fin_long ? KIND_TOO_LONG :
-                       !parse_ok ? KIND_MALFORMED : KIND_LOOKUP;
-          fin_state <= F_HASH_KEY;
-        end
-
-        F_HASH_KEY: begin
-          fin_hash  <= hash_out;
-          fin_state <= F_HASH_FLOW;
-        end
-
-        F_HASH_FLOW: begin
-          fin_flow_hash <= hash_out;
-          fin_bucket    <= bucket_of(fin_hash);
-          fin_channel   <= fin_hash[0];
-          fin_state     <= F_WRITE;
-        end
+        F_IDLE: if (fin_go) fin_state <= F_PARSE;
 
         F_WRITE: if (desc_write) begin
-          if (fin_kind == KIND_LOOKUP) begin
-            req_valid   <= 1'b1;
-            req         <= '0;
-            req.op      <= OP_LOOKUP;
-            req.key     <= fin_key;
-            req.bucket  <= fin_bucket;
-            req.ingress <= INGRESS_HOST;
-            req.frame_tag <= {1'b0, fin_tag};
-            req_channel <= fin_channel;
-          end
+          if (fin_kind == KIND_LOOKUP) req_valid <= 1'b1;
           fin_state <= F_IDLE;
         end
 
-        default: fin_state <= F_IDLE;
+        default: fin_state <= fin_state_t'(fin_state + 4'd1);
       endcase
     end
   end
+
+  // The request register follows the finalize fields while it is empty,
+  // so that loading it never waits on the descriptor write, and a frame's
+  // request waits until the previous one has gone.
+  always_ff @(posedge clk)
+    if (!req_valid) begin
+      req           <= '0;
+      req.op        <= OP_LOOKUP;
+      req.key       <= key_t'(hash_in);
+      req.bucket    <= bucket_out;
+      req.ingress   <= INGRESS_HOST;
+      req.frame_tag <= {1'b0, fin_tag};
+      req_channel   <= hash_out[0];
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && (fin_idle != (fin_state == F_IDLE) || fin_writing != (fin_state == F_WRITE)))
+      $error("tunnel_out: fin_idle or fin_writing disagrees with fin_state");
+`endif
 
   // =========================================================================
   // Buffer write port
@@ -413,7 +560,7 @@ module tunnel_out
     wr_data = {16'd0, tenant_word.data};
     if (dec_write) begin
       wr_en   = 1'b1;
-      wr_addr = slot_of[dec.frame_tag[TAG_W-1:0]] + 1'b1;
+      wr_addr = dec_addr;
       wr_data = payload_of(dec);
     end else if (desc_write) begin
       wr_en   = 1'b1;
@@ -429,8 +576,8 @@ module tunnel_out
   // =========================================================================
 
   typedef enum logic [3:0] {
-    S_IDLE, S_DESC, S_DECISION, S_NEXTHOP, S_PORT, S_SUM, S_TOTAL, S_CHECK,
-    S_HEAD, S_START, S_RUN, S_SETTLE
+    S_IDLE, S_DESC, S_DECISION, S_NEXTHOP, S_PORT, S_SUM, S_CHECK, S_START,
+    S_RUN, S_SETTLE
   } setup_state_t;
 
   setup_state_t   setup;
@@ -439,7 +586,7 @@ module tunnel_out
   out_desc_t      job_desc;
   logic [143:0]   job_payload;
   logic [1:0]     job_port;
-  logic [47:0]    job_mac;
+  logic [47:0]    job_mac, job_source_mac;
   logic [TAG_W-1:0] head_tag;
   logic           head_ready;
   logic [4:0]     head_job;
@@ -488,39 +635,61 @@ module tunnel_out
   // -------------------------------------------------------------------------
   // Outer header arithmetic
   // -------------------------------------------------------------------------
+  // Four 16-bit terms are added per cycle at most. 0x0831 is the next
+  // header (17), the VXLAN flag word (0x0800) and the 16 + 16 bytes that two
+  // copies of the UDP length add to 2L. 0xC535 is the sum of the constant
+  // IPv4 header words 0x4500, 0x4000 and 0x4011 plus the 36 bytes of the
+  // total length.
 
   logic [127:0] job_value;
   logic         outer_v4;
-  logic [15:0]  udp_length, total_length, source_port;
-  logic [19:0]  sum_source6, sum_dest6, sum_misc, sum_v4;
-  logic [15:0]  check6, check4;
-  logic [15:0]  folded6;
-  logic [21:0]  total6;
+  logic [15:0]  udp_length, total_length, punt_length, source_port;
+  logic [21:0]  group6 [4];
+  logic [18:0]  group4 [2];
+  logic [23:0]  total6;
+  logic [19:0]  total4;
+  logic [15:0]  check6, check4, folded6;
+  logic [18:0]  source6_half [2];
+  logic [19:0]  source6_sum;
 
-  assign job_value    = job_payload[143:16];
-  assign outer_v4     = job_value[127:32] == IPV4_MAPPED;
-  assign udp_length   = 16'(job_desc.length) + 16'd16;
-  assign total_length = 16'(job_desc.length) + 16'd36;
-  assign source_port  = {2'b11, job_desc.flow_hash[13:0]};
-  assign folded6      = ~fold(32'(total6));
+  assign job_value   = job_payload[143:16];
+  assign source_port = {2'b11, job_desc.flow_hash[13:0]};
+
+  function automatic logic [18:0] sum_of_four(logic [63:0] quad);
+    return (19'(quad[63:48]) + 19'(quad[47:32])) + (19'(quad[31:16]) + 19'(quad[15:0]));
+  endfunction
+
+  // the underlay address changes only by register writes
+  always_ff @(posedge clk) begin
+    source6_half[0] <= sum_of_four(underlay_ipv6[127:64]);
+    source6_half[1] <= sum_of_four(underlay_ipv6[63:0]);
+    source6_sum     <= 20'(source6_half[0]) + 20'(source6_half[1]);
+  end
 
   always_ff @(posedge clk) begin
-    // 0x0811 is protocol 17 plus the VXLAN flag word, 0xC511 the sum of the
-    // constant IPv4 header words 0x4500, 0x4000 and 0x4011
-    if (setup == S_SUM) begin
-      sum_source6 <= 20'(word_sum(underlay_ipv6));
-      sum_dest6   <= 20'(word_sum(job_value));
-      sum_misc    <= ((20'({udp_length, 1'b0}) + 20'h00811) +
-                      (20'(source_port) + 20'(vxlan_port))) +
-                     ((20'(job_desc.vni[23:8]) + 20'({job_desc.vni[7:0], 8'h00})) +
-                      20'(job_desc.sum));
-      sum_v4      <= ((20'(total_length) + 20'h0C511) +
-                      (20'(underlay_ipv4[31:16]) + 20'(underlay_ipv4[15:0]))) +
-                     (20'(job_value[31:16]) + 20'(job_value[15:0]));
+    if (setup == S_NEXTHOP) begin
+      outer_v4     <= job_value[127:32] == IPV4_MAPPED;
+      udp_length   <= 16'(job_desc.length) + 16'd16;
+      total_length <= 16'(job_desc.length) + 16'd36;
+      punt_length  <= 16'(job_desc.length) + 16'd48;
+      group6[0]    <= 22'(sum_of_four(job_value[127:64]));
+      group6[1]    <= 22'(sum_of_four(job_value[63:0]));
+      group6[2]    <= (22'({job_desc.length, 1'b0}) + 22'h00831) +
+                      (22'(source_port) + 22'(vxlan_port));
+      group6[3]    <= (22'(job_desc.vni[23:8]) + 22'({job_desc.vni[7:0], 8'h00})) +
+                      (22'(job_desc.sum) + 22'(source6_sum));
+      group4[0]    <= (19'(job_desc.length) + 19'h0C535) +
+                      (19'(underlay_ipv4[31:16]) + 19'(underlay_ipv4[15:0]));
+      group4[1]    <= 19'(job_value[31:16]) + 19'(job_value[15:0]);
     end
-    if (setup == S_TOTAL) begin
-      total6 <= 22'(sum_source6) + 22'(sum_dest6) + 22'(sum_misc);
-      check4 <= ~fold(32'(sum_v4));
+    if (setup == S_PORT) begin
+      total6 <= (24'(group6[0]) + 24'(group6[1])) + (24'(group6[2]) + 24'(group6[3]));
+      total4 <= 20'(group4[0]) + 20'(group4[1]);
+    end
+    if (setup == S_SUM) begin
+      folded6        <= ~fold(32'(total6));
+      check4         <= ~fold(32'(total4));
+      job_source_mac <= port_mac[job_port];
     end
     if (setup == S_CHECK)
       check6 <= folded6 == 16'd0 ? 16'hFFFF : folded6;
@@ -529,13 +698,25 @@ module tunnel_out
   // -------------------------------------------------------------------------
   // Header words and emitter job
   // -------------------------------------------------------------------------
+  // The emitter asks for header word head_index and this side builds it from
+  // registered fields, so no whole header is ever held. The last bytes of
+  // the VXLAN header lead the body from the low bytes of carry_init.
 
   localparam logic [1:0] DEST_EGRESS = 2'd0;
   localparam logic [1:0] DEST_HOLD   = 2'd1;
   localparam logic [1:0] DEST_PUNT   = 2'd2;
   localparam logic [1:0] DEST_HOST   = 2'd3;
 
-  logic [639:0] head_words;
+  typedef enum logic [2:0] {
+    H_OUTER4, H_OUTER6, H_HOLD, H_PUNT, H_EXCEPTION
+  } head_kind_t;
+
+  head_kind_t   head_kind;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // at most four header words
+  logic [2:0]   head_index;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [127:0] head_data;
   logic [2:0]   head_count;
   logic [127:0] carry_init;
   logic [3:0]   carry_bytes;
@@ -545,8 +726,9 @@ module tunnel_out
   hdr_request_t   punt_header;
   hdr_exception_t exception_header;
   key_t           punt_key;
-  logic [399:0]   outer4;
-  logic [559:0]   outer6;
+  logic [383:0]   outer4;
+  logic [511:0]   outer6;
+  logic [511:0]   head_words;
 
   always_comb begin
     punt_key = '{vni: job_desc.vni, ipv6: job_desc.ipv6, reserved: '0,
@@ -554,7 +736,7 @@ module tunnel_out
 
     punt_header          = '0;
     punt_header.kind     = MSG_PUNT;
-    punt_header.length   = 16'(job_desc.length) + 16'd48;
+    punt_header.length   = punt_length;
     punt_header.ingress  = INGRESS_HOST;
     punt_header.entry    = job_payload[15:8];
     punt_header.gen      = job_payload[7:0];
@@ -571,23 +753,32 @@ module tunnel_out
       default:       exception_header.reason = EXC_NO_ROUTE;
     endcase
 
-    outer4 = {job_mac, port_mac[job_port], ETH_IPV4,
+    outer4 = {job_mac, job_source_mac, ETH_IPV4,
               8'h45, 8'h00, total_length, 16'h0000, 16'h4000, 8'd64, IP_UDP, check4,
               underlay_ipv4, job_value[31:0],
               source_port, vxlan_port, udp_length, 16'h0000,
-              8'h08, 24'h0, job_desc.vni, 8'h00};
+              8'h08, 24'h0, job_desc.vni[23:8]};
 
-    outer6 = {job_mac, port_mac[job_port], ETH_IPV6,
+    outer6 = {job_mac, job_source_mac, ETH_IPV6,
               4'h6, 8'h00, job_desc.flow_hash[31:12], udp_length, IP_UDP, 8'd64,
               underlay_ipv6, job_value,
               source_port, vxlan_port, udp_length, check6,
-              8'h08, 24'h0, job_desc.vni, 8'h00};
+              8'h08, 8'h00};
+
+    case (head_kind)
+      H_OUTER4: head_words = {outer4, 128'd0};
+      H_OUTER6: head_words = outer6;
+      H_HOLD:   head_words = {job_desc, 384'd0};
+      H_PUNT:   head_words = {punt_header, entry_block(punt_key)};
+      default:  head_words = {exception_header, 384'd0};
+    endcase
+    head_data = head_words[511 - 128 * head_index[1:0] -: 128];
   end
 
   always_ff @(posedge clk) begin
-    if (setup == S_HEAD) begin
-      head_words  <= '0;
-      head_count  <= '0;
+    if (setup == S_CHECK) begin
+      head_kind   <= H_EXCEPTION;
+      head_count  <= 3'd1;
       carry_init  <= '0;
       carry_bytes <= '0;
       body_bytes  <= job_desc.length;
@@ -596,34 +787,33 @@ module tunnel_out
         JOB_FORWARD: begin
           job_side[12:11] <= DEST_EGRESS;
           if (outer_v4) begin
-            head_words  <= {outer4, 240'd0};
+            head_kind   <= H_OUTER4;
             head_count  <= 3'd3;
-            carry_init  <= {outer4[15:0], 112'd0};
+            carry_init  <= {112'd0, job_desc.vni[7:0], 8'h00};
             carry_bytes <= 4'd2;
             body_bytes  <= job_desc.length + 11'd2;
           end else begin
-            head_words  <= {outer6, 80'd0};
+            head_kind   <= H_OUTER6;
             head_count  <= 3'd4;
-            carry_init  <= {outer6[47:0], 80'd0};
+            carry_init  <= {96'd0, job_desc.vni, 8'h00};
             carry_bytes <= 4'd6;
             body_bytes  <= job_desc.length + 11'd6;
           end
         end
         JOB_HOLD: begin
           job_side[12:11] <= DEST_HOLD;
-          head_words      <= {job_desc, 512'd0};
-          head_count      <= 3'd1;
+          head_kind       <= H_HOLD;
         end
         JOB_PUNT: begin
           job_side[12:11] <= DEST_PUNT;
-          head_words      <= {punt_header, entry_block(punt_key), 128'd0};
+          head_kind       <= H_PUNT;
           head_count      <= 3'd4;
         end
-        JOB_NO_ROUTE, JOB_MALFORMED, JOB_TOO_LONG: begin
-          head_words <= {exception_header, 512'd0};
-          head_count <= 3'd1;
+        JOB_NO_ROUTE, JOB_MALFORMED, JOB_TOO_LONG: ;
+        default: begin
+          head_count <= '0;
+          body_bytes <= '0;
         end
-        default: body_bytes <= '0;
       endcase
     end
   end
@@ -662,7 +852,8 @@ module tunnel_out
             job            <= release_job(release_decision.ingress, release_decision.action);
             job_overload   <= 1'b0;
             job_desc       <= out_desc_t'(release_word.data);
-            job_payload    <= payload_of(release_decision);
+            // only FORWARD uses the payload of a released frame
+            job_payload    <= {release_decision.value, 6'd0, release_decision.nexthop};
             prefer_release <= 1'b0;
             setup          <= S_NEXTHOP;
           end
@@ -681,10 +872,8 @@ module tunnel_out
           job_mac  <= nexthop_mac;
           setup    <= S_SUM;
         end
-        S_SUM:   setup <= S_TOTAL;
-        S_TOTAL: setup <= S_CHECK;
-        S_CHECK: setup <= S_HEAD;
-        S_HEAD:  setup <= S_START;
+        S_SUM:   setup <= S_CHECK;
+        S_CHECK: setup <= S_START;
         S_START: setup <= S_RUN;
         S_RUN: if (emit_done) begin
           if (job_ring) begin
@@ -716,15 +905,12 @@ module tunnel_out
   always_ff @(posedge clk) begin
     if (rst) begin
       known    <= '0;
-      awaiting <= '0;
+      tag_desc <= '0;
     end else begin
-      if (dec_write) begin
-        known[dec.frame_tag[TAG_W-1:0]]    <= 1'b1;
-        awaiting[dec.frame_tag[TAG_W-1:0]] <= 1'b0;
-      end
+      if (dec_write) known[dec.frame_tag[TAG_W-1:0]] <= 1'b1;
       if (desc_write) begin
-        if (fin_kind == KIND_LOOKUP) awaiting[fin_tag] <= 1'b1;
-        else                         known[fin_tag]    <= 1'b1;
+        tag_desc <= tag_desc + 8'd1;
+        if (fin_kind != KIND_LOOKUP) known[fin_tag] <= 1'b1;
       end
       if (retire) known[head_tag] <= 1'b0;
     end
@@ -775,13 +961,13 @@ module tunnel_out
     .rst         (rst),
     .start       (setup == S_START),
     .done        (emit_done),
-    .head_words  (head_words),
     .head_count  (head_count),
+    .head_index  (head_index),
+    .head_data   (head_data),
     .carry_init  (carry_init),
     .carry_bytes (carry_bytes),
     .drop_words  (3'd0),
     .prime       (1'b0),
-    .prime_shift (4'd0),
     .source_words(job_desc.words),
     .body_bytes  (body_bytes),
     .side        (job_side),

@@ -255,12 +255,16 @@ module tb_tunnel_in;
 
   // Inputs are driven at the falling edge and ready is sampled just after
   // it, so nothing the testbench does coincides with the rising edge.
+  // Nothing is offered during a reset, as the MAC FIFOs are reset with the
+  // unit and lose the frame in progress.
+  bit in_reset = 0;
+
   for (genvar p = 0; p < 4; p++) begin : g_port
     initial begin
       forever begin
         bit ok;
         @(negedge clk);
-        if (rx_queue[p].items.size() == 0 || $urandom_range(99) < gap_pct) begin
+        if (in_reset || rx_queue[p].items.size() == 0 || $urandom_range(99) < gap_pct) begin
           rx_valid[p] = 1'b0;
         end else begin
           rx_valid[p] = 1'b1;
@@ -268,7 +272,7 @@ module tb_tunnel_in;
           #1;
           ok = rx_ready[p];
           @(posedge clk);
-          if (ok) rx_queue[p].pop();
+          if (ok && rx_queue[p].items.size() > 0) rx_queue[p].pop();
         end
       end
     end
@@ -318,10 +322,39 @@ module tb_tunnel_in;
     return source ^ 128'h1;
   endfunction
 
+  // With bogus_pct set, some decisions are ones the unit must ignore and
+  // count as event 13: a repeat in the next cycle, another port's ingress
+  // or ingress 0, 5 to 7, or a tag above 31. The frame of the last two stays
+  // pending.
+  int        bogus_pct = 0;
+  bit        repeat_pending = 0;
+  decision_t repeat_decision;
+
   always @(posedge clk) begin
     decision_valid <= 1'b0;
     if (!rst && !decision_ready) fail("decision_ready low outside reset");
-    if (pending.size() > 0 && $urandom_range(99) < decision_pct) begin
+    if (!rst && repeat_pending) begin
+      repeat_pending = 0;
+      decision_valid <= 1'b1;
+      decision       <= repeat_decision;
+      ev_expect[13]++;
+    end else if (!rst && pending.size() > 0 && $urandom_range(99) < bogus_pct) begin
+      automatic frame_rec  r = pending[$urandom_range(pending.size() - 1)];
+      automatic decision_t b = '0;
+      b.frame_tag = 8'(tag_of_id[r.id]);
+      case ($urandom_range(2))
+        0:       b.ingress = 3'($urandom_range(1) ? 0 : 5 + $urandom_range(2));
+        1:       b.ingress = 3'(((r.port + 1 + $urandom_range(2)) % 4) + 1);
+        default: begin
+          b.ingress = 3'(r.port + 1);
+          b.frame_tag[7:5] = 3'(1 + $urandom_range(6));
+        end
+      endcase
+      b.action = ACT_FORWARD;
+      decision_valid <= 1'b1;
+      decision       <= b;
+      ev_expect[13]++;
+    end else if (!rst && pending.size() > 0 && $urandom_range(99) < decision_pct) begin
       automatic int pick = $urandom_range(pending.size() - 1);
       automatic frame_rec r = pending[pick];
       automatic decision_t d = '0;
@@ -356,6 +389,10 @@ module tb_tunnel_in;
       endcase
       decision_valid <= 1'b1;
       decision       <= d;
+      if ($urandom_range(99) < bogus_pct) begin
+        repeat_pending  = 1;
+        repeat_decision = d;
+      end
     end
   end
 
@@ -445,10 +482,25 @@ module tb_tunnel_in;
     if (w.last) finish_item(stream);
   endtask
 
+  // The receivers share the reset, so a message cut by it is dropped there
+  // and whatever follows the reset must be whole.
+  int reset_cycles = 0;
+
   always @(posedge clk) begin
-    if (host_valid && host_ready) take_word(ST_HOST, host_word, 0);
-    if (hold_valid && hold_ready) take_word(ST_HOLD, hold_word, int'(hold_desc));
-    if (punt_valid && punt_ready) take_word(ST_PUNT, punt_word, 0);
+    if (rst) begin
+      reset_cycles++;
+      foreach (collect_count[i]) collect_count[i] = 0;
+      checks++;
+      if (rx_ready != 4'd0 || decision_ready || release_ready)
+        fail("a port is ready during reset");
+      if (reset_cycles > 1 && (host_valid || hold_valid || punt_valid || req_valid))
+        fail("an output is valid during reset");
+    end else begin
+      reset_cycles = 0;
+      if (host_valid && host_ready) take_word(ST_HOST, host_word, 0);
+      if (hold_valid && hold_ready) take_word(ST_HOLD, hold_word, int'(hold_desc));
+      if (punt_valid && punt_ready) take_word(ST_PUNT, punt_word, 0);
+    end
     if (int'(host_valid) + int'(hold_valid) + int'(punt_valid) > 1)
       fail("two output streams valid at once");
     host_ready <= $urandom_range(99) < ready_pct;
@@ -468,6 +520,7 @@ module tb_tunnel_in;
         automatic release_rec rel = releases.pop_front();
         foreach (rel.words[i]) begin
           bit ok;
+          if (in_reset) break;
           release_valid    = 1'b1;
           release_word     = rel.words[i];
           release_decision = rel.dec;
@@ -475,7 +528,7 @@ module tb_tunnel_in;
             #1;
             ok = release_ready;
             @(posedge clk);
-            if (ok) break;
+            if (ok || in_reset) break;
             @(negedge clk);
           end
           @(negedge clk);
@@ -576,6 +629,57 @@ module tb_tunnel_in;
     end
   endtask
 
+  // waits until some output message is partly sent, so the reset cuts it
+  task automatic wait_mid_message(output bit found);
+    found = 0;
+    for (int i = 0; i < 20000 && !found; i++) begin
+      @(posedge clk);
+      #1;
+      foreach (collect_count[s]) if (collect_count[s] > 0) found = 1;
+    end
+  endtask
+
+  // Resets clk_core for some cycles, forgets everything in flight, and has
+  // frame r offered from the first cycle after the reset ends.
+  task automatic reset_with_frame(int cycles, frame_rec r);
+    @(posedge clk);
+    $display("reset at %0t: partial output bytes %0d %0d %0d, rx valid %b, %0d lookups open",
+             $time, collect_count[0], collect_count[1], collect_count[2], rx_valid,
+             pending.size() + lookups[0].items.size() + lookups[1].items.size() +
+             lookups[2].items.size() + lookups[3].items.size());
+    rst <= 1'b1;
+    in_reset = 1;
+    repeat (cycles) @(posedge clk);
+    foreach (lookups[i]) lookups[i].items.delete();
+    foreach (rx_queue[i]) rx_queue[i].items.delete();
+    foreach (expect_q[i]) expect_q[i].items.delete();
+    pending.delete();
+    releases.delete();
+    repeat_pending = 0;
+    last_head = '{-1, -1, -1, -1};
+    ev_expect = ev_count;
+    send_frame(r);
+    #3;
+    rst = 1'b0;
+    in_reset = 0;
+    @(posedge clk);
+    $display("first cycle after reset: port %0d valid %0d ready %0d", r.port,
+             rx_valid[r.port], rx_ready[r.port]);
+  endtask
+
+  bit arm_reset = 0, reset_done = 0;
+
+  initial begin
+    bit found;
+    wait (arm_reset);
+    repeat (300) @(posedge clk);
+    wait_mid_message(found);
+    checks++;
+    if (!found) fail("no message was in progress to be cut by the reset");
+    reset_with_frame(6, new_vxlan(R_FORWARD, 2, 0, 0, 0, 0, 30));
+    reset_done = 1;
+  end
+
   initial begin
     repeat (5) @(posedge clk);
     rst <= 1'b0;
@@ -607,6 +711,7 @@ module tb_tunnel_in;
     ready_pct = 50;
     gap_pct = 10;
     decision_pct = 10;
+    bogus_pct = 5;
     for (int i = 0; i < 160; i++) begin
       automatic frame_rec r = new_vxlan(random_role(), $urandom_range(3), 1'($urandom),
                                         1'($urandom), 1'($urandom), 1'($urandom),
@@ -624,10 +729,35 @@ module tb_tunnel_in;
     ready_pct = 100;
     gap_pct = 0;
     decision_pct = 60;
+    bogus_pct = 0;
     for (int i = 0; i < 80; i++)
       send_frame(new_vxlan(R_FORWARD, i % 4, 1'($urandom), 0, 1'($urandom), 0, 200));
     settle(30000);
 
+    $display("phase 5: reset in mid-traffic, frame in the first cycle after it");
+    ready_pct = 60;
+    gap_pct = 5;
+    decision_pct = 30;
+    bogus_pct = 5;
+    arm_reset = 1;
+    for (int i = 0; i < 2000 && !in_reset && !reset_done; i++) begin
+      automatic int port = $urandom_range(3);
+      if (rx_queue[port].items.size() < 40)
+        send_frame(new_vxlan(random_role(), port, 1'($urandom), 1'($urandom), 1'($urandom),
+                             1'($urandom), $urandom_range(200)));
+      repeat (4) @(posedge clk);
+    end
+    wait (reset_done);
+    for (int i = 0; i < 60; i++)
+      send_frame(new_vxlan(random_role(), $urandom_range(3), 1'($urandom), 1'($urandom),
+                           1'($urandom), 1'($urandom), $urandom_range(200)));
+    settle(60000);
+
+    for (int s = 0; s < 3; s++) begin
+      checks++;
+      if (collect_count[s] != 0)
+        fail($sformatf("stream %0d ended inside a message (%0d bytes)", s, collect_count[s]));
+    end
     for (int s = 0; s < 3; s++)
       if (expect_q[s].items.size() != 0)
         fail($sformatf("%0d items never appeared on stream %0d (first id %0d)",
@@ -638,6 +768,7 @@ module tb_tunnel_in;
       if (ev_count[i] != ev_expect[i])
         fail($sformatf("event %0d counted %0d, expected %0d", i, ev_count[i], ev_expect[i]));
     end
+    $display("decisions to be ignored: %0d", ev_expect[13]);
     $display("tb_tunnel_in: %0d checks, %0d errors", checks, errors);
     if (errors == 0) $display("RESULT PASS");
     else             $display("RESULT FAIL");

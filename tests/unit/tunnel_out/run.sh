@@ -24,14 +24,14 @@ rtl=(
   "$root/rtl/common/h3_pkg.sv"
   "$root/rtl/common/vnet_pkg.sv"
   "$root/rtl/tunnel_common/tunnel_pkg.sv"
-  "$root/rtl/common/sdp_ram.sv"
-  "$root/rtl/tunnel_common/tunnel_inner_parse.sv"
+  "$root/rtl/tunnel_common/tunnel_ram.sv"
+  "$root/rtl/tunnel_common/tunnel_hash.sv"
   "$root/rtl/tunnel_common/tunnel_emit.sv"
   "$root/rtl/tunnel_common/tunnel_prefetch.sv"
   "$root/rtl/tunnel_out/tunnel_out.sv"
 )
 
-for f in "${rtl[@]}" "$here/tb_frames_pkg.sv" "$here/tb_tunnel_out.sv"; do
+for f in "${rtl[@]}" "$here/tb_frames_pkg.sv" "$here/tb_tunnel_out.sv" "$here/tb_tunnel_ram.sv"; do
   [ -f "$f" ] || { echo "missing $f"; echo "0 passed, 1 failed"; exit 1; }
 done
 command -v verilator >/dev/null || { echo "verilator not found"; echo "0 passed, 1 failed"; exit 1; }
@@ -80,6 +80,21 @@ if grep -q '^RESULT FAIL' "$build/sim_corrupt.log" && grep -q 'checksum of egres
   result "testbench rejects a corrupted checksum byte" pass
 else
   result "testbench rejects a corrupted checksum byte" fail
+fi
+
+# the buffer RAM must report a read and a write of one word in one cycle
+if verilator --binary --timing -Wno-fatal --top-module tb_tunnel_ram --Mdir "$build/ram_obj" -o sim \
+     "$root/rtl/tunnel_common/tunnel_ram.sv" "$here/tb_tunnel_ram.sv" > "$build/ram_build.log" 2>&1; then
+  timeout 60 "$build/ram_obj/sim" > "$build/sim_ram.log" 2>&1
+  if grep -q 'tunnel_ram: read and write of word 17 in one cycle' "$build/sim_ram.log" &&
+     ! grep -q 'RESULT' "$build/sim_ram.log"; then
+    result "buffer RAM reports a read and write collision" pass
+  else
+    result "buffer RAM reports a read and write collision" fail
+  fi
+else
+  tail -20 "$build/ram_build.log"
+  result "build RAM collision testbench" fail
 fi
 
 echo "$passed passed, $failed failed"

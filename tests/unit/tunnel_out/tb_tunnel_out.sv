@@ -248,14 +248,25 @@ module tb_tunnel_out;
 
   // Inputs are driven at the falling edge and ready is sampled just after
   // it, so nothing the testbench does coincides with the rising edge.
-  task automatic send_words(fword_t words[$]);
+  // A reset abandons the frame being sent, as the upstream unit is reset too.
+  // With now set, the first word is driven at once instead of at the next
+  // falling edge.
+  bit in_reset = 0;
+
+  task automatic send_words(fword_t words[$], bit now = 0);
     foreach (words[i]) begin
       bit ok;
-      while ($urandom_range(99) < gap_pct) begin
+      if (!(now && i == 0)) begin
+        while ($urandom_range(99) < gap_pct) begin
+          @(negedge clk);
+          tenant_valid = 1'b0;
+        end
         @(negedge clk);
-        tenant_valid = 1'b0;
       end
-      @(negedge clk);
+      if (in_reset) begin
+        tenant_valid = 1'b0;
+        return;
+      end
       tenant_valid = 1'b1;
       tenant_word  = words[i];
       forever begin
@@ -264,6 +275,10 @@ module tb_tunnel_out;
         @(posedge clk);
         if (ok) break;
         @(negedge clk);
+        if (in_reset) begin
+          tenant_valid = 1'b0;
+          return;
+        end
       end
     end
     @(negedge clk);
@@ -283,7 +298,7 @@ module tb_tunnel_out;
     end
   endfunction
 
-  task automatic send_frame(frame_rec r);
+  task automatic send_frame(frame_rec r, bit now = 0);
     fword_t      words[$];
     hdr_tenant_t h = '0;
     fword_t      hw = '0;
@@ -298,7 +313,7 @@ module tb_tunnel_out;
     if (r.role inside {R_FORWARD, R_HOLD, R_PUNT, R_DROP, R_NO_ROUTE}) lookups.push_back(r);
     expect_head(r);
     ev_expect[0] += r.role == R_BAD_MESSAGE ? 0 : 1;
-    send_words(words);
+    send_words(words, now);
   endtask
 
   // =========================================================================
@@ -331,10 +346,31 @@ module tb_tunnel_out;
     req_ready <= $urandom_range(99) < ready_pct;
   end
 
+  // With bogus_pct set, some decisions are ones the unit must ignore and
+  // count as event 11: a repeat in the next cycle, another ingress, or a
+  // tag with bit 7 set. The frame of the last two stays pending.
+  int        bogus_pct = 0;
+  bit        repeat_pending = 0;
+  decision_t repeat_decision;
+
   always @(posedge clk) begin
     decision_valid <= 1'b0;
     if (!rst && !decision_ready) fail("decision_ready low outside reset");
-    if (pending.size() > 0 && $urandom_range(99) < decision_pct) begin
+    if (!rst && repeat_pending) begin
+      repeat_pending = 0;
+      decision_valid <= 1'b1;
+      decision       <= repeat_decision;
+      ev_expect[11]++;
+    end else if (!rst && pending.size() > 0 && $urandom_range(99) < bogus_pct) begin
+      automatic decision_t b = '0;
+      b.ingress   = $urandom_range(1) ? 3'd1 + 3'($urandom_range(6)) : INGRESS_HOST;
+      b.frame_tag = 8'(tag_of_id[pending[$urandom_range(pending.size() - 1)].id]);
+      if (b.ingress == INGRESS_HOST) b.frame_tag[7] = 1'b1;
+      b.action    = ACT_FORWARD;
+      decision_valid <= 1'b1;
+      decision       <= b;
+      ev_expect[11]++;
+    end else if (!rst && pending.size() > 0 && $urandom_range(99) < decision_pct) begin
       automatic int pick = $urandom_range(pending.size() - 1);
       automatic frame_rec r = pending[pick];
       automatic decision_t d = '0;
@@ -366,6 +402,10 @@ module tb_tunnel_out;
       endcase
       decision_valid <= 1'b1;
       decision       <= d;
+      if ($urandom_range(99) < bogus_pct) begin
+        repeat_pending  = 1;
+        repeat_decision = d;
+      end
     end
   end
 
@@ -445,11 +485,27 @@ module tb_tunnel_out;
     if (w.last) finish_item(stream);
   endtask
 
+  // The receivers share the reset, so a message cut by it is dropped there
+  // and whatever follows the reset must be whole.
+  int reset_cycles = 0;
+
   always @(posedge clk) begin
-    if (egress_valid && egress_ready)       take_word(ST_EGRESS, egress_word, int'(egress_port));
-    if (hold_valid && hold_ready)           take_word(ST_HOLD, hold_word, int'(hold_desc));
-    if (punt_valid && punt_ready)           take_word(ST_PUNT, punt_word, 0);
-    if (exception_valid && exception_ready) take_word(ST_HOST, exception_word, 0);
+    if (rst) begin
+      reset_cycles++;
+      foreach (collect_count[i]) collect_count[i] = 0;
+      checks++;
+      if (tenant_ready || decision_ready || release_ready)
+        fail("a port is ready during reset");
+      if (reset_cycles > 1 && (egress_valid || hold_valid || punt_valid || exception_valid ||
+                               req_valid))
+        fail("an output is valid during reset");
+    end else begin
+      reset_cycles = 0;
+      if (egress_valid && egress_ready)       take_word(ST_EGRESS, egress_word, int'(egress_port));
+      if (hold_valid && hold_ready)           take_word(ST_HOLD, hold_word, int'(hold_desc));
+      if (punt_valid && punt_ready)           take_word(ST_PUNT, punt_word, 0);
+      if (exception_valid && exception_ready) take_word(ST_HOST, exception_word, 0);
+    end
     if (int'(egress_valid) + int'(hold_valid) + int'(punt_valid) + int'(exception_valid) > 1)
       fail("two output streams valid at once");
     egress_ready    <= $urandom_range(99) < ready_pct;
@@ -470,6 +526,7 @@ module tb_tunnel_out;
         automatic release_rec rel = releases.pop_front();
         foreach (rel.words[i]) begin
           bit ok;
+          if (in_reset) break;
           release_valid    = 1'b1;
           release_word     = rel.words[i];
           release_decision = rel.dec;
@@ -477,7 +534,7 @@ module tb_tunnel_out;
             #1;
             ok = release_ready;
             @(posedge clk);
-            if (ok) break;
+            if (ok || in_reset) break;
             @(negedge clk);
           end
           @(negedge clk);
@@ -553,6 +610,64 @@ module tb_tunnel_out;
     end
   endtask
 
+  // waits until some output message is partly sent, so the reset cuts it
+  task automatic wait_mid_message(output bit found);
+    found = 0;
+    for (int i = 0; i < 20000 && !found; i++) begin
+      @(posedge clk);
+      #1;
+      foreach (collect_count[s]) if (collect_count[s] > 0) found = 1;
+    end
+  endtask
+
+  // Resets clk_core for some cycles, forgets everything in flight, and
+  // offers frame r in the first cycle after the reset ends.
+  task automatic reset_with_frame(int cycles, frame_rec r);
+    @(posedge clk);
+    $display("reset at %0t: partial output bytes %0d %0d %0d %0d, tenant valid %0d, %0d lookups open",
+             $time, collect_count[0], collect_count[1], collect_count[2], collect_count[3],
+             tenant_valid, pending.size() + lookups.size());
+    rst <= 1'b1;
+    in_reset = 1;
+    repeat (cycles) @(posedge clk);
+    lookups.delete();
+    pending.delete();
+    repeat_pending = 0;
+    releases.delete();
+    foreach (expect_q[i]) expect_q[i].items.delete();
+    last_head = '{-1, -1, -1, -1};
+    @(negedge clk);
+    ev_expect = ev_count;
+    rst = 1'b0;
+    in_reset = 0;
+    fork
+      begin
+        @(posedge clk);
+        $display("first cycle after reset: tenant valid %0d ready %0d", tenant_valid, tenant_ready);
+      end
+    join_none
+    send_frame(r, 1);
+  endtask
+
+  task automatic traffic_until_reset();
+    for (int i = 0; i < 400 && !in_reset; i++)
+      send_frame(new_ip(random_role(), 1'($urandom), 1'($urandom), $urandom_range(200),
+                        1'($urandom)));
+  endtask
+
+  bit arm_reset = 0, reset_done = 0;
+
+  initial begin
+    bit found;
+    wait (arm_reset);
+    repeat (300) @(posedge clk);
+    wait_mid_message(found);
+    checks++;
+    if (!found) fail("no message was in progress to be cut by the reset");
+    reset_with_frame(6, new_ip(R_FORWARD, 0, 0, 30, 1));
+    reset_done = 1;
+  end
+
   initial begin
     repeat (5) @(posedge clk);
     rst <= 1'b0;
@@ -590,6 +705,7 @@ module tb_tunnel_out;
     ready_pct = 50;
     gap_pct = 5;
     decision_pct = 10;
+    bogus_pct = 5;
     for (int i = 0; i < 120; i++) begin
       automatic frame_rec r = new_ip(random_role(), 1'($urandom), 1'($urandom),
                            $urandom_range(300), 1'($urandom), 5 + $urandom_range(2), 0,
@@ -606,11 +722,31 @@ module tb_tunnel_out;
     ready_pct = 100;
     gap_pct = 0;
     decision_pct = 60;
+    bogus_pct = 0;
     for (int i = 0; i < 60; i++)
       send_frame(new_ip(R_FORWARD, 1'($urandom), 0, 240, 1'($urandom)));
     settle(20000);
 
+    // clk_core reset while a frame enters and a message leaves
+    $display("phase 5: reset in mid-traffic, frame in the first cycle after it");
+    ready_pct = 60;
+    gap_pct = 5;
+    decision_pct = 30;
+    bogus_pct = 5;
+    arm_reset = 1;
+    traffic_until_reset();
+    wait (reset_done);
+    for (int i = 0; i < 40; i++)
+      send_frame(new_ip(random_role(), 1'($urandom), 1'($urandom), $urandom_range(200),
+                        1'($urandom)));
+    settle(30000);
+
     // report
+    for (int s = 0; s < 4; s++) begin
+      checks++;
+      if (collect_count[s] != 0)
+        fail($sformatf("stream %0d ended inside a message (%0d bytes)", s, collect_count[s]));
+    end
     for (int s = 0; s < 4; s++)
       if (expect_q[s].items.size() != 0)
         fail($sformatf("%0d items never appeared on stream %0d (first id %0d)",
@@ -618,11 +754,12 @@ module tb_tunnel_out;
     if (pending.size() != 0 || lookups.size() != 0) fail("lookups left without a decision");
     for (int i = 0; i < 14; i++) begin
       checks++;
-      if (i != 11 && i != 12 && ev_count[i] != ev_expect[i])
+      if (i != 12 && ev_count[i] != ev_expect[i])
         fail($sformatf("event %0d counted %0d, expected %0d", i, ev_count[i], ev_expect[i]));
-      if ((i == 11 || i == 12) && ev_count[i] != 0)
+      if (i == 12 && ev_count[i] != 0)
         fail($sformatf("event %0d counted %0d, expected 0", i, ev_count[i]));
     end
+    $display("decisions to be ignored: %0d", ev_expect[11]);
     $display("tb_tunnel_out: %0d checks, %0d errors", checks, errors);
     if (errors == 0) $display("RESULT PASS");
     else             $display("RESULT FAIL");
