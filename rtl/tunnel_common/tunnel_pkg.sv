@@ -111,7 +111,7 @@ package tunnel_pkg;
   // The request header has an overload flag but decision_t does not, so
   // a PUNT decision carries it in value bit 0, which PUNT leaves unused.
   function automatic logic overload_of(decision_t decision);
-    return decision.action == ACT_PUNT && decision.value[0];
+    return decision.action == ACT_PUNT && decision.overload;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 

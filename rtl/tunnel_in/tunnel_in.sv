@@ -528,6 +528,7 @@ module tunnel_in
       req.bucket    <= bucket_out;
       req.ingress   <= 3'(fin_port) + 3'd1;
       req.frame_tag <= 8'(fin_tag);
+      req.frame_words <= 8'(fin_words) + 8'd2;    // source and descriptor words, frame
       req_channel   <= hash_out[0];
     end
 

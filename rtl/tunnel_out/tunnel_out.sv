@@ -539,6 +539,7 @@ module tunnel_out
       req.bucket    <= bucket_out;
       req.ingress   <= INGRESS_HOST;
       req.frame_tag <= {1'b0, fin_tag};
+      req.frame_words <= 8'(fin_words) + 8'd1;    // descriptor word and frame
       req_channel   <= hash_out[0];
     end
 

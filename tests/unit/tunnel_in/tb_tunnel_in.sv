@@ -310,6 +310,11 @@ module tb_tunnel_in;
             req_channel != hash[0])
           fail($sformatf("request of frame %0d: key %h bucket %0d channel %0d",
                          r.id, req.key, req.bucket, req_channel));
+        // hold copy: source word, descriptor word, then the received frame
+        checks++;
+        if (int'(req.frame_words) != (r.frame.size() + 15) / 16 + 2)
+          fail($sformatf("request of frame %0d: frame_words %0d for %0d bytes",
+                         r.id, req.frame_words, r.frame.size()));
         tag_of_id[r.id] = int'(req.frame_tag);
         pending.push_back(r);
         ev_expect[1]++;
@@ -379,7 +384,7 @@ module tb_tunnel_in;
           d.action = ACT_PUNT;
           d.entry  = r.entry;
           d.gen    = r.gen;
-          d.value  = {127'h0, r.overload};
+          d.overload = r.overload;
         end
         R_DROP: begin
           d.action = ACT_DROP;

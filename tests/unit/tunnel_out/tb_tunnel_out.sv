@@ -338,6 +338,11 @@ module tb_tunnel_out;
             req_channel != hash[0] || req.ingress != INGRESS_HOST)
           fail($sformatf("request of frame %0d: key %h bucket %0d channel %0d",
                          r.id, req.key, req.bucket, req_channel));
+        // hold copy: descriptor word, then the inner frame in whole words
+        checks++;
+        if (int'(req.frame_words) != (r.inner.size() + 15) / 16 + 1)
+          fail($sformatf("request of frame %0d: frame_words %0d for %0d bytes",
+                         r.id, req.frame_words, r.inner.size()));
         tag_of_id[r.id] = int'(req.frame_tag);
         pending.push_back(r);
         ev_expect[1]++;
@@ -392,7 +397,7 @@ module tb_tunnel_out;
           d.action = ACT_PUNT;
           d.entry  = r.entry;
           d.gen    = r.gen;
-          d.value  = {127'h0, r.overload};
+          d.overload = r.overload;
         end
         R_DROP: begin
           d.action = ACT_DROP;
