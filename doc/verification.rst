@@ -129,7 +129,8 @@ Line                                                   Action of the testbench
                                                        asserted in the frame)
 ``T link_drop DURATION``                               Host link clock and lanes stop for DURATION ns
 ``T crc_error DIRECTION CLASS COUNT``                  The next COUNT cells of CLASS in DIRECTION
-                                                       (``to_core`` or ``to_host``) carry a bad CRC
+                                                       (``to_core`` or ``to_host``) carry a bad CRC.
+                                                       Counts still pending add up
 ``T reset DOMAIN DURATION``                            Reset of one domain for DURATION ns, DOMAIN one of
                                                        ``core``, ``sdram``, ``tx125``, ``rxc0`` to ``rxc3``,
                                                        ``link_rx``, ``link_tx``
@@ -410,10 +411,10 @@ DROP_NO_ENTRY                          All 256 entries are live
 DROP_LINK_DOWN                         The last ``link`` line says down
 HOST while table lost                  Between a clk_sdram reset and ``sdram valid``
 ``sent``                               Entry live with a punt that has not been reported yet
-``expire``                             Entry live, not releasing, aged at least the bound less 1 us,
-                                       N equal to its held frames. A punted entry must have its
-                                       ``sent`` line. An entry past the bound by more than 5 us
-                                       without ``expire`` fails
+``expire``                             Entry live, not releasing, aged from one bound to 1.25 bounds
+                                       plus 12 us, N equal to its held frames (specification 4.7).
+                                       A punted entry must have its ``sent`` line. An entry older
+                                       than 1.25 bounds plus 12 us without ``expire`` fails
 ``free``                               Hold list empty and released, or expired without a punt, or
                                        expired with PUNT_ANSWER or with reply and token, or expired
                                        outbound with its punt reported sent before the last link-up
@@ -424,6 +425,11 @@ UPDATE_ACK with result HOST            A STATUS message has left since the last 
 ``rel``                                Entry resolved (and token arrived for an outbound punt),
                                        frame at the head of its list and copied, value as the
                                        model gives
+``port_out`` with ``bad_fcs``          A clk_core or clk_tx125 reset asserted from 160 ns before
+                                       the SFD to the end of the bytes received, and the bytes
+                                       begin a frame predicted for the port (specification 9.2).
+                                       The frame is not delivered, so it neither matches nor
+                                       removes a prediction
 ``link down``                          A link drop, CRC errors or a reset of clk_core or a link
                                        domain in the scenario within the preceding 1 ms, and link-up
                                        within 1 ms after the cause ends
@@ -477,8 +483,15 @@ the STATUS of the loss, a fill_line reply completing as HOST, a removed or
 late ``sent`` line, a PUNT_ANSWER with another key, a generation reused
 after a clk_core reset, a free moved before link-up, an OVERLOAD after an
 absent fill_line reply, an absent write_slot reply whose slot the checker
-would have written, a changed frame_words, and a DROP_LIST_FULL for a frame
-that fitted the last 63 words. Each one was reported as a failure. The
+would have written, a changed frame_words, a DROP_LIST_FULL for a frame
+that fitted the last 63 words, an expiry 1 ns before one bound or 1 ns
+after 1.25 bounds plus 12 us (from the completion, or from the ``sent``
+line of a punt), a punted entry expiring one bound after its allocation,
+a held entry that never expires, and port frames with a bad FCS that no
+reset cut, that ended before their reset, that began more than 160 ns
+after it, or whose bytes begin no predicted frame, as well as a cut frame
+with a good FCS. Each one was reported as a failure. Scenarios with three
+UPDATE events within 4.5 us were refused by the generator. The
 hand-changed hold records listed in earlier versions of this section
 (DROP_LIST_FULL with 179 words free, HOLD after the space had filled, a
 second HOLD at a descriptor in use, a ``copy`` behind its release and a
@@ -547,7 +560,9 @@ dr02_hold_full              Hold space full while keys are held, then new misses
 dr03_punt_port_full         Outbound punt returned while its port queue is full
 dr04_entries_full           More than 256 misses live at once
 dr05_overload_flow          Burst of uncached lookups, then one flow continues
-dr06_crc_errors             40 bad cells in each class and direction, then traffic
+dr06_crc_errors             More bad cells than the class has credits in five class and
+                            direction pairs, in bursts of 8 among good cells, then
+                            traffic in every class
 dr07_late_reply             Reply after a 50 us bound, with entries reused meanwhile
 dr08_reset_DOMAIN           One scenario per domain (core, sdram, tx125, rxc0, rxc2,
                             link_rx, link_tx), traffic before, during and right after
@@ -566,8 +581,8 @@ dr22_inbound_punt_order     Inbound flows through a burst of uncached lookups, s
                             of their frames are punted in the frame class
 dr24_reset_stale_reply      Replies in flight and unacknowledged at a clk_core reset,
                             sent again after link-up, then new misses of the same keys
-dr26_sdram_reset_update     Updates outstanding at a clk_sdram reset, an UPDATE 2 us
-                            after it, lookups of both channels meanwhile
+dr26_sdram_reset_update     Two updates outstanding at a clk_sdram reset, an UPDATE 4.9
+                            us after it, lookups of both channels meanwhile
 dr27_link_loss_punt         Outbound punt outstanding during a link loss longer than
                             the 50 us bound, then frames of its key after link-up
 dr28_absent_fill_line       Keys routed by prefix that get OVERLOAD, absent fill_line
@@ -576,6 +591,26 @@ dr29_hold_exact             A burst of 240 small held frames, then inbound held 
                             of 1,522 inner bytes (101 words each) and one of 366 that
                             take the last 28 words, and one frame that finds no room
 ==========================  ===========================================================
+
+Every scenario keeps H9 for its own UPDATE events. The generator places
+an UPDATE no earlier than 5 us after the one two before it, which leaves
+0.5 us for queueing on the link, and it stops with an error, with or
+without ``--check``, when three UPDATE events of a scenario start within
+4.5 us. Replies and resends are timed by the host model, which keeps H9
+for them. This spacing moved the third update of dr01's cached case, the
+updates of a5, the update after the reset of dr26 and one update of
+ci_mixed (by 102 ns) to later times.
+
+dr06 corrupts cells in five pairs of direction and class (frame and
+control both ways, punt toward the engine), 72 of the frame class with its
+64 credits and 40 of the control and punt classes with their 32. The cells
+go in bursts of 8, and every burst is followed by at least four good
+cells of its class before the next one, so each class gets its credits
+back and keeps flowing. The control bursts are 200 us apart, which leaves
+time for two resends of 50 us (a lost UPDATE, then a lost UPDATE_ACK).
+The punt class toward the host is not covered, because the engine sends
+punts only for OVERLOAD or a full hold space, which a scenario cannot
+force.
 
 OVERLOAD, a full hold space and entry reuse depend on the RTL's timing, so
 the scenarios that aim at them (dr02 to dr05, dr07, dr22, dr28, dr29, a1 to
@@ -646,6 +681,15 @@ were silent at the time of writing.
   queue (units/egress_queues.rst, section 7).
 * A HOST acknowledgement is accepted once any STATUS message has left
   after the clk_sdram reset. The checker does not read the STATUS word.
+* The age of an entry without a punt counts from the ``cpl`` line that
+  allocated it, which is the completion point of the specification.
+* A port frame counts as cut by a reset when the reset of clk_core or
+  clk_tx125 is asserted no earlier than 160 ns before its SFD (the
+  inter-frame gap, preamble and SFD) and no later than the end of the
+  bytes received, and its bytes must begin a frame predicted for the
+  port. The specification fixes neither time. A clk_tx125 reset stops the
+  MAC without an FCS, so the PHY model's frame then loses its last four
+  real bytes, which keeps it the start of the predicted frame.
 
 10. Limitations
 ===============
@@ -662,8 +706,14 @@ specification states.
   space for up to 20 us in the DROP_LIST_FULL check and none in the HOLD
   check, because the record does not show when its release has read its
   last word.
-* The expiry bound is checked to 1 us early and 5 us late. The
-  specification gives no tolerance.
+* An entry that should have expired is found late only at the next
+  ``cpl`` or ``token`` line, at its own ``expire`` line or at the end of
+  the record.
+* A frame cut by a reset must begin some frame predicted for its port, not
+  necessarily the oldest one of its flow, and a reset may cut a frame on
+  every port.
+* The generator checks H9 for the UPDATE events of a scenario only.
+  Replies and resends depend on the run and are timed by the host model.
 * A table message whose header was taken (``msg_in``) and which was then
   cut by the link going down is still counted as taken. The record does
   not show the cut.

@@ -42,6 +42,17 @@ PORT_NS_PER_BYTE = 8
 HOLD_FILL = 24
 COPY_SETTLE_NS = 5_000
 
+# H9 allows 2 updates in any 4.5 us. An update is placed at least 5 us after
+# the one two before it, which leaves the link 0.5 us of queueing.
+H9_WINDOW_NS = 4_500
+H9_SPACING_NS = 5_000
+
+# Bad cells go in bursts well under a class's credits, each burst followed by
+# enough good cells of the class to return every credit it took, and one
+# burst more than the credits cover.
+CREDITS = {"control": 32, "frame": 64, "punt": 32}
+CRC_BURST_CELLS = 8
+
 # ===========================================================================
 # Key collisions
 # ===========================================================================
@@ -151,6 +162,7 @@ class Builder:
         self.routes = PrefixTable()
         self.time = 0
         self.port_free = [0, 0, 0, 0]
+        self.update_times = []
         for index in range(16):
             self.scenario.nexthops[index] = (index % 4, 0x02_AA_00_00_00_00 | index)
 
@@ -249,7 +261,17 @@ class Builder:
         self.port_free[port] = start + (len(data) + 24) * PORT_NS_PER_BYTE
         self.time = start + 10
 
+    def direct(self, port, size=64):
+        """Host frame sent straight to a port (not a returned punt)."""
+        self.sequence += 1
+        data = inner_frame(False, 0x0A630000 | (self.sequence & 0xFFFF), 0x0A630001, self.sequence, size)
+        self.scenario.add(self.time, "direct", port=port, frame=data)
+        self.time += int((len(data) + 16) * HOST_LINK_NS_PER_BYTE + 1)
+
     def update(self, op, key, value=0, nexthop=0, prefix_flag=False):
+        if len(self.update_times) >= 2:
+            self.at(self.update_times[-2] + H9_SPACING_NS)
+        self.update_times.append(self.time)
         self.seq = (self.seq + 1) & 0xFFFF
         channel, bucket = self.scenario.note_key(key)
         meta = pkg.make_meta(valid=1, nexthop=nexthop, prefix_flag=int(prefix_flag))
@@ -527,19 +549,57 @@ def dr05():
                           burst=400, follow=60)
 
 
+def crc_bursts(cls):
+    return CREDITS[cls] // CRC_BURST_CELLS + 1
+
+
 def dr06():
-    builder = Builder("dr06_crc_errors", 106, "DR-06: CRC errors on the link, more than a class's credits.")
+    builder = Builder("dr06_crc_errors", 106,
+                      "DR-06: more bad cells than a class has credits, in bursts among good cells, so that "
+                      "every class keeps flowing.")
     population = Population(builder, tenants=30, hosts_per_tenant=2, overflow_buckets=2, host_only_per_bucket=2)
+    rng = builder.rng
+    hits = population.sdram[:60]
+    per_burst = 3 * CRC_BURST_CELLS // 2
     builder.at(2_000)
-    for cls in ("frame", "control", "punt"):
-        builder.event("crc_error", direction="to_core", cls=cls, count=40)
-        builder.event("crc_error", direction="to_host", cls=cls, count=40)
-        for key in population.sdram[:60]:
+
+    # frame class: TENANT toward the engine, INBOUND toward the host
+    for burst in range(crc_bursts("frame")):
+        builder.event("crc_error", direction="to_core", cls="frame", count=CRC_BURST_CELLS)
+        builder.event("crc_error", direction="to_host", cls="frame", count=CRC_BURST_CELLS)
+        for index in range(per_burst):
+            send_to(builder, hits[(burst * per_burst + index) % len(hits)], gap=100)
+        for index in range(per_burst):
+            key = hits[(burst * 7 + index) % len(hits)]
+            receive_from(builder, index % 4, key, population.values[key], gap=100)
+        builder.at(builder.time + 10_000)
+
+    # control class: UPDATE toward the engine, UPDATE_ACK toward the host,
+    # with room for a resend of each after 50 us
+    for burst in range(crc_bursts("control")):
+        builder.event("crc_error", direction="to_core", cls="control", count=CRC_BURST_CELLS)
+        builder.event("crc_error", direction="to_host", cls="control", count=CRC_BURST_CELLS)
+        for index in range(per_burst):
+            key = hits[(burst * per_burst + index) % len(hits)]
+            builder.update("insert", key, remote_value(rng, rng.random() < 0.5), rng.randrange(16))
             send_to(builder, key, gap=100)
-        builder.update("insert", population.sdram[0], remote_value(builder.rng, False), 1)
-        builder.at(builder.time + 30_000)
-    for key in population.sdram[:40] + population.host_only:
+        builder.at(builder.time + 200_000)
+
+    # punt class toward the engine: DIRECT frames
+    for burst in range(crc_bursts("punt")):
+        builder.event("crc_error", direction="to_core", cls="punt", count=CRC_BURST_CELLS)
+        for index in range(3 * CRC_BURST_CELLS):
+            builder.direct(index % 4)
+        builder.at(builder.time + 10_000)
+
+    # every class afterwards
+    for index, key in enumerate(population.sdram[:40] + population.host_only):
         send_to(builder, key, gap=200)
+        if index % 4 == 0:
+            receive_from(builder, index // 4 % 4, key, population.values[key], gap=200)
+            builder.direct(index // 4 % 4)
+    builder.update("insert", population.sdram[1], remote_value(rng, True), 3)
+    builder.update("delete", population.sdram[2])
     return builder.finish()
 
 
@@ -801,14 +861,17 @@ def dr24():
 
 def dr26():
     builder = Builder("dr26_sdram_reset_update", 126,
-                      "DR-26 and DR-31: updates outstanding at a clk_sdram reset and an UPDATE 2 us after it; "
+                      "DR-26 and DR-31: updates outstanding at a clk_sdram reset and an UPDATE soon after it; "
                       "lookups go on completing as HOST and nothing waits for the SDRAM clear.")
     population = Population(builder, tenants=20, hosts_per_tenant=2, overflow_buckets=2, host_only_per_bucket=2)
     rng = builder.rng
     builder.at(2_000)
+    builder.update("insert", population.sdram[20], remote_value(rng, False), 2)
     for key in population.sdram[:20]:
         send_to(builder, key, gap=300)
-    for key in population.sdram[20:23]:
+
+    # two updates in flight at the reset, the next one as soon as H9 allows
+    for key in population.sdram[21:23]:
         builder.update("insert", key, remote_value(rng, False), 2)
     builder.event("reset", domain="sdram", duration=1_000)
     builder.at(builder.time + 2_000)
@@ -913,6 +976,29 @@ def ci_set():
 
 
 # ===========================================================================
+# Host rules
+# ===========================================================================
+
+
+def h9_breaches(scenario):
+    """Update events that make three in one 4.5 us window (H9), as pairs
+    of the first and third start times in ns."""
+    times = [event.time for event in scenario.events if event.kind == "update"]
+    return [(times[index], times[index + 2]) for index in range(len(times) - 2)
+            if times[index + 2] - times[index] <= H9_WINDOW_NS]
+
+
+def rules_kept(scenarios):
+    kept = True
+    for scenario in scenarios:
+        for first, third in h9_breaches(scenario):
+            print(f"gen_cases: {scenario.name}: three updates from {first} ns to {third} ns break H9 "
+                  f"(2 in any {H9_WINDOW_NS} ns)", file=sys.stderr)
+            kept = False
+    return kept
+
+
+# ===========================================================================
 # Main
 # ===========================================================================
 
@@ -929,6 +1015,8 @@ def main():
     if args.long:
         scenario = mixed(args.long, args.seed, args.frames,
                          f"Long mixed traffic, {args.frames} frames.", link_drops=max(1, args.frames // 50_000))
+        if not rules_kept([scenario]):
+            return 1
         out = args.out or ROOT / "build" / "cases" / f"{args.long}.scn"
         out.parent.mkdir(parents=True, exist_ok=True)
         out.write_text(scenario.text())
@@ -936,7 +1024,10 @@ def main():
         return 0
 
     stale = []
-    for scenario in ci_set():
+    scenarios = ci_set()
+    if not rules_kept(scenarios):
+        return 1
+    for scenario in scenarios:
         path = CASES / f"{scenario.name}.scn"
         text = scenario.text()
         if args.check:

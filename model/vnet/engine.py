@@ -21,8 +21,9 @@ PS_PER_NS = 1000
 US = 1_000_000          # ps
 
 # checking margins (ps)
-BOUND_EARLY = 1 * US            # age is counted in 1 us units
-BOUND_LATE = 5 * US             # expiry must follow the bound within this
+SWEEP_LATE = 12 * US            # expiry comes 1 to 1.25 bounds after the age starts, plus this
+CUT_LEAD = 160 * PS_PER_NS      # gap, preamble and SFD before a cut frame's SFD
+BYTE_TIME = 8 * PS_PER_NS       # one byte at 1 Gb/s
 RECENT_RELEASE = 20 * US        # released frames may still hold buffer space
 RESET_WINDOW = 20 * US          # inputs this close to a reset may be lost
 LINK_CAUSE_WINDOW = 1000 * US   # link loss must follow a cause within this
@@ -200,6 +201,7 @@ class Checker:
         self.host_outs = collections.defaultdict(list)
         self.decisions = self._index_decisions()
         self.copy_times = self._index_copies()
+        self.reset_asserts = self._index_resets()
         self.now = 0
 
     # =====================================================================
@@ -222,6 +224,14 @@ class Checker:
         for line in self.record.lines:
             if line.kind == "copy":
                 index[line.fields["desc"]].append(line.time)
+        return index
+
+    def _index_resets(self):
+        # a reset that cuts a port frame is recorded after the frame's SFD
+        index = collections.defaultdict(list)
+        for line in self.record.lines:
+            if line.kind == "reset" and line.fields["state"] == "assert":
+                index[line.fields["domain"]].append(line.time)
         return index
 
     def expect(self, dest, flow, data, text, mask=None, alternatives=(), on_match=None, optional=False):
@@ -937,15 +947,17 @@ class Checker:
         if entry is None:
             self.fail(line, f"expiry of entry {index} gen {gen} that is not live")
             return
+        bound, latest = self.expiry_window()
         if entry.age_start is None:
             self.fail(line, f"entry {index} expired before its punt was reported sent")
-            age = 0
+        elif entry.releasing:
+            self.fail(line, f"entry {index} expired while releasing")
         else:
             age = line.time - entry.age_start
-        bound = self.scenario.hold_bound_ns * PS_PER_NS
-        if entry.releasing or age < bound - BOUND_EARLY:
-            self.fail(line, f"entry {index} expired after {age / US:.1f} us, bound {bound / US:.1f} us"
-                            + (" while releasing" if entry.releasing else ""))
+            if age < bound or (age > latest and not entry.late_reported):
+                entry.late_reported = True
+                self.fail(line, f"entry {index} expired after {age / US:.3f} us, permitted from "
+                                f"{bound / US:.3f} to {latest / US:.3f} us")
         if discarded != len(entry.holds):
             self.fail(line, f"entry {index} discarded {discarded} frames, model holds {len(entry.holds)}")
         self.report.counters["expired"] += 1
@@ -993,6 +1005,7 @@ class Checker:
             self.report.counters["punts reported sent"] += 1
 
     def on_token(self, line):
+        self.check_ages(line)
         entry = self.entry_at(line.fields["entry"], line.fields["gen"])
         if (line.fields["entry"], line.fields["gen"]) not in self.returned_direct:
             self.fail(line, f"token of entry {line.fields['entry']} without a returned DIRECT")
@@ -1116,8 +1129,14 @@ class Checker:
             self.table.set_images(channel, bucket, self.table.images(channel, bucket) + before)
         self.unacked.clear()
 
-    def check_ages(self, line):
+    def expiry_window(self):
+        """Earliest and latest age at which an entry passes the hold bound:
+        ages are kept in quarters of the bound and swept."""
         bound = self.scenario.hold_bound_ns * PS_PER_NS
+        return bound, bound + bound // 4 + SWEEP_LATE
+
+    def check_ages(self, line):
+        _, latest = self.expiry_window()
         for entry in self.entries.values():
             if entry.late_reported or entry.timed_out:
                 continue
@@ -1129,10 +1148,10 @@ class Checker:
                 continue
             if entry.releasing or entry.age_start is None:
                 continue
-            if line.time - entry.age_start > bound + BOUND_LATE:
+            if line.time - entry.age_start > latest:
                 entry.late_reported = True
                 self.fail(line, f"entry {entry.index} ({pkg.key_text(entry.key)}) passed the hold bound "
-                                f"without expiring")
+                                f"without expiring by an age of {latest / US:.3f} us")
 
     # =====================================================================
     # Outputs
@@ -1141,12 +1160,30 @@ class Checker:
     def on_port_out(self, line):
         port, data, flags = line.fields["port"], line.fields["frame"], line.fields["flags"]
         if flags == "bad_fcs":
-            if self.recently_reset("tx125", line.time):
-                self.report.counters["frame cut by tx125 reset"] += 1
-            else:
-                self.fail(line, f"port {port} sent a frame with a bad FCS")
+            self.cut_frame(line, port, data)
             return
         self.observe(("port", port), data, line, f"frame on port {port}")
+
+    def cut_frame(self, line, port, data):
+        """A frame with a bad FCS is permitted only when a clk_core or
+        clk_tx125 reset cut it on the wire, and then as the first bytes of a
+        frame predicted for the port. It is not delivered, so it neither
+        matches nor removes its prediction."""
+        start = line.time - CUT_LEAD
+        end = line.time + (len(data) + 4) * BYTE_TIME
+        cause = next((domain for domain in ("core", "tx125") for asserted in self.reset_asserts[domain]
+                      if start <= asserted <= end), None)
+        if cause is None:
+            self.fail(line, f"port {port} sent a frame with a bad FCS ({len(data)} bytes) that no clk_core or "
+                            f"clk_tx125 reset cut")
+            return
+        predicted = any(option[:len(data)] == data for queue in self.queues[("port", port)].values()
+                        for item in queue for option in item.options)
+        if not predicted:
+            self.fail(line, f"port {port} sent a frame cut by a {cause} reset whose {len(data)} bytes begin no "
+                            f"frame predicted for the port: {self._describe(('port', port), data)}")
+            return
+        self.report.counters[f"port frames cut by {cause} reset"] += 1
 
     def on_msg_out(self, line):
         data = line.fields["message"]
