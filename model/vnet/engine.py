@@ -22,6 +22,7 @@ US = 1_000_000          # ps
 
 # checking margins (ps)
 SWEEP_LATE = 12 * US            # expiry comes 1 to 1.25 bounds after the age starts, plus this
+SENT_PICKUP = 12 * US           # a punted entry's age starts at most this after its punt-sent report
 CUT_LEAD = 160 * PS_PER_NS      # gap, preamble and SFD before a cut frame's SFD
 BYTE_TIME = 8 * PS_PER_NS       # one byte at 1 Gb/s
 RECENT_RELEASE = 20 * US        # released frames may still hold buffer space
@@ -947,7 +948,7 @@ class Checker:
         if entry is None:
             self.fail(line, f"expiry of entry {index} gen {gen} that is not live")
             return
-        bound, latest = self.expiry_window()
+        bound, latest = self.expiry_window(entry)
         if entry.age_start is None:
             self.fail(line, f"entry {index} expired before its punt was reported sent")
         elif entry.releasing:
@@ -1129,17 +1130,19 @@ class Checker:
             self.table.set_images(channel, bucket, self.table.images(channel, bucket) + before)
         self.unacked.clear()
 
-    def expiry_window(self):
+    def expiry_window(self, entry):
         """Earliest and latest age at which an entry passes the hold bound:
-        ages are kept in quarters of the bound and swept."""
+        ages are kept in quarters of the bound and swept, and a punted
+        entry's age starts when the sweep takes up its punt-sent report."""
         bound = self.scenario.hold_bound_ns * PS_PER_NS
-        return bound, bound + bound // 4 + SWEEP_LATE
+        pickup = SENT_PICKUP if entry.sent_at is not None else 0
+        return bound, bound + bound // 4 + SWEEP_LATE + pickup
 
     def check_ages(self, line):
-        _, latest = self.expiry_window()
         for entry in self.entries.values():
             if entry.late_reported or entry.timed_out:
                 continue
+            _, latest = self.expiry_window(entry)
             if entry.expired:
                 if self.settled_at_link_up(entry) and line.time - self.link_up_since > LINK_UP_FREE:
                     entry.late_reported = True

@@ -12,12 +12,18 @@ US = 1_000_000        # ps
 NS = 1_000
 
 # Specification 4.7: an entry passes the bound no earlier than one bound and
-# no later than 1.25 bounds plus 12 us after it starts to age.
+# no later than 1.25 bounds plus 12 us after it starts to age, and a punted
+# entry starts to age at most 12 us after its punt-sent report.
 SWEEP = 12 * US
+PICKUP = 12 * US
 
 
 def latest(bound):
     return bound + bound // 4 + SWEEP
+
+
+def latest_punted(bound):
+    return latest(bound) + PICKUP
 
 
 class Timed:
@@ -136,16 +142,16 @@ def test_lost_punt_reference_expires_in_window():
     timed = Timed(run)
     assert run.record_text.count(" sent ") == 1 and run.record_text.count(" expire ") == 1
     age = timed.time("expire") - timed.time("sent")
-    assert PUNT_BOUND <= age <= latest(PUNT_BOUND)
+    assert PUNT_BOUND <= age <= latest_punted(PUNT_BOUND)
     assert timed.failures() == []
 
 
-@pytest.mark.parametrize("age", [PUNT_BOUND, latest(PUNT_BOUND)])
+@pytest.mark.parametrize("age", [PUNT_BOUND, latest_punted(PUNT_BOUND)])
 def test_punted_expiry_inside_window_passes(age):
     assert expire_at(lost(), "sent", age).failures() == []
 
 
-@pytest.mark.parametrize("age", [PUNT_BOUND - NS, latest(PUNT_BOUND) + NS])
+@pytest.mark.parametrize("age", [PUNT_BOUND - NS, latest_punted(PUNT_BOUND) + NS])
 def test_punted_expiry_outside_window_fails(age):
     failures = expire_at(lost(), "sent", age).failures()
     assert any("expired after" in failure for failure in failures)
