@@ -17,7 +17,8 @@ channel sends CLEAR_LOST.
 
 The part is taken to be a 512 Mbit x32 SDR SDRAM with 4 banks, 8,192 rows and
 512 columns. All of its figures in this document are assumed, as are the ECP5
-I/O figures of section 7.
+I/O figures of section 7. The SDRAM clock pin runs on a later phase of
+clk_sdram so that read data can be captured on clk_sdram itself (section 7).
 
 2. Ports
 ========
@@ -43,9 +44,9 @@ lost           out  logic            contents lost since the last CLEAR_LOST
 events         out  logic [3:0]      one-cycle event pulses in clk_core, section 6
 sdram_clk      in   logic            clk_sdram, 125 MHz
 sdram_rst      in   logic            synchronized clk_sdram reset
-capture_clk    in   logic            clk_sdram delayed by 1.2 ns (54 degrees),
-                                     same PLL, read capture only
-sd_clk         out  logic            SDRAM CLK, forwarded inverted
+forward_clk    in   logic            clk_sdram delayed by 2.8 ns (126 degrees),
+                                     same PLL, SDRAM clock pin only
+sd_clk         out  logic            SDRAM CLK, in phase with forward_clk
 sd_cke         out  logic            CKE
 sd_cs_n        out  logic            CS#
 sd_ras_n       out  logic            RAS#
@@ -161,8 +162,6 @@ ready, lost          sdram to core    2 flop  sync_bit, lost resets to 1
 overrun              sdram to core    2 flop  sticky level, edge counted in clk_core
 core_rst             core to sdram    3 flop  reset_sync, asynchronous assert
 sdram_rst            sdram to core    3 flop  reset_sync, asynchronous assert
-capture to sdram     capture_clk to   1 flop  fixed phase of one PLL, section 7.3
-                     sdram_clk
 ===================  ===============  ======  ==========================================
 
 The read data FIFO holds 25 buckets, and the channel keeps at most 16 reads in
@@ -184,81 +183,165 @@ Bit  Name           Pulse
 3    overrun        a read word or write-done could not be pushed
 ===  =============  =====================================================
 
-7. Read capture timing budget
-=============================
+7. I/O timing budget
+====================
 
-7.1 Assumed figures
+7.1 Clock relation
+------------------
+
+Every SDRAM pin except the clock is registered in IOLOGIC on clk_sdram. For a
+DQ pin this covers the output ODDRX1F, the output-enable register and the
+capture IDDRX1F, because an ECP5 IOLOGIC has one clock for its input and
+output registers. The SDRAM clock pin has an IOLOGIC of its own, with an
+ODDRX1F on forward_clk, which PLL A places 2.8 ns (one coarse and six fine
+VCO steps, 126 degrees) after clk_sdram. The part therefore samples commands
+and write data 2.8 ns after they change, and its read data returns late
+enough to be taken by a rising edge of clk_sdram.
+
+In this section time 0 is the clk_sdram edge at which the ODDRX1F launches a
+command, and P is the phase of forward_clk after clk_sdram. Delays are counted
+from the clock input of an IOLOGIC, so the insertion delay that clk_sdram and
+forward_clk share drops out and only their uncertainty u remains.
+
+7.2 Figures
+-----------
+
+The figures used below are listed in the following table. Every one is
+assumed, none is taken from a datasheet table, and each must be checked
+against the device data sheet, the part finally fitted and the board layout.
+
+=======  ===================================================  ========  ========
+Symbol   Figure                                               Min (ns)  Max (ns)
+=======  ===================================================  ========  ========
+t_CO     ODDRX1F clock to pad, LVCMOS33                       2.6       3.9
+t_IN     Pad to IDDRX1F, LVCMOS33, no input delay             0.8       1.4
+t_SU     IDDRX1F setup                                                  0.5
+t_H      IDDRX1F hold                                                   0.5
+u        Uncertainty between two IOLOGIC clocks of PLL A                0.3
+         at one edge (tree skew, phase error and jitter)
+s        Output skew between two SDRAM pins of one bank                 0.5
+t_TR     Board trace, each direction                          0.3       0.7
+m        Mismatch between the clock and any other trace                 0.1
+t_AC     SDRAM access time from clock, CL 3                             5.4
+t_OH     SDRAM output hold from clock                         2.7
+t_HZ     SDRAM output to high impedance, CL 3                           5.4
+t_LZ     SDRAM output to low impedance                        1.0
+t_IS     SDRAM input setup                                    1.5
+t_IH     SDRAM input hold                                     0.8
+=======  ===================================================  ========  ========
+
+The clock path to the part is c = t_CO + t_TR (2.9 to 4.6 ns), and the path
+from the part back to the IDDRX1F is r = t_TR + t_IN (1.1 to 2.1 ns).
+
+7.3 Read
+--------
+
+The part takes a READ at its clock edge P + c. Word 0 is driven t_AC after the
+part's second clock edge after the READ and held t_OH after its third, and
+reaches the IDDRX1F r later. Taking each delay at its worst end, the window
+at the IDDRX1F is as follows:
+
+* it opens at P + 16 + 4.6 + 5.4 + 2.1 = P + 28.1 ns,
+* it closes at P + 24 + 2.9 + 2.7 + 1.1 = P + 30.7 ns.
+
+The window is 2.6 ns wide and the capture needs t_SU + t_H + 2u = 1.6 ns. The
+IDDRX1F takes word 0 at the clk_sdram edge at 32 ns, with a setup slack of
+32 - 0.8 - (P + 28.1) = 3.1 - P and a hold slack of P + 30.7 - 32.8 = P - 2.1.
+
+7.4 Commands and write data
+---------------------------
+
+Commands, addresses, DQM and write data leave through ODDRX1F on clk_sdram at
+time 0 and change again at 8 ns. The clock pin leaves through its own ODDRX1F
+at P. The pins sit in one bank with one I/O type and load, so their clock to
+pad times differ by at most s and their traces by at most m, and the full
+ranges of t_CO and t_TR do not enter this path. At the part:
+
+* the setup slack is P - s - m - u - t_IS = P - 2.4 ns,
+* the hold slack is 8 - P - s - m - u - t_IH = 6.3 - P.
+
+7.5 Choice of phase
 -------------------
 
-The I/O and board figures are given below. All are assumed, none is taken
-from a datasheet table of the parts.
+The phase moves in steps of 0.2 ns, one eighth of the 1.6 ns VCO period at
+625 MHz. Both budgets hold from P = 2.4 ns to P = 3.1 ns. The slacks at the
+steps of that range are given below, in ns.
 
-=================================================  ==========  ==========
-Figure                                             Min         Max
-=================================================  ==========  ==========
-ODDRX1F clock edge to pad, LVCMOS33                2.6 ns      3.9 ns
-pad to IDDRX1F input, LVCMOS33, no input delay     0.8 ns      1.4 ns
-IDDRX1F setup and hold                             0.5 ns      0.5 ns
-IOLOGIC clock skew and PLL jitter, each side       0.3 ns      0.3 ns
-board trace, each direction                        0.3 ns      0.7 ns
-SDRAM tAC at CL 3                                              5.4 ns
-SDRAM tOH                                          2.5 ns
-SDRAM tIS and tIH                                  1.5 ns      0.8 ns
-=================================================  ==========  ==========
+=======  ==========  =========  =============  ============
+P        Read setup  Read hold  Command setup  Command hold
+=======  ==========  =========  =============  ============
+2.4      0.7         0.3        0.0            3.9
+2.6      0.5         0.5        0.2            3.7
+2.8      0.3         0.7        0.4            3.5
+3.0      0.1         0.9        0.6            3.3
+=======  ==========  =========  =============  ============
 
-7.2 Read window
----------------
+P = 2.8 ns gives the largest smallest slack, 0.3 ns of read setup. With a part
+whose t_OH is 2.5 ns the read hold slack at this phase falls to 0.5 ns and the
+others are unchanged. vnet_top sets the phase with FORWARD_CPHASE 1 and
+FORWARD_FPHASE 6 (units/clocking.rst, section 2).
 
-Let E0 be the clk_sdram edge at which the ODDRX1F takes a READ. The SDRAM
-clock leaves inverted, so the part samples the READ at E0 + 4 ns + c, where c
-is the clock path (2.9 to 4.6 ns). Word 0 is driven tAC after the part's second
-clock edge after the READ and held tOH after its third, and reaches the
-IDDRX1F after the return path r (1.1 to 2.1 ns). The window at the IDDRX1F is
-therefore as follows:
+7.6 Bus turnaround
+------------------
 
-* opens at E0 + 4 + 16 + 4.6 + 5.4 + 2.1 = E0 + 32.1 ns,
-* closes at E0 + 4 + 24 + 2.9 + 2.5 + 1.1 = E0 + 34.5 ns.
+A write burst starts at least 12 cycles after the read burst before it
+(section 3). With the READ launched at time 0, the part drives its last word
+after its clock edge at P + c + 72 ns and releases DQ t_HZ after the next one,
+at the latest 2.8 + 4.6 + 80 + 5.4 = 92.8 ns. The first write word is driven
+from 96 + 2.6 = 98.6 ns, 5.8 ns later.
 
-The window is 2.4 ns wide, and the capture needs 0.5 + 0.5 + 2 x 0.3 = 1.6 ns.
-Neither clk_sdram edge closes: the rising edge at E0 + 32 misses setup by
-0.9 ns, and the falling edge at E0 + 36 misses hold by 2.3 ns. The capture
-clock is therefore clk_sdram delayed by 1.2 ns (54 degrees, six fine-phase
-steps of 0.2 ns at a VCO of 625 MHz), which samples at E0 + 33.2 ns with
-0.3 ns of setup slack and 0.5 ns of hold slack.
+A read burst starts no earlier than the cycle after the last word of a write
+burst. With that last word launched at time 0, the output-enable register
+releases DQ by 8 + 3.9 = 11.9 ns, taking its delay as t_CO. The part takes
+the READ at 8 + P + c, at the earliest 13.7 ns, and drives DQ no earlier than
+t_LZ after its second edge after that, at 30.7 ns.
 
-7.3 Retiming and latency
-------------------------
+7.7 Latency
+-----------
 
-The IDDRX1F presents the sample at the next capture edge, E0 + 41.2 ns, and a
-clk_sdram flip-flop takes it at E0 + 48 ns. That leaves 6.8 ns for the IOLOGIC
-output, the route and the setup, and 1.2 ns of hold margin plus the IOLOGIC
-clock-to-output. Both clocks come from one PLL with a fixed phase, but
-nextpnr times them as separate clocks, so this path is bounded by the budget
-above and not by the tool. A decided command passes a staging register and
-the command register before the ODDRX1F takes it, so the READ decision is
-three cycles ahead of E0 and the first word is in the retiming register 9
-cycles after the decision (READ_LATENCY = 9). The staging register lets a
-write burst's data words be selected from registered indices and still leave
-with the WRITE. A different capture phase changes READ_LATENCY.
+A decided command passes the staging register (ctl_next) and the command
+register before the ODDRX1F takes it, so time 0 is the third clk_sdram edge
+after the READ decision. The IDDRX1F takes word 0 at 32 ns and presents it at
+40 ns, and dq_read holds it after the edge at 48 ns, 9 edges after the
+decision (READ_LATENCY = 9). The staging register lets a write burst's data
+words be selected from registered indices and still leave with the WRITE.
+The register latencies of ODDRX1F and IDDRX1F are those of the sim/ecp5
+models. A phase outside the range of section 7.5, or another register
+latency in the device, can move READ_LATENCY, so vnet_top sets it beside the
+phase.
 
-7.4 Command and write data
---------------------------
+7.8 Checks by the tools
+-----------------------
 
-Commands, addresses, DQM and write data leave through ODDRX1F on the same
-clock edge as the forwarded clock and change 4 ns before the part's rising
-edge. With 0.5 ns of skew between the clock pin and the other pins, setup and
-hold at the part are 3.5 ns each, against tIS 1.5 ns and tIH 0.8 ns.
+nextpnr times the paths inside clk_sdram, including the IDDRX1F to dq_read.
+It takes no pin delay constraints for ECP5, so sections 7.3 to 7.6 are
+checked by this budget alone. forward_clk launches no data, so no path is
+timed on it.
 
-7.5 Simulation check
+7.9 Simulation check
 --------------------
 
-The testbench board model uses c = 3.5 ns, r = 1.6 ns, tAC 5.4 ns and tOH
-2.5 ns, and drives a poison value between tOH and tAC. A sweep of the capture
-phase in steps of 0.5 ns (tb_sdram_ctrl +sweep) reads a written bucket
-correctly from 0 to 3.5 ns, reads the poison from 4.0 to 6.5 ns, and reads the
-previous word from 6.5 to 7.5 ns because the sample falls one cycle earlier.
-The nominal window of the model is wider than the worst-case window of 7.2,
-so the sweep confirms the latency and the phase direction, not the margin.
+The testbench makes forward_clk 2.8 ns after clk_sdram and gives every pin to
+the part a delay c of 3.5 ns and the read data a return delay r of 1.6 ns. Its
+SDRAM model uses t_AC 5.4 ns, t_OH 2.5 ns (0.2 ns below the budget's figure,
+which narrows the model's window), t_IS 1.5 ns and t_IH 0.8 ns, and drives a
+poison word between t_OH and t_AC. A sweep of the phase in steps of 0.5 ns
+(tb_sdram_ctrl +sweep, run sd17) read one written bucket at each step, with
+the results below.
+
+==========  ===============================  =========================
+P (ns)      Bucket read                      Model checks
+==========  ===============================  =========================
+0.0         40 words wrong                   command setup violated
+0.5, 1.0    correct                          command setup violated
+1.5 to 5.5  correct                          none fired
+6.0 to 7.0  40 words wrong                   none fired
+7.5         40 words wrong                   command hold violated
+==========  ===============================  =========================
+
+The nominal range of the model (1.5 to 5.5 ns) is wider than the worst-case
+range of the budget (2.4 to 3.1 ns), so the sweep confirms READ_LATENCY and
+the direction of the phase, not the margin.
 
 8. Throughput
 =============
@@ -279,29 +362,29 @@ distributed RAM. Synthesis and out-of-context timing, with plain flip-flops in
 place of the IOLOGIC cells, gave the figures below. Each names its run in
 runs/lookup_chan_ooc.md.
 
-==============================  ==========  ==========  ==========
-Figure                          First       sd11        sd15
-==============================  ==========  ==========  ==========
-LUT4                            1,215       951         939
-DPR16X4 (distributed RAM)       86          86          86
-CCU2C                           149         150         150
-Flip-flops                      2,028       2,152       2,190
-DP16KD                          4           4           4
-clk_sdram, seed 1               133.10 MHz  161.52 MHz  159.85 MHz
-clk_sdram, seed 2               125.60 MHz  165.98 MHz  171.76 MHz
-clk_core, seed 1                136.76 MHz  139.02 MHz  185.56 MHz
-clk_core, seed 2                141.90 MHz  151.38 MHz  182.18 MHz
-==============================  ==========  ==========  ==========
+==============================  ==========  ==========  ==========  ==========
+Figure                          First       sd11        sd15        sd17
+==============================  ==========  ==========  ==========  ==========
+LUT4                            1,215       951         939         968
+DPR16X4 (distributed RAM)       86          86          86          86
+CCU2C                           149         150         150         150
+Flip-flops                      2,028       2,152       2,190       2,191
+DP16KD                          4           4           4           4
+clk_sdram, seed 1               133.10 MHz  161.52 MHz  159.85 MHz  171.29 MHz
+clk_sdram, seed 2               125.60 MHz  165.98 MHz  171.76 MHz  160.88 MHz
+clk_core, seed 1                136.76 MHz  139.02 MHz  185.56 MHz  189.00 MHz
+clk_core, seed 2                141.90 MHz  151.38 MHz  182.18 MHz  193.12 MHz
+==============================  ==========  ==========  ==========  ==========
 
-The controller meets 125 MHz on both seeds. Against the 166 MHz target it
-passes on seed 2 and misses by 3.7% on seed 1. The worst path of seed 1 lies
-inside the command FIFO (rtl/common/cdc_fifo.sv), from the synchronized write
-pointer through its gray-to-binary conversion and the empty compare to the
-clock enable of the 343-bit read register (6.26 ns). The worst path of seed 2
-is the burst decision to the write data index (5.82 ns). With its real pad
-module the sd11 source synthesized to 918 LUT4, 2,097 flip-flops, 57 ODDRX1F,
-32 IDDRX1F and 32 TRELLIS_IO (run record, section 5). The sd15 source has not
-been synthesized with its pad module.
+The controller meets 125 MHz on every seed. Against the 166 MHz target sd17,
+which captures read data on clk_sdram, passes on seed 1 and misses by 3.1% on
+seed 2. Its worst path on both seeds runs from the command FIFO output through
+the bucket address adders to dec_word (5.84 and 6.22 ns), the same path as
+sd11 on seed 2, and not through the read capture. With the real pad modules
+the sd17 source was synthesized, packed and placed in the whole design, but
+not routed (run pk1). The two controllers took 1,895 LUT4, 4,278 flip-flops,
+114 ODDRX1F, 64 IDDRX1F and 64 TRELLIS_IO, and every DQ IOLOGIC packed on
+clk_sdram alone.
 
 10. Reset behaviour
 ===================
@@ -325,10 +408,12 @@ clk_sdram and none finishes within a cycle of being taken.
 
 tests/unit/sdram_ctrl/run.sh lints the unit and runs the controller against a
 behavioural SDR SDRAM model of the assumed part, with the ECP5 primitive
-models of sim/ecp5 (ODDRX1F, IDDRX1F, BB and OFS1P3DX). The model checks the
+models of sim/ecp5 (ODDRX1F, IDDRX1F, BB and OFS1P3DX), and with forward_clk
+2.8 ns after clk_sdram as on the board (section 7.9). The model checks the
 power-up wait, the initialization order and mode word, tRCD, tRP, tRC, tRAS,
 tWR, tRFC, tRRD, tMRD, each refresh interval against 7.8125 us, command setup
-and hold at the part, bursts to open banks, and burst alignment. The
+and hold against the clock at the part, bursts to open banks, and burst
+alignment. The
 testbench checks every bucket read against a reference image taken when the
 read is queued, checks that every written word sits at the location of the
 address map, counts write-done reports, and flags DQ contention.
@@ -347,8 +432,9 @@ core_reset_mid_traffic              clk_core reset with reads in flight, read in
                                     the first cycle after it
 sdram_reset_mid_traffic             clk_sdram reset in mid-traffic, ready, lost,
                                     re-initialization
-model_and_capture_checks_fire       the model reports a tRCD violation, and a
-                                    capture phase of 5.2 ns fails the data check
+model_and_capture_checks_fire       the model reports a tRCD violation, and an
+                                    SDRAM clock phase of 6.8 ns fails the data
+                                    check
 ==================================  ==============================================
 
 The setup and hold of write data at the part and the DQ turnaround timing are

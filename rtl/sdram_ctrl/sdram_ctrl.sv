@@ -7,7 +7,7 @@ module sdram_ctrl
   parameter int INIT_WAIT    = 25_000,       // 200 us at 125 MHz
   parameter int REFRESH_GAP  = 880,          // refresh request period, cycles
   parameter int FILL_WORDS   = 16_777_216,   // words cleared after initialization
-  parameter int READ_LATENCY = 9,            // READ decision to first retimed word
+  parameter int READ_LATENCY = 9,            // READ decision to first read word
   parameter int EVENTS       = 4
 ) (
   input  logic               core_clk,
@@ -26,7 +26,7 @@ module sdram_ctrl
 
   input  logic               sdram_clk,
   input  logic               sdram_rst,
-  input  logic               capture_clk,
+  input  logic               forward_clk,
 
   output logic               sd_clk,
   output logic               sd_cke,
@@ -846,7 +846,7 @@ module sdram_ctrl
   end
 
   sdram_pads u_pads (
-    .clk(sdram_clk), .capture_clk(capture_clk),
+    .clk(sdram_clk), .forward_clk(forward_clk),
     .cke(cke_q), .cs_n(cs_n_q), .ras_n(ras_n_q), .cas_n(cas_n_q), .we_n(we_n_q),
     .ba(ba_q), .addr(addr_q), .dqm(dqm_q), .dq_out(dq_q), .dq_oe(oe_q), .dq_in(dq_capture),
     .sd_clk, .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dqm, .sd_dq);
@@ -854,15 +854,15 @@ module sdram_ctrl
   // =========================================================================
   // Read data
   // =========================================================================
-  // The capture register sits in IOLOGIC on capture_clk. Its output is
-  // retimed to clk_sdram, and READ_LATENCY counts from the READ decision to
-  // the first retimed word.
+  // The IDDRX1F output passes one fabric register, and READ_LATENCY counts
+  // from the READ decision to the word in that register. The count holds
+  // only for the phase of forward_clk that the read budget gives.
 
-  logic [31:0] dq_retimed;
+  logic [31:0] dq_read;
   logic [READ_LATENCY+5:0] read_marks;
   logic        word_valid;
 
-  always_ff @(posedge sdram_clk) dq_retimed <= dq_capture;
+  always_ff @(posedge sdram_clk) dq_read <= dq_capture;
 
   always_ff @(posedge sdram_clk or posedge sdram_rst)
     if (sdram_rst) read_marks <= '0;
@@ -892,7 +892,7 @@ module sdram_ctrl
   assign bucket_end     = word_valid && bucket_word == 6'd39;
 
   assign push_valid = word_valid && bucket_word[1:0] == 2'd3 && reads_drop == '0;
-  assign push_word  = {bucket_end, pack, dq_retimed};
+  assign push_word  = {bucket_end, pack, dq_read};
   // Write jobs are counted as finished one cycle after their last burst is
   // decided, and the write-done report leaves in that cycle.
   logic write_done_q;
@@ -918,9 +918,9 @@ module sdram_ctrl
       if (word_valid) begin
         bucket_word <= bucket_end ? 6'd0 : bucket_word + 1'b1;
         case (bucket_word[1:0])
-          2'd0: pack[95:64] <= dq_retimed;
-          2'd1: pack[63:32] <= dq_retimed;
-          2'd2: pack[31:0]  <= dq_retimed;
+          2'd0: pack[95:64] <= dq_read;
+          2'd1: pack[63:32] <= dq_read;
+          2'd2: pack[31:0]  <= dq_read;
           default: ;
         endcase
       end

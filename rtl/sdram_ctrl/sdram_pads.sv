@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 module sdram_pads (
   input  logic        clk,           // clk_sdram
-  input  logic        capture_clk,   // clk_sdram delayed for read capture
+  input  logic        forward_clk,   // clk_sdram phase for the SDRAM clock pin
 
   input  logic        cke,
   input  logic        cs_n,
@@ -32,10 +32,11 @@ module sdram_pads (
   // -------------------------------------------------------------------------
   // Clock forward
   // -------------------------------------------------------------------------
-  // The SDRAM clock leaves inverted, so the part samples commands and write
-  // data in the middle of their cycle.
+  // The SDRAM clock follows forward_clk, a later phase of clk_sdram, so that
+  // read data returns inside the clk_sdram capture window. The clock pin has
+  // an IOLOGIC of its own, which is the only one on that phase.
 
-  ODDRX1F u_clk (.D0(1'b0), .D1(1'b1), .SCLK(clk), .RST(1'b0), .Q(sd_clk));
+  ODDRX1F u_clk (.D0(1'b1), .D1(1'b0), .SCLK(forward_clk), .RST(1'b0), .Q(sd_clk));
 
   // -------------------------------------------------------------------------
   // Command and address
@@ -54,6 +55,8 @@ module sdram_pads (
   // -------------------------------------------------------------------------
   // Data
   // -------------------------------------------------------------------------
+  // Output, output enable and capture of a DQ pin share one IOLOGIC, which
+  // takes a single clock, so all three run on clk_sdram.
 
   for (genvar i = 0; i < 32; i++) begin : g_dq
     logic out_bit, tristate, pad_in, rise, fall;
@@ -61,7 +64,7 @@ module sdram_pads (
     ODDRX1F u_oddr (.D0(dq_out[i]), .D1(dq_out[i]), .SCLK(clk), .RST(1'b0), .Q(out_bit));
     OFS1P3DX u_oe (.D(~dq_oe), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(tristate));
     BB u_pad (.I(out_bit), .T(tristate), .O(pad_in), .B(sd_dq[i]));
-    IDDRX1F u_iddr (.D(pad_in), .SCLK(capture_clk), .RST(1'b0), .Q0(rise), .Q1(fall));
+    IDDRX1F u_iddr (.D(pad_in), .SCLK(clk), .RST(1'b0), .Q0(rise), .Q1(fall));
 
     assign dq_in[i] = rise;
 

@@ -5,7 +5,7 @@
 // out-of-context run has no pins to place I/O cells on.
 module sdram_pads (
   input  logic        clk,
-  input  logic        capture_clk,
+  input  logic        forward_clk,
   input  logic        cke,
   input  logic        cs_n,
   input  logic        ras_n,
@@ -32,16 +32,18 @@ module sdram_pads (
   (* keep *) logic [23:0] ctl_q;
   (* keep *) logic [32:0] data_q;
   (* keep *) logic [31:0] capture_q;
+  (* keep *) logic        clock_q;
 
   always_ff @(posedge clk) begin
-    ctl_q  <= {cke, cs_n, ras_n, cas_n, we_n, ba, addr, dqm};
-    data_q <= {dq_oe, dq_out};
+    ctl_q     <= {cke, cs_n, ras_n, cas_n, we_n, ba, addr, dqm};
+    data_q    <= {dq_oe, dq_out};
+    capture_q <= sd_dq ^ data_q[31:0];
   end
 
-  always_ff @(posedge capture_clk) capture_q <= sd_dq ^ data_q[31:0];
+  always_ff @(posedge forward_clk) clock_q <= ~clock_q;
 
   assign dq_in  = capture_q;
-  assign sd_clk = ctl_q[23] ^ data_q[32];
+  assign sd_clk = ctl_q[23] ^ clock_q;
   assign {sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_a, sd_dqm} = ctl_q;
 
 endmodule

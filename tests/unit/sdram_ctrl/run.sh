@@ -6,7 +6,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here="$root/tests/unit/sdram_ctrl"
-out="$root/build/lookup_chan/sdram_unit"
+out="$root/build/sdram_io/unit"
 mkdir -p "$out"
 
 passed=0

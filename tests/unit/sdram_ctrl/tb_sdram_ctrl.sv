@@ -9,23 +9,24 @@ module tb_sdram_ctrl;
   localparam int  INIT_WAIT  = 300;
   localparam int  FILL_WORDS = 8192;
   localparam real T_BOARD    = 3.5;    // FPGA output buffer and trace to the part
+  localparam real PHASE      = 2.8;    // SDRAM pin clock after clk_sdram, as vnet_top sets it
 
   // =========================================================================
   // Clocks and resets
   // =========================================================================
 
-  logic core_clk = 0, sdram_clk = 0, capture_clk = 0;
+  logic core_clk = 0, sdram_clk = 0, forward_clk = 0;
   logic core_rst = 1, sdram_rst = 1;
-  real  capture_phase = 1.2;
+  real  forward_phase = PHASE;
 
   always #5.555 core_clk = ~core_clk;
   always #4.0   sdram_clk = ~sdram_clk;
-  // each rising edge starts one capture pulse, so the phase can change
+  // each rising edge starts one forward_clk pulse, so the phase can change
   always @(posedge sdram_clk)
     fork
       begin
-        #(capture_phase) capture_clk = 1'b1;
-        #4.0 capture_clk = 1'b0;
+        #(forward_phase) forward_clk = 1'b1;
+        #4.0 forward_clk = 1'b0;
       end
     join_none
 
@@ -488,18 +489,20 @@ module tb_sdram_ctrl;
     @(negedge p_ck) {p_cs_n, p_ras_n, p_cas_n, p_we_n} = 4'b0111;
     if (u_probe.errors == probe_at_start) fail("tRCD violation not reported by the model");
     else $display("  (model errors above were provoked on purpose)");
-    // a capture clock half a cycle off reads the poisoned part of the window
+    // An SDRAM clock 4 ns late moves the read window past the capture edge.
+    // The phase returns by a whole period more, so no edge at the part
+    // comes early.
     wait_drain();
     for (int s = 0; s < 4; s++) write_slot(20, s, random_slot());
     wait_drain();
     reads_at_start = read_errors;
-    capture_phase = 5.2;
+    forward_phase = PHASE + 4.0;
     repeat (10) @(posedge sdram_clk);
     for (int i = 0; i < 4; i++) read_bucket(20);
     wait_drain();
-    capture_phase = 1.2;
+    forward_phase = PHASE + 8.0;
     repeat (10) @(posedge sdram_clk);
-    if (read_errors == reads_at_start) fail("wrong capture phase not detected");
+    if (read_errors == reads_at_start) fail("wrong SDRAM clock phase not detected");
     else begin
       $display("  (read errors above were provoked on purpose)");
       errors = 0;
@@ -508,7 +511,7 @@ module tb_sdram_ctrl;
   endtask
 
   initial begin
-    void'($value$plusargs("phase=%f", capture_phase));
+    void'($value$plusargs("phase=%f", forward_phase));
     repeat (3) @(posedge sdram_clk);
     sdram_rst = 0;
     repeat (3) @(posedge core_clk);
@@ -519,13 +522,16 @@ module tb_sdram_ctrl;
       for (int s = 0; s < 4; s++) write_slot(20, s, random_slot());
       wait_drain();
       for (int p = 0; p < 16; p++) begin
-        int errors_at_start;
+        int errors_at_start, model_at_start;
         errors_at_start = read_errors;
-        capture_phase = 0.5 * p;
+        model_at_start  = u_sdram.errors;
+        // a whole period more than the phase shown, so no edge at the part comes early
+        forward_phase = 8.0 + 0.5 * p;
         repeat (10) @(posedge sdram_clk);
         read_bucket(20);
         wait_drain();
-        $display("phase %0.1f ns: %0d word errors", capture_phase, read_errors - errors_at_start);
+        $display("phase %0.1f ns: %0d word errors, %0d SDRAM model errors", 0.5 * p,
+                 read_errors - errors_at_start, u_sdram.errors - model_at_start);
       end
       $finish;
     end

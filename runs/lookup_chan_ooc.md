@@ -28,7 +28,8 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
 ```
 
 clocks.py holds `ctx.addClock("sdram_clk", 166)`, `ctx.addClock("capture_clk",
-166)` and `ctx.addClock("core_clk", 120)`. The timed sdram_ctrl netlist uses
+166)` and `ctx.addClock("core_clk", 120)`, and from sd16 on `forward_clk` in
+place of `capture_clk`. The timed sdram_ctrl netlist uses
 tests/unit/sdram_ctrl/ooc_pads.sv, plain flip-flops in place of the IOLOGIC
 cells, because an out-of-context run has no pins to place I/O cells on. The
 critical paths below are read from the --report files. No run used
@@ -173,6 +174,8 @@ The netlist kept is lc11, and rtl/lookup_chan holds its source.
 | sd13     | sd12 with the slot offset as a table                                   | 923   | 2,174 | 161.84           | 152.28 | 175.59          | 179.15 |
 | sd14     | sd11 source with cdc_fifo registering the converted read pointer on the write side | 947 | 2,171 | 162.79 | 149.16 | 193.69 | 175.10 |
 | sd15     | sd14 with the next ACTIVE chosen a cycle ahead and registered         | 939   | 2,190 | 159.85           | 171.76 | 185.56          | 182.18 |
+| sd16     | read capture on clk_sdram, SDRAM clock pin on forward_clk (section 5)  | 972   | 2,191 | 169.64           | 170.30 | 173.55          | 189.07 |
+| sd17     | sd16 with the stand-in's clock register no longer fed from sdram_clk   | 968   | 2,191 | 171.29           | 160.88 | 189.00          | 193.12 |
 
 The baseline limit was the one named in the record before: from the
 current-job registers through the burst and activate decision to the clock
@@ -239,10 +242,27 @@ The netlist kept is sd15, and rtl/sdram_ctrl holds its source. The next fix
 belongs to rtl/common/cdc_fifo.sv, registering the converted write pointer on
 the read side as was done on the write side.
 
-The capture_clk to sdram_clk transfer is reported by nextpnr as a cross-clock
-delay (1.14 ns in sd11) and is not checked against the phase relation. Its
-budget is in doc/units/sdram_ctrl.rst section 7.3, and it must be read from
-the routed top-level design.
+Up to sd15 the capture_clk to sdram_clk transfer was reported by nextpnr as a
+cross-clock delay (1.14 ns in sd11) and was not checked against the phase
+relation. From sd16 on the read data is captured on sdram_clk, so the path
+from the capture register to dq_read is timed inside sdram_clk.
+
+sd16 and sd17 share one source. In sd16 the stand-in's clock-pin register on
+forward_clk took its input from an sdram_clk register, which made a crossing
+that the real pad module does not have, so sd17 toggles it instead. The
+reports of sd16 were not kept. Both seeds of sd17 have their worst path on
+the command decode adders, not on the read path:
+
+```
+sd17 seed 1  u_cmd_fifo.rd_data -> bucket x 40 + slot offset (two carry chains)
+             -> dec_word_TRELLIS_FF_Q_9.DI                                    5.84 ns
+sd17 seed 2  u_cmd_fifo.rd_data -> bucket x 40 + slot offset (two carry chains)
+             -> dec_word_TRELLIS_FF_Q_15.DI                                   6.22 ns
+```
+
+sd17 passes 166 MHz on seed 1 and misses it by 3.1% on seed 2. The spread
+between sd16 and sd17 on seed 2 (170.30 against 160.88 MHz) comes from
+placement, since the logic is the same apart from one stand-in register.
 
 ## 5. sdram_ctrl with its IOLOGIC cells
 
@@ -252,6 +272,85 @@ for read_slang, the controller with its real pad module synthesizes to
 32 IDDRX1F and 32 TRELLIS_IO. It was not placed, because an out-of-context run cannot
 locate I/O cells, so the IOLOGIC packing of the ODDRX1F, IDDRX1F and
 output-enable registers is unchecked.
+
+### 5.1 Read capture on clk_sdram (sd17 source, run pk1)
+
+The first packing of the whole design (runs/integration.md, section 5)
+stopped on every DQ pin:
+
+```
+ERROR: IOLOGIC 'u_sdram_b.u_pads.g_dq[9].u_pad$IOL' has conflicting clocks 'clk_sdram' and 'clk_sdram_capture'
+```
+
+An ECP5 IOLOGIC has one clock for its input and output registers, and each DQ
+pin had its ODDRX1F and output-enable register on clk_sdram and its IDDRX1F
+on clk_sdram_capture. The IDDRX1F now runs on clk_sdram. The SDRAM clock pin,
+which has an IOLOGIC of its own, runs on clk_sdram_forward, the CLKOS2 output
+of PLL A set 2.8 ns after clk_sdram (FORWARD_CPHASE 1, FORWARD_FPHASE 6), and
+is no longer inverted. The budget of doc/units/sdram_ctrl.rst, section 7,
+holds from 2.4 to 3.1 ns and leaves 0.3 ns at 2.8 ns. READ_LATENCY stays 9,
+because the sample moves from 33.2 ns after the READ leaves to 32.0 ns,
+inside the same cycle. The change is summarized below.
+
+| Item                               | Before                                   | After                                  |
+|------------------------------------|------------------------------------------|----------------------------------------|
+| DQ IOLOGIC clocks                  | clk_sdram and clk_sdram_capture          | clk_sdram                              |
+| SDRAM clock pin                    | ODDRX1F on clk_sdram, inverted           | ODDRX1F on clk_sdram_forward, 2.8 ns   |
+| Read sample after the READ leaves  | 33.2 ns, capture clock                   | 32.0 ns, clk_sdram                     |
+| Crossing in the read path          | capture to clk_sdram, not timed          | none                                   |
+| READ_LATENCY                       | 9                                        | 9                                      |
+| Smallest worst-case slack          | 0.3 ns, read setup                       | 0.3 ns, read setup                     |
+| flow/pack.sh, whole design         | IOLOGIC clock conflict                   | passes                                 |
+
+Synthesis of the working tree at 12:14 stopped in elaboration, outside this
+unit:
+
+```
+rtl/top/vnet_core.sv:540:6: error: port 'in_punt_valid' does not exist in 'egress_queues'
+```
+
+Run pk1 therefore used a copy of the working tree at 12:14 under build/, in
+which the three idle in_punt connections were deleted from vnet_core.sv.
+No other file of the copy was changed. `BUILD=... bash flow/synth.sh`
+completed, and `bash flow/pack.sh` passed:
+
+```
+resource           used  available
+TRELLIS_COMB      70712      83640
+TRELLIS_FF        45851      83640
+DP16KD              146        208
+TRELLIS_IO          212        365
+IOLOGIC             147        224
+SIOLOGIC             44        141
+Warning: net 'clk_sdram_capture' does not exist in design, ignoring clock constraint
+Info:     Derived frequency constraint of 125.0 MHz for net clk_sdram_forward
+```
+
+The warning comes from constraints/vnet_top.lpf, which still names the old
+clock. A second pack-only run wrote the packed netlist. In it all 64 DQ
+IOLOGIC and the 48 command, address and DQM IOLOGIC of both SDRAMs are
+clocked by clk_sdram, and the two SDRAM clock pin IOLOGIC by
+clk_sdram_forward.
+
+The same netlist was then placed without routing (`nextpnr-ecp5 ... --placer
+static --threads 1 --seed 1 --no-route`, 29 minutes). Placement and
+legalisation completed with no error, so the IOLOGIC of both SDRAM clock pins
+on clk_sdram_forward found legal sites beside the clk_sdram IOLOGIC of their
+banks. Its estimate for clk_sdram after placement, before any routing, was
+74.05 MHz against 125 MHz, and is given for scale only. The design was not
+routed here.
+
+The clock relation was also simulated outside the unit testbench. The
+top-level model check (tests/top/models/tb_sdram_model.sv against
+sim/models/sdr_sdram.sv, which uses t_OH 2.7 ns) passed 166 checks with no
+timing violation, with forward_clk 2.8 ns after sdram_clk and READ_LATENCY 9.
+A copy of tests/unit/reg_block/tb_clocks.sv under build/, set to the
+phases of vnet_top, measured clk_sdram_forward within 50 ps of 2.8 ns after
+clk_sdram with the EHXPLLL model (14 passed, 0 failed).
+
+tests/unit/sdram_ctrl/run.sh passed all 9 checks, and its phase sweep
+(doc/units/sdram_ctrl.rst, section 7.9) read correctly from 0.5 to 5.5 ns and
+met the model's command setup and hold from 1.5 to 7.0 ns.
 
 ## 6. Line lock check
 
@@ -297,18 +396,22 @@ build/ and run through tests/unit/lookup_chan/tb_lookup_chan.sv:
 
 ## 8. Not run or not met
 
-* sdram_ctrl misses 166 MHz on clk_sdram on seed 1: 159.85 MHz, and meets it
-  on seed 2 with 171.76 MHz (run sd15). The seed 1 path lies in the command
-  FIFO of rtl/common/cdc_fifo.sv. Its clk_core side meets 120 MHz on both.
+* sdram_ctrl misses 166 MHz on clk_sdram on seed 2: 160.88 MHz, and meets it
+  on seed 1 with 171.29 MHz (run sd17). The seed 2 path is the command decode
+  adders. Its clk_core side meets 120 MHz on both.
 * lookup_chan meets 120 MHz on both seeds (run lc11) but uses 6,273 LUT4 and
   223 DPR16X4 against an estimate of 3,500 LUTs.
 * Only seeds 1 and 2 were run for each netlist (and seed 3 for lc7). No run
   used the committed top-level seed or placement constraints.
 * The per-structure LUT figures of section 2 come from a pre-mapping dump and
   are estimates. The variant figures of lc2 come from full synthesis.
-* lookup_chan and sdram_ctrl have not been simulated together, and the
-  capture_clk transfer of sdram_ctrl is not timed by the tool.
+* lookup_chan and sdram_ctrl have not been simulated together.
+* The SDRAM pin timing of doc/units/sdram_ctrl.rst, section 7, rests on
+  assumed figures and is checked by no tool, because nextpnr takes no pin
+  delay constraints for ECP5.
 * The lookup_chan testbench raises sd_ready and sd_lost in one cycle except
   in case dr31. Its SDRAM side is a model, so the order of the loss STATUS
   and a HOST acknowledgement through the real reg_block is not simulated.
-* sd15 was not synthesized with its pad module (section 5 is for sd11).
+* sd15 was not synthesized with its pad module (section 5 is for sd11). The
+  sd17 source was synthesized, packed and placed with its pad modules in the
+  whole design (run pk1), but not routed.
