@@ -18,6 +18,7 @@ module egress_merge
   input  logic                        out_ready,
   output fword_t                      out_word,
 
+  output logic                        head_take,
   output logic                        event_drop
 );
 
@@ -71,6 +72,9 @@ module egress_merge
   end
 
   wire take = busy && source_valid && in_ready[owner];
+
+  // header leaves this merge, to the link or dropped, with out_word
+  assign head_take = take && at_head;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

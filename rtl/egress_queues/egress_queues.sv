@@ -28,6 +28,12 @@ module egress_queues
   input  logic                answer_ready,
   output fword_t              answer_word,
 
+  // punt reports to the miss_tracker
+  output logic                punt_sent_valid,
+  output logic [ENTRY_W-1:0]  punt_sent_entry,
+  output logic [GEN_W-1:0]    punt_sent_gen,
+  output logic                punt_idle,
+
   // transmit MACs
   output logic   [3:0]        port_valid,
   input  logic   [3:0]        port_ready,
@@ -53,9 +59,6 @@ module egress_queues
   input  logic                out_punt_valid,
   output logic                out_punt_ready,
   input  fword_t              out_punt_word,
-  input  logic                in_punt_valid,
-  output logic                in_punt_ready,
-  input  fword_t              in_punt_word,
   input  logic                query_valid,
   output logic                query_ready,
   input  fword_t              query_word,
@@ -81,6 +84,7 @@ module egress_queues
   localparam int ADDR_W      = 11;
   localparam int COUNT_W     = 9;
   localparam int WORD_W      = $bits(fword_t);
+  localparam int ANSWER_BYTES = 48;
 
   typedef logic [ADDR_W-1:0]  addr_t;
   typedef logic [COUNT_W-1:0] count_t;
@@ -126,15 +130,19 @@ module egress_queues
   addr_t  rd_addr [PORTS];
   count_t used    [PORTS];
   logic   [PORTS-1:0] space;
+  logic   [PORTS-1:0] wrote_q;
 
-  // Room is judged from the previous cycle's count, which keeps the count
-  // compare off the arbitration path. A count grows by at most one a cycle,
-  // so a queue that had two free words last cycle has one now.
+  // A word is counted in the cycle after it wins the write arbitration
+  // (wrote_q), which keeps the count adders off the arbitration path. Room
+  // is judged from the previous cycle's count and wrote_q together, so it
+  // lags the words granted by one cycle, and since a queue grows by at most
+  // one word a cycle, a queue that had two free words then has one now.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) space <= '0;
     else
       for (int p = 0; p < PORTS; p++)
-        space[p] <= (used[p] < count_t'(QUEUE_WORDS - 1));
+        space[p] <= wrote_q[p] ? (used[p] < count_t'(QUEUE_WORDS - 2))
+                               : (used[p] < count_t'(QUEUE_WORDS - 1));
   end
 
   // =========================================================================
@@ -156,12 +164,15 @@ module egress_queues
 
   wire [7:0] head_kind     = punt_word.data[127:120];
   wire       head_direct   = (head_kind == 8'(MSG_DIRECT));
-  wire       head_answer   = (head_kind == 8'(MSG_PUNT_ANSWER));
   wire       head_empty    = punt_word.last;
+  wire       head_answer   = (head_kind == 8'(MSG_PUNT_ANSWER)) && !head_empty &&
+                             (direct_hdr.length == 16'(ANSWER_BYTES));
   wire       length_ok     = (direct_hdr.length != 16'd0) &&
                              (direct_hdr.length <= 16'(OUTER_MAX_BYTES));
   wire       token_only    = head_direct && head_empty && direct_hdr.returned &&
                              (direct_hdr.length == 16'd0);
+  wire       head_frame    = head_direct && !head_empty && length_ok;
+  wire       head_discard  = !head_answer && !token_only && !head_frame;
 
   // =========================================================================
   // Write arbitration
@@ -243,7 +254,7 @@ module egress_queues
               token_entry <= direct_hdr.entry;
               token_gen   <= direct_hdr.gen;
               punt_state  <= P_TOKEN;
-            end else if (head_direct && !head_empty && length_ok) begin
+            end else if (head_frame) begin
               direct_port     <= direct_hdr.port;
               direct_returned <= direct_hdr.returned;
               direct_started  <= 1'b0;
@@ -294,11 +305,57 @@ module egress_queues
     end
   end
 
+  // a message is done when it is dropped, written and its token taken, or passed on
+  wire punt_done = (punt_state == P_HEAD   && punt_valid && head_discard && head_empty) ||
+                   (punt_state == P_DATA   && dir_grant && punt_word.last && !direct_returned) ||
+                   (punt_state == P_TOKEN  && token_ready) ||
+                   (punt_state == P_ANSWER && punt_take && punt_word.last) ||
+                   (punt_state == P_DROP   && punt_take && punt_word.last);
+
   // =========================================================================
-  // Read arbitration
+  // Punt-class idle level
   // =========================================================================
-  // Each port has a two-word output buffer. A read is issued for a port only
-  // when its buffer has room for the word, counting the one in flight.
+  // held counts the messages whose header has entered the input slice and
+  // which are not yet done. At a rising edge of link_up they are all of the
+  // old link epoch, and since messages finish in arrival order, the next
+  // old_left completions are exactly those. punt_idle is low from the cycle
+  // after the edge until they are done.
+
+  logic       rx_in_message;
+  logic       link_q;
+  logic [1:0] held;
+  logic [1:0] old_left;
+
+  wire rx_take    = punt_rx_valid && punt_rx_ready;
+  wire rx_header  = rx_take && !rx_in_message;
+  wire link_rise  = link_up && !link_q;
+
+  wire [1:0] held_next = held + {1'b0, rx_header} - {1'b0, punt_done};
+  wire [1:0] old_next  = link_rise              ? held_next :
+                         (old_left != 2'd0)     ? old_left - {1'b0, punt_done} : 2'd0;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      rx_in_message <= 1'b0;
+      link_q        <= 1'b0;
+      held          <= '0;
+      old_left      <= '0;
+      punt_idle     <= 1'b0;
+    end else begin
+      if (rx_take) rx_in_message <= !punt_rx_word.last;
+      link_q    <= link_up;
+      held      <= held_next;
+      old_left  <= old_next;
+      punt_idle <= (old_next == 2'd0);
+    end
+  end
+
+  // =========================================================================
+  // Read slots
+  // =========================================================================
+  // Each port owns every fourth cycle for a read. A read reaches the port's
+  // two-word output buffer two cycles after its slot, before the port's next
+  // slot, so room is judged from the buffer alone.
 
   logic [1:0] occupancy [PORTS];
   logic       issue_valid;
@@ -307,31 +364,14 @@ module egress_queues
   logic       inflight;
   logic [1:0] inflight_port;
   logic [1:0] inflight_bank;
-  logic [1:0] read_first;
+  logic [1:0] read_port;
 
   logic [PORTS-1:0] eligible;
   for (genvar p = 0; p < PORTS; p++) begin : g_eligible
-    wire [2:0] pending = 3'(occupancy[p]) +
-                         ((issue_valid && issue_port == 2'(p)) ? 3'd1 : 3'd0) +
-                         ((inflight && inflight_port == 2'(p)) ? 3'd1 : 3'd0);
-    assign eligible[p] = (used[p] != '0) && (pending < 3'd2);
+    assign eligible[p] = (used[p] != '0) && !occupancy[p][1];
   end
 
-  logic       read_en;
-  logic [1:0] read_port;
-
-  always_comb begin
-    read_en   = 1'b0;
-    read_port = '0;
-    for (int k = 0; k < PORTS; k++) begin
-      logic [1:0] candidate;
-      candidate = read_first + 2'(k);
-      if (!read_en && eligible[candidate]) begin
-        read_en   = 1'b1;
-        read_port = candidate;
-      end
-    end
-  end
+  wire read_en = eligible[read_port];
 
   // =========================================================================
   // Queue RAM, three banks of 512 words
@@ -339,8 +379,8 @@ module egress_queues
 
   // Writes and reads are registered in front of the RAM, because the
   // arbitration and the address and enable fan-out to 12 blocks do not fit
-  // one cycle. A word is counted at its arbitration, one cycle before its
-  // write, and can be read two cycles after that at the earliest.
+  // one cycle. A word is counted in the cycle of its RAM write, so the
+  // earliest read of it reaches the RAM one cycle after the write.
 
   addr_t write_addr, read_addr;
   assign write_addr = wr_addr[write_port];
@@ -393,7 +433,7 @@ module egress_queues
   // Pointers and counts
   // =========================================================================
 
-  // both neighbours of each count are ready before the read choice settles
+  // both neighbours of each count are ready before the read slot settles
   count_t used_up   [PORTS];
   count_t used_down [PORTS];
   logic   [PORTS-1:0] wrote, fetched;
@@ -415,22 +455,24 @@ module egress_queues
         rd_addr[p] <= queue_base(p);
         used[p]    <= '0;
       end
+      wrote_q       <= '0;
       inflight      <= 1'b0;
       inflight_port <= '0;
       inflight_bank <= '0;
-      read_first    <= '0;
+      read_port     <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         if (wrote[p])   wr_addr[p] <= advance(wr_addr[p], p);
         if (fetched[p]) rd_addr[p] <= advance(rd_addr[p], p);
-        if (wrote[p] && !fetched[p]) used[p] <= used_up[p];
-        if (fetched[p] && !wrote[p]) used[p] <= used_down[p];
+        if (wrote_q[p] && !fetched[p]) used[p] <= used_up[p];
+        if (fetched[p] && !wrote_q[p]) used[p] <= used_down[p];
       end
+      wrote_q <= wrote;
 
       inflight      <= issue_valid;
       inflight_port <= issue_port;
       inflight_bank <= issue_addr[10:9];
-      if (read_en) read_first <= read_port + 2'd1;
+      read_port     <= read_port + 2'd1;
     end
   end
 
@@ -481,6 +523,7 @@ module egress_queues
   // =========================================================================
 
   logic [2:0] drop_events;
+  logic       control_head, frame_head, punt_head;
 
   egress_merge #(.SOURCES(2)) u_control (
     .clk, .rst, .link_up,
@@ -490,6 +533,7 @@ module egress_queues
     .out_valid  (host_control_valid),
     .out_ready  (host_control_ready),
     .out_word   (host_control_word),
+    .head_take  (control_head),
     .event_drop (drop_events[0]));
 
   egress_merge #(.SOURCES(2)) u_frame (
@@ -500,17 +544,80 @@ module egress_queues
     .out_valid  (host_frame_valid),
     .out_ready  (host_frame_ready),
     .out_word   (host_frame_word),
+    .head_take  (frame_head),
     .event_drop (drop_events[1]));
 
-  egress_merge #(.SOURCES(3)) u_punt (
+  egress_merge #(.SOURCES(2)) u_punt (
     .clk, .rst, .link_up,
-    .in_valid   ({query_valid, in_punt_valid, out_punt_valid}),
-    .in_ready   ({query_ready, in_punt_ready, out_punt_ready}),
-    .in_word    ({query_word, in_punt_word, out_punt_word}),
+    .in_valid   ({query_valid, out_punt_valid}),
+    .in_ready   ({query_ready, out_punt_ready}),
+    .in_word    ({query_word, out_punt_word}),
     .out_valid  (host_punt_valid),
     .out_ready  (host_punt_ready),
     .out_word   (host_punt_word),
+    .head_take  (punt_head),
     .event_drop (drop_events[2]));
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  // no punt travels in the control class
+  wire unused_control_head = control_head;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // =========================================================================
+  // Punt-sent reports
+  // =========================================================================
+  // A PUNT header leaving the punt merge (outbound) or the frame merge
+  // (inbound), to the link or dropped, is reported once. Each merge passes at
+  // most one header every two cycles, and the punt report goes first, so a
+  // held frame report always leaves before the next one is captured.
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  // only the kind, entry and generation of the header are needed
+  hdr_request_t punt_request, frame_request;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign punt_request  = hdr_request_t'(host_punt_word.data);
+  assign frame_request = hdr_request_t'(host_frame_word.data);
+
+  logic               punt_report, frame_report;
+  logic [ENTRY_W-1:0] punt_report_entry, frame_report_entry;
+  logic [GEN_W-1:0]   punt_report_gen, frame_report_gen;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      punt_report        <= 1'b0;
+      punt_report_entry  <= '0;
+      punt_report_gen    <= '0;
+      frame_report       <= 1'b0;
+      frame_report_entry <= '0;
+      frame_report_gen   <= '0;
+      punt_sent_valid    <= 1'b0;
+      punt_sent_entry    <= '0;
+      punt_sent_gen      <= '0;
+    end else begin
+      punt_sent_valid <= punt_report || frame_report;
+      if (punt_report) begin
+        punt_sent_entry <= punt_report_entry;
+        punt_sent_gen   <= punt_report_gen;
+      end else if (frame_report) begin
+        punt_sent_entry <= frame_report_entry;
+        punt_sent_gen   <= frame_report_gen;
+      end
+
+      punt_report <= punt_head && punt_request.kind == MSG_PUNT;
+      if (punt_head) begin
+        punt_report_entry <= punt_request.entry;
+        punt_report_gen   <= punt_request.gen;
+      end
+
+      if (frame_head && frame_request.kind == MSG_PUNT) begin
+        frame_report       <= 1'b1;
+        frame_report_entry <= frame_request.entry;
+        frame_report_gen   <= frame_request.gen;
+      end else if (!punt_report) begin
+        frame_report <= 1'b0;
+      end
+    end
+  end
 
   assign events = {punt_events, drop_events};
 

@@ -41,22 +41,26 @@ by the budget in doc/units/rgmii_mac.rst, section 9, with assumed figures).
 
 Lint: no warning in rgmii_mac, egress_queues or their submodules. Verilator
 reports UNUSEDPARAM for shared package constants that these units do not use
-(vnet_pkg.sv), which is outside these units.
+(vnet_pkg.sv), which is outside these units. The RTL of run E7 gives no
+warning at all with the egress_queues command above, also without
+`-Wno-DECLFILENAME`.
 
 Synthesis, final RTL:
 
 | Unit           | LUT4  | CCU2C | TRELLIS_FF | DP16KD | Other                          |
 |----------------|-------|-------|------------|--------|--------------------------------|
 | rgmii_mac (x1) | 1,288 | 60    | 1,142      | 3      | 5 IDDRX1F, 6 ODDRX1F, 1 DPR16X4 |
-| egress_queues  | 2,423 | 110   | 2,527      | 12     |                                |
+| egress_queues  | 2,291 | 126   | 2,587      | 12     |                                |
 
 Four MACs take 5,152 LUT4 and 12 DP16KD against the 8,000 and 12 of the
-requirements' table, and egress_queues 2,423 and 12 against 4,000 and 12.
+requirements' table, and egress_queues 2,291 and 12 against 4,000 and 12.
+The egress_queues figures are those of run E7 below (the first RTL gave
+2,423 LUT4).
 
 Unit tests (`bash tests/unit/<unit>/run.sh`, Verilator --binary --timing):
 
     rgmii_mac:      28 passed, 0 failed
-    egress_queues:  23 passed, 0 failed
+    egress_queues:  31 passed, 0 failed (23 with the first RTL)
 
 Each run.sh also runs its testbench with `+break_check`, which corrupts one
 expected frame, and counts a pass only when the testbench then reports the
@@ -64,6 +68,20 @@ failure. Four of the checks were also seen to fail on hand-planted design
 faults in a scratch copy: a token offered before its frame was written
 (three token checks failed) and a merge that ignored link_up (four link-down
 checks failed).
+
+For the RTL of run E7, `bash tests/unit/egress_queues/plant.sh` builds the
+testbench on copies with one planted fault each and passes a fault only
+when its named check fails. It takes about 25 minutes on the shared
+machine, so run.sh does not call it. All seven were caught:
+
+    PASS frame_report_lost caught by 'punt sent: one report per PUNT header'
+    PASS report_on_offer caught by 'punt sent: one report per PUNT header'
+    PASS idle_without_edge caught by 'punt idle: low from the cycle after link-up'
+    PASS idle_waits_for_new caught by 'punt idle: high once the old messages are done'
+    PASS answer_length_open caught by 'bad direct length, answer length'
+    PASS token_before_write caught by 'tokens: offered only after'
+    PASS slot_ignores_buffer caught by 'ordering: each port gives'
+    7 passed, 0 failed
 
 ## Timing runs
 
@@ -76,7 +94,11 @@ egress_queues, clk at 120 MHz:
 | E3  | Count neighbours computed ahead of the read choice      | 1    | 100.63     | fail   |
 | E4  | Queue room taken from the previous cycle's count        | 1    | 125.06     | pass   |
 | E4  | Same netlist                                            | 2    | 117.63     | fail   |
-| E5  | Final RTL (two enable terms moved out of the clocked block) | 1 | 121.05   | pass   |
+| E5  | Two enable terms moved out of the clocked block         | 1    | 121.05     | pass   |
+| E6  | Punt-sent reports, punt_idle, answer length, read slots | 1    | 120.38     | pass   |
+| E6  | Same netlist                                            | 2    | 127.40     | pass   |
+| E7  | Words counted in the cycle of their RAM write           | 1    | 128.44     | pass   |
+| E7  | Same netlist                                            | 2    | 127.44     | pass   |
 
 E1 failed on the read choice: port eligibility, round robin, address mux,
 bank decode and the read enable of 12 blocks in one cycle.
@@ -91,9 +113,37 @@ placement, to the write arbitration through the room check into the count
 compare of the previous cycle's count and passes on seed 1. Seed 2 misses
 by 0.2 ns, again mostly routing around the 12 blocks, and no further attempt
 was made. Both seeds clear the real 90 MHz clock with 30% or more to spare.
-The final RTL (E5) differs from E4 only by moving two per-port enable
+The RTL of E5 differs from E4 only by moving two per-port enable
 terms out of the clocked block, which removed two Yosys warnings. It was
 run on seed 1 only.
+
+E6 is the RTL that follows DR-22, DR-23 and DR-27 (sections 4.2 and 5.2 of
+the unit chapter). The round-robin read choice of E4, which limited seed 2
+there, was replaced by a fixed read slot per port, so the read enable is a
+single mux of registered flags and no read in flight needs counting. Seed 2
+then passed with 7.85 ns, of which 4.80 ns is logic, led by the 4.10 ns
+clock-to-output of a DP16KD into the read-word bank mux. Seed 1 passed by
+only 0.03 ns, on the write arbitration (tunnel target, room, grant) into the
+queue count, which Yosys had built as one carry chain for the increment and
+the decrement, with 6.29 ns of 8.31 ns in routing:
+
+    Info: 2.02 ns logic, 6.29 ns routing
+    Info: Max frequency for clock 'clk': 120.38 MHz (PASS at 120.00 MHz)
+
+E7 adds a word to its queue's count one cycle after its grant (in the cycle
+of its RAM write), and takes that word into the room check instead, so the
+queue still fills to 383 or 384 words and the grant no longer reaches the
+count adder. Both seeds then pass with about 6% to spare:
+
+    Info: Max frequency for clock 'clk': 128.44 MHz (PASS at 120.00 MHz)
+    Info: Max frequency for clock 'clk': 127.44 MHz (PASS at 120.00 MHz)
+
+The worst E7 path on seed 1 runs from the punt-class input slice through
+the header decode and the completion of a message into the idle level
+(punt_idle), 7.79 ns with 5.77 ns of routing. On seed 2 it is the block RAM
+output into the output buffer, 7.85 ns. Both seeds were placed and routed
+side by side from one netlist with the commands above (`--placer static`,
+seeds 1 and 2, one core each).
 
 rgmii_mac, clk_core at 120 MHz, rgmii_rxc and clk_tx125 at 166 MHz:
 
@@ -143,3 +193,6 @@ below, all within the 8.00 ns bound of the crossings.
 - The pad-to-IOLOGIC timing of RGMII is not timed here (stubs, see above).
 - One MAC is timed alone, not four beside banks 0 and 1.
 - No seed beyond 2 was run for either unit.
+- egress_queues was timed alone. The core's join of tunnel_in's streams in
+  front of inbound_word and the miss_tracker's use of the punt-sent reports
+  and punt_idle were not timed or simulated with this unit.
