@@ -63,8 +63,16 @@ FUNCTION_RULES = {
 
 FREQUENCY_PORTS = {"clk_25m", "rgmii_rxc[0]", "rgmii_rxc[1]", "rgmii_rxc[2]",
                    "rgmii_rxc[3]", "link_rxclk_p"}
-FREQUENCY_NETS = {"clk_core", "clk_sdram", "clk_sdram_capture", "clk_tx125",
+FREQUENCY_NETS = {"clk_core", "clk_sdram", "clk_sdram_forward", "clk_tx125",
                   "link_tx_eclk", "u_host_link.tx_sclk", "u_host_link.rx_sclk"}
+
+# clock plan of the specification, in MHz
+CLOCK_PLAN = {
+    "clk_25m": 25, "clk_core": 90, "clk_sdram": 125, "clk_sdram_forward": 125,
+    "clk_tx125": 125, "link_tx_eclk": 300, "u_host_link.tx_sclk": 150,
+    "u_host_link.rx_sclk": 150, "link_rxclk_p": 300,
+    "rgmii_rxc[0]": 125, "rgmii_rxc[1]": 125, "rgmii_rxc[2]": 125, "rgmii_rxc[3]": 125,
+}
 
 
 # ===========================================================================
@@ -189,6 +197,9 @@ def check(text, pins, sites, netlist=None):
         errors.append(f"clock port {name} has no FREQUENCY")
     for name in FREQUENCY_NETS - nets_with_freq:
         errors.append(f"clock net {name} has no FREQUENCY")
+    for _, name, mhz in freqs:
+        if name in CLOCK_PLAN and abs(mhz - CLOCK_PLAN[name]) > 1e-6:
+            errors.append(f"clock {name} constrained to {mhz:g} MHz, the plan gives {CLOCK_PLAN[name]}")
 
     # netlist ports and nets
     if netlist is not None:
@@ -241,6 +252,8 @@ def plant(text):
     swap("unparsed line", r'FREQUENCY PORT "clk_25m" 25 MHZ;',
          'FREQUENCY PORT "clk_25m" 25 MHZ; BLOCK RESETPATHS;')
     swap("clock without frequency", r'FREQUENCY NET "clk_core" 90 MHZ;', '')
+    swap("clock off the plan", r'FREQUENCY NET "clk_core" 90 MHZ;',
+         'FREQUENCY NET "clk_core" 45 MHZ;')
     return faults
 
 

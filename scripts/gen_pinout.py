@@ -78,7 +78,7 @@ GROUPS = [
     ("Generated clocks", None,
      ['FREQUENCY NET "clk_core" 90 MHZ;',
       'FREQUENCY NET "clk_sdram" 125 MHZ;',
-      'FREQUENCY NET "clk_sdram_capture" 125 MHZ;',
+      'FREQUENCY NET "clk_sdram_forward" 125 MHZ;',
       'FREQUENCY NET "clk_tx125" 125 MHZ;',
       'FREQUENCY NET "link_tx_eclk" 300 MHZ;',
       '# geared link clocks, named after the host_link instance in vnet_top',

@@ -168,7 +168,8 @@ def plant(row, copy_root):
 
 
 def checks_for(row, copy_root):
-    checks = [("lpf", "python3 scripts/check_lpf.py constraints/vnet_top.lpf"),
+    checks = [("lpf", "python3 scripts/gen_pinout.py --check && "
+                      "python3 scripts/check_lpf.py constraints/vnet_top.lpf"),
               ("lint", "bash flow/lint.sh")]
     parts = pathlib.Path(row["path"]).parts
     if parts[0] == "rtl" and len(parts) > 2:

@@ -31,7 +31,9 @@ def unit_checks():
 def ci_list():
     return [
         ("h3-generated", "python3 scripts/gen_h3.py --check", 60),
-        ("lpf", "python3 scripts/check_lpf.py constraints/vnet_top.lpf", 120),
+        ("lpf", "python3 scripts/gen_pinout.py --check && "
+                "python3 scripts/check_lpf.py --self-test && "
+                "python3 scripts/check_lpf.py constraints/vnet_top.lpf", 120),
         ("lint", "bash flow/lint.sh", 600),
         ("cases-generated", "python3 scripts/gen_cases.py --check", 120),
         ("model-tests", "bash tests/model/run.sh", 900),
