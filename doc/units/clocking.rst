@@ -18,8 +18,9 @@ Clock                Frequency  Source                              Users
 clk_25m              25 MHz     Pin B3                              PLL inputs, power-on sequence, reset requests
 clk_core             90 MHz     PLL C, CLKOP                        Every clk_core unit
 clk_tx125            125 MHz    PLL A, CLKOP                        RGMII transmit, TXC through ODDRX1F
-clk_sdram            125 MHz    PLL A, CLKOS                        Both SDRAM controllers, SDRAM clock pins
-clk_sdram_capture    125 MHz    PLL A, CLKOS2                       SDRAM read capture registers
+clk_sdram            125 MHz    PLL A, CLKOS                        Both SDRAM controllers, every SDRAM pin
+                                                                    but the clock
+clk_sdram_forward    125 MHz    PLL A, CLKOS2                       SDRAM clock pins through ODDRX1F
 link_tx_eclk         300 MHz    PLL B, CLKOP                        Transmit edge clock of banks 7 and 2
 link_tx_sclk         150 MHz    CLKDIVF of link_tx_eclk             Transmit gearing
 link_rx_eclk         300 MHz    Pin N27 (PCLKT2_1)                  Receive edge clock of banks 2 and 7
@@ -28,11 +29,13 @@ rgmii_rxc[0..3]      125 MHz    Pins C17, A17, A18, E17 (PCLKT0_0,  Receive MACs
                                 PCLKT0_1, PCLKT1_0, PCLKT1_1)
 ===================  =========  ==================================  =============================================
 
-Every pair of clocks is asynchronous except the three outputs of PLL A,
-which come from one VCO, and each edge clock with its CLKDIVF output. No
-path joins clk_tx125 to the SDRAM clocks, and the SDRAM controller moves
-its captured read data from clk_sdram_capture to clk_sdram within its own
-budget.
+clk_sdram_forward is a phase of clk_sdram and not a clock of its own, so it
+is not one of the five generated clocks. It comes from the same VCO at the
+same frequency, and it drives only the ODDRX1F of the two SDRAM clock pins,
+whose inputs are constant, so no data path starts or ends on it. Every pair
+of clocks is asynchronous except the three outputs of PLL A, which come from
+one VCO, and each edge clock with its CLKDIVF output. No path joins
+clk_tx125 to clk_sdram.
 
 2. PLL Settings
 ===============
@@ -49,18 +52,21 @@ PLL      CLKI_DIV  CLKFB_DIV  PFD (MHz)  VCO (MHz)    Output    Divider and freq
 C        5         18         5          720          CLKOP     8, 90 MHz (clk_core)
 A        1         5          25         625          CLKOP     5, 125 MHz (clk_tx125)
                                                       CLKOS     5, 125 MHz (clk_sdram)
-                                                      CLKOS2    5, 125 MHz (clk_sdram_capture)
+                                                      CLKOS2    5, 125 MHz (clk_sdram_forward)
 B        1         12         25         600          CLKOP     2, 300 MHz (link_tx_eclk)
 =======  ========  =========  =========  ===========  ========  =====================================
 
 Each output's coarse phase is (DIV - 1) / 2 at zero phase, the same as
-CLKOP. The phase of clk_sdram and of clk_sdram_capture against clk_tx125 is
-set by the parameters SDRAM_CPHASE and CAPTURE_CPHASE in steps of one VCO
-period (1.6 ns, 72 degrees at 125 MHz) and SDRAM_FPHASE and CAPTURE_FPHASE
+CLKOP. The phase of clk_sdram and of clk_sdram_forward against clk_tx125 is
+set by the parameters SDRAM_CPHASE and FORWARD_CPHASE in steps of one VCO
+period (1.6 ns, 72 degrees at 125 MHz) and SDRAM_FPHASE and FORWARD_FPHASE
 in steps of one eighth of it (0.2 ns). vnet_top keeps clk_sdram in phase
-with clk_tx125 and sets the capture clock six fine steps (1.2 ns, 54
-degrees) after clk_sdram, as the read capture budget of
-units/sdram_ctrl.rst, section 7, requires.
+with clk_tx125 and sets clk_sdram_forward one coarse and six fine steps
+(2.8 ns, 126 degrees) after clk_sdram, as the I/O timing budget of
+units/sdram_ctrl.rst, section 7, requires. The read latency of 9 cycles
+given there holds for this phase, so vnet_top sets READ_LATENCY of both
+controllers beside the phase, and a change of one must be made to the
+other.
 
 The simulation model (sim/ecp5/EHXPLLL.sv) measures the input period and
 stops the simulation when any frequency of the table leaves its range, so
@@ -132,13 +138,31 @@ reset crossing needs none, because assertion is asynchronous and release is
 timed within its own domain. The flash MISO input is not a crossing,
 because SCK is made from clk_core (units/reg_block.rst, section 7.3).
 
-5. Verification
+5. Top-Level Parameter
+======================
+
+vnet_top has one parameter, listed below.
+
+==================  ===========  ===================================================
+Parameter           Default      Meaning
+==================  ===========  ===================================================
+SDRAM_FILL_WORDS    16,777,216   Words of each SDRAM cleared after initialization
+==================  ===========  ===================================================
+
+The default clears the whole part, as the hardware must. A testbench may
+lower it to shorten the zero clear of the specification, section 3.6,
+which otherwise holds both controllers not ready for over 100 ms of
+simulated time. Words above the figure keep their power-up contents, so a
+testbench that lowers it must start its SDRAM model at zero there or touch
+only buckets below it.
+
+6. Verification
 ===============
 
 tests/unit/reg_block/run.sh also runs tb_clocks.sv, which drives
 vnet_clocks with the EHXPLLL model. It checks that every domain is held in
 reset until its PLL locks, the periods of clk_core, clk_tx125, clk_sdram
-and link_tx_eclk, the phase steps of clk_sdram and the capture clock, that
+and link_tx_eclk, the phase steps of clk_sdram and clk_sdram_forward, that
 a clk_sdram, clk_core or rgmii_rxc[2] request resets that domain alone for
 at least 16 reference cycles, and that a board reset reaches every domain
 while the PLLs stay locked. The results are kept in runs/top_ooc.md.

@@ -2,12 +2,12 @@
 // vnet_clocks.sv : PLLs, power-on sequence and domain resets
 // ---------------------------------------------------------------------------
 module vnet_clocks #(
-  // clk_sdram and its capture clock against clk_tx125, in VCO steps of 1.6 ns
-  // (coarse) and 0.2 ns (fine)
+  // clk_sdram and the SDRAM pin clock against clk_tx125, in VCO steps of
+  // 1.6 ns (coarse) and 0.2 ns (fine)
   parameter int SDRAM_CPHASE   = 0,
   parameter int SDRAM_FPHASE   = 0,
-  parameter int CAPTURE_CPHASE = 0,
-  parameter int CAPTURE_FPHASE = 0,
+  parameter int FORWARD_CPHASE = 0,
+  parameter int FORWARD_FPHASE = 0,
   parameter int POR_CYCLES     = 250,
   parameter int HOLD_CYCLES    = 16
 ) (
@@ -18,7 +18,7 @@ module vnet_clocks #(
 
   output logic       clk_core,
   output logic       clk_sdram,
-  output logic       clk_sdram_capture,
+  output logic       clk_sdram_forward,
   output logic       clk_tx125,
   output logic       link_tx_eclk,
 
@@ -103,7 +103,7 @@ module vnet_clocks #(
     .LOCK(lock_raw[P_CORE]), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 
-  // clk_tx125, clk_sdram and the capture clock: 25 MHz PFD, VCO 625 MHz
+  // clk_tx125, clk_sdram and the SDRAM pin clock: 25 MHz PFD, VCO 625 MHz
   (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125",
      FREQUENCY_PIN_CLKOS = "125", FREQUENCY_PIN_CLKOS2 = "125" *)
   EHXPLLL #(
@@ -119,15 +119,15 @@ module vnet_clocks #(
     .CLKOP_FPHASE  (0),
     .CLKOS_CPHASE  (2 + SDRAM_CPHASE),
     .CLKOS_FPHASE  (SDRAM_FPHASE),
-    .CLKOS2_CPHASE (2 + CAPTURE_CPHASE),
-    .CLKOS2_FPHASE (CAPTURE_FPHASE),
+    .CLKOS2_CPHASE (2 + FORWARD_CPHASE),
+    .CLKOS2_FPHASE (FORWARD_FPHASE),
     .FEEDBK_PATH   ("CLKOP")
   ) u_pll_mem (
     .CLKI(clk_25m), .CLKFB(clk_tx125), .RST(pll_reset), .STDBY(1'b0),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
     .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(clk_tx125), .CLKOS(clk_sdram), .CLKOS2(clk_sdram_capture), .CLKOS3(),
+    .CLKOP(clk_tx125), .CLKOS(clk_sdram), .CLKOS2(clk_sdram_forward), .CLKOS3(),
     .LOCK(lock_raw[P_MEM]), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 

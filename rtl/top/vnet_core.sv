@@ -1,8 +1,6 @@
 // ---------------------------------------------------------------------------
 // vnet_core.sv : clk_core units and the streams between them
 // ---------------------------------------------------------------------------
-// Streams of units not yet instantiated are read by nobody.
-/* verilator lint_off UNUSEDSIGNAL */
 module vnet_core
   import vnet_pkg::*;
   import sdram_pkg::*;
@@ -12,7 +10,7 @@ module vnet_core
   parameter int          SDRAM_EVENTS   = 4,
   parameter int          CHAN_EVENTS    = 14,
   parameter int          PREFIX_ADDR_W  = 12,
-  parameter int          PREFIX_DATA_W  = 64,
+  parameter int          PREFIX_DATA_W  = 288,
   parameter logic [23:0] SHIPPED_OFFSET = 24'h40_0000
 ) (
   input  logic                       clk_core,
@@ -77,43 +75,127 @@ module vnet_core
   input  logic                       flash_miso
 );
 
+  localparam int REG_EVENTS    = 6;
+  localparam int OUT_EVENTS    = 14;
+  localparam int IN_EVENTS     = 15;
+  localparam int EGRESS_EVENTS = 7;
+  localparam int PREFIX_EVENTS = 5;
+  localparam int MISS_EVENTS   = 18;
+  localparam int PREFIX_TAG_W  = 16;
+
   // =========================================================================
   // Streams between units
   // =========================================================================
-  // Streams whose producer or consumer is not instantiated yet are held
-  // idle here: no valid, and ready only where a stream must not stall.
 
   // reg_block to and from the lookup channels
   logic [1:0]        update_valid;
   logic [1:0]        update_ready;
-  chan_req_t         update_req;
-  bucket_t           update_bucket;
+  chan_req_t [1:0]   update_req;
+  bucket_t [1:0]     update_bucket;
   logic [1:0]        ack_valid;
   logic [1:0]        ack_ready;
   logic [1:0][15:0]  ack_seq;
   result_t [1:0]     ack_result;
-  logic [1:0]        table_loaded;
   logic [1:0]        table_reloaded;
-  logic [1:0]        table_lost;
 
-  // tunnels to the lookup channels, channels to the miss_tracker
+  // reg_block reports table state from its own bits and the controllers'
+  // levels, so these two outputs have no reader
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]        table_loaded;
+  logic [1:0]        table_lost;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // tunnels to the lookup channels
+  logic              out_req_valid;
+  logic              out_req_ready;
+  chan_req_t         out_req;
+  logic              out_req_channel;
+  logic              in_req_valid;
+  logic              in_req_ready;
+  chan_req_t         in_req;
+  logic              in_req_channel;
   logic [1:0]        out_lookup_valid;
   logic [1:0]        out_lookup_ready;
-  chan_req_t         out_lookup_req;
   logic [1:0]        in_lookup_valid;
   logic [1:0]        in_lookup_ready;
-  chan_req_t         in_lookup_req;
+
+  // lookup channels to the miss_tracker
   logic [1:0]        completion_valid;
   logic [1:0]        completion_ready;
   chan_cpl_t [1:0]   completion;
 
-  // decisions: miss_tracker to prefix_engine to tunnels
+  // decisions: miss_tracker to prefix_engine, prefix_engine to the tunnels
   logic              decision_valid;
+  logic              decision_ready;
   decision_t         decision;
   logic              routed_valid;
+  logic              routed_ready;
   decision_t         routed;
+  logic              routed_outbound;
+  logic              out_decision_ready;
+  logic              in_decision_ready;
 
-  // tunnel_out next-hop lookup and prefix table writes
+  // miss_tracker prefix requests
+  logic                    absent_req_valid;
+  logic                    absent_req_ready;
+  key_t                    absent_req_key;
+  logic [PREFIX_TAG_W-1:0] absent_req_tag;
+  logic                    absent_rsp_valid;
+  logic                    absent_rsp_ready;
+  logic [PREFIX_TAG_W-1:0] absent_rsp_tag;
+  action_t                 absent_rsp_action;
+  value_t                  absent_rsp_value;
+  logic [NEXTHOP_W-1:0]    absent_rsp_nexthop;
+
+  // hold and release streams of the tunnels
+  logic              out_hold_valid, out_hold_ready;
+  fword_t            out_hold_word;
+  logic [DESC_W-1:0] out_hold_desc;
+  logic              in_hold_valid, in_hold_ready;
+  fword_t            in_hold_word;
+  logic [DESC_W-1:0] in_hold_desc;
+  logic              out_release_valid, out_release_ready;
+  fword_t            out_release_word;
+  decision_t         out_release_decision;
+  logic              in_release_valid, in_release_ready;
+  fword_t            in_release_word;
+  decision_t         in_release_decision;
+
+  // returned-punt tokens, punt answers and punt-sent reports
+  logic               token_valid, token_ready;
+  logic [ENTRY_W-1:0] token_entry;
+  logic [GEN_W-1:0]   token_gen;
+  logic               answer_valid, answer_ready;
+  fword_t             answer_word;
+  logic               punt_sent_valid;
+  logic [ENTRY_W-1:0] punt_sent_entry;
+  logic [GEN_W-1:0]   punt_sent_gen;
+  logic               punt_idle;
+
+  // host-bound messages
+  logic              request_valid, request_ready;
+  fword_t            request_word;
+  logic              query_valid, query_ready;
+  fword_t            query_word;
+  logic              reg_tx_valid, reg_tx_ready;
+  fword_t            reg_tx_word;
+  logic              out_punt_valid, out_punt_ready;
+  fword_t            out_punt_word;
+  logic              out_exception_valid, out_exception_ready;
+  fword_t            out_exception_word;
+  logic              in_host_valid, in_host_ready;
+  fword_t            in_host_word;
+  logic              in_punt_valid, in_punt_ready;
+  fword_t            in_punt_word;
+  logic              in_frame_valid, in_frame_ready;
+  fword_t            in_frame_word;
+
+  // encapsulated frames
+  logic              egress_valid, egress_ready;
+  fword_t            egress_word;
+  logic [1:0]        egress_port;
+
+  // tunnel_out next-hop reads and prefix table writes
   logic                     nexthop_read;
   logic [NEXTHOP_W-1:0]     nexthop_index;
   logic [1:0]               nexthop_port;
@@ -130,49 +212,134 @@ module vnet_core
   logic [15:0]       vxlan_port;
   logic [15:0]       hold_bound_us;
 
-  // idle until tunnel_out, tunnel_in, miss_tracker and prefix_engine are
-  // instantiated; completions are taken and dropped so the channels run
-  assign out_lookup_valid   = 2'b00;
-  assign out_lookup_req     = '0;
-  assign in_lookup_valid    = 2'b00;
-  assign in_lookup_req      = '0;
-  assign completion_ready   = 2'b11;
-  assign decision_valid     = 1'b0;
-  assign decision           = '0;
-  assign routed_valid       = 1'b0;
-  assign routed             = '0;
-  assign nexthop_read       = 1'b0;
-  assign nexthop_index      = '0;
-  assign prefix_write_ready = 1'b1;
-
-  // idle until egress_queues and the tunnels are instantiated; tenant
-  // frames and punt messages are taken and dropped so the link never stalls
-  assign rx_frame_ready = 1'b1;
-  assign rx_punt_ready  = 1'b1;
-  assign tx_frame_word  = '0;
-  assign tx_frame_valid = 1'b0;
-  assign tx_punt_word   = '0;
-  assign tx_punt_valid  = 1'b0;
-  assign mac_rx_ready   = 4'b1111;
-  assign mac_tx_word    = '0;
-  assign mac_tx_valid   = 4'b0000;
-
   // =========================================================================
   // Event counters
   // =========================================================================
   // Counter order: reg_block, host_link, MAC ports 0 to 3, SDRAM channels
-  // A and B, lookup channels A and B. New units append their bits at the
-  // top.
+  // A and B, lookup channels A and B, tunnel_out, tunnel_in, egress_queues,
+  // prefix_engine, miss_tracker. New units append their bits at the top.
 
-  localparam int REG_EVENTS  = 4;
   localparam int EVENT_COUNT = REG_EVENTS + LINK_EVENTS + 4 * MAC_EVENTS +
-                               2 * SDRAM_EVENTS + 2 * CHAN_EVENTS;
+                               2 * SDRAM_EVENTS + 2 * CHAN_EVENTS + OUT_EVENTS +
+                               IN_EVENTS + EGRESS_EVENTS + PREFIX_EVENTS +
+                               MISS_EVENTS;
 
-  logic [REG_EVENTS-1:0]             reg_events;
-  logic [1:0][CHAN_EVENTS-1:0]       chan_events;
-  logic [EVENT_COUNT-1:0]            count_events;
+  logic [REG_EVENTS-1:0]       reg_events;
+  logic [1:0][CHAN_EVENTS-1:0] chan_events;
+  logic [OUT_EVENTS-1:0]       out_events;
+  logic [IN_EVENTS-1:0]        in_events;
+  logic [EGRESS_EVENTS-1:0]    egress_events;
+  logic [PREFIX_EVENTS-1:0]    prefix_events;
+  logic [MISS_EVENTS-1:0]      miss_events;
+  logic [EVENT_COUNT-1:0]      count_events;
 
-  assign count_events = {chan_events, sd_events, mac_events, link_events, reg_events};
+  assign count_events = {miss_events, prefix_events, egress_events, in_events,
+                         out_events, chan_events, sd_events, mac_events,
+                         link_events, reg_events};
+
+  // =========================================================================
+  // tunnel_out
+  // =========================================================================
+
+  tunnel_out u_tunnel_out (
+    .clk              (clk_core),
+    .rst              (rst_core),
+    .port_mac         (port_mac),
+    .underlay_ipv4    (underlay_ipv4),
+    .underlay_ipv6    (underlay_ipv6),
+    .vxlan_port       (vxlan_port),
+    .tenant_valid     (rx_frame_valid),
+    .tenant_ready     (rx_frame_ready),
+    .tenant_word      (rx_frame_word),
+    .req_valid        (out_req_valid),
+    .req_ready        (out_req_ready),
+    .req              (out_req),
+    .req_channel      (out_req_channel),
+    .decision_valid   (routed_valid && routed_outbound),
+    .decision_ready   (out_decision_ready),
+    .decision         (routed),
+    .release_valid    (out_release_valid),
+    .release_ready    (out_release_ready),
+    .release_word     (out_release_word),
+    .release_decision (out_release_decision),
+    .nexthop_read     (nexthop_read),
+    .nexthop_index    (nexthop_index),
+    .nexthop_port     (nexthop_port),
+    .nexthop_mac      (nexthop_mac),
+    .egress_valid     (egress_valid),
+    .egress_ready     (egress_ready),
+    .egress_word      (egress_word),
+    .egress_port      (egress_port),
+    .hold_valid       (out_hold_valid),
+    .hold_ready       (out_hold_ready),
+    .hold_word        (out_hold_word),
+    .hold_desc        (out_hold_desc),
+    .punt_valid       (out_punt_valid),
+    .punt_ready       (out_punt_ready),
+    .punt_word        (out_punt_word),
+    .exception_valid  (out_exception_valid),
+    .exception_ready  (out_exception_ready),
+    .exception_word   (out_exception_word),
+    .events           (out_events)
+  );
+
+  // =========================================================================
+  // tunnel_in
+  // =========================================================================
+
+  tunnel_in u_tunnel_in (
+    .clk              (clk_core),
+    .rst              (rst_core),
+    .port_mac         (port_mac),
+    .underlay_ipv4    (underlay_ipv4),
+    .underlay_ipv6    (underlay_ipv6),
+    .vxlan_port       (vxlan_port),
+    .rx_valid         (mac_rx_valid),
+    .rx_ready         (mac_rx_ready),
+    .rx_word          (mac_rx_word),
+    .req_valid        (in_req_valid),
+    .req_ready        (in_req_ready),
+    .req              (in_req),
+    .req_channel      (in_req_channel),
+    .decision_valid   (routed_valid && !routed_outbound),
+    .decision_ready   (in_decision_ready),
+    .decision         (routed),
+    .release_valid    (in_release_valid),
+    .release_ready    (in_release_ready),
+    .release_word     (in_release_word),
+    .release_decision (in_release_decision),
+    .hold_valid       (in_hold_valid),
+    .hold_ready       (in_hold_ready),
+    .hold_word        (in_hold_word),
+    .hold_desc        (in_hold_desc),
+    .punt_valid       (in_punt_valid),
+    .punt_ready       (in_punt_ready),
+    .punt_word        (in_punt_word),
+    .host_valid       (in_host_valid),
+    .host_ready       (in_host_ready),
+    .host_word        (in_host_word),
+    .events           (in_events)
+  );
+
+  // Inbound punts join INBOUND and EXCEPTION messages in the frame class,
+  // so that a punt never overtakes an earlier frame of its flow on the way
+  // to the host. tunnel_in offers one message at a time on one of its
+  // streams, so its own order is kept by joining them here.
+  assign in_frame_valid = in_host_valid || in_punt_valid;
+  assign in_frame_word  = in_punt_valid ? in_punt_word : in_host_word;
+  assign in_host_ready  = in_frame_ready;
+  assign in_punt_ready  = in_frame_ready;
+
+  // =========================================================================
+  // Lookup request steering
+  // =========================================================================
+
+  assign out_lookup_valid = {out_req_valid &&  out_req_channel,
+                             out_req_valid && !out_req_channel};
+  assign in_lookup_valid  = {in_req_valid  &&  in_req_channel,
+                             in_req_valid  && !in_req_channel};
+  assign out_req_ready    = out_lookup_ready[out_req_channel];
+  assign in_req_ready     = in_lookup_ready[in_req_channel];
 
   // =========================================================================
   // Lookup channels A and B
@@ -184,14 +351,14 @@ module vnet_core
       .rst            (rst_core),
       .upd_valid      (update_valid[c]),
       .upd_ready      (update_ready[c]),
-      .upd_req        (update_req),
-      .upd_image      (update_bucket),
+      .upd_req        (update_req[c]),
+      .upd_image      (update_bucket[c]),
       .lko_valid      (out_lookup_valid[c]),
       .lko_ready      (out_lookup_ready[c]),
-      .lko_req        (out_lookup_req),
+      .lko_req        (out_req),
       .lki_valid      (in_lookup_valid[c]),
       .lki_ready      (in_lookup_ready[c]),
-      .lki_req        (in_lookup_req),
+      .lki_req        (in_req),
       .cpl_valid      (completion_valid[c]),
       .cpl_ready      (completion_ready[c]),
       .cpl            (completion[c]),
@@ -216,6 +383,166 @@ module vnet_core
   end
 
   // =========================================================================
+  // miss_tracker
+  // =========================================================================
+
+  miss_tracker #(
+    .EVENTS (MISS_EVENTS),
+    .TAG_W  (PREFIX_TAG_W)
+  ) u_miss_tracker (
+    .clk              (clk_core),
+    .rst              (rst_core),
+    .link_up          (link_up),
+    .punt_idle        (punt_idle),
+    .hold_bound_us    (hold_bound_us),
+    .cpl_a_valid      (completion_valid[0]),
+    .cpl_a_ready      (completion_ready[0]),
+    .cpl_a            (completion[0]),
+    .cpl_b_valid      (completion_valid[1]),
+    .cpl_b_ready      (completion_ready[1]),
+    .cpl_b            (completion[1]),
+    .dec_valid        (decision_valid),
+    .dec_ready        (decision_ready),
+    .dec              (decision),
+    .hold_out_valid   (out_hold_valid),
+    .hold_out_ready   (out_hold_ready),
+    .hold_out_word    (out_hold_word),
+    .hold_out_desc    (out_hold_desc),
+    .hold_in_valid    (in_hold_valid),
+    .hold_in_ready    (in_hold_ready),
+    .hold_in_word     (in_hold_word),
+    .hold_in_desc     (in_hold_desc),
+    .rel_out_valid    (out_release_valid),
+    .rel_out_ready    (out_release_ready),
+    .rel_out_word     (out_release_word),
+    .rel_out_decision (out_release_decision),
+    .rel_in_valid     (in_release_valid),
+    .rel_in_ready     (in_release_ready),
+    .rel_in_word      (in_release_word),
+    .rel_in_decision  (in_release_decision),
+    .request_valid    (request_valid),
+    .request_ready    (request_ready),
+    .request_word     (request_word),
+    .query_valid      (query_valid),
+    .query_ready      (query_ready),
+    .query_word       (query_word),
+    .answer_valid     (answer_valid),
+    .answer_ready     (answer_ready),
+    .answer_word      (answer_word),
+    .token_valid      (token_valid),
+    .token_ready      (token_ready),
+    .token_entry      (token_entry),
+    .token_gen        (token_gen),
+    .punt_sent_valid  (punt_sent_valid),
+    .punt_sent_entry  (punt_sent_entry),
+    .punt_sent_gen    (punt_sent_gen),
+    .mt_req_valid     (absent_req_valid),
+    .mt_req_ready     (absent_req_ready),
+    .mt_req_key       (absent_req_key),
+    .mt_req_tag       (absent_req_tag),
+    .mt_rsp_valid     (absent_rsp_valid),
+    .mt_rsp_ready     (absent_rsp_ready),
+    .mt_rsp_tag       (absent_rsp_tag),
+    .mt_rsp_action    (absent_rsp_action),
+    .mt_rsp_value     (absent_rsp_value),
+    .mt_rsp_nexthop   (absent_rsp_nexthop),
+    .events           (miss_events)
+  );
+
+  // =========================================================================
+  // prefix_engine
+  // =========================================================================
+
+  prefix_engine #(.TAG_W(PREFIX_TAG_W)) u_prefix_engine (
+    .clk            (clk_core),
+    .rst            (rst_core),
+    .dec_in_valid   (decision_valid),
+    .dec_in_ready   (decision_ready),
+    .dec_in         (decision),
+    .dec_out_valid  (routed_valid),
+    .dec_out_ready  (routed_ready),
+    .dec_out        (routed),
+    .mt_req_valid   (absent_req_valid),
+    .mt_req_ready   (absent_req_ready),
+    .mt_req_key     (absent_req_key),
+    .mt_req_tag     (absent_req_tag),
+    .mt_rsp_valid   (absent_rsp_valid),
+    .mt_rsp_ready   (absent_rsp_ready),
+    .mt_rsp_tag     (absent_rsp_tag),
+    .mt_rsp_action  (absent_rsp_action),
+    .mt_rsp_value   (absent_rsp_value),
+    .mt_rsp_nexthop (absent_rsp_nexthop),
+    .wr_valid       (prefix_write_valid),
+    .wr_ready       (prefix_write_ready),
+    .wr_addr        (prefix_write_addr),
+    .wr_data        (prefix_write_data),
+    .events         (prefix_events)
+  );
+
+  // decisions of ingress 0 go to tunnel_out, of ingresses 1 to 4 to tunnel_in
+  assign routed_outbound = routed.ingress == INGRESS_HOST;
+  assign routed_ready    = routed_outbound ? out_decision_ready : in_decision_ready;
+
+  // =========================================================================
+  // egress_queues
+  // =========================================================================
+
+  egress_queues u_egress_queues (
+    .clk                 (clk_core),
+    .rst                 (rst_core),
+    .link_up             (link_up),
+    .tunnel_valid        (egress_valid),
+    .tunnel_ready        (egress_ready),
+    .tunnel_word         (egress_word),
+    .tunnel_port         (egress_port),
+    .punt_rx_valid       (rx_punt_valid),
+    .punt_rx_ready       (rx_punt_ready),
+    .punt_rx_word        (rx_punt_word),
+    .token_valid         (token_valid),
+    .token_ready         (token_ready),
+    .token_entry         (token_entry),
+    .token_gen           (token_gen),
+    .answer_valid        (answer_valid),
+    .answer_ready        (answer_ready),
+    .answer_word         (answer_word),
+    .punt_sent_valid     (punt_sent_valid),
+    .punt_sent_entry     (punt_sent_entry),
+    .punt_sent_gen       (punt_sent_gen),
+    .punt_idle           (punt_idle),
+    .port_valid          (mac_tx_valid),
+    .port_ready          (mac_tx_ready),
+    .port_word           (mac_tx_word),
+    .request_valid       (request_valid),
+    .request_ready       (request_ready),
+    .request_word        (request_word),
+    .reg_valid           (reg_tx_valid),
+    .reg_ready           (reg_tx_ready),
+    .reg_word            (reg_tx_word),
+    .inbound_valid       (in_frame_valid),
+    .inbound_ready       (in_frame_ready),
+    .inbound_word        (in_frame_word),
+    .out_exception_valid (out_exception_valid),
+    .out_exception_ready (out_exception_ready),
+    .out_exception_word  (out_exception_word),
+    .out_punt_valid      (out_punt_valid),
+    .out_punt_ready      (out_punt_ready),
+    .out_punt_word       (out_punt_word),
+    .query_valid         (query_valid),
+    .query_ready         (query_ready),
+    .query_word          (query_word),
+    .host_control_valid  (tx_control_valid),
+    .host_control_ready  (tx_control_ready),
+    .host_control_word   (tx_control_word),
+    .host_frame_valid    (tx_frame_valid),
+    .host_frame_ready    (tx_frame_ready),
+    .host_frame_word     (tx_frame_word),
+    .host_punt_valid     (tx_punt_valid),
+    .host_punt_ready     (tx_punt_ready),
+    .host_punt_word      (tx_punt_word),
+    .events              (egress_events)
+  );
+
+  // =========================================================================
   // reg_block
   // =========================================================================
 
@@ -230,10 +557,9 @@ module vnet_core
     .ctl_rx_data   (rx_control_word),
     .ctl_rx_valid  (rx_control_valid),
     .ctl_rx_ready  (rx_control_ready),
-    // direct to the link until egress_queues merges the control class
-    .ctl_tx_data   (tx_control_word),
-    .ctl_tx_valid  (tx_control_valid),
-    .ctl_tx_ready  (tx_control_ready),
+    .ctl_tx_data   (reg_tx_word),
+    .ctl_tx_valid  (reg_tx_valid),
+    .ctl_tx_ready  (reg_tx_ready),
     .upd_valid     (update_valid),
     .upd_ready     (update_ready),
     .upd_req       (update_req),
@@ -277,4 +603,3 @@ module vnet_core
   );
 
 endmodule
-/* verilator lint_on UNUSEDSIGNAL */

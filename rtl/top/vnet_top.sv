@@ -4,7 +4,10 @@
 module vnet_top
   import vnet_pkg::*;
   import sdram_pkg::*;
-(
+#(
+  // words cleared after SDRAM initialization; only simulation lowers it
+  parameter int SDRAM_FILL_WORDS = 16_777_216
+) (
   // reference clock and board reset
   input  logic        clk_25m,
   input  logic        reset_n,
@@ -65,11 +68,17 @@ module vnet_top
   localparam int MAC_EVENTS   = 9;
   localparam int SDRAM_EVENTS = 4;
 
+  // The read latency of sdram_ctrl follows from the phase of the SDRAM pin
+  // clock, so the three values change together.
+  localparam int FORWARD_CPHASE     = 1;
+  localparam int FORWARD_FPHASE     = 6;
+  localparam int SDRAM_READ_LATENCY = 9;
+
   // =========================================================================
   // Clocks and resets
   // =========================================================================
 
-  logic       clk_core, clk_sdram, clk_sdram_capture, clk_tx125, link_tx_eclk;
+  logic       clk_core, clk_sdram, clk_sdram_forward, clk_tx125, link_tx_eclk;
   logic       rst_core, rst_sdram, rst_tx125;
   logic [3:0] rst_rxc;
   logic       link_tx_reset, link_rx_reset;
@@ -77,13 +86,12 @@ module vnet_top
   logic [2:0] pll_locked;
   logic [8:0] reset_request;
 
-  // capture clock 1.2 ns (six fine steps) after clk_sdram, for the SDRAM
-  // read capture budget
+  // SDRAM pin clock 2.8 ns (one coarse and six fine steps) after clk_sdram
   vnet_clocks #(
     .SDRAM_CPHASE   (0),
     .SDRAM_FPHASE   (0),
-    .CAPTURE_CPHASE (0),
-    .CAPTURE_FPHASE (6)
+    .FORWARD_CPHASE (FORWARD_CPHASE),
+    .FORWARD_FPHASE (FORWARD_FPHASE)
   ) u_clocks (
     .clk_25m           (clk_25m),
     .reset_n           (reset_n),
@@ -91,7 +99,7 @@ module vnet_top
     .rgmii_rxc         (rgmii_rxc),
     .clk_core          (clk_core),
     .clk_sdram         (clk_sdram),
-    .clk_sdram_capture (clk_sdram_capture),
+    .clk_sdram_forward (clk_sdram_forward),
     .clk_tx125         (clk_tx125),
     .link_tx_eclk      (link_tx_eclk),
     .rst_core          (rst_core),
@@ -194,7 +202,11 @@ module vnet_top
   logic [1:0]                    sd_wr_done, sd_ready, sd_lost;
   logic [1:0][SDRAM_EVENTS-1:0]  sd_events;
 
-  sdram_ctrl #(.EVENTS(SDRAM_EVENTS)) u_sdram_a (
+  sdram_ctrl #(
+    .FILL_WORDS   (SDRAM_FILL_WORDS),
+    .READ_LATENCY (SDRAM_READ_LATENCY),
+    .EVENTS       (SDRAM_EVENTS)
+  ) u_sdram_a (
     .core_clk    (clk_core),
     .core_rst    (rst_core),
     .cmd_valid   (sd_cmd_valid[0]),
@@ -210,7 +222,7 @@ module vnet_top
     .events      (sd_events[0]),
     .sdram_clk   (clk_sdram),
     .sdram_rst   (rst_sdram),
-    .capture_clk (clk_sdram_capture),
+    .forward_clk (clk_sdram_forward),
     .sd_clk      (sdram_a_clk),
     .sd_cke      (sdram_a_cke),
     .sd_cs_n     (sdram_a_cs_n),
@@ -223,7 +235,11 @@ module vnet_top
     .sd_dq       (sdram_a_dq)
   );
 
-  sdram_ctrl #(.EVENTS(SDRAM_EVENTS)) u_sdram_b (
+  sdram_ctrl #(
+    .FILL_WORDS   (SDRAM_FILL_WORDS),
+    .READ_LATENCY (SDRAM_READ_LATENCY),
+    .EVENTS       (SDRAM_EVENTS)
+  ) u_sdram_b (
     .core_clk    (clk_core),
     .core_rst    (rst_core),
     .cmd_valid   (sd_cmd_valid[1]),
@@ -239,7 +255,7 @@ module vnet_top
     .events      (sd_events[1]),
     .sdram_clk   (clk_sdram),
     .sdram_rst   (rst_sdram),
-    .capture_clk (clk_sdram_capture),
+    .forward_clk (clk_sdram_forward),
     .sd_clk      (sdram_b_clk),
     .sd_cke      (sdram_b_cke),
     .sd_cs_n     (sdram_b_cs_n),
@@ -263,8 +279,7 @@ module vnet_top
   logic [7:0] board_status;
   logic [3:0] status_at_core;
 
-  assign mdio    = mdio_oe ? mdio_out : 1'bz;
-  assign mdio_in = mdio;
+  BB u_mdio (.I(mdio_out), .T(!mdio_oe), .O(mdio_in), .B(mdio));
 
   USRMCLK u_usrmclk (.USRMCLKI(flash_sck), .USRMCLKTS(1'b0));
 
