@@ -42,11 +42,11 @@ showed.
 |-----------------|----------------------------------------|-------------|----------------------------|---------------------------|-------------------------------|
 | 1, 11:06        | 84282a9, tunnels as committed          | TIMESCALEMOD| netlist, `$scopeinfo` fail | IOLOGIC clock conflict    | global clocks fail (patched)  |
 | 2, 11:47        | 2add2ee and working tree               | TIMESCALEMOD| netlist, `$scopeinfo` fail | IOLOGIC clock conflict    | routing stopped (patched)     |
-| 3, 12:46        | 095cbfa and working tree               | pass        | pass                       | pass                      | see section 6                 |
+| 3, 12:46        | 095cbfa and working tree               | pass        | pass                       | pass                      | placed, routing stopped       |
 
 Copies 1 and 2 were placed and routed only as diagnostic netlists, edited
 by scripts under build/ that moved the 64 DQ IDDRX1F onto clk_sdram and
-left CLK1 of both ECLKBRIDGECS open. Their faults were fixed in the units
+(after the first run) left CLK1 of both ECLKBRIDGECS open. Their faults were fixed in the units
 and the flow before copy 3, as section 5 records. Copy 3 is the design
 without any edit.
 
@@ -95,12 +95,12 @@ the estimates of the plan.
 | core nets, top, clocks|    590 |    31 |       0 |    124 |      0 |           |           |
 | Total                 | 53,567 | 3,157 |   1,512 | 48,876 |    146 |    47,000 |       148 |
 
-The 480 LUT4 named after core nets lie on the miss_tracker's prefix
-request path. The two tunnels together are 78% over their estimate,
+The 480 LUT4 named after core nets carry the names of the nets between the
+miss_tracker's prefix port and the prefix_engine, so they belong to one of
+those two units. The two tunnels together are 78% over their estimate,
 lookup_chan 71%, the miss_tracker 43%, host_link 35% and reg_block 33%.
 The block RAMs are 146 of 208 (70%) against the plan's 148.
-`check_lpf.py --netlist` fails on this netlist, for the reason given in
-section 5.
+`check_lpf.py --netlist` passes on this netlist (section 5).
 
 ## 5. Packing
 
@@ -126,13 +126,14 @@ and output-enable register on clk_sdram. sdram_ctrl now captures on
 clk_sdram and moves the SDRAM clock pin to a later phase of PLL A
 (units/sdram_ctrl.rst, section 7), and the top level and units/clocking.rst
 follow it. The generated LPF now constrains `clk_sdram_forward` in place of
-`clk_sdram_capture`. scripts/check_lpf.py still lists the old name among
-the clock nets that must have a FREQUENCY, so it fails:
+`clk_sdram_capture`. The checker first failed on the rename, because it
+listed the old name among the clock nets that must have a FREQUENCY:
 
     check_lpf: clock net clk_sdram_capture has no FREQUENCY
 
-A copy of the checker with the new name passed on the LPF alone, with
-`--netlist` on copy 3 and with `--self-test`.
+With its list updated (f780158), `scripts/check_lpf.py` passes on the LPF
+alone and with `--netlist` on copy 3, and `gen_pinout.py --check` finds
+the LPF equal to its output.
 
 ## 6. Place and route
 
@@ -145,7 +146,7 @@ placement come before any routing and serve for scale only.
 | Copy 1, capture patched |         690 s | stopped at the global clocks (below)                         |
 | Copy 1, both patches    |       1,037 s | 75,365 of 333,121 arcs routed after 974 s, stopped by hand   |
 | Copy 2, both patches    |         884 s | 45,211 of 334,217 arcs routed after 2,073 s, stopped by hand |
-| Copy 3, the design      |    COPY3PLACE | COPY3ROUTE                                                   |
+| Copy 3, the design      |         997 s | 4,259 of 341,529 arcs routed after 524 s, stopped by hand    |
 
 The first run stopped here:
 
@@ -160,23 +161,29 @@ arcs took 40 to 64 s, and two thirds of the arcs routed were rip-ups:
 
     Info:      97000 |    17577      79422 |  318   682 |    289006|      64.14    2072.60|
 
+On copy 3 the batches grew from 15 s to 178 s and the count of arcs left
+began to rise again:
+
+    Info:      15000 |     4886      10113 |  482   518 |    337160|      95.31     345.73|
+    Info:      16000 |     5428      10571 |  542   458 |    337270|     178.02     523.75|
+
 At 85% of the logic cells the placement leaves little room to route, and
 the design will not route in the 15 to 40 minutes expected of the flow
-until the units shrink towards their estimates.
+until the units shrink towards their estimates. No bitstream was packed.
 
 The estimates after placement were these.
 
-| Clock          | Target  | Copy 1  | Copy 2  | Copy 3      |
-|----------------|--------:|--------:|--------:|------------:|
-| clk_core       |  90 MHz |   34.57 |   29.24 | C3CORE      |
-| clk_sdram      | 125 MHz |   56.04 |   60.23 | C3SDRAM     |
-| clk_tx125      | 125 MHz |   65.54 |   59.50 | C3TX        |
-| rgmii_rxc[0]   | 125 MHz |   97.75 |   79.69 | C3RX0       |
-| rgmii_rxc[1]   | 125 MHz |   75.05 |  109.09 | C3RX1       |
-| rgmii_rxc[2]   | 125 MHz |   71.11 |   97.29 | C3RX2       |
-| rgmii_rxc[3]   | 125 MHz |   91.22 |  115.30 | C3RX3       |
-| link tx_sclk   | 150 MHz |  113.74 |  119.65 | C3TXS       |
-| link rx_sclk   | 150 MHz |   98.96 |   98.52 | C3RXS       |
+| Clock          | Target  | Copy 1  | Copy 2  | Copy 3  |
+|----------------|--------:|--------:|--------:|--------:|
+| clk_core       |  90 MHz |   34.57 |   29.24 |   44.27 |
+| clk_sdram      | 125 MHz |   56.04 |   60.23 |   68.98 |
+| clk_tx125      | 125 MHz |   65.54 |   59.50 |   66.90 |
+| rgmii_rxc[0]   | 125 MHz |   97.75 |   79.69 |  112.96 |
+| rgmii_rxc[1]   | 125 MHz |   75.05 |  109.09 |   91.33 |
+| rgmii_rxc[2]   | 125 MHz |   71.11 |   97.29 |   90.21 |
+| rgmii_rxc[3]   | 125 MHz |   91.22 |  115.30 |   98.71 |
+| link tx_sclk   | 150 MHz |  113.74 |  119.65 |  126.20 |
+| link rx_sclk   | 150 MHz |   98.96 |   98.52 |   84.13 |
 
 Copy 1 in this table is the run with both patches. No run reached a routed
 timing report, so no path is named here and none of the figures is a
@@ -184,8 +191,17 @@ result.
 
 ## 7. Not run or not met
 
-* scripts/check_lpf.py fails until its list of clock nets names
-  clk_sdram_forward (section 5).
+* No run was routed, so no clock has a routed frequency, hold was not
+  checked and no bitstream exists. After placement every generated clock
+  and every receive clock was estimated below its target, clk_core at
+  about half of it.
+* The design takes 85% of the logic cells against the plan's 56%, and
+  lookup_chan, the tunnels, the miss_tracker, host_link and reg_block are
+  each a third or more over their estimates.
+* Copy 3 holds the tunnels of 095cbfa, which take the PUNT overload flag
+  from value bit 0 and leave frame_words at zero, while the miss_tracker
+  sets decision_t's overload flag and reserves frame_words. Both were being
+  changed in the working tree at 13:10 and were not built here.
 * No simulation of vnet_top was run for this record. tests/top/run.sh was
   not run, and the DR-22 join of tunnel_in's streams has no test of its
   own.
