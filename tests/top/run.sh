@@ -93,6 +93,14 @@ case "$mode" in
     for f in "$root"/tests/cases/*.scn; do
       [ -f "$f" ] && cases+=("$(basename "$f" .scn)")
     done
+    # counterexamples of the Murphi models
+    for f in "$root"/tests/cases/murphi/*.scn; do
+      [ -f "$f" ] && cases+=("murphi_$(basename "$f" .scn)")
+    done
+    # ONLY="name ..." narrows the set while debugging; CI leaves it unset
+    if [ -n "${ONLY:-}" ]; then
+      read -r -a cases <<< "$ONLY"
+    fi
     if [ ${#cases[@]} -eq 0 ]; then
       result FAIL scenarios "no scenario in tests/cases"
       finish
@@ -212,6 +220,7 @@ export PYTHONPATH="$root/model"
 run_case() {
   local name=$1
   local scn="$root/tests/cases/$name.scn"
+  [[ $name == murphi_* ]] && scn="$root/tests/cases/murphi/${name#murphi_}.scn"
   [ -f "$scn" ] || scn="$root/build/cases/$name.scn"
   local cmd="$out/cases/$name.cmd" rec="$out/records/$name.rec" log="$out/logs/$name"
   rm -f "$rec" "$log".*
@@ -281,7 +290,7 @@ if [ "$mode" = short ]; then
   fi
   good=""
   for name in "${cases[@]}"; do
-    if grep -q "^PASS" "$out/logs/$name.result" 2>/dev/null; then
+    if [[ $name != murphi_* ]] && grep -q "^PASS" "$out/logs/$name.result" 2>/dev/null; then
       good=$name
       break
     fi
