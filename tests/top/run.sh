@@ -51,6 +51,14 @@ finish() {
       esac
     fi
   done
+  # a listed check that did not run leaves the list untrue
+  local seen=" ${results[*]} "
+  for name in "${!listed[@]}"; do
+    if [[ $seen != *" $name:"* ]]; then
+      echo "FAIL $name: listed in known_misses.txt but not run"
+      failed=$((failed + 1))
+    fi
+  done
   if [ "$missed" -gt 0 ]; then
     echo "$missed listed misses:"
     printf "  %s\n" "${miss_lines[@]}"
