@@ -48,102 +48,125 @@ DR-01   Bucket B is not cached and holds K to V1.       high      Each channel k
         compares against the old image and its frame              update of its bucket is dropped. SDRAM          pipeline_f3_no_hazard
         leaves with V1 after the acknowledgement.                 requests are served in order (specification
                                                                   3.4).
-DR-02   F1 and F2 of K are held for a HOST miss. The    high      A live entry takes precedence over every        top dr02_hold_full, Murphi
-        hold buffer fills and F3 of K is punted. The              lookup result. Only the frame that allocates    protocol_f1_hit_passes_entry and
-        host returns F3 to the port before the reply              an entry can be punted, and later frames are    pipeline_f6_hit_passes_entry
-        releases F1 and F2, so the flow is reordered.             held or dropped and counted (specification
-                                                                  4.3).
-DR-03   The host returns punted frame D1 while port     high      An outbound punt's held frames are released     egress_queues check "queue full: no
-        p's queue is full. The acknowledgement of the             only after the returned frame has been written  token and no answer while the returned
-        punt passes D1 in another credit class and                to its port queue (the token) and the reply     frame waits", top dr03_punt_port_full,
-        frees K, and F2 of K hits and leaves before               has completed (specification 4.5).              Murphi protocol_f4_release_no_token
-        D1.
-DR-04   All entries are live. F1 of K ends in OVERLOAD  high      A frame that needs an entry when all are live   top dr04_entries_full
-        and is punted without an entry, and F2 of K               is dropped and counted. The table has 256
+DR-02   F1 and F2 of K are held for a HOST miss. The    high      A live entry takes precedence over every        miss_tracker "hit behind a live entry
+        hold buffer fills and F3 of K is punted. The              lookup result. Only the frame that allocates    holds", model
+        host returns F3 to the port before the reply              an entry can be punted, and later frames are    test_only_first_frame_punted and
+        releases F1 and F2, so the flow is reordered.             held or dropped and counted (specification      test_later_hit_held_behind_held_misses,
+                                                                  4.3).                                           top dr02_hold_full, Murphi
+                                                                                                                  protocol_f1_hit_passes_entry,
+                                                                                                                  protocol_f8_second_entry and
+                                                                                                                  pipeline_f6_hit_passes_entry
+DR-03   The host returns punted frame D1 while port     high      An outbound punt's held frames are released     egress_queues "queue full: token then
+        p's queue is full. The acknowledgement of the             only after the returned frame has been written  answer once the frame is written" and
+        punt passes D1 in another credit class and                to its port queue (the token) and the reply     "tokens: offered only after the returned
+        frees K, and F2 of K hits and leaves before               has completed (specification 4.5).              frame was written whole", miss_tracker
+        D1.                                                                                                       "no release before the token", model
+                                                                                                                  test_release_waits_for_reply_and_token
+                                                                                                                  and test_returned_frame_leaves_first,
+                                                                                                                  top dr03_punt_port_full (fails, listed),
+                                                                                                                  Murphi protocol_f4_release_no_token
+DR-04   All entries are live. F1 of K ends in OVERLOAD  high      A frame that needs an entry when all are live   model test_drop_when_no_entry_free, top
+        and is punted without an entry, and F2 of K               is dropped and counted. The table has 256       dr04_entries_full (fails, listed)
         hits a moment later and leaves before F1 comes            entries (DR-13).
         back from the host.
-DR-05   A 1 Gb/s flow of 256-byte frames gets one       high      Only the first frame is punted and later        top dr05_overload_flow, Murphi
-        OVERLOAD. With every frame punted, about nine             frames are held, so an entry lives about one    protocol_f7_bound_frees_punt
-        punts are always open over a 20 us round trip,            round trip. After the bound an entry with an
-        so the entry never frees, or it frees at the              open punt drops its key's frames until it is
-        hold bound with punts still at the host and               answered, and the host settles every punt
-        the next hit overtakes them.                              before link-up (specification 4.7, 4.8).
-DR-06   A cell dropped for a bad CRC is counted as      high      Each cell carries its class's running count of  host_link check "every credit returned
-        sent by the transmitter and never frees a                 cells sent, so the next good cell returns the   after the errors", top dr06_crc_errors
-        buffer at the receiver, so its class loses one            lost credit. A class without credit past a
-        credit for good. With 32 credits and a bit                bound forces a retrain (specification 6).
-        error rate of 1e-12 the class stops within
+DR-05   A 1 Gb/s flow of 256-byte frames gets one       high      Only the first frame is punted and later        miss_tracker "frame behind a punt holds"
+        OVERLOAD. With every frame punted, about nine             frames are held, so an entry lives about one    and "key dropped while its punt is
+        punts are always open over a 20 us round trip,            round trip. After the bound an entry with an    unanswered", model
+        so the entry never frees, or it frees at the              open punt drops its key's frames until it is    test_only_first_frame_punted and
+        hold bound with punts still at the host and               answered, and the host settles every punt       test_expired_key_dropped_until_answer,
+        the next hit overtakes them.                              before link-up (specification 4.7, 4.8).        top dr05_overload_flow, Murphi
+                                                                                                                  protocol_f7_bound_frees_punt
+DR-06   A cell dropped for a bad CRC is counted as      high      Each cell carries its class's running count of  host_link "every credit returned after
+        sent by the transmitter and never frees a                 cells sent, so the next good cell returns the   the errors" and "starved frame class
+        buffer at the receiver, so its class loses one            lost credit. A class without credit past a      forces a retrain", model
+        credit for good. With 32 credits and a bit                bound forces a retrain (specification 6).       test_crc_scenario_spreads_bad_cells, top
+        error rate of 1e-12 the class stops within                                                                dr06_crc_errors
         about an hour while the link stays up.
-DR-07   Entry 5 for K1 passes the hold bound and is     high      The generation of an entry advances on every    top dr07_late_reply, Murphi
-        freed. K2 allocates entry 5 with the same tag,            allocation, every reply carries the key, and    protocol_f5_no_gen_no_key
-        and the late reply for K1 releases K2's frames            completion checks both (specification 4.4).
-        to K1's physical address.
-DR-08   A clk_core reset in the middle of a slot write  high      A reset on either side clears the whole CDC     top dr08_reset_core, dr08_reset_sdram,
-        misaligns every later write. A clk_core reset             FIFO and holds both sides not-ready until both  dr08_reset_tx125, dr08_reset_rxc0,
-        with reads in flight pairs the next lookup                are released. Multi-word transfers commit at    dr08_reset_rxc2, dr08_reset_link_rx and
-        with another bucket's data. A clk_sdram reset             their last word, outstanding reads complete as  dr08_reset_link_tx, lookup_chan and
-        drops the outstanding reads and the in-order              HOST on a clk_sdram reset, and a frame cut by   sdram_ctrl core_reset_mid_traffic,
-        channel waits for ever. An rgmii_rxc reset in             a reset ends with an error mark (specification  sdram_ctrl sdram_reset_mid_traffic
-        mid-frame joins two frames.                               9).
-DR-09   A next-hop table of 4,096 entries of 50 bits    medium    1,024 entries in 3 blocks (specification 5.2).  reg_block synthesis, 5 DP16KD
-        needs 12 DP16KD in real block shapes against                                                              (runs/top_ooc.md)
-        the 8 of reg_block.
+DR-07   Entry 5 for K1 passes the hold bound and is     high      The generation of an entry advances on every    miss_tracker "mismatched reply is
+        freed. K2 allocates entry 5 with the same tag,            allocation, every reply carries the key, and    counted only", model
+        and the late reply for K1 releases K2's frames            completion checks both (specification 4.4).     test_entry_reuse_advances_generation and
+        to K1's physical address.                                                                                 test_late_reply_does_not_resolve_new_entry,
+                                                                                                                  top dr07_late_reply (fails, listed),
+                                                                                                                  Murphi protocol_f5_no_gen_no_key
+DR-08   A clk_core reset in the middle of a slot write  high      A reset on either side clears the whole CDC     common cdc_fifo "commit at last" and "no
+        misaligns every later write. A clk_core reset             FIFO and holds both sides not-ready until both  word from before a reset", lookup_chan
+        with reads in flight pairs the next lookup                are released. Multi-word transfers commit at    and sdram_ctrl core_reset_mid_traffic,
+        with another bucket's data. A clk_sdram reset             their last word, outstanding reads complete as  sdram_ctrl sdram_reset_mid_traffic,
+        drops the outstanding reads and the in-order              HOST on a clk_sdram reset, and a frame cut by   lookup_chan
+        channel waits for ever. An rgmii_rxc reset in             a reset ends with an error mark (specification  sdram_loss_host_until_reload, rgmii_mac
+        mid-frame joins two frames.                               9).                                             "rxc reset: abort counted", model
+                                                                                                                  test_reset_cut_frames.py, top
+                                                                                                                  dr08_reset_core (fails, listed),
+                                                                                                                  dr08_reset_sdram (fails, listed),
+                                                                                                                  dr08_reset_tx125 (fails, listed),
+                                                                                                                  dr08_reset_rxc0 (fails, listed),
+                                                                                                                  dr08_reset_rxc2, dr08_reset_link_rx and
+                                                                                                                  dr08_reset_link_tx
+DR-09   A next-hop table of 4,096 entries of 50 bits    medium    1,024 entries in 3 blocks (specification 5.2).  reg_block synthesis, 6 DP16KD with the
+        needs 12 DP16KD in real block shapes against                                                              result RAM (runs/top_ooc.md), reg_block
+        the 8 of reg_block.                                                                                       "next hop read-back high"
 DR-10   2,048 IPv4 and 512 IPv6 prefixes with 1,024     medium    1,024 IPv4 and 256 IPv6 prefixes with 512       prefix_engine synthesis, 24 DP16KD
         route targets take 18.6 blocks for one copy               route targets. A network is updated by writing  (runs/prefix_ooc.md), prefix_engine
-        and 29.3 with a full shadow copy, against 24.             its new table into free space and switching     check "Root switch never half seen"
+        and 29.3 with a full shadow copy, against 24.             its new table into free space and switching     "root switch never half seen"
                                                                   its root (specification 5.1).
-DR-11   The update headroom left out the slot write.    medium    Headroom recomputed with the read and the slot  not yet covered
-        At 0.75 million updates a second about 5% of              write, and the host's update rate specified
+DR-11   The update headroom left out the slot write.    medium    Headroom recomputed with the read and the slot  headroom not yet covered, H9 only by
+        At 0.75 million updates a second about 5% of              write, and the host's update rate specified     model test_committed_scenario_keeps_h9
         lookups at 256 bytes end in OVERLOAD, because             below it (specification 11.3, H9).
         each update also costs a masked slot write.
-DR-12   The hold buffer size counted parity bits. 20    medium    16 blocks as 144-bit words with the tag bits    top dr02_hold_full
-        blocks of 128-bit words hold 40 KB, not 46 KB.            used, 32 KB (specification 4.2, 11.6).
-DR-13   At 114 bytes with a 0 to 10% hit rate,          medium    256 entries (specification 4.2).                not yet covered
+DR-12   The hold buffer size counted parity bits. 20    medium    16 blocks as 144-bit words with the tag bits    miss_tracker "no hold once 2,048 words
+        blocks of 128-bit words hold 40 KB, not 46 KB.            used, 32 KB (specification 4.2, 11.6).          are reserved", top dr02_hold_full
+DR-13   At 114 bytes with a 0 to 10% hit rate,          medium    256 entries (specification 4.2).                top dr04_entries_full (fails, listed)
         OVERLOAD arrives at 2.3 to 3.1 million a
         second, and entries living 20 us need 47 to 62
         of 64.
-DR-14   At 256 bytes with every lookup missing, all     medium    16-deep read queue per channel, and ingress     not yet covered
-        eight directions meet on one channel within a             buffers that hold a maximum frame plus 5 us of
-        frame time about 1,770 times a second, and the            line rate (specification 11.6).
+DR-14   At 256 bytes with every lookup missing, all     medium    16-deep read queue per channel, and ingress     lookup_chan overload_at_sixteen_reads,
+        eight directions meet on one channel within a             buffers that hold a maximum frame plus 5 us of  model test_all_miss_256_has_no_overload
+        frame time about 1,770 times a second, and the            line rate (specification 11.6).                 and test_all_miss_256_read_latency
         read latency reaches about 4.2 us at the
         99.9th percentile, so a shallow read queue
         punts at the target size.
-DR-15   At 114 bytes with no cache hits, 3.09 million   high      A request for an OVERLOAD result is flagged,    lookup_chan fill_line_cache_only, top
-        OVERLOAD a second each ask for a refill. Each             and its reply carries the bucket image with     a1_overload_refill
-        refill costs a bucket read and a slot write,              fill_line, which writes the cache line only,
-        so the refills need about six times the 0.54              with no SDRAM access. It counts as an update
-        million a second of SDRAM headroom, the read              of the bucket for the hazard and fill-drop
-        queues stay full, and still more lookups end              rules (specification 3.3).
+DR-15   At 114 bytes with no cache hits, 3.09 million   high      A request for an OVERLOAD result is flagged,    lookup_chan fill_line_cache_only,
+        OVERLOAD a second each ask for a refill. Each             and its reply carries the bucket image with     miss_tracker "overload punts with the
+        refill costs a bucket read and a slot write,              fill_line, which writes the cache line only,    overload flag", model
+        so the refills need about six times the 0.54              with no SDRAM access. It counts as an update    test_overload_reply_fills_line and
+        million a second of SDRAM headroom, the read              of the bucket for the hazard and fill-drop      test_fill_line_image_is_used, top
+        queues stay full, and still more lookups end              rules (specification 3.3).                      a1_overload_refill
         in OVERLOAD.
-DR-16   The reply to an outbound punt (K to V1,         high      Replies travel in the control class with the    top a2_reply_order, Murphi
-        write_slot) travels with the returned frame,              updates and are applied in the order the host   protocol_f4_release_no_token,
-        which waits behind a full port queue.                     sent them. The returned frame carries only a    protocol_f6_update_misses_entry and
-        Meanwhile INSERT K to V2 completes and is                 token, and the held frames are released when    pipeline_f4_update_misses_entry
-        acknowledged. The reply then enters the                   both the reply has completed and the token has
-        channel and writes V1 over V2, so the table               arrived, with the newest value (specification
-        holds a mapping that the host replaced.                   4.4 to 4.6).
-DR-17   One cell of a returned punt is dropped for a    high      An expired entry with an open punt sends        top a3_lost_punt, Murphi
-        bad CRC, so the token never arrives. The entry            PUNT_QUERY every bound until PUNT_ANSWER (punt  protocol_f9_no_query_repeat
-        waits for the token, then drops its key's                 class, so behind any returned frame) frees it.
-        frames after the hold bound until the next                Its key's frames are dropped and counted
-        link-up, which never comes while the link                 meanwhile (specification 4.7).
-        stays up. K is blocked for good.
+DR-16   The reply to an outbound punt (K to V1,         high      Replies travel in the control class with the    miss_tracker "release after token with
+        write_slot) travels with the returned frame,              updates and are applied in the order the host   the update's value", model
+        which waits behind a full port queue.                     sent them. The returned frame carries only a    test_update_of_live_key_changes_value
+        Meanwhile INSERT K to V2 completes and is                 token, and the held frames are released when    and
+        acknowledged. The reply then enters the                   both the reply has completed and the token has  test_release_with_value_replaced_by_update_fails,
+        channel and writes V1 over V2, so the table               arrived, with the newest value (specification   top a2_reply_order (fails, listed),
+        holds a mapping that the host replaced.                   4.4 to 4.6).                                    Murphi protocol_f4_release_no_token,
+                                                                                                                  protocol_f6_update_misses_entry,
+                                                                                                                  pipeline_f4_update_misses_entry and
+                                                                                                                  pipeline_f8_slot_reply_no_hazard
+DR-17   One cell of a returned punt is dropped for a    high      An expired entry with an open punt sends        miss_tracker "query names the punt's
+        bad CRC, so the token never arrives. The entry            PUNT_QUERY every bound until PUNT_ANSWER (punt  entry" and "answer frees the entry",
+        waits for the token, then drops its key's                 class, so behind any returned frame) frees it.  model
+        frames after the hold bound until the next                Its key's frames are dropped and counted        test_lost_punt_expires_and_queries, top
+        link-up, which never comes while the link                 meanwhile (specification 4.7).                  a3_lost_punt (fails, listed), Murphi
+        stays up. K is blocked for good.                                                                          protocol_f9_no_query_repeat
 DR-18   Bucket B holds five entries at the host, so     high      The overflow bit is a property of the bucket    lookup_chan
         its overflow bit is set, and K0 is in slot 0.             in byte 0 of slot 0's metadata. INSERT, DELETE  overflow_kept_on_delete_slot0,
         DELETE K0 writes zero over slot 0, overflow               and REFILL never change it (DQM mask in SDRAM,  sdram_ctrl
-        bit included. Lookups of the fifth key then               old bits kept in cache), and only SET_OVF and   slot_and_flag_writes_with_masks, top
-        end in PREFIX instead of HOST and are routed              CLEAR_OVF do (specification 3.2).               a4_overflow_bit
-        by prefix or dropped as NOROUTE.
-DR-19   INSERT K to V2 completes, writes the cache,     high      An update is acknowledged only after its SDRAM  lookup_chan ack_after_write_done, top
-        queues its SDRAM write and is acknowledged. A             write is done, FULL and NOT_FOUND at            a5_ack_after_write, Murphi
-        clk_core reset clears the CDC FIFO before the             completion in channel order, and the host       protocol_f3_no_update_retry
-        write reaches SDRAM. The host holds V2 as                 repeats every unacknowledged update after
-        stored, but after the reset lookups read V1               link-up (specification 3.5, H8).
-        from SDRAM.
-DR-20   Outbound F1 of K is punted and the host still   high      A clk_core reset also takes the host link down  host_link check "far end drops the link
-        holds it when a clk_core reset clears the                 and retrains it, and the host delivers or       on a clk_core reset", top
-        entry. The link stays up, F2 of K hits after              discards every punted frame before it reports   a6_core_reset_punt, Murphi protocol_set0
-        the reset and leaves, and the host then                   link-up (specification 4.8, 9.3).               and protocol_set1
+        bit included. Lookups of the fifth key then               old bits kept in cache), and only SET_OVF and   slot_and_flag_writes_with_masks, model
+        end in PREFIX instead of HOST and are routed              CLEAR_OVF do (specification 3.2).               test_insert_keeps_overflow_bit_of_slot_zero
+        by prefix or dropped as NOROUTE.                                                                          and
+                                                                                                                  test_delete_keeps_overflow_bit_of_slot_zero,
+                                                                                                                  top a4_overflow_bit
+DR-19   INSERT K to V2 completes, writes the cache,     high      An update is acknowledged only after its SDRAM  lookup_chan ack_after_write_done, model
+        queues its SDRAM write and is acknowledged. A             write is done, FULL and NOT_FOUND at            test_update_acknowledgements, top
+        clk_core reset clears the CDC FIFO before the             completion in channel order, and the host       a5_ack_after_write and
+        write reaches SDRAM. The host holds V2 as                 repeats every unacknowledged update after       murphi_mc_update_lost_link_up, Murphi
+        stored, but after the reset lookups read V1               link-up (specification 3.5, H8).                pipeline_f11_ack_before_write_done,
+        from SDRAM.                                                                                               pipeline_f5_ack_before_tracker and
+                                                                                                                  protocol_f3_no_resend
+DR-20   Outbound F1 of K is punted and the host still   high      A clk_core reset also takes the host link down  host_link "far end drops the link on a
+        holds it when a clk_core reset clears the                 and retrains it, and the host delivers or       clk_core reset", top a6_core_reset_punt,
+        entry. The link stays up, F2 of K hits after              discards every punted frame before it reports   Murphi protocol_set0_reset and
+        the reset and leaves, and the host then                   link-up (specification 4.8, 9.3).               protocol_set1_reset
         returns F1 behind it.
 ======  ==============================================  ========  ==============================================  ========================================
 
@@ -169,83 +192,91 @@ and their fixes are listed below.
 ======  ==============================================  ========  ==============================================  ========================================
 ID      Failing case                                    Severity  Fix                                             Covered by
 ======  ==============================================  ========  ==============================================  ========================================
-DR-21   INSERT K to V2 (number 5) is lost to a CRC      high      UPDATE and REPLY are numbered from one host     not yet covered
-        error, and INSERT K' (number 6) on the same               counter and checked against TABLE_SEQ. A gap
-        channel is acknowledged. Acknowledgements were            is discarded and not acknowledged, a repeat is
-        cumulative, so the host took number 5 as                  not applied and is acknowledged again with its
-        stored and K kept V1 for good. A lost                     first result, and every table message is
-        write_slot reply was never reported at all,               acknowledged alone. The host sends again from
-        and an overdue CLEAR_OVF sent again after a               its oldest unacknowledged message after 50 us,
-        later SET_OVF of the same bucket left five                and after link-up from the number that it
-        entries with the overflow bit clear.                      writes to TABLE_SEQ (specification 3.5, H8,
-                                                                  H13).
-DR-22   F0 of an inbound flow is sent as INBOUND while  high      An inbound punt travels in the frame class      Murphi protocol_set1 and
-        the host's frame class has no credit. F1 of               through tunnel_in's host stream, in order with  protocol_f2_inbound_punt_class
-        the flow then ends in OVERLOAD and is punted              its INBOUND and EXCEPTION messages. Outbound
-        in the punt class, which has credit. The host             punts and PUNT_QUERY stay in the punt class,
-        receives F1 first, delivers it and replies,               so the class of MSG_PUNT depends on the
-        and F0 reaches the tenant after it.                       ingress (specification 4.5, interface 3.1).
-DR-23   The punt class is without credit for 250 us.    high      An entry's first PUNT_QUERY is sent only after  not yet covered
-        F1's PUNT waits in tunnel_out while its entry             the header of its PUNT has been taken by
-        passes the 200 us bound, and the punt merge               host_link, which egress_queues reports, and
-        sends the entry's PUNT_QUERY ahead of it. The             the age of a punted entry runs from that
-        host has no record of the punt, answers, and              report (specification 4.5, 4.7).
-        so frees the entry. F2 of K hits and leaves,
-        and F1 comes back behind it.
-DR-24   Entry 0 of inbound key K has generation 1 and   high      Generations are kept in block RAM that a        not yet covered
-        a reply queued at the host when a clk_core                clk_core reset does not clear, and only the
-        reset sets every generation to 0. After                   live bits are cleared. PUNT_ANSWER carries the
-        link-up F5 of K allocates entry 0 again with              key, and an answer frees its entry only when
-        generation 1 and is punted. The stale reply               key and generation match. After link-up the
-        matches, F6 and F7 are released as INBOUND,               host sends no answer or inbound reply for a
-        and the host may deliver them before F5.                  message received before the link went down
-                                                                  (specification 4.2, 4.7, H7).
-DR-25   Each channel held one fill_line image and its   high      A fill_line image is written into its cache     not yet covered
-        hazard entry until the reply reached the head             line when the channel accepts the reply, in
-        of the completion queue, behind up to 16                  arbiter order, and its hazard entry is
-        reads. Replies were thus taken at about 0.32              released at once. reg_block holds one pending
+DR-21   INSERT K to V2 (number 5) is lost to a CRC      high      UPDATE and REPLY are numbered from one host     reg_block "gaps not acknowledged" and
+        error, and INSERT K' (number 6) on the same               counter and checked against TABLE_SEQ. A gap    "repeats not passed to a channel", model
+        channel is acknowledged. Acknowledgements were            is discarded and not acknowledged, a repeat is  test_table_messages.py, top
+        cumulative, so the host took number 5 as                  not applied and is acknowledged again with its  dr21_lost_table_message and
+        stored and K kept V1 for good. A lost                     first result, and every table message is        murphi_mc_seq_rewind_after_lost_ack,
+        write_slot reply was never reported at all,               acknowledged alone. The host sends again from   Murphi protocol_f10_no_seq_check and
+        and an overdue CLEAR_OVF sent again after a               its oldest unacknowledged message after 50 us,  protocol_f11_repeat_not_acked,
+        later SET_OVF of the same bucket left five                and after link-up from the number that it       protocol_seq_specified and
+        entries with the overflow bit clear.                      writes to TABLE_SEQ (specification 3.5, H8,     protocol_seq_testbench (both fail, the
+                                                                  H13).                                           rule as specified)
+DR-22   F0 of an inbound flow is sent as INBOUND while  high      An inbound punt travels in the frame class      model
+        the host's frame class has no credit. F1 of               through tunnel_in's host stream, in order with  test_inbound_punt_in_frame_class_before_released_frames,
+        the flow then ends in OVERLOAD and is punted              its INBOUND and EXCEPTION messages. Outbound    top dr22_inbound_punt_order,
+        in the punt class, which has credit. The host             punts and PUNT_QUERY stay in the punt class,    murphi_mc_inbound_punt_class and
+        receives F1 first, delivers it and replies,               so the class of MSG_PUNT depends on the         murphi_mc_inbound_punt_after_answer,
+        and F0 reaches the tenant after it.                       ingress (specification 4.5, interface 3.1).     Murphi protocol_set1_link,
+                                                                                                                  protocol_set1_reset, protocol_set1_cell
+                                                                                                                  and protocol_f2_inbound_punt_class
+DR-23   The punt class is without credit for 250 us.    high      An entry's first PUNT_QUERY is sent only after  miss_tracker "no query before the
+        F1's PUNT waits in tunnel_out while its entry             the header of its PUNT has been taken by        punt-sent report", egress_queues "punt
+        passes the 200 us bound, and the punt merge               host_link, which egress_queues reports, and     sent: a waiting inbound report is never
+        sends the entry's PUNT_QUERY ahead of it. The             the age of a punted entry runs from that        overwritten", model
+        host has no record of the punt, answers, and              report (specification 4.5, 4.7).                test_punted_entry_ages_from_punt_sent,
+        so frees the entry. F2 of K hits and leaves,                                                              top murphi_mc_punt_sent_before_query
+        and F1 comes back behind it.                                                                              (fails, listed), Murphi
+                                                                                                                  protocol_f12_age_before_punt_sent
+DR-24   Entry 0 of inbound key K has generation 1 and   high      Generations are kept in block RAM that a        miss_tracker "generation survives the
+        a reply queued at the host when a clk_core                clk_core reset does not clear, and only the     reset" and "answer with key and
+        reset sets every generation to 0. After                   live bits are cleared. PUNT_ANSWER carries the  generation frees the entry", model
+        link-up F5 of K allocates entry 0 again with              key, and an answer frees its entry only when    test_generation_survives_core_reset and
+        generation 1 and is punted. The stale reply               key and generation match. After link-up the     test_answer_with_other_key_does_not_free,
+        matches, F6 and F7 are released as INBOUND,               host sends no answer or inbound reply for a     top dr24_reset_stale_reply (fails,
+        and the host may deliver them before F5.                  message received before the link went down      listed), Murphi protocol_late_answer,
+                                                                  (specification 4.2, 4.7, H7).                   protocol_f13_gen_cleared_by_reset and
+                                                                                                                  protocol_f14_answer_without_gen
+DR-25   Each channel held one fill_line image and its   high      A fill_line image is written into its cache     lookup_chan
+        hazard entry until the reply reached the head             line when the channel accepts the reply, in     dr25_fill_line_at_acceptance_with_16_reads_held,
+        of the completion queue, behind up to 16                  arbiter order, and its hazard entry is          reg_block "register messages wait behind
+        reads. Replies were thus taken at about 0.32              released at once. reg_block holds one pending   a held table message"
         million a second against 1.3 to 3.1 million               request per channel, and register messages
         OVERLOAD a second, so entries ran out and                 keep their place behind earlier table messages
         OVERLOAD ended in DROP_NO_ENTRY, and the                  (specification 3.4, 3.5).
         waiting reply also held back the other
         channel's messages.
-DR-26   About two updates are in flight when clk_sdram  high      While a channel's SDRAM is initializing, every  not yet covered
-        is reset. Each reaches its channel and waits              update and every write_slot reply completes at
-        for the SDRAM through the 136 ms of                       once with result HOST and is not applied,
-        initialization and clearing, so no lookup                 other replies write nothing, and lookups
-        enters either channel, both tunnels stop, the             complete as HOST. Nothing waits in the channel
-        ports overflow, and every later control                   for the SDRAM (specification 3.6).
-        message waits.
-DR-27   An outbound punt is outstanding when the host   medium    At link-up, once every punt-class message       not yet covered
-        link is lost for 2 s. The entry expires at the            received before it has been handled, the
-        bound, and every frame of the key, hits                   miss_tracker frees every expired outbound
-        included, is dropped for the rest of the                  entry whose punt was sent before link-up
-        outage and up to one bound after link-up,                 (specification 4.8).
-        although the host has settled the punt.
-DR-28   Key K has no exact entry and a 114-byte flow    medium    fill_line is applied whether or not absent is   not yet covered
-        of K gets OVERLOAD. The reply carries absent              set, and absent only decides where the held
-        and the bucket image, absent won over                     frames go (specification 3.3).
-        fill_line, and the line was never filled.
-        While the reads stay full, every round trip
-        punts one frame of K and holds the next 18
-        again.
-DR-29   Every pending HOLD reserved a maximum frame,    medium    The tunnel puts the copy's size in words,       not yet covered
-        so 21 pending outbound HOLDs of 60-byte frames            descriptor and source words included, into
-        behind a slow head frame took 2,016 of 2,048              chan_req_t.frame_words. It returns in
-        words and the next frame was dropped as                   chan_cpl_t.frame_words, and the miss_tracker
-        DROP_LIST_FULL. The reservation was also 1 or             reserves exactly that (specification 4.2).
+DR-26   About two updates are in flight when clk_sdram  high      While a channel's SDRAM is initializing, every  lookup_chan
+        is reset. Each reaches its channel and waits              update and every write_slot reply completes at  dr26_updates_complete_at_once_while_initializing,
+        for the SDRAM through the 136 ms of                       once with result HOST and is not applied,       model
+        initialization and clearing, so no lookup                 other replies write nothing, and lookups        test_write_slot_reply_may_complete_host_while_lost,
+        enters either channel, both tunnels stop, the             complete as HOST. Nothing waits in the channel  top dr26_sdram_reset_update (fails,
+        ports overflow, and every later control                   for the SDRAM (specification 3.6).              listed), Murphi
+        message waits.                                                                                            pipeline_f10_update_waits_for_sdram
+DR-27   An outbound punt is outstanding when the host   medium    At link-up, once every punt-class message       miss_tracker "no link-up free while the
+        link is lost for 2 s. The entry expires at the            received before it has been handled, the        punt class is busy", egress_queues "punt
+        bound, and every frame of the key, hits                   miss_tracker frees every expired outbound       idle: stays high at a link-up with no
+        included, is dropped for the rest of the                  entry whose punt was sent before link-up        message held", model
+        outage and up to one bound after link-up,                 (specification 4.8).                            test_expired_outbound_entry_freed_at_link_up,
+        although the host has settled the punt.                                                                   top dr27_link_loss_punt (fails, listed)
+                                                                                                                  and murphi_mc_link_up_direct_waiting
+                                                                                                                  (fails, listed), Murphi
+                                                                                                                  protocol_f15_free_before_egress_idle
+DR-28   Key K has no exact entry and a 114-byte flow    medium    fill_line is applied whether or not absent is   lookup_chan
+        of K gets OVERLOAD. The reply carries absent              set, and absent only decides where the held     dr28_fill_line_applied_with_absent,
+        and the bucket image, absent won over                     frames go (specification 3.3).                  model
+        fill_line, and the line was never filled.                                                                 test_absent_reply_still_fills_the_line,
+        While the reads stay full, every round trip                                                               top dr28_absent_fill_line, Murphi
+        punts one frame of K and holds the next 18                                                                pipeline_absent_key1,
+        again.                                                                                                    pipeline_absent_key0 and
+                                                                                                                  pipeline_f9_absent_skips_fill_line
+DR-29   Every pending HOLD reserved a maximum frame,    medium    The tunnel puts the copy's size in words,       tunnel_out and tunnel_in testbench seeds
+        so 21 pending outbound HOLDs of 60-byte frames            descriptor and source words included, into      (frame_words of every request), model
+        behind a slow head frame took 2,016 of 2,048              chan_req_t.frame_words. It returns in           test_frame_words_in_completions and
+        words and the next frame was dropped as                   chan_cpl_t.frame_words, and the miss_tracker    test_hold_reserves_exact_words, top
+        DROP_LIST_FULL. The reservation was also 1 or             reserves exactly that (specification 4.2).      dr29_hold_exact
         2 words short of a maximum copy, so a copy
         could stop tunnel_in until the hold bound.
-DR-30   A fill_line reply for bucket B is applied       high      CLEAR_LOST also clears every cache line's       not yet covered
-        while the channel's table is lost. The reload             valid bit (specification 3.6).
+DR-30   A fill_line reply for bucket B is applied       high      CLEAR_LOST also clears every cache line's       lookup_chan
+        while the channel's table is lost. The reload             valid bit (specification 3.6).                  dr30_clear_lost_invalidates_lines
         writes nothing to B's cache line, so the line
         outlives the table-loaded write, and a lookup
         of a key that the host has since removed hits
         with its old value.
-DR-31   An update outstanding at a clk_sdram reset was  low       Updates abandoned at a clk_sdram reset are      not yet covered
-        completed as DONE without a write, so the host            acknowledged with result HOST, after the
-        saw DONE for an update that was not stored,               STATUS that reports the loss has been queued
-        and the order of STATUS and the HOST                      (specification 3.6).
+DR-31   An update outstanding at a clk_sdram reset was  low       Updates abandoned at a clk_sdram reset are      lookup_chan
+        completed as DONE without a write, so the host            acknowledged with result HOST, after the        dr31_abandoned_updates_acknowledged_host,
+        saw DONE for an update that was not stored,               STATUS that reports the loss has been queued    model
+        and the order of STATUS and the HOST                      (specification 3.6).                            test_host_ack_before_loss_status_fails
         acknowledgement could not be tested.
 ======  ==============================================  ========  ==============================================  ========================================
 
@@ -264,11 +295,31 @@ every other domain alone, the block RAM count and the pins held.
 4. Cover Status
 ================
 
-Every test and run named above exists in the project, but they have not
-all passed. The unit testbenches of host_link
-(runs/host_link_ooc.md), egress_queues (runs/ports_ooc.md), reg_block
-(runs/top_ooc.md) and prefix_engine (runs/prefix_ooc.md) passed in the
-runs recorded there. The lookup_chan and sdram_ctrl cases and the Murphi
-runs have no record in runs/ yet. No top-level scenario has yet run to its
-end (runs/top_tb.md), so none of the cases named "top" has been shown at
-the top level.
+The top-level testbench was run at commit 882ee48 (runs/top_tb.md). It
+passed 20 checks and failed 12. The passing checks were link_model,
+sdram_model, bad_input_reference, bad_input_testbench and the scenarios
+a1_overload_refill, a4_overflow_bit, a5_ack_after_write,
+a6_core_reset_punt, ci_mixed, dr01_update_lookup, dr02_hold_full,
+dr05_overload_flow, dr06_crc_errors, dr08_reset_link_rx,
+dr08_reset_link_tx, dr08_reset_rxc2, dr21_lost_table_message,
+dr22_inbound_punt_order, dr28_absent_fill_line and dr29_hold_exact. The
+scenarios a2_reply_order, a3_lost_punt, dr03_punt_port_full,
+dr04_entries_full, dr07_late_reply, dr08_reset_core, dr08_reset_rxc0,
+dr08_reset_sdram, dr08_reset_tx125, dr24_reset_stale_reply,
+dr26_sdram_reset_update and dr27_link_loss_punt failed, and each is listed
+in tests/top/known_misses.txt with its first cause.
+
+The Murphi counterexample scenarios were played in a separate run whose
+commit is not recorded. murphi_mc_link_up_direct_waiting and
+murphi_mc_punt_sent_before_query failed and are listed misses, and the
+other five passed. In that run bad_input_testbench failed, because its
+unchanged scenario did not pass.
+
+The planted faults F01 to F04 of tests/faults/faults.tsv were all caught
+(4 passed, 0 failed). The unit testbenches of host_link, rgmii_mac,
+egress_queues, reg_block, prefix_engine, lookup_chan, sdram_ctrl and
+miss_tracker passed in the runs recorded in runs/. No passing run of the
+tunnel_out, tunnel_in and common testbenches or of tests/model is recorded
+there. In runs/murphi.md every planted Murphi fault was caught (26 of 26),
+and 13 of the 15 model runs passed, with protocol_seq_specified and
+protocol_seq_testbench failing on the table-message rule as specified.

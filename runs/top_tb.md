@@ -198,3 +198,62 @@ passed, 0 failed), and the host link has since been corrected.
 ```
 tb_top: 48 register writes still waiting for link credit after 200 us
 ```
+
+## 6. Run at 882ee48
+
+`bash tests/top/run.sh short` was run on commit 882ee48 from 13:35 to
+13:52, with every unit joined in vnet_core. It ended with 20 passed and 12
+failed (exit 1). Both model checks and both bad-input checks passed, so the
+checker now fails a testbench record with wrong next-hop MACs.
+
+The result of each check is given below, with its first failing line.
+
+| Check | Result | First failure |
+|---|---|---|
+| link_model | PASS | none |
+| sdram_model | PASS | none |
+| a1_overload_refill | PASS | none |
+| a2_reply_order | FAIL | FAIL line 973 (312708552 ps cpl): entry 144 allocated while live |
+| a3_lost_punt | FAIL | FAIL line 582 (376013616 ps cpl): entry 192 (1035/fd00:0:0:40b:e735:ba2a:131c:67c7) passed the hold bound without expiring by an age of 87.000 us |
+| a4_overflow_bit | PASS | none |
+| a5_ack_after_write | PASS | none |
+| a6_core_reset_punt | PASS | none |
+| ci_mixed | PASS | none |
+| dr01_update_lookup | PASS | none |
+| dr02_hold_full | PASS | none |
+| dr03_punt_port_full | FAIL | simulation exit 1 (TIMEOUT, not quiet 600 us after the last event), checker: 0 passed, 1 failed |
+| dr04_entries_full | FAIL | FAIL line 1829 (321298128 ps cpl): decision DROP/NO_ENTRY for 2753311/152.254.183.69 ingress 0, permitted PUNT/NONE |
+| dr05_overload_flow | PASS | none |
+| dr06_crc_errors | PASS | none |
+| dr07_late_reply | FAIL | FAIL line 1515 (345577848 ps cpl): entry 8 allocated while live |
+| dr08_reset_core | FAIL | FAIL line 906 (312034000 ps port_out): port 1 sent a frame cut by a core reset whose 106 bytes begin no frame predicted for the port: 106 bytes 02aa0000000d0200 |
+| dr08_reset_link_rx | PASS | none |
+| dr08_reset_link_tx | PASS | none |
+| dr08_reset_rxc0 | FAIL | FAIL line 999 (325787376 ps msg_out): unexpected message INBOUND length=160 port=0 vni=1014 |
+| dr08_reset_rxc2 | PASS | none |
+| dr08_reset_sdram | FAIL | simulation exit 1 (device model violations), checker: 477 passed, 0 failed |
+| dr08_reset_tx125 | FAIL | FAIL line 906 (312034000 ps port_out): port 1 sent a frame with a bad FCS (99 bytes) that no clk_core or clk_tx125 reset cut |
+| dr21_lost_table_message | PASS | none |
+| dr22_inbound_punt_order | PASS | none |
+| dr24_reset_stale_reply | FAIL | FAIL line 534 (295738000 ps port_out): port 2 sent a frame cut by a core reset whose 128 bytes begin no frame predicted for the port: 128 bytes 02aa000000060200 |
+| dr26_sdram_reset_update | FAIL | simulation exit 1 (device model violations), checker: 205 passed, 0 failed |
+| dr27_link_loss_punt | FAIL | FAIL line 533 (324509496 ps expire): entry 201 expired after 49.304 us, permitted from 50.000 to 74.500 us |
+| dr28_absent_fill_line | PASS | none |
+| dr29_hold_exact | PASS | none |
+| bad_input_reference | PASS | none |
+| bad_input_testbench | PASS | none |
+
+Every failing scenario is listed in tests/top/known_misses.txt with its
+first cause. The runner at this commit did not play the Murphi
+counterexample scenarios of tests/cases/murphi/.
+
+A later run of those scenarios with the model and bad-input checks, whose
+commit is not recorded, ended with 8 passed and 3 failed.
+murphi_mc_link_up_direct_waiting and murphi_mc_punt_sent_before_query
+failed on the expiry window (entry 168 expired after 52.360 us against 30.0
+to 49.5 us, entry 202 after 38.259 us against 20.0 to 37.0 us), and both
+are listed misses. bad_input_testbench failed there because its unchanged
+scenario did not pass. The runner also printed
+`sed: can't read .../tests/cases/murphi_mc_ack_before_tracker.scn`, so one
+step looked for a Murphi scenario under the wrong path. `run.sh long` was
+not run.
