@@ -278,6 +278,23 @@ DR-31   An update outstanding at a clk_sdram reset was  low       Updates abando
         saw DONE for an update that was not stored,               STATUS that reports the loss has been queued    model
         and the order of STATUS and the HOST                      (specification 3.6).                            test_host_ack_before_loss_status_fails
         acknowledgement could not be tested.
+DR-32   Found by the protocol model. The host sends     high      reg_block keeps an applied mark beside each     Murphi protocol_seq_specified,
+        REPLY 0 and INSERT 1 of one key, both are                 stored result in RAM that a clk_core reset      protocol_f16_rewind_without_marks and
+        applied, the acknowledgement of 0 is lost and             does not clear, applies a message only while    protocol_f17_resend_acknowledged; RTL
+        that of 1 arrives. The link drops, and at                 its mark is clear, and the host sets TABLE_SEQ  not yet covered
+        link-up the host rewinds TABLE_SEQ to 0 and               one past its newest acknowledged number at
+        resends 0, which overwrites the acknowledged              link-up (specification 3.5, H8). Not built yet
+        INSERT. Resending only unacknowledged messages            in reg_block, the model or the testbench host.
+        instead leaves 1 behind and every later
+        message a gap for good.
+DR-33   Found by a probe of the protocol model. A held  high      INSERT sets a live entry's value and DELETE     Murphi probe run of
+        frame waits for its token when a clk_sdram                its absent mark whatever their result           units/protocol_models.rst section 4; RTL
+        reset loses the table; INSERT K to V2                     (specification 4.6). Not built yet in the       not yet covered
+        completes HOST and left the live entry at V1,             miss_tracker.
+        so the frame leaves with V1 after the host has
+        the acknowledgement. A DELETE of a key held
+        only by the host (NOT_FOUND) leaves its
+        mapping in the same way.
 ======  ==============================================  ========  ==============================================  ========================================
 
 The same review recomputed the SDRAM schedule, which raised the cost of an

@@ -16,7 +16,8 @@ sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(ROOT / "scripts"))
 
 import gen_cases  # noqa: E402
-from gen_cases import Builder, Population, receive_from, send_to  # noqa: E402
+from gen_cases import COPY_SETTLE_NS, HOLD_FILL, Builder, Population, receive_from, send_to  # noqa: E402
+from vnet import pkg  # noqa: E402
 
 OUT = ROOT / "tests" / "cases" / "murphi"
 GENERATOR = "murphi/gen_scenarios.py"
@@ -100,13 +101,89 @@ def ack_before_tracker():
     return made.finish()
 
 
+def seq_rewind_after_lost_ack():
+    made = builder("mc_seq_rewind_after_lost_ack", 305,
+                   "protocol model, table messages: a write_slot REPLY and a later INSERT of the same key are "
+                   "applied, the REPLY's UPDATE_ACK is lost to a CRC error, and the link drops before the "
+                   "host's time-out. After link-up the key must forward with the INSERT's value.")
+    made.scenario.host_retry_ns = 50_000
+    population = Population(made, tenants=10, hosts_per_tenant=1, overflow_buckets=2, host_only_per_bucket=2)
+    key = population.host_only[0]
+    value, meta = made.host[key]
+    made.scenario.host[key] = (value, meta, 3)
+    made.scenario.replies[key] = (10_000, 0)
+    made.at(2_000)
+    send_to(made, key, gap=0)
+    made.at(6_000)
+    made.event("crc_error", direction="to_host", cls="control", count=1)
+    made.at(20_000)
+    made.update("insert", key, value=gen_cases.remote_value(made.rng, True), nexthop=5)
+    made.at(30_000)
+    made.event("link_drop", duration=20_000)
+    made.at(made.time + 300_000)
+    for _ in range(3):
+        send_to(made, key, gap=2_000)
+    return made.finish()
+
+
+def punt_sent_before_query():
+    made = builder("mc_punt_sent_before_query", 306,
+                   "protocol model, punt-sent report: outbound punts queue in the punt class for longer "
+                   "than the hold bound, so an entry's age must start when its PUNT is taken by the link.")
+    made.scenario.hold_bound_ns = 20_000
+    made.scenario.host_punt_ns = 40_000
+    population = Population(made, tenants=10, hosts_per_tenant=1, overflow_buckets=12, host_only_per_bucket=4)
+    for key in population.host_only:
+        made.scenario.replies[key] = (300_000, 0)
+    made.at(2_000)
+    for key in population.host_only[:HOLD_FILL]:
+        send_to(made, key, size=1400)
+    made.at(made.time + COPY_SETTLE_NS)
+    punted = population.host_only[HOLD_FILL:HOLD_FILL + 20]
+    for key in punted:
+        send_to(made, key, size=1400, gap=0)
+    made.at(made.time + 60_000)
+    for _ in range(2):
+        send_to(made, punted[-1], gap=1_000)
+    return made.finish(tail=600_000)
+
+
+def link_up_direct_waiting():
+    made = builder("mc_link_up_direct_waiting", 307,
+                   "protocol model, link-up free: a returned DIRECT waits for a full port queue while the "
+                   "link drops. The expired entry is freed only after the frame is written, so the key's "
+                   "later frames leave behind it.")
+    made.scenario.hold_bound_ns = 30_000
+    made.scenario.host_punt_ns = 5_000
+    population = Population(made, tenants=10, hosts_per_tenant=1, overflow_buckets=8, host_only_per_bucket=4)
+    for key in population.host_only:
+        made.scenario.replies[key] = (400_000, 0)
+    target = population.host_only[HOLD_FILL]
+    port = made.scenario.nexthops[pkg.meta_nexthop(made.host[target][1])][0]
+    made.at(2_000)
+    for key in population.host_only[:HOLD_FILL]:
+        send_to(made, key, size=1400)
+    made.at(made.time + COPY_SETTLE_NS)
+    for index in range(12):
+        made.event("direct", port=port, frame=bytes([0x02, 0xCC, 0, 0, 0, port, 0x02, 0xDD, 0, 0, 0, index])
+                   + bytes(1488))
+        made.time += 1_500
+    send_to(made, target, gap=8_000)
+    made.event("link_drop", duration=20_000)
+    made.at(made.time + 300_000)
+    for _ in range(3):
+        send_to(made, target, gap=2_000)
+    return made.finish(tail=600_000)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
     stale = []
     for scenario in (inbound_punt_class(), inbound_punt_after_answer(), update_lost_link_up(),
-                     ack_before_tracker()):
+                     ack_before_tracker(), seq_rewind_after_lost_ack(), punt_sent_before_query(),
+                     link_up_direct_waiting()):
         path = OUT / f"{scenario.name}.scn"
         text = scenario.text()
         if args.check:

@@ -3,19 +3,34 @@
 -- ===========================================================================
 
 const
-  KEYS      : 2;
-  ENTRIES   : 2;
-  FRAMES    : 4;
-  CQ_CAP    : 3;
-  CMD_CAP   : 3;
-  READS     : 2;
-  LIST_CAP  : 2;
-  UPD_KEY   : 1;
-  FAULT     : 0;
+  KEYS       : 2;
+  ENTRIES    : 2;
+  FRAMES     : 4;
+  CQ_CAP     : 3;
+  CMD_CAP    : 3;
+  READS      : 2;
+  LIST_CAP   : 2;
+  UPD_KEY    : 1;
+  HOST_KEY1  : 1;
+  SD_RESETS  : 1;
+  WIDE_DATA  : 0;
+  ANY_RESULT : 0;
+  FAULT      : 0;
+
+-- HOST_KEY1 0 gives the host no entry for key 1, so its replies are absent.
+-- SD_RESETS allows a clk_sdram reset, after which the SDRAM clear is taken
+-- to outlast the run.
+
+-- WIDE_DATA 1 applies the data check to an update acknowledged as HOST too.
+-- ANY_RESULT 1 lets an update change a live entry whatever its result, the
+-- proposed rule.
 
 -- Planted faults, 0 for none: 1 no set interlock, 2 no fill drop, 3 no
 -- hazard table, 4 update leaves a live entry alone, 5 acknowledgement at
--- write-done only, 6 hit passes a live entry, 7 reply does not release.
+-- write-done only, 6 hit passes a live entry, 7 reply does not release,
+-- 8 write_slot reply takes no hazard entry, 9 absent suppresses fill_line,
+-- 10 updates wait for the SDRAM while the table is lost, 11 acknowledgement
+-- before write-done.
 
 type
   KeyId      : 0..KEYS-1;
@@ -45,6 +60,8 @@ type
     ent      : EntryId;
     ver      : Version;
     expected : Version;
+    absent   : boolean;
+    image    : Image;
   end;
 
   CqEntry : record
@@ -95,7 +112,8 @@ var
   ctl_count    : 0..2;
   lkp_q        : array [0..1] of Op;
   lkp_count    : 0..2;
-  host_view    : Image;
+  host_view    : Image;                  -- host's table
+  host_sdram   : Image;                  -- host's mirror of the bucket
   host_pending : array [EntryId] of HostPending;
   token_due    : array [EntryId] of boolean;
   token_given  : array [EntryId] of boolean;
@@ -113,11 +131,17 @@ var
   cmd_count    : CmdCount;
   reads_out    : 0..READS;
   sdram        : Image;
+  sd_lost      : boolean;
+  sd_resets    : 0..SD_RESETS;
+  image_valid  : boolean;                -- line must hold the last fill_line image
+  image_line   : Image;
 
   -- acknowledgement of the update
   upd_written  : boolean;
+  upd_host     : boolean;                -- completed as HOST, not applied
   upd_seen     : boolean;
   upd_acked    : boolean;
+  upd_ack_done : boolean;
 
   -- miss_tracker
   s1, s2, s3   : Stage;
@@ -144,7 +168,7 @@ begin
   if last_out[FrameKey(f)] >= f then
     error "flow reordered";
   endif;
-  if upd_acked & FrameKey(f) = UPD_KEY & v < 2 then
+  if upd_acked & (upd_ack_done | WIDE_DATA = 1) & FrameKey(f) = UPD_KEY & v < 2 then
     error "frame sent with a mapping removed by an acknowledged update";
   endif;
   last_out[FrameKey(f)] := f;
@@ -178,6 +202,8 @@ end;
 procedure WritePoint(base : Image; k : KeyId; v : Version; is_update : boolean);
 var c : Cmd;
 begin
+  image_valid := false;
+  undefine image_line;
   cache_valid := true;
   cache := base;
   cache[k] := v;
@@ -200,6 +226,8 @@ begin
   hazard := false;
 end;
 
+-- A fill_line reply writes its image when the channel accepts it and takes
+-- no hazard entry. Every read issued before it drops its fill.
 procedure LineWritePoint(img : Image);
 begin
   cache_valid := true;
@@ -213,7 +241,14 @@ begin
       endif;
     endfor;
   endif;
-  hazard := false;
+end;
+
+procedure Evict();
+begin
+  cache_valid := false;
+  undefine cache;
+  image_valid := false;
+  undefine image_line;
 end;
 
 procedure LookupResult(var e : CqEntry; img : Image);
@@ -305,7 +340,7 @@ begin
     endif;
 
   case UPDATE:
-    if s.hit_ent < ENTRIES & s.live & FAULT != 4 then
+    if s.hit_ent < ENTRIES & s.live & (s.result = DONE | ANY_RESULT = 1) & FAULT != 4 then
       entry[s.hit_ent].ver := s.op.ver;
     endif;
     upd_seen := true;
@@ -345,7 +380,9 @@ begin
   undefine lkp_q;
   lkp_count := 0;
   host_view[0] := 1;
-  host_view[1] := 1;
+  host_view[1] := HOST_KEY1;
+  host_sdram[0] := 1;
+  host_sdram[1] := 0;
   for e : EntryId do
     undefine host_pending[e];
     host_pending[e].valid := false;
@@ -369,9 +406,15 @@ begin
   undefine cmd;
   cmd_count := 0;
   reads_out := 0;
+  sd_lost := false;
+  sd_resets := 0;
+  image_valid := false;
+  undefine image_line;
   upd_written := false;
+  upd_host := false;
   upd_seen := false;
   upd_acked := false;
+  upd_ack_done := false;
   undefine s1; s1.valid := false;
   undefine s2; s2.valid := false;
   undefine s3; s3.valid := false;
@@ -403,6 +446,7 @@ ruleset arrival : Arrival; which : EntryId;
   ==>
   var op : Op; c : Cmd; n1, n2, n3 : Stage; e : EntryRef; ce : CqEntry;
       s1_go : boolean; data : Image; owner : CqIndex;
+      needs_cmd, writes, blocked : boolean;
   begin
     -- ---------------------------------------------------------------------
     -- Tracker pipeline: S3 writes, S2 reads state, S1 reads tags
@@ -478,8 +522,10 @@ ruleset arrival : Arrival; which : EntryId;
     s2 := n2;
     s1 := n1;
 
-    if upd_written & (upd_seen | FAULT = 5) & !upd_acked then
+    -- acknowledgement: write done or not applied, and taken by S3
+    if (upd_written | upd_host | (FAULT = 11 & upd_seen)) & (upd_seen | FAULT = 5) & !upd_acked then
       upd_acked := true;
+      upd_ack_done := !upd_host;
     endif;
 
     -- ---------------------------------------------------------------------
@@ -515,18 +561,41 @@ ruleset arrival : Arrival; which : EntryId;
     endif;
 
     if evict then
-      cache_valid := false;
-      undefine cache;
+      Evict();
     endif;
 
     -- ---------------------------------------------------------------------
     -- Cache stage P: one op a cycle from the arbiter
     -- ---------------------------------------------------------------------
-    if stage_p.valid & cq_count < CQ_CAP & cmd_count < CMD_CAP - 1 then
+    -- An op waits for a command slot only when it will queue a command, so
+    -- a lookup can end in OVERLOAD while the read slots are full. An update
+    -- that must read its bucket waits for a free read slot.
+    if stage_p.valid then
+      op := stage_p.op;
+      writes := !sd_lost & (op.kind = UPDATE | (op.kind = REPLY_SLOT & !op.absent));
+      needs_cmd := writes | (!sd_lost & op.kind = LOOKUP & !cache_valid & reads_out < READS);
+      blocked := writes & !cache_valid & reads_out = READS;
+    endif;
+    if stage_p.valid & cq_count < CQ_CAP & (!needs_cmd | cmd_count < CMD_CAP - 1) & !blocked
+       & !(FAULT = 10 & sd_lost & (stage_p.op.kind = UPDATE | stage_p.op.kind = REPLY_SLOT)) then
       op := stage_p.op;
       undefine ce;
       ce.op := op;
-      if op.kind = LOOKUP then
+      if sd_lost then
+        -- nothing waits for the SDRAM while the table is lost
+        if op.kind = LOOKUP then
+          ce.result := HOST;
+        elsif op.kind = UPDATE | (op.kind = REPLY_SLOT & !op.absent) then
+          ce.result := HOST;
+          hazard := false;
+          if op.kind = UPDATE then
+            upd_host := true;
+          endif;
+        else
+          ce.result := DONE;
+        endif;
+        ce.state := READY;
+      elsif op.kind = LOOKUP then
         if cache_valid then
           LookupResult(ce, cache);
         elsif reads_out = READS then
@@ -541,9 +610,8 @@ ruleset arrival : Arrival; which : EntryId;
           reads_out := reads_out + 1;
           ce.state := WAIT_READ;
         endif;
-      elsif op.kind = REPLY_LINE then
-        -- fill_line: host image into the cache line only
-        LineWritePoint(host_view);
+      elsif op.kind = REPLY_LINE | op.absent then
+        -- written at acceptance, or nothing to write
         ce.result := DONE;
         ce.state := READY;
       else
@@ -579,11 +647,24 @@ ruleset arrival : Arrival; which : EntryId;
         ctl_count := ctl_count - 1;
         stage_p.valid := true;
         stage_p.op := op;
-        hazard := true;
         if op.kind = REPLY_LINE then
-          issued_view := host_view;
-        else
-          issued_view[op.key] := op.ver;
+          if !sd_lost then
+            for k : KeyId do
+              if op.image[k] != issued_view[k] then
+                error "fill_line image differs from the table";
+              endif;
+            endfor;
+            image_valid := true;
+            image_line := op.image;
+            if !(FAULT = 9 & op.absent) then
+              LineWritePoint(op.image);
+            endif;
+          endif;
+        elsif !op.absent then
+          hazard := !(FAULT = 8 & op.kind = REPLY_SLOT);
+          if !sd_lost then
+            issued_view[op.key] := op.ver;
+          endif;
         endif;
       elsif lkp_count > 0 then
         op := lkp_q[0];
@@ -613,7 +694,9 @@ ruleset arrival : Arrival; which : EntryId;
       op.kind := UPDATE;
       op.key := UPD_KEY;
       op.ver := 2;
+      op.absent := false;
       host_view[UPD_KEY] := 2;
+      host_sdram[UPD_KEY] := 2;
       ctl_q[ctl_count] := op;
       ctl_count := ctl_count + 1;
       upd_sent := true;
@@ -627,6 +710,12 @@ ruleset arrival : Arrival; which : EntryId;
       op.key := host_pending[which].key;
       op.ent := which;
       op.ver := host_view[op.key];
+      op.absent := op.ver = 0;
+      if op.kind = REPLY_LINE then
+        op.image := host_sdram;
+      elsif !op.absent then
+        host_sdram[op.key] := op.ver;
+      endif;
       ctl_q[ctl_count] := op;
       ctl_count := ctl_count + 1;
       undefine host_pending[which];
@@ -640,6 +729,46 @@ ruleset arrival : Arrival; which : EntryId;
     endif;
   endrule;
 endruleset;
+
+-- A clk_sdram reset between two cycles: the contents are lost, every read
+-- and write outstanding is abandoned, and its op completes as HOST.
+rule "clk_sdram reset"
+  sd_resets < SD_RESETS
+==>
+begin
+  sd_resets := sd_resets + 1;
+  sd_lost := true;
+  for k : KeyId do
+    sdram[k] := 0;
+    table_view[k] := 0;
+    issued_view[k] := 0;
+  endfor;
+  Evict();
+  for i : CmdIndex do
+    if i < cmd_count then
+      if cmd[i].is_write & cmd[i].update then
+        upd_host := true;
+      endif;
+    endif;
+  endfor;
+  undefine cmd;
+  cmd_count := 0;
+  reads_out := 0;
+  for i : CqIndex do
+    if i < cq_count then
+      if cq[i].state = WAIT_READ then
+        cq[i].result := HOST;
+        cq[i].state := READY;
+        if cq[i].op.kind != LOOKUP then
+          hazard := false;
+          if cq[i].op.kind = UPDATE then
+            upd_host := true;
+          endif;
+        endif;
+      endif;
+    endif;
+  endfor;
+end;
 
 -- ===========================================================================
 -- Properties
@@ -665,6 +794,12 @@ invariant "one live entry per key"
 
 invariant "cache never older than the table"
   cache_valid -> forall k : KeyId do cache[k] >= table_view[k] endforall;
+
+invariant "fill_line image stays in its line until evicted or updated"
+  image_valid -> (cache_valid & forall k : KeyId do cache[k] = image_line[k] endforall);
+
+invariant "acknowledged update is in SDRAM"
+  (upd_acked & upd_ack_done & !sd_lost) -> sdram[UPD_KEY] = 2;
 
 liveness "frames, update and entries settle"
   Quiet();
