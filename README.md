@@ -74,13 +74,13 @@ What is met and what is open, with the run that shows it.
 |---|---|---|
 | Specification, interface, review table, verification plan | Written; DR-01 to DR-31 with fixes | doc/ |
 | Bit-exact model, generator, checker | 357 tests pass, 15 marked expected failures (rules the specification replaced), 28 scenarios play and check | tests/model, tests/model/reference.sh |
-| Murphi models | Pass: protocol 4.86 M and 2.90 M states (219 s and 106 s), pipeline 30 k states each; 16 planted model faults caught | runs/murphi.md |
+| Murphi models | `make model`: 14 runs, the longest 108 s; 28 planted model faults caught | runs/murphi.md |
 | Every unit written at full size | Yes, each with its own unit test | tests/unit/*/run.sh |
 | Whole design lint, synthesis, packing | Pass: 53,567 LUT4 + 3,157 CCU2C + 1,512 DPR16X4, 146 of 208 DP16KD, 71,429 of 83,640 logic cells (85%) | runs/integration.md |
 | Full place and route | Open: placement finishes, routing does not converge at 85% fill; post-placement estimates clk_core 44 MHz, clk_sdram 69 MHz, link rx_sclk 84 MHz | runs/integration.md section 6 |
 | Top-level testbench against the model | Open: see known issues | runs/top_tb.md |
 | Out-of-context timing, a third above each clock | Met by lookup_chan, prefix_engine, reg_block, egress_queues, tunnel_in; missed by others (see known issues) | runs/*_ooc.md |
-| Planted faults | Table of four rows committed before the run | tests/faults/faults.tsv |
+| Planted faults | All four caught: F01 to F03 by their unit tests, F04 (LPF clock halved) by the LPF check | tests/faults/faults.tsv, doc/design_review.rst section 4 |
 
 ## Known issues
 
@@ -116,16 +116,30 @@ Timing and size
    it.
 
 Verification
-5. The top-level testbench has not passed a scenario at the time of
-   writing; its runs and the first cause of each failure are in
-   runs/top_tb.md. Scenarios that fail are listed in
-   tests/top/known_misses.txt with their reasons.
+5. The top-level testbench passes 21 of 35 scenarios against the model
+   (runs/top_tb.md, run at 882ee48, and the Murphi scenarios run after
+   it). The 14 that fail are listed with the first cause of each in
+   tests/top/known_misses.txt: entries allocated while live (a2, dr07),
+   expiry outside the hold-bound window (a3, dr27 and two Murphi
+   scenarios), a time-out with a full port queue (dr03), NO_ENTRY from a
+   full set of the set-associative entry table before 256 entries are live
+   (dr04), frames cut by a clk_core or clk_tx125 reset that the checker
+   does not accept (dr08_reset_core, dr08_reset_tx125, dr24), an
+   unpredicted INBOUND after an rgmii_rxc reset (dr08_reset_rxc0), and
+   SDRAM timing violations after a clk_sdram reset (dr08_reset_sdram,
+   dr26).
 6. The release steps that have no flow yet fail in `make release`: line
    coverage, the netlist smoke test, the four-state Icarus run and the
    flash image.
-7. The new table-numbering, punt-sent and link-up rules (DR-21, DR-23,
-   DR-24, DR-27) were added to the Murphi models after the runs recorded
-   above only where runs/murphi.md says so.
+7. The protocol model found that the first table-numbering rule loses an
+   acknowledged update across a link loss (DR-32) and that an update
+   completing without DONE left a live entry's value (DR-33). The
+   specification now carries both fixes, but reg_block, the model's
+   checker and reference host, and the testbench host still follow the
+   earlier rule (rewind to the oldest unacknowledged number and resend
+   every later message), and the miss_tracker changes a live entry only on
+   DONE. The Murphi runs of the earlier rule are kept as planted faults
+   (protocol_f16, protocol_f17).
 8. The model's reference run does not play CRC errors cell by cell, clk_sdram
    or clk_tx125 resets, MAC overflow or stalls, and checks OVERLOAD and a
    full hold buffer with necessary conditions only (doc/verification.rst).
