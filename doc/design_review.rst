@@ -199,9 +199,9 @@ DR-21   INSERT K to V2 (number 5) is lost to a CRC      high      UPDATE and REP
         stored and K kept V1 for good. A lost                     first result, and every table message is        murphi_mc_seq_rewind_after_lost_ack,
         write_slot reply was never reported at all,               acknowledged alone. The host sends again from   Murphi protocol_f10_no_seq_check and
         and an overdue CLEAR_OVF sent again after a               its oldest unacknowledged message after 50 us,  protocol_f11_repeat_not_acked,
-        later SET_OVF of the same bucket left five                and after link-up from the number that it       protocol_seq_specified and
-        entries with the overflow bit clear.                      writes to TABLE_SEQ (specification 3.5, H8,     protocol_seq_testbench (both fail, the
-                                                                  H13).                                           rule as specified)
+        later SET_OVF of the same bucket left five                and after link-up from the number that it       protocol_f16_rewind_without_marks and
+        entries with the overflow bit clear.                      writes to TABLE_SEQ (specification 3.5, H8,     protocol_f17_resend_acknowledged (this
+                                                                  H13), with applied marks since DR-32.           rule before DR-32, caught)
 DR-22   F0 of an inbound flow is sent as INBOUND while  high      An inbound punt travels in the frame class      model
         the host's frame class has no credit. F1 of               through tunnel_in's host stream, in order with  test_inbound_punt_in_frame_class_before_released_frames,
         the flow then ends in OVERLOAD and is punted              its INBOUND and EXCEPTION messages. Outbound    top dr22_inbound_punt_order,
@@ -278,7 +278,7 @@ DR-31   An update outstanding at a clk_sdram reset was  low       Updates abando
         saw DONE for an update that was not stored,               STATUS that reports the loss has been queued    model
         and the order of STATUS and the HOST                      (specification 3.6).                            test_host_ack_before_loss_status_fails
         acknowledgement could not be tested.
-DR-32   Found by the protocol model. The host sends     high      reg_block keeps an applied mark beside each     Murphi protocol_seq_specified,
+DR-32   Found by the protocol model. The host sends     high      reg_block keeps an applied mark beside each     Murphi protocol_outbound,
         REPLY 0 and INSERT 1 of one key, both are                 stored result in RAM that a clk_core reset      protocol_f16_rewind_without_marks and
         applied, the acknowledgement of 0 is lost and             does not clear, applies a message only while    protocol_f17_resend_acknowledged; RTL
         that of 1 arrives. The link drops, and at                 its mark is clear, and the host sets TABLE_SEQ  not yet covered
@@ -339,4 +339,8 @@ miss_tracker passed in the runs recorded in runs/. No passing run of the
 tunnel_out, tunnel_in and common testbenches or of tests/model is recorded
 there. In runs/murphi.md every planted Murphi fault was caught (26 of 26),
 and 13 of the 15 model runs passed, with protocol_seq_specified and
-protocol_seq_testbench failing on the table-message rule as specified.
+protocol_seq_testbench failing on the table-message rule of that time.
+The specification then took the applied-mark rule (DR-32): the two
+failing runs became the planted faults protocol_f16_rewind_without_marks
+and protocol_f17_resend_acknowledged, and `make -C murphi model` runs the
+remaining 14.

@@ -406,7 +406,10 @@ message is a gap at every resend, so the table stops taking updates for
 good. Run protocol_seq_testbench, where the host also sends the acknowledged
 messages again, lost the update after a clk_core reset (188,757 states). The
 table is restored when the later message is applied again, but lookups in
-between forward to the old value.
+between forward to the old value. The specification then took the
+applied-mark rule (SEQ_RULE 1, DR-32), and both runs of the earlier rule
+are kept as planted faults, protocol_f16_rewind_without_marks and
+protocol_f17_resend_acknowledged.
 
 With two channels the same rewind needs no CRC error. An UPDATE of channel B
 acknowledged while an earlier one of channel A waits behind 16 reads leaves
