@@ -9,9 +9,10 @@ memory over a 16-lane LVDS link), then a per-network prefix table. Misses
 that wait on the host are kept in order per flow. All RTL is SystemVerilog,
 with a bit-exact Python model.
 
-The figures and results below come from commit `882ee48` and its working
-tree unless a line names another run. Each figure names the record under
-`runs/` that made it.
+The synthesis, packing, placement and top-level figures below come from
+commit `882ee48`, the Murphi runs from `0f1174b`, and the CI run of all
+checks from the commit that carries this README, unless a line names
+another run. Each figure names the record under `runs/` that made it.
 
 ## Documents
 

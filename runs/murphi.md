@@ -10,6 +10,32 @@ load average of 13 to 17 on 15 cores during these runs. Commands:
     make -C murphi probes      # murphi/probes.list, checks beyond the specification
     make -C murphi scenarios   # committed scenarios equal the generator output
 
+## Run after the specification took the applied-mark rule
+
+After DR-32 the specification takes the applied-mark rule (SEQ_RULE 1).
+The two runs of the earlier rule, protocol_seq_specified (SEQ_RULE 0) and
+protocol_seq_testbench (SEQ_RULE 2) below, moved to murphi/faults.list as
+protocol_f16_rewind_without_marks and protocol_f17_resend_acknowledged with
+the same constants; they were not run again as faults. `make -C murphi
+model` on the files of commit 0f1174b ran every remaining run, each with no error found,
+in 750 s in all on a machine with a load average near 15:
+
+| Run                  | States    | Time   |
+|----------------------|-----------|--------|
+| protocol_outbound    | 4,251,245 | 48.2 s |
+| protocol_mixed       | 4,642,645 | 53.4 s |
+| protocol_set0_link   | 7,826,588 | 90.6 s |
+| protocol_set0_reset  | 2,792,595 | 37.6 s |
+| protocol_set0_cell   | 7,426,320 | 88.0 s |
+| protocol_set1_link   | 4,569,101 | 49.7 s |
+| protocol_set1_reset  | 1,737,502 | 19.9 s |
+| protocol_set1_cell   | 5,035,416 | 54.0 s |
+| protocol_late_answer | 8,068,762 | 99.0 s |
+| pipeline_key1        | 329,307   | 28.2 s |
+| pipeline_key0        | 323,052   | 27.9 s |
+| pipeline_absent_key1 | 553,596   | 55.1 s |
+| pipeline_absent_key0 | 519,588   | 49.7 s |
+
 ## Second pass
 
 The second pass added the rules of DR-21 and DR-23 to DR-28 to both models
