@@ -75,7 +75,7 @@ What is met and what is open, with the run that shows it.
 |---|---|---|
 | Specification, interface, review table, verification plan | Written; DR-01 to DR-31 with fixes | doc/ |
 | Bit-exact model, generator, checker | 357 tests pass, 15 marked expected failures (rules the specification replaced), 28 scenarios play and check | tests/model, tests/model/reference.sh |
-| Murphi models | `make model`: 14 runs, the longest 108 s; 28 planted model faults caught | runs/murphi.md |
+| Murphi models | `make model`: 14 runs, the longest 99 s, 750 s in all; 26 planted model faults caught by `make -C murphi faults`, and the two runs of the earlier numbering rule kept as faults f16 and f17 (they failed as recorded, not rerun as faults) | runs/murphi.md |
 | Every unit written at full size | Yes, each with its own unit test | tests/unit/*/run.sh |
 | Whole design lint, synthesis, packing | Pass: 53,567 LUT4 + 3,157 CCU2C + 1,512 DPR16X4, 146 of 208 DP16KD, 71,429 of 83,640 logic cells (85%) | runs/integration.md |
 | Full place and route | Open: placement finishes, routing does not converge at 85% fill; post-placement estimates clk_core 44 MHz, clk_sdram 69 MHz, link rx_sclk 84 MHz | runs/integration.md section 6 |
