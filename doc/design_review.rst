@@ -65,9 +65,9 @@ DR-03   The host returns punted frame D1 while port     high      An outbound pu
                                                                                                                   and test_returned_frame_leaves_first,
                                                                                                                   top dr03_punt_port_full (fails, listed),
                                                                                                                   Murphi protocol_f4_release_no_token
-DR-04   All entries are live. F1 of K ends in OVERLOAD  high      A frame that needs an entry when all are live   model test_drop_when_no_entry_free, top
-        and is punted without an entry, and F2 of K               is dropped and counted. The table has 256       dr04_entries_full (fails, listed)
-        hits a moment later and leaves before F1 comes            entries (DR-13).
+DR-04   All entries are live. F1 of K ends in OVERLOAD  high      A frame that needs an entry when its key can    model test_drop_when_no_entry_free, top
+        and is punted without an entry, and F2 of K               get none is dropped and counted. The table has  dr04_entries_full (fails, listed)
+        hits a moment later and leaves before F1 comes            256 entries (DR-13) in 32 sets of 8 (DR-34).
         back from the host.
 DR-05   A 1 Gb/s flow of 256-byte frames gets one       high      Only the first frame is punted and later        miss_tracker "frame behind a punt holds"
         OVERLOAD. With every frame punted, about nine             frames are held, so an entry lives about one    and "key dropped while its punt is
@@ -295,6 +295,20 @@ DR-33   Found by a probe of the protocol model. A held  high      INSERT sets a 
         the acknowledgement. A DELETE of a key held
         only by the host (NOT_FOUND) leaves its
         mapping in the same way.
+DR-34   Found by the top-level testbench. In            medium    The specification takes the unit's              top dr04_entries_full; model tests
+        dr04_entries_full the lookup of                           set-associative rule. Set t[4:0] and signature
+        2753311/152.254.183.69 completes HOST 50.9 us             t[20:5] come from H3 of the key with its
+        into the scenario, with the hold space full               80-bit halves swapped, the entry index is 8 x
+        and 116 of 256 entries live. Its tracker hash             set + way, and the lowest free way is
+        gives set 16 and signature 61069, and entries             allocated. DROP_NO_ENTRY is given exactly when
+        128 to 135 of set 16 are all live (allocated              the key's set holds 8 live entries or a live
+        from 6.2 to 47.5 us). The miss_tracker drops              entry with the key's signature and another key
+        the frame as DROP_NO_ENTRY, but the                       (specification 4.2, 4.3). The model allocates
+        specification allowed that drop only with all             in the same way, and the checker permits the
+        256 entries live and demanded a PUNT, so the              drop only then and checks that an allocated
+        checker failed a correct decision.                        index lies in the key's set. A fully
+                                                                  associative table of 256 keys of 160 bits does
+                                                                  not fit the unit.
 ======  ==============================================  ========  ==============================================  ========================================
 
 The same review recomputed the SDRAM schedule, which raised the cost of an

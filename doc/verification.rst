@@ -309,7 +309,11 @@ The model keeps the live entries by key, each with its index, generation,
 hold list, punt state and the value that its frames will use. A lookup
 completion is decided by the rows of the specification's decision table
 (section 4.3). The decision is read from the matching ``dec`` line and
-must be one that the rows permit. Replies resolve an entry when key, index
+must be one that the rows permit. The set and signature of each key come
+from the tracker hash of the specification (section 4.2), and an
+allocating decision must name an entry index in its key's set that is not
+live. The reference run allocates the lowest free way of the set, as the
+miss_tracker does. Replies resolve an entry when key, index
 and generation match, updates of a live key change its value, and
 releases, expiries and frees are taken from ``rel``, ``expire`` and
 ``free`` lines and checked against the entry's state. An entry with a punt
@@ -407,7 +411,11 @@ HOLD                                   Not all 512 descriptors reserved and at l
                                        discarded frames whose copy has not ended, and a discarded
                                        frame whose copy ends in this cycle as freed. The descriptor
                                        is not reserved for another frame
-DROP_NO_ENTRY                          All 256 entries are live
+DROP_NO_ENTRY                          The key's set holds 8 live entries, or a live entry with the
+                                       key's signature and another key (specification 4.2)
+Allocation (HOLD or PUNT with no live  The key's set holds fewer than 8 live entries and no live
+entry for the key)                     entry with its signature and another key. The entry index
+                                       lies in the key's set (index bits 7:3) and is not live
 DROP_LINK_DOWN                         The last ``link`` line says down
 HOST while table lost                  Between a clk_sdram reset and ``sdram valid``
 ``sent``                               Entry live with a punt that has not been reported yet
@@ -434,6 +442,11 @@ UPDATE_ACK with result HOST            A STATUS message has left since the last 
                                        domain in the scenario within the preceding 1 ms, and link-up
                                        within 1 ms after the cause ends
 =====================================  ============================================================
+
+The miss_tracker decides a lookup some cycles after it takes the
+completion, so for DROP_NO_ENTRY and allocation an entry whose ``free``
+line lies between the completion's ``cpl`` and ``dec`` lines may count as
+live or as free.
 
 5.3 Result
 ----------
@@ -517,7 +530,8 @@ queue (a lookup that finds 16 reads outstanding is OVERLOAD) and an SDRAM
 that holds the bus for 40 words at 70% efficiency (57.1 cycles at
 125 MHz), plus 9 cycles for a bucket that crosses a 2 KB row. Misses live
 one host round trip (20 us), held frames take their words of the 2,048
-and entries come from the 256. The options are the fields of
+and entries are placed in the 32 sets of 8 ways of the specification
+(section 4.2). The options are the fields of
 ``vnet.rates.Mix``.
 
 The rates below were produced by ``python3 -m vnet.rates --size S
@@ -534,8 +548,10 @@ Run                     Cache hit  SDRAM hit  Prefix     Host miss  Punt      p9
 misses
 ======================  =========  =========  =========  =========  ========  ============
 
-No run dropped a frame. At 114 bytes the two channels read 4.33 million
-buckets a second and the excess is punted, as the budget expects.
+At 114 bytes the two channels read 4.33 million buckets a second and the
+excess is punted, as the budget expects. One lookup of 74,624 in that run
+was dropped as DROP_NO_ENTRY on a signature clash in its key's set, and
+the other runs dropped no frame.
 
 8. Scenarios
 ============
@@ -558,7 +574,8 @@ ci_mixed                    210 tenants, IPv4 and IPv6 inner and outer, cache an
 dr01_update_lookup          Update and lookup of one bucket, uncached and cached
 dr02_hold_full              Hold space full while keys are held, then new misses punted
 dr03_punt_port_full         Outbound punt returned while its port queue is full
-dr04_entries_full           More than 256 misses live at once
+dr04_entries_full           Misses of 276 keys while the hold space is full, so that sets
+                            of the entry table fill
 dr05_overload_flow          Burst of uncached lookups, then one flow continues
 dr06_crc_errors             More bad cells than the class has credits in five class and
                             direction pairs, in bursts of 8 among good cells, then

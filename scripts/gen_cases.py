@@ -497,7 +497,7 @@ def dr04():
         for key in population.host_only[22:]:
             send_to(builder, key, size=64, gap=0)
     return hold_pressure("dr04_entries_full", 104,
-                         "DR-04: all 256 entries live, so a further miss is dropped (DROP_NO_ENTRY).",
+                         "DR-04: the sets of the entry table fill, so a further miss is dropped (DROP_NO_ENTRY).",
                          keys=22, frames_per_key=1, reply_delay=150_000, size=1400, extra=flood, spare=250)
 
 

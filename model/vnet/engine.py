@@ -10,6 +10,7 @@ changed only by record lines, in record order: inputs (``port_in``,
 ``expire``, ``token``, ``sent``, ``copy``, ``rel``, ``link``, ``sdram``, ``reset``).
 Every output (``port_out``, ``msg_out``) must match a prediction.
 """
+import bisect
 import collections
 import dataclasses
 
@@ -201,6 +202,8 @@ class Checker:
         self.lost_frames = []
         self.host_outs = collections.defaultdict(list)
         self.decisions = self._index_decisions()
+        self.free_lines = [(line.number, line.fields["entry"], line.fields["gen"])
+                           for line in self.record.lines if line.kind == "free"]
         self.copy_times = self._index_copies()
         self.reset_asserts = self._index_resets()
         self.now = 0
@@ -629,15 +632,29 @@ class Checker:
             return None
         decision_line = self.record.lines[position]
         decision_line.fields["used"] = True
-        return decision_line.fields["decision"]
+        return decision_line
+
+    def freed_between(self, line, decision_line):
+        """(entry, gen) of the frees recorded after a completion and before
+        its decision. The miss_tracker decides some cycles after it takes
+        the completion, so any of them may already have taken effect."""
+        start = bisect.bisect_right(self.free_lines, (line.number, pkg.ENTRIES, 0))
+        end = bisect.bisect_left(self.free_lines, (decision_line.number, -1, -1))
+        return {(index, gen) for _, index, gen in self.free_lines[start:end]}
+
+    def entry_blocked(self, key, freed=frozenset()):
+        live = [entry.key for entry in self.entries.values() if (entry.index, entry.gen) not in freed]
+        return tables.set_blocked(key, live)
 
     def decide(self, line, frame, result, value, nexthop):
-        decision = self.find_decision(line, frame)
-        if decision is None:
+        decision_line = self.find_decision(line, frame)
+        if decision_line is None:
             self.fail(line, f"no decision for {pkg.key_text(frame.key)} ingress {frame.ingress} tag {frame.tag}")
             return
+        decision = decision_line.fields["decision"]
         action, reason = decision["action"], decision["reason"]
         entry = self.entries.get(frame.key)
+        freed = self.freed_between(line, decision_line)
 
         # permitted decisions, first row that applies
         if entry is not None:
@@ -654,14 +671,17 @@ class Checker:
         elif result in (pkg.RES_HOST, pkg.RES_OVERLOAD):
             if not self.link_up:
                 options = [(pkg.ACT_DROP, pkg.DROP_LINK_DOWN)]
-            elif len(self.entries) >= pkg.ENTRIES:
+            elif self.entry_blocked(frame.key, freed):
                 options = [(pkg.ACT_DROP, pkg.DROP_NO_ENTRY)]
-            elif result == pkg.RES_HOST:
-                options = [] if self.hold_surely_full(frame) else [(pkg.ACT_HOLD, pkg.DROP_NONE)]
-                if self.hold_full_permitted(frame):
-                    options.append((pkg.ACT_PUNT, pkg.DROP_NONE))
             else:
-                options = [(pkg.ACT_PUNT, pkg.DROP_NONE)]
+                options = [(pkg.ACT_DROP, pkg.DROP_NO_ENTRY)] if self.entry_blocked(frame.key) else []
+                if result == pkg.RES_OVERLOAD:
+                    options.append((pkg.ACT_PUNT, pkg.DROP_NONE))
+                else:
+                    if not self.hold_surely_full(frame):
+                        options.append((pkg.ACT_HOLD, pkg.DROP_NONE))
+                    if self.hold_full_permitted(frame):
+                        options.append((pkg.ACT_PUNT, pkg.DROP_NONE))
         else:
             self.fail(line, f"lookup result {result} is not a lookup result")
             return
@@ -688,13 +708,18 @@ class Checker:
         elif action == pkg.ACT_HOLD and entry is not None:
             entry.holds.append(frame)
         elif action == pkg.ACT_HOLD:
-            self.allocate(line, frame, decision["entry"], decision["gen"], punt=False, overload=False)
+            self.allocate(line, frame, decision["entry"], decision["gen"], punt=False, overload=False,
+                          freed=freed)
         elif action == pkg.ACT_PUNT:
             self.allocate(line, frame, decision["entry"], decision["gen"], punt=True,
-                          overload=result == pkg.RES_OVERLOAD)
+                          overload=result == pkg.RES_OVERLOAD, freed=freed)
 
-    def allocate(self, line, frame, index, gen, punt, overload):
-        live = {entry.index for entry in self.entries.values()}
+    def allocate(self, line, frame, index, gen, punt, overload, freed=frozenset()):
+        place, _ = tables.entry_place(frame.key)
+        if tables.entry_set(index) != place:
+            self.fail(line, f"entry {index} (set {tables.entry_set(index)}) allocated for "
+                            f"{pkg.key_text(frame.key)}, whose set is {place}")
+        live = {entry.index for entry in self.entries.values() if (entry.index, entry.gen) not in freed}
         if index in live:
             self.fail(line, f"entry {index} allocated while live")
         if self.last_gen.get(index) == gen:

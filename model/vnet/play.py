@@ -56,7 +56,7 @@ class Play:
         self.ack_last = [0, 0]
         self.reads = [[], []]                     # completion times of outstanding reads
         self.entries = {}                         # key -> dict
-        self.free_index = list(range(pkg.ENTRIES))
+        self.entry_sets = tables.EntrySets()
         self.generation = [0] * pkg.ENTRIES
         self.reserved = {}                        # descriptor -> held frame
         self.desc_free = collections.deque(range(pkg.HOLD_DESC))
@@ -356,7 +356,7 @@ class Play:
     def core_reset(self, time):
         # generations live in block RAM that the reset does not clear
         self.entries.clear()
-        self.free_index = list(range(pkg.ENTRIES))
+        self.entry_sets = tables.EntrySets()
         self.reserved = {}
         self.desc_free = collections.deque(range(pkg.HOLD_DESC))
         self.copy_free = [0, 0]
@@ -643,10 +643,10 @@ class Play:
             self.route(time, frame)
         elif not self.link_up:
             self.decision(time, frame, pkg.ACT_DROP, pkg.DROP_LINK_DOWN)
-        elif not self.free_index:
+        elif self.entry_sets.blocked(key):
             self.decision(time, frame, pkg.ACT_DROP, pkg.DROP_NO_ENTRY)
         else:
-            index = self.free_index.pop(0)
+            index = self.entry_sets.allocate(key)
             self.generation[index] = (self.generation[index] + 1) & 0xFF
             gen = self.generation[index]
             entry = {"key": key, "index": index, "gen": gen, "holds": [], "resolved": False, "releasing": False,
@@ -742,7 +742,7 @@ class Play:
             return
         entry["live"] = False
         del self.entries[entry["key"]]
-        self.free_index.append(entry["index"])
+        self.entry_sets.free(entry["index"])
         self.write(time, "free", entry["index"], entry["gen"])
 
     def bound(self, time, entry):

@@ -17,7 +17,7 @@ import math
 import random
 import sys
 
-from . import hashing, pkg
+from . import hashing, pkg, tables
 
 SDRAM_HZ = 125e6
 CORE_HZ = 90e6
@@ -169,8 +169,8 @@ def run(mix):
                 heapq.heappush(hold_until, (entries[index], words))
             continue
         if result == "overload" or home == "host":
-            active = sum(1 for free in entries.values() if free > time)
-            if active >= pkg.ENTRIES:
+            live = [keys[other][0] for other, free in entries.items() if free > time]
+            if tables.set_blocked(key, live):
                 counts["drop_no_entry"] += 1
                 continue
             entries[index] = time + round_trip

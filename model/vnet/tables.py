@@ -9,9 +9,12 @@ bit) and slot writes never change it. ``Table`` holds the SDRAM images of
 both channels. A bucket that became uncertain (an update whose write may
 have been lost in a clk_core reset) holds several candidate images; a
 result is accepted when one candidate gives it, and the candidates that do
-not are dropped.
+not are dropped. ``EntrySets`` places the miss_tracker's entries by set and
+way.
 """
-from . import pkg
+import functools
+
+from . import hashing, pkg
 
 EMPTY_SLOT = (0, 0, 0)
 EMPTY_BUCKET = (EMPTY_SLOT,) * pkg.SLOTS
@@ -153,3 +156,62 @@ class Cache:
 
     def fill(self, bucket, image, count):
         self.lines[bucket & 0xFF] = (bucket, image, count)
+
+
+# ===========================================================================
+# Miss tracker entry sets
+# ===========================================================================
+
+ENTRY_SETS = 32
+ENTRY_WAYS = 8
+HALF_KEY = (1 << 80) - 1
+
+assert ENTRY_SETS * ENTRY_WAYS == pkg.ENTRIES
+
+
+@functools.lru_cache(maxsize=1 << 16)
+def entry_place(key):
+    """(set, signature) of a key: H3 of the key with its 80-bit halves
+    swapped, set from hash bits 4:0 and signature from bits 20:5."""
+    hash_value = hashing.h3(((key & HALF_KEY) << 80) | (key >> 80))
+    return hash_value & 0x1F, (hash_value >> 5) & 0xFFFF
+
+
+def entry_set(index):
+    return index >> 3
+
+
+def set_blocked(key, live_keys):
+    """The key cannot allocate: its set holds 8 live entries, or a live
+    entry of the set has its signature with another key."""
+    place, signature = entry_place(key)
+    in_set = [other for other in live_keys if entry_place(other)[0] == place]
+    if len(in_set) >= ENTRY_WAYS:
+        return True
+    return any(other != key and entry_place(other)[1] == signature for other in in_set)
+
+
+class EntrySets:
+    """Live entries by index, allocated in the key's set at the lowest free
+    way, as the miss_tracker does."""
+
+    def __init__(self):
+        self.keys = [None] * pkg.ENTRIES
+
+    def ways(self, key):
+        place, _ = entry_place(key)
+        return range(place * ENTRY_WAYS, (place + 1) * ENTRY_WAYS)
+
+    def blocked(self, key):
+        live = [self.keys[index] for index in self.ways(key) if self.keys[index] is not None]
+        return set_blocked(key, live)
+
+    def allocate(self, key):
+        """Index of the lowest free way of the key's set. The caller has
+        checked that the set is not blocked."""
+        index = next(index for index in self.ways(key) if self.keys[index] is None)
+        self.keys[index] = key
+        return index
+
+    def free(self, index):
+        self.keys[index] = None
