@@ -15,7 +15,8 @@ requirements alone. Concrete cases were worked through it step by step
 (rates, buffer depths, clock crossings, resources and pins), its budgets
 were recomputed, and only faults that a failing case could show were
 reported. A second review of the fixed architecture found six more faults
-(DR-15 to DR-20). Every fix below is part of the specification, in the
+(DR-15 to DR-20), and a review of the set-associative entry rule of DR-34
+found DR-35 to DR-39. Every fix below is part of the specification, in the
 section named.
 
 Severity is high when the case reorders a flow, forwards with a wrong or
@@ -309,6 +310,76 @@ DR-34   Found by the top-level testbench. In            medium    The specificat
         checker failed a correct decision.                        index lies in the key's set. A fully
                                                                   associative table of 256 keys of 160 bits does
                                                                   not fit the unit.
+DR-35   Found by the review of DR-34. At 114 bytes      high      Not fixed, because the RTL must change. 16      model
+        with no cache hits, 3.09 million OVERLOAD                 ways in 16 sets would give 2.5e-6 by the same   test_entry_sets_drop_nothing_at_rated_load
+        results a second hold 1.94 entries a set for a            formula, and two candidate sets per key,        (fails, xfail) and
+        20 us round trip. A set of 8 ways is then full            taking the one with fewer live ways, would      test_fully_associative_table_drops_nothing_at_rated_load
+        for about 0.07% of the allocations (Erlang                lower it further. The specification now states
+        loss), and each such frame is dropped as                  the loss and that the requirement is not met
+        DROP_NO_ENTRY, about 2,150 a second.                      at this load (11.6).
+        vnet.rates at 114 bytes (3,000,000 keys, Zipf
+        0, all in SDRAM, 10 ms, seed 1) dropped 20 of
+        its 31,218 OVERLOAD results (0.064%). A fully
+        associative table of 256 drops none (loss
+        below 1e-75), and the requirements punt
+        overload rather than drop it.
+DR-36   Found by the review of DR-34. H3 is linear, so  medium    Not fixed, because the RTL must change. A       model
+        a key K and K XOR 0x68CB1 (address bits 18:0)             signature of t[31:5] makes a clashing pair      test_two_host_only_flows_that_clash_are_held
+        have the same set and signature in every                  2,048 times rarer, and a second key compare     (fails, xfail),
+        network. Two host-only flows of 500/10.0.1.1              would let a clashing key take another free      test_two_host_only_flows_with_own_signatures_are_held
+        and 500/10.6.141.176, a frame every 2 us each             way. The specification now states the case      and
+        with the host replying after 20 us, keep one              (11.6).                                         test_clash_vector_keeps_set_and_signature
+        of the two entries live almost all the time.
+        The reference model drops 87 of the 100 frames
+        of the first flow and 12 of the second as
+        DROP_NO_ENTRY with at most two entries live.
+        Two keys with their own signatures have all
+        200 frames held. The 0.003% clash figure of
+        11.6 is an average over pairs and hides this.
+DR-37   Found by the review of DR-34. Key K's entry is  medium    Section 4.1 now puts the completion point at    model
+        releasing its last held frame while the                   the last pipeline stage (S3), in pipeline       test_own_entry_freed_before_decision_accepted
+        decision queue is nearly full. A new HIT                  order, and says that a free, an expiry or a     (fails, xfail) and
+        completion of K is handed over by channel A in            link change after the hand-over can come        test_own_free_reference_record_passes
+        cycle 522 and waits in the candidate register.            before the decision. The testbench must record
+        The release check needs no queue room, enters             each completion where S3 takes it and the
+        the pipeline ahead of it and frees the entry              checker apply it there, with no window.
+        in cycle 543, and K's frame is then forwarded             Interface 5.1 and the verification document's
+        (directed Verilator run of the miss_tracker               order within a cycle must follow. Not done in
+        unit, not committed). The record has the cpl              the testbench or checker.
+        line before the free line, so the checker
+        demands HOLD on the freed entry and fails a
+        correct run. The free window of DR-34 covers
+        other keys' entries only. An expiry by the
+        sweep, or a link change read at S3, in the
+        same gap takes the same path (not run).
+DR-38   Found by the review of DR-34. Set 5 holds 7     medium    As DR-37. Section 4.1 now says that the two     model test_slot_turns_accepted (fails,
+        live entries and the candidate register waits             channels take turns into the pipeline and that  xfail) and
+        on a nearly full decision queue. Key X of set             the order of their hand-over does not decide.   test_slot_turns_reference_record_passes
+        5 is handed over by channel A in cycle 374 and
+        key Y of set 5 by channel B in cycle 377. The
+        slots then take turns, channel B first, so Y
+        allocates entry 47 and X is dropped as
+        DROP_NO_ENTRY (the same directed run). The
+        record, written at the hand-over, has X first,
+        so the checker requires X to allocate and
+        fails a correct run. Before DR-34 two keys met
+        in this way only with all 256 entries live,
+        and now any two keys of a set of 8 can.
+DR-39   Found by the review of DR-34. The 8 ways of     medium    As DR-37. With each completion recorded at S3,  model
+        set 9 are live, and a ninth key of the set                a free before it has been seen by the decision  test_live_allocation_caught_when_decision_waits
+        completes 11 cycles before entry 75 is freed              and a free after it has not, so no window is    (fails, xfail) and
+        (reference model). A miss_tracker whose way               needed.                                         test_live_allocation_caught_when_decision_leaves_at_once
+        choice is wrong allocates the live entry 75 at
+        S3, and the decision then waits in the
+        decision queue until after the free. The
+        checker counts a free between the cpl and dec
+        lines as possibly seen and passes the record.
+        The same record with the decision leaving at
+        once fails as it should. The miss_tracker
+        decides at S3, so a free between S3 and the
+        hand-over of the decision can never have been
+        seen, and the window lets every such
+        allocation of a live entry pass.
 ======  ==============================================  ========  ==============================================  ========================================
 
 The same review recomputed the SDRAM schedule, which raised the cost of an
@@ -321,6 +392,19 @@ specification 9.4 gives the returned credit totals (X10) a gray count
 where the host_link unit uses a newest-wins FIFO, which is still open. The
 link loads, the core datapath, the other buffer depths, the resets of
 every other domain alone, the block RAM count and the pins held.
+
+The review of DR-34 recomputed the Erlang figure of specification 11.6
+(0.0715% for 1.94 entries a set of 8 ways) and the clash figure (0.003%),
+and both hold as averages. Replies, PUNT_ANSWER, tokens, the sweep, the
+link-up scan, a clk_core reset and the generations were worked through the
+set rule without a failing case. Replies and answers name their entry and
+compare key and generation, and a clk_core reset clears the tags while the
+generations survive in the entry rows. Because the lowest free way is
+taken, way 0 of a set advances its generation on nearly every allocation
+of the set and wraps after 256 of them (about 2.7 ms at 3.09 million
+allocations a second) instead of after 65,536 in all. Tokens carry no
+key, but under H5 to H7 a token never outlives its entry, so the shorter
+wrap gives no failing case.
 
 ================
 4. Cover Status
@@ -358,3 +442,12 @@ The specification then took the applied-mark rule (DR-32): the two
 failing runs became the planted faults protocol_f16_rewind_without_marks
 and protocol_f17_resend_acknowledged, and `make -C murphi model` runs the
 remaining 14.
+
+The cases of DR-35 to DR-39 are the model tests of
+tests/model/test_entry_set_review.py. Each failing case is a strict
+expected failure, beside a test of the same setup that passes, so a fix
+shows as an unexpected pass. With them, tests/model/run.sh on commit
+156c2dd and these changes passed 363 tests and had 20 expected failures. The RTL cycles
+quoted in DR-37 and DR-38 come from a directed Verilator run of the
+miss_tracker unit that is not part of the repository, and no top-level
+scenario was run for these findings.
