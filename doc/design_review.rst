@@ -64,7 +64,7 @@ DR-03   The host returns punted frame D1 while port     high      An outbound pu
         D1.                                                                                                       "no release before the token", model
                                                                                                                   test_release_waits_for_reply_and_token
                                                                                                                   and test_returned_frame_leaves_first,
-                                                                                                                  top dr03_punt_port_full (fails, listed),
+                                                                                                                  top dr03_punt_port_full,
                                                                                                                   Murphi protocol_f4_release_no_token
 DR-04   All entries are live. F1 of K ends in OVERLOAD  high      A frame that needs an entry when its key can    model test_drop_when_no_entry_free, top
         and is punted without an entry, and F2 of K               get none is dropped and counted. The table has  dr04_entries_full (fails, listed)

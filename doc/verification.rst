@@ -636,7 +636,12 @@ is filled with 24 frames of 1,400 bytes sent at the link rate. Each
 reserves 89 words (88 of frame and the descriptor word), 23 of them leave 1
 word free, and the copy of each has ended before the next frame is
 decided, because the hold copy runs at 11.5 Gb/s against the link's 9.6
-Gb/s. The reference run reached OVERLOAD, DROP_LIST_FULL, DROP_NO_ENTRY,
+Gb/s. dr03 fills it with 22 such frames and one of 600 bytes, which leaves
+51 words. Its punted frame of 1,400 bytes then finds no room, and the three
+frames of 200 bytes (14 words each) behind it are held. Its reply returns
+after 5 us and the returned frame after 10 us, when 12 hits of 1,400 bytes
+behind the held frames have filled the port queue, so only the token keeps
+the held frames back. The reference run reached OVERLOAD, DROP_LIST_FULL, DROP_NO_ENTRY,
 punts of HOST results with the hold space full (dr02, dr03, a2, a3, dr27),
 expiries and PUNT_QUERY in them. In dr21 it discarded one gap, sent one
 repeat and applied the lost messages after the resend, in dr22 it punted 4

@@ -503,25 +503,38 @@ def dr04():
 
 def dr03():
     builder = Builder("dr03_punt_port_full", 103,
-                      "DR-03: outbound punt returned while its port queue is full of hits.")
+                      "DR-03: outbound punt returned to a full port queue while its reply has completed and "
+                      "frames of its key are held.")
     population = Population(builder, tenants=20, hosts_per_tenant=4, overflow_buckets=8, host_only_per_bucket=4)
-    port0 = [key for key in population.sdram
-             if builder.scenario.nexthops[pkg.meta_nexthop(builder.host[key][1])][0] == 0][:6]
+    nexthops = builder.scenario.nexthops
+
+    def port_of(key):
+        return nexthops[pkg.meta_nexthop(builder.host[key][1])][0]
+
+    port0 = [key for key in population.sdram if port_of(key) == 0][:6]
+    target = next(key for key in population.host_only if port_of(key) == 0)
+    fill = [key for key in population.host_only if key != target][:HOLD_FILL - 1]
     for key in population.host_only:
         builder.scenario.replies[key] = (60_000, 0)
+    # the reply completes before the returned frame reaches the full queue,
+    # so only the token holds the key's frames back
+    builder.scenario.replies[target] = (5_000, 0)
     builder.scenario.host_punt_ns = 10_000
+
+    # hold space left for the three held frames of the target, not its first
+    fill_sizes = [1400] * (len(fill) - 1) + [600]
+    free = pkg.HOLD_WORDS - sum(pkg.copy_words(size, True) for size in fill_sizes)
+    assert 3 * pkg.copy_words(200, True) <= free < pkg.copy_words(1400, True)
     builder.at(2_000)
-    # fill the hold space with held misses
-    for key in population.host_only[:HOLD_FILL]:
-        send_to(builder, key, size=1400)
+    for key, size in zip(fill, fill_sizes):
+        send_to(builder, key, size=size)
     builder.at(builder.time + COPY_SETTLE_NS)
-    # the port queue fills with large hits, then a miss is punted and followed by its own frames
-    for index in range(60):
-        send_to(builder, port0[index % len(port0)], size=1400, gap=0)
-    target = population.host_only[24]
-    for _ in range(4):
+
+    # punt, held frames, then port 0 fills before the returned frame arrives
+    send_to(builder, target, size=1400, gap=0)
+    for _ in range(3):
         send_to(builder, target, size=200, gap=0)
-    for index in range(40):
+    for index in range(12):
         send_to(builder, port0[index % len(port0)], size=1400, gap=0)
     return builder.finish(tail=600_000)
 

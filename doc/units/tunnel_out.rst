@@ -320,5 +320,9 @@ Every item after the reset must match whole, and no stream may end inside a
 message. The check was seen to fail with the emitter's output valid left out
 of its reset. The buffer RAM reports a read and a write of one word in one
 cycle in simulation, and run.sh checks that report on a colliding access.
+The head readiness is read from the known flags in two registered steps,
+and in simulation the unit compares it every cycle with a direct read of
+the flags. This check was seen to fail with the group crossing, and
+separately with a flag set in the same cycle, left out.
 
 Resource and timing figures are recorded in runs/tunnel_ooc.md.

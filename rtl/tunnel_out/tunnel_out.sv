@@ -328,6 +328,7 @@ module tunnel_out
   logic [TAG_W-1:0]  fin_tag;
   logic [RING_W-1:0] fin_slot;
   frame_kind_t       fin_kind;
+  logic              fin_local;
   logic              fin_ipv6;
   logic [31:0]       fin_flow_hash;
   logic [15:0]       fin_csum;
@@ -445,6 +446,7 @@ module tunnel_out
       fin_ipv6  <= is6;
       fin_kind  <= fin_error ? KIND_ERROR : fin_long ? KIND_TOO_LONG :
                    !(is4 || is6) ? KIND_MALFORMED : KIND_LOOKUP;
+      fin_local <= fin_error || fin_long || !(is4 || is6);
       sum2[0]   <= 26'(sum4[0]) + 26'(sum4[1]);
       sum2[1]   <= 26'(sum4[2]) + 26'(sum4[3]);
     end
@@ -469,8 +471,7 @@ module tunnel_out
   // Sequence and request
   // -------------------------------------------------------------------------
 
-  assign desc_write = fin_state == F_WRITE && !dec_write &&
-                      (fin_kind != KIND_LOOKUP || !req_valid);
+  assign desc_write = fin_writing && !dec_write && (fin_local || !req_valid);
 
   out_desc_t fin_desc;
 
@@ -499,7 +500,7 @@ module tunnel_out
     end
 
   // fin_idle and fin_writing copy two state decodes into flip-flops for the
-  // input ready.
+  // input ready and the descriptor write, and fin_local copies the kind.
   always_ff @(posedge clk) begin
     if (rst) begin
       fin_state   <= F_IDLE;
@@ -545,8 +546,9 @@ module tunnel_out
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst && (fin_idle != (fin_state == F_IDLE) || fin_writing != (fin_state == F_WRITE)))
-      $error("tunnel_out: fin_idle or fin_writing disagrees with fin_state");
+    if (!rst && (fin_idle != (fin_state == F_IDLE) || fin_writing != (fin_state == F_WRITE) ||
+                 (fin_writing && fin_local != (fin_kind != KIND_LOOKUP))))
+      $error("tunnel_out: fin_idle, fin_writing or fin_local disagrees with the finalize state");
 `endif
 
   // =========================================================================
@@ -600,9 +602,58 @@ module tunnel_out
   assign head_tag = tag_head[TAG_W-1:0];
   assign head_job = job_of[head_tag];
 
-  always_ff @(posedge clk)
-    if (rst) head_ready <= 1'b0;
-    else     head_ready <= tags_used != 8'd0 && known[head_tag];
+  // The head's known flag is read in two registered steps, because a
+  // 128-way select does not fit one cycle. The first takes the head's group
+  // of eight flags, the group after it and a flag set in that cycle, and the
+  // second picks the bit. A retire clears only the old head's flag, so the
+  // result equals a direct read.
+  logic [7:0]       group_flags, group_up_flags, head_flags;
+  logic [3:0]       group_up;
+  logic [TAG_W-1:0] head_plus, set_tag;
+  logic             head_cross, head_set, set_any, retire;
+  logic             set_now, set_plus, local_done;
+
+  assign local_done = desc_write && fin_local;
+  assign set_any    = dec_write || local_done;
+  assign set_tag    = dec_write ? dec.frame_tag[TAG_W-1:0] : fin_tag;
+  assign set_now    = set_any && set_tag == head_tag;
+  assign set_plus   = set_any && set_tag == head_plus;
+  assign head_flags = head_cross ? group_up_flags : group_flags;
+
+  always_ff @(posedge clk) begin
+    group_flags    <= known[{head_tag[6:3], 3'd0} +: 8];
+    group_up_flags <= known[{group_up, 3'd0} +: 8];
+    if (rst) begin
+      head_cross <= 1'b0;
+      head_set   <= 1'b0;
+      head_ready <= 1'b0;
+    end else begin
+      head_cross <= retire && head_tag[2:0] == 3'd7;
+      head_set   <= retire ? set_plus : set_now;
+      head_ready <= tags_used != 8'd0 && (head_flags[head_tag[2:0]] || head_set);
+    end
+  end
+
+  // tag_head + 1 and its group + 1, moved with tag_head
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_plus <= TAG_W'(1);
+      group_up  <= 4'd1;
+    end else if (retire) begin
+      head_plus <= head_plus + 1'b1;
+      group_up  <= head_plus[6:3] + 4'd1;
+    end
+  end
+
+`ifndef SYNTHESIS
+  logic head_ready_direct;
+
+  always_ff @(posedge clk) begin
+    head_ready_direct <= !rst && tags_used != 8'd0 && known[head_tag];
+    if (!rst && head_ready != head_ready_direct)
+      $error("tunnel_out: head_ready disagrees with known[] of the head");
+  end
+`endif
 
   always_comb begin
     setup_rd   = 1'b0;
@@ -823,7 +874,6 @@ module tunnel_out
   // Setup sequence
   // -------------------------------------------------------------------------
 
-  logic retire;
   assign retire = setup == S_RUN && emit_done && job_ring;
 
   always_ff @(posedge clk) begin
@@ -892,9 +942,6 @@ module tunnel_out
   // -------------------------------------------------------------------------
   // Tag table updates
   // -------------------------------------------------------------------------
-
-  logic local_done;
-  assign local_done = desc_write && fin_kind != KIND_LOOKUP;
 
   always_ff @(posedge clk) begin
     if (dec_write)

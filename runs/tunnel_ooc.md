@@ -22,6 +22,20 @@ The per-module figures come from the same read with `--keep-hierarchy` and
 file list (sdp_ram and tunnel_inner_parse in place of tunnel_ram and
 tunnel_hash).
 
+Runs r to t of tunnel_out used the flow script instead, which reads every
+RTL file with the ECP5 cell library (`--empty-blackboxes`) and sets the
+clock in a pre-pack script. For tunnel_out both reads give the same netlist
+and the same figures (checked on seed 2 of run r and seeds 1 and 2 of run
+t). Seeds 3 and 4 were placed afterwards from the same netlist with the
+same nextpnr options.
+
+```
+SEEDS="1 2" bash flow/ooc.sh tunnel_out
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+  --placer static --seed N --json tunnel_out.json --pre-pack clock.py \
+  --report report_N.json --log pnr_N.log
+```
+
 ## Results
 
 LUT4 is the Yosys count after flattening (CCU2C not included), COMB the
@@ -58,9 +72,14 @@ distributed RAM. Each run is listed with the change it tried.
 | p   | tunnel_in  | 6,565 | 7,601 |   234 |      8 |    0 | 4,062 | 1: 120.53, 2: 134.72                 | |
 | q   | tunnel_out | 6,293 | 8,225 |   606 |      4 |    0 | 4,156 | 1: 127.08, 2: 118.91, 3: 120.95, 4: 126.92 | capture on offer, lane sums a cycle later |
 | q   | tunnel_in  | 6,566 | 7,602 |   234 |      8 |    0 | 4,062 | 1: 139.72, 2: 136.65, 3: 129.23, 4: 139.68 | |
+| r   | tunnel_out | 6,293 | 8,237 |   610 |      4 |    0 | 4,166 | 1: 127.58, 2: 129.62, 3: 120.82, 4: 132.70 | run q and the word count of the lookup request |
+| s   | tunnel_out | 6,449 | 8,405 |   614 |      4 |    0 | 4,195 | 1: 127.24, 2: 130.19, 3: 130.51, 4: 125.08 | head readiness read in two registered steps |
+| t   | tunnel_out | 6,450 | 8,406 |   614 |      4 |    0 | 4,196 | 1: 143.58, 2: 136.04, 3: 141.68, 4: 147.21 | descriptor write from flip-flops |
 
-The RTL in the repository is that of run q. Seeds 1 and 2 of each run were
-placed side by side, and seeds 3 and 4 of runs l, m and q afterwards.
+The tunnel_out RTL in the repository is that of run t. tunnel_in gained
+the word count of its lookup request after run q and was not placed again.
+Seeds 1 and 2 of each run were placed side by side, and seeds 3 and 4 of
+runs l, m, q, r, s and t afterwards.
 
 The per-module split of run q is given below (Yosys LUT4, hierarchy kept).
 
@@ -100,6 +119,29 @@ Info: 2.02 ns logic, 6.39 ns routing
 ERROR: Max frequency for clock 'clk': 118.91 MHz (FAIL at 120.00 MHz)
 ```
 
+After run q the unit gained the hold word count in its lookup request,
+which changed the netlist (610 CCU2C and 4,166 flip-flops against 606 and
+4,156). Run r placed that RTL. It met 120 MHz on all four seeds, and its
+worst path on seeds 1 to 3 was the head readiness, a read of the 128
+`known` flags at the head tag in nine LUT levels. Run r, seed 3:
+
+```
+Info:   clk-to-q  0.40  0.40 Source tag_head_TRELLIS_FF_Q.Q
+Info:      setup  0.00  8.28 Source head_ready_TRELLIS_FF_Q.DI
+Info: 2.02 ns logic, 6.26 ns routing
+Info: Max frequency for clock 'clk': 120.82 MHz (PASS at 120.00 MHz)
+```
+
+In run t the worst paths are the emitter's source count into the prefetch
+pop (seed 2) and the input length into the too-long flag (seed 1):
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_emit.source_left_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  7.35 Source u_prefetch.pop_LUT4_D_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.DI
+Info: 1.84 ns logic, 5.52 ns routing
+Info: Max frequency for clock 'clk': 136.04 MHz (PASS at 120.00 MHz)
+```
+
 ## Causes and fixes
 
 The parse read up to six captured words through two levels of byte
@@ -133,6 +175,19 @@ Run o added one-hot registers for the three tag decodes of the `known`
 flags. It made tunnel_out slower (111.58 and 110.29 MHz) and larger, so it
 was dropped in run p.
 
+Run s reads the head's flag in two registered steps. The first registers
+the flags of the head's group of eight, those of the next group, and
+whether the cycle sets the flag of the next cycle's head. The second picks
+the bit, from the next group right after a retire that crosses into it.
+A retire clears only the old head's flag, so the result equals the direct
+read in every cycle and the output side keeps its cycle counts. A
+simulation check compares the two every cycle. The path then moved to the
+descriptor write, which decoded the 4-bit finalize state and the frame
+kind before driving the buffer write, the tag counters and the `known`
+writes. Run t takes it from the registered F_WRITE copy and a registered
+flag for kinds that need no lookup, also checked in simulation. The two
+changes cost 157 LUT4 and 30 flip-flops.
+
 ## LUT use
 
 The units fell from 7,440 and 7,090 LUT4 (run e) to 6,293 and 6,566 (run q),
@@ -146,13 +201,13 @@ selections, and the checksum adders.
 
 ## Not met and not checked
 
-- In run q tunnel_in meets 120 MHz on all four seeds and tunnel_out on
-  seeds 1, 3 and 4. tunnel_out misses on seed 2 (118.91 MHz, the input
-  ready path above) and passes seed 3 with 0.95 MHz to spare. The spread
-  between seeds is up to 20 MHz and comes from routing, which is 70 to 80%
-  of the worst paths. The best figures are 139.72 MHz (tunnel_in, run q,
-  seed 1) and 133.64 MHz (tunnel_out, run k, seed 1).
-- The LUT target of about 3,500 per unit is not met (6,293 and 6,566).
+- In run q tunnel_in meets 120 MHz on all four seeds. tunnel_out meets it
+  on all four seeds in run t, with 136.04 MHz at the worst (seed 2). The
+  miss of run q (118.91 MHz on seed 2) belongs to the RTL before the word
+  count was added, and run r of the next RTL had 0.82 MHz to spare on
+  seed 3. The spread between seeds is up to 20 MHz and comes from
+  routing, which is 70 to 80% of the worst paths.
+- The LUT target of about 3,500 per unit is not met (6,450 and 6,566).
 - Only the static placer was used, and no run placed the units with the
   rest of the core. Paths from and to the ports are not timed out of
   context, so the ready inputs (`egress_ready`, `req_ready` and others)
