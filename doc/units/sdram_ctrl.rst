@@ -107,7 +107,10 @@ until the group's own ACTIVE. A group end marks its bank closed one
 cycle late with its wait shortened by one, so the bank reopens in the same
 cycle as before. A command is taken from the command FIFO only into an empty
 decode stage, which costs no throughput because every job lasts longer than
-two cycles.
+two cycles. The decode stage forms the first word of the command, 40b plus
+the slot or flag offset, with one adder. Because 40b + offset equals
+8 (4b + b + offset / 8) + offset mod 8, and offset / 8 is at most 3, the
+quotient takes the two zero bits of 4b and only 4b + b needs a carry chain.
 
 4. SDRAM timing
 ===============
@@ -121,6 +124,7 @@ Figure      Assumed       Cycles  Where it applies
 tRCD        18 ns         3       ACTIVE to READ or WRITE
 tRP         18 ns         3       precharge to ACTIVE or REFRESH
 tRAS        42 ns         6       met by construction, ACTIVE + 3 + 8 = 11
+tRAS(max)   100 us        12,500  longest time a row may stay open
 tRC         60 ns         8       ACTIVE to ACTIVE, same bank
 tWR         15 ns         2       last write word to precharge
 tRFC        66 ns         9       REFRESH to ACTIVE or REFRESH
@@ -139,7 +143,9 @@ refresh is never later than 880 + 64 + 12 cycles, 7.65 us, after the previous
 one.
 
 Initialization waits 200 us with CKE high and NOP, then issues PRECHARGE ALL,
-8 AUTO REFRESH and LOAD MODE (13'h033). Each initialization command is
+8 AUTO REFRESH and LOAD MODE (13'h033). After a clk_sdram reset of a part
+that has run before, one more PRECHARGE ALL is issued early in the wait
+(section 10). Each initialization command is
 registered once more before the command stage, so all of them leave one
 cycle later than their step begins, with unchanged spacing. It then writes zero to the whole part in
 jobs of 8 bursts, which takes about 140 ms, because a part that powers up with
@@ -359,32 +365,33 @@ bucket-read budget requires. The registered choice of the next ACTIVE
 
 The read data FIFO takes 4 DP16KD. The command FIFO and write-done FIFO are
 distributed RAM. Synthesis and out-of-context timing, with plain flip-flops in
-place of the IOLOGIC cells, gave the figures below. Each names its run in
-runs/lookup_chan_ooc.md.
+place of the IOLOGIC cells, gave the figures below. The runs up to sd17 are
+recorded in runs/lookup_chan_ooc.md and sd20 in runs/sdram_ctrl_ooc.md.
 
-==============================  ==========  ==========  ==========  ==========
-Figure                          First       sd11        sd15        sd17
-==============================  ==========  ==========  ==========  ==========
-LUT4                            1,215       951         939         968
-DPR16X4 (distributed RAM)       86          86          86          86
-CCU2C                           149         150         150         150
-Flip-flops                      2,028       2,152       2,190       2,191
-DP16KD                          4           4           4           4
-clk_sdram, seed 1               133.10 MHz  161.52 MHz  159.85 MHz  171.29 MHz
-clk_sdram, seed 2               125.60 MHz  165.98 MHz  171.76 MHz  160.88 MHz
-clk_core, seed 1                136.76 MHz  139.02 MHz  185.56 MHz  189.00 MHz
-clk_core, seed 2                141.90 MHz  151.38 MHz  182.18 MHz  193.12 MHz
-==============================  ==========  ==========  ==========  ==========
+==============================  ==========  ==========  ==========  ==========  ==========
+Figure                          First       sd11        sd15        sd17        sd20
+==============================  ==========  ==========  ==========  ==========  ==========
+LUT4                            1,215       951         939         968         935
+DPR16X4 (distributed RAM)       86          86          86          86          86
+CCU2C                           149         150         150         150         129
+Flip-flops                      2,028       2,152       2,190       2,191       2,192
+DP16KD                          4           4           4           4           4
+clk_sdram, seed 1               133.10 MHz  161.52 MHz  159.85 MHz  171.29 MHz  186.22 MHz
+clk_sdram, seed 2               125.60 MHz  165.98 MHz  171.76 MHz  160.88 MHz  185.05 MHz
+clk_core, seed 1                136.76 MHz  139.02 MHz  185.56 MHz  189.00 MHz  185.46 MHz
+clk_core, seed 2                141.90 MHz  151.38 MHz  182.18 MHz  193.12 MHz  191.20 MHz
+==============================  ==========  ==========  ==========  ==========  ==========
 
-The controller meets 125 MHz on every seed. Against the 166 MHz target sd17,
-which captures read data on clk_sdram, passes on seed 1 and misses by 3.1% on
-seed 2. Its worst path on both seeds runs from the command FIFO output through
-the bucket address adders to dec_word (5.84 and 6.22 ns), the same path as
-sd11 on seed 2, and not through the read capture. With the real pad modules
-the sd17 source was synthesized, packed and placed in the whole design, but
-not routed (run pk1). The two controllers took 1,895 LUT4, 4,278 flip-flops,
-114 ODDRX1F, 64 IDDRX1F and 64 TRELLIS_IO, and every DQ IOLOGIC packed on
-clk_sdram alone.
+The worst path of sd17 on both seeds ran from the command FIFO output
+through two bucket address adders in series to dec_word (5.84 and 6.22 ns),
+so it missed 166 MHz by 3.1% on seed 2. sd20 forms the first word with one
+adder (section 3) and meets 166 MHz on seeds 1, 2 and 3 (175.56 MHz), with
+its worst paths in the write data select and the job swap. With the real pad
+modules the sd17 source was synthesized, packed and placed in the whole
+design, but not routed (run pk1). The two controllers took 1,895 LUT4, 4,278
+flip-flops, 114 ODDRX1F, 64 IDDRX1F and 64 TRELLIS_IO, and every DQ IOLOGIC
+packed on clk_sdram alone. The sd20 source has not been placed in the whole
+design.
 
 10. Reset behaviour
 ===================
@@ -394,6 +401,38 @@ NOP with all pins registered from reset values (no ODDRX1F reset is used, so
 the pins never show a command during reset), and restarts initialization and
 the zero clear. ready falls at once in clk_core and lost is set. Commands held
 in the channel are not accepted until the FIFOs are released.
+
+The part is not reset with the controller. It keeps its bank state and its
+timers, and a reset can arrive in any of its operations. The controller
+treats each one as follows.
+
+* CKE stays high through the reset. It is low only from configuration to
+  the first clk_sdram edge. A low CKE would put a running part into clock
+  suspend or power-down, and neither is used.
+* A burst already issued runs to its end and closes its bank by auto
+  precharge. DQM is high from the reset until the zero clear, so a write
+  burst that the part continues writes nothing, and the controller drives no
+  DQ while a continued read burst returns.
+* An ACTIVE whose burst was still in the command registers leaves its row
+  open, because the reset removed the burst and its auto precharge.
+* A refresh or mode register write already issued completes inside the part.
+
+The longest of these operations is a write burst, whose bank is idle 12
+cycles after the WRITE (section 4). If the part has received a command
+since configuration, the controller issues PRECHARGE ALL 16 cycles after the
+reset ends and then waits out the rest of the 200 us. By then every cut burst,
+refresh and tRAS has ended, so the command is legal in every state, and it
+closes an open row well inside tRAS(max). Without it the row would stay open
+for the whole wait. The flag that marks such a part (device_up) is set by
+the first PRECHARGE ALL of initialization and cleared only by configuration,
+so no command is sent inside the power-up wait. The initialization that follows is legal on a part
+that is already running, because PRECHARGE ALL, AUTO REFRESH and LOAD MODE
+all find every bank idle.
+
+Refresh stops during the reset and the wait. The contents are given up at
+the reset, so the refresh interval that spans it is not kept. A reset that
+itself lasts longer than tRAS(max), for example while PLL A is out of lock,
+holds an open row past that limit, and the controller cannot prevent it.
 
 A clk_core reset clears the core side of the FIFOs. Jobs already taken from
 the command FIFO still run, so the SDRAM stays consistent, but the bucket
@@ -411,9 +450,13 @@ behavioural SDR SDRAM model of the assumed part, with the ECP5 primitive
 models of sim/ecp5 (ODDRX1F, IDDRX1F, BB and OFS1P3DX), and with forward_clk
 2.8 ns after clk_sdram as on the board (section 7.9). The model checks the
 power-up wait, the initialization order and mode word, tRCD, tRP, tRC, tRAS,
-tWR, tRFC, tRRD, tMRD, each refresh interval against 7.8125 us, command setup
-and hold against the clock at the part, bursts to open banks, and burst
-alignment. The
+tRAS(max), tWR, tRFC, tRRD, tMRD, each refresh interval against 7.8125 us,
+command setup and hold against the clock at the part, CKE high after
+initialization, bursts to open banks, and burst alignment. Like the part, the
+model is not reset with the controller. The testbench tells it only that the
+contents are given up, which exempts the refresh interval that spans the
+reset. The testbench sets tRAS(max) to 1.5 us, below its shortened 2.4 us
+initialization wait, so a row left open through the wait is reported. The
 testbench checks every bucket read against a reference image taken when the
 read is queued, checks that every written word sits at the location of the
 address map, counts write-done reports, and flags DQ contention.
@@ -432,9 +475,18 @@ core_reset_mid_traffic              clk_core reset with reads in flight, read in
                                     the first cycle after it
 sdram_reset_mid_traffic             clk_sdram reset in mid-traffic, ready, lost,
                                     re-initialization
-model_and_capture_checks_fire       the model reports a tRCD violation, and an
-                                    SDRAM clock phase of 6.8 ns fails the data
-                                    check
+sdram_reset_cuts_read_burst         clk_sdram reset two cycles into a read burst
+                                    at the part, then device timing, the zero
+                                    clear and a read offered in the first cycle
+                                    after the reset
+sdram_reset_cuts_write_burst        as above for a write burst, with a one-cycle
+                                    reset, and no byte written once it ends
+sdram_reset_leaves_row_open         clk_sdram reset between an ACTIVE and its
+                                    burst, so that a row stays open
+sdram_reset_cuts_refresh            clk_sdram reset inside the tRFC of a refresh
+model_and_capture_checks_fire       the model reports a tRCD violation, CKE low
+                                    and a row open past tRAS(max), and an SDRAM
+                                    clock phase of 6.8 ns fails the data check
 ==================================  ==============================================
 
 The setup and hold of write data at the part and the DQ turnaround timing are

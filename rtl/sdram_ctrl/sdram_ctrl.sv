@@ -189,23 +189,28 @@ module sdram_ctrl
     return job;
   endfunction
 
-  // first word of a command, registered ahead of make_job for timing
+  // First word of a command, 40b plus the slot or flag offset, in one adder.
+  // 40b + offset = 8 * (4b + b + offset / 8) + offset % 8, and offset / 8 is
+  // at most 3, so it fills the two zero bits of 4b without a carry.
   function automatic logic [23:0] first_word_of(sd_kind_t kind, logic [18:0] bucket,
                                                 logic [1:0] slot);
-    logic [23:0] bucket_word;
-    logic [23:0] slot_word;
-    bucket_word = {bucket, 5'd0} + {2'd0, bucket, 3'd0};
-    case (slot)
-      2'd0:    slot_word = 24'd0;
-      2'd1:    slot_word = 24'd10;
-      2'd2:    slot_word = 24'd20;
-      default: slot_word = 24'd30;
-    endcase
+    logic [1:0]  eighths;
+    logic [2:0]  rest;
+    logic [20:0] burst_word;
+    {eighths, rest} = 5'd0;
     case (kind)
-      SD_WRITE_SLOT:  return bucket_word + slot_word;
-      SD_WRITE_FLAGS: return bucket_word + 24'd9;
-      default:        return bucket_word;
+      SD_WRITE_SLOT:
+        case (slot)
+          2'd0:    {eighths, rest} = 5'd0;
+          2'd1:    {eighths, rest} = 5'd10;
+          2'd2:    {eighths, rest} = 5'd20;
+          default: {eighths, rest} = 5'd30;
+        endcase
+      SD_WRITE_FLAGS: {eighths, rest} = 5'd9;
+      default: ;
     endcase
+    burst_word = {bucket, eighths} + {2'd0, bucket};
+    return {burst_word, rest};
   endfunction
 
   function automatic jkind_t kind_of(sd_kind_t kind);
@@ -234,7 +239,20 @@ module sdram_ctrl
     I_WAIT, I_PRECHARGE, I_REFRESH, I_MODE, I_FILL, I_RUN
   } istate_t;
 
+  // A part that ran before this reset may still hold a row that was opened
+  // just before it. The row is closed 16 cycles into the wait, because the
+  // wait is longer than tRAS(max). By then every burst, auto precharge and
+  // refresh that the reset cut has ended (12 cycles at most). At power-up
+  // nothing is sent before the wait is over, so device_up starts at zero
+  // from configuration and no reset clears it.
+  localparam int EARLY_PRECHARGE = 16;
+
+  if (INIT_WAIT <= EARLY_PRECHARGE + T_RP) begin : g_short_wait
+    $error("sdram_ctrl: INIT_WAIT must be longer than the early precharge and tRP");
+  end
+
   istate_t      istate;
+  logic         device_up;
   logic         engine_idle;
   logic         running_or_fill;
   logic [15:0]  init_count;
@@ -299,6 +317,11 @@ module sdram_ctrl
     end
   end
 
+  initial device_up = 1'b0;
+
+  always_ff @(posedge sdram_clk)
+    if (istate == I_PRECHARGE) device_up <= 1'b1;
+
   // the first cycle of each init step carries its command
   logic [15:0] init_count_q;
   istate_t     istate_q;
@@ -325,6 +348,11 @@ module sdram_ctrl
       init_ctl  <= C_NOP;
       init_addr <= '0;
       case (istate)
+        I_WAIT:      if (device_up && init_count == 16'(INIT_WAIT - EARLY_PRECHARGE)) begin
+                       init_cmd  <= 1'b1;
+                       init_ctl  <= C_PRECHARGE;
+                       init_addr <= 13'h0400;
+                     end
         I_PRECHARGE: if (istate_q == I_WAIT) begin
                        init_cmd  <= 1'b1;
                        init_ctl  <= C_PRECHARGE;
@@ -766,6 +794,10 @@ module sdram_ctrl
   logic [31:0] word_data;
   logic [3:0]  word_mask;
   logic        word_inside;
+  logic [319:0] slot_image;
+
+  // Icarus takes a variable part select of a vector, not of a struct member
+  assign slot_image = cur.data;
 
   always_comb begin
     word_inside = 1'b0;
@@ -778,7 +810,7 @@ module sdram_ctrl
       end
       J_SLOT: if (word_index < 5'd10) begin
         word_inside = 1'b1;
-        word_data   = cur.data[319 - 32 * word_index -: 32];
+        word_data   = slot_image[319 - 32 * word_index -: 32];
         // byte 0 of the metadata word belongs to the bucket
         word_mask   = (word_index == 5'd9) ? 4'b0001 : 4'b0000;
       end
@@ -793,7 +825,6 @@ module sdram_ctrl
 
   always_ff @(posedge sdram_clk or posedge sdram_rst) begin
     if (sdram_rst) begin
-      cke_q      <= 1'b0;
       {cs_n_q, ras_n_q, cas_n_q, we_n_q} <= 4'b1111;
       ba_q       <= '0;
       addr_q     <= '0;
@@ -825,7 +856,6 @@ module sdram_ctrl
         addr_next <= act_page[14:2];
       end
 
-      cke_q  <= 1'b1;
       {cs_n_q, ras_n_q, cas_n_q, we_n_q} <= ctl_next;
       ba_q   <= ba_next;
       addr_q <= addr_next;
@@ -839,11 +869,24 @@ module sdram_ctrl
         word_left  <= word_left - 1'b1;
       end
 
-      oe_q  <= word_left != '0;
-      dq_q  <= word_data;
-      dqm_q <= (word_left == '0) ? 4'b0000 : (word_inside ? word_mask : 4'b1111);
+      oe_q <= word_left != '0;
+      dq_q <= word_data;
+
+      // DQM stays high until the zero clear starts, so that a write burst
+      // cut by a reset and continued by the part writes nothing
+      if (!running_or_fill)     dqm_q <= 4'b1111;
+      else if (word_left == '0) dqm_q <= 4'b0000;
+      else                      dqm_q <= word_inside ? word_mask : 4'b1111;
     end
   end
+
+  // CKE is low from configuration to the first clk_sdram edge and high from
+  // then on, through every clk_sdram reset. A part that is still running
+  // would take a low CKE as clock suspend or power-down, which the
+  // controller never uses and whose exit it does not time.
+  initial cke_q = 1'b0;
+
+  always_ff @(posedge sdram_clk) cke_q <= 1'b1;
 
   sdram_pads u_pads (
     .clk(sdram_clk), .forward_clk(forward_clk),

@@ -14,6 +14,7 @@ module sdr_sdram #(
   parameter int    T_RCD     = 18_000,
   parameter int    T_RP      = 18_000,
   parameter int    T_RAS     = 42_000,
+  parameter longint T_RAS_MAX = 100_000_000,
   parameter int    T_RC      = 60_000,
   parameter int    T_RFC     = 70_000,
   parameter int    T_RRD     = 12_000,
@@ -94,6 +95,7 @@ module sdr_sdram #(
                      CMD_MODE, CMD_STOP } command_t;
 
   bit      open_row[4];
+  bit      held_long[4];       // tRAS(max) already reported for this row
   int      row_of[4];
   longint  act_at[4];
   longint  ready_at[4];        // earliest ACTIVE after a precharge
@@ -126,6 +128,7 @@ module sdr_sdram #(
   initial begin
     for (int b = 0; b < 4; b++) begin
       open_row[b] = 0;
+      held_long[b] = 0;
       ready_at[b] = 0;
       act_at[b] = -1_000_000;
       write_end_at[b] = -1_000_000;
@@ -238,6 +241,11 @@ module sdr_sdram #(
     dqm_history[0] = dqm;
     settle_banks(now);
     check_refresh(now);
+    for (int k = 0; k < 4; k++)
+      if (open_row[k] && !held_long[k] && now - act_at[k] > T_RAS_MAX) begin
+        violation($sformatf("row of bank %0d open for more than tRAS(max)", k));
+        held_long[k] = 1;
+      end
     command = decode();
     b = int'(ba);
 
@@ -278,6 +286,7 @@ module sdr_sdram #(
         if (now - mode_at < longint'(T_MRD_CK) * T_CK - 100)
           violation("ACTIVE inside tMRD");
         open_row[b] = 1;
+        held_long[b] = 0;
         row_of[b]   = int'(a);
         act_at[b]   = now;
         last_act    = now;

@@ -122,6 +122,27 @@ module tb_sdram_model;
     check((u_part.peek(40 * 51 + 9) & 32'hFF) == 32'h01, "flag write changes byte lane 0 only");
     check(u_part.refreshes > 20, $sformatf("%0d refreshes in the run", u_part.refreshes));
     check(u_part.violations == 0, $sformatf("%0d timing violations", u_part.violations));
+
+    // clk_sdram reset in a read burst, with the part left running
+    begin
+      int reads_before;
+      reads_before = u_part.reads;
+      for (int i = 0; i < 4; i++) issue(SD_READ_BUCKET, buckets[i], 0, '0);
+      wait (u_part.reads != reads_before);
+      repeat (2) @(posedge sdram_clk);
+      @(negedge sdram_clk) sdram_rst = 1'b1;
+      u_part.contents_lost();
+      repeat (4) @(negedge sdram_clk);
+      sdram_rst = 1'b0;
+      wait (!ready);
+      wait (ready);
+      words.delete();
+      issue(SD_READ_BUCKET, 0, 0, '0);
+      wait (words.size() == 10);
+      check(words[0] == '0 && words[9] == '0, "bucket 0 cleared again after the reset");
+      check(lost, "lost set after the reset");
+      check(u_part.violations == 0, $sformatf("%0d timing violations across the reset", u_part.violations));
+    end
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

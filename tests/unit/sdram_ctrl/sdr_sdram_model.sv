@@ -16,6 +16,7 @@ module sdr_sdram_model #(
   parameter real T_RCD       = 18.0,
   parameter real T_RP        = 18.0,
   parameter real T_RAS       = 42.0,
+  parameter real T_RAS_MAX   = 100_000.0,
   parameter real T_RC        = 60.0,
   parameter real T_WR        = 15.0,
   parameter real T_RFC       = 66.0,
@@ -50,6 +51,7 @@ module sdr_sdram_model #(
   int   reads = 0;
   int   writes = 0;
   int   write_words = 0;
+  int   lanes_written = 0;
   real  max_refresh_gap = 0.0;
   bit   initialized = 0;
   bit   mode_ok = 0;
@@ -57,6 +59,7 @@ module sdr_sdram_model #(
   bit   precharged_all = 0;
 
   bit   active   [4];
+  bit   held_long [4];    // tRAS(max) already reported for this row
   int   open_row [4];
   real  t_act    [4];
   real  t_idle   [4];     // earliest next ACT (precharge done)
@@ -84,6 +87,14 @@ module sdr_sdram_model #(
   logic [31:0] read_word [int];
   int          read_mask_edge [int];
   logic [3:0]  dqm_at_edge [int];
+
+  // The controller gives up the contents at its clk_sdram reset, so the
+  // refresh interval that spans the reset is not checked.
+  bit interval_void = 0;
+
+  function automatic void contents_lost();
+    interval_void = 1;
+  endfunction
 
   task automatic error(string msg);
     errors++;
@@ -127,6 +138,15 @@ module sdr_sdram_model #(
     if (cke && !cs_n && now - t_change < T_IS && initialized)
       error($sformatf("setup violated on command pins (%0.2f ns)", now - t_change));
 
+    // clock suspend and power-down are not used once the part runs
+    if (cke !== 1'b1 && initialized) error("CKE low after initialization");
+
+    for (int b = 0; b < 4; b++)
+      if (active[b] && !held_long[b] && now - t_act[b] > T_RAS_MAX) begin
+        error($sformatf("row of bank %0d open for more than tRAS(max)", b));
+        held_long[b] = 1;
+      end
+
     // write data of a burst in progress
     if (burst_active && burst.write) begin
       int j;
@@ -140,6 +160,7 @@ module sdr_sdram_model #(
             old = read_mem(w);
             old[8*b +: 8] = dq_in[8*b +: 8];
             mem[w] = old;
+            lanes_written++;
           end
         write_words++;
         if (j == 7) begin
@@ -177,6 +198,7 @@ module sdr_sdram_model #(
           if (now - t_last_act < T_RRD - 0.01) error("tRRD violated");
           if (now - t_refresh < T_RFC - 0.01) error("tRFC violated by ACTIVE");
           active[bank]   = 1;
+          held_long[bank] = 0;
           open_row[bank] = int'(a);
           t_act[bank]    = now;
           t_last_act     = now;
@@ -208,6 +230,7 @@ module sdr_sdram_model #(
                   old = read_mem(w);
                   old[8*b +: 8] = dq_in[8*b +: 8];
                   mem[w] = old;
+                  lanes_written++;
                 end
               write_words++;
             end
@@ -247,7 +270,7 @@ module sdr_sdram_model #(
             if (now < t_idle[b] - 0.01) error("REFRESH inside tRP");
           end
           if (now - t_refresh < T_RFC - 0.01) error("tRFC violated by REFRESH");
-          if (initialized) begin
+          if (initialized && !interval_void) begin
             if (now - t_interval > max_refresh_gap) max_refresh_gap = now - t_interval;
             if (now - t_interval > T_REFI) error($sformatf("refresh interval %0.1f ns", now - t_interval));
             refreshes++;
@@ -255,8 +278,9 @@ module sdr_sdram_model #(
             if (!precharged_all) error("REFRESH before PRECHARGE ALL");
             init_refreshes++;
           end
-          t_refresh  = now;
-          t_interval = now;
+          t_refresh     = now;
+          t_interval    = now;
+          interval_void = 0;
         end
         3'b000: begin   // LOAD MODE REGISTER
           for (int b = 0; b < 4; b++) if (active[b]) error("MODE with a bank open");
@@ -306,6 +330,7 @@ module sdr_sdram_model #(
     dq_out   = '0;
     for (int b = 0; b < 4; b++) begin
       active[b] = 0;
+      held_long[b] = 0;
       t_act[b]  = -1.0e9;
       t_idle[b] = 0.0;
     end

@@ -72,7 +72,9 @@ module tb_sdram_ctrl;
 
   assign sd_dq = model_drive ? model_dq : 'z;
 
-  sdr_sdram_model #(.T_POWER_UP(INIT_WAIT * 8.0 - 50.0)) u_sdram (
+  // tRAS(max) is cut below the shortened init wait, so that a row left open
+  // through the whole wait is reported here as it would be at full size
+  sdr_sdram_model #(.T_POWER_UP(INIT_WAIT * 8.0 - 50.0), .T_RAS_MAX(1500.0)) u_sdram (
     .ck(ck_dev), .cke(cke_dev), .cs_n(cs_n_dev), .ras_n(ras_n_dev), .cas_n(cas_n_dev),
     .we_n(we_n_dev), .ba(ba_dev), .a(a_dev), .dqm(dqm_dev), .dq_in(dq_dev),
     .dq_out(model_dq), .dq_drive(model_drive));
@@ -84,7 +86,7 @@ module tb_sdram_ctrl;
   logic [31:0] p_dq_out;
   logic        p_drive;
 
-  sdr_sdram_model #(.T_POWER_UP(0.0)) u_probe (
+  sdr_sdram_model #(.T_POWER_UP(0.0), .T_RAS_MAX(200.0)) u_probe (
     .ck(p_ck), .cke(p_cke), .cs_n(p_cs_n), .ras_n(p_ras_n), .cas_n(p_cas_n), .we_n(p_we_n),
     .ba(p_ba), .a(p_a), .dqm(4'b0000), .dq_in(32'd0), .dq_out(p_dq_out), .dq_drive(p_drive));
 
@@ -439,6 +441,7 @@ module tb_sdram_ctrl;
     for (int i = 0; i < 6; i++) read_bucket(900 + i);
     repeat (30) @(posedge core_clk);
     @(negedge sdram_clk) sdram_rst = 1;
+    u_sdram.contents_lost();
     repeat (4) @(negedge sdram_clk);
     sdram_rst = 0;
     @(posedge core_clk);
@@ -467,6 +470,88 @@ module tb_sdram_ctrl;
     end_test(me);
   endtask
 
+  // clk_sdram reset that cuts a read burst, a write burst, an open row or a
+  // refresh in the part, which keeps running through the reset
+  typedef enum int { CUT_READ, CUT_WRITE, CUT_ROW, CUT_REFRESH } cut_t;
+
+  task automatic test_sdram_reset_cut(cut_t cut);
+    int  me, n, count, lanes;
+    real act_time;
+    bit  row_open;
+    me = u_sdram.errors;
+    case (cut)
+      CUT_READ:  begin_test("sdram_reset_cuts_read_burst");
+      CUT_WRITE: begin_test("sdram_reset_cuts_write_burst");
+      CUT_ROW:   begin_test("sdram_reset_leaves_row_open");
+      default:   begin_test("sdram_reset_cuts_refresh");
+    endcase
+    wait_drain();
+
+    // traffic and the event to cut
+    for (int i = 0; i < 8; i++) begin
+      if (cut == CUT_WRITE) write_slot(600 + 7 * i, i % 4, random_slot());
+      else                  read_bucket(600 + 7 * i);
+    end
+    count    = (cut == CUT_READ) ? u_sdram.reads : (cut == CUT_WRITE) ? u_sdram.writes :
+               u_sdram.refreshes;
+    act_time = u_sdram.t_last_act;
+    n = 0;
+    while (n < 20000) begin
+      @(posedge sdram_clk);
+      n++;
+      case (cut)
+        CUT_READ:    if (u_sdram.reads != count) break;
+        CUT_WRITE:   if (u_sdram.writes != count) break;
+        CUT_ROW:     if (u_sdram.t_last_act != act_time) break;
+        CUT_REFRESH: if (u_sdram.refreshes != count) break;
+        default: ;
+      endcase
+    end
+    if (n >= 20000) fail("the event to cut never came");
+    if (cut == CUT_READ || cut == CUT_WRITE) repeat (2) @(posedge sdram_clk);
+
+    // Reset with the part in mid-operation. The write burst is cut by a
+    // one-cycle reset, so the part carries it on after the reset has ended.
+    @(negedge sdram_clk) sdram_rst = 1;
+    u_sdram.contents_lost();
+    repeat ((cut == CUT_WRITE) ? 1 : 4) @(negedge sdram_clk);
+    lanes = u_sdram.lanes_written;
+    row_open = u_sdram.active[0] || u_sdram.active[1] || u_sdram.active[2] || u_sdram.active[3];
+    if (cut == CUT_ROW && !row_open) fail("the reset left no row open");
+    cmd_q.delete();
+    expect_bucket.delete();
+    expect_image.delete();
+    words.delete();
+    writes_sent = dones_seen;
+    ref_word.delete();
+    ref_known.delete();
+
+    // a read offered in the first cycle after the reset ends
+    for (int w = bucket_word(3); w < bucket_word(3) + 40; w++) begin
+      ref_word[w]  = '0;
+      ref_known[w] = 1;
+    end
+    read_bucket(3);
+    sdram_rst = 0;
+    repeat (12) @(posedge sdram_clk);
+    if (u_sdram.lanes_written != lanes)
+      fail($sformatf("%0d byte lanes written after the reset", u_sdram.lanes_written - lanes));
+
+    n = 0;
+    while (!ready && n < 100000) begin
+      @(posedge core_clk);
+      n++;
+    end
+    if (!ready) fail("never ready after the reset");
+    if (!lost) fail("lost status not set after the SDRAM reset");
+    write_slot(3, 1, random_slot());
+    read_bucket(3);
+    read_bucket(700);
+    wait_drain();
+    if (buckets_in == 0) fail("no bucket after reset");
+    end_test(me);
+  endtask
+
   // the checks fire on bad input
   task automatic test_checks_fire();
     int me, probe_at_start, reads_at_start;
@@ -488,7 +573,16 @@ module tb_sdram_ctrl;
     @(negedge p_ck) {p_cs_n, p_ras_n, p_cas_n, p_we_n} = 4'b0101;
     @(negedge p_ck) {p_cs_n, p_ras_n, p_cas_n, p_we_n} = 4'b0111;
     if (u_probe.errors == probe_at_start) fail("tRCD violation not reported by the model");
-    else $display("  (model errors above were provoked on purpose)");
+
+    // CKE low for one edge, then the row of the READ above left open
+    probe_at_start = u_probe.errors;
+    @(negedge p_ck) p_cke = 0;
+    @(negedge p_ck) p_cke = 1;
+    if (u_probe.errors == probe_at_start) fail("CKE low not reported by the model");
+    probe_at_start = u_probe.errors;
+    repeat (30) @(negedge p_ck);
+    if (u_probe.errors == probe_at_start) fail("row open past tRAS(max) not reported by the model");
+    $display("  (model errors above were provoked on purpose)");
     // An SDRAM clock 4 ns late moves the read window past the capture edge.
     // The phase returns by a whole period more, so no edge at the part
     // comes early.
@@ -541,6 +635,10 @@ module tb_sdram_ctrl;
     test_bandwidth();
     test_core_reset();
     test_sdram_reset();
+    test_sdram_reset_cut(CUT_READ);
+    test_sdram_reset_cut(CUT_WRITE);
+    test_sdram_reset_cut(CUT_ROW);
+    test_sdram_reset_cut(CUT_REFRESH);
     test_random(300);
     test_checks_fire();
 
