@@ -25,8 +25,9 @@ accepted, so it never waits for the queue.
 
 No wide bucket image is held in flip-flops. The cache is kept as four slot
 RAMs, the back end handles one slot (320 bits) at a time, the front engine
-keeps only the picked slot of row 1, and a fill_line image is read from the
-update port one slot row at a time.
+compares row 0 at the RAM outputs and keeps only the picked slot of row 1,
+and a fill_line image is read from the update port one slot row at a time.
+The data part of the completion queue is held in block RAM.
 
 2. Ports
 ========
@@ -140,9 +141,10 @@ Row     Bits       Contents
 The tag and the overflow bit are written into every slot RAM but read from
 slot 0 only. Reads take the same row of all four RAMs. Writes go to one slot
 row at a time from one shared write bus, driven by the back end or, for a
-fill_line image, by the front engine. The read port of each RAM has a
-synchronous clear, so a read can return zero for the slots that are not
-wanted.
+fill_line image, by the front engine. The write enables, the row and the
+choice of engine are registered, computed one cycle ahead from the engines'
+next states. The read port of each RAM has a synchronous clear, so a read can
+return zero for the slots that are not wanted.
 
 A line is rewritten only under the line lock. The back end takes the lock for
 the whole sequence of writes to a line, and it does not start a sequence
@@ -150,7 +152,9 @@ while the front engine is between its row 0 request and its row 1 request on
 the same line, or is writing a fill_line image to any line. The front engine
 does not request row 0 of a locked line, and it starts an image only when the
 back end holds no lock. A line is therefore never read half written, and the
-two engines never drive the write bus in one cycle.
+two engines never drive the write bus in one cycle. For the same reason a
+read and a write never meet on one row in one cycle, and the slot RAMs are
+built without bypass logic for that case (line_lock_held in section 9).
 
 Line valid bits are kept in a 256 x 1 distributed RAM. A line is marked valid
 or invalid at the end of its write sequence, and a fill_line image marks its
@@ -163,11 +167,11 @@ sequence finishes and no image is started.
 ----------------
 
 The front engine serves one operation at a time. A lookup requests row 0 of
-its line, registers the four keys and flags, compares them with its key in
-two registered stages (a difference bit per key byte, then the reduction and
-the first matching slot), then requests row 1 with every slot but the picked
-one cleared, and decides. The decision rules are given below, first match
-first.
+its line, compares the four keys and flags held at the RAM outputs with its
+key in two registered stages (a difference bit per key byte, then the
+reduction and the first matching slot), then requests row 1 with every slot
+but the picked one cleared, and decides. The decision rules are given below,
+first match first.
 
 =====================================================  ===========================
 Condition                                              Outcome
@@ -205,11 +209,25 @@ nothing.
 3.4 Completion queue and back end
 ---------------------------------
 
-The completion queue holds 32 entries of 398 bits in distributed RAM. An
-entry is written in the cycle after its commit, and the queue counts as full
-one entry early. The back end moves the oldest entry into its head register
-and works on it alone. A resolved entry leaves as it is. For a bucket read the
-back end waits until the whole bucket is available.
+The completion queue holds 32 entries of 398 bits. An entry is written in
+the cycle after its commit, and the queue counts as full one entry early.
+The back end moves the oldest entry into its head and works on it alone. A
+resolved entry leaves as it is. For a bucket read the back end waits until
+the whole bucket is available.
+
+Each entry is kept in two parts, given below. The control part is read into
+the head register. The data part is read into the block RAM output register,
+which holds it until the next entry is taken, so every use of it is at most
+two LUTs deep.
+
+============  ====  ===================  ==============================================
+Part          Bits  Memory               Fields
+============  ====  ===================  ==============================================
+Control       38    distributed RAM      miss, hazard entry, op, result, bucket,
+                                         ingress, reply flags
+Data          360   ten DP16KD           key, value, metadata bits 31:8, frame_tag,
+                                         frame_words, update_seq, entry, gen
+============  ====  ===================  ==============================================
 
 The bucket streams in as ten 128-bit words. Two words are kept, and each slot
 is cut from them into the slot register when its last byte arrives (words 2,
@@ -313,7 +331,8 @@ SDRAM is initialized again.
 4. Pipeline and stalls
 ======================
 
-The cycle counts below are those of the RTL with no stalls.
+The cycle counts below are those of the RTL with no stalls. They are the
+same for the netlists of runs lc11 and lc16.
 
 =====================================  =========  ====================================
 Step                                   Cycles     Stalls
@@ -321,7 +340,7 @@ Step                                   Cycles     Stalls
 arbiter to front engine                1          head offered for less than a cycle,
                                                   hazard, table full, front busy
 row 0 request                          1          line lock
-row 0 register, compare stages         3
+row 0 read, compare stages             3
 row 1 request and register             2
 commit                                 1          queue full, command port busy,
                                                   read slot (updates)
@@ -372,11 +391,22 @@ Bit  Name             Pulse
 6. RAM use
 ==========
 
-The cache takes 20 DP16KD, five for each slot RAM of 512 x 174 bits. The
-completion queue (32 x 398 bits), the acknowledgement queue (16 x 20 bits)
-and the line valid bits (256 x 1) are distributed RAM, 223 DPR16X4 in all.
-The hazard table and the read slots are flip-flops, because every entry is
-compared at once.
+The channel takes 30 DP16KD and 43 DPR16X4, as given below. The hazard table
+and the read slots are flip-flops, because every entry is compared at once.
+
+=================================  ===============  =======  =======
+Memory                             Size             DP16KD   DPR16X4
+=================================  ===============  =======  =======
+cache, four slot RAMs              4 x 512 x 174    20
+completion queue, data part        32 x 360         10
+completion queue, control part     32 x 38                   20
+line valid bits                    256 x 1                   16
+acknowledgement queue              16 x 20                   5
+byte 0 of the fetched slots        4 x 8                     2
+=================================  ===============  =======  =======
+
+The data part fills its ten blocks exactly (36 bits each), so a field added
+to it takes an eleventh block.
 
 7. Reset and SDRAM loss
 =======================
@@ -416,36 +446,62 @@ Synthesis with Yosys 0.69 (synth_ecp5 -nowidelut) and out-of-context place
 and route with nextpnr-ecp5 0.11.1 at 120 MHz gave the figures below. Each
 figure names its run in runs/lookup_chan_ooc.md.
 
-The figures of the netlist described here (run lc11), of the netlist before
-fill_line images moved to the front engine (run lc4) and of the first netlist
-are given below.
+The figures of the netlist described here (run lc16), of the netlist before
+the area work (run lc11) and of the first netlist are given below. The counts
+are for one channel.
 
 ==============================  ==========  ==========  ==========
-Figure                          First       lc4         lc11
+Figure                          First       lc11        lc16
 ==============================  ==========  ==========  ==========
-LUT4                            9,994       6,157       6,273
-DPR16X4 (distributed RAM)       206         224         223
-CCU2C                           27          32          40
-Flip-flops                      7,115       5,829       4,628
-DP16KD                          19          20          20
-Routed, seed 1                  not routed  123.90 MHz  135.57 MHz
-Routed, seed 2                  not run     128.35 MHz  129.32 MHz
+LUT4                            9,994       6,273       4,511
+DPR16X4 (distributed RAM)       206         223         43
+CCU2C                           27          40          40
+Flip-flops                      7,115       4,628       2,507
+DP16KD                          19          20          30
+Routed, seed 1                  not routed  135.57 MHz  130.31 MHz
+Routed, seed 2                  not run     129.32 MHz  130.80 MHz
 ==============================  ==========  ==========  ==========
 
-Both seeds meet 120 MHz, a third above clk_core, with 13.0% and 7.8% to
+Both seeds meet 120 MHz, a third above clk_core, with 8.6% and 9.0% to
 spare. The worst path of seed 1 runs from the hazard table through the
-arbiter to the bucket register of a new hazard entry (7.38 ns), and that of
-seed 2 from the back end state through the read-word take to the slot
-register (7.73 ns). Removing the 1,280-bit fill_line image register saved
-1,201 flip-flops against lc4. The first netlist of this change (lc9) failed
-at 107.86 and 110.39 MHz on the write-outcome counters of the
-acknowledgements, and lc10 at 115.05 MHz on seed 2 on the room compare of
-the acknowledgement queue, before both were registered.
+arbiter to the request register (7.67 ns), and that of seed 2 from a slot
+RAM output through the byte compare to the front difference register
+(7.64 ns, of which 4.26 ns is the block RAM clock-to-output delay).
 
-The unit stays above its estimate of 3,500 LUTs. The largest remaining
-structures are the five key comparators, the slot register with its two
-sources, the 8:1 row select of the fill_line image and the write bus shared
-by the two engines. Their shares were not measured for lc11.
+Against lc11 the ports behave the same in every cycle, as compared in
+lockstep over the unit testbench (runs/lookup_chan_ooc.md, section 8). The
+saving comes from five changes:
+
+* the slot RAMs no longer carry bypass logic for a read and a write of one
+  row, which the line lock excludes (640 LUT4 and 365 flip-flops);
+* the data part of the completion queue moved from 200 DPR16X4 into ten
+  DP16KD, which also removed the 32-entry read multiplexer of the head;
+* row 0 is compared at the RAM outputs and row 1 is merged into the request
+  value register, which removed 1,268 flip-flops of row registers;
+* the cache write port controls are registered, and the fill_line row is
+  picked with a one-hot step;
+* the hazard, fill-drop and key compares are built from kept LUTs of two bit
+  pairs, which ABC otherwise maps with nearly twice the LUTs and, for the key
+  compares, four LUTs deep.
+
+The unit stays above its estimate of 3,500 LUTs. The shares of the largest
+remaining structures in lc16, counted by the registers or RAMs that each LUT
+feeds, are given below.
+
+====================================================  =====
+Structure                                             LUT4
+====================================================  =====
+fill_line row select, 8 rows of the 1,280-bit image   939
+slot register, from the bucket words or the update    645
+request register, from three request ports            405
+front key compares, 4 x 160 bits                      400
+cache write bus                                       352
+hazard compares, 3 x 8 entries                        342
+row 1 value select                                    310
+====================================================  =====
+
+The fill_line row select is set by the width of the upd_image port. It
+would shrink only if reg_block offered the image one slot row at a time.
 
 9. Verification
 ===============
@@ -512,6 +568,9 @@ line_lock_held                                      assertion over every case: n
                                                     RAM write to a line while the front
                                                     engine is reading it, no image row
                                                     while the back end holds a lock
+queue_entry_free                                    assertion over every case: no write
+                                                    to a completion queue entry that is
+                                                    still held
 ==================================================  ==================================
 
 OVERLOAD is accepted for any lookup in the random cases because it depends on

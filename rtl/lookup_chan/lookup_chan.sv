@@ -101,24 +101,29 @@ module lookup_chan
     logic [9:0]  nexthop;
   } meta_hi_t;
 
+  // queue entry, control part
   typedef struct packed {
     logic                    miss;
     logic                    has_hazard;
     logic [H_W-1:0]          hazard;
     op_t                     op;
     result_t                 result;
+    logic [BUCKET_IDX_W-1:0] bucket;
+    ingress_t                ingress;
+    reply_flags_t            reply;
+  } qctl_t;
+
+  // queue entry, data part (360 bits, ten block RAMs of 36 bits)
+  typedef struct packed {
     key_t                    key;
     value_t                  value;
     meta_hi_t                meta;
-    logic [BUCKET_IDX_W-1:0] bucket;
-    ingress_t                ingress;
     frame_tag_t              frame_tag;
     logic [7:0]              frame_words;
     logic [15:0]             update_seq;
     logic [ENTRY_W-1:0]      entry;
     logic [GEN_W-1:0]        gen;
-    reply_flags_t            reply;
-  } qent_t;
+  } qdat_t;
 
   typedef struct packed {
     logic [15:0] seq;
@@ -145,15 +150,6 @@ module lookup_chan
     for (int s = 0; s < SLOTS; s++)
       if (onehot[s]) index = 2'(s);
     return index;
-  endfunction
-
-  // first stage of a key compare: one difference bit per key byte
-  function automatic logic [19:0] byte_diff(key_t a, key_t b);
-    logic [159:0] x;
-    logic [19:0]  diff;
-    x = a ^ b;
-    for (int j = 0; j < 20; j++) diff[j] = |x[8*j +: 8];
-    return diff;
   endfunction
 
   // =========================================================================
@@ -189,16 +185,6 @@ module lookup_chan
   logic                         haz_clear;
   logic [H_W-1:0]               haz_clear_idx;
   logic                         haz_free;
-
-  function automatic logic hazard_hit(logic [BUCKET_IDX_W-1:0] bucket,
-                                      logic [HAZARD_ENTRIES-1:0] valid,
-                                      logic [BUCKET_IDX_W-1:0] table_bucket [HAZARD_ENTRIES]);
-    logic hit;
-    hit = 1'b0;
-    for (int i = 0; i < HAZARD_ENTRIES; i++)
-      if (valid[i] && table_bucket[i] == bucket) hit = 1'b1;
-    return hit;
-  endfunction
 
   always_comb begin
     haz_free    = 1'b0;
@@ -239,7 +225,12 @@ module lookup_chan
   logic                    drop_mark;
   logic [BUCKET_IDX_W-1:0] drop_bucket;
 
+  logic [READ_SLOTS-1:0]   drop_match;
+
   assign trk_full = &trk_valid;
+
+  lookup_bucket_match #(.ENTRIES(READ_SLOTS), .WIDTH(BUCKET_IDX_W)) u_drop_match (
+    .bucket (drop_bucket), .table_bucket (trk_bucket), .match (drop_match));
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -252,7 +243,7 @@ module lookup_chan
       // fill drop for reads issued before this update
       if (drop_mark)
         for (int i = 0; i < READ_SLOTS; i++)
-          if (trk_valid[i] && trk_bucket[i] == drop_bucket) trk_nofill[i] <= 1'b1;
+          if (trk_valid[i] && drop_match[i]) trk_nofill[i] <= 1'b1;
 
       if (loss) trk_abandon <= trk_abandon | trk_valid;
 
@@ -318,7 +309,10 @@ module lookup_chan
   // Completion queue
   // =========================================================================
 
-  (* ram_style = "distributed" *) qent_t q_mem [QUEUE_DEPTH];
+  // The data part is a block RAM without bypass logic. The room flag keeps
+  // every write off a held entry, and a pop reads only held entries.
+  (* ram_style = "distributed" *) qctl_t q_ctl_mem [QUEUE_DEPTH];
+  (* ram_style = "block", no_rw_check *) qdat_t q_dat_mem [QUEUE_DEPTH];
 
   // An entry is written in the cycle after its commit, from the front
   // registers, which hold until the next request is taken. Space is
@@ -327,12 +321,16 @@ module lookup_chan
   logic [Q_W:0]   q_wr, q_rd;
   logic           q_push, q_write, q_pop;
   logic           q_space, q_any;
-  qent_t          q_in;
+  qctl_t          q_in;
+  qdat_t          q_in_data;
 
   assign q_any = q_wr != q_rd;
 
   always_ff @(posedge clk)
-    if (q_write) q_mem[q_wr[Q_W-1:0]] <= q_in;
+    if (q_write) begin
+      q_ctl_mem[q_wr[Q_W-1:0]] <= q_in;
+      q_dat_mem[q_wr[Q_W-1:0]] <= q_in_data;
+    end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -430,10 +428,19 @@ module lookup_chan
     end
   end
 
+  logic [HAZARD_ENTRIES-1:0] upd_match, lko_match, lki_match;
+
+  lookup_bucket_match #(.ENTRIES(HAZARD_ENTRIES), .WIDTH(BUCKET_IDX_W)) u_upd_match (
+    .bucket (upd_req.bucket), .table_bucket (haz_bucket), .match (upd_match));
+  lookup_bucket_match #(.ENTRIES(HAZARD_ENTRIES), .WIDTH(BUCKET_IDX_W)) u_lko_match (
+    .bucket (lko_req.bucket), .table_bucket (haz_bucket), .match (lko_match));
+  lookup_bucket_match #(.ENTRIES(HAZARD_ENTRIES), .WIDTH(BUCKET_IDX_W)) u_lki_match (
+    .bucket (lki_req.bucket), .table_bucket (haz_bucket), .match (lki_match));
+
   always_ff @(posedge clk) begin
-    upd_blocked <= hazard_hit(upd_req.bucket, haz_valid, haz_bucket);
-    lko_blocked <= hazard_hit(lko_req.bucket, haz_valid, haz_bucket);
-    lki_blocked <= hazard_hit(lki_req.bucket, haz_valid, haz_bucket);
+    upd_blocked <= |(upd_match & haz_valid);
+    lko_blocked <= |(lko_match & haz_valid);
+    lki_blocked <= |(lki_match & haz_valid);
   end
 
   logic upd_offer, lko_offer, lki_offer;
@@ -496,8 +503,8 @@ module lookup_chan
   ingress_t                f_ingress;
   frame_tag_t              f_frame_tag;
   logic [7:0]              f_frame_words;
-  value_t                  f_req_value;
-  meta_hi_t                f_req_meta;
+  value_t                  f_value;       // request's, or the picked slot's for a lookup
+  meta_hi_t                f_meta;
   logic [15:0]             f_update_seq;
   logic [ENTRY_W-1:0]      f_entry;
   logic [GEN_W-1:0]        f_gen;
@@ -508,8 +515,6 @@ module lookup_chan
   logic                    line_locked;
   logic                    f_grant;
   logic                    f_line_valid;
-  logic [ROW_W-1:0]        row0_q [SLOTS];
-  logic [159:0]            row1_q [SLOTS];
   logic [19:0]             f_diff [SLOTS];
   logic [SLOTS-1:0]        f_valid1, f_prefix1;
   logic                    f_tag_eq;
@@ -525,34 +530,42 @@ module lookup_chan
 
   // fill_line sequence
   logic             fill_start, fill_skip, fill_last;
-  logic [2:0]       fill_index;         // {slot, row} being written
+  logic [7:0]       fill_step;          // one-hot {slot, row} being written
+  logic [7:0]       fill_next;
   logic [ROW_W-1:0] fill_row;
 
   // The back end starts no line sequence while the front engine fills, so
   // waiting for its lock to drop gives the fill the write port and the line.
   assign fill_skip   = (fstate == F_FWAIT) && !sd_ready;
   assign fill_start  = (fstate == F_FWAIT) && sd_ready && !b_locked && !sweep;
-  assign fill_last   = (fstate == F_FILL) && fill_index == 3'd7;
+  assign fill_last   = (fstate == F_FILL) && fill_step[7];
   assign fill_accept = fill_skip || fill_last;
 
-  function automatic logic [ROW_W-1:0] image_row(bucket_t image, logic [2:0] index,
+  // The row is picked by AND-OR on a one-hot step, which maps to fewer
+  // LUTs than a binary 8:1 select.
+  function automatic logic [ROW_W-1:0] image_row(bucket_t image, logic [7:0] step,
                                                   logic [CACHE_TAG_W-1:0] tag);
-    slot_t slot;
-    slot = image[index[2:1]];
-    if (index[0]) return {14'd0, slot.value, slot.meta};
-    return {image[0].meta.overflow, tag, slot.meta.prefix_flag, slot.meta.valid, slot.key};
+    logic [ROW_W-1:0] row;
+    row = '0;
+    for (int r = 0; r < 8; r++)
+      if (step[r])
+        row = row | ((r % 2 == 1)
+                     ? {14'd0, image[r / 2].value, image[r / 2].meta}
+                     : {image[0].meta.overflow, tag, image[r / 2].meta.prefix_flag,
+                        image[r / 2].meta.valid, image[r / 2].key});
+    return row;
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (fstate == F_FWAIT)     fill_index <= 3'd0;
-    else if (fstate == F_FILL) fill_index <= fill_index + 1'b1;
+  // fill_step is zero outside F_FILL and also drives the write port
+  assign fill_next = fill_start ? 8'd1 : {fill_step[6:0], 1'b0};
 
-    // the row written next cycle
-    if (fstate == F_FWAIT)
-      fill_row <= image_row(upd_image, 3'd0, f_bucket[BUCKET_IDX_W-1:CACHE_IDX_W]);
-    else
-      fill_row <= image_row(upd_image, fill_index + 1'b1, f_bucket[BUCKET_IDX_W-1:CACHE_IDX_W]);
-  end
+  always_ff @(posedge clk or posedge rst)
+    if (rst) fill_step <= '0;
+    else     fill_step <= fill_next;
+
+  // the row written next cycle
+  always_ff @(posedge clk)
+    fill_row <= image_row(upd_image, fill_next, f_bucket[BUCKET_IDX_W-1:CACHE_IDX_W]);
 
   // row 1 is read for the picked slot only, the others read as zero
   assign ram_rd_en    = f_grant || (fstate == F_READ1);
@@ -616,15 +629,11 @@ module lookup_chan
       f_hazard       <= haz_set_idx;
 
       if (upd_go) begin
-        f_req_value  <= upd_req.value;
-        f_req_meta   <= upd_req.meta[31:8];
         f_update_seq <= upd_req.update_seq;
         f_entry      <= upd_req.entry;
         f_gen        <= upd_req.gen;
         f_reply      <= upd_req.reply;
       end else begin
-        f_req_value  <= '0;
-        f_req_meta   <= '0;
         f_update_seq <= '0;
         f_entry      <= '0;
         f_gen        <= '0;
@@ -636,28 +645,42 @@ module lookup_chan
   assign drop_bucket = f_bucket;
 
   // row 0, compare stage 1
+  logic [19:0] f_diff_next [SLOTS];
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_front_diff
+    lookup_byte_diff #(.BYTES(20)) u_diff (
+      .left (ram_rd_data[s][159:0]), .right (f_key), .diff (f_diff_next[s]));
+  end
+
   always_ff @(posedge clk) begin
     // The line cannot change while the front engine holds it, except by a
     // clear of every line, and a clear comes with sd_ready or sd_lost
     // forcing HOST. Its valid bit can therefore be read a cycle late.
     if (fstate == F_ROW0) f_line_valid <= line_valid[ram_rd_line] && !sweep;
 
-    if (fstate == F_ROW0)
-      for (int s = 0; s < SLOTS; s++) row0_q[s] <= ram_rd_data[s];
-
+    // Row 0 is compared straight from the block RAM outputs, which hold it
+    // until the row 1 read. The path is two LUTs deep after a 4.3 ns
+    // clock-to-output delay.
     if (fstate == F_CMP1) begin
       for (int s = 0; s < SLOTS; s++) begin
-        f_diff[s]    <= byte_diff(row0_q[s][159:0], f_key);
-        f_valid1[s]  <= row0_q[s][160];
-        f_prefix1[s] <= row0_q[s][161];
+        f_diff[s]    <= f_diff_next[s];
+        f_valid1[s]  <= ram_rd_data[s][160];
+        f_prefix1[s] <= ram_rd_data[s][161];
       end
-      f_tag_eq   <= row0_q[0][172:162] == f_bucket[BUCKET_IDX_W-1:CACHE_IDX_W];
-      f_overflow <= row0_q[0][173];
+      f_tag_eq   <= ram_rd_data[0][172:162] == f_bucket[BUCKET_IDX_W-1:CACHE_IDX_W];
+      f_overflow <= ram_rd_data[0][173];
     end
   end
 
   // compare stage 2, then row 1 of the picked slot only
   logic [SLOTS-1:0] f_match;
+  logic [151:0]     row1_picked;
+
+  // value and metadata bits 31:8, the unpicked slots read as zero
+  always_comb begin
+    row1_picked = '0;
+    for (int s = 0; s < SLOTS; s++) row1_picked = row1_picked | ram_rd_data[s][159:8];
+  end
 
   always_comb
     for (int s = 0; s < SLOTS; s++) f_match[s] = f_valid1[s] && f_diff[s] == '0;
@@ -670,29 +693,14 @@ module lookup_chan
       f_tag_hit     <= f_line_valid && f_tag_eq;
     end
 
-    if (fstate == F_ROW1) begin
-      for (int s = 0; s < SLOTS; s++) row1_q[s] <= ram_rd_data[s][159:0];
-    end else if (any_go) begin
-      for (int s = 0; s < SLOTS; s++) row1_q[s] <= '0;
-    end
-
+    if (any_go)                {f_value, f_meta} <= {upd_req.value, upd_req.meta[31:8]};
+    else if (fstate == F_ROW1) {f_value, f_meta} <= row1_picked;
   end
 
   // lookup result
-  value_t   f_value;
-  meta_hi_t f_meta;
   result_t  f_result;
   logic     f_miss;
   logic     f_offline;
-
-  always_comb begin
-    f_value = '0;
-    f_meta  = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      f_value = f_value | row1_q[s][159:32];
-      f_meta  = f_meta  | row1_q[s][31:8];
-    end
-  end
 
   assign f_offline = sd_lost || !sd_ready;
 
@@ -754,23 +762,23 @@ module lookup_chan
     end
 
   always_comb begin
-    q_in             = '0;
-    q_in.op          = f_op;
-    q_in.key         = f_key;
-    q_in.bucket      = f_bucket;
-    q_in.ingress     = f_ingress;
-    q_in.frame_tag   = f_frame_tag;
-    q_in.frame_words = f_frame_words;
-    q_in.update_seq  = f_update_seq;
-    q_in.entry       = f_entry;
-    q_in.gen         = f_gen;
-    q_in.reply       = f_reply;
-    q_in.has_hazard  = f_hazard_taken;
-    q_in.hazard      = f_hazard;
-    q_in.miss        = c_miss;
-    q_in.result      = c_result;
-    q_in.value       = (f_kind == K_LOOKUP) ? f_value : f_req_value;
-    q_in.meta        = (f_kind == K_LOOKUP) ? f_meta  : f_req_meta;
+    q_in.op                = f_op;
+    q_in.bucket            = f_bucket;
+    q_in.ingress           = f_ingress;
+    q_in.reply             = f_reply;
+    q_in.has_hazard        = f_hazard_taken;
+    q_in.hazard            = f_hazard;
+    q_in.miss              = c_miss;
+    q_in.result            = c_result;
+
+    q_in_data.key          = f_key;
+    q_in_data.frame_tag    = f_frame_tag;
+    q_in_data.frame_words  = f_frame_words;
+    q_in_data.update_seq   = f_update_seq;
+    q_in_data.entry        = f_entry;
+    q_in_data.gen          = f_gen;
+    q_in_data.value        = f_value;
+    q_in_data.meta         = f_meta;
   end
 
   // =========================================================================
@@ -788,7 +796,8 @@ module lookup_chan
   } bstate_t;
 
   bstate_t          bstate;
-  qent_t            hd;
+  qctl_t            hd;
+  qdat_t            hd_data;
   result_t          b_result;
   logic             b_aborted;
   logic             b_needs_write;
@@ -798,14 +807,13 @@ module lookup_chan
   logic [127:0]     gear1, gear0;    // the two previous words
   logic [1:0]       stage_slot;
   logic             stage_fresh;     // slot register loaded last cycle
-  logic             stage_second;
   logic [SLOTS-1:0] b_match, b_empty;
   logic             b_found;
   logic [7:0]       b_byte0 [SLOTS];
   logic             b_overflow;
-  value_t           pend_value, b_value;
-  logic [9:0]       pend_nexthop, b_nexthop;
-  logic             pend_prefix, b_prefix;
+  value_t           b_value;
+  logic [9:0]       b_nexthop;
+  logic             b_prefix;
   logic [1:0]       b_target;
 
   logic             head_nofill, head_abandoned;
@@ -819,6 +827,9 @@ module lookup_chan
   logic             take;
   logic             slot_done;
   logic             slot_odd;
+  logic [1:0]       slot_index;
+  logic [1:0]       next_slot;
+  logic             patch_go;
   slot_t            extract;
   slot_t            new_slot;
   logic             patch_load;
@@ -869,9 +880,9 @@ module lookup_chan
     new_slot = '0;
     case (hd.op)
       OP_INSERT, OP_REFILL: begin
-        new_slot.key   = hd.key;
-        new_slot.value = hd.value;
-        new_slot.meta  = {1'b1, hd.meta[22:0], b_byte0[d_target]};
+        new_slot.key   = hd_data.key;
+        new_slot.value = hd_data.value;
+        new_slot.meta  = {1'b1, hd_data.meta[22:0], b_byte0[d_target]};
       end
       OP_DELETE:
         new_slot.meta[7:0] = b_byte0[d_target];
@@ -880,58 +891,54 @@ module lookup_chan
     endcase
   end
 
+  assign slot_index = b_word == 4'd2 ? 2'd0 : b_word == 4'd4 ? 2'd1 : b_word == 4'd7 ? 2'd2 : 2'd3;
+
   always_ff @(posedge clk) begin
-    if (slot_done) begin
-      stage      <= extract;
-      stage_slot <= b_word == 4'd2 ? 2'd0 : b_word == 4'd4 ? 2'd1 : b_word == 4'd7 ? 2'd2 : 2'd3;
-    end else if (patch_load) begin
-      stage      <= new_slot;
-      stage_slot <= d_target;
-    end
+    if (slot_done)       stage <= extract;
+    else if (patch_load) stage <= new_slot;
+    stage_slot <= next_slot;
   end
 
   // back-end compare, two registered stages behind the slot register
-  logic [19:0] b_diff;
+  logic [19:0] b_diff, b_diff_next;
   logic        b_valid1;
   logic [1:0]  b_slot1;
   logic        b_stage2;
-  logic        b_hit2;
   logic        b_match_now;
 
   assign b_match_now = b_valid1 && b_diff == '0;
 
+  lookup_byte_diff #(.BYTES(20)) u_back_diff (
+    .left (stage.key), .right (hd_data.key), .diff (b_diff_next));
+
   always_ff @(posedge clk) begin
     if (stage_fresh) begin
-      b_diff       <= byte_diff(stage.key, hd.key);
+      b_diff       <= b_diff_next;
       b_valid1     <= stage.meta.valid;
       b_slot1      <= stage_slot;
       b_byte0[stage_slot] <= stage.meta[7:0];
-      pend_value   <= stage.value;
-      pend_nexthop <= stage.meta.nexthop;
-      pend_prefix  <= stage.meta.prefix_flag;
       if (stage_slot == 2'd0) b_overflow <= stage.meta.overflow;
     end
-    if (b_hit2) begin
-      b_value   <= pend_value;
-      b_nexthop <= pend_nexthop;
-      b_prefix  <= pend_prefix;
+
+    // The slot register still holds the compared slot here, because slots
+    // end at least two words apart.
+    if (b_stage2 && b_match_now && !b_found) begin
+      b_value   <= stage.value;
+      b_nexthop <= stage.meta.nexthop;
+      b_prefix  <= stage.meta.prefix_flag;
     end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       stage_fresh  <= 1'b0;
-      stage_second <= 1'b0;
       b_stage2     <= 1'b0;
-      b_hit2       <= 1'b0;
       b_found      <= 1'b0;
       b_match      <= '0;
       b_empty      <= '0;
     end else begin
       stage_fresh  <= slot_done;
-      stage_second <= stage_fresh;
       b_stage2     <= stage_fresh;
-      b_hit2       <= b_stage2 && b_match_now && !b_found;
       if (bstate == B_START) begin
         b_found <= 1'b0;
         b_match <= '0;
@@ -944,41 +951,54 @@ module lookup_chan
     end
   end
 
-  // cache writes: each streamed slot in the two cycles after it is loaded,
-  // then the target slot of an update
-  logic        patch_row0, patch_row1;
-  logic        write_row0, write_row1;
-  logic [7:0]  write_byte0;
+  // Cache writes: each streamed slot in the two cycles after it is loaded,
+  // then the target slot of an update. The write port controls are
+  // registered from next-state values, because they reach all 20 block
+  // RAMs of the cache and missed timing when decoded from the state.
+  logic             patch_row0;
+  logic             next_row0, next_row1;
+  logic             wr_fill, wr_row;
+  logic [SLOTS-1:0] wr_en;
+  logic [7:0]       write_byte0;
 
   assign patch_row0 = bstate == B_PATCH0;
-  assign patch_row1 = bstate == B_PATCH1;
-  assign write_row0 = patch_row0 || (b_locked && stage_fresh && bstate != B_DECIDE);
-  assign write_row1 = patch_row1 || (b_locked && stage_second && bstate != B_DECIDE &&
-                                     bstate != B_PATCH0);
-
-  // SET_OVF and CLEAR_OVF change byte 0 of slot 0 as it streams past
-  assign write_byte0 = (head_flags && !patch_row0 && !patch_row1 && stage_slot == 2'd0)
-                       ? {7'd0, hd.op == OP_SET_OVF} : stage.meta[7:0];
+  assign next_row0  = (bstate == B_DECIDE && patch_go) || (b_locked && slot_done);
+  assign next_row1  = patch_row0 || (b_locked && stage_fresh);
 
   always_comb begin
-    ram_wr_line = hd.bucket[CACHE_IDX_W-1:0];
-    ram_wr_row  = write_row1;
-    ram_wr_data = write_row1
-                  ? {14'd0, stage.value, stage.meta[31:8], write_byte0}
-                  : {write_byte0[0], hd.bucket[BUCKET_IDX_W-1:CACHE_IDX_W],
-                     stage.meta.prefix_flag, stage.meta.valid, stage.key};
-    ram_wr_en   = '0;
-    if (write_row0 || write_row1) ram_wr_en[stage_slot] = 1'b1;
+    next_slot = stage_slot;
+    if (slot_done)       next_slot = slot_index;
+    else if (patch_load) next_slot = d_target;
+  end
 
-    // a fill_line image, while the back end holds no lock
-    if (fstate == F_FILL) begin
-      ram_wr_line = f_bucket[CACHE_IDX_W-1:0];
-      ram_wr_row  = fill_index[0];
-      ram_wr_data = fill_row;
-      ram_wr_en   = '0;
-      ram_wr_en[fill_index[2:1]] = 1'b1;
+  // a fill_line image has the port alone, because the back end holds no lock
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      wr_fill <= 1'b0;
+      wr_row  <= 1'b0;
+      wr_en   <= '0;
+    end else if (fill_next != '0) begin
+      wr_fill <= 1'b1;
+      wr_row  <= |(fill_next & 8'b1010_1010);
+      for (int s = 0; s < SLOTS; s++) wr_en[s] <= |fill_next[2 * s +: 2];
+    end else begin
+      wr_fill <= 1'b0;
+      wr_row  <= next_row1;
+      for (int s = 0; s < SLOTS; s++) wr_en[s] <= (next_row0 || next_row1) && next_slot == 2'(s);
     end
   end
+
+  // SET_OVF and CLEAR_OVF change byte 0 of slot 0 as it streams past
+  assign write_byte0 = (head_flags && stage_slot == 2'd0) ? {7'd0, hd.op == OP_SET_OVF}
+                                                          : stage.meta[7:0];
+
+  assign ram_wr_en   = wr_en;
+  assign ram_wr_row  = wr_row;
+  assign ram_wr_line = wr_fill ? f_bucket[CACHE_IDX_W-1:0] : hd.bucket[CACHE_IDX_W-1:0];
+  assign ram_wr_data = wr_fill ? fill_row
+                     : wr_row  ? {14'd0, stage.value, stage.meta[31:8], write_byte0}
+                               : {write_byte0[0], hd.bucket[BUCKET_IDX_W-1:CACHE_IDX_W],
+                                  stage.meta.prefix_flag, stage.meta.valid, stage.key};
 
   // update rules at the end of the stream
   always_comb begin
@@ -1004,6 +1024,7 @@ module lookup_chan
   end
 
   assign patch_load = bstate == B_DECIDE && !head_lookup;
+  assign patch_go   = !head_lookup && !head_flags && d_result == RES_DONE;
 
   // state machine
   always_ff @(posedge clk or posedge rst) begin
@@ -1059,7 +1080,7 @@ module lookup_chan
           b_result <= d_result;
           if (!head_lookup && d_result == RES_DONE) begin
             b_needs_write <= 1'b1;
-            bstate        <= head_flags ? B_FINISH : B_PATCH0;
+            bstate        <= patch_go ? B_PATCH0 : B_FINISH;
           end else begin
             bstate        <= B_FINISH;
           end
@@ -1096,8 +1117,14 @@ module lookup_chan
   // head register, loaded as the entry leaves the queue memory
   assign q_pop = bstate == B_LOAD && q_any;
 
+  // The data part is read straight into the block RAM output, which holds
+  // it until the next pop. Its users are all one or two LUTs deep, because
+  // the output is valid only 4.3 ns after the clock.
   always_ff @(posedge clk)
-    if (q_pop) hd <= q_mem[q_rd[Q_W-1:0]];
+    if (q_pop) begin
+      hd      <= q_ctl_mem[q_rd[Q_W-1:0]];
+      hd_data <= q_dat_mem[q_rd[Q_W-1:0]];
+    end
 
   // Line valid bits are kept in distributed RAM. A reset, an SDRAM loss,
   // its recovery and CLEAR_LOST start a sweep that clears every line in 256
@@ -1167,20 +1194,20 @@ module lookup_chan
       cpl_writes      <= head_writes;
       cpl.op          <= hd.op;
       cpl.result      <= b_result;
-      cpl.key         <= hd.key;
+      cpl.key         <= hd_data.key;
       cpl.ingress     <= hd.ingress;
-      cpl.frame_tag   <= hd.frame_tag;
-      cpl.frame_words <= hd.frame_words;
-      cpl.update_seq  <= hd.update_seq;
-      cpl.entry       <= hd.entry;
-      cpl.gen         <= hd.gen;
+      cpl.frame_tag   <= hd_data.frame_tag;
+      cpl.frame_words <= hd_data.frame_words;
+      cpl.update_seq  <= hd_data.update_seq;
+      cpl.entry       <= hd_data.entry;
+      cpl.gen         <= hd_data.gen;
       cpl.reply       <= hd.reply;
       if (head_lookup && hd.miss) begin
         cpl.value   <= b_value;
         cpl.nexthop <= b_nexthop;
       end else begin
-        cpl.value   <= hd.value;
-        cpl.nexthop <= hd.meta.nexthop;
+        cpl.value   <= hd_data.value;
+        cpl.nexthop <= hd_data.meta.nexthop;
       end
     end
   end

@@ -16,7 +16,9 @@ module lookup_slot_ram #(
   output logic [WIDTH-1:0]  rd_data
 );
 
-  logic [WIDTH-1:0] mem [DEPTH];
+  // The line lock keeps a read and a write off the same row in one cycle, so
+  // synthesis is told not to build bypass logic for that case.
+  (* no_rw_check *) logic [WIDTH-1:0] mem [DEPTH];
 
   always_ff @(posedge clk)
     if (wr_en) mem[wr_addr] <= wr_data;

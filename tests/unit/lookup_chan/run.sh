@@ -24,6 +24,8 @@ rtl=(
   "$root/rtl/common/vnet_pkg.sv"
   "$root/rtl/sdram_ctrl/sdram_pkg.sv"
   "$root/rtl/lookup_chan/lookup_slot_ram.sv"
+  "$root/rtl/lookup_chan/lookup_bucket_match.sv"
+  "$root/rtl/lookup_chan/lookup_byte_diff.sv"
   "$root/rtl/lookup_chan/lookup_chan.sv"
 )
 for f in "${rtl[@]}" "$root/tests/unit/lookup_chan/tb_lookup_chan.sv"; do

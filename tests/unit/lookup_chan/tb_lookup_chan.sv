@@ -504,6 +504,20 @@ module tb_lookup_chan;
     end
 
   // =========================================================================
+  // Completion queue
+  // =========================================================================
+  // The data part of the queue is a block RAM without bypass logic, so no
+  // entry may be written while it is still held.
+
+  int queue_overwrites = 0;
+
+  always @(posedge clk)
+    if (!rst && dut.q_write && (dut.q_wr - dut.q_rd) >= 6'(dut.QUEUE_DEPTH)) begin
+      queue_overwrites++;
+      fail("completion queue entry written while still held");
+    end
+
+  // =========================================================================
   // Helpers
   // =========================================================================
 
@@ -1205,6 +1219,13 @@ module tb_lookup_chan;
       failed++;
     end else begin
       $display("PASS line_lock_held");
+      passed++;
+    end
+    if (queue_overwrites != 0) begin
+      $display("FAIL queue_entry_free (%0d writes to a held entry)", queue_overwrites);
+      failed++;
+    end else begin
+      $display("PASS queue_entry_free");
       passed++;
     end
     $display("%0d passed, %0d failed", passed, failed);

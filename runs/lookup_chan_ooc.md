@@ -77,8 +77,14 @@ block RAMs and back.
 | lc9      | lc4 with fill_line images written by the front engine at acceptance, every update and reply acknowledged after its completion is taken, HOST results at an SDRAM loss | 6,122 | 223 | 4,612 | 20 | 107.86 | 110.39 |
 | lc10     | acknowledgements through an output register, write outcomes in one-step counters, writes held while lost writes are counted | 6,267 | 223 | 4,627 | 20 | 132.07 | 115.05 |
 | lc11     | lc10 with the acknowledgement room registered                  | 6,273 | 223     | 4,628 | 20     | 135.57         | 129.32     |
+| lc12     | slot RAMs without bypass logic, queue data in block RAM, row 1 merged before its register (section 8) | 5,216 | 43 | 3,448 | 30 | 109.28 | not run |
+| lc13     | lc12 with the fill_line row picked by a one-hot step           | 5,010 | 43      | 3,453 | 30     | 108.30         | 110.82     |
+| lc14     | lc13 with the cache write port controls registered, fetched value taken from the slot register | 4,834 | 43 | 3,319 | 30 | 138.54 | 130.91 |
+| lc15     | lc14 with kept-LUT bucket compares, row 0 compared at the RAM outputs | 4,567 | 43 | 2,659 | 30 | 123.67       | 124.39     |
+| lc16     | lc15 with row 1 merged into the request value register, kept-LUT key compares | 4,511 | 43 | 2,507 | 30 | 130.31 | 130.80 |
 
-lc7 was also routed on seed 3 and reached 122.53 MHz. Seed 2 of lc6 was
+lc7 was also routed on seed 3 and reached 122.53 MHz, and lc16 reached
+128.30 MHz on seed 3. Seed 2 of lc6 was
 stopped in the router when lc7 replaced it. The netlist kept then was lc4: it was
 the only one that met 120 MHz on both seeds.
 
@@ -152,7 +158,8 @@ lc11 seed 1  haz_valid -> upd_blocked, arbiter -> haz_set_idx -> haz_bucket   7.
 lc11 seed 2  bstate -> sd_rd_ready, take -> slot_done -> stage                7.73 ns
 ```
 
-The netlist kept is lc11, and rtl/lookup_chan holds its source.
+lc11 was kept until the area work of section 8, and lc16 replaces it. The
+runs from lc12 on are described there.
 
 ## 4. sdram_ctrl runs
 
@@ -394,14 +401,177 @@ build/ and run through tests/unit/lookup_chan/tb_lookup_chan.sv:
 | update waits for sd_ready at its commit                | dr26 (time-out with the SDRAM down)                                  |
 | update abandoned at a loss completes as DONE           | sdram_loss_host_until_reload, dr31                                   |
 
-## 8. Not run or not met
+## 8. Area of lookup_chan (runs lc12 to lc16)
+
+The whole design did not route with 71,429 of 83,640 logic cells used after
+packing, and the two channels took 11,973 LUT4 and 438 DPR16X4 of it
+(runs/integration.md, section 4). One channel was synthesized alone as in
+section 1, with `--empty-blackboxes -DSYNTHESIS` and the ECP5 cell library,
+and every LUT4 of the netlist was followed forward through other LUTs to the
+flip-flops, RAMs and ports it feeds. A LUT that feeds several of them is
+shared out equally. The structures of lc11 and lc16 counted this way are
+given below (15 LUT4 of lc16 feed no register and are left out).
+
+| Structure                                              | lc11 LUT4 | lc16 LUT4 |
+|--------------------------------------------------------|----------:|----------:|
+| fill_line row select, 8 rows of the 1,280-bit image    | 1,138     | 939       |
+| cache write bus and slot RAM bypass logic              | 870       | 352       |
+| slot register, from the bucket words or the update     | 645       | 645       |
+| row 1 select and queue value select                    | 612       | 310       |
+| hazard compares, 3 ports x 8 entries x 19 bits         | 586       | 342       |
+| front key compares, 4 x 160 bits                       | 472       | 400       |
+| request register, from three request ports             | 406       | 405       |
+| queue head read multiplexer, 32 entries x 398 bits     | 399       | 38        |
+| completion register                                    | 139       | 139       |
+| back key compare                                       | 118       | 100       |
+| fill-drop compare, control, counters                   | 888       | 824       |
+
+Four kinds of waste were found. Yosys built bypass logic around every slot
+RAM for a read and a write of one row in one cycle (656 LUT4 on the read
+data and 350 flip-flops), although the line lock excludes that case. The
+completion queue held 32 x 398 bits in 200 DPR16X4, and its head was read
+through a 32-way multiplexer. The front engine kept 1,268 flip-flops of row
+registers behind block RAM outputs that already hold the row until the next
+read. ABC mapped every 19-bit bucket compare with about 24 LUT4 instead of
+14, and the 8-bit byte compares four LUTs deep.
+
+The fixes, in run order:
+
+* lc12. The slot RAM array carries `no_rw_check`, which the testbench's
+  line_lock_held assertion backs. The queue entry is split into a 38-bit
+  control part, still in distributed RAM and read into the head register,
+  and a 360-bit data part in ten DP16KD, whose output register serves as
+  the head's data. Row 1 of the four slots is merged before its register.
+* lc13. The fill_line row is picked by AND-OR on a one-hot step instead of a
+  binary 8:1 select (206 LUT4).
+* lc14. lc12 and lc13 failed on every seed run on the cache write port,
+  whose row bit and enables were decoded from the back end state and then
+  routed to all 20 slot RAM blocks:
+
+  ```
+  lc13 seed 2  back end state -> patch_row0 -> write_row1 -> ram_wr_row
+               -> g_slot_ram[2].u_ram.mem.0.2.ADA5 (2.52 ns of routing)    9.02 ns
+  ```
+
+  The enables, the row bit and the choice of engine are now registered from
+  next-state values. The value of the first matching fetched slot is taken
+  straight from the slot register, which still holds it two cycles after it
+  was loaded, so its two pending registers went away.
+* lc15. The hazard and fill-drop compares are built from kept LUTs of two
+  bit pairs (rtl/lookup_chan/lookup_bucket_match.sv, 266 LUT4 less). Row 0
+  is compared at the RAM outputs, which removed 660 flip-flops but put
+  ABC's four-LUT byte compare behind the 4.26 ns clock-to-output delay of
+  the block RAM:
+
+  ```
+  lc15 seed 1  g_slot_ram[1].u_ram.mem.0.1.DOB3 (4.26) -> 4 LUTs
+               -> f_diff[1]_TRELLIS_FF_Q_7.DI                               8.09 ns
+  ```
+
+* lc16. The byte compares are built from kept LUTs as well
+  (rtl/lookup_chan/lookup_byte_diff.sv), two LUTs deep. The request value
+  register takes the merged row 1 of a lookup, so the separate row 1
+  register and the queue's value select went away.
+
+```
+lc16 seed 1  haz_valid -> upd_blocked, arbiter -> lko_ready
+             -> request register select -> f_key_TRELLIS_FF_Q_84.DI         7.67 ns
+lc16 seed 2  g_slot_ram[1].u_ram.mem.0.0.DOB5 (4.26) -> 2 LUTs
+             -> f_diff[1]_TRELLIS_FF_Q_2.DI                                 7.64 ns
+```
+
+The figures of one channel before and after are given below. The packed
+counts come from `nextpnr-ecp5 ... --out-of-context --pack-only` on the same
+netlists.
+
+| Figure (one channel)          | lc11       | lc16       | Change  |
+|-------------------------------|-----------:|-----------:|--------:|
+| LUT4                          | 6,273      | 4,511      | -28%    |
+| CCU2C                         | 40         | 40         | 0       |
+| DPR16X4                       | 223        | 43         | -81%    |
+| Flip-flops                    | 4,628      | 2,507      | -46%    |
+| DP16KD                        | 20         | 30         | +10     |
+| TRELLIS_COMB after packing    | 7,745      | 4,903      | -37%    |
+| Routed, seed 1 (120 MHz)      | 135.57 MHz | 130.31 MHz | met     |
+| Routed, seed 2 (120 MHz)      | 129.32 MHz | 130.80 MHz | met     |
+
+Every change keeps the ports cycle for cycle. Besides
+tests/unit/lookup_chan/run.sh, the sources of lc12, lc14, lc15 and lc16 were
+checked in lockstep against the lc11 source (the change of lc13 only as part
+of lc14): a copy of the unit testbench under build/ drove both, with the old
+module renamed, and compared every output in every cycle (cpl, ack_seq and
+ack_result while valid, and sd_cmd.data for writes only). All 170,082
+compared cycles matched for each. The same harness reported 148,573 mismatching cycles for a copy in
+which the back end's tail lasted one cycle longer, so it does catch a
+change of timing. The harness is not part of the repository, because it
+needs the old source.
+
+The testbench gained the assertion queue_entry_free, which fails when an
+entry of the completion queue is written while it is still held, because the
+data part is now a block RAM without bypass logic. A copy of the lc16 source
+under build/ in which the queue room compare allowed 33 entries failed it:
+
+```
+FAIL dr25_fill_line_at_acceptance_with_16_reads_held (8 errors)
+FAIL random_3000_ops_seed_1 (780 errors)
+FAIL random_3000_ops_seed_7 (772 errors)
+FAIL queue_entry_free (503 writes to a held entry)
+16 passed, 4 failed
+```
+
+With the unchanged lc16 source tests/unit/lookup_chan/run.sh passes all 21
+checks. The top-level scenarios a1_overload_refill, a4_overflow_bit,
+dr01_update_lookup, dr05_overload_flow, dr28_absent_fill_line and ci_mixed
+(`TOP_TB_JOBS=2 ONLY=... bash tests/top/run.sh short`) passed with the lc11
+source and pass with the lc16 source, with the same check counts (374, 26,
+25, 526, 390 and 399). With the lc16 source a5_ack_after_write,
+a6_core_reset_punt, dr02_hold_full, dr21_lost_table_message,
+dr22_inbound_punt_order and dr29_hold_exact pass as well. They were not run
+with the lc11 source here. No other top-level scenario was run.
+
+The whole design was synthesized with `bash flow/synth.sh` (BUILD set to a
+directory under build/) on the worktree with the lc16 source and packed with
+`bash flow/pack.sh`. The synthesis of the main tree at commit 65a6131, which
+holds the lc11 source, was packed the same way for comparison. Its other
+units differ from the worktree's by less than 100 LUT4. The two channels,
+counted by instance name (g_chan) in the flattened netlist, and the packed
+totals are given below.
+
+| Figure                              | lc11 (65a6131) | lc16     |
+|-------------------------------------|---------------:|---------:|
+| LUT4, two channels                  | 11,924         | 8,726    |
+| CCU2C, two channels                 | 56             | 74       |
+| DPR16X4, two channels               | 446            | 86       |
+| Flip-flops, two channels            | 9,188          | 4,959    |
+| DP16KD, two channels                | 40             | 60       |
+| TRELLIS_COMB, whole design, packed  | 71,939 (86%)   | 66,496 (80%) |
+| TRELLIS_FF, whole design, packed    | 49,111         | 44,871   |
+| DP16KD, whole design                | 146            | 166      |
+
+The CCU2C counts by instance name move between units with the carry chains
+that Yosys shares, and the whole design has 3,189 in both. The whole design
+was not placed or routed with the lc16 source.
+
+The ten DP16KD of the queue data bring the two channels from 40 to 60
+blocks, against 40 in the plan, and the whole design from 146 to 166 of 208.
+Keeping the data part at 512 x 36 with two rows per entry would halve that
+to five blocks per channel, for a 180-bit write multiplexer and a second
+read in the cycle after the pop. That was not built.
+
+## 9. Not run or not met
 
 * sdram_ctrl misses 166 MHz on clk_sdram on seed 2: 160.88 MHz, and meets it
   on seed 1 with 171.29 MHz (run sd17). The seed 2 path is the command decode
   adders. Its clk_core side meets 120 MHz on both.
-* lookup_chan meets 120 MHz on both seeds (run lc11) but uses 6,273 LUT4 and
-  223 DPR16X4 against an estimate of 3,500 LUTs.
-* Only seeds 1 and 2 were run for each netlist (and seed 3 for lc7). No run
+* lookup_chan meets 120 MHz on both seeds (run lc16) but uses 4,511 LUT4 and
+  43 DPR16X4 against an estimate of 3,500 LUTs, and 30 DP16KD against 20.
+* The lc12 to lc16 netlists were placed and routed out of context only. The
+  whole design with lc16 was synthesized and packed (section 8) but not
+  placed or routed, so whether it now routes is not known.
+* The lockstep comparison of section 8 covers the stimulus of the unit
+  testbench only. No formal equivalence check was run.
+* Only seeds 1 and 2 were run for each netlist (and seed 3 for lc7 and
+  lc16). No run
   used the committed top-level seed or placement constraints.
 * The per-structure LUT figures of section 2 come from a pre-mapping dump and
   are estimates. The variant figures of lc2 come from full synthesis.
