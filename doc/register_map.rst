@@ -163,9 +163,13 @@ Bits    Field              Meaning
 -------------
 
 Bits 15:0 hold the number that the next UPDATE or REPLY must carry to be
-applied (specification 3.5). A read returns that number, and a write sets
-it for the next table message, in control-class order. It advances by one
-for every table message applied and returns to 0 at a clk_core reset.
+taken as next (specification 3.5). A read returns that number, and a write
+sets it for the next table message, in control-class order. It advances by
+one for every table message numbered next, whether it is applied or is a
+repeat, and returns to 0 at a clk_core reset. A late message leaves it
+unchanged. After a write, table messages are sorted only once every
+acknowledgement owed at the write has been taken (units/reg_block.rst,
+section 3.2).
 
 4. Event Counters
 =================

@@ -7,16 +7,17 @@ reg_block
 
 reg_block is the engine's register bus. It takes the control-class receive
 stream of the host link, checks the number of every UPDATE and REPLY
-against TABLE_SEQ, turns the messages numbered next into channel requests,
-serves REG_WRITE and REG_READ, and sends UPDATE_ACK, REG_DATA and STATUS
-messages on the control-class transmit stream. It holds the configuration
-registers, the next-hop table, the staging registers of the prefix table,
-the result RAM of the table messages, the event counters of every unit and
-the SPI flash master. Everything runs in clk_core. The register map is
+against TABLE_SEQ and its applied mark, turns the messages to be applied
+into channel requests, serves REG_WRITE and REG_READ, and sends UPDATE_ACK,
+REG_DATA and STATUS messages on the control-class transmit stream. It holds
+the configuration registers, the next-hop table, the staging registers of
+the prefix table, the result RAM of the table messages, the event counters
+of every unit and the SPI flash master. Everything runs in clk_core. The register map is
 given in register_map.rst.
 
 The unit uses 6 DP16KD: 3 for the next-hop table, 1 for the event counters,
-1 for the flash page buffer and 1 for the result RAM.
+1 for the flash page buffer and 1 for the result RAM, which holds the
+applied marks.
 
 2. Ports
 ========
@@ -143,30 +144,44 @@ of the 90 million cycles a second.
 TABLE_SEQ (register 0x000A) holds the number expected next. A REG_WRITE
 sets it, a REG_READ returns it, and a reset sets it to 0. Every well-formed
 UPDATE and REPLY is sorted by d = (seq - TABLE_SEQ) modulo 65,536, with seq
-from its header, as below.
+from its header, and by the applied mark of its number in the result RAM
+(section 3.4), as below.
 
-================  ========  ===========================================================  ============
-d                 Kind      Handling                                                     Event
-================  ========  ===========================================================  ============
-0                 Next      Loaded into its channel's request register once that is      UPDATE or
-                            empty. TABLE_SEQ advances by one.                            REPLY
-1 to 32,767       Gap       Dropped. Not acknowledged.                                   TABLE_GAP
-32,768 to 65,535  Repeat    Not passed to a channel. Acknowledged with the stored        TABLE_REPEAT
-                            result (section 3.4).
-================  ========  ===========================================================  ============
+================  ======  ========  =====================================================  ============
+d                 Mark    Kind      Handling                                               Event
+================  ======  ========  =====================================================  ============
+0                 Clear   Next      Loaded into its channel's request register once        UPDATE or
+                                    that is empty. TABLE_SEQ advances by one.              REPLY
+0                 Set     Repeat    Not passed to a channel. Acknowledged with the         TABLE_REPEAT
+                                    stored result. TABLE_SEQ advances by one.
+1 to 32,767       Any     Gap       Dropped. Not acknowledged.                             TABLE_GAP
+32,768 to 65,535  Clear   Late      Loaded into its channel's request register as a        UPDATE or
+                                    next message is. TABLE_SEQ is kept.                    REPLY
+32,768 to 65,535  Set     Repeat    As a repeat above, and TABLE_SEQ is kept.              TABLE_REPEAT
+================  ======  ========  =====================================================  ============
+
+A next message is sorted without delay (the fast path) when its number is
+not in flight, and the mark read from the RAM while its entry block
+arrives decides it. Every late message, every repeat and a next message
+that may still be in flight take the slow path of section 3.4. A next
+number can be in flight only after a write of TABLE_SEQ has moved the
+register back over messages still owed an acknowledgement. A write
+therefore sends every next message through the slow path until the
+in-flight counter has once reached zero. The host writes TABLE_SEQ only
+after link-up, so at most one next message per link-up waits there.
 
 3.3 Channel Requests
 --------------------
 
 Each channel has one request register, made of its upd_valid, upd_req and
-upd_bucket. A message numbered next is loaded into the register of its
-channel when that register is empty, and the register empties when the
+upd_bucket. A message sorted next or late is loaded into the register of
+its channel when that register is empty, and the register empties when the
 channel raises upd_ready. A message for a full register waits in the
 receive stage together with every message behind it. A busy channel
 therefore holds back the other channel's messages only once a second
 message for it arrives, and the messages of one channel reach it in
-number order. A fill_line reply numbered next waits before its image for
-the register to empty, because the image is shifted into the register
+number order. A fill_line reply that is not a gap waits before its image
+for the register to empty, because the image is shifted into the register
 itself.
 
 A REG_WRITE or REG_READ is handled only when both request registers are
@@ -174,28 +189,57 @@ empty, so every earlier table message has been taken by its channel. A
 write of TABLE_SEQ or of the table-loaded bits therefore keeps its place
 behind the table messages sent before it.
 
-3.4 Acknowledgements and Repeats
---------------------------------
+3.4 Acknowledgements, Marks and Repeats
+---------------------------------------
 
 An acknowledgement taken from a channel is sent as one UPDATE_ACK with its
-number and result, and the result is written into the result RAM at bits
-11:0 of the number. The two channels are served in turn. The result RAM
-holds 4,096 results of 3 bits in one DP16KD and is not cleared by a reset,
-so it holds the result of the last acknowledgement of each of the last
-4,096 numbers. H13 of specification 4.9 keeps every repeat within them. A
-repeat of a number that was last applied before a clk_core reset is
-acknowledged with the result stored before the reset.
+number and result, and the number's entry in the result RAM is written at
+that take. The two channels are served in turn. The RAM holds 4,096
+entries of 4 bits in one DP16KD, indexed by bits 11:0 of the number, in
+the format below.
+
+======  ========  ====================================================================
+Bits    Field     Meaning
+======  ========  ====================================================================
+3       seq_12    Bit 12 of the number acknowledged
+2:0     result    Result of that acknowledgement, 0 when the entry was never written
+======  ========  ====================================================================
+
+The applied mark of number n is set when the entry at n[11:0] has a
+nonzero result and seq_12 equal to n[12]. A channel never acknowledges
+with result 0 (HIT), and the RAM is zero at configuration, so no number
+starts marked. The entry of the number 4,096 below n has the other value
+of bit 12, so it reads as clear for n and is overwritten when n is
+acknowledged. Under H13 of specification 4.9 the host never holds numbers
+further apart than 4,096, so an entry 8,192 numbers old, which would read
+as set, has always been overwritten by the number 4,096 after it. A
+clk_core reset does not clear the RAM, so a message acknowledged before the
+reset is a repeat after it, with the result stored before the reset.
+
+The mark is written at the take rather than when the message enters its
+channel. A message cut by a clk_core reset therefore leaves no mark and is
+applied again when the host sends it again. Its channel order guarantees
+that no later message of that channel was acknowledged.
 
 A counter holds the table messages that have been taken and not yet
 acknowledged. It counts up when a message is loaded into a request register
-and down when an acknowledgement is taken from a channel. A repeat waits in
-the receive stage until both request registers are empty and the counter
-is zero, so every table message taken before it has been acknowledged and
-the result of its first copy is in the RAM. The RAM is then read in two
-cycles, and the acknowledgement is sent with that result. Messages behind
-the repeat wait until it has been sent. No acknowledgement is taken from
-the channels during the read, so the read never meets a write, and the RAM
-is built without read-during-write bypass (``no_rw_check``).
+and down when an acknowledgement is taken from a channel. A message on the
+slow path waits in the receive stage until both request registers are
+empty and the counter is zero, so every table message taken before it has
+been acknowledged and the mark and result of its first copy, if any, are
+in the RAM. The RAM is then read in two cycles. With the mark set the
+message is a repeat, and its acknowledgement is sent with the stored
+result. With the mark clear the message is loaded into its channel's
+request register, which is empty. Messages behind it wait until it has
+been sent or loaded. No acknowledgement is taken from the channels during
+the read, and the fast path reads a number that is not in flight, so a
+read never meets a write of the same entry. The RAM is built without
+read-during-write bypass (``no_rw_check``).
+
+A fill_line REPLY on the slow path has its image shifted into the image
+register of its channel as a next message does, because the mark is known
+only after the image has arrived. The image is used only if the message is
+loaded.
 
 3.5 Transmit
 ------------
@@ -350,7 +394,7 @@ A clk_core reset returns every register to its reset value (register map),
 TABLE_SEQ to 0 among them, drops a message in progress and the requests
 held for the channels, clears the in-flight counter and the transmit
 register, and starts a clearing sweep of the counters. The next-hop table
-and the result RAM keep their contents. A flash operation in progress is
+and the result RAM, with its applied marks, keep their contents. A flash operation in progress is
 cut with CS_n raised, so an erase or program already sent completes in the
 flash while the master reads idle. Every
 stream port is not-ready, and upd_valid low, while reset is high. A message
@@ -368,12 +412,12 @@ The unit's own event bits, one-cycle pulses in clk_core, are listed below.
 ====  ===============  ===========================================================
 Bit   Name             Counted when
 ====  ===============  ===========================================================
-0     UPDATE           An UPDATE numbered next is loaded into a request register
-1     REPLY            A REPLY numbered next is loaded into a request register
+0     UPDATE           An UPDATE sorted next or late is loaded into a request register
+1     REPLY            A REPLY sorted next or late is loaded into a request register
 2     MALFORMED        A control message is dropped (section 3.1)
 3     FLASH_REFUSED    A flash command is refused (section 7.2)
 4     TABLE_GAP        A table message is dropped as a gap (section 3.2)
-5     TABLE_REPEAT     A table message is sorted as a repeat (section 3.2)
+5     TABLE_REPEAT     A table message is sorted as a repeat, next or earlier (section 3.2)
 ====  ===============  ===========================================================
 
 10. Verification
@@ -389,11 +433,14 @@ range reduction from the model's matrix, apart from the RTL.
 Each channel model takes requests with random, stuck or constant ready and
 acknowledges them in order after random delays, with a result that it
 chooses itself. The testbench keeps its own TABLE_SEQ and sorts every table
-message it sends into next, gap or repeat, and it keeps the last result
-given for each number index. Every UPDATE_ACK on the transmit side must be
-the next acknowledgement taken from a channel, or the acknowledgement of
-the oldest repeat, with the stored result, sent only when every message
-taken before the repeat has been acknowledged. The checks are listed below.
+message it sends into next, gap, late or repeat. It keeps the marks as the
+result RAM holds them once every message sent so far has been
+acknowledged, undoes those of messages cut by a reset, and keeps the last
+result given for each number index. Every UPDATE_ACK on the transmit side
+must be the next acknowledgement taken from a channel, or the
+acknowledgement of the oldest repeat, with the stored result, sent only
+when every message taken before the repeat has been acknowledged. The
+checks are listed below.
 
 =====================================================================  ==========================================
 Check                                                                  Stimulus
@@ -412,7 +459,12 @@ Resend from the lost number applied once, in order                     Lost numb
 Repeats not applied, acknowledged with the first result after every    Three repeats, +32,768, a repeat while two
 earlier message, and the messages behind them held                     acknowledgements are owed, a repeat of a
                                                                        message in flight
-Number wrap                                                            65,535 then 0
+Next number in flight after a TABLE_SEQ write waits and repeats        TABLE_SEQ moved back over a held message
+Earlier marked number repeated, next one applied                       TABLE_SEQ one past the newest acknowledged
+Earlier unmarked number applied late, TABLE_SEQ kept, copy repeated    Number 4 below TABLE_SEQ
+Entry of the number 4,096 below reads as clear                         n + 4,096 after n, then n again
+Unmarked +32,768 applied late, and its entry marks 0x1234              0x9234 then 0x1234
+Number wrap                                                            0xF000, then 65,535 and 0
 Busy channel A does not hold channel B, a second message for A holds   Channel A stuck, B always ready
 the one behind it, A's requests in order
 Register messages wait for the held table message                      Write and read behind a held UPDATE
@@ -432,9 +484,15 @@ Counters equal to the pulses sent, clear                               18 bits, 
 Flash erase, program and read-back of the shipped region               One sector, one page, a 13-byte read
 Golden-region erase and program refused and counted, read allowed      Erase at 0, program and erase below it
 Reset in mid-message with a held request, access in the first cycle    Half an UPDATE, then REG_READ, TABLE_SEQ,
-after it                                                               an UPDATE numbered 0 and its repeat
+after it, marks kept, the held message applied again                   number 0 (a repeat), the held number and
+                                                                       its repeat
 Loss pending across a clk_core reset reported, none without one        Two resets
 No result RAM write during a repeat's read                             Assertion over the whole run
 =====================================================================  ==========================================
+
+Three checks of the rule before the applied marks stay in and must fail.
+They expect +32,768 to be a repeat, 0x1234 to be applied after it, and
+number 0 to be applied after a clk_core reset. A pass of any of them fails
+the run.
 
 The results and the out-of-context timing are kept in runs/top_ooc.md.

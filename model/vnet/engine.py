@@ -96,6 +96,17 @@ class Entry:
 
 
 @dataclasses.dataclass
+class Mark:
+    """Entry of reg_block's result RAM: the number, its first result and
+    whether the mark is known to be set ('taken' until the acknowledgement
+    is seen, 'acked' after it, 'unsure' when a clk_core reset came between
+    the completion and the acknowledgement)."""
+    seq: int
+    result: object = None
+    state: str = "taken"
+
+
+@dataclasses.dataclass
 class TableMessage:
     """An UPDATE or REPLY taken by reg_block, applied or a repeat."""
     seq: int
@@ -110,6 +121,7 @@ class TableMessage:
     image: bytes
     time: int
     repeat: bool = False
+    unsure: bool = False      # applied again or a repeat, decided by what follows
     expect: object = None     # its UPDATE_ACK prediction
 
     def settled(self):
@@ -181,7 +193,7 @@ class Checker:
         self.table_seq = 0                   # TABLE_SEQ of reg_block
         self.taken = []                      # table messages taken, until their acknowledgement
         self.in_channel = [collections.deque(), collections.deque()]   # applied, not yet completed
-        self.results = {}                    # seq bits 11:0 -> (seq, result of the last application)
+        self.marks = {}                      # seq bits 11:0 -> Mark, kept across a clk_core reset
         self.entries = {}                    # key -> Entry
         self.last_gen = {}                   # kept across a clk_core reset, as the generations are
         self.queues = collections.defaultdict(dict)   # dest -> flow -> deque
@@ -430,23 +442,57 @@ class Checker:
             else:
                 self.report.counters["unmatched PUNT_ANSWER"] += 1
 
+    def mark_of(self, seq):
+        """The entry of the number's index when it carries the number's bit
+        12, as reg_block compares it."""
+        mark = self.marks.get(seq % pkg.ACK_RESULTS_KEPT)
+        if mark is None or (mark.seq ^ seq) & pkg.ACK_RESULTS_KEPT:
+            return None
+        return mark
+
     def table_message(self, line, kind, header, payload):
-        """reg_block's check of an UPDATE or REPLY against TABLE_SEQ."""
+        """reg_block's check of an UPDATE or REPLY against TABLE_SEQ and its
+        applied mark."""
         key, value, meta = pkg.parse_entry_block(payload)
         channel, bucket = hashing.locate(key)
         seq = header["seq"]
         sort = pkg.table_message_kind(seq, self.table_seq)
-        self.report.counters[f"table message {sort}"] += 1
         if sort == "gap":
+            self.report.counters["table message gap"] += 1
             return
-        op = header["op"] if kind == pkg.MSG_UPDATE else pkg.OP_REFILL
-        message = TableMessage(seq, kind, channel, op, key, value, meta, bucket, header, payload[48:], line.time,
-                               repeat=sort == "repeat")
-        self.taken.append(message)
-        if sort == "next":
+        next_number = sort == "next"
+        if next_number:
             self.table_seq = (self.table_seq + 1) % pkg.SEQ_MODULUS
+        mark = self.mark_of(seq)
+        op = header["op"] if kind == pkg.MSG_UPDATE else pkg.OP_REFILL
+        message = TableMessage(seq, kind, channel, op, key, value, meta, bucket, header, payload[48:], line.time)
+        self.taken.append(message)
+        if mark is not None and mark.state != "unsure":
+            self.report.counters["table message repeat"] += 1
+            message.repeat = True
+        else:
+            if mark is None:
+                self.report.counters["table message " + ("next" if next_number else "late")] += 1
+                self.marks[seq % pkg.ACK_RESULTS_KEPT] = Mark(seq)
+            else:
+                self.report.counters["table message applied again or repeated"] += 1
+                message.unsure = True
             self.in_channel[channel].append(message)
         self.release_repeats()
+
+    def resolve_repeat(self, message):
+        """An unsure message that left no completion of its own was a repeat."""
+        message.unsure = False
+        message.repeat = True
+        if message in self.in_channel[message.channel]:
+            self.in_channel[message.channel].remove(message)
+        self.report.counters["unsure table message repeated"] += 1
+        self.release_repeats()
+
+    def resolve_applied(self, message):
+        message.unsure = False
+        self.marks[message.seq % pkg.ACK_RESULTS_KEPT] = Mark(message.seq)
+        self.report.counters["unsure table message applied again"] += 1
 
     def release_repeats(self):
         """Predicts the acknowledgement of each repeat once every table
@@ -455,18 +501,33 @@ class Checker:
         waiting = False
         for message in self.taken:
             if message.repeat and message.expect is None and not waiting:
-                stored = self.results.get(message.seq % pkg.ACK_RESULTS_KEPT)
-                known = stored is not None and stored[0] == message.seq
+                self.drop_stale_ack(message.seq)
+                stored = self.mark_of(message.seq)
+                known = stored is not None and stored.result is not None
                 if not known:
                     self.report.counters["repeat with unknown first result"] += 1
                 message.expect = self.expect_host(
                     pkg.MSG_UPDATE_ACK, b"", ("repeat", message.seq), f"ack of repeat seq {message.seq}",
                     mask_fields=() if known else ("result",), on_match=self.ack_seen(message),
-                    seq=message.seq, result=stored[1] if known else 0)
+                    seq=message.seq, result=stored.result if known else 0)
             if not message.settled():
                 waiting = True
         while self.taken and self.taken[0].settled():
             self.taken.pop(0)
+
+    def drop_stale_ack(self, seq):
+        """The acknowledgement of a first copy, predicted before the last
+        link-up and not seen, left while the link was down. Removing it keeps
+        it from taking the repeat's acknowledgement."""
+        dest = ("host", pkg.class_of_message(pkg.message(pkg.MSG_UPDATE_ACK, seq=seq, result=0)))
+        for flow, queue in list(self.queues.get(dest, {}).items()):
+            for item in list(queue):
+                kind, header, _ = pkg.parse_message(item.options[0])
+                if kind == pkg.MSG_UPDATE_ACK and header["seq"] == seq and item.optional and not item.seen \
+                        and item.time < self.link_up_since:
+                    queue.remove(item)
+            if not queue:
+                del self.queues[dest][flow]
 
     def ack_seen(self, message):
         def seen(data, message=message):
@@ -475,6 +536,9 @@ class Checker:
                 self.report.fail(f"ack of seq {message.seq} with result HOST before the STATUS that reports "
                                  f"the table loss")
             self.unacked.pop((message.channel, message.seq), None)
+            mark = self.mark_of(message.seq)
+            if mark is not None:
+                mark.state = "acked"
             self.release_repeats()
         return seen
 
@@ -751,15 +815,22 @@ class Checker:
         """The oldest applied table message of the channel, which the
         completion must belong to."""
         queue = self.in_channel[channel]
+        while queue and queue[0].unsure and (cpl["update_seq"], cpl["op"], cpl["key"]) != \
+                (queue[0].seq, queue[0].op, queue[0].key):
+            self.resolve_repeat(queue[0])
         if not queue:
             self.fail(line, f"{pkg.OP_NAMES.get(cpl['op'])} completion seq {cpl['update_seq']} on channel "
                             f"{channel} without a table message taken for it")
             return None
         message = queue.popleft()
+        if message.unsure:
+            self.resolve_applied(message)
         if (cpl["update_seq"], cpl["op"], cpl["key"]) != (message.seq, message.op, message.key):
             self.fail(line, f"{pkg.OP_NAMES.get(cpl['op'])} completion seq {cpl['update_seq']} differs from the "
                             f"oldest table message of channel {channel} (seq {message.seq}, "
                             f"{pkg.OP_NAMES[message.op]} {pkg.key_text(message.key)})")
+            if (cpl["op"] == pkg.OP_REFILL) != (message.op == pkg.OP_REFILL):
+                return None
         return message
 
     def table_lost(self, channel):
@@ -768,7 +839,9 @@ class Checker:
     def acknowledge(self, message, result):
         """Predicts the UPDATE_ACK of an applied table message, in its
         channel's completion order."""
-        self.results[message.seq % pkg.ACK_RESULTS_KEPT] = (message.seq, result)
+        mark = self.mark_of(message.seq)
+        if mark is not None and mark.seq == message.seq:
+            mark.result = result
         alternatives = []
         if result != pkg.RES_HOST and self.table_lost(message.channel):
             alternatives = [{"result": pkg.RES_HOST}]
@@ -1144,7 +1217,15 @@ class Checker:
         self.queries.clear()
         self.table_seq = 0
         self.taken = []
-        self.results = {}
+        # A message cut in its channel leaves no mark. One that completed may
+        # have had its acknowledgement taken, and so its mark written, just
+        # before the reset without the acknowledgement leaving.
+        for index, mark in list(self.marks.items()):
+            if mark.state == "taken":
+                if mark.result is None:
+                    del self.marks[index]
+                else:
+                    mark.state = "unsure"
         self.descriptors.clear()
         self.recent_releases.clear()
         for channel in (0, 1):
@@ -1230,6 +1311,12 @@ class Checker:
                 query.seen = True
                 self.report.passed += 1
             return
+        if kind == pkg.MSG_UPDATE_ACK:
+            # an acknowledgement ahead of any completion of its own decides an unsure message
+            for message in self.taken:
+                if message.unsure and message.seq == header["seq"]:
+                    self.resolve_repeat(message)
+                    break
         self.observe(("host", line.fields["cls"]), data, line, "message")
 
     def on_host_recv(self, line):
@@ -1285,6 +1372,10 @@ class Checker:
         for query in self.queries.values():
             if not query.seen and not query.optional:
                 self.report.fail(f"missing {query.text}")
+        for message in self.taken:
+            if message.unsure and self.link_up:
+                self.report.fail(f"table message seq {message.seq} taken after a clk_core reset was neither "
+                                 f"applied again nor acknowledged as a repeat")
         for flow, queue in self.pending.items():
             for frame in queue:
                 self.lost_frames.append((frame, None))

@@ -76,13 +76,15 @@ class Play:
         self.next_seq = 0
         self.window = collections.OrderedDict()   # seq -> message, from the oldest unacknowledged on
         self.acked = set()                        # acknowledged numbers inside the window
+        self.newest_acked = None
         self.last_sent = {}
         self.table_hold = False                   # from link-up to the TABLE_SEQ read-back
         self.retry = plan.host_retry_ns * NS if plan.host_retry_ns else RETRY
 
-        # reg_block: TABLE_SEQ and the acknowledgements of taken messages
+        # reg_block: TABLE_SEQ, the acknowledgements of taken messages and
+        # the result RAM with its applied marks, kept across a clk_core reset
         self.table_seq = 0
-        self.results = {}                         # seq bits 11:0 -> (seq, result)
+        self.marks = {}                           # seq bits 11:0 -> {seq, result, ack}
         self.taken = collections.deque()          # table messages taken, in order
         self.acked_until = 0                      # latest ack time of messages left the queue
         self.pending_tenants = []
@@ -156,12 +158,11 @@ class Play:
         if time - self.last_sent[oldest] >= self.retry:
             self.resend(time)
 
-    def resend(self, time, every=False):
-        """Go-back-N from the oldest unacknowledged message, oldest first.
-        After link-up (``every``) the acknowledged ones in between go again
-        too, because TABLE_SEQ has been set back below them."""
+    def resend(self, time):
+        """Go-back-N: every unacknowledged message from the oldest on, in
+        order and with its original number."""
         for seq in list(self.window):
-            if every or seq not in self.acked:
+            if seq not in self.acked:
                 self.transmit(time, seq)
 
     def stimulus(self, time, event):
@@ -226,17 +227,20 @@ class Play:
             self.at(time + self.plan.host_query_ns * NS, self.host_answer, header, key, self.link_epoch)
         elif kind == pkg.MSG_UPDATE_ACK:
             # an acknowledgement confirms its own message only
-            if header["seq"] in self.window:
+            if header["seq"] in self.window and header["seq"] not in self.acked:
                 self.acked.add(header["seq"])
+                if self.newest_acked is None or \
+                        (header["seq"] - self.newest_acked) % pkg.SEQ_MODULUS < pkg.SEQ_WINDOW:
+                    self.newest_acked = header["seq"]
             while self.window and next(iter(self.window)) in self.acked:
                 seq, _ = self.window.popitem(last=False)
                 self.acked.discard(seq)
                 self.last_sent.pop(seq, None)
         elif kind == pkg.MSG_REG_DATA and header["tag"] == TABLE_SEQ_TAG and self.table_hold:
-            if header["data"] & 0xFFFF != self.oldest_seq():
+            if header["data"] & 0xFFFF != self.restart_seq():
                 raise RuntimeError(f"TABLE_SEQ read back as {header['data']:#x}")
             self.table_hold = False
-            self.resend(time, every=True)
+            self.resend(time)
 
     def host_return(self, time, frame, header, epoch):
         if epoch != self.link_epoch:
@@ -297,12 +301,20 @@ class Play:
     def oldest_seq(self):
         return next(iter(self.window)) if self.window else self.next_seq
 
+    def restart_seq(self):
+        """One past the newest acknowledged number when that is above the
+        oldest unacknowledged one, else the oldest unacknowledged."""
+        oldest = self.oldest_seq()
+        if self.newest_acked is not None and 0 < (self.newest_acked - oldest) % pkg.SEQ_MODULUS < pkg.SEQ_WINDOW:
+            return (self.newest_acked + 1) % pkg.SEQ_MODULUS
+        return oldest
+
     def host_link_up(self, time, epoch):
-        """H8 after link-up: TABLE_SEQ gets the oldest unacknowledged number
-        and is read back before the table messages are sent again."""
+        """H8 after link-up: TABLE_SEQ is written and read back before the
+        table messages are sent again."""
         if epoch != self.link_epoch:
             return
-        self.host_send(time, pkg.message(pkg.MSG_REG_WRITE, addr=pkg.REG_TABLE_SEQ, data=self.oldest_seq()))
+        self.host_send(time, pkg.message(pkg.MSG_REG_WRITE, addr=pkg.REG_TABLE_SEQ, data=self.restart_seq()))
         self.host_send(time, pkg.message(pkg.MSG_REG_READ, addr=pkg.REG_TABLE_SEQ, tag=TABLE_SEQ_TAG))
 
     # =====================================================================
@@ -365,6 +377,11 @@ class Play:
         self.tags = [0] * 5
         self.table_seq = 0
         self.taken.clear()
+        # a mark is written when its acknowledgement is taken, so one whose
+        # acknowledgement has not left is lost with the message
+        for index, mark in list(self.marks.items()):
+            if mark["ack"] is None or mark["ack"] + 100 * NS > time:
+                del self.marks[index]
         self.core_epoch += 1
 
     def core_release(self, time):
@@ -396,19 +413,29 @@ class Play:
             if entry is not None and entry["expired"] and entry["key"] == pkg.parse_entry_block(payload)[0]:
                 self.free(time + CYCLE, entry)
 
+    def mark_of(self, seq):
+        mark = self.marks.get(seq % pkg.ACK_RESULTS_KEPT)
+        if mark is None or (mark["seq"] ^ seq) & pkg.ACK_RESULTS_KEPT:
+            return None
+        return mark
+
     def table_message(self, time, kind, header, payload):
-        """reg_block: the next number is applied, a gap discarded, a repeat
-        acknowledged again with its last result."""
+        """reg_block: a gap is discarded, a next or earlier number is applied
+        unless its mark is set, and a marked one is a repeat, acknowledged
+        again with its first result."""
         seq = header["seq"]
         sort = pkg.table_message_kind(seq, self.table_seq)
         if sort == "gap":
             return
-        item = {"seq": seq, "repeat": sort == "repeat", "time": time, "ack": None}
+        if sort == "next":
+            self.table_seq = (self.table_seq + 1) % pkg.SEQ_MODULUS
+        repeat = self.mark_of(seq) is not None
+        item = {"seq": seq, "repeat": repeat, "time": time, "ack": None}
         self.taken.append(item)
-        if sort == "repeat":
+        if repeat:
             self.acknowledge_repeats()
             return
-        self.table_seq = (self.table_seq + 1) % pkg.SEQ_MODULUS
+        self.marks[seq % pkg.ACK_RESULTS_KEPT] = {"seq": seq, "result": None, "ack": None}
         key, value, meta = pkg.parse_entry_block(payload)
         request = {"key": key, "value": value, "meta": meta, "seq": seq, "taken": item}
         if kind == pkg.MSG_UPDATE:
@@ -425,7 +452,9 @@ class Play:
         ack_time = max(ack_time, self.ack_last[channel] + CYCLE)
         self.ack_last[channel] = ack_time
         request["taken"]["ack"] = ack_time
-        self.results[request["seq"] % pkg.ACK_RESULTS_KEPT] = (request["seq"], result)
+        mark = self.mark_of(request["seq"])
+        if mark is not None and mark["seq"] == request["seq"]:
+            mark.update(result=result, ack=ack_time)
         self.to_host(ack_time, pkg.message(pkg.MSG_UPDATE_ACK, seq=request["seq"], result=result))
         self.acknowledge_repeats()
 
@@ -436,8 +465,8 @@ class Play:
         for item in self.taken:
             if item["ack"] is None and item["repeat"]:
                 seq = item["seq"]
-                stored = self.results.get(seq % pkg.ACK_RESULTS_KEPT)
-                result = stored[1] if stored is not None and stored[0] == seq else pkg.RES_DONE
+                stored = self.mark_of(seq)
+                result = stored["result"] if stored is not None and stored["result"] is not None else pkg.RES_DONE
                 item["ack"] = max(latest, item["time"]) + CYCLE
                 self.to_host(item["ack"], pkg.message(pkg.MSG_UPDATE_ACK, seq=seq, result=result))
             if item["ack"] is None:

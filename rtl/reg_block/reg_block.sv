@@ -135,10 +135,10 @@ module reg_block
     R_IMAGE_WAIT,
     R_IMAGE,
     R_SORT,
-    R_REPEAT,
-    R_REPEAT_READ,
-    R_REPEAT_LATE,
-    R_REPEAT_SEND,
+    R_SETTLE,
+    R_MARK_READ,
+    R_MARK_LATE,
+    R_MARKED,
     R_REG_WAIT,
     R_WRITE,
     R_READ,
@@ -158,7 +158,9 @@ module reg_block
   logic [15:0]             table_seq;
   logic [15:0]             number;
   logic                    sort_next;
-  logic                    sort_repeat;
+  logic                    sort_apply;
+  logic                    fast_ok;
+  logic                    marks_owed;
   logic                    gap_seen;
   logic                    repeat_seen;
 
@@ -230,7 +232,15 @@ module reg_block
   logic        ack_taken;
 
   assign table_busy   = pending_valid != 2'b00;
-  assign load_pending = (rx_state == R_SORT) && sort_next && !pending_valid[channel];
+  // applied marks of the result RAM
+  logic        mark_late;
+  logic        repeat_mark;
+  logic        entry_marked;
+  logic        fast_next;
+
+  assign fast_next    = sort_next && fast_ok && !mark_late;
+  assign load_pending = ((rx_state == R_SORT) && fast_next && !pending_valid[channel]) ||
+                        ((rx_state == R_MARKED) && !repeat_mark);
 
   // register access stage
   logic        write_strobe;
@@ -252,14 +262,25 @@ module reg_block
       channel     <= 1'b0;
       fill_line   <= 1'b0;
       sort_next   <= 1'b0;
-      sort_repeat <= 1'b0;
+      sort_apply  <= 1'b0;
+      fast_ok     <= 1'b0;
+      marks_owed  <= 1'b0;
       table_seq   <= '0;
     end else begin
       malformed   <= 1'b0;
       gap_seen    <= 1'b0;
       repeat_seen <= 1'b0;
 
-      if (write_strobe && write_addr == A_TABLE_SEQ) table_seq <= write_data[15:0];
+      // After a write of TABLE_SEQ, a number taken as next may still be in
+      // flight from before the write, so its mark is not yet in the RAM.
+      // Such messages take the slow path until every acknowledgement owed
+      // at the write has been taken.
+      if (write_strobe && write_addr == A_TABLE_SEQ) begin
+        table_seq  <= write_data[15:0];
+        marks_owed <= 1'b1;
+      end else if (in_flight == '0) begin
+        marks_owed <= 1'b0;
+      end
 
       case (rx_state)
         R_HEADER: if (rx_take) begin
@@ -267,7 +288,8 @@ module reg_block
           number      <= header_number;
           fill_line   <= header_fill;
           sort_next   <= header_table && distance == 16'd0;
-          sort_repeat <= header_table && distance[15];
+          sort_apply  <= header_table && (distance == 16'd0 || distance[15]);
+          fast_ok     <= !marks_owed;
           received    <= '0;
           if (!header_ok) begin
             malformed <= 1'b1;
@@ -315,13 +337,13 @@ module reg_block
           channel <= hash[0];
           if (!fill_line)
             rx_state <= R_SORT;
-          else if (sort_next && pending_valid[hash[0]])
+          else if (sort_apply && pending_valid[hash[0]])
             rx_state <= R_IMAGE_WAIT;
           else
             rx_state <= R_IMAGE;
         end
 
-        R_IMAGE_WAIT: if (!(sort_next && pending_valid[channel])) rx_state <= R_IMAGE;
+        R_IMAGE_WAIT: if (!(sort_apply && pending_valid[channel])) rx_state <= R_IMAGE;
 
         R_IMAGE: if (rx_take) begin
           received <= received + 1'b1;
@@ -342,29 +364,35 @@ module reg_block
         end
 
         R_SORT: begin
-          if (sort_next) begin
+          if (!sort_apply) begin
+            gap_seen <= 1'b1;
+            rx_state <= R_HEADER;
+          end else if (fast_next) begin
             if (!pending_valid[channel]) begin
               table_seq <= table_seq + 1'b1;
               rx_state  <= R_HEADER;
             end
-          end else if (sort_repeat) begin
-            repeat_seen <= 1'b1;
-            rx_state    <= R_REPEAT;
           end else begin
-            gap_seen <= 1'b1;
-            rx_state <= R_HEADER;
+            rx_state <= R_SETTLE;
           end
         end
 
-        // A repeat is answered once every earlier table message has been
-        // acknowledged, so its first result is in the result RAM.
-        R_REPEAT: if (!table_busy && in_flight == '0) rx_state <= R_REPEAT_READ;
+        // An earlier number, or a next one whose mark may be set, is decided
+        // once every table message taken before it has been acknowledged, so
+        // the RAM holds the mark and result of its first copy.
+        R_SETTLE: if (!table_busy && in_flight == '0) rx_state <= R_MARK_READ;
 
-        R_REPEAT_READ: rx_state <= R_REPEAT_LATE;
+        R_MARK_READ: rx_state <= R_MARK_LATE;
 
-        R_REPEAT_LATE: rx_state <= R_REPEAT_SEND;
+        R_MARK_LATE: begin
+          repeat_seen <= entry_marked;
+          rx_state    <= R_MARKED;
+        end
 
-        R_REPEAT_SEND: if (repeat_sent) rx_state <= R_HEADER;
+        R_MARKED: if (!repeat_mark || repeat_sent) begin
+          if (sort_next) table_seq <= table_seq + 1'b1;
+          rx_state <= R_HEADER;
+        end
 
         // register messages keep their place behind table messages
         R_REG_WAIT: if (!table_busy)
@@ -424,7 +452,7 @@ module reg_block
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
       if (load_pending && channel == 1'(c)) upd_req[c] <= request;
-      if (rx_state == R_IMAGE && rx_take && sort_next && channel == 1'(c))
+      if (rx_state == R_IMAGE && rx_take && sort_apply && channel == 1'(c))
         image[c] <= {image[c][BUCKET_W-129:0], ctl_rx_data.data};
     end
   end
@@ -808,26 +836,40 @@ module reg_block
   // =========================================================================
   // Result RAM
   // =========================================================================
-  // The result of every acknowledged table message is kept by bits 11:0 of
-  // its number for the acknowledgement of a repeat. The repeat's read
-  // starts only when nothing is in flight and acknowledgements are held off
-  // during it, so no_rw_check drops bypass logic that can never be used.
+  // Each entry holds bit 12 of the number and the result of its last
+  // application, indexed by bits 11:0. A nonzero result is the applied
+  // mark. An entry whose bit 12 differs belongs to the number 4,096 below,
+  // so it reads as unmarked and is overwritten when this number is
+  // acknowledged. The slow path reads only while nothing is in flight and
+  // acknowledgements are held off, and the fast path reads a number that is
+  // not in flight, so no_rw_check drops bypass logic that is never used.
 
   logic        ack_pick;
-  logic [2:0]  result_read;
+  logic [12:0] ack_number;
+  logic [3:0]  result_read;
   result_t     repeat_result;
   logic        repeat_reading;
 
   (* no_rw_check *)
-  logic [2:0]  result_mem [4096];
+  logic [3:0]  result_mem [4096];
+
+  // zero at configuration, so no number starts marked
+  initial result_mem = '{default: '0};
+
+  assign ack_number   = ack_seq[ack_pick][12:0];
+  assign entry_marked = result_read[2:0] != 3'd0 && result_read[3] == number[12];
 
   always_ff @(posedge clk) begin
-    if (ack_taken) result_mem[ack_seq[ack_pick][11:0]] <= ack_result[ack_pick];
+    if (ack_taken) result_mem[ack_number[11:0]] <= {ack_number[12], ack_result[ack_pick]};
     result_read <= result_mem[number[11:0]];
-    if (rx_state == R_REPEAT_LATE) repeat_result <= result_t'(result_read);
+    mark_late   <= entry_marked;
+    if (rx_state == R_MARK_LATE) begin
+      repeat_result <= result_t'(result_read[2:0]);
+      repeat_mark   <= entry_marked;
+    end
   end
 
-  assign repeat_reading = (rx_state == R_REPEAT_READ || rx_state == R_REPEAT_LATE);
+  assign repeat_reading = (rx_state == R_MARK_READ || rx_state == R_MARK_LATE);
 
   // =========================================================================
   // Control transmit
@@ -871,7 +913,7 @@ module reg_block
 
   assign send_reply  = tx_free && rx_state == R_REPLY;
   assign send_status = tx_free && !send_reply && status_due && lost_rise == '0;
-  assign send_repeat = ack_open && rx_state == R_REPEAT_SEND &&
+  assign send_repeat = ack_open && rx_state == R_MARKED && repeat_mark &&
                        !(repeat_result == RES_HOST && settling);
   assign take_ack    = ack_open && !send_repeat && !repeat_reading && ack_valid[ack_pick] &&
                        !(chan_host && settling);

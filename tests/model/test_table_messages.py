@@ -3,6 +3,8 @@
 # ---------------------------------------------------------------------------
 import functools
 
+import pytest
+
 from cases import PEER, VNI, frame_to
 from support import (CPL, RESULT, Plan, Run, check_text, header_fields, header_word, keys_in_channel,
                      pack_struct, unpack_struct)
@@ -195,6 +197,9 @@ def test_ack_confirms_its_own_message_only():
     assert run.check().failures == []
 
 
+@pytest.mark.xfail(strict=True, reason="specification 3.5 and H8 (DR-32): the DELETE is applied and its mark is "
+                   "set, so the copy sent after link-up is a repeat acknowledged with the first result, not a "
+                   "second application")
 def test_ack_lost_with_link_is_applied_again_from_table_seq():
     run, key = ack_lost_with_link()
     (up_time, _), = [(time, fields) for time, fields in run.of("link") if fields == ["up"] and time > 6_000_000]
@@ -213,6 +218,8 @@ def test_ack_lost_with_link_is_applied_again_from_table_seq():
     assert run.check().failures == []
 
 
+@pytest.mark.xfail(strict=True, reason="specification 3.5 and H8 (DR-32): after link-up TABLE_SEQ is set one past "
+                   "the newest acknowledged number and only unacknowledged messages are sent again")
 def test_link_up_resend_keeps_acknowledged_messages_after_the_oldest():
     # TABLE_SEQ goes back to the oldest unacknowledged number, so every later
     # message must be sent again, acknowledged or not, or the engine would
@@ -225,6 +232,50 @@ def test_link_up_resend_keeps_acknowledged_messages_after_the_oldest():
     assert [(cpl["update_seq"], cpl["result"]) for _, _, cpl in table_cpls(run)] == [
         (0, RESULT["DONE"]), (1, RESULT["NOT_FOUND"]), (0, RESULT["DONE"]), (1, RESULT["NOT_FOUND"])]
     assert run.check().failures == []
+
+
+@functools.lru_cache(maxsize=None)
+def reset_before_ack():
+    """A clk_core reset falls between an INSERT's completion and its
+    acknowledgement, so whether its mark was written is not seen."""
+    plan = Plan("reset_before_ack")
+    key = keys_in_channel(0, 1, vni=VNI, start=0x0A110000)[0]
+    plan.slot(key, PEER[230], 1)
+    plan.update(1_000, "insert", 1, key, PEER[231], nexthop=3)
+    plan.events.append("3000 reset core 2000")
+    return Run(plan.text(end_ns=200_000)), key
+
+
+def without_line(edit, index):
+    del edit.lines[index]
+    return edit
+
+
+def test_reset_between_completion_and_ack_applied_again():
+    run, key = reset_before_ack()
+    completions = table_cpls(run)
+    assert [cpl["update_seq"] for _, _, cpl in completions] == [0, 0]
+    assert [seq for _, seq, _ in acks(run)] == [0]
+    report = run.check()
+    assert report.failures == []
+    assert report.counters["unsure table message applied again"] == 1
+
+
+def test_reset_between_completion_and_ack_repeat_accepted():
+    # the acknowledgement was taken, and the mark written, just before the reset
+    run, key = reset_before_ack()
+    edit = Edit(run)
+    second = edit.where("cpl", lambda parts: unpack_struct(CPL, int(parts[3], 16))["op"] == 1)[1]
+    assert without_line(edit, second).failures() == []
+
+
+def test_reset_between_completion_and_ack_neither_fails():
+    run, key = reset_before_ack()
+    edit = Edit(run)
+    second = edit.where("cpl", lambda parts: unpack_struct(CPL, int(parts[3], 16))["op"] == 1)[1]
+    without_line(edit, second)
+    without_line(edit, edit.message_lines("msg_out", 0x85)[-1])
+    assert any("neither applied again nor acknowledged" in failure for failure in edit.failures())
 
 
 # ===========================================================================

@@ -503,9 +503,9 @@ module tb_top;
   // Table messages
   // =========================================================================
   // UPDATE and REPLY share one sequence counter. Every message stays in
-  // unacked until its own UPDATE_ACK arrives, and the host sends again from
-  // the oldest, in order, when that one has waited retry_ps since it left
-  // (go-back-N) and after every link-up.
+  // unacked until its own UPDATE_ACK arrives, and the host sends the
+  // unacknowledged ones again from the oldest, in order, when that one has
+  // waited retry_ps since it left (go-back-N) and after every link-up.
 
   table_message unacked[$];
   table_message outgoing[$];
@@ -514,6 +514,8 @@ module tb_top;
   int           table_seq_address;
   longint       limited_sent[$];
   int           resends;
+  int           newest_acked = -1;
+  bit           table_restarting;   // from link-down to the TABLE_SEQ read-back
 
   function automatic void send_table(table_message item);
     unacked.push_back(item);
@@ -544,11 +546,20 @@ module tb_top;
     return unacked.size() != 0 ? unacked[0].seq : next_seq;
   endfunction
 
+  // one past the newest acknowledged number when that is above the oldest
+  // unacknowledged one, else the oldest unacknowledged
+  function automatic int restart_seq();
+    int above;
+    if (newest_acked < 0) return oldest_seq();
+    above = (newest_acked - oldest_seq() + 65536) % 65536;
+    return (above != 0 && above < 32768) ? (newest_acked + 1) % 65536 : oldest_seq();
+  endfunction
+
   // Replies, resends and reload updates keep H9 (2 in any 4.5 us). A
   // scenario update leaves at the scenario's own time.
   initial forever begin
     table_message item;
-    if (outgoing.size() == 0 || !u_host.up) begin
+    if (outgoing.size() == 0 || !u_host.up || table_restarting) begin
       #(100_000);
       continue;
     end
@@ -567,7 +578,7 @@ module tb_top;
 
   initial forever begin
     #(1_000_000);
-    if (u_host.up && outgoing.size() == 0 && unacked.size() != 0 && unacked[0].copy != null &&
+    if (u_host.up && !table_restarting && outgoing.size() == 0 && unacked.size() != 0 && unacked[0].copy != null &&
         unacked[0].copy.sent_ps != 0 && $time - unacked[0].copy.sent_ps >= retry_ps) begin
       $display("%t tb_top: no UPDATE_ACK for seq %0d after %0d us, %0d table messages sent again", $time,
                unacked[0].seq, retry_ps / 1_000_000, unacked.size());
@@ -575,17 +586,19 @@ module tb_top;
     end
   end
 
-  // After link-up TABLE_SEQ gets the oldest unacknowledged number and is
-  // read back before the resend.
+  // After link-up TABLE_SEQ is written and read back before the resend.
   task automatic restart_table_messages();
     logic [31:0] data;
     bit          ok;
-    reg_write(table_seq_address, 32'(oldest_seq()));
+    int          restart;
+    restart = restart_seq();
+    reg_write(table_seq_address, 32'(restart));
     reg_read(table_seq_address, data, ok);
     if (!u_host.up) return;
-    if (!ok || data[15:0] != 16'(oldest_seq()))
-      stop_run($sformatf("TABLE_SEQ read back as %0h (ok %0d), written %0h", data, ok, oldest_seq()));
+    if (!ok || data[15:0] != 16'(restart))
+      stop_run($sformatf("TABLE_SEQ read back as %0h (ok %0d), written %0h", data, ok, restart));
     resend_unacked();
+    table_restarting = 0;
   endtask
 
   // =========================================================================
@@ -741,6 +754,10 @@ module tb_top;
       8'h85: begin
         int seq;
         seq = int'(header[103:88]);
+        foreach (unacked[i])
+          if (unacked[i].seq == seq &&
+              (newest_acked < 0 || (seq - newest_acked + 65536) % 65536 < 32768))
+            newest_acked = seq;
         for (int i = unacked.size() - 1; i >= 0; i--) if (unacked[i].seq == seq) unacked.delete(i);
         for (int i = outgoing.size() - 1; i >= 0; i--) if (outgoing[i].seq == seq) outgoing.delete(i);
       end
@@ -769,6 +786,7 @@ module tb_top;
     @(u_host.down_event);
     link_epoch++;
     outgoing.delete();
+    if (started) table_restarting = 1;
   end
 
   initial forever begin

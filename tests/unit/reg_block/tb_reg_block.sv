@@ -123,13 +123,31 @@ module tb_reg_block;
     end
   endtask
 
+  // A check of the numbering rule before applied marks. It must fail now,
+  // and a pass means the old rule has come back.
+  int expected_failures = 0;
+
+  task automatic check_replaced(bit condition, string what);
+    if (condition) begin
+      failed++;
+      $display("FAIL %0t: passes under the applied-mark rule: %s", $time, what);
+    end else begin
+      passed++;
+      expected_failures++;
+      $display("XFAIL %0t: rule before the applied mark: %s", $time, what);
+    end
+  endtask
+
   // =========================================================================
   // Table-message model
   // =========================================================================
   // The testbench keeps its own TABLE_SEQ and sorts every table message it
-  // sends into next, gap or repeat. The channel model chooses each result,
-  // and the last result of every number index is kept here for the
-  // acknowledgement of a repeat.
+  // sends into next, gap, late or repeat. The channel model chooses each
+  // result, and the last result of every number index is kept here for the
+  // acknowledgement of a repeat. The marks are kept as the result RAM will
+  // hold them once every message sent so far has been acknowledged, with
+  // bit 12 of the number, so a number 8,192 away from a marked one reads as
+  // marked as it does in the RAM.
 
   typedef struct {
     logic [15:0] seq;
@@ -157,25 +175,62 @@ module tb_reg_block;
   int      acks_seen    = 0;
   int      repeats_seen = 0;
 
-  typedef enum { NEXT, GAP, REPEAT } sort_t;
+  typedef enum { NEXT, GAP, LATE, REPEAT } sort_t;
+
+  typedef struct {
+    logic [15:0] seq;
+    logic [1:0]  previous;   // mark entry replaced by this message
+  } unmarked_t;
+
+  logic [1:0] mark_model [4096];   // valid, bit 12
+  unmarked_t  marks_unacked [$];
+  int         sent_late = 0;
+
+  initial foreach (mark_model[i]) mark_model[i] = 2'b00;
+
+  function automatic bit marked(logic [15:0] number);
+    return mark_model[number[11:0]] == {1'b1, number[12]};
+  endfunction
 
   function automatic sort_t sort_message(logic [15:0] number, bit reply);
     logic [15:0] distance;
+    bit          next;
     distance = number - 16'(table_seq_model);
-    if (distance == 16'd0) begin
-      table_seq_model = (table_seq_model + 1) % 65536;
-      applied_count++;
-      if (reply) sent_replies++;
-      else       sent_updates++;
-      return NEXT;
-    end
-    if (distance < 16'd32768) begin
+    next     = distance == 16'd0;
+    if (!next && distance < 16'd32768) begin
       sent_gaps++;
       return GAP;
     end
-    sent_repeats++;
-    repeat_expect.push_back('{seq: number, applied: applied_count});
-    return REPEAT;
+    if (next) table_seq_model = (table_seq_model + 1) % 65536;
+    if (marked(number)) begin
+      sent_repeats++;
+      repeat_expect.push_back('{seq: number, applied: applied_count});
+      return REPEAT;
+    end
+    marks_unacked.push_back('{seq: number, previous: mark_model[number[11:0]]});
+    mark_model[number[11:0]] = {1'b1, number[12]};
+    applied_count++;
+    if (reply) sent_replies++;
+    else       sent_updates++;
+    if (next) return NEXT;
+    sent_late++;
+    return LATE;
+  endfunction
+
+  // marks of messages cut by a reset are never written
+  function automatic void marks_reset();
+    while (marks_unacked.size() != 0) begin
+      unmarked_t item = marks_unacked.pop_back();
+      mark_model[item.seq[11:0]] = item.previous;
+    end
+  endfunction
+
+  function automatic void mark_acked(logic [15:0] number);
+    foreach (marks_unacked[i])
+      if (marks_unacked[i].seq == number) begin
+        marks_unacked.delete(i);
+        return;
+      end
   endfunction
 
   // =========================================================================
@@ -304,6 +359,7 @@ module tb_reg_block;
           ack_t taken;
           taken = owed[c].pop_front();
           last_result[taken.seq[11:0]] = taken.result;
+          mark_acked(taken.seq);
           acks_taken++;
           // an acknowledgement of result HOST is dropped while the link is down
           if (taken.result != RES_HOST || link_up) ack_expect.push_back(taken);
@@ -873,24 +929,118 @@ module tb_reg_block;
             "first copy acknowledged, then the repeat with the same result");
     end
 
+    // applied marks: late, marked next and entries 4,096 back
+    begin
+      logic [15:0] first_number;
+      logic [15:0] far_number;
+      int          earlier;
+      int          applied_before;
+
+      // the first copy is still in channel A when TABLE_SEQ moves back to it
+      earlier      = repeats_seen;
+      first_number = 16'(table_seq_model);
+      ack_hold     = '{1'b1, 1'b0};
+      table_update(OP_INSERT, first_number, chan_vector[0][3], sort);
+      table_update(OP_INSERT, first_number + 16'd1, chan_vector[1][3], sort);
+      wait_dispatch(item);
+      wait_dispatch(item);
+      reg_write(16'h000A, 32'(first_number));
+      table_update(OP_INSERT, first_number, chan_vector[0][3], sort);
+      check(sort == REPEAT, "model sorts a next number still in flight as a repeat");
+      repeat (200) step();
+      check(dispatch_queue.size() == 0 && repeats_seen == earlier,
+            "next number in flight after a TABLE_SEQ write waits for its first copy");
+      ack_hold = '{1'b0, 1'b0};
+      wait_acks_drained();
+      check(dispatch_queue.size() == 0 && repeats_seen == earlier + 1 && ack_errors == 0,
+            "then repeated with the first result, not applied");
+      expect_reg(16'h000A, 32'(first_number + 16'd1), "TABLE_SEQ advanced past the marked next number");
+
+      // one past the newest acknowledged: the repeat of the first, then new numbers
+      reg_write(16'h000A, 32'(first_number + 16'd2));
+      table_update(OP_INSERT, first_number, chan_vector[0][3], sort);
+      check(sort == REPEAT, "model sorts an earlier marked number as a repeat");
+      table_update(OP_DELETE, first_number + 16'd2, chan_vector[1][4], sort);
+      wait_dispatch(item);
+      wait_acks_drained();
+      check(item.req.update_seq == first_number + 16'd2 && dispatch_queue.size() == 0 &&
+            repeats_seen == earlier + 2 && ack_errors == 0,
+            "earlier marked number repeated, next one applied");
+
+      // an earlier number never applied is applied late, TABLE_SEQ kept
+      applied_before = applied_count;
+      reg_write(16'h000A, 32'(first_number + 16'd5));
+      table_update(OP_SET_OVF, first_number + 16'd4, chan_vector[0][4], sort);
+      check(sort == LATE, "model sorts an earlier unmarked number as late");
+      wait_dispatch(item);
+      wait_acks_drained();
+      check(item.req.update_seq == first_number + 16'd4 && item.req.op == OP_SET_OVF &&
+            applied_count == applied_before + 1 && ack_errors == 0, "late number applied and acknowledged");
+      expect_reg(16'h000A, 32'(first_number + 16'd5), "TABLE_SEQ unchanged by a late number");
+      table_update(OP_SET_OVF, first_number + 16'd4, chan_vector[0][4], sort);
+      wait_acks_drained();
+      check(sort == REPEAT && dispatch_queue.size() == 0 && repeats_seen == earlier + 3 && ack_errors == 0,
+            "its copy repeated");
+
+      // a late fill_line reply carries its image
+      begin
+        logic [BUCKET_W-1:0] image;
+        image = random_image();
+        table_fill(first_number + 16'd3, chan_vector[1][5], image, sort);
+        check(sort == LATE, "model sorts an earlier unmarked fill_line reply as late");
+        wait_dispatch(item);
+        wait_acks_drained();
+        check(item.req.update_seq == first_number + 16'd3 && item.req.op == OP_REFILL &&
+              item.image == bucket_t'(image) && ack_errors == 0, "late fill_line reply applied with its image");
+      end
+
+      // the entry of the number 4,096 below reads as unmarked
+      far_number = first_number + 16'd4096;
+      reg_write(16'h000A, 32'(far_number));
+      table_update(OP_INSERT, far_number, chan_vector[1][3], sort);
+      check(sort == NEXT, "model sorts a number 4,096 above a marked one as next");
+      wait_dispatch(item);
+      wait_acks_drained();
+      check(item.req.update_seq == far_number && ack_errors == 0,
+            "number 4,096 above a marked one applied");
+      table_update(OP_INSERT, first_number, chan_vector[0][3], sort);
+      check(sort == LATE, "model sorts the number 4,096 below as late once its entry is replaced");
+      wait_dispatch(item);
+      wait_acks_drained();
+      check(item.req.update_seq == first_number && ack_errors == 0, "its entry replaced as well");
+    end
+
     // window edges and wrap
     begin
       int before_gaps;
       int before_repeats;
       before_gaps    = sent_gaps;
       before_repeats = repeats_seen;
+      // Number 0x9234 is an earlier number that was never applied, so it is
+      // applied late, and its entry then marks 0x1234 (8,192 apart, which
+      // H13 excludes). Both checks held under the rule before the marks.
       reg_write(16'h000A, 32'h0000_1234);
       table_update(OP_INSERT, 16'h1234 + 16'd32767, 26, sort);
       table_update(OP_INSERT, 16'h1234 + 16'd32768, 27, sort);
-      check(sort == REPEAT && sent_gaps == before_gaps + 1,
-            "model sorts +32767 as a gap and +32768 as a repeat");
+      check(sort == LATE && sent_gaps == before_gaps + 1,
+            "model sorts +32767 as a gap and an unmarked +32768 as late");
       table_update(OP_INSERT, 16'h1234, 28, sort);
       wait_dispatch(item);
-      check(item.req.update_seq == 16'h1234 && dispatch_queue.size() == 0,
-            "only the next number of the three applied");
+      check_replaced(item.req.update_seq == 16'h1234 && dispatch_queue.size() == 0,
+                     "only the next number of the three applied");
       wait_acks_drained();
-      check(repeats_seen == before_repeats + 1 && ack_errors == 0,
-            "number 32,768 behind TABLE_SEQ acknowledged as a repeat");
+      check_replaced(repeats_seen == before_repeats + 1 && ack_errors == 0 &&
+                     item.req.update_seq != 16'h9234,
+                     "number 32,768 behind TABLE_SEQ acknowledged as a repeat");
+      check(item.req.update_seq == 16'h9234 && repeats_seen == before_repeats + 1 &&
+            ack_errors == 0, "late number applied, and the next one it marks repeated");
+
+      // A host that reaches 65,535 has rewritten slot 0 with number 0xF000,
+      // so number 0 is unmarked after the wrap.
+      reg_write(16'h000A, 32'h0000_F000);
+      table_update(OP_CLEAR_OVF, 16'hF000, 29, sort);
+      wait_dispatch(item);
+      wait_acks_drained();
       reg_write(16'h000A, 32'h0000_FFFF);
       table_update(OP_CLEAR_OVF, 16'hFFFF, 29, sort);
       table_update(OP_CLEAR_OVF, 16'h0000, 30, sort);
@@ -1322,8 +1472,11 @@ module tb_reg_block;
     // -------------------------------------------------------------------
     begin
       hdr_update_t header;
+      logic [15:0] cut_number;
+      int          earlier;
       ready_mode = '{READY_STUCK, READY_RANDOM};
-      table_update(OP_INSERT, 16'(table_seq_model), chan_vector[0][2], sort);
+      cut_number = 16'(table_seq_model);
+      table_update(OP_INSERT, cut_number, chan_vector[0][2], sort);
       repeat (10) step();
       check(upd_valid[0], "request held before the reset");
       header        = '0;
@@ -1343,6 +1496,7 @@ module tb_reg_block;
       reg_queue.delete();
       ack_expect.delete();
       repeat_expect.delete();
+      marks_reset();
       table_seq_model = 0;
       acks_taken      = applied_count;
       ready_mode      = '{READY_RANDOM, READY_RANDOM};
@@ -1352,14 +1506,31 @@ module tb_reg_block;
       expect_reg(16'h0003, 32'h0, "no loss reported after a clk_core reset alone");
       expect_reg(16'h000A, 32'h0, "TABLE_SEQ 0 after a clk_core reset");
       check(dispatch_queue.size() == 0, "held request and partial update discarded by reset");
+
+      // Number 0 was applied before the reset and its mark is kept, so it
+      // is a repeat now. It was dispatched under the rule before the marks.
+      earlier = repeats_seen;
       table_update(OP_DELETE, 16'd0, 3, sort);
-      wait_dispatch(item);
-      check(item.channel == int'(vector_chan[3]) && item.req.bucket == vector_bucket[3] &&
-            item.req.update_seq == 16'd0, "dispatch after reset");
-      table_update(OP_DELETE, 16'd0, 3, sort);
+      check(sort == REPEAT, "model sorts number 0, applied before the reset, as a repeat");
+      repeat (200) step();
+      check_replaced(dispatch_queue.size() == 1 && dispatch_queue[0].req.update_seq == 16'd0,
+                     "dispatch after reset");
       wait_acks_drained();
-      check(repeats_seen > 0 && repeat_expect.size() == 0 && ack_errors == 0,
+      check(repeats_seen == earlier + 1 && repeat_expect.size() == 0 && ack_errors == 0 &&
+            dispatch_queue.size() == 0,
             "repeat after reset answered without waiting for messages lost in it");
+
+      // the host moves TABLE_SEQ back to the message cut by the reset
+      reg_write(16'h000A, 32'(cut_number));
+      table_update(OP_INSERT, cut_number, chan_vector[0][2], sort);
+      check(sort == NEXT, "model sorts the message cut by the reset as next");
+      wait_dispatch(item);
+      check(item.channel == int'(vector_chan[chan_vector[0][2]]) && item.req.update_seq == cut_number,
+            "message cut by the reset applied again");
+      table_update(OP_INSERT, cut_number, chan_vector[0][2], sort);
+      wait_acks_drained();
+      check(sort == REPEAT && repeats_seen == earlier + 2 && ack_errors == 0 &&
+            dispatch_queue.size() == 0, "its copy after the second application repeated");
     end
 
     // a loss still pending across a clk_core reset is reported after it
@@ -1379,6 +1550,8 @@ module tb_reg_block;
     check(ack_expect.size() == 0 && repeat_expect.size() == 0,
           $sformatf("no acknowledgement missing (%0d, %0d)", ack_expect.size(), repeat_expect.size()));
     check(result_collisions == 0, "no result RAM write during a repeat's read");
+    check(expected_failures == 3, $sformatf("%0d checks of the rule before the marks fail as expected",
+                                            expected_failures));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
