@@ -281,11 +281,11 @@ DR-31   An update outstanding at a clk_sdram reset was  low       Updates abando
         acknowledgement could not be tested.
 DR-32   Found by the protocol model. The host sends     high      reg_block keeps an applied mark beside each     Murphi protocol_outbound,
         REPLY 0 and INSERT 1 of one key, both are                 stored result in RAM that a clk_core reset      protocol_f16_rewind_without_marks and
-        applied, the acknowledgement of 0 is lost and             does not clear, applies a message only while    protocol_f17_resend_acknowledged; RTL
-        that of 1 arrives. The link drops, and at                 its mark is clear, and the host sets TABLE_SEQ  not yet covered
+        applied, the acknowledgement of 0 is lost and             does not clear, applies a message only while    protocol_f17_resend_acknowledged; reg_block
+        that of 1 arrives. The link drops, and at                 its mark is clear, and the host sets TABLE_SEQ  unit checks, model tests, top a5, dr21,
         link-up the host rewinds TABLE_SEQ to 0 and               one past its newest acknowledged number at
-        resends 0, which overwrites the acknowledged              link-up (specification 3.5, H8). Not built yet
-        INSERT. Resending only unacknowledged messages            in reg_block, the model or the testbench host.
+        resends 0, which overwrites the acknowledged              link-up (specification 3.5, H8).                a6, dr08_reset_link_rx and _tx
+        INSERT. Resending only unacknowledged messages
         instead leaves 1 behind and every later
         message a gap for good.
 DR-33   Found by a probe of the protocol model. A held  high      INSERT sets a live entry's value and DELETE     Murphi probe run of

@@ -193,10 +193,12 @@ requests or punts of the key, discarding the punted frames.
 
 When the link goes down the host discards every punted frame that it has
 not returned and every reply not yet sent, and it reports link-up only after
-that. After link-up it writes TABLE_SEQ with the number of its oldest
-unacknowledged table message, reads the register back, and only then sends
-again, in order, every table message from that number on, including those
-acknowledged meanwhile (section 9). After a clk_sdram reset, once the STATUS
+that. After link-up it writes TABLE_SEQ with one past its newest
+acknowledged number when that is above its oldest unacknowledged one, and
+otherwise with its oldest unacknowledged number (specification 3.5), reads
+the register back, and only then sends again, in order, every
+unacknowledged table message. Table messages wait from link-down until the
+read-back, so the 50 us resend cannot overtake it. After a clk_sdram reset, once the STATUS
 message reports the SDRAM initialized, it reloads the table by sending
 INSERT for every valid slot of the mirror, slot 0 first, and SET_OVF for
 every overflowed bucket, and it sets the table-loaded bit of each channel
@@ -333,15 +335,19 @@ inner frame) and plus 2 for an inbound one (the received frame).
 The model keeps TABLE_SEQ as reg_block does (specification 3.5). It starts
 at 0, is set by a REG_WRITE to its address and returns to 0 at a clk_core
 reset. Each UPDATE or REPLY in a ``msg_in`` line is sorted by its number
-into next, gap or repeat. A next message joins the queue of its channel,
+into next, gap or earlier. A next message joins the queue of its channel,
 and every update or refill completion must belong to the oldest message of
 that queue, with the same number, op and key. A gap is expected neither to
-complete nor to be acknowledged. A repeat must not complete, and its
+complete nor to be acknowledged. A message below TABLE_SEQ is late when its
+number has no applied mark, and then completes like a next message, or a
+repeat when it has one. A repeat must not complete, and its
 acknowledgement is predicted once every table message taken before it has
-been acknowledged, with the result last recorded for its number. The
-result is left open when the number was last applied before a clk_core
-reset, because the specification does not say whether reg_block keeps its
-results across that reset. A REG_DATA answer to a read of TABLE_SEQ must
+been acknowledged, with the result recorded for its number. Marks and
+results survive a clk_core reset. A message that completed before such a
+reset without its acknowledgement being seen may or may not have its mark,
+so the model holds it as uncertain until a second completion or a bare
+acknowledgement decides it, and fails the run if neither comes while the
+link is up. A REG_DATA answer to a read of TABLE_SEQ must
 carry the model's value.
 
 4.4 Frames and Messages
@@ -686,17 +692,13 @@ were silent at the time of writing.
   address from ``+table_seq``.
 * The host numbers its first table message 0 and ignores the SEQ field of
   ``update`` lines.
-* After link-up the host sends again every table message from its oldest
-  unacknowledged number on, not only the unacknowledged ones. The two
-  channels' acknowledgements interleave freely (interface O3), so a later
-  message of one channel can be acknowledged while an earlier one of the
-  other channel is not. TABLE_SEQ is then set back below the acknowledged
-  message, and a host that skipped it would leave every later message a
-  gap for ever. The reference run of ``scripts/gen_cases.py --long
-  long_check --frames 6000 --seed 11`` locked up this way, with 347 table
-  messages unacknowledged from number 568, before the rule was added, and
-  it ended with 8,143 passed and 0 failed after it. The resend after 50 us keeps to the unacknowledged messages,
-  because TABLE_SEQ does not move back then.
+* After link-up the host sets TABLE_SEQ by the applied-mark rule of the
+  specification (section 3.5) and resends only its unacknowledged
+  messages. A message below the new TABLE_SEQ is then either a repeat,
+  acknowledged again with its first result, or a late message that is
+  applied. The earlier rule, which rewound TABLE_SEQ to the oldest
+  unacknowledged number and resent everything after it, is kept in the
+  model tests as strict expected failures.
 * An expired outbound entry whose punt was sent before link-up must be
   freed within 100 us of link-up. The specification gives no time, and
   100 us covers the 75 us that a DIRECT can wait for room in its port
