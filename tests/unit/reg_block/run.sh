@@ -33,7 +33,7 @@ CLOCKS=(
   "$HERE/tb_clocks.sv"
 )
 for file in "${RTL[@]}" "${CLOCKS[@]}" "$HERE/tb_reg_block.sv" "$HERE/spi_flash_model.sv" \
-            "$HERE/gen_vectors.py" "$ROOT/model/vnet/h3_matrix.py"; do
+            "$HERE/tb_table_numbering.sv" "$HERE/gen_vectors.py" "$ROOT/model/vnet/h3_matrix.py"; do
   if [ ! -f "$file" ]; then
     echo "missing file: $file"
     echo "0 passed, 1 failed"
@@ -95,6 +95,20 @@ simulate() {
 }
 
 simulate "$OUT/obj/tb_reg_block" "$OUT/sim.log" +vectors="$OUT/vectors.txt"
+
+# ===========================================================================
+# Table-message numbers and applied marks
+# ===========================================================================
+
+verilator --binary --timing -j 2 -Wno-fatal --top-module tb_table_numbering \
+  -Mdir "$OUT/obj_numbering" -o tb_table_numbering \
+  "${RTL[@]}" "$HERE/tb_table_numbering.sv" > "$OUT/build_numbering.log" 2>&1
+if [ $? -ne 0 ]; then
+  tail -20 "$OUT/build_numbering.log"
+  failed=$((failed + 1))
+else
+  simulate "$OUT/obj_numbering/tb_table_numbering" "$OUT/sim_numbering.log" +vectors="$OUT/vectors.txt"
+fi
 
 # ===========================================================================
 # Clocking and resets with the PLL model
