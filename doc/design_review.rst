@@ -338,22 +338,22 @@ DR-36   Found by the review of DR-34. H3 is linear, so  medium    Not fixed, bec
         11.6 is an average over pairs and hides this.
 DR-37   Found by the review of DR-34. Key K's entry is  medium    Section 4.1 now puts the completion point at    model
         releasing its last held frame while the                   the last pipeline stage (S3), in pipeline       test_own_entry_freed_before_decision_accepted
-        decision queue is nearly full. A new HIT                  order, and says that a free, an expiry or a     (fails, xfail) and
+        decision queue is nearly full. A new HIT                  order, and says that a free, an expiry or a     and
         completion of K is handed over by channel A in            link change after the hand-over can come        test_own_free_reference_record_passes
-        cycle 522 and waits in the candidate register.            before the decision. The testbench must record
-        The release check needs no queue room, enters             each completion where S3 takes it and the
-        the pipeline ahead of it and frees the entry              checker apply it there, with no window.
-        in cycle 543, and K's frame is then forwarded             Interface 5.1 and the verification document's
-        (directed Verilator run of the miss_tracker               order within a cycle must follow. Not done in
-        unit, not committed). The record has the cpl              the testbench or checker.
+        cycle 522 and waits in the candidate register.            before the decision. The testbench records
+        The release check needs no queue room, enters             each completion where S3 takes it (a decide
+        the pipeline ahead of it and frees the entry              line) and the checker applies it there, with
+        in cycle 543, and K's frame is then forwarded             no window (interface 5.1, verification 3.3
+        (directed Verilator run of the miss_tracker               and 5.2). Both are done, and the xfail marks
+        unit, not committed). The record has the cpl              are removed.
         line before the free line, so the checker
         demands HOLD on the freed entry and fails a
         correct run. The free window of DR-34 covers
         other keys' entries only. An expiry by the
         sweep, or a link change read at S3, in the
         same gap takes the same path (not run).
-DR-38   Found by the review of DR-34. Set 5 holds 7     medium    As DR-37. Section 4.1 now says that the two     model test_slot_turns_accepted (fails,
-        live entries and the candidate register waits             channels take turns into the pipeline and that  xfail) and
+DR-38   Found by the review of DR-34. Set 5 holds 7     medium    As DR-37. Section 4.1 now says that the two     model test_slot_turns_accepted and
+        live entries and the candidate register waits             channels take turns into the pipeline and that
         on a nearly full decision queue. Key X of set             the order of their hand-over does not decide.   test_slot_turns_reference_record_passes
         5 is handed over by channel A in cycle 374 and
         key Y of set 5 by channel B in cycle 377. The
@@ -367,7 +367,7 @@ DR-38   Found by the review of DR-34. Set 5 holds 7     medium    As DR-37. Sect
         and now any two keys of a set of 8 can.
 DR-39   Found by the review of DR-34. The 8 ways of     medium    As DR-37. With each completion recorded at S3,  model
         set 9 are live, and a ninth key of the set                a free before it has been seen by the decision  test_live_allocation_caught_when_decision_waits
-        completes 11 cycles before entry 75 is freed              and a free after it has not, so no window is    (fails, xfail) and
+        completes 11 cycles before entry 75 is freed              and a free after it has not, so no window is    and
         (reference model). A miss_tracker whose way               needed.                                         test_live_allocation_caught_when_decision_leaves_at_once
         choice is wrong allocates the live entry 75 at
         S3, and the decision then waits in the
@@ -450,4 +450,6 @@ shows as an unexpected pass. With them, tests/model/run.sh on commit
 156c2dd and these changes passed 363 tests and had 20 expected failures. The RTL cycles
 quoted in DR-37 and DR-38 come from a directed Verilator run of the
 miss_tracker unit that is not part of the repository, and no top-level
-scenario was run for these findings.
+scenario was run for these findings. Since the decide line of DR-37, the
+DR-37 to DR-39 tests pass and carry no mark, and DR-35 and DR-36 remain
+expected failures.

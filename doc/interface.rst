@@ -300,14 +300,31 @@ every register, its reset value and its access.
 5. Meeting Requests
 =====================
 
-5.1 Order Within a Cycle
-========================
+5.1 Completion Point
+====================
 
 The miss_tracker's completion point decides every order that section 5.2
-does not leave free. Within one clk_core cycle, changes of link state
-(with the frees at link-up of specification 4.8), punt-sent reports,
-hold-bound expiries and entry frees, and returned-punt tokens take effect
-before the completion taken in that cycle, in that order.
+does not leave free. It is the last stage (S3) of the unit's pipeline,
+which holds one operation a cycle: a lookup, update or reply completion,
+or one of the unit's own operations (release check, sweep, token,
+PUNT_ANSWER and link-up scan). Every decision and every change of an entry
+is made there, in pipeline order (specification 4.1). A completion
+therefore sees exactly the frees, expiries, tokens and answers that reached
+S3 before it, and the link level of its own cycle. A free caused by a
+completion itself, as when a reply finds its hold list empty, is made in
+the same cycle.
+
+The order at S3 is not the order in which the channels hand their
+completions over. Each channel keeps its own order, but the two input
+slots take turns and the unit's own operations go ahead of a waiting
+completion. A completion handed over before a free, an expiry or a link
+change can therefore be decided after it, and a completion of channel 1
+can be decided ahead of one of channel 0 that was handed over earlier
+(DR-37, DR-38). The channel's own effects of a completion (cache and SDRAM
+contents, the acknowledgement of an update or reply) are made in the
+channel and do not wait for S3. Tokens and PUNT_ANSWER messages are taken
+at their ports at once and act when their operation reaches S3, and a
+punt-sent report acts when the sweep takes it up (specification 4.7).
 
 5.2 Outcomes
 ============

@@ -217,7 +217,8 @@ last line is ``TIME end``, written when the run has ended normally. Every
 other line is ``TIME KIND FIELDS`` with TIME in picoseconds of simulation
 time. Frames and messages are hex byte strings without FCS. A message is
 its header word followed by its payload, cut to the ``length`` field.
-``cpl``, ``dec`` and ``rel`` carry the packed struct printed with ``%h``.
+``cpl``, ``decide``, ``dec`` and ``rel`` carry the packed struct printed
+with ``%h``.
 
 3.2 Lines
 ---------
@@ -238,6 +239,11 @@ Line                               Probe point and contents
 ``T host_send CLASS MESSAGE``      Optional, host model sends a message
 ``T host_recv CLASS MESSAGE``      Optional, host model receives a message
 ``T cpl CHANNEL CPL``              ``chan_cpl_t`` when the miss_tracker takes it from channel 0 or 1
+                                   (the hand-over)
+``T decide CHANNEL CPL``           Completion in the miss_tracker's last pipeline stage (S3), where it
+                                   is decided. CHANNEL is bit 0 of the key's H3 hash. CPL is
+                                   ``chan_cpl_t`` as S3 holds it, with ``update_seq`` and every reply
+                                   flag except ``absent`` zero
 ``T dec DECISION``                 ``decision_t`` at the miss_tracker's decision output
 ``T copy DESC``                    Last word of a held frame taken from the hold write stream of
                                    tunnel_out or tunnel_in, DESC its descriptor (``hold_desc``)
@@ -253,7 +259,9 @@ Line                               Probe point and contents
 ``T end``                          Run ended with every queue empty
 =================================  ================================================================
 
-A ``dec`` line of a HOLD or PUNT that allocates an entry carries the entry
+Every completion has one ``cpl`` line and, unless a clk_core reset cuts
+it, one ``decide`` line later. A ``dec`` line of a HOLD or PUNT that
+allocates an entry carries the entry
 index and generation. The checker binds the entry from the REQUEST or PUNT
 message when it is seen, and from the decision otherwise. A ``dec`` line of
 a HOLD carries the descriptor of the frame in ``desc``, and its ``copy``
@@ -266,13 +274,19 @@ at the first expiry of a punted entry.
 ------------------------
 
 Lines of one clk_core cycle are written in this order: ``reset``, ``link``,
-``sdram``, ``msg_in``, ``port_in``, ``sent``, ``expire``, ``free``,
-``token``, ``cpl``, ``dec``, ``copy``, ``rel``, ``msg_out``, ``port_out``.
-This follows the order within a cycle at the completion point (interface
-section 5.1), so a ``cpl`` line is
-judged against every line above it. A copy that ends in the cycle of a
-completion may or may not be seen by its decision, and the checker accepts
-either. Lines of different times are in time order.
+``sdram``, ``msg_in``, ``port_in``, ``sent``, ``decide``, ``expire``,
+``free``, ``token``, ``cpl``, ``dec``, ``copy``, ``rel``, ``msg_out``,
+``port_out``. Lines of different times are in time order.
+
+The order follows the completion point (interface section 5.1), so a
+``decide`` line is judged against every line above it. S3 reads the link
+level in the cycle of its decision, so a ``link`` line of that cycle comes
+first. S3 holds one operation a cycle, so an ``expire`` or ``free`` line
+in the cycle of a ``decide`` line can only be caused by that completion (a
+reply that frees its entry), and it follows. A ``cpl`` line carries only
+the channel's effects, which no other line of its cycle depends on. A copy
+that ends in the cycle of a decision may or may not be seen by it, and the
+checker accepts either.
 
 4. Model
 ========
@@ -310,8 +324,9 @@ predicted as DONE may arrive as HOST.
 The model keeps the live entries by key, each with its index, generation,
 hold list, punt state and the value that its frames will use. A lookup
 completion is decided by the rows of the specification's decision table
-(section 4.3). The decision is read from the matching ``dec`` line and
-must be one that the rows permit. The set and signature of each key come
+(section 4.3) at its ``decide`` line, where replies and updates of a live
+key also take effect. The decision is read from the matching ``dec`` line
+and must be one that the rows permit. The set and signature of each key come
 from the tracker hash of the specification (section 4.2), and an
 allocating decision must name an entry index in its key's set that is not
 live. The reference run allocates the lowest free way of the set, as the
@@ -406,8 +421,8 @@ checked against the conditions that permit them, given below.
 Decision                               Permitted when
 =====================================  ============================================================
 OVERLOAD                               The frame arrived before the model cached its bucket, and at
-                                       least 16 completions of the channel fall between the frame's
-                                       arrival and its completion
+                                       least 16 ``cpl`` lines of the channel fall between the frame's
+                                       arrival and its own ``cpl`` line
 DROP_LIST_FULL, or PUNT for HOST       Reserved descriptors plus frames released in the last 20 us
                                        reach 512, or fewer words are free than the frame's
                                        frame_words, with every reserved frame and every frame
@@ -422,7 +437,12 @@ DROP_NO_ENTRY                          The key's set holds 8 live entries, or a 
 Allocation (HOLD or PUNT with no live  The key's set holds fewer than 8 live entries and no live
 entry for the key)                     entry with its signature and another key. The entry index
                                        lies in the key's set (index bits 7:3) and is not live
-DROP_LINK_DOWN                         The last ``link`` line says down
+DROP_LINK_DOWN                         The last ``link`` line before the ``decide`` line says down
+``decide``                             The oldest completion of its channel with a ``cpl`` line and
+                                       no ``decide`` line yet, equal to it in every field that S3
+                                       holds. A completion without a ``decide`` line at the end of
+                                       the record fails unless a clk_core reset came after its
+                                       ``cpl`` line
 HOST while table lost                  Between a clk_sdram reset and ``sdram valid``
 ``sent``                               Entry live with a punt that has not been reported yet
 ``expire``                             Entry live, not releasing, aged from one bound to 1.25 bounds
@@ -449,10 +469,13 @@ UPDATE_ACK with result HOST            A STATUS message has left since the last 
                                        within 1 ms after the cause ends
 =====================================  ============================================================
 
-The miss_tracker decides a lookup some cycles after it takes the
-completion, so for DROP_NO_ENTRY and allocation an entry whose ``free``
-line lies between the completion's ``cpl`` and ``dec`` lines may count as
-live or as free.
+Every condition on entries, hold space and link state is taken at the
+``decide`` line. A ``free`` or ``expire`` line after it has not been seen
+by the decision, even when it comes before the ``dec`` line, because a
+decision can wait in the decision queue after S3 has made it. The
+condition on the table (the lookup result and OVERLOAD) is taken at the
+``cpl`` line, because the channel has finished with the completion when it
+hands it over.
 
 5.3 Result
 ----------
@@ -705,7 +728,7 @@ were silent at the time of writing.
   queue (units/egress_queues.rst, section 7).
 * A HOST acknowledgement is accepted once any STATUS message has left
   after the clk_sdram reset. The checker does not read the STATUS word.
-* The age of an entry without a punt counts from the ``cpl`` line that
+* The age of an entry without a punt counts from the ``decide`` line that
   allocated it, which is the completion point of the specification.
 * A port frame counts as cut by a reset when the reset of clk_core or
   clk_tx125 is asserted no earlier than 160 ns before its SFD (the
@@ -743,6 +766,9 @@ specification states.
   not show the cut.
 * The reference run reports each punt sent as its header leaves, so its
   records never exercise the age of a punt held back in the engine.
+* The reference run decides every completion in the cycle of its
+  hand-over, so its records never put a line between a ``cpl`` line and
+  its ``decide`` line. The model tests move lines to make such records.
 * After a clk_tx125 reset every outstanding port prediction becomes
   optional, not only the frame that was cut.
 * STATUS contents, register reads, counters, prefix root switches and

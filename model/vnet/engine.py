@@ -6,15 +6,15 @@
 ``Checker(scenario, record).run()`` returns a ``Report`` with the matched
 count, the failures (each a text line) and counters. The model state is
 changed only by record lines, in record order: inputs (``port_in``,
-``msg_in``), completions (``cpl``), and the timing-only events (``free``,
+``msg_in``), completions (their channel effect at ``cpl``, their decision
+and entry effect at ``decide``), and the timing-only events (``free``,
 ``expire``, ``token``, ``sent``, ``copy``, ``rel``, ``link``, ``sdram``, ``reset``).
 Every output (``port_out``, ``msg_out``) must match a prediction.
 """
-import bisect
 import collections
 import dataclasses
 
-from . import frames, hashing, pkg, tables
+from . import frames, hashing, pkg, record, tables
 from .prefix import PrefixTable
 
 ABSENT = "absent"
@@ -188,6 +188,7 @@ class Checker:
         self.caches = [tables.Cache(), tables.Cache()]
         self.prefixes = PrefixTable(scenario.routes)
         self.completions = [[], []]          # completion times per channel
+        self.handed = [collections.deque(), collections.deque()]    # handed over, not yet decided at S3
         self.fills = [collections.deque(), collections.deque()]     # (time, bucket) of lookup fills
         self.pending = collections.defaultdict(collections.deque)   # flow -> frames
         self.table_seq = 0                   # TABLE_SEQ of reg_block
@@ -214,8 +215,6 @@ class Checker:
         self.lost_frames = []
         self.host_outs = collections.defaultdict(list)
         self.decisions = self._index_decisions()
-        self.free_lines = [(line.number, line.fields["entry"], line.fields["gen"])
-                           for line in self.record.lines if line.kind == "free"]
         self.copy_times = self._index_copies()
         self.reset_asserts = self._index_resets()
         self.now = 0
@@ -573,18 +572,55 @@ class Checker:
     # =====================================================================
 
     def on_cpl(self, line):
+        """Channel effect of a completion, where the miss_tracker takes it.
+        The table, the cache and the acknowledgement follow the channel, so
+        they are settled here. What S3 does with it waits for its
+        ``decide`` line."""
         channel, cpl = line.fields["channel"], line.fields["cpl"]
         self.check_ages(line)
         op = cpl["op"]
+        at_decision = None
         if op == pkg.OP_LOOKUP:
-            self.lookup(line, channel, cpl)
+            at_decision = self.lookup(line, channel, cpl)
         elif op in (pkg.OP_INSERT, pkg.OP_DELETE, pkg.OP_SET_OVF, pkg.OP_CLEAR_OVF):
-            self.update(line, channel, cpl)
+            at_decision = self.update(line, channel, cpl)
         elif op == pkg.OP_REFILL:
-            self.refill(line, channel, cpl)
+            at_decision = self.refill(line, channel, cpl)
         else:
             self.fail(line, f"completion with unknown op {op}")
         self.completions[channel].append(line.time)
+        self.handed[channel].append((line, cpl, at_decision))
+
+    def on_decide(self, line):
+        """The completion point. S3 takes each channel's completions in the
+        order handed over, so the line belongs to the oldest undecided
+        completion of its channel."""
+        channel, decided = line.fields["channel"], line.fields["cpl"]
+        queue = self.handed[channel]
+        if not queue:
+            self.fail(line, f"completion of {pkg.key_text(decided['key'])} decided on channel {channel} "
+                            f"without one handed over")
+            return
+        handed, cpl, at_decision = queue.popleft()
+        wanted = record.as_decided(cpl)
+        differing = [name for name, _ in pkg.CHAN_CPL_T if wanted[name] != decided[name]]
+        if differing:
+            self.fail(line, f"completion of {pkg.key_text(decided['key'])} decided on channel {channel} differs "
+                            f"from the oldest one handed over ({handed}) in {', '.join(differing)}")
+        if at_decision is not None:
+            at_decision(line)
+
+    def drop_undecided(self):
+        """A clk_core reset empties the miss_tracker's slots and pipeline.
+        The channel effects of the completions in them stand."""
+        for queue in self.handed:
+            self.report.counters["completions cut by core reset"] += len(queue)
+            queue.clear()
+
+    def check_all_decided(self):
+        for queue in self.handed:
+            for handed, cpl, _ in queue:
+                self.fail(handed, f"completion of {pkg.key_text(cpl['key'])} handed over and never decided")
 
     def lookup_results(self, channel, bucket, key):
         cached = self.caches[channel].image(bucket)
@@ -634,7 +670,7 @@ class Checker:
                 while self.fills[channel][0][0] < self.now - FILL_MEMORY:
                     self.fills[channel].popleft()
         self.report.counters[pkg.RES_NAMES.get(result, "?")] += 1
-        self.decide(line, frame, result, value, nexthop)
+        return lambda decide_line: self.decide(decide_line, frame, result, value, nexthop)
 
     def check_overload(self, line, channel, bucket, frame):
         filled = self.caches[channel].filled_at(bucket)
@@ -698,17 +734,8 @@ class Checker:
         decision_line.fields["used"] = True
         return decision_line
 
-    def freed_between(self, line, decision_line):
-        """(entry, gen) of the frees recorded after a completion and before
-        its decision. The miss_tracker decides some cycles after it takes
-        the completion, so any of them may already have taken effect."""
-        start = bisect.bisect_right(self.free_lines, (line.number, pkg.ENTRIES, 0))
-        end = bisect.bisect_left(self.free_lines, (decision_line.number, -1, -1))
-        return {(index, gen) for _, index, gen in self.free_lines[start:end]}
-
-    def entry_blocked(self, key, freed=frozenset()):
-        live = [entry.key for entry in self.entries.values() if (entry.index, entry.gen) not in freed]
-        return tables.set_blocked(key, live)
+    def entry_blocked(self, key):
+        return tables.set_blocked(key, [entry.key for entry in self.entries.values()])
 
     def decide(self, line, frame, result, value, nexthop):
         decision_line = self.find_decision(line, frame)
@@ -718,7 +745,6 @@ class Checker:
         decision = decision_line.fields["decision"]
         action, reason = decision["action"], decision["reason"]
         entry = self.entries.get(frame.key)
-        freed = self.freed_between(line, decision_line)
 
         # permitted decisions, first row that applies
         if entry is not None:
@@ -735,10 +761,10 @@ class Checker:
         elif result in (pkg.RES_HOST, pkg.RES_OVERLOAD):
             if not self.link_up:
                 options = [(pkg.ACT_DROP, pkg.DROP_LINK_DOWN)]
-            elif self.entry_blocked(frame.key, freed):
+            elif self.entry_blocked(frame.key):
                 options = [(pkg.ACT_DROP, pkg.DROP_NO_ENTRY)]
             else:
-                options = [(pkg.ACT_DROP, pkg.DROP_NO_ENTRY)] if self.entry_blocked(frame.key) else []
+                options = []
                 if result == pkg.RES_OVERLOAD:
                     options.append((pkg.ACT_PUNT, pkg.DROP_NONE))
                 else:
@@ -772,19 +798,17 @@ class Checker:
         elif action == pkg.ACT_HOLD and entry is not None:
             entry.holds.append(frame)
         elif action == pkg.ACT_HOLD:
-            self.allocate(line, frame, decision["entry"], decision["gen"], punt=False, overload=False,
-                          freed=freed)
+            self.allocate(line, frame, decision["entry"], decision["gen"], punt=False, overload=False)
         elif action == pkg.ACT_PUNT:
             self.allocate(line, frame, decision["entry"], decision["gen"], punt=True,
-                          overload=result == pkg.RES_OVERLOAD, freed=freed)
+                          overload=result == pkg.RES_OVERLOAD)
 
-    def allocate(self, line, frame, index, gen, punt, overload, freed=frozenset()):
+    def allocate(self, line, frame, index, gen, punt, overload):
         place, _ = tables.entry_place(frame.key)
         if tables.entry_set(index) != place:
             self.fail(line, f"entry {index} (set {tables.entry_set(index)}) allocated for "
                             f"{pkg.key_text(frame.key)}, whose set is {place}")
-        live = {entry.index for entry in self.entries.values() if (entry.index, entry.gen) not in freed}
-        if index in live:
+        if any(entry.index == index for entry in self.entries.values()):
             self.fail(line, f"entry {index} allocated while live")
         if self.last_gen.get(index) == gen:
             self.fail(line, f"entry {index} reallocated with the same generation {gen}")
@@ -894,14 +918,20 @@ class Checker:
                 if cached is not None:
                     cache.fill(bucket, tables.set_overflow(cached, flag), self.now)
             self.table.set_images(channel, bucket, new_images)
-
-            entry = self.entries.get(key)
-            if entry is not None and result == pkg.RES_DONE:
-                if op == pkg.OP_INSERT:
-                    entry.target = ABSENT if pkg.meta_prefix(meta) else (value, pkg.meta_nexthop(meta))
-                elif op == pkg.OP_DELETE:
-                    entry.target = ABSENT
         self.acknowledge(message, result)
+        if result != pkg.RES_DONE or op not in (pkg.OP_INSERT, pkg.OP_DELETE):
+            return None
+
+        def live_key(decide_line):
+            entry = self.entries.get(key)
+            if entry is None:
+                return
+            if op == pkg.OP_INSERT:
+                entry.target = ABSENT if pkg.meta_prefix(meta) else (value, pkg.meta_nexthop(meta))
+            else:
+                entry.target = ABSENT
+
+        return live_key
 
     def refill(self, line, channel, cpl):
         message = self.table_completion(line, channel, cpl)
@@ -946,17 +976,20 @@ class Checker:
                 cache.fill(bucket, None, self.now)
         self.acknowledge(message, result)
 
-        entry = self.entries.get(key)
-        if entry is None or entry.index != header["entry"] or entry.gen != header["gen"] or entry.resolved \
-                or entry.timed_out:
-            self.report.counters["unmatched reply"] += 1
-            return
-        entry.resolved = True
-        if flags["absent"] or pkg.meta_prefix(meta):
-            entry.target = ABSENT
-        else:
-            entry.target = (value, pkg.meta_nexthop(meta))
-        self.start_release(entry)
+        def resolve(decide_line):
+            entry = self.entries.get(key)
+            if entry is None or entry.index != header["entry"] or entry.gen != header["gen"] or entry.resolved \
+                    or entry.timed_out:
+                self.report.counters["unmatched reply"] += 1
+                return
+            entry.resolved = True
+            if flags["absent"] or pkg.meta_prefix(meta):
+                entry.target = ABSENT
+            else:
+                entry.target = (value, pkg.meta_nexthop(meta))
+            self.start_release(entry)
+
+        return resolve
 
     def evicted(self, channel, bucket, since):
         """A lookup of another bucket of the line filled it after the reply
@@ -1228,6 +1261,7 @@ class Checker:
                     mark.state = "unsure"
         self.descriptors.clear()
         self.recent_releases.clear()
+        self.drop_undecided()
         for channel in (0, 1):
             self.caches[channel].clear()
             self.in_channel[channel].clear()
@@ -1335,7 +1369,7 @@ class Checker:
 
     def run(self):
         handlers = {
-            "port_in": self.on_port_in, "msg_in": self.on_msg_in, "cpl": self.on_cpl,
+            "port_in": self.on_port_in, "msg_in": self.on_msg_in, "cpl": self.on_cpl, "decide": self.on_decide,
             "rel": self.on_rel, "copy": self.on_copy, "free": self.on_free, "expire": self.on_expire,
             "token": self.on_token, "sent": self.on_sent,
             "link": self.on_link, "sdram": self.on_sdram, "reset": self.on_reset,
@@ -1361,6 +1395,7 @@ class Checker:
         self.check_ages(end)
         if self.epoch is None:
             self.report.fail("record has no 'epoch' line, so scenario times cannot be placed")
+        self.check_all_decided()
         for line in self.record.lines:
             if line.kind == "dec" and not line.fields.get("used"):
                 self.fail(line, f"decision for tag {line.fields['decision']['frame_tag']} without a completion")

@@ -552,6 +552,11 @@ class Play:
         self.channel_last[channel] = complete
         self.at(complete, self.complete, channel, request, self.core_epoch)
 
+    def completion(self, time, channel, cpl):
+        # handed over and decided in one step, as no pipeline is modelled
+        self.write(time, "cpl", channel, cpl)
+        self.write(time, "decide", channel, record.as_decided(cpl))
+
     def complete(self, time, channel, request, epoch):
         if epoch != self.core_epoch:
             return
@@ -572,13 +577,13 @@ class Play:
                         isinstance(line, tuple) and line[0] == bucket):
                     self.lines[channel][bucket & 0xFF] = bucket
             cpl.update(result=result, value=value, nexthop=nexthop)
-            self.write(time, "cpl", channel, cpl)
+            self.completion(time, channel, cpl)
             self.decide(time, frame, result, value, nexthop)
         elif op == pkg.OP_REFILL:
             flags = request["flags"]
             cpl.update(result=pkg.RES_DONE, entry=request["entry"], gen=request["gen"],
                        reply=pkg.pack(pkg.REPLY_FLAGS_T, **flags))
-            self.write(time, "cpl", channel, cpl)
+            self.completion(time, channel, cpl)
             writes_slot = flags["write_slot"] and not flags["absent"] and not flags["fill_line"]
             if writes_slot:
                 meta = tables.insert_meta(request["meta"])
@@ -598,7 +603,7 @@ class Play:
             if op in (pkg.OP_INSERT, pkg.OP_DELETE):
                 self.lines[channel][bucket & 0xFF] = bucket
             cpl.update(result=result)
-            self.write(time, "cpl", channel, cpl)
+            self.completion(time, channel, cpl)
             entry = self.entries.get(key)
             if entry is not None and result == pkg.RES_DONE:
                 if op == pkg.OP_INSERT:

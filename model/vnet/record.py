@@ -7,9 +7,11 @@ A record is a text file whose first line is ``vnet-record 1`` and whose last
 line is ``TIME end``. Every other line is ``TIME KIND FIELDS``, with TIME in
 picoseconds and lines in the order the testbench observed them; lines of
 one clk_core cycle are in the order given in doc/verification.rst. Frames and
-messages are hexadecimal byte strings without FCS. ``cpl``, ``dec`` and
-``rel`` carry the packed ``chan_cpl_t`` or ``decision_t`` as printed by
-``%h``.
+messages are hexadecimal byte strings without FCS. ``cpl``, ``decide``,
+``dec`` and ``rel`` carry the packed ``chan_cpl_t`` or ``decision_t`` as
+printed by ``%h``. A completion has a ``cpl`` line where the miss_tracker
+takes it from its channel and a ``decide`` line where S3 decides it, which
+carries only the fields that S3 holds (``as_decided``).
 
 API: ``read(path)`` and ``parse(text)`` return a ``Record`` (a list of
 ``Line`` in ``Record.lines``); ``Writer`` appends lines for tools that
@@ -30,6 +32,7 @@ FIELDS = {
     "host_send": ("cls", "message"),
     "host_recv": ("cls", "message"),
     "cpl": ("channel", "cpl"),
+    "decide": ("channel", "cpl"),
     "dec": ("decision",),
     "rel": ("decision",),
     "free": ("entry", "gen"),
@@ -52,6 +55,13 @@ STATES = {"link": ("up", "down"), "sdram": ("valid", "lost"), "reset": ("assert"
 
 class RecordError(ValueError):
     pass
+
+
+def as_decided(cpl):
+    """A completion as S3 holds it. The table-message number does not reach
+    S3, and of the reply flags only ``absent`` does."""
+    flags = pkg.unpack(pkg.REPLY_FLAGS_T, cpl.get("reply", 0))
+    return dict(cpl, update_seq=0, reply=pkg.pack(pkg.REPLY_FLAGS_T, absent=flags["absent"]))
 
 
 @dataclasses.dataclass

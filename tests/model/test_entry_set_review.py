@@ -231,9 +231,6 @@ def test_own_free_reference_record_passes():
     assert run.check().failures == []
 
 
-@pytest.mark.xfail(strict=True, reason="DR-37: a release check overtakes a completion already handed over, "
-                                       "so the miss_tracker forwards a frame that the checker holds on the "
-                                       "freed entry")
 def test_own_entry_freed_before_decision_accepted():
     run, _ = own_free_case()
     record = Edit(run.record_text)
@@ -276,8 +273,6 @@ def test_slot_turns_reference_record_passes():
     assert run.check().failures == []
 
 
-@pytest.mark.xfail(strict=True, reason="DR-38: the slots take turns, so channel B's completion can enter "
-                                       "the pipeline ahead of channel A's that was handed over first")
 def test_slot_turns_accepted():
     run, channel_a, channel_b = cross_channel_case()
     record = Edit(run.record_text)
@@ -358,8 +353,6 @@ def test_live_allocation_caught_when_decision_leaves_at_once():
     assert any("permitted DROP/NO_ENTRY" in failure for failure in failures)
 
 
-@pytest.mark.xfail(strict=True, reason="DR-39: a free that falls after the decision was made but before "
-                                       "it leaves the decision queue lets an allocation of a live entry pass")
 def test_live_allocation_caught_when_decision_waits():
     run = victim_case()
     assert run.check(queued_past_free(run)).failures != []

@@ -266,14 +266,17 @@ def test_reset_between_completion_and_ack_repeat_accepted():
     run, key = reset_before_ack()
     edit = Edit(run)
     second = edit.where("cpl", lambda parts: unpack_struct(CPL, int(parts[3], 16))["op"] == 1)[1]
-    assert without_line(edit, second).failures() == []
+    decided = second + 1
+    assert edit.lines[decided].split()[1] == "decide"
+    assert without_line(without_line(edit, decided), second).failures() == []
 
 
 def test_reset_between_completion_and_ack_neither_fails():
     run, key = reset_before_ack()
     edit = Edit(run)
     second = edit.where("cpl", lambda parts: unpack_struct(CPL, int(parts[3], 16))["op"] == 1)[1]
-    without_line(edit, second)
+    assert edit.lines[second + 1].split()[1] == "decide"
+    without_line(without_line(edit, second + 1), second)
     without_line(edit, edit.message_lines("msg_out", 0x85)[-1])
     assert any("neither applied again nor acknowledged" in failure for failure in edit.failures())
 

@@ -118,18 +118,19 @@ package tb_pkg;
         "msg_in":    return 4;
         "port_in":   return 5;
         "sent":      return 6;
-        "expire":    return 7;
-        "free":      return 8;
-        "token":     return 9;
-        "cpl":       return 10;
-        "dec":       return 11;
-        "copy":      return 12;
-        "rel":       return 13;
-        "msg_out":   return 14;
-        "port_out":  return 15;
-        "host_send": return 16;
-        "host_recv": return 17;
-        default:     return 18;
+        "decide":    return 7;
+        "expire":    return 8;
+        "free":      return 9;
+        "token":     return 10;
+        "cpl":       return 11;
+        "dec":       return 12;
+        "copy":      return 13;
+        "rel":       return 14;
+        "msg_out":   return 15;
+        "port_out":  return 16;
+        "host_send": return 17;
+        "host_recv": return 18;
+        default:     return 19;
       endcase
     endfunction
 

@@ -153,7 +153,7 @@ bind host_link tb_probe_stream #(.KIND("msg_out"), .CLS(2)) u_tb_probe_tx2 (
   .clk(clk_core), .rst(core_reset), .valid(tx_punt_valid), .ready(tx_punt_ready), .word(tx_punt_word));
 
 // ===========================================================================
-// lookup_chan: completions and the table-lost state
+// lookup_chan: completions handed over and the table-lost state
 // ===========================================================================
 
 module tb_probe_lookup_chan
@@ -187,12 +187,17 @@ endmodule
 bind lookup_chan tb_probe_lookup_chan u_tb_probe (.clk, .rst, .cpl_valid, .cpl_ready, .cpl, .table_lost);
 
 // ===========================================================================
-// miss_tracker: decisions, punt-sent reports, expiries and entry frees
+// miss_tracker: completions at S3, decisions, punt-sent reports, expiries
+// and entry frees
 // ===========================================================================
 // The number of held frames that an expiry discards is kept here per entry:
 // one more for every HOLD decision, one less for every released frame. The
 // bind below reads the unit's S3 stage and release engine by name, so it
 // follows renames there.
+//
+// S3 carries no channel bit and drops the table-message number and every
+// reply flag but ``absent``, so the decide line takes its channel from bit 0
+// of the key's H3 hash and writes those fields as zero.
 
 module tb_probe_miss_tracker
   import tb_pkg::*;
@@ -200,6 +205,8 @@ module tb_probe_miss_tracker
 (
   input logic               clk,
   input logic               rst,
+  input logic               decide_now,
+  input chan_cpl_t          decided,
   input logic               dec_valid,
   input logic               dec_ready,
   input decision_t          dec,
@@ -215,13 +222,18 @@ module tb_probe_miss_tracker
   input logic [ENTRY_W-1:0] released_entry
 );
 
-  int held[ENTRIES];
+  int          held[ENTRIES];
+  logic [31:0] decided_hash;
 
   always @(posedge clk) begin
     if (rst) begin
       foreach (held[i]) held[i] = 0;
     end else begin
       if (sent_valid) record_log::add("sent", $sformatf("%0d %0d", sent_entry, sent_gen));
+      if (decide_now) begin
+        decided_hash = h3(decided.key);
+        record_log::add("decide", $sformatf("%0d %h", decided_hash[0], decided));
+      end
       if (dec_valid && dec_ready) record_log::add("dec", $sformatf("%h", dec));
       if (expire_now) begin
         record_log::add("expire", $sformatf("%0d %0d %0d", s3_entry, s3_gen, held[s3_entry]));
@@ -236,7 +248,11 @@ module tb_probe_miss_tracker
 endmodule
 
 bind miss_tracker tb_probe_miss_tracker u_tb_probe (
-  .clk, .rst, .dec_valid, .dec_ready, .dec,
+  .clk, .rst,
+  .decide_now     (s3_valid && s3.kind == K_CPL),
+  .decided        ({s3.op, s3.result, s3.key, s3.value, s3.nexthop, s3.ingress, s3.frame_tag, s3.words,
+                    16'd0, s3.entry, s3.gen, s3.absent, 4'd0}),
+  .dec_valid, .dec_ready, .dec,
   .sent_valid     (punt_sent_valid),
   .sent_entry     (punt_sent_entry),
   .sent_gen       (punt_sent_gen),
