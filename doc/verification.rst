@@ -460,10 +460,10 @@ UPDATE_ACK with result HOST            A STATUS message has left since the last 
                                        frame at the head of its list and copied, value as the
                                        model gives
 ``port_out`` with ``bad_fcs``          A clk_core or clk_tx125 reset asserted from 160 ns before
-                                       the SFD to the end of the bytes received, and the bytes
-                                       begin a frame predicted for the port (specification 9.2).
-                                       The frame is not delivered, so it neither matches nor
-                                       removes a prediction
+                                       the SFD to the end of the byte after those received, and
+                                       the bytes begin a frame predicted for the port
+                                       (specification 9.2). The frame is not delivered, so it
+                                       neither matches nor removes a prediction
 ``link down``                          A link drop, CRC errors or a reset of clk_core or a link
                                        domain in the scenario within the preceding 1 ms, and link-up
                                        within 1 ms after the cause ends
@@ -733,10 +733,31 @@ were silent at the time of writing.
 * A port frame counts as cut by a reset when the reset of clk_core or
   clk_tx125 is asserted no earlier than 160 ns before its SFD (the
   inter-frame gap, preamble and SFD) and no later than the end of the
-  bytes received, and its bytes must begin a frame predicted for the
-  port. The specification fixes neither time. A clk_tx125 reset stops the
-  MAC without an FCS, so the PHY model's frame then loses its last four
-  real bytes, which keeps it the start of the predicted frame.
+  byte after those received, and its bytes must begin a frame predicted
+  for the port. The specification fixes neither time. A clk_tx125 reset
+  stops the MAC without an FCS, so the PHY model's frame then loses its
+  last four real bytes, which keeps it the start of the predicted frame,
+  and the reset falls in the byte after them.
+* An rgmii_rxc reset of port n loses every waiting frame of the port that
+  clk_core had not read whole, so the frames that survive are the oldest
+  waiting frames of the port. The checker takes the number that survive
+  in each flow from the record, as the flow's lookup completions up to the
+  next reset of the port or of clk_core less the frames of the flow that
+  arrive after the reset. A surviving frame that was still on the line at
+  the reset, or that is younger than a lost frame of the port, fails.
+* After a clk_core reset the port MAC, underlay and VXLAN port registers
+  hold their reset values until the host's first write to one of them, so
+  a frame received in that time is predicted as an exception to the host
+  (optional while the link is down). The PHY models start no new frame
+  from link-up until the configuration has been written, and the host
+  writes it only after 20 us without a frame on any port, so no frame is
+  classified with only some of the registers written.
+* An rgmii_rxc reset event makes the port's PHY model end the frame it is
+  sending when the MAC's receive reset is released and start a frame in
+  the first cycle after it, the cut frame again or else the next queued
+  one. The run fails when there is no frame to start, when a MAC takes a
+  frame word while its clk_tx125 side is in reset, or when no MAC takes
+  one in the first clk_core cycle after that reset ends.
 
 10. Limitations
 ===============

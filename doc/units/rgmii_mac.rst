@@ -147,7 +147,9 @@ Gap                     12 idle bytes (TX_EN low)
 A frame marked ``error`` is sent with the CRC not complemented, which is
 never a valid FCS, so the link partner drops it (TX_STOMP). A frame whose
 FIFO is cleared by a clk_core reset while it is being sent is ended the
-same way at the next byte.
+same way, with the uncomplemented CRC of the bytes already sent starting at
+the next byte. The bytes before that FCS are therefore the start of the
+frame.
 
 TXC is the output of an ODDRX1F with D0 = 1 and D1 = 0, so it leaves with
 the same delay as the data and edge-aligned with it. The design relies on
@@ -190,7 +192,10 @@ Transmit data     512 x 36 bits      1           2,048 bytes, one maximum frame 
 Receive. The clk_core side reads 32 bits at 90 MHz (360 MB/s) against 125
 MB/s on the line, so the FIFO fills only while tunnel_in holds rx_ready low.
 It then absorbs 4,096 bytes, 32.8 us of line rate, before frames are counted
-as RX_OVERFLOW. A frame is also refused while the status FIFO holds 16
+as RX_OVERFLOW. Note that tunnel_in takes one port's frame at a time, so the
+four ports share those 360 MB/s, against 500 MB/s when all four receive at
+line rate. A long run of frames on every port therefore ends in RX_OVERFLOW
+(dr29_hold_exact with the PHY models at 125 MHz). A frame is also refused while the status FIFO holds 16
 verdicts, which can happen before the data FIFO is full only when more than
 16 frames under 256 bytes are waiting.
 
@@ -326,9 +331,12 @@ No receive loss at line rate with the PHY clock at +100 and -100 ppm   60 frames
 Overflow: delivered frames intact and in order, the rest counted       20 frames of 1,000 bytes, rx_ready low
 Reset of rgmii_rxc mid-frame, next frame in the first cycle after it   Preamble on the line in that cycle
 Reset of rgmii_rxc while clk_core forwards a frame                     Frame ends with ``error``, RX_ABORT
-Reset of clk_tx125 mid-frame                                           Cut frame bad on the wire, others intact
+Reset of clk_tx125 mid-frame                                           Cut frame bad on the wire and the start
+                                                                       of a sent frame, others intact
 Error-marked frame                                                     Sent with an inverted FCS, TX_STOMP
-Reset of clk_core in mid-traffic                                       No corrupt frame, traffic resumes
+Reset of clk_core in mid-traffic                                       No corrupt frame, the cut frame the start
+                                                                       of a sent frame up to its FCS, traffic
+                                                                       resumes
 The checks reject a corrupted frame                                    Expected byte flipped (+break_check)
 =====================================================================  ==========================================
 

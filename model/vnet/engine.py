@@ -33,6 +33,12 @@ LINK_RETURN = 1000 * US         # link returns within this after its cause ends
 LINK_UP_FREE = 100 * US         # expired outbound entries go within this of link-up
 FILL_MEMORY = 1000 * US         # lookup fills kept for the fill_line eviction check
 
+# registers that classify received frames, and their values after a clk_core reset
+CLASSIFY_REGISTERS = {0x0008, 0x0009, *range(0x000C, 0x0018)}
+RESET_PORT_MAC = 0
+RESET_UNDERLAY = 0
+RESET_VXLAN_PORT = 4789
+
 
 @dataclasses.dataclass
 class Frame:
@@ -208,6 +214,7 @@ class Checker:
         self.status_since_loss = True        # a STATUS left since the last clk_sdram reset
         self.resets = collections.defaultdict(list)   # domain -> [assert, release]
         self.in_reset = set()
+        self.reset_registers_until = None    # classify registers at reset values until this time
         self.epoch = None
         self.returned_direct = set()
         self.recent_releases = collections.deque()   # (time, words) of frames leaving the hold buffer
@@ -395,6 +402,8 @@ class Checker:
         ingress = port + 1
         if "core" in self.in_reset or f"rxc{port}" in self.in_reset:
             self.report.counters["port_in_dropped_in_reset"] += 1
+            return
+        if self.reset_classification(line, port, data):
             return
         try:
             outer = frames.decapsulate(data, self.scenario.port_macs.get(port, -1), self.scenario.underlay_ipv4,
@@ -1234,15 +1243,99 @@ class Checker:
         elif domain.startswith("rxc"):
             ingress = int(domain[3:]) + 1
             self.make_optional(lambda item: item.flow == ("direct-exception", ingress))
-            # the frame still being received is cut and dropped by the MAC
-            for flow, queue in self.pending.items():
-                for frame in list(queue):
-                    if frame.ingress == ingress and frame.arrival + len(frame.data) * 8 * PS_PER_NS > line.time:
-                        queue.remove(frame)
-                        self.lost_frames.append((frame, "rxc reset"))
+            self.rxc_reset(line, ingress)
+
+    def rxc_reset(self, line, ingress):
+        """The MAC loses every frame of the port that clk_core had not read
+        whole, so the frames that survive are the oldest waiting ones of the
+        port and each had left the line before the reset. How many survive
+        in a flow is its number of completions up to the next reset of the
+        port or the core, less the frames of the flow that arrive after
+        this reset."""
+        port = ingress - 1
+        completions = collections.Counter()
+        arrivals = collections.Counter()
+        released = False
+        for later in self.record.lines[self.record.lines.index(line) + 1:]:
+            if later.kind == "reset" and later.fields["domain"] in ("core", f"rxc{port}"):
+                if later.fields["state"] == "assert":
+                    break
+                released = released or later.fields["domain"] == f"rxc{port}"
+            elif later.kind == "cpl" and later.fields["cpl"]["op"] == pkg.OP_LOOKUP \
+                    and later.fields["cpl"]["ingress"] == ingress:
+                completions[later.fields["cpl"]["key"]] += 1
+            elif later.kind == "port_in" and later.fields["port"] == port and released:
+                key = self.port_key(port, later.fields["frame"], later.fields["flags"])
+                if key is not None:
+                    arrivals[key] += 1
+
+        waiting = sorted((frame for queue in self.pending.values() for frame in queue if frame.ingress == ingress),
+                         key=lambda frame: frame.arrival)
+        surviving = {frame.key: max(0, completions[frame.key] - arrivals[frame.key]) for frame in waiting}
+        lost = None
+        for frame in waiting:
+            if surviving[frame.key] == 0:
+                lost = lost or frame
+                self.pending[frame.flow].remove(frame)
+                self.lost_frames.append((frame, "rxc reset"))
+                continue
+            surviving[frame.key] -= 1
+            line_end = frame.arrival + (len(frame.data) + 5) * BYTE_TIME
+            if line_end > line.time:
+                self.fail(line, f"frame of {pkg.key_text(frame.key)} on port {port} survived the rxc{port} reset "
+                                f"although it was still on the line")
+            elif lost is not None:
+                self.fail(line, f"frame of {pkg.key_text(frame.key)} on port {port} survived the rxc{port} reset "
+                                f"but the older frame of {pkg.key_text(lost.key)} was lost")
+
+    def port_key(self, port, data, flags):
+        """Key of a received frame that gets a lookup, as on_port_in finds it."""
+        if flags or len(data) < pkg.MIN_FRAME_BYTES or len(data) > pkg.OUTER_MAX_BYTES:
+            return None
+        try:
+            outer = frames.decapsulate(data, self.scenario.port_macs.get(port, -1), self.scenario.underlay_ipv4,
+                                       self.scenario.underlay_ipv6, self.scenario.vxlan_port)
+        except (frames.NotVxlan, frames.Malformed):
+            return None
+        return frames.key_of(outer.vni, outer.parsed, outbound=False)
+
+    def classify_rewrite(self, line):
+        """Time at which the host starts to write the port MAC, underlay and
+        VXLAN port registers again after this clk_core reset."""
+        for later in self.record.lines[self.record.lines.index(line) + 1:]:
+            if later.kind == "reset" and later.fields["domain"] == "core" and later.fields["state"] == "assert":
+                break
+            if later.kind == "msg_in":
+                kind, header, _ = pkg.parse_message(later.fields["message"])
+                if kind == pkg.MSG_REG_WRITE and header["addr"] in CLASSIFY_REGISTERS:
+                    return later.time
+        return float("inf")
+
+    def reset_classification(self, line, port, data):
+        """A frame that arrives after a clk_core reset and before the host
+        writes the classify registers again is classified with their reset
+        values. The testbench holds the ports idle while it writes them."""
+        until = self.reset_registers_until
+        if until is None or line.time >= until:
+            return False
+        ingress = port + 1
+        try:
+            frames.decapsulate(data, RESET_PORT_MAC, RESET_UNDERLAY, RESET_UNDERLAY, RESET_VXLAN_PORT)
+        except frames.NotVxlan:
+            reason, vni = pkg.EXC_NOT_VXLAN, 0
+        except frames.Malformed as error:
+            reason, vni = pkg.EXC_MALFORMED, getattr(error, "vni", 0)
+        else:
+            return False
+        self.report.counters["port_in classified with reset registers"] += 1
+        self.expect_host(pkg.MSG_EXCEPTION, data, ("direct-exception", ingress),
+                         f"exception {pkg.EXC_NAMES[reason]} with reset registers",
+                         ingress=ingress, reason=reason, vni=vni)
+        return True
 
     def core_reset(self, line):
         self.make_optional(lambda item: True)
+        self.reset_registers_until = self.classify_rewrite(line)
         for flow, queue in self.pending.items():
             self.lost_frames += [(frame, "core reset") for frame in queue]
         self.pending.clear()
@@ -1312,8 +1405,10 @@ class Checker:
         clk_tx125 reset cut it on the wire, and then as the first bytes of a
         frame predicted for the port. It is not delivered, so it neither
         matches nor removes its prediction."""
+        # A clk_tx125 reset stops the line at once, so the PHY takes the last
+        # four bytes seen as the FCS and the reset falls in the byte after them.
         start = line.time - CUT_LEAD
-        end = line.time + (len(data) + 4) * BYTE_TIME
+        end = line.time + (len(data) + 5) * BYTE_TIME
         cause = next((domain for domain in ("core", "tx125") for asserted in self.reset_asserts[domain]
                       if start <= asserted <= end), None)
         if cause is None:

@@ -102,11 +102,11 @@ module rgmii_tx
 
         S_DATA: begin
           if (!fifo_valid) begin
-            // FIFO cleared by a clk_core reset: close the frame with a bad FCS
-            out_byte <= 8'h00;
-            crc      <= crc32_byte(crc, 8'h00);
+            // FIFO cleared by a clk_core reset. The uncomplemented CRC starts
+            // in this byte, so the bytes on the wire stay a prefix of the frame.
+            out_byte <= crc[7:0];
             stomp    <= 1'b1;
-            step     <= '0;
+            step     <= 3'd1;
             state    <= S_FCS;
           end else begin
             out_byte <= data_byte;

@@ -21,7 +21,8 @@ module rgmii_phy
   input  logic       txc,
   input  logic [3:0] txd,
   input  logic       tx_ctl,
-  input  logic       reset_n
+  input  logic       reset_n,
+  input  logic       line_reset      // the MAC's receive reset, watched only
 );
 
   // =========================================================================
@@ -43,10 +44,32 @@ module rgmii_phy
   bytes_t     received;
   longint unsigned out_serial;   // open port_out line, by serial number
 
+  // The testbench holds new frames back while it rewrites the core's
+  // registers, and arms a restart so that a frame starts in the first cycle
+  // after the MAC's receive reset ends.
+  bit     held;
+  bit     restart_armed;
+  bit     restart_now;
+  int     restarts;
+  int     restart_misses;
+  int     resets_mid_frame;
+  bytes_t cut_frame;
+  string  cut_flags;
+  bit     cut_valid;
+
   function automatic void send(bytes_t frame, string flags);
     send_frames.push_back(frame);
     send_flags.push_back(flags);
   endfunction
+
+  always @(posedge line_reset)
+    if (busy) resets_mid_frame++;
+
+  always @(negedge line_reset)
+    if (restart_armed) begin
+      restart_armed = 0;
+      restart_now   = 1;
+    end
 
   function automatic bit idle();
     return send_frames.size() == 0 && !busy && !receiving;
@@ -61,31 +84,31 @@ module rgmii_phy
   real    ideal_fs;
   longint placed_ps;
 
-  task automatic half_period_wait();
+  task automatic quarter_period_wait();
     real ppm;
-    real half_fs;
+    real quarter_fs;
     longint target_ps;
     ppm = PPM_BASE + PPM_SWING * $sin(2.0 * 3.14159265358979 * ideal_fs / (DRIFT_PERIOD_PS * 1000.0));
-    half_fs = 4.0e6 * (1.0 + ppm * 1.0e-6);
-    ideal_fs += half_fs;
+    quarter_fs = 2.0e6 * (1.0 + ppm * 1.0e-6);
+    ideal_fs += quarter_fs;
     target_ps = longint'(ideal_fs / 1000.0);
     #(target_ps - placed_ps);
     placed_ps = target_ps;
   endtask
 
-  // one byte: low nibble around the rising edge, high nibble around the
-  // falling edge
+  // one byte in one 8 ns cycle: low nibble around the rising edge, high
+  // nibble around the falling edge
   task automatic put_byte(logic [7:0] data, logic valid, logic error);
     rxd    = data[3:0];
     rx_ctl = valid;
-    half_period_wait();
+    quarter_period_wait();
     rxc = 1'b1;
-    half_period_wait();
+    quarter_period_wait();
     rxd    = data[7:4];
     rx_ctl = valid ^ error;
-    half_period_wait();
+    quarter_period_wait();
     rxc = 1'b0;
-    half_period_wait();
+    quarter_period_wait();
   endtask
 
   initial begin
@@ -100,7 +123,24 @@ module rgmii_phy
     placed_ps = $time;
     ideal_fs  = real'($time) * 1000.0;
     forever begin
-      if (send_frames.size() == 0) begin
+      bit restarting;
+      restarting = restart_now;
+      restart_now = 0;
+
+      // restart after the MAC's reset, with the cut frame again if there is one
+      if (restarting && !cut_valid && send_frames.size() == 0) begin
+        $display("%t rgmii_phy %0d: no frame to start in the first cycle after the receive reset", $time, PORT);
+        restart_misses++;
+      end
+      if (restarting && !cut_valid && send_frames.size() != 0) restarts++;
+      if (restarting && cut_valid) begin
+        send_frames.push_front(cut_frame);
+        send_flags.push_front(cut_flags);
+        restarts++;
+      end
+      cut_valid = 0;
+
+      if (send_frames.size() == 0 || (held && !restarting)) begin
         put_byte(8'h00, 1'b0, 1'b0);
       end else begin
         bytes_t frame;
@@ -114,13 +154,26 @@ module rgmii_phy
         fcs   = ethernet_fcs(frame);
         if (flags == "bad_fcs") fcs ^= 32'h0000_0001;
         for (int i = 0; i < 4; i++) line_bytes.push_back(fcs[8 * i +: 8]);
-        for (int i = 0; i < 7; i++) put_byte(8'h55, 1'b1, 1'b0);
-        record_log::add("port_in", $sformatf("%0d %s %s", PORT, bytes_to_hex(frame),
-                                             flags == "" ? "-" : flags));
-        put_byte(8'hD5, 1'b1, 1'b0);
-        foreach (line_bytes[i]) put_byte(line_bytes[i], 1'b1, flags == "rx_error" && i == line_bytes.size() / 2);
-        for (int i = 0; i < 12; i++) put_byte(8'h00, 1'b0, 1'b0);
-        frames_sent++;
+
+        // a restart ends the frame at the next byte, without its FCS or gap
+        for (int i = 0; i < 7 && !restart_now; i++) put_byte(8'h55, 1'b1, 1'b0);
+        if (!restart_now) begin
+          record_log::add("port_in", $sformatf("%0d %s %s", PORT, bytes_to_hex(frame),
+                                               flags == "" ? "-" : flags));
+          put_byte(8'hD5, 1'b1, 1'b0);
+        end
+        foreach (line_bytes[i]) begin
+          if (restart_now) break;
+          put_byte(line_bytes[i], 1'b1, flags == "rx_error" && i == line_bytes.size() / 2);
+        end
+        if (restart_now) begin
+          cut_frame = frame;
+          cut_flags = flags;
+          cut_valid = 1;
+        end else begin
+          for (int i = 0; i < 12 && !restart_now; i++) put_byte(8'h00, 1'b0, 1'b0);
+          frames_sent++;
+        end
         busy = 0;
       end
     end

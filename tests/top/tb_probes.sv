@@ -48,6 +48,17 @@ package tb_probe_pkg;
     if (recording) record_log::add("reset", $sformatf("%s %s", domain, state));
   endfunction
 
+  // MACs that took a frame word in the first clk_core cycle after a
+  // clk_tx125 reset ended, by the time of that cycle
+  int     tx_first_cycle[longint];
+  int     tx_taken_in_reset;
+
+  function automatic void note_tx_first_cycle(bit taken);
+    if (!recording) return;
+    if (!tx_first_cycle.exists($time)) tx_first_cycle[$time] = 0;
+    if (taken) tx_first_cycle[$time]++;
+  endfunction
+
   function automatic void note_sdram(int channel, bit lost);
     string state = lost ? "lost" : "valid";
     if (sdram_state.exists(channel) && sdram_state[channel] == state) return;
@@ -345,11 +356,30 @@ endmodule
 
 bind sdram_ctrl tb_probe_sdram_reset u_tb_probe (.sdram_rst);
 
-module tb_probe_mac_reset (input logic rst_rxc, input logic rst_tx125);
+module tb_probe_mac_reset (
+  input logic rst_rxc,
+  input logic rst_tx125,
+  input logic clk_core,
+  input logic tx_rst_at_core,
+  input logic tx_valid,
+  input logic tx_ready
+);
   string rxc_name;
+  bit    tx_reset_seen = 0;
+
   initial rxc_name = $sformatf("rxc%0d", tb_probe_pkg::path_index($sformatf("%m")));
   always @(rst_rxc)   tb_probe_pkg::note_reset(rxc_name, rst_rxc);
   always @(rst_tx125) tb_probe_pkg::note_reset("tx125", rst_tx125);
+
+  always @(posedge clk_core)
+    if (tx_rst_at_core) begin
+      tx_reset_seen = 1;
+      if (tx_valid && tx_ready) tb_probe_pkg::tx_taken_in_reset++;
+    end else if (tx_reset_seen) begin
+      tx_reset_seen = 0;
+      tb_probe_pkg::note_tx_first_cycle(tx_valid && tx_ready);
+    end
 endmodule
 
-bind rgmii_mac tb_probe_mac_reset u_tb_probe (.rst_rxc, .rst_tx125);
+bind rgmii_mac tb_probe_mac_reset u_tb_probe (.rst_rxc, .rst_tx125, .clk_core, .tx_rst_at_core, .tx_valid,
+                                              .tx_ready);

@@ -74,7 +74,7 @@ module tb_top;
     rgmii_phy #(.PORT(p), .PPM_BASE(ppm_of(p)), .PPM_SWING(12.0), .DRIFT_PERIOD_PS(97.0e6 + 31.0e6 * p)) u_phy (
       .rxc(rgmii_rxc[p]), .rxd(rgmii_rxd[4 * p +: 4]), .rx_ctl(rgmii_rx_ctl[p]),
       .txc(rgmii_txc[p]), .txd(rgmii_txd[4 * p +: 4]), .tx_ctl(rgmii_tx_ctl[p]),
-      .reset_n(phy_reset_n[p]));
+      .reset_n(phy_reset_n[p]), .line_reset(u_dut.rst_rxc[p]));
   end
 
   host_chip #(.SEED(11)) u_host (
@@ -794,11 +794,61 @@ module tb_top;
     if (started) begin
       if (core_reset_requested) begin
         core_reset_requested = 0;
-        write_configuration(!sdram_reset_requested && !reload_running);
+        configure_after_core_reset(!sdram_reset_requested && !reload_running);
       end
       restart_table_messages();
     end
   end
+
+  // =========================================================================
+  // Port traffic around resets
+  // =========================================================================
+
+  function automatic void hold_ports(bit held);
+    g_phy[0].u_phy.held = held;
+    g_phy[1].u_phy.held = held;
+    g_phy[2].u_phy.held = held;
+    g_phy[3].u_phy.held = held;
+  endfunction
+
+  function automatic bit ports_sending();
+    return g_phy[0].u_phy.busy || g_phy[1].u_phy.busy || g_phy[2].u_phy.busy || g_phy[3].u_phy.busy;
+  endfunction
+
+  // The ports are held idle while the classify registers are written after
+  // a clk_core reset, so that no received frame sees only some of them.
+  // Frames already received get 20 us to be classified first.
+  task automatic configure_after_core_reset(bit table_loaded);
+    config_pending = 1;
+    hold_ports(1);
+    while (ports_sending()) #(100_000);
+    #(20_000_000);
+    write_configuration(table_loaded);
+    hold_ports(0);
+  endtask
+
+  function automatic void arm_restart(int port);
+    case (port)
+      0: g_phy[0].u_phy.restart_armed = 1;
+      1: g_phy[1].u_phy.restart_armed = 1;
+      2: g_phy[2].u_phy.restart_armed = 1;
+      default: g_phy[3].u_phy.restart_armed = 1;
+    endcase
+  endfunction
+
+  function automatic int restart_misses();
+    return g_phy[0].u_phy.restart_misses + g_phy[1].u_phy.restart_misses + g_phy[2].u_phy.restart_misses +
+           g_phy[3].u_phy.restart_misses;
+  endfunction
+
+  function automatic int resets_mid_frame();
+    return g_phy[0].u_phy.resets_mid_frame + g_phy[1].u_phy.resets_mid_frame +
+           g_phy[2].u_phy.resets_mid_frame + g_phy[3].u_phy.resets_mid_frame;
+  endfunction
+
+  function automatic int restarts();
+    return g_phy[0].u_phy.restarts + g_phy[1].u_phy.restarts + g_phy[2].u_phy.restarts + g_phy[3].u_phy.restarts;
+  endfunction
 
   // SDRAM contents go when the controller's clk_sdram reset is seen
   int sdram_resets_seen;
@@ -878,6 +928,7 @@ module tb_top;
         if (!reset_bit.exists(item.field[0])) stop_run($sformatf("no reset bit for %s", item.field[0]));
         if (item.field[0] == "core")  core_reset_requested = 1;
         if (item.field[0] == "sdram") sdram_reset_requested = 1;
+        if (item.field[0].substr(0, 2) == "rxc") arm_restart(item.field[0].substr(3, 3).atoi());
         reg_write(reset_request_address, 32'(1) << reset_bit[item.field[0]]);
       end
       default: ;
@@ -1007,8 +1058,22 @@ module tb_top;
              record_log::written, u_sdram_a.violations, u_sdram_b.violations, u_flash.violations);
     $display("tb_top: host link %0d ups, %0d downs, %0d CRC drops, %0d gaps", u_host.link_ups,
              u_host.link_downs, u_host.crc_dropped, u_host.gaps);
+    $display("tb_top: %0d rgmii_rxc resets asserted with a frame on the line", resets_mid_frame());
+    $display("tb_top: %0d frames started in the first cycle after an rgmii_rxc reset, %0d resets without one",
+             restarts(), restart_misses());
+    foreach (tb_probe_pkg::tx_first_cycle[at])
+      $display("tb_top: %0d MACs took a frame word in the first cycle after the clk_tx125 reset, at %0t",
+               tb_probe_pkg::tx_first_cycle[at], at);
     if (u_sdram_a.violations + u_sdram_b.violations + u_flash.violations != 0)
       $fatal(1, "tb_top: device model violations");
+    if (tb_probe_pkg::tx_taken_in_reset != 0)
+      $fatal(1, "tb_top: a MAC took %0d frame words while its clk_tx125 side was in reset",
+             tb_probe_pkg::tx_taken_in_reset);
+    if (restart_misses() != 0)
+      $fatal(1, "tb_top: no frame in the first cycle after an rgmii_rxc reset");
+    foreach (tb_probe_pkg::tx_first_cycle[at])
+      if (tb_probe_pkg::tx_first_cycle[at] == 0)
+        $fatal(1, "tb_top: no frame word taken in the first cycle after the clk_tx125 reset at %0t", at);
     $finish;
   end
 

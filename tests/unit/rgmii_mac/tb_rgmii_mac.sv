@@ -345,6 +345,16 @@ module tb_rgmii_mac;
     return 1'b1;
   endfunction
 
+  // the first part.size() bytes of one of the frames
+  function automatic bit begins_one(bytes_t part, bytes_t frames[$]);
+    foreach (frames[f]) begin
+      automatic bit ok = part.size() <= frames[f].size();
+      for (int i = 0; ok && i < part.size(); i++) ok = (part[i] == frames[f][i]);
+      if (ok) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // =========================================================================
   // Test sequence
   // =========================================================================
@@ -352,7 +362,7 @@ module tb_rgmii_mac;
   initial begin : sequence_main
     bytes_t sent[$];
     bytes_t expect_rx[$];
-    int first_wire, first_got;
+    int first_wire, first_got, first_core_wire;
     automatic int lengths[$] = '{1, 59, 60, 61, 64, 255, 256, 257, 1500, 1591, 1592};
 
     break_check = $test$plusargs("break_check");
@@ -611,6 +621,7 @@ module tb_rgmii_mac;
         bytes_t good[$];
         bytes_t all[$];
         automatic bit ok = 1'b1;
+        automatic bit cut_ok = 1'b1;
         for (int i = first_wire; i < wire_frames.size(); i++)
           if (wire_good[i]) good.push_back(wire_frames[i]);
         all = sent;
@@ -620,6 +631,9 @@ module tb_rgmii_mac;
         check(ok, "tx125 reset: good wire frames in order, first and later frames sent");
         check(wire_frames.size() - first_wire > good.size(),
               "tx125 reset: the cut frame left the wire without a good FCS");
+        for (int i = first_wire; i < wire_frames.size(); i++)
+          if (!wire_good[i] && !begins_one(wire_frames[i], all)) cut_ok = 1'b0;
+        check(cut_ok, "tx125 reset: the cut frame's bytes begin a sent frame");
       end
     end
 
@@ -645,6 +659,7 @@ module tb_rgmii_mac;
     // -----------------------------------------------------------------------
     loopback = 1'b1;
     first_got = got_frames.size();
+    first_core_wire = wire_frames.size();
     sent = {};
     for (int i = 0; i < 10; i++) sent.push_back(random_frame(600, 600 + i));
     fork
@@ -666,6 +681,21 @@ module tb_rgmii_mac;
       int first_after;
       tx_valid = 1'b0;
       wait_quiet();
+      begin
+        automatic int cut = 0;
+        automatic bit ok = 1'b1;
+        for (int i = first_core_wire; i < wire_frames.size(); i++)
+          if (!wire_good[i]) begin
+            automatic bytes_t part = wire_frames[i];
+            cut++;
+            if (part.size() < 4) ok = 1'b0;
+            else begin
+              repeat (4) void'(part.pop_back());
+              if (!begins_one(part, sent)) ok = 1'b0;
+            end
+          end
+        check(cut == 1 && ok, "core reset: the cut frame's bytes before its FCS begin a sent frame");
+      end
       first_after = got_frames.size();
       for (int i = 0; i < 5; i++) after_reset.push_back(random_frame(300, 700 + i));
       foreach (after_reset[i]) core_send(after_reset[i], 1'b0, 0);
