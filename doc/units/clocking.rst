@@ -135,7 +135,12 @@ T6    Pin to clk_core             MDIO input                             sync_bi
 
 LOCK and the pins have no launching register, so they carry no bound. A
 reset crossing needs none, because assertion is asynchronous and release is
-timed within its own domain. The flash MISO input is not a crossing,
+timed within its own domain.
+
+The clk_core reset drives about 9,300 flip-flop reset inputs and 600 LUT
+inputs. It leaves its synchronizer through a DCCA onto one of the eight
+primary clock networks that reach the fabric, so it takes no general
+routing. Its delay on that network is timed as an ordinary clk_core path. The flash MISO input is not a crossing,
 because SCK is made from clk_core (units/reg_block.rst, section 7.3).
 
 5. Top-Level Parameter

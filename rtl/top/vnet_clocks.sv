@@ -194,7 +194,16 @@ module vnet_clocks #(
     domain_reset[D_LINK_RX] <= ref_reset || held[D_LINK_RX];
   end
 
-  reset_sync u_rst_core  (.clk(clk_core),  .rst_in(domain_reset[D_CORE]),  .rst_out(rst_core));
+  // The core reset reaches about 10,000 flip-flops, so it is carried on a
+  // primary clock network to keep it off the general routing. It also feeds
+  // the asynchronous assertion of the host link's own reset synchronizers.
+  /* verilator lint_off SYNCASYNCNET */
+  logic rst_core_local;
+  /* verilator lint_on SYNCASYNCNET */
+
+  reset_sync u_rst_core  (.clk(clk_core),  .rst_in(domain_reset[D_CORE]),  .rst_out(rst_core_local));
+  DCCA       u_rst_core_global (.CLKI(rst_core_local), .CE(1'b1), .CLKO(rst_core));
+
   reset_sync u_rst_sdram (.clk(clk_sdram), .rst_in(domain_reset[D_SDRAM]), .rst_out(rst_sdram));
   reset_sync u_rst_tx125 (.clk(clk_tx125), .rst_in(domain_reset[D_TX125]), .rst_out(rst_tx125));
 
