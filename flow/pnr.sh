@@ -10,17 +10,26 @@ out=$BUILD/pnr/seed$seed
 mkdir -p "$out"
 
 # place and route
+threads=${PNR_THREADS:-4}
+nextpnr_status=0
 nextpnr-ecp5 $DEVICE_ARGS --json "$BUILD/synth/$TOP.json" \
-  --lpf "$ROOT/constraints/$TOP.lpf" --placer static --seed "$seed" \
+  --lpf "$ROOT/constraints/$TOP.lpf" --placer static --router router2 \
+  --threads "$threads" --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/$TOP.config" --placed-svg "$out/placement.svg" \
-  --log "$out/nextpnr.log" > /dev/null 2>&1 || {
-    echo "pnr: nextpnr-ecp5 failed on seed $seed"; grep -E "ERROR" "$out/nextpnr.log" | head; exit 1; }
+  --log "$out/nextpnr.log" > /dev/null 2>&1 || nextpnr_status=$?
+[[ -f $out/report.json ]] || { echo "pnr: nextpnr-ecp5 wrote no report on seed $seed"; grep -E "^ERROR" "$out/nextpnr.log" | head; exit 1; }
 
-# results
-python3 "$ROOT/scripts/pnr_report.py" "$out/report.json" "$out/nextpnr.log" | tee "$out/summary.txt"
-status=${PIPESTATUS[0]}
+# results, whether or not timing was met
+status=0
+python3 "$ROOT/scripts/pnr_report.py" "$out/report.json" "$out/nextpnr.log" > "$out/summary.txt" 2>&1 || status=1
+cat "$out/summary.txt"
+(( nextpnr_status == 0 )) || { echo "pnr: nextpnr-ecp5 exit $nextpnr_status on seed $seed"; status=1; }
 
 # bitstream packs
-ecppack --compress "$out/$TOP.config" "$out/$TOP.bit"
+if [[ -f $out/$TOP.config ]]; then
+  ecppack --compress "$out/$TOP.config" "$out/$TOP.bit" || status=1
+else
+  echo "pnr: no configuration written on seed $seed"; status=1
+fi
 exit "$status"

@@ -9,7 +9,11 @@ Usage: pnr_report.py [--pack] REPORT_JSON LOG
 
 Fails when the report cannot be read, when a section it needs is missing,
 when the log shows an error, or (after routing) when a clock misses its
-target or a constrained clock of the design is absent from the report."""
+target, a hold check fails or the routed timing analysis is absent.
+
+nextpnr prints its count of hold violations only when there is one, so the
+hold result is read from the log after the routed analysis ("Max frequency
+for clock" lines after "Routing complete")."""
 import argparse
 import json
 import re
@@ -32,8 +36,13 @@ def main():
         log = open(args.log).read()
     except (OSError, ValueError) as error:
         raise SystemExit(f"pnr_report: {error}")
-    if re.search(r"^ERROR", log, flags=re.M):
-        raise SystemExit("pnr_report: the log holds an error")
+    # hold and setup failures are reported below, any other error ends here
+    errors = [line for line in log.splitlines() if line.startswith("ERROR")]
+    timing_errors = [line for line in errors
+                     if "Hold/min time violation" in line or "Max frequency for clock" in line]
+    if len(errors) > len(timing_errors):
+        other = next(line for line in errors if line not in timing_errors)
+        raise SystemExit(f"pnr_report: the log holds an error: {other}")
 
     usage = report.get("utilization")
     if not usage:
@@ -56,6 +65,19 @@ def main():
         verdict = "met" if achieved >= target else "MISSED"
         failed += achieved < target
         print(f"{clock:40s} {achieved:10.2f} {target:10.2f}  {verdict}")
+
+    # hold, from the routed analysis
+    routed = log.rfind("Routing complete")
+    if routed < 0 or "Max frequency for clock" not in log[routed:]:
+        raise SystemExit("pnr_report: no routed timing analysis in the log")
+    after = log[routed:]
+    counts = re.findall(r"(\d+) Hold/min time violations", after)
+    hold = int(counts[-1]) if counts else 0
+    if hold == 0 and "Hold/min time violation for" in after:
+        raise SystemExit("pnr_report: hold violations listed without their count")
+    worst = re.findall(r"Hold/min time violation for clock '([^']+)'", after)
+    print(f"\nhold violations: {hold}" + (f" (first on {worst[0]})" if worst else ""))
+    failed += hold > 0
     return 1 if failed else 0
 
 

@@ -38,6 +38,7 @@ def ci_list():
         ("cases-generated", "python3 scripts/gen_cases.py --check", 120),
         ("model-tests", "bash tests/model/run.sh", 900),
         ("model-reference", "bash tests/model/reference.sh", 900),
+        ("flow-scripts", "python3 -m pytest -q -p no:cacheprovider tests/flow", 120),
         *unit_checks(),
         ("top-tb", "bash tests/top/run.sh short", 1800),
         ("synth-pack", "bash flow/synth.sh && bash flow/pack.sh", 2400),
