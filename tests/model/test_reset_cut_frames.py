@@ -131,7 +131,8 @@ def test_cut_frame_ended_before_the_reset_fails():
 @pytest.mark.parametrize("late, passes", [(0, True), (1, False)])
 def test_window_ends_with_the_last_byte(late, passes):
     run = reset_run("core", 2_000)
-    sfd = reset_time(run, "core") - (CUT_BYTES + 4) * BYTE - late
+    # the window takes in the byte after the cut bytes and their FCS
+    sfd = reset_time(run, "core") - (CUT_BYTES + 5) * BYTE - late
     failures = Cut(run, sfd=sfd).failures()
     assert (failures == []) == passes
 
