@@ -107,8 +107,9 @@ events              out  logic [17:0]           One-cycle event pulses (section 
 cpl_a_ready, cpl_b_ready, token_ready and answer_ready come from registers.
 hold_out_ready and hold_in_ready depend on the valids, because a copy is
 taken a whole frame at a time from one stream. Every input is not-ready
-during reset and for 32 cycles after it (section 7). punt_sent_valid has no
-ready, and a report may come every cycle. MSG_REQUEST and MSG_PUNT_QUERY
+during reset and for 32 cycles after it, and every output valid is low
+during reset (section 7). punt_sent_valid has no ready, and a report may
+come every cycle. MSG_REQUEST and MSG_PUNT_QUERY
 carry hdr_request_t with length 48, ingress, entry, generation and the
 overload flag, then the entry block {key, 28 zero bytes}. For ACT_PUNT the
 decision carries entry, generation and ``overload``, and its value and next
@@ -148,28 +149,43 @@ Other operations change entries as follows.
 =============================================  ========================================================
 Operation                                      Effect
 =============================================  ========================================================
-OP_REFILL, key and generation match            Value (or absent mark) stored, reply done. Release
+OP_REFILL, key and generation match            Value and next hop stored, or the absent mark when the
+                                               reply is absent or has prefix_flag, reply done. Release
                                                starts when ready, or an expired entry is freed when
                                                its token is in (or it is inbound)
 OP_REFILL, no match, or expired unpunted       Counted, nothing else (the channel has refilled)
-INSERT or DELETE, RES_DONE, live key           Value replaced (DELETE sets the absent mark)
+INSERT, any result, live key                   Value and next hop stored, or the absent mark when
+                                               prefix_flag is set
+DELETE, any result, live key                   Absent mark stored
 Token, generation match, outbound punt         Token seen. Release when the reply is done, or an
                                                expired entry is freed
 PUNT_ANSWER, key and generation match, expired Entry freed
 Sweep, punted and not yet sent, report found   Punt marked sent, age starts
 Sweep, age of 5 quarters, not releasing        Held frames discarded, a punted entry expires and sends
-                                               PUNT_QUERY, any other entry is freed
-Sweep, expired punt, 4 quarters since query    PUNT_QUERY repeated
+                                               PUNT_QUERY, any other entry is freed at once, before
+                                               its list has been walked
+Sweep, expired punt, 4 quarters since query    PUNT_QUERY repeated when the query queue has a place
 Link-up scan, expired outbound punt sent in    Entry freed
 an earlier link epoch
 =============================================  ========================================================
 
 An entry is ready when its reply is done and, for an outbound punt, its
 token has been seen. A generation advances on every allocation and survives
-a clk_core reset. An entry's age is kept in quarters of the bound, so an
-entry expires between 1.0 and 1.25 bounds after its stamp. The sweep visits
-one entry every four cycles (11.4 us for all 256), so a bound below 46 us can
-expire late by up to one sweep.
+a clk_core reset. prefix_flag comes from ``chan_cpl_t.prefix_flag``, which
+the channel copies from the update's or reply's metadata.
+
+The age is kept in quarters of the bound against a 3-bit epoch. The epoch
+advances when a cycle count, stepped by 4 every cycle, reaches the bound in
+cycles (90 a microsecond), so any four quarters in a row last exactly one
+bound, whatever the bound is modulo 4 us. An entry's stamp is the epoch at
+its allocation or at the sweep that takes up its punt-sent report, and the
+entry passes the bound at the first sweep visit that finds five quarters
+since the stamp, between 1.0 and 1.25 bounds plus 1 cycle after it. The sweep
+visits one entry every three cycles, 768 cycles (8.5 us) for all 256, and is
+never held back by a full output queue (section 4.2), which leaves 3.5 us of
+the 12 us margin for sweep slots taken by the link-up scan and by set
+stalls. A bound below 16 us can let the epoch difference wrap between two
+visits, and an entry then expires late by eight quarters.
 
 4. Completion pipeline
 ======================
@@ -183,7 +199,7 @@ from the key. Direct ops (link-up scan, sweep, release check, token and
 answer) fill a register of their own, highest first, and take precedence
 over the candidate. The chosen op waits in a two-entry queue in front of S1,
 so every choice is made from registers and S1's load only pops the queue.
-The pipeline has five stages after the queue. Every change of an entry goes
+The pipeline has six stages after the queue. Every change of an entry goes
 through it, so S3 is the only writer of tags, entry rows and descriptor
 links.
 
@@ -193,15 +209,17 @@ Stage  Work
 Q      The direct op, else the candidate completion, joins the queue. Set (5
        bits) and signature (16 bits) come from H3 of the key with its halves
        swapped. Ops that name an entry use its upper 5 bits as the set.
-S1     The 8 tags of the set are read from LUT RAM. A signature hit gives the
-       way, otherwise the lowest free way.
+S1     The 8 tags of the set are read from LUT RAM into registers.
+T      A signature hit gives the way, otherwise the lowest free way. Ops that
+       name an entry take its way.
 S2     The entry row {state, key} is addressed in block RAM, and the punt-sent
        report of the entry is read.
 R      The block RAM's own output register.
 F      The row is copied into fabric registers. The key, generation, report and
        age compares are made here and registered into S3.
-S3     The decision is made, and tags, entry row, value row, descriptor link and
-       counters are written. Outputs are pushed.
+S3     The decision is made, the descriptor link and counters are written,
+       and outputs are pushed. The tag, entry row and value row writes are
+       registered and made in the next cycle (W).
 =====  ===========================================================================
 
 A signature hit with a different key is a clash. The key is then treated as
@@ -214,10 +232,12 @@ share a signature.
 
 Nothing after S1 ever stalls. The pipeline has exactly one interlock and no
 bypass, and it is the rule that the pipeline model checks
-(units/protocol_models.rst, section 4.2): S1 waits while S2, R, F or S3 holds
-an op of its own set, because S3 writes the tags that S1 reads and the rows
-that S2 reads. The busy sets are kept in a register one cycle ahead. A run of
-ops in one set moves at one op per five cycles, 18 million a second, against
+(units/protocol_models.rst, section 4.2): S1 waits while T, S2, R, F, S3 or
+W holds an op of its own set, because W writes the tags that S1 reads and
+the rows that S2 reads. T and W add stages between the reads and the writes
+without changing the rule. The busy sets are kept in a register one
+cycle ahead. A run of ops in one set moves at one op per seven cycles, 12.8
+million a second, against
 at most 7.5 million frames a second at 114 bytes. A channel's slot takes a
 completion every second cycle at most, 45 million a second, and both
 together one a cycle. S1 also waits one cycle in
@@ -225,20 +245,34 @@ two cases that only delay an op: behind a reply, whose value row is written
 in the empty S3 cycle that follows it, and while the release engine reads a
 value row.
 
-An op that can push into the decision, request, query or task queue is
+An op that can push into the decision, request or release task queue is
 admitted only while each of them has 10 free places (16 deep, registered),
 because up to nine admitted ops can still push ahead of it. A lookup is
 admitted only while 10 descriptors are ready or no other descriptor is free.
-Every push at S3 therefore finds room. The sweep and tokens are checked for
-room when they fill the direct-op register, and release checks and answers
-need none, so a release check is never held behind a full queue.
+Every push at S3 therefore finds room. Tokens are checked for room when they
+fill the direct-op register, and release checks and answers need none, so a
+release check is never held behind a full queue.
+
+The sweep needs no room in the output queues, so the hold bound does not
+depend on the release engine or on the punt class. Its discard walks go to a
+discard queue of 256 places. Every queued walk holds at least one descriptor,
+and the sweep waits only while fewer than 10 places are free, which needs
+more than 246 lists waiting for their walk. Its queries go to the query
+queue only when S3 finds a free place there. A first query that finds none is owed, and the entry's stamp is set
+four quarters back so that the next visit sends it.
+
+A completion is applied at S3, some cycles after the channel handed it
+over. A direct op chosen in the meantime can reach S3 first and take effect
+first, so an entry freed by a release check can be allocated again by a
+completion taken before the free.
 
 4.3 Release engine
 ------------------
 
-The release engine takes one resolved or expired entry at a time from the
-task queue. For each descriptor it waits for the copy's arrival mark, reads
-the first word address, reads the entry's value row when the frame starts
+The release engine takes one resolved entry at a time from the release task
+queue, or one expired entry from the discard queue, in turn when both wait.
+For each descriptor it waits for the copy's arrival mark, reads the first
+word address, reads the entry's value row when the frame starts
 (again when a value write to the entry met the read), asks the prefix port
 for a frame with the absent mark, and sends the words on the release stream
 of the frame's ingress, one word every two cycles. Each word is read on
@@ -248,7 +282,10 @@ through the pipeline. S3 frees the entry when the released descriptor is
 still the tail, otherwise the engine reads the descriptor link for the next
 frame. The descriptor is freed after the check and the link read, so it
 cannot join the same list again while its check is pending. An expired
-entry's frames are walked the same way without output.
+entry's frames are walked the same way without output. An entry without a
+punt is freed at the bound, so its list is walked from the head to the tail
+that its discard names, without release checks, and frames of its key that
+complete meanwhile find no entry.
 
 4.4 Hold buffer
 ---------------
@@ -283,11 +320,11 @@ write. The two hold streams are served a whole frame at a time.
 A descriptor's link row (desc_link) holds the next descriptor of its list and
 that frame's ingress and frame tag, and the entry row holds those of the head
 frame, so an append is one write at the tail. The first word address of each
-copy is held in desc_first, written at the copy's last word together with its
-arrival mark. Free descriptors are handed out from a ready queue of 8.
-Descriptors not used since reset fill it in order, freed ones go straight to
-it or, when it is full, onto a list linked through desc_link that is read
-back one descriptor at a time.
+copy is held in desc_first, written at the copy's last word, and its arrival
+mark is set from registers one cycle later. Free descriptors are handed out
+from a ready queue of 12. Descriptors not used since reset fill it in
+order, freed ones go straight to it or, when it is full, onto a list linked
+through desc_link that is read back one descriptor at a time.
 
 5. Punts, the Hold Bound and Link-Up
 ====================================
@@ -296,7 +333,7 @@ A report on punt_sent sets the entry's report mark and stores its
 generation. The sweep takes the report up when the generation matches the
 entry's, marks the punt sent with the current link epoch and starts the age
 there, so an entry whose punt has not been reported never expires. The
-report can be taken up as late as one sweep (11.4 us) after it arrived,
+report can be taken up as late as one sweep (8.5 us) after it arrived,
 which only delays the first PUNT_QUERY. An allocation clears the mark.
 
 Every rising edge of link_up advances a two-bit link epoch. Once punt_idle is
@@ -310,7 +347,7 @@ then waits for its next query and answer.
 6. Resources
 ============
 
-The stores and their mapping from the synthesis of run 10 in
+The stores and their mapping from the synthesis of run 14 in
 runs/miss_tracker_ooc.md are given below.
 
 =======================  ===============  ============================
@@ -322,24 +359,25 @@ Descriptor links         512 x 20         1 DP16KD
 Descriptor first words   512 x 11         1 DP16KD
 Punt-sent generations    256 x 8          LUT RAM
 Tags                     8 x 32 x 17      LUT RAM
-Output queues            16 deep          LUT RAM
+Output and task queues   16 deep          LUT RAM
+Discard queue            256 x 27         LUT RAM
 =======================  ===============  ============================
 
 Row {0, e} of the entry RAM holds entry e's state (51 bits) and key, ingress
 and overload flag (164 bits), and row {1, e} its value, next hop and absent
-mark. The unit uses exactly its 24 blocks. Run 10 maps the unit to 8,213
-LUT4, 336 TRELLIS_DPR16X4 and 6,664 flip-flops, over the unit's estimate of
-5,000 LUTs. Out of context it reaches 94.64 MHz (seed 1) and 101.77 MHz
+mark. The unit uses exactly its 24 blocks. Run 14 maps the unit to 8,571
+LUT4, 415 TRELLIS_DPR16X4 and 7,493 flip-flops, over the unit's estimate of
+5,000 LUTs. Out of context it reaches 111.93 MHz (seed 1) and 117.03 MHz
 (seed 2), above the 90 MHz clock but short of the 120 MHz check. The worst
-paths are the S1 tag compare and the hold writer's enable
+paths are the direct-op choice and the S1 interlock
 (runs/miss_tracker_ooc.md, sections 3 and 6).
 
 7. Reset
 ========
 
 A clk_core reset empties every queue, slot and pipeline stage, frees every
-entry, and clears the arrival and report marks, the free word lists and the
-descriptor queue. For 32 cycles after it ends the tags are cleared and every
+entry, holds every output valid low from its first cycle, and clears the
+arrival and report marks, the free word lists and the descriptor queue. For 32 cycles after it ends the tags are cleared and every
 input port is not-ready, so a transfer offered in the first cycle after the
 reset is held off and taken whole later. Held frames and frames in the hold
 buffer are lost. Generations are kept in the entry rows, which the reset does
@@ -406,13 +444,24 @@ All descriptors                          512 distinct descriptors, the 513th fra
 Both channels, back-pressure             40 completions on each channel at once with every output
                                          stalled at random, one decision each in channel order, both hold
                                          streams and both release streams at once, absent releases
+Updates of a live key                    INSERT completing HOST after the reply sets the value, DELETE
+                                         completing NOT_FOUND and INSERT with prefix_flag set the absent
+                                         mark, a reply with prefix_flag releases through the prefix
+                                         port, an update of a key without an entry changes nothing
+Hold bound window                        24 misses each allocated 11.5 us after the epoch advances with a
+                                         51 us bound, then twenty 97-word misses and eight reported punts
+                                         allocated together with a 20 us bound, whose discard walks take
+                                         about 45 us. Every expiry comes between one bound and 1.25
+                                         bounds plus 12 us after its age starts (S3, the epoch and the
+                                         expiry read by name)
 clk_core reset                           Reset in mid-traffic with back-pressure, no transfer in reset,
                                          completions, a stale reply and a stale token offered in the first
                                          cycle after it, held off and then taken whole, generation kept
 =======================================  ==============================================================
 
-Twelve faults were planted in copies of the RTL, and the test caught eleven
-(runs/miss_tracker_ooc.md, section 5). It does not cover an update that
-completes while the release engine reads the same entry's value row, so the
-repeated read is unchecked. A hold word offered in the first cycle after the
-reset is not tested, because no descriptor can be live then.
+Sixteen faults were planted in copies of the RTL over two passes, and the
+test caught fifteen (runs/miss_tracker_ooc.md, section 5). It does not cover
+an update that completes while the release engine reads the same entry's
+value row, so the repeated read is unchecked. A hold word offered in the
+first cycle after the reset is not tested, because no descriptor can be
+live then.

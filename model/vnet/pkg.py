@@ -138,7 +138,7 @@ META_T = [("valid", 1), ("prefix_flag", 1), ("reserved_hi", 12), ("nexthop", 10)
 REPLY_FLAGS_T = [("absent", 1), ("write_slot", 1), ("fill_line", 1), ("slot", 2)]
 
 CHAN_CPL_T = [
-    ("op", 3), ("result", 3), ("key", 160), ("value", 128), ("nexthop", 10),
+    ("op", 3), ("result", 3), ("key", 160), ("value", 128), ("nexthop", 10), ("prefix_flag", 1),
     ("ingress", 3), ("frame_tag", 8), ("frame_words", 8), ("update_seq", 16), ("entry", 8),
     ("gen", 8), ("reply", 5),
 ]

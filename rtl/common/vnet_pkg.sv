@@ -160,6 +160,7 @@ package vnet_pkg;
     key_t                 key;
     value_t               value;
     logic [NEXTHOP_W-1:0] nexthop;
+    logic                 prefix_flag; // updates and replies, from the request's metadata
     ingress_t             ingress;
     frame_tag_t           frame_tag;
     logic [7:0]           frame_words;

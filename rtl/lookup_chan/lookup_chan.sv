@@ -1202,6 +1202,7 @@ module lookup_chan
       cpl.entry       <= hd_data.entry;
       cpl.gen         <= hd_data.gen;
       cpl.reply       <= hd.reply;
+      cpl.prefix_flag <= !head_lookup && hd_data.meta.prefix_flag;
       if (head_lookup && hd.miss) begin
         cpl.value   <= b_value;
         cpl.nexthop <= b_nexthop;

@@ -12,10 +12,7 @@ module miss_tracker
 
   input  logic                  link_up,
   input  logic                  punt_idle,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // the bound is used in quarters, its two low bits are below resolution
   input  logic [15:0]           hold_bound_us,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                  cpl_a_valid,
   output logic                  cpl_a_ready,
@@ -96,6 +93,7 @@ module miss_tracker
   localparam int LISTS      = 3;           // free word lists
   localparam int DQ_DEPTH   = 12;          // descriptors ready for S3
   localparam int QUEUE_ROOM = 10;          // ops that may push before S3 sees a full queue
+  localparam int SWEEP_GAP  = 3;           // cycles between sweep ops, 8.5 us a round
   localparam int ROW_W      = 216;         // entry RAM row, six blocks wide
 
   typedef enum logic [2:0] {
@@ -114,6 +112,7 @@ module miss_tracker
     frame_tag_t            frame_tag;
     logic [7:0]            words;
     logic                  absent;
+    logic                  prefix_flag;
     logic [ENTRY_W-1:0]    entry;
     logic [GEN_W-1:0]      gen;
     logic [DESC_W-1:0]     desc;
@@ -175,8 +174,15 @@ module miss_tracker
     logic [DESC_W-1:0]   head;
     logic [10:0]         head_info;
     key_t                key;
-    logic                discard;
   } task_t;
+
+  // discard walk of an expired entry's list
+  typedef struct packed {
+    logic [ENTRY_W-1:0]  entry;
+    logic [DESC_W-1:0]   head;
+    logic [DESC_W-1:0]   tail;
+    logic                punted;
+  } discard_t;
 
   // descriptor link: next descriptor of the list and that frame's ingress and tag
   typedef struct packed {
@@ -222,28 +228,32 @@ module miss_tracker
   // =========================================================================
   // Hold bound clock
   // =========================================================================
-  // The bound is kept in quarters. An entry expires once five quarters have
-  // passed since its stamp, so between 1.0 and 1.25 bounds.
+  // The epoch advances every quarter of the bound. Quarters are counted in
+  // cycles against the bound in cycles, four steps a cycle, so any four
+  // quarters in a row span exactly one bound whatever the bound is modulo 4.
+  // An entry expires once five quarters have passed since its stamp, so
+  // between 1.0 and 1.25 bounds.
 
-  logic [6:0]         us_div;
-  logic [13:0]        quarter_us;
+  logic [22:0]        bound_cycles;
+  logic [23:0]        quarter_acc, quarter_next;
   logic [2:0]         epoch;
+
+  // 90 cycles a microsecond
+  always_ff @(posedge clk)
+    bound_cycles <= (23'(hold_bound_us) << 6) + (23'(hold_bound_us) << 4)
+                    + (23'(hold_bound_us) << 3) + (23'(hold_bound_us) << 1);
+
+  assign quarter_next = quarter_acc + 24'd4;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      us_div     <= '0;
-      quarter_us <= '0;
-      epoch      <= '0;
-    end else if (us_div == 7'd89) begin
-      us_div <= '0;
-      if (quarter_us >= hold_bound_us[15:2] - 14'd1 || hold_bound_us[15:2] == '0) begin
-        quarter_us <= '0;
-        epoch      <= epoch + 1'b1;
-      end else begin
-        quarter_us <= quarter_us + 1'b1;
-      end
+      quarter_acc <= '0;
+      epoch       <= '0;
+    end else if (quarter_next >= {1'b0, bound_cycles}) begin
+      quarter_acc <= quarter_next - {1'b0, bound_cycles};
+      epoch       <= epoch + 1'b1;
     end else begin
-      us_div <= us_div + 1'b1;
+      quarter_acc <= quarter_next;
     end
   end
 
@@ -376,9 +386,10 @@ module miss_tracker
   // Op selection
   // =========================================================================
   // Highest first: link-up scan, sweep, release check, token, answer, then
-  // the channels in turn. Ops that can push into an output queue wait for
-  // room, and lookups also wait for enough ready descriptors, so S3 never
-  // stalls.
+  // the channels in turn. Ops that can push into the decision, request or
+  // task queue wait for room, and lookups also wait for enough ready
+  // descriptors, so S3 never stalls. The sweep never waits for room, so the
+  // hold bound does not depend on the release engine or the host link.
 
   logic               s1_valid, s2_valid, r_valid, f_valid, s3_valid;
   pipe_op_t           s1, s2, r_op, f_op;
@@ -403,7 +414,7 @@ module miss_tracker
   logic               rchk_discard;
   logic [1:0]         sweep_div;
   logic [ENTRY_W-1:0] sweep_ptr;
-  logic               room, desc_enough, reply_gap;
+  logic               room, desc_enough, reply_gap, discard_room;
 
   pipe_op_t           q_op;
   logic               q_valid;
@@ -432,7 +443,7 @@ module miss_tracker
         take_scan        = 1'b1;
         dcand_next.kind  = K_SCAN;
         dcand_next.entry = {scan_ptr[4:0], scan_ptr[7:5]};
-      end else if (sweep_div == 2'd3 && room) begin
+      end else if (sweep_div == 2'(SWEEP_GAP - 1) && discard_room) begin
         take_sweep       = 1'b1;
         dcand_next.kind  = K_SWEEP;
         dcand_next.entry = {sweep_ptr[4:0], sweep_ptr[7:5]};
@@ -465,7 +476,8 @@ module miss_tracker
     else if (dcand_fill) dcand_valid <= 1'b1;
     else if (take_dcand) dcand_valid <= 1'b0;
 
-    if (dcand_fill) dcand <= dcand_next;
+    // loaded whenever the register is free, so the choice stays off the enable
+    if (!dcand_valid || take_dcand) dcand <= dcand_next;
   end
 
   assign cand_ok = cand_valid && room && (cand.op != OP_LOOKUP || desc_enough);
@@ -482,6 +494,7 @@ module miss_tracker
     q_op.frame_tag = cand.frame_tag;
     q_op.words     = cand.frame_words;
     q_op.absent    = cand.reply.absent;
+    q_op.prefix_flag = cand.prefix_flag;
     q_op.entry     = cand.entry;
     q_op.gen       = cand.gen;
     // replies name their entry, lookups and updates hash
@@ -519,23 +532,37 @@ module miss_tracker
   end
 
   // =========================================================================
-  // S1: tag read and way choice
+  // S1: tag read, T: way choice
   // =========================================================================
-  // S1 waits while S2, R, F or S3 holds an op of its own set, because S3
-  // writes the tags and entry rows that S1 and S2 read. No other bypass
+  // S1 waits while T, S2, R, F, S3 or the tag write holds an op of its own
+  // set, because S3 writes the tags and entry rows that S1 and S2 read. No other bypass
   // exists. S1 also holds its op for one cycle behind a reply, whose value
   // row is written in the empty S3 cycle that follows, and while the release
-  // engine takes the entry RAM's read port.
+  // engine takes the entry RAM's read port. The tags of the set are
+  // registered into T, which makes the signature compares and the way choice.
 
-  tag_t               s1_tag [WAYS];
+  tag_t               t_tag [WAYS];
   logic [ENTRY_W-1:0] s3_entry;
   logic               tag_we;
   tag_t               tag_wdata;
-  logic [WAYS-1:0]    s1_sig_hit, s1_free;
-  logic [2:0]         s1_hit_way, s1_free_way;
-  logic               s1_hit, s1_any_free;
-  logic               s1_direct;
+  logic [WAYS-1:0]    t_sig_hit, t_free;
+  logic [2:0]         t_hit_way, t_free_way;
+  logic               t_hit, t_any_free;
+  logic               t_direct;
   logic               value_slot;
+  logic               t_valid;
+  pipe_op_t           t_op;
+  logic               tag_write;
+  logic [ENTRY_W-1:0] tag_write_entry;
+  tag_t               tag_write_data;
+
+  // The tags are written one cycle after S3 (W), from registers, and the set
+  // of that op stays busy for the cycle.
+  always_ff @(posedge clk) begin
+    tag_write       <= !rst && s3_valid && tag_we;
+    tag_write_entry <= s3_entry;
+    tag_write_data  <= tag_wdata;
+  end
 
   // one tag RAM a way, cleared at initialization and written at S3
   for (genvar w = 0; w < WAYS; w++) begin : g_way
@@ -544,29 +571,31 @@ module miss_tracker
     always_ff @(posedge clk) begin
       if (init_busy) begin
         way_mem[init_step] <= '0;
-      end else if (s3_valid && tag_we && s3_entry[2:0] == 3'(w)) begin
-        way_mem[s3_entry[7:3]] <= tag_wdata;
+      end else if (tag_write && tag_write_entry[2:0] == 3'(w)) begin
+        way_mem[tag_write_entry[7:3]] <= tag_write_data;
       end
     end
 
-    assign s1_tag[w] = way_mem[s1.set];
+    // S3 of the same cycle never writes this set, because of the interlock
+    always_ff @(posedge clk)
+      t_tag[w] <= way_mem[s1.set];
   end
 
   always_comb begin
-    s1_hit_way  = '0;
-    s1_free_way = '0;
+    t_hit_way  = '0;
+    t_free_way = '0;
     for (int w = WAYS - 1; w >= 0; w--) begin
-      s1_sig_hit[w] = s1_tag[w].valid && s1_tag[w].sig == s1.sig;
-      s1_free[w]    = !s1_tag[w].valid;
-      if (s1_sig_hit[w]) s1_hit_way  = 3'(w);
-      if (s1_free[w])    s1_free_way = 3'(w);
+      t_sig_hit[w] = t_tag[w].valid && t_tag[w].sig == t_op.sig;
+      t_free[w]    = !t_tag[w].valid;
+      if (t_sig_hit[w]) t_hit_way  = 3'(w);
+      if (t_free[w])    t_free_way = 3'(w);
     end
-    s1_direct   = s1.kind != K_CPL || s1.op == OP_REFILL;
-    s1_any_free = |s1_free;
-    s1_hit      = s1_direct ? s1_tag[s1.entry[2:0]].valid : |s1_sig_hit;
+    t_direct   = t_op.kind != K_CPL || t_op.op == OP_REFILL;
+    t_any_free = |t_free;
+    t_hit      = t_direct ? t_tag[t_op.entry[2:0]].valid : |t_sig_hit;
   end
 
-  // sets held by S2, R, F and S3, kept one cycle ahead
+  // sets held by T, S2, R, F, S3 and the tag write, kept one cycle ahead
   logic [SETS-1:0]    set_busy;
 
   assign s1_go   = s1_valid && !value_slot && !reply_gap && !set_busy[s1.set];
@@ -578,9 +607,11 @@ module miss_tracker
     end else begin
       set_busy <= '0;
       if (s1_go)    set_busy[s1.set]   <= 1'b1;
+      if (t_valid)  set_busy[t_op.set] <= 1'b1;
       if (s2_valid) set_busy[s2.set]   <= 1'b1;
       if (r_valid)  set_busy[r_op.set] <= 1'b1;
       if (f_valid)  set_busy[f_op.set] <= 1'b1;
+      if (s3_valid) set_busy[s3.set]   <= 1'b1;
     end
   end
 
@@ -590,13 +621,15 @@ module miss_tracker
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
+      t_valid  <= 1'b0;
       s2_valid <= 1'b0;
       r_valid  <= 1'b0;
       f_valid  <= 1'b0;
       s3_valid <= 1'b0;
     end else begin
       if (s1_load) s1_valid <= q_count != 2'd0;
-      s2_valid <= s1_go;
+      t_valid  <= s1_go;
+      s2_valid <= t_valid;
       r_valid  <= s2_valid;
       f_valid  <= r_valid;
       s3_valid <= f_valid;
@@ -605,14 +638,13 @@ module miss_tracker
 
   always_ff @(posedge clk) begin
     if (s1_load) s1 <= q_rd ? q_slot1 : q_slot0;
-    if (s1_go) begin
-      s2          <= s1;
-      s2_hit      <= s1_hit;
-      s2_any_free <= s1_any_free;
-      if (s1_direct)   s2_way <= s1.entry[2:0];
-      else if (s1_hit) s2_way <= s1_hit_way;
-      else             s2_way <= s1_free_way;
-    end
+    t_op        <= s1;
+    s2          <= t_op;
+    s2_hit      <= t_hit;
+    s2_any_free <= t_any_free;
+    if (t_direct)   s2_way <= t_op.entry[2:0];
+    else if (t_hit) s2_way <= t_hit_way;
+    else            s2_way <= t_free_way;
     r_op <= s2;
     f_op <= r_op;
     s3   <= f_op;
@@ -687,10 +719,11 @@ module miss_tracker
   // S3: decide and write
   // =========================================================================
 
-  logic               dec_push, req_push, query_push, task_push;
+  logic               dec_push, req_push, query_push, task_push, discard_push, query_fits;
   decision_t          dec_data;
   message_t           msg_data;
   task_t              task_data;
+  discard_t           discard_data;
   logic               row_we, value_we, value_later, link_we;
   entry_row_t         row_wdata;
   entry_value_t       value_wdata;
@@ -713,6 +746,7 @@ module miss_tracker
     req_push    = 1'b0;
     query_push  = 1'b0;
     task_push   = 1'b0;
+    discard_push = 1'b0;
     row_we      = 1'b0;
     tag_we      = 1'b0;
     value_we    = 1'b0;
@@ -750,6 +784,12 @@ module miss_tracker
     task_data.head      = s3_state.head;
     task_data.head_info = s3_state.head_info;
     task_data.key       = s3_key.key;
+
+    discard_data        = '0;
+    discard_data.entry  = s3_entry;
+    discard_data.head   = s3_state.head;
+    discard_data.tail   = s3_state.tail;
+    discard_data.punted = s3_state.punted;
 
     live_match = s3_hit && s3_key_match;
     clash      = s3_hit && !s3_key_match;
@@ -848,7 +888,7 @@ module miss_tracker
               row_we      = 1'b1;
               value_later = 1'b1;
               next_state.reply_done = 1'b1;
-              value_wdata.absent    = s3.absent;
+              value_wdata.absent    = s3.absent || s3.prefix_flag;
               s3_events[7] = 1'b1;
               if (s3_state.expired)
                 free_now = !s3_state.outbound || s3_state.token;
@@ -857,9 +897,10 @@ module miss_tracker
             end else begin
               s3_events[8] = 1'b1;
             end
-          end else if (update_op && s3.result == RES_DONE && live_match) begin
+          end else if (update_op && live_match) begin
+            // whatever the result, because the host's table holds the change
             value_we = 1'b1;
-            value_wdata.absent = s3.op == OP_DELETE;
+            value_wdata.absent = s3.op == OP_DELETE || s3.prefix_flag;
             s3_events[14] = 1'b1;
           end
         end
@@ -905,18 +946,20 @@ module miss_tracker
               row_we = 1'b1;
               next_state.expired = 1'b1;
               next_state.stamp   = epoch;
-              if (!s3_state.empty) begin
-                task_push         = 1'b1;
-                task_data.discard = 1'b1;
-                next_state.discarding = 1'b1;
-              end else if (!s3_state.punted) begin
-                free_now = 1'b1;
-              end
-              if (s3_state.punted) begin
+              // An entry without a punt is freed at once, and the release
+              // engine walks its list alone, from head to tail.
+              discard_push          = !s3_state.empty;
+              next_state.discarding = !s3_state.empty && s3_state.punted;
+              free_now              = !s3_state.punted;
+              // A query that finds its queue full is owed, and the stamp is
+              // set back so that the next visit sends it.
+              if (s3_state.punted && query_fits) begin
                 query_push = 1'b1;
                 s3_events[12] = 1'b1;
+              end else if (s3_state.punted) begin
+                next_state.stamp = epoch - 3'd4;
               end
-            end else if (s3_state.expired && s3_state.punted && s3_query_due) begin
+            end else if (s3_state.expired && s3_state.punted && s3_query_due && query_fits) begin
               row_we = 1'b1;
               next_state.stamp = epoch;
               query_push = 1'b1;
@@ -1001,9 +1044,6 @@ module miss_tracker
     vbuf_value <= value_wdata;
   end
 
-  assign value_write       = vbuf_valid || (s3_valid && value_we);
-  assign value_write_entry = vbuf_valid ? vbuf_entry : s3_entry;
-
   logic               entry_we;
   logic [8:0]         entry_waddr;
   logic [ROW_W-1:0]   entry_wdata;
@@ -1021,8 +1061,24 @@ module miss_tracker
     end
   end
 
+  // The entry RAM is written one cycle after S3, from registers. The set
+  // interlock covers that cycle, and the release engine checks its value
+  // reads against these writes.
+  logic               entry_write;
+  logic [8:0]         entry_write_addr;
+  logic [ROW_W-1:0]   entry_write_data;
+
+  always_ff @(posedge clk) begin
+    entry_write      <= !rst && entry_we;
+    entry_write_addr <= entry_waddr;
+    entry_write_data <= entry_wdata;
+  end
+
   always_ff @(posedge clk)
-    if (entry_we) entry_mem[entry_waddr] <= entry_wdata;
+    if (entry_write) entry_mem[entry_write_addr] <= entry_write_data;
+
+  assign value_write       = entry_write && entry_write_addr[8];
+  assign value_write_entry = entry_write_addr[7:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1103,7 +1159,7 @@ module miss_tracker
       if (take_sweep) begin
         sweep_div <= '0;
         sweep_ptr <= sweep_ptr + 1'b1;
-      end else if (up && sweep_div != 2'd3) begin
+      end else if (up && sweep_div != 2'(SWEEP_GAP - 1)) begin
         sweep_div <= sweep_div + 1'b1;
       end
 
@@ -1114,15 +1170,17 @@ module miss_tracker
   // Output queues
   // =========================================================================
 
-  logic               req_any, query_any, task_any;
+  logic               dec_any, req_any, query_any, task_any, discard_any;
   message_t           req_head, query_head;
   task_t              task_head;
-  logic               req_pop, query_pop, task_pop;
+  discard_t           discard_head;
+  logic               req_pop, query_pop, task_pop, discard_pop;
+  logic [8:0]         discard_free;
 
   mt_fifo #(.WIDTH($bits(decision_t)), .DEPTH(16)) u_dec_fifo (
     .clk, .rst,
     .push(s3_valid && dec_push), .push_data(dec_data),
-    .pop(dec_valid && dec_ready), .not_empty(dec_valid), .head(dec),
+    .pop(dec_valid && dec_ready), .not_empty(dec_any), .head(dec),
     .free(dec_free));
 
   mt_fifo #(.WIDTH($bits(message_t)), .DEPTH(16)) u_req_fifo (
@@ -1143,12 +1201,33 @@ module miss_tracker
     .pop(task_pop), .not_empty(task_any), .head(task_head),
     .free(task_free));
 
+  // Every discard holds at least one descriptor until its walk, so the queue
+  // fills only when more than 246 lists wait for their walk, and only then
+  // does the sweep wait. The queue is kept in LUT RAM, because the unit's 24
+  // blocks are all used.
+  mt_fifo #(.WIDTH($bits(discard_t)), .DEPTH(ENTRIES)) u_discard_fifo (
+    .clk, .rst,
+    .push(s3_valid && discard_push), .push_data(discard_data),
+    .pop(discard_pop), .not_empty(discard_any), .head(discard_head),
+    .free(discard_free));
+
+  // Outputs are offered from registers, so they are held off in the first
+  // cycle of a reset, before the queues have been cleared.
+  assign dec_valid = dec_any && !rst;
+
   // Room counts every op that can still push before S3, so the queues
-  // never overflow and S3 never waits.
+  // never overflow and S3 never waits. Only the sweep pushes queries, and
+  // S3 checks the query queue itself.
   always_ff @(posedge clk)
     if (rst) room <= 1'b0;
     else     room <= dec_free >= 5'(QUEUE_ROOM) && req_free >= 5'(QUEUE_ROOM)
-                     && query_free >= 5'(QUEUE_ROOM) && task_free >= 5'(QUEUE_ROOM);
+                     && task_free >= 5'(QUEUE_ROOM);
+
+  assign query_fits = query_free != '0;
+
+  always_ff @(posedge clk)
+    if (rst) discard_room <= 1'b0;
+    else     discard_room <= discard_free >= 9'(QUEUE_ROOM);
 
   always_ff @(posedge clk)
     if (rst) reply_gap <= 1'b0;
@@ -1186,10 +1265,10 @@ module miss_tracker
 
   logic [1:0]         req_index, query_index;
 
-  assign request_valid = req_any;
+  assign request_valid = req_any && !rst;
   assign request_word  = message_word(MSG_REQUEST, req_head, req_index);
   assign req_pop       = request_valid && request_ready && req_index == 2'd3;
-  assign query_valid   = query_any;
+  assign query_valid   = query_any && !rst;
   assign query_word    = message_word(MSG_PUNT_QUERY, query_head, query_index);
   assign query_pop     = query_valid && query_ready && query_index == 2'd3;
 
@@ -1396,21 +1475,17 @@ module miss_tracker
   assign hold_out_ready = wr_take && !wr_sel_in;
   assign hold_in_ready  = wr_take && wr_sel_in;
 
+  // The data and last bits follow the stream even for a splice, whose word
+  // is free and read only for its link, so the enables stay off the data.
   always_comb begin
-    a_we   = 1'b0;
-    a_addr = cur;
-    a_din  = '0;
-    if (splice_go) begin
-      a_we   = 1'b1;
-      a_addr = splice_last;
-      a_din[128 +: WORD_A_W] = list_head[splice_list];
-    end else if (wr_take) begin
-      a_we          = 1'b1;
-      a_din[127:0]  = wr_word.data;
-      a_din[143]    = wr_word.last;
-      if (wr_word.last) a_din[132:128] = {wr_word.empty, wr_word.error};
-      else              a_din[128 +: WORD_A_W] = pick_addr;
-    end
+    a_we         = splice_go || wr_take;
+    a_addr       = splice_go ? splice_last : cur;
+    a_din        = '0;
+    a_din[127:0] = wr_word.data;
+    a_din[143]   = wr_word.last;
+    if (splice_go)         a_din[128 +: WORD_A_W] = list_head[splice_list];
+    else if (wr_word.last) a_din[132:128] = {wr_word.empty, wr_word.error};
+    else                   a_din[128 +: WORD_A_W] = pick_addr;
   end
 
   always_ff @(posedge clk) begin
@@ -1482,12 +1557,20 @@ module miss_tracker
   always_ff @(posedge clk)
     if (wr_take && wr_word.last) desc_first[wr_desc_now] <= wr_busy ? wr_first : cur;
 
+  // The mark is set one cycle after the last word, from registers, which
+  // only delays the release engine.
+  logic               arrive_now;
+  logic [DESC_W-1:0]  arrive_desc;
+
   always_ff @(posedge clk) begin
+    arrive_desc <= wr_desc_now;
     if (rst) begin
-      arrived <= '0;
+      arrived    <= '0;
+      arrive_now <= 1'b0;
     end else begin
+      arrive_now <= wr_take && wr_word.last;
       if (dq_push) arrived[dq_push_data] <= 1'b0;
-      if (wr_take && wr_word.last) arrived[wr_desc_now] <= 1'b1;
+      if (arrive_now) arrived[arrive_desc] <= 1'b1;
     end
   end
 
@@ -1544,18 +1627,24 @@ module miss_tracker
   logic [WORD_A_W-1:0] first_q, first_f;
   logic [EVENTS-1:0]  rel_events;
   logic               rel_more;
+  logic               arrived_q, arrive_settled;
+  logic               rel_local;      // discard of an entry already freed
+  logic [DESC_W-1:0]  rel_tail;
   desc_link_t         rel_link;
 
   assign rel_entry   = rel_task.entry;
-  assign rel_discard = rel_task.discard;
-  assign task_pop    = rel_state == R_IDLE && task_any;
+  // releases and discard walks take turns when both wait
+  logic               discard_turn;
+
+  assign task_pop    = rel_state == R_IDLE && task_any && (!discard_any || !discard_turn);
+  assign discard_pop = rel_state == R_IDLE && discard_any && !task_pop;
 
   assign rel_word.data  = rel_data[127:0];
   assign rel_word.last  = rel_data[143];
   assign rel_word.empty = rel_data[143] ? rel_data[132:129] : 4'd0;
   assign rel_word.error = rel_data[143] && rel_data[128];
 
-  assign rel_offer        = rel_state == R_WORD && !rel_task.discard;
+  assign rel_offer        = rel_state == R_WORD && !rel_discard && !rst;
   assign rel_out_valid    = rel_offer && !rel_to_in;
   assign rel_in_valid     = rel_offer && rel_to_in;
   assign rel_out_word     = rel_word;
@@ -1563,10 +1652,17 @@ module miss_tracker
   assign rel_out_decision = rel_decision;
   assign rel_in_decision  = rel_decision;
   assign rel_taken = rel_state == R_WORD
-                     && (rel_task.discard || (rel_to_in ? rel_in_ready : rel_out_ready));
+                     && (rel_discard || (rel_to_in ? rel_in_ready : rel_out_ready));
 
   // port B reads the next word as soon as the current one is registered
   assign b_addr = rel_state == R_WORD ? rel_data[128 +: WORD_A_W] : rel_addr;
+
+  // The arrival mark of rel_desc is registered, and R_ARRIVE trusts it from
+  // its second cycle, when it belongs to the current descriptor.
+  always_ff @(posedge clk) begin
+    arrived_q      <= arrived[rel_desc];
+    arrive_settled <= rel_state == R_ARRIVE;
+  end
 
   always_ff @(posedge clk) begin
     b_dout  <= hold_mem[b_addr];
@@ -1588,7 +1684,7 @@ module miss_tracker
   assign splice_last  = rel_addr;
   assign splice_count = rel_count;
 
-  assign mt_req_valid = rel_state == R_PREFIX_REQ;
+  assign mt_req_valid = rel_state == R_PREFIX_REQ && !rst;
   assign mt_req_key   = rel_task.key;
   assign mt_req_tag   = '0;
   assign mt_rsp_ready = rel_state == R_PREFIX_RSP;
@@ -1596,23 +1692,37 @@ module miss_tracker
   always_ff @(posedge clk) begin
     rel_events <= '0;
     if (rst) begin
-      rel_state   <= R_IDLE;
-      dfree_valid <= 1'b0;
+      rel_state    <= R_IDLE;
+      dfree_valid  <= 1'b0;
+      discard_turn <= 1'b0;
     end else begin
       if (dfree_to_queue || dfree_to_list) dfree_valid <= 1'b0;
 
       if (value_write && value_write_entry == rel_task.entry) value_stale <= 1'b1;
 
       unique case (rel_state)
-        R_IDLE: if (task_any) begin
-          rel_task  <= task_head;
-          rel_desc  <= task_head.head;
-          rel_info  <= task_head.head_info;
-          rel_state <= R_ARRIVE;
+        R_IDLE: if (task_pop) begin
+          rel_task     <= task_head;
+          rel_discard  <= 1'b0;
+          rel_local    <= 1'b0;
+          rel_desc     <= task_head.head;
+          rel_info     <= task_head.head_info;
+          discard_turn <= 1'b1;
+          rel_state    <= R_ARRIVE;
+        end else if (discard_pop) begin
+          rel_task       <= '0;
+          rel_task.entry <= discard_head.entry;
+          rel_discard    <= 1'b1;
+          rel_local      <= !discard_head.punted;
+          rel_tail       <= discard_head.tail;
+          rel_desc       <= discard_head.head;
+          rel_info       <= '0;
+          discard_turn   <= 1'b0;
+          rel_state      <= R_ARRIVE;
         end
 
         // wait for the copy, then read its first word address
-        R_ARRIVE: if (arrived[rel_desc]) begin
+        R_ARRIVE: if (arrived_q && arrive_settled) begin
           rel_delay <= 2'd2;
           rel_state <= R_FIRST;
         end
@@ -1622,7 +1732,7 @@ module miss_tracker
             rel_addr  <= first_f;
             rel_count <= '0;
             rel_to_in <= rel_info[10:8] != INGRESS_HOST;
-            rel_state <= rel_task.discard ? R_READ : R_VALUE_REQ;
+            rel_state <= rel_discard ? R_READ : R_VALUE_REQ;
           end
         end
 
@@ -1667,7 +1777,7 @@ module miss_tracker
         R_WORD: if (rel_taken) begin
           rel_count <= rel_count + 1'b1;
           if (rel_word.last) begin
-            rel_events[rel_task.discard ? 11 : 15] <= 1'b1;
+            rel_events[rel_discard ? 11 : 15] <= 1'b1;
             rel_state <= R_SPLICE;
           end else begin
             rel_addr  <= rel_data[128 +: WORD_A_W];
@@ -1676,7 +1786,13 @@ module miss_tracker
         end
 
         // return the words, then ask S3 whether the list goes on
-        R_SPLICE: if (splice_go) rel_state <= R_CHECK;
+        R_SPLICE: if (splice_go && rel_local) begin
+          rel_more  <= rel_desc != rel_tail;
+          rel_delay <= 2'd2;
+          rel_state <= rel_desc != rel_tail ? R_LINK : R_FREE;
+        end else if (splice_go) begin
+          rel_state <= R_CHECK;
+        end
         R_CHECK:  if (!rchk_pending) rel_state <= R_NEXT;
         // A descriptor is freed only after the check, so it cannot join the
         // same list again while the check is pending, and after its link has

@@ -18,7 +18,7 @@ MAPPED = 0xFFFF << 32
 # Packed structs, typed from vnet_pkg.sv (first field in the top bits)
 # ===========================================================================
 
-CPL = [("op", 3), ("result", 3), ("key", 160), ("value", 128), ("nexthop", 10),
+CPL = [("op", 3), ("result", 3), ("key", 160), ("value", 128), ("nexthop", 10), ("prefix_flag", 1),
        ("ingress", 3), ("frame_tag", 8), ("frame_words", 8), ("update_seq", 16), ("entry", 8),
        ("gen", 8), ("reply", 5)]
 DEC = [("ingress", 3), ("frame_tag", 8), ("action", 3), ("reason", 3), ("key", 160),

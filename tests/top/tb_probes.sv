@@ -261,7 +261,7 @@ endmodule
 bind miss_tracker tb_probe_miss_tracker u_tb_probe (
   .clk, .rst,
   .decide_now     (s3_valid && s3.kind == K_CPL),
-  .decided        ({s3.op, s3.result, s3.key, s3.value, s3.nexthop, s3.ingress, s3.frame_tag, s3.words,
+  .decided        ({s3.op, s3.result, s3.key, s3.value, s3.nexthop, s3.prefix_flag, s3.ingress, s3.frame_tag, s3.words,
                     16'd0, s3.entry, s3.gen, s3.absent, 4'd0}),
   .dec_valid, .dec_ready, .dec,
   .sent_valid     (punt_sent_valid),
@@ -272,7 +272,7 @@ bind miss_tracker tb_probe_miss_tracker u_tb_probe (
   .free_now       (s3_valid && s3_events[13]),
   .s3_entry       (s3_entry),
   .s3_gen         (s3_state.gen),
-  .released_now   (rel_taken && rel_word.last && !rel_task.discard),
+  .released_now   (rel_taken && rel_word.last && !rel_discard),
   .released_entry (rel_task.entry));
 
 // ===========================================================================

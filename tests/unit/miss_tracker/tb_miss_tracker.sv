@@ -145,7 +145,7 @@ module tb_miss_tracker;
 
   function automatic chan_cpl_t make_cpl(op_t op, result_t result, key_t key, ingress_t ingress,
                                          logic [7:0] tag, value_t value, logic [7:0] entry,
-                                         logic [7:0] gen, bit absent, int words);
+                                         logic [7:0] gen, bit absent, int words, bit prefix_flag = 0);
     chan_cpl_t c;
     c = '0;
     c.op = op;
@@ -159,6 +159,7 @@ module tb_miss_tracker;
     c.entry = entry;
     c.gen = gen;
     c.reply.absent = absent;
+    c.prefix_flag = prefix_flag;
     return c;
   endfunction
 
@@ -166,9 +167,9 @@ module tb_miss_tracker;
                           input ingress_t ingress, input logic [7:0] tag,
                           input value_t value, input logic [7:0] entry = 0,
                           input logic [7:0] gen = 0, input bit absent = 0, input int words = 1,
-                          input bit on_b = 0);
+                          input bit on_b = 0, input bit prefix_flag = 0);
     chan_cpl_t c;
-    c = make_cpl(op, result, key, ingress, tag, value, entry, gen, absent, words);
+    c = make_cpl(op, result, key, ingress, tag, value, entry, gen, absent, words, prefix_flag);
     @(negedge clk);
     if (on_b) begin
       cpl_b = c;
@@ -388,6 +389,46 @@ module tb_miss_tracker;
           || answer_ready || mt_rsp_ready || dec_valid || rel_out_valid || rel_in_valid
           || request_valid || query_valid || mt_req_valid)
         reset_violations++;
+    end
+  end
+
+  // =========================================================================
+  // Expiry window
+  // =========================================================================
+  // While window_check is set, every entry that starts to age must pass the
+  // bound no earlier than one bound and no later than 1.25 bounds plus 12 us
+  // later. Its age counts from the allocation at S3, or for a punt from the
+  // punt-sent report. The stage is read by name, and op kinds 0 and 3 are
+  // K_CPL and K_SWEEP.
+
+  bit      window_check = 0;
+  bit      aging [256];
+  realtime age_start [256];
+  realtime age_least = 1e9, age_most = 0;
+  int      window_checked = 0, window_bad = 0;
+
+  always @(posedge clk) begin
+    if (dut.s3_valid && dut.s3.kind == 3'd0 && dut.tag_we && dut.tag_wdata.valid) begin
+      aging[dut.s3_entry]     = window_check && dut.dec_data.action == ACT_HOLD;
+      age_start[dut.s3_entry] = $realtime;
+    end
+    if (window_check && punt_sent_valid) begin
+      aging[punt_sent_entry]     = 1;
+      age_start[punt_sent_entry] = $realtime;
+    end
+    if (dut.s3_valid && dut.s3.kind == 3'd3 && dut.next_state.expired && !dut.s3_state.expired
+        && aging[dut.s3_entry]) begin
+      realtime age;
+      age = $realtime - age_start[dut.s3_entry];
+      window_checked++;
+      if (age < age_least) age_least = age;
+      if (age > age_most) age_most = age;
+      if (age < 1000.0 * hold_bound_us || age > 1250.0 * hold_bound_us + 12000.0) begin
+        window_bad++;
+        $display("window: entry %0d expired at an age of %0.3f us, bound %0d us", dut.s3_entry,
+                 age / 1000.0, hold_bound_us);
+      end
+      aging[dut.s3_entry] = 0;
     end
   end
 
@@ -919,6 +960,140 @@ module tb_miss_tracker;
     stall_mode = 0;
     prefix_auto = 0;
     wait_cycles(50);
+
+    // -----------------------------------------------------------------------
+    // Updates of a live key, whatever their result
+    // -----------------------------------------------------------------------
+
+    // INSERT completing HOST after the reply, while the punt waits for its token
+    send_cpl(OP_LOOKUP, RES_OVERLOAD, make_key(60), INGRESS_HOST, 8'd1, '0);
+    next_decision("punt before a lost INSERT");
+    entry1 = d.entry;
+    gen1 = d.gen;
+    send_cpl(OP_LOOKUP, RES_HIT, make_key(60), INGRESS_HOST, 8'd2, make_value(60), 0, 0, 0, 2);
+    next_decision("held before a lost INSERT");
+    check(d.action == ACT_HOLD, "frame held behind the punt");
+    hold_write(d.desc, 2, 1000);
+    send_cpl(OP_REFILL, RES_DONE, make_key(60), INGRESS_HOST, 8'd0, make_value(61), entry1, gen1);
+    count_before = event_count[14];
+    send_cpl(OP_INSERT, RES_HOST, make_key(60), INGRESS_HOST, 8'd0, make_value(62));
+    wait_cycles(20);
+    check(event_count[14] == count_before + 1, "INSERT completing HOST changes the live entry");
+    send_token(entry1, gen1);
+    expect_release(2, 1000, ACT_FORWARD, make_value(62), 8'd2, 0, "INSERT completing HOST sets the value");
+
+    // DELETE completing NOT_FOUND
+    prefix_auto = 1;
+    count_before2 = prefix_asked;
+    send_cpl(OP_LOOKUP, RES_OVERLOAD, make_key(61), INGRESS_HOST, 8'd3, '0);
+    next_decision("punt before a DELETE");
+    entry2 = d.entry;
+    gen2 = d.gen;
+    send_cpl(OP_LOOKUP, RES_HOST, make_key(61), INGRESS_HOST, 8'd4, '0, 0, 0, 0, 3);
+    next_decision("held before a DELETE");
+    hold_write(d.desc, 3, 1001);
+    send_cpl(OP_REFILL, RES_DONE, make_key(61), INGRESS_HOST, 8'd0, make_value(63), entry2, gen2);
+    send_cpl(OP_DELETE, RES_NOT_FOUND, make_key(61), INGRESS_HOST, 8'd0, '0);
+    send_token(entry2, gen2);
+    expect_release(3, 1001, ACT_NOROUTE, '0, 8'd4, 0, "DELETE completing NOT_FOUND sets the absent mark");
+
+    // INSERT of an entry with prefix_flag
+    send_cpl(OP_LOOKUP, RES_OVERLOAD, make_key(62), INGRESS_HOST, 8'd5, '0);
+    next_decision("punt before a prefix INSERT");
+    entry3 = d.entry;
+    gen3 = d.gen;
+    send_cpl(OP_LOOKUP, RES_HIT, make_key(62), INGRESS_HOST, 8'd6, make_value(62), 0, 0, 0, 2);
+    next_decision("held before a prefix INSERT");
+    hold_write(d.desc, 2, 1002);
+    send_cpl(OP_REFILL, RES_DONE, make_key(62), INGRESS_HOST, 8'd0, make_value(64), entry3, gen3);
+    send_cpl(OP_INSERT, RES_DONE, make_key(62), INGRESS_HOST, 8'd0, make_value(65), 0, 0, 0, 1, 0, 1);
+    send_token(entry3, gen3);
+    expect_release(2, 1002, ACT_NOROUTE, '0, 8'd6, 0, "INSERT with prefix_flag sets the absent mark");
+
+    // reply whose entry has prefix_flag
+    send_cpl(OP_LOOKUP, RES_HOST, make_key(63), 3'd3, 8'd7, '0, 0, 0, 0, 2);
+    next_decision("miss before a prefix reply");
+    expect_request(MSG_REQUEST, make_key(63), "request before a prefix reply");
+    entry1 = msg_entry;
+    gen1 = msg_gen;
+    hold_write(d.desc, 2, 1003, 1);
+    send_cpl(OP_REFILL, RES_DONE, make_key(63), 3'd3, 8'd0, make_value(66), entry1, gen1, 0, 1, 0, 1);
+    expect_release(2, 1003, ACT_NOROUTE, '0, 8'd7, 1, "reply with prefix_flag sets the absent mark");
+    check(prefix_asked == count_before2 + 3, "one prefix lookup for each frame with the absent mark");
+    prefix_auto = 0;
+
+    count_before = event_count[14];
+    send_cpl(OP_INSERT, RES_HOST, make_key(64), INGRESS_HOST, 8'd0, make_value(67));
+    wait_cycles(20);
+    check(event_count[14] == count_before, "update of a key without a live entry changes none");
+    check(decisions.size() == 0, "updates give no decision");
+
+    // -----------------------------------------------------------------------
+    // Hold bound window
+    // -----------------------------------------------------------------------
+
+    // Each of 24 held misses is allocated 11.5 us after the epoch advances,
+    // late in a quarter of a 51 us bound, which is 3 us above a multiple of
+    // 4 us. The epoch is read by name.
+    hold_bound_us = 16'd51;
+    wait_cycles(200);
+    window_check = 1;
+    count_before = event_count[11];
+    for (int i = 0; i < 24; i++) begin
+      logic [2:0] seen;
+      seen = dut.epoch;
+      while (dut.epoch == seen) @(posedge clk);
+      wait_cycles(1035);
+      send_cpl(OP_LOOKUP, RES_HOST, make_key(1500 + i), INGRESS_HOST, 8'(i), '0, 0, 0, 0, 1);
+      next_decision("windowed miss");
+      hold_write(d.desc, 1, 1100 + i);
+    end
+    wait_cycles(7000);
+    requests.delete();
+    check(event_count[11] == count_before + 24, "every windowed miss discarded at the bound");
+    check(window_checked == 24 && window_bad == 0, "expiry within the window of a 51 us bound");
+
+    // Twenty held misses of 97 words and eight punts are allocated within a
+    // few microseconds, and the copies follow. The misses expire together,
+    // and their discard walks take about 45 us. The punts, reported at once,
+    // and the later misses must still expire within their window.
+    hold_bound_us = 16'd20;
+    wait_cycles(200);
+    count_before = window_checked;
+    count_before2 = event_count[11];
+    descs.delete();
+    sizes.delete();
+    for (int i = 0; i < 20; i++) begin
+      send_cpl(OP_LOOKUP, RES_HOST, make_key(90 + i), INGRESS_HOST, 8'(i), '0, 0, 0, 0, 97);
+      next_decision("loaded miss");
+      descs.push_back(d.desc);
+    end
+    for (int i = 0; i < 8; i++) begin
+      send_cpl(OP_LOOKUP, RES_OVERLOAD, make_key(110 + i), INGRESS_HOST, 8'(20 + i), '0);
+      next_decision("loaded punt");
+      sizes.push_back(int'({d.entry, d.gen}));
+      send_punt_sent(d.entry, d.gen);
+    end
+    for (int i = 0; i < 20; i++) hold_write(descs[i], 97, 1200 + i);
+
+    // every miss has passed the bound, and a key whose walk is still queued
+    // has no entry any more
+    wait_cycles(1500);
+    check(event_count[11] < count_before2 + 20, "discard walks still queued");
+    send_cpl(OP_LOOKUP, RES_HIT, make_key(109), INGRESS_HOST, 8'd40, make_value(109));
+    next_decision("hit while its old list is walked");
+    check(d.action == ACT_FORWARD, "an expired entry without a punt is freed before its walk");
+    wait_cycles(4500);
+    check(event_count[11] == count_before2 + 20, "every loaded miss discarded at the bound");
+    check(window_checked == count_before + 28 && window_bad == 0,
+          "expiry within the window while discard walks are queued");
+    for (int i = 0; i < 8; i++) send_answer(8'(sizes[i] >> 8), 8'(sizes[i]), make_key(110 + i));
+    wait_cycles(50);
+    requests.delete();
+    queries.delete();
+    window_check = 0;
+    hold_bound_us = 16'd200;
+    $display("- expiry ages from %0.3f to %0.3f us", age_least / 1000.0, age_most / 1000.0);
 
     // -----------------------------------------------------------------------
     // clk_core reset in mid-traffic, then access in its first cycle

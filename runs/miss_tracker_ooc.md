@@ -11,6 +11,16 @@ seeds side by side. The unit's budget is 24 DP16KD and 5,000 LUTs.
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
       --json mt.json --freq 120 --seed N --report report_N.json
 
+Runs 11 on were made with the project's flow, which synthesizes the unit
+from every RTL file with the ECP5 black boxes and places and routes seeds 1
+and 2 side by side at 120 MHz:
+
+    BUILD=build/ooc_runN bash flow/ooc.sh miss_tracker
+
+nextpnr-ecp5 0.11.1 ends a run that misses its clock with an ERROR line, so
+`scripts/pnr_report.py` stops at "the log holds an error" and the figures
+of those runs were read from `report_N.json` and the logs.
+
 Seeds 1 and 2 were run for every row below. "LUT4 (synth)" is the count
 from Yosys, "LUT4 (pnr)" the total that nextpnr reports, which also counts
 the LUTs used as distributed RAM and by carry chains. Lint is
@@ -27,6 +37,10 @@ the LUTs used as distributed RAM and by carry chains. Lint is
 | 8 | op register in front of S1 | 7,611 | 9,923 | 336 | 6,102 | 24 | 102.52 MHz | 98.57 MHz |
 | 9 | two-entry op queue (mapped to LUT RAM) | 7,649 | 10,541 | 430 | 5,731 | 24 | 100.59 MHz | 86.49 MHz |
 | 10 | direct-op register, op queue in flip-flops | 8,213 | 10,525 | 336 | 6,664 | 24 | 94.64 MHz | 101.77 MHz |
+| 11 | hold-bound and DR-33 fixes: quarter clock in cycles, 256-place discard queue in LUT RAM, sweep without room, prefix flag | 8,605 | 11,571 | 415 | 6,727 | 24 | 103.20 MHz | 107.67 MHz |
+| 12 | tag read registered into a new stage T, tag write one cycle after S3 (W), hold data bits off the enables, arrival mark registered | 8,572 | 11,538 | 415 | 7,261 | 24 | 107.19 MHz | 113.69 MHz |
+| 13 | entry RAM write one cycle after S3, queue not-empty flags registered | 8,586 | 11,596 | 415 | 7,491 | 24 | 108.21 MHz | 106.25 MHz |
+| 14 | release engine's arrival mark registered | 8,571 | 11,581 | 415 | 7,493 | 24 | 111.93 MHz | 117.03 MHz |
 
 Run 4 is the RTL as it stood before this pass. Seed 1 is the figure of its
 earlier record, and seed 2 was run in this pass on the same netlist.
@@ -97,6 +111,49 @@ registered stream choice and write enable in the hold writer. Between runs
 the figure of one seed moves by up to 15 MHz for changes that do not touch
 its path (runs 8 to 10), so single runs are a weak guide.
 
+Runs 11 to 14 are the third pass. The fixes of the hold bound and of DR-33
+(unit chapter, sections 3 and 4.2) came first. Yosys put the new discard
+queue of 256 x 17 bits into a block, which made 25 DP16KD, so that run was
+stopped before placement and mt_fifo's memory now carries `ram_style =
+"distributed"`. Run 11 then failed on the hold writer's enable into the 512
+arrival marks (seed 1, 9.69 ns) and on the S3 decision into the write port
+of the tag LUT RAM (seed 2, 9.29 ns):
+
+    Info:   clk-to-q  0.40  0.40 Source init_busy_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  9.69 Source arrived_TRELLIS_FF_Q_304.DI
+    Info:   clk-to-q  0.40  0.40 Source s3_key_match_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  9.29 Source g_way[5].way_mem.0.6$DPRAM_COMB1.WD
+
+Run 12 registers the eight tags of the set into a new stage T, which makes
+the signature compares, and writes the tags one cycle after S3 from
+registers (W). The interlock covers T and W, so a run of ops in one set
+moves at one op per seven cycles. The hold buffer's data bits now come
+straight from the stream, and the arrival marks are set one cycle late from
+registers. Its paths were the S3 decision into the entry RAM's write enable
+(seed 1, 9.33 ns) and the release engine's choice between its two queues
+(seed 2, 8.80 ns). Run 13 writes the entry RAM one cycle after S3 from
+registers and gives mt_fifo a registered not-empty flag. Both seeds then
+failed on the release engine's wait for a copy, a 512-to-1 choice of the
+arrival mark by rel_desc into the state register (9.24 and 9.41 ns), which
+run 14 registers:
+
+    Info:   clk-to-q  0.40  0.40 Source rel_desc_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  9.41 Source rel_delay_TRELLIS_FF_Q.CE
+
+Run 14 reaches 111.93 and 117.03 MHz. Its worst paths are the direct-op
+choice into the enable of the 400-bit direct-op register (seed 1, 8.93 ns)
+and the S1 interlock, from the set of S1 through the busy-set choice and
+S1's load into the op queue's read pointer (seed 2, 8.55 ns):
+
+    Info:   clk-to-q  0.40  0.40 Source init_busy_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  8.93 Source dcand_TRELLIS_FF_Q.CE
+    Info:   clk-to-q  0.40  0.40 Source s1_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  8.55 Source q_rd_TRELLIS_FF_Q.CE
+
+The direct-op register is now loaded whenever it is free, so the choice
+stays off its enable. That change was simulated (unit test and the
+top-level scenarios of section 6) but not placed and routed.
+
 ## 4. RAM
 
 Before this pass the unit took 31 DP16KD. Yosys' memory mapping, counted
@@ -154,22 +211,44 @@ the test was run on it. All but the last were caught.
 | Release without the returned-punt token | "no release before the token", "release after token with the update's value" |
 | Value row never read again after a write met it | none (not caught, see section 6) |
 
+The third pass added two cases, updates of a live key and the hold bound
+window (unit chapter, section 9), and the test passes 1,985 checks on the
+RTL of run 14 with the direct-op change. The committed RTL of run 10 fails
+8 of them. The faults below were planted in copies of the RTL of run 11,
+and each was caught.
+
+| Fault | Checks that failed |
+|-------|--------------------|
+| INSERT and DELETE change a live entry only on DONE | "INSERT completing HOST changes the live entry", "DELETE completing NOT_FOUND sets the absent mark" and 2 more |
+| prefix_flag of an update or reply ignored | "INSERT with prefix_flag sets the absent mark", "reply with prefix_flag sets the absent mark" and 1 more |
+| Quarters counted from the bound rounded down to a multiple of 4 us | "expiry within the window of a 51 us bound", "expiry within the window while discard walks are queued" |
+| Sweep waits for room, discard queue of 16 places counted in the room | "expiry within the window while discard walks are queued" |
+
 ## 6. Status
 
-The unit does not meet the 120 MHz check. The best figures of this pass are
-102.52 and 98.57 MHz (run 8), and the RTL as committed is that of run 10
-(94.64 and 101.77 MHz). Every run from 7 on closes the 90 MHz clock on both
-seeds, by 5% or more, but none has the third of margin that the check asks
-for. The cause of the remaining paths is logic depth in three places (the S1
-tag compare, the hold writer's enable and data choice, and the op choice),
-no longer the RAM clock-to-output delay. This is the second pass on the
-unit's timing. The 24 blocks of the budget are met. The LUT count (8,213 in
-synthesis, 10,525 with LUT RAM and carries) exceeds the 5,000 estimate.
+The unit does not meet the 120 MHz check after three passes on its timing.
+The best figures are those of run 14, 111.93 and 117.03 MHz, and the RTL
+left in the tree is that of run 14 with the direct-op register loaded
+whenever it is free. Every run from 7 on closes the 90 MHz clock on both
+seeds, but none has the third of margin that the check asks for. The paths
+that remain are logic depth in the op choice and the S1 interlock (section
+3), no longer the RAM outputs, the tag compare or the hold writer. The 24
+blocks of the budget are met. The LUT count (8,571 in synthesis, 11,581 with
+LUT RAM and carries) exceeds the 5,000 estimate, and the third pass added
+about 360 LUT4 and 80 DPR16X4 for the discard queue and 830 flip-flops for
+the new stages.
 
-Runs 5 to 10 were placed and routed only out of context, so the long routes
-from the two lookup channels on the sides of the die to the completion slots
-are not included. The planted faults of section 5 were run on the RTL of run
-10. One more fault was planted and not caught: with the value row read never
-repeated after a value write met it, every check still passes, because no
-case completes an update while the release engine is reading that entry's
-value. That window is not covered by the unit test.
+Every run was placed and routed only out of context, so the long routes from
+the two lookup channels on the sides of the die to the completion slots are
+not included. The planted faults of the second pass were run on the RTL of
+run 10 and not again on the RTL of run 14. One of them was not caught: with
+the value row read never repeated after a value write met it, every check
+still passes, because no case completes an update while the release engine
+is reading that entry's value. That window is still not covered, and the
+value write now lands one cycle after S3, which moves it but does not close
+it.
+
+The top-level scenarios of the hold bound, the entry reuse and the third
+pass's other checks (a1_overload_refill, ci_mixed, dr02_hold_full,
+dr29_hold_exact and dr22_inbound_punt_order) were run on the RTL left in
+the tree, as recorded with the unit chapter's changes.
