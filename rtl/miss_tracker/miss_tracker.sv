@@ -95,6 +95,7 @@ module miss_tracker
   localparam int QUEUE_ROOM = 10;          // ops that may push before S3 sees a full queue
   localparam int SWEEP_GAP  = 3;           // cycles between sweep ops, 8.5 us a round
   localparam int ROW_W      = 216;         // entry RAM row, six blocks wide
+  localparam int EPOCH_W    = 6;           // hold-bound epoch, in quarters of the bound
 
   typedef enum logic [2:0] {
     K_CPL, K_TOKEN, K_ANSWER, K_SWEEP, K_RCHK, K_SCAN
@@ -136,7 +137,6 @@ module miss_tracker
     logic [10:0]         head_info;     // ingress and frame tag of the head frame
     logic [DESC_W-1:0]   tail;
     logic                empty;
-    logic [2:0]          stamp;
   } entry_state_t;
 
   typedef struct packed {
@@ -232,16 +232,22 @@ module miss_tracker
   // cycles against the bound in cycles, four steps a cycle, so any four
   // quarters in a row span exactly one bound whatever the bound is modulo 4.
   // An entry expires once five quarters have passed since its stamp, so
-  // between 1.0 and 1.25 bounds.
+  // between 1.0 and 1.25 bounds. The epoch is wide enough that the 48
+  // quarters of a 1 us bound that can pass between two sweep visits do not
+  // wrap it. A zero bound never advances a usable epoch, so it makes every
+  // aging entry due.
 
   logic [22:0]        bound_cycles;
   logic [23:0]        quarter_acc, quarter_next;
-  logic [2:0]         epoch;
+  logic [EPOCH_W-1:0] epoch;
+  logic               bound_zero;
 
   // 90 cycles a microsecond
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     bound_cycles <= (23'(hold_bound_us) << 6) + (23'(hold_bound_us) << 4)
                     + (23'(hold_bound_us) << 3) + (23'(hold_bound_us) << 1);
+    bound_zero   <= hold_bound_us == '0;
+  end
 
   assign quarter_next = quarter_acc + 24'd4;
 
@@ -319,6 +325,11 @@ module miss_tracker
   // punt-sent reports, taken up by the sweep
   logic [ENTRIES-1:0] sent_flag;
   (* ram_style = "distributed" *) logic [GEN_W-1:0] sent_gen [ENTRIES];
+
+  // Age stamps are kept in LUT RAM, because the entry rows have no room for
+  // a 6-bit epoch. They are read at S2 and written one cycle after S3, like
+  // the rows.
+  (* ram_style = "distributed" *) logic [EPOCH_W-1:0] stamp_mem [ENTRIES];
 
   always_ff @(posedge clk)
     if (punt_sent_valid) sent_gen[punt_sent_entry] <= punt_sent_gen;
@@ -662,9 +673,10 @@ module miss_tracker
   logic               r_hit, r_any_free, f_hit, f_any_free, s3_hit, s3_any_free;
   logic               r_sent, f_sent;
   logic [GEN_W-1:0]   r_sent_gen, f_sent_gen;
+  logic [EPOCH_W-1:0] r_stamp, f_stamp;
   logic [ROW_W-1:0]   ram_q;
   /* verilator lint_off UNUSEDSIGNAL */
-  // the top bit of a row is spare
+  // the top bits of a row are spare
   logic [ROW_W-1:0]   f_row_bits;
   /* verilator lint_on UNUSEDSIGNAL */
   entry_row_t         f_row, s3_row;
@@ -683,7 +695,7 @@ module miss_tracker
   always_ff @(posedge clk)
     ram_q <= entry_mem[entry_raddr];
 
-  assign f_row = entry_row_t'(f_row_bits[ROW_W-2:0]);
+  assign f_row = entry_row_t'(f_row_bits[$bits(entry_row_t)-1:0]);
 
   always_ff @(posedge clk) begin
     r_entry    <= s2_entry;
@@ -691,6 +703,7 @@ module miss_tracker
     r_any_free <= s2_any_free;
     r_sent     <= sent_flag[s2_entry];
     r_sent_gen <= sent_gen[s2_entry];
+    r_stamp    <= stamp_mem[s2_entry];
 
     f_row_bits <= ram_q;
     f_entry    <= r_entry;
@@ -698,6 +711,7 @@ module miss_tracker
     f_any_free <= r_any_free;
     f_sent     <= r_sent;
     f_sent_gen <= r_sent_gen;
+    f_stamp    <= r_stamp;
 
     s3_row       <= f_row;
     s3_entry     <= f_entry;
@@ -706,10 +720,10 @@ module miss_tracker
     s3_key_match <= f_row.key.key == f_op.key;
     s3_gen_match <= f_row.state.gen == f_op.gen;
     s3_report    <= f_sent && f_sent_gen == f_row.state.gen;
-    s3_age_due   <= 3'(epoch - f_row.state.stamp) >= 3'd5;
+    s3_age_due   <= bound_zero || EPOCH_W'(epoch - f_stamp) >= EPOCH_W'(5);
     s3_fit_plus  <= avail_plus >= 12'(f_op.words);
     s3_fit_minus <= avail_minus >= 12'(f_op.words);
-    s3_query_due <= 3'(epoch - f_row.state.stamp) >= 3'd4;
+    s3_query_due <= bound_zero || EPOCH_W'(epoch - f_stamp) >= EPOCH_W'(4);
   end
 
   assign s3_state = s3_row.state;
@@ -724,7 +738,8 @@ module miss_tracker
   message_t           msg_data;
   task_t              task_data;
   discard_t           discard_data;
-  logic               row_we, value_we, value_later, link_we;
+  logic               row_we, value_we, value_later, link_we, stamp_we;
+  logic [EPOCH_W-1:0] next_stamp;
   entry_row_t         row_wdata;
   entry_value_t       value_wdata;
   logic               desc_pop, reserve, sent_clear;
@@ -752,6 +767,8 @@ module miss_tracker
     value_we    = 1'b0;
     value_later = 1'b0;
     link_we     = 1'b0;
+    stamp_we    = 1'b0;
+    next_stamp  = epoch;
     desc_pop    = 1'b0;
     reserve     = 1'b0;
     sent_clear  = 1'b0;
@@ -853,7 +870,7 @@ module miss_tracker
               sent_clear      = 1'b1;
               next_state       = '0;
               next_state.gen   = s3_state.gen + 1'b1;
-              next_state.stamp = epoch;
+              stamp_we         = 1'b1;
               next_state.empty = 1'b1;
               row_wdata.key.key      = s3.key;
               row_wdata.key.ingress  = s3.ingress;
@@ -940,12 +957,12 @@ module miss_tracker
                 row_we = 1'b1;
                 next_state.sent       = 1'b1;
                 next_state.sent_epoch = link_epoch;
-                next_state.stamp      = epoch;
+                stamp_we              = 1'b1;
               end
             end else if (!s3_state.expired && s3_age_due) begin
               row_we = 1'b1;
               next_state.expired = 1'b1;
-              next_state.stamp   = epoch;
+              stamp_we           = 1'b1;
               // An entry without a punt is freed at once, and the release
               // engine walks its list alone, from head to tail.
               discard_push          = !s3_state.empty;
@@ -957,11 +974,10 @@ module miss_tracker
                 query_push = 1'b1;
                 s3_events[12] = 1'b1;
               end else if (s3_state.punted) begin
-                next_state.stamp = epoch - 3'd4;
+                next_stamp = epoch - EPOCH_W'(4);
               end
             end else if (s3_state.expired && s3_state.punted && s3_query_due && query_fits) begin
-              row_we = 1'b1;
-              next_state.stamp = epoch;
+              stamp_we = 1'b1;
               query_push = 1'b1;
               s3_events[12] = 1'b1;
             end
@@ -1079,6 +1095,20 @@ module miss_tracker
 
   assign value_write       = entry_write && entry_write_addr[8];
   assign value_write_entry = entry_write_addr[7:0];
+
+  // age stamp write
+  logic               stamp_write;
+  logic [ENTRY_W-1:0] stamp_write_entry;
+  logic [EPOCH_W-1:0] stamp_write_data;
+
+  always_ff @(posedge clk) begin
+    stamp_write       <= !rst && s3_valid && stamp_we;
+    stamp_write_entry <= s3_entry;
+    stamp_write_data  <= next_stamp;
+  end
+
+  always_ff @(posedge clk)
+    if (stamp_write) stamp_mem[stamp_write_entry] <= stamp_write_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -1040,9 +1040,9 @@ module tb_miss_tracker;
     window_check = 1;
     count_before = event_count[11];
     for (int i = 0; i < 24; i++) begin
-      logic [2:0] seen;
-      seen = dut.epoch;
-      while (dut.epoch == seen) @(posedge clk);
+      int seen;
+      seen = int'(dut.epoch);
+      while (int'(dut.epoch) == seen) @(posedge clk);
       wait_cycles(1035);
       send_cpl(OP_LOOKUP, RES_HOST, make_key(1500 + i), INGRESS_HOST, 8'(i), '0, 0, 0, 0, 1);
       next_decision("windowed miss");
@@ -1091,6 +1091,27 @@ module tb_miss_tracker;
     wait_cycles(50);
     requests.delete();
     queries.delete();
+
+    // Bounds of 2 us and 0 us, where many quarters pass between two sweep
+    // visits of an entry. Twelve misses each, spread over a sweep round.
+    for (int b = 0; b < 2; b++) begin
+      hold_bound_us = b == 0 ? 16'd2 : 16'd0;
+      wait_cycles(200);
+      count_before = window_checked;
+      count_before2 = event_count[11];
+      for (int i = 0; i < 12; i++) begin
+        wait_cycles(97 + 61 * i);
+        send_cpl(OP_LOOKUP, RES_HOST, make_key(1600 + 20 * b + i), INGRESS_HOST, 8'(i), '0, 0, 0, 0, 1);
+        next_decision("short-bound miss");
+        hold_write(d.desc, 1, 1300 + 20 * b + i);
+      end
+      wait_cycles(2500);
+      requests.delete();
+      check(event_count[11] == count_before2 + 12, $sformatf("every miss discarded at a %0d us bound",
+                                                              hold_bound_us));
+      check(window_checked == count_before + 12 && window_bad == 0,
+            $sformatf("expiry within the window of a %0d us bound", hold_bound_us));
+    end
     window_check = 0;
     hold_bound_us = 16'd200;
     $display("- expiry ages from %0.3f to %0.3f us", age_least / 1000.0, age_most / 1000.0);
