@@ -375,6 +375,27 @@ module tb_miss_tracker;
   end
 
   // =========================================================================
+  // Value reads of the release engine
+  // =========================================================================
+  // For the entry under watch, the edge of the last value-row write and the
+  // edges of the release engine's value-row reads are kept (signals read by
+  // name). A write is seen by a read of a later edge only.
+
+  bit         value_watch = 0;
+  logic [7:0] watch_entry;
+  int         edge_count = 0, write_edge = -1, last_read_edge = -1, read_count = 0;
+
+  always @(posedge clk) begin
+    edge_count++;
+    if (value_watch && dut.value_write && dut.value_write_entry == watch_entry)
+      write_edge = edge_count;
+    if (value_watch && dut.rel_value_read && dut.rel_value_entry == watch_entry) begin
+      last_read_edge = edge_count;
+      read_count++;
+    end
+  end
+
+  // =========================================================================
   // Reset watch
   // =========================================================================
   // No port takes or offers a transfer while rst is high.
@@ -1021,6 +1042,55 @@ module tb_miss_tracker;
     expect_release(2, 1003, ACT_NOROUTE, '0, 8'd7, 1, "reply with prefix_flag sets the absent mark");
     check(prefix_asked == count_before2 + 3, "one prefix lookup for each frame with the absent mark");
     prefix_auto = 0;
+
+    // INSERT whose value write meets the release engine's value read. The
+    // token starts the release, and the INSERT is offered from 8 cycles
+    // before to 10 cycles after it. The value of a frame is fixed two edges
+    // after its last read, so a write up to that edge must be carried.
+    count_before = 0;
+    count_before2 = 1;
+    for (int k = -8; k <= 10; k++) begin
+      key_t key;
+      logic [7:0] tag;
+      key = make_key(1700 + k);
+      tag = 8'(100 + k);
+      send_cpl(OP_LOOKUP, RES_OVERLOAD, key, INGRESS_HOST, tag, '0);
+      next_decision("punt before a racing INSERT");
+      entry1 = d.entry;
+      gen1 = d.gen;
+      send_cpl(OP_LOOKUP, RES_HIT, key, INGRESS_HOST, tag + 8'd1, make_value(1), 0, 0, 0, 3);
+      next_decision("held before a racing INSERT");
+      hold_write(d.desc, 3, 1400 + k);
+      send_cpl(OP_REFILL, RES_DONE, key, INGRESS_HOST, 8'd0, make_value(70), entry1, gen1);
+      wait_cycles(30);
+      watch_entry = entry1;
+      write_edge = -1;
+      last_read_edge = -1;
+      read_count = 0;
+      value_watch = 1;
+      fork
+        begin
+          if (k > 0) wait_cycles(k);
+          send_cpl(OP_INSERT, RES_DONE, key, INGRESS_HOST, 8'd0, make_value(71));
+        end
+        begin
+          if (k < 0) wait_cycles(-k);
+          send_token(entry1, gen1);
+        end
+      join
+      while (released_words.size() < 3) @(posedge clk);
+      wait_cycles(30);
+      value_watch = 0;
+      if (read_count > 1) count_before++;
+      $display("- racing INSERT at %0d: write %0d edges after the last of %0d reads", k,
+               write_edge - last_read_edge, read_count);
+      if (write_edge < 0 || last_read_edge < 0) count_before2 = 0;
+      expect_release(3, 1400 + k, ACT_FORWARD,
+                     write_edge <= last_read_edge + 2 ? make_value(71) : make_value(70), tag + 8'd1, 0,
+                     $sformatf("INSERT %0d cycles after the token, value of the release", k));
+    end
+    check(count_before2 == 1, "every racing INSERT written and every frame's value read");
+    check(count_before > 0, "a value write met the read, so the row was read again");
 
     count_before = event_count[14];
     send_cpl(OP_INSERT, RES_HOST, make_key(64), INGRESS_HOST, 8'd0, make_value(67));
