@@ -147,7 +147,7 @@ DR-17   One cell of a returned punt is dropped for a    high      An expired ent
         bad CRC, so the token never arrives. The entry            PUNT_QUERY every bound until PUNT_ANSWER (punt  entry" and "answer frees the entry",
         waits for the token, then drops its key's                 class, so behind any returned frame) frees it.  model
         frames after the hold bound until the next                Its key's frames are dropped and counted        test_lost_punt_expires_and_queries, top
-        link-up, which never comes while the link                 meanwhile (specification 4.7).                  a3_lost_punt (fails, listed), Murphi
+        link-up, which never comes while the link                 meanwhile (specification 4.7).                  a3_lost_punt, Murphi
         stays up. K is blocked for good.                                                                          protocol_f9_no_query_repeat
 DR-18   Bucket B holds five entries at the host, so     high      The overflow bit is a property of the bucket    lookup_chan
         its overflow bit is set, and K0 is in slot 0.             in byte 0 of slot 0's metadata. INSERT, DELETE  overflow_kept_on_delete_slot0,
@@ -216,8 +216,8 @@ DR-23   The punt class is without credit for 250 us.    high      An entry's fir
         passes the 200 us bound, and the punt merge               host_link, which egress_queues reports, and     sent: a waiting inbound report is never
         sends the entry's PUNT_QUERY ahead of it. The             the age of a punted entry runs from that        overwritten", model
         host has no record of the punt, answers, and              report (specification 4.5, 4.7).                test_punted_entry_ages_from_punt_sent,
-        so frees the entry. F2 of K hits and leaves,                                                              top murphi_mc_punt_sent_before_query
-        and F1 comes back behind it.                                                                              (fails, listed), Murphi
+        so frees the entry. F2 of K hits and leaves,                                                              top murphi_mc_punt_sent_before_query,
+        and F1 comes back behind it.                                                                              Murphi
                                                                                                                   protocol_f12_age_before_punt_sent
 DR-24   Entry 0 of inbound key K has generation 1 and   high      Generations are kept in block RAM that a        miss_tracker "generation survives the
         a reply queued at the host when a clk_core                clk_core reset does not clear, and only the     reset" and "answer with key and
@@ -249,9 +249,9 @@ DR-27   An outbound punt is outstanding when the host   medium    At link-up, on
         bound, and every frame of the key, hits                   miss_tracker frees every expired outbound       idle: stays high at a link-up with no
         included, is dropped for the rest of the                  entry whose punt was sent before link-up        message held", model
         outage and up to one bound after link-up,                 (specification 4.8).                            test_expired_outbound_entry_freed_at_link_up,
-        although the host has settled the punt.                                                                   top dr27_link_loss_punt (fails, listed)
-                                                                                                                  and murphi_mc_link_up_direct_waiting
-                                                                                                                  (fails, listed), Murphi
+        although the host has settled the punt.                                                                   top dr27_link_loss_punt
+                                                                                                                  and murphi_mc_link_up_direct_waiting,
+                                                                                                                  Murphi
                                                                                                                   protocol_f15_free_before_egress_idle
 DR-28   Key K has no exact entry and a 114-byte flow    medium    fill_line is applied whether or not absent is   lookup_chan
         of K gets OVERLOAD. The reply carries absent              set, and absent only decides where the held     dr28_fill_line_applied_with_absent,
@@ -289,12 +289,12 @@ DR-32   Found by the protocol model. The host sends     high      reg_block keep
         instead leaves 1 behind and every later
         message a gap for good.
 DR-33   Found by a probe of the protocol model. A held  high      INSERT sets a live entry's value and DELETE     Murphi probe run of
-        frame waits for its token when a clk_sdram                its absent mark whatever their result           units/protocol_models.rst section 4; RTL
-        reset loses the table; INSERT K to V2                     (specification 4.6). Not built yet in the       not yet covered
-        completes HOST and left the live entry at V1,             miss_tracker.
-        so the frame leaves with V1 after the host has
-        the acknowledgement. A DELETE of a key held
-        only by the host (NOT_FOUND) leaves its
+        frame waits for its token when a clk_sdram                its absent mark whatever their result           units/protocol_models.rst section 4,
+        reset loses the table; INSERT K to V2                     (specification 4.6). The miss_tracker applies   miss_tracker "INSERT completing HOST
+        completes HOST and left the live entry at V1,             both at S3, and an update or reply with         changes the live entry", "DELETE
+        so the frame leaves with V1 after the host has            prefix_flag sets the absent mark.               completing NOT_FOUND sets the absent
+        the acknowledgement. A DELETE of a key held                                                               mark" and "INSERT with prefix_flag
+        only by the host (NOT_FOUND) leaves its                                                                   sets the absent mark"
         mapping in the same way.
 DR-34   Found by the top-level testbench. In            medium    The specification takes the unit's              top dr04_entries_full; model tests
         dr04_entries_full the lookup of                           set-associative rule. Set t[4:0] and signature

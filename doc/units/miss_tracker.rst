@@ -2,9 +2,9 @@
 .. miss_tracker.rst : miss tracker datasheet
 .. ===========================================================================
 
-=============================================
+===============================================
 miss_tracker: outstanding misses and hold lists
-=============================================
+===============================================
 
 1. Design
 =========
@@ -146,35 +146,35 @@ returned when the frame has been released or discarded.
 
 Other operations change entries as follows.
 
-=============================================  ========================================================
-Operation                                      Effect
-=============================================  ========================================================
-OP_REFILL, key and generation match            Value and next hop stored, or the absent mark when the
-                                               reply is absent or has prefix_flag, reply done. Release
-                                               starts when ready, or an expired entry is freed when
-                                               its token is in (or it is inbound)
-OP_REFILL, no match, or expired unpunted       Counted, nothing else (the channel has refilled)
-INSERT, any result, live key                   Value and next hop stored, or the absent mark when
-                                               prefix_flag is set
-DELETE, any result, live key                   Absent mark stored
-Token, generation match, outbound punt         Token seen. Release when the reply is done, or an
-                                               expired entry is freed
-PUNT_ANSWER, key and generation match, expired Entry freed
-Sweep, punted and not yet sent, report found   Punt marked sent, age starts
-Sweep, age of 5 quarters, not releasing        Held frames discarded, a punted entry expires and sends
-                                               PUNT_QUERY, any other entry is freed at once, before
-                                               its list has been walked
-Sweep, expired punt, 4 quarters since query    PUNT_QUERY repeated when the query queue has a place
-Link-up scan, expired outbound punt sent in    Entry freed
+===============================================  ========================================================
+Operation                                        Effect
+===============================================  ========================================================
+OP_REFILL, key and generation match              Value and next hop stored, or the absent mark when the
+                                                 reply is absent or has prefix_flag, reply done. Release
+                                                 starts when ready, or an expired entry is freed when
+                                                 its token is in (or it is inbound)
+OP_REFILL, no match, or expired unpunted         Counted, nothing else (the channel has refilled)
+INSERT, any result, live key                     Value and next hop stored, or the absent mark when
+                                                 prefix_flag is set
+DELETE, any result, live key                     Absent mark stored
+Token, generation match, outbound punt           Token seen. Release when the reply is done, or an
+                                                 expired entry is freed
+PUNT_ANSWER, key and generation match, expired   Entry freed
+Sweep, punted and not yet sent, report found     Punt marked sent, age starts
+Sweep, age of 5 quarters, not releasing          Held frames discarded, a punted entry expires and sends
+                                                 PUNT_QUERY, any other entry is freed at once, before
+                                                 its list has been walked
+Sweep, expired punt, 4 quarters since query      PUNT_QUERY repeated when the query queue has a place
+Link-up scan, expired outbound punt sent in      Entry freed
 an earlier link epoch
-=============================================  ========================================================
+===============================================  ========================================================
 
 An entry is ready when its reply is done and, for an outbound punt, its
 token has been seen. A generation advances on every allocation and survives
 a clk_core reset. prefix_flag comes from ``chan_cpl_t.prefix_flag``, which
 the channel copies from the update's or reply's metadata.
 
-The age is kept in quarters of the bound against a 3-bit epoch. The epoch
+The age is kept in quarters of the bound against a 6-bit epoch. The epoch
 advances when a cycle count, stepped by 4 every cycle, reaches the bound in
 cycles (90 a microsecond), so any four quarters in a row last exactly one
 bound, whatever the bound is modulo 4 us. An entry's stamp is the epoch at
@@ -184,8 +184,16 @@ since the stamp, between 1.0 and 1.25 bounds plus 1 cycle after it. The sweep
 visits one entry every three cycles, 768 cycles (8.5 us) for all 256, and is
 never held back by a full output queue (section 4.2), which leaves 3.5 us of
 the 12 us margin for sweep slots taken by the link-up scan and by set
-stalls. A bound below 16 us can let the epoch difference wrap between two
-visits, and an entry then expires late by eight quarters.
+stalls.
+
+The epoch width follows from the shortest bound. With a bound of 1 us, up
+to 48 quarters pass in the 12 us between two visits of an entry, and an
+entry not yet due at one visit is at most 4 quarters old there, so the
+difference at the next visit is at most 52 and never wraps 64. A bound of
+0 us would advance the epoch every cycle, so it makes every aging entry due
+at its next visit instead. The stamps are kept in LUT RAM (section 6),
+because with them a row of the entry RAM would need 218 bits, two more than
+its six blocks hold.
 
 4. Completion pipeline
 ======================
@@ -213,13 +221,13 @@ S1     The 8 tags of the set are read from LUT RAM into registers.
 T      A signature hit gives the way, otherwise the lowest free way. Ops that
        name an entry take its way.
 S2     The entry row {state, key} is addressed in block RAM, and the punt-sent
-       report of the entry is read.
+       report and age stamp of the entry are read.
 R      The block RAM's own output register.
 F      The row is copied into fabric registers. The key, generation, report and
        age compares are made here and registered into S3.
 S3     The decision is made, the descriptor link and counters are written,
-       and outputs are pushed. The tag, entry row and value row writes are
-       registered and made in the next cycle (W).
+       and outputs are pushed. The tag, entry row, value row and stamp writes
+       are registered and made in the next cycle (W).
 =====  ===========================================================================
 
 A signature hit with a different key is a clash. The key is then treated as
@@ -293,15 +301,15 @@ complete meanwhile find no entry.
 The hold buffer is a true dual-port RAM of 2,048 words of 144 bits. Each word
 holds 128 data bits and a 16-bit tag, laid out as below.
 
-==========  =============  ======================================================
-Bits        Word           Contents
-==========  =============  ======================================================
-143         Every          ``last``
-138:128     Not last, free Address of the next word of the frame, or of the free
-                           list
-132:129     Last           ``empty``
-128         Last           ``error``
-==========  =============  ======================================================
+==========  ===============  ======================================================
+Bits        Word             Contents
+==========  ===============  ======================================================
+143         Every            ``last``
+138:128     Not last, free   Address of the next word of the frame, or of the free
+                             list
+132:129     Last             ``empty``
+128         Last             ``error``
+==========  ===============  ======================================================
 
 A copy is written one word a cycle on port A into single free words, each
 word naming the next. Words not used since reset are handed out in order.
@@ -347,8 +355,8 @@ then waits for its next query and answer.
 6. Resources
 ============
 
-The stores and their mapping from the synthesis of run 14 in
-runs/miss_tracker_ooc.md are given below.
+The stores and their mapping from the synthesis of run 16 in
+runs/miss_tracker_ooc.md (commit 784763d) are given below.
 
 =======================  ===============  ============================
 Store                    Size             Mapping
@@ -358,18 +366,20 @@ Entry rows               512 x 216        6 DP16KD
 Descriptor links         512 x 20         1 DP16KD
 Descriptor first words   512 x 11         1 DP16KD
 Punt-sent generations    256 x 8          LUT RAM
+Age stamps               256 x 6          LUT RAM
 Tags                     8 x 32 x 17      LUT RAM
 Output and task queues   16 deep          LUT RAM
 Discard queue            256 x 27         LUT RAM
 =======================  ===============  ============================
 
-Row {0, e} of the entry RAM holds entry e's state (51 bits) and key, ingress
+Row {0, e} of the entry RAM holds entry e's state (48 bits) and key, ingress
 and overload flag (164 bits), and row {1, e} its value, next hop and absent
-mark. The unit uses exactly its 24 blocks. Run 14 maps the unit to 8,571
-LUT4, 415 TRELLIS_DPR16X4 and 7,493 flip-flops, over the unit's estimate of
-5,000 LUTs. Out of context it reaches 111.93 MHz (seed 1) and 117.03 MHz
-(seed 2), above the 90 MHz clock but short of the 120 MHz check. The worst
-paths are the direct-op choice and the S1 interlock
+mark. The unit uses exactly its 24 blocks. Run 16 maps the unit to 8,839
+LUT4, 479 TRELLIS_DPR16X4 and 7,526 flip-flops, over the unit's estimate of
+5,000 LUTs. Out of context it reaches 112.18 MHz (seed 1) and 113.07 MHz
+(seed 2), above the 90 MHz clock but short of the 120 MHz check. On both
+seeds the worst path runs from the S3 hold check through the descriptor
+pop into the load enables of the descriptor ready queue
 (runs/miss_tracker_ooc.md, sections 3 and 6).
 
 7. Reset
@@ -448,20 +458,26 @@ Updates of a live key                    INSERT completing HOST after the reply 
                                          completing NOT_FOUND and INSERT with prefix_flag set the absent
                                          mark, a reply with prefix_flag releases through the prefix
                                          port, an update of a key without an entry changes nothing
+Update meeting a value read              An INSERT offered from 8 cycles before to 10 cycles after the
+                                         token that starts a release. A frame carries the new value when
+                                         the write lands no later than two edges after the frame's last
+                                         value read, and at least one offset makes the engine read again
 Hold bound window                        24 misses each allocated 11.5 us after the epoch advances with a
                                          51 us bound, then twenty 97-word misses and eight reported punts
                                          allocated together with a 20 us bound, whose discard walks take
-                                         about 45 us. Every expiry comes between one bound and 1.25
-                                         bounds plus 12 us after its age starts (S3, the epoch and the
-                                         expiry read by name)
+                                         about 45 us, then twelve misses spread over a sweep round with
+                                         each of the bounds 2 us and 0 us. Every expiry comes between one
+                                         bound and 1.25 bounds plus 12 us after its age starts (S3, the
+                                         epoch and the expiry read by name)
 clk_core reset                           Reset in mid-traffic with back-pressure, no transfer in reset,
                                          completions, a stale reply and a stale token offered in the first
                                          cycle after it, held off and then taken whole, generation kept
 =======================================  ==============================================================
 
 Sixteen faults were planted in copies of the RTL over two passes, and the
-test caught fifteen (runs/miss_tracker_ooc.md, section 5). It does not cover
-an update that completes while the release engine reads the same entry's
-value row, so the repeated read is unchecked. A hold word offered in the
-first cycle after the reset is not tested, because no descriptor can be
-live then.
+test caught fifteen (runs/miss_tracker_ooc.md, section 5). The one missed,
+a value row never read again after a write met the read, was planted again
+in the RTL of run 16 and is caught by the case of an update meeting a value
+read. The other fifteen were not planted again in that RTL. A hold word offered in the first
+cycle after the reset is not tested, because no descriptor can be live
+then.

@@ -41,6 +41,8 @@ the LUTs used as distributed RAM and by carry chains. Lint is
 | 12 | tag read registered into a new stage T, tag write one cycle after S3 (W), hold data bits off the enables, arrival mark registered | 8,572 | 11,538 | 415 | 7,261 | 24 | 107.19 MHz | 113.69 MHz |
 | 13 | entry RAM write one cycle after S3, queue not-empty flags registered | 8,586 | 11,596 | 415 | 7,491 | 24 | 108.21 MHz | 106.25 MHz |
 | 14 | release engine's arrival mark registered | 8,571 | 11,581 | 415 | 7,493 | 24 | 111.93 MHz | 117.03 MHz |
+| 15 | direct-op register loaded whenever free, prefix_flag kept apart from the reply's absent bit (commit 05cfade) | 8,733 | 11,961 | 447 | 7,512 | 24 | 111.51 MHz | 106.76 MHz |
+| 16 | 6-bit age stamps in LUT RAM, zero bound due at once (commit 784763d) | 8,839 | 12,289 | 479 | 7,526 | 24 | 112.18 MHz | 113.07 MHz |
 
 Run 4 is the RTL as it stood before this pass. Seed 1 is the figure of its
 earlier record, and seed 2 was run in this pass on the same netlist.
@@ -151,8 +153,44 @@ S1's load into the op queue's read pointer (seed 2, 8.55 ns):
     Info:      setup  0.00  8.55 Source q_rd_TRELLIS_FF_Q.CE
 
 The direct-op register is now loaded whenever it is free, so the choice
-stays off its enable. That change was simulated (unit test and the
-top-level scenarios of section 6) but not placed and routed.
+stays off its enable.
+
+Runs 15 and 16 are the fourth pass, which made no timing change. Run 15 is
+the RTL of run 14 with the direct-op register loaded whenever free and with
+``prefix_flag`` carried through the pipeline beside the reply's ``absent``
+bit instead of merged into it, so the top-level probe can write the
+completion as the channel handed it over. Neither seed failed on the
+direct-op enable or on q_rd any more. Both failed at S3: seed 1 from the
+descriptor count through the hold check and the request push into the
+load enables of the descriptor ready queue (8.97 ns), seed 2 from the S3
+op through the decision into the write data of the decision queue's LUT
+RAM (9.37 ns):
+
+    Info:   clk-to-q  0.40  0.40 Source dq_count_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  8.97 Source dq[11]_TRELLIS_FF_Q_7.CE
+    Info:   clk-to-q  0.40  0.40 Source s3_TRELLIS_FF_Q_142.Q
+    Info:      setup  0.00  9.37 Source u_dec_fifo.mem.0.32$DPRAM_COMB3.WD
+
+The 3-bit stamp let the epoch difference wrap between two sweep visits for
+bounds below about 16 us. A 2 us bound was seen in the unit test to expire
+entries 30.2 to 46.5 us after their age started, against the 14.5 us end of
+the window, and a zero bound never expired them. Run 16 keeps a 6-bit stamp
+per entry in a 256 x 6 LUT RAM read at S2 and written one cycle after S3,
+because the entry row has no room for it, and makes every aging entry due
+when the bound is zero (unit chapter, section 3). It costs 32 DPR16X4 and
+about 110 LUT4. Both seeds of run 16 end in the descriptor ready queue's
+load enables from the S3 hold check, through the request push and the
+descriptor pop (8.91 and 8.84 ns, 7.26 and 6.83 ns of it routing):
+
+    Info:   clk-to-q  0.40  0.40 Source dq_count_TRELLIS_FF_Q_3.Q
+    Info:      setup  0.00  8.91 Source dq[11]_TRELLIS_FF_Q_3.CE
+    Info:   clk-to-q  0.40  0.40 Source s3_key_match_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  8.84 Source dq[4]_TRELLIS_FF_Q_3.CE
+
+The next step would take the descriptor pop off the S3 decision, for
+example by handing each lookup its descriptor at F from the queue head and
+returning an unused one, so the queue shifts from registers. It was not
+tried.
 
 ## 4. RAM
 
@@ -224,31 +262,40 @@ and each was caught.
 | Quarters counted from the bound rounded down to a multiple of 4 us | "expiry within the window of a 51 us bound", "expiry within the window while discard walks are queued" |
 | Sweep waits for room, discard queue of 16 places counted in the room | "expiry within the window while discard walks are queued" |
 
+The fourth pass added two cases, bounds of 2 us and 0 us and an INSERT
+whose value write meets the release engine's value read, and the test
+passes 2,094 checks on the RTL of run 16. The new test was also run on
+earlier RTL and on one planted fault:
+
+| RTL | Checks that failed |
+|-----|--------------------|
+| main before this pass (commit 1ca097a), 3-bit stamp, DONE-only updates, with the test of the third pass | 8: six of the live-key updates (first "INSERT completing HOST changes the live entry"), "expiry within the window of a 51 us bound", "expiry within the window while discard walks are queued" |
+| run 15 (commit 05cfade), 3-bit stamp | "expiry within the window of a 2 us bound", "every miss discarded at a 0 us bound", "expiry within the window of a 0 us bound" |
+| run 16 with the value row never read again after a write met it | 8: "INSERT 2 cycles after the token, value of the release" and the offsets 3 to 8, "a value write met the read, so the row was read again" |
+
+The last fault is the one that no case caught in the second pass.
+
 ## 6. Status
 
-The unit does not meet the 120 MHz check after three passes on its timing.
-The best figures are those of run 14, 111.93 and 117.03 MHz, and the RTL
-left in the tree is that of run 14 with the direct-op register loaded
-whenever it is free. Every run from 7 on closes the 90 MHz clock on both
-seeds, but none has the third of margin that the check asks for. The paths
-that remain are logic depth in the op choice and the S1 interlock (section
-3), no longer the RAM outputs, the tag compare or the hold writer. The 24
-blocks of the budget are met. The LUT count (8,571 in synthesis, 11,581 with
-LUT RAM and carries) exceeds the 5,000 estimate, and the third pass added
-about 360 LUT4 and 80 DPR16X4 for the discard queue and 830 flip-flops for
-the new stages.
+The unit does not meet the 120 MHz check after four passes. The RTL left in
+the tree is that of run 16, at 112.18 MHz (seed 1) and 113.07 MHz (seed 2),
+so it closes the 90 MHz clock on both seeds with 8.91 and 8.84 ns paths
+against 11.11 ns, without the third of margin that the check asks for. The
+paths that remain run from the S3 decision into the descriptor ready queue
+and the decision queue (section 3), and they are mostly routing. The 24
+blocks of the budget are met. The LUT count (8,839 in synthesis, 12,289
+with LUT RAM and carries) exceeds the 5,000 estimate. This was not reduced.
 
 Every run was placed and routed only out of context, so the long routes from
 the two lookup channels on the sides of the die to the completion slots are
-not included. The planted faults of the second pass were run on the RTL of
-run 10 and not again on the RTL of run 14. One of them was not caught: with
-the value row read never repeated after a value write met it, every check
-still passes, because no case completes an update while the release engine
-is reading that entry's value. That window is still not covered, and the
-value write now lands one cycle after S3, which moves it but does not close
-it.
+not included. The planted faults of the second and third passes were run on
+the RTL of runs 10 and 11 and not again on the RTL of run 16, except the
+value-read fault.
 
-The top-level scenarios of the hold bound, the entry reuse and the third
-pass's other checks (a1_overload_refill, ci_mixed, dr02_hold_full,
-dr29_hold_exact and dr22_inbound_punt_order) were run on the RTL left in
-the tree, as recorded with the unit chapter's changes.
+The top-level scenarios a3_lost_punt, dr27_link_loss_punt,
+murphi_mc_link_up_direct_waiting and murphi_mc_punt_sent_before_query,
+which failed on the hold-bound window before this pass, pass on the RTL of
+run 16. Of their 121 expiries (hold bounds of 20 to 60 us), the earliest came
+0.6 us after the start of its window and the latest 4.8 us before its end. The
+full short run on that RTL is recorded in runs/top_tb.md. No scenario uses
+a bound below 20 us, so the short bounds are checked by the unit test only.
