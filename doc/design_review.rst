@@ -293,9 +293,10 @@ DR-33   Found by a probe of the protocol model. A held  high      INSERT sets a 
         reset loses the table; INSERT K to V2                     (specification 4.6). The miss_tracker applies   miss_tracker "INSERT completing HOST
         completes HOST and left the live entry at V1,             both at S3, and an update or reply with         changes the live entry", "DELETE
         so the frame leaves with V1 after the host has            prefix_flag sets the absent mark.               completing NOT_FOUND sets the absent
-        the acknowledgement. A DELETE of a key held                                                               mark" and "INSERT with prefix_flag
-        only by the host (NOT_FOUND) leaves its                                                                   sets the absent mark"
-        mapping in the same way.
+        the acknowledgement. A DELETE of a key held               The model's reference run and                   mark" and "INSERT with prefix_flag
+        only by the host (NOT_FOUND) leaves its                   checker follow the same rule.                   sets the absent mark", model
+        mapping in the same way.                                                                                  test_delete_not_found_sets_absent_mark_of_live_entry
+                                                                                                                  and test_release_ignoring_update_not_done_fails
 DR-34   Found by the top-level testbench. In            medium    The specification takes the unit's              top dr04_entries_full; model tests
         dr04_entries_full the lookup of                           set-associative rule. Set t[4:0] and signature
         2753311/152.254.183.69 completes HOST 50.9 us             t[20:5] come from H3 of the key with its

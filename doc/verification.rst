@@ -330,10 +330,11 @@ and must be one that the rows permit. The set and signature of each key come
 from the tracker hash of the specification (section 4.2), and an
 allocating decision must name an entry index in its key's set that is not
 live. The reference run allocates the lowest free way of the set, as the
-miss_tracker does. Replies resolve an entry when key, index
-and generation match, updates of a live key change its value, and
-releases, expiries and frees are taken from ``rel``, ``expire`` and
-``free`` lines and checked against the entry's state. An entry with a punt
+miss_tracker does. Replies resolve an entry when key, index and
+generation match, INSERT and DELETE of a live key change its value
+whatever their result (DR-33), and releases, expiries and frees are taken
+from ``rel``, ``expire`` and ``free`` lines and checked against the
+entry's state. An entry with a punt
 ages from its ``sent`` line and any other from its allocation. A
 PUNT_ANSWER counts only when its entry block holds the entry's key. The
 last generation of each entry index is kept across a clk_core reset, as

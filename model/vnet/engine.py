@@ -928,7 +928,8 @@ class Checker:
                     cache.fill(bucket, tables.set_overflow(cached, flag), self.now)
             self.table.set_images(channel, bucket, new_images)
         self.acknowledge(message, result)
-        if result != pkg.RES_DONE or op not in (pkg.OP_INSERT, pkg.OP_DELETE):
+        # whatever the result, because the host's table holds the change (DR-33)
+        if op not in (pkg.OP_INSERT, pkg.OP_DELETE):
             return None
 
         def live_key(decide_line):

@@ -605,7 +605,8 @@ class Play:
             cpl.update(result=result)
             self.completion(time, channel, cpl)
             entry = self.entries.get(key)
-            if entry is not None and result == pkg.RES_DONE:
+            # whatever the result, because the host's table holds the change (DR-33)
+            if entry is not None:
                 if op == pkg.OP_INSERT:
                     entry["target"] = None if pkg.meta_prefix(request["meta"]) else (
                         request["value"], pkg.meta_nexthop(request["meta"]))

@@ -53,7 +53,9 @@ def punt_update(op="insert"):
     key = keys_in_channel(0, 1, vni=VNI, start=0x0A020000, used=fillers)[0]
     for index, filler in enumerate(fillers):
         plan.slot(filler, PEER[index], 1)
-    plan.slot(key, PEER[100], 1)
+    # delete_host_only: the SDRAM bucket lacks the key, so the DELETE completes NOT_FOUND
+    if op != "delete_host_only":
+        plan.slot(key, PEER[100], 1)
     plan.host(key, PEER[100], 1)
     plan.reply(key, 3_000)
     plan.route(VNI, 4, 0x0A020000, 16, PEER[102], 4)

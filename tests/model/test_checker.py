@@ -6,6 +6,7 @@ import pytest
 import cases
 from cases import PEER
 from support import ACTION, CPL, DEC, DROP, RESULT, check_text, pack_struct, unpack_struct
+from test_miss_ordering import encapsulated
 from vnet import check, record
 
 WIDTH = {"cpl": 88, "dec": 85, "rel": 85}
@@ -253,6 +254,25 @@ def test_release_with_value_replaced_by_update_fails():
     fields.update(value=PEER[100], nexthop=1)
     lines.set_struct(index, fields)
     assert failures(lines)
+
+
+def test_release_ignoring_update_not_done_fails():
+    # the frames leave with the reply's value as if the NOT_FOUND DELETE changed nothing
+    run, key, frames, returned = cases.punt_update("delete_host_only")
+    lines = Lines(run)
+    for index, fields in lines.find("rel", lambda fields: fields["key"] == key):
+        fields.update(value=PEER[100], nexthop=1)
+        lines.set_struct(index, fields)
+    for frame in frames[1:]:
+        routed = encapsulated(frame, PEER[102], 4)[1].hex()
+        index, = [i for i, line in enumerate(lines.lines) if line.split()[1:2] == ["port_out"]
+                  and line.split()[3] == routed]
+        parts = lines.lines[index].split()
+        port, data = encapsulated(frame, PEER[100], 1)
+        parts[2], parts[3] = str(port), data.hex()
+        lines.lines[index] = " ".join(parts)
+    found = failures(lines)
+    assert sum(f"release decision FORWARD value {PEER[100]:x} nexthop 1" in failure for failure in found) == 3
 
 
 def test_reply_with_other_generation_fails_to_release():

@@ -182,6 +182,18 @@ def test_update_of_live_key_changes_value(op, target, result):
     assert_clean(run)
 
 
+def test_delete_not_found_sets_absent_mark_of_live_entry():
+    # DR-33: the host's table holds the DELETE although the SDRAM bucket had no slot
+    run, key, frames, returned = cases.punt_update("delete_host_only")
+    (_, delete), = [(time, cpl) for time, _, cpl in run.cpls() if cpl["op"] == 2]
+    assert delete["result"] == RESULT["NOT_FOUND"]
+    releases = decisions_of(run, key, "rel")
+    assert [(d["action"], d["value"], d["nexthop"]) for _, d in releases] == [(ACTION["FORWARD"], PEER[102], 4)] * 3
+    out = [data for _, port, data in run.port_out(0)]
+    assert out == [returned] + [encapsulated(frame, PEER[102], 4)[1] for frame in frames[1:]]
+    assert_clean(run)
+
+
 def test_returned_frame_leaves_first():
     run, key, frames, returned = cases.punt_update()
     out = [data for _, port, data in run.port_out(0)]

@@ -99,8 +99,8 @@ Timing and size
    reg_block (3,980 against 3,000) are each a third or more over their
    estimates.
 2. Out-of-context misses (target a third above the clock): miss_tracker
-   94.6 and 101.8 MHz against 120, limited by the tag read and signature
-   compare and by the hold writer's select (runs/miss_tracker_ooc.md);
+   112.2 and 113.1 MHz against 120, limited by the S3 hold check into the
+   descriptor ready queue (runs/miss_tracker_ooc.md, run 16);
    host_link link_rx 137.3 and 147.7 MHz against 200, clk_core side 99.4
    and 101.4 against 120, link_tx 185.6 and 181.1 against 200
    (runs/host_link_ooc.md); sdram_ctrl 171.3 and 160.9 MHz against 166 on
@@ -138,9 +138,8 @@ Verification
    specification now carries both fixes, but reg_block, the model's
    checker and reference host, and the testbench host still follow the
    earlier rule (rewind to the oldest unacknowledged number and resend
-   every later message), and the miss_tracker changes a live entry only on
-   DONE. The Murphi runs of the earlier rule are kept as planted faults
-   (protocol_f16, protocol_f17).
+   every later message). The Murphi runs of the earlier rule are kept as
+   planted faults (protocol_f16, protocol_f17).
 8. The model's reference run does not play CRC errors cell by cell, clk_sdram
    or clk_tx125 resets, MAC overflow or stalls, and checks OVERLOAD and a
    full hold buffer with necessary conditions only (doc/verification.rst).
