@@ -117,18 +117,10 @@ Timing and size
    it.
 
 Verification
-5. The top-level testbench passes 21 of 35 scenarios against the model
-   (runs/top_tb.md, run at 882ee48, and the Murphi scenarios run after
-   it). The 14 that fail are listed with the first cause of each in
-   tests/top/known_misses.txt: entries allocated while live (a2, dr07),
-   expiry outside the hold-bound window (a3, dr27 and two Murphi
-   scenarios), a time-out with a full port queue (dr03), NO_ENTRY from a
-   full set of the set-associative entry table before 256 entries are live
-   (dr04), frames cut by a clk_core or clk_tx125 reset that the checker
-   does not accept (dr08_reset_core, dr08_reset_tx125, dr24), an
-   unpredicted INBOUND after an rgmii_rxc reset (dr08_reset_rxc0), and
-   SDRAM timing violations after a clk_sdram reset (dr08_reset_sdram,
-   dr26).
+5. The top-level testbench passes 34 of 35 scenarios against the model
+   (runs/top_tb.md, section 7). dr29_hold_exact fails and is listed in
+   tests/top/known_misses.txt: tunnel_in takes one port's MAC words at a
+   time, so four ports at line rate overflow a MAC.
 6. The release steps that have no flow yet fail in `make release`: line
    coverage, the netlist smoke test, the four-state Icarus run and the
    flash image.

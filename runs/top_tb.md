@@ -257,3 +257,34 @@ scenario did not pass. The runner also printed
 `sed: can't read .../tests/cases/murphi_mc_ack_before_tracker.scn`, so one
 step looked for a Murphi scenario under the wrong path. `run.sh long` was
 not run.
+
+## 7. Run on the miss_tracker of commit 784763d
+
+`TOP_TB_JOBS=3 bash tests/top/run.sh short` was run from 17:57 to 18:19 on
+commit 5b5f302, whose RTL is that of 784763d (6-bit age stamps in the
+miss_tracker). It ended with 38 passed and 0 failed (exit 0), and the one
+listed miss, dr29_hold_exact, failed as listed:
+
+```
+PASS a3_lost_punt: 73 passed, 0 failed
+PASS dr27_link_loss_punt: 45 passed, 0 failed
+MISS dr29_hold_exact: checker: 285 passed, 1 failed, first: FAIL frame of 5128945/147.240.86.75 ingress 4 arriving at 517575549 ps never completed its lookup
+PASS murphi_mc_link_up_direct_waiting: 45 passed, 0 failed
+PASS murphi_mc_punt_sent_before_query: 111 passed, 0 failed
+PASS bad_input_reference: wrong next-hop MACs fail (6 passed, 10 failed)
+PASS bad_input_testbench: wrong next-hop MACs fail (80 passed, 294 failed)
+38 passed, 0 failed
+```
+
+Every one of the 28 scenarios of tests/cases/ and the 7 Murphi
+counterexample scenarios but dr29_hold_exact passed, as did both model
+checks. The four expiry-window scenarios had failed at 1ca097a and left the
+miss list with this run. Their 121 expiries came between 0.6 us after the
+start and 4.8 us before the end of their windows.
+
+The DR-33 change of the model's checker and reference run (commit ff83ec7)
+came after this run. Every record of the run was checked again with it and
+gave the same counts, dr29_hold_exact included, because no scenario
+completes an INSERT or DELETE without DONE while its key is live. The
+bad-input check of the reference record also gave the same counts (6
+passed, 10 failed). `run.sh long` was not run.
