@@ -99,8 +99,8 @@ Timing and size
    reg_block (3,980 against 3,000) are each a third or more over their
    estimates.
 2. Out-of-context misses (target a third above the clock): miss_tracker
-   94.6 and 101.8 MHz against 120, limited by the tag read and signature
-   compare and by the hold writer's select (runs/miss_tracker_ooc.md);
+   112.2 and 113.1 MHz against 120, limited by the S3 hold check into the
+   descriptor ready queue (runs/miss_tracker_ooc.md, run 16);
    host_link link_rx 137.3 and 147.7 MHz against 200, clk_core side 99.4
    and 101.4 against 120, link_tx 185.6 and 181.1 against 200
    (runs/host_link_ooc.md); sdram_ctrl 171.3 and 160.9 MHz against 166 on
@@ -117,18 +117,10 @@ Timing and size
    it.
 
 Verification
-5. The top-level testbench passes 21 of 35 scenarios against the model
-   (runs/top_tb.md, run at 882ee48, and the Murphi scenarios run after
-   it). The 14 that fail are listed with the first cause of each in
-   tests/top/known_misses.txt: entries allocated while live (a2, dr07),
-   expiry outside the hold-bound window (a3, dr27 and two Murphi
-   scenarios), a time-out with a full port queue (dr03), NO_ENTRY from a
-   full set of the set-associative entry table before 256 entries are live
-   (dr04), frames cut by a clk_core or clk_tx125 reset that the checker
-   does not accept (dr08_reset_core, dr08_reset_tx125, dr24), an
-   unpredicted INBOUND after an rgmii_rxc reset (dr08_reset_rxc0), and
-   SDRAM timing violations after a clk_sdram reset (dr08_reset_sdram,
-   dr26).
+5. The top-level testbench passes 34 of 35 scenarios against the model
+   (runs/top_tb.md, section 7). dr29_hold_exact fails and is listed in
+   tests/top/known_misses.txt: tunnel_in takes one port's MAC words at a
+   time, so four ports at line rate overflow a MAC.
 6. The release steps that have no flow yet fail in `make release`: line
    coverage, the netlist smoke test, the four-state Icarus run and the
    flash image.
@@ -138,9 +130,8 @@ Verification
    specification now carries both fixes, but reg_block, the model's
    checker and reference host, and the testbench host still follow the
    earlier rule (rewind to the oldest unacknowledged number and resend
-   every later message), and the miss_tracker changes a live entry only on
-   DONE. The Murphi runs of the earlier rule are kept as planted faults
-   (protocol_f16, protocol_f17).
+   every later message). The Murphi runs of the earlier rule are kept as
+   planted faults (protocol_f16, protocol_f17).
 8. The model's reference run does not play CRC errors cell by cell, clk_sdram
    or clk_tx125 resets, MAC overflow or stalls, and checks OVERLOAD and a
    full hold buffer with necessary conditions only (doc/verification.rst).
