@@ -26,7 +26,7 @@ accepted, so it never waits for the queue.
 No wide bucket image is held in flip-flops. The cache is kept as four slot
 RAMs, the back end handles one slot (320 bits) at a time, the front engine
 compares row 0 at the RAM outputs and keeps only the picked slot of row 1,
-and a fill_line image is read from the update port one slot row at a time.
+and a fill_line image is read from reg_block one 160-bit row at a time.
 The data part of the completion queue is held in block RAM.
 
 2. Ports
@@ -43,8 +43,9 @@ rst                    in   logic          synchronized clk_core reset, active h
 upd_valid              in   logic          update or reply offered
 upd_ready              out  logic          update or reply accepted
 upd_req                in   chan_req_t     INSERT, DELETE, SET_OVF, CLEAR_OVF or REFILL
-upd_image              in   bucket_t       bucket image of a fill_line reply, else unused,
-                                           held while upd_valid is high
+upd_row                out  logic [2:0]    row of the fill_line image asked for
+upd_row_data           in   logic [159:0]  image row asked for in the cycle before, bytes
+                                           20r to 20r+19 of row r, first byte in 159:152
 lko_valid              in   logic          lookup from tunnel_out offered
 lko_ready              out  logic          lookup taken
 lko_req                in   chan_req_t     OP_LOOKUP with key, bucket, ingress, frame tag,
@@ -93,7 +94,7 @@ two flags is set.
 ====================================  =========================================
 Flags                                 Effect in the channel
 ====================================  =========================================
-fill_line, with or without absent     upd_image written into the cache line
+fill_line, with or without absent     bucket image written into the cache line
 write_slot alone                      named slot written like an INSERT
 absent alone, absent with write_slot  nothing written
 none                                  nothing written
@@ -198,11 +199,18 @@ and is queued as resolved with RES_HOST. A reply that writes nothing goes
 straight into the completion queue with RES_DONE.
 
 A fill_line reply waits until the back end holds no line lock and no sweep
-runs, then writes the eight rows of its image (slot 0 row 0 first) into its
-line, one row a cycle, and marks the line valid with the last row. The row
-written in each cycle is selected from upd_image and registered one cycle
-ahead. upd_ready is raised with the last row, so the image is in the line
-when the reply is accepted, and the reply is then queued as resolved with
+runs, then writes the eight rows of its image into its line, one row a
+cycle, and marks the line valid with the last row. Slot 0 comes first, and
+row 1 of each slot is written before its row 0, because the valid,
+prefix_flag and overflow bits of row 0 come from the slot's metadata word.
+Only slot 0's overflow bit is read, as for the back end's writes. The
+image rows are read from reg_block while the reply is offered. A row asked
+for on upd_row arrives on upd_row_data in the next cycle and is registered
+once more with its top 14 bits before it is written. Row 1 of slot 0 is
+asked for whenever no image is being read, so the first row is written two
+cycles after the fill starts and the last one nine cycles after it.
+upd_ready is raised with the last row, so the image is in the line when
+the reply is accepted, and the reply is then queued as resolved with
 RES_DONE. When sd_ready is low the reply is accepted at once and writes
 nothing.
 
@@ -332,7 +340,9 @@ SDRAM is initialized again.
 ======================
 
 The cycle counts below are those of the RTL with no stalls. They are the
-same for the netlists of runs lc11 and lc16.
+same for the netlists of runs lc11 and lc16, except for the fill_line
+image, which takes one cycle more since its rows are read from reg_block
+(runs/reg_block_ooc.md).
 
 =====================================  =========  ====================================
 Step                                   Cycles     Stalls
@@ -344,7 +354,7 @@ row 0 read, compare stages             3
 row 1 request and register             2
 commit                                 1          queue full, command port busy,
                                                   read slot (updates)
-fill_line image                        9          back end lock, sweep
+fill_line image                        10         back end lock, sweep
 queue head, resolved entry             3          cpl_ready, acknowledgement queue
 queue head, bucket read                19         data words, front engine on the
                                                   line, command port
@@ -354,12 +364,12 @@ queue head, update with slot write     21         as above, lost writes still
 
 A lookup occupies the front engine for eight cycles, which gives 11.25
 million lookups a second per channel at 90 MHz. A fill_line reply occupies it
-for eleven cycles (the case dr25_fill_line_at_acceptance_with_16_reads_held
-measured 11 cycles between acceptances with all 16 reads held), 8.18 million
+for twelve cycles (the case dr25_fill_line_at_acceptance_with_16_reads_held
+measured 12 cycles between acceptances with all 16 reads held), 7.5 million
 a second, and any other update or reply for two. At 114 bytes a channel must
 serve at most 3.73 million lookups, 1.54 million replies and 0.22 million
-updates a second. With every reply a fill_line, that is 3.73 x 8 + 1.54 x 11
-+ 0.22 x 2 = 47.2 million front engine cycles a second, 52% of the 90
+updates a second. With every reply a fill_line, that is 3.73 x 8 + 1.54 x 12
++ 0.22 x 2 = 48.8 million front engine cycles a second, 54% of the 90
 million. The back end retires a resolved entry every three cycles and a
 fetched bucket every 19, while the SDRAM delivers one bucket in at least 29
 clk_core cycles.
@@ -500,8 +510,10 @@ hazard compares, 3 x 8 entries                        342
 row 1 value select                                    310
 ====================================================  =====
 
-The fill_line row select is set by the width of the upd_image port. It
-would shrink only if reg_block offered the image one slot row at a time.
+reg_block now offers the fill_line image one 160-bit row at a time, so the
+row select in the first line of the table is gone. Synthesis of the unit
+alone fell from 4,511 to 3,564 LUT4 with this change
+(runs/reg_block_ooc.md).
 
 9. Verification
 ===============

@@ -11,13 +11,14 @@ against TABLE_SEQ and its applied mark, turns the messages to be applied
 into channel requests, serves REG_WRITE and REG_READ, and sends UPDATE_ACK,
 REG_DATA and STATUS messages on the control-class transmit stream. It holds
 the configuration registers, the next-hop table, the staging registers of
-the prefix table, the result RAM of the table messages, the event counters
-of every unit and the SPI flash master. Everything runs in clk_core. The register map is
-given in register_map.rst.
+the prefix table, the result RAM of the table messages, the fill_line
+images of both channels, the event counters of every unit and the SPI
+flash master. Everything runs in clk_core. The register map is given in
+register_map.rst.
 
-The unit uses 6 DP16KD: 3 for the next-hop table, 1 for the event counters,
-1 for the flash page buffer and 1 for the result RAM, which holds the
-applied marks.
+The unit uses 7 DP16KD: 3 for the next-hop table, 2 for the event counters
+and their state table, 1 for the flash page buffer and 1 for the result
+RAM, which holds the applied marks.
 
 2. Ports
 ========
@@ -39,8 +40,9 @@ upd_valid       out   2                     Request for channel A (bit 0) or B (
 upd_ready       in    2
 upd_req         out   2 x chan_req_t        Request of each channel, held while its upd_valid
                                             is high
-upd_bucket      out   2 x bucket_t          Bucket image of a fill_line reply, per channel, held
-                                            while its upd_valid is high
+upd_row         in    2 x 3                 Row of the fill_line image asked for, per channel
+upd_row_data    out   2 x 160               Image row asked for in the cycle before, per
+                                            channel (section 3.7)
 ack_valid       in    2                     Acknowledgement of channel A or B
 ack_ready       out   2
 ack_seq         in    2 x 16                Number of the acknowledged message, per channel
@@ -80,8 +82,8 @@ count_events    in    EVENT_COUNT           Event pulses of every unit
 events          out   6                     The unit's own event pulses (section 9)
 ==============  ====  ====================  =====================================================
 
-Channel c connects upd_valid[c], upd_ready[c], upd_req[c] and
-upd_bucket[c] to the update port of lookup_chan c, and ack_valid[c],
+Channel c connects upd_valid[c], upd_ready[c], upd_req[c], upd_row[c] and
+upd_row_data[c] to the update port of lookup_chan c, and ack_valid[c],
 ack_ready[c], ack_seq[c] and ack_result[c] to its acknowledgement port.
 
 The parameters are listed below.
@@ -125,11 +127,11 @@ For UPDATE and REPLY the entry block (three words) is followed, with
 fill_line, by the bucket image (ten words, slot 0 first). The key's hash is
 taken with ``vnet_pkg::h3`` in the cycle after the entry block and reduced
 with ``vnet_pkg::bucket_of`` in the next, so the channel (hash bit 0) is
-known before the image arrives. The image is shifted straight into the
-image register of that channel. A request carries ingress 0, frame tag 0,
-frame words 0 and the message's own number in ``update_seq``, for a REPLY
-as for an UPDATE, and the channel returns that number with the
-acknowledgement.
+known before the image arrives. The image rows are written straight into
+the image RAM of that channel (section 3.7). A request carries ingress 0,
+frame tag 0, frame words 0 and the message's own number in
+``update_seq``, for a REPLY as for an UPDATE, and the channel returns that
+number with the acknowledgement.
 
 With ready channels and back-to-back words, the receive stage takes an
 UPDATE or a REPLY without image every 7 cycles, and a fill_line REPLY every
@@ -173,16 +175,16 @@ after link-up, so at most one next message per link-up waits there.
 3.3 Channel Requests
 --------------------
 
-Each channel has one request register, made of its upd_valid, upd_req and
-upd_bucket. A message sorted next or late is loaded into the register of
-its channel when that register is empty, and the register empties when the
+Each channel has one request register, made of its upd_valid and upd_req,
+and one image RAM. A message sorted next or late is loaded into the
+register of its channel when that register is empty, and the register empties when the
 channel raises upd_ready. A message for a full register waits in the
 receive stage together with every message behind it. A busy channel
 therefore holds back the other channel's messages only once a second
 message for it arrives, and the messages of one channel reach it in
 number order. A fill_line reply that is not a gap waits before its image
-for the register to empty, because the image is shifted into the register
-itself.
+for the register to empty, because the channel reads the image RAM for as
+long as the reply before is offered.
 
 A REG_WRITE or REG_READ is handled only when both request registers are
 empty, so every earlier table message has been taken by its channel. A
@@ -236,8 +238,8 @@ the read, and the fast path reads a number that is not in flight, so a
 read never meets a write of the same entry. The RAM is built without
 read-during-write bypass (``no_rw_check``).
 
-A fill_line REPLY on the slow path has its image shifted into the image
-register of its channel as a next message does, because the mark is known
+A fill_line REPLY on the slow path has its image written into the image
+RAM of its channel as a next message does, because the mark is known
 only after the image has arrived. The image is used only if the message is
 loaded.
 
@@ -289,6 +291,23 @@ they are ignored for 7 cycles after it, and a level still high then counts
 as a loss. A clk_core reset alone therefore leaves contents-lost at 0 and
 table-loaded at 0, and the host sets table-loaded again without a reload.
 
+3.7 fill_line Images
+--------------------
+
+Each channel's image is kept in a distributed RAM of 8 rows of 160 bits
+(40 DPR16X4). Row r holds image bytes 20r to 20r + 19 with the first byte
+in bits 159:152, so row 2s is the key of slot s and row 2s + 1 its value
+and metadata. A row is written when its last byte arrives, in image words
+1, 2, 3, 4, 6, 7, 8 and 9, and is cut from that word and the one before,
+starting 4 x (r mod 4) bytes into the earlier word. The words of a gap are
+not written.
+
+The channel puts a row number on upd_row[c] and receives the row on
+upd_row_data[c] in the next cycle. The RAM is written only while the
+channel's request register is empty, so an offered reply's rows do not
+change until the channel takes it, and a row may be read any number of
+times.
+
 4. Next-Hop Table
 =================
 
@@ -310,22 +329,33 @@ The table is not cleared by a reset.
 
 The host writes the data words (PREFIX_DATA, word *k* holding bits
 32\ *k*\ +31 to 32\ *k*) and the address, then writes 1 to PREFIX_COMMAND.
-Address and data are copied to the write port at that command, so the
-staging registers may be written again at once. A second command waits in
-the control stream until the previous write has been taken.
+The write port is driven by the staging registers themselves. While a
+prefix write is pending, a write to PREFIX_ADDR, PREFIX_DATA or
+PREFIX_COMMAND waits in the control stream until the prefix_engine has
+taken it, so the port holds its address and data and no register value
+seen by the host changes.
 
 6. Event Counters
 =================
 
 Every bit of ``count_events`` has a 32-bit counter, kept in one DP16KD of
-512 x 32. Each bit first counts in a pre-counter of ceil(log2(EVENT_COUNT +
-1)) bits. A sweep visits one counter a cycle: it reads the counter, adds
-the pre-count taken at the read and writes the sum two cycles later. A
-counter is visited every EVENT_COUNT cycles, so its pre-counter sees at
-most EVENT_COUNT events between visits and never overflows.
+512 x 32. Each bit first counts in a pre-counter of P = ceil(log2(EVENT_COUNT
++ 1)) bits, which is a maximal-length LFSR with XNOR feedback. An event
+advances it by one state and a visit of the sweep returns it to the
+all-zero state through the flip-flops' reset, so a pre-counter needs one
+LUT for its feedback and no carry chain. A second DP16KD holds the table
+that turns an LFSR state and the event of the visit cycle into a count.
+
+A sweep visits one counter a cycle, chosen by a one-hot ring. At the visit
+the state and the event of that cycle are taken and the pre-counter is
+cleared. The count is looked up, and the counter is read one cycle after
+the visit and written with the sum three cycles after it. A counter is
+visited every EVENT_COUNT cycles, so its pre-counter sees at most
+EVENT_COUNT - 1 events between visits, fewer than the 2^P - 1 states of
+the LFSR, and no event is lost. With the core's 149 counters P is 8.
 
 A register read of a counter waits for the sweep's next write of it and
-returns the value written, at most EVENT_COUNT + 2 cycles later. The value
+returns the value written, at most EVENT_COUNT + 3 cycles later. The value
 is then at most one sweep old. Counters wrap at 2^32. A reset or a write of
 1 to COUNTER_CLEAR starts a clearing sweep, which writes each counter with
 the events of its pre-counter alone. The counter order is set where the
@@ -432,8 +462,11 @@ range reduction from the model's matrix, apart from the RTL.
 
 Each channel model takes requests with random, stuck or constant ready and
 acknowledges them in order after random delays, with a result that it
-chooses itself. The testbench keeps its own TABLE_SEQ and sorts every table
-message it sends into next, gap, late or repeat. It keeps the marks as the
+chooses itself. It raises ready only for a request that it has already
+seen, and for a fill_line reply only after it has read all eight rows
+through the row port while the reply was offered, so every image checked
+is the one the port returns. The testbench keeps its own TABLE_SEQ and
+sorts every table message it sends into next, gap, late or repeat. It keeps the marks as the
 result RAM holds them once every message sent so far has been
 acknowledged, undoes those of messages cut by a reset, and keeps the last
 result given for each number index. Every UPDATE_ACK on the transmit side
@@ -468,7 +501,7 @@ Number wrap                                                            0xF000, t
 Busy channel A does not hold channel B, a second message for A holds   Channel A stuck, B always ready
 the one behind it, A's requests in order
 Register messages wait for the held table message                      Write and read behind a held UPDATE
-fill_line images held per channel                                      Images for A, B and A with A stuck
+fill_line images held per channel, read through the row ports         Images for A, B and A with A stuck
 Receive rate with ready channels                                       Six fill_line replies, six updates
 Event counters of UPDATE, REPLY, MALFORMED, gap and repeat             All table cases above
 STATUS at link-up, on table-loaded and on a loss                       Link-up, table-loaded write, two losses
@@ -481,6 +514,10 @@ Prefix write port with address and data held                           3 writes,
 Prefix data read-back, write-only and unlisted addresses read zero     3 words, 6 addresses
 Reset request held for 16 cycles                                       One request
 Counters equal to the pulses sent, clear                               18 bits, one firing every cycle
+149 counters equal to their pulses (tb_reg_counters)                   Every bit every cycle, random and bursty
+                                                                       traffic, a read in mid-traffic, clear,
+                                                                       reset in mid-traffic, an event in the
+                                                                       first cycle after a reset
 Flash erase, program and read-back of the shipped region               One sector, one page, a 13-byte read
 Golden-region erase and program refused and counted, read allowed      Erase at 0, program and erase below it
 Reset in mid-message with a held request, access in the first cycle    Half an UPDATE, then REG_READ, TABLE_SEQ,
@@ -495,4 +532,6 @@ They expect +32,768 to be a repeat, 0x1234 to be applied after it, and
 number 0 to be applied after a clk_core reset. A pass of any of them fails
 the run.
 
-The results and the out-of-context timing are kept in runs/top_ooc.md.
+The results and the out-of-context timing are kept in runs/top_ooc.md,
+and those of the smaller counters, prefix staging and fill_line images in
+runs/reg_block_ooc.md.

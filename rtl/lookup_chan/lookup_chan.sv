@@ -17,7 +17,8 @@ module lookup_chan
   input  logic               upd_valid,
   output logic               upd_ready,
   input  chan_req_t          upd_req,
-  input  bucket_t            upd_image,
+  output logic [2:0]         upd_row,
+  input  logic [SLOT_W/2-1:0] upd_row_data,
 
   // a lookup's value, metadata, sequence, entry, generation and reply
   // fields are not used, and its completion carries zero in them
@@ -399,7 +400,7 @@ module lookup_chan
   //
   // A fill_line reply is started by upd_go but accepted (upd_ready) only
   // once its image is in the cache line, because the image is read from
-  // upd_image over the eight write cycles.
+  // reg_block one row a cycle while the reply is offered.
 
   kind_t     upd_kind;
   logic      front_idle;
@@ -530,8 +531,15 @@ module lookup_chan
 
   // fill_line sequence
   logic             fill_start, fill_skip, fill_last;
-  logic [7:0]       fill_step;          // one-hot {slot, row} being written
+  logic             fill_lead;
+  logic [7:0]       fill_step;          // one-hot step being written
   logic [7:0]       fill_next;
+  logic             fill_row1_next;
+  logic [2:0]       fetch_step;
+  // the metadata view is used for its flags only
+  /* verilator lint_off UNUSEDSIGNAL */
+  meta_t            fetched_meta;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [ROW_W-1:0] fill_row;
 
   // The back end starts no line sequence while the front engine fills, so
@@ -541,31 +549,37 @@ module lookup_chan
   assign fill_last   = (fstate == F_FILL) && fill_step[7];
   assign fill_accept = fill_skip || fill_last;
 
-  // The row is picked by AND-OR on a one-hot step, which maps to fewer
-  // LUTs than a binary 8:1 select.
-  function automatic logic [ROW_W-1:0] image_row(bucket_t image, logic [7:0] step,
-                                                  logic [CACHE_TAG_W-1:0] tag);
-    logic [ROW_W-1:0] row;
-    row = '0;
-    for (int r = 0; r < 8; r++)
-      if (step[r])
-        row = row | ((r % 2 == 1)
-                     ? {14'd0, image[r / 2].value, image[r / 2].meta}
-                     : {image[0].meta.overflow, tag, image[r / 2].meta.prefix_flag,
-                        image[r / 2].meta.valid, image[r / 2].key});
-    return row;
-  endfunction
+  // Step 2s writes row 1 of slot s and step 2s + 1 its row 0, so the flags
+  // of a key row are taken from the metadata written one step before. As in
+  // the back end, each slot's row 0 gets its own overflow bit, and only slot
+  // 0's is ever read. Image row k ^ 1 is asked for in the cycle before it is
+  // registered, and the first one is asked for while idle, so the first
+  // step is written two cycles after the start.
+  assign fill_next      = fill_lead ? 8'd1 : {fill_step[6:0], 1'b0};
+  assign fill_row1_next = |(fill_next & 8'b0101_0101);
 
-  // fill_step is zero outside F_FILL and also drives the write port
-  assign fill_next = fill_start ? 8'd1 : {fill_step[6:0], 1'b0};
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      fill_lead  <= 1'b0;
+      fill_step  <= '0;
+      fetch_step <= '0;
+    end else begin
+      fill_lead  <= fill_start;
+      fill_step  <= fill_next;
+      fetch_step <= (fill_start || fetch_step != '0) ? fetch_step + 1'b1 : '0;
+    end
+  end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) fill_step <= '0;
-    else     fill_step <= fill_next;
+  assign upd_row      = {fetch_step[2:1], ~fetch_step[0]};
+  assign fetched_meta = meta_t'(fill_row[META_W-1:0]);
 
   // the row written next cycle
   always_ff @(posedge clk)
-    fill_row <= image_row(upd_image, fill_next, f_bucket[BUCKET_IDX_W-1:CACHE_IDX_W]);
+    if (fill_row1_next)
+      fill_row <= {14'd0, upd_row_data};
+    else
+      fill_row <= {fetched_meta.overflow, f_bucket[BUCKET_IDX_W-1:CACHE_IDX_W],
+                   fetched_meta.prefix_flag, fetched_meta.valid, upd_row_data};
 
   // row 1 is read for the picked slot only, the others read as zero
   assign ram_rd_en    = f_grant || (fstate == F_READ1);
@@ -979,7 +993,7 @@ module lookup_chan
       wr_en   <= '0;
     end else if (fill_next != '0) begin
       wr_fill <= 1'b1;
-      wr_row  <= |(fill_next & 8'b1010_1010);
+      wr_row  <= fill_row1_next;
       for (int s = 0; s < SLOTS; s++) wr_en[s] <= |fill_next[2 * s +: 2];
     end else begin
       wr_fill <= 1'b0;

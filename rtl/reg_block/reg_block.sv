@@ -26,7 +26,8 @@ module reg_block
   output logic [1:0]                 upd_valid,
   input  logic [1:0]                 upd_ready,
   output chan_req_t [1:0]            upd_req,
-  output bucket_t [1:0]              upd_bucket,
+  input  logic [1:0][2:0]            upd_row,
+  output logic [1:0][SLOT_W/2-1:0]   upd_row_data,
   input  logic [1:0]                 ack_valid,
   output logic [1:0]                 ack_ready,
   input  logic [1:0][15:0]           ack_seq,
@@ -302,7 +303,7 @@ module reg_block
         end
 
         // Entry block. A fill_line image follows only after the channel is
-        // known, because it is shifted straight into that channel's register.
+        // known, because it is written straight into that channel's image RAM.
         R_ENTRY: if (rx_take) begin
           entry_block <= {entry_block[255:0], ctl_rx_data.data};
           received    <= received + 1'b1;
@@ -436,8 +437,6 @@ module reg_block
     end
   end
 
-  logic [BUCKET_W-1:0] image [2];
-
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_valid <= 2'b00;
@@ -449,17 +448,54 @@ module reg_block
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
+  always_ff @(posedge clk)
+    for (int c = 0; c < 2; c++)
       if (load_pending && channel == 1'(c)) upd_req[c] <= request;
-      if (rx_state == R_IMAGE && rx_take && sort_apply && channel == 1'(c))
-        image[c] <= {image[c][BUCKET_W-129:0], ctl_rx_data.data};
-    end
+
+  assign upd_valid = pending_valid;
+
+  // -------------------------------------------------------------------------
+  // fill_line images
+  // -------------------------------------------------------------------------
+  // Each channel's image is kept as eight rows of 20 bytes in distributed
+  // RAM, and its channel reads one row a cycle. Row r holds image bytes 20r
+  // to 20r + 19, so it ends in word 1, 2, 3, 4, 6, 7, 8 or 9 and starts
+  // 4 x (r mod 4) bytes into the word before.
+
+  localparam int ROW_BITS = SLOT_W / 2;
+
+  logic [127:0]        image_last;
+  logic [255:0]        image_window;
+  logic [ROW_BITS-1:0] image_cut;
+  logic [2:0]          cut_row;
+  logic                cut_write;
+
+  assign image_window = {image_last, ctl_rx_data.data};
+  assign cut_row      = (received <= 4'd4) ? 3'(received - 4'd1) : 3'(received - 4'd2);
+  assign cut_write    = rx_state == R_IMAGE && rx_take && sort_apply &&
+                        received != 4'd0 && received != 4'd5;
+
+  always_comb begin
+    case (cut_row[1:0])
+      2'd0:    image_cut = image_window[255 -: ROW_BITS];
+      2'd1:    image_cut = image_window[223 -: ROW_BITS];
+      2'd2:    image_cut = image_window[191 -: ROW_BITS];
+      default: image_cut = image_window[159 -: ROW_BITS];
+    endcase
   end
 
-  assign upd_valid     = pending_valid;
-  assign upd_bucket[0] = bucket_t'(image[0]);
-  assign upd_bucket[1] = bucket_t'(image[1]);
+  always_ff @(posedge clk)
+    if (rx_state == R_IMAGE && rx_take) image_last <= ctl_rx_data.data;
+
+  for (genvar c = 0; c < 2; c++) begin : g_image
+    (* ram_style = "distributed" *)
+    logic [ROW_BITS-1:0] image_mem [8];
+
+    always_ff @(posedge clk) begin
+      if (cut_write && channel == 1'(c)) image_mem[cut_row] <= image_cut;
+      upd_row_data[c] <= image_mem[upd_row[c]];
+    end
+  end
 
   // table messages taken and not yet acknowledged
   always_ff @(posedge clk) begin
@@ -517,6 +553,7 @@ module reg_block
   logic        in_flash_buffer;
   logic        at_flash_command;
   logic        at_prefix_command;
+  logic        at_prefix_staging;
   logic        at_counter_clear;
 
   // The address is decoded in the cycle after the header, which a register
@@ -530,6 +567,8 @@ module reg_block
                          reg_header.addr < A_FLASH_BUFFER + 16'd64;
     at_flash_command  <= reg_header.addr == A_FLASH_COMMAND;
     at_prefix_command <= reg_header.addr == A_PREFIX_COMMAND;
+    at_prefix_staging <= reg_header.addr == A_PREFIX_ADDR ||
+                         reg_header.addr[15:4] == A_PREFIX_DATA[15:4];
     at_counter_clear  <= reg_header.addr == A_COUNTER_CLEAR;
   end
 
@@ -600,8 +639,11 @@ module reg_block
   assign write_data   = reg_header.data;
   assign write_strobe = (rx_state == R_WRITE) && !write_hold;
 
-  // a prefix write waits until the previous one is taken
-  assign write_hold = at_prefix_command && pfx_wr_valid;
+  // The write port is driven from the staging registers, so a command or a
+  // staging write waits until the previous prefix write has been taken.
+  assign write_hold  = (at_prefix_command || at_prefix_staging) && pfx_wr_valid;
+  assign pfx_wr_addr = prefix_addr;
+  assign pfx_wr_data = prefix_data;
 
   assign flash_command      = write_strobe && at_flash_command;
   assign flash_buffer_write = write_strobe && in_flash_buffer;
@@ -632,8 +674,6 @@ module reg_block
       nh_write      <= 1'b0;
       nh_capture    <= 1'b0;
       pfx_wr_valid  <= 1'b0;
-      pfx_wr_addr   <= '0;
-      pfx_wr_data   <= '0;
       prefix_addr   <= '0;
       prefix_data   <= '0;
       flash_addr    <= '0;
@@ -683,11 +723,7 @@ module reg_block
             nh_capture <= write_data[1:0] == 2'd2;
           end
           A_PREFIX_ADDR:    prefix_addr  <= write_data[PREFIX_ADDR_W-1:0];
-          A_PREFIX_COMMAND: if (write_data[0]) begin
-            pfx_wr_valid <= 1'b1;
-            pfx_wr_addr  <= prefix_addr;
-            pfx_wr_data  <= prefix_data;
-          end
+          A_PREFIX_COMMAND: if (write_data[0]) pfx_wr_valid <= 1'b1;
           A_FLASH_ADDR:     flash_addr   <= write_data[23:0];
           A_FLASH_LENGTH:   flash_length <= write_data[8:0];
           default: ;

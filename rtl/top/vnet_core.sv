@@ -91,7 +91,8 @@ module vnet_core
   logic [1:0]        update_valid;
   logic [1:0]        update_ready;
   chan_req_t [1:0]   update_req;
-  bucket_t [1:0]     update_bucket;
+  logic [1:0][2:0]   update_row;
+  logic [1:0][SLOT_W/2-1:0] update_row_data;
   logic [1:0]        ack_valid;
   logic [1:0]        ack_ready;
   logic [1:0][15:0]  ack_seq;
@@ -352,7 +353,8 @@ module vnet_core
       .upd_valid      (update_valid[c]),
       .upd_ready      (update_ready[c]),
       .upd_req        (update_req[c]),
-      .upd_image      (update_bucket[c]),
+      .upd_row        (update_row[c]),
+      .upd_row_data   (update_row_data[c]),
       .lko_valid      (out_lookup_valid[c]),
       .lko_ready      (out_lookup_ready[c]),
       .lko_req        (out_req),
@@ -563,7 +565,8 @@ module vnet_core
     .upd_valid     (update_valid),
     .upd_ready     (update_ready),
     .upd_req       (update_req),
-    .upd_bucket    (update_bucket),
+    .upd_row       (update_row),
+    .upd_row_data  (update_row_data),
     .ack_valid     (ack_valid),
     .ack_ready     (ack_ready),
     .ack_seq       (ack_seq),

@@ -41,6 +41,14 @@ module tb_lookup_chan;
 
   lookup_chan dut (.*);
 
+  // reg_block's image rows: row r is bytes 20r to 20r + 19 of the offered
+  // image, returned one cycle after it is asked for
+  logic [2:0]          upd_row;
+  logic [SLOT_W/2-1:0] upd_row_data;
+
+  always @(posedge clk)
+    upd_row_data <= upd_image[upd_row / 2][(1 - upd_row % 2) * (SLOT_W / 2) +: SLOT_W / 2];
+
   // =========================================================================
   // Test bookkeeping
   // =========================================================================

@@ -33,7 +33,8 @@ CLOCKS=(
   "$HERE/tb_clocks.sv"
 )
 for file in "${RTL[@]}" "${CLOCKS[@]}" "$HERE/tb_reg_block.sv" "$HERE/spi_flash_model.sv" \
-            "$HERE/tb_table_numbering.sv" "$HERE/gen_vectors.py" "$ROOT/model/vnet/h3_matrix.py"; do
+            "$HERE/tb_table_numbering.sv" "$HERE/tb_reg_counters.sv" \
+            "$HERE/gen_vectors.py" "$ROOT/model/vnet/h3_matrix.py"; do
   if [ ! -f "$file" ]; then
     echo "missing file: $file"
     echo "0 passed, 1 failed"
@@ -108,6 +109,20 @@ if [ $? -ne 0 ]; then
   failed=$((failed + 1))
 else
   simulate "$OUT/obj_numbering/tb_table_numbering" "$OUT/sim_numbering.log" +vectors="$OUT/vectors.txt"
+fi
+
+# ===========================================================================
+# Event counters at the core's count
+# ===========================================================================
+
+verilator --binary --timing -j 2 -Wno-fatal --top-module tb_reg_counters \
+  -Mdir "$OUT/obj_counters" -o tb_reg_counters \
+  "$ROOT/rtl/reg_block/reg_counters.sv" "$HERE/tb_reg_counters.sv" > "$OUT/build_counters.log" 2>&1
+if [ $? -ne 0 ]; then
+  tail -20 "$OUT/build_counters.log"
+  failed=$((failed + 1))
+else
+  simulate "$OUT/obj_counters/tb_reg_counters" "$OUT/sim_counters.log"
 fi
 
 # ===========================================================================

@@ -29,7 +29,8 @@ module tb_reg_block;
   logic [1:0]               upd_valid;
   logic [1:0]               upd_ready;
   chan_req_t [1:0]          upd_req;
-  bucket_t [1:0]            upd_bucket;
+  logic [1:0][2:0]          upd_row;
+  logic [1:0][SLOT_W/2-1:0] upd_row_data;
   logic [1:0]               ack_valid;
   logic [1:0]               ack_ready;
   logic [1:0][15:0]         ack_seq;
@@ -88,7 +89,7 @@ module tb_reg_block;
     .clk, .rst,
     .ctl_rx_data, .ctl_rx_valid, .ctl_rx_ready,
     .ctl_tx_data, .ctl_tx_valid, .ctl_tx_ready,
-    .upd_valid, .upd_ready, .upd_req, .upd_bucket,
+    .upd_valid, .upd_ready, .upd_req, .upd_row, .upd_row_data,
     .ack_valid, .ack_ready, .ack_seq, .ack_result,
     .nh_rd_en, .nh_rd_addr, .nh_rd_port, .nh_rd_mac,
     .pfx_wr_valid, .pfx_wr_ready, .pfx_wr_addr, .pfx_wr_data,
@@ -324,6 +325,48 @@ module tb_reg_block;
   bit          model_clear     = 1'b0;
   int          both_valid      = 0;
 
+  // -------------------------------------------------------------------------
+  // fill_line image rows
+  // -------------------------------------------------------------------------
+  // Each channel model reads the rows of an offered fill_line reply through
+  // the row port, one a cycle in turn, and takes the reply only once every
+  // row has been read while it was offered. A row asked for after one edge
+  // is returned after the next and sampled at the one after that.
+
+  bucket_t     row_image [2];
+  logic [7:0]  rows_read [2]    = '{8'h00, 8'h00};
+  logic [2:0]  row_asked [2][2] = '{'{3'd0, 3'd0}, '{3'd0, 3'd0}};
+  bit          row_offered [2][2];
+  logic [2:0]  row_next [2]     = '{3'd0, 3'd0};
+
+  function automatic bit fill_offered(int channel);
+    return upd_valid[channel] && upd_req[channel].op == OP_REFILL &&
+           upd_req[channel].reply.fill_line;
+  endfunction
+
+  function automatic bit image_read(int channel);
+    return !fill_offered(channel) || rows_read[channel] == 8'hFF;
+  endfunction
+
+  always @(posedge clk) begin
+    logic [1:0][2:0] ask;
+    for (int c = 0; c < 2; c++) begin
+      if (row_offered[c][1] && fill_offered(c)) begin
+        row_image[c][row_asked[c][1] / 2][(1 - row_asked[c][1] % 2) * (SLOT_W / 2) +: SLOT_W / 2]
+          = upd_row_data[c];
+        rows_read[c][row_asked[c][1]] = 1'b1;
+      end
+      if (!upd_valid[c] || upd_ready[c] || model_clear) rows_read[c] = 8'h00;
+      row_asked[c][1]   = row_asked[c][0];
+      row_offered[c][1] = row_offered[c][0];
+      row_asked[c][0]   = row_next[c];
+      row_offered[c][0] = fill_offered(c) && !upd_ready[c];
+      ask[c]            = row_next[c];
+      row_next[c]       = row_next[c] + 3'd1;
+    end
+    upd_row <= #1 ask;
+  end
+
   function automatic result_t choose_result(chan_req_t req, int channel);
     if (host_result[channel]) return RES_HOST;
     case (req.op)
@@ -350,7 +393,7 @@ module tb_reg_block;
         valid_next[c] = 1'b0;
       end else begin
         if (upd_valid[c] && upd_ready[c]) begin
-          dispatch_queue.push_back('{channel: c, req: upd_req[c], image: upd_bucket[c],
+          dispatch_queue.push_back('{channel: c, req: upd_req[c], image: row_image[c],
                                      cycle: cycle});
           owed[c].push_back('{seq: upd_req[c].update_seq,
                               result: choose_result(upd_req[c], c)});
@@ -375,8 +418,11 @@ module tb_reg_block;
           valid_next[c] = 1'b0;
         end
       end
-      ready_next[c] = (ready_mode[c] == READY_ALWAYS) ||
-                      (ready_mode[c] == READY_RANDOM && $urandom_range(0, 2) != 0);
+      // ready is raised only for a request already seen, so that a new
+      // fill_line reply is never taken before its rows are read
+      ready_next[c] = ((ready_mode[c] == READY_ALWAYS) ||
+                       (ready_mode[c] == READY_RANDOM && $urandom_range(0, 2) != 0)) &&
+                      upd_valid[c] && !upd_ready[c] && image_read(c);
     end
     if (upd_valid == 2'b11) both_valid++;
     ack_valid_drive  <= #1 valid_next;
@@ -1132,13 +1178,14 @@ module tb_reg_block;
         table_fill(16'(table_seq_model), chan_vector[1][5], image_b, sort);
         wait_dispatch(item);
         check(item.channel == 1 && item.image == bucket_t'(image_b) &&
-              upd_valid[0] && upd_bucket[0] == bucket_t'(image_a0),
+              upd_valid[0] && rows_read[0] == 8'hFF && row_image[0] == bucket_t'(image_a0),
               "channel B's image passes while A's is held intact");
         fork
           table_fill(16'(table_seq_model), chan_vector[0][4], image_a1, sort);
         join_none
         repeat (200) step();
-        check(upd_bucket[0] == bucket_t'(image_a0) && dispatch_queue.size() == 0,
+        check(rows_read[0] == 8'hFF && row_image[0] == bucket_t'(image_a0) &&
+              dispatch_queue.size() == 0,
               "a second image for a busy channel waits and leaves the first intact");
         ready_mode = '{READY_RANDOM, READY_ALWAYS};
         wait_dispatch(item);

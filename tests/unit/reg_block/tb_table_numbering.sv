@@ -31,7 +31,8 @@ module tb_table_numbering;
   logic [1:0]             upd_valid;
   logic [1:0]             upd_ready;
   chan_req_t [1:0]        upd_req;
-  bucket_t [1:0]          upd_bucket;
+  logic [1:0][2:0]        upd_row;
+  logic [1:0][SLOT_W/2-1:0] upd_row_data;
   logic [1:0]             ack_valid;
   logic [1:0]             ack_ready;
   logic [1:0][15:0]       ack_seq;
@@ -73,7 +74,7 @@ module tb_table_numbering;
     .clk, .rst,
     .ctl_rx_data, .ctl_rx_valid, .ctl_rx_ready,
     .ctl_tx_data, .ctl_tx_valid, .ctl_tx_ready,
-    .upd_valid, .upd_ready, .upd_req, .upd_bucket,
+    .upd_valid, .upd_ready, .upd_req, .upd_row, .upd_row_data,
     .ack_valid, .ack_ready, .ack_seq, .ack_result,
     .nh_rd_en(1'b0), .nh_rd_addr('0), .nh_rd_port, .nh_rd_mac,
     .pfx_wr_valid, .pfx_wr_ready(1'b1), .pfx_wr_addr, .pfx_wr_data,
@@ -307,6 +308,48 @@ module tb_table_numbering;
     ack_expect.push_back(taken);
   endfunction
 
+  // -------------------------------------------------------------------------
+  // fill_line image rows
+  // -------------------------------------------------------------------------
+  // Each channel model reads the rows of an offered fill_line reply through
+  // the row port, one a cycle in turn, and takes the reply only once every
+  // row has been read while it was offered. A row asked for after one edge
+  // is returned after the next and sampled at the one after that.
+
+  bucket_t     row_image [2];
+  logic [7:0]  rows_read [2]    = '{8'h00, 8'h00};
+  logic [2:0]  row_asked [2][2] = '{'{3'd0, 3'd0}, '{3'd0, 3'd0}};
+  bit          row_offered [2][2];
+  logic [2:0]  row_next [2]     = '{3'd0, 3'd0};
+
+  function automatic bit fill_offered(int channel);
+    return upd_valid[channel] && upd_req[channel].op == OP_REFILL &&
+           upd_req[channel].reply.fill_line;
+  endfunction
+
+  function automatic bit image_read(int channel);
+    return !fill_offered(channel) || rows_read[channel] == 8'hFF;
+  endfunction
+
+  always @(posedge clk) begin
+    logic [1:0][2:0] ask;
+    for (int c = 0; c < 2; c++) begin
+      if (row_offered[c][1] && fill_offered(c)) begin
+        row_image[c][row_asked[c][1] / 2][(1 - row_asked[c][1] % 2) * (SLOT_W / 2) +: SLOT_W / 2]
+          = upd_row_data[c];
+        rows_read[c][row_asked[c][1]] = 1'b1;
+      end
+      if (!upd_valid[c] || upd_ready[c] || model_clear) rows_read[c] = 8'h00;
+      row_asked[c][1]   = row_asked[c][0];
+      row_offered[c][1] = row_offered[c][0];
+      row_asked[c][0]   = row_next[c];
+      row_offered[c][0] = fill_offered(c) && !upd_ready[c];
+      ask[c]            = row_next[c];
+      row_next[c]       = row_next[c] + 3'd1;
+    end
+    upd_row <= #1 ask;
+  end
+
   // Delayed assignments take whole variables, because an index inside a
   // loop is not reliably evaluated when the assignment is scheduled.
   always @(posedge clk) begin
@@ -323,7 +366,7 @@ module tb_table_numbering;
         offering[c]   = 1'b0;
         valid_next[c] = 1'b0;
       end else begin
-        if (upd_valid[c] && upd_ready[c]) take_request(c, upd_req[c], upd_bucket[c]);
+        if (upd_valid[c] && upd_ready[c]) take_request(c, upd_req[c], row_image[c]);
         if (ack_valid[c] && ack_ready[c]) begin
           take_ack(owed[c].pop_front());
           offering[c] = 1'b0;
@@ -338,8 +381,11 @@ module tb_table_numbering;
           valid_next[c] = 1'b0;
         end
       end
-      ready_next[c] = (ready_mode[c] == READY_ALWAYS) ||
-                      (ready_mode[c] == READY_RANDOM && $urandom_range(0, 2) != 0);
+      // ready is raised only for a request already seen, so that a new
+      // fill_line reply is never taken before its rows are read
+      ready_next[c] = ((ready_mode[c] == READY_ALWAYS) ||
+                       (ready_mode[c] == READY_RANDOM && $urandom_range(0, 2) != 0)) &&
+                      upd_valid[c] && !upd_ready[c] && image_read(c);
     end
     ack_valid_drive  <= #1 valid_next;
     ack_seq_drive    <= #1 seq_next;
@@ -827,7 +873,7 @@ module tb_table_numbering;
     join_none
     repeat (300) step();
     check(upd_valid[0] && upd_req[0].update_seq == base + 16'd1 &&
-          upd_bucket[0] == bucket_t'(image_of[int'(16'(base + 16'd1))]),
+          rows_read[0] == 8'hFF && row_image[0] == bucket_t'(image_of[int'(16'(base + 16'd1))]),
           {case_name, ": held reply keeps its image while a repeat of channel A waits"});
     ready_mode = '{READY_RANDOM, READY_RANDOM};
     settle();
