@@ -127,14 +127,21 @@ under build/, each with one fault:
 
 The channel models of tb_reg_block and tb_table_numbering read every row
 of an offered fill_line reply through the row port before they take it,
-and compare the image so read with the one sent.
+and compare the image so read with the one sent. The image path was seen
+to fail on three more faults, each in a copy under build/:
+
+| Fault                                                     | Testbench      | Result                                               |
+|-----------------------------------------------------------|----------------|------------------------------------------------------|
+| Rows 1 and 5 cut 8 bytes into their word instead of 4     | tb_reg_block   | "reply 0 bucket image" and every fill_line after it  |
+| Image written while the channel's register is full        | tb_reg_block   | 323 passed, 2 failed, "a second image for a busy channel waits and leaves the first intact" |
+| lookup_chan asks for row 0 of a slot before row 1         | tb_lookup_chan | 15 passed, 5 failed, first "lookup after fill_line did not hit" |
 
 ## 5. Not checked
 
 * The row port between reg_block and lookup_chan is exercised together
-  only in the top-level testbench (a1_overload_refill, dr28 and the other
-  fill_line cases). Each unit testbench models the other side.
-* No faulty image RAM or row order was planted in the unit testbenches.
+  only in the top-level testbench, where the host model answers every
+  OVERLOAD with a fill_line image (a1_overload_refill, dr05_overload_flow,
+  dr28_absent_fill_line). Each unit testbench models the other side.
 * The whole design was not synthesized, placed or routed with this change,
   so its effect on the design's utilization and routing is estimated from
   the unit runs above.
