@@ -105,6 +105,23 @@ the slot RAM output through the tag compare on both seeds (7.61 ns on
 seed 1, of which 4.26 ns is the block RAM clock-to-output delay), so the
 row port does not limit it.
 
+The whole design was also synthesized with `flow/synth.sh` and packed with
+`flow/pack.sh` (nextpnr-ecp5 --pack-only with the LPF) on both commits. The
+figures are given below.
+
+| Whole design          | 1ca097a | e0299d4 | Change |
+|-----------------------|---------|---------|--------|
+| LUT4 (Yosys)          | 50,769  | 49,365  | -1,404 |
+| CCU2C                 | 3,151   | 2,555   | -596   |
+| TRELLIS_DPR16X4       | 1,160   | 1,240   | +80    |
+| LUT4 total (nextpnr)  | 64,031  | 61,915  | -2,116 |
+| TRELLIS_COMB          | 66,519  | 63,809  | -2,710 |
+| TRELLIS_FF            | 44,907  | 42,665  | -2,242 |
+| DP16KD                | 166     | 167     | +1     |
+
+The logic cells fall from 79.5% to 76.3% of the device's 83,640. The design
+was not placed or routed with this change.
+
 ## 4. Tests
 
 | Run                                                       | Result                                            |
@@ -142,7 +159,8 @@ to fail on three more faults, each in a copy under build/:
   only in the top-level testbench, where the host model answers every
   OVERLOAD with a fill_line image (a1_overload_refill, dr05_overload_flow,
   dr28_absent_fill_line). Each unit testbench models the other side.
-* The whole design was not synthesized, placed or routed with this change,
-  so its effect on the design's utilization and routing is estimated from
-  the unit runs above.
+* The whole design was synthesized and packed but not placed or routed,
+  so whether it now routes is not known.
+* The extra DP16KD of the counter table brings the design to 167 of 208
+  blocks. reg_block stays within its own 8.
 * Hold timing is not reported by these out-of-context runs.
