@@ -35,7 +35,8 @@ most EVENT_COUNT + 3 cycles after the request).
 
 ## 2. Commands
 
-Synthesis of commit 1ca097a (before) and e0299d4 (after), each unit alone:
+The tools were Yosys 0.69 with read_slang and nextpnr-ecp5 0.11.1, for the
+LFE5U-85F in CABGA756 at speed grade 8. Synthesis of commit 1ca097a (before) and e0299d4 (after), each unit alone:
 
 ```
 yosys -p "read_slang <cells_bb.v> <every file of scripts/rtl_files.py> \
