@@ -2,18 +2,17 @@
 
 ## 1. Cause and fix
 
-The whole design filled 85% of the logic cells and did not route
-(runs/integration.md, section 5), and reg_block stood a third over its
-estimate of 3,000 LUTs with the core's parameters. Most of the excess was
+The whole design did not route (runs/integration.md, section 5), and at
+commit 1ca097a it packs into 79.5% of the logic cells. reg_block stood a
+third over its estimate of 3,000 LUTs with the core's parameters. Most of the excess was
 in the event counters. Each of the 149 counters had an 8-bit binary
 pre-counter, which cost four CCU2C and a clear from the sweep compare, and
 the sweep read the visited pre-counter through a 149-way binary
-multiplexer. The pre-counter of the visited counter was also the critical
-path of the main netlist on seed 1 (`u_counters.sweep` to
-`u_counters.snapshot`). The second item was the two fill_line image
+multiplexer. That multiplexer was also the critical path of the netlist
+before the change on seed 1 (`u_counters.sweep` to `u_counters.snapshot`). The second item was the two fill_line image
 registers of 1,280 flip-flops each, which drove a 1,280-bit port into each
 lookup_chan, where a one-hot row select of 939 LUT4 picked one row of 160
-bits a cycle.
+bits a cycle (units/lookup_chan.rst, section 8).
 
 Three changes were made, none of which narrows a function:
 
@@ -36,7 +35,8 @@ most EVENT_COUNT + 3 cycles after the request).
 ## 2. Commands
 
 The tools were Yosys 0.69 with read_slang and nextpnr-ecp5 0.11.1, for the
-LFE5U-85F in CABGA756 at speed grade 8. Synthesis of commit 1ca097a (before) and e0299d4 (after), each unit alone:
+LFE5U-85F in CABGA756 at speed grade 8. Each unit was synthesized alone at
+commit 1ca097a (before) and e0299d4 (after), as below.
 
 ```
 yosys -p "read_slang <cells_bb.v> <every file of scripts/rtl_files.py> \
