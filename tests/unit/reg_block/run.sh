@@ -27,6 +27,7 @@ RTL=(
 )
 CLOCKS=(
   "$ROOT/sim/ecp5/EHXPLLL.sv"
+  "$ROOT/sim/ecp5/DCCA.sv"
   "$ROOT/rtl/common/sync_bit.sv"
   "$ROOT/rtl/common/reset_sync.sv"
   "$ROOT/rtl/top/vnet_clocks.sv"
