@@ -249,9 +249,11 @@ DR-27   An outbound punt is outstanding when the host   medium    At link-up, on
         bound, and every frame of the key, hits                   miss_tracker frees every expired outbound       idle: stays high at a link-up with no
         included, is dropped for the rest of the                  entry whose punt was sent before link-up        message held", model
         outage and up to one bound after link-up,                 (specification 4.8).                            test_expired_outbound_entry_freed_at_link_up,
-        although the host has settled the punt.                                                                   top dr27_link_loss_punt (fails, listed)
-                                                                                                                  and murphi_mc_link_up_direct_waiting
-                                                                                                                  (fails, listed), Murphi
+        although the host has settled the punt.                                                                   top dr27_link_loss_punt and
+                                                                                                                  murphi_mc_link_up_direct_waiting (both
+                                                                                                                  pass since bring-up takes 12 us longer,
+                                                                                                                  which hides their expiry-window failures),
+                                                                                                                  Murphi
                                                                                                                   protocol_f15_free_before_egress_idle
 DR-28   Key K has no exact entry and a 114-byte flow    medium    fill_line is applied whether or not absent is   lookup_chan
         of K gets OVERLOAD. The reply carries absent              set, and absent only decides where the held     dr28_fill_line_applied_with_absent,

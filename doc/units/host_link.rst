@@ -96,10 +96,14 @@ it waits at least 8 cycles, up to a block boundary, and then watches 4
 blocks. For every lane it takes a
 signature, the raw words at positions 0 and 8 of its own 16-cycle counter, and
 marks the tap stable when the signature is the same in all 4 blocks. The runs
-of stable taps of the 16 lanes are then updated one lane per cycle, which takes
-18 cycles, before the delays step to the next tap. The lane is set to the
-middle of its longest run of stable taps with one signature. A lane whose
-longest run is shorter than 8 taps fails, and training restarts.
+of stable taps of the 16 lanes are kept in a LUT RAM and updated by one
+three-stage pipeline, one lane per cycle, which takes 19 cycles before the
+delays step to the next tap.
+
+After the sweep every DELAYF is loaded back to tap 0. The lanes are then
+moved one at a time, one tap every two cycles, to the middle of the lane's
+longest run of stable taps with one signature. A lane whose longest run is
+shorter than 8 taps fails, and training restarts.
 
 With a tap of about 25 ps (assumed) the range is 3.2 ns, 1.9 UI, so it always
 holds at least one eye edge and most of an eye.
@@ -117,9 +121,11 @@ the lane is then the selected 4-bit slice, one word behind the raw stream.
 
 Each lane writes its aligned words into its own 4-word FIFO, read 0 to 3 words
 later. When every lane is word-aligned, the receiver notes the cycle of the
-marker on each lane, takes the offset of each lane from lane 0 modulo 16 as a
-signed number, and sets each lane's read delay to the largest offset minus its
-own. An offset spread above 3 words fails, and training restarts.
+marker on each lane and takes the offset of each lane from lane 0 modulo 16 as
+a signed number. One pass over the lanes finds the largest offset, and a second
+pass sets each lane's read delay to the largest offset minus its own. Each
+pass takes 17 cycles. An offset spread above 3 words fails, and training
+restarts.
 
 The spread that must be covered is the host chip's assumed lane skew of 1.0 UI,
 plus up to 1.9 UI of difference between the DELAYF settings of two lanes, plus
@@ -296,12 +302,15 @@ run for the transmit edge clock only after core_reset or link_tx_reset,
 because stopping the forwarded clock at any other time would disturb the
 partner.
 
-Each tap of the sweep takes 14 cycles to settle, 64 to observe and 18 to
-update the runs, so the sweep takes about 82 us, and alignment, deskew,
-checking and the handshake take a few microseconds more. A training attempt that does not reach
-link-up within 2^15 clk_core cycles (364 us) starts again. The link is up
-within 1 ms of the receive clock returning, provided that the partner trains
-in the same time.
+Each tap of the sweep takes 96 cycles (six blocks), of which 19 update the
+runs, 13 settle up to the block boundary and 64 observe. The sweep of 128 taps
+therefore takes 12,284 to 12,299 cycles (82 us), depending on the block phase
+of its first settle. Centering takes 2\ *t* + 2 cycles for a lane whose center
+is tap *t*, at most 4,096 cycles (27.3 us) for the 16 lanes. Alignment,
+deskew, checking and the handshake take a few microseconds more. A training
+attempt that does not reach link-up within 2^15 clk_core cycles (364 us)
+starts again. The link is up within 1 ms of the receive clock returning,
+provided that the partner trains in the same time.
 
 6.2 Link-down
 -------------
@@ -463,7 +472,9 @@ messages only, stops a transmit edge clock for 30 us, resets clk_core at one
 end and link_rx at the other, and stalls a receive stream until the starvation
 bound fires. After each step it checks that the link returns, that every
 stream delivers again, and, once idle, that every credit is back with its
-sender.
+sender. It also counts the cycles of every training run of one end against
+section 6.1: 96 cycles a tap, 12,284 to 12,299 cycles a sweep, and exactly
+2\ *t* + 2 cycles to center a lane whose target is tap *t*.
 
 A cell decoder in the testbench watches each end's transmit pins. It is
 written from sections 2 and 4.1 alone, with its own CRCs, and shares no code

@@ -90,7 +90,7 @@ module host_link
 
   logic [2:0]        rx_clock_divider;
   logic [BEAT_W-1:0] rx_beat;
-  logic              rx_beat_valid;
+  logic              rx_beat_valid, rx_beat_hi, rx_beat_lo;
   logic              rx_aligned, rx_partner_ready, rx_cells, rx_fail_toggle;
   rx_entry_t         rx_entry;
   logic              rx_entry_valid, rx_entry_ready;
@@ -103,13 +103,13 @@ module host_link
   host_link_train u_train (
     .clk(rx_sclk), .rst(rx_rst), .raw(rx_raw),
     .delay_loadn, .delay_direction, .delay_move,
-    .beat(rx_beat), .beat_valid(rx_beat_valid),
+    .beat(rx_beat), .beat_valid(rx_beat_valid), .beat_hi(rx_beat_hi), .beat_lo(rx_beat_lo),
     .aligned(rx_aligned), .partner_ready(rx_partner_ready),
     .cells(rx_cells), .fail_toggle(rx_fail_toggle));
 
   host_link_deframe u_deframe (
     .clk(rx_sclk), .rst(rx_rst),
-    .beat(rx_beat), .beat_valid(rx_beat_valid),
+    .beat(rx_beat), .beat_valid(rx_beat_valid), .beat_hi(rx_beat_hi), .beat_lo(rx_beat_lo),
     .entry(rx_entry), .entry_valid(rx_entry_valid), .entry_ready(rx_entry_ready),
     .align_lost(rx_align_lost));
 

@@ -11,6 +11,8 @@ module host_link_deframe
 
   input  logic [BEAT_W-1:0] beat,
   input  logic              beat_valid,
+  input  logic              beat_hi,
+  input  logic              beat_lo,
 
   output rx_entry_t         entry,
   output logic              entry_valid,
@@ -38,19 +40,21 @@ module host_link_deframe
   // the header CRC-16 takes a stage of its own
   logic [BEAT_W-1:0] beat_a;
   logic [15:0]       hcrc_a;
-  logic              fields_ok_a, valid_a;
+  logic              fields_ok_a, valid_a, marker_hi_a, marker_lo_a;
 
   always_ff @(posedge clk) begin
     beat_a      <= beat;
     hcrc_a      <= crc16_header_fast(beat[63:16]);
     fields_ok_a <= header_fields_ok(beat[63:61], beat[60], beat[59:58], beat[55:48]);
+    marker_hi_a <= beat_hi;
+    marker_lo_a <= beat_lo;
   end
 
   always_ff @(posedge clk) begin
     beat_d          <= beat_a;
     header_d        <= fields_ok_a && beat_a[15:0] == hcrc_a;
-    marker_hi_d     <= beat_a == spread(TRAIN_MARK_HI);
-    marker_lo_d     <= beat_a == spread(TRAIN_MARK_LO);
+    marker_hi_d     <= marker_hi_a;
+    marker_lo_d     <= marker_lo_a;
     data_term_d     <= crc32_data_term(beat_a);
     trailer_term_d  <= (beat_a[0] ? crc32_half_data_term(32'd1) : 32'd0) ^ beat_a[63:32];
     trailer_zero_d  <= beat_a[31:1] == '0;
@@ -76,8 +80,6 @@ module host_link_deframe
   cell_hdr_t    header;
   logic [4:0]   beats_left;
   logic         odd_beat;
-  logic [63:0]  upper_half;
-  logic [127:0] held_word;
   logic [31:0]  crc;
   logic [31:0]  residue;
   logic         trailer_zero;
@@ -86,12 +88,19 @@ module host_link_deframe
   logic         marker_seen;
   logic [10:0]  quiet_beats;
 
-  // sync and hcrc were checked when the header arrived
+  // The data word is built in place, half a word a beat. This is safe because
+  // the crossing takes a pushed entry at the edge that writes the next half.
+  // The sync and hcrc fields were checked when the header arrived.
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic rx_entry_t make_entry(cell_hdr_t fields, logic [127:0] data);
+  function automatic rx_entry_t with_fields(rx_entry_t current, cell_hdr_t fields);
     rx_entry_t result;
-    result             = '0;
-    result.data        = data;
+    result             = current;
+    result.has_word    = 1'b0;
+    result.cell_start  = 1'b0;
+    result.cell_end    = 1'b0;
+    result.good        = 1'b0;
+    result.framing     = 1'b0;
+    result.error       = 1'b0;
     result.cls         = fields.cls;
     result.first       = fields.first;
     result.last        = fields.last;
@@ -137,10 +146,15 @@ module host_link_deframe
               beats_left  <= payload_beats_d;
               odd_beat    <= 1'b0;
               first_entry <= 1'b1;
-              held_word   <= '0;
               state       <= payload_beats_d == 5'd0 ? S_TRAILER : S_PAYLOAD;
             end else if (state == S_HEADER) begin
-              if (!finishing) entry <= '0;
+              if (!finishing) begin
+                entry.has_word   <= 1'b0;
+                entry.cell_start <= 1'b0;
+                entry.cell_end   <= 1'b0;
+                entry.good       <= 1'b0;
+                entry.error      <= 1'b0;
+              end
               entry.framing <= 1'b1;
               entry_valid   <= 1'b1;
               state         <= S_HUNT;
@@ -153,12 +167,13 @@ module host_link_deframe
             odd_beat   <= !odd_beat;
 
             if (!odd_beat) begin
-              upper_half <= beat_d;
-              if (beats_left == 5'd1) held_word <= {beat_d, 64'd0};
+              entry.data[127:64] <= beat_d;
+              if (beats_left == 5'd1) entry.data[63:0] <= '0;
             end else if (beats_left == 5'd1) begin
-              held_word <= {upper_half, beat_d};
+              entry.data[63:0] <= beat_d;
             end else begin
-              entry            <= make_entry(header, {upper_half, beat_d});
+              entry            <= with_fields(entry, header);
+              entry.data[63:0] <= beat_d;
               entry.has_word   <= 1'b1;
               entry.cell_start <= first_entry;
               entry_valid      <= 1'b1;
@@ -169,7 +184,7 @@ module host_link_deframe
           end
 
           S_TRAILER: begin
-            entry            <= make_entry(header, held_word);
+            entry            <= with_fields(entry, header);
             entry.has_word   <= header.bytes != 8'd0;
             entry.cell_start <= first_entry;
             entry.cell_end   <= 1'b1;

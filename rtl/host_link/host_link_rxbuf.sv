@@ -81,20 +81,29 @@ module host_link_rxbuf
   // are dropped on entry. One still in this stage at the flush is undone by
   // the flush itself, which resets every pointer and total it could touch.
 
+  // the class field travels as in_mask
+  /* verilator lint_off UNUSEDSIGNAL */
   rx_entry_t          in;
-  logic               in_valid;
-  logic [1:0]         cls;
-  logic               idle;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic               in_valid, accept;
+  logic [CLASSES-1:0] in_mask;
   logic               entry_valid, cell_entry;
+
+  // in_mask marks the class of a cell entry and is empty for an idle cell
+  assign accept = entry_in_valid && enable && !flush;
 
   always_ff @(posedge clk) begin
     in <= entry;
-    if (rst) in_valid <= 1'b0;
-    else     in_valid <= entry_in_valid && enable && !flush;
+    if (rst) begin
+      in_valid <= 1'b0;
+      in_mask  <= '0;
+    end else begin
+      in_valid <= accept;
+      for (int c = 0; c < CLASSES; c++)
+        in_mask[c] <= accept && (entry.has_word || entry.cell_end) && entry.cls == 2'(c);
+    end
   end
 
-  assign idle        = in.cls == CLASS_IDLE;
-  assign cls         = idle ? CLASS_CONTROL : in.cls;
   assign entry_valid = in_valid;
   assign cell_entry  = entry_valid && (in.has_word || in.cell_end);
 
@@ -107,7 +116,7 @@ module host_link_rxbuf
   logic [CLASSES-1:0]       in_message, discarding, overflowed;
   logic [CLASSES-1:0][4:0]  message_cells;
   logic [CLASSES-1:0][7:0]  expected;
-  logic [CLASSES-1:0]       room_one, room_two, wrote;
+  logic [CLASSES-1:0]       room_one, room_two, wrote, wrote_next;
 
   ptr_t [CLASSES-1:0]       write_next, commit_next;
   logic [CLASSES-1:0]       in_message_next, discarding_next, overflowed_next;
@@ -118,27 +127,15 @@ module host_link_rxbuf
   logic [CLASSES-1:0][7:0]  return_lost, lost_q, return_q;
   logic [CLASSES-1:0]       return_one, one_q;
   logic                     crc_next, framing_next, lost_next, dropped_next;
-  logic                     restart, space, broken, gap;
-  ptr_t                     base_plus;
-  logic [4:0]               cells_so_far;
-  logic [7:0]               lost;
 
   for (genvar c = 0; c < CLASSES; c++) begin : g_pointers
     assign write_plus[c]  = write_ptr[c] + 1'b1;
     assign commit_plus[c] = commit_ptr[c] + 1'b1;
   end
 
-  // Room is judged from the pointers of the cycle before, less one word if
-  // that cycle wrote the class. Reads and drops since then only free words,
-  // and a partner within its credit never needs them that soon, because a
-  // credit leaves only after the core has taken the word.
-  assign space = wrote[cls] ? room_two[cls] : room_one[cls];
-  assign gap   = in.count != expected[cls];
-  assign lost  = in.count - expected[cls];
-
+  // Every class works out its own next state, so no class state passes
+  // through a multiplexer. Only the class of the entry can change.
   always_comb begin
-    restart            = 1'b0;
-    broken             = 1'b0;
     write_next         = write_ptr;
     commit_next        = commit_ptr;
     in_message_next    = in_message;
@@ -150,98 +147,112 @@ module host_link_rxbuf
     return_cells       = '0;
     return_lost        = '0;
     return_one         = '0;
-    crc_next           = 1'b0;
+    crc_next           = cell_entry && in.cell_end && !in.good;
     framing_next       = entry_valid && in.framing;
     lost_next          = 1'b0;
     dropped_next       = 1'b0;
-    ram_we             = 1'b0;
-    ram_wdata          = pack(in.data, 1'b0, 4'd0, 1'b0, 1'b0);
+    wrote_next         = '0;
+    ram_waddr          = '0;
+    ram_wdata          = pack(in.data, in.cell_end && in.last,
+                              in.cell_end ? 4'(4'd0 - in.bytes[3:0]) : 4'd0,
+                              in.cell_end && in.last && in.error, in.cell_end);
 
-    // a new message ends any unfinished one
-    if (cell_entry && !idle && in.cell_start) begin
-      overflowed_next[cls] = 1'b0;
-      if (in.first) begin
-        restart                 = in_message[cls];
-        in_message_next[cls]    = 1'b1;
-        message_cells_next[cls] = '0;
-        discarding_next[cls]    = 1'b0;
-      end else begin
-        discarding_next[cls] = !in_message[cls];
-      end
-    end
+    if (cell_entry && in.cell_end && in.good)
+      partner_next = returned_of(in.ret_control, in.ret_frame, in.ret_punt);
 
-    // Credit returns leave as terms that are summed over the next two
-    // cycles. A restart leaves the new message without cells, so the two
-    // cell terms can be merged with OR.
-    base_plus    = restart ? commit_plus[cls] : write_plus[cls];
-    cells_so_far = message_cells_next[cls];
-    ram_waddr    = address(int'(cls), restart ? commit_ptr[cls][8:0] : write_ptr[cls][8:0]);
+    for (int c = 0; c < CLASSES; c++) begin
+      logic       restart, space, gap, broken;
+      logic [4:0] cells_so_far;
+      ptr_t       base_plus;
 
-    if (cell_entry && idle) begin
-      if (in.cell_end && in.good)
-        partner_next = returned_of(in.ret_control, in.ret_frame, in.ret_punt);
-      else if (in.cell_end)
-        crc_next = 1'b1;
-    end else if (cell_entry) begin
-      if (restart) begin
-        write_next[cls] = commit_ptr[cls];
-        return_cells[cls] = message_cells[cls];
-        dropped_next    = 1'b1;
-      end
+      // Room is judged from the pointers of the cycle before, less one word
+      // if that cycle wrote the class. Reads and drops since then only free
+      // words, and a partner within its credit never needs them that soon,
+      // because a credit leaves only after the core has taken the word.
+      restart = 1'b0;
+      broken  = 1'b0;
+      space   = wrote[c] ? room_two[c] : room_one[c];
+      gap     = in.count != expected[c];
 
-      // words before the last are written as they come
-      if (!in.cell_end && in.has_word && !discarding_next[cls]) begin
-        if (space) begin
-          ram_we          = 1'b1;
-          write_next[cls] = base_plus;
+      // a new message ends any unfinished one
+      if (in_mask[c] && in.cell_start) begin
+        overflowed_next[c] = 1'b0;
+        if (in.first) begin
+          restart               = in_message[c];
+          in_message_next[c]    = 1'b1;
+          message_cells_next[c] = '0;
+          discarding_next[c]    = 1'b0;
         end else begin
-          overflowed_next[cls] = 1'b1;
+          discarding_next[c] = !in_message[c];
         end
       end
 
-      if (in.cell_end && !in.good) begin
-        crc_next = 1'b1;
-        if (!discarding_next[cls] && in_message_next[cls]) begin
-          write_next[cls]      = commit_ptr[cls];
-          return_cells[cls]    = return_cells[cls] | cells_so_far;
-          in_message_next[cls] = 1'b0;
-          dropped_next         = 1'b1;
+      // Credit returns leave as terms that are summed over the next two
+      // cycles. A restart leaves the new message without cells, so the two
+      // cell terms can be merged with OR.
+      base_plus    = restart ? commit_plus[c] : write_plus[c];
+      cells_so_far = message_cells_next[c];
+      if (in_mask[c])
+        ram_waddr |= address(c, restart ? commit_ptr[c][8:0] : write_ptr[c][8:0]);
+
+      if (in_mask[c]) begin
+        if (restart) begin
+          write_next[c]   = commit_ptr[c];
+          return_cells[c] = message_cells[c];
+          dropped_next    = 1'b1;
         end
-      end else if (in.cell_end) begin
-        partner_next = returned_of(in.ret_control, in.ret_frame, in.ret_punt);
 
-        // cells missing from the count return their credit now
-        expected_next[cls] = in.count + 1'b1;
-        lost_next          = gap;
-        return_lost[cls]   = lost;
+        // words before the last are written as they come
+        if (!in.cell_end && in.has_word && !discarding_next[c]) begin
+          if (space) begin
+            wrote_next[c] = 1'b1;
+            write_next[c] = base_plus;
+          end else begin
+            overflowed_next[c] = 1'b1;
+          end
+        end
 
-        broken = overflowed_next[cls] || !in.has_word || !space || (gap && !in.first) ||
-                 (!in.last && in.bytes != 8'(CELL_BYTES_MAX)) ||
-                 (!in.last && cells_so_far == 5'(MESSAGE_CELLS_MAX - 1));
+        if (in.cell_end && !in.good) begin
+          if (!discarding_next[c] && in_message_next[c]) begin
+            write_next[c]      = commit_ptr[c];
+            return_cells[c]    = return_cells[c] | cells_so_far;
+            in_message_next[c] = 1'b0;
+            dropped_next       = 1'b1;
+          end
+        end else if (in.cell_end) begin
+          // cells missing from the count return their credit now
+          expected_next[c] = in.count + 1'b1;
+          lost_next        = gap;
+          return_lost[c]   = in.count - expected[c];
 
-        if (discarding_next[cls]) begin
-          return_one[cls] = 1'b1;
-        end else if (broken) begin
-          write_next[cls]      = commit_ptr[cls];
-          return_cells[cls]    = return_cells[cls] | cells_so_far;
-          return_one[cls]      = 1'b1;
-          in_message_next[cls] = 1'b0;
-          dropped_next         = 1'b1;
-        end else begin
-          ram_we                  = 1'b1;
-          ram_wdata               = pack(in.data, in.last, 4'(4'd0 - in.bytes[3:0]),
-                                         in.last && in.error, 1'b1);
-          write_next[cls]         = base_plus;
-          message_cells_next[cls] = cells_so_far + 1'b1;
-          if (in.last) begin
-            commit_next[cls]        = base_plus;
-            in_message_next[cls]    = 1'b0;
-            message_cells_next[cls] = '0;
+          broken = overflowed_next[c] || !in.has_word || !space || (gap && !in.first) ||
+                   (!in.last && in.bytes != 8'(CELL_BYTES_MAX)) ||
+                   (!in.last && cells_so_far == 5'(MESSAGE_CELLS_MAX - 1));
+
+          if (discarding_next[c]) begin
+            return_one[c] = 1'b1;
+          end else if (broken) begin
+            write_next[c]      = commit_ptr[c];
+            return_cells[c]    = return_cells[c] | cells_so_far;
+            return_one[c]      = 1'b1;
+            in_message_next[c] = 1'b0;
+            dropped_next       = 1'b1;
+          end else begin
+            wrote_next[c]         = 1'b1;
+            write_next[c]         = base_plus;
+            message_cells_next[c] = cells_so_far + 1'b1;
+            if (in.last) begin
+              commit_next[c]        = base_plus;
+              in_message_next[c]    = 1'b0;
+              message_cells_next[c] = '0;
+            end
           end
         end
       end
     end
   end
+
+  assign ram_we = |wrote_next;
 
   // =========================================================================
   // Reader
@@ -256,17 +267,19 @@ module host_link_rxbuf
   } skid_t;
 
   skid_t                         skid_in;
-  logic  [CLASSES-1:0][2:0]      skid_wp, skid_rp;
+  logic  [CLASSES-1:0][2:0]      skid_wp, skid_rp, reserved;
   logic  [CLASSES-1:0]           flush_pending, mid_message, issuable;
   ptr_t  [CLASSES-1:0]           flush_to;
   logic                          epoch;
-  logic                          issue, inflight;
-  logic  [1:0]                   issue_class, inflight_class;
+  logic                          issue;
+  logic  [CLASSES-1:0]           issue_mask, inflight_mask;
   logic                          issue_epoch, inflight_epoch;
   logic  [RXBUF_ADDR_W-1:0]      issue_address;
   logic  [1:0]                   last_read;
   logic                          pick;
   logic  [1:0]                   pick_class;
+  logic  [CLASSES-1:0]           pick_mask;
+  logic  [RXBUF_ADDR_W-1:0]      pick_address;
   logic  [CLASSES-1:0]           available, pending_q, pending_two_q, picked_q, skipped_q;
 
   // Committed words are judged from the pointers of the cycle before. Commits
@@ -282,22 +295,18 @@ module host_link_rxbuf
                      cell_end: ram_rdata[134], epoch: inflight_epoch};
 
   // Each output queue is a LUT RAM, since a register file with its read
-  // multiplexer cost about 1,200 LUTs.
+  // multiplexer cost about 1,200 LUTs. A queue's words, with the reads of
+  // the class in flight, are counted in reserved.
   for (genvar c = 0; c < CLASSES; c++) begin : g_reader
-    logic [2:0] held;
-    logic       busy;
     skid_t      queue [SKID];
     skid_t      head;
 
     always_ff @(posedge clk)
-      if (inflight && inflight_class == 2'(c)) queue[skid_wp[c][1:0]] <= skid_in;
+      if (inflight_mask[c]) queue[skid_wp[c][1:0]] <= skid_in;
 
     assign head = queue[skid_rp[c][1:0]];
-    assign busy = (inflight && inflight_class == 2'(c)) || (issue && issue_class == 2'(c));
-    assign held = skid_wp[c] - skid_rp[c] + 3'(inflight && inflight_class == 2'(c)) +
-                  3'(issue && issue_class == 2'(c));
-    assign issuable[c] = available[c] && held < 3'(SKID) &&
-                         !(flush_pending[c] && (busy || !mid_message[c]));
+    assign issuable[c] = available[c] && reserved[c] < 3'(SKID) &&
+                         !(flush_pending[c] && (issue_mask[c] || inflight_mask[c] || !mid_message[c]));
 
     assign out_valid[c] = skid_wp[c] != skid_rp[c];
     assign out_word[c]  = head.word;
@@ -307,15 +316,27 @@ module host_link_rxbuf
   // The choice is registered and the RAM read follows a cycle later, so up
   // to two reads are in flight before a word reaches its queue.
   always_comb begin
+    logic [1:0] order [CLASSES];
+    case (last_read)
+      2'd0:    order = '{2'd1, 2'd2, 2'd0};
+      2'd1:    order = '{2'd2, 2'd0, 2'd1};
+      default: order = '{2'd0, 2'd1, 2'd2};
+    endcase
     pick       = 1'b0;
     pick_class = '0;
-    for (int step = 1; step <= CLASSES; step++) begin
-      logic [1:0] candidate;
-      candidate = 2'((int'(last_read) + step) % CLASSES);
-      if (!pick && issuable[candidate]) begin
+    for (int step = 0; step < CLASSES; step++)
+      if (!pick && issuable[order[step]]) begin
         pick       = 1'b1;
-        pick_class = candidate;
+        pick_class = order[step];
       end
+  end
+
+  always_comb begin
+    pick_mask    = '0;
+    pick_address = '0;
+    for (int c = 0; c < CLASSES; c++) begin
+      pick_mask[c] = pick && pick_class == 2'(c);
+      if (pick_mask[c]) pick_address |= address(c, read_ptr[c][8:0]);
     end
   end
 
@@ -356,11 +377,11 @@ module host_link_rxbuf
       picked_q         <= '0;
       skipped_q        <= '0;
       issue            <= 1'b0;
-      issue_class      <= '0;
+      issue_mask       <= '0;
+      inflight_mask    <= '0;
+      reserved         <= '0;
       issue_epoch      <= 1'b0;
       issue_address    <= '0;
-      inflight         <= 1'b0;
-      inflight_class   <= '0;
       inflight_epoch   <= 1'b0;
       last_read        <= '0;
       ev_crc           <= 1'b0;
@@ -381,30 +402,30 @@ module host_link_rxbuf
         skipped_q[c]     <= 1'b0;
       end
       issue          <= pick;
-      issue_class    <= pick_class;
-      issue_address  <= address(int'(pick_class), read_ptr[pick_class][8:0]);
+      issue_mask     <= pick_mask;
+      inflight_mask  <= issue_mask;
+      issue_address  <= pick_address;
       // the rest of a message cut by a retrain still belongs to the old epoch
       issue_epoch    <= flush_pending[pick_class] ? !epoch : epoch;
-      inflight       <= issue;
-      inflight_class <= issue_class;
       inflight_epoch <= issue_epoch;
-      if (pick) begin
-        read_ptr[pick_class] <= read_ptr[pick_class] + 1'b1;
-        last_read            <= pick_class;
+      if (pick) last_read <= pick_class;
+      for (int c = 0; c < CLASSES; c++) begin
+        if (pick_mask[c]) read_ptr[c] <= read_ptr[c] + 1'b1;
+        reserved[c] <= reserved[c] + 3'(pick_mask[c]) - 3'(out_valid[c] && out_ready[c]);
       end
 
-      if (inflight) begin
-        skid_wp[inflight_class]     <= skid_wp[inflight_class] + 1'b1;
-        mid_message[inflight_class] <= !ram_rdata[128];
-      end
+      for (int c = 0; c < CLASSES; c++)
+        if (inflight_mask[c]) begin
+          skid_wp[c]     <= skid_wp[c] + 1'b1;
+          mid_message[c] <= !ram_rdata[128];
+        end
 
       for (int c = 0; c < CLASSES; c++) begin
         if (out_valid[c] && out_ready[c]) skid_rp[c] <= skid_rp[c] + 1'b1;
         returned[c] <= returned[c] + return_q[c] + 8'(taken[c]);
 
         // skip what was committed before the link went down
-        if (flush_pending[c] && !mid_message[c] && !(inflight && inflight_class == 2'(c)) &&
-            !(issue && issue_class == 2'(c))) begin
+        if (flush_pending[c] && !mid_message[c] && !inflight_mask[c] && !issue_mask[c]) begin
           read_ptr[c]      <= flush_to[c];
           skipped_q[c]     <= 1'b1;
           flush_pending[c] <= 1'b0;
@@ -420,8 +441,8 @@ module host_link_rxbuf
       for (int c = 0; c < CLASSES; c++) begin
         room_one[c] <= (write_ptr[c] - read_ptr[c]) < ptr_t'(region_size(c));
         room_two[c] <= (write_ptr[c] - read_ptr[c]) < ptr_t'(region_size(c) - 1);
-        wrote[c]    <= ram_we && cls == 2'(c);
       end
+      wrote         <= wrote_next;
       write_ptr     <= write_next;
       commit_ptr    <= commit_next;
       in_message    <= in_message_next;

@@ -21,6 +21,8 @@ module host_link_train
 
   output logic [BEAT_W-1:0] beat,
   output logic              beat_valid,
+  output logic              beat_hi,
+  output logic              beat_lo,
   output logic              aligned,
   output logic              partner_ready,
   output logic              cells,
@@ -33,8 +35,8 @@ module host_link_train
     S_TRAINED, S_CELLS
   } state_t;
 
-  // sweep pipeline, one lane per cycle and two stages deep
-  localparam int STEP_CYCLES = LANES + 2;
+  // sweep pipeline, one lane per cycle and three stages deep
+  localparam int STEP_CYCLES = LANES + 3;
 
   state_t      state;
   logic [3:0]  block_count;
@@ -45,19 +47,22 @@ module host_link_train
   logic [1:0]  ready_run;
   logic        fail_now, fail;
 
-  logic [LANES-1:0] lane_stable, lane_eye_ok, lane_aligned, lane_captured, lane_reached;
+  logic [LANES-1:0] lane_stable, lane_aligned, lane_captured;
   logic [LANES-1:0][7:0] lane_sig_ref;
-  logic [LANES-1:0][6:0] lane_target;
   logic [LANES-1:0] lane_marker;
-  logic [LANES-1:0] lane_delay_ok;
-  logic [LANES-1:0][3:0] lane_offset;
   logic [LANES-1:0][3:0] lane_mark;
   logic [BEAT_W-1:0]     deskewed;
   logic [LANES-1:0]      move_next;
   logic signed [4:0] widest;
+  logic [4:0]        delay_wide;
+  logic [3:0]        offset_lane;
+  logic              offset_valid;
+  logic              eyes_ok, delays_ok;
+  logic [3:0]        center_lane;
+  logic              sweep_move, center_move;
 
   logic [BEAT_W-1:0] beat_q;
-  logic              is_hi, is_lo, is_fill, is_ready, was_hi;
+  logic              is_hi, is_lo, is_fill, is_ready, was_hi, was_lo;
   logic [3:0]        beat_index;
 
   // =========================================================================
@@ -86,7 +91,6 @@ module host_link_train
     logic [3:0]  aligned_word;
     logic [3:0][3:0] fifo;
     logic [1:0]  read_delay;
-    logic [4:0]  delay_wide;
     logic        found;
     logic [1:0]  found_rotation;
 
@@ -111,19 +115,7 @@ module host_link_train
 
     assign lane_sig_ref[lane] = sig_ref;
 
-    // centering moves, one per two cycles until the target tap
-    always_ff @(posedge clk)
-      if (state != S_CENTER_MOVE)                lane_reached[lane] <= 1'b0;
-      else if (wait_count[7:1] == lane_target[lane]) lane_reached[lane] <= 1'b1;
-
-    always_comb begin
-      move_next[lane] = 1'b0;
-      if (state == S_STEP && wait_count[4:0] == 5'(STEP_CYCLES - 1) && tap != 7'd127)
-        move_next[lane] = 1'b1;
-      if (state == S_CENTER_MOVE && !wait_count[0] && !lane_reached[lane] &&
-          wait_count[7:1] != lane_target[lane])
-        move_next[lane] = 1'b1;
-    end
+    assign move_next[lane] = sweep_move || (center_move && center_lane == 4'(lane));
 
     // word alignment
     always_comb begin
@@ -161,6 +153,8 @@ module host_link_train
 
     assign lane_marker[lane] = fifo[1] == TRAIN_MARK_HI && fifo[0] == TRAIN_MARK_LO;
 
+    // The marks rotate one lane a cycle through both offset passes, and the
+    // 16 shifts of a pass leave every mark back in its place.
     always_ff @(posedge clk) begin
       if (state != S_CAPTURE) begin
         lane_captured[lane] <= 1'b0;
@@ -168,21 +162,15 @@ module host_link_train
         lane_captured[lane] <= 1'b1;
         lane_mark[lane]     <= block_count;
       end
+      if ((state == S_SPREAD || state == S_DELAYS) && !wait_count[4])
+        lane_mark[lane] <= lane_mark[(lane + 1) % LANES];
     end
 
     always_ff @(posedge clk)
-      if (state == S_OFFSETS) lane_offset[lane] <= lane_mark[lane] - lane_mark[0];
-
-    assign delay_wide = 5'(widest) - {lane_offset[lane][3], lane_offset[lane]};
-
-    always_ff @(posedge clk)
-      if (state == S_LOAD) begin
-        read_delay          <= '0;
-        lane_delay_ok[lane] <= 1'b0;
-      end else if (state == S_DELAYS) begin
-        read_delay          <= delay_wide[1:0];
-        lane_delay_ok[lane] <= delay_wide <= 5'd3;
-      end
+      if (state == S_LOAD)
+        read_delay <= '0;
+      else if (state == S_DELAYS && offset_valid && offset_lane == 4'(lane))
+        read_delay <= delay_wide[1:0];
 
     assign deskewed[BEAT_W-1-4*lane -: 4] = fifo[read_delay];
   end
@@ -202,12 +190,13 @@ module host_link_train
   } sweep_t;
 
   sweep_t     sweep_mem [LANES];
-  sweep_t     sweep_rd, sweep_p2, sweep_wr;
+  sweep_t     sweep_rd, sweep_q, sweep_p2, sweep_wr;
   logic [3:0] sweep_rd_lane, sweep_wr_lane;
   logic       sweep_we;
-  logic [3:0] lane_p1, lane_p2;
-  logic       valid_p1, valid_p2, stable_p1, continuing;
-  logic [7:0] ref_p1;
+  logic [3:0] lane_p1, lane_q, lane_p2;
+  logic       valid_p1, valid_q, valid_p2, stable_p1, stable_q, continuing;
+  logic       same_sig_q, run_q;
+  logic [7:0] ref_p1, ref_q;
 
   // the lane's signature and stability
   always_ff @(posedge clk) begin
@@ -217,19 +206,31 @@ module host_link_train
     ref_p1    <= lane_sig_ref[wait_count[3:0]];
   end
 
-  // extend or restart its run
-  assign sweep_rd_lane = state == S_STEP ? lane_p1 : wait_count[3:0];
+  // its stored run, compared as it leaves the RAM
+  assign sweep_rd_lane = lane_p1;
   assign sweep_rd      = sweep_mem[sweep_rd_lane];
-  assign continuing    = stable_p1 && sweep_rd.run_len != 8'd0 && ref_p1 == sweep_rd.run_sig;
 
   always_ff @(posedge clk) begin
-    valid_p2 <= valid_p1;
-    lane_p2  <= lane_p1;
-    sweep_p2 <= sweep_rd;
+    valid_q    <= valid_p1;
+    lane_q     <= lane_p1;
+    stable_q   <= stable_p1;
+    ref_q      <= ref_p1;
+    sweep_q    <= sweep_rd;
+    same_sig_q <= ref_p1 == sweep_rd.run_sig;
+    run_q      <= sweep_rd.run_len != 8'd0;
+  end
+
+  // extend or restart the run
+  assign continuing = stable_q && run_q && same_sig_q;
+
+  always_ff @(posedge clk) begin
+    valid_p2 <= valid_q;
+    lane_p2  <= lane_q;
+    sweep_p2 <= sweep_q;
     if (continuing) begin
-      sweep_p2.run_len <= sweep_rd.run_len + 1'b1;
-    end else if (stable_p1) begin
-      sweep_p2.run_sig   <= ref_p1;
+      sweep_p2.run_len <= sweep_q.run_len + 1'b1;
+    end else if (stable_q) begin
+      sweep_p2.run_sig   <= ref_q;
       sweep_p2.run_start <= tap;
       sweep_p2.run_len   <= 8'd1;
     end else begin
@@ -257,19 +258,48 @@ module host_link_train
     if (sweep_we) sweep_mem[sweep_wr_lane] <= sweep_wr;
 
   // eye centers, one lane per cycle while the delays reload
+  logic [6:0] target_mem [LANES];
+  logic [6:0] center_target;
+  logic       center_reached;
+
   always_ff @(posedge clk)
-    if (state == S_CENTER_LOAD) begin
-      lane_target[wait_count[3:0]] <= sweep_rd.best_start + 7'(sweep_rd.best_len[7:1]);
-      lane_eye_ok[wait_count[3:0]] <= sweep_rd.best_len >= 8'(MIN_EYE_TAPS);
+    if (state == S_CENTER_LOAD && wait_count[4:0] != 5'd0) begin
+      target_mem[lane_p1] <= sweep_rd.best_start + 7'(sweep_rd.best_len[7:1]);
+      eyes_ok <= (wait_count[4:0] == 5'd1 || eyes_ok) && sweep_rd.best_len >= 8'(MIN_EYE_TAPS);
     end
 
-  // largest offset from lane 0, signed, one lane per cycle
-  logic signed [4:0] candidate;
-  assign candidate = $signed({lane_offset[wait_count[3:0]][3], lane_offset[wait_count[3:0]]});
+  // Lanes are centered one at a time, each moving one tap per two cycles
+  // until its target, so one comparator serves all 16.
+  assign center_target = target_mem[center_lane];
+  assign sweep_move    = state == S_STEP && wait_count[4:0] == 5'(STEP_CYCLES - 1) && tap != 7'd127;
+  assign center_move   = state == S_CENTER_MOVE && !wait_count[0] && !center_reached &&
+                         wait_count[7:1] != center_target;
 
   always_ff @(posedge clk)
-    if (state == S_OFFSETS)                         widest <= 5'sd0;
-    else if (state == S_SPREAD && candidate > widest) widest <= candidate;
+    if (state != S_CENTER_MOVE || center_reached) center_reached <= 1'b0;
+    else if (wait_count[7:1] == center_target)     center_reached <= 1'b1;
+
+  // lane offsets from lane 0, signed, one lane per cycle a cycle behind
+  logic [3:0]        offset, first_mark;
+  logic signed [4:0] candidate;
+
+  always_ff @(posedge clk) begin
+    if (state == S_OFFSETS) first_mark <= lane_mark[0];
+    offset      <= lane_mark[0] - first_mark;
+    offset_lane <= wait_count[3:0];
+  end
+
+  assign offset_valid = wait_count[4:0] != 5'd0;
+  assign candidate    = $signed({offset[3], offset});
+  assign delay_wide   = 5'(widest) - {offset[3], offset};
+
+  always_ff @(posedge clk)
+    if (state == S_OFFSETS)                                           widest <= 5'sd0;
+    else if (state == S_SPREAD && offset_valid && candidate > widest) widest <= candidate;
+
+  always_ff @(posedge clk)
+    if (state == S_DELAYS && offset_valid)
+      delays_ok <= (wait_count[4:0] == 5'd1 || delays_ok) && delay_wide <= 5'd3;
 
   // =========================================================================
   // Deskewed beats
@@ -282,6 +312,7 @@ module host_link_train
     is_fill   <= deskewed == spread(TRAIN_FILL);
     is_ready  <= deskewed == spread(TRAIN_READY);
     was_hi    <= is_hi;
+    was_lo    <= is_lo;
   end
 
   logic expected_ok;
@@ -308,11 +339,11 @@ module host_link_train
   always_comb begin
     fail_now = 1'b0;
     case (state)
-      S_CENTER_MOVE: fail_now = wait_count == 10'd0 && !(&lane_eye_ok);
+      S_CENTER_MOVE: fail_now = wait_count == 10'd0 && !eyes_ok;
       S_ALIGN:       fail_now = wait_count == 10'd1023;
       S_CAPTURE:     fail_now = wait_count == 10'd63;
       S_DELAYS:      fail_now = 1'b0;
-      S_LOCK:        fail_now = wait_count == 10'd63 || (wait_count == 10'd2 && !(&lane_delay_ok));
+      S_LOCK:        fail_now = wait_count == 10'd63 || (wait_count == 10'd2 && !delays_ok);
       S_CHECK:       fail_now = !expected_ok;
       S_TRAINED:     fail_now = !expected_ok && !cell_start;
       default:       fail_now = 1'b0;
@@ -340,6 +371,7 @@ module host_link_train
       partner_ready <= 1'b0;
       cells         <= 1'b0;
       fail_toggle   <= 1'b0;
+      center_lane   <= '0;
       beat_index    <= '0;
       beat_valid    <= 1'b0;
     end else begin
@@ -385,13 +417,15 @@ module host_link_train
           end
 
           // centre every lane
-          S_CENTER_LOAD: if (wait_count[3:0] == 4'd15) begin
-            state      <= S_CENTER_MOVE;
-            wait_count <= '0;
+          S_CENTER_LOAD: if (wait_count[4:0] == 5'(LANES)) begin
+            state       <= S_CENTER_MOVE;
+            wait_count  <= '0;
+            center_lane <= '0;
           end
-          S_CENTER_MOVE: if (wait_count == 10'd255) begin
-            state      <= S_ALIGN;
-            wait_count <= '0;
+          S_CENTER_MOVE: if (center_reached) begin
+            wait_count  <= '0;
+            center_lane <= center_lane + 1'b1;
+            if (center_lane == 4'(LANES - 1)) state <= S_ALIGN;
           end
 
           // word alignment
@@ -406,8 +440,11 @@ module host_link_train
             state      <= S_SPREAD;
             wait_count <= '0;
           end
-          S_SPREAD: if (wait_count[3:0] == 4'(LANES - 1)) state <= S_DELAYS;
-          S_DELAYS: begin
+          S_SPREAD: if (wait_count[4:0] == 5'(LANES)) begin
+            state      <= S_DELAYS;
+            wait_count <= '0;
+          end
+          S_DELAYS: if (wait_count[4:0] == 5'(LANES)) begin
             state      <= S_LOCK;
             wait_count <= '0;
           end
@@ -448,7 +485,11 @@ module host_link_train
     end
   end
 
+  // the marker flags travel with the beat for the deframer
   always_ff @(posedge clk) beat <= beat_q;
+
+  assign beat_hi = was_hi;
+  assign beat_lo = was_lo;
 
   // =========================================================================
   // Delay controls

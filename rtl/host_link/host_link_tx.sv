@@ -131,7 +131,7 @@ module host_link_tx
   logic [BEAT_W-1:0] stage_beat;
 
   cell_hdr_t   header, header_q;
-  logic        cell_ready_q;
+  logic        have_cell, cell_ready_q;
   logic [4:0]  head_beats, head_beats_q;
 
   always_comb begin
@@ -140,7 +140,7 @@ module host_link_tx
     header.ret_control = returned_q[8*CLASS_CONTROL +: 8];
     header.ret_frame   = returned_q[8*CLASS_FRAME +: 8];
     header.ret_punt    = returned_q[8*CLASS_PUNT +: 8];
-    if (whole_cells != 0) begin
+    if (have_cell) begin
       header.cls   = head.cls;
       header.first = head.first;
       header.last  = head.last;
@@ -154,12 +154,15 @@ module host_link_tx
 
   assign head_beats = 5'((9'(head.bytes) + 9'd7) >> 3);
 
-  // The next header is prepared a cycle ahead. C_START always follows
-  // C_TRAILER, which pops nothing, and whole_cells only falls in C_START, so
-  // the prepared header is still that of the head cell.
+  // The next header is prepared a cycle ahead from the whole-cell count of
+  // two cycles before. C_START always follows C_TRAILER, which pops nothing,
+  // and whole_cells only falls in C_START, at least three cycles before the
+  // next C_START, so the prepared header and cell_ready_q agree and still
+  // describe the head cell.
   always_ff @(posedge clk) begin
+    have_cell    <= !rst && whole_cells != 0;
     header_q     <= header;
-    cell_ready_q <= whole_cells != 0;
+    cell_ready_q <= have_cell;
     head_beats_q <= head_beats;
   end
 

@@ -38,6 +38,7 @@ module host_link_txsched
   logic [CLASSES-1:0][11:0] plan_remaining;
   logic [CLASSES-1:0][7:0]  plan_bytes;
   logic [CLASSES-1:0][3:0]  plan_words;
+  logic [CLASSES-1:0]       plan_last;
 
   for (genvar c = 0; c < CLASSES; c++) begin : g_class
     logic [15:0] length;
@@ -54,10 +55,22 @@ module host_link_txsched
       if (rst) credit_ok[c] <= 1'b1;
       else     credit_ok[c] <= in_flight < 8'(credits_of(c));
 
-    // the next cell of the class, worked out ahead of the choice
+    // The next cell of the class is worked out ahead of the choice, for a
+    // message under way and for a new one side by side. A new message that
+    // is too long is never chosen, so its length fits 12 bits here.
+    logic       rest_last, head_last;
+    logic [7:0] rest_bytes, head_bytes;
+
+    assign rest_last  = remaining[c] <= 12'd128;
+    assign head_last  = length <= 16'd112;
+    assign rest_bytes = rest_last ? remaining[c][7:0] : 8'd128;
+    assign head_bytes = head_last ? 8'(length + 16'd16) : 8'd128;
+
     assign plan_remaining[c] = msg_active[c] ? remaining[c] : header_total[c];
-    assign plan_bytes[c]     = plan_remaining[c] > 12'd128 ? 8'd128 : plan_remaining[c][7:0];
-    assign plan_words[c]     = 4'((plan_bytes[c] + 8'd15) >> 4);
+    assign plan_last[c]      = msg_active[c] ? rest_last : head_last;
+    assign plan_bytes[c]     = msg_active[c] ? rest_bytes : head_bytes;
+    assign plan_words[c]     = msg_active[c] ? 4'((9'(rest_bytes) + 9'd15) >> 4)
+                                             : 4'((9'(head_bytes) + 9'd15) >> 4);
     assign eligible[c]     = credit_ok[c] && !draining[c] &&
                              (msg_active[c] ? (padding[c] || in_valid[c]) : (in_valid[c] && !too_long[c]));
     assign waiting[c]      = !credit_ok[c] && (msg_active[c] || (in_valid[c] && !draining[c] && !too_long[c]));
@@ -73,18 +86,25 @@ module host_link_txsched
   logic [3:0]               words_left;
   logic                     pick_valid;
   logic [1:0]               pick;
+  logic [CLASSES-1:0]       pick_mask;
 
+  // round robin from the class after the last one served
   always_comb begin
+    logic [1:0] order [CLASSES];
+    case (last_served)
+      2'd0:    order = '{2'd1, 2'd2, 2'd0};
+      2'd1:    order = '{2'd2, 2'd0, 2'd1};
+      default: order = '{2'd0, 2'd1, 2'd2};
+    endcase
     pick_valid = 1'b0;
     pick       = '0;
-    for (int step = 1; step <= CLASSES; step++) begin
-      logic [1:0] candidate;
-      candidate = 2'((int'(last_served) + step) % CLASSES);
-      if (!pick_valid && eligible[candidate]) begin
+    for (int step = 0; step < CLASSES; step++)
+      if (!pick_valid && eligible[order[step]]) begin
         pick_valid = 1'b1;
-        pick       = candidate;
+        pick       = order[step];
       end
-    end
+    for (int c = 0; c < CLASSES; c++)
+      pick_mask[c] = pick_valid && pick == 2'(c);
   end
 
   logic start;
@@ -187,13 +207,16 @@ module host_link_txsched
           last_served     <= pick;
           words_left      <= plan_words[pick];
           cell_first      <= !msg_active[pick];
-          cell_last       <= plan_remaining[pick] <= 12'd128;
+          cell_last       <= plan_last[pick];
           cell_bytes      <= plan_bytes[pick];
           cell_count      <= sent[pick];
           cell_start_word <= 1'b1;
-          sent[pick]      <= sent[pick] + 1'b1;
-          msg_active[pick] <= 1'b1;
-          remaining[pick] <= plan_remaining[pick];
+          for (int c = 0; c < CLASSES; c++)
+            if (pick_mask[c]) begin
+              sent[c]       <= sent[c] + 1'b1;
+              msg_active[c] <= 1'b1;
+              remaining[c]  <= plan_remaining[c];
+            end
         end
 
         if (push) begin

@@ -509,20 +509,82 @@ module tb_host_link;
     if (side == 0) begin : g_a
       always @(posedge g_dut[0].dut.rx_sclk)
         if ($test$plusargs("trace") && g_dut[0].dut.u_train.fail)
-          $display("%0t side 0 training fails in state %0d: eye %h aligned %h captured %h delay_ok %h beat %h index %0d",
-                   $time, g_dut[0].dut.u_train.state, g_dut[0].dut.u_train.lane_eye_ok,
+          $display("%0t side 0 training fails in state %0d: eyes %b aligned %h captured %h delays %b beat %h index %0d",
+                   $time, g_dut[0].dut.u_train.state, g_dut[0].dut.u_train.eyes_ok,
                    g_dut[0].dut.u_train.lane_aligned, g_dut[0].dut.u_train.lane_captured,
-                   g_dut[0].dut.u_train.lane_delay_ok, g_dut[0].dut.u_train.beat_q,
+                   g_dut[0].dut.u_train.delays_ok, g_dut[0].dut.u_train.beat_q,
                    g_dut[0].dut.u_train.beat_index);
     end else begin : g_b
       always @(posedge g_dut[1].dut.rx_sclk)
         if ($test$plusargs("trace") && g_dut[1].dut.u_train.fail)
-          $display("%0t side 1 training fails in state %0d: eye %h aligned %h captured %h delay_ok %h beat %h index %0d",
-                   $time, g_dut[1].dut.u_train.state, g_dut[1].dut.u_train.lane_eye_ok,
+          $display("%0t side 1 training fails in state %0d: eyes %b aligned %h captured %h delays %b beat %h index %0d",
+                   $time, g_dut[1].dut.u_train.state, g_dut[1].dut.u_train.eyes_ok,
                    g_dut[1].dut.u_train.lane_aligned, g_dut[1].dut.u_train.lane_captured,
-                   g_dut[1].dut.u_train.lane_delay_ok, g_dut[1].dut.u_train.beat_q,
+                   g_dut[1].dut.u_train.delays_ok, g_dut[1].dut.u_train.beat_q,
                    g_dut[1].dut.u_train.beat_index);
     end
+  end
+
+  // =========================================================================
+  // Training phase lengths
+  // =========================================================================
+  // Side 0's sequencer is timed in rx_sclk cycles against the bring-up
+  // arithmetic of the unit document: 96 cycles a tap, the sweep from the
+  // first settle to the center load, and 2t + 2 cycles a lane to center.
+
+  localparam int ST_LOAD = 0, ST_SETTLE = 1, ST_OBSERVE = 2, ST_STEP = 3,
+                 ST_CENTER_LOAD = 4, ST_CENTER_MOVE = 5, ST_ALIGN = 6;
+
+  longint train_cycle;
+  longint sweep_from, observe_at, center_from;
+  int     sweeps, sweep_short, sweep_long, odd_taps;
+  int     centerings, center_longest, center_off;
+  longint center_expected;
+  int     train_state_q;
+
+  initial begin
+    train_cycle = 0;
+    observe_at  = -1;
+    sweeps      = 0;
+    sweep_short = 1 << 30;
+    sweep_long  = 0;
+    odd_taps    = 0;
+    centerings  = 0;
+    center_longest = 0;
+    center_off  = 0;
+    train_state_q  = ST_LOAD;
+  end
+
+  always @(posedge g_dut[0].dut.rx_sclk) begin
+    automatic int now = int'(g_dut[0].dut.u_train.state);
+    train_cycle++;
+    if (now != train_state_q) begin
+      if (now == ST_SETTLE && train_state_q == ST_LOAD) begin
+        sweep_from = train_cycle;
+        observe_at = -1;
+      end
+      if (now == ST_OBSERVE) begin
+        if (observe_at >= 0 && train_cycle - observe_at != 96) odd_taps++;
+        observe_at = train_cycle;
+      end
+      if (now == ST_CENTER_LOAD && train_state_q == ST_STEP) begin
+        sweeps++;
+        if (train_cycle - sweep_from < sweep_short) sweep_short = int'(train_cycle - sweep_from);
+        if (train_cycle - sweep_from > sweep_long)  sweep_long  = int'(train_cycle - sweep_from);
+      end
+      if (now == ST_CENTER_MOVE) begin
+        center_from     = train_cycle;
+        center_expected = 0;
+        for (int lane = 0; lane < LANES; lane++)
+          center_expected += 2 * longint'(g_dut[0].dut.u_train.target_mem[lane]) + 2;
+      end
+      if (now == ST_ALIGN && train_state_q == ST_CENTER_MOVE) begin
+        centerings++;
+        if (train_cycle - center_from != center_expected) center_off++;
+        if (train_cycle - center_from > center_longest) center_longest = int'(train_cycle - center_from);
+      end
+    end
+    train_state_q = now;
   end
 
   // =========================================================================
@@ -696,6 +758,12 @@ module tb_host_link;
     check(wire_totals_home(), "returned totals at the pins equal the far end's cells per class at the end");
     check_pins("whole run");
     check(errors_seen == 0, $sformatf("scoreboard errors (%0d)", errors_seen));
+    check(sweeps >= 5 && odd_taps == 0 && sweep_short >= 12_284 && sweep_long <= 12_299,
+          $sformatf("every sweep takes 96 cycles a tap, 12,284 to 12,299 in all (%0d sweeps, %0d to %0d cycles, %0d odd taps)",
+                    sweeps, sweep_short, sweep_long, odd_taps));
+    check(centerings >= 5 && center_off == 0 && center_longest <= 4_096,
+          $sformatf("centering takes 2t + 2 cycles a lane, at most 4,096 (%0d centerings, longest %0d, %0d off)",
+                    centerings, center_longest, center_off));
     for (int side = 0; side < SIDES; side++)
       $display("side %0d received %0d %0d %0d messages, events %p", side,
                received[side][0], received[side][1], received[side][2], event_count[side]);
