@@ -492,20 +492,22 @@ no timing beyond a 25 ps tap that is assumed. The forwarded clock and the lane
 wires are ideal apart from their skew, so the testbench shows the protocol and
 logic, not the eye margins.
 
-In the run recorded in runs/host_link_ooc.md (tests/unit/host_link/run.sh,
-57 of 57 checks passed), the link came up 90.0 us after reset, 89.9 us after
-the stopped clock returned and 90.5 us after the clk_core reset. The 120 bit
-errors dropped 112 cells for their CRC-32 and made the receiver hunt 7 times,
-and 78 frame messages were lost, more than the 64 frame credits, with the link
-up throughout.
+In the simulation recorded with run 10 in runs/host_link_ooc.md
+(tests/unit/host_link/run.sh, 59 of 59 checks passed), the link came up
+101.8 us after reset, 101.8 us after the stopped clock returned and 102.2 us
+after the clk_core reset. Each sweep took 12,291 cycles and the longest
+centering 2,004. The 120 bit errors dropped 112 cells for their CRC-32 and
+made the receiver hunt 8 times, and 74 frame messages were lost, more than
+the 64 frame credits, with the link up throughout.
 
 12. Known limitations
 =====================
 
-The unit does not meet its out-of-context timing targets. The best figures
-are 147.7 MHz in link_rx_sclk and 185.6 MHz in link_tx_sclk against 200 MHz,
-and 101.4 MHz in clk_core against 120 MHz (run 8 of runs/host_link_ooc.md).
-It synthesizes to 5,250 LUT4 and 380 CCU2C against the 4,000 LUTs of its
+The unit does not meet its out-of-context timing targets in the geared
+domains. The best figures are 163.8 MHz in link_rx_sclk and 193.6 MHz in
+link_tx_sclk against 200 MHz (run 10 of runs/host_link_ooc.md, seed 2).
+clk_core meets its 120 MHz check on both seeds of that run. The unit
+synthesizes to 4,616 LUT4 and 365 CCU2C against the 4,000 LUTs of its
 estimate. The whole design was placed with this unit's edge clocks, but not
 routed. The figures, causes and remaining paths are in runs/host_link_ooc.md.
 

@@ -101,12 +101,13 @@ Timing and size
 2. Out-of-context misses (target a third above the clock): miss_tracker
    94.6 and 101.8 MHz against 120, limited by the tag read and signature
    compare and by the hold writer's select (runs/miss_tracker_ooc.md);
-   host_link link_rx 137.3 and 147.7 MHz against 200, clk_core side 99.4
-   and 101.4 against 120, link_tx 185.6 and 181.1 against 200
-   (runs/host_link_ooc.md); sdram_ctrl 171.3 and 160.9 MHz against 166 on
-   the command-decode adder (runs/lookup_chan_ooc.md); tunnel_out 118.9
-   MHz on seed 2 of four (runs/tunnel_ooc.md); rgmii_mac line clocks 162.0
-   and 154.8 against 166 (runs/ports_ooc.md).
+   host_link link_rx 149.1 and 163.8 MHz against 200 on the training
+   sequencer and link_tx 192.1 and 193.6 against 200, with its clk_core
+   side now meeting 120 (runs/host_link_ooc.md); sdram_ctrl 171.3 and
+   160.9 MHz against 166 on the command-decode adder
+   (runs/lookup_chan_ooc.md); tunnel_out 118.9 MHz on seed 2 of four
+   (runs/tunnel_ooc.md); rgmii_mac line clocks 162.0 and 154.8 against 166
+   (runs/ports_ooc.md).
 3. The units with I/O primitives are timed out of context with fabric
    stand-ins, so IOLOGIC, edge-clock, bridge, hold and routed crossing
    delays are not timed anywhere. Hold was reported by no run.
@@ -117,18 +118,15 @@ Timing and size
    it.
 
 Verification
-5. The top-level testbench passes 21 of 35 scenarios against the model
-   (runs/top_tb.md, run at 882ee48, and the Murphi scenarios run after
-   it). The 14 that fail are listed with the first cause of each in
-   tests/top/known_misses.txt: entries allocated while live (a2, dr07),
-   expiry outside the hold-bound window (a3, dr27 and two Murphi
-   scenarios), a time-out with a full port queue (dr03), NO_ENTRY from a
-   full set of the set-associative entry table before 256 entries are live
-   (dr04), frames cut by a clk_core or clk_tx125 reset that the checker
-   does not accept (dr08_reset_core, dr08_reset_tx125, dr24), an
-   unpredicted INBOUND after an rgmii_rxc reset (dr08_reset_rxc0), and
-   SDRAM timing violations after a clk_sdram reset (dr08_reset_sdram,
-   dr26).
+5. The top-level testbench passes 32 of 35 scenarios against the model
+   (runs/top_tb.md, section 7). The 3 that fail are listed with the first
+   cause of each in tests/top/known_misses.txt: expiry outside the
+   hold-bound window (a3 and murphi_mc_punt_sent_before_query) and a
+   frame of ingress 4 that never completes, because tunnel_in reads one
+   port's MAC words at a time (dr29). dr27_link_loss_punt and
+   murphi_mc_link_up_direct_waiting pass only since the host link's
+   bring-up grew by 11.8 us, which hides the expiry-window failures they
+   showed before. No unit that ages entries was changed.
 6. The release steps that have no flow yet fail in `make release`: line
    coverage, the netlist smoke test, the four-state Icarus run and the
    flash image.

@@ -40,8 +40,12 @@ brackets) and the cells of the unit with its I/O primitives.
 | 6   | same                                         | 2    | 124.1         | 165.4         | 101.7          | 5,227 | 359   |
 | 7   | training verdict, CRC-16 stage, return terms | 1    | 135.2         | 164.6         | 99.3           | 5,199 | 381   |
 | 7   | same                                         | 2    | 133.3         | 125.8         | 109.1          | 5,199 | 381   |
-| 8   | registered transmit ready (final RTL)        | 1    | 137.3         | 185.6         | 99.4           | 5,250 | 380   |
+| 8   | registered transmit ready                    | 1    | 137.3         | 185.6         | 99.4           | 5,250 | 380   |
 | 8   | same                                         | 2    | 147.7         | 181.1         | 101.4          | 5,250 | 380   |
+| 9   | 1ca097a, run 8 and the gray empty test       | 1    | 141.4         | 175.7         | 106.7          | 5,265 | 379   |
+| 9   | same                                         | 2    | 131.3         | 165.8         | 99.6           | 5,265 | 379   |
+| 10  | 364d3d6, area pass (section below)           | 1    | 149.1         | 192.1         | 125.9          | 4,616 | 365   |
+| 10  | same                                         | 2    | 163.8         | 193.6         | 122.0          | 4,616 | 365   |
 
 Run 8 also uses 4,145 TRELLIS_FF, 239 TRELLIS_DPR16X4 and 8 DP16KD, with
 16 IDDRX2F, 17 ODDRX2F, 16 DELAYF, 2 ECLKBRIDGECS, 2 ECLKSYNCB and 2 CLKDIVF.
@@ -90,6 +94,78 @@ gray decode into the read register's enable). The clk_core path is the reader's
 choice, from the queue fill with its two reads in flight through the
 round-robin to the read pointer. The receive path runs through the training
 sequencer into the sweep pipeline.
+
+## Area pass (runs 9 and 10)
+
+Run 9 is the unit at 1ca097a, which is run 8 with the cdc_fifo empty test on
+gray pointers. Run 10 is 364d3d6. Both were synthesized and routed by
+`tests/unit/host_link/ooc.sh`, seeds 1 and 2 side by side. The table gives
+the cells of the unit with its I/O primitives (`synth_ecp5 -nowidelut -top
+host_link`, stat).
+
+| Cell            | Run 9 | Run 10 | Change |
+|-----------------|------:|-------:|-------:|
+| LUT4            | 5,265 |  4,616 |   -649 |
+| CCU2C           |   379 |    365 |    -14 |
+| TRELLIS_DPR16X4 |   239 |    241 |     +2 |
+| TRELLIS_FF      | 4,158 |  3,826 |   -332 |
+| DP16KD          |     8 |      8 |      0 |
+
+Packed, the stand-in netlist takes 6,948 TRELLIS_COMB in run 10 against
+7,571 in run 9.
+
+The worst paths of run 9 were those the changes below address:
+
+    link_rx   u_train.wait_count_TRELLIS_FF_Q_1.Q -> u_train.sweep_p2_TRELLIS_FF_Q_16.DI  7.07 ns (2.02 logic)
+    link_tx   u_tx.whole_cells_TRELLIS_FF_Q_3.Q -> u_tx.header_q_TRELLIS_FF_Q_27.DI       5.69 ns (1.65 logic)
+    clk_core  u_txsched.padding_TRELLIS_FF_Q_1.Q -> u_txsched.sent_TRELLIS_FF_Q_1.M         9.37 ns (3.01 logic)
+    clk_core  u_rxbuf.picked_q_TRELLIS_FF_Q.Q -> u_rxbuf.read_ptr_TRELLIS_FF_Q_1.DI          10.04 ns (3.11 logic, seed 2)
+
+The sweep pipeline read its LUT RAM and compared the stored signature in one
+cycle. It now has a read, a compare and an update stage, so a tap spends 19
+cycles updating and 13 settling, and the block-aligned tap period stays at 96
+cycles. Centering moved all 16 lanes at once, with 16 target registers and 16
+comparators. The targets now sit in a 16-word LUT RAM and one comparator
+moves the lanes one at a time, which takes at most 4,096 cycles (27.3 us)
+instead of 256. The offset pass of deskew rotates the 16 captured marks past
+one subtractor, in place of 16 subtractors and 16 offset registers, and a
+second pass sets the read delays and the spread test lane by lane. The
+deframer takes the marker flags from training with the beat, in place of two
+more 64-bit compares, and builds its data word in the entry register, which
+removes 192 flip-flops of holding registers.
+
+In the receive buffer every class works out its next state from its own
+registers, with the class of the entry as a one-hot mask set in the entry
+stage, so no class state passes through a multiplexer. The reader keeps one
+count per queue of its words and reads in flight, in place of a pointer
+difference and two in-flight terms in the choice. The scheduler plans the next
+cell of a message under way and of a new message side by side, takes its
+round-robin order from a table and updates the chosen class by mask. The
+transmitter prepares the next header from a registered whole-cell test.
+
+The two wide crossings were also tried in block RAM, through a ram_style
+parameter of cdc_fifo. That variant synthesized to 4,615 LUT4, 158
+TRELLIS_DPR16X4, 3,649 TRELLIS_FF and 18 DP16KD. It was not kept, since the
+10 extra DP16KD (5 for each 16-word crossing) more than double the unit's
+estimate of 8, the change reaches the shared cdc_fifo, and the 4.3 ns
+clock-to-output of a DP16KD in the 200 MHz check of link_tx needed another
+register stage and a cycle of latency.
+
+The worst paths of run 10 are given below.
+
+    link_rx   u_train.state_..._Q_2.Q -> u_train.wait_count_TRELLIS_FF_Q_2.DI            6.70 ns (1.84 logic)
+    link_rx   u_train.g_lane[9].hits_TRELLIS_FF_Q_1.Q -> u_train.state_..._DI_1.DI       6.11 ns (1.84 logic, seed 2)
+    link_tx   u_tx_cross.rptr_gray_TRELLIS_FF_Q_3.Q -> u_tx_cross.rd_data_..._Q_94.CE    5.20 ns (1.12 logic)
+    link_tx   u_tx.stage_beat_TRELLIS_FF_Q_47.Q -> u_tx.data_term_TRELLIS_FF_Q_28.DI     5.16 ns (1.48 logic, seed 2)
+    clk_core  u_rxbuf.pending_q_TRELLIS_FF_Q_1.Q -> u_rxbuf.read_ptr_TRELLIS_FF_Q_20.CE  7.94 ns (2.02 logic)
+    clk_core  u_txsched.msg_active_TRELLIS_FF_Q_2.Q -> u_txsched.remaining_..._Q_9.DI   8.20 ns (2.19 logic, seed 2)
+
+clk_core now meets its 120 MHz check on both seeds. In link_rx the training
+sequencer remains, where the all-lanes alignment test and the wait_count
+compares feed the state and wait_count registers. In link_tx the cdc_fifo
+read enable, which fans out to 151 data flip-flops, and the CRC data term,
+three LUT levels of 64-input XOR rows, remain. About three quarters of each
+path is routing.
 
 ## Whole design
 
@@ -190,13 +266,30 @@ The matrix check of tb_parts was run once on a copy of the package with one
 bit of one data-term row flipped, and failed as it must
 (`FAIL CRC XOR matrices agree with the bit-serial CRCs on 200 random beats`).
 
+At 364d3d6 (run 10) `run.sh` passed all 59 checks. The two new checks time
+every training run of side 0 in link_rx_sclk cycles against section 6.1 of
+the unit document. Lines from its testbench log:
+
+    link up after 101810 ns
+    link back 101780 ns after the clock returned
+    link back 102240 ns after the clk_core reset
+    PASS every sweep takes 96 cycles a tap, 12,284 to 12,299 in all (5 sweeps, 12291 to 12291 cycles, 0 odd taps)
+    PASS centering takes 2t + 2 cycles a lane, at most 4,096 (5 centerings, longest 2004, 0 off)
+    59 passed, 0 failed
+
+A copy of the RTL with SETTLE_CYCLES at 13 and the centering's reached test
+one tap late failed both checks (14,323 cycles a sweep with 635 odd taps, and
+5 centerings off). The link now comes up 11.8 us later than in run 8,
+because centering one lane at a time took 2,004 cycles here in place of 256.
+
 ## Not met and not checked
 
-No clock of the unit meets its out-of-context target. The best figures are
-147.7 MHz (link_rx) and 185.6 MHz (link_tx) against 200 MHz, and 101.4 MHz
-(clk_core) against 120 MHz, all from run 8. The unit takes 5,250 LUT4 and
-380 CCU2C against the 4,000 LUTs of its estimate. The remaining causes are
-the reader choice in clk_core, the training sequencer and the cdc_fifo read
-side, which is shared code. Hold time, the IOLOGIC and edge-clock paths, the
-crossings' routed delays and a placement beside banks 7 and 2 were not checked,
-since the stand-in run cannot show them. The whole design was not routed.
+The geared domains miss their out-of-context target. The best figures are
+163.8 MHz (link_rx) and 193.6 MHz (link_tx) against 200 MHz, both from run
+10, seed 2. clk_core meets 120 MHz on both seeds of run 10 (125.9 and 122.0
+MHz). The unit takes 4,616 LUT4 and 365 CCU2C against the 4,000 LUTs of its
+estimate. The remaining causes are the training sequencer, the cdc_fifo read
+enable, which is shared code, and the transmit CRC data term. Hold time, the
+IOLOGIC and edge-clock paths, the crossings' routed delays and a placement
+beside banks 7 and 2 were not checked, since the stand-in run cannot show
+them. The whole design was not synthesized, placed or routed with run 10.

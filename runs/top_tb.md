@@ -257,3 +257,47 @@ scenario did not pass. The runner also printed
 `sed: can't read .../tests/cases/murphi_mc_ack_before_tracker.scn`, so one
 step looked for a Murphi scenario under the wrong path. `run.sh long` was
 not run.
+
+## 7. Run with the host_link area pass (364d3d6)
+
+`TOP_TB_JOBS=2 bash tests/top/run.sh short` was first run on the area pass of
+host_link with the miss list of 1ca097a. It ended with 34 passed, 2 failed
+and 3 listed misses, because two listed scenarios passed:
+
+    FAIL dr27_link_loss_punt: passes but is listed in known_misses.txt (43 passed, 0 failed)
+    FAIL murphi_mc_link_up_direct_waiting: passes but is listed in known_misses.txt (44 passed, 0 failed)
+
+The four expiry-window scenarios were then played at 1ca097a on the same
+machine (`ONLY=...`), and all four failed with their listed causes:
+
+| Scenario | First failure at 1ca097a |
+|---|---|
+| a3_lost_punt | entry 192 passed the hold bound without expiring by an age of 87.000 us |
+| dr27_link_loss_punt | entry 201 expired after 49.215 us, permitted from 50.000 to 74.500 us |
+| murphi_mc_link_up_direct_waiting | entry 168 expired after 52.271 us, permitted from 30.000 to 49.500 us |
+| murphi_mc_punt_sent_before_query | entry 202 expired after 38.170 us, permitted from 20.000 to 37.000 us |
+
+The area pass centers the receive lanes one at a time, so the host link
+comes up 101.8 us after reset in place of 90.0 us. Every scenario therefore
+meets the engine later (the first link-up of dr27 is at 114.4 us in place of
+101.2 us), and the events around each link loss interleave differently. In
+dr27 entries 200 and 201 now expire in the other order, and entry 201 is
+inside its window. No unit that ages, expires or frees entries was changed,
+so the expiries outside the window that these two scenarios showed are
+hidden by the new timing and not fixed. Both scenarios were taken off
+tests/top/known_misses.txt, since a listed check that passes fails the run.
+The first causes of a3_lost_punt and murphi_mc_punt_sent_before_query moved
+with the same timing, and the list now gives the new ones:
+
+| Scenario | First failure at 364d3d6 |
+|---|---|
+| a3_lost_punt | entry 208 passed the hold bound without expiring by an age of 87.000 us |
+| murphi_mc_punt_sent_before_query | entry 112 passed the hold bound without expiring by an age of 37.000 us |
+
+With that list `TOP_TB_JOBS=2 bash tests/top/run.sh short` was run again on
+364d3d6 from 18:14 to 18:45 and ended with 36 passed, 0 failed and 3 listed
+misses (a3_lost_punt, dr29_hold_exact, murphi_mc_punt_sent_before_query),
+exit 0. Both model checks and both bad-input checks passed. The unit tests
+of every cdc_fifo user (tests/unit/host_link, common, rgmii_mac and
+sdram_ctrl) passed on the same commit with 59, 124, 30 and 13 checks.
+`run.sh long` was not run.
