@@ -101,12 +101,13 @@ Timing and size
 2. Out-of-context misses (target a third above the clock): miss_tracker
    112.2 and 113.1 MHz against 120, limited by the S3 hold check into the
    descriptor ready queue (runs/miss_tracker_ooc.md, run 16);
-   host_link link_rx 137.3 and 147.7 MHz against 200, clk_core side 99.4
-   and 101.4 against 120, link_tx 185.6 and 181.1 against 200
-   (runs/host_link_ooc.md); sdram_ctrl 171.3 and 160.9 MHz against 166 on
-   the command-decode adder (runs/lookup_chan_ooc.md); tunnel_out 118.9
-   MHz on seed 2 of four (runs/tunnel_ooc.md); rgmii_mac line clocks 162.0
-   and 154.8 against 166 (runs/ports_ooc.md).
+   host_link link_rx 149.1 and 163.8 MHz against 200 on the training
+   sequencer and link_tx 192.1 and 193.6 against 200, with its clk_core
+   side now meeting 120 (runs/host_link_ooc.md); sdram_ctrl 171.3 and
+   160.9 MHz against 166 on the command-decode adder
+   (runs/lookup_chan_ooc.md); tunnel_out 118.9 MHz on seed 2 of four
+   (runs/tunnel_ooc.md); rgmii_mac line clocks 162.0 and 154.8 against 166
+   (runs/ports_ooc.md).
 3. The units with I/O primitives are timed out of context with fabric
    stand-ins, so IOLOGIC, edge-clock, bridge, hold and routed crossing
    delays are not timed anywhere. Hold was reported by no run.
