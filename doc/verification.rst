@@ -501,8 +501,17 @@ testbench an example of every line kind and checks the checker. Its
 reg_block applies the TABLE_SEQ rule, and its host numbers table messages,
 sends them again after 50 us and writes TABLE_SEQ after link-up, so a CRC
 error on a table message or its acknowledgement is followed through the
-gap, the resend and the repeat. A punt is reported sent when its header
-leaves, so the reference run never shows a punt held back in the engine.
+gap, the resend and the repeat. Its reg_block also holds the port MAC,
+underlay, VXLAN port and hold-bound registers, which a clk_core reset
+returns to their reset values. After the link-up that follows such a reset
+its host holds the ports and the scenario as the testbench does (section
+9), waits until every port has been idle for 20 us, writes these registers
+and the table-loaded bits, and then writes TABLE_SEQ. Frames received
+before the writes are therefore classified as not VXLAN. The next-hop and
+prefix tables keep their contents over the reset and are not written
+again, although the testbench writes them. A punt is reported sent when
+its header leaves, so the reference run never shows a punt held back in
+the engine.
 It does not play CRC errors on cells (the next messages of the class are
 lost whole instead), clk_sdram or clk_tx125 resets (only their ``reset``
 lines are written), MAC overflow or stalls. Host messages are not queued

@@ -14,7 +14,7 @@ Every output (``port_out``, ``msg_out``) must match a prediction.
 import collections
 import dataclasses
 
-from . import frames, hashing, pkg, record, tables
+from . import frames, hashing, pkg, record, registers, tables
 from .prefix import PrefixTable
 
 ABSENT = "absent"
@@ -32,12 +32,6 @@ LINK_CAUSE_WINDOW = 1000 * US   # link loss must follow a cause within this
 LINK_RETURN = 1000 * US         # link returns within this after its cause ends
 LINK_UP_FREE = 100 * US         # expired outbound entries go within this of link-up
 FILL_MEMORY = 1000 * US         # lookup fills kept for the fill_line eviction check
-
-# registers that classify received frames, and their values after a clk_core reset
-CLASSIFY_REGISTERS = {0x0008, 0x0009, *range(0x000C, 0x0018)}
-RESET_PORT_MAC = 0
-RESET_UNDERLAY = 0
-RESET_VXLAN_PORT = 4789
 
 
 @dataclasses.dataclass
@@ -1308,7 +1302,7 @@ class Checker:
                 break
             if later.kind == "msg_in":
                 kind, header, _ = pkg.parse_message(later.fields["message"])
-                if kind == pkg.MSG_REG_WRITE and header["addr"] in CLASSIFY_REGISTERS:
+                if kind == pkg.MSG_REG_WRITE and header["addr"] in registers.CLASSIFY:
                     return later.time
         return float("inf")
 
@@ -1320,8 +1314,10 @@ class Checker:
         if until is None or line.time >= until:
             return False
         ingress = port + 1
+        cleared = registers.Registers()
         try:
-            frames.decapsulate(data, RESET_PORT_MAC, RESET_UNDERLAY, RESET_UNDERLAY, RESET_VXLAN_PORT)
+            frames.decapsulate(data, cleared.port_mac(port), cleared.underlay_ipv4, cleared.underlay_ipv6,
+                               cleared.vxlan_port)
         except frames.NotVxlan:
             reason, vni = pkg.EXC_NOT_VXLAN, 0
         except frames.Malformed as error:

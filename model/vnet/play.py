@@ -17,7 +17,7 @@ import heapq
 import itertools
 import sys
 
-from . import frames, hashing, pkg, record, scenario, tables
+from . import frames, hashing, pkg, record, registers, scenario, tables
 from .prefix import PrefixTable
 
 NS = 1000
@@ -30,6 +30,9 @@ CACHE_LATENCY = 100 * NS
 EPOCH = 10 * US
 RETRY = 50 * US                   # H8 resend time when the scenario gives none
 LINK_UP_SETTLE = 2 * US           # punt path idle after link-up
+PORT_QUIET = 20 * US              # idle ports before the configuration is written again
+CONFIG_SETTLE = 2 * US            # after the last configuration write arrives
+INTER_FRAME = 20 * 8 * NS         # preamble, SFD and inter-frame gap
 TABLE_SEQ_TAG = 0x7AB5            # tag of the host's TABLE_SEQ read-back
 SETTLE_LIMIT = 10_000 * US        # a run still busy this long after its last event has locked up
 
@@ -64,12 +67,14 @@ class Play:
         self.core_epoch = 0
         self.tags = [0] * 5
         self.port_busy = [0] * 4
+        self.line_free = [0] * 4                  # receive line of each port
         self.rx_resets = [[], [], [], []]
         self.link_up = True
         self.link_epoch = 0
         self.link_up_time = 0
         self.in_reset = False
         self.class_arrival = collections.Counter()   # last arrival at the core per class
+        self.registers = registers.Registers(registers.configuration_writes(plan))
         self.punts = {}                           # (entry, gen) -> {returned, answered}
 
         # host: table messages numbered from one counter, kept until acknowledged
@@ -80,6 +85,12 @@ class Play:
         self.last_sent = {}
         self.table_hold = False                   # from link-up to the TABLE_SEQ read-back
         self.retry = plan.host_retry_ns * NS if plan.host_retry_ns else RETRY
+
+        # host: configuration written again after a clk_core reset (H11),
+        # with the ports and the scenario held meanwhile
+        self.reconfigure = False
+        self.config_pending = False
+        self.deferred = []
 
         # reg_block: TABLE_SEQ, the acknowledgements of taken messages and
         # the result RAM with its applied marks, kept across a clk_core reset
@@ -166,6 +177,9 @@ class Play:
                 self.transmit(time, seq)
 
     def stimulus(self, time, event):
+        if self.config_pending:
+            self.deferred.append(event)
+            return
         kind, fields = event.kind, event.fields
         if kind == "tenant":
             self.pending_tenants.append((fields["frame"], fields["return_port"], fields["return_frame"]))
@@ -188,10 +202,13 @@ class Play:
             if self.link_up:
                 self.host_send(time, pkg.message(pkg.MSG_DIRECT, fields["frame"], port=fields["port"]))
         elif kind == "port_in":
-            self.write(time, "port_in", fields["port"], fields["frame"], fields["flags"])
+            port = fields["port"]
+            start = max(time, self.line_free[port])
+            done = start + len(fields["frame"]) * 8 * NS
+            self.line_free[port] = done + INTER_FRAME
+            self.write(start, "port_in", port, fields["frame"], fields["flags"])
             if not fields["flags"] and not self.in_reset:
-                done = time + len(fields["frame"]) * 8 * NS
-                self.at(done, self.port_frame, fields["port"], fields["frame"], time)
+                self.at(done, self.port_frame, port, fields["frame"], start)
         elif kind == "link_drop":
             self.link_down(time + 1 * US, time + fields["duration"] * NS + 50 * US)
         elif kind == "crc_error":
@@ -309,6 +326,38 @@ class Play:
             return (self.newest_acked + 1) % pkg.SEQ_MODULUS
         return oldest
 
+    def host_configure(self, time, epoch):
+        """H11 after a clk_core reset. The ports start no new frame and the
+        scenario waits, the frames already received get PORT_QUIET to be
+        classified, and then the configuration is written, so that no frame
+        is classified with only some of the registers written."""
+        if epoch != self.link_epoch:
+            return
+        self.config_pending = True
+        self.at(max([time] + self.line_free) + PORT_QUIET, self.write_configuration, epoch)
+
+    def write_configuration(self, time, epoch):
+        if epoch != self.link_epoch:
+            return
+        writes = registers.configuration_writes(self.plan) + [(registers.TABLE_LOADED, 3)]
+        for address, data in writes:
+            self.host_send(time, pkg.message(pkg.MSG_REG_WRITE, addr=address, data=data))
+        written = self.class_arrival[pkg.class_of_message(pkg.message(pkg.MSG_REG_WRITE))]
+        self.at(max(time, written) + CONFIG_SETTLE, self.configured, epoch)
+
+    def configured(self, time, epoch):
+        if epoch != self.link_epoch:
+            return
+        self.reconfigure = False
+        self.release_ports(time)
+        self.host_link_up(time, epoch)
+
+    def release_ports(self, time):
+        self.config_pending = False
+        deferred, self.deferred = self.deferred, []
+        for event in deferred:
+            self.stimulus(time, event)
+
     def host_link_up(self, time, epoch):
         """H8 after link-up: TABLE_SEQ is written and read back before the
         table messages are sent again."""
@@ -337,10 +386,13 @@ class Play:
             # no table message leaves before TABLE_SEQ has been written and read back
             self.table_hold = True
             self.link_up_time = time
-            self.at(time + 1 * US, self.host_link_up, self.link_epoch)
+            self.at(time + 1 * US, self.host_configure if self.reconfigure else self.host_link_up, self.link_epoch)
             self.at(time + LINK_UP_SETTLE, self.link_up_free, self.link_epoch)
         else:
             self.table_hold = False
+            # reconfigure stays set, so the next link-up writes the configuration
+            if self.config_pending:
+                self.release_ports(time)
 
     def link_up_free(self, time, epoch):
         """Expired outbound entries whose punt was sent before link-up are
@@ -357,6 +409,7 @@ class Play:
         self.write(time + duration, "reset", domain, "release")
         if domain == "core":
             self.in_reset = True
+            self.reconfigure = True
             self.at(time, self.core_reset)
             self.at(time + duration, self.core_release)
             self.link_down(time + CYCLE, time + duration + 50 * US)
@@ -366,6 +419,7 @@ class Play:
             self.link_down(time + 1 * US, time + duration + 50 * US)
 
     def core_reset(self, time):
+        self.registers.reset()
         # generations live in block RAM that the reset does not clear
         self.entries.clear()
         self.entry_sets = tables.EntrySets()
@@ -405,6 +459,8 @@ class Play:
         elif kind == pkg.MSG_REG_WRITE:
             if header["addr"] == pkg.REG_TABLE_SEQ:
                 self.table_seq = header["data"] & 0xFFFF
+            else:
+                self.registers.write(header["addr"], header["data"])
         elif kind == pkg.MSG_REG_READ:
             value = self.table_seq if header["addr"] == pkg.REG_TABLE_SEQ else 0
             self.to_host(time, pkg.message(pkg.MSG_REG_DATA, addr=header["addr"], data=value, tag=header["tag"]))
@@ -483,8 +539,8 @@ class Play:
                 return
         ingress = port + 1
         try:
-            outer = frames.decapsulate(data, self.plan.port_macs.get(port), self.plan.underlay_ipv4,
-                                       self.plan.underlay_ipv6, self.plan.vxlan_port)
+            outer = frames.decapsulate(data, self.registers.port_mac(port), self.registers.underlay_ipv4,
+                                       self.registers.underlay_ipv6, self.registers.vxlan_port)
         except frames.NotVxlan:
             self.to_host(time, pkg.message(pkg.MSG_EXCEPTION, data, ingress=ingress, reason=pkg.EXC_NOT_VXLAN))
             return
@@ -692,7 +748,7 @@ class Play:
             if result == pkg.RES_HOST and self.hold_room(frame):
                 desc = self.hold(time, frame, entry)
                 self.decision(time, frame, pkg.ACT_HOLD, entry=index, gen=gen, desc=desc)
-                self.at(time + self.plan.hold_bound_ns * NS, self.bound, entry)
+                self.at(time + self.registers.hold_bound_ns * NS, self.bound, entry)
                 self.to_host(time, pkg.message(pkg.MSG_REQUEST, block, ingress=frame["ingress"], entry=index,
                                                gen=gen))
             else:
@@ -802,7 +858,7 @@ class Play:
             return
         self.to_host(time, pkg.message(pkg.MSG_PUNT_QUERY, pkg.entry_block(entry["key"]),
                                        ingress=entry["punt_ingress"], entry=entry["index"], gen=entry["gen"]))
-        self.at(time + self.plan.hold_bound_ns * NS, self.query, entry)
+        self.at(time + self.registers.hold_bound_ns * NS, self.query, entry)
 
     # =====================================================================
     # Outputs
@@ -811,9 +867,9 @@ class Play:
     def forward(self, time, frame, value, nexthop):
         if frame["ingress"] == 0:
             port, mac = self.plan.nexthops.get(nexthop, (0, 0))
-            data = frames.encapsulate(frame["inner"], frame["vni"], value, mac, self.plan.port_macs.get(port, 0),
-                                      self.plan.underlay_ipv4, self.plan.underlay_ipv6, self.plan.vxlan_port,
-                                      frame["parsed"].flow_hash())
+            data = frames.encapsulate(frame["inner"], frame["vni"], value, mac, self.registers.port_mac(port),
+                                      self.registers.underlay_ipv4, self.registers.underlay_ipv6,
+                                      self.registers.vxlan_port, frame["parsed"].flow_hash())
             self.to_port(time, port, data)
         elif frame["source"] == value:
             self.to_host(time, pkg.message(pkg.MSG_INBOUND, frame["inner"], port=frame["ingress"] - 1,
@@ -849,7 +905,7 @@ class Play:
         if punt is not None and punt["live"]:
             punt["sent"] = time
             self.write(time, "sent", punt["index"], punt["gen"])
-            self.at(time + self.plan.hold_bound_ns * NS, self.bound, punt)
+            self.at(time + self.registers.hold_bound_ns * NS, self.bound, punt)
         if not self.link_up:
             return
         self.write(time, "msg_out", pkg.class_of_message(data), data)

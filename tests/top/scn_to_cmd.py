@@ -15,48 +15,11 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 
-from vnet import pkg, scenario, tables  # noqa: E402
-
-# ===========================================================================
-# Register map
-# ===========================================================================
-
-A_TABLE_LOADED = 0x0003
-A_RESET_REQUEST = 0x0004
-A_TABLE_SEQ = 0x000A
-A_HOLD_BOUND = 0x0007
-A_VXLAN_PORT = 0x0008
-A_UNDERLAY_IPV4 = 0x0009
-A_UNDERLAY_IPV6 = 0x000C
-A_PORT_MAC = 0x0010
-A_NH_INDEX = 0x0020
-A_NH_ENTRY_HI = 0x0021
-A_NH_ENTRY_LO = 0x0022
-A_NH_COMMAND = 0x0023
+from vnet import pkg, registers, scenario, tables  # noqa: E402
 
 # Bit of each domain in the reset request register (register map, 3.3).
 RESET_BITS = {"core": 0, "sdram": 1, "tx125": 2, "rxc0": 3, "rxc1": 4, "rxc2": 5, "rxc3": 6,
               "link_tx": 7, "link_rx": 8}
-
-
-def config_writes(plan):
-    writes = []
-    for port in sorted(plan.port_macs):
-        mac = plan.port_macs[port]
-        writes.append((A_PORT_MAC + 2 * port, mac >> 32))
-        writes.append((A_PORT_MAC + 2 * port + 1, mac & 0xFFFF_FFFF))
-    writes.append((A_UNDERLAY_IPV4, plan.underlay_ipv4))
-    for word in range(4):
-        writes.append((A_UNDERLAY_IPV6 + word, (plan.underlay_ipv6 >> (96 - 32 * word)) & 0xFFFF_FFFF))
-    writes.append((A_VXLAN_PORT, plan.vxlan_port))
-    writes.append((A_HOLD_BOUND, plan.hold_bound_ns // 1000))
-    for index in sorted(plan.nexthops):
-        port, mac = plan.nexthops[index]
-        writes.append((A_NH_INDEX, index))
-        writes.append((A_NH_ENTRY_HI, (port << 16) | (mac >> 32)))
-        writes.append((A_NH_ENTRY_LO, mac & 0xFFFF_FFFF))
-        writes.append((A_NH_COMMAND, 1))
-    return writes
 
 
 def route_writes(plan):
@@ -92,7 +55,7 @@ def main(argv):
     for name in scenario.DOMAINS:
         out.append(f"reset_bit {name} {RESET_BITS[name]}")
 
-    for address, data in config_writes(plan):
+    for address, data in registers.configuration_writes(plan) + registers.next_hop_writes(plan):
         out.append(f"reg {address:04x} {data:08x}")
     routes = route_writes(plan)
     if routes is None:
@@ -100,8 +63,8 @@ def main(argv):
     else:
         for address, data in routes:
             out.append(f"reg {address:04x} {data:08x}")
-    out.append(f"table_loaded {A_TABLE_LOADED:04x} {A_RESET_REQUEST:04x}")
-    out.append(f"table_seq {A_TABLE_SEQ:04x}")
+    out.append(f"table_loaded {registers.TABLE_LOADED:04x} {registers.RESET_REQUEST:04x}")
+    out.append(f"table_seq {registers.TABLE_SEQ:04x}")
 
     for channel in (0, 1):
         for bucket in sorted(table.buckets[channel]):
