@@ -13,12 +13,13 @@ carries one byte, its low nibble on the rising edge and its high nibble on
 the falling edge.
 
 Receive captures RXD[3:0] and RX_CTL with IDDRX1F, finds the preamble and
-SFD, checks the FCS, strips it, checks the length, and writes the frame in
-32-bit words into a clock-crossing FIFO (rtl/common/cdc_fifo.sv) that makes
-a frame visible to clk_core only at its last word. A one-bit status FIFO
-beside it carries the verdict of each frame. The clk_core side reads the
-verdict first, then either gathers the frame into 128-bit frame-bus words
-or reads it and discards it. The tunnels therefore see only good frames
+SFD, checks the FCS, strips it and checks the length. It gathers the frame
+into 128-bit frame-bus words in rgmii_rxc and writes them into a
+clock-crossing FIFO (rtl/common/cdc_fifo.sv) that makes a frame visible to
+clk_core only at its last word. A one-bit status FIFO beside it carries the
+verdict of each frame. The clk_core side reads the verdict first, then
+either passes the frame's words to rx_word or reads and discards them, one
+word a cycle in both cases. The tunnels therefore see only good frames
 (specification 7.3).
 
 Transmit narrows 128-bit frame-bus words to 32-bit words in clk_core and
@@ -109,17 +110,22 @@ until it has done so. The data FIFO holds more than two maximum frames, so
 the words of one cut frame can never fill it.
 
 Admission at the first write, rather than at the SFD, gives the FIFO about
-18 cycles to leave reset when a frame starts in the first cycle after an
-rgmii_rxc reset, against the 7 or so cycles that the FIFO needs.
+30 cycles to leave reset when a frame starts in the first cycle after an
+rgmii_rxc reset, against the 7 or so cycles that the FIFO needs. A word is
+written when the first byte of the next word leaves the four-byte FCS delay
+line or the frame ends, so the first write of a frame comes with its 17th
+byte, or at the end of a shorter frame.
 
 3.3 clk_core side
 -----------------
 
-The reader takes one verdict, then the frame's 32-bit words up to the one
-marked last. A good frame is gathered four words to a 128-bit word, first
-byte in data[127:120], with ``empty`` set on the last word. A bad frame is
-read and dropped at one word a cycle. ``error`` is never set except by the
-reset case of section 7.
+The reader takes one verdict, then the frame's words up to the one marked
+last. The words of a good frame go to rx_word unchanged, first byte in
+data[127:120], with ``empty`` set on the last word. A bad frame is read and
+dropped at one word a cycle. The next verdict is taken while the current
+frame is still being read, so the first word of the next frame can follow
+the last word of the current one in the next cycle. ``error`` is never set
+except by the reset case of section 7.
 
 4. Transmit
 ===========
@@ -178,26 +184,33 @@ Bit   Name           Source      Counted when
 6. Buffers
 ==========
 
-The unit's share of the requirements' 12 DP16KD for four MACs is three
-blocks per port. The FIFOs are sized as follows.
+6.1 Sizes
+---------
+
+Each port uses five DP16KD, so the four MACs use 20 against the
+requirements' estimate of 12 for the unit. The receive FIFO carries whole
+frame-bus words (section 6.2), and a word of 134 bits needs four blocks of
+512 x 36 whatever the depth. The whole design then holds 154 of the
+device's 208 blocks, the 146 of the synthesis in runs/integration.md plus
+these eight. The FIFOs are sized as follows.
 
 ================  =================  ==========  ========================================================
 FIFO              Words              DP16KD      Derivation
 ================  =================  ==========  ========================================================
-Receive data      1,024 x 35 bits    2           4,096 bytes, over two maximum frames (2 x 1,592 bytes)
-Receive status    16 x 1 bit         0 (LUT)     One verdict per frame in the data FIFO
+Receive data      512 x 134 bits     4           8,192 bytes, over five maximum frames (5 x 100 words)
+Receive status    32 x 1 bit         0 (LUT)     One verdict per frame in the data FIFO
 Transmit data     512 x 36 bits      1           2,048 bytes, one maximum frame plus 456 bytes
 ================  =================  ==========  ========================================================
 
-Receive. The clk_core side reads 32 bits at 90 MHz (360 MB/s) against 125
-MB/s on the line, so the FIFO fills only while tunnel_in holds rx_ready low.
-It then absorbs 4,096 bytes, 32.8 us of line rate, before frames are counted
-as RX_OVERFLOW. Note that tunnel_in takes one port's frame at a time, so the
-four ports share those 360 MB/s, against 500 MB/s when all four receive at
-line rate. A long run of frames on every port therefore ends in RX_OVERFLOW
-(dr29_hold_exact with the PHY models at 125 MHz). A frame is also refused while the status FIFO holds 16
-verdicts, which can happen before the data FIFO is full only when more than
-16 frames under 256 bytes are waiting.
+Receive. A receive word is one fword_t (128 data bits, ``last``, ``empty``
+and ``error``). While tunnel_in keeps up, a committed frame waits at most
+for one frame of each other port, 3 x 105 cycles or 3.5 us at 1,596 bytes,
+in which 440 more bytes of its own line arrive. The FIFO therefore fills
+only when tunnel_in stops reading for its own reasons, such as a full ring. It then absorbs
+8,192 bytes, 65.5 us of line rate, before frames are counted as
+RX_OVERFLOW. A frame is also refused while the status FIFO holds 32
+verdicts, which can happen before the data FIFO is full only when the
+frames waiting average 256 bytes or less.
 
 Transmit. A frame can be committed only when all of it fits, so the FIFO
 must hold a maximum frame. The clk_core side writes 4 bytes a cycle at 90
@@ -205,6 +218,49 @@ MHz, 2.9 times the line rate, so a 1,592-byte frame is written in 4.4 us
 while the frame before it takes 12.9 us to send. The next frame is therefore
 whole in the FIFO before the current one ends, and frames of 256 bytes and
 up leave back to back at line rate.
+
+6.2 Receive read rate
+---------------------
+
+tunnel_in reads one port's frame at a time, so each port must deliver a
+frame much faster than the line brings it. While rx_ready is high the MAC
+gives one 128-bit word a clk_core cycle (1,440 MB/s, 11.5 times the 125
+MB/s of the line). A committed frame is read without a gap, because the
+write pointer shown to clk_core steps one word per rgmii_rxc cycle after
+the commit, faster than the reader takes words, and the next verdict is
+taken ahead (section 3.3).
+
+tunnel_in spends a selection cycle and a start cycle on each frame, one
+cycle per word, and one cycle each on the source, descriptor and decision
+writes, which refuse input (tunnel_in chapter, section 6). A VXLAN frame of
+W words therefore costs W + 5 cycles, and at least 11 because its last word
+waits for the finalize sequence of the frame before. A frame that is not
+VXLAN has no decision write and costs W + 4 cycles, at least 8. The load of
+four ports at line rate is given below for the smallest frame, the
+smallest VXLAN frame of the specification's frame-rate table (section
+11.1), the line-rate target and the largest frame.
+
+==========  ======  =====  ============  ==========  ==========  ==========
+On wire     Read    Words  Frames/s,     Cycles a    Cycles/s    Share of
+(bytes)     bytes          four ports    frame                   90 M
+==========  ======  =====  ============  ==========  ==========  ==========
+64          60      4      5,952,381     8           47.6 M      52.9%
+114         110     7      3,731,343     12          44.8 M      49.8%
+256         252     16     1,811,594     21          38.0 M      42.3%
+1,596       1,592   100    309,406       105         32.5 M      36.1%
+==========  ======  =====  ============  ==========  ==========  ==========
+
+From 114 bytes up, four ports at line rate need at most half of the input
+cycles, so tunnel_in may refuse a port in every other cycle and still keep
+up. The 64-byte frames, which are never VXLAN, fit the input as well, but
+tunnel_in's output side limits them (tunnel_in chapter, section 6).
+
+A 32-bit crossing gives one frame-bus word every four cycles, so a frame
+would cost ceil(L/4) + 2 cycles for L bytes, 124% of the cycles at 114
+bytes and 137% at 1,596 bytes. A 64-bit crossing would keep two blocks a
+port, but a frame would cost 19 cycles at 114 bytes and 204 at 1,596
+bytes, 79% and 70% of the cycles. Whole frame-bus words therefore cross
+the clocks, at the cost of two more blocks a port.
 
 7. Resets
 =========
@@ -242,8 +298,8 @@ register.
 ====  =====================  ======================  ======================================  ========
 No.   From, to               Carries                 Synchronizer                            Bound
 ====  =====================  ======================  ======================================  ========
-1     rgmii_rxc, clk_core    Receive data words      cdc_fifo 1,024 deep, commit at last     8.00 ns
-2     rgmii_rxc, clk_core    Frame verdicts          cdc_fifo 16 deep, commit at each word   8.00 ns
+1     rgmii_rxc, clk_core    Receive data words      cdc_fifo 512 deep, commit at last       8.00 ns
+2     rgmii_rxc, clk_core    Frame verdicts          cdc_fifo 32 deep, commit at each word   8.00 ns
 3     rgmii_rxc, clk_core    Five receive events     4-bit gray count per event, sync_bit    8.00 ns
 4     clk_core, clk_tx125    Transmit data words     cdc_fifo 512 deep, commit at last       8.00 ns
 5     clk_tx125, clk_core    Two transmit events     4-bit gray count per event, sync_bit    8.00 ns
@@ -251,8 +307,8 @@ No.   From, to               Carries                 Synchronizer               
       clk_core (each way)
 ====  =====================  ======================  ======================================  ========
 
-The largest routed cross-domain delays of the out-of-context runs are 1.55
-ns or less (runs/ports_ooc.md, run M4).
+The largest routed cross-domain delays of the out-of-context runs are 1.74
+ns or less (runs/ports_ooc.md, run M5).
 
 An event is counted in its line domain, and clk_core emits one pulse for
 each step of the synchronized count, at most one a cycle. A line domain
@@ -329,6 +385,9 @@ FCS, runt, over-length and RX_ER frames dropped and counted            12 frames
 Transmit gap exactly 12 bytes, all frames looped back intact           120 frames of 256 bytes back to back
 No receive loss at line rate with the PHY clock at +100 and -100 ppm   60 frames of 256 bytes at each extreme
 Overflow: delivered frames intact and in order, the rest counted       20 frames of 1,000 bytes, rx_ready low
+Committed frames read at one word a cycle, with no gap between frames  11 frames of 60 to 1,592 bytes (3,722
+                                                                       in all) held with rx_ready low, then
+                                                                       read with rx_ready high
 Reset of rgmii_rxc mid-frame, next frame in the first cycle after it   Preamble on the line in that cycle
 Reset of rgmii_rxc while clk_core forwards a frame                     Frame ends with ``error``, RX_ABORT
 Reset of clk_tx125 mid-frame                                           Cut frame bad on the wire and the start
@@ -339,5 +398,32 @@ Reset of clk_core in mid-traffic                                       No corrup
                                                                        resumes
 The checks reject a corrupted frame                                    Expected byte flipped (+break_check)
 =====================================================================  ==========================================
+
+A second testbench in the same script, tb_rgmii_mac_ports, connects four
+MACs to PHYs at +100, -100, +60 and -40 ppm that send back to back with the
+12-byte gap. A reader takes one frame at a time in round-robin order with
+the input cycle costs of tunnel_in (section 6.2, VXLAN costs for every
+frame). Its checks are listed below.
+
+=====================================================================  ==========================================
+Check                                                                  Stimulus
+=====================================================================  ==========================================
+Four ports at line rate, no RX_OVERFLOW, every frame intact and in     168 frames a port in random order: 16 of
+order                                                                  1,592, 32 of 252, 48 of 110 and 48 of 60
+                                                                       bytes, 24 of random length
+Line rate on four ports with a third of the reader's data cycles       68 frames a port, 60 of 252 and 8 of
+refused at random, no loss, a refused word held on rx_word until       1,592 bytes
+taken
+Reset of rgmii_rxc on port 2 while its frame is read and the next      Reader held off for three frames, then
+verdict is taken: the frame ends with ``error``, every good frame      7 frames of 1,592 bytes a port, the sixth
+started after the reset is delivered and no other, a frame starts in   of port 2 with a bad FCS
+the first cycle after it, one RX_ABORT, the other ports lose nothing
+=====================================================================  ==========================================
+
+tests/unit/rgmii_mac/plant.sh builds tb_rgmii_mac_ports on copies of
+rgmii_rx_read.sv with one planted fault each, and passes a fault only when
+its named check fails. The faults are a read of one word every four cycles,
+a word taken while rx_ready is low, a verdict kept across the reset, a cut
+frame ended without an error mark, and an uncounted RX_ABORT.
 
 The results and timing figures of the runs are kept in runs/ports_ooc.md.

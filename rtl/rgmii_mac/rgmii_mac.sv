@@ -28,8 +28,8 @@ module rgmii_mac
   output logic [8:0] events
 );
 
-  localparam int RX_FIFO_WORDS = 1024;
-  localparam int RX_STATUS     = 16;
+  localparam int RX_FIFO_WORDS = 512;
+  localparam int RX_STATUS     = 32;
   localparam int TX_FIFO_WORDS = 512;
 
   // =========================================================================
@@ -52,10 +52,10 @@ module rgmii_mac
   reset_sync u_core_at_rxc (.clk(rgmii_rxc), .rst_in(rst_core), .rst_out(core_rst_at_rxc));
   assign rx_frame_rst = rst_rxc | core_rst_at_rxc;
 
-  logic        rx_data_valid, rx_data_ready, rx_data_last;
-  logic [34:0] rx_data_word;
-  logic        rx_status_valid, rx_status_ready, rx_status_good;
-  logic [4:0]  rx_events;
+  logic       rx_data_valid, rx_data_ready, rx_data_last;
+  fword_t     rx_data_word;
+  logic       rx_status_valid, rx_status_ready, rx_status_good;
+  logic [4:0] rx_events;
 
   rgmii_rx u_rx (
     .rx_clk         (rgmii_rxc),
@@ -76,13 +76,14 @@ module rgmii_mac
     .event_overflow (rx_events[4])
   );
 
-  logic        fifo_data_valid, fifo_data_ready;
-  logic [34:0] fifo_data_word;
-  logic        core_data_valid, core_data_ready;
-  logic [34:0] core_data_word;
-  logic        core_status_valid, core_status_ready, core_status_good;
+  logic   fifo_data_valid, fifo_data_ready;
+  fword_t fifo_data_word;
+  logic   core_data_valid, core_data_ready;
+  fword_t core_data_word;
+  logic   core_status_valid, core_status_ready, core_status_good;
 
-  cdc_fifo #(.WIDTH(35), .DEPTH(RX_FIFO_WORDS), .COMMIT_LAST(1'b1)) u_rx_fifo (
+  // whole frame-bus words cross, so a port gives one word a clk_core cycle
+  cdc_fifo #(.WIDTH($bits(fword_t)), .DEPTH(RX_FIFO_WORDS), .COMMIT_LAST(1'b1)) u_rx_fifo (
     .wr_clk   (rgmii_rxc),
     .wr_rst   (rst_rxc),
     .wr_valid (rx_data_valid),
@@ -97,7 +98,7 @@ module rgmii_mac
   );
 
   // the block RAM output is slow, so it is registered before any decision
-  rgmii_slice #(.WIDTH(35)) u_rx_slice (
+  rgmii_slice #(.WIDTH($bits(fword_t))) u_rx_slice (
     .clk       (clk_core),
     .rst       (rst_core | rxc_rst_at_core),
     .in_valid  (fifo_data_valid),
@@ -126,7 +127,7 @@ module rgmii_mac
 
   logic rx_abort;
 
-  rgmii_rx_widen u_rx_widen (
+  rgmii_rx_read u_rx_read (
     .clk          (clk_core),
     .rst          (rst_core),
     .peer_rst     (rxc_rst_at_core),

@@ -3,6 +3,7 @@
 // ---------------------------------------------------------------------------
 module rgmii_rx
   import rgmii_crc_pkg::*;
+  import vnet_pkg::*;
 (
   input  logic        rx_clk,
   input  logic        rx_rst,
@@ -12,7 +13,7 @@ module rgmii_rx
 
   output logic        data_valid,
   input  logic        data_ready,
-  output logic [34:0] data_word,     // {bytes[31:0], last, empty[1:0]}
+  output fword_t      data_word,
   output logic        data_last,
 
   output logic        status_valid,
@@ -26,8 +27,8 @@ module rgmii_rx
   output logic        event_overflow
 );
 
-  localparam int MIN_WITH_FCS = vnet_pkg::MIN_FRAME_BYTES + 4;
-  localparam int MAX_DATA     = vnet_pkg::OUTER_MAX_BYTES;
+  localparam int MIN_WITH_FCS = MIN_FRAME_BYTES + 4;
+  localparam int MAX_DATA     = OUTER_MAX_BYTES;
 
   // =========================================================================
   // DDR capture
@@ -65,16 +66,16 @@ module rgmii_rx
 
   typedef enum logic [1:0] {S_IDLE, S_PREAMBLE, S_DATA, S_SKIP} state_t;
 
-  state_t      state;
-  logic [31:0] crc;
-  logic [10:0] count;        // bytes after the SFD, FCS included, saturating
-  logic [31:0] delay;        // last four bytes, oldest in [31:24]
-  logic [31:0] word;
-  logic [2:0]  fill;
-  logic        attempted, admitted, cut, code_error, too_long;
-  logic        past_fcs;     // count >= 4, the delay line holds frame data
-  logic        below_max;    // count < 1,596, the byte leaving is within 1,592
-  logic        term_pending;
+  state_t       state;
+  logic [31:0]  crc;
+  logic [10:0]  count;        // bytes after the SFD, FCS included, saturating
+  logic [31:0]  delay;        // last four bytes, oldest in [31:24]
+  logic [127:0] word;         // first byte in [127:120]
+  logic [4:0]   fill;         // bytes in word, 0 to 16
+  logic         attempted, admitted, cut, code_error, too_long;
+  logic         past_fcs;     // count >= 4, the delay line holds frame data
+  logic         below_max;    // count < 1,596, the byte leaving is within 1,592
+  logic         term_pending;
 
   wire byte_in    = (state == S_DATA) && rx_dv;
   wire frame_end  = (state == S_DATA) && !rx_dv;
@@ -100,8 +101,8 @@ module rgmii_rx
   wire admit_ok   = status_room && data_ready && !term_pending;
   wire dropping   = (attempted && !admitted) || cut;
 
-  wire push_mid   = data_byte_in && (fill == 3'd4) && !dropping;
-  wire push_final = frame_end && (fill != 3'd0) && !dropping;
+  wire push_mid   = data_byte_in && (fill == 5'd16) && !dropping;
+  wire push_final = frame_end && (fill != 5'd0) && !dropping;
   wire push_term  = term_pending && data_ready;
   wire push_any   = push_mid || push_final;
 
@@ -115,24 +116,25 @@ module rgmii_rx
   always_comb begin
     data_valid   = 1'b0;
     data_last    = 1'b0;
-    data_word    = {word, 1'b0, 2'b00};
+    data_word    = '{data: word, last: 1'b0, empty: 4'd0, error: 1'b0};
     status_valid = 1'b0;
     status_good  = 1'b0;
 
     if (push_any && push_ok) begin
       data_valid = 1'b1;
       if (push_final) begin
-        data_last    = 1'b1;
-        data_word    = {word, 1'b1, 2'(3'd4 - fill)};
-        status_valid = 1'b1;
-        status_good  = good;
+        data_last       = 1'b1;
+        data_word.last  = 1'b1;
+        data_word.empty = 4'(5'd16 - fill);
+        status_valid    = 1'b1;
+        status_good     = good;
       end
     end else if (push_term) begin
-      data_valid   = 1'b1;
-      data_last    = 1'b1;
-      data_word    = {word, 1'b1, 2'b00};
-      status_valid = 1'b1;
-      status_good  = 1'b0;
+      data_valid     = 1'b1;
+      data_last      = 1'b1;
+      data_word.last = 1'b1;
+      status_valid   = 1'b1;
+      status_good    = 1'b0;
     end
   end
 
@@ -144,7 +146,7 @@ module rgmii_rx
 
   always_comb begin
     overflow_end = 1'b0;
-    if (frame_end && fill != 3'd0)
+    if (frame_end && fill != 5'd0)
       overflow_end = dropping || !push_ok;
   end
 
@@ -226,12 +228,12 @@ module rgmii_rx
       end
 
       if (data_byte_in) begin
-        if (fill == 3'd4) begin
-          word <= {data_byte, 24'd0};
-          fill <= 3'd1;
+        if (fill == 5'd16) begin
+          word <= {data_byte, 120'd0};
+          fill <= 5'd1;
         end else begin
-          word[31 - 8*fill[1:0] -: 8] <= data_byte;
-          fill <= fill + 3'd1;
+          word[127 - 8*fill[3:0] -: 8] <= data_byte;
+          fill <= fill + 5'd1;
         end
       end
 
@@ -247,7 +249,7 @@ module rgmii_rx
         state <= S_IDLE;
 
         // words already in the FIFO must be closed by a terminator
-        if (fill != 3'd0 && admitted && (cut || !data_ready))
+        if (fill != 5'd0 && admitted && (cut || !data_ready))
           term_pending <= 1'b1;
 
         if (overflow_end)                event_overflow <= 1'b1;

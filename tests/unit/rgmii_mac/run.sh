@@ -17,7 +17,7 @@ sources=(
   "$ROOT/rtl/common/sync_bit.sv"
   "$ROOT/rtl/common/cdc_fifo.sv"
   "$ROOT/rtl/rgmii_mac/rgmii_rx.sv"
-  "$ROOT/rtl/rgmii_mac/rgmii_rx_widen.sv"
+  "$ROOT/rtl/rgmii_mac/rgmii_rx_read.sv"
   "$ROOT/rtl/rgmii_mac/rgmii_tx.sv"
   "$ROOT/rtl/rgmii_mac/rgmii_tx_narrow.sv"
   "$ROOT/rtl/rgmii_mac/rgmii_event_cross.sv"
@@ -26,31 +26,41 @@ sources=(
   "$ROOT/sim/ecp5/IDDRX1F.sv"
   "$ROOT/sim/ecp5/ODDRX1F.sv"
   "$ROOT/tests/unit/rgmii_mac/tb_rgmii_mac.sv"
+  "$ROOT/tests/unit/rgmii_mac/tb_rgmii_mac_ports.sv"
 )
 for file in "${sources[@]}"; do
   [[ -f $file ]] || fail "missing $file"
 done
 
-# build
-mkdir -p "$OUT"
-verilator --binary --timing -j 2 -Wno-lint -Wno-style --no-sched-zero-delay --timescale 1ps/1ps --top-module tb_rgmii_mac \
-  -Mdir "$OUT/obj" -o tb_rgmii_mac "${sources[@]}" > "$OUT/build.log" 2>&1 \
-  || { tail -20 "$OUT/build.log"; fail "build failed"; }
+# build and run one testbench, adding its results to the totals
+passed=0
+failed=0
+run_bench() {
+  local top=$1 dir=$OUT/$1
+  mkdir -p "$dir"
+  if ! verilator --binary --timing -j 2 -Wno-lint -Wno-style --no-sched-zero-delay --timescale 1ps/1ps \
+        --top-module "$top" -Mdir "$dir/obj" -o "$top" "${sources[@]}" > "$dir/build.log" 2>&1; then
+    tail -20 "$dir/build.log"
+    echo "FAIL $top: build failed"
+    failed=$((failed + 1))
+    return
+  fi
+  "$dir/obj/$top" > "$dir/run.log" 2>&1
+  local status=$?
+  grep -E "^(PASS|FAIL) " "$dir/run.log"
+  passed=$((passed + $(grep -c "^PASS " "$dir/run.log")))
+  failed=$((failed + $(grep -c "^FAIL " "$dir/run.log")))
+  if [[ $status -ne 0 || $(grep -cE "^[0-9]+ passed, [0-9]+ failed$" "$dir/run.log") -ne 1 ]]; then
+    echo "FAIL $top did not finish cleanly (exit $status)"
+    failed=$((failed + 1))
+  fi
+}
 
-# run
-"$OUT/obj/tb_rgmii_mac" > "$OUT/run.log" 2>&1
-status=$?
-grep -E "^(PASS|FAIL) " "$OUT/run.log"
-passed=$(grep -c "^PASS " "$OUT/run.log")
-failed=$(grep -c "^FAIL " "$OUT/run.log")
-summary=$(grep -cE "^[0-9]+ passed, [0-9]+ failed$" "$OUT/run.log")
-if [[ $status -ne 0 || $summary -ne 1 ]]; then
-  echo "FAIL testbench did not finish cleanly (exit $status)"
-  failed=$((failed + 1))
-fi
+run_bench tb_rgmii_mac
+run_bench tb_rgmii_mac_ports
 
 # the checks must catch a corrupted expectation
-"$OUT/obj/tb_rgmii_mac" +break_check > "$OUT/run_break.log" 2>&1
+"$OUT/tb_rgmii_mac/obj/tb_rgmii_mac" +break_check > "$OUT/run_break.log" 2>&1
 if grep -q "^FAIL loopback" "$OUT/run_break.log"; then
   echo "PASS checker rejects a corrupted frame"
   passed=$((passed + 1))

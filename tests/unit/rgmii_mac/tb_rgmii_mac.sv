@@ -263,6 +263,20 @@ module tb_rgmii_mac;
     rx_ready <= !stall_rx && ($urandom_range(99) < ready_percent);
   end
 
+  // cycles of the first and last word taken while measuring
+  bit measure = 1'b0;
+  int core_cycle = 0;
+  int measure_first = -1, measure_last = -1, measure_words = 0;
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    if (measure && rx_valid && rx_ready) begin
+      if (measure_first < 0) measure_first = core_cycle;
+      measure_last = core_cycle;
+      measure_words++;
+    end
+  end
+
   bit tx_abort_push = 1'b0;
 
   // Inputs change 1 ps after a clk_core edge and tx_ready is sampled at the
@@ -730,6 +744,43 @@ module tb_rgmii_mac;
       end
     end
     loopback = 1'b0;
+
+    // -----------------------------------------------------------------------
+    // 9. committed frames read back to back, one word a cycle
+    // -----------------------------------------------------------------------
+    // The frames total under 4,096 bytes and 16 verdicts, so they all wait
+    // in the FIFO before the first word is taken.
+    mark_events();
+    first_got = got_frames.size();
+    stall_rx = 1'b1;
+    sent = {};
+    begin
+      automatic int sizes[$] = '{60, 61, 1592, 256, 255, 100, 64, 77, 128, 129, 1000};
+      automatic int words = 0;
+      foreach (sizes[i]) begin
+        sent.push_back(random_frame(sizes[i], 800 + i));
+        inject(sent[i], 1'b0, -1);
+        words += (sizes[i] + 15) / 16;
+      end
+      while (phy_queue.size() != 0 || phy_busy) @(posedge clk_core);
+      settle(2);
+      measure_first = -1;
+      measure_words = 0;
+      measure = 1'b1;
+      stall_rx = 1'b0;
+      wait_quiet();
+      measure = 1'b0;
+      begin
+        automatic bit ok = (got_frames.size() - first_got == sent.size());
+        for (int i = 0; ok && i < sent.size(); i++)
+          ok = !got_error[first_got + i] && same(got_frames[first_got + i], sent[i]);
+        check(ok && delta(EV_OVERFLOW) == 0, "back to back: committed frames delivered intact and in order");
+      end
+      if (measure_last - measure_first + 1 != words)
+        $display("  back to back: %0d words in %0d cycles", measure_words, measure_last - measure_first + 1);
+      check(measure_words == words && measure_last - measure_first + 1 == words,
+            "back to back: one word a cycle across 11 frames");
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

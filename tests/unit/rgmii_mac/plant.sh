@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# plant.sh : planted faults that the receive read checks must catch
+# ---------------------------------------------------------------------------
+set -uo pipefail
+ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+OUT=$ROOT/build/ports/rgmii_plant
+
+fail() { echo "rgmii_mac plant: $*" >&2; echo "0 passed, 1 failed"; exit 2; }
+command -v verilator >/dev/null || fail "verilator not found"
+command -v python3 >/dev/null || fail "python3 not found"
+
+# name ~ file ~ original text ~ planted text ~ check that must fail
+# \n in the texts stands for a line break.
+faults=(
+  "narrow_read~rgmii_rx_read.sv~wire take        = current_valid~logic [1:0] pace = '0;\n  always_ff @(posedge clk) pace <= pace + 2'd1;\n  wire take        = (pace == 2'd0) && current_valid~four ports: no RX_OVERFLOW at line rate"
+  "ready_ignored~rgmii_rx_read.sv~(!current_keep || out_free)~1'b1~back-pressure: a refused word stays on rx_word"
+  "stale_verdict~rgmii_rx_read.sv~current_valid <= 1'b0;\n        next_valid    <= 1'b0;\n        started~current_valid <= 1'b0;\n        started~rxc reset: every good frame started after the reset"
+  "no_error_mark~rgmii_rx_read.sv~if (cut_now && started) aborting <= 1'b1;~if (1'b0) aborting <= 1'b1;~rxc reset: the frame being read ends with an error mark"
+  "abort_uncounted~rgmii_rx_read.sv~event_abort <= cut_now;~event_abort <= 1'b0;~rxc reset: one RX_ABORT"
+)
+
+passed=0
+failed=0
+for entry in "${faults[@]}"; do
+  IFS='~' read -r name file original planted check <<< "$entry"
+  dir=$OUT/$name
+  rm -rf "$dir"
+  mkdir -p "$dir/rtl"
+  cp "$ROOT"/rtl/rgmii_mac/*.sv "$dir/rtl/"
+
+  # plant
+  python3 - "$dir/rtl/$file" "$original" "$planted" <<'EOF' || { echo "FAIL $name: text not found"; failed=$((failed + 1)); continue; }
+import sys
+path, original, planted = sys.argv[1:4]
+original = original.replace('\\n', '\n')
+planted = planted.replace('\\n', '\n')
+text = open(path).read()
+if text.count(original) != 1:
+    sys.exit(1)
+open(path, 'w').write(text.replace(original, planted))
+EOF
+
+  # build and run
+  verilator --binary --timing -j 2 -Wno-lint -Wno-style --no-sched-zero-delay \
+    --timescale 1ps/1ps --top-module tb_rgmii_mac_ports -Mdir "$dir/obj" -o tb \
+    "$ROOT/rtl/common/h3_pkg.sv" "$ROOT/rtl/common/vnet_pkg.sv" "$dir/rtl/rgmii_crc_pkg.sv" \
+    "$ROOT"/rtl/common/{reset_sync,sync_bit,cdc_fifo}.sv \
+    "$dir"/rtl/rgmii_{rx,rx_read,tx,tx_narrow,event_cross,slice,mac}.sv \
+    "$ROOT"/sim/ecp5/{IDDRX1F,ODDRX1F}.sv "$ROOT/tests/unit/rgmii_mac/tb_rgmii_mac_ports.sv" \
+    > "$dir/build.log" 2>&1 || { echo "FAIL $name: build failed"; failed=$((failed + 1)); continue; }
+  "$dir/obj/tb" > "$dir/run.log" 2>&1
+  if grep -q "^FAIL $check" "$dir/run.log"; then
+    echo "PASS $name caught by '$check'"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name not caught by '$check'"
+    failed=$((failed + 1))
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
