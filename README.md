@@ -80,7 +80,7 @@ What is met and what is open, with the run that shows it.
 | Whole design lint, synthesis, packing | Pass: 53,567 LUT4 + 3,157 CCU2C + 1,512 DPR16X4, 146 of 208 DP16KD, 71,429 of 83,640 logic cells (85%) | runs/integration.md |
 | Full place and route | Open: placement finishes, routing does not converge at 85% fill; post-placement estimates clk_core 44 MHz, clk_sdram 69 MHz, link rx_sclk 84 MHz | runs/integration.md section 6 |
 | Top-level testbench against the model | Open: see known issues | runs/top_tb.md |
-| Out-of-context timing, a third above each clock | Met by lookup_chan, prefix_engine, reg_block, egress_queues, tunnel_in; missed by others (see known issues) | runs/*_ooc.md |
+| Out-of-context timing, a third above each clock | Met by lookup_chan, prefix_engine, reg_block, egress_queues, tunnel_in, rgmii_mac; missed by others (see known issues) | runs/*_ooc.md |
 | Planted faults | All four caught: F01 to F03 by their unit tests, F04 (LPF clock halved) by the LPF check | tests/faults/faults.tsv, doc/design_review.rst section 4 |
 
 ## Known issues
@@ -97,7 +97,9 @@ Timing and size
    for two against 7,000), the tunnels (12,508 against 7,000), the
    miss_tracker (7,148 against 5,000), host_link (5,399 against 4,000) and
    reg_block (3,980 against 3,000) are each a third or more over their
-   estimates.
+   estimates. The MAC receive FIFOs were widened to whole frame-bus
+   words after that synthesis (DR-40), which adds eight DP16KD (154 of
+   208 by arithmetic). The whole design has not been synthesized since.
 2. Out-of-context misses (target a third above the clock): miss_tracker
    94.6 and 101.8 MHz against 120, limited by the tag read and signature
    compare and by the hold writer's select (runs/miss_tracker_ooc.md);
@@ -105,8 +107,7 @@ Timing and size
    and 101.4 against 120, link_tx 185.6 and 181.1 against 200
    (runs/host_link_ooc.md); sdram_ctrl 171.3 and 160.9 MHz against 166 on
    the command-decode adder (runs/lookup_chan_ooc.md); tunnel_out 118.9
-   MHz on seed 2 of four (runs/tunnel_ooc.md); rgmii_mac line clocks 162.0
-   and 154.8 against 166 (runs/ports_ooc.md).
+   MHz on seed 2 of four (runs/tunnel_ooc.md).
 3. The units with I/O primitives are timed out of context with fabric
    stand-ins, so IOLOGIC, edge-clock, bridge, hold and routed crossing
    delays are not timed anywhere. Hold was reported by no run.

@@ -187,9 +187,93 @@ below, all within the 8.00 ns bound of the crossings.
 | clk_core to clk_tx125  | 1.24           | 1.09           |
 | clk_tx125 to clk_core  | 1.23           | 1.13           |
 
+## Receive read path, runs M5 and M5-base
+
+Cause. With the PHY models at 125 MHz, dr29_hold_exact failed with
+`530270400 RX_OVERFLOW tb_top.u_dut.g_mac[3].u_mac`, and a frame of
+ingress 4 never completed its lookup (runs/top_tb_resets.md). The receive
+FIFO crossed 32-bit words and its clk_core reader gathered four of them
+into a frame-bus word, so a port gave one 128-bit word every four cycles.
+tunnel_in takes one port's frame at a time, so the four ports shared 2.88
+Gb/s against 4 Gb/s at line rate.
+
+Fix. rgmii_rx gathers 16 bytes in rgmii_rxc and writes whole fword_t words
+into a 512 x 134 cdc_fifo (four DP16KD), and rgmii_rx_read passes them to
+rx_word at one a cycle, taking the next verdict while the current frame is
+read. Four ports at line rate then need at most 49.8% of tunnel_in's input
+cycles (doc/units/rgmii_mac.rst, section 6.2).
+
+Both netlists were synthesized and placed with `bash
+tests/unit/rgmii_mac/ooc.sh` (seeds 1 and 2 side by side, one core each,
+clk_core at 120 MHz, rgmii_rxc and clk_tx125 at 166 MHz, DDR stubs as
+above). M5 is commit 42e1231. M5-base is the RTL of 1ca097a, taken with
+`git archive` into a scratch folder and run with the same script, so the two
+compare directly. M4 above was run on older RTL and another read command,
+and its misses are not repeated by M5-base. Lines from the M5 reports:
+
+    Info: Max frequency for clock 'clk_tx125': 181.49 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock 'rgmii_rxc': 176.93 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock  'clk_core': 153.52 MHz (PASS at 120.00 MHz)
+    Info: Max frequency for clock 'clk_tx125': 175.69 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock 'rgmii_rxc': 177.84 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock  'clk_core': 161.76 MHz (PASS at 120.00 MHz)
+
+The worst rgmii_rxc path of seed 1 runs from the read pointer synchronizer
+through the full flag and the push into the data input of the receive
+FIFO's block RAM, 5.65 ns with 4.00 ns of routing. On seed 2 it ends at the
+status FIFO's write data, 5.62 ns. The clk_core limit on both seeds is the
+transmit narrowing into the transmit FIFO, which the change did not touch.
+The results of one MAC are given below.
+
+| Figure              | M5-base seed 1 | M5-base seed 2 | M5 seed 1 | M5 seed 2 |
+|---------------------|---------------:|---------------:|----------:|----------:|
+| LUT4 (synthesis)    | 1,303          | same netlist   | 1,208     | same netlist |
+| CCU2C               | 74             |                | 74        |           |
+| TRELLIS_FF          | 1,226          |                | 1,390     |           |
+| DP16KD              | 3              |                | 5         |           |
+| TRELLIS_DPR16X4     | 1              |                | 2         |           |
+| rgmii_rxc (MHz)     | 190.80         | 178.51         | 176.93    | 177.84    |
+| clk_tx125 (MHz)     | 180.67         | 183.99         | 181.49    | 175.69    |
+| clk_core (MHz)      | 157.53         | 151.08         | 153.52    | 161.76    |
+
+The wider FIFO removes the gathering logic from clk_core (95 fewer LUT4)
+and adds 164 flip-flops in the 134-bit slice and output register. Four
+MACs take 4,832 LUT4 and 20 DP16KD against the 8,000 and 12 of the
+requirements' table. Every clock meets its target with 5.8% or more to
+spare on both seeds. The largest cross-domain delays reported by M5 are
+given below, all within the 8.00 ns bound.
+
+| Crossing               | M5 seed 1 (ns) | M5 seed 2 (ns) |
+|------------------------|----------------|----------------|
+| clk_core to rgmii_rxc  | 1.15           | 1.25           |
+| rgmii_rxc to clk_core  | 1.17           | 1.24           |
+| clk_core to clk_tx125  | 1.74           | 1.29           |
+| clk_tx125 to clk_core  | 1.23           | 1.45           |
+
+Unit tests of commit 42e1231 (`bash tests/unit/rgmii_mac/run.sh`): 42
+passed, 0 failed, of which tb_rgmii_mac_ports gave 10 (four ports at line
+rate, back-pressure, rgmii_rxc reset while read). In its line-rate phase the
+reader was busy in 18,283 of 49,749 cycles (36.8%), tail included.
+`bash tests/unit/rgmii_mac/plant.sh` caught all five planted faults:
+
+    PASS narrow_read caught by 'four ports: no RX_OVERFLOW at line rate'
+    PASS ready_ignored caught by 'back-pressure: a refused word stays on rx_word'
+    PASS stale_verdict caught by 'rxc reset: every good frame started after the reset'
+    PASS no_error_mark caught by 'rxc reset: the frame being read ends with an error mark'
+    PASS abort_uncounted caught by 'rxc reset: one RX_ABORT'
+    5 passed, 0 failed
+
+tb_rgmii_mac_ports was also built on the RTL of 1ca097a, with the verdict
+probe tied high because that RTL has no rgmii_rx_read. The reader was busy
+in 50,201 of 51,161 cycles, and the two four-port checks, the back-pressure
+loss check and "the other ports lose nothing" failed (6 passed, 4 failed).
+
 ## Not checked
 
 - Hold time is not reported by these runs.
+- M5 was run on seeds 1 and 2 only. tunnel_in, whose RTL is unchanged, was
+  not placed again, nor was the whole design synthesized with the wider
+  FIFOs, so the count of 154 DP16KD is arithmetic.
 - The pad-to-IOLOGIC timing of RGMII is not timed here (stubs, see above).
 - One MAC is timed alone, not four beside banks 0 and 1.
 - No seed beyond 2 was run for either unit.
