@@ -383,7 +383,7 @@ DR-39   Found by the review of DR-34. The 8 ways of     medium    As DR-37. With
 DR-40   Found by the top-level testbench. In            high      The receive FIFO carries whole 128-bit          top dr29_hold_exact, rgmii_mac
         dr29_hold_exact four ports receive runs of                frame-bus words (512 x 134 bits), so a port     tb_rgmii_mac_ports "four ports: no
         maximum frames at line rate. The MAC crossed              gives one word a cycle, and four ports at       RX_OVERFLOW at line rate" and
-        32-bit words, so a port gave a frame-bus word             line rate need at most 49.8% of tunnel_in's     "back-pressure: line rate on four ports
+        32-bit words, so a port gave a frame-bus word             line rate need at most 52.7% of tunnel_in's     "back-pressure: line rate on four ports
         every four clk_core cycles, and tunnel_in,                input cycles (units/rgmii_mac.rst, section      with a third of cycles refused, no loss"
         which takes one port's frame at a time,                   6.2). The four MACs take 20 DP16KD instead
         received at most 2.88 Gb/s of the 4 Gb/s.                 of 12.

@@ -238,21 +238,27 @@ waits for the finalize sequence of the frame before. A frame that is not
 VXLAN has no decision write and costs W + 4 cycles, at least 8. The load of
 four ports at line rate is given below for the smallest frame, the
 smallest VXLAN frame of the specification's frame-rate table (section
-11.1), the line-rate target and the largest frame.
+11.1), the line-rate target and the largest frame. Between these sizes the
+share is highest for a frame one byte into a new word, so the worst such
+frame of each range is listed as well (69, 117 and 261 bytes).
 
 ==========  ======  =====  ============  ==========  ==========  ==========
 On wire     Read    Words  Frames/s,     Cycles a    Cycles/s    Share of
 (bytes)     bytes          four ports    frame                   90 M
 ==========  ======  =====  ============  ==========  ==========  ==========
 64          60      4      5,952,381     8           47.6 M      52.9%
+69          65      5      5,617,978     9           50.6 M      56.2%
 114         110     7      3,731,343     12          44.8 M      49.8%
+117         113     8      3,649,635     13          47.4 M      52.7%
 256         252     16     1,811,594     21          38.0 M      42.3%
+261         257     17     1,779,359     22          39.1 M      43.5%
 1,596       1,592   100    309,406       105         32.5 M      36.1%
 ==========  ======  =====  ============  ==========  ==========  ==========
 
-From 114 bytes up, four ports at line rate need at most half of the input
-cycles, so tunnel_in may refuse a port in every other cycle and still keep
-up. The 64-byte frames, which are never VXLAN, fit the input as well, but
+From 114 bytes up, four ports at line rate need at most 52.7% of the
+input cycles, and from 256 bytes up at most 43.5%, so tunnel_in may refuse
+a port in close to every other cycle and still keep up. Frames under 114
+bytes, which are never VXLAN, fit the input as well (at most 56.2%), but
 tunnel_in's output side limits them (tunnel_in chapter, section 6).
 
 A 32-bit crossing gives one frame-bus word every four cycles, so a frame

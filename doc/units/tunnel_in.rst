@@ -188,7 +188,7 @@ costs at least 11 cycles, 8.2 million frames a second against 3.7 million
 for four ports at 114 bytes, and a 60-byte frame that is not VXLAN costs 8
 cycles, 11.2 million a second against 5.95 million. These counts hold because
 each MAC offers a committed frame at one word a cycle. Four ports at line
-rate then take at most 49.8% of the input cycles, the figure at 114 bytes
+rate then take at most 52.7% of the input cycles from 114 bytes up
 (rgmii_mac chapter, section 6.2).
 
 The output side spends nine cycles on each frame besides its words, then

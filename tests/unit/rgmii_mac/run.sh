@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ---------------------------------------------------------------------------
-# run.sh : rgmii_mac unit testbench
+# run.sh : rgmii_mac unit testbenches
 # ---------------------------------------------------------------------------
 set -uo pipefail
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)

@@ -200,7 +200,7 @@ Gb/s against 4 Gb/s at line rate.
 Fix. rgmii_rx gathers 16 bytes in rgmii_rxc and writes whole fword_t words
 into a 512 x 134 cdc_fifo (four DP16KD), and rgmii_rx_read passes them to
 rx_word at one a cycle, taking the next verdict while the current frame is
-read. Four ports at line rate then need at most 49.8% of tunnel_in's input
+read. Four ports at line rate then need at most 52.7% of tunnel_in's input
 cycles (doc/units/rgmii_mac.rst, section 6.2).
 
 Both netlists were synthesized and placed with `bash
