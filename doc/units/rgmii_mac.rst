@@ -415,8 +415,9 @@ frame). Its checks are listed below.
 Check                                                                  Stimulus
 =====================================================================  ==========================================
 Four ports at line rate, no RX_OVERFLOW, every frame intact and in     168 frames a port in random order: 16 of
-order                                                                  1,592, 32 of 252, 48 of 110 and 48 of 60
-                                                                       bytes, 24 of random length
+order                                                                  1,592, 16 each of 252 and 257, 24 each
+                                                                       of 110 and 113, 48 of 60 bytes, 24 of
+                                                                       random length
 Line rate on four ports with a third of the reader's data cycles       68 frames a port, 60 of 252 and 8 of
 refused at random, no loss, a refused word held on rx_word until       1,592 bytes
 taken

@@ -250,11 +250,14 @@ given below, all within the 8.00 ns bound.
 | clk_core to clk_tx125  | 1.74           | 1.29           |
 | clk_tx125 to clk_core  | 1.23           | 1.45           |
 
-Unit tests of commit 42e1231 (`bash tests/unit/rgmii_mac/run.sh`): 42
+Unit tests (`bash tests/unit/rgmii_mac/run.sh`, the frame mix of the
+four-port phase with 113- and 257-byte frames added after 42e1231): 42
 passed, 0 failed, of which tb_rgmii_mac_ports gave 10 (four ports at line
 rate, back-pressure, rgmii_rxc reset while read). In its line-rate phase the
-reader was busy in 18,283 of 49,749 cycles (36.8%), tail included.
-`bash tests/unit/rgmii_mac/plant.sh` caught all five planted faults:
+reader was busy in 18,098 of 48,960 cycles (37.0%), tail included.
+`bash tests/unit/tunnel_in/run.sh`: 6 passed, 0 failed (lint, build, three
+seeds, corrupted byte caught). `bash tests/unit/rgmii_mac/plant.sh` caught
+all five planted faults:
 
     PASS narrow_read caught by 'four ports: no RX_OVERFLOW at line rate'
     PASS ready_ignored caught by 'back-pressure: a refused word stays on rx_word'
@@ -265,8 +268,15 @@ reader was busy in 18,283 of 49,749 cycles (36.8%), tail included.
 
 tb_rgmii_mac_ports was also built on the RTL of 1ca097a, with the verdict
 probe tied high because that RTL has no rgmii_rx_read. The reader was busy
-in 50,201 of 51,161 cycles, and the two four-port checks, the back-pressure
+in 49,461 of 50,553 cycles, and the two four-port checks, the back-pressure
 loss check and "the other ports lose nothing" failed (6 passed, 4 failed).
+
+`TOP_TB_JOBS=3 bash tests/top/run.sh short` on commit 42e1231 took 18
+minutes and ended with 35 passed, 0 failed and 4 listed misses (a3_lost_punt,
+dr27_link_loss_punt, murphi_mc_link_up_direct_waiting and
+murphi_mc_punt_sent_before_query, each with its listed cause).
+dr29_hold_exact passed with 283 checks and no failure, so its line left
+tests/top/known_misses.txt. The MACs' RTL has not changed since that commit.
 
 ## Not checked
 
