@@ -271,6 +271,20 @@ probe tied high because that RTL has no rgmii_rx_read. The reader was busy
 in 49,461 of 50,553 cycles, and the two four-port checks, the back-pressure
 loss check and "the other ports lose nothing" failed (6 passed, 4 failed).
 
+The whole design was synthesized with `bash flow/synth.sh` on commit
+681fd02 and, for the figures before the change, on a `git archive` of
+1ca097a. Its totals are given below. The four MACs' instances hold 20
+DP16KD, 8 DPR16X4 and 5,884 LUT4 of the later netlist, counted by instance
+name.
+
+| Whole design     | 1ca097a | 681fd02 | Change |
+|------------------|--------:|--------:|-------:|
+| LUT4             | 50,769  | 50,459  | -310   |
+| CCU2C            | 3,151   | 3,151   | 0      |
+| TRELLIS_FF       | 44,971  | 45,627  | +656   |
+| TRELLIS_DPR16X4  | 1,160   | 1,164   | +4     |
+| DP16KD (of 208)  | 166     | 174     | +8     |
+
 `TOP_TB_JOBS=3 bash tests/top/run.sh short` on commit 42e1231 took 18
 minutes and ended with 35 passed, 0 failed and 4 listed misses (a3_lost_punt,
 dr27_link_loss_punt, murphi_mc_link_up_direct_waiting and
@@ -282,8 +296,8 @@ tests/top/known_misses.txt. The MACs' RTL has not changed since that commit.
 
 - Hold time is not reported by these runs.
 - M5 was run on seeds 1 and 2 only. tunnel_in, whose RTL is unchanged, was
-  not placed again, nor was the whole design synthesized with the wider
-  FIFOs, so the count of 154 DP16KD is arithmetic.
+  not placed again, and the whole design of 681fd02 was synthesized but not
+  placed or packed.
 - The pad-to-IOLOGIC timing of RGMII is not timed here (stubs, see above).
 - One MAC is timed alone, not four beside banks 0 and 1.
 - No seed beyond 2 was run for either unit.
