@@ -240,7 +240,10 @@ The wider FIFO removes the gathering logic from clk_core (95 fewer LUT4)
 and adds 164 flip-flops in the 134-bit slice and output register. Four
 MACs take 4,832 LUT4 and 20 DP16KD against the 8,000 and 12 of the
 requirements' table. Every clock meets its target with 5.8% or more to
-spare on both seeds. The largest cross-domain delays reported by M5 are
+spare on both seeds. Seeds 3 and 4 of the same netlist, run afterwards with
+`SEEDS="3 4"`, also meet every clock: rgmii_rxc 169.78 and 187.58 MHz,
+clk_tx125 181.79 and 179.34, clk_core 147.19 and 166.75. Seed 3 leaves
+rgmii_rxc only 2.3% above its target. The largest cross-domain delays reported by M5 are
 given below, all within the 8.00 ns bound.
 
 | Crossing               | M5 seed 1 (ns) | M5 seed 2 (ns) |
@@ -295,7 +298,7 @@ tests/top/known_misses.txt. The MACs' RTL has not changed since that commit.
 ## Not checked
 
 - Hold time is not reported by these runs.
-- M5 was run on seeds 1 and 2 only. tunnel_in, whose RTL is unchanged, was
+- M5 was run on seeds 1 to 4, M5-base on seeds 1 and 2 only. tunnel_in, whose RTL is unchanged, was
   not placed again, and the whole design of 681fd02 was synthesized but not
   placed or packed.
 - The pad-to-IOLOGIC timing of RGMII is not timed here (stubs, see above).
