@@ -234,8 +234,9 @@ taken ahead (section 3.3).
 tunnel_in spends a selection cycle and a start cycle on each frame, one
 cycle per word, and one cycle each on the source, descriptor and decision
 writes, which refuse input (tunnel_in chapter, section 6). A VXLAN frame of
-W words therefore costs W + 5 cycles, and at least 11 because its last word
-waits for the finalize sequence of the frame before. A frame that is not
+W words therefore costs W + 5 cycles while the lookup channel takes each
+request at once, and at least 11 because its last word waits for the
+finalize sequence of the frame before. A frame that is not
 VXLAN has no decision write and costs W + 4 cycles, at least 8. The load of
 four ports at line rate is given below for the smallest frame, the
 smallest VXLAN frame of the specification's frame-rate table (section
