@@ -429,10 +429,28 @@ started after the reset is delivered and no other, a frame starts in   of port 2
 the first cycle after it, one RX_ABORT, the other ports lose nothing
 =====================================================================  ==========================================
 
-tests/unit/rgmii_mac/plant.sh builds tb_rgmii_mac_ports on copies of
+A third testbench, tb_rgmii_mac_tunnel_in, puts the same four MACs and
+PHYs in front of tunnel_in itself. Every port sends VXLAN frames back to
+back, and every lookup is answered with ACT_DROP 20 cycles later. For each
+frame size the run must show no RX_OVERFLOW, one frame, lookup and drop
+event of tunnel_in per frame sent, and at most W + 5 busy input cycles a
+frame (section 6.2). A cycle is busy when tunnel_in is past selection or a
+port offers a word. The sizes and the costs measured in one run are given
+below.
+
+=============  =================  ==========================  ===============
+On wire        Frames a port      Busy input cycles a frame   Allowed (W + 5)
+=============  =================  ==========================  ===============
+117 bytes      160, IPv4 outer    11.75                       13
+261 bytes      80, IPv4 outer     21.00                       22
+1,596 bytes    16, IPv6 outer     104.25                      105
+=============  =================  ==========================  ===============
+
+tests/unit/rgmii_mac/plant.sh builds the four-port testbenches on copies of
 rgmii_rx_read.sv with one planted fault each, and passes a fault only when
-its named check fails. The faults are a read of one word every four cycles,
-a word taken while rx_ready is low, a verdict kept across the reset, a cut
+its named check fails. The faults are a read of one word every four cycles
+(caught in both testbenches, by the overflow and the input-cost checks), a
+word taken while rx_ready is low, a verdict kept across the reset, a cut
 frame ended without an error mark, and an uncounted RX_ABORT.
 
 The results and timing figures of the runs are kept in runs/ports_ooc.md.

@@ -189,7 +189,9 @@ for four ports at 114 bytes, and a 60-byte frame that is not VXLAN costs 8
 cycles, 11.2 million a second against 5.95 million. These counts hold because
 each MAC offers a committed frame at one word a cycle. Four ports at line
 rate then take at most 52.7% of the input cycles from 114 bytes up
-(rgmii_mac chapter, section 6.2).
+(rgmii_mac chapter, section 6.2), and a testbench of four MACs feeding this
+unit measured fewer input cycles a frame than the counts above (rgmii_mac
+chapter, section 10).
 
 The output side spends nine cycles on each frame besides its words, then
 emits the message header, skips the outer header words, and emits the inner
@@ -200,8 +202,8 @@ against 3.7 million for four ports. A 60-byte frame sent to the host as
 EXC_NOT_VXLAN takes 16 cycles, 5.6 million a second, which is below the
 5.95 million of four ports at that size, so a sustained flood of
 minimum-size frames that are not VXLAN backs up into the MAC receive FIFOs.
-The cycle counts of this section are counted from the RTL states, not
-measured in a run.
+The output cycle counts of this section are counted from the RTL states,
+not measured in a run.
 
 7. Reset
 ========

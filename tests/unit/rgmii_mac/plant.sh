@@ -10,20 +10,24 @@ fail() { echo "rgmii_mac plant: $*" >&2; echo "0 passed, 1 failed"; exit 2; }
 command -v verilator >/dev/null || fail "verilator not found"
 command -v python3 >/dev/null || fail "python3 not found"
 
-# name ~ file ~ original text ~ planted text ~ check that must fail
+# name ~ file ~ original text ~ planted text ~ testbench ~ check that must fail
 # \n in the texts stands for a line break.
+narrow_from="wire take        = current_valid"
+narrow_to="logic [1:0] pace = '0;\n  always_ff @(posedge clk) pace <= pace + 2'd1;\n  wire take        = (pace == 2'd0) && current_valid"
 faults=(
-  "narrow_read~rgmii_rx_read.sv~wire take        = current_valid~logic [1:0] pace = '0;\n  always_ff @(posedge clk) pace <= pace + 2'd1;\n  wire take        = (pace == 2'd0) && current_valid~four ports: no RX_OVERFLOW at line rate"
-  "ready_ignored~rgmii_rx_read.sv~(!current_keep || out_free)~1'b1~back-pressure: a refused word stays on rx_word"
-  "stale_verdict~rgmii_rx_read.sv~current_valid <= 1'b0;\n        next_valid    <= 1'b0;\n        started~current_valid <= 1'b0;\n        started~rxc reset: every good frame started after the reset"
-  "no_error_mark~rgmii_rx_read.sv~if (cut_now && started) aborting <= 1'b1;~if (1'b0) aborting <= 1'b1;~rxc reset: the frame being read ends with an error mark"
-  "abort_uncounted~rgmii_rx_read.sv~event_abort <= cut_now;~event_abort <= 1'b0;~rxc reset: one RX_ABORT"
+  "narrow_read~rgmii_rx_read.sv~$narrow_from~$narrow_to~tb_rgmii_mac_ports~four ports: no RX_OVERFLOW at line rate"
+  "ready_ignored~rgmii_rx_read.sv~(!current_keep || out_free)~1'b1~tb_rgmii_mac_ports~back-pressure: a refused word stays on rx_word"
+  "stale_verdict~rgmii_rx_read.sv~current_valid <= 1'b0;\n        next_valid    <= 1'b0;\n        started~current_valid <= 1'b0;\n        started~tb_rgmii_mac_ports~rxc reset: every good frame started after the reset"
+  "no_error_mark~rgmii_rx_read.sv~if (cut_now && started) aborting <= 1'b1;~if (1'b0) aborting <= 1'b1;~tb_rgmii_mac_ports~rxc reset: the frame being read ends with an error mark"
+  "abort_uncounted~rgmii_rx_read.sv~event_abort <= cut_now;~event_abort <= 1'b0;~tb_rgmii_mac_ports~rxc reset: one RX_ABORT"
+  "narrow_into_tunnel_in~rgmii_rx_read.sv~$narrow_from~$narrow_to~tb_rgmii_mac_tunnel_in~tunnel_in 117 bytes: no RX_OVERFLOW at line rate"
+  "narrow_tunnel_in_cost~rgmii_rx_read.sv~$narrow_from~$narrow_to~tb_rgmii_mac_tunnel_in~tunnel_in 1,596 bytes: input costs at most words + 5"
 )
 
 passed=0
 failed=0
 for entry in "${faults[@]}"; do
-  IFS='~' read -r name file original planted check <<< "$entry"
+  IFS='~' read -r name file original planted bench check <<< "$entry"
   dir=$OUT/$name
   rm -rf "$dir"
   mkdir -p "$dir/rtl"
@@ -43,11 +47,14 @@ EOF
 
   # build and run
   verilator --binary --timing -j 2 -Wno-lint -Wno-style --no-sched-zero-delay \
-    --timescale 1ps/1ps --top-module tb_rgmii_mac_ports -Mdir "$dir/obj" -o tb \
+    --timescale 1ps/1ps --top-module "$bench" -Mdir "$dir/obj" -o tb \
     "$ROOT/rtl/common/h3_pkg.sv" "$ROOT/rtl/common/vnet_pkg.sv" "$dir/rtl/rgmii_crc_pkg.sv" \
     "$ROOT"/rtl/common/{reset_sync,sync_bit,cdc_fifo}.sv \
     "$dir"/rtl/rgmii_{rx,rx_read,tx,tx_narrow,event_cross,slice,mac}.sv \
-    "$ROOT"/sim/ecp5/{IDDRX1F,ODDRX1F}.sv "$ROOT/tests/unit/rgmii_mac/tb_rgmii_mac_ports.sv" \
+    "$ROOT"/sim/ecp5/{IDDRX1F,ODDRX1F}.sv \
+    "$ROOT"/rtl/tunnel_common/{tunnel_pkg,tunnel_ram,tunnel_hash,tunnel_emit,tunnel_prefetch}.sv \
+    "$ROOT/rtl/tunnel_in/tunnel_in.sv" "$ROOT/tests/unit/tunnel_out/tb_frames_pkg.sv" \
+    "$ROOT/tests/unit/rgmii_mac/$bench.sv" \
     > "$dir/build.log" 2>&1 || { echo "FAIL $name: build failed"; failed=$((failed + 1)); continue; }
   "$dir/obj/tb" > "$dir/run.log" 2>&1
   if grep -q "^FAIL $check" "$dir/run.log"; then

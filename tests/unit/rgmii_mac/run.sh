@@ -25,8 +25,16 @@ sources=(
   "$ROOT/rtl/rgmii_mac/rgmii_mac.sv"
   "$ROOT/sim/ecp5/IDDRX1F.sv"
   "$ROOT/sim/ecp5/ODDRX1F.sv"
+  "$ROOT/rtl/tunnel_common/tunnel_pkg.sv"
+  "$ROOT/rtl/tunnel_common/tunnel_ram.sv"
+  "$ROOT/rtl/tunnel_common/tunnel_hash.sv"
+  "$ROOT/rtl/tunnel_common/tunnel_emit.sv"
+  "$ROOT/rtl/tunnel_common/tunnel_prefetch.sv"
+  "$ROOT/rtl/tunnel_in/tunnel_in.sv"
+  "$ROOT/tests/unit/tunnel_out/tb_frames_pkg.sv"
   "$ROOT/tests/unit/rgmii_mac/tb_rgmii_mac.sv"
   "$ROOT/tests/unit/rgmii_mac/tb_rgmii_mac_ports.sv"
+  "$ROOT/tests/unit/rgmii_mac/tb_rgmii_mac_tunnel_in.sv"
 )
 for file in "${sources[@]}"; do
   [[ -f $file ]] || fail "missing $file"
@@ -58,6 +66,7 @@ run_bench() {
 
 run_bench tb_rgmii_mac
 run_bench tb_rgmii_mac_ports
+run_bench tb_rgmii_mac_tunnel_in
 
 # the checks must catch a corrupted expectation
 "$OUT/tb_rgmii_mac/obj/tb_rgmii_mac" +break_check > "$OUT/run_break.log" 2>&1

@@ -253,21 +253,31 @@ given below, all within the 8.00 ns bound.
 | clk_core to clk_tx125  | 1.74           | 1.29           |
 | clk_tx125 to clk_core  | 1.23           | 1.45           |
 
-Unit tests (`bash tests/unit/rgmii_mac/run.sh`, the frame mix of the
-four-port phase with 113- and 257-byte frames added after 42e1231): 42
-passed, 0 failed, of which tb_rgmii_mac_ports gave 10 (four ports at line
-rate, back-pressure, rgmii_rxc reset while read). In its line-rate phase the
-reader was busy in 18,098 of 48,960 cycles (37.0%), tail included.
-`bash tests/unit/tunnel_in/run.sh`: 6 passed, 0 failed (lint, build, three
-seeds, corrupted byte caught). `bash tests/unit/rgmii_mac/plant.sh` caught
-all five planted faults:
+Unit tests (`bash tests/unit/rgmii_mac/run.sh`, with the testbenches of
+the later commits): 51 passed, 0 failed. tb_rgmii_mac_ports gave 10 (four
+ports at line rate, back-pressure, rgmii_rxc reset while read), and in its
+line-rate phase the reader was busy in 18,098 of 48,960 cycles (37.0%),
+tail included. tb_rgmii_mac_tunnel_in gave 9, with four MACs feeding
+tunnel_in itself at line rate and every lookup answered with DROP:
+
+    tunnel_in 117 bytes: 5120 words taken in 17858 cycles, input busy in 7520 (13 a frame allowed)
+    tunnel_in 261 bytes: 5440 words taken in 18298 cycles, input busy in 6720 (22 a frame allowed)
+    tunnel_in 1,596 bytes: 6400 words taken in 21061 cycles, input busy in 6672 (105 a frame allowed)
+
+That is 11.75, 21.00 and 104.25 busy input cycles a frame against the 13,
+22 and 105 of doc/units/rgmii_mac.rst, section 6.2. `bash
+tests/unit/tunnel_in/run.sh`: 6 passed, 0 failed (lint, build, three seeds,
+corrupted byte caught). `bash tests/unit/rgmii_mac/plant.sh` caught all
+seven planted faults:
 
     PASS narrow_read caught by 'four ports: no RX_OVERFLOW at line rate'
     PASS ready_ignored caught by 'back-pressure: a refused word stays on rx_word'
     PASS stale_verdict caught by 'rxc reset: every good frame started after the reset'
     PASS no_error_mark caught by 'rxc reset: the frame being read ends with an error mark'
     PASS abort_uncounted caught by 'rxc reset: one RX_ABORT'
-    5 passed, 0 failed
+    PASS narrow_into_tunnel_in caught by 'tunnel_in 117 bytes: no RX_OVERFLOW at line rate'
+    PASS narrow_tunnel_in_cost caught by 'tunnel_in 1,596 bytes: input costs at most words + 5'
+    7 passed, 0 failed
 
 tb_rgmii_mac_ports was also built on the RTL of 1ca097a, with the verdict
 probe tied high because that RTL has no rgmii_rx_read. The reader was busy
