@@ -125,7 +125,9 @@ module rgmii_mac
     .rd_data  (core_status_good)
   );
 
-  logic rx_abort;
+  logic   rx_abort;
+  logic   read_valid, read_ready;
+  fword_t read_word;
 
   rgmii_rx_read u_rx_read (
     .clk          (clk_core),
@@ -137,10 +139,23 @@ module rgmii_mac
     .status_valid (core_status_valid),
     .status_ready (core_status_ready),
     .status_good  (core_status_good),
-    .out_word     (rx_word),
-    .out_valid    (rx_valid),
-    .out_ready    (rx_ready),
+    .out_word     (read_word),
+    .out_valid    (read_valid),
+    .out_ready    (read_ready),
     .event_abort  (rx_abort)
+  );
+
+  // tunnel_in decodes rx_ready from the word on offer, so it ends at this
+  // slice and never reaches the FIFO read
+  rgmii_slice #(.WIDTH($bits(fword_t))) u_rx_out (
+    .clk       (clk_core),
+    .rst       (rst_core),
+    .in_valid  (read_valid),
+    .in_ready  (read_ready),
+    .in_data   (read_word),
+    .out_valid (rx_valid),
+    .out_ready (rx_ready),
+    .out_data  (rx_word)
   );
 
   // =========================================================================

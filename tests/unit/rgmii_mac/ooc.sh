@@ -20,20 +20,33 @@ for f in rtl/rgmii_mac/rgmii_*.sv; do
   [[ $f == *rgmii_crc_pkg.sv ]] || rtl+=("$f")
 done
 
-yosys -q -l "$out/synth.log" -p "read_slang ${rtl[*]} $here/ooc_ddr_stub.sv --top rgmii_mac -DSYNTHESIS;
-  synth_ecp5 -nowidelut -top rgmii_mac -json $out/rgmii_mac.json; tee -q -o $out/synth_stat.txt stat" \
+# "join" places the four receive sides with tunnel_in, whose rx_ready
+# reaches the FIFO reads in the same cycle
+top=rgmii_mac
+rxc_clocks=(rgmii_rxc)
+if [[ ${1:-} == join ]]; then
+  top=ooc_rx_join
+  rxc_clocks=(rxc0 rxc1 rxc2 rxc3)
+  rtl+=(rtl/tunnel_common/tunnel_pkg.sv rtl/tunnel_common/tunnel_ram.sv
+        rtl/tunnel_common/tunnel_hash.sv rtl/tunnel_common/tunnel_emit.sv
+        rtl/tunnel_common/tunnel_prefetch.sv rtl/tunnel_in/tunnel_in.sv
+        "$here/ooc_rx_join.sv")
+fi
+
+yosys -q -l "$out/synth.log" -p "read_slang ${rtl[*]} $here/ooc_ddr_stub.sv --top $top -DSYNTHESIS;
+  synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -q -o $out/synth_stat.txt stat" \
   || { echo "synthesis failed"; exit 1; }
 
-cat > "$out/clocks.py" <<'PY'
-ctx.addClock("clk_core", 120)
-ctx.addClock("rgmii_rxc", 166)
-ctx.addClock("clk_tx125", 166)
-PY
+{
+  echo 'ctx.addClock("clk_core", 120)'
+  echo 'ctx.addClock("clk_tx125", 166)'
+  for clock in "${rxc_clocks[@]}"; do echo "ctx.addClock(\"$clock\", 166)"; done
+} > "$out/clocks.py"
 
 # one nextpnr per seed, side by side
 for seed in ${SEEDS:-1 2}; do
   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-    --json "$out/rgmii_mac.json" --pre-pack "$out/clocks.py" --placer static \
+    --json "$out/$top.json" --pre-pack "$out/clocks.py" --placer static \
     --seed "$seed" --report "$out/report_$seed.json" > "$out/pnr_$seed.log" 2>&1 &
 done
 wait
