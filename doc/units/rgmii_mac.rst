@@ -32,7 +32,10 @@ through ODDRX1F.
 
 The output of each data FIFO passes a two-entry register slice before any
 decision is taken on it, because the block RAM's clock-to-output delay
-leaves too little of the cycle otherwise. Event pulses from the two line
+leaves too little of the cycle otherwise. rx_word leaves through a second
+slice, because tunnel_in decodes rx_ready from the word on offer and that
+path must end at registers next to the port rather than run on into the
+FIFO read. Event pulses from the two line
 domains reach clk_core as gray-coded counts (section 8), so bursts of events
 are never lost.
 
@@ -315,8 +318,9 @@ No.   From, to               Carries                 Synchronizer               
       clk_core (each way)
 ====  =====================  ======================  ======================================  ========
 
-The largest routed cross-domain delays of the out-of-context runs are 1.74
-ns or less (runs/ports_ooc.md, run M5).
+The largest routed cross-domain delays of the out-of-context runs are 1.51
+ns for one MAC and 1.73 ns for four MACs placed with tunnel_in
+(runs/ports_ooc.md, run M6).
 
 An event is counted in its line domain, and clk_core emits one pulse for
 each step of the synchronized count, at most one a cycle. A line domain
@@ -450,7 +454,8 @@ tests/unit/rgmii_mac/plant.sh builds the four-port testbenches on copies of
 rgmii_rx_read.sv with one planted fault each, and passes a fault only when
 its named check fails. The faults are a read of one word every four cycles
 (caught in both testbenches, by the overflow and the input-cost checks), a
-word taken while rx_ready is low, a verdict kept across the reset, a cut
-frame ended without an error mark, and an uncounted RX_ABORT.
+read that ignores the room behind it, an output slice that ignores
+rx_ready, a verdict kept across the reset, a cut frame ended without an
+error mark, and an uncounted RX_ABORT.
 
 The results and timing figures of the runs are kept in runs/ports_ooc.md.

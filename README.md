@@ -108,7 +108,10 @@ Timing and size
    and 101.4 against 120, link_tx 185.6 and 181.1 against 200
    (runs/host_link_ooc.md); sdram_ctrl 171.3 and 160.9 MHz against 166 on
    the command-decode adder (runs/lookup_chan_ooc.md); tunnel_out 118.9
-   MHz on seed 2 of four (runs/tunnel_ooc.md).
+   MHz on seed 2 of four (runs/tunnel_ooc.md); the four MACs placed
+   together with tunnel_in miss 166 MHz on one or two receive clocks of
+   each seed (worst 154.2 MHz), although one MAC alone meets every clock
+   (runs/ports_ooc.md).
 3. The units with I/O primitives are timed out of context with fabric
    stand-ins, so IOLOGIC, edge-clock, bridge, hold and routed crossing
    delays are not timed anywhere. Hold was reported by no run.

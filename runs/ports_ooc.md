@@ -267,17 +267,24 @@ tunnel_in itself at line rate and every lookup answered with DROP:
 That is 11.75, 21.00 and 104.25 busy input cycles a frame against the 13,
 22 and 105 of doc/units/rgmii_mac.rst, section 6.2. `bash
 tests/unit/tunnel_in/run.sh`: 6 passed, 0 failed (lint, build, three seeds,
-corrupted byte caught). `bash tests/unit/rgmii_mac/plant.sh` caught all
-seven planted faults:
+corrupted byte caught). `bash tests/unit/rgmii_mac/plant.sh` on commit
+ad97300 and its successor caught all eight planted faults:
 
     PASS narrow_read caught by 'four ports: no RX_OVERFLOW at line rate'
-    PASS ready_ignored caught by 'back-pressure: a refused word stays on rx_word'
+    PASS ready_ignored caught by 'back-pressure: line rate on four ports with a third of cycles refused, no loss'
+    PASS ready_not_wired caught by 'back-pressure: a refused word stays on rx_word'
     PASS stale_verdict caught by 'rxc reset: every good frame started after the reset'
     PASS no_error_mark caught by 'rxc reset: the frame being read ends with an error mark'
     PASS abort_uncounted caught by 'rxc reset: one RX_ABORT'
-    PASS narrow_into_tunnel_in caught by 'tunnel_in 117 bytes: no RX_OVERFLOW at line rate'
-    PASS narrow_tunnel_in_cost caught by 'tunnel_in 1,596 bytes: input costs at most words + 5'
-    7 passed, 0 failed
+    PASS narrow_into_tunnel_in caught by 'tunnel_in 1,596 bytes: no RX_OVERFLOW at line rate'
+    PASS narrow_tunnel_in_cost caught by 'tunnel_in 117 bytes: input costs at most words + 5'
+    8 passed, 0 failed
+
+With the output slice in place, the narrow read no longer overflows in the
+117-byte phase of tb_rgmii_mac_tunnel_in (160 frames a port are too few to
+fill the status FIFO), so the overflow check is named for the 1,596-byte
+phase, and the 117-byte phase catches it through its input cost (15,785
+busy cycles against 8,320 allowed).
 
 tb_rgmii_mac_ports was also built on the RTL of 1ca097a, with the verdict
 probe tied high because that RTL has no rgmii_rx_read. The reader was busy
@@ -303,11 +310,69 @@ minutes and ended with 35 passed, 0 failed and 4 listed misses (a3_lost_punt,
 dr27_link_loss_punt, murphi_mc_link_up_direct_waiting and
 murphi_mc_punt_sent_before_query, each with its listed cause).
 dr29_hold_exact passed with 283 checks and no failure, so its line left
-tests/top/known_misses.txt. The MACs' RTL has not changed since that commit.
+tests/top/known_misses.txt. The same command on commit ad97300, with the
+output slice of the next section, took 20 minutes and gave the same result:
+35 passed, 0 failed, the same 4 listed misses, dr29_hold_exact 283 passed.
+
+## Receive ports placed with tunnel_in, runs J-base, J5 and M6
+
+Cause. tunnel_in decodes rx_ready from the word on offer, because a last
+word waits for the finalize sequence. In M5 that signal ran on through
+rgmii_rx_read's take into the FIFO read slice and the 134-bit output
+register, which the run of rgmii_mac alone cannot time. `bash
+tests/unit/rgmii_mac/ooc.sh join` places the four MACs with tunnel_in
+(tests/unit/rgmii_mac/ooc_rx_join.sv, transmit tied off), clk_core at 120
+MHz and each receive clock (rxc0 to rxc3) at 166 MHz. J-base is the RTL of
+1ca097a, J5 that of 56076e3. In J5 seed 1 the path runs from tunnel_in's
+finalize flags through rx_ready into a MAC's read and back to the output
+register enables:
+
+    Info: 1.65 ns logic, 7.13 ns routing
+    ERROR: Max frequency for clock  'clk_core': 113.87 MHz (FAIL at 120.00 MHz)
+
+Fix. rx_word now leaves through a two-entry rgmii_slice, so rx_ready ends
+at that slice's enables next to the port (commit ad97300, run M6). The
+clk_core limit of both seeds then lies inside tunnel_in, from dec_write
+through its write-port flags:
+
+    Info: 1.48 ns logic, 6.39 ns routing
+    Info: Max frequency for clock  'clk_core': 127.18 MHz (PASS at 120.00 MHz)
+
+The joint runs are given below, in MHz. J-base missed as well, so the path
+was there before the wider FIFO.
+
+| Run    | Seed | clk_core | Worst receive clock | clk_tx125 | LUT4   | FF    | DP16KD |
+|--------|------|---------:|--------------------:|----------:|-------:|------:|-------:|
+| J-base | 1    | 112.63   | 174.28 (rxc1)       | 140.55    | 10,178 | 7,716 | 20     |
+| J-base | 2    | 114.85   | 166.72 (rxc0)       | 192.86    |        |       |        |
+| J5     | 1    | 113.87   | 152.04 (rxc3)       | 175.56    | 9,798  | 8,372 | 28     |
+| J5     | 2    | 105.24   | 144.34 (rxc1)       | 171.23    |        |       |        |
+| M6     | 1    | 127.18   | 160.77 (rxc3)       | 191.98    | 10,357 | 9,452 | 28     |
+| M6     | 2    | 126.60   | 154.23 (rxc2)       | 184.13    |        |       |        |
+
+With the four MACs and tunnel_in in one region, one or two receive clocks
+of each seed miss 166 MHz on the push into the receive FIFO (rptr_at_wr,
+full, push, the ``last`` bit at the block RAM input, 6.48 ns with 4.83 ns
+of routing on seed 2), while J-base met them. The worst, 154.23 MHz, is
+23% above 125 MHz. A variant of rgmii_rx whose written word does not
+depend on the FIFO's room was tried against this. It passed the unit tests,
+but rgmii_mac alone then missed rgmii_rxc on seed 1 (165.02 MHz, on the
+push into the write pointer enables), so it was not kept and not run
+jointly.
+
+rgmii_mac alone at ad97300 (M6, `bash tests/unit/rgmii_mac/ooc.sh`) meets
+every clock on both seeds: rgmii_rxc 173.64 and 178.64 MHz, clk_tx125
+183.72 and 180.38, clk_core 142.88 and 149.54. Its largest routed
+cross-domain delay is 1.51 ns, and 1.73 ns in the joint run, within the
+8.00 ns bound. The slice costs 1,344
+against 1,208 LUT4 and 1,660 against 1,390 flip-flops for one MAC.
 
 ## Not checked
 
 - Hold time is not reported by these runs.
+- The joint runs place tunnel_in and the four MACs in one region of an
+  empty device, not at the MACs' I/O banks, and their receive-clock misses
+  were not worked further.
 - M5 was run on seeds 1 to 4, M5-base on seeds 1 and 2 only. tunnel_in, whose RTL is unchanged, was
   not placed again, and the whole design of 681fd02 was synthesized but not
   placed or packed.
