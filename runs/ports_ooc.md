@@ -362,7 +362,9 @@ jointly.
 
 rgmii_mac alone at ad97300 (M6, `bash tests/unit/rgmii_mac/ooc.sh`) meets
 every clock on both seeds: rgmii_rxc 173.64 and 178.64 MHz, clk_tx125
-183.72 and 180.38, clk_core 142.88 and 149.54. Its largest routed
+183.72 and 180.38, clk_core 142.88 and 149.54. Seeds 3 and 4 (`SEEDS="3
+4"`) meet them as well, with rgmii_rxc at 167.67 and 170.36 MHz, only 1.0%
+and 2.6% above the target, on the same push into the receive FIFO. Its largest routed
 cross-domain delay is 1.51 ns, and 1.73 ns in the joint run, within the
 8.00 ns bound. The slice costs 1,344
 against 1,208 LUT4 and 1,660 against 1,390 flip-flops for one MAC.
