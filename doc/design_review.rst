@@ -394,7 +394,7 @@ DR-40   Found by the top-level testbench. In            high      The receive FI
 
 DR-40 changes the block RAM count of the plan. The four MACs take 20
 DP16KD instead of 12, and the whole design 174 of 208 instead of 166
-(synthesis of commits 681fd02 and 1ca097a, runs/ports_ooc.md). The change
+(synthesis of commits ad97300 and 1ca097a, runs/ports_ooc.md). The change
 has not yet had a review of its own by readers outside it.
 
 The same review recomputed the SDRAM schedule, which raised the cost of an

@@ -195,7 +195,7 @@ requirements' estimate of 12 for the unit. The receive FIFO carries whole
 frame-bus words (section 6.2), and a word of 134 bits needs four blocks of
 512 x 36 whatever the depth. The whole design then holds 174 of the
 device's 208 blocks, against 166 with 32-bit receive words (synthesis of
-commits 681fd02 and 1ca097a, runs/ports_ooc.md). The FIFOs are sized as
+commits ad97300 and 1ca097a, runs/ports_ooc.md). The FIFOs are sized as
 follows.
 
 ================  =================  ==========  ========================================================

@@ -98,8 +98,8 @@ Timing and size
    miss_tracker (7,148 against 5,000), host_link (5,399 against 4,000) and
    reg_block (3,980 against 3,000) are each a third or more over their
    estimates. The MAC receive FIFOs were widened to whole frame-bus
-   words after that synthesis (DR-40). A synthesis of commit 681fd02
-   gives 50,459 LUT4 and 174 of 208 DP16KD, against 50,769 and 166 at
+   words after that synthesis (DR-40). A synthesis of commit ad97300
+   gives 50,968 LUT4 and 174 of 208 DP16KD, against 50,769 and 166 at
    1ca097a (runs/ports_ooc.md), and was not placed.
 2. Out-of-context misses (target a third above the clock): miss_tracker
    94.6 and 101.8 MHz against 120, limited by the tag read and signature

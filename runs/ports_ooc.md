@@ -292,18 +292,18 @@ in 49,461 of 50,553 cycles, and the two four-port checks, the back-pressure
 loss check and "the other ports lose nothing" failed (6 passed, 4 failed).
 
 The whole design was synthesized with `bash flow/synth.sh` on commit
-681fd02 and, for the figures before the change, on a `git archive` of
-1ca097a. Its totals are given below. The four MACs' instances hold 20
-DP16KD, 8 DPR16X4 and 5,884 LUT4 of the later netlist, counted by instance
-name.
+681fd02, again on ad97300 (with the output slice of the next section) and,
+for the figures before the change, on a `git archive` of 1ca097a. Its
+totals are given below. The four MACs' instances hold 20 DP16KD, 8 DPR16X4
+and 5,884 LUT4 of the 681fd02 netlist, counted by instance name.
 
-| Whole design     | 1ca097a | 681fd02 | Change |
-|------------------|--------:|--------:|-------:|
-| LUT4             | 50,769  | 50,459  | -310   |
-| CCU2C            | 3,151   | 3,151   | 0      |
-| TRELLIS_FF       | 44,971  | 45,627  | +656   |
-| TRELLIS_DPR16X4  | 1,160   | 1,164   | +4     |
-| DP16KD (of 208)  | 166     | 174     | +8     |
+| Whole design     | 1ca097a | 681fd02 | ad97300 | Change to ad97300 |
+|------------------|--------:|--------:|--------:|------------------:|
+| LUT4             | 50,769  | 50,459  | 50,968  | +199              |
+| CCU2C            | 3,151   | 3,151   | 3,151   | 0                 |
+| TRELLIS_FF       | 44,971  | 45,627  | 46,707  | +1,736            |
+| TRELLIS_DPR16X4  | 1,160   | 1,164   | 1,164   | +4                |
+| DP16KD (of 208)  | 166     | 174     | 174     | +8                |
 
 `TOP_TB_JOBS=3 bash tests/top/run.sh short` on commit 42e1231 took 18
 minutes and ended with 35 passed, 0 failed and 4 listed misses (a3_lost_punt,
@@ -376,8 +376,8 @@ against 1,208 LUT4 and 1,660 against 1,390 flip-flops for one MAC.
   empty device, not at the MACs' I/O banks, and their receive-clock misses
   were not worked further.
 - M5 was run on seeds 1 to 4, M5-base on seeds 1 and 2 only. tunnel_in, whose RTL is unchanged, was
-  not placed again, and the whole design of 681fd02 was synthesized but not
-  placed or packed.
+  not placed again, and the whole design of 681fd02 and ad97300 was
+  synthesized but not placed or packed.
 - The pad-to-IOLOGIC timing of RGMII is not timed here (stubs, see above).
 - One MAC is timed alone, not four beside banks 0 and 1.
 - No seed beyond 2 was run for either unit.
