@@ -28,8 +28,8 @@ module rgmii_mac
   output logic [8:0] events
 );
 
-  localparam int RX_FIFO_WORDS = 1024;
-  localparam int RX_STATUS     = 16;
+  localparam int RX_FIFO_WORDS = 512;
+  localparam int RX_STATUS     = 32;
   localparam int TX_FIFO_WORDS = 512;
 
   // =========================================================================
@@ -52,10 +52,10 @@ module rgmii_mac
   reset_sync u_core_at_rxc (.clk(rgmii_rxc), .rst_in(rst_core), .rst_out(core_rst_at_rxc));
   assign rx_frame_rst = rst_rxc | core_rst_at_rxc;
 
-  logic        rx_data_valid, rx_data_ready, rx_data_last;
-  logic [34:0] rx_data_word;
-  logic        rx_status_valid, rx_status_ready, rx_status_good;
-  logic [4:0]  rx_events;
+  logic       rx_data_valid, rx_data_ready, rx_data_last;
+  fword_t     rx_data_word;
+  logic       rx_status_valid, rx_status_ready, rx_status_good;
+  logic [4:0] rx_events;
 
   rgmii_rx u_rx (
     .rx_clk         (rgmii_rxc),
@@ -76,13 +76,14 @@ module rgmii_mac
     .event_overflow (rx_events[4])
   );
 
-  logic        fifo_data_valid, fifo_data_ready;
-  logic [34:0] fifo_data_word;
-  logic        core_data_valid, core_data_ready;
-  logic [34:0] core_data_word;
-  logic        core_status_valid, core_status_ready, core_status_good;
+  logic   fifo_data_valid, fifo_data_ready;
+  fword_t fifo_data_word;
+  logic   core_data_valid, core_data_ready;
+  fword_t core_data_word;
+  logic   core_status_valid, core_status_ready, core_status_good;
 
-  cdc_fifo #(.WIDTH(35), .DEPTH(RX_FIFO_WORDS), .COMMIT_LAST(1'b1)) u_rx_fifo (
+  // whole frame-bus words cross, so a port gives one word a clk_core cycle
+  cdc_fifo #(.WIDTH($bits(fword_t)), .DEPTH(RX_FIFO_WORDS), .COMMIT_LAST(1'b1)) u_rx_fifo (
     .wr_clk   (rgmii_rxc),
     .wr_rst   (rst_rxc),
     .wr_valid (rx_data_valid),
@@ -97,7 +98,7 @@ module rgmii_mac
   );
 
   // the block RAM output is slow, so it is registered before any decision
-  rgmii_slice #(.WIDTH(35)) u_rx_slice (
+  rgmii_slice #(.WIDTH($bits(fword_t))) u_rx_slice (
     .clk       (clk_core),
     .rst       (rst_core | rxc_rst_at_core),
     .in_valid  (fifo_data_valid),
@@ -124,9 +125,11 @@ module rgmii_mac
     .rd_data  (core_status_good)
   );
 
-  logic rx_abort;
+  logic   rx_abort;
+  logic   read_valid, read_ready;
+  fword_t read_word;
 
-  rgmii_rx_widen u_rx_widen (
+  rgmii_rx_read u_rx_read (
     .clk          (clk_core),
     .rst          (rst_core),
     .peer_rst     (rxc_rst_at_core),
@@ -136,10 +139,23 @@ module rgmii_mac
     .status_valid (core_status_valid),
     .status_ready (core_status_ready),
     .status_good  (core_status_good),
-    .out_word     (rx_word),
-    .out_valid    (rx_valid),
-    .out_ready    (rx_ready),
+    .out_word     (read_word),
+    .out_valid    (read_valid),
+    .out_ready    (read_ready),
     .event_abort  (rx_abort)
+  );
+
+  // tunnel_in decodes rx_ready from the word on offer, so it ends at this
+  // slice and never reaches the FIFO read
+  rgmii_slice #(.WIDTH($bits(fword_t))) u_rx_out (
+    .clk       (clk_core),
+    .rst       (rst_core),
+    .in_valid  (read_valid),
+    .in_ready  (read_ready),
+    .in_data   (read_word),
+    .out_valid (rx_valid),
+    .out_ready (rx_ready),
+    .out_data  (rx_word)
   );
 
   // =========================================================================

@@ -187,9 +187,197 @@ below, all within the 8.00 ns bound of the crossings.
 | clk_core to clk_tx125  | 1.24           | 1.09           |
 | clk_tx125 to clk_core  | 1.23           | 1.13           |
 
+## Receive read path, runs M5 and M5-base
+
+Cause. With the PHY models at 125 MHz, dr29_hold_exact failed with
+`530270400 RX_OVERFLOW tb_top.u_dut.g_mac[3].u_mac`, and a frame of
+ingress 4 never completed its lookup (runs/top_tb_resets.md). The receive
+FIFO crossed 32-bit words and its clk_core reader gathered four of them
+into a frame-bus word, so a port gave one 128-bit word every four cycles.
+tunnel_in takes one port's frame at a time, so the four ports shared 2.88
+Gb/s against 4 Gb/s at line rate.
+
+Fix. rgmii_rx gathers 16 bytes in rgmii_rxc and writes whole fword_t words
+into a 512 x 134 cdc_fifo (four DP16KD), and rgmii_rx_read passes them to
+rx_word at one a cycle, taking the next verdict while the current frame is
+read. Four ports at line rate then need at most 52.7% of tunnel_in's input
+cycles (doc/units/rgmii_mac.rst, section 6.2).
+
+Both netlists were synthesized and placed with `bash
+tests/unit/rgmii_mac/ooc.sh` (seeds 1 and 2 side by side, one core each,
+clk_core at 120 MHz, rgmii_rxc and clk_tx125 at 166 MHz, DDR stubs as
+above). M5 is commit 42e1231. M5-base is the RTL of 1ca097a, taken with
+`git archive` into a scratch folder and run with the same script, so the two
+compare directly. M4 above was run on older RTL and another read command,
+and its misses are not repeated by M5-base. Lines from the M5 reports:
+
+    Info: Max frequency for clock 'clk_tx125': 181.49 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock 'rgmii_rxc': 176.93 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock  'clk_core': 153.52 MHz (PASS at 120.00 MHz)
+    Info: Max frequency for clock 'clk_tx125': 175.69 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock 'rgmii_rxc': 177.84 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock  'clk_core': 161.76 MHz (PASS at 120.00 MHz)
+
+The worst rgmii_rxc path of seed 1 runs from the read pointer synchronizer
+through the full flag and the push into the data input of the receive
+FIFO's block RAM, 5.65 ns with 4.00 ns of routing. On seed 2 it ends at the
+status FIFO's write data, 5.62 ns. The clk_core limit on both seeds is the
+transmit narrowing into the transmit FIFO, which the change did not touch.
+The results of one MAC are given below.
+
+| Figure              | M5-base seed 1 | M5-base seed 2 | M5 seed 1 | M5 seed 2 |
+|---------------------|---------------:|---------------:|----------:|----------:|
+| LUT4 (synthesis)    | 1,303          | same netlist   | 1,208     | same netlist |
+| CCU2C               | 74             |                | 74        |           |
+| TRELLIS_FF          | 1,226          |                | 1,390     |           |
+| DP16KD              | 3              |                | 5         |           |
+| TRELLIS_DPR16X4     | 1              |                | 2         |           |
+| rgmii_rxc (MHz)     | 190.80         | 178.51         | 176.93    | 177.84    |
+| clk_tx125 (MHz)     | 180.67         | 183.99         | 181.49    | 175.69    |
+| clk_core (MHz)      | 157.53         | 151.08         | 153.52    | 161.76    |
+
+The wider FIFO removes the gathering logic from clk_core (95 fewer LUT4)
+and adds 164 flip-flops in the 134-bit slice and output register. Four
+MACs take 4,832 LUT4 and 20 DP16KD against the 8,000 and 12 of the
+requirements' table. Every clock meets its target with 5.8% or more to
+spare on both seeds. Seeds 3 and 4 of the same netlist, run afterwards with
+`SEEDS="3 4"`, also meet every clock: rgmii_rxc 169.78 and 187.58 MHz,
+clk_tx125 181.79 and 179.34, clk_core 147.19 and 166.75. Seed 3 leaves
+rgmii_rxc only 2.3% above its target. The largest cross-domain delays reported by M5 are
+given below, all within the 8.00 ns bound.
+
+| Crossing               | M5 seed 1 (ns) | M5 seed 2 (ns) |
+|------------------------|----------------|----------------|
+| clk_core to rgmii_rxc  | 1.15           | 1.25           |
+| rgmii_rxc to clk_core  | 1.17           | 1.24           |
+| clk_core to clk_tx125  | 1.74           | 1.29           |
+| clk_tx125 to clk_core  | 1.23           | 1.45           |
+
+Unit tests (`bash tests/unit/rgmii_mac/run.sh`, with the testbenches of
+the later commits): 51 passed, 0 failed. tb_rgmii_mac_ports gave 10 (four
+ports at line rate, back-pressure, rgmii_rxc reset while read), and in its
+line-rate phase the reader was busy in 18,098 of 48,960 cycles (37.0%),
+tail included. tb_rgmii_mac_tunnel_in gave 9, with four MACs feeding
+tunnel_in itself at line rate and every lookup answered with DROP:
+
+    tunnel_in 117 bytes: 5120 words taken in 17858 cycles, input busy in 7520 (13 a frame allowed)
+    tunnel_in 261 bytes: 5440 words taken in 18298 cycles, input busy in 6720 (22 a frame allowed)
+    tunnel_in 1,596 bytes: 6400 words taken in 21061 cycles, input busy in 6672 (105 a frame allowed)
+
+That is 11.75, 21.00 and 104.25 busy input cycles a frame against the 13,
+22 and 105 of doc/units/rgmii_mac.rst, section 6.2. `bash
+tests/unit/tunnel_in/run.sh`: 6 passed, 0 failed (lint, build, three seeds,
+corrupted byte caught). `bash tests/unit/rgmii_mac/plant.sh` on commit
+ad97300 and its successor caught all eight planted faults:
+
+    PASS narrow_read caught by 'four ports: no RX_OVERFLOW at line rate'
+    PASS ready_ignored caught by 'back-pressure: line rate on four ports with a third of cycles refused, no loss'
+    PASS ready_not_wired caught by 'back-pressure: a refused word stays on rx_word'
+    PASS stale_verdict caught by 'rxc reset: every good frame started after the reset'
+    PASS no_error_mark caught by 'rxc reset: the frame being read ends with an error mark'
+    PASS abort_uncounted caught by 'rxc reset: one RX_ABORT'
+    PASS narrow_into_tunnel_in caught by 'tunnel_in 1,596 bytes: no RX_OVERFLOW at line rate'
+    PASS narrow_tunnel_in_cost caught by 'tunnel_in 117 bytes: input costs at most words + 5'
+    8 passed, 0 failed
+
+With the output slice in place, the narrow read no longer overflows in the
+117-byte phase of tb_rgmii_mac_tunnel_in (160 frames a port are too few to
+fill the status FIFO), so the overflow check is named for the 1,596-byte
+phase, and the 117-byte phase catches it through its input cost (15,785
+busy cycles against 8,320 allowed).
+
+tb_rgmii_mac_ports was also built on the RTL of 1ca097a, with the verdict
+probe tied high because that RTL has no rgmii_rx_read. The reader was busy
+in 49,461 of 50,553 cycles, and the two four-port checks, the back-pressure
+loss check and "the other ports lose nothing" failed (6 passed, 4 failed).
+
+The whole design was synthesized with `bash flow/synth.sh` on commit
+681fd02, again on ad97300 (with the output slice of the next section) and,
+for the figures before the change, on a `git archive` of 1ca097a. Its
+totals are given below. The four MACs' instances hold 20 DP16KD, 8 DPR16X4
+and 5,884 LUT4 of the 681fd02 netlist, counted by instance name.
+
+| Whole design     | 1ca097a | 681fd02 | ad97300 | Change to ad97300 |
+|------------------|--------:|--------:|--------:|------------------:|
+| LUT4             | 50,769  | 50,459  | 50,968  | +199              |
+| CCU2C            | 3,151   | 3,151   | 3,151   | 0                 |
+| TRELLIS_FF       | 44,971  | 45,627  | 46,707  | +1,736            |
+| TRELLIS_DPR16X4  | 1,160   | 1,164   | 1,164   | +4                |
+| DP16KD (of 208)  | 166     | 174     | 174     | +8                |
+
+`TOP_TB_JOBS=3 bash tests/top/run.sh short` on commit 42e1231 took 18
+minutes and ended with 35 passed, 0 failed and 4 listed misses (a3_lost_punt,
+dr27_link_loss_punt, murphi_mc_link_up_direct_waiting and
+murphi_mc_punt_sent_before_query, each with its listed cause).
+dr29_hold_exact passed with 283 checks and no failure, so its line left
+tests/top/known_misses.txt. The same command on commit ad97300, with the
+output slice of the next section, took 20 minutes and gave the same result:
+35 passed, 0 failed, the same 4 listed misses, dr29_hold_exact 283 passed.
+
+## Receive ports placed with tunnel_in, runs J-base, J5 and M6
+
+Cause. tunnel_in decodes rx_ready from the word on offer, because a last
+word waits for the finalize sequence. In M5 that signal ran on through
+rgmii_rx_read's take into the FIFO read slice and the 134-bit output
+register, which the run of rgmii_mac alone cannot time. `bash
+tests/unit/rgmii_mac/ooc.sh join` places the four MACs with tunnel_in
+(tests/unit/rgmii_mac/ooc_rx_join.sv, transmit tied off), clk_core at 120
+MHz and each receive clock (rxc0 to rxc3) at 166 MHz. J-base is the RTL of
+1ca097a, J5 that of 56076e3. In J5 seed 1 the path runs from tunnel_in's
+finalize flags through rx_ready into a MAC's read and back to the output
+register enables:
+
+    Info: 1.65 ns logic, 7.13 ns routing
+    ERROR: Max frequency for clock  'clk_core': 113.87 MHz (FAIL at 120.00 MHz)
+
+Fix. rx_word now leaves through a two-entry rgmii_slice, so rx_ready ends
+at that slice's enables next to the port (commit ad97300, run M6). The
+clk_core limit of both seeds then lies inside tunnel_in, from dec_write
+through its write-port flags:
+
+    Info: 1.48 ns logic, 6.39 ns routing
+    Info: Max frequency for clock  'clk_core': 127.18 MHz (PASS at 120.00 MHz)
+
+The joint runs are given below, in MHz. J-base missed as well, so the path
+was there before the wider FIFO.
+
+| Run    | Seed | clk_core | Worst receive clock | clk_tx125 | LUT4   | FF    | DP16KD |
+|--------|------|---------:|--------------------:|----------:|-------:|------:|-------:|
+| J-base | 1    | 112.63   | 174.28 (rxc1)       | 140.55    | 10,178 | 7,716 | 20     |
+| J-base | 2    | 114.85   | 166.72 (rxc0)       | 192.86    |        |       |        |
+| J5     | 1    | 113.87   | 152.04 (rxc3)       | 175.56    | 9,798  | 8,372 | 28     |
+| J5     | 2    | 105.24   | 144.34 (rxc1)       | 171.23    |        |       |        |
+| M6     | 1    | 127.18   | 160.77 (rxc3)       | 191.98    | 10,357 | 9,452 | 28     |
+| M6     | 2    | 126.60   | 154.23 (rxc2)       | 184.13    |        |       |        |
+
+With the four MACs and tunnel_in in one region, one or two receive clocks
+of each seed miss 166 MHz on the push into the receive FIFO (rptr_at_wr,
+full, push, the ``last`` bit at the block RAM input, 6.48 ns with 4.83 ns
+of routing on seed 2), while J-base met them. The worst, 154.23 MHz, is
+23% above 125 MHz. A variant of rgmii_rx whose written word does not
+depend on the FIFO's room was tried against this. It passed the unit tests,
+but rgmii_mac alone then missed rgmii_rxc on seed 1 (165.02 MHz, on the
+push into the write pointer enables), so it was not kept and not run
+jointly.
+
+rgmii_mac alone at ad97300 (M6, `bash tests/unit/rgmii_mac/ooc.sh`) meets
+every clock on both seeds: rgmii_rxc 173.64 and 178.64 MHz, clk_tx125
+183.72 and 180.38, clk_core 142.88 and 149.54. Seeds 3 and 4 (`SEEDS="3
+4"`) meet them as well, with rgmii_rxc at 167.67 and 170.36 MHz, only 1.0%
+and 2.6% above the target, on the same push into the receive FIFO. Its largest routed
+cross-domain delay is 1.51 ns, and 1.73 ns in the joint run, within the
+8.00 ns bound. The slice costs 1,344
+against 1,208 LUT4 and 1,660 against 1,390 flip-flops for one MAC.
+
 ## Not checked
 
 - Hold time is not reported by these runs.
+- The joint runs place tunnel_in and the four MACs in one region of an
+  empty device, not at the MACs' I/O banks, and their receive-clock misses
+  were not worked further.
+- M5 was run on seeds 1 to 4, M5-base on seeds 1 and 2 only. tunnel_in, whose RTL is unchanged, was
+  not placed again, and the whole design of 681fd02 and ad97300 was
+  synthesized but not placed or packed.
 - The pad-to-IOLOGIC timing of RGMII is not timed here (stubs, see above).
 - One MAC is timed alone, not four beside banks 0 and 1.
 - No seed beyond 2 was run for either unit.
