@@ -92,90 +92,86 @@ module tunnel_emit
   // -------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
+    done <= 1'b0;
+    if (out_valid && out_ready) out_valid <= 1'b0;
+
+    case (phase)
+      IDLE: if (start) begin
+        head_index  <= '0;
+        drop_left   <= drop_words;
+        source_left <= source_words;
+        body_left   <= body_bytes;
+        previous    <= carry_init;
+        carry_hot   <= 16'd1 << carry_bytes;
+        phase       <= head_count != 3'd0 ? HEAD : DROP;
+      end
+
+      HEAD: if (take) begin
+        out_valid           <= 1'b1;
+        out_word.data       <= head_data;
+        out_word.last       <= head_index == head_count - 3'd1 && body_left == 11'd0;
+        out_word.empty      <= '0;
+        out_word.error      <= 1'b0;
+        out_side            <= side;
+        head_index          <= head_index + 3'd1;
+        if (head_index == head_count - 3'd1) phase <= DROP;
+      end
+
+      DROP: begin
+        if (drop_left == 3'd0 || !have_source)
+          phase <= prime ? PRIME : BODY;
+        else if (src_valid) begin
+          drop_left   <= drop_left - 3'd1;
+          source_left <= source_left - 7'd1;
+        end
+      end
+
+      PRIME: begin
+        if (!have_source)
+          phase <= BODY;
+        else if (src_valid) begin
+          previous    <= src_data;
+          source_left <= source_left - 7'd1;
+          phase       <= BODY;
+        end
+      end
+
+      BODY: begin
+        if (body_left == 11'd0)
+          phase <= DRAIN;
+        else if (take && (src_valid || !have_source)) begin
+          out_valid      <= 1'b1;
+          out_word.data  <= funnel(previous, have_source ? src_data : '0, carry_hot);
+          out_word.last  <= body_last;
+          out_word.empty <= body_last ? 4'(11'd16 - body_left) : 4'd0;
+          out_word.error <= 1'b0;
+          out_side       <= side;
+          previous       <= have_source ? src_data : '0;
+          body_left      <= body_last ? 11'd0 : body_left - 11'd16;
+          if (have_source) source_left <= source_left - 7'd1;
+        end
+      end
+
+      DRAIN: begin
+        if (!have_source) begin
+          phase <= IDLE;
+          done  <= 1'b1;
+        end else if (src_valid) begin
+          source_left <= source_left - 7'd1;
+        end
+      end
+
+      default: phase <= IDLE;
+    endcase
+
+    // Only the control state is reset. The data registers are loaded at
+    // start and the counters before they are used.
     if (rst) begin
-      phase       <= IDLE;
-      out_valid   <= 1'b0;
-      done        <= 1'b0;
-      head_index  <= '0;
-      drop_left   <= '0;
-      source_left <= '0;
-      body_left   <= '0;
-      previous       <= '0;
-      carry_hot   <= '0;
-      out_word    <= '0;
-      out_side    <= '0;
-    end else begin
-      done <= 1'b0;
-      if (out_valid && out_ready) out_valid <= 1'b0;
-
-      case (phase)
-        IDLE: if (start) begin
-          head_index  <= '0;
-          drop_left   <= drop_words;
-          source_left <= source_words;
-          body_left   <= body_bytes;
-          previous       <= carry_init;
-          carry_hot   <= 16'd1 << carry_bytes;
-          phase       <= head_count != 3'd0 ? HEAD : DROP;
-        end
-
-        HEAD: if (take) begin
-          out_valid           <= 1'b1;
-          out_word.data       <= head_data;
-          out_word.last       <= head_index == head_count - 3'd1 && body_left == 11'd0;
-          out_word.empty      <= '0;
-          out_word.error      <= 1'b0;
-          out_side            <= side;
-          head_index          <= head_index + 3'd1;
-          if (head_index == head_count - 3'd1) phase <= DROP;
-        end
-
-        DROP: begin
-          if (drop_left == 3'd0 || !have_source)
-            phase <= prime ? PRIME : BODY;
-          else if (src_valid) begin
-            drop_left   <= drop_left - 3'd1;
-            source_left <= source_left - 7'd1;
-          end
-        end
-
-        PRIME: begin
-          if (!have_source)
-            phase <= BODY;
-          else if (src_valid) begin
-            previous       <= src_data;
-            source_left <= source_left - 7'd1;
-            phase       <= BODY;
-          end
-        end
-
-        BODY: begin
-          if (body_left == 11'd0)
-            phase <= DRAIN;
-          else if (take && (src_valid || !have_source)) begin
-            out_valid      <= 1'b1;
-            out_word.data  <= funnel(previous, have_source ? src_data : '0, carry_hot);
-            out_word.last  <= body_last;
-            out_word.empty <= body_last ? 4'(11'd16 - body_left) : 4'd0;
-            out_word.error <= 1'b0;
-            out_side       <= side;
-            previous          <= have_source ? src_data : '0;
-            body_left      <= body_last ? 11'd0 : body_left - 11'd16;
-            if (have_source) source_left <= source_left - 7'd1;
-          end
-        end
-
-        DRAIN: begin
-          if (!have_source) begin
-            phase <= IDLE;
-            done  <= 1'b1;
-          end else if (src_valid) begin
-            source_left <= source_left - 7'd1;
-          end
-        end
-
-        default: phase <= IDLE;
-      endcase
+      phase         <= IDLE;
+      out_valid     <= 1'b0;
+      done          <= 1'b0;
+      out_word.last <= 1'b0;
+      out_side      <= '0;
     end
   end
 

@@ -139,9 +139,10 @@ package tunnel_pkg;
 
   // keeps the first (16 - empty) bytes of a last word
   function automatic logic [127:0] keep_bytes(logic [127:0] data, logic [3:0] empty);
-    logic [127:0] mask;
-    mask = ~((128'd1 << (8 * empty)) - 128'd1);
-    return data & mask;
+    logic [127:0] kept;
+    for (int b = 0; b < 16; b++)
+      kept[127 - 8 * b -: 8] = 4'(15 - b) >= empty ? data[127 - 8 * b -: 8] : 8'd0;
+    return kept;
   endfunction
 
   // =========================================================================

@@ -68,8 +68,10 @@ module tunnel_in
   // =========================================================================
   // Ingress buffers
   // =========================================================================
-  // One RAM holds a 256-word ring per port. Each frame occupies the outer
-  // source word, the descriptor word, the decision word and its data words.
+  // One RAM holds a 256-word ring per port. Each frame occupies the decision
+  // word, the outer source word, the descriptor word and its data words. The
+  // source and descriptor lead the data so that a hold copy is read out as
+  // one run of words.
 
   logic                wr_en, rd_en;
   logic [REGION_W+1:0] wr_addr, rd_addr;
@@ -103,9 +105,14 @@ module tunnel_in
   // Tag tables, indexed by port and tag
   // =========================================================================
 
-  logic [REGION_W-1:0]  slot_of [4 << TAG_W];
-  logic [4:0]           job_of  [4 << TAG_W];
-  logic [(4<<TAG_W)-1:0] known;
+  // The tables are block RAM read a cycle ahead, so the collision check is
+  // left out. job_of holds the job and the known flag and is read at a head,
+  // known_copy holds the flag again for the decision check. Either read
+  // takes a write of the same cycle from a bypass, and slot_of is read in a
+  // collision only for a decision that is ignored.
+  (* ram_style = "block", no_rw_check *) logic [REGION_W-1:0] slot_of    [4 << TAG_W];
+  (* ram_style = "block", no_rw_check *) logic [5:0]          job_of     [4 << TAG_W];
+  (* ram_style = "block", no_rw_check *) logic                known_copy [4 << TAG_W];
 
   // =========================================================================
   // Decisions
@@ -117,23 +124,26 @@ module tunnel_in
   // second stage also blocks a repeat of its own tag. The slot of an awaited
   // tag cannot change, so its address is read during the check.
   logic             dec_in_valid, dec_good, dec_write, dec_bad;
-  decision_t        dec_in, dec;
+  logic [143:0]     dec_in_payload, dec_payload;
+  logic [4:0]       dec_in_job, dec_job;
+  logic [7:0]       dec_in_tag;
+  ingress_t         dec_in_ingress;
   logic [TAG_W+1:0] dec_in_index, dec_index;
   logic [1:0]       dec_port, dec_in_port;
   logic [REGION_W-1:0] dec_addr;
   logic [TAG_W:0]   tag_desc [4];
   logic [TAG_W:0]   port_head, port_desc;
-  logic             awaited;
+  logic             awaited, dec_in_known;
 
   assign decision_ready = !rst;
-  assign dec_in_port    = 2'(dec_in.ingress - 3'd1);
-  assign dec_in_index   = {dec_in_port, dec_in.frame_tag[TAG_W-1:0]};
+  assign dec_in_port    = 2'(dec_in_ingress - 3'd1);
+  assign dec_in_index   = {dec_in_port, dec_in_tag[TAG_W-1:0]};
   assign port_head      = tag_head[dec_in_port];
   assign port_desc      = tag_desc[dec_in_port];
-  assign awaited        = (TAG_W+1)'(TAG_W'(dec_in.frame_tag[TAG_W-1:0] - port_head[TAG_W-1:0])) <
-                          port_desc - port_head && !known[dec_in_index];
-  assign dec_good       = dec_in.ingress >= 3'd1 && dec_in.ingress <= 3'd4 &&
-                          dec_in.frame_tag[7:TAG_W] == '0 && awaited &&
+  assign awaited        = (TAG_W+1)'(TAG_W'(dec_in_tag[TAG_W-1:0] - port_head[TAG_W-1:0])) <
+                          port_desc - port_head && !dec_in_known;
+  assign dec_good       = dec_in_ingress >= 3'd1 && dec_in_ingress <= 3'd4 &&
+                          dec_in_tag[7:TAG_W] == '0 && awaited &&
                           !(dec_write && dec_index == dec_in_index);
   assign dec_port       = dec_index[TAG_W+1:TAG_W];
 
@@ -147,10 +157,14 @@ module tunnel_in
       dec_write    <= dec_in_valid && dec_good;
       dec_bad      <= dec_in_valid && !dec_good;
     end
-    dec_in    <= decision;
-    dec       <= dec_in;
-    dec_index <= dec_in_index;
-    dec_addr  <= slot_of[dec_in_index] + REGION_W'(2);
+    dec_in_payload <= payload_of(decision);
+    dec_in_job     <= {overload_of(decision), job_of_action(decision.action)};
+    dec_in_tag     <= decision.frame_tag;
+    dec_in_ingress <= decision.ingress;
+    dec_payload    <= dec_in_payload;
+    dec_job        <= dec_in_job;
+    dec_index      <= dec_in_index;
+    dec_addr       <= slot_of[dec_in_index];
   end
 
   // =========================================================================
@@ -273,7 +287,7 @@ module tunnel_in
   logic                fin_error, fin_long;
   logic [1:0]          fin_port;
   logic [TAG_W-1:0]    fin_tag;
-  logic [REGION_W-1:0] fin_slot;
+  logic [REGION_W-1:0] fin_source_addr, fin_desc_addr;
   logic [47:0]         fin_mac;
   frame_kind_t         fin_kind;
   logic                fin_ipv6;
@@ -374,7 +388,13 @@ module tunnel_in
 
   logic       inner_vlan, inner_ipv4, inner_ipv6;
   logic       vxlan_ok;
-  logic [4:0] inner_lane;
+  logic [5:0] lane_hot4, lane_hot6;
+
+  // Inner IP header lanes that the four outer layouts and the inner 802.1Q
+  // tag can give. The offset is one of 50, 54, 70 or 74, so lanes 19 and 20
+  // never occur.
+  localparam int LANES = 6;
+  localparam int LANE_START [LANES] = '{16, 17, 18, 21, 22, 23};
 
   assign inner_vlan = inner_type_a == ETH_VLAN;
   assign inner_ipv4 = (inner_vlan ? inner_type_b : inner_type_a) == ETH_IPV4 &&
@@ -391,9 +411,14 @@ module tunnel_in
       fin_kind   <= fin_error ? KIND_ERROR : fin_long ? KIND_TOO_LONG :
                     !vxlan_ok ? KIND_NOT_VXLAN : !(inner_ipv4 || inner_ipv6) ? KIND_MALFORMED :
                     KIND_LOOKUP;
-      // the inner IP header starts at 4 x inner_lane, 14 or 18 bytes after
-      // the inner frame (every offset is 2 modulo 4)
-      inner_lane <= 5'(fin_offset[6:2]) + 5'd4 + 5'(inner_vlan);
+      // the inner IP header starts at 4 x lane, 14 or 18 bytes after the
+      // inner frame (every offset is 2 modulo 4)
+      for (int k = 0; k < LANES; k++) begin
+        lane_hot4[k] <= 5'(fin_offset[6:2]) + 5'd4 + 5'(inner_vlan) == 5'(LANE_START[k]) &&
+                        !inner_ipv6;
+        lane_hot6[k] <= 5'(fin_offset[6:2]) + 5'd4 + 5'(inner_vlan) == 5'(LANE_START[k]) &&
+                        inner_ipv6;
+      end
     end
 
   // -------------------------------------------------------------------------
@@ -411,15 +436,19 @@ module tunnel_in
   /* verilator lint_on UNUSEDSIGNAL */
   logic [BUCKET_IDX_W-1:0] bucket_out;
 
+  // the family is folded into the lane selects, so IPv4 takes lane 1 into
+  // the low word and zeros above it
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       lane[i] = '0;
-      for (int start = 16; start <= 23; start++)
-        if (inner_lane == 5'(start))
-          for (int b = 0; b < 4; b++)
-            lane[i][31 - 8 * b -: 8] = octet[4 * (start + 2 + i) + b];
+      for (int k = 0; k < LANES; k++)
+        for (int b = 0; b < 4; b++) begin
+          lane[i][31 - 8 * b -: 8] |= lane_hot6[k] ? octet[4 * (LANE_START[k] + 2 + i) + b] : 8'd0;
+          if (i == 3)
+            lane[i][31 - 8 * b -: 8] |= lane_hot4[k] ? octet[4 * (LANE_START[k] + 3) + b] : 8'd0;
+        end
     end
-    inner_source = fin_ipv6 ? {lane[0], lane[1], lane[2], lane[3]} : {96'd0, lane[1]};
+    inner_source = {lane[0], lane[1], lane[2], lane[3]};
   end
 
   always_ff @(posedge clk)
@@ -476,7 +505,8 @@ module tunnel_in
       fin_long   <= words_now > 7'(MAX_WORDS) || length_now > 11'(OUTER_MAX_BYTES);
       fin_port   <= port;
       fin_tag    <= cur_tag;
-      fin_slot   <= cur_slot;
+      fin_source_addr <= cur_slot + REGION_W'(1);
+      fin_desc_addr   <= cur_slot + REGION_W'(2);
       fin_mac    <= cur_mac;
     end
 
@@ -549,14 +579,14 @@ module tunnel_in
     if (dec_write) begin
       wr_en   = 1'b1;
       wr_addr = {dec_port, dec_addr};
-      wr_data = payload_of(dec);
+      wr_data = dec_payload;
     end else if (source_write) begin
       wr_en   = 1'b1;
-      wr_addr = {fin_port, fin_slot};
+      wr_addr = {fin_port, fin_source_addr};
       wr_data = {16'd0, fin_source};
     end else if (desc_write) begin
       wr_en   = 1'b1;
-      wr_addr = {fin_port, fin_slot + REGION_W'(1)};
+      wr_addr = {fin_port, fin_desc_addr};
       wr_data = {16'd0, fin_desc};
     end else if (data_write) begin
       wr_en   = 1'b1;
@@ -578,22 +608,18 @@ module tunnel_in
   job_t             job;
   logic             job_overload, job_match;
   logic [127:0]     job_source;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // the kind and zero fields travel only in the hold copy
   in_desc_t         job_desc;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [143:0]     job_payload;
   logic [3:0]       head_ready;
+  logic [4:0]       head_job;
   logic [2:0]       choice;
   logic             choice_valid;
   logic             emit_done;
   logic             setup_rd;
   logic [REGION_W+1:0] setup_addr;
-
-  // Head readiness is registered. S_SETTLE after each frame lets it follow
-  // the retired tag before S_IDLE looks at it again.
-  always_ff @(posedge clk)
-    for (int p = 0; p < 4; p++)
-      if (rst) head_ready[p] <= 1'b0;
-      else     head_ready[p] <= tag_next[p] != tag_head[p] &&
-                                known[{2'(p), tag_head[p][TAG_W-1:0]}];
 
   // Round-robin over four port heads and the release stream (source 4).
   // later_sources marks the sources after the last one served, which go
@@ -630,7 +656,7 @@ module tunnel_in
   endfunction
 
   logic             release_first, release_second;
-  logic [TAG_W+1:0] fin_index, head_index;
+  logic [TAG_W+1:0] fin_index;
   assign release_first  = setup == S_IDLE && choice_valid && choice == 3'd4;
 
   assign release_second = setup == S_RELEASE_DESC && release_valid;
@@ -639,15 +665,15 @@ module tunnel_in
     setup_rd   = 1'b0;
     setup_addr = {job_port, head_ptr[job_port][REGION_W-1:0]};
     case (setup)
-      S_SELECT: setup_rd = 1'b1;
-      S_SOURCE: begin
+      S_SELECT: begin
         setup_rd   = 1'b1;
         setup_addr = {job_port, head_ptr[job_port][REGION_W-1:0] + REGION_W'(1)};
       end
-      S_DESC: begin
+      S_SOURCE: begin
         setup_rd   = 1'b1;
         setup_addr = {job_port, head_ptr[job_port][REGION_W-1:0] + REGION_W'(2)};
       end
+      S_DESC: setup_rd = 1'b1;
       default: ;
     endcase
   end
@@ -663,7 +689,7 @@ module tunnel_in
   localparam logic [1:0] DEST_PUNT = 2'd2;
 
   typedef enum logic [1:0] {
-    H_INBOUND, H_EXCEPTION, H_HOLD, H_PUNT
+    H_INBOUND, H_EXCEPTION, H_PUNT
   } head_kind_t;
 
   head_kind_t   head_kind;
@@ -679,6 +705,8 @@ module tunnel_in
   logic [3:0]   carry_bytes;
   logic [10:0]  body_bytes;
   logic [10:0]  job_side;
+  logic [REGION_W-1:0] source_first;
+  logic [6:0]   source_words;
   logic [15:0]  inbound_length, punt_length;
   logic [10:0]  inner_bytes;
 
@@ -722,7 +750,6 @@ module tunnel_in
 
     case (head_kind)
       H_INBOUND: head_words = {inbound_header, 384'd0};
-      H_HOLD:    head_words = {job_source, job_desc, 256'd0};
       H_PUNT:    head_words = {punt_header, entry_block(punt_key)};
       default:   head_words = {exception_header, 384'd0};
     endcase
@@ -736,13 +763,15 @@ module tunnel_in
       inner_bytes    <= job_desc.length - 11'(job_desc.inner_offset);
     end
     if (setup == S_HEAD) begin
-      head_kind   <= H_EXCEPTION;
-      head_count  <= 3'd1;
-      drop_words  <= '0;
-      prime       <= 1'b0;
-      carry_bytes <= '0;
-      body_bytes  <= job_desc.length;
-      job_side    <= {DEST_HOST, job_payload[DESC_W-1:0]};
+      head_kind    <= H_EXCEPTION;
+      head_count   <= 3'd1;
+      drop_words   <= '0;
+      prime        <= 1'b0;
+      carry_bytes  <= '0;
+      body_bytes   <= job_desc.length;
+      job_side     <= {DEST_HOST, job_payload[DESC_W-1:0]};
+      source_first <= head_ptr[job_port][REGION_W-1:0] + REGION_W'(3);
+      source_words <= job_desc.words;
       case (job)
         JOB_FORWARD: if (job_match) begin
           head_kind   <= H_INBOUND;
@@ -752,10 +781,14 @@ module tunnel_in
           body_bytes  <= inner_bytes;
         end
         JOB_NOT_VXLAN, JOB_MALFORMED, JOB_NO_ROUTE: ;
+        // the hold copy is the source word, the descriptor word and the
+        // frame, read as one run
         JOB_HOLD: begin
           job_side[10:9] <= DEST_HOLD;
-          head_kind      <= H_HOLD;
-          head_count     <= 3'd2;
+          head_count     <= '0;
+          body_bytes     <= job_desc.length + 11'd32;
+          source_first   <= head_ptr[job_port][REGION_W-1:0] + REGION_W'(1);
+          source_words   <= job_desc.words + 7'd2;
         end
         JOB_PUNT: begin
           job_side[10:9] <= DEST_PUNT;
@@ -774,81 +807,74 @@ module tunnel_in
   // Setup sequence
   // -------------------------------------------------------------------------
 
-  logic retire;
-  assign retire = setup == S_RUN && emit_done && job_ring;
-
   always_ff @(posedge clk) begin
+    case (setup)
+      S_IDLE: if (choice_valid) begin
+        later_sources <= ~((first_pick << 1) - 5'd1);
+        if (choice == 3'd4) begin
+          job_ring   <= 1'b0;
+          job_source <= release_word.data;
+          setup      <= S_RELEASE_DESC;
+        end else begin
+          job_ring <= 1'b1;
+          job_port <= choice[1:0];
+          setup    <= S_SELECT;
+        end
+      end
+      S_SELECT: setup <= S_SOURCE;
+      S_SOURCE: begin
+        job          <= job_t'(head_job[3:0]);
+        job_overload <= head_job[4];
+        job_source   <= rd_data[127:0];
+        setup        <= S_DESC;
+      end
+      S_DESC: begin
+        job_desc <= in_desc_t'(rd_data[127:0]);
+        setup    <= S_DECISION;
+      end
+      S_DECISION: begin
+        job_payload <= rd_data;
+        setup       <= S_CHECK;
+      end
+      S_RELEASE_DESC: if (release_valid) begin
+        job_desc     <= in_desc_t'(release_word.data);
+        job          <= release_job(release_decision.ingress, release_decision.action);
+        job_overload <= 1'b0;
+        // only FORWARD uses the payload of a released frame
+        job_payload  <= {release_decision.value, 6'd0, release_decision.nexthop};
+        setup        <= S_CHECK;
+      end
+      S_CHECK: begin
+        job_match <= job_payload[143:16] == job_source;
+        setup     <= S_HEAD;
+      end
+      S_HEAD:  setup <= S_START;
+      S_START: setup <= S_RUN;
+      S_RUN: if (emit_done) begin
+        if (job_ring) begin
+          head_ptr[job_port] <= head_ptr[job_port] + (REGION_W+1)'(job_desc.words) +
+                                (REGION_W+1)'(3);
+          tag_head[job_port] <= tag_head[job_port] + 1'b1;
+        end
+        setup <= S_SETTLE;
+      end
+      S_SETTLE: setup <= S_IDLE;
+      default: setup <= S_IDLE;
+    endcase
+
+    // the job's source, descriptor and payload are loaded before use
     if (rst) begin
       setup         <= S_IDLE;
       later_sources <= '0;
-      job_ring     <= 1'b0;
-      job_port     <= '0;
-      job          <= JOB_BAD;
-      job_overload <= 1'b0;
-      job_match    <= 1'b0;
-      job_source   <= '0;
-      job_desc     <= '0;
-      job_payload  <= '0;
+      job_ring      <= 1'b0;
+      job_port      <= '0;
+      job           <= JOB_BAD;
+      job_overload  <= 1'b0;
+      job_match     <= 1'b0;
       for (int p = 0; p < 4; p++) begin
         head_ptr[p] <= '0;
         tag_head[p] <= '0;
       end
-    end else begin
-      case (setup)
-        S_IDLE: if (choice_valid) begin
-          later_sources <= ~((first_pick << 1) - 5'd1);
-          if (choice == 3'd4) begin
-            job_ring   <= 1'b0;
-            job_source <= release_word.data;
-            setup      <= S_RELEASE_DESC;
-          end else begin
-            job_ring <= 1'b1;
-            job_port <= choice[1:0];
-            setup    <= S_SELECT;
-          end
-        end
-        S_SELECT: begin
-          job          <= job_t'(job_of[head_index][3:0]);
-          job_overload <= job_of[head_index][4];
-          setup        <= S_SOURCE;
-        end
-        S_SOURCE: begin
-          job_source <= rd_data[127:0];
-          setup      <= S_DESC;
-        end
-        S_DESC: begin
-          job_desc <= in_desc_t'(rd_data[127:0]);
-          setup    <= S_DECISION;
-        end
-        S_DECISION: begin
-          job_payload <= rd_data;
-          setup       <= S_CHECK;
-        end
-        S_RELEASE_DESC: if (release_valid) begin
-          job_desc     <= in_desc_t'(release_word.data);
-          job          <= release_job(release_decision.ingress, release_decision.action);
-          job_overload <= 1'b0;
-          // only FORWARD uses the payload of a released frame
-          job_payload  <= {release_decision.value, 6'd0, release_decision.nexthop};
-          setup        <= S_CHECK;
-        end
-        S_CHECK: begin
-          job_match <= job_payload[143:16] == job_source;
-          setup     <= S_HEAD;
-        end
-        S_HEAD:  setup <= S_START;
-        S_START: setup <= S_RUN;
-        S_RUN: if (emit_done) begin
-          if (job_ring) begin
-            head_ptr[job_port] <= head_ptr[job_port] + (REGION_W+1)'(job_desc.words) +
-                                  (REGION_W+1)'(3);
-            tag_head[job_port] <= tag_head[job_port] + 1'b1;
-          end
-          setup <= S_SETTLE;
-        end
-        S_SETTLE: setup <= S_IDLE;
-        default: setup <= S_IDLE;
-      endcase
     end
   end
 
@@ -857,28 +883,101 @@ module tunnel_in
   // -------------------------------------------------------------------------
 
   assign fin_index  = {fin_port, fin_tag};
-  assign head_index = {job_port, tag_head[job_port][TAG_W-1:0]};
 
-  always_ff @(posedge clk) begin
-    if (dec_write)
-      job_of[dec_index] <= {overload_of(dec), job_of_action(dec.action)};
-    else if (desc_write && fin_kind != KIND_LOOKUP)
-      job_of[fin_index] <= {1'b0, job_of_kind(fin_kind)};
-  end
+  // A tag's known flag is written with its descriptor, before the tag can be
+  // awaited or reach its port's head, and is read only inside that window.
+  // The flags therefore need neither a reset nor a clear at retire. A lookup
+  // frame's job is written then too and replaced by its decision.
+  logic [TAG_W+1:0] set_index;
+  logic [4:0]       set_job;
+  logic             set_write, set_value;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      known <= '0;
-      for (int p = 0; p < 4; p++) tag_desc[p] <= '0;
-    end else begin
-      if (dec_write) known[dec_index] <= 1'b1;
-      if (desc_write) begin
-        tag_desc[fin_port] <= tag_desc[fin_port] + 1'b1;
-        if (fin_kind != KIND_LOOKUP) known[fin_index] <= 1'b1;
-      end
-      if (retire) known[head_index] <= 1'b0;
+  assign set_write = dec_write || desc_write;
+  assign set_value = dec_write || fin_kind != KIND_LOOKUP;
+  assign set_index = dec_write ? dec_index : fin_index;
+  assign set_job   = dec_write ? dec_job : {1'b0, job_of_kind(fin_kind)};
+
+  always_ff @(posedge clk)
+    if (set_write) begin
+      job_of[set_index]     <= {set_value, set_job};
+      known_copy[set_index] <= set_value;
     end
+
+  // decision check read, with the write of the same cycle bypassed
+  logic [TAG_W+1:0] check_index;
+  logic             check_read, check_hit, check_value;
+
+  assign check_index  = {2'(decision.ingress - 3'd1), decision.frame_tag[TAG_W-1:0]};
+  assign dec_in_known = check_hit ? check_value : check_read;
+
+  always_ff @(posedge clk) begin
+    check_read  <= known_copy[check_index];
+    check_hit   <= set_write && set_index == check_index;
+    check_value <= set_value;
   end
+
+  // -------------------------------------------------------------------------
+  // Head flags
+  // -------------------------------------------------------------------------
+  // head_known keeps each port's head flag as it was in the previous cycle.
+  // A write that hits a head comes from head_hit, and after a retire the new
+  // head's flag comes from the job_of read, which is made at the new head in
+  // the retire cycle. head_job serves S_SOURCE from the read in S_SELECT.
+
+  logic             retire;
+  logic [TAG_W-1:0] head_next [4];
+  logic [5:0]       head_entry;
+  logic [3:0]       head_known, head_hit, reload, head_now;
+  logic             head_value;
+
+  assign retire   = setup == S_RUN && emit_done && job_ring;
+  assign head_job = head_entry[4:0];
+
+  always_comb
+    for (int p = 0; p < 4; p++) begin
+      head_next[p] = tag_head[p][TAG_W-1:0] + TAG_W'(retire && job_port == 2'(p));
+      head_now[p]  = head_hit[p] ? head_value : reload[p] ? head_entry[5] : head_known[p];
+    end
+
+  always_ff @(posedge clk) begin
+    head_entry <= job_of[{job_port, head_next[job_port]}];
+    head_value <= set_value;
+    head_known <= head_now;
+    for (int p = 0; p < 4; p++) begin
+      head_hit[p] <= set_write && set_index == {2'(p), head_next[p]};
+      reload[p]   <= retire && job_port == 2'(p);
+    end
+    for (int p = 0; p < 4; p++)
+      if (rst) head_ready[p] <= 1'b0;
+      else     head_ready[p] <= tag_desc[p] != tag_head[p] && head_now[p];
+  end
+
+`ifndef SYNTHESIS
+  // direct model of the flags for the registered reads
+  logic [(4<<TAG_W)-1:0] known;
+  logic [3:0]            head_ready_direct;
+
+  always_ff @(posedge clk)
+    if (set_write) known[set_index] <= set_value;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++)
+      head_ready_direct[p] <= !rst && tag_desc[p] != tag_head[p] &&
+                              known[{2'(p), tag_head[p][TAG_W-1:0]}];
+    if (!rst && head_ready != head_ready_direct)
+      $error("tunnel_in: head_ready disagrees with known[] of the heads");
+    if (!rst && dec_in_valid && dec_in_ingress >= 3'd1 && dec_in_ingress <= 3'd4 &&
+        (TAG_W+1)'(TAG_W'(dec_in_tag[TAG_W-1:0] - port_head[TAG_W-1:0])) < port_desc - port_head &&
+        dec_in_known != known[dec_in_index])
+      $error("tunnel_in: decision check disagrees with known[] of the tag");
+  end
+`endif
+
+  always_ff @(posedge clk)
+    if (rst)
+      for (int p = 0; p < 4; p++) tag_desc[p] <= '0;
+    else if (desc_write)
+      tag_desc[fin_port] <= tag_desc[fin_port] + 1'b1;
 
   // =========================================================================
   // Emitter and output streams
@@ -901,8 +1000,8 @@ module tunnel_in
     .clk       (clk),
     .rst       (rst),
     .start     (setup == S_START && job_ring),
-    .start_addr(head_ptr[job_port][REGION_W-1:0] + REGION_W'(3)),
-    .count     (job_desc.words),
+    .start_addr(source_first),
+    .count     (source_words),
     .rd_en     (pf_rd_en),
     .rd_addr   (pf_rd_addr),
     .rd_data   (rd_data[127:0]),
@@ -932,7 +1031,7 @@ module tunnel_in
     .carry_bytes (carry_bytes),
     .drop_words  (drop_words),
     .prime       (prime),
-    .source_words(job_desc.words),
+    .source_words(source_words),
     .body_bytes  (body_bytes),
     .side        (job_side),
     .src_valid   (src_valid),

@@ -81,8 +81,9 @@ module tunnel_out
   // =========================================================================
   // Ingress buffer
   // =========================================================================
-  // Each frame occupies a descriptor word, a decision word and its data
-  // words, in arrival order.
+  // Each frame occupies a decision word, a descriptor word and its data
+  // words, in arrival order. The descriptor leads the data so that a hold
+  // copy is read out as one run of words.
 
   logic              wr_en, rd_en;
   logic [RING_W-1:0] wr_addr, rd_addr;
@@ -118,9 +119,14 @@ module tunnel_out
   // Tag tables
   // =========================================================================
 
-  (* ram_style = "distributed" *) logic [RING_W-1:0] slot_of [TAGS];
-  logic [4:0]        job_of  [TAGS];
-  logic [TAGS-1:0]   known;
+  // The tables are block RAM read a cycle ahead, so the collision check is
+  // left out. job_of holds the job and the known flag and is read at the
+  // head, known_copy holds the flag again for the decision check. Either
+  // read takes a write of the same cycle from a bypass, and slot_of is read
+  // in a collision only for a decision that is ignored.
+  (* ram_style = "block", no_rw_check *) logic [RING_W-1:0] slot_of    [TAGS];
+  (* ram_style = "block", no_rw_check *) logic [5:0]        job_of     [TAGS];
+  (* ram_style = "block", no_rw_check *) logic              known_copy [TAGS];
 
   // =========================================================================
   // Decisions
@@ -132,18 +138,21 @@ module tunnel_out
   // stage also blocks a repeat of its own tag. The slot of an awaited tag
   // cannot change, so its address is read during the check.
   logic             dec_in_valid, dec_good, dec_write, dec_bad;
-  decision_t        dec_in, dec;
-  logic [TAG_W-1:0] dec_in_tag;
+  logic [143:0]     dec_in_payload, dec_payload;
+  logic [4:0]       dec_in_job, dec_job;
+  logic [7:0]       dec_in_frame_tag;
+  ingress_t         dec_in_ingress;
+  logic [TAG_W-1:0] dec_in_tag, dec_tag;
   logic [RING_W-1:0] dec_addr;
   logic [7:0]       tag_desc;
-  logic             awaited;
+  logic             awaited, dec_in_known;
 
   assign decision_ready = !rst;
-  assign dec_in_tag     = dec_in.frame_tag[TAG_W-1:0];
+  assign dec_in_tag     = dec_in_frame_tag[TAG_W-1:0];
   assign awaited        = 8'(TAG_W'(dec_in_tag - tag_head[TAG_W-1:0])) < 8'(tag_desc - tag_head) &&
-                          !known[dec_in_tag];
-  assign dec_good       = dec_in.ingress == INGRESS_HOST && !dec_in.frame_tag[7] && awaited &&
-                          !(dec_write && dec.frame_tag[TAG_W-1:0] == dec_in_tag);
+                          !dec_in_known;
+  assign dec_good       = dec_in_ingress == INGRESS_HOST && !dec_in_frame_tag[7] && awaited &&
+                          !(dec_write && dec_tag == dec_in_tag);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -155,9 +164,14 @@ module tunnel_out
       dec_write    <= dec_in_valid && dec_good;
       dec_bad      <= dec_in_valid && !dec_good;
     end
-    dec_in   <= decision;
-    dec      <= dec_in;
-    dec_addr <= slot_of[dec_in_tag] + 1'b1;
+    dec_in_payload   <= payload_of(decision);
+    dec_in_job       <= {overload_of(decision), job_of_action(decision.action)};
+    dec_in_frame_tag <= decision.frame_tag;
+    dec_in_ingress   <= decision.ingress;
+    dec_payload      <= dec_in_payload;
+    dec_job          <= dec_in_job;
+    dec_tag          <= dec_in_tag;
+    dec_addr         <= slot_of[dec_in_tag];
   end
 
   // =========================================================================
@@ -182,7 +196,7 @@ module tunnel_out
   logic              accept, store, data_write, desc_write;
   logic              last_ok;
   logic [6:0]        words;
-  logic [RING_W-1:0] cur_slot;
+  logic [RING_W-1:0] cur_desc_addr;
   logic [TAG_W-1:0]  cur_tag;
   logic [23:0]       cur_vni;
   logic [127:0]      capture [CAPTURE];
@@ -249,14 +263,13 @@ module tunnel_out
       tag_next    <= '0;
       words       <= '0;
       store       <= 1'b1;
-      cur_slot    <= '0;
       cur_tag     <= '0;
       cur_vni     <= '0;
     end else if (accept) begin
       case (write_state)
         W_HEADER: begin
           if (header.kind == MSG_TENANT) begin
-            cur_slot               <= wr_ptr[RING_W-1:0];
+            cur_desc_addr          <= wr_ptr[RING_W-1:0] + 1'b1;
             cur_tag                <= tag_next[TAG_W-1:0];
             cur_vni                <= header.vni;
             wr_ptr                 <= wr_ptr + (RING_W+1)'(2);
@@ -309,10 +322,12 @@ module tunnel_out
     end
   end
 
+  // the clear and the word valid go to the flip-flops' reset and enable,
+  // which leaves each lane its adder alone
   always_ff @(posedge clk)
     for (int i = 0; i < 8; i++)
-      lane_sum[i] <= (lane_clear ? 23'd0 : lane_sum[i]) +
-                     (kept_valid ? 23'(kept[16*i +: 16]) : 23'd0);
+      if (lane_clear)      lane_sum[i] <= '0;
+      else if (kept_valid) lane_sum[i] <= lane_sum[i] + 23'(kept[16*i +: 16]);
 
   // =========================================================================
   // Finalize: parse, hash, descriptor, request
@@ -326,7 +341,7 @@ module tunnel_out
   logic              fin_error, fin_long;
   logic [23:0]       fin_vni;
   logic [TAG_W-1:0]  fin_tag;
-  logic [RING_W-1:0] fin_slot;
+  logic [RING_W-1:0] fin_desc_addr;
   frame_kind_t       fin_kind;
   logic              fin_local;
   logic              fin_ipv6;
@@ -490,13 +505,13 @@ module tunnel_out
   // has to move the state.
   always_ff @(posedge clk)
     if (fin_state == F_IDLE) begin
-      fin_length <= go_length;
-      fin_words  <= go_words;
-      fin_error  <= go_error;
-      fin_long   <= go_long;
-      fin_vni    <= write_state == W_HEADER ? header.vni : cur_vni;
-      fin_tag    <= write_state == W_HEADER ? tag_next[TAG_W-1:0] : cur_tag;
-      fin_slot   <= write_state == W_HEADER ? wr_ptr[RING_W-1:0] : cur_slot;
+      fin_length    <= go_length;
+      fin_words     <= go_words;
+      fin_error     <= go_error;
+      fin_long      <= go_long;
+      fin_vni       <= write_state == W_HEADER ? header.vni : cur_vni;
+      fin_tag       <= write_state == W_HEADER ? tag_next[TAG_W-1:0] : cur_tag;
+      fin_desc_addr <= write_state == W_HEADER ? wr_ptr[RING_W-1:0] + 1'b1 : cur_desc_addr;
     end
 
   // fin_idle and fin_writing copy two state decodes into flip-flops for the
@@ -564,10 +579,10 @@ module tunnel_out
     if (dec_write) begin
       wr_en   = 1'b1;
       wr_addr = dec_addr;
-      wr_data = payload_of(dec);
+      wr_data = dec_payload;
     end else if (desc_write) begin
       wr_en   = 1'b1;
-      wr_addr = fin_slot;
+      wr_addr = fin_desc_addr;
       wr_data = {16'd0, fin_desc};
     end else if (data_write) begin
       wr_en   = 1'b1;
@@ -579,14 +594,17 @@ module tunnel_out
   // =========================================================================
 
   typedef enum logic [3:0] {
-    S_IDLE, S_DESC, S_DECISION, S_NEXTHOP, S_PORT, S_SUM, S_CHECK, S_START,
+    S_IDLE, S_DECISION, S_DESC, S_NEXTHOP, S_PORT, S_SUM, S_CHECK, S_START,
     S_RUN, S_SETTLE
   } setup_state_t;
 
   setup_state_t   setup;
   logic           job_ring, prefer_release, job_overload;
   job_t           job;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // the kind and zero fields travel only in the hold copy
   out_desc_t      job_desc;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [143:0]   job_payload;
   logic [1:0]     job_port;
   logic [47:0]    job_mac, job_source_mac;
@@ -597,70 +615,50 @@ module tunnel_out
   logic           setup_rd;
   logic [RING_W-1:0] setup_addr;
 
-  // Head readiness is registered. S_SETTLE after each frame lets it follow
-  // the retired tag before S_IDLE looks at it again.
+  // Head readiness and the head's job are registered. S_SETTLE after each
+  // frame lets them follow the retired tag before S_IDLE looks at them again.
   assign head_tag = tag_head[TAG_W-1:0];
-  assign head_job = job_of[head_tag];
 
-  // The head's known flag is read in two registered steps, because a
-  // 128-way select does not fit one cycle. The first takes the head's group
-  // of eight flags, the group after it and a flag set in that cycle, and the
-  // second picks the bit. A retire clears only the old head's flag, so the
-  // result equals a direct read.
-  logic [7:0]       group_flags, group_up_flags, head_flags;
-  logic [3:0]       group_up;
+  // The head's entry is read at the tag that is the head in the next cycle,
+  // and a write to that tag in the same cycle is taken from head_hit and
+  // head_value instead.
+  logic [5:0]       head_entry;
   logic [TAG_W-1:0] head_plus, set_tag;
-  logic             head_cross, head_set, set_any, retire;
-  logic             set_now, set_plus, local_done;
+  logic [4:0]       set_job;
+  logic             head_hit, head_value, retire;
+  logic             set_write, set_value, set_now, set_plus;
 
-  assign local_done = desc_write && fin_local;
-  assign set_any    = dec_write || local_done;
-  assign set_tag    = dec_write ? dec.frame_tag[TAG_W-1:0] : fin_tag;
-  assign set_now    = set_any && set_tag == head_tag;
-  assign set_plus   = set_any && set_tag == head_plus;
-  assign head_flags = head_cross ? group_up_flags : group_flags;
+  assign set_write = dec_write || desc_write;
+  assign set_value = dec_write || fin_local;
+  assign set_tag   = dec_write ? dec_tag : fin_tag;
+  assign set_job   = dec_write ? dec_job : {1'b0, job_of_kind(fin_kind)};
+  assign set_now   = set_write && set_tag == head_tag;
+  assign set_plus  = set_write && set_tag == head_plus;
+  assign head_job  = head_entry[4:0];
 
   always_ff @(posedge clk) begin
-    group_flags    <= known[{head_tag[6:3], 3'd0} +: 8];
-    group_up_flags <= known[{group_up, 3'd0} +: 8];
+    head_entry <= job_of[retire ? head_plus : head_tag];
+    head_value <= set_value;
     if (rst) begin
-      head_cross <= 1'b0;
-      head_set   <= 1'b0;
+      head_hit   <= 1'b0;
       head_ready <= 1'b0;
     end else begin
-      head_cross <= retire && head_tag[2:0] == 3'd7;
-      head_set   <= retire ? set_plus : set_now;
-      head_ready <= tags_used != 8'd0 && (head_flags[head_tag[2:0]] || head_set);
+      head_hit   <= retire ? set_plus : set_now;
+      head_ready <= tag_desc != tag_head && (head_hit ? head_value : head_entry[5]);
     end
   end
 
-  // tag_head + 1 and its group + 1, moved with tag_head
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head_plus <= TAG_W'(1);
-      group_up  <= 4'd1;
-    end else if (retire) begin
-      head_plus <= head_plus + 1'b1;
-      group_up  <= head_plus[6:3] + 4'd1;
-    end
-  end
-
-`ifndef SYNTHESIS
-  logic head_ready_direct;
-
-  always_ff @(posedge clk) begin
-    head_ready_direct <= !rst && tags_used != 8'd0 && known[head_tag];
-    if (!rst && head_ready != head_ready_direct)
-      $error("tunnel_out: head_ready disagrees with known[] of the head");
-  end
-`endif
+  // tag_head + 1, moved with tag_head
+  always_ff @(posedge clk)
+    if (rst)         head_plus <= TAG_W'(1);
+    else if (retire) head_plus <= head_plus + 1'b1;
 
   always_comb begin
     setup_rd   = 1'b0;
     setup_addr = head_ptr[RING_W-1:0];
     case (setup)
       S_IDLE: setup_rd = head_ready && (!release_valid || !prefer_release);
-      S_DESC: begin
+      S_DECISION: begin
         setup_rd   = 1'b1;
         setup_addr = head_ptr[RING_W-1:0] + 1'b1;
       end
@@ -760,7 +758,7 @@ module tunnel_out
   localparam logic [1:0] DEST_HOST   = 2'd3;
 
   typedef enum logic [2:0] {
-    H_OUTER4, H_OUTER6, H_HOLD, H_PUNT, H_EXCEPTION
+    H_OUTER4, H_OUTER6, H_PUNT, H_EXCEPTION
   } head_kind_t;
 
   head_kind_t   head_kind;
@@ -774,6 +772,8 @@ module tunnel_out
   logic [3:0]   carry_bytes;
   logic [10:0]  body_bytes;
   logic [12:0]  job_side;
+  logic [RING_W-1:0] source_first;
+  logic [6:0]   source_words;
 
   hdr_request_t   punt_header;
   hdr_exception_t exception_header;
@@ -820,7 +820,6 @@ module tunnel_out
     case (head_kind)
       H_OUTER4: head_words = {outer4, 128'd0};
       H_OUTER6: head_words = outer6;
-      H_HOLD:   head_words = {job_desc, 384'd0};
       H_PUNT:   head_words = {punt_header, entry_block(punt_key)};
       default:  head_words = {exception_header, 384'd0};
     endcase
@@ -829,11 +828,13 @@ module tunnel_out
 
   always_ff @(posedge clk) begin
     if (setup == S_CHECK) begin
-      head_kind   <= H_EXCEPTION;
-      head_count  <= 3'd1;
-      carry_init  <= '0;
-      carry_bytes <= '0;
-      body_bytes  <= job_desc.length;
+      head_kind    <= H_EXCEPTION;
+      head_count   <= 3'd1;
+      carry_init   <= '0;
+      carry_bytes  <= '0;
+      body_bytes   <= job_desc.length;
+      source_first <= head_ptr[RING_W-1:0] + RING_W'(2);
+      source_words <= job_desc.words;
       job_side    <= {DEST_HOST, job_port, job_payload[DESC_W-1:0]};
       case (job)
         JOB_FORWARD: begin
@@ -852,9 +853,13 @@ module tunnel_out
             body_bytes  <= job_desc.length + 11'd6;
           end
         end
+        // the hold copy is the descriptor word and the frame, read as one run
         JOB_HOLD: begin
           job_side[12:11] <= DEST_HOLD;
-          head_kind       <= H_HOLD;
+          head_count      <= '0;
+          body_bytes      <= job_desc.length + 11'd16;
+          source_first    <= head_ptr[RING_W-1:0] + 1'b1;
+          source_words    <= job_desc.words + 7'd1;
         end
         JOB_PUNT: begin
           job_side[12:11] <= DEST_PUNT;
@@ -877,65 +882,63 @@ module tunnel_out
   assign retire = setup == S_RUN && emit_done && job_ring;
 
   always_ff @(posedge clk) begin
+    case (setup)
+      S_IDLE: begin
+        if (setup_rd) begin
+          job_ring       <= 1'b1;
+          job            <= job_t'(head_job[3:0]);
+          job_overload   <= head_job[4];
+          prefer_release <= 1'b1;
+          setup          <= S_DECISION;
+        end else if (release_take) begin
+          job_ring       <= 1'b0;
+          job            <= release_job(release_decision.ingress, release_decision.action);
+          job_overload   <= 1'b0;
+          job_desc       <= out_desc_t'(release_word.data);
+          // only FORWARD uses the payload of a released frame
+          job_payload    <= {release_decision.value, 6'd0, release_decision.nexthop};
+          prefer_release <= 1'b0;
+          setup          <= S_NEXTHOP;
+        end
+      end
+      S_DECISION: begin
+        job_payload <= rd_data;
+        setup       <= S_DESC;
+      end
+      S_DESC: begin
+        job_desc <= out_desc_t'(rd_data[127:0]);
+        setup    <= S_NEXTHOP;
+      end
+      S_NEXTHOP: setup <= S_PORT;
+      S_PORT: begin
+        job_port <= nexthop_port;
+        job_mac  <= nexthop_mac;
+        setup    <= S_SUM;
+      end
+      S_SUM:   setup <= S_CHECK;
+      S_CHECK: setup <= S_START;
+      S_START: setup <= S_RUN;
+      S_RUN: if (emit_done) begin
+        if (job_ring) begin
+          head_ptr <= head_ptr + (RING_W+1)'(job_desc.words) + (RING_W+1)'(2);
+          tag_head <= tag_head + 8'd1;
+        end
+        setup <= S_SETTLE;
+      end
+      S_SETTLE: setup <= S_IDLE;
+      default: setup <= S_IDLE;
+    endcase
+
+    // the job's descriptor, payload and MAC are loaded before use
     if (rst) begin
       setup          <= S_IDLE;
       job_ring       <= 1'b0;
       prefer_release <= 1'b0;
       job            <= JOB_BAD;
       job_overload   <= 1'b0;
-      job_desc       <= '0;
-      job_payload    <= '0;
       job_port       <= '0;
-      job_mac        <= '0;
       head_ptr       <= '0;
       tag_head       <= '0;
-    end else begin
-      case (setup)
-        S_IDLE: begin
-          if (setup_rd) begin
-            job_ring       <= 1'b1;
-            job            <= job_t'(head_job[3:0]);
-            job_overload   <= head_job[4];
-            prefer_release <= 1'b1;
-            setup          <= S_DESC;
-          end else if (release_take) begin
-            job_ring       <= 1'b0;
-            job            <= release_job(release_decision.ingress, release_decision.action);
-            job_overload   <= 1'b0;
-            job_desc       <= out_desc_t'(release_word.data);
-            // only FORWARD uses the payload of a released frame
-            job_payload    <= {release_decision.value, 6'd0, release_decision.nexthop};
-            prefer_release <= 1'b0;
-            setup          <= S_NEXTHOP;
-          end
-        end
-        S_DESC: begin
-          job_desc <= out_desc_t'(rd_data[127:0]);
-          setup    <= S_DECISION;
-        end
-        S_DECISION: begin
-          job_payload <= rd_data;
-          setup       <= S_NEXTHOP;
-        end
-        S_NEXTHOP: setup <= S_PORT;
-        S_PORT: begin
-          job_port <= nexthop_port;
-          job_mac  <= nexthop_mac;
-          setup    <= S_SUM;
-        end
-        S_SUM:   setup <= S_CHECK;
-        S_CHECK: setup <= S_START;
-        S_START: setup <= S_RUN;
-        S_RUN: if (emit_done) begin
-          if (job_ring) begin
-            head_ptr <= head_ptr + (RING_W+1)'(job_desc.words) + (RING_W+1)'(2);
-            tag_head <= tag_head + 8'd1;
-          end
-          setup <= S_SETTLE;
-        end
-        S_SETTLE: setup <= S_IDLE;
-        default: setup <= S_IDLE;
-      endcase
     end
   end
 
@@ -943,26 +946,50 @@ module tunnel_out
   // Tag table updates
   // -------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (dec_write)
-      job_of[dec.frame_tag[TAG_W-1:0]] <= {overload_of(dec), job_of_action(dec.action)};
-    else if (local_done)
-      job_of[fin_tag] <= {1'b0, job_of_kind(fin_kind)};
-  end
+  // A tag's known flag is written with its descriptor, before the tag can be
+  // awaited or reach the head, and is read only inside that window. The
+  // flags therefore need neither a reset nor a clear at retire. A lookup
+  // frame's job is written then too and replaced by its decision.
+  always_ff @(posedge clk)
+    if (set_write) begin
+      job_of[set_tag]     <= {set_value, set_job};
+      known_copy[set_tag] <= set_value;
+    end
+
+  // decision check read, with the write of the same cycle bypassed
+  logic [TAG_W-1:0] check_tag;
+  logic             check_read, check_hit, check_value;
+
+  assign check_tag    = decision.frame_tag[TAG_W-1:0];
+  assign dec_in_known = check_hit ? check_value : check_read;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      known    <= '0;
-      tag_desc <= '0;
-    end else begin
-      if (dec_write) known[dec.frame_tag[TAG_W-1:0]] <= 1'b1;
-      if (desc_write) begin
-        tag_desc <= tag_desc + 8'd1;
-        if (fin_kind != KIND_LOOKUP) known[fin_tag] <= 1'b1;
-      end
-      if (retire) known[head_tag] <= 1'b0;
-    end
+    check_read  <= known_copy[check_tag];
+    check_hit   <= set_write && set_tag == check_tag;
+    check_value <= set_value;
   end
+
+`ifndef SYNTHESIS
+  // direct model of the flags for the two registered reads
+  logic [TAGS-1:0] known;
+  logic            head_ready_direct;
+
+  always_ff @(posedge clk)
+    if (set_write) known[set_tag] <= set_value;
+
+  always_ff @(posedge clk) begin
+    head_ready_direct <= !rst && tag_desc != tag_head && known[head_tag];
+    if (!rst && head_ready != head_ready_direct)
+      $error("tunnel_out: head_ready disagrees with known[] of the head");
+    if (!rst && dec_in_valid && 8'(TAG_W'(dec_in_tag - tag_head[TAG_W-1:0])) < 8'(tag_desc - tag_head) &&
+        dec_in_known != known[dec_in_tag])
+      $error("tunnel_out: decision check disagrees with known[] of the tag");
+  end
+`endif
+
+  always_ff @(posedge clk)
+    if (rst)             tag_desc <= '0;
+    else if (desc_write) tag_desc <= tag_desc + 8'd1;
 
   // =========================================================================
   // Emitter and output streams
@@ -985,8 +1012,8 @@ module tunnel_out
     .clk       (clk),
     .rst       (rst),
     .start     (setup == S_START && job_ring),
-    .start_addr(head_ptr[RING_W-1:0] + RING_W'(2)),
-    .count     (job_desc.words),
+    .start_addr(source_first),
+    .count     (source_words),
     .rd_en     (pf_rd_en),
     .rd_addr   (pf_rd_addr),
     .rd_data   (rd_data[127:0]),
@@ -1016,7 +1043,7 @@ module tunnel_out
     .carry_bytes (carry_bytes),
     .drop_words  (3'd0),
     .prime       (1'b0),
-    .source_words(job_desc.words),
+    .source_words(source_words),
     .body_bytes  (body_bytes),
     .side        (job_side),
     .src_valid   (src_valid),

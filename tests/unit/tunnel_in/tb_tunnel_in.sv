@@ -328,17 +328,20 @@ module tb_tunnel_in;
   endfunction
 
   // With bogus_pct set, some decisions are ones the unit must ignore and
-  // count as event 13: a repeat in the next cycle, another port's ingress
+  // count as event 13: a repeat one to three cycles later, another port's ingress
   // or ingress 0, 5 to 7, or a tag above 31. The frame of the last two stays
   // pending.
   int        bogus_pct = 0;
   bit        repeat_pending = 0;
+  int        repeat_wait = 0;
   decision_t repeat_decision;
 
   always @(posedge clk) begin
     decision_valid <= 1'b0;
     if (!rst && !decision_ready) fail("decision_ready low outside reset");
-    if (!rst && repeat_pending) begin
+    // a repeat two cycles later meets the write of the first in the table
+    if (!rst && repeat_pending && repeat_wait > 0) repeat_wait--;
+    else if (!rst && repeat_pending) begin
       repeat_pending = 0;
       decision_valid <= 1'b1;
       decision       <= repeat_decision;
@@ -394,8 +397,9 @@ module tb_tunnel_in;
       endcase
       decision_valid <= 1'b1;
       decision       <= d;
-      if ($urandom_range(99) < bogus_pct) begin
+      if (!repeat_pending && $urandom_range(99) < bogus_pct) begin
         repeat_pending  = 1;
+        repeat_wait     = $urandom_range(2);
         repeat_decision = d;
       end
     end

@@ -352,16 +352,19 @@ module tb_tunnel_out;
   end
 
   // With bogus_pct set, some decisions are ones the unit must ignore and
-  // count as event 11: a repeat in the next cycle, another ingress, or a
+  // count as event 11: a repeat one to three cycles later, another ingress, or a
   // tag with bit 7 set. The frame of the last two stays pending.
   int        bogus_pct = 0;
   bit        repeat_pending = 0;
+  int        repeat_wait = 0;
   decision_t repeat_decision;
 
   always @(posedge clk) begin
     decision_valid <= 1'b0;
     if (!rst && !decision_ready) fail("decision_ready low outside reset");
-    if (!rst && repeat_pending) begin
+    // a repeat two cycles later meets the write of the first in the table
+    if (!rst && repeat_pending && repeat_wait > 0) repeat_wait--;
+    else if (!rst && repeat_pending) begin
       repeat_pending = 0;
       decision_valid <= 1'b1;
       decision       <= repeat_decision;
@@ -407,8 +410,9 @@ module tb_tunnel_out;
       endcase
       decision_valid <= 1'b1;
       decision       <= d;
-      if ($urandom_range(99) < bogus_pct) begin
+      if (!repeat_pending && $urandom_range(99) < bogus_pct) begin
         repeat_pending  = 1;
+        repeat_wait     = $urandom_range(2);
         repeat_decision = d;
       end
     end
