@@ -193,6 +193,9 @@ module tunnel_in
   logic [127:0]        capture [CAPTURE];
   logic                source_pending;
   logic                fin_idle, fin_writing;
+  logic                outer_tagged;
+  logic [31:0]         tail;
+  logic [127:0]        aligned;
 
   // round-robin over ports with room for a whole frame
   always_comb begin
@@ -267,12 +270,24 @@ module tunnel_in
     end
   end
 
+  // Words after the first are captured four bytes later in an untagged
+  // frame, so every field past byte 15 sits where it would in a frame with
+  // an outer 802.1Q tag, and the parse needs no choice on that tag. The last
+  // four bytes of such a frame's last word are not captured. No field read
+  // below falls in them when its value decides an output, because the inner
+  // frame start and inner length checks then put the frame's end past it.
+  assign aligned = words == 7'd0 || outer_tagged ? word.data : {tail, word.data[127:32]};
+
   always_ff @(posedge clk) begin
     if (write_state == W_START)
       slot_of[{port, tag_next[port][TAG_W-1:0]}] <= wr_ptr[port][REGION_W-1:0];
     // an offered word is held until taken, so it is captured when offered
     if (write_state == W_DATA && rx_valid[port] && words < 7'(CAPTURE))
-      capture[words[2:0]] <= word.data;
+      capture[words[2:0]] <= aligned;
+    if (accept) begin
+      tail <= word.data[31:0];
+      if (words == 7'd0) outer_tagged <= word.data[31:16] == ETH_VLAN;
+    end
   end
 
   // =========================================================================
@@ -280,7 +295,8 @@ module tunnel_in
   // =========================================================================
   // The next frame writes capture word j no earlier than cycle 2 + j after
   // this frame's last word, so F_PARSE and F_FIELDS may read every word,
-  // F_CLASSIFY words 1 and up and F_LANES words 2 and up.
+  // F_CLASSIFY words 1 and up and F_LANES words 2 and up. Past byte 15 the
+  // positions below are those of the aligned capture.
 
   logic [10:0]         fin_length;
   logic [6:0]          fin_words;
@@ -314,7 +330,7 @@ module tunnel_in
   logic [15:0] type_now;
 
   assign vlan_now = {octet[12], octet[13]} == ETH_VLAN;
-  assign type_now = vlan_now ? {octet[16], octet[17]} : {octet[12], octet[13]};
+  assign type_now = {octet[16], octet[17]};
 
   always_ff @(posedge clk)
     if (fin_state == F_PARSE) begin
@@ -323,15 +339,15 @@ module tunnel_in
       outer_type6 <= type_now == ETH_IPV6;
       mac_ok      <= {octet[0], octet[1], octet[2], octet[3], octet[4], octet[5]} == fin_mac;
       for (int i = 0; i < 40; i++)
-        ip[i] <= (i >= 1 && i <= 5) ? 8'd0 : vlan_now ? octet[18 + i] : octet[14 + i];
+        ip[i] <= (i >= 1 && i <= 5) ? 8'd0 : octet[18 + i];
     end
 
   // -------------------------------------------------------------------------
   // F_FIELDS: IP checks, UDP and VXLAN fields, inner EtherType bytes
   // -------------------------------------------------------------------------
-  // The inner frame starts at 50, 54, 70 or 74 (offset code {IPv6, VLAN}).
+  // The inner frame starts at 50, 54, 70 or 74, and at 54 or 74 in the
+  // aligned capture.
 
-  logic [1:0]   offset_code;
   logic [6:0]   offset_now;
   logic         ipv4_ok, ipv6_ok;
   logic [15:0]  udp_port;
@@ -344,7 +360,6 @@ module tunnel_in
   logic [10:0]  inner_length;
   logic [127:0] source6, destination6;
 
-  assign offset_code = {outer_type6, outer_vlan};
   assign offset_now  = (outer_vlan ? 7'd18 : 7'd14) + (outer_type6 ? 7'd40 : 7'd20) + 7'd16;
 
   always_comb
@@ -353,14 +368,9 @@ module tunnel_in
       destination6[127 - 8 * i -: 8] = ip[24 + i];
     end
 
-  function automatic logic [7:0] at_offset(logic [7:0] bytes [16 * CAPTURE], logic [1:0] code,
+  function automatic logic [7:0] at_offset(logic [7:0] bytes [16 * CAPTURE], logic outer6,
                                            int base);
-    case (code)
-      2'd0:    return bytes[base];
-      2'd1:    return bytes[base + 4];
-      2'd2:    return bytes[base + 20];
-      default: return bytes[base + 24];
-    endcase
+    return outer6 ? bytes[base + 24] : bytes[base + 4];
   endfunction
 
   always_ff @(posedge clk)
@@ -371,12 +381,12 @@ module tunnel_in
       ipv6_ok      <= outer_type6 && ip[0][7:4] == 4'd6 && ip[6] == IP_UDP &&
                       destination6 == underlay_ipv6;
       // UDP destination port, VXLAN flags and VNI from the frame start
-      udp_port     <= {at_offset(octet, offset_code, 36), at_offset(octet, offset_code, 37)};
-      vxlan_flags  <= at_offset(octet, offset_code, 42);
-      outer_vni    <= {at_offset(octet, offset_code, 46), at_offset(octet, offset_code, 47),
-                       at_offset(octet, offset_code, 48)};
-      inner_type_a <= {at_offset(octet, offset_code, 62), at_offset(octet, offset_code, 63)};
-      inner_type_b <= {at_offset(octet, offset_code, 66), at_offset(octet, offset_code, 67)};
+      udp_port     <= {at_offset(octet, outer_type6, 36), at_offset(octet, outer_type6, 37)};
+      vxlan_flags  <= at_offset(octet, outer_type6, 42);
+      outer_vni    <= {at_offset(octet, outer_type6, 46), at_offset(octet, outer_type6, 47),
+                       at_offset(octet, outer_type6, 48)};
+      inner_type_a <= {at_offset(octet, outer_type6, 62), at_offset(octet, outer_type6, 63)};
+      inner_type_b <= {at_offset(octet, outer_type6, 66), at_offset(octet, outer_type6, 67)};
       inner_length <= fin_length - 11'(offset_now);
       fin_offset   <= offset_now;
       fin_source   <= outer_type6 ? source6 : {IPV4_MAPPED, ip[12], ip[13], ip[14], ip[15]};
@@ -388,13 +398,12 @@ module tunnel_in
 
   logic       inner_vlan, inner_ipv4, inner_ipv6;
   logic       vxlan_ok;
-  logic [5:0] lane_hot4, lane_hot6;
+  logic [3:0] lane_hot4, lane_hot6;
 
-  // Inner IP header lanes that the four outer layouts and the inner 802.1Q
-  // tag can give. The offset is one of 50, 54, 70 or 74, so lanes 19 and 20
-  // never occur.
-  localparam int LANES = 6;
-  localparam int LANE_START [LANES] = '{16, 17, 18, 21, 22, 23};
+  // Inner IP header lane in the aligned capture, by outer family and inner
+  // 802.1Q tag
+  localparam int LANES = 4;
+  localparam int LANE_START [LANES] = '{17, 18, 22, 23};
 
   assign inner_vlan = inner_type_a == ETH_VLAN;
   assign inner_ipv4 = (inner_vlan ? inner_type_b : inner_type_a) == ETH_IPV4 &&
@@ -411,13 +420,9 @@ module tunnel_in
       fin_kind   <= fin_error ? KIND_ERROR : fin_long ? KIND_TOO_LONG :
                     !vxlan_ok ? KIND_NOT_VXLAN : !(inner_ipv4 || inner_ipv6) ? KIND_MALFORMED :
                     KIND_LOOKUP;
-      // the inner IP header starts at 4 x lane, 14 or 18 bytes after the
-      // inner frame (every offset is 2 modulo 4)
       for (int k = 0; k < LANES; k++) begin
-        lane_hot4[k] <= 5'(fin_offset[6:2]) + 5'd4 + 5'(inner_vlan) == 5'(LANE_START[k]) &&
-                        !inner_ipv6;
-        lane_hot6[k] <= 5'(fin_offset[6:2]) + 5'd4 + 5'(inner_vlan) == 5'(LANE_START[k]) &&
-                        inner_ipv6;
+        lane_hot4[k] <= {outer_type6, inner_vlan} == 2'(k) && !inner_ipv6;
+        lane_hot6[k] <= {outer_type6, inner_vlan} == 2'(k) && inner_ipv6;
       end
     end
 
