@@ -58,7 +58,7 @@ CONSTRAINT_OPERATORS = [
 ]
 
 # RTL lines never drawn: generated packages, simulation-only code
-RTL_EXCLUDE = ("rtl/common/h3_pkg.sv", "rtl/tunnel_common/tunnel_h3_xor.sv")
+RTL_EXCLUDE = ("rtl/common/h3_pkg.sv",)
 
 
 def read_table():

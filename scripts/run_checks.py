@@ -30,7 +30,7 @@ def unit_checks():
 
 def ci_list():
     return [
-        ("h3-generated", "python3 scripts/gen_h3.py --check && python3 scripts/gen_h3_xor.py --check", 60),
+        ("h3-generated", "python3 scripts/gen_h3.py --check", 60),
         ("lpf", "python3 scripts/gen_pinout.py --check && "
                 "python3 scripts/check_lpf.py --self-test && "
                 "python3 scripts/check_lpf.py constraints/vnet_top.lpf", 120),

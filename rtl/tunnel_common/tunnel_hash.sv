@@ -13,24 +13,22 @@ module tunnel_hash
   // hash follows bits by two cycles and bucket follows hash by three
 
   localparam int GROUPS = 4;
+  localparam int GROUP  = 160 / GROUPS;
 
   // -------------------------------------------------------------------------
   // H3 partial sums, then their XOR
   // -------------------------------------------------------------------------
-  // The partial sums of key bits 39:0, 79:40, 119:80 and 159:120 come from a
-  // generated network that shares XOR terms between hash bits, because
-  // synthesis maps the XOR of each hash bit on its own otherwise.
 
-  logic [31:0] part_now [GROUPS];
   logic [31:0] part [GROUPS];
 
-  tunnel_h3_xor u_xor (
-    .bits(bits),
-    .part(part_now)
-  );
-
   always_ff @(posedge clk) begin
-    part <= part_now;
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [31:0] acc;
+      acc = '0;
+      for (int i = g * GROUP; i < (g + 1) * GROUP; i++)
+        if (bits[i]) acc ^= h3_pkg::H3_ROW[i];
+      part[g] <= acc;
+    end
     hash <= part[0] ^ part[1] ^ part[2] ^ part[3];
   end
 

@@ -25,7 +25,6 @@ rtl=(
   "$root/rtl/common/vnet_pkg.sv"
   "$root/rtl/tunnel_common/tunnel_pkg.sv"
   "$root/rtl/tunnel_common/tunnel_ram.sv"
-  "$root/rtl/tunnel_common/tunnel_h3_xor.sv"
   "$root/rtl/tunnel_common/tunnel_hash.sv"
   "$root/rtl/tunnel_common/tunnel_emit.sv"
   "$root/rtl/tunnel_common/tunnel_prefetch.sv"
