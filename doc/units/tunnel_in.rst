@@ -135,13 +135,25 @@ other action or ingress.
 =================
 
 The buffer is a 1,024 x 144 simple dual-port RAM (8 DP16KD) split into a
-256-word ring per port. Each frame occupies the outer source word, a
-descriptor word, a decision word and ceil(L/16) data words. A port's frame
+256-word ring per port. Each frame occupies a decision word, the outer
+source word, a descriptor word and ceil(L/16) data words, so a hold copy is
+read out as one run of words. A port's frame
 is started only when its ring has 104 free words and fewer than 32 of its
 frames are outstanding, so a frame is never stopped halfway for space and a
 full port never blocks the others. The 104 words are a maximum frame of 100
 words, the three extra words and one word because the check uses the
 pointers of the previous cycle, which can be one data word behind.
+
+Two 128-entry tag tables, indexed by port and tag, are held in block RAM
+(2 DP16KD). job_of holds each tag's known flag and job and is read at a
+port's head, and tag_check holds the flag again with the frame's slot and
+is read by the decision check. Both are written with the descriptor, which
+sets the flag only for a frame that needs no lookup, and again with the
+decision. Each table is read a cycle ahead, and a write in the cycle of the
+read is taken from a bypass register. A tag's entry is written before the
+tag can be awaited or reach its port's head, and it is read only inside
+that window, so the tables need neither a reset nor a clear when a frame
+retires.
 
 The size follows from the requirement of one maximum frame plus 5 us of
 1 Gb/s:
@@ -162,13 +174,17 @@ pointers move, and one cycle per word. After the last word the finalize
 sequence below runs once per frame, and the last word of the next frame
 waits until it is over. The next frame is selected and its other words are
 taken meanwhile. Its capture words are written no earlier than two cycles
-after the last word, which bounds the steps that may read them.
+after the last word, which bounds the steps that may read them. Words after
+the first are captured four bytes later when the frame has no outer 802.1Q
+tag, so every field past byte 15 depends only on the outer family, and the
+inner IP header starts at one of four 32-bit lanes. The last four bytes of
+such a frame's last word are not captured. The length checks that let a
+field decide an output also put the end of the frame past those bytes.
 
 ===== ============== ==========================================================
 Cycle Step           Work
 ===== ============== ==========================================================
 1     F_PARSE        Outer 802.1Q tag, EtherType, MAC check, IP header bytes
-                     from l3
 2     F_FIELDS       IPv4 and IPv6 checks, UDP port, VXLAN flags and VNI,
                      inner EtherType bytes, inner length, outer source
 3     F_CLASSIFY     VXLAN check, inner family, kind, inner IP lane. The
@@ -203,15 +219,16 @@ measured in a run.
 7. Reset
 ========
 
-``rst`` clears every ring pointer, tag, decision flag, the request and every
+``rst`` clears every ring pointer and tag counter, the request and every
 output valid. While it is high ``rx_ready``, ``decision_ready`` and
 ``release_ready`` are low, and from the second cycle of the reset no output
 is valid. Frames in the buffer are lost and a message being sent stops
 without its last word. Every unit that takes these outputs shares the
 reset, so the cut message is dropped there. A frame offered in the first
 cycle after ``rst`` falls is held off for two cycles (selection and start)
-and then taken. The RAM contents are not cleared and are never read before
-being written.
+and then taken. The buffer and the tag tables are not cleared, and no
+entry is used before it is written. The emitter's data registers are not
+reset either, because they are loaded before an output word is valid.
 
 8. Event bits
 =============
@@ -254,8 +271,8 @@ header, EtherType, short frame), inner ARP, error-marked and too-long
 frames, and random back-pressure on every stream. Request keys, buckets and
 channels and every event count are checked. A run with one corrupted output
 byte must fail. In the shuffled phases one decision in twenty is one that
-the unit must ignore and count as event 13 (a repeat in the next cycle,
-another port's or an invalid ingress, or a tag above 31). This check was
+the unit must ignore and count as event 13 (a repeat one to three cycles
+later, another port's or an invalid ingress, or a tag above 31). This check was
 seen to fail with the descriptor window left out of the awaited test.
 
 The last phase resets the unit while a message is partly sent and frames
@@ -267,6 +284,8 @@ first cycle after the reset and then sends random traffic. Every item after
 the reset must match whole, and no stream may end inside a message. The
 check was seen to fail with the emitter's output valid left out of its
 reset. The buffer RAM reports a read and a write of one word in one cycle
-in simulation.
+in simulation. The unit compares each port's head readiness and the
+decision check every cycle with direct models of the known flags, and the
+slot of every written decision with the slot taken at the frame start.
 
 Resource and timing figures are recorded in runs/tunnel_ooc.md.

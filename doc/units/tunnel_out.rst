@@ -178,9 +178,20 @@ the frame and counts event 12.
 =================
 
 The buffer is a 512 x 144 simple dual-port RAM (4 DP16KD). Each frame
-occupies a descriptor word, a decision word and ceil(L/16) data words, in
-arrival order. Up to 128 frames are outstanding, and frame tags count
-modulo 128 (bit 7 of the tag is zero).
+occupies a decision word, a descriptor word and ceil(L/16) data words, in
+arrival order, so a hold copy is read out as one run of words. Up to 128
+frames are outstanding, and frame tags count modulo 128 (bit 7 of the tag
+is zero).
+
+Two 128-entry tag tables are held in block RAM (2 DP16KD). job_of holds
+each tag's known flag and job and is read at the head, and tag_check holds
+the flag again with the frame's slot and is read by the decision check.
+Both are written with the descriptor, which sets the flag only for a frame
+that needs no lookup, and again with the decision. Each table is read a
+cycle ahead, and a write in the cycle of the read is taken from a bypass
+register. A tag's entry is written before the tag can be awaited or reach
+the head, and it is read only inside that window, so the tables need
+neither a reset nor a clear when a frame retires.
 
 The size follows from the requirement of one maximum frame plus 5 us of
 9.6 Gb/s:
@@ -243,7 +254,7 @@ it is taken. Buffer writes reach the RAM one cycle after they are decided,
 because its write port is registered.
 
 The output side spends nine cycles on each frame besides its words
-(descriptor and decision reads, next-hop read, three checksum stages with
+(decision and descriptor reads, next-hop read, three checksum stages with
 at most four terms added per stage, the zero check of the UDP checksum,
 start and a settling cycle after the frame) and two more inside the
 emitter. It then emits the header words and the body at one word per
@@ -256,7 +267,7 @@ from the RTL states, not measured in a run.
 7. Reset
 ========
 
-``rst`` clears the buffer pointers, tags, decision flags, the request and
+``rst`` clears the buffer pointers, the tag counters, the request and
 every output valid. While it is high, ``tenant_ready``, ``decision_ready``
 and ``release_ready`` are low, and from the second cycle of the reset no
 output is valid. Frames in the buffer are lost, a message being sent stops
@@ -264,8 +275,9 @@ without its last word, and decisions and releases that arrive for frames
 before the reset are counted as event 11 or drained. Every unit that takes
 these outputs shares the reset, so the cut message is dropped there. A
 TENANT header offered in the first cycle after ``rst`` falls is taken in
-that cycle. The RAM contents are not cleared and are never read before
-being written.
+that cycle. The buffer and the tag tables are not cleared, and no entry is
+used before it is written. The emitter's data registers are not reset
+either, because they are loaded before an output word is valid.
 
 8. Event bits
 =============
@@ -307,8 +319,8 @@ message, and random back-pressure on every stream. Request keys, buckets and
 channels are compared with vnet_pkg's H3 and range reduction, and every
 event count is checked. A run with one corrupted output byte must fail. In
 the shuffled phases one decision in twenty is one that the unit must ignore
-and count as event 11 (a repeat in the next cycle, another ingress, or a
-tag with bit 7 set). This check was seen to fail with the ingress test left
+and count as event 11 (a repeat one to three cycles later, another
+ingress, or a tag with bit 7 set). This check was seen to fail with the ingress test left
 out of the decision check.
 
 The last phase resets the unit while a message is partly sent and a frame
@@ -320,9 +332,10 @@ Every item after the reset must match whole, and no stream may end inside a
 message. The check was seen to fail with the emitter's output valid left out
 of its reset. The buffer RAM reports a read and a write of one word in one
 cycle in simulation, and run.sh checks that report on a colliding access.
-The head readiness is read from the known flags in two registered steps,
-and in simulation the unit compares it every cycle with a direct read of
-the flags. This check was seen to fail with the group crossing, and
-separately with a flag set in the same cycle, left out.
+In simulation the unit compares the head readiness and the decision check
+every cycle with direct models of the known flags, and the slot of every
+written decision with the slot taken at the header. These checks were seen
+to fail with the bypass of the decision check removed, and separately with
+a wrong slot written into tag_check.
 
 Resource and timing figures are recorded in runs/tunnel_ooc.md.

@@ -106,13 +106,13 @@ module tunnel_in
   // =========================================================================
 
   // The tables are block RAM read a cycle ahead, so the collision check is
-  // left out. job_of holds the job and the known flag and is read at a head,
-  // known_copy holds the flag again for the decision check. Either read
-  // takes a write of the same cycle from a bypass, and slot_of is read in a
-  // collision only for a decision that is ignored.
-  (* ram_style = "block", no_rw_check *) logic [REGION_W-1:0] slot_of    [4 << TAG_W];
-  (* ram_style = "block", no_rw_check *) logic [5:0]          job_of     [4 << TAG_W];
-  (* ram_style = "block", no_rw_check *) logic                known_copy [4 << TAG_W];
+  // left out, and either read takes a write of the same cycle from a bypass.
+  // job_of holds the known flag and the job and is read at a head.
+  // tag_check holds the flag again with the frame's slot and is read by the
+  // decision check. Both are written with the descriptor and again with the
+  // decision.
+  (* ram_style = "block", no_rw_check *) logic [5:0]        job_of    [4 << TAG_W];
+  (* ram_style = "block", no_rw_check *) logic [REGION_W:0] tag_check [4 << TAG_W];
 
   // =========================================================================
   // Decisions
@@ -164,7 +164,6 @@ module tunnel_in
     dec_payload    <= dec_in_payload;
     dec_job        <= dec_in_job;
     dec_index      <= dec_in_index;
-    dec_addr       <= slot_of[dec_in_index];
   end
 
   // =========================================================================
@@ -279,8 +278,6 @@ module tunnel_in
   assign aligned = words == 7'd0 || outer_tagged ? word.data : {tail, word.data[127:32]};
 
   always_ff @(posedge clk) begin
-    if (write_state == W_START)
-      slot_of[{port, tag_next[port][TAG_W-1:0]}] <= wr_ptr[port][REGION_W-1:0];
     // an offered word is held until taken, so it is captured when offered
     if (write_state == W_DATA && rx_valid[port] && words < 7'(CAPTURE))
       capture[words[2:0]] <= aligned;
@@ -893,32 +890,38 @@ module tunnel_in
   // awaited or reach its port's head, and is read only inside that window.
   // The flags therefore need neither a reset nor a clear at retire. A lookup
   // frame's job is written then too and replaced by its decision.
-  logic [TAG_W+1:0] set_index;
-  logic [4:0]       set_job;
+  logic [TAG_W+1:0]    set_index;
+  logic [4:0]          set_job;
+  logic [REGION_W-1:0] set_slot;
   logic             set_write, set_value;
 
   assign set_write = dec_write || desc_write;
   assign set_value = dec_write || fin_kind != KIND_LOOKUP;
   assign set_index = dec_write ? dec_index : fin_index;
   assign set_job   = dec_write ? dec_job : {1'b0, job_of_kind(fin_kind)};
+  assign set_slot  = dec_write ? dec_addr : fin_source_addr - REGION_W'(1);
 
   always_ff @(posedge clk)
     if (set_write) begin
-      job_of[set_index]     <= {set_value, set_job};
-      known_copy[set_index] <= set_value;
+      job_of[set_index]    <= {set_value, set_job};
+      tag_check[set_index] <= {set_value, set_slot};
     end
 
   // decision check read, with the write of the same cycle bypassed
   logic [TAG_W+1:0] check_index;
-  logic             check_read, check_hit, check_value;
+  logic [REGION_W:0]   check_entry;
+  logic [REGION_W-1:0] check_slot;
+  logic                check_hit, check_value;
 
   assign check_index  = {2'(decision.ingress - 3'd1), decision.frame_tag[TAG_W-1:0]};
-  assign dec_in_known = check_hit ? check_value : check_read;
+  assign dec_in_known = check_hit ? check_value : check_entry[REGION_W];
 
   always_ff @(posedge clk) begin
-    check_read  <= known_copy[check_index];
+    check_entry <= tag_check[check_index];
     check_hit   <= set_write && set_index == check_index;
     check_value <= set_value;
+    check_slot  <= set_slot;
+    dec_addr    <= check_hit ? check_slot : check_entry[REGION_W-1:0];
   end
 
   // -------------------------------------------------------------------------
@@ -958,12 +961,19 @@ module tunnel_in
   end
 
 `ifndef SYNTHESIS
-  // direct model of the flags for the registered reads
+  // direct model of the flags for the registered reads, and of the slots
+  // as taken at the frame start
   logic [(4<<TAG_W)-1:0] known;
   logic [3:0]            head_ready_direct;
+  logic [REGION_W-1:0]   slot_direct [4 << TAG_W];
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (set_write) known[set_index] <= set_value;
+    if (write_state == W_START)
+      slot_direct[{port, tag_next[port][TAG_W-1:0]}] <= wr_ptr[port][REGION_W-1:0];
+    if (!rst && dec_write && dec_addr != slot_direct[dec_index])
+      $error("tunnel_in: decision slot disagrees with the slot taken at the frame start");
+  end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++)

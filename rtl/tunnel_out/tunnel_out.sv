@@ -120,13 +120,13 @@ module tunnel_out
   // =========================================================================
 
   // The tables are block RAM read a cycle ahead, so the collision check is
-  // left out. job_of holds the job and the known flag and is read at the
-  // head, known_copy holds the flag again for the decision check. Either
-  // read takes a write of the same cycle from a bypass, and slot_of is read
-  // in a collision only for a decision that is ignored.
-  (* ram_style = "block", no_rw_check *) logic [RING_W-1:0] slot_of    [TAGS];
-  (* ram_style = "block", no_rw_check *) logic [5:0]        job_of     [TAGS];
-  (* ram_style = "block", no_rw_check *) logic              known_copy [TAGS];
+  // left out, and either read takes a write of the same cycle from a bypass.
+  // job_of holds the known flag and the job and is read at the head.
+  // tag_check holds the flag again with the frame's slot and is read by the
+  // decision check. Both are written with the descriptor and again with the
+  // decision.
+  (* ram_style = "block", no_rw_check *) logic [5:0]      job_of    [TAGS];
+  (* ram_style = "block", no_rw_check *) logic [RING_W:0] tag_check [TAGS];
 
   // =========================================================================
   // Decisions
@@ -171,7 +171,6 @@ module tunnel_out
     dec_payload      <= dec_in_payload;
     dec_job          <= dec_in_job;
     dec_tag          <= dec_in_tag;
-    dec_addr         <= slot_of[dec_in_tag];
   end
 
   // =========================================================================
@@ -292,13 +291,10 @@ module tunnel_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept && write_state == W_HEADER)
-      slot_of[tag_next[TAG_W-1:0]] <= wr_ptr[RING_W-1:0];
-    // an offered word is held until taken, so it is captured when offered
+  // an offered word is held until taken, so it is captured when offered
+  always_ff @(posedge clk)
     if (tenant_valid && write_state == W_DATA && words < 7'(CAPTURE))
       capture[words[2:0]] <= tenant_word.data;
-  end
 
   // -------------------------------------------------------------------------
   // Inner frame sum for the IPv6 UDP checksum
@@ -625,6 +621,7 @@ module tunnel_out
   logic [5:0]       head_entry;
   logic [TAG_W-1:0] head_plus, set_tag;
   logic [4:0]       set_job;
+  logic [RING_W-1:0] set_slot;
   logic             head_hit, head_value, retire;
   logic             set_write, set_value, set_now, set_plus;
 
@@ -632,6 +629,7 @@ module tunnel_out
   assign set_value = dec_write || fin_local;
   assign set_tag   = dec_write ? dec_tag : fin_tag;
   assign set_job   = dec_write ? dec_job : {1'b0, job_of_kind(fin_kind)};
+  assign set_slot  = dec_write ? dec_addr : fin_desc_addr - 1'b1;
   assign set_now   = set_write && set_tag == head_tag;
   assign set_plus  = set_write && set_tag == head_plus;
   assign head_job  = head_entry[4:0];
@@ -952,30 +950,40 @@ module tunnel_out
   // frame's job is written then too and replaced by its decision.
   always_ff @(posedge clk)
     if (set_write) begin
-      job_of[set_tag]     <= {set_value, set_job};
-      known_copy[set_tag] <= set_value;
+      job_of[set_tag]    <= {set_value, set_job};
+      tag_check[set_tag] <= {set_value, set_slot};
     end
 
   // decision check read, with the write of the same cycle bypassed
-  logic [TAG_W-1:0] check_tag;
-  logic             check_read, check_hit, check_value;
+  logic [TAG_W-1:0]  check_tag;
+  logic [RING_W:0]   check_entry;
+  logic [RING_W-1:0] check_slot;
+  logic              check_hit, check_value;
 
   assign check_tag    = decision.frame_tag[TAG_W-1:0];
-  assign dec_in_known = check_hit ? check_value : check_read;
+  assign dec_in_known = check_hit ? check_value : check_entry[RING_W];
 
   always_ff @(posedge clk) begin
-    check_read  <= known_copy[check_tag];
+    check_entry <= tag_check[check_tag];
     check_hit   <= set_write && set_tag == check_tag;
     check_value <= set_value;
+    check_slot  <= set_slot;
+    dec_addr    <= check_hit ? check_slot : check_entry[RING_W-1:0];
   end
 
 `ifndef SYNTHESIS
-  // direct model of the flags for the two registered reads
-  logic [TAGS-1:0] known;
-  logic            head_ready_direct;
+  // direct model of the flags for the two registered reads, and of the
+  // slots as taken at the header
+  logic [TAGS-1:0]   known;
+  logic              head_ready_direct;
+  logic [RING_W-1:0] slot_direct [TAGS];
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (set_write) known[set_tag] <= set_value;
+    if (accept && write_state == W_HEADER) slot_direct[tag_next[TAG_W-1:0]] <= wr_ptr[RING_W-1:0];
+    if (!rst && dec_write && dec_addr != slot_direct[dec_tag])
+      $error("tunnel_out: decision slot disagrees with the slot taken at the header");
+  end
 
   always_ff @(posedge clk) begin
     head_ready_direct <= !rst && tag_desc != tag_head && known[head_tag];

@@ -197,7 +197,8 @@ top level is spread over many wide structures: the 128-bit header word
 multiplexer over five message formats, the 144-bit write data multiplexer
 of the buffer RAM (decision payload, descriptor, source word, frame data),
 the 128 `known` flags with three writers and two 128-way reads, the parse
-selections, and the checksum adders.
+selections, and the checksum adders. The area pass below (runs u to x)
+takes the units to 4,931 and 5,069 LUT4.
 
 ## Not met and not checked
 
@@ -207,10 +208,139 @@ selections, and the checksum adders.
   count was added, and run r of the next RTL had 0.82 MHz to spare on
   seed 3. The spread between seeds is up to 20 MHz and comes from
   routing, which is 70 to 80% of the worst paths.
-- The LUT target of about 3,500 per unit is not met (6,450 and 6,566).
+- The LUT target of about 3,500 per unit is not met (4,931 and 5,069 after
+  run x, 6,450 and 6,600 before it).
 - Only the static placer was used, and no run placed the units with the
   rest of the core. Paths from and to the ports are not timed out of
   context, so the ready inputs (`egress_ready`, `req_ready` and others)
   were not checked.
 - The frame rates of the unit documents are counted from the step
   sequences, not measured in a run.
+
+## Area pass (runs u to x)
+
+The whole design did not route, and the two tunnels were 78% over their
+estimate in the integration count. Runs u to x make both units smaller
+without changing what they do. Run u0 is main at 1ca097a, whose tunnel_out
+RTL is that of run t (both seeds gave the same figures again). LUT4, CCU2C,
+DPR16X4, FF and DP16KD are Yosys counts of the unit alone, read as
+flow/ooc.sh reads it, and COMB and MHz come from nextpnr with the options
+of flow/ooc.sh. Runs v and w were synthesized only.
+
+| Run | Unit       | LUT4  | COMB  | CCU2C | DPR16X4 | FF    | DP16KD | MHz by seed          | Change |
+|-----|------------|------:|------:|------:|--------:|------:|-------:|----------------------|--------|
+| u0  | tunnel_out | 6,450 | 8,406 |   614 |      72 | 4,196 |      4 | 1: 143.58, 2: 136.04 | main 1ca097a |
+| u0  | tunnel_in  | 6,600 | 7,648 |   238 |      64 | 4,072 |      8 | 1: 140.67, 2: 137.51 | |
+| u   | tunnel_out | 4,930 | 6,524 |   555 |      32 | 3,719 |      7 | 1: 139.68, 2: 134.70 | tag tables in block RAM, hold copy as one run, data registers without reset (8ff67a8) |
+| u   | tunnel_in  | 5,522 | 6,438 |   256 |      32 | 3,610 |     11 | 1: 129.30, 2: 129.28 | |
+| v   | tunnel_out | 4,700 |     - |   555 |      32 | 3,711 |      7 | not placed           | aligned capture (withdrawn in tunnel_out) |
+| v   | tunnel_in  | 5,036 |     - |   253 |      32 | 3,551 |     11 | not placed           | |
+| w   | tunnel_out | 4,508 |     - |   560 |      32 | 3,711 |      7 | not placed           | shared XOR terms of H3 (withdrawn), with the aligned capture |
+| w   | tunnel_in  | 4,824 |     - |   253 |      32 | 3,551 |     11 | not placed           | |
+| x1  | tunnel_out | 4,691 | 6,313 |   565 |      32 | 3,737 |      6 | 1: 130.29, 2: 138.60 | flag and slot in one table, shared XOR terms, no aligned capture |
+| x1  | tunnel_in  | 4,848 | 5,766 |   257 |      32 | 3,567 |     10 | 1: 128.95, 2: 128.67 | |
+| x   | tunnel_out | 4,931 | 6,539 |   560 |      32 | 3,737 |      6 | 1: 145.67, 2: 142.01 | run x1 without the shared XOR terms |
+| x   | tunnel_in  | 5,069 | 5,987 |   257 |      32 | 3,567 |     10 | 1: 138.27, 2: 133.46 | |
+
+From u0 to x, LUT4 falls by 23.6% (tunnel_out) and 23.2% (tunnel_in),
+COMB by 22.2% and 21.7%, and the pair uses 4 more DP16KD. Run x1 reached
+27.3% and 26.5% with the shared XOR terms of H3, which were withdrawn (see
+below). Seeds 1 and 2 were placed side by side with the static placer,
+except those of tunnel_in in run x1, which ran one after the other while
+the top-level testbench held a core. The RTL in the repository is that of
+run x.
+
+The split by module is given below (Yosys LUT4, hierarchy kept).
+
+| Module          | tunnel_out u0 | tunnel_out x1 | tunnel_in u0 | tunnel_in x1 |
+|-----------------|--------------:|-------------:|-------------:|------------:|
+| tunnel_hash     |           951 |          740 |          951 |         740 |
+| tunnel_emit     |           679 |          644 |          763 |         786 |
+| tunnel_prefetch |            35 |           35 |           34 |          34 |
+| unit top        |         4,960 |        3,486 |        4,956 |       3,493 |
+| total           |         6,625 |        4,905 |        6,704 |       5,053 |
+
+### Causes and fixes
+
+The 128 known flags of each unit had three writers, a reset and two 128-way
+reads, and job_of was held in flip-flops. Both tables now sit in block RAM
+and are read a cycle ahead of their use, at the incoming decision and at
+the tag that is the head in the next cycle, and a write in the cycle of the
+read comes from a bypass register. A tag's entry is written with its
+descriptor before the tag can be awaited or reach a head, so stale flags
+are never read and the flags need no reset and no clear at retire. Run u
+kept the slots in a third table written at the frame start. Run x writes
+the slot with the descriptor into the decision check's table, which saves
+one DP16KD per unit.
+
+The decision word now comes first in a frame's slot, so the hold copy is
+read from the buffer as one run of words and the hold format is gone from
+the 128-bit header multiplexer. The emitter and the setup registers that
+are loaded before use lost their reset.
+
+In tunnel_in a frame without an outer 802.1Q tag is captured four bytes
+later from its second word on, so every field past byte 15 has one
+position. The 2:1 choice on the tag went from the 40 IP header bytes, the
+VXLAN fields went from a 4:1 to a 2:1 choice, and the inner source from six
+lane positions to four. The last four bytes of such a frame's last word are
+not captured. Every field that decides an output lies before the inner
+frame or inside the inner IP header, and the length checks that let it
+decide put the frame's end past the lost bytes. A script that is not part
+of the repository confirmed this for every length up to 1,600 bytes and
+each of the eight layouts.
+
+The same change in tunnel_out (run v, 230 LUT4) was withdrawn, because
+there the IPv4 ports can lie in the lost bytes. With IHL 7 and a 46-byte
+frame the ports are bytes 42 to 45 and the last word holds bytes 32 to 47,
+so the flow hash would have used stale bytes. The unit testbench builds no
+such frame and passed on run v.
+
+H3 builds every hash bit as its own XOR of about 20 key bits per group.
+Runs w and x1 used a generated network (commit fe8560c) in which 371 pairs
+of key bits or terms that recur in several hash bits are shared (Paar's
+greedy method). Alone, the four partial XORs took 589 LUT4 in place of 880,
+and the network equals the matrix for every single-bit key. With it the
+unchanged tunnel_in testbench failed on seeds 2 and 11, where inbound
+frames came out as EXC_SOURCE_CHECK exceptions, while the same RTL with the
+XOR loop passed seeds 1 to 11 and the testbench with the delayed repeats
+passed both. The test counts per seed also change with the network, so the
+order of events in the simulation changes with it. The cause was not found
+before the end of this pass, and the network was withdrawn (98950a7).
+
+The worst path of tunnel_in in run x1 starts at the DP16KD of the decision
+check, whose output is not registered (seed 1):
+
+```
+Info:   clk-to-q  4.26  4.26 Source tag_check.0.0.DOB8
+Info:      setup  0.00  7.76 Source dec_write_TRELLIS_FF_Q.DI
+Info: 4.98 ns logic, 2.77 ns routing
+Info: Max frequency for clock 'clk': 128.95 MHz (PASS at 120.00 MHz)
+```
+
+On seed 2 it is the emitter's source count into the output word (1.94 ns
+logic, 5.83 ns routing, 128.67 MHz). In tunnel_out the same two paths are
+the worst, at 130.29 MHz (seed 1) and 138.60 MHz (seed 2). Before this pass
+the decision check read the flags from flip-flops. Run x gave 145.67 and 142.01 MHz for
+tunnel_out and 138.27 and 133.46 MHz for tunnel_in.
+
+### Checks and what was not run
+
+The unit testbenches with the ignored decisions repeated one to three
+cycles later, which reaches the bypasses, passed on every run. The
+unchanged testbenches passed on run u (seeds 1 to 3) and on run x (seeds 1
+to 11 for tunnel_in, 1 to 8 for tunnel_out), and failed on the network of
+runs w and x1 as described above. The direct models of the tag tables failed
+with the bypass of the decision check removed (both units) and with a wrong
+slot written (tunnel_out). `TOP_TB_JOBS=1 bash tests/top/run.sh short`
+passed on run u and `TOP_TB_JOBS=2` on run x1, each with 34 passed, 0
+failed and the five listed misses. Run x itself, whose hash is the same
+function as that of x1, was not run at the top level, nor were runs v and w.
+
+- The whole design was not synthesized, placed or routed after this pass,
+  so its effect on routing is not known. The integration count of the two
+  tunnels was 12,508 LUT4.
+- The pair now takes 16 DP16KD against 12 in the plan. The design total was
+  146 of 208 before this pass.
+- The cut in LUT4 (23.6% and 23.2%) is short of a quarter without the
+  shared XOR terms.
+- Seeds 3 and 4 were not placed.
