@@ -34,7 +34,7 @@ CLOCKS=(
   "$HERE/tb_clocks.sv"
 )
 for file in "${RTL[@]}" "${CLOCKS[@]}" "$HERE/tb_reg_block.sv" "$HERE/spi_flash_model.sv" \
-            "$HERE/tb_table_numbering.sv" "$HERE/tb_reg_counters.sv" \
+            "$HERE/tb_table_numbering.sv" "$HERE/tb_reg_counters.sv" "$HERE/tb_reg_poll.sv" \
             "$HERE/gen_vectors.py" "$ROOT/model/vnet/h3_matrix.py"; do
   if [ ! -f "$file" ]; then
     echo "missing file: $file"
@@ -124,6 +124,22 @@ if [ $? -ne 0 ]; then
   failed=$((failed + 1))
 else
   simulate "$OUT/obj_counters/tb_reg_counters" "$OUT/sim_counters.log"
+fi
+
+# ===========================================================================
+# Table message behind a counter poll
+# ===========================================================================
+# The last check is a listed miss. It passes here while it fails, and a pass
+# of it fails the run.
+
+verilator --binary --timing -j 2 -Wno-fatal --top-module tb_reg_poll \
+  -Mdir "$OUT/obj_poll" -o tb_reg_poll \
+  "${RTL[@]}" "$HERE/tb_reg_poll.sv" > "$OUT/build_poll.log" 2>&1
+if [ $? -ne 0 ]; then
+  tail -20 "$OUT/build_poll.log"
+  failed=$((failed + 1))
+else
+  simulate "$OUT/obj_poll/tb_reg_poll" "$OUT/sim_poll.log"
 fi
 
 # ===========================================================================

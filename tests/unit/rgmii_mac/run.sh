@@ -35,6 +35,7 @@ sources=(
   "$ROOT/tests/unit/rgmii_mac/tb_rgmii_mac.sv"
   "$ROOT/tests/unit/rgmii_mac/tb_rgmii_mac_ports.sv"
   "$ROOT/tests/unit/rgmii_mac/tb_rgmii_mac_tunnel_in.sv"
+  "$ROOT/tests/unit/rgmii_mac/tb_rgmii_rx_read_abort.sv"
 )
 for file in "${sources[@]}"; do
   [[ -f $file ]] || fail "missing $file"
@@ -67,6 +68,9 @@ run_bench() {
 run_bench tb_rgmii_mac
 run_bench tb_rgmii_mac_ports
 run_bench tb_rgmii_mac_tunnel_in
+
+# Listed misses pass here while they fail, and a pass of one fails the run.
+run_bench tb_rgmii_rx_read_abort
 
 # the checks must catch a corrupted expectation
 "$OUT/tb_rgmii_mac/obj/tb_rgmii_mac" +break_check > "$OUT/run_break.log" 2>&1

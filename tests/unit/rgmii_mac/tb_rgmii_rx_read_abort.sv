@@ -1,0 +1,125 @@
+// ---------------------------------------------------------------------------
+// tb_rgmii_rx_read_abort.sv : RX_ABORT at an rgmii_rxc reset
+// ---------------------------------------------------------------------------
+`timescale 1ps / 1ps
+
+module tb_rgmii_rx_read_abort;
+  import vnet_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #5556 clk = ~clk;
+
+  logic   peer_rst;
+  logic   fifo_valid, fifo_ready;
+  fword_t fifo_word;
+  logic   status_valid, status_ready, status_good;
+  fword_t out_word;
+  logic   out_valid, out_ready;
+  logic   event_abort;
+
+  rgmii_rx_read dut (
+    .clk, .rst, .peer_rst,
+    .fifo_valid, .fifo_ready, .fifo_word,
+    .status_valid, .status_ready, .status_good,
+    .out_word, .out_valid, .out_ready,
+    .event_abort
+  );
+
+  int passed = 0;
+  int failed = 0;
+  int aborts = 0;
+  int error_words = 0;
+  int words = 0;
+
+  always @(posedge clk) begin
+    if (event_abort) aborts++;
+    if (out_valid && out_ready) begin
+      words++;
+      if (out_word.error) error_words++;
+    end
+  end
+
+  task automatic check(bit condition, string what);
+    if (condition) begin
+      passed++;
+      $display("PASS %s", what);
+    end else begin
+      failed++;
+      $display("FAIL %s", what);
+    end
+  endtask
+
+  // A listed miss: the condition is what the MAC must do, and it fails on the
+  // current RTL. A pass means the fault has been fixed and the listing must go.
+  task automatic check_listed_miss(bit condition, string what);
+    if (condition) begin
+      failed++;
+      $display("FAIL listed miss passes: %s", what);
+    end else begin
+      passed++;
+      $display("PASS listed miss fails as expected: %s", what);
+    end
+  endtask
+
+  task automatic step(int cycles = 1);
+    repeat (cycles) @(posedge clk);
+    #1;
+  endtask
+
+  task automatic peer_reset();
+    peer_rst = 1'b1;
+    step(3);
+    peer_rst = 1'b0;
+    step(6);
+  endtask
+
+  initial begin
+    peer_rst     = 1'b0;
+    fifo_valid   = 1'b0;
+    fifo_word    = '0;
+    status_valid = 1'b0;
+    status_good  = 1'b0;
+    out_ready    = 1'b1;
+    step(4);
+    rst = 1'b0;
+    step(2);
+
+    // Control: a good frame whose first word has been forwarded is cut, so
+    // it ends with an error word and one RX_ABORT.
+    status_valid = 1'b1;
+    status_good  = 1'b1;
+    step();
+    status_valid = 1'b0;
+    fifo_valid   = 1'b1;
+    fifo_word    = '{data: 128'h1, last: 1'b0, empty: 4'd0, error: 1'b0};
+    step();
+    fifo_valid   = 1'b0;
+    step(2);
+    check(words == 1 && aborts == 0, "first word of the frame forwarded");
+    peer_reset();
+    check(aborts == 1 && error_words == 1 && words == 2,
+          $sformatf("cut frame: %0d RX_ABORT, %0d error words, %0d words", aborts, error_words, words));
+
+    // The verdict of a good frame has been taken but none of its words has
+    // been forwarded, as in the first cycle of every good frame's read. The
+    // reset clears the frame before any of it leaves, so nothing is cut.
+    aborts      = 0;
+    error_words = 0;
+    words       = 0;
+    status_valid = 1'b1;
+    status_good  = 1'b1;
+    step();
+    status_valid = 1'b0;
+    step();
+    peer_reset();
+    check(words == 0 && error_words == 0, "no word of the cleared frame forwarded");
+    check_listed_miss(aborts == 0,
+                      $sformatf("no RX_ABORT for a frame cleared before its first word (%0d counted)",
+                                aborts));
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
