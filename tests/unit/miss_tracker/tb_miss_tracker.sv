@@ -131,6 +131,19 @@ module tb_miss_tracker;
     end
   endtask
 
+  // A listed miss: the condition is what the unit must do, and it fails on
+  // the current RTL. A pass means the fault has been fixed and the listing
+  // must go.
+  task automatic check_listed_miss(input bit ok, input string what);
+    if (ok) begin
+      failed++;
+      $display("FAIL %0t: listed miss passes: %s", $time, what);
+    end else begin
+      passed++;
+      $display("XFAIL %0t: listed miss: %s", $time, what);
+    end
+  endtask
+
   function automatic key_t make_key(int n);
     key_t key;
     key = '0;
@@ -1183,8 +1196,35 @@ module tb_miss_tracker;
             $sformatf("expiry within the window of a %0d us bound", hold_bound_us));
     end
     window_check = 0;
-    hold_bound_us = 16'd200;
     $display("- expiry ages from %0.3f to %0.3f us", age_least / 1000.0, age_most / 1000.0);
+
+    // The bound is lowered from 1,000 to 100 us while a miss is held, 222 us
+    // into a 250 us quarter. The quarter count is then far above the new
+    // bound, and the epoch must not race through the surplus, which would
+    // age the held miss by eight quarters at once.
+    hold_bound_us = 16'd1000;
+    wait_cycles(200);
+    begin
+      int seen;
+      seen = int'(dut.epoch);
+      while (int'(dut.epoch) == seen) @(posedge clk);
+    end
+    wait_cycles(19900);
+    count_before  = event_count[11];
+    count_before2 = event_count[13];
+    send_cpl(OP_LOOKUP, RES_HOST, make_key(1700), INGRESS_HOST, 8'd0, '0, 0, 0, 0, 1);
+    next_decision("miss before the bound is lowered");
+    hold_write(d.desc, 1, 1400);
+    wait_cycles(100);
+    hold_bound_us = 16'd100;
+    wait_cycles(2020);
+    check_listed_miss(event_count[11] == count_before && event_count[13] == count_before2,
+                      $sformatf("held miss kept for one bound after the bound is lowered (%0d discarded after 23 us)",
+                                event_count[11] - count_before));
+    wait_cycles(12000);
+    check(event_count[11] == count_before + 1, "held miss discarded after the lowered bound");
+    requests.delete();
+    hold_bound_us = 16'd200;
 
     // -----------------------------------------------------------------------
     // clk_core reset in mid-traffic, then access in its first cycle
