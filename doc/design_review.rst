@@ -16,8 +16,14 @@ requirements alone. Concrete cases were worked through it step by step
 were recomputed, and only faults that a failing case could show were
 reported. A second review of the fixed architecture found six more faults
 (DR-15 to DR-20), and a review of the set-associative entry rule of DR-34
-found DR-35 to DR-39. Every fix below is part of the specification, in the
-section named.
+found DR-35 to DR-39. A further review covered four later changes of the
+architecture: the MAC receive FIFO of whole frame-bus words (DR-40), the
+fill_line image rows and block-RAM event counters of reg_block, the
+miss_tracker's fourth pass (quarters counted in cycles, the discard queue,
+6-bit age epochs and the DR-33 update rule), and the clk_core reset carried
+on a primary clock network. It found DR-41 to DR-45. Every fix below is
+part of the specification, in the section named, except where a row says
+that it is not fixed.
 
 Severity is high when the case reorders a flow, forwards with a wrong or
 removed mapping, loses an acknowledged update, stops a class or key for
@@ -391,12 +397,121 @@ DR-40   Found by the top-level testbench. In            high      The receive FI
         MAC 3's receive FIFO overflowed (RX_OVERFLOW
         at 530.27 us) and a frame of ingress 4 never
         completed its lookup.
+DR-41   Found by the review of the reg_block change.    medium    Not fixed, because the RTL must change. A       reg_block tb_reg_poll "table message
+        The host reads the 149 event counters in                  counter read can take a read slot of the        behind a poll of 149 counters offered
+        address order with its REG_READ messages sent             counter RAM beside the sweep, which then        within 4500 cycles" (listed miss)
+        back to back. A counter read holds reg_block's            visits one counter every other cycle (9-bit
+        receive stage until the sweep next writes that            pre-counters at 149 counters, the table still
+        counter, and each read arrives just after its             one block), so a read no longer waits for the
+        counter was written, so each waits a whole                sweep. Otherwise a host obligation must keep
+        sweep (150 cycles). A table message sent                  one counter read outstanding, and the stall of
+        behind the poll reaches its channel 22,198                up to EVENT_COUNT + 3 cycles must be stated
+        cycles (247 us) later. Every UPDATE and REPLY             (specification 4.9, 11.5).
+        waits as long, so the host resends them after
+        50 us (H8), and held frames pass the 200 us
+        bound and are discarded although the host
+        answered in 20 us. With 512 counters the poll
+        takes 2.9 ms.
+DR-42   Found by the review of the miss_tracker's       medium    Not fixed, because the RTL must change. When    miss_tracker "held miss kept for one
+        fourth pass. The hold bound is lowered from               the count is still at or above the bound after  bound after the bound is lowered"
+        1,000 to 100 us while a miss is held, 222 us              one subtraction, the surplus is dropped and a   (listed miss)
+        into a 250 us quarter. The quarter count,                 fresh quarter starts, so a lowered bound never
+        stepped by 4 a cycle, holds 80,052 against the            ages an entry by more than one quarter at
+        new bound of 9,000, and the epoch steps once a            once. The listed check fails on a copy of the
+        cycle until the surplus is spent, eight                   RTL with this change, as it must.
+        quarters in eight cycles. The sweep then finds
+        the miss, allocated 1 us before the write,
+        eight quarters old and discards it within 23
+        us of its allocation, against no earlier than
+        one bound (specification 4.7). Lowered from
+        65,535 to 1 us, the epoch steps once a cycle
+        for 0.76 ms and wraps about 1,070 times, so
+        every aging entry is seen at an arbitrary age.
+DR-43   Found by the review of the clocking change.     medium    Not fixed, because the RTL or the budget must   Not covered. The small place-and-route
+        The clk_core reset leaves u_rst_core through a            change. The network can carry the assertion     run was made for this review and is not
+        DCCA onto a primary network to about 9,300                only, with each unit released by its own        part of the repository.
+        flip-flop resets and 600 LUT inputs, and                  clk_core synchronizer stages fed from it, so
+        units/clocking.rst section 4 says that its                that the network delay falls on a synchronizer
+        delay on the network is timed. nextpnr-ecp5               input. Otherwise the network delay must be
+        0.11.1 gives the DCCA and the network 0 ns. A             entered from the device data sheet as an
+        three-stage synchronizer driving eight                    assumed figure, and the route from the
+        flip-flop resets through a DCCA, placed and               synchronizer to the DCCA checked against what
+        routed for the device, reports 1.06 ns to                 is left of the cycle.
+        CLKI, 0 ns through the DCCA and 0 ns from CLKO
+        to each LSR. The clock's network delay appears
+        at launch and capture alike, but the reset's
+        own network delay lengthens the release path
+        only and is checked nowhere, so a release that
+        reaches some flip-flops a cycle after others
+        passes the 90 MHz check.
+DR-44   Found by the review of DR-40. In the first      low       Not fixed, because the RTL must change.         rgmii_mac tb_rgmii_rx_read_abort "no
+        cycle of every good frame's read, and while               RX_ABORT is to be counted only when a word of   RX_ABORT for a frame cleared before its
+        its verdict waits behind a full output slice,             the frame has been forwarded, the condition     first word" (listed miss)
+        the reader holds the frame's verdict and has              that already sends the error word. The listed
+        forwarded none of its words. An rgmii_rxc                 check fails on a copy of the RTL with this
+        reset asserted then clears the frame, which               change, as it must.
+        never appears on rx_word and gets no error
+        word, but RX_ABORT is counted, because the
+        count follows the verdict rather than a
+        forwarded word. Section 5 of the unit chapter
+        counts RX_ABORT only for a good frame cut
+        while clk_core reads it.
+DR-45   Found by the review of the reg_block change.    low       Not fixed. The table can be addressed by the    Yosys synthesis of reg_counters alone at
+        The counters are specified for 3 to 512                   state alone (1,024 x 10 bits, one block) with   149 and 512 counters, run for this
+        counters with one DP16KD for the                          the visit's event added at the adder, or the    review and not committed
+        state-to-count table. At 512 counters the                 count limited to 511.
+        pre-counters need 10 bits, and the table,
+        addressed by the state and the visit's event,
+        is 2,048 x 10 bits, more than one block holds.
+        Yosys maps reg_counters to 3 DP16KD at 512
+        counters and to 2 at 149.
 ======  ==============================================  ========  ==============================================  ========================================
 
 DR-40 changes the block RAM count of the plan. The four MACs take 20
 DP16KD instead of 12, and the whole design 174 of 208 instead of 166
 (synthesis of commits ad97300 and 1ca097a, runs/ports_ooc.md). The change
-has not yet had a review of its own by readers outside it.
+was reviewed with the three others that follow it (DR-41 to DR-45).
+
+That review simulated the cases of DR-41, DR-42 and DR-44 in unit
+testbenches on commit 63f1998 and ran the tools on small designs for DR-43
+and DR-45. It also worked the cases below by hand, and they showed no
+fault beyond those rows.
+
+The MAC change was worked for rates, depths, crossings and resets. The
+read-share table of units/rgmii_mac.rst section 6.2 was recomputed for all
+seven frame sizes and holds. The receive FIFO of 512 words holds five
+maximum frames, 65.5 us of line rate at 1,596 bytes, and at 64 bytes the
+32-verdict status FIFO limits it to 21.5 us, as it did with 32-bit words. A
+frame cut by a full FIFO (at most 100 words) always finds room for its
+terminator and a verdict place, because it was admitted with one. After a
+commit the shown write pointer steps at 125 MHz, ahead of a reader taking
+one word a cycle at 90 MHz. An rgmii_rxc reset whose two FIFOs leave reset
+a cycle apart, and a clk_core reset alone with a frame starting in the
+first cycle after it, gave no failing case.
+
+In the reg_block change, every image row is read before its reply is
+accepted (rows 1, 0, 3, 2, 5, 4, 7 and 6, the last of them two cycles
+before upd_ready), an image RAM is written only while its channel's request
+register is empty, and gap, malformed, repeated and slow-path replies leave
+no image in use. The XNOR taps of 2 to 10 stages were enumerated, and each
+gives 2^P - 1 states, so with an event on every bit in every cycle the
+pre-counters of 149 counters (148 events between visits and the visit's
+own) and of 512 counters never wrap. The clearing sweep after a reset
+writes each counter exactly once.
+
+In the miss_tracker change, the 6-bit epoch does not wrap at the shortest
+bound (1 us, at most 52 quarters between two visits), and the bound count
+holds the longest (5,898,150 cycles at 65,535 us). The sweep visits the
+sets in turn, so consecutive visits never meet the set interlock, and a
+stream of 11.0 million completions a second in one set delays it by less
+than its 3.5 us margin. Queued discards are bounded by the lists that
+hold descriptors, as section 4.2 of the unit chapter says. INSERT
+completing FULL or HOST and DELETE completing NOT_FOUND on a live key,
+before and after its reply, leave the value of whichever completed last.
+
+In the clocking change, only the timing of the release (DR-43) was found
+wanting. The reset is asserted asynchronously at every load, and the DCCA
+model passes it unchanged in simulation.
 
 The same review recomputed the SDRAM schedule, which raised the cost of an
 update from 69 to 72 cycles and lowered the update ceiling at 256 bytes
@@ -458,6 +573,13 @@ The specification then took the applied-mark rule (DR-32): the two
 failing runs became the planted faults protocol_f16_rewind_without_marks
 and protocol_f17_resend_acknowledged, and `make -C murphi model` runs the
 remaining 14.
+
+The cases of DR-41, DR-42 and DR-44 are listed-miss checks of the
+reg_block, miss_tracker and rgmii_mac unit testbenches. Each passes while
+its fault stands and fails its run once the fault is fixed, which was seen
+on copies of the RTL or of the limit. On commit 63f1998 with these checks,
+tests/unit/reg_block/run.sh passed 457 checks, tests/unit/miss_tracker/run.sh
+2,097 and tests/unit/rgmii_mac/run.sh 55, none failing.
 
 The cases of DR-35 to DR-39 are the model tests of
 tests/model/test_entry_set_review.py. Each failing case is a strict

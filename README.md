@@ -177,3 +177,10 @@ Design weaknesses found by tests, probes and reasoning
     checked only by the model tests.
 21. The requirement table lists no multipliers; the design uses none in
     the tunnels, but reg_block's range reduction uses two MULT18X18D.
+22. The review of the MAC, reg_block, miss_tracker and clocking changes
+    left five faults open (doc/design_review.rst, DR-41 to DR-45). A poll
+    of the counters holds every table message for about 247 us, a lowered
+    hold bound discards held misses early, the reset's primary network
+    delay is not timed, RX_ABORT can count a frame that was never
+    forwarded, and 512 counters need one more block. The first three
+    simulated cases are listed-miss checks in the unit testbenches.
