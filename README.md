@@ -182,5 +182,5 @@ Design weaknesses found by tests, probes and reasoning
     of the counters holds every table message for about 247 us, a lowered
     hold bound discards held misses early, the reset's primary network
     delay is not timed, RX_ABORT can count a frame that was never
-    forwarded, and 512 counters need one more block. The first three
-    simulated cases are listed-miss checks in the unit testbenches.
+    forwarded, and 512 counters need one more block. The cases of DR-41,
+    DR-42 and DR-44 are listed-miss checks in the unit testbenches.
