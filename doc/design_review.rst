@@ -474,8 +474,8 @@ was reviewed with the three others that follow it (DR-41 to DR-45).
 
 That review simulated the cases of DR-41, DR-42 and DR-44 in unit
 testbenches on commit 63f1998 and ran the tools on small designs for DR-43
-and DR-45. It also worked the cases below by hand, and they showed no
-fault beyond those rows.
+and DR-45. It also worked the cases below, by hand and with a short
+enumeration of the LFSR taps, and they showed no fault beyond those rows.
 
 The MAC change was worked for rates, depths, crossings and resets. The
 read-share table of units/rgmii_mac.rst section 6.2 was recomputed for all
