@@ -336,3 +336,29 @@ sdram_ctrl) passed on the same commit with 59, 124, 30 and 13 checks.
 This run was made on a branch from 1ca097a without the miss_tracker of
 section 7. With both joined, the four expiry-window scenarios pass for the
 cause fixed there, and the joined design is run in a later section.
+
+## 9. Run on the joined design (04d3249)
+
+The miss_tracker of section 7, the host_link of section 8, the reg_block
+and lookup_chan area pass, the MAC receive path of whole frame-bus words
+(DR-40), the tunnels' area pass and the clk_core reset on a primary clock
+network were joined on main. `TOP_TB_JOBS=3 bash tests/top/run.sh short`
+was run on 63f1998 (before the tunnels' pass) and again on 04d3249, whose
+RTL is that of 96060b0. Both ended with 39 passed, 0 failed and no listed
+miss, and tests/top/known_misses.txt is empty. From the run on 04d3249:
+
+```
+PASS a3_lost_punt: 72 passed, 0 failed
+PASS dr08_reset_core: 88 passed, 0 failed
+PASS dr27_link_loss_punt: 43 passed, 0 failed
+PASS dr29_hold_exact: 282 passed, 0 failed
+PASS murphi_mc_link_up_direct_waiting: 44 passed, 0 failed
+PASS murphi_mc_punt_sent_before_query: 108 passed, 0 failed
+PASS bad_input_reference: wrong next-hop MACs fail (6 passed, 10 failed)
+PASS bad_input_testbench: wrong next-hop MACs fail (83 passed, 293 failed)
+39 passed, 0 failed
+```
+
+All 28 scenarios of tests/cases, the 7 Murphi counterexample scenarios, both
+model checks and both bad-input checks passed. The model's reference run
+passed all 28 scenarios on the same commit. `run.sh long` was not run.
