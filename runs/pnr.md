@@ -15,61 +15,77 @@ runs/integration.md, section 6.
 ## 2. Runs
 
 Every run below was placed to the end and routed with router2 until the
-count of overused wires had risen for three or more iterations in a row.
-No run completed routing, so no clock has a routed figure, hold was not
-reported and no bitstream was packed. The figures in the clock table are
-nextpnr's estimates after placement.
+count of overused wires had risen for three or more iterations in a row,
+or (P2, P9) until it was plainly above the least of another seed. No run
+completed routing, so no clock has a routed figure, hold was not reported
+and no bitstream was packed. The figures in the clock table are nextpnr's
+estimates after placement.
 
-| Run | RTL        | LUT4   | CCU2C | DPR16X4 | DP16KD | Logic cells     | Placer          | Least overused wires (iteration) |
-|-----|------------|-------:|------:|--------:|-------:|-----------------|-----------------|----------------------------------|
-| P1  | a82a52a    | 53,939 | 3,189 | 1,520   | 146    | 71,939 (86%)    | static, seed 1  | 48,735 (6), rising after         |
-| P2  | a82a52a    | 53,939 | 3,189 | 1,520   | 146    | 71,939 (86%)    | static, seed 2  | 53,848 (7), stopped              |
-| P3  | 1ca097a    | 50,769 | 3,151 | 1,160   | 166    | 66,519 (79%)    | static, seed 1  | 54,039 (5), 58,162 at 8          |
-| P4  | 1ca097a    | 50,769 | 3,151 | 1,160   | 166    | 66,519 (79%)    | static, seed 2  | 43,365 (6), 51,310 at 10         |
-| P5  | 58d32ad    | 50,779 | 3,151 | 1,160   | 166    | 66,519 (79%)    | static, seed 1  | 48,478 (5), 56,770 at 10         |
-| P6  | 58d32ad    | 50,779 | 3,151 | 1,160   | 166    | 66,519 (79%)    | heap β 0.8, s 2 | 47,025 (5), 51,987 at 8          |
+| Run | RTL     | LUT4   | CCU2C | DPR16X4 | DP16KD | Logic cells  | Placer          | Least overused wires (iteration), last |
+|-----|---------|-------:|------:|--------:|-------:|--------------|-----------------|----------------------------------------|
+| P1  | a82a52a | 53,939 | 3,189 | 1,520   | 146    | 71,939 (86%) | static, seed 1  | 48,735 (6), 50,086 at 7                |
+| P2  | a82a52a | 53,939 | 3,189 | 1,520   | 146    | 71,939 (86%) | static, seed 2  | 53,848 at 7                            |
+| P3  | 1ca097a | 50,769 | 3,151 | 1,160   | 166    | 66,519 (79%) | static, seed 1  | 54,039 (5), 58,162 at 8                |
+| P4  | 1ca097a | 50,769 | 3,151 | 1,160   | 166    | 66,519 (79%) | static, seed 2  | 43,365 (6), 51,310 at 10               |
+| P5  | 58d32ad | 50,779 | 3,151 | 1,160   | 166    | 66,519 (79%) | static, seed 1  | 48,478 (5), 56,770 at 10               |
+| P6  | 58d32ad | 50,779 | 3,151 | 1,160   | 166    | 66,519 (79%) | heap β 0.8, s 2 | 47,025 (5), 51,987 at 8                |
+| P7  | be1eacd | 49,468 | 2,593 | 1,384   | 167    | 64,856 (77%) | static, seed 1  | 36,143 (6), 39,616 at 9                |
+| P8  | be1eacd | 49,468 | 2,593 | 1,384   | 167    | 64,856 (77%) | static, seed 2  | 49,362 at 5                            |
+| P9  | 96060b0 | 46,553 | 2,564 | 1,316   | 179    | 61,523 (73%) | static, seed 1  | 44,894 at 6                            |
+| P10 | 96060b0 | 46,553 | 2,564 | 1,316   | 179    | 61,523 (73%) | static, seed 2  | 36,703 (6), 42,257 at 10               |
 
 58d32ad puts the clk_core reset (9,322 flip-flop resets and 584 LUT
-inputs) on a primary clock network through a DCCA. P6 places with the
-analytic placer at a maximum density of 0.8 in place of 0.9.
+inputs) on a primary clock network through a DCCA, and every later run
+keeps it. P6 places with the analytic placer at a maximum density of 0.8
+in place of 0.9. be1eacd adds the area passes of lookup_chan, reg_block
+and host_link and the fourth miss_tracker pass, and 96060b0 adds the
+tunnels' area pass and the MAC receive path of whole frame-bus words.
 
 The estimates after placement are these (MHz).
 
-| Clock             | Target | P3     | P4     | P5     | P6     |
-|-------------------|-------:|-------:|-------:|-------:|-------:|
-| clk_core          |  90.00 |  48.48 |  45.98 |  49.22 |  44.97 |
-| clk_sdram         | 125.00 |  67.82 |  68.98 |  49.05 |  62.08 |
-| clk_tx125         | 125.00 |  92.00 |  78.98 |  93.12 |  45.54 |
-| rgmii_rxc[0]      | 125.00 | 121.45 | 146.69 | 113.62 | 129.25 |
-| rgmii_rxc[1]      | 125.00 | 129.25 | 122.99 | 113.47 | 103.53 |
-| rgmii_rxc[2]      | 125.00 |  93.34 | 118.78 |  80.45 | 111.40 |
-| rgmii_rxc[3]      | 125.00 | 117.69 | 127.02 | 148.30 | 116.21 |
-| link tx_sclk      | 150.01 | 123.14 | 122.77 | 119.49 | 150.22 |
-| link rx_sclk      | 150.01 |  99.51 |  95.96 | 116.89 | 101.45 |
-| clk_25m           |  25.00 | 157.70 | 153.21 | 151.77 |  93.62 |
+| Clock             | Target | P3     | P4     | P5     | P6     | P7     | P8     | P9     | P10    |
+|-------------------|-------:|-------:|-------:|-------:|-------:|-------:|-------:|-------:|-------:|
+| clk_core          |  90.00 |  48.48 |  45.98 |  49.22 |  44.97 |  48.55 |  45.92 |  41.10 |  47.63 |
+| clk_sdram         | 125.00 |  67.82 |  68.98 |  49.05 |  62.08 |  69.58 |  71.75 |  52.06 |  57.23 |
+| clk_tx125         | 125.00 |  92.00 |  78.98 |  93.12 |  45.54 |  67.75 |  87.09 |  65.02 |  66.59 |
+| rgmii_rxc[0]      | 125.00 | 121.45 | 146.69 | 113.62 | 129.25 |  79.69 | 114.55 |  84.94 |  80.85 |
+| rgmii_rxc[1]      | 125.00 | 129.25 | 122.99 | 113.47 | 103.53 | 128.88 | 120.54 |  92.67 |  84.09 |
+| rgmii_rxc[2]      | 125.00 |  93.34 | 118.78 |  80.45 | 111.40 | 100.25 | 105.14 |  76.39 |  70.72 |
+| rgmii_rxc[3]      | 125.00 | 117.69 | 127.02 | 148.30 | 116.21 | 127.86 | 136.74 |  84.03 |  92.17 |
+| link tx_sclk      | 150.01 | 123.14 | 122.77 | 119.49 | 150.22 | 132.89 | 132.89 | 115.21 | 156.62 |
+| link rx_sclk      | 150.01 |  99.51 |  95.96 | 116.89 | 101.45 | 103.34 | 116.05 | 107.03 | 104.74 |
+| clk_25m           |  25.00 | 157.70 | 153.21 | 151.77 |  93.62 | 167.53 | 142.39 |  95.85 | 122.87 |
+
+The placement of P10 is drawn in runs/pictures/placement_96060b0_seed2.png
+(each 4 x 4 pixel block shaded by the share of its bels in use).
 
 ## 3. Cause
 
-Router2 lowers the overused wires for four or five iterations and then
-loses ground on every run, so the runs were stopped. The congestion map of
-P6 (`--router2-heatmap`) shows it spread over the whole die, with the
-worst block about three times the mean and no single hot spot. By wire
-type, at its third iteration, the overuse falls on the tile-local wires that
-nextpnr files as WIRE_TYPE_NONE (the connection-box inputs of the slices,
-18,863 wires used twice), then V02 (11,789), H06 (8,325), H02 (4,741) and
-H01 (3,882). The router cannot bring enough signals into tiles whose eight
-LUTs and eight flip-flops are all used, which is a matter of fill rather
-than of any one net or placer setting: the reset on a global network (P5)
-and a lower placement density (P6) each moved the least overuse by less
-than the spread between two seeds of the same netlist (P3, P4).
+Router2 lowers the overused wires for five or six iterations and then
+loses ground on every run. The congestion map of P6 (`--router2-heatmap`)
+shows it spread over the whole die, with the worst block about three times
+the mean and no single hot spot. By wire type, at its third iteration, the
+overuse falls on the tile-local wires that nextpnr files as WIRE_TYPE_NONE
+(the connection-box inputs of the slices, 18,863 wires used twice), then
+V02 (11,789), H06 (8,325), H02 (4,741) and H01 (3,882). The router cannot
+bring enough signals into tiles that are nearly full. The reset on a
+global network (P5) and a lower placement density (P6) each moved the
+least overuse by less than the spread between two seeds of one netlist
+(P3, P4). The area passes took the least overuse from about 43,000 to
+about 36,000 (P7, P10), but the step from 77% to 73% of the logic cells
+(P7 to P10) did not lower it further, while the block RAMs rose from 167
+to 179. The fill is the main limit, and the runs do not show how far it
+must fall or how much the block RAM columns add.
 
-The design fills 79% of the logic cells against the plan's 56%. Of the
-66,519 cells, 50,769 are LUT4 and 6,302 carry halves, and the other 9,448
-are the slots of 1,160 DPR16X4 with their write ports and route-through
-cells.
+The estimates put clk_core at about half its target on every run. Out of
+context every clk_core unit but the miss_tracker meets 120 MHz, so the loss
+is in the routes between units across the die, which no routed run has yet
+named.
 
 ## 4. Next
 
-The units over their estimates are being made smaller without removing
-function: lookup_chan, reg_block and host_link (merged in be1eacd), the
-tunnels, and the miss_tracker.
+Make the design routable before timing it: bring the fill towards the
+plan's 56% (the miss_tracker at 8,839 LUT4 against 5,000 is the largest
+excess left), and register the unit-to-unit buses, which cross the die at
+128 bits, so that the placer can spread the units. Router1 from the
+placement of 96060b0 is recorded below when it ends.
