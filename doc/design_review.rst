@@ -397,19 +397,19 @@ DR-40   Found by the top-level testbench. In            high      The receive FI
         MAC 3's receive FIFO overflowed (RX_OVERFLOW
         at 530.27 us) and a frame of ingress 4 never
         completed its lookup.
-DR-41   Found by the review of the reg_block change.    medium    Not fixed, because the RTL must change. A       reg_block tb_reg_poll "table message
-        The host reads the 149 event counters in                  counter read can take a read slot of the        behind a poll of 149 counters offered
-        address order with its REG_READ messages sent             counter RAM beside the sweep, which then        within 4500 cycles" (listed miss)
-        back to back. A counter read holds reg_block's            visits one counter every other cycle (9-bit
-        receive stage until the sweep next writes that            pre-counters at 149 counters, the table still
-        counter, and each read arrives just after its             one block), so a read no longer waits for the
-        counter was written, so each waits a whole                sweep. Otherwise a host obligation must keep
-        sweep (150 cycles). A table message sent                  one counter read outstanding, and the stall of
-        behind the poll reaches its channel 22,198                up to EVENT_COUNT + 3 cycles must be stated
-        cycles (247 us) later. Every UPDATE and REPLY             (specification 4.9, 11.5).
-        waits as long, so the host resends them after
-        50 us (H8), and held frames pass the 200 us
-        bound and are discarded although the host
+DR-41   Found by the review of the reg_block change.    medium    Fixed, with the sweep kept at one counter a     reg_block tb_reg_poll "table message
+        The host reads the 149 event counters in                  cycle. A counter read holds the ring for one    behind a poll of 149 counters offered
+        address order with its REG_READ messages sent             cycle and visits its own counter in that cycle  within 4500 cycles" (22,198 cycles on
+        back to back. A counter read holds reg_block's            through the sweep's pipeline, so it returns     the RTL before the fix), tb_reg_counters
+        receive stage until the sweep next writes that            the count at that cycle, six cycles after the   "449 reads in mid-traffic each within
+        counter, and each read arrives just after its             request. The visit waits while a clearing       its totals" and "read at once after
+        counter was written, so each waits a whole                sweep runs or the counter is next to the        COUNTER_CLEAR"
+        sweep (150 cycles). A table message sent                  sweep, and the pre-counters are sized for the
+        behind the poll reaches its channel 22,198                longer gap between visits, still 8 bits at 149
+        cycles (247 us) later. Every UPDATE and REPLY             counters (units/reg_block.rst, section 6). The
+        waits as long, so the host resends them after             poll now takes 1,501 cycles and the table
+        50 us (H8), and held frames pass the 200 us               message reaches its channel 3 cycles after it
+        bound and are discarded although the host                 is sent.
         answered in 20 us. With 512 counters the poll
         takes 2.9 ms.
 DR-42   Found by the review of the miss_tracker's       medium    Not fixed, because the RTL must change. When    miss_tracker "held miss kept for one
@@ -444,12 +444,12 @@ DR-43   Found by the review of the clocking change.     medium    Not fixed, bec
         only and is checked nowhere, so a release that
         reaches some flip-flops a cycle after others
         passes the 90 MHz check.
-DR-44   Found by the review of DR-40. In the first      low       Not fixed, because the RTL must change.         rgmii_mac tb_rgmii_rx_read_abort "no
-        cycle of every good frame's read, and while               RX_ABORT is to be counted only when a word of   RX_ABORT for a frame cleared before its
-        its verdict waits behind a full output slice,             the frame has been forwarded, the condition     first word" (listed miss)
-        the reader holds the frame's verdict and has              that already sends the error word. The listed
-        forwarded none of its words. An rgmii_rxc                 check fails on a copy of the RTL with this
-        reset asserted then clears the frame, which               change, as it must.
+DR-44   Found by the review of DR-40. In the first      low       Fixed. RX_ABORT is counted only when a word of  rgmii_mac tb_rgmii_rx_read_abort "no
+        cycle of every good frame's read, and while               the frame has been forwarded, the condition     RX_ABORT for a frame cleared before its
+        its verdict waits behind a full output slice,             that already sends the error word               first word" and "no RX_ABORT for a frame
+        the reader holds the frame's verdict and has              (units/rgmii_mac.rst, sections 5 and 7).        cleared behind a full slice" (each
+        forwarded none of its words. An rgmii_rxc                                                                 counts 1 on the RTL before the fix),
+        reset asserted then clears the frame, which                                                               plant.sh abort_unforwarded
         never appears on rx_word and gets no error
         word, but RX_ABORT is counted, because the
         count follows the verdict rather than a
@@ -580,6 +580,15 @@ its fault stands and fails its run once the fault is fixed, which was seen
 on copies of the RTL or of the limit. On commit 63f1998 with these checks,
 tests/unit/reg_block/run.sh passed 457 checks, tests/unit/miss_tracker/run.sh
 2,097 and tests/unit/rgmii_mac/run.sh 55, none failing.
+
+DR-41 and DR-44 were then fixed, and their checks became normal checks
+that fail on the RTL before the fix, which was seen by building the new
+testbenches on that RTL (tb_reg_poll 3 passed and 1 failed, with the table
+message 22,198 cycles behind the poll, and tb_rgmii_rx_read_abort 5
+passed and 2 failed, with one RX_ABORT counted in each case). With the
+fixes tests/unit/reg_block/run.sh passed 461 checks and
+tests/unit/rgmii_mac/run.sh 58, none failing. DR-42 remains a listed
+miss.
 
 The cases of DR-35 to DR-39 are the model tests of
 tests/model/test_entry_set_review.py. Each failing case is a strict

@@ -339,27 +339,52 @@ seen by the host changes.
 =================
 
 Every bit of ``count_events`` has a 32-bit counter, kept in one DP16KD of
-512 x 32. Each bit first counts in a pre-counter of P = ceil(log2(EVENT_COUNT
-+ 1)) bits, which is a maximal-length LFSR with XNOR feedback. An event
-advances it by one state and a visit of the sweep returns it to the
-all-zero state through the flip-flops' reset, so a pre-counter needs one
-LUT for its feedback and no carry chain. A second DP16KD holds the table
-that turns an LFSR state and the event of the visit cycle into a count.
+512 x 32. Each bit first counts in a pre-counter of P bits, which is a
+maximal-length LFSR with XNOR feedback. An event advances it by one state
+and a visit returns it to the all-zero state through the flip-flops'
+reset, so a pre-counter needs one LUT for its feedback and no carry chain.
+A second DP16KD holds the table that turns an LFSR state and the event of
+the visit cycle into a count.
 
 A sweep visits one counter a cycle, chosen by a one-hot ring. At the visit
 the state and the event of that cycle are taken and the pre-counter is
 cleared. The count is looked up, and the counter is read one cycle after
-the visit and written with the sum three cycles after it. A counter is
-visited every EVENT_COUNT cycles, so its pre-counter sees at most
-EVENT_COUNT - 1 events between visits, fewer than the 2^P - 1 states of
-the LFSR, and no event is lost. With the core's 149 counters P is 8.
+the visit and written with the sum three cycles after it.
 
-A register read of a counter waits for the sweep's next write of it and
-returns the value written, at most EVENT_COUNT + 3 cycles later. The value
-is then at most one sweep old. Counters wrap at 2^32. A reset or a write of
-1 to COUNTER_CLEAR starts a clearing sweep, which writes each counter with
-the events of its pre-counter alone. The counter order is set where the
-units are joined in vnet_core.
+A register read of a counter does not wait for the sweep. The ring holds
+for one cycle (the pause), and the read's own counter is visited in that
+cycle through the same pipeline, so the value returned is the count at
+the pause. The pause is made only while no clearing sweep runs, and only
+when the read's counter is neither of the two counters visited last, nor
+the one that the ring holds or the one after it. A visit of those would
+read or write the counter RAM in the cycle of a sweep access to the same
+word, or before the sweep's own write of it. The pause comes in the second
+cycle after the request, or up to 4 cycles later near the sweep, and the
+value is returned with the counter's write, three cycles after the pause.
+A read in the first EVENT_COUNT + 1 cycles after a clear or a reset also
+waits for the clearing sweep. A REG_READ of a counter is answered 12
+cycles after its message is offered, and a poll of the core's 149 counters
+with back-to-back messages takes 1,501 cycles (unit testbench tb_reg_poll).
+
+A read is answered before the next one is taken, so pauses are at least
+six cycles apart and fewer than one cycle in four is a pause. Two visits of
+a counter are then at most G = EVENT_COUNT + floor((EVENT_COUNT + 2) / 3)
+cycles apart, and its pre-counter sees at most G - 1 events between them
+and the event of the visit itself. With P = ceil(log2(G + 1)) these are fewer than the 2^P - 1
+states of the LFSR, so no event is lost. The table below gives P.
+
+=============  =====  =====
+EVENT_COUNT    G      P
+=============  =====  =====
+64 (default)   86     7
+149 (core)     199    8
+512            683    10
+=============  =====  =====
+
+Counters wrap at 2^32. A reset or a write of 1 to COUNTER_CLEAR starts a
+clearing sweep, which writes each counter with the events of its
+pre-counter alone. The counter order is set where the units are joined in
+vnet_core.
 
 7. Flash Master
 ===============
@@ -518,6 +543,12 @@ Counters equal to the pulses sent, clear                               18 bits, 
                                                                        traffic, a read in mid-traffic, clear,
                                                                        reset in mid-traffic, an event in the
                                                                        first cycle after a reset
+Every counter read in mid-traffic lies between the totals before and   A poll of 149 counters in order and 300
+after it (tb_reg_counters)                                             random reads, every bit every cycle
+Read at once after a clear waits for the clearing sweep, totals exact  Clear, then every bit every cycle, a
+(tb_reg_counters)                                                      counter half a sweep ahead read
+A table message behind a poll of 149 counters reaches its channel      149 back-to-back REG_READ, then an
+within 4,500 cycles (tb_reg_poll), one read answered in 20 cycles      UPDATE
 Flash erase, program and read-back of the shipped region               One sector, one page, a 13-byte read
 Golden-region erase and program refused and counted, read allowed      Erase at 0, program and erase below it
 Reset in mid-message with a held request, access in the first cycle    Half an UPDATE, then REG_READ, TABLE_SEQ,

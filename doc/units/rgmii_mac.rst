@@ -178,7 +178,7 @@ Bit   Name           Source      Counted when
 2     RX_LENGTH      rgmii_rxc   A frame is dropped for its length
 3     RX_CODE        rgmii_rxc   A frame is dropped for RX_ER
 4     RX_OVERFLOW    rgmii_rxc   A frame is dropped because the receive FIFO was full
-5     RX_ABORT       clk_core    A good frame is cut by an rgmii_rxc reset while clk_core reads it
+5     RX_ABORT       clk_core    A good frame is cut by an rgmii_rxc reset after a word of it was forwarded
 6     TX_FRAME       clk_tx125   A frame is sent with a good FCS
 7     TX_STOMP       clk_tx125   A frame is sent with an inverted FCS
 8     TX_ABORT       clk_core    A frame is cut by a clk_tx125 reset while clk_core writes it
@@ -286,7 +286,10 @@ Reset          Effect
 rst_rxc        Receive framing restarts and the receive FIFOs are cleared. The frame on
                the line is lost, and so are committed frames not yet read. A frame that
                clk_core was forwarding is ended with a last word marked ``error``
-               (RX_ABORT) as soon as rx_ready allows, and tunnel_in drops it. A frame that starts in the
+               (RX_ABORT) as soon as rx_ready allows, and tunnel_in drops it. A frame
+               whose verdict was taken but none of whose words was forwarded (the
+               first cycle of its read, or a wait behind a full output slice) is
+               cleared with no error word and not counted. A frame that starts in the
                first cycle after the reset ends is received.
 rst_tx125      The transmitter and its FIFO are cleared. The frame on the line is cut by
                the ODDRX1F reset and not counted. The clk_core side holds tx_ready low
@@ -450,12 +453,21 @@ On wire        Frames a port      Busy input cycles a frame   Allowed (W + 5)
 1,596 bytes    16, IPv6 outer     104.25                      105
 =============  =================  ==========================  ===============
 
-tests/unit/rgmii_mac/plant.sh builds the four-port testbenches on copies of
-rgmii_rx_read.sv with one planted fault each, and passes a fault only when
-its named check fails. The faults are a read of one word every four cycles
+A fourth testbench, tb_rgmii_rx_read_abort, drives the receive reader
+alone. An rgmii_rxc reset after the first word of a good frame gives one
+error word and one RX_ABORT. A reset in the first cycle of a good frame's
+read, and one while the frame's first word waits behind the last word of
+the frame before in a full output slice, clear the frame with no word
+forwarded, no error word and no RX_ABORT, and the held word is still
+delivered.
+
+tests/unit/rgmii_mac/plant.sh builds the four-port and reader testbenches
+on copies of rgmii_rx_read.sv with one planted fault each, and passes a
+fault only when its named check fails. The faults are a read of one word every four cycles
 (caught in both testbenches, by the overflow and the input-cost checks), a
 read that ignores the room behind it, an output slice that ignores
 rx_ready, a verdict kept across the reset, a cut frame ended without an
-error mark, and an uncounted RX_ABORT.
+error mark, an uncounted RX_ABORT, and an RX_ABORT counted for a frame
+cleared before its first word.
 
 The results and timing figures of the runs are kept in runs/ports_ooc.md.

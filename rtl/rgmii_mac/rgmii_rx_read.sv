@@ -54,7 +54,9 @@ module rgmii_rx_read
       out_valid     <= 1'b0;
       event_abort   <= 1'b0;
     end else begin
-      event_abort <= cut_now;
+      // Counted only when a word has left, with the error word. A frame
+      // cleared before its first word never reaches the frame bus.
+      event_abort <= cut_now && started;
 
       if (out_valid && out_ready) out_valid <= 1'b0;
 

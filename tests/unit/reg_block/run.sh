@@ -129,8 +129,6 @@ fi
 # ===========================================================================
 # Table message behind a counter poll
 # ===========================================================================
-# The last check is a listed miss. It passes here while it fails, and a pass
-# of it fails the run.
 
 verilator --binary --timing -j 2 -Wno-fatal --top-module tb_reg_poll \
   -Mdir "$OUT/obj_poll" -o tb_reg_poll \

@@ -128,6 +128,38 @@ module tb_reg_counters;
     end
     check_all("totals after the mid-traffic read");
 
+    // A poll of every counter in address order, then reads in random order,
+    // all with every event firing. Each read meets the sweep at a different
+    // distance, and each value lies between the totals before and after it.
+    begin
+      int    outside;
+      bit    polling;
+      outside = 0;
+      polling = 1'b1;
+      fork
+        while (polling) drive(COUNT, 100);
+        begin
+          for (int n = 0; n < COUNT + 300; n++) begin
+            int     index;
+            longint total_before, total_after;
+            index        = (n < COUNT) ? n : $urandom_range(COUNT - 1);
+            total_before = expected[index];
+            read_counter(index, value);
+            total_after  = expected[index];
+            if (value < 32'(total_before) || value > 32'(total_after) + 1) begin
+              if (outside < 4)
+                $display("read %0d of counter %0d: %0d outside %0d to %0d", n, index, value,
+                         total_before, total_after + 1);
+              outside++;
+            end
+          end
+          polling = 1'b0;
+        end
+      join
+      check(outside == 0, $sformatf("%0d reads in mid-traffic each within its totals", COUNT + 300));
+    end
+    check_all("totals after a poll in mid-traffic");
+
     // clear with no events: every counter reads zero
     @(posedge clk);
     #1 clear = 1'b1;
@@ -135,6 +167,32 @@ module tb_reg_counters;
     #1 clear = 1'b0;
     zero_expected();
     check_all("every counter zero after COUNTER_CLEAR");
+
+    // Clear again, with every event firing from the next cycle on. A counter
+    // half a sweep ahead is read at once and waits for the clearing sweep,
+    // and every counter then holds exactly the events since the clear.
+    begin
+      int     index;
+      longint total_before, total_after;
+      @(posedge clk);
+      #1 clear = 1'b1;
+      @(posedge clk);
+      #1 clear = 1'b0;
+      zero_expected();
+      index = (int'(dut.sweep) + COUNT / 2) % COUNT;
+      fork
+        drive(3 * COUNT, 100);
+        begin
+          total_before = expected[index];
+          read_counter(index, value);
+          total_after = expected[index];
+        end
+      join
+      check(value >= 32'(total_before) && value <= 32'(total_after) + 1,
+            $sformatf("read at once after COUNTER_CLEAR: %0d within %0d to %0d", value,
+                      total_before, total_after + 1));
+    end
+    check_all("every counter equals its pulses since COUNTER_CLEAR");
 
     // reset in mid-traffic: events before it are gone, events after it count
     fork

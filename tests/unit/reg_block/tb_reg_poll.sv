@@ -86,19 +86,6 @@ module tb_reg_poll;
     end
   endtask
 
-  // A listed miss: the condition is what the engine must do, and it fails on
-  // the current RTL. A pass means the fault has been fixed and the listing
-  // must go.
-  task automatic check_listed_miss(bit condition, string what);
-    if (condition) begin
-      failed++;
-      $display("FAIL %0t: listed miss passes: %s", $time, what);
-    end else begin
-      passed++;
-      $display("XFAIL %0t: listed miss: %s", $time, what);
-    end
-  endtask
-
   task automatic send_word(logic [127:0] data, bit last);
     ctl_rx_data.data  <= data;
     ctl_rx_data.last  <= last;
@@ -143,12 +130,15 @@ module tb_reg_poll;
     repeat (2 * EVENT_COUNT) @(posedge clk);
     #1;
 
-    // a single read waits at most one sweep
+    // A single read is answered without waiting for the sweep. The bound is
+    // the pause plus four cycles in which the sweep may be next to the
+    // counter, and the message and reply stages.
     poll_start = cycle;
     counter_read(7);
     while (data_seen < 1 && cycle - poll_start < 4 * EVENT_COUNT) @(posedge clk);
     #1;
-    check(data_seen == 1 && cycle - poll_start <= EVENT_COUNT + 12,
+    $display("one counter read answered in %0d cycles", cycle - poll_start);
+    check(data_seen == 1 && cycle - poll_start <= 20,
           $sformatf("one counter read answered in %0d cycles", cycle - poll_start));
 
     // The host polls every counter in address order with its reads sent back
@@ -168,9 +158,9 @@ module tb_reg_poll;
                                                   EVENT_COUNT + 1));
     // the host's words follow one a cycle, so the message left it when the
     // last read had been sent
-    check_listed_miss(seen_at - (poll_start + EVENT_COUNT) <= RESEND_CYCLES,
-                      $sformatf("table message behind a poll of %0d counters offered within %0d cycles (50 us), took %0d",
-                                EVENT_COUNT, RESEND_CYCLES, seen_at - (poll_start + EVENT_COUNT)));
+    check(seen_at - (poll_start + EVENT_COUNT) <= RESEND_CYCLES,
+          $sformatf("table message behind a poll of %0d counters offered within %0d cycles (50 us), took %0d",
+                    EVENT_COUNT, RESEND_CYCLES, seen_at - (poll_start + EVENT_COUNT)));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -20,7 +20,8 @@ faults=(
   "ready_not_wired~rgmii_mac.sv~.out_ready (rx_ready),~.out_ready (1'b1),~tb_rgmii_mac_ports~back-pressure: a refused word stays on rx_word"
   "stale_verdict~rgmii_rx_read.sv~current_valid <= 1'b0;\n        next_valid    <= 1'b0;\n        started~current_valid <= 1'b0;\n        started~tb_rgmii_mac_ports~rxc reset: every good frame started after the reset"
   "no_error_mark~rgmii_rx_read.sv~if (cut_now && started) aborting <= 1'b1;~if (1'b0) aborting <= 1'b1;~tb_rgmii_mac_ports~rxc reset: the frame being read ends with an error mark"
-  "abort_uncounted~rgmii_rx_read.sv~event_abort <= cut_now;~event_abort <= 1'b0;~tb_rgmii_mac_ports~rxc reset: one RX_ABORT"
+  "abort_uncounted~rgmii_rx_read.sv~event_abort <= cut_now && started;~event_abort <= 1'b0;~tb_rgmii_mac_ports~rxc reset: one RX_ABORT"
+  "abort_unforwarded~rgmii_rx_read.sv~event_abort <= cut_now && started;~event_abort <= cut_now;~tb_rgmii_rx_read_abort~no RX_ABORT for a frame cleared before its first word"
   "narrow_into_tunnel_in~rgmii_rx_read.sv~$narrow_from~$narrow_to~tb_rgmii_mac_tunnel_in~tunnel_in 1,596 bytes: no RX_OVERFLOW at line rate"
   "narrow_tunnel_in_cost~rgmii_rx_read.sv~$narrow_from~$narrow_to~tb_rgmii_mac_tunnel_in~tunnel_in 117 bytes: input costs at most words + 5"
 )

@@ -68,8 +68,6 @@ run_bench() {
 run_bench tb_rgmii_mac
 run_bench tb_rgmii_mac_ports
 run_bench tb_rgmii_mac_tunnel_in
-
-# Listed misses pass here while they fail, and a pass of one fails the run.
 run_bench tb_rgmii_rx_read_abort
 
 # the checks must catch a corrupted expectation

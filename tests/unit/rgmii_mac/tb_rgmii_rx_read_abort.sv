@@ -50,18 +50,6 @@ module tb_rgmii_rx_read_abort;
     end
   endtask
 
-  // A listed miss: the condition is what the MAC must do, and it fails on the
-  // current RTL. A pass means the fault has been fixed and the listing must go.
-  task automatic check_listed_miss(bit condition, string what);
-    if (condition) begin
-      failed++;
-      $display("FAIL listed miss passes: %s", what);
-    end else begin
-      passed++;
-      $display("PASS listed miss fails as expected: %s", what);
-    end
-  endtask
-
   task automatic step(int cycles = 1);
     repeat (cycles) @(posedge clk);
     #1;
@@ -114,9 +102,34 @@ module tb_rgmii_rx_read_abort;
     step();
     peer_reset();
     check(words == 0 && error_words == 0, "no word of the cleared frame forwarded");
-    check_listed_miss(aborts == 0,
-                      $sformatf("no RX_ABORT for a frame cleared before its first word (%0d counted)",
-                                aborts));
+    check(aborts == 0,
+          $sformatf("no RX_ABORT for a frame cleared before its first word (%0d counted)", aborts));
+
+    // The last word of one frame sits in the output slice with out_ready low,
+    // and the next good frame's verdict and first word wait behind it. The
+    // reset clears that frame before any of it leaves.
+    aborts      = 0;
+    error_words = 0;
+    words       = 0;
+    out_ready    = 1'b0;
+    status_valid = 1'b1;
+    status_good  = 1'b1;
+    step();
+    fifo_valid   = 1'b1;
+    fifo_word    = '{data: 128'h2, last: 1'b1, empty: 4'd0, error: 1'b0};
+    step();
+    status_valid = 1'b0;
+    fifo_word    = '{data: 128'h3, last: 1'b0, empty: 4'd0, error: 1'b0};
+    step(3);
+    check(out_valid && out_word.last && out_word.data == 128'h2 && !fifo_ready,
+          "slice full: last word held, next frame waits");
+    peer_reset();
+    fifo_valid = 1'b0;
+    out_ready  = 1'b1;
+    step(3);
+    check(words == 1 && error_words == 0, "slice full: held word delivered, no error word");
+    check(aborts == 0,
+          $sformatf("no RX_ABORT for a frame cleared behind a full slice (%0d counted)", aborts));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -178,9 +178,9 @@ Design weaknesses found by tests, probes and reasoning
 21. The requirement table lists no multipliers; the design uses none in
     the tunnels, but reg_block's range reduction uses two MULT18X18D.
 22. The review of the MAC, reg_block, miss_tracker and clocking changes
-    left five faults open (doc/design_review.rst, DR-41 to DR-45). A poll
-    of the counters holds every table message for about 247 us, a lowered
-    hold bound discards held misses early, the reset's primary network
-    delay is not timed, RX_ABORT can count a frame that was never
-    forwarded, and 512 counters need one more block. The cases of DR-41,
-    DR-42 and DR-44 are listed-miss checks in the unit testbenches.
+    found five faults (doc/design_review.rst, DR-41 to DR-45), of which
+    DR-41 (a counter poll holding table messages) and DR-44 (RX_ABORT for
+    a frame never forwarded) are fixed. Three stay open: a lowered hold
+    bound discards held misses early, the reset's primary network delay is
+    not timed, and 512 counters need one more block. The case of DR-42 is
+    a listed-miss check in the miss_tracker unit testbench.
