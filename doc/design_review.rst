@@ -586,9 +586,13 @@ that fail on the RTL before the fix, which was seen by building the new
 testbenches on that RTL (tb_reg_poll 3 passed and 1 failed, with the table
 message 22,198 cycles behind the poll, and tb_rgmii_rx_read_abort 5
 passed and 2 failed, with one RX_ABORT counted in each case). With the
-fixes tests/unit/reg_block/run.sh passed 461 checks and
-tests/unit/rgmii_mac/run.sh 58, none failing. DR-42 remains a listed
-miss.
+fixes tests/unit/reg_block/run.sh passed 462 checks,
+tests/unit/rgmii_mac/run.sh 58 and tests/unit/rgmii_mac/plant.sh caught
+9 of 9 faults. On commit ba24e14 the short top-level run passed 39
+checks with no listed miss, tests/model/run.sh passed 406 tests with 19
+expected failures, and tests/model/reference.sh passed 28 scenarios. The
+out-of-context timing of reg_block is in runs/reg_block_ooc.md, section
+6. DR-42 remains a listed miss.
 
 The cases of DR-35 to DR-39 are the model tests of
 tests/model/test_entry_set_review.py. Each failing case is a strict

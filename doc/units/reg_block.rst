@@ -547,6 +547,7 @@ Every counter read in mid-traffic lies between the totals before and   A poll of
 after it (tb_reg_counters)                                             random reads, every bit every cycle
 Read at once after a clear waits for the clearing sweep, totals exact  Clear, then every bit every cycle, a
 (tb_reg_counters)                                                      counter half a sweep ahead read
+Visits of a counter at most G cycles apart (tb_reg_counters)           Every case of tb_reg_counters
 A table message behind a poll of 149 counters reaches its channel      149 back-to-back REG_READ, then an
 within 4,500 cycles (tb_reg_poll), one read answered in 20 cycles      UPDATE
 Flash erase, program and read-back of the shipped region               One sector, one page, a 13-byte read

@@ -26,6 +26,33 @@ module tb_reg_counters;
 
   longint expected [COUNT];
 
+  // Two visits of a counter, by the sweep or by a read, are at most GAP
+  // cycles apart, the bound that sizes the pre-counters.
+  longint cycle;
+  longint last_visit [COUNT];
+  int     gap_worst;
+  int     gap_over;
+
+  initial begin
+    cycle     = 0;
+    gap_worst = 0;
+    gap_over  = 0;
+    for (int i = 0; i < COUNT; i++) last_visit[i] = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+    for (int i = 0; i < COUNT; i++) begin
+      if (rst) begin
+        last_visit[i] = cycle;
+      end else if (dut.chosen[i]) begin
+        if (cycle - last_visit[i] > gap_worst) gap_worst = int'(cycle - last_visit[i]);
+        if (cycle - last_visit[i] > dut.GAP) gap_over++;
+        last_visit[i] = cycle;
+      end
+    end
+  end
+
   task automatic check(input bit ok, input string what);
     if (ok) passed++;
     else begin
@@ -224,6 +251,10 @@ module tb_reg_counters;
     cycles = 20000;
     drive(cycles, 100);
     check_all("totals after 20,000 cycles of every event");
+
+    $display("visits at most %0d cycles apart, worst %0d", dut.GAP, gap_worst);
+    check(gap_over == 0, $sformatf("visits at most %0d cycles apart, worst %0d, %0d over",
+                                   dut.GAP, gap_worst, gap_over));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -165,3 +165,87 @@ to fail on three more faults, each in a copy under build/:
 * The extra DP16KD of the counter table brings the design to 167 of 208
   blocks. reg_block stays within its own 8.
 * Hold timing is not reported by these out-of-context runs.
+
+## 6. Counter reads beside the sweep (DR-41)
+
+### 6.1 Cause and fix
+
+A counter read waited for the sweep's next write of its counter. A host
+polling the 149 counters in address order sent each REG_READ just after
+the sweep had written that counter, so every read held reg_block's receive
+stage for a whole sweep, and an UPDATE sent behind the poll reached its
+channel 22,198 cycles (247 us) later (doc/design_review.rst, DR-41).
+
+A read now holds the sweep's ring for one cycle and visits its own counter
+in that cycle through the sweep's pipeline, so the value is the count at
+that cycle and is returned about six cycles after the request. The visit
+waits while a clearing sweep runs and while the counter is within the
+sweep's RAM window (the two counters visited last, the one held and the
+one after it). The pre-counters are sized for the longer gap between
+visits, which leaves them at 7 bits with 64 counters and 8 bits with 149
+(units/reg_block.rst, section 6).
+
+### 6.2 Runs
+
+Both runs are of the RTL of commit ba24e14 (the out-of-context netlists
+were built from the working tree just before it, which differs only in a
+comment of reg_counters.sv). The default rows come from `bash flow/ooc.sh
+reg_block`, seeds 1 and 2 side by side at 120 MHz. The core rows use the
+synthesis and nextpnr commands of section 2 with `-G EVENT_COUNT=149 -G
+PREFIX_ADDR_W=12 -G PREFIX_DATA_W=288`, also seeds 1 and 2 side by side.
+No run used --timing-allow-fail, and both seeds report no hold violation.
+The "before" rows are those of commit e0299d4 in section 3, since reg_block's
+RTL did not change between that commit and this one.
+
+| reg_block, parameters | Commit  | LUT4  | CCU2C | FF    | DP16KD | LUT4 total | TRELLIS_COMB | Seed 1     | Seed 2     |
+|-----------------------|---------|-------|-------|-------|--------|------------|--------------|------------|------------|
+| core                  | e0299d4 | 4,612 | 95    | 4,575 | 7      | 5,282      | 5,340        | 133.60 MHz | 136.11 MHz |
+| core                  | ba24e14 | 4,839 | 109   | 4,630 | 7      | 5,537      | 5,613        | 131.53 MHz | 127.31 MHz |
+| default               | e0299d4 | 3,573 | 90    | 3,506 | 7      | 4,233      | 4,291        | 137.48 MHz | 134.48 MHz |
+| default               | ba24e14 | 3,690 | 99    | 3,548 | 7      | 4,368      | 4,438        | 133.82 MHz | 135.63 MHz |
+
+With the core's 149 counters the read's counter choice is now the worst
+path on both seeds. It runs from the pause flag or the one-hot halves of
+the read's index, through the choice of each counter, to the gather tree
+and the state snapshot:
+
+    seed 1  Source u_counters.target_low_TRELLIS_FF_Q_8.Q   Sink u_counters.snapshot_TRELLIS_FF_Q_4.DI  7.60 ns
+    seed 2  Source u_counters.pause_TRELLIS_FF_Q.Q          Sink u_counters.snapshot_TRELLIS_FF_Q_3.DI  7.86 ns
+
+With the default 64 counters the worst paths are still the flash master
+(seed 1, 7.47 ns) and the hash range reduction (seed 2, 7.37 ns).
+
+### 6.3 Tests
+
+| Run                                                       | Result                                            |
+|-----------------------------------------------------------|---------------------------------------------------|
+| `bash tests/unit/reg_block/run.sh`                        | 462 passed, 0 failed (tb_reg_counters 13, tb_reg_poll 4) |
+| `TOP_TB_JOBS=2 bash tests/top/run.sh short`               | 39 passed, 0 failed, no listed miss, exit 0 (30 minutes) |
+
+In tb_reg_poll the poll of 149 counters takes 1,501 cycles, and the UPDATE
+behind it is offered to its channel 3 cycles after it is sent. The same
+testbench on the RTL before the fix gave 22,344 cycles for the poll and
+failed the 4,500-cycle check with 22,198 cycles. tb_reg_counters now also
+reads every counter and 300 random ones with every event firing, each
+value checked against the totals before and after its read, and reads a
+counter at once after a clear. Over the whole run it checks that two
+visits of a counter are at most G cycles apart (199 at 149 counters), and
+the worst gap seen was 171 cycles. It was seen to fail on four copies of
+reg_counters under build/, each with one fault:
+
+| Fault                                                     | First failure                                                  |
+|-----------------------------------------------------------|----------------------------------------------------------------|
+| Visit made next to the sweep (`near` forced low)          | read 31 of counter 31: 5107 outside 5269 to 5280               |
+| Visit made during a clearing sweep                        | counter 107 read 444 expected 447 after COUNTER_CLEAR          |
+| RAM read at the sweep's index during the visit            | counter 1 read 4481 expected 4389                              |
+| Gap bound without the pauses (`GAP = COUNT`)              | visits at most 149 cycles apart, worst 171, 12544 over         |
+
+### 6.4 Not checked
+
+* The margin at 120 MHz with 149 counters fell from 11% and 13% to 9.6%
+  and 6.1%, and the new path is the worst of the unit. Registering the
+  choice of each counter would take it off that path at the cost of 149
+  flip-flops, which was not tried.
+* The gap between visits is checked by the unit testbench only, at its
+  highest read rate, each read sent as soon as the one before is answered.
+* The whole design was not synthesized, placed or routed with this change.
