@@ -140,7 +140,9 @@ timed within its own domain.
 The clk_core reset drives about 9,300 flip-flop reset inputs and 600 LUT
 inputs. It leaves its synchronizer through a DCCA onto one of the eight
 primary clock networks that reach the fabric, so it takes no general
-routing. Its delay on that network is timed as an ordinary clk_core path. The flash MISO input is not a crossing,
+routing. nextpnr-ecp5 times the route from the synchronizer to the DCCA
+but gives the DCCA and the network no delay, so the network's share of the
+release path is checked by no tool (DR-43). The flash MISO input is not a crossing,
 because SCK is made from clk_core (units/reg_block.rst, section 7.3).
 
 5. Top-Level Parameter
