@@ -326,7 +326,7 @@ hold list, punt state and the value that its frames will use. A lookup
 completion is decided by the rows of the specification's decision table
 (section 4.3) at its ``decide`` line, where replies and updates of a live
 key also take effect. The decision is read from the matching ``dec`` line
-and must be one that the rows permit. The set and signature of each key come
+and must be one that the rows permit. The set of each key comes
 from the tracker hash of the specification (section 4.2), and an
 allocating decision must name an entry index in its key's set that is not
 live. The reference run allocates the lowest free way of the set, as the
@@ -433,11 +433,9 @@ HOLD                                   Not all 512 descriptors reserved and at l
                                        discarded frames whose copy has not ended, and a discarded
                                        frame whose copy ends in this cycle as freed. The descriptor
                                        is not reserved for another frame
-DROP_NO_ENTRY                          The key's set holds 8 live entries, or a live entry with the
-                                       key's signature and another key (specification 4.2)
-Allocation (HOLD or PUNT with no live  The key's set holds fewer than 8 live entries and no live
-entry for the key)                     entry with its signature and another key. The entry index
-                                       lies in the key's set (index bits 7:3) and is not live
+DROP_NO_ENTRY                          The key's set holds 32 live entries (specification 4.2)
+Allocation (HOLD or PUNT with no live  The key's set holds fewer than 32 live entries. The entry
+entry for the key)                     index lies in the key's set (index bits 7:5) and is not live
 DROP_LINK_DOWN                         The last ``link`` line before the ``decide`` line says down
 ``decide``                             The oldest completion of its channel with a ``cpl`` line and
                                        no ``decide`` line yet, equal to it in every field that S3
@@ -569,7 +567,7 @@ queue (a lookup that finds 16 reads outstanding is OVERLOAD) and an SDRAM
 that holds the bus for 40 words at 70% efficiency (57.1 cycles at
 125 MHz), plus 9 cycles for a bucket that crosses a 2 KB row. Misses live
 one host round trip (20 us), held frames take their words of the 2,048
-and entries are placed in the 32 sets of 8 ways of the specification
+and entries are placed in the 8 sets of 32 ways of the specification
 (section 4.2). The options are the fields of
 ``vnet.rates.Mix``.
 
@@ -588,9 +586,9 @@ misses
 ======================  =========  =========  =========  =========  ========  ============
 
 At 114 bytes the two channels read 4.33 million buckets a second and the
-excess is punted, as the budget expects. One lookup of 74,624 in that run
-was dropped as DROP_NO_ENTRY on a signature clash in its key's set, and
-the other runs dropped no frame.
+excess is punted, as the budget expects. No run dropped a frame. With the
+earlier 32 sets of 8 ways, one lookup of 74,624 in the 114-byte run was
+dropped as DROP_NO_ENTRY on a signature clash.
 
 8. Scenarios
 ============

@@ -30,7 +30,7 @@ discarded, and an entry with a punt sends PUNT_QUERY every bound until a
 PUNT_ANSWER with its key and generation, its reply and token, or a link-up
 frees it.
 
-The unit has 256 entries (32 sets of 8 ways), a hold buffer of 2,048 words
+The unit has 256 entries (8 sets of 32 ways), a hold buffer of 2,048 words
 of 144 bits kept in single words, and 512 hold descriptors. It runs in
 clk_core.
 
@@ -107,7 +107,7 @@ events              out  logic [17:0]           One-cycle event pulses (section 
 cpl_a_ready, cpl_b_ready, token_ready and answer_ready come from registers.
 hold_out_ready and hold_in_ready depend on the valids, because a copy is
 taken a whole frame at a time from one stream. Every input is not-ready
-during reset and for 32 cycles after it, and every output valid is low
+during reset and for 8 cycles after it, and every output valid is low
 during reset (section 7). punt_sent_valid has no ready, and a report may
 come every cycle. MSG_REQUEST and MSG_PUNT_QUERY
 carry hdr_request_t with length 48, ingress, entry, generation and the
@@ -134,7 +134,7 @@ Live entry                                          ACT_HOLD with descriptor    
 RES_HIT                                             ACT_FORWARD, value, next hop    none
 RES_PREFIX                                          ACT_PREFIX                      none
 HOST or OVERLOAD, link down                         ACT_DROP, DROP_LINK_DOWN        none
-HOST or OVERLOAD, set full or signature clash       ACT_DROP, DROP_NO_ENTRY         none
+HOST or OVERLOAD, 32 live entries in the set        ACT_DROP, DROP_NO_ENTRY         none
 RES_HOST, descriptor and frame_words free           ACT_HOLD, MSG_REQUEST sent      allocated
 RES_OVERLOAD, or RES_HOST with hold space full      ACT_PUNT, entry, generation     allocated, punt
 ==================================================  ==============================  ===============
@@ -214,12 +214,13 @@ links.
 =====  ===========================================================================
 Stage  Work
 =====  ===========================================================================
-Q      The direct op, else the candidate completion, joins the queue. Set (5
-       bits) and signature (16 bits) come from H3 of the key with its halves
-       swapped. Ops that name an entry use its upper 5 bits as the set.
-S1     The 8 tags of the set are read from LUT RAM into registers.
-T      A signature hit gives the way, otherwise the lowest free way. Ops that
-       name an entry take its way.
+Q      The direct op, else the candidate completion, joins the queue. Set (3
+       bits) and signature (15 bits) come from H3 of the key with its halves
+       swapped. Ops that name an entry use its upper 3 bits as the set.
+S1     The 32 tags of the set are read from LUT RAM, compared with the
+       signature, and the hits and valid bits registered into T.
+T      The lowest signature hit gives the way, otherwise the lowest free way.
+       Ops that name an entry take its way.
 S2     The entry row {state, key} is addressed in block RAM, and the punt-sent
        report and age stamp of the entry are read.
 R      The block RAM's own output register.
@@ -230,10 +231,16 @@ S3     The decision is made, the descriptor link and counters are written,
        are registered and made in the next cycle (W).
 =====  ===========================================================================
 
-A signature hit with a different key is a clash. The key is then treated as
-having no entry and cannot allocate one, so its misses are dropped as
-DROP_NO_ENTRY and counted in event 16. Two live entries of one set never
-share a signature.
+The signature only picks the row to compare, and live entries of one set
+may share one. When F finds that a lookup's or update's signature hit holds
+another key, S3 makes no decision and no write. The op goes back into T in
+the next cycle (a replay), reads the tags of its set again and skips every
+way up to the one it has compared, so it reaches the next hit or, with none
+left, the lowest free way. S1 does not load T in that cycle. Each replay is
+counted in event 16 and adds five cycles. An op replays at most once for
+each live entry of its set that shares its signature, and with random keys
+about one lookup in 4,000 replays at the rated load (specification, section
+11.6).
 
 4.2 Stalls and bypasses
 -----------------------
@@ -243,8 +250,12 @@ bypass, and it is the rule that the pipeline model checks
 (units/protocol_models.rst, section 4.2): S1 waits while T, S2, R, F, S3 or
 W holds an op of its own set, because W writes the tags that S1 reads and
 the rows that S2 reads. T and W add stages between the reads and the writes
-without changing the rule. The busy sets are kept in a register one
-cycle ahead. A run of ops in one set moves at one op per seven cycles, 12.8
+without changing the rule. A replay keeps its set busy, because it leaves
+S3 for T without passing S1, so no op of its set can enter between its
+passes and the order of the set's ops is kept. A reply waits in S1 while F
+holds an op with a signature hit, so that no replay can take the empty S3
+cycle behind the reply (a testbench assertion checks this). The busy sets
+are kept in a register one cycle ahead. A run of ops in one set moves at one op per seven cycles, 12.8
 million a second, against
 at most 7.5 million frames a second at 114 bytes. A channel's slot takes a
 completion every second cycle at most, 45 million a second, and both
@@ -367,7 +378,7 @@ Descriptor links         512 x 20         1 DP16KD
 Descriptor first words   512 x 11         1 DP16KD
 Punt-sent generations    256 x 8          LUT RAM
 Age stamps               256 x 6          LUT RAM
-Tags                     8 x 32 x 17      LUT RAM
+Tags                     32 x 8 x 16      LUT RAM
 Output and task queues   16 deep          LUT RAM
 Discard queue            256 x 27         LUT RAM
 =======================  ===============  ============================
@@ -387,7 +398,7 @@ pop into the load enables of the descriptor ready queue
 
 A clk_core reset empties every queue, slot and pipeline stage, frees every
 entry, holds every output valid low from its first cycle, and clears the
-arrival and report marks, the free word lists and the descriptor queue. For 32 cycles after it ends the tags are cleared and every
+arrival and report marks, the free word lists and the descriptor queue. For 8 cycles after it ends the tags are cleared, one set a cycle, and every
 input port is not-ready, so a transfer offered in the first cycle after the
 reset is held off and taken whole later. Held frames and frames in the hold
 buffer are lost. Generations are kept in the entry rows, which the reset does
@@ -420,7 +431,7 @@ Bit  Name                 Pulse
 13   entry_freed          Entry freed
 14   update_live          Update changed the value of a live entry
 15   released             Held frame released
-16   signature_clash      DROP_NO_ENTRY caused by a signature clash
+16   signature_replay     Signature hit on another key's entry, op replayed
 17   linkup_freed         Expired outbound entry freed at link-up
 ===  ===================  ==================================================
 
@@ -472,6 +483,16 @@ Hold bound window                        24 misses each allocated 11.5 us after 
 clk_core reset                           Reset in mid-traffic with back-pressure, no transfer in reset,
                                          completions, a stale reply and a stale token offered in the first
                                          cycle after it, held off and then taken whole, generation kept
+Full set                                 32 OVERLOAD keys of one set take ways 0 to 31 in order, a 33rd
+                                         key of the set is dropped as DROP_NO_ENTRY while a key of
+                                         another set takes way 0 of its own set, freed ways 2 and 5 are
+                                         taken again lowest first
+Shared signature                         Three keys with one set and signature (tracker hash bits 20:0
+                                         equal). The second takes way 1 beside the first, each key's
+                                         frames join its own list and leave on its own reply, the third
+                                         passes the second's way and takes the freed way 0, the second
+                                         key's lookup and INSERT reach its entry past the third's way,
+                                         and event 16 counts exactly the five replays
 =======================================  ==============================================================
 
 Sixteen faults were planted in copies of the RTL over two passes, and the

@@ -310,6 +310,13 @@ by the message model), expiry, queries and answers, the hold buffer, the
 release engine's walk (a release is one step at S3), the end of the SDRAM
 clear and the reload, and CLEAR_LOST.
 
+It also leaves out the T stage and the signature replay of the miss_tracker
+(units/miss_tracker.rst, section 4.1), in which an op whose signature hit
+holds another key goes from S3 back to T without a decision. The replay
+keeps its set busy until the op's last pass has left W, so in this model,
+where every op is in one set, it only lengthens the time for which an op
+holds the set. The model was not run again for the replay.
+
 5. Planted faults
 =================
 

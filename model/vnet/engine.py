@@ -808,11 +808,17 @@ class Checker:
 
     def allocate(self, line, frame, index, gen, punt, overload):
         place, _ = tables.entry_place(frame.key)
+        live = {entry.index for entry in self.entries.values()}
+        lowest = next((way for way in range(place * tables.ENTRY_WAYS, (place + 1) * tables.ENTRY_WAYS)
+                       if way not in live), None)
         if tables.entry_set(index) != place:
             self.fail(line, f"entry {index} (set {tables.entry_set(index)}) allocated for "
                             f"{pkg.key_text(frame.key)}, whose set is {place}")
-        if any(entry.index == index for entry in self.entries.values()):
+        elif index in live:
             self.fail(line, f"entry {index} allocated while live")
+        elif index != lowest:
+            self.fail(line, f"entry {index} allocated for {pkg.key_text(frame.key)}, where the lowest "
+                            f"free way of set {place} is entry {lowest}")
         if self.last_gen.get(index) == gen:
             self.fail(line, f"entry {index} reallocated with the same generation {gen}")
         entry = Entry(frame.key, index, gen, line.time, [], ingress=frame.ingress)

@@ -162,8 +162,8 @@ class Cache:
 # Miss tracker entry sets
 # ===========================================================================
 
-ENTRY_SETS = 32
-ENTRY_WAYS = 8
+ENTRY_SETS = 8
+ENTRY_WAYS = 32
 HALF_KEY = (1 << 80) - 1
 
 assert ENTRY_SETS * ENTRY_WAYS == pkg.ENTRIES
@@ -172,23 +172,23 @@ assert ENTRY_SETS * ENTRY_WAYS == pkg.ENTRIES
 @functools.lru_cache(maxsize=1 << 16)
 def entry_place(key):
     """(set, signature) of a key: H3 of the key with its 80-bit halves
-    swapped, set from hash bits 4:0 and signature from bits 20:5."""
+    swapped, set from hash bits 2:0 and signature from bits 17:3. The
+    signature only tells the miss_tracker which row to compare first, and
+    no decision depends on it."""
     hash_value = hashing.h3(((key & HALF_KEY) << 80) | (key >> 80))
-    return hash_value & 0x1F, (hash_value >> 5) & 0xFFFF
+    return hash_value & 0x7, (hash_value >> 3) & 0x7FFF
 
 
 def entry_set(index):
-    return index >> 3
+    return index >> 5
 
 
 def set_blocked(key, live_keys):
-    """The key cannot allocate: its set holds 8 live entries, or a live
-    entry of the set has its signature with another key."""
-    place, signature = entry_place(key)
-    in_set = [other for other in live_keys if entry_place(other)[0] == place]
-    if len(in_set) >= ENTRY_WAYS:
-        return True
-    return any(other != key and entry_place(other)[1] == signature for other in in_set)
+    """The key cannot allocate: its set holds 32 live entries of other
+    keys."""
+    place, _ = entry_place(key)
+    in_set = [other for other in live_keys if other != key and entry_place(other)[0] == place]
+    return len(in_set) >= ENTRY_WAYS
 
 
 class EntrySets:

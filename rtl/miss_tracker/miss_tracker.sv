@@ -86,9 +86,11 @@ module miss_tracker
   // Sizes and formats
   // =========================================================================
 
-  localparam int SETS       = 32;
-  localparam int WAYS       = 8;
-  localparam int SIG_W      = 16;
+  localparam int SETS       = 8;
+  localparam int WAYS       = 32;
+  localparam int SET_W      = 3;
+  localparam int WAY_W      = 5;
+  localparam int SIG_W      = 15;
   localparam int WORD_A_W   = 11;          // hold word address
   localparam int LISTS      = 3;           // free word lists
   localparam int DQ_DEPTH   = 12;          // descriptors ready for S3
@@ -118,7 +120,7 @@ module miss_tracker
     logic [GEN_W-1:0]      gen;
     logic [DESC_W-1:0]     desc;
     logic                  discard;     // K_RCHK: discard walk, K_ANSWER: bad message
-    logic [4:0]            set;
+    logic [SET_W-1:0]      set;
     logic [SIG_W-1:0]      sig;
   } pipe_op_t;
 
@@ -193,13 +195,13 @@ module miss_tracker
   // Set and signature come from H3 of the key with its halves swapped, so
   // keys that collide in a lookup channel's bucket spread over the sets.
   /* verilator lint_off UNUSEDSIGNAL */
-  // set and signature use hash bits 20:0
-  function automatic logic [20:0] tracker_hash(key_t key);
+  // set and signature use hash bits 17:0
+  function automatic logic [17:0] tracker_hash(key_t key);
     logic [159:0] bits;
     logic [31:0]  hash;
     bits = key;
     hash = h3({bits[79:0], bits[159:80]});
-    return hash[20:0];
+    return hash[17:0];
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -210,7 +212,7 @@ module miss_tracker
   // not-ready until that ends.
 
   logic               init_busy;
-  logic [4:0]         init_step;
+  logic [SET_W-1:0]   init_step;
   logic               up;
 
   always_ff @(posedge clk) begin
@@ -219,7 +221,7 @@ module miss_tracker
       init_step <= '0;
     end else if (init_busy) begin
       init_step <= init_step + 1'b1;
-      if (init_step == 5'(SETS - 1)) init_busy <= 1'b0;
+      if (init_step == SET_W'(SETS - 1)) init_busy <= 1'b0;
     end
   end
 
@@ -341,13 +343,13 @@ module miss_tracker
   logic               slot_a_valid, slot_b_valid;
   chan_cpl_t          slot_a, slot_b;
   logic               take_a, take_b, take_cand;
-  logic [20:0]        hash_a, hash_b;
+  logic [17:0]        hash_a, hash_b;
   logic               cand_valid, rr_b;
   /* verilator lint_off UNUSEDSIGNAL */
   // the table-message number is not needed here
   chan_cpl_t          cand;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [20:0]        cand_hash;
+  logic [17:0]        cand_hash;
 
   assign cpl_a_ready = up && !slot_a_valid;
   assign cpl_b_ready = up && !slot_b_valid;
@@ -403,11 +405,7 @@ module miss_tracker
   // hold bound does not depend on the release engine or the host link.
 
   logic               s1_valid, s2_valid, r_valid, f_valid, s3_valid;
-  pipe_op_t           s1, s2, r_op, f_op;
-  /* verilator lint_off UNUSEDSIGNAL */
-  // S3 takes entry and generation results from F, not from the op
-  pipe_op_t           s3;
-  /* verilator lint_on UNUSEDSIGNAL */
+  pipe_op_t           s1, s2, r_op, f_op, s3;
   logic               s1_go, s1_load;
 
   logic               token_pending;
@@ -453,11 +451,11 @@ module miss_tracker
       if (scan_run) begin
         take_scan        = 1'b1;
         dcand_next.kind  = K_SCAN;
-        dcand_next.entry = {scan_ptr[4:0], scan_ptr[7:5]};
+        dcand_next.entry = {scan_ptr[2:0], scan_ptr[7:3]};
       end else if (sweep_div == 2'(SWEEP_GAP - 1) && discard_room) begin
         take_sweep       = 1'b1;
         dcand_next.kind  = K_SWEEP;
-        dcand_next.entry = {sweep_ptr[4:0], sweep_ptr[7:5]};
+        dcand_next.entry = {sweep_ptr[2:0], sweep_ptr[7:3]};
       end else if (rchk_pending) begin
         take_rchk          = 1'b1;
         dcand_next.kind    = K_RCHK;
@@ -478,7 +476,7 @@ module miss_tracker
         dcand_next.discard = answer_bad;
       end
     end
-    dcand_next.set = dcand_next.entry[7:3];
+    dcand_next.set = dcand_next.entry[7:5];
     dcand_fill = take_scan | take_sweep | take_rchk | take_token | take_answer;
   end
 
@@ -510,10 +508,10 @@ module miss_tracker
     q_op.gen       = cand.gen;
     // replies name their entry, lookups and updates hash
     if (cand.op != OP_REFILL) begin
-      q_op.set = cand_hash[4:0];
-      q_op.sig = cand_hash[20:5];
+      q_op.set = cand_hash[2:0];
+      q_op.sig = cand_hash[17:3];
     end else begin
-      q_op.set = cand.entry[7:3];
+      q_op.set = cand.entry[7:5];
     end
     if (dcand_valid) q_op = dcand;
   end
@@ -549,16 +547,19 @@ module miss_tracker
   // set, because S3 writes the tags and entry rows that S1 and S2 read. No other bypass
   // exists. S1 also holds its op for one cycle behind a reply, whose value
   // row is written in the empty S3 cycle that follows, and while the release
-  // engine takes the entry RAM's read port. The tags of the set are
-  // registered into T, which makes the signature compares and the way choice.
+  // engine takes the entry RAM's read port. S1 reads the tags of the set and
+  // registers their signature compares into T, which makes the way choice.
 
-  tag_t               t_tag [WAYS];
   logic [ENTRY_W-1:0] s3_entry;
   logic               tag_we;
   tag_t               tag_wdata;
-  logic [WAYS-1:0]    t_sig_hit, t_free;
-  logic [2:0]         t_hit_way, t_free_way;
+  tag_t               tag_read [WAYS];
+  logic [SET_W-1:0]   tag_raddr;
+  logic [SIG_W-1:0]   tag_rsig;
+  logic [WAYS-1:0]    t_sig_hit, t_used;
+  logic [WAY_W-1:0]   t_hit_way, t_free_way;
   logic               t_hit, t_any_free;
+  logic               s3_replay, f_replay, f_may_replay, s1_refill;
   logic               t_direct;
   logic               value_slot;
   logic               t_valid;
@@ -582,35 +583,65 @@ module miss_tracker
     always_ff @(posedge clk) begin
       if (init_busy) begin
         way_mem[init_step] <= '0;
-      end else if (tag_write && tag_write_entry[2:0] == 3'(w)) begin
-        way_mem[tag_write_entry[7:3]] <= tag_write_data;
+      end else if (tag_write && tag_write_entry[4:0] == 5'(w)) begin
+        way_mem[tag_write_entry[7:5]] <= tag_write_data;
       end
     end
 
     // S3 of the same cycle never writes this set, because of the interlock
-    always_ff @(posedge clk)
-      t_tag[w] <= way_mem[s1.set];
+    assign tag_read[w] = way_mem[tag_raddr];
   end
 
-  always_comb begin
-    t_hit_way  = '0;
-    t_free_way = '0;
-    for (int w = WAYS - 1; w >= 0; w--) begin
-      t_sig_hit[w] = t_tag[w].valid && t_tag[w].sig == t_op.sig;
-      t_free[w]    = !t_tag[w].valid;
-      if (t_sig_hit[w]) t_hit_way  = 3'(w);
-      if (t_free[w])    t_free_way = 3'(w);
+  // A replayed op reads its tags again and skips the ways up to the one
+  // whose key it has just compared.
+  assign tag_raddr = s3_replay ? s3.set : s1.set;
+  assign tag_rsig  = s3_replay ? s3.sig : s1.sig;
+
+  always_ff @(posedge clk)
+    for (int w = 0; w < WAYS; w++) begin
+      t_used[w]    <= tag_read[w].valid;
+      t_sig_hit[w] <= tag_read[w].valid && tag_read[w].sig == tag_rsig
+                      && (!s3_replay || WAY_W'(w) > s3_entry[4:0]);
     end
+
+  // lowest set bit, in groups of four to keep the choice shallow
+  function automatic logic [WAY_W-1:0] lowest_way(logic [WAYS-1:0] ways);
+    logic [7:0] group_any;
+    logic [1:0] group_low [8];
+    logic [2:0] group;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |ways[4*g +: 4];
+      group_low[g] = ways[4*g] ? 2'd0 : ways[4*g+1] ? 2'd1 : ways[4*g+2] ? 2'd2 : 2'd3;
+    end
+    group = '0;
+    for (int g = 7; g >= 0; g--)
+      if (group_any[g]) group = 3'(g);
+    return {group, group_low[group]};
+  endfunction
+
+  always_comb begin
     t_direct   = t_op.kind != K_CPL || t_op.op == OP_REFILL;
-    t_any_free = |t_free;
-    t_hit      = t_direct ? t_tag[t_op.entry[2:0]].valid : |t_sig_hit;
+    t_hit_way  = lowest_way(t_sig_hit);
+    t_free_way = lowest_way(~t_used);
+    t_any_free = !(&t_used);
+    t_hit      = t_direct ? t_used[t_op.entry[4:0]] : |t_sig_hit;
   end
 
   // sets held by T, S2, R, F, S3 and the tag write, kept one cycle ahead
   logic [SETS-1:0]    set_busy;
 
-  assign s1_go   = s1_valid && !value_slot && !reply_gap && !set_busy[s1.set];
-  assign s1_load = !s1_valid || s1_go;
+  // A replay takes T from S1. A reply waits while F holds an op that may
+  // replay, so that no replay fills the empty cycle behind the reply.
+  assign s1_refill = s1.kind == K_CPL && s1.op == OP_REFILL;
+  assign s1_go     = s1_valid && !value_slot && !reply_gap && !set_busy[s1.set] && !s3_replay
+                     && !(f_may_replay && s1_refill);
+  assign s1_load   = !s1_valid || s1_go;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && s3_replay && reply_gap)
+      $error("miss_tracker: a replay took the empty cycle behind a reply");
+`endif
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -622,12 +653,12 @@ module miss_tracker
       if (s2_valid) set_busy[s2.set]   <= 1'b1;
       if (r_valid)  set_busy[r_op.set] <= 1'b1;
       if (f_valid)  set_busy[f_op.set] <= 1'b1;
-      if (s3_valid) set_busy[s3.set]   <= 1'b1;
+      if (s3_valid || s3_replay) set_busy[s3.set] <= 1'b1;
     end
   end
 
   logic               s2_hit, s2_any_free;
-  logic [2:0]         s2_way;
+  logic [WAY_W-1:0]   s2_way;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -637,23 +668,25 @@ module miss_tracker
       r_valid  <= 1'b0;
       f_valid  <= 1'b0;
       s3_valid <= 1'b0;
+      s3_replay <= 1'b0;
     end else begin
       if (s1_load) s1_valid <= q_count != 2'd0;
-      t_valid  <= s1_go;
+      t_valid  <= s1_go || s3_replay;
       s2_valid <= t_valid;
       r_valid  <= s2_valid;
       f_valid  <= r_valid;
-      s3_valid <= f_valid;
+      s3_valid  <= f_valid && !f_replay;
+      s3_replay <= f_valid && f_replay;
     end
   end
 
   always_ff @(posedge clk) begin
     if (s1_load) s1 <= q_rd ? q_slot1 : q_slot0;
-    t_op        <= s1;
+    t_op        <= s3_replay ? s3 : s1;
     s2          <= t_op;
     s2_hit      <= t_hit;
     s2_any_free <= t_any_free;
-    if (t_direct)   s2_way <= t_op.entry[2:0];
+    if (t_direct)   s2_way <= t_op.entry[4:0];
     else if (t_hit) s2_way <= t_hit_way;
     else            s2_way <= t_free_way;
     r_op <= s2;
@@ -708,6 +741,7 @@ module miss_tracker
     f_row_bits <= ram_q;
     f_entry    <= r_entry;
     f_hit      <= r_hit;
+    f_may_replay <= r_valid && r_hit && r_op.kind == K_CPL && r_op.op != OP_REFILL;
     f_any_free <= r_any_free;
     f_sent     <= r_sent;
     f_sent_gen <= r_sent_gen;
@@ -728,6 +762,11 @@ module miss_tracker
 
   assign s3_state = s3_row.state;
   assign s3_key   = s3_row.key;
+
+  // The signature only picks the row to read. A hit on another key's row
+  // sends the op through T again (S3 replay) instead of deciding, so a key
+  // whose signature clashes still finds its own entry or a free way.
+  assign f_replay = f_may_replay && f_row.key.key != f_op.key;
 
   // =========================================================================
   // S3: decide and write
@@ -750,7 +789,7 @@ module miss_tracker
   logic               dq_any;
   logic [4:0]         dec_free, req_free, query_free, task_free;
 
-  logic               live_match, clash, hold_ok, ready_now, lookup_op, update_op, free_now;
+  logic               live_match, hold_ok, ready_now, lookup_op, update_op, free_now;
   entry_state_t       next_state;
   logic [10:0]        s3_info;
 
@@ -809,7 +848,6 @@ module miss_tracker
     discard_data.punted = s3_state.punted;
 
     live_match = s3_hit && s3_key_match;
-    clash      = s3_hit && !s3_key_match;
     hold_ok    = dq_any && (reserved_last ? s3_fit_minus : s3_fit_plus);
     lookup_op  = s3.op == OP_LOOKUP;
     update_op  = s3.op == OP_INSERT || s3.op == OP_DELETE;
@@ -856,11 +894,10 @@ module miss_tracker
               dec_data.action = ACT_DROP;
               dec_data.reason = DROP_LINK_DOWN;
               s3_events[5] = 1'b1;
-            end else if (clash || !s3_any_free) begin
+            end else if (!s3_any_free) begin
               dec_data.action = ACT_DROP;
               dec_data.reason = DROP_NO_ENTRY;
               s3_events[4]  = 1'b1;
-              s3_events[16] = clash;
             end else begin
               // allocation
               tag_we          = 1'b1;
@@ -1857,7 +1894,7 @@ module miss_tracker
 
   always_ff @(posedge clk) begin
     if (rst) events <= '0;
-    else     events <= (s3_valid ? s3_events : '0) | rel_events;
+    else     events <= (s3_valid ? s3_events : '0) | rel_events | (EVENTS'(s3_replay) << 16);
   end
 
 endmodule

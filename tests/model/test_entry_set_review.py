@@ -3,8 +3,6 @@
 # ---------------------------------------------------------------------------
 import functools
 
-import pytest
-
 from cases import PEER, VNI, frame_to
 from support import ACTION, CPL, DEC, DROP, Plan, Run, key_of, locate_reference, unpack_struct
 from vnet import pkg, play, rates, tables
@@ -140,8 +138,6 @@ def test_fully_associative_table_drops_nothing_at_rated_load(monkeypatch):
     assert result["drop_no_entry"] == 0
 
 
-@pytest.mark.xfail(strict=True, reason="DR-35: 32 sets of 8 ways drop about 0.07% of the OVERLOAD misses "
-                                       "at 114 bytes with no cache hits, which the requirements punt")
 def test_entry_sets_drop_nothing_at_rated_load():
     result = rates.run(RATED)
     assert result["overload"] > 0.4
@@ -186,8 +182,6 @@ def test_two_host_only_flows_with_own_signatures_are_held():
     assert drops_no_entry(run) == 0
 
 
-@pytest.mark.xfail(strict=True, reason="DR-36: a host-only flow loses its misses as DROP_NO_ENTRY while "
-                                       "another key with its set and signature is live")
 def test_two_host_only_flows_that_clash_are_held():
     run = two_flows(FIRST, FIRST ^ CLASH)
     assert run.check().failures == []
@@ -249,17 +243,17 @@ CROSS_SET = 7
 
 @functools.lru_cache(maxsize=None)
 def cross_channel_case():
-    fillers = keys_in_set(CROSS_SET, 7, 0x0A200000)
+    fillers = keys_in_set(CROSS_SET, tables.ENTRY_WAYS - 1, 0x0A200000)
     channel_a = keys_in_set(CROSS_SET, 1, 0x0A210000, channel=0)[0]
     channel_b = keys_in_set(CROSS_SET, 1, 0x0A220000, channel=1)[0]
     signatures = {tables.entry_place(key)[1] for key in fillers + [channel_a, channel_b]}
-    assert len(signatures) == 9
+    assert len(signatures) == tables.ENTRY_WAYS + 1
     plan = Plan("slot_turns", reply_ns=150_000)
     for index, key in enumerate(fillers + [channel_a, channel_b]):
         plan.overflow(key)
         plan.host(key, PEER[index], 1)
     for index, key in enumerate(fillers):
-        plan.tenant(index * 1_000, VNI, frame_to(key, f"filler {index}"))
+        plan.tenant(index * 500, VNI, frame_to(key, f"filler {index}"))
     plan.tenant(20_000, VNI, frame_to(channel_b, "channel B first"))
     plan.tenant(20_000, VNI, frame_to(channel_a, "channel A second"))
     return Run(plan.text(end_ns=400_000)), channel_a, channel_b
@@ -286,9 +280,9 @@ def test_slot_turns_accepted():
 # Checker: a live entry allocated while its decision waits
 # ===========================================================================
 
-VICTIM_SET = 9
-SET_KEYS = keys_in_set(VICTIM_SET, 9, 0x0A300000)
-VICTIM, NINTH = SET_KEYS[3], SET_KEYS[8]
+VICTIM_SET = 1
+SET_KEYS = keys_in_set(VICTIM_SET, tables.ENTRY_WAYS + 1, 0x0A300000)
+VICTIM, EXTRA = SET_KEYS[3], SET_KEYS[-1]
 
 
 def victim_plan(arrival):
@@ -297,9 +291,9 @@ def victim_plan(arrival):
         plan.overflow(key)
         plan.host(key, PEER[index], 1)
     plan.reply(VICTIM, 20_000)
-    for index, key in enumerate(SET_KEYS[:8]):
+    for index, key in enumerate(SET_KEYS[:-1]):
         plan.tenant(index * 200, VNI, frame_to(key, f"fills the set {index}"))
-    plan.tenant(arrival, VNI, frame_to(NINTH, "ninth key of the set"))
+    plan.tenant(arrival, VNI, frame_to(EXTRA, "one key more than the set holds"))
     return plan.text(end_ns=400_000)
 
 
@@ -309,7 +303,7 @@ def faulty_play(text):
     original = play.Play.decide
 
     def decide(self, time, frame, result, value, nexthop):
-        if frame["key"] == NINTH:
+        if frame["key"] == EXTRA:
             index = next(entry["index"] for entry in self.entries.values() if entry["key"] == VICTIM)
             self.entry_sets.blocked = lambda key: False
             self.entry_sets.allocate = lambda key: index
@@ -329,16 +323,16 @@ def faulty_play(text):
 @functools.lru_cache(maxsize=None)
 def victim_case():
     free_time = Run(victim_plan(300_000)).of("free")[0][0]
-    arrival, run = arrival_for(lambda when: Run(victim_plan(when)), NINTH, free_time - 5 * CYCLE)
-    assert 0 < free_time - completion_time(run, NINTH) <= 8 * CYCLE
+    arrival, run = arrival_for(lambda when: Run(victim_plan(when)), EXTRA, free_time - 5 * CYCLE)
+    assert 0 < free_time - completion_time(run, EXTRA) <= 8 * CYCLE
     return faulty_play(victim_plan(arrival))
 
 
 def queued_past_free(run):
-    """The faulty record with the ninth key's decision leaving the decision
+    """The faulty record with the extra key's decision leaving the decision
     queue after the victim's free, and its copy after that."""
     record = Edit(run.record_text)
-    decision = record.find("dec", dec_of(NINTH))
+    decision = record.find("dec", dec_of(EXTRA))
     descriptor = unpack_struct(DEC, int(record.lines[decision].split()[2], 16))["desc"]
     free = record.find("free")
     free_time = record.time(free)

@@ -9,10 +9,10 @@ from support import ACTION, DEC, DROP, H3_ROWS, Plan, Run, check_text, colliding
     locate_reference, pack_struct, unpack_struct
 from vnet import tables
 
-SETS = 32
-WAYS = 8
+SETS = 8
+WAYS = 32
 HALF = (1 << 80) - 1
-PLACE_BITS = 21
+PLACE_BITS = 18
 IPV6_BASE = key_of(VNI, 0xFD00_0000_0000_0000_0000_0000_0000_0000, ipv6=True)
 
 # ===========================================================================
@@ -28,7 +28,7 @@ def place(key):
     """(set, signature) from the tracker hash: H3 over the key with its two
     80-bit halves swapped."""
     tracker = h3_reference(swapped(key))
-    return tracker & (SETS - 1), (tracker >> 5) & 0xFFFF
+    return tracker & (SETS - 1), (tracker >> 3) & 0x7FFF
 
 
 def keys_in_set(number, count, start, used=()):
@@ -48,7 +48,7 @@ def keys_in_set(number, count, start, used=()):
 
 
 def place_kernel(free_bits):
-    """Nonzero words over ``free_bits`` whose swapped H3 has bits 20:0 zero,
+    """Nonzero words over ``free_bits`` whose swapped H3 has bits 17:0 zero,
     so that XOR with one of them keeps a key's set and signature."""
     mask = (1 << PLACE_BITS) - 1
     pivots = {}
@@ -78,7 +78,7 @@ def clashing_key(key, skip=0):
 
 
 def entry_way(index):
-    return index >> 3, index & 7
+    return index >> 5, index & 31
 
 
 # ===========================================================================
@@ -96,7 +96,7 @@ def test_tracker_hash_is_h3_of_swapped_halves():
 def test_single_key_bits_use_the_swapped_row():
     for bit, row in ((0, 80), (79, 159), (80, 0), (159, 79)):
         tracker = H3_ROWS[row]
-        assert tables.entry_place(1 << bit) == (tracker & 31, (tracker >> 5) & 0xFFFF)
+        assert tables.entry_place(1 << bit) == (tracker & 7, (tracker >> 3) & 0x7FFF)
 
 
 def test_keys_of_one_bucket_spread_over_sets():
@@ -106,7 +106,7 @@ def test_keys_of_one_bucket_spread_over_sets():
 
 
 def test_full_set_blocks_only_its_own_keys():
-    number = 9
+    number = 5
     keys = keys_in_set(number, WAYS + 1, 0x0A310000)
     other = keys_in_set(number + 1, 1, 0x0A310000)[0]
     sets = tables.EntrySets()
@@ -132,22 +132,26 @@ def test_freed_way_is_reused_lowest_first():
     assert sets.blocked(keys[WAYS + 2])
 
 
-def test_signature_clash_blocks_with_free_ways():
+def test_signature_clash_takes_its_own_way():
     key = IPV6_BASE | 0x1234
     clash = clashing_key(key)
     assert clash != key and place(clash) == place(key)
-    number, signature = place(key)
-    neighbour = next(candidate for candidate in (key ^ (1 << bit) for bit in range(32, 96))
-                     if place(candidate)[0] == number and place(candidate)[1] != signature)
+    number, _ = place(key)
     sets = tables.EntrySets()
     index = sets.allocate(key)
     assert entry_way(index) == (number, 0)
-    assert sets.blocked(clash)
-    assert not sets.blocked(neighbour)
-    assert tables.set_blocked(clash, [key])
-    assert not tables.set_blocked(key, [key])
-    sets.free(index)
     assert not sets.blocked(clash)
+    assert entry_way(sets.allocate(clash)) == (number, 1)
+    assert not tables.set_blocked(clash, [key])
+    assert not tables.set_blocked(key, [key])
+
+
+def test_set_counts_other_keys_only():
+    number = 2
+    keys = keys_in_set(number, WAYS + 1, 0x0A350000)
+    assert tables.set_blocked(keys[WAYS], keys[:WAYS])
+    assert not tables.set_blocked(keys[0], keys[:WAYS])
+    assert not tables.set_blocked(keys[WAYS], keys[:WAYS - 1])
 
 
 # ===========================================================================
@@ -156,10 +160,10 @@ def test_signature_clash_blocks_with_free_ways():
 
 @functools.lru_cache(maxsize=None)
 def full_set():
-    """Eight HOST misses of one set wait for their replies. A ninth key of
-    the set misses, then a key of the next set, and the ninth key again
+    """32 HOST misses of one set wait for their replies. A 33rd key of
+    the set misses, then a key of the next set, and the 33rd key again
     after the replies have freed the set."""
-    number = 17
+    number = 6
     keys = keys_in_set(number, WAYS + 1, 0x0A330000)
     other = keys_in_set(number + 1, 1, 0x0A340000, used=keys)[0]
     plan = Plan("entry_sets_full_set", reply_ns=60_000)
@@ -168,17 +172,17 @@ def full_set():
         plan.host(key, PEER[240], 2)
     for index, key in enumerate(keys[:WAYS]):
         plan.tenant(index * 500, VNI, frame_to(key, f"set {number} way {index}"))
-    plan.tenant(6_000, VNI, frame_to(keys[WAYS], "ninth key of the set"))
-    plan.tenant(7_000, VNI, frame_to(other, "key of the next set"))
-    plan.tenant(150_000, VNI, frame_to(keys[WAYS], "ninth key after the free"))
+    plan.tenant(17_000, VNI, frame_to(keys[WAYS], "33rd key of the set"))
+    plan.tenant(18_000, VNI, frame_to(other, "key of the next set"))
+    plan.tenant(150_000, VNI, frame_to(keys[WAYS], "33rd key after the free"))
     return Run(plan.text(end_ns=300_000)), number, keys, other
 
 
 @functools.lru_cache(maxsize=None)
 def signature_clash():
     """Two IPv6 keys share set and signature. The second one misses while
-    the first one's entry is live, then again after it has been freed. A
-    key of the same set with another signature misses in between."""
+    the first one's entry is live, then again after both have been freed.
+    A key of the same set with another signature misses in between."""
     key = IPV6_BASE | 0x5678
     clash = clashing_key(key)
     number, signature = place(key)
@@ -204,13 +208,13 @@ def action(dec):
     return dec["action"], dec["reason"]
 
 
-def test_full_set_drops_ninth_key():
+def test_full_set_drops_33rd_key():
     run, number, keys, other = full_set()
     allocated = [decisions_of(run, key)[0][1] for key in keys[:WAYS]]
     assert [action(dec) for dec in allocated] == [(ACTION["HOLD"], DROP["NONE"])] * WAYS
     assert [entry_way(dec["entry"]) for dec in allocated] == [(number, way) for way in range(WAYS)]
-    (_, ninth), (_, again) = decisions_of(run, keys[WAYS])
-    assert action(ninth) == (ACTION["DROP"], DROP["NO_ENTRY"])
+    (_, extra), (_, again) = decisions_of(run, keys[WAYS])
+    assert action(extra) == (ACTION["DROP"], DROP["NO_ENTRY"])
     assert action(again) == (ACTION["HOLD"], DROP["NONE"])
     assert entry_way(again["entry"]) == (number, 0)
 
@@ -229,16 +233,16 @@ def test_full_set_record_passes_checker():
     assert run.check().failures == []
 
 
-def test_clash_drops_with_free_ways():
+def test_clash_takes_its_own_way():
     run, number, key, clash, neighbour = signature_clash()
     (_, first), = decisions_of(run, key)
     (_, during), (_, after) = decisions_of(run, clash)
     (_, beside), = decisions_of(run, neighbour)
     assert action(first) == (ACTION["HOLD"], DROP["NONE"]) and entry_way(first["entry"]) == (number, 0)
-    assert action(during) == (ACTION["DROP"], DROP["NO_ENTRY"])
-    assert action(beside) == (ACTION["HOLD"], DROP["NONE"]) and entry_way(beside["entry"]) == (number, 1)
+    assert action(during) == (ACTION["HOLD"], DROP["NONE"]) and entry_way(during["entry"]) == (number, 1)
+    assert action(beside) == (ACTION["HOLD"], DROP["NONE"]) and entry_way(beside["entry"]) == (number, 2)
     assert action(after) == (ACTION["HOLD"], DROP["NONE"])
-    assert entry_way(after["entry"])[0] == number
+    assert entry_way(after["entry"]) == (number, 0)
     assert run.check().failures == []
 
 
@@ -286,10 +290,19 @@ def test_allocation_outside_the_key_set_fails():
     assert any("set" in failure for failure in lines.failures())
 
 
-def test_allocation_past_a_clash_fails():
+def test_allocation_above_the_lowest_free_way_fails():
+    run, number, keys, other = full_set()
+    lines = Lines(run)
+    position, fields = lines.decision(other)
+    fields.update(entry=WAYS * (number + 1) + 3)
+    lines.set_decision(position, fields)
+    assert any("lowest free way" in failure for failure in lines.failures())
+
+
+def test_clash_dropped_with_free_ways_fails():
     run, number, key, clash, neighbour = signature_clash()
     lines = Lines(run)
     position, fields = lines.decision(clash)
-    fields.update(action=ACTION["HOLD"], reason=DROP["NONE"], entry=WAYS * number + 2, gen=1)
+    fields.update(action=ACTION["DROP"], reason=DROP["NO_ENTRY"], entry=0, gen=0, desc=0)
     lines.set_decision(position, fields)
-    assert any("NO_ENTRY" in failure for failure in lines.failures())
+    assert any("DROP/NO_ENTRY" in failure and "permitted HOLD" in failure for failure in lines.failures())

@@ -454,6 +454,62 @@ module tb_miss_tracker;
   end
 
   // =========================================================================
+  // Entry placement
+  // =========================================================================
+  // The tracker hash is taken from the H3 rows here, apart from the RTL.
+
+  function automatic logic [20:0] tracker_bits(key_t key);
+    logic [159:0] bits;
+    logic [31:0]  hash;
+    bits = key;
+    hash = '0;
+    for (int i = 0; i < 160; i++)
+      if (bits[i]) hash ^= h3_pkg::H3_ROW[(i + 80) % 160];
+    return hash[20:0];
+  endfunction
+
+  // set in bits 2:0, signature in bits 17:3
+  function automatic logic [17:0] place_of(key_t key);
+    logic [20:0] hash;
+    hash = tracker_bits(key);
+    return hash[17:0];
+  endfunction
+
+  function automatic key_t set_key(int vni, logic [31:0] addr);
+    key_t key;
+    key = '0;
+    key.vni  = 24'(vni);
+    key.addr = 128'(addr);
+    return key;
+  endfunction
+
+  // Address differences over bits 23:0 that keep tracker hash bits 20:0,
+  // and with them set and signature, as H3 is linear.
+  function automatic void clash_vectors(output logic [31:0] first, output logic [31:0] second);
+    logic [20:0] rows [24];
+    logic [20:0] hash;
+    logic [31:0] gray;
+    int found;
+    for (int b = 0; b < 24; b++) rows[b] = tracker_bits(set_key(0, 32'(1) << b));
+    hash = '0;
+    found = 0;
+    first = '0;
+    second = '0;
+    for (int v = 1; v < (1 << 24) && found < 2; v++) begin
+      int low;
+      low = 0;
+      while (((v >> low) & 1) == 0) low++;
+      hash ^= rows[low];
+      gray = 32'(v ^ (v >> 1));
+      if (hash == '0) begin
+        if (found == 0) first = gray;
+        else            second = gray;
+        found++;
+      end
+    end
+  endfunction
+
+  // =========================================================================
   // Sequence
   // =========================================================================
 
@@ -1260,6 +1316,145 @@ module tb_miss_tracker;
     hold_write(d.desc, 2, 900);
     send_cpl(OP_REFILL, RES_DONE, make_key(50), INGRESS_HOST, 8'd0, make_value(52), entry2, gen2);
     expect_release(2, 900, ACT_FORWARD, make_value(52), 8'd100, 0, "release after reset");
+
+    // -----------------------------------------------------------------------
+    // Entry sets
+    // -----------------------------------------------------------------------
+
+    // 32 ways of one set, then further keys of that set and of another
+    begin
+      key_t        set_keys [$];
+      key_t        way_key [32];
+      logic [7:0]  way_gen [32];
+      key_t        other;
+      logic [7:0]  other_entry, other_gen;
+      logic [2:0]  number;
+      logic [31:0] addr;
+      bit          in_order;
+
+      number = place_of(set_key(7000, 32'h0a40_0000))[2:0];
+      addr = 32'h0a40_0000;
+      while (set_keys.size() < 34) begin
+        if (place_of(set_key(7000, addr))[2:0] == number) set_keys.push_back(set_key(7000, addr));
+        addr++;
+      end
+      addr = 32'h0a40_0000;
+      while (place_of(set_key(7001, addr))[2:0] == number) addr++;
+      other = set_key(7001, addr);
+
+      in_order = 1;
+      for (int i = 0; i < 32; i++) begin
+        send_cpl(OP_LOOKUP, RES_OVERLOAD, set_keys[i], 3'd1, 8'(i), '0);
+        next_decision("key of one set");
+        if (d.action != ACT_PUNT || d.entry != {number, 5'(i)}) in_order = 0;
+        way_key[i] = set_keys[i];
+        way_gen[i] = d.gen;
+      end
+      check(in_order, "32 keys of one set take ways 0 to 31 of the set");
+
+      count_before = event_count[4];
+      send_cpl(OP_LOOKUP, RES_OVERLOAD, set_keys[32], 3'd1, 8'd32, '0);
+      next_decision("33rd key of the set");
+      check(d.action == ACT_DROP && d.reason == DROP_NO_ENTRY && event_count[4] == count_before + 1,
+            "33rd key of a full set is dropped as DROP_NO_ENTRY");
+      send_cpl(OP_LOOKUP, RES_OVERLOAD, other, 3'd1, 8'd33, '0);
+      next_decision("key of another set");
+      check(d.action == ACT_PUNT && d.entry == {place_of(other)[2:0], 5'd0},
+            "key of another set takes way 0 of its own set");
+      other_entry = d.entry;
+      other_gen = d.gen;
+
+      count_before = event_count[13];
+      for (int i = 5; i >= 2; i -= 3)
+        send_cpl(OP_REFILL, RES_DONE, way_key[i], 3'd1, 8'd0, make_value(i), {number, 5'(i)}, way_gen[i]);
+      wait_cycles(40);
+      check(event_count[13] == count_before + 2, "replies free ways 5 and 2");
+      send_cpl(OP_LOOKUP, RES_OVERLOAD, set_keys[32], 3'd1, 8'd34, '0);
+      next_decision("33rd key after the free");
+      check(d.action == ACT_PUNT && d.entry == {number, 5'd2}, "the lowest free way is taken first");
+      way_key[2] = set_keys[32];
+      way_gen[2] = d.gen;
+      send_cpl(OP_LOOKUP, RES_OVERLOAD, set_keys[33], 3'd1, 8'd35, '0);
+      next_decision("34th key of the set");
+      check(d.action == ACT_PUNT && d.entry == {number, 5'd5}, "the next free way is taken next");
+      way_key[5] = set_keys[33];
+      way_gen[5] = d.gen;
+
+      count_before = event_count[13];
+      for (int i = 0; i < 32; i++)
+        send_cpl(OP_REFILL, RES_DONE, way_key[i], 3'd1, 8'd0, make_value(i), {number, 5'(i)}, way_gen[i]);
+      send_cpl(OP_REFILL, RES_DONE, other, 3'd1, 8'd0, make_value(40), other_entry, other_gen);
+      wait_cycles(100);
+      check(event_count[13] == count_before + 33, "every entry of the set test freed");
+    end
+
+    // three keys of one set and signature
+    begin
+      logic [31:0] first, second;
+      key_t        key1, key2, key3;
+      logic [2:0]  number;
+      logic [7:0]  entry_k1, gen_k1, entry_k2, gen_k2, entry_k3, gen_k3;
+      int          replays, merged, requests_before;
+
+      clash_vectors(first, second);
+      key1 = set_key(7100, 32'h0a50_0000);
+      key2 = set_key(7100, 32'h0a50_0000 ^ first);
+      key3 = set_key(7100, 32'h0a50_0000 ^ second);
+      number = place_of(key1)[2:0];
+      check(first != 0 && second != 0 && place_of(key2) == place_of(key1) && place_of(key3) == place_of(key1),
+            "three keys share set and signature");
+      replays = event_count[16];
+      merged = event_count[2];
+
+      send_cpl(OP_LOOKUP, RES_OVERLOAD, key1, 3'd1, 8'd40, '0);
+      next_decision("first key of the signature");
+      check(d.action == ACT_PUNT && d.entry == {number, 5'd0}, "first key takes way 0");
+      entry_k1 = d.entry;
+      gen_k1 = d.gen;
+      send_cpl(OP_LOOKUP, RES_OVERLOAD, key2, 3'd1, 8'd41, '0);
+      next_decision("clashing key");
+      check(d.action == ACT_PUNT && d.entry == {number, 5'd1}, "a key whose signature clashes takes its own way");
+      entry_k2 = d.entry;
+      gen_k2 = d.gen;
+
+      // each key's frames join its own list
+      requests_before = requests.size();
+      send_cpl(OP_LOOKUP, RES_HOST, key2, 3'd1, 8'd42, '0, 0, 0, 0, 2);
+      next_decision("clashing key held");
+      check(d.action == ACT_HOLD, "frame of the clashing key holds");
+      hold_write(d.desc, 2, 700, 1);
+      send_cpl(OP_LOOKUP, RES_HOST, key1, 3'd1, 8'd43, '0, 0, 0, 0, 3);
+      next_decision("first key held");
+      check(d.action == ACT_HOLD, "frame of the first key holds");
+      hold_write(d.desc, 3, 701, 1);
+      check(event_count[2] == merged + 2 && requests.size() == requests_before,
+            "both frames join live entries without a request");
+      send_cpl(OP_REFILL, RES_DONE, key1, 3'd1, 8'd0, make_value(71), entry_k1, gen_k1);
+      expect_release(3, 701, ACT_FORWARD, make_value(71), 8'd43, 1, "first key's frame released by its reply");
+      check(released_words.size() == 0, "clashing key's frame waits for its own reply");
+      wait_cycles(40);
+
+      // way 0 is free again and the third key passes the clashing way
+      send_cpl(OP_LOOKUP, RES_OVERLOAD, key3, 3'd1, 8'd44, '0);
+      next_decision("third key of the signature");
+      check(d.action == ACT_PUNT && d.entry == {number, 5'd0}, "third key passes the clashing way and takes way 0");
+      entry_k3 = d.entry;
+      gen_k3 = d.gen;
+      send_cpl(OP_LOOKUP, RES_HOST, key2, 3'd1, 8'd45, '0, 0, 0, 0, 2);
+      next_decision("clashing key behind a lower way");
+      check(d.action == ACT_HOLD, "clashing key finds its entry past a lower way");
+      hold_write(d.desc, 2, 702, 1);
+      count_before = event_count[14];
+      send_cpl(OP_INSERT, RES_DONE, key2, 3'd1, 8'd0, make_value(73));
+      wait_cycles(20);
+      check(event_count[14] == count_before + 1, "update of the clashing key reaches its entry");
+      send_cpl(OP_REFILL, RES_DONE, key2, 3'd1, 8'd0, make_value(72), entry_k2, gen_k2);
+      expect_release(2, 700, ACT_FORWARD, make_value(72), 8'd42, 1, "clashing key's first frame");
+      expect_release(2, 702, ACT_FORWARD, make_value(72), 8'd45, 1, "clashing key's second frame");
+      check(event_count[16] == replays + 5, "each compare with another key's row replays once");
+      send_cpl(OP_REFILL, RES_DONE, key3, 3'd1, 8'd0, make_value(74), entry_k3, gen_k3);
+      wait_cycles(40);
+    end
 
     check(decisions.size() == 0, "no stray decisions");
     $display("%0d passed, %0d failed", passed, failed);
