@@ -311,28 +311,28 @@ DR-34   Found by the top-level testbench. In            medium    The specificat
         checker failed a correct decision.                        index lies in the key's set. A fully
                                                                   associative table of 256 keys of 160 bits does
                                                                   not fit the unit.
-DR-35   Found by the review of DR-34. At 114 bytes      high      Not fixed, because the RTL must change. 16      model
-        with no cache hits, 3.09 million OVERLOAD                 ways in 16 sets would give 2.5e-6 by the same   test_entry_sets_drop_nothing_at_rated_load
-        results a second hold 1.94 entries a set for a            formula, and two candidate sets per key,        (fails, xfail) and
-        20 us round trip. A set of 8 ways is then full            taking the one with fewer live ways, would      test_fully_associative_table_drops_nothing_at_rated_load
-        for about 0.07% of the allocations (Erlang                lower it further. The specification now states
-        loss), and each such frame is dropped as                  the loss and that the requirement is not met
-        DROP_NO_ENTRY, about 2,150 a second.                      at this load (11.6).
-        vnet.rates at 114 bytes (3,000,000 keys, Zipf
+DR-35   Found by the review of DR-34. At 114 bytes      high      Fixed. The entry table is 8 sets of 32 ways     model
+        with no cache hits, 3.09 million OVERLOAD                 (specification 4.2). By the same formula a set  test_entry_sets_drop_nothing_at_rated_load
+        results a second hold 1.94 entries a set for a            is then offered 7.73 entries and loses 4.3e-11  and
+        20 us round trip. A set of 8 ways is then full            of the allocations, one frame in about 2.1      test_fully_associative_table_drops_nothing_at_rated_load,
+        for about 0.07% of the allocations (Erlang                hours at this load, where 16 sets of 16 ways    unit miss_tracker "Full set",
+        loss), and each such frame is dropped as                  would still lose 2.5e-6 (specification 11.6).   runs/miss_tracker_ooc.md runs 17 and 18
+        DROP_NO_ENTRY, about 2,150 a second.                      The same vnet.rates run drops none of its
+        vnet.rates at 114 bytes (3,000,000 keys, Zipf             31,218 OVERLOAD results.
         0, all in SDRAM, 10 ms, seed 1) dropped 20 of
         its 31,218 OVERLOAD results (0.064%). A fully
         associative table of 256 drops none (loss
         below 1e-75), and the requirements punt
         overload rather than drop it.
-DR-36   Found by the review of DR-34. H3 is linear, so  medium    Not fixed, because the RTL must change. A       model
-        a key K and K XOR 0x68CB1 (address bits 18:0)             signature of t[31:5] makes a clashing pair      test_two_host_only_flows_that_clash_are_held
-        have the same set and signature in every                  2,048 times rarer, and a second key compare     (fails, xfail),
-        network. Two host-only flows of 500/10.0.1.1              would let a clashing key take another free      test_two_host_only_flows_with_own_signatures_are_held
-        and 500/10.6.141.176, a frame every 2 us each             way. The specification now states the case      and
-        with the host replying after 20 us, keep one              (11.6).                                         test_clash_vector_keeps_set_and_signature
-        of the two entries live almost all the time.
-        The reference model drops 87 of the 100 frames
-        of the first flow and 12 of the second as
+DR-36   Found by the review of DR-34. H3 is linear, so  medium    Fixed. The signature only picks the row that    model
+        a key K and K XOR 0x68CB1 (address bits 18:0)             the full key is compared with. An op whose      test_two_host_only_flows_that_clash_are_held,
+        have the same set and signature in every                  signature hit holds another key goes back       test_two_host_only_flows_with_own_signatures_are_held,
+        network. Two host-only flows of 500/10.0.1.1              through the way choice past that way, so a      test_clash_vector_keeps_set_and_signature
+        and 500/10.6.141.176, a frame every 2 us each             clashing key finds its own entry or takes a     and test_clash_takes_its_own_way, unit
+        with the host replying after 20 us, keep one              free way of its own (specification 4.2,         miss_tracker "Shared signature"
+        of the two entries live almost all the time.              units/miss_tracker.rst 4.1). The two flows of
+        The reference model drops 87 of the 100 frames            the case now have all 200 frames held, in
+        of the first flow and 12 of the second as                 entries 192 and 193.
         DROP_NO_ENTRY with at most two entries live.
         Two keys with their own signatures have all
         200 frames held. The 0.003% clash figure of
@@ -452,5 +452,7 @@ shows as an unexpected pass. With them, tests/model/run.sh on commit
 quoted in DR-37 and DR-38 come from a directed Verilator run of the
 miss_tracker unit that is not part of the repository, and no top-level
 scenario was run for these findings. Since the decide line of DR-37, the
-DR-37 to DR-39 tests pass and carry no mark, and DR-35 and DR-36 remain
-expected failures.
+DR-37 to DR-39 tests pass and carry no mark. Since the entry table of 8
+sets of 32 ways with its full key compare, the DR-35 and DR-36 tests pass
+as well and carry no mark, and tests/model/run.sh passes 410 tests with 17
+expected failures of other findings.

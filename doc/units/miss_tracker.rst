@@ -385,13 +385,12 @@ Discard queue            256 x 27         LUT RAM
 
 Row {0, e} of the entry RAM holds entry e's state (48 bits) and key, ingress
 and overload flag (164 bits), and row {1, e} its value, next hop and absent
-mark. The unit uses exactly its 24 blocks. Run 16 maps the unit to 8,839
-LUT4, 479 TRELLIS_DPR16X4 and 7,526 flip-flops, over the unit's estimate of
-5,000 LUTs. Out of context it reaches 112.18 MHz (seed 1) and 113.07 MHz
-(seed 2), above the 90 MHz clock but short of the 120 MHz check. On both
-seeds the worst path runs from the S3 hold check through the descriptor
-pop into the load enables of the descriptor ready queue
-(runs/miss_tracker_ooc.md, sections 3 and 6).
+mark. The unit uses exactly its 24 blocks. Run 18 (commit 8b44151) maps
+the unit to 9,756 LUT4, 527 TRELLIS_DPR16X4 and 7,441 flip-flops, over the
+unit's estimate of 5,000 LUTs. Out of context it reaches 113.68 MHz (seed
+1) and 111.40 MHz (seed 2), above the 90 MHz clock but short of the
+120 MHz check. The worst paths run through the op queue at the head of the
+pipeline (runs/miss_tracker_ooc.md, sections 3 and 6).
 
 7. Reset
 ========
@@ -493,6 +492,11 @@ Shared signature                         Three keys with one set and signature (
                                          passes the second's way and takes the freed way 0, the second
                                          key's lookup and INSERT reach its entry past the third's way,
                                          and event 16 counts exactly the five replays
+Replays beside replies                   Eleven hits of a key that shares its signature with a live
+                                         entry, each beside a reply on the other channel 0 to 10 cycles
+                                         later. Every hit forwards after one replay and every reply frees
+                                         its entry, and the assertion that no replay takes the empty
+                                         cycle behind a reply holds
 =======================================  ==============================================================
 
 Sixteen faults were planted in copies of the RTL over two passes, and the

@@ -1456,6 +1456,54 @@ module tb_miss_tracker;
       wait_cycles(40);
     end
 
+    // replays around a reply, whose value row needs the empty S3 cycle behind it
+    begin
+      logic [31:0] first, second;
+      key_t        key1, key2;
+      key_t        other [11];
+      logic [7:0]  other_entry [11], other_gen [11];
+      logic [7:0]  entry_k1, gen_k1;
+      int          replays, freed;
+      bit          forwarded;
+
+      clash_vectors(first, second);
+      key1 = set_key(7300, 32'h0a70_0000);
+      key2 = set_key(7300, 32'h0a70_0000 ^ first);
+      send_cpl(OP_LOOKUP, RES_OVERLOAD, key1, 3'd1, 8'd50, '0);
+      next_decision("live key for the replays");
+      entry_k1 = d.entry;
+      gen_k1 = d.gen;
+      for (int k = 0; k < 11; k++) begin
+        other[k] = set_key(7301, 32'h0a71_0000 + 32'(k));
+        send_cpl(OP_LOOKUP, RES_OVERLOAD, other[k], 3'd1, 8'(60 + k), '0);
+        next_decision("entry for a reply");
+        other_entry[k] = d.entry;
+        other_gen[k] = d.gen;
+      end
+
+      replays = event_count[16];
+      freed = event_count[13];
+      forwarded = 1;
+      for (int k = 0; k < 11; k++) begin
+        fork
+          send_cpl(OP_LOOKUP, RES_HIT, key2, 3'd1, 8'(80 + k), make_value(80));
+          begin
+            wait_cycles(k);
+            send_cpl(OP_REFILL, RES_DONE, other[k], 3'd1, 8'd0, make_value(81), other_entry[k], other_gen[k],
+                     0, 1, 1);
+          end
+        join
+        next_decision("replayed hit beside a reply");
+        if (d.action != ACT_FORWARD || d.frame_tag != 8'(80 + k)) forwarded = 0;
+        wait_cycles(20);
+      end
+      check(forwarded, "hits of a clashing key forward after their replay");
+      check(event_count[16] == replays + 11 && event_count[13] == freed + 11,
+            "one replay per hit and every reply beside it frees its entry");
+      send_cpl(OP_REFILL, RES_DONE, key1, 3'd1, 8'd0, make_value(82), entry_k1, gen_k1);
+      wait_cycles(40);
+    end
+
     check(decisions.size() == 0, "no stray decisions");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -43,6 +43,8 @@ the LUTs used as distributed RAM and by carry chains. Lint is
 | 14 | release engine's arrival mark registered | 8,571 | 11,581 | 415 | 7,493 | 24 | 111.93 MHz | 117.03 MHz |
 | 15 | direct-op register loaded whenever free, prefix_flag kept apart from the reply's absent bit (commit 05cfade) | 8,733 | 11,961 | 447 | 7,512 | 24 | 111.51 MHz | 106.76 MHz |
 | 16 | 6-bit age stamps in LUT RAM, zero bound due at once (commit 784763d) | 8,839 | 12,289 | 479 | 7,526 | 24 | 112.18 MHz | 113.07 MHz |
+| 17 | 8 sets of 32 ways, signature replay, compares in T (not committed) | 9,805 | 13,597 | 527 | 7,921 | 24 | 92.07 MHz | 87.75 MHz |
+| 18 | as run 17, compares in S1, grouped lowest-way choice in T (commit 8b44151) | 9,756 | 13,508 | 527 | 7,441 | 24 | 113.68 MHz | 111.40 MHz |
 
 Run 4 is the RTL as it stood before this pass. Seed 1 is the figure of its
 earlier record, and seed 2 was run in this pass on the same netlist.
@@ -192,6 +194,38 @@ example by handing each lookup its descriptor at F from the queue head and
 returning an unused one, so the queue shifts from registers. It was not
 tried.
 
+Runs 17 and 18 are the fifth pass, which changed the entry table from 32
+sets of 8 ways to 8 sets of 32 ways and made the signature a hint that the
+full key compare overrides (specification 4.2 and 11.6, DR-35 and DR-36).
+The RTL of run 16 is that of main at commit d6e177f, so its row is the
+figure before the change. Run 17 kept the signature compares in T and
+wrote the lowest-way choice as one loop over 32 ways, which Yosys mapped
+to a chain of 16 LUTs from the op's signature into the way register
+(10.86 and 11.40 ns):
+
+    Info:   clk-to-q  0.40  0.40 Source t_op_TRELLIS_FF_Q_356.Q
+    Info:      setup  0.00  10.86 Source s2_way_TRELLIS_FF_Q.DI
+
+Run 18 compares the 32 tags with the signature in S1, straight from the
+LUT RAM, and registers only the 32 hits and 32 valid bits into T. T picks
+the lowest way in groups of four, then the lowest group. The worst paths
+are again at the head of the pipeline, seed 1 from the room flag through
+the queue push into the channel turn (8.80 ns) and seed 2 from S1 through
+the new reply-wait term of the S1 go into the queue count (8.98 ns):
+
+    Info:   clk-to-q  0.40  0.40 Source room_TRELLIS_FF_Q.Q
+    Info:      setup  0.29  8.80 Source rr_b_TRELLIS_FF_Q.LSR
+    Info:   clk-to-q  0.40  0.40 Source s1_TRELLIS_FF_Q_349.Q
+    Info:      setup  0.00  8.98 Source q_count_TRELLIS_FF_Q_1.DI
+
+Against run 16 the change costs 917 LUT4 in synthesis (1,219 placed) and
+48 DPR16X4. The tags grow from 8 x 32 x 17 to 32 x 8 x 16 bits, and a
+DPR16X4 of 16 words holds only 8 of them. The rest is the 32 signature
+compares, the two 32-way choices and the 2:1 mux that loads T from S3 for
+a replay. The flip-flops fall by 85, because T no longer holds the tags.
+The frequencies stay within the seed-to-seed spread of earlier runs, so
+the change neither closes nor widens the gap to 120 MHz.
+
 ## 4. RAM
 
 Before this pass the unit took 31 DP16KD. Yosys' memory mapping, counted
@@ -275,16 +309,26 @@ earlier RTL and on one planted fault:
 
 The last fault is the one that no case caught in the second pass.
 
+The fifth pass added three cases, a full set, three keys with one set and
+signature, and replays beside replies (unit chapter, section 9), and the
+test passes 2,185 checks on the RTL of run 18. The same testbench on the
+RTL of run 16 (main at commit d6e177f) fails 17 checks: every entry index
+of the full set, the second key of the shared signature dropped instead of
+taking way 1, the frames and the INSERT of that key, and the counts of
+replays in event 16. A copy of the RTL of run 18 without the reply's wait
+for an op at F stops at the testbench assertion ("a replay took the empty
+cycle behind a reply", 1,469.7 us), so run.sh reports it as failed.
+
 ## 6. Status
 
-The unit does not meet the 120 MHz check after four passes. The RTL left in
-the tree is that of run 16, at 112.18 MHz (seed 1) and 113.07 MHz (seed 2),
-so it closes the 90 MHz clock on both seeds with 8.91 and 8.84 ns paths
+The unit does not meet the 120 MHz check after five passes. The RTL left in
+the tree is that of run 18, at 113.68 MHz (seed 1) and 111.40 MHz (seed 2),
+so it closes the 90 MHz clock on both seeds with 8.80 and 8.98 ns paths
 against 11.11 ns, without the third of margin that the check asks for. The
-paths that remain run from the S3 decision into the descriptor ready queue
-and the decision queue (section 3), and they are mostly routing. The 24
-blocks of the budget are met. The LUT count (8,839 in synthesis, 12,289
-with LUT RAM and carries) exceeds the 5,000 estimate. This was not reduced.
+paths that remain run through the op queue at the head of the pipeline
+(section 3), and they are mostly routing. The 24 blocks of the budget are
+met. The LUT count (9,756 in synthesis, 13,508 with LUT RAM and carries)
+exceeds the 5,000 estimate. This was not reduced.
 
 Every run was placed and routed only out of context, so the long routes from
 the two lookup channels on the sides of the die to the completion slots are

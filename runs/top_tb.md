@@ -336,3 +336,27 @@ sdram_ctrl) passed on the same commit with 59, 124, 30 and 13 checks.
 This run was made on a branch from 1ca097a without the miss_tracker of
 section 7. With both joined, the four expiry-window scenarios pass for the
 cause fixed there, and the joined design is run in a later section.
+
+## 9. Run with the entry table of 8 sets of 32 ways (8b44151)
+
+The miss_tracker of commit 8b44151 places its entries in 8 sets of 32
+ways and compares the full key behind every signature hit, replaying the
+op through the way choice when the row holds another key (specification
+4.2, DR-35 and DR-36). `TOP_TB_JOBS=3 bash tests/top/run.sh short` was run
+on that commit from 20:03 to 20:24 and ended as below, exit 0:
+
+```
+PASS dr04_entries_full: 738 passed, 0 failed
+MISS dr29_hold_exact: checker: 284 passed, 1 failed, first: FAIL frame of 5128945/147.240.86.75 ingress 4 arriving at 510094999 ps never completed its lookup
+PASS bad_input_reference: wrong next-hop MACs fail (6 passed, 10 failed)
+PASS bad_input_testbench: wrong next-hop MACs fail (83 passed, 293 failed)
+38 passed, 0 failed
+```
+
+Every scenario passed except the listed miss dr29_hold_exact, whose first
+failure is the tunnel_in overflow of its listed cause. The checker now also
+requires each allocation to take the lowest free way of its key's set. In
+dr04_entries_full the reference run still fills sets (33 of its 280
+decisions are DROP_NO_ENTRY), so the scenario keeps its purpose. No
+scenario has two live keys that share set and signature, so the replay is
+covered by the unit test only. `run.sh long` was not run.
