@@ -198,7 +198,9 @@ Runs 17 and 18 are the fifth pass, which changed the entry table from 32
 sets of 8 ways to 8 sets of 32 ways and made the signature a hint that the
 full key compare overrides (specification 4.2 and 11.6, DR-35 and DR-36).
 The RTL of run 16 is that of main at commit d6e177f, so its row is the
-figure before the change. Run 17 kept the signature compares in T and
+figure before the change. `flow/ooc.sh miss_tracker` on an export of
+d6e177f gave the same figures again (8,839 LUT4, 12,289 placed, 479
+DPR16X4, 7,526 flip-flops, 24 DP16KD, 112.18 and 113.07 MHz). Run 17 kept the signature compares in T and
 wrote the lowest-way choice as one loop over 32 ways, which Yosys mapped
 to a chain of 16 LUTs from the op's signature into the way register
 (10.86 and 11.40 ns):
