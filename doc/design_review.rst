@@ -329,8 +329,8 @@ DR-36   Found by the review of DR-34. H3 is linear, so  medium    Fixed. The sig
         have the same set and signature in every                  signature hit holds another key goes back       test_two_host_only_flows_with_own_signatures_are_held,
         network. Two host-only flows of 500/10.0.1.1              through the way choice past that way, so a      test_clash_vector_keeps_set_and_signature
         and 500/10.6.141.176, a frame every 2 us each             clashing key finds its own entry or takes a     and test_clash_takes_its_own_way, unit
-        with the host replying after 20 us, keep one              free way of its own (specification 4.2,         miss_tracker "Shared signature"
-        of the two entries live almost all the time.              units/miss_tracker.rst 4.1). The two flows of
+        with the host replying after 20 us, keep one              free way of its own (specification 4.2,         miss_tracker "Shared signature",
+        of the two entries live almost all the time.              units/miss_tracker.rst 4.1). The two flows of   top dr36_clash_pair
         The reference model drops 87 of the 100 frames            the case now have all 200 frames held, in
         of the first flow and 12 of the second as                 entries 192 and 193.
         DROP_NO_ENTRY with at most two entries live.

@@ -644,6 +644,10 @@ dr28_absent_fill_line       Keys routed by prefix that get OVERLOAD, absent fill
 dr29_hold_exact             A burst of 240 small held frames, then inbound held frames
                             of 1,522 inner bytes (101 words each) and one of 366 that
                             take the last 28 words, and one frame that finds no room
+dr36_clash_pair             Two host-only IPv4 keys of one tenant, K and K XOR 0x68CB1,
+                            that share the miss_tracker's set and signature, 40 frames
+                            each, one every 2 us in turn. Each key takes its own entry
+                            and every frame is held
 ==========================  ===========================================================
 
 Every scenario keeps H9 for its own UPDATE events. The generator places

@@ -974,13 +974,30 @@ def dr29():
 
 
 
+def dr36():
+    builder = Builder("dr36_clash_pair", 136,
+                      "DR-36: two host-only flows whose keys share the miss_tracker's set and signature, "
+                      "so each lookup is compared with the other key's entry; every frame is held.")
+    first = pkg.make_key(1500, False, 0x0A000101)
+    second = first ^ 0x68CB1
+    assert tables.entry_place(first) == tables.entry_place(second)
+    for key in (first, second):
+        builder.place(key, remote_value(builder.rng, ipv6_outer=False), builder.rng.randrange(16), in_sdram=False)
+    for number in range(40):
+        builder.at(2_000 + 2_000 * number)
+        send_to(builder, first, gap=0)
+        builder.at(3_000 + 2_000 * number)
+        send_to(builder, second, gap=0)
+    return builder.finish(tail=200_000)
+
+
 def ci_set():
     cases = [
         mixed("ci_mixed", 1, 400, "Mixed traffic of 210 tenants, IPv4 and IPv6 inner and outer, with "
                                   "updates and one link drop."),
         dr01(), dr02(), dr03(), dr04(), dr05(), dr06(), dr07(),
         a1(), a2(), a3(), a4(), a5(), a6(),
-        dr21(), dr22(), dr24(), dr26(), dr27(), dr28(), dr29(),
+        dr21(), dr22(), dr24(), dr26(), dr27(), dr28(), dr29(), dr36(),
     ]
     for domain, duration in (("core", 2_000), ("sdram", 2_000), ("tx125", 1_000), ("rxc0", 1_000),
                              ("rxc2", 1_000), ("link_rx", 5_000), ("link_tx", 5_000)):

@@ -357,6 +357,21 @@ Every scenario passed except the listed miss dr29_hold_exact, whose first
 failure is the tunnel_in overflow of its listed cause. The checker now also
 requires each allocation to take the lowest free way of its key's set. In
 dr04_entries_full the reference run still fills sets (33 of its 280
-decisions are DROP_NO_ENTRY), so the scenario keeps its purpose. No
-scenario has two live keys that share set and signature, so the replay is
-covered by the unit test only. `run.sh long` was not run.
+decisions are DROP_NO_ENTRY), so the scenario keeps its purpose. `run.sh
+long` was not run.
+
+That set had no scenario with two live keys that share set and signature,
+so dr36_clash_pair was added afterwards (K and K XOR 0x68CB1, 40 host-only
+frames each, one every 2 us in turn) and run alone with
+`ONLY=dr36_clash_pair TOP_TB_JOBS=1 bash tests/top/run.sh short`. On the
+miss_tracker of 8b44151 it passed with 101 checks, and the reference run
+holds all 80 frames in entries 128 and 129. In an export of the same tree
+with the miss_tracker of d6e177f it failed 46 of 101 checks, first at the
+set rule:
+
+```
+PASS dr36_clash_pair: 101 passed, 0 failed
+FAIL dr36_clash_pair: checker: 55 passed, 46 failed, first: FAIL line 120 (272383104 ps decide): entry 96 (set 3) allocated for 1500/10.0.1.1, whose set is 4
+```
+
+The full short run was not repeated with the new scenario.
