@@ -454,5 +454,5 @@ miss_tracker unit that is not part of the repository, and no top-level
 scenario was run for these findings. Since the decide line of DR-37, the
 DR-37 to DR-39 tests pass and carry no mark. Since the entry table of 8
 sets of 32 ways with its full key compare, the DR-35 and DR-36 tests pass
-as well and carry no mark, and tests/model/run.sh passes 410 tests with 17
+as well and carry no mark, and tests/model/run.sh passes 411 tests with 17
 expected failures of other findings.
