@@ -259,14 +259,17 @@ are kept in a register one cycle ahead. A run of ops in one set moves at one op 
 million a second, against
 at most 7.5 million frames a second at 114 bytes. A channel's slot takes a
 completion every second cycle at most, 45 million a second, and both
-together one a cycle. S1 also waits one cycle in
-two cases that only delay an op: behind a reply, whose value row is written
-in the empty S3 cycle that follows it, and while the release engine reads a
-value row.
+together one a cycle. S1 also waits in three cases that only delay an op:
+one cycle behind a reply, whose value row is written in the empty S3 cycle
+that follows it, while the release engine reads a value row, and in the
+cycle in which a replay takes T.
 
 An op that can push into the decision, request or release task queue is
 admitted only while each of them has 10 free places (16 deep, registered),
-because up to nine admitted ops can still push ahead of it. A lookup is
+because up to nine admitted ops can still push ahead of it. A replay adds
+no op to these, because it takes T in place of the op that S1 would have
+loaded, and it can let later ops of other sets push first, so the argument
+counts ops in the pipeline and not their order. A lookup is
 admitted only while 10 descriptors are ready or no other descriptor is free.
 Every push at S3 therefore finds room. Tokens are checked for room when they
 fill the direct-op register, and release checks and answers need none, so a
