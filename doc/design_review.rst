@@ -405,7 +405,10 @@ taken, way 0 of a set advances its generation on nearly every allocation
 of the set and wraps after 256 of them (about 2.7 ms at 3.09 million
 allocations a second) instead of after 65,536 in all. Tokens carry no
 key, but under H5 to H7 a token never outlives its entry, so the shorter
-wrap gives no failing case.
+wrap gives no failing case. With the 8 sets of 32 ways of DR-35 the wrap
+of way 0 shortens to about 0.66 ms at the same rate. A stale reply or
+answer must then also carry the key of the new allocation, and the
+argument above was not worked through again for the shorter wrap.
 
 ================
 4. Cover Status
