@@ -374,4 +374,7 @@ PASS dr36_clash_pair: 101 passed, 0 failed
 FAIL dr36_clash_pair: checker: 55 passed, 46 failed, first: FAIL line 120 (272383104 ps decide): entry 96 (set 3) allocated for 1500/10.0.1.1, whose set is 4
 ```
 
-The full short run was not repeated with the new scenario.
+The full short run was then repeated on 73a2518, whose RTL is that of
+8b44151, with dr36_clash_pair in the set (`TOP_TB_JOBS=3`, 20:42 to
+20:59). It ended with 39 passed, 0 failed and the one listed miss
+dr29_hold_exact with the same first failure, exit 0.
