@@ -362,3 +362,49 @@ PASS bad_input_testbench: wrong next-hop MACs fail (83 passed, 293 failed)
 All 28 scenarios of tests/cases, the 7 Murphi counterexample scenarios, both
 model checks and both bad-input checks passed. The model's reference run
 passed all 28 scenarios on the same commit. `run.sh long` was not run.
+
+## 10. Run with the entry table of 8 sets of 32 ways (8b44151)
+
+The miss_tracker of commit 8b44151 places its entries in 8 sets of 32
+ways and compares the full key behind every signature hit, replaying the
+op through the way choice when the row holds another key (specification
+4.2, DR-35 and DR-36). `TOP_TB_JOBS=3 bash tests/top/run.sh short` was run
+on that commit from 20:03 to 20:24 and ended as below, exit 0:
+
+```
+PASS dr04_entries_full: 738 passed, 0 failed
+MISS dr29_hold_exact: checker: 284 passed, 1 failed, first: FAIL frame of 5128945/147.240.86.75 ingress 4 arriving at 510094999 ps never completed its lookup
+PASS bad_input_reference: wrong next-hop MACs fail (6 passed, 10 failed)
+PASS bad_input_testbench: wrong next-hop MACs fail (83 passed, 293 failed)
+38 passed, 0 failed
+```
+
+Every scenario passed except the listed miss dr29_hold_exact, whose first
+failure is the tunnel_in overflow of its listed cause. The checker now also
+requires each allocation to take the lowest free way of its key's set. In
+dr04_entries_full the reference run still fills sets (33 of its 280
+decisions are DROP_NO_ENTRY), so the scenario keeps its purpose. `run.sh
+long` was not run.
+
+That set had no scenario with two live keys that share set and signature,
+so dr36_clash_pair was added afterwards (K and K XOR 0x68CB1, 40 host-only
+frames each, one every 2 us in turn) and run alone with
+`ONLY=dr36_clash_pair TOP_TB_JOBS=1 bash tests/top/run.sh short`. On the
+miss_tracker of 8b44151 it passed with 101 checks, and the reference run
+holds all 80 frames in entries 128 and 129. In an export of the same tree
+with the miss_tracker of d6e177f it failed 46 of 101 checks, first at the
+set rule:
+
+```
+PASS dr36_clash_pair: 101 passed, 0 failed
+FAIL dr36_clash_pair: checker: 55 passed, 46 failed, first: FAIL line 120 (272383104 ps decide): entry 96 (set 3) allocated for 1500/10.0.1.1, whose set is 4
+```
+
+The full short run was then repeated on 73a2518, whose RTL is that of
+8b44151, with dr36_clash_pair in the set (`TOP_TB_JOBS=3`, 20:42 to
+20:59). It ended with 39 passed, 0 failed and the one listed miss
+dr29_hold_exact with the same first failure, exit 0.
+
+This run was made on a branch from d6e177f without the MAC receive path of
+section 9, which is why dr29_hold_exact still failed there. The joined
+design is run by CI on the commit that carries this record.
