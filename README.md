@@ -9,10 +9,11 @@ memory over a 16-lane LVDS link), then a per-network prefix table. Misses
 that wait on the host are kept in order per flow. All RTL is SystemVerilog,
 with a bit-exact Python model.
 
-The synthesis, packing, placement and top-level figures below come from
-commit `882ee48`, the Murphi runs from `0f1174b`, and the CI run of all
-checks from the commit that carries this README, unless a line names
-another run. Each figure names the record under `runs/` that made it.
+The synthesis, packing and top-level figures below come from commit
+`2655903`, the place-and-route runs from the commits named in runs/pnr.md,
+the Murphi runs from `0f1174b`, and the CI run of all checks from the
+commit that carries this README, unless a line names another run. Each
+figure names the record under `runs/` that made it.
 
 ## Documents
 
@@ -20,7 +21,7 @@ another run. Each figure names the record under `runs/` that made it.
 |---|---|
 | doc/specification.rst | Formats, lookup and update semantics, miss ordering, host link, encapsulation, clocks and resets, flash, budgets; the unit chapters are included from doc/units/ |
 | doc/interface.rst | Pins, host-link messages and cells, register map, outcomes where requests meet |
-| doc/design_review.rst | Review table: DR-01 to DR-31 with failing case, severity, fix and cover |
+| doc/design_review.rst | Review table: DR-01 to DR-45 with failing case, severity, fix and cover |
 | doc/verification.rst | Model, scenario and record formats, checker rules |
 | doc/units/protocol_models.rst | The two Murphi models, their invariants, cuts and findings |
 
@@ -47,7 +48,7 @@ The test command, run by CI, is
 It runs, in parallel and each with a time limit, the checks of
 `scripts/run_checks.py ci`: generated files up to date, pin plan and LPF,
 Verilator lint of the whole design, the model's unit tests and reference
-run, every unit test under tests/unit, the top-level testbench on the short
+run, the tests of the place-and-route report reader, every unit test under tests/unit, the top-level testbench on the short
 scenarios, Yosys synthesis and nextpnr packing of the whole design, and the
 planted faults. It ends with `checks: N passed, N failed`. `.ci/run`
 installs what the checks use and calls `make test`; Yosys (with read_slang),
@@ -73,114 +74,139 @@ What is met and what is open, with the run that shows it.
 
 | Item | Status | Run or record |
 |---|---|---|
-| Specification, interface, review table, verification plan | Written; DR-01 to DR-31 with fixes | doc/ |
-| Bit-exact model, generator, checker | 357 tests pass, 15 marked expected failures (rules the specification replaced), 28 scenarios play and check | tests/model, tests/model/reference.sh |
+| Specification, interface, review table, verification plan | Written; DR-01 to DR-45 with fixes or the reason for none | doc/ |
+| Bit-exact model, generator, checker | 411 tests pass, 17 marked expected failures (rules the specification replaced, and open review findings); the reference run plays and checks all 29 scenarios | tests/model, tests/model/reference.sh |
 | Murphi models | `make model`: 14 runs, the longest 99 s, 750 s in all; 26 planted model faults caught by `make -C murphi faults`, and the two runs of the earlier numbering rule kept as faults f16 and f17 (they failed as recorded, not rerun as faults) | runs/murphi.md |
 | Every unit written at full size | Yes, each with its own unit test | tests/unit/*/run.sh |
-| Whole design lint, synthesis, packing | Pass: 53,567 LUT4 + 3,157 CCU2C + 1,512 DPR16X4, 146 of 208 DP16KD, 71,429 of 83,640 logic cells (85%) | runs/integration.md |
-| Full place and route | Open: placement finishes, routing does not converge at 85% fill; post-placement estimates clk_core 44 MHz, clk_sdram 69 MHz, link rx_sclk 84 MHz | runs/integration.md section 6 |
-| Top-level testbench against the model | Open: see known issues | runs/top_tb.md |
-| Out-of-context timing, a third above each clock | Met by lookup_chan, prefix_engine, reg_block, egress_queues, tunnel_in, rgmii_mac; missed by others (see known issues) | runs/*_ooc.md |
+| Whole design lint, synthesis, packing | Pass at 2655903: 47,882 LUT4, 2,583 CCU2C, 1,364 DPR16X4, 44,299 flip-flops, 179 of 208 DP16KD; 63,206 of 83,640 logic cells (76%) after packing | CI check synth-pack |
+| Full place and route | Open: no run routes. Placement completes; router2 stalls with 36,000 or more overused wires at 77% to 86% of the logic cells (eight runs). Post-placement estimates: clk_core 45 to 49 MHz against 90 | runs/pnr.md |
+| Top-level testbench against the model | Pass: all 29 scenarios of tests/cases and the 7 Murphi counterexample scenarios agree with the model frame for frame, with no flow reordered, and no check is listed as a known miss | runs/top_tb.md |
+| Out-of-context timing, a third above each clock | Met by lookup_chan, prefix_engine, reg_block, egress_queues, sdram_ctrl, tunnel_in, tunnel_out and rgmii_mac alone; missed by the miss_tracker, host_link's link clocks and the four MACs placed with tunnel_in (known issue 2) | runs/*_ooc.md |
 | Planted faults | All four caught: F01 to F03 by their unit tests, F04 (LPF clock halved) by the LPF check | tests/faults/faults.tsv, doc/design_review.rst section 4 |
+| CI | @CI@ | `.ci/run` |
 
 ## Known issues
 
 Targets missed, tests failing and parts not built, each with its reason.
 
 Timing and size
-1. The whole design does not route. At 85% of the logic cells (plan 56%)
-   the router makes slow progress and was stopped; no clock has a routed
-   figure and no bitstream exists. Post-placement estimates on seed 1:
-   clk_core 44.3 MHz (90), clk_sdram 69.0 (125), clk_tx125 66.9 (125),
-   rgmii_rxc 90 to 113 (125), link tx_sclk 126.2 (150), link rx_sclk 84.1
-   (150) (runs/integration.md). The cause is size: lookup_chan (11,973 LUT4
-   for two against 7,000), the tunnels (12,508 against 7,000), the
-   miss_tracker (7,148 against 5,000), host_link (5,399 against 4,000) and
-   reg_block (3,980 against 3,000) are each a third or more over their
-   estimates. The MAC receive FIFOs were widened to whole frame-bus
-   words after that synthesis (DR-40). A synthesis of commit ad97300
-   gives 50,968 LUT4 and 174 of 208 DP16KD, against 50,769 and 166 at
-   1ca097a (runs/ports_ooc.md), and was not placed.
+1. The whole design does not route, so no clock has a routed figure, hold
+   is not reported and no bitstream exists (runs/pnr.md). Three different
+   attempts have failed: the default router at 85% of the logic cells
+   (runs/integration.md section 6), router2 at 86%, and router2 at 77% to
+   79% with the clk_core reset on a primary clock network, with the
+   analytic placer at a lower density, and with the area passes of
+   lookup_chan, reg_block and host_link. The best run (P7, be1eacd, seed 1)
+   brought the overused wires down to 36,143 before stalling. The overuse
+   lies on the slices' connection-box inputs over the whole die, so the
+   limit is fill: the design takes 76% of the logic cells against 56% in
+   the plan. Post-placement estimates of every clock are in runs/pnr.md;
+   clk_core is estimated at 45 to 49 MHz against 90 on every run.
 2. Out-of-context misses (target a third above the clock): miss_tracker
-   112.2 and 113.1 MHz against 120, limited by the S3 hold check into the
-   descriptor ready queue (runs/miss_tracker_ooc.md, run 16);
-   host_link link_rx 149.1 and 163.8 MHz against 200 on the training
-   sequencer and link_tx 192.1 and 193.6 against 200, with its clk_core
-   side now meeting 120 (runs/host_link_ooc.md); sdram_ctrl 171.3 and
-   160.9 MHz against 166 on the command-decode adder
-   (runs/lookup_chan_ooc.md); tunnel_out 118.9 MHz on seed 2 of four
-   (runs/tunnel_ooc.md); the four MACs placed together with tunnel_in miss
-   166 MHz on one or two receive clocks of each seed (worst 154.2 MHz),
-   although one MAC alone meets every clock
-   (runs/ports_ooc.md).
+   113.68 and 111.40 MHz with the entry table of 8 sets of 32 ways (runs 17 and 18), on the op queue at the head of the pipeline, against 120 (runs/miss_tracker_ooc.md); host_link link_rx
+   149.1 and 163.8 MHz and link_tx 192.1 and 193.6 against 200, on the
+   training sequencer and the transmit FIFO read (runs/host_link_ooc.md);
+   the four MACs placed together with tunnel_in miss 166 MHz on one or two
+   receive clocks of each seed (worst 154.2 MHz), although one MAC alone
+   meets every clock (runs/ports_ooc.md).
 3. The units with I/O primitives are timed out of context with fabric
    stand-ins, so IOLOGIC, edge-clock, bridge, hold and routed crossing
-   delays are not timed anywhere. Hold was reported by no run.
+   delays are not timed anywhere.
 4. The SDRAM I/O budget closes with 0.3 ns at its worst point, on assumed
    ECP5 and SDRAM figures, and only if the SDRAM clock and command pins
    track within 0.1 ns of trace length (doc/units/sdram_ctrl.rst section
    7). nextpnr takes no pin delay constraints for ECP5, so no tool checks
    it.
+5. Units over their estimates after the area passes: the miss_tracker
+   (9,756 LUT4 against 5,000), host_link (4,616 against 4,000), and
+   the block RAMs, 179 of 208 against the plan's 148: the MAC receive
+   FIFOs hold whole frame-bus words (20 blocks against 12, DR-40) and the
+   tunnels keep their tag tables in block RAM (16 against 12).
 
 Verification
-5. The top-level testbench passes 34 of 35 scenarios against the model
-   (runs/top_tb.md, section 7). dr29_hold_exact fails and is listed in
-   tests/top/known_misses.txt: tunnel_in takes one port's MAC words at a
-   time, so four ports at line rate overflow a MAC.
 6. The release steps that have no flow yet fail in `make release`: line
    coverage, the netlist smoke test, the four-state Icarus run and the
-   flash image.
-7. The protocol model found that the first table-numbering rule loses an
-   acknowledged update across a link loss (DR-32) and that an update
-   completing without DONE left a live entry's value (DR-33). The
-   specification now carries both fixes, but reg_block, the model's
-   checker and reference host, and the testbench host still follow the
-   earlier rule (rewind to the oldest unacknowledged number and resend
-   every later message). The Murphi runs of the earlier rule are kept as
-   planted faults (protocol_f16, protocol_f17).
-8. The model's reference run does not play CRC errors cell by cell, clk_sdram
-   or clk_tx125 resets, MAC overflow or stalls, and checks OVERLOAD and a
-   full hold buffer with necessary conditions only (doc/verification.rst).
-9. Scenarios meant to reach OVERLOAD, a full hold buffer or entry reuse
-   create the load but cannot force the RTL into those states.
-10. The testbench shortens the SDRAM clear by forcing the controller after
-    4,096 words; the full clear is never simulated at the top level. Its
-    miss_tracker probe reads internal signal names.
-11. lookup_chan and sdram_ctrl, and reg_block with the real lookup_chan,
-    have been simulated together only inside the top-level testbench.
+   flash image. No four-state run has checked that the tunnels' emitter
+   fields, which lost their reset in the area pass, stay unused until
+   valid.
+7. The model's reference run does not play CRC errors cell by cell,
+   clk_sdram or clk_tx125 resets, MAC overflow or stalls, or rewrites of
+   the next-hop and prefix tables after a clk_core reset, and checks
+   OVERLOAD and a full hold buffer with necessary conditions only
+   (doc/verification.rst).
+8. Scenarios meant to reach OVERLOAD, a full hold buffer or entry reuse
+   create the load but cannot force the RTL into those states. No
+   top-level scenario uses a hold bound under 20 us or completes an
+   INSERT or DELETE without DONE while its key is live; both are checked
+   by the unit and model tests only.
+9. The testbench shortens the SDRAM clear by forcing the controller after
+   4,096 words; the full clear is never simulated at the top level. Its
+   miss_tracker probe and the MAC testbenches read internal signal names.
+10. lookup_chan and sdram_ctrl, and reg_block with the real lookup_chan
+    (the image row port), have been simulated together only inside the
+    top-level testbench.
+11. The tunnel_in unit testbench fails on seeds 2 and 11 with a hash
+    network that computes the same function as the committed one (proved
+    on every single-bit key), so its event order is sensitive to logic
+    that does not change the function; the cause was not found and that
+    network was not kept.
+12. `run.sh long` (full-length traffic) was not run on any commit of this
+    record.
 
-Design weaknesses found by tests, probes and reasoning
-12. The CDC FIFO gives a writer no sign that its read side was reset; each
+Design weaknesses found by tests, probes, reviews and reasoning
+13. The entry table drops a frame only when all 32 ways of its set hold
+    other keys, about 4.3e-11 of allocations at the rated load with keys
+    spread evenly over the sets (doc/specification.rst section 11.6). H3 is
+    linear and public, so up to 32 crafted keys can share one set and
+    signature, and a lookup of the last then takes up to 31 retries of 5
+    cycles. Way 0 of a set wraps its generation after about 0.66 ms at the
+    rated load. The retry is argued in the documents but not in the Murphi
+    pipeline model.
+14. The CDC FIFO gives a writer no sign that its read side was reset; each
     writer synchronizes the peer reset itself (rgmii_mac, sdram_ctrl).
-13. A full port queue stops tunnel_out's single output stream, and a
+15. A full port queue stops tunnel_out's single output stream, and a
     DIRECT frame waiting for room blocks the whole punt class for up to
     about 75 us.
-14. punt_idle covers only messages inside egress_queues; an old message
+16. punt_idle covers only messages inside egress_queues; an old message
     still inside host_link at link-up counts as new, which is safe only
     while it waits less than the training time.
-15. The prefix directory does not guarantee placement of all 512 networks
+17. The prefix directory does not guarantee placement of all 512 networks
     (1 of 20 random sets failed), and the table compiler does not compact
     free rows.
-16. A miss_tracker generation wraps after 256 reallocations of one entry;
+18. A miss_tracker generation wraps after 256 reallocations of one entry;
     a returned punt of the same key could then release early.
-17. reg_block stalls the control class at every repeated table message
+19. reg_block stalls the control class at every repeated table message
     until the acknowledgements in flight are out, and trusts lookup_chan
     to acknowledge every request exactly once.
-18. The hold buffer lasts at least 19.0 us at the worst traffic mix,
+20. The hold buffer lasts at least 19.0 us at the worst traffic mix,
     against the assumed 20 us host round trip (doc/specification.rst
     section 11).
-19. The link toward the engine needs 117% of its capacity at 114 bytes with
+21. The link toward the engine needs 117% of its capacity at 114 bytes with
     every lookup missing, because of the bucket images in replies; it fits
     once 8.4% of lookups hit the cache.
-20. Every lookup, update and reply number is checked by the unit tests
+22. Every lookup, update and reply number is checked by the unit tests
     against the shared package's h3 and bucket_of, so the hash itself is
     checked only by the model tests.
-21. The requirement table lists no multipliers; the design uses none in
+23. The requirement table lists no multipliers; the design uses none in
     the tunnels, but reg_block's range reduction uses two MULT18X18D.
-22. The review of the MAC, reg_block, miss_tracker and clocking changes
+24. The review of the MAC, reg_block, miss_tracker and clocking changes
     found five faults (doc/design_review.rst, DR-41 to DR-45), of which
     DR-41 (a counter poll holding table messages) and DR-44 (RX_ABORT for
     a frame never forwarded) are fixed. Three stay open: a lowered hold
     bound discards held misses early, the reset's primary network delay is
     not timed, and 512 counters need one more block. The case of DR-42 is
     a listed-miss check in the miss_tracker unit testbench.
+25. Host link bring-up centers one lane at a time, which adds 11.8 us to
+    link-up in the testbench and up to 27 us in the worst case (within the
+    1 ms requirement). The deframer leaves stale data and class fields in
+    entries that carry no word, which is safe only because the receive
+    buffer ignores them.
+26. A fill_line reply takes 12 front-engine cycles (54% of a channel's
+    budget), prefix staging writes wait while a prefix write is pending,
+    and a counter read takes one cycle more than before the counter area
+    pass.
+27. tunnel_in captures the words after the first of an untagged frame four
+    bytes later; the last four bytes of such a frame's last word are not
+    parsed. No field that decides an output falls there for any length up
+    to 1,600 bytes and all eight layouts, by a check that is not kept in
+    the repository.
