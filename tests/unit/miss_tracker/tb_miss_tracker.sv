@@ -522,6 +522,46 @@ module tb_miss_tracker;
     end
   endfunction
 
+  // Address differences over bits 31:0 that keep set and signature (tracker
+  // hash bits 17:0), found by elimination. Any combination of them keeps
+  // both as well.
+  function automatic void signature_kernel(output logic [31:0] basis [6]);
+    logic [17:0] pivot_row [18];
+    logic [31:0] pivot_mix [18];
+    bit          pivot_set [18];
+    int          found;
+    for (int p = 0; p < 18; p++) begin
+      pivot_set[p] = 0;
+      pivot_row[p] = '0;
+      pivot_mix[p] = '0;
+    end
+    for (int i = 0; i < 6; i++) basis[i] = '0;
+    found = 0;
+    for (int b = 0; b < 32 && found < 6; b++) begin
+      logic [17:0] row;
+      logic [31:0] mix;
+      row = place_of(set_key(0, 32'(1) << b));
+      mix = 32'(1) << b;
+      for (int p = 17; p >= 0; p--)
+        if (row[p] && pivot_set[p]) begin
+          row ^= pivot_row[p];
+          mix ^= pivot_mix[p];
+        end
+      if (row == '0) begin
+        basis[found] = mix;
+        found++;
+      end else begin
+        for (int p = 17; p >= 0; p--)
+          if (row[p]) begin
+            pivot_set[p] = 1;
+            pivot_row[p] = row;
+            pivot_mix[p] = mix;
+            break;
+          end
+      end
+    end
+  endfunction
+
   // =========================================================================
   // Sequence
   // =========================================================================
@@ -1542,6 +1582,87 @@ module tb_miss_tracker;
             "one replay per hit and every reply beside it frees its entry");
       send_cpl(OP_REFILL, RES_DONE, key1, 3'd1, 8'd0, make_value(82), entry_k1, gen_k1);
       wait_cycles(40);
+    end
+
+    // One tenant's keys sharing set and signature fill the 32 ways, so a
+    // lookup of a 33rd such key replays 32 times. Its lookups on channel A
+    // and another tenant's hits of other sets on channel B, 16 each, must
+    // still go through at the 11.0 million completions a second that the
+    // unit takes at 114 bytes (90 MHz / 11.0 M = 8.18 cycles each).
+    begin
+      logic [31:0] basis [6];
+      key_t        crafted [33];
+      key_t        plain [16];
+      logic [7:0]  crafted_gen [32];
+      logic [2:0]  number;
+      logic [31:0] addr, mix;
+      bit          same_place, in_order, forwarded;
+      int          replays, cycles, b_done, b_seen, budget;
+
+      signature_kernel(basis);
+      for (int i = 0; i < 33; i++) begin
+        mix = '0;
+        for (int j = 0; j < 6; j++) if ((i >> j) & 1) mix ^= basis[j];
+        crafted[i] = set_key(7400, 32'h0a80_0000 ^ mix);
+      end
+      number = place_of(crafted[0])[2:0];
+      same_place = basis[5] != '0;
+      for (int i = 1; i < 33; i++)
+        if (place_of(crafted[i]) != place_of(crafted[0]) || crafted[i] == crafted[0]) same_place = 0;
+      check(same_place, "33 distinct keys share set and signature");
+
+      in_order = 1;
+      for (int i = 0; i < 32; i++) begin
+        send_cpl(OP_LOOKUP, RES_OVERLOAD, crafted[i], 3'd1, 8'(i), '0);
+        next_decision("crafted key");
+        if (d.action != ACT_PUNT || d.entry != {number, 5'(i)}) in_order = 0;
+        crafted_gen[i] = d.gen;
+      end
+      check(in_order, "32 keys of one signature take ways 0 to 31");
+
+      addr = 32'h0a90_0000;
+      for (int i = 0; i < 16; i++) begin
+        while (place_of(set_key(7401, addr))[2:0] == number) addr++;
+        plain[i] = set_key(7401, addr);
+        addr++;
+      end
+
+      replays = event_count[16];
+      cycles = 0;
+      b_done = -1;
+      fork
+        for (int i = 0; i < 16; i++)
+          send_cpl(OP_LOOKUP, RES_HIT, crafted[32], 3'd1, 8'(100 + i), make_value(90));
+        for (int i = 0; i < 16; i++)
+          send_cpl(OP_LOOKUP, RES_HIT, plain[i], 3'd2, 8'(140 + i), make_value(91), 0, 0, 0, 1, 1);
+        while (decisions.size() < 32 && cycles < 20000) begin
+          @(posedge clk);
+          cycles++;
+          b_seen = 0;
+          foreach (decisions[k]) if (decisions[k].frame_tag >= 8'd140) b_seen++;
+          if (b_seen == 16 && b_done < 0) b_done = cycles;
+        end
+      join
+      forwarded = decisions.size() == 32;
+      while (decisions.size() != 0) begin
+        if (decisions[0].action != ACT_FORWARD) forwarded = 0;
+        decisions.delete(0);
+      end
+      check(forwarded, "every lookup beside the crafted set forwards");
+      check(event_count[16] == replays + 16 * 32, "each lookup of the 33rd key replays 32 times");
+      if ($test$plusargs("trace"))
+        $display("%0t crafted signature: all 32 in %0d cycles, channel B in %0d", $time, cycles, b_done);
+      budget = 32 * 90 / 11 + 20;
+      check_listed_miss(cycles <= budget,
+                        $sformatf("32 lookups beside a set of one crafted signature take %0d cycles, budget %0d",
+                                  cycles, budget));
+      check_listed_miss(b_done >= 0 && b_done <= budget,
+                        $sformatf("another tenant's 16 hits of other sets wait %0d cycles behind the replays, budget %0d",
+                                  b_done, budget));
+
+      for (int i = 0; i < 32; i++)
+        send_cpl(OP_REFILL, RES_DONE, crafted[i], 3'd1, 8'd0, make_value(i), {number, 5'(i)}, crafted_gen[i]);
+      wait_cycles(100);
     end
 
     check(decisions.size() == 0, "no stray decisions");
