@@ -1665,6 +1665,75 @@ module tb_miss_tracker;
       wait_cycles(100);
     end
 
+    // The lowest free way is taken, so way 0 of a set wraps its generation
+    // after 256 allocations of the set. An expired outbound punt of key K
+    // is freed by its token and reply while its query is still unanswered,
+    // 255 other keys of the set take way 0 in turn, and K's next punt takes
+    // way 0 with the first punt's generation and expires. The late answer
+    // to the first punt's query must not free the second, whose frame the
+    // host still holds.
+    begin
+      key_t        key_k, other;
+      logic [2:0]  number;
+      logic [7:0]  entry_k, gen_k;
+      logic [31:0] addr;
+      bit          way0, freed_each;
+      int          freed;
+
+      hold_bound_us = 16'd4;
+      key_k = set_key(7500, 32'h0a95_0000);
+      number = place_of(key_k)[2:0];
+      send_cpl(OP_LOOKUP, RES_OVERLOAD, key_k, INGRESS_HOST, 8'd1, '0);
+      next_decision("first punt of K");
+      entry_k = d.entry;
+      gen_k = d.gen;
+      check(d.action == ACT_PUNT && entry_k == {number, 5'd0}, "first punt of K takes way 0");
+      send_punt_sent(entry_k, gen_k);
+      expect_query_of(key_k, "first punt of K expires");
+      freed = event_count[13];
+      send_token(entry_k, gen_k);
+      send_cpl(OP_REFILL, RES_DONE, key_k, INGRESS_HOST, 8'd0, make_value(95), entry_k, gen_k);
+      wait_cycles(30);
+      check(event_count[13] == freed + 1, "token and reply free the expired punt before its answer");
+
+      way0 = 1;
+      freed_each = 1;
+      addr = 32'h0a96_0000;
+      for (int i = 0; i < 255; i++) begin
+        while (place_of(set_key(7501, addr))[2:0] != number) addr++;
+        other = set_key(7501, addr);
+        addr++;
+        freed = event_count[13];
+        send_cpl(OP_LOOKUP, RES_OVERLOAD, other, 3'd1, 8'd2, '0);
+        next_decision("key of the set through way 0");
+        if (d.action != ACT_PUNT || d.entry != entry_k) way0 = 0;
+        send_cpl(OP_REFILL, RES_DONE, other, 3'd1, 8'd0, make_value(96), d.entry, d.gen);
+        for (int c = 0; c < 100 && event_count[13] == freed; c++) @(posedge clk);
+        if (event_count[13] != freed + 1) freed_each = 0;
+      end
+      check(way0 && freed_each, "255 keys of the set each take and free way 0");
+
+      send_cpl(OP_LOOKUP, RES_OVERLOAD, key_k, INGRESS_HOST, 8'd3, '0);
+      next_decision("second punt of K");
+      check(d.action == ACT_PUNT && d.entry == entry_k && d.gen == gen_k,
+            "second punt of K takes way 0 with the first punt's generation");
+      send_punt_sent(entry_k, gen_k);
+      expect_query_of(key_k, "second punt of K expires");
+
+      send_answer(entry_k, gen_k, key_k);
+      wait_cycles(20);
+      send_cpl(OP_LOOKUP, RES_HIT, key_k, INGRESS_HOST, 8'd4, make_value(97));
+      next_decision("K after the late answer");
+      check_listed_miss(d.action == ACT_DROP && d.reason == DROP_EXPIRED,
+                        "the answer to the first punt's query frees the second punt of the same key and generation");
+
+      send_token(entry_k, gen_k);
+      send_cpl(OP_REFILL, RES_DONE, key_k, INGRESS_HOST, 8'd0, make_value(98), entry_k, gen_k);
+      wait_cycles(40);
+      queries.delete();
+      hold_bound_us = 16'd200;
+    end
+
     check(decisions.size() == 0, "no stray decisions");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
