@@ -20,10 +20,11 @@ found DR-35 to DR-39. A further review covered four later changes of the
 architecture: the MAC receive FIFO of whole frame-bus words (DR-40), the
 fill_line image rows and block-RAM event counters of reg_block, the
 miss_tracker's fourth pass (quarters counted in cycles, the discard queue,
-6-bit age epochs and the DR-33 update rule), and the clk_core reset carried
-on a primary clock network. It found DR-41 to DR-45. Every fix below is
-part of the specification, in the section named, except where a row says
-that it is not fixed.
+6-bit age epochs and the DR-33 update rule), and the clk_core reset
+carried on a primary clock network. It found DR-41 to DR-45. A review of
+the entry table of 8 sets of 32 ways with its signature replay found DR-46
+to DR-48. Every fix below is part of the specification, in the section
+named, except where a row says that it is not fixed.
 
 Severity is high when the case reorders a flow, forwards with a wrong or
 removed mapping, loses an acknowledged update, stops a class or key for
@@ -465,6 +466,62 @@ DR-45   Found by the review of the reg_block change.    low       Not fixed. The
         is 2,048 x 10 bits, more than one block holds.
         Yosys maps reg_counters to 3 DP16KD at 512
         counters and to 2 at 149.
+DR-46   Found by the review of the entry table of 8     medium    Not fixed, because the RTL must change. The     miss_tracker "32 lookups beside a set of
+        sets of 32 ways. H3 is linear, so 33 keys of              live entries of one signature in a set can be   one crafted signature" and "another
+        one network whose addresses differ by                     capped at a few, with a key beyond the cap      tenant's 16 hits of other sets wait
+        combinations of five kernel vectors of address            treated as in a full set, and the stall budget  behind the replays" (listed misses)
+        bits 31:0 share set and signature. Held as 32             of 4.2 derived with that many replays. A
+        OVERLOAD punts they fill ways 0 to 31, and                tracker matrix written by the host at start-up
+        each lookup of the 33rd key replays 32 times              from a random source would keep tenants from
+        (167 cycles). Sixteen such lookups on channel             choosing such keys. The listed checks pass on
+        A beside sixteen hits of other sets on channel            a copy of the testbench whose keys have their
+        B take 2,733 cycles, and the hits wait 2,401              own signatures, as they must.
+        cycles, because S1 holds every op behind one
+        whose set is busy. The unit then takes about
+        1.05 million completions a second against the
+        11.0 million of specification 11.5, and the
+        seven cycles per op of a set in
+        units/miss_tracker.rst 4.2 hold for no such
+        set. A tenant chooses its destinations, so it
+        can slow every port this way. Random keys
+        replay about 2.4e-4 of their lookups and lose
+        nothing that matters.
+DR-47   Found by the same review. Specification 11.6    high      Not fixed, because the entry count must         model
+        sizes the sets for 3.09 million OVERLOAD                  change. Counting HOST allocations, 16 sets of   test_host_only_keys_drop_nothing_at_114_bytes
+        allocations a second, with every lookup that              32 ways lose 3.6e-9 and 8 sets of 64 ways       (strict expected failure) beside
+        the SDRAM serves a hit. When the keys are held            1.3e-16, but 512 entries need six more DP16KD   test_host_only_keys_allocate_on_every_lookup_at_114_bytes
+        only by the host (overflowed buckets), each               than the unit's 24. Otherwise specification
+        lookup that the SDRAM serves completes HOST               11.6 must take the allocation rate of
+        and allocates as well, so at 114 bytes all                host-only keys and the drop must be listed
+        7.46 million lookups a second allocate. A set             against the requirement.
+        is then offered 18.65 entries, and the Erlang
+        loss of 32 ways is 1.4e-3, about 10,400 frames
+        a second dropped as DROP_NO_ENTRY, of which
+        41% are OVERLOAD results that the requirements
+        punt. vnet.rates at 114 bytes with every key
+        host-only (Zipf 0, 3 ms, seed 1) drops 0.072%
+        of its lookups with 100,000 keys (5,300 a
+        second) and 0.031% with 3,000,000, and none
+        with a fully associative table. At 256 bytes
+        with every lookup missing the loss is 1.8e-9.
+DR-48   Found by the same review, which worked the      high      Not fixed, because the protocol or the RTL      miss_tracker "the answer to the first
+        wrap of way 0 left open by the review of                  must change. PUNT_QUERY can carry a query       punt's query frees the second punt of
+        DR-34. An outbound punt of key K in way 0                 number of the entry that PUNT_ANSWER echoes     the same key and generation" (listed
+        expires and sends PUNT_QUERY, and its token               and that is compared with the entry's last      miss)
+        and reply then free it before the host                    query, or H6 can require the answer within a
+        answers. 255 keys of the set take and free way            stated time that the specification shows to be
+        0 in turn, K is punted again into way 0 with              shorter than 256 of the shortest entry lives.
+        the first generation, its punt is reported and            The listed check passes on a copy of the
+        it expires. The answer to the first query,                testbench with 254 other keys, whose answer is
+        which H6 lets the host send at any time after             ignored, as it must.
+        the returned frame, then carries the entry,
+        generation and key of the second punt and
+        frees it while the host still holds that
+        frame, so a later frame of K can leave ahead
+        of it. With the 20 us round trip way 0 carries
+        0.885 Erlang and wraps in about 5.8 ms at the
+        rated load, and in 0.66 ms when entries live
+        only briefly.
 ======  ==============================================  ========  ==============================================  ========================================
 
 DR-40 changes the block RAM count of the plan. The four MACs take 20
@@ -540,6 +597,31 @@ of way 0 shortens to about 0.66 ms at the same rate. A stale reply or
 answer must then also carry the key of the new allocation, and the
 argument above was not worked through again for the shorter wrap.
 
+The review of the entry table of 8 sets of 32 ways recomputed the Erlang
+figures of specification 11.6 at 3.09 million OVERLOAD allocations a
+second (4.34e-11 for 7.73 entries a set), and they hold for that rate.
+The cases below were worked through the RTL of commit 2655903 and its
+specification, by hand and with the unit testbench where named, with no
+fault beyond DR-46 to DR-48. Frames of one key, and keys of one set,
+keep their order across a replay, because the replaying op keeps its set
+busy from T to S3 and no op of the set can pass S1 meanwhile. A reply,
+INSERT, DELETE or sweep of the replaying op's set waits at S1 for the
+same reason, and a reply of another set waits while F holds an op that
+may replay, so no replay takes the cycle behind a reply (the "Replays
+beside replies" case passes with its assertion). A link loss during a
+replay is read at the op's last S3 pass, as for any op (DR-37). A
+clk_core reset clears T's valid and the replay register at once and the
+tags over the next 8 cycles, which was read in the RTL and not
+simulated. A stale reply that meets a new allocation of its key after
+the wrap of way 0 carries that key's mapping as of its own place in the
+numbered order of replies and updates, so it releases nothing that a
+later update has changed. With random keys a lookup replays with a
+probability of about 2.4e-4 at the rated load, which costs about 0.001
+cycles a lookup. The 917 LUT4 that the change adds and the unit's miss of
+the 120 MHz check are already recorded in runs/miss_tracker_ooc.md (run
+18), and the review found nothing further there. The sweep's delay
+behind the replays of DR-46 was not measured.
+
 ================
 4. Cover Status
 ================
@@ -609,3 +691,15 @@ DR-37 to DR-39 tests pass and carry no mark. Since the entry table of 8
 sets of 32 ways with its full key compare, the DR-35 and DR-36 tests pass
 as well and carry no mark, and tests/model/run.sh passes 411 tests with 17
 expected failures of other findings.
+
+The cases of DR-46 and DR-48 are listed-miss checks of the miss_tracker
+unit testbench and that of DR-47 a strict expected failure of
+tests/model/test_entry_set_load.py. Each was seen to turn on a copy in
+which the fault is absent: the lookups of DR-46 with keys of their own
+signatures took 167 cycles for all 32 and the listed checks reported a
+pass, with 254 other keys in DR-48 the answer was ignored, and with a
+fully associative table the run of DR-47 dropped nothing. With them,
+tests/unit/miss_tracker/run.sh passed 2,491 checks with none failing,
+four of them listed misses, and tests/model/run.sh passed 412 tests with
+18 expected failures. No top-level scenario and no synthesis was run for
+these findings.
