@@ -116,6 +116,16 @@ module tb_miss_tracker;
     for (int i = 0; i < EVENTS; i++) if (events[i]) event_count[i]++;
   end
 
+  // first entry free after watch_free is set, for the expiry beside replays
+  int  cycle_count = 0;
+  int  free_seen = -1, free_start = 0;
+  bit  watch_free = 0;
+
+  always @(posedge clk) begin
+    cycle_count++;
+    if (watch_free && events[13] && free_seen < 0) free_seen = cycle_count;
+  end
+
   // =========================================================================
   // Checks
   // =========================================================================
@@ -1659,6 +1669,35 @@ module tb_miss_tracker;
       check_listed_miss(b_done >= 0 && b_done <= budget,
                         $sformatf("another tenant's 16 hits of other sets wait %0d cycles behind the replays, budget %0d",
                                   b_done, budget));
+
+      // A held miss of another set must expire within 1.25 bounds plus
+      // 12 us while the replays go on.
+      hold_bound_us = 16'd2;
+      wait_cycles(400);
+      send_cpl(OP_LOOKUP, RES_HOST, plain[0], 3'd2, 8'd160, '0);
+      next_decision("held miss beside the replays");
+      check(d.action == ACT_HOLD, "held miss beside the replays holds");
+      expect_request(MSG_REQUEST, plain[0], "request beside the replays");
+      free_seen = -1;
+      free_start = cycle_count;
+      watch_free = 1;
+      for (int i = 0; i < 40; i++)
+        send_cpl(OP_LOOKUP, RES_HIT, crafted[32], 3'd1, 8'(161 + i), make_value(90));
+      for (int c = 0; c < 20000 && free_seen < 0; c++) @(posedge clk);
+      watch_free = 0;
+      cycles = free_seen < 0 ? 20000 : free_seen - free_start;
+      wait_cycles(100);
+      forwarded = decisions.size() == 40;
+      while (decisions.size() != 0) begin
+        if (decisions[0].action != ACT_FORWARD) forwarded = 0;
+        decisions.delete(0);
+      end
+      check(forwarded, "every lookup of the 33rd key forwards");
+      budget = (25 * 90) / 10 + 12 * 90;
+      check_listed_miss(cycles <= budget,
+                        $sformatf("held miss expires %0d cycles after its allocation behind the replays, bound %0d",
+                                  cycles, budget));
+      hold_bound_us = 16'd200;
 
       for (int i = 0; i < 32; i++)
         send_cpl(OP_REFILL, RES_DONE, crafted[i], 3'd1, 8'd0, make_value(i), {number, 5'(i)}, crafted_gen[i]);
