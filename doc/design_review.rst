@@ -469,23 +469,29 @@ DR-45   Found by the review of the reg_block change.    low       Not fixed. The
 DR-46   Found by the review of the entry table of 8     medium    Not fixed, because the RTL must change. The     miss_tracker "32 lookups beside a set of
         sets of 32 ways. H3 is linear, so 33 keys of              live entries of one signature in a set can be   one crafted signature" and "another
         one network whose addresses differ by                     capped at a few, with a key beyond the cap      tenant's 16 hits of other sets wait
-        combinations of five kernel vectors of address            treated as in a full set, and the stall budget  behind the replays" (listed misses)
-        bits 31:0 share set and signature. Held as 32             of 4.2 derived with that many replays. A
-        OVERLOAD punts they fill ways 0 to 31, and                tracker matrix written by the host at start-up
+        combinations of five kernel vectors of address            treated as in a full set, and the stall budget  behind the replays" and "held miss
+        bits 31:0 share set and signature. Held as 32             of 4.2 derived with that many replays. A        expires behind the replays" (listed
+        OVERLOAD punts they fill ways 0 to 31, and                tracker matrix written by the host at start-up  misses)
         each lookup of the 33rd key replays 32 times              from a random source would keep tenants from
         (167 cycles). Sixteen such lookups on channel             choosing such keys. The listed checks pass on
         A beside sixteen hits of other sets on channel            a copy of the testbench whose keys have their
-        B take 2,733 cycles, and the hits wait 2,401              own signatures, as they must.
-        cycles, because S1 holds every op behind one
+        B take 2,733 cycles, and the hits wait 2,401              own signatures, as they must (the held miss
+        cycles, because S1 holds every op behind one              then expires after 452 cycles).
         whose set is busy. The unit then takes about
         1.05 million completions a second against the
         11.0 million of specification 11.5, and the
         seven cycles per op of a set in
         units/miss_tracker.rst 4.2 hold for no such
-        set. A tenant chooses its destinations, so it
-        can slow every port this way. Random keys
-        replay about 2.4e-4 of their lookups and lose
-        nothing that matters.
+        set. The sweep waits behind the replays as
+        well, and with a 2 us bound a held miss of
+        another set expires more than 6,910 cycles
+        (76.8 us) after its allocation while 40 such
+        lookups pass, against 1.25 bounds plus 12 us
+        (14.5 us) in specification 4.7. A tenant
+        chooses its destinations, so it can slow every
+        port and stretch every hold bound this way.
+        Random keys replay about 2.4e-4 of their
+        lookups and lose nothing that matters.
 DR-47   Found by the same review. Specification 11.6    high      Not fixed, because the entry count must         model
         sizes the sets for 3.09 million OVERLOAD                  change. Counting HOST allocations, 16 sets of   test_host_only_keys_drop_nothing_at_114_bytes
         allocations a second, with every lookup that              32 ways lose 3.6e-9 and 8 sets of 64 ways       (strict expected failure) beside
@@ -619,8 +625,7 @@ later update has changed. With random keys a lookup replays with a
 probability of about 2.4e-4 at the rated load, which costs about 0.001
 cycles a lookup. The 917 LUT4 that the change adds and the unit's miss of
 the 120 MHz check are already recorded in runs/miss_tracker_ooc.md (run
-18), and the review found nothing further there. The sweep's delay
-behind the replays of DR-46 was not measured.
+18), and the review found nothing further there.
 
 ================
 4. Cover Status
@@ -696,10 +701,10 @@ The cases of DR-46 and DR-48 are listed-miss checks of the miss_tracker
 unit testbench and that of DR-47 a strict expected failure of
 tests/model/test_entry_set_load.py. Each was seen to turn on a copy in
 which the fault is absent: the lookups of DR-46 with keys of their own
-signatures took 167 cycles for all 32 and the listed checks reported a
-pass, with 254 other keys in DR-48 the answer was ignored, and with a
-fully associative table the run of DR-47 dropped nothing. With them,
-tests/unit/miss_tracker/run.sh passed 2,491 checks with none failing,
-four of them listed misses, and tests/model/run.sh passed 412 tests with
-18 expected failures. No top-level scenario and no synthesis was run for
-these findings.
+signatures took 167 cycles for all 32 and let the held miss expire after
+452 cycles, and the listed checks reported a pass, with 254 other keys in
+DR-48 the answer was ignored, and with a fully associative table the run
+of DR-47 dropped nothing. With them, tests/unit/miss_tracker/run.sh
+passed 2,497 checks with none failing, five of them listed misses, and
+tests/model/run.sh passed 412 tests with 18 expected failures. No
+top-level scenario and no synthesis was run for these findings.

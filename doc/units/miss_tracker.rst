@@ -503,8 +503,10 @@ Replays beside replies                   Eleven hits of a key that shares its si
 Crafted signature                        33 keys of one set and signature, 32 of them live, then 16
                                          lookups of the 33rd beside 16 hits of other sets. Each lookup
                                          replays 32 times and all forward. The completion budget of
-                                         11.0 million a second for the 32 and for the other hits is a
-                                         listed miss (DR-46)
+                                         11.0 million a second for the 32 and for the other hits, and
+                                         the expiry of a held miss of another set within 1.25 bounds
+                                         plus 12 us while 40 more such lookups pass, are listed misses
+                                         (DR-46)
 Wrap of way 0                            A late PUNT_ANSWER of an earlier punt of key K, after 256
                                          allocations of way 0 have brought K's generation round again,
                                          leaves K's expired punt in place (listed miss, DR-48)

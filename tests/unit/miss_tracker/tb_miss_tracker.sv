@@ -1695,7 +1695,7 @@ module tb_miss_tracker;
       check(forwarded, "every lookup of the 33rd key forwards");
       budget = (25 * 90) / 10 + 12 * 90;
       check_listed_miss(cycles <= budget,
-                        $sformatf("held miss expires %0d cycles after its allocation behind the replays, bound %0d",
+                        $sformatf("held miss expires %0d cycles after its request behind the replays, bound %0d",
                                   cycles, budget));
       hold_bound_us = 16'd200;
 
