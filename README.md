@@ -21,7 +21,7 @@ figure names the record under `runs/` that made it.
 |---|---|
 | doc/specification.rst | Formats, lookup and update semantics, miss ordering, host link, encapsulation, clocks and resets, flash, budgets; the unit chapters are included from doc/units/ |
 | doc/interface.rst | Pins, host-link messages and cells, register map, outcomes where requests meet |
-| doc/design_review.rst | Review table: DR-01 to DR-45 with failing case, severity, fix and cover |
+| doc/design_review.rst | Review table: DR-01 to DR-48 with failing case, severity, fix and cover |
 | doc/verification.rst | Model, scenario and record formats, checker rules |
 | doc/units/protocol_models.rst | The two Murphi models, their invariants, cuts and findings |
 
@@ -74,23 +74,41 @@ What is met and what is open, with the run that shows it.
 
 | Item | Status | Run or record |
 |---|---|---|
-| Specification, interface, review table, verification plan | Written; DR-01 to DR-45 with fixes or the reason for none | doc/ |
-| Bit-exact model, generator, checker | 411 tests pass, 17 marked expected failures (rules the specification replaced, and open review findings); the reference run plays and checks all 29 scenarios | tests/model, tests/model/reference.sh |
+| Specification, interface, review table, verification plan | Written; DR-01 to DR-48 with fixes or the reason for none | doc/ |
+| Bit-exact model, generator, checker | 412 tests pass, 18 marked expected failures (rules the specification replaced, and open review findings such as DR-47); the reference run plays and checks all 29 scenarios | tests/model, tests/model/reference.sh |
 | Murphi models | `make model`: 14 runs, the longest 99 s, 750 s in all; 26 planted model faults caught by `make -C murphi faults`, and the two runs of the earlier numbering rule kept as faults f16 and f17 (they failed as recorded, not rerun as faults) | runs/murphi.md |
 | Every unit written at full size | Yes, each with its own unit test | tests/unit/*/run.sh |
 | Whole design lint, synthesis, packing | Pass at 2655903: 47,882 LUT4, 2,583 CCU2C, 1,364 DPR16X4, 44,299 flip-flops, 179 of 208 DP16KD; 63,206 of 83,640 logic cells (76%) after packing | CI check synth-pack |
 | Full place and route | Open: no run routes. Placement completes; router2 stalls with 36,000 or more overused wires at 77% to 86% of the logic cells (eight runs). Post-placement estimates: clk_core 45 to 49 MHz against 90 | runs/pnr.md |
 | Top-level testbench against the model | Pass: all 29 scenarios of tests/cases and the 7 Murphi counterexample scenarios agree with the model frame for frame, with no flow reordered, and no check is listed as a known miss | runs/top_tb.md |
-| Out-of-context timing, a third above each clock | Met by lookup_chan, prefix_engine, reg_block, egress_queues, sdram_ctrl, tunnel_in, tunnel_out and rgmii_mac alone; missed by the miss_tracker, host_link's link clocks and the four MACs placed with tunnel_in (known issue 2) | runs/*_ooc.md |
+| Out-of-context timing, a third above each clock | Met by lookup_chan, prefix_engine, reg_block, egress_queues, sdram_ctrl, tunnel_in, tunnel_out and rgmii_mac alone; missed by the miss_tracker, host_link's link clocks and the four MACs placed with tunnel_in (known issue 5) | runs/*_ooc.md |
 | Planted faults | All four caught: F01 to F03 by their unit tests, F04 (LPF clock halved) by the LPF check | tests/faults/faults.tsv, doc/design_review.rst section 4 |
-| CI | @CI@ | `.ci/run` |
+| CI | `.ci/run` on a clean clone of 2655903 with an empty HOME: 21 checks passed in 14 min 2 s | `.ci/run` |
 
 ## Known issues
 
 Targets missed, tests failing and parts not built, each with its reason.
 
+Requirements not met
+1. Overload is not always punted. With every key held only by the host
+   at 114 bytes, all 7.46 million lookups a second allocate a
+   miss_tracker entry, and the sets of 32 ways then drop about 0.1% of
+   them as DROP_NO_ENTRY, about 41% of which are OVERLOAD results that the
+   requirements punt (DR-47; the model test
+   test_host_only_keys_drop_nothing_at_114_bytes is a strict expected
+   failure). 512 entries would meet it at the cost of six more block RAMs.
+2. A late PUNT_ANSWER can free a newer punt of the same key in way 0 after
+   its generation wraps (about 5.8 ms at the rated load, 0.66 ms with
+   short-lived entries), and a later frame of that key can then leave
+   ahead of the held one (DR-48, a listed-miss check in the miss_tracker
+   unit testbench).
+3. Keys crafted to share one set and signature make every lookup of the
+   33rd key replay 32 times, which stalls the whole miss_tracker to about
+   a tenth of its completion budget and delays expiry past the hold-bound
+   window (DR-46, three listed-miss checks in the unit testbench).
+
 Timing and size
-1. The whole design does not route, so no clock has a routed figure, hold
+4. The whole design does not route, so no clock has a routed figure, hold
    is not reported and no bitstream exists (runs/pnr.md). Three different
    attempts have failed: the default router at 85% of the logic cells
    (runs/integration.md section 6), router2 at 86%, and router2 at 77% to
@@ -102,59 +120,59 @@ Timing and size
    limit is fill: the design takes 76% of the logic cells against 56% in
    the plan. Post-placement estimates of every clock are in runs/pnr.md;
    clk_core is estimated at 45 to 49 MHz against 90 on every run.
-2. Out-of-context misses (target a third above the clock): miss_tracker
+5. Out-of-context misses (target a third above the clock): miss_tracker
    113.68 and 111.40 MHz with the entry table of 8 sets of 32 ways (runs 17 and 18), on the op queue at the head of the pipeline, against 120 (runs/miss_tracker_ooc.md); host_link link_rx
    149.1 and 163.8 MHz and link_tx 192.1 and 193.6 against 200, on the
    training sequencer and the transmit FIFO read (runs/host_link_ooc.md);
    the four MACs placed together with tunnel_in miss 166 MHz on one or two
    receive clocks of each seed (worst 154.2 MHz), although one MAC alone
    meets every clock (runs/ports_ooc.md).
-3. The units with I/O primitives are timed out of context with fabric
+6. The units with I/O primitives are timed out of context with fabric
    stand-ins, so IOLOGIC, edge-clock, bridge, hold and routed crossing
    delays are not timed anywhere.
-4. The SDRAM I/O budget closes with 0.3 ns at its worst point, on assumed
+7. The SDRAM I/O budget closes with 0.3 ns at its worst point, on assumed
    ECP5 and SDRAM figures, and only if the SDRAM clock and command pins
    track within 0.1 ns of trace length (doc/units/sdram_ctrl.rst section
    7). nextpnr takes no pin delay constraints for ECP5, so no tool checks
    it.
-5. Units over their estimates after the area passes: the miss_tracker
+8. Units over their estimates after the area passes: the miss_tracker
    (9,756 LUT4 against 5,000), host_link (4,616 against 4,000), and
    the block RAMs, 179 of 208 against the plan's 148: the MAC receive
    FIFOs hold whole frame-bus words (20 blocks against 12, DR-40) and the
    tunnels keep their tag tables in block RAM (16 against 12).
 
 Verification
-6. The release steps that have no flow yet fail in `make release`: line
+9. The release steps that have no flow yet fail in `make release`: line
    coverage, the netlist smoke test, the four-state Icarus run and the
    flash image. No four-state run has checked that the tunnels' emitter
    fields, which lost their reset in the area pass, stay unused until
    valid.
-7. The model's reference run does not play CRC errors cell by cell,
+10. The model's reference run does not play CRC errors cell by cell,
    clk_sdram or clk_tx125 resets, MAC overflow or stalls, or rewrites of
    the next-hop and prefix tables after a clk_core reset, and checks
    OVERLOAD and a full hold buffer with necessary conditions only
    (doc/verification.rst).
-8. Scenarios meant to reach OVERLOAD, a full hold buffer or entry reuse
+11. Scenarios meant to reach OVERLOAD, a full hold buffer or entry reuse
    create the load but cannot force the RTL into those states. No
    top-level scenario uses a hold bound under 20 us or completes an
    INSERT or DELETE without DONE while its key is live; both are checked
    by the unit and model tests only.
-9. The testbench shortens the SDRAM clear by forcing the controller after
+12. The testbench shortens the SDRAM clear by forcing the controller after
    4,096 words; the full clear is never simulated at the top level. Its
    miss_tracker probe and the MAC testbenches read internal signal names.
-10. lookup_chan and sdram_ctrl, and reg_block with the real lookup_chan
+13. lookup_chan and sdram_ctrl, and reg_block with the real lookup_chan
     (the image row port), have been simulated together only inside the
     top-level testbench.
-11. The tunnel_in unit testbench fails on seeds 2 and 11 with a hash
+14. The tunnel_in unit testbench fails on seeds 2 and 11 with a hash
     network that computes the same function as the committed one (proved
     on every single-bit key), so its event order is sensitive to logic
     that does not change the function; the cause was not found and that
     network was not kept.
-12. `run.sh long` (full-length traffic) was not run on any commit of this
+15. `run.sh long` (full-length traffic) was not run on any commit of this
     record.
 
 Design weaknesses found by tests, probes, reviews and reasoning
-13. The entry table drops a frame only when all 32 ways of its set hold
+16. The entry table drops a frame only when all 32 ways of its set hold
     other keys, about 4.3e-11 of allocations at the rated load with keys
     spread evenly over the sets (doc/specification.rst section 11.6). H3 is
     linear and public, so up to 32 crafted keys can share one set and
@@ -162,50 +180,50 @@ Design weaknesses found by tests, probes, reviews and reasoning
     cycles. Way 0 of a set wraps its generation after about 0.66 ms at the
     rated load. The retry is argued in the documents but not in the Murphi
     pipeline model.
-14. The CDC FIFO gives a writer no sign that its read side was reset; each
+17. The CDC FIFO gives a writer no sign that its read side was reset; each
     writer synchronizes the peer reset itself (rgmii_mac, sdram_ctrl).
-15. A full port queue stops tunnel_out's single output stream, and a
+18. A full port queue stops tunnel_out's single output stream, and a
     DIRECT frame waiting for room blocks the whole punt class for up to
     about 75 us.
-16. punt_idle covers only messages inside egress_queues; an old message
+19. punt_idle covers only messages inside egress_queues; an old message
     still inside host_link at link-up counts as new, which is safe only
     while it waits less than the training time.
-17. The prefix directory does not guarantee placement of all 512 networks
+20. The prefix directory does not guarantee placement of all 512 networks
     (1 of 20 random sets failed), and the table compiler does not compact
     free rows.
-18. A miss_tracker generation wraps after 256 reallocations of one entry;
+21. A miss_tracker generation wraps after 256 reallocations of one entry;
     a returned punt of the same key could then release early.
-19. reg_block stalls the control class at every repeated table message
+22. reg_block stalls the control class at every repeated table message
     until the acknowledgements in flight are out, and trusts lookup_chan
     to acknowledge every request exactly once.
-20. The hold buffer lasts at least 19.0 us at the worst traffic mix,
+23. The hold buffer lasts at least 19.0 us at the worst traffic mix,
     against the assumed 20 us host round trip (doc/specification.rst
     section 11).
-21. The link toward the engine needs 117% of its capacity at 114 bytes with
+24. The link toward the engine needs 117% of its capacity at 114 bytes with
     every lookup missing, because of the bucket images in replies; it fits
     once 8.4% of lookups hit the cache.
-22. Every lookup, update and reply number is checked by the unit tests
+25. Every lookup, update and reply number is checked by the unit tests
     against the shared package's h3 and bucket_of, so the hash itself is
     checked only by the model tests.
-23. The requirement table lists no multipliers; the design uses none in
+26. The requirement table lists no multipliers; the design uses none in
     the tunnels, but reg_block's range reduction uses two MULT18X18D.
-24. The review of the MAC, reg_block, miss_tracker and clocking changes
+27. The review of the MAC, reg_block, miss_tracker and clocking changes
     found five faults (doc/design_review.rst, DR-41 to DR-45), of which
     DR-41 (a counter poll holding table messages) and DR-44 (RX_ABORT for
     a frame never forwarded) are fixed. Three stay open: a lowered hold
     bound discards held misses early, the reset's primary network delay is
     not timed, and 512 counters need one more block. The case of DR-42 is
     a listed-miss check in the miss_tracker unit testbench.
-25. Host link bring-up centers one lane at a time, which adds 11.8 us to
+28. Host link bring-up centers one lane at a time, which adds 11.8 us to
     link-up in the testbench and up to 27 us in the worst case (within the
     1 ms requirement). The deframer leaves stale data and class fields in
     entries that carry no word, which is safe only because the receive
     buffer ignores them.
-26. A fill_line reply takes 12 front-engine cycles (54% of a channel's
+29. A fill_line reply takes 12 front-engine cycles (54% of a channel's
     budget), prefix staging writes wait while a prefix write is pending,
     and a counter read takes one cycle more than before the counter area
     pass.
-27. tunnel_in captures the words after the first of an untagged frame four
+30. tunnel_in captures the words after the first of an untagged frame four
     bytes later; the last four bytes of such a frame's last word are not
     parsed. No field that decides an output falls there for any length up
     to 1,600 bytes and all eight layouts, by a check that is not kept in
