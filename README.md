@@ -83,7 +83,7 @@ What is met and what is open, with the run that shows it.
 | Top-level testbench against the model | Pass: all 29 scenarios of tests/cases and the 7 Murphi counterexample scenarios agree with the model frame for frame, with no flow reordered, and no check is listed as a known miss | runs/top_tb.md |
 | Out-of-context timing, a third above each clock | Met by lookup_chan, prefix_engine, reg_block, egress_queues, sdram_ctrl, tunnel_in, tunnel_out and rgmii_mac alone; missed by the miss_tracker, host_link's link clocks and the four MACs placed with tunnel_in (known issue 5) | runs/*_ooc.md |
 | Planted faults | All four caught: F01 to F03 by their unit tests, F04 (LPF clock halved) by the LPF check | tests/faults/faults.tsv, doc/design_review.rst section 4 |
-| CI | `.ci/run` on a clean clone of 2655903 with an empty HOME: 21 checks passed in 14 min 2 s | `.ci/run` |
+| CI | `.ci/run` on a clean clone of 0a681ca with an empty HOME: 21 checks passed in 14 min 4 s | `.ci/run` |
 
 ## Known issues
 
