@@ -1307,7 +1307,9 @@ module tb_miss_tracker;
     // The bound is lowered from 1,000 to 100 us while a miss is held, 222 us
     // into a 250 us quarter. The quarter count is then far above the new
     // bound, and the epoch must not race through the surplus, which would
-    // age the held miss by eight quarters at once.
+    // age the held miss by eight quarters at once. The miss starts to age
+    // about 100 cycles before the write, and it must be kept for one new
+    // bound (9,000 cycles) from then and discarded within 12 us after that.
     hold_bound_us = 16'd1000;
     wait_cycles(200);
     begin
@@ -1323,12 +1325,19 @@ module tb_miss_tracker;
     hold_write(d.desc, 1, 1400);
     wait_cycles(100);
     hold_bound_us = 16'd100;
-    wait_cycles(2020);
-    check_listed_miss(event_count[11] == count_before && event_count[13] == count_before2,
-                      $sformatf("held miss kept for one bound after the bound is lowered (%0d discarded after 23 us)",
-                                event_count[11] - count_before));
-    wait_cycles(12000);
-    check(event_count[11] == count_before + 1, "held miss discarded after the lowered bound");
+    begin
+      int start, held;
+      start = cycle_count;
+      while (event_count[11] == count_before && event_count[13] == count_before2
+             && cycle_count - start < 10080) @(posedge clk);
+      held = cycle_count - start;
+      $display("- lowered bound: held miss discarded %0d cycles after the write", held);
+      check(held >= 8900, $sformatf("held miss kept for one bound after the bound is lowered (%0d cycles)", held));
+      check(held < 10080, "held miss discarded within 112 us of the lowered bound");
+    end
+    wait_cycles(200);
+    check(event_count[11] == count_before + 1 && event_count[13] == count_before2 + 1,
+          "held miss discarded and freed once");
     requests.delete();
     hold_bound_us = 16'd200;
 
