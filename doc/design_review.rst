@@ -413,20 +413,20 @@ DR-41   Found by the review of the reg_block change.    medium    Fixed, with th
         bound and are discarded although the host                 is sent.
         answered in 20 us. With 512 counters the poll
         takes 2.9 ms.
-DR-42   Found by the review of the miss_tracker's       medium    Not fixed, because the RTL must change. When    miss_tracker "held miss kept for one
-        fourth pass. The hold bound is lowered from               the count is still at or above the bound after  bound after the bound is lowered"
-        1,000 to 100 us while a miss is held, 222 us              one subtraction, the surplus is dropped and a   (listed miss)
-        into a 250 us quarter. The quarter count,                 fresh quarter starts, so a lowered bound never
-        stepped by 4 a cycle, holds 80,052 against the            ages an entry by more than one quarter at
-        new bound of 9,000, and the epoch steps once a            once. The listed check fails on a copy of the
-        cycle until the surplus is spent, eight                   RTL with this change, as it must.
-        quarters in eight cycles. The sweep then finds
-        the miss, allocated 1 us before the write,
-        eight quarters old and discards it within 23
-        us of its allocation, against no earlier than
-        one bound (specification 4.7). Lowered from
-        65,535 to 1 us, the epoch steps once a cycle
-        for 0.76 ms and wraps about 1,070 times, so
+DR-42   Found by the review of the miss_tracker's       medium    Fixed. When the count is at or above the bound  miss_tracker "held miss kept for one
+        fourth pass. The hold bound is lowered from               before a step, the quarter in progress ends at  bound after the bound is lowered, lap 0"
+        1,000 to 100 us while a miss is held, 222 us              once and the next starts from zero, so a        and "lap 1" (discarded 252 and 6,884
+        into a 250 us quarter. The quarter count,                 change of the bound ends at most one quarter    cycles after the write on the RTL before
+        stepped by 4 a cycle, holds 80,052 against the            early and an aging entry passes the bound no    the fix, 9,219 and 9,387 with it,
+        new bound of 9,000, and the epoch steps once a            earlier than the lower of the two bounds        against 8,900)
+        cycle until the surplus is spent, eight                   (specification 4.7, units/miss_tracker.rst
+        quarters in eight cycles. The sweep then finds            section 3). The rule first proposed cleared
+        the miss, allocated 1 us before the write,                the count only when it was still at or above
+        eight quarters old and discards it within 23              the bound after one subtraction. Lowered 49 us
+        us of its allocation, against no earlier than             into a quarter, one subtraction then leaves
+        one bound (specification 4.7). Lowered from               8,640 of 9,000, the next quarter ends 1 us
+        65,535 to 1 us, the epoch steps once a cycle              later, and the held miss is discarded 6,915
+        for 0.76 ms and wraps about 1,070 times, so               cycles after the write.
         every aging entry is seen at an arbitrary age.
 DR-43   Found by the review of the clocking change.     medium    Not fixed, because the RTL or the budget must   Not covered. The small place-and-route
         The clk_core reset leaves u_rst_core through a            change. The network can carry the assertion     run was made for this review and is not
@@ -682,7 +682,8 @@ tests/unit/rgmii_mac/run.sh 58 and tests/unit/rgmii_mac/plant.sh caught
 checks with no listed miss, tests/model/run.sh passed 406 tests with 19
 expected failures, and tests/model/reference.sh passed 28 scenarios. The
 out-of-context timing of reg_block is in runs/reg_block_ooc.md, section
-6. DR-42 remains a listed miss.
+6. DR-42 stayed a listed miss until its fix, described at the end of this
+section.
 
 The cases of DR-35 to DR-39 are the model tests of
 tests/model/test_entry_set_review.py. Each failing case is a strict
@@ -708,3 +709,19 @@ of DR-47 dropped nothing. With them, tests/unit/miss_tracker/run.sh
 passed 2,497 checks with none failing, five of them listed misses, and
 tests/model/run.sh passed 412 tests with 18 expected failures. No
 top-level scenario and no synthesis was run for these findings.
+
+DR-42 was then fixed, and its check became a normal check in two laps,
+with the bound lowered 222 us and 49 us into a quarter. Both laps fail on
+the RTL before the fix (2,500 passed and 2 failed, with the held miss
+discarded 252 and 6,884 cycles after the write), and the second lap fails
+on the rule first proposed in the row (2,501 passed and 1 failed, 6,915
+cycles). With the fix, tests/unit/miss_tracker/run.sh passed 2,502 checks
+with none failing, four of them the listed misses of DR-46 and DR-48, and
+the held miss was discarded 9,219 and 9,387 cycles after the write.
+tests/model/run.sh passed 412 tests with 18 expected failures, flow/lint.sh
+was clean, and the short top-level run of a3_lost_punt,
+dr27_link_loss_punt, murphi_mc_link_up_direct_waiting,
+murphi_mc_punt_sent_before_query, dr02_hold_full and ci_mixed passed each
+of them. The Python model checks each expiry against a window of the
+scenario's single bound and keeps no quarters, so it was not changed. No
+synthesis or out-of-context timing was run for the fix.

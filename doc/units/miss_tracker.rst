@@ -186,14 +186,27 @@ never held back by a full output queue (section 4.2), which leaves 3.5 us of
 the 12 us margin for sweep slots taken by the link-up scan and by set
 stalls.
 
-The epoch width follows from the shortest bound. With a bound of 1 us, up
-to 48 quarters pass in the 12 us between two visits of an entry, and an
-entry not yet due at one visit is at most 4 quarters old there, so the
-difference at the next visit is at most 52 and never wraps 64. A bound of
-0 us would advance the epoch every cycle, so it makes every aging entry due
-at its next visit instead. The stamps are kept in LUT RAM (section 6),
-because with them a row of the entry RAM would need 218 bits, two more than
-its six blocks hold.
+A new bound applies to the quarter in progress. When the bound is lowered to
+or below the count, that quarter has lasted at least a quarter of the new
+bound, so it ends at once and the next quarter starts from a count of zero.
+Subtracting the bound instead would leave a surplus that ends further
+quarters within a few cycles and ages every entry by them (DR-42). When the
+bound is lowered from 1,000 to 100 us 222 us into a quarter, the count of
+80,052 holds eight quarters of the new bound. 49 us into a quarter, one
+subtraction leaves 8,640 of 9,000, and the next quarter ends 1 us later. A
+change of the bound therefore ends at most one quarter early, and every
+quarter after an entry's stamp lasts at least a quarter of the lower and at
+most a quarter of the higher of the two bounds. In steady state the count
+stays below the bound, and the rule never acts.
+
+The epoch width follows from the shortest bound. With a bound of 1 us, up to
+48 quarters pass in the 12 us between two visits of an entry, and an entry
+not yet due at one visit is at most 4 quarters old there, so the difference
+at the next visit is at most 52 (53 across a change of the bound) and never
+wraps 64. A bound of 0 us would advance the epoch every cycle, so it makes
+every aging entry due at its next visit instead. The stamps are kept in LUT
+RAM (section 6), because with them a row of the entry RAM would need 218
+bits, two more than its six blocks hold.
 
 4. Completion pipeline
 ======================
@@ -481,7 +494,10 @@ Hold bound window                        24 misses each allocated 11.5 us after 
                                          about 45 us, then twelve misses spread over a sweep round with
                                          each of the bounds 2 us and 0 us. Every expiry comes between one
                                          bound and 1.25 bounds plus 12 us after its age starts (S3, the
-                                         epoch and the expiry read by name)
+                                         epoch and the expiry read by name). The bound is then lowered
+                                         from 1,000 to 100 us 222 us and 49 us into a quarter, and the
+                                         miss held before the write is discarded between 8,900 and
+                                         10,080 cycles after it
 clk_core reset                           Reset in mid-traffic with back-pressure, no transfer in reset,
                                          completions, a stale reply and a stale token offered in the first
                                          cycle after it, held off and then taken whole, generation kept

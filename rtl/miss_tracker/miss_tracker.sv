@@ -239,10 +239,10 @@ module miss_tracker
   // wrap it. A zero bound never advances a usable epoch, so it makes every
   // aging entry due.
   //
-  // A lowered bound can leave the count above the new bound. The quarter in
-  // progress then ends at once and the surplus is dropped, because stepping
-  // the epoch through it would age every entry by many quarters in a few
-  // cycles.
+  // A lowered bound can leave the count at or above the new bound. The
+  // quarter in progress then ends at once and the next starts from zero,
+  // because carrying the surplus would end one or more further quarters
+  // within a few cycles and age every entry by them.
 
   logic [22:0]        bound_cycles;
   logic [23:0]        quarter_acc, quarter_next;
@@ -262,7 +262,7 @@ module miss_tracker
     if (rst) begin
       quarter_acc <= '0;
       epoch       <= '0;
-    end else if (quarter_next >= {bound_cycles, 1'b0}) begin
+    end else if (quarter_acc >= {1'b0, bound_cycles}) begin
       quarter_acc <= '0;
       epoch       <= epoch + 1'b1;
     end else if (quarter_next >= {1'b0, bound_cycles}) begin

@@ -1305,39 +1305,42 @@ module tb_miss_tracker;
     $display("- expiry ages from %0.3f to %0.3f us", age_least / 1000.0, age_most / 1000.0);
 
     // The bound is lowered from 1,000 to 100 us while a miss is held, 222 us
-    // into a 250 us quarter. The quarter count is then far above the new
-    // bound, and the epoch must not race through the surplus, which would
-    // age the held miss by eight quarters at once. The miss starts to age
+    // and then 49 us into a 250 us quarter. The quarter count is then far
+    // above the new bound, and the epoch must not race through the surplus,
+    // which would age the held miss by eight quarters at once. At 49 us one
+    // subtraction leaves the count just below the new bound, and the next
+    // quarter must not end a few cycles later either. The miss starts to age
     // about 100 cycles before the write, and it must be kept for one new
     // bound (9,000 cycles) from then and discarded within 12 us after that.
-    hold_bound_us = 16'd1000;
-    wait_cycles(200);
-    begin
-      int seen;
-      seen = int'(dut.epoch);
-      while (int'(dut.epoch) == seen) @(posedge clk);
-    end
-    wait_cycles(19900);
-    count_before  = event_count[11];
-    count_before2 = event_count[13];
-    send_cpl(OP_LOOKUP, RES_HOST, make_key(1700), INGRESS_HOST, 8'd0, '0, 0, 0, 0, 1);
-    next_decision("miss before the bound is lowered");
-    hold_write(d.desc, 1, 1400);
-    wait_cycles(100);
-    hold_bound_us = 16'd100;
-    begin
+    for (int lap = 0; lap < 2; lap++) begin
       int start, held;
+      hold_bound_us = 16'd1000;
+      wait_cycles(200);
+      begin
+        int seen;
+        seen = int'(dut.epoch);
+        while (int'(dut.epoch) == seen) @(posedge clk);
+      end
+      wait_cycles(lap == 0 ? 19900 : 4300);
+      count_before  = event_count[11];
+      count_before2 = event_count[13];
+      send_cpl(OP_LOOKUP, RES_HOST, make_key(1700 + lap), INGRESS_HOST, 8'd0, '0, 0, 0, 0, 1);
+      next_decision("miss before the bound is lowered");
+      hold_write(d.desc, 1, 1400 + lap);
+      wait_cycles(100);
+      hold_bound_us = 16'd100;
       start = cycle_count;
       while (event_count[11] == count_before && event_count[13] == count_before2
              && cycle_count - start < 10080) @(posedge clk);
       held = cycle_count - start;
-      $display("- lowered bound: held miss discarded %0d cycles after the write", held);
-      check(held >= 8900, $sformatf("held miss kept for one bound after the bound is lowered (%0d cycles)", held));
-      check(held < 10080, "held miss discarded within 112 us of the lowered bound");
+      $display("- lowered bound, lap %0d: held miss discarded %0d cycles after the write", lap, held);
+      check(held >= 8900, $sformatf("held miss kept for one bound after the bound is lowered, lap %0d (%0d cycles)",
+                                    lap, held));
+      check(held < 10080, $sformatf("held miss discarded within 112 us of the lowered bound, lap %0d", lap));
+      wait_cycles(200);
+      check(event_count[11] == count_before + 1 && event_count[13] == count_before2 + 1,
+            $sformatf("held miss discarded and freed once, lap %0d", lap));
     end
-    wait_cycles(200);
-    check(event_count[11] == count_before + 1 && event_count[13] == count_before2 + 1,
-          "held miss discarded and freed once");
     requests.delete();
     hold_bound_us = 16'd200;
 

@@ -209,11 +209,10 @@ Design weaknesses found by tests, probes, reviews and reasoning
     the tunnels, but reg_block's range reduction uses two MULT18X18D.
 27. The review of the MAC, reg_block, miss_tracker and clocking changes
     found five faults (doc/design_review.rst, DR-41 to DR-45), of which
-    DR-41 (a counter poll holding table messages) and DR-44 (RX_ABORT for
-    a frame never forwarded) are fixed. Three stay open: a lowered hold
-    bound discards held misses early, the reset's primary network delay is
-    not timed, and 512 counters need one more block. The case of DR-42 is
-    a listed-miss check in the miss_tracker unit testbench.
+    DR-41 (a counter poll holding table messages), DR-42 (a lowered hold
+    bound discarding held misses early) and DR-44 (RX_ABORT for a frame
+    never forwarded) are fixed. Two stay open: the reset's primary network
+    delay is not timed, and 512 counters need one more block.
 28. Host link bring-up centers one lane at a time, which adds 11.8 us to
     link-up in the testbench and up to 27 us in the worst case (within the
     1 ms requirement). The deframer leaves stale data and class fields in
