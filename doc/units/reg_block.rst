@@ -526,7 +526,7 @@ Number wrap                                                            0xF000, t
 Busy channel A does not hold channel B, a second message for A holds   Channel A stuck, B always ready
 the one behind it, A's requests in order
 Register messages wait for the held table message                      Write and read behind a held UPDATE
-fill_line images held per channel, read through the row ports         Images for A, B and A with A stuck
+fill_line images held per channel, read through the row ports          Images for A, B and A with A stuck
 Receive rate with ready channels                                       Six fill_line replies, six updates
 Event counters of UPDATE, REPLY, MALFORMED, gap and repeat             All table cases above
 STATUS at link-up, on table-loaded and on a loss                       Link-up, table-loaded write, two losses
