@@ -79,11 +79,11 @@ What is met and what is open, with the run that shows it.
 | Murphi models | `make model`: 14 runs, the longest 99 s, 750 s in all; 26 planted model faults caught by `make -C murphi faults`, and the two runs of the earlier numbering rule kept as faults f16 and f17 (they failed as recorded, not rerun as faults) | runs/murphi.md |
 | Every unit written at full size | Yes, each with its own unit test | tests/unit/*/run.sh |
 | Whole design lint, synthesis, packing | Pass at 2655903: 47,882 LUT4, 2,583 CCU2C, 1,364 DPR16X4, 44,299 flip-flops, 179 of 208 DP16KD; 63,206 of 83,640 logic cells (76%) after packing | CI check synth-pack |
-| Full place and route | Open: no run routes. Placement completes; router2 stalls with 36,000 or more overused wires at 77% to 86% of the logic cells (eight runs). Post-placement estimates: clk_core 45 to 49 MHz against 90 | runs/pnr.md |
+| Full place and route | Open: no run has routed. Placement completes; router2 stalls with 36,000 or more overused wires at 73% to 86% of the logic cells (ten runs), and router1 from the placement of 96060b0 seed 2 had 32,866 of 295,153 arcs left when stopped after 6,326 s. Post-placement estimates: clk_core 41 to 49 MHz against 90 | runs/pnr.md |
 | Top-level testbench against the model | Pass: all 29 scenarios of tests/cases and the 7 Murphi counterexample scenarios agree with the model frame for frame, with no flow reordered, and no check is listed as a known miss | runs/top_tb.md |
 | Out-of-context timing, a third above each clock | Met by lookup_chan, prefix_engine, reg_block, egress_queues, sdram_ctrl, tunnel_in, tunnel_out and rgmii_mac alone; missed by the miss_tracker, host_link's link clocks and the four MACs placed with tunnel_in (known issue 5) | runs/*_ooc.md |
 | Planted faults | All four caught: F01 to F03 by their unit tests, F04 (LPF clock halved) by the LPF check | tests/faults/faults.tsv, doc/design_review.rst section 4 |
-| CI | `.ci/run` on a clean clone of 0a681ca with an empty HOME: 21 checks passed in 14 min 4 s | `.ci/run` |
+| CI | `.ci/run` on a clean clone of 8cdeeb2 with an empty HOME: 21 checks passed in 14 min 0 s | `.ci/run` |
 
 ## Known issues
 
@@ -111,15 +111,18 @@ Timing and size
 4. The whole design does not route, so no clock has a routed figure, hold
    is not reported and no bitstream exists (runs/pnr.md). Three different
    attempts have failed: the default router at 85% of the logic cells
-   (runs/integration.md section 6), router2 at 86%, and router2 at 77% to
+   (runs/integration.md section 6), router2 at 86%, and router2 at 73% to
    79% with the clk_core reset on a primary clock network, with the
-   analytic placer at a lower density, and with the area passes of
-   lookup_chan, reg_block and host_link. The best run (P7, be1eacd, seed 1)
-   brought the overused wires down to 36,143 before stalling. The overuse
-   lies on the slices' connection-box inputs over the whole die, so the
-   limit is fill: the design takes 76% of the logic cells against 56% in
-   the plan. Post-placement estimates of every clock are in runs/pnr.md;
-   clk_core is estimated at 45 to 49 MHz against 90 on every run.
+   analytic placer at a lower density, and with the area passes of every
+   unit that was well over its estimate. The best router2 run (P7, be1eacd,
+   seed 1) brought the overused wires down to 36,143 before stalling. The
+   overuse lies on the slices' connection-box inputs over the whole die,
+   so the main limit is fill: the design takes 76% of the logic cells
+   against 56% in the plan. The default router from the placement of
+   96060b0 seed 2 (P12) was still converging, with 32,866 of 295,153 arcs
+   left after 6,326 s, when the runs were stopped. Post-placement
+   estimates of every clock are in runs/pnr.md; clk_core is estimated at
+   41 to 49 MHz against 90 on every run.
 5. Out-of-context misses (target a third above the clock): miss_tracker
    113.68 and 111.40 MHz with the entry table of 8 sets of 32 ways (runs 17 and 18), on the op queue at the head of the pipeline, against 120 (runs/miss_tracker_ooc.md); host_link link_rx
    149.1 and 163.8 MHz and link_tx 192.1 and 193.6 against 200, on the

@@ -4,7 +4,9 @@
 
 `make pnr SEED=n` runs `flow/pnr.sh`: nextpnr-ecp5 0.11.1 for the
 LFE5U-85F-8BG756 with the committed LPF, the static placer and, from this
-record on, router2 with `--threads 4` (PNR_THREADS). It reports every
+record on, router2 with `--threads 4` (PNR_THREADS). The router1 runs of
+section 4 were started by hand with the same options and `--router
+router1`. It reports every
 clock's achieved frequency and the hold result with `scripts/pnr_report.py`
 whether or not timing is met, and packs the bitstream when the route is
 complete. No allow-fail or allow-unconstrained option is given.
@@ -82,10 +84,28 @@ context every clk_core unit but the miss_tracker meets 120 MHz, so the loss
 is in the routes between units across the die, which no routed run has yet
 named.
 
-## 4. Next
+## 4. Router1 from the same placements
 
-Make the design routable before timing it: bring the fill towards the
-plan's 56% (the miss_tracker at 8,839 LUT4 against 5,000 is the largest
-excess left), and register the unit-to-unit buses, which cross the die at
-128 bits, so that the placer can spread the units. Router1 from the
-placement of 96060b0 is recorded below when it ends.
+The default router (router1) was run from the placements of P9 and P10
+(96060b0, static placer, seeds 1 and 2; the placement of seed 2 is the
+same as P10's, with the same estimates). It routes arc by arc and ripped
+up far fewer arcs than at 85% fill (runs/integration.md section 6), but
+neither run had ended when the runs were stopped at the end of the session:
+
+| Run | Seed | Arcs    | Time    | Arcs left | Arcs routed, with rip-up / without |
+|-----|-----:|--------:|--------:|----------:|------------------------------------|
+| P11 | 1    | 295,153 | 6,261 s | 138,005   | 125,216 / 323,603                  |
+| P12 | 2    | 295,153 | 6,326 s | 32,866    | 399,827 / 711,879                  |
+
+P12 lowered the arcs left by about 11,000 every 1,000 s over its last
+hour, from 98,438 at 1,384 s, so it may complete in about another hour if
+that rate holds. Neither run reached a routed timing report.
+
+## 5. Next
+
+Let router1 finish from the placement of P10 (`nextpnr-ecp5 --router
+router1`, about three hours in all) and read its routed figures and hold.
+To make the design routable with margin, bring the fill towards the plan's
+56% (the miss_tracker at 9,756 LUT4 against 5,000 is the largest excess
+left), and register the unit-to-unit buses, which cross the die at 128
+bits, so that the placer can spread the units.
