@@ -79,7 +79,7 @@ What is met and what is open, with the run that shows it.
 | Murphi models | `make model`: 14 runs, the longest 99 s, 750 s in all; 26 planted model faults caught by `make -C murphi faults`, and the two runs of the earlier numbering rule kept as faults f16 and f17 (they failed as recorded, not rerun as faults) | runs/murphi.md |
 | Every unit written at full size | Yes, each with its own unit test | tests/unit/*/run.sh |
 | Whole design lint, synthesis, packing | Pass at 2655903: 47,882 LUT4, 2,583 CCU2C, 1,364 DPR16X4, 44,299 flip-flops, 179 of 208 DP16KD; 63,206 of 83,640 logic cells (76%) after packing | CI check synth-pack |
-| Full place and route | Open: no run has routed. Placement completes; router2 stalls with 36,000 or more overused wires at 73% to 86% of the logic cells (ten runs), and router1 from the placement of 96060b0 seed 2 had 32,866 of 295,153 arcs left when stopped after 6,326 s. Post-placement estimates: clk_core 41 to 49 MHz against 90 | runs/pnr.md |
+| Full place and route | Open: no run has routed. Placement completes; router2 stalls with 36,000 or more overused wires at 73% to 86% of the logic cells (ten runs), and router1 from the placement of 96060b0 seed 2 had 32,879 of 295,153 arcs left when stopped after 6,337 s. Post-placement estimates: clk_core 41 to 49 MHz against 90 | runs/pnr.md |
 | Top-level testbench against the model | Pass: all 29 scenarios of tests/cases and the 7 Murphi counterexample scenarios agree with the model frame for frame, with no flow reordered, and no check is listed as a known miss | runs/top_tb.md |
 | Out-of-context timing, a third above each clock | Met by lookup_chan, prefix_engine, reg_block, egress_queues, sdram_ctrl, tunnel_in, tunnel_out and rgmii_mac alone; missed by the miss_tracker, host_link's link clocks and the four MACs placed with tunnel_in (known issue 5) | runs/*_ooc.md |
 | Planted faults | All four caught: F01 to F03 by their unit tests, F04 (LPF clock halved) by the LPF check | tests/faults/faults.tsv, doc/design_review.rst section 4 |
@@ -119,8 +119,8 @@ Timing and size
    overuse lies on the slices' connection-box inputs over the whole die,
    so the main limit is fill: the design takes 76% of the logic cells
    against 56% in the plan. The default router from the placement of
-   96060b0 seed 2 (P12) was still converging, with 32,866 of 295,153 arcs
-   left after 6,326 s, when the runs were stopped. Post-placement
+   96060b0 seed 2 (P12) was still converging, with 32,879 of 295,153 arcs
+   left after 6,337 s, when the runs were stopped. Post-placement
    estimates of every clock are in runs/pnr.md; clk_core is estimated at
    41 to 49 MHz against 90 on every run.
 5. Out-of-context misses (target a third above the clock): miss_tracker

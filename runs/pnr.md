@@ -95,7 +95,7 @@ neither run had ended when the runs were stopped at the end of the session:
 | Run | Seed | Arcs    | Time    | Arcs left | Arcs routed, with rip-up / without |
 |-----|-----:|--------:|--------:|----------:|------------------------------------|
 | P11 | 1    | 295,153 | 6,261 s | 138,005   | 125,216 / 323,603                  |
-| P12 | 2    | 295,153 | 6,326 s | 32,866    | 399,827 / 711,879                  |
+| P12 | 2    | 295,153 | 6,337 s | 32,879    | 400,358 / 712,348                  |
 
 P12 lowered the arcs left by about 11,000 every 1,000 s over its last
 hour, from 98,438 at 1,384 s, so it may complete in about another hour if
