@@ -88,18 +88,18 @@ named.
 
 The default router (router1) was run from the placements of P9 and P10
 (96060b0, static placer, seeds 1 and 2; the placement of seed 2 is the
-same as P10's, with the same estimates). It routes arc by arc and ripped
-up far fewer arcs than at 85% fill (runs/integration.md section 6), but
-neither run had ended when the runs were stopped at the end of the session:
+same as P10's, with the same estimates). In P12 a third of the routed
+arcs were rip-ups, against two thirds at 85% fill (runs/integration.md
+section 6), but neither run had ended when the runs were stopped:
 
 | Run | Seed | Arcs    | Time    | Arcs left | Arcs routed, with rip-up / without |
 |-----|-----:|--------:|--------:|----------:|------------------------------------|
 | P11 | 1    | 295,153 | 6,261 s | 138,005   | 125,216 / 323,603                  |
 | P12 | 2    | 295,153 | 6,337 s | 32,879    | 400,358 / 712,348                  |
 
-P12 lowered the arcs left by about 11,000 every 1,000 s over its last
-hour, from 98,438 at 1,384 s, so it may complete in about another hour if
-that rate holds. Neither run reached a routed timing report.
+P12 lowered the arcs left from 78,546 at 2,449 s to 32,879 at 6,337 s,
+about 11,700 every 1,000 s, so it might have completed in about another
+hour had that rate held. Neither run reached a routed timing report.
 
 ## 5. Next
 
