@@ -3,7 +3,11 @@
 # pack.sh : nextpnr-ecp5 packing for the device with the pin constraints
 # ---------------------------------------------------------------------------
 source "$(dirname "$0")/common.sh"
-need nextpnr-ecp5
+need nextpnr-ecp5 python3
+
+# every top-level port placed with its I/O standard, every clock net present
+python3 "$ROOT/scripts/check_lpf.py" --netlist "$BUILD/synth/$TOP.json" --self-test \
+  "$ROOT/constraints/$TOP.lpf"
 
 out=$BUILD/pack
 mkdir -p "$out"

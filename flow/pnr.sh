@@ -9,12 +9,20 @@ seed=${1:-1}
 out=$BUILD/pnr/seed$seed
 mkdir -p "$out"
 
+# every top-level port placed with its I/O standard, every clock net present
+python3 "$ROOT/scripts/check_lpf.py" --netlist "$BUILD/synth/$TOP.json" \
+  "$ROOT/constraints/$TOP.lpf"
+
 # place and route
-threads=${PNR_THREADS:-4}
+# router1 by default, because router2 stalled with overused wires at every
+# fill tried while router1 kept converging
+router=${PNR_ROUTER:-router1}
+router_args=(--router "$router")
+[[ $router == router2 ]] && router_args+=(--threads "${PNR_THREADS:-4}")
 nextpnr_status=0
 nextpnr-ecp5 $DEVICE_ARGS --json "$BUILD/synth/$TOP.json" \
-  --lpf "$ROOT/constraints/$TOP.lpf" --placer static --router router2 \
-  --threads "$threads" --seed "$seed" \
+  --lpf "$ROOT/constraints/$TOP.lpf" --placer static "${router_args[@]}" \
+  --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/$TOP.config" --placed-svg "$out/placement.svg" \
   --log "$out/nextpnr.log" > /dev/null 2>&1 || nextpnr_status=$?

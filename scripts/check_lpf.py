@@ -8,7 +8,9 @@ Every placed pin must exist, no pin may be taken twice (a differential port
 also takes the complement pin of its pair), each bank must have one VCCIO,
 LVDS outputs must sit on the A pin of an A/B pair in a left or right bank,
 and the clock and bank rules of the pin plan must hold. With --netlist the
-top-level ports and nets of a Yosys JSON netlist are checked as well.
+top-level ports and nets of a Yosys JSON netlist are checked as well: every
+port placed with an IO_TYPE, no placed port missing from the netlist, and
+every FREQUENCY NET naming a net of the netlist.
 --self-test plants faults in the given LPF and fails unless each is caught.
 """
 import argparse
@@ -206,6 +208,9 @@ def check(text, pins, sites, netlist=None):
         for port in netlist:
             if not port.startswith("$net:") and port not in locates:
                 errors.append(f"top-level port {port} is not placed")
+        for port in locates:
+            if port not in netlist:
+                errors.append(f"{port} is placed but is not a top-level port")
         for name in nets_with_freq:
             if f"$net:{name}" not in netlist:
                 errors.append(f"FREQUENCY NET {name} is not a net of the netlist")
@@ -257,6 +262,27 @@ def plant(text):
     return faults
 
 
+def plant_netlist(text, netlist):
+    """Faults of the netlist mode: each pairs an LPF text with a netlist."""
+    faults = []
+    port = next(p for p in netlist if not p.startswith("$net:"))
+    added = dict(netlist, new_port="input")
+    faults.append(("port added without LOCATE", text, added))
+
+    bad, count = re.subn(r'(?m)^IOBUF PORT "' + re.escape(port) + r'".*\n', "", text)
+    if not count:
+        sys.exit(f"check_lpf: self-test cannot remove the IOBUF line of {port}")
+    faults.append((f"port {port} without IOBUF", bad, netlist))
+
+    renamed = {k: v for k, v in netlist.items() if k != "$net:clk_core"}
+    renamed["$net:clk_core_renamed"] = "net"
+    faults.append(("FREQUENCY NET naming no net", text, renamed))
+
+    removed = {k: v for k, v in netlist.items() if k != port}
+    faults.append((f"LOCATE of a port {port} the netlist lacks", text, removed))
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("lpf", nargs="?", default=str(ROOT / "constraints" / "vnet_top.lpf"))
@@ -281,8 +307,11 @@ def main():
 
     if args.self_test:
         missed = 0
-        for label, bad in plant(text):
-            found = check(bad, pins, sites, netlist)
+        planted = [(label, bad, netlist) for label, bad in plant(text)]
+        if netlist is not None:
+            planted += plant_netlist(text, netlist)
+        for label, bad, bad_netlist in planted:
+            found = check(bad, pins, sites, bad_netlist)
             print(f"check_lpf: planted '{label}': "
                   + (f"caught ({found[0]})" if found else "MISSED"))
             missed += not found
