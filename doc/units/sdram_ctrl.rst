@@ -137,10 +137,16 @@ power-up    200 us        25,000  wait before the first command
 
 A bank closes 11 cycles after a read burst with auto precharge (BL + tRP) and
 12 cycles after a write burst (BL - 1 + tWR + tRP). A refresh is requested
-every 880 cycles. New activates then wait, the open groups finish, and REFRESH
-is issued once all banks are idle. The longest group is 8 bursts, so a
-refresh is never later than 880 + 64 + 12 cycles, 7.65 us, after the previous
-one.
+every 881 cycles (the timer counts from 880 to 0). New activates then wait,
+the open groups finish, and REFRESH is issued once all banks are idle. The
+request can find the current group and a next group already activated, the
+next one opened after a burst of the current one. In operation that leaves at
+most the last 4 bursts of one bucket and the 5 of the next, 8 cycles apart,
+so REFRESH follows the request within 9 x 8 + 12 = 84 cycles and a refresh is
+never later than 881 + 84 = 965 cycles, 7.72 us, after the previous one. The
+jobs of the zero clear can leave 7 + 8 bursts, which gives 15 x 8 + 12 = 132
+and 1,013 cycles (8.10 us). Every REFRESH comes before the next request, so
+8,192 refreshes take at most 8,191 x 881 + 132 cycles, 57.7 ms, within 64 ms.
 
 Initialization waits 200 us with CKE high and NOP, then issues PRECHARGE ALL,
 8 AUTO REFRESH and LOAD MODE (13'h033). After a clk_sdram reset of a part
