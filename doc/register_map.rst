@@ -26,7 +26,9 @@ Address         Name                Access  Reset        Contents
 0x0000          ID                  RO      0x564E0100   Design identifier and version
 0x0001          SCRATCH             RW      0x00000000   Free for the host
 0x0002          STATUS              RO      -            Status word (section 3.1)
-0x0003          TABLE_LOADED        RW      0x00000000   Table-loaded and contents-lost bits (3.2)
+0x0003          TABLE_LOADED        RW      -            Table-loaded and contents-lost bits, 0x0000000C
+                                                         after power-up, bits 3:2 showing the channels'
+                                                         loss (3.2)
 0x0004          RESET_REQUEST       WO      0x00000000   Domain reset requests (3.3)
 0x0005          BOARD_CONTROL       RW      0x00000000   PHY resets and user LED (3.4)
 0x0006          MDIO                RW      0x00000002   MDIO pins, driven by the host (3.5)
