@@ -233,7 +233,7 @@ One credit is room for one cell (8 words of 16 bytes) in the receiving end's
 buffer of the class. A transmitter may send a cell of class *c* only while
 sent count minus returned total, modulo 256, is below the class's credit. The
 credits per class are listed below. The host chip gives the engine the same
-credits, or fewer.
+credits.
 
 ======== ======= ========= =========
 Class    Credits Buffer    DP16KD
