@@ -583,7 +583,8 @@ also found that the hold buffer fills faster than its earlier estimate at
 the worst mix of held frames (recomputed to 19.0 us in specification
 11.6), and that the crossing list of
 specification 9.4 gives the returned credit totals (X10) a gray count
-where the host_link unit uses a newest-wins FIFO, which is still open. The
+where the host_link unit uses a newest-wins FIFO, and the list was
+corrected. The
 link loads, the core datapath, the other buffer depths, the resets of
 every other domain alone, the block RAM count and the pins held.
 
