@@ -26,6 +26,9 @@ are those of the specification, and section numbers of the form
 Every top-level port with its pin, bank and I/O standard is listed below.
 The SDRAM, RGMII and link pins are registered in the I/O logic. Board
 reset (``reset_n``) acts on every domain (specification 9.1).
+``host_alert_n`` is low while the host link is down. ``led[0]`` is high
+while all PLLs are locked, ``led[1]`` while the link is up, and ``led[2]``
+follows the led_user bit of BOARD_CONTROL.
 
 .. include:: pinout.rst
 
