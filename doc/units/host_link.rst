@@ -146,8 +146,11 @@ aligned, the partner is ready and at least 8 more blocks with status 5 have
 been sent. The receiver, while aligned, expects a marker at every block
 boundary. A beat there that is not a marker starts the cell stream if the
 partner is ready and the beat begins with the cell sync bits 101. Anything else
-restarts training. A false start is caught by the header check of section 4.3
-and ends in the alignment watchdog.
+restarts training. An end whose partner leaves status 5 before cells are
+received counts the partner as not ready again, and if its transmitter
+already sends cells, it goes back to training blocks at the latest when the
+training attempt times out (section 6.1). A false start is caught by the
+header check of section 4.3 and ends in the alignment watchdog.
 
 The link is up at an end when its transmitter sends cells and its receiver
 receives cells. Each end then starts a new credit epoch: sent counts, returned
@@ -325,9 +328,9 @@ The link goes down on any of the following:
   section 10 rule out,
 * core_reset, link_tx_reset or link_rx_reset.
 
-While the link is down the transmitter sends training blocks. The transmit
-streams are not ready, except that a message started before the link went down
-is taken to its end and discarded. Messages the receive buffer has not started
+While the link is down the transmitter sends training blocks. A cell in
+progress is cut. The transmit streams are not ready, except that a message
+started before the link went down is taken to its end and discarded. Messages the receive buffer has not started
 to deliver are discarded, and the one a class is delivering is completed. The
 caches, ports and SDRAM tables do not depend on the link and keep running.
 
@@ -399,7 +402,9 @@ Bit Name             Pulse
 6   crc_error        A cell was dropped for its CRC-32
 7   framing_error    A header failed its CRC-16 and the receiver hunted
 8   cell_lost        A good cell showed a gap in its class's count
-9   rx_dropped       A received message was discarded (section 4.3)
+9   rx_dropped       A received message was discarded (section 4.3). A message
+                     whose first cell is lost is counted only as crc_error,
+                     framing_error or cell_lost
 10  tx_dropped       A transmit message was discarded (too long, or link down)
 11  tx_length        A transmit stream disagreed with its length field
 === ================ ======================================================
