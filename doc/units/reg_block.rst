@@ -439,8 +439,9 @@ made only while FLASH_STATUS shows idle.
 SCK runs at clk_core / (2 x SPI_DIVIDER), 22.5 MHz by default, in SPI mode
 0. MOSI changes after a falling edge and MISO is sampled in the cycle that
 raises SCK, half a period (22 ns) after the falling edge on which the flash
-drives it. CS_n stays high for 16 cycles (178 ns) between commands. SCK
-leaves on the CCLK pin through USRMCLK, instantiated in vnet_top.
+drives it. SCK may pause between bytes. CS_n stays high for 16 cycles
+(178 ns) between commands. SCK leaves on the CCLK pin through USRMCLK,
+instantiated in vnet_top.
 
 8. Resets
 =========
