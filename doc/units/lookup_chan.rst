@@ -266,11 +266,11 @@ SET_OVF          slot 0 metadata byte 0 = 8'h01            RES_DONE       WRITE_
 CLEAR_OVF        slot 0 metadata byte 0 = 8'h00            RES_DONE       WRITE_FLAGS
 ===============  ========================================  =============  ==============
 
-A written slot takes the request's key, value and metadata bits 31:8 with the
-valid flag set, and a cleared slot is all zero. Byte 0 of the metadata word
-belongs to the bucket, so INSERT, DELETE and REFILL keep the fetched byte 0
-in the cache, and the controller masks it in SDRAM. Only SET_OVF and CLEAR_OVF
-change it.
+A written slot takes the request's key, value, prefix_flag and nexthop with
+the valid flag set and reserved_hi zero, and a cleared slot is all zero.
+Byte 0 of the metadata word belongs to the bucket, so INSERT, DELETE and
+REFILL keep the fetched byte 0 in the cache, and the controller masks it in
+SDRAM. Only SET_OVF and CLEAR_OVF change it.
 
 Because every SDRAM write is queued from the queue head, writes leave the
 channel in channel order, and sdram_ctrl reports them done in that order.

@@ -894,9 +894,12 @@ module lookup_chan
     new_slot = '0;
     case (hd.op)
       OP_INSERT, OP_REFILL: begin
-        new_slot.key   = hd_data.key;
-        new_slot.value = hd_data.value;
-        new_slot.meta  = {1'b1, hd_data.meta[22:0], b_byte0[d_target]};
+        new_slot.key              = hd_data.key;
+        new_slot.value            = hd_data.value;
+        new_slot.meta.valid       = 1'b1;
+        new_slot.meta.prefix_flag = hd_data.meta.prefix_flag;
+        new_slot.meta.nexthop     = hd_data.meta.nexthop;
+        new_slot.meta[7:0]        = b_byte0[d_target];
       end
       OP_DELETE:
         new_slot.meta[7:0] = b_byte0[d_target];
