@@ -144,7 +144,7 @@ and 0x0011 + 2\ *n* holds MAC bits 31:0.
 
 Writing 1 writes {NH_ENTRY_HI 17:0, NH_ENTRY_LO} at NH_INDEX. Writing 2
 loads NH_ENTRY_HI and NH_ENTRY_LO from the entry at NH_INDEX in the
-following cycle. An entry that a mapping points to must not be rewritten
+following cycle. Every other value does nothing. An entry that a mapping points to must not be rewritten
 (units/reg_block.rst, section 4).
 
 3.8 FLASH_STATUS

@@ -420,8 +420,8 @@ Program    3     WREN (0x06), PAGE PROGRAM (0x02),    Start address below SHIPPE
                  data, then RDSR until WIP clears     0 or above 256
 =========  ====  ===================================  ============================================
 
-A command written while the master is busy is refused, and so is any other
-code. A refused command sends nothing to the flash, sets the refused bit of
+A command written while the master is busy is refused, and so is every
+other value of the register (all 32 bits are decoded). A refused command sends nothing to the flash, sets the refused bit of
 FLASH_STATUS and is counted (FLASH_REFUSED). An accepted command clears the
 refused and done bits, and done is set when the operation ends. A program
 that crosses a page boundary wraps within the page, as the flash does. The

@@ -552,6 +552,7 @@ module reg_block
   logic        counter_in_range;
   logic        in_flash_buffer;
   logic        at_flash_command;
+  logic [1:0]  flash_code;
   logic        at_prefix_command;
   logic        at_prefix_staging;
   logic        at_counter_clear;
@@ -566,6 +567,8 @@ module reg_block
     in_flash_buffer   <= reg_header.addr >= A_FLASH_BUFFER &&
                          reg_header.addr < A_FLASH_BUFFER + 16'd64;
     at_flash_command  <= reg_header.addr == A_FLASH_COMMAND;
+    // a code above 3 goes to the master as 0, which it refuses
+    flash_code        <= (reg_header.data[31:2] == '0) ? reg_header.data[1:0] : 2'd0;
     at_prefix_command <= reg_header.addr == A_PREFIX_COMMAND;
     at_prefix_staging <= reg_header.addr == A_PREFIX_ADDR ||
                          reg_header.addr[15:4] == A_PREFIX_DATA[15:4];
@@ -601,7 +604,7 @@ module reg_block
     .clk           (clk),
     .rst           (rst),
     .cmd_valid     (flash_command),
-    .cmd_op        (reg_header.data[1:0]),
+    .cmd_op        (flash_code),
     .cmd_addr      (flash_addr),
     .cmd_length    (flash_length),
     .busy          (flash_busy),
@@ -719,8 +722,8 @@ module reg_block
           A_NH_ENTRY_HI:   nh_entry[49:32] <= write_data[17:0];
           A_NH_ENTRY_LO:   nh_entry[31:0]  <= write_data;
           A_NH_COMMAND: begin
-            nh_write   <= write_data[1:0] == 2'd1;
-            nh_capture <= write_data[1:0] == 2'd2;
+            nh_write   <= write_data == 32'd1;
+            nh_capture <= write_data == 32'd2;
           end
           A_PREFIX_ADDR:    prefix_addr  <= write_data[PREFIX_ADDR_W-1:0];
           A_PREFIX_COMMAND: if (write_data[0]) pfx_wr_valid <= 1'b1;
