@@ -433,7 +433,9 @@ A clk_sdram reset is seen as sd_ready falling, with sd_lost high. Every
 outstanding read is then abandoned, so the lookups waiting for it complete as
 HOST and an update or write_slot reply waiting for it completes as RES_HOST
 without a write. A bucket that was streaming is abandoned too, and its line
-is left invalid. An update whose write has not been queued completes as
+is left invalid. A lookup completion that leaves while sd_lost is high, or
+waits for the miss_tracker then, carries HOST, even when its bucket was read
+before the loss. An update whose write has not been queued completes as
 RES_HOST, and writes queued but not yet reported done are acknowledged as
 RES_HOST (section 3.6). The line valid sweep runs, and runs again when
 sd_ready rises.

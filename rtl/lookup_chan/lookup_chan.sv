@@ -1205,12 +1205,15 @@ module lookup_chan
     end
   end
 
+  // A lookup that leaves while the table is lost completes as HOST like
+  // every lookup in that state, even when its bucket was read just before
+  // the loss.
   always_ff @(posedge clk) begin
     if (emit_go) begin
       cpl_acks        <= head_acks;
       cpl_writes      <= head_writes;
       cpl.op          <= hd.op;
-      cpl.result      <= b_result;
+      cpl.result      <= (head_lookup && sd_lost) ? RES_HOST : b_result;
       cpl.key         <= hd_data.key;
       cpl.ingress     <= hd.ingress;
       cpl.frame_tag   <= hd_data.frame_tag;
@@ -1227,6 +1230,8 @@ module lookup_chan
         cpl.value   <= hd_data.value;
         cpl.nexthop <= hd_data.meta.nexthop;
       end
+    end else if (cpl_valid && cpl.op == OP_LOOKUP && sd_lost) begin
+      cpl.result <= RES_HOST;
     end
   end
 
