@@ -88,29 +88,34 @@ and the next one. While the current job transfers data, the next group is
 activated whenever its bank is idle and no burst of the current group is due,
 which hides the activate of the second group of a bucket and, for buckets in
 different banks, the activate of the next bucket. Bursts follow each other
-every 8 cycles. A write burst waits 12 cycles after a read burst, so that the
-last read word has left the bus.
+every 8 cycles. The first burst after a write job waits 9 cycles, because
+the job's last data word is selected from the current slot in the eighth
+cycle after its burst, so the next job can take the slot only then. A write
+burst waits 12 cycles after a read burst, so that the last read word has
+left the bus.
 
-The scheduler decides from flip-flops. Every timer keeps a registered flag
-for its zero state, computed from the timer's next value. The swap of the
-next job into the current slot is registered, and so are the per-burst flags
-of the current job (more bursts, second group, group end, job end). The group
-to activate next (its slot, bank and row) is chosen from the state of the
-cycle before and registered. That choice is out of date only in the cycle
-after an ACTIVE, in which tRRD forbids another ACTIVE anyway, and in the
-cycle after a swap, in which no ACTIVE is issued. An ACTIVE
-waits whenever a burst of the current group could be due by its group and
-burst gap alone, without looking at tRCD and the turnaround, so the burst
-decision is not on the activate path. tRCD is counted per group rather
-than per bank, which is the same condition because a group's bank was idle
-until the group's own ACTIVE. A group end marks its bank closed one
-cycle late with its wait shortened by one, so the bank reopens in the same
-cycle as before. A command is taken from the command FIFO only into an empty
-decode stage, which costs no throughput because every job lasts longer than
-two cycles. The decode stage forms the first word of the command, 40b plus
-the slot or flag offset, with one adder. Because 40b + offset equals
-8 (4b + b + offset / 8) + offset mod 8, and offset / 8 is at most 3, the
-quotient takes the two zero bits of 4b and only 4b + b needs a carry chain.
+The scheduler decides from flip-flops. Every timer keeps a registered flag for
+its zero state, computed from the timer's next value. A timer loaded with n in
+the cycle of its command therefore releases the next command n + 1 cycles
+later, so each timer is loaded with its count less one. The swap of the next
+job into the current slot is registered, and so are the per-burst flags of the
+current job (more bursts, second group, group end, job end). The group to
+activate next (its slot, bank and row) is chosen from the state of the cycle
+before and registered. That choice is out of date only in the cycle after an
+ACTIVE, in which tRRD forbids another ACTIVE anyway, and in the cycle after a
+swap, in which no ACTIVE is issued. An ACTIVE waits whenever a burst of the
+current group could be due by its group and burst gap alone, without looking
+at tRCD and the turnaround, so the burst decision is not on the activate path.
+tRCD is counted per group rather than per bank, which is the same condition
+because a group's bank was idle until the group's own ACTIVE. A group end
+marks its bank closed one cycle late with its wait shortened by one more, so
+the bank still reopens at the count of section 4. A command is taken from the
+command FIFO only into an empty decode stage, which costs no throughput
+because every job lasts longer than two cycles. The decode stage forms the
+first word of the command, 40b plus the slot or flag offset, with one adder.
+Because 40b + offset equals 8 (4b + b + offset / 8) + offset mod 8, and
+offset / 8 is at most 3, the quotient takes the two zero bits of 4b and only
+4b + b needs a carry chain.
 
 4. SDRAM timing
 ===============
@@ -353,12 +358,11 @@ the direction of the phase, not the margin.
 =============
 
 A bucket takes 40 data cycles. Bursts of consecutive buckets in different
-banks follow without a gap. Two consecutive buckets in one bank lose about 6
+banks follow without a gap. Two consecutive buckets in one bank lose 6
 cycles to the precharge and activate. The testbench (case bucket_read_rate)
-read 64 random buckets back to back in 24,842 ns, 2.58 million buckets a
-second and 82% of the data bus, against the 2.19 million (70%) that the
-bucket-read budget requires. The registered choice of the next ACTIVE
-(run sd15) added 11 ns to the 24,831 ns of the scheduler before it.
+read 64 random buckets back to back in 22,087 ns, 2.90 million buckets a
+second and 93% of the data bus, against the 2.19 million (70%) that the
+bucket-read budget requires.
 
 9. RAM and logic
 ================
@@ -459,7 +463,7 @@ reset. The testbench sets tRAS(max) to 1.5 us, below its shortened 2.4 us
 initialization wait, so a row left open through the wait is reported. The
 testbench checks every bucket read against a reference image taken when the
 read is queued, checks that every written word sits at the location of the
-address map, counts write-done reports, and flags DQ contention.
+address map, counts write-done reports, and flags DQ contention at the pads.
 
 ==================================  ==============================================
 Case                                Covers

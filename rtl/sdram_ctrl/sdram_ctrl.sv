@@ -450,7 +450,9 @@ module sdram_ctrl
   // =========================================================================
   // Every timer keeps a registered zero flag that is computed from the
   // timer's next value, so the burst and activate decisions start from
-  // flip-flops.
+  // flip-flops. A timer loaded with n in the cycle of its command therefore
+  // lets the next command go n + 1 cycles later, so it is loaded with its
+  // count less one.
 
   logic [3:0]   bank_open;
   logic [4:0]   bank_wait [4];
@@ -560,6 +562,12 @@ module sdram_ctrl
   logic [3:0] next_index;
   logic       cur_valid_next, cur_more_next, nxt_valid_next;
   logic       swap_next;
+  logic [3:0] swap_gap;
+
+  // The next job takes the slot in time for a burst 8 cycles after the
+  // last one. A write job stays one cycle longer, because its last data
+  // word is selected from the slot in the eighth cycle after its burst.
+  assign swap_gap = cur.writes ? 4'd1 : 4'd2;
 
   assign next_index = cur_index + 1'b1;
 
@@ -569,7 +577,7 @@ module sdram_ctrl
     else if (do_burst) cur_more_next = cur_more2;
     else               cur_more_next = cur_more;
     nxt_valid_next = dec_take || fill_issue || (nxt_valid && !swap_now);
-    swap_next      = (!cur_valid_next || !cur_more_next) && !do_burst && burst_gap <= 4'd2 &&
+    swap_next      = (!cur_valid_next || !cur_more_next) && !do_burst && burst_gap <= swap_gap &&
                      (nxt_valid_next || cur_valid_next);
   end
 
@@ -671,10 +679,10 @@ module sdram_ctrl
 
       if (do_act) begin
         case ({swap_now, act_slot})
-          3'b0_00: begin rcd_wait0 <= 2'(T_RCD); rcd_done0 <= 1'b0; end
-          3'b0_01: begin rcd_wait1 <= 2'(T_RCD); rcd_done1 <= 1'b0; end
-          3'b0_10: rcd_wait2 <= 2'(T_RCD);
-          default: begin rcd_wait0 <= 2'(T_RCD); rcd_done0 <= 1'b0; end
+          3'b0_00: begin rcd_wait0 <= 2'(T_RCD - 1); rcd_done0 <= 1'b0; end
+          3'b0_01: begin rcd_wait1 <= 2'(T_RCD - 1); rcd_done1 <= 1'b0; end
+          3'b0_10: rcd_wait2 <= 2'(T_RCD - 1);
+          default: begin rcd_wait0 <= 2'(T_RCD - 1); rcd_done0 <= 1'b0; end
         endcase
       end
     end
@@ -743,29 +751,30 @@ module sdram_ctrl
 
       if (do_act) begin
         bank_open[act_page[1:0]] <= 1'b1;
-        bank_wait[act_page[1:0]] <= 5'(T_RC);
-        rrd_wait                  <= 2'(T_RRD);
+        bank_wait[act_page[1:0]] <= 5'(T_RC - 1);
+        rrd_wait                  <= 2'(T_RRD - 1);
       end
 
       if (do_burst) begin
-        burst_gap <= 4'(BL);
-        if (!burst_write) turn_gap <= 4'(READ_TO_WRITE);
+        burst_gap <= 4'(BL - 1);
+        if (!burst_write) turn_gap <= 4'(READ_TO_WRITE - 1);
       end
 
       // A closing burst marks its bank one cycle late, with the wait cut by
-      // one. The bank stays open in between, so no decision can see it idle
-      // early, and it reopens in the same cycle as before.
+      // one more. The bank stays open in between, so no decision can see it
+      // idle early, and it reopens READ_CLOSE or WRITE_CLOSE cycles after
+      // the burst.
       closing       <= do_burst && cur_close;
       closing_bank  <= burst_bank;
       closing_write <= burst_write;
       if (closing) begin
         bank_open[closing_bank] <= 1'b0;
-        bank_wait[closing_bank] <= closing_write ? 5'(WRITE_CLOSE - 1) : 5'(READ_CLOSE - 1);
+        bank_wait[closing_bank] <= closing_write ? 5'(WRITE_CLOSE - 2) : 5'(READ_CLOSE - 2);
       end
 
       if (do_refresh) begin
         refresh_pending <= 1'b0;
-        for (int b = 0; b < 4; b++) bank_wait[b] <= 5'(T_RFC);
+        for (int b = 0; b < 4; b++) bank_wait[b] <= 5'(T_RFC - 1);
       end
     end
   end

@@ -130,10 +130,11 @@ module tb_sdram_ctrl;
         dut.cur_valid, dut.cur.kind, dut.cur_index, dut.cur.bursts, dut.cur.split, dut.cur_act0, dut.cur_act1,
         dut.cur.base, dut.nxt_valid, dut.nxt.base, dut.nxt_act0, dut.bank_open);
 
-  // contention on DQ
+  // contention on DQ, seen at the output enable of the pad, one register
+  // after oe_q
   int contention = 0;
   always @(posedge sdram_clk or negedge sdram_clk)
-    if (model_drive && dut.oe_q === 1'b1 && !sdram_rst) contention++;
+    if (model_drive && dut.u_pads.g_dq[0].tristate === 1'b0 && !sdram_rst) contention++;
 
   // =========================================================================
   // Reference memory, by linear word address
