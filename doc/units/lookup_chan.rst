@@ -266,11 +266,11 @@ SET_OVF          slot 0 metadata byte 0 = 8'h01            RES_DONE       WRITE_
 CLEAR_OVF        slot 0 metadata byte 0 = 8'h00            RES_DONE       WRITE_FLAGS
 ===============  ========================================  =============  ==============
 
-A written slot takes the request's key, value and metadata bits 31:8 with the
-valid flag set, and a cleared slot is all zero. Byte 0 of the metadata word
-belongs to the bucket, so INSERT, DELETE and REFILL keep the fetched byte 0
-in the cache, and the controller masks it in SDRAM. Only SET_OVF and CLEAR_OVF
-change it.
+A written slot takes the request's key, value, prefix_flag and nexthop with
+the valid flag set and reserved_hi zero, and a cleared slot is all zero.
+Byte 0 of the metadata word belongs to the bucket, so INSERT, DELETE and
+REFILL keep the fetched byte 0 in the cache, and the controller masks it in
+SDRAM. Only SET_OVF and CLEAR_OVF change it.
 
 Because every SDRAM write is queued from the queue head, writes leave the
 channel in channel order, and sdram_ctrl reports them done in that order.
@@ -433,7 +433,9 @@ A clk_sdram reset is seen as sd_ready falling, with sd_lost high. Every
 outstanding read is then abandoned, so the lookups waiting for it complete as
 HOST and an update or write_slot reply waiting for it completes as RES_HOST
 without a write. A bucket that was streaming is abandoned too, and its line
-is left invalid. An update whose write has not been queued completes as
+is left invalid. A lookup completion that leaves while sd_lost is high, or
+waits for the miss_tracker then, carries HOST, even when its bucket was read
+before the loss. An update whose write has not been queued completes as
 RES_HOST, and writes queued but not yet reported done are acknowledged as
 RES_HOST (section 3.6). The line valid sweep runs, and runs again when
 sd_ready rises.
