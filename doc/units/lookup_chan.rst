@@ -543,6 +543,11 @@ ack_after_write_done                                acknowledgements wait for wr
                                                     NOT_FOUND and FULL keep their order
 full_and_prefix_results                             FULL, PREFIX by flag and by miss,
                                                     write_slot reply
+insert_and_write_slot_clear_reserved_bits           INSERT, INSERT over a held key and a
+                                                    write_slot reply whose entry blocks
+                                                    set every ignored metadata bit leave
+                                                    the reserved bits zero in the SDRAM
+                                                    word and the cache line
 sdram_loss_host_until_reload                        loss in mid-traffic, HOST until
                                                     table_reloaded, the waiting update
                                                     acknowledged as HOST
@@ -571,7 +576,11 @@ dr31_abandoned_updates_acknowledged_host            writes and reads outstanding
                                                     sd_ready falls
 random_3000_ops_seed_1, _seed_7                     random traffic on six buckets of two
                                                     lines with stalls on every port,
-                                                    fill_line replies included
+                                                    fill_line replies included, entry
+                                                    blocks with scrambled valid,
+                                                    reserved and overflow bits, and every
+                                                    valid cache line compared with the
+                                                    reference at the end
 ack_order_held                                      assertion over every case: no
                                                     acknowledgement before its completion
                                                     was taken, no HOST acknowledgement

@@ -311,12 +311,14 @@ module tb_lookup_chan;
   int      cpl_count = 0;
   chan_cpl_t cpl_log [$];
 
+  // a slot as INSERT writes it, before bits 7:0 are taken from the bucket
   function automatic slot_t make_slot(key_t k, value_t v, meta_t m);
     slot_t s;
     s.key   = k;
     s.value = v;
     s.meta  = m;
-    s.meta.valid = 1'b1;
+    s.meta.valid       = 1'b1;
+    s.meta.reserved_hi = '0;
     return s;
   endfunction
 
@@ -643,6 +645,77 @@ module tb_lookup_chan;
       if (mem_get(b) != ref_mem[b]) fail($sformatf("SDRAM bucket %0d differs from the table", b));
   endtask
 
+  // cache rows of one slot: row 0 {overflow, tag, prefix_flag, valid, key},
+  // row 1 {value, metadata}
+  function automatic logic [347:0] cache_rows(int bucket, int slot);
+    logic [8:0] row;
+    row = {8'(bucket), 1'b0};
+    case (slot)
+      0:       return {dut.g_slot_ram[0].u_ram.mem[row], dut.g_slot_ram[0].u_ram.mem[row | 9'd1]};
+      1:       return {dut.g_slot_ram[1].u_ram.mem[row], dut.g_slot_ram[1].u_ram.mem[row | 9'd1]};
+      2:       return {dut.g_slot_ram[2].u_ram.mem[row], dut.g_slot_ram[2].u_ram.mem[row | 9'd1]};
+      default: return {dut.g_slot_ram[3].u_ram.mem[row], dut.g_slot_ram[3].u_ram.mem[row | 9'd1]};
+    endcase
+  endfunction
+
+  function automatic bit line_holds(int bucket);
+    logic [347:0] rows;
+    rows = cache_rows(bucket, 0);
+    return dut.line_valid[bucket % 256] && rows[172 + 174 -: 11] == 11'(bucket >> 8);
+  endfunction
+
+  // Every valid cache line must hold the table's image of its bucket. Bits
+  // 7:0 of the metadata are compared for slot 0 only, the overflow bit.
+  task automatic check_cache_matches_ref();
+    for (int line = 0; line < 256; line++) begin
+      logic [347:0] rows;
+      int           bucket;
+      bucket_t      expected;
+      if (!dut.line_valid[line]) continue;
+      rows   = cache_rows(line, 0);
+      bucket = int'(rows[172 + 174 -: 11]) * 256 + line;
+      if (!ref_mem.exists(bucket)) continue;
+      expected = ref_mem[bucket];
+      for (int s = 0; s < SLOTS; s++) begin
+        rows = cache_rows(line, s);
+        if (rows[174 +: 160] != expected[s].key || rows[174 + 160] != expected[s].meta.valid ||
+            rows[174 + 161] != expected[s].meta.prefix_flag ||
+            rows[32 +: 128] != expected[s].value || rows[31:8] != expected[s].meta[31:8] ||
+            (s == 0 && rows[0] != expected[0].meta.overflow))
+          fail($sformatf("cache line %0d slot %0d differs from the table's bucket %0d (metadata %h, expected %h)",
+                         line, s, bucket, rows[31:0], expected[s].meta));
+      end
+    end
+  endtask
+
+  // the metadata word of a slot in SDRAM and in its cache line
+  task automatic check_meta(int bucket, int slot, logic [31:0] expected, string what);
+    bucket_t      image;
+    logic [347:0] rows;
+    image = mem_get(bucket);
+    rows  = cache_rows(bucket, slot);
+    if (image[slot].meta !== expected)
+      fail($sformatf("%s: SDRAM word 9 of bucket %0d slot %0d holds %h, expected %h", what, bucket,
+                     slot, image[slot].meta, expected));
+    if (!line_holds(bucket))
+      fail($sformatf("%s: cache line does not hold bucket %0d", what, bucket));
+    else if (rows[31:0] !== expected)
+      fail($sformatf("%s: cache line metadata of bucket %0d slot %0d is %h, expected %h", what,
+                     bucket, slot, rows[31:0], expected));
+  endtask
+
+  // an entry block's metadata with its valid, reserved and overflow bits
+  // scrambled, all of which INSERT and write_slot must ignore
+  function automatic meta_t scrambled(meta_t m, int index);
+    logic [31:0] noise;
+    noise = 32'(index + 1) * 32'h9E37_79B9;
+    m.valid       = noise[31];
+    m.reserved_hi = noise[29:18];
+    m.reserved_lo = noise[7:1];
+    m.overflow    = noise[0];
+    return m;
+  endfunction
+
   task automatic fresh_start();
     ref_mem.delete();
     mem.delete();
@@ -919,16 +992,23 @@ module tb_lookup_chan;
       kind = $urandom_range(99, 0);
       if (kind < 35)      lko_q.push_back(req_lookup(key_id, bucket));
       else if (kind < 70) lki_q.push_back(req_lookup(key_id, bucket));
-      else if (kind < 82) push_update(OP_INSERT, key_id, bucket, i);
+      else if (kind < 82) begin
+        push_update(OP_INSERT, key_id, bucket, i);
+        upd_q[$].req.meta = scrambled(upd_q[$].req.meta, i);
+      end
       else if (kind < 90) push_update(OP_DELETE, key_id, bucket, 0);
       else if (kind < 92) push_update(kind[0] ? OP_SET_OVF : OP_CLEAR_OVF, key_id, bucket, 0);
-      else if (kind < 95) push_refill(key_id, bucket, i, 0, 1, 0, $urandom_range(3, 0));
+      else if (kind < 95) begin
+        push_refill(key_id, bucket, i, 0, 1, 0, $urandom_range(3, 0));
+        upd_q[$].req.meta = scrambled(upd_q[$].req.meta, i);
+      end
       else if (kind < 98) push_refill(key_id, bucket, i, 0, 0, 1, 0);
       else                push_refill(key_id, bucket, i, 1, 0, 0, 0);
       if ($urandom_range(3, 0) == 0) repeat ($urandom_range(8, 0)) @(posedge clk);
     end
     wait_idle(200000);
     check_mem_matches_ref();
+    check_cache_matches_ref();
     r = overloads_seen;
     $display("  random: %0d completions, %0d overloads, %0d reads, %0d writes", cpl_count, r,
              reads_served, writes_served);
@@ -1160,6 +1240,38 @@ module tb_lookup_chan;
     end_test();
   endtask
 
+  // INSERT and write_slot replies write every reserved metadata bit as zero
+  task automatic test_reserved_bits();
+    begin_test("insert_and_write_slot_clear_reserved_bits");
+    fresh_start();
+    // slot 0 holds another key and the bucket's overflow bit
+    mem[1700]    = '0;
+    mem[1700][0] = make_slot(make_key(170), make_value(170, 1), make_meta(9, 0));
+    mem[1700][0].meta.overflow = 1'b1;
+    ref_mem[1700] = mem[1700];
+    // INSERT into slot 1: valid, reserved_hi all ones, next hop 3, bits 7:1 ones
+    push_update(OP_INSERT, 171, 1700, 1);
+    upd_q[$].req.meta = 32'hBFFC_03FE;
+    // write_slot reply into slot 2: valid clear, next hop 1023, every other bit ones
+    push_refill(172, 1700, 1, 0, 1, 0, 2);
+    upd_q[$].req.meta = 32'h3FFF_FFFF;
+    lko_q.push_back(req_lookup(171, 1700));
+    lki_q.push_back(req_lookup(172, 1700));
+    wait_idle();
+    check_meta(1700, 0, 32'h8000_0901, "slot left alone");
+    check_meta(1700, 1, 32'h8000_0300, "INSERT");
+    check_meta(1700, 2, 32'h8003_FF00, "write_slot reply");
+    // INSERT over the key already held takes the same rule
+    push_update(OP_INSERT, 171, 1700, 2);
+    upd_q[$].req.meta = 32'hFFFF_FFFF;
+    lko_q.push_back(req_lookup(171, 1700));
+    wait_idle();
+    check_meta(1700, 1, 32'hC003_FF00, "INSERT over a held key");
+    check_mem_matches_ref();
+    check_cache_matches_ref();
+    end_test();
+  endtask
+
   // the scoreboard itself must reject a wrong value
   task automatic test_scoreboard_rejects();
     int errors_before;
@@ -1198,6 +1310,7 @@ module tb_lookup_chan;
     test_overflow_kept();
     test_ack_after_done();
     test_full_prefix();
+    test_reserved_bits();
     test_sdram_loss();
     test_core_reset();
     test_scoreboard_rejects();
