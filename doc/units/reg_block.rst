@@ -552,6 +552,8 @@ A table message behind a poll of 149 counters reaches its channel      149 back-
 within 4,500 cycles (tb_reg_poll), one read answered in 20 cycles      UPDATE
 Flash erase, program and read-back of the shipped region               One sector, one page, a 13-byte read
 Golden-region erase and program refused and counted, read allowed      Erase at 0, program and erase below it
+Undefined command codes refused and counted, refused bit set, nothing   0, 4 to 9, 0x101, 0x80000002 and
+framed on the flash pins                                               0xFFFFFFFF, shipped address, length 16
 Reset in mid-message with a held request, access in the first cycle    Half an UPDATE, then REG_READ, TABLE_SEQ,
 after it, marks kept, the held message applied again                   number 0 (a repeat), the held number and
                                                                        its repeat

@@ -105,6 +105,11 @@ module tb_reg_block;
   spi_flash_model flash (.sck(flash_sck), .cs_n(flash_cs_n), .mosi(flash_mosi),
                          .miso(flash_miso));
 
+  // commands framed on the flash pins
+  int flash_selects = 0;
+
+  always @(negedge flash_cs_n) flash_selects++;
+
   // =========================================================================
   // Scoreboard
   // =========================================================================
@@ -1510,6 +1515,43 @@ module tb_reg_block;
       polls = 0;
       do begin reg_read(16'h0043, data); polls++; end while (data[0] && polls < 5000);
       check(data[2:0] == 3'b010, "golden read allowed, refused flag cleared");
+
+      // Undefined codes, with an address and length that a read, erase or
+      // program would accept. A read before each clears the refused bit.
+      begin
+        logic [31:0] codes [$] = '{32'd0, 32'd4, 32'd5, 32'd6, 32'd7, 32'd8, 32'd9, 32'h101,
+                                   32'h8000_0002, 32'hFFFF_FFFF};
+        foreach (codes[n]) begin
+          int          selects;
+          logic [31:0] refusals;
+          reg_write(16'h0040, 32'(SHIPPED_OFFSET) + 32'h1_0000);
+          reg_write(16'h0041, 32'd4);
+          reg_write(16'h0042, 32'd1);
+          polls = 0;
+          do begin reg_read(16'h0043, data); polls++; end while (data[0] && polls < 5000);
+          reg_write(16'h0041, 32'd16);
+          repeat (2 * EVENT_COUNT) step();
+          reg_read(16'h0403, refusals);
+          selects = flash_selects;
+          reg_write(16'h0042, codes[n]);
+          repeat (20) step();
+          reg_read(16'h0043, data);
+          check(data[2] == 1'b1 && data[0] == 1'b0,
+                $sformatf("FLASH_COMMAND %h refused: FLASH_STATUS %h", codes[n], data));
+          // an accepted operation is let run out before the next code
+          polls = 0;
+          while (data[0] && polls < 5000) begin reg_read(16'h0043, data); polls++; end
+          repeat (2 * EVENT_COUNT) step();
+          check(flash_selects == selects,
+                $sformatf("FLASH_COMMAND %h sent nothing to the flash: %0d commands framed",
+                          codes[n], flash_selects - selects));
+          expect_reg(16'h0403, refusals + 32'd1,
+                     $sformatf("FLASH_COMMAND %h counted as refused", codes[n]));
+        end
+        check(flash.erase_log.size() == 1 && flash.program_log.size() == 1,
+              $sformatf("no erase or program by an undefined code (%0d erases, %0d programs)",
+                        flash.erase_log.size(), flash.program_log.size()));
+      end
       check(flash.violations == 0, $sformatf("flash protocol violations %0d", flash.violations));
     end
     tx_stall_enable = 1'b1;
