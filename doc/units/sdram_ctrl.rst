@@ -471,6 +471,12 @@ slot_and_flag_writes_with_masks     metadata byte 0 kept by WRITE_SLOT, WRITE_FL
 random_reads_and_writes (x2)        random mix over the whole part, row crossings,
                                     the last buckets, refresh under load
 bucket_read_rate                    64 back-to-back reads against 2.19 M buckets/s
+burst_spacing_in_group              READ and WRITE bursts of one group exactly 8
+                                    cycles apart at the part, for bucket reads,
+                                    slot writes and buckets that cross a row
+sustained_bucket_read_rate          120 buckets with the command FIFO full, each
+                                    in the bank of the one before, then random,
+                                    each run against 2.65 M buckets/s
 core_reset_mid_traffic              clk_core reset with reads in flight, read in
                                     the first cycle after it
 sdram_reset_mid_traffic             clk_sdram reset in mid-traffic, ready, lost,

@@ -136,6 +136,68 @@ module tb_sdram_ctrl;
     if (model_drive && dut.oe_q === 1'b1 && !sdram_rst) contention++;
 
   // =========================================================================
+  // Bursts at the part
+  // =========================================================================
+
+  typedef struct {
+    int cycle;
+    bit write;
+    int bank;
+    bit precharge;
+  } burst_seen_t;
+
+  int          part_edge = 0;
+  bit          log_bursts = 0;
+  burst_seen_t burst_log [$];
+
+  always @(posedge ck_dev) begin
+    part_edge++;
+    if (log_bursts && cke_dev && !cs_n_dev && ras_n_dev && !cas_n_dev)
+      burst_log.push_back('{part_edge, !we_n_dev, int'(ba_dev), a_dev[10]});
+  end
+
+  // A burst without auto precharge is followed by the next burst of its
+  // group, in the same bank, and every such pair must be 8 cycles apart.
+  task automatic check_group_spacing(output int read_pairs, output int write_pairs);
+    int wrong, widest;
+    wrong = 0;
+    widest = 0;
+    read_pairs = 0;
+    write_pairs = 0;
+    for (int i = 1; i < burst_log.size(); i++) begin
+      int spacing;
+      if (burst_log[i - 1].precharge) continue;
+      spacing = burst_log[i].cycle - burst_log[i - 1].cycle;
+      if (burst_log[i - 1].write) write_pairs++;
+      else                        read_pairs++;
+      if (spacing > widest) widest = spacing;
+      if (spacing != 8 || burst_log[i].bank != burst_log[i - 1].bank ||
+          burst_log[i].write != burst_log[i - 1].write) begin
+        string kind, previous;
+        kind     = "READ";
+        previous = "READ";
+        if (burst_log[i].write)     kind     = "WRITE";
+        if (burst_log[i - 1].write) previous = "WRITE";
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("%s %0d cycles after the %s before it in its group (banks %0d, %0d), expected 8",
+                         kind, spacing, previous, burst_log[i - 1].bank, burst_log[i].bank));
+      end
+    end
+    $display("  %0d READ and %0d WRITE pairs inside groups, %0d not 8 cycles apart, widest %0d",
+             read_pairs, write_pairs, wrong, widest);
+  endtask
+
+  // Buckets a second from the first READ of bucket skip to the first READ
+  // of bucket skip + count, with every bucket five READ bursts.
+  function automatic real read_rate(int skip, int count);
+    int reads [$];
+    foreach (burst_log[i]) if (!burst_log[i].write) reads.push_back(burst_log[i].cycle);
+    if (reads.size() <= 5 * (skip + count)) return 0.0;
+    return count * 1.0e3 / (8.0 * (reads[5 * (skip + count)] - reads[5 * skip]));
+  endfunction
+
+  // =========================================================================
   // Reference memory, by linear word address
   // =========================================================================
 
@@ -408,6 +470,57 @@ module tb_sdram_ctrl;
     end_test(me);
   endtask
 
+  // bursts of one group every 8 cycles, for reads, slot writes and buckets
+  // that continue in the next bank
+  task automatic test_burst_spacing();
+    int me, read_pairs, write_pairs;
+    me = u_sdram.errors;
+    begin_test("burst_spacing_in_group");
+    wait_drain();
+    burst_log.delete();
+    log_bursts = 1;
+    for (int i = 0; i < 32; i++) begin
+      case (i % 4)
+        0: read_bucket((512 * $urandom_range(32_000, 0) + 500) / 40);
+        1: write_slot($urandom_range(419_429, 0), $urandom_range(3, 0), random_slot());
+        default: read_bucket($urandom_range(419_429, 0));
+      endcase
+    end
+    wait_drain();
+    log_bursts = 0;
+    check_group_spacing(read_pairs, write_pairs);
+    if (read_pairs < 80 || write_pairs < 8)
+      fail($sformatf("only %0d READ and %0d WRITE pairs seen", read_pairs, write_pairs));
+    end_test(me);
+  endtask
+
+  // Sustained bucket reads with the command FIFO kept full, first with every
+  // bucket in the bank of the one before (the worst case), then random.
+  task automatic test_sustained_rate();
+    int  me, read_pairs, write_pairs;
+    real same_bank, random_buckets;
+    me = u_sdram.errors;
+    begin_test("sustained_bucket_read_rate");
+    wait_drain();
+    burst_log.delete();
+    log_bursts = 1;
+    // bucket 256k starts at column 0 of row 5k in bank 0
+    for (int k = 1; k <= 130; k++) read_bucket(256 * k);
+    wait_drain();
+    same_bank = read_rate(5, 120);
+    check_group_spacing(read_pairs, write_pairs);
+    burst_log.delete();
+    for (int k = 0; k < 130; k++) read_bucket($urandom_range(419_429, 0));
+    wait_drain();
+    log_bursts = 0;
+    random_buckets = read_rate(5, 120);
+    $display("  120 buckets: %0.3f M buckets/s in one bank, %0.3f M buckets/s random",
+             same_bank, random_buckets);
+    if (same_bank < 2.65) fail($sformatf("%0.3f M buckets/s in one bank, below 2.65", same_bank));
+    if (random_buckets < 2.65) fail($sformatf("%0.3f M buckets/s random, below 2.65", random_buckets));
+    end_test(me);
+  endtask
+
   // clk_core reset in mid-traffic, then a read in the first cycle after it
   task automatic test_core_reset();
     int me;
@@ -633,6 +746,8 @@ module tb_sdram_ctrl;
     test_slots_and_flags();
     test_random(600);
     test_bandwidth();
+    test_burst_spacing();
+    test_sustained_rate();
     test_core_reset();
     test_sdram_reset();
     test_sdram_reset_cut(CUT_READ);
