@@ -134,8 +134,9 @@ except by the reset case of section 7.
 ===========
 
 The clk_core side takes one 128-bit word and writes it as one to four 32-bit
-words, one a cycle. ``error`` on the last word is carried to the last 32-bit
-word. A frame that reaches 1,592 bytes and goes on is ended there with an
+words, one a cycle. It takes the next word in the cycle after the last of
+these, because tx_ready must not depend on the FIFO's room (section 7).
+``error`` on the last word is carried to the last 32-bit word. A frame that reaches 1,592 bytes and goes on is ended there with an
 error mark, and its remaining words are taken and dropped, so a frame never
 exceeds the FIFO.
 
@@ -217,9 +218,10 @@ verdicts, which can happen before the data FIFO is full only when the
 frames waiting average 256 bytes or less.
 
 Transmit. A frame can be committed only when all of it fits, so the FIFO
-must hold a maximum frame. The clk_core side writes 4 bytes a cycle at 90
-MHz, 2.9 times the line rate, so a 1,592-byte frame is written in 4.4 us
-while the frame before it takes 12.9 us to send. The next frame is therefore
+must hold a maximum frame. The clk_core side writes 16 bytes every five
+cycles at 90 MHz (288 MB/s, 2.3 times the line rate), so a 1,592-byte frame
+is written in 498 cycles (5.5 us) while the frame before it takes 12.9 us
+to send. The next frame is therefore
 whole in the FIFO before the current one ends, and frames of 256 bytes and
 up leave back to back at line rate.
 
@@ -302,6 +304,44 @@ rst_core       The clk_core side and both FIFOs are cleared, and the receive fra
                rx_valid is low during the reset.
 =============  ===========================================================================
 
+Logic that outlives a reset of another domain never takes that reset as its
+asynchronous reset or straight from a ``reset_sync``. It takes a level from
+a two-register ``sync_bit`` on its own clock, so every register that decides
+on the reset sees it in the same cycle. Each level reads high during the
+reset of its own clock. The levels are listed below.
+
+===================  ===========  ===================  ==================================
+Level                Clock        Follows              Used by
+===================  ===========  ===================  ==================================
+rxc_in_reset         clk_core     rst_rxc              Receive reader, receive slice
+tx_in_reset          clk_core     rst_tx125            Transmit narrowing (tx_ready)
+core_in_reset_at_tx  clk_tx125    rst_core             Transmit slice
+===================  ===========  ===================  ==================================
+
+A level rises two or three cycles after its reset asserts and falls two or
+three cycles after the release. The FIFO is cleared at once by its joint
+reset, so in the cycles before the level rises the surviving side sees the
+FIFO's valid or ready fall between two edges. Each decision on such an
+output is therefore taken by one register. A register slice loads its data
+registers whenever they are free and takes the FIFO's valid into one valid
+flag, the receive reader does the same with the status FIFO, and the
+transmit side takes tx_word only into an empty hold, so tx_ready never
+depends on the FIFO's room. Whether the rest of a frame is dropped after a
+clk_tx125 reset depends only on the words taken from tx_word, never on the
+words that the FIFO took, and the event pulses pass one register on
+rst_core alone before they leave the unit.
+
+In those cycles the receive reader may still forward the word that its
+slice took, and the frame then ends with the error word. The transmit side
+may take a word into its hold, and a frame whose first word is taken there
+is cut, counted as TX_ABORT and its rest dropped. After a clk_core reset the
+transmitter sends at most three more bytes from its slice before the
+uncomplemented CRC, so the bytes on the wire are still the start of the
+frame. A level falls before the FIFO behind it has left reset, which takes
+at least five cycles, so no word is taken and lost in between. tx_ready is
+low from the rise of tx_in_reset to its fall, and a word offered in the
+first cycle after the fall is taken.
+
 8. Clock crossings
 ==================
 
@@ -317,8 +357,11 @@ No.   From, to               Carries                 Synchronizer               
 3     rgmii_rxc, clk_core    Five receive events     4-bit gray count per event, sync_bit    8.00 ns
 4     clk_core, clk_tx125    Transmit data words     cdc_fifo 512 deep, commit at last       8.00 ns
 5     clk_tx125, clk_core    Two transmit events     4-bit gray count per event, sync_bit    8.00 ns
-6     rgmii_rxc, clk_tx125,  Domain resets           reset_sync, 3 stages                    none
-      clk_core (each way)
+6     rgmii_rxc, clk_tx125,  Domain resets as         reset_sync, 3 stages                    none
+      clk_core (each way)    asynchronous resets
+7     rgmii_rxc, clk_core    rgmii_rxc reset level   sync_bit, high during rst_core          8.00 ns
+8     clk_tx125, clk_core    clk_tx125 reset level   sync_bit, high during rst_core          8.00 ns
+9     clk_core, clk_tx125    clk_core reset level    sync_bit, high during rst_tx125         8.00 ns
 ====  =====================  ======================  ======================================  ========
 
 The largest routed cross-domain delays of the out-of-context runs are 1.51
@@ -326,7 +369,8 @@ ns for one MAC and 1.73 ns for four MACs placed with tunnel_in
 (runs/ports_ooc.md, run M6).
 
 An event is counted in its line domain, and clk_core emits one pulse for
-each step of the synchronized count, at most one a cycle. A line domain
+each step of the synchronized count, at most one a cycle, one cycle after
+the step. A line domain
 produces at most one event of a kind every two of its cycles (16 ns), and
 clk_core takes one every 11.1 ns,
 so the count never runs more than a few steps ahead of its 16-step range.
@@ -461,13 +505,41 @@ the frame before in a full output slice, clear the frame with no word
 forwarded, no error word and no RX_ABORT, and the held word is still
 delivered.
 
+Two more testbenches play the cycles between a FIFO's clear and the rise of
+the synchronized level (section 7). tb_rgmii_rx_read_reset drives the
+receive slice and reader from models of the two FIFO read sides, whose
+valids fall at the clear, and tb_rgmii_tx_narrow_reset drives the transmit
+side against a FIFO model that refuses words from the clear. Each sweeps
+the clear over 60 to 80 consecutive cycles of traffic, the level's lag over
+0 to 3 cycles and the FIFO's return after the level over two delays, with
+and without stalls. The checks are listed below.
+
+=====================================================================  ==========================================
+Check                                                                  Stimulus
+=====================================================================  ==========================================
+Receive: every frame leaving the reader is a good frame whole, or      640 cases of 10 frames of 1 to 5 words,
+the start of one closed by an error word, in order, with one           a quarter with a bad verdict, words taken
+RX_ABORT per error word, and every good frame committed after the      between the clear and the level in 184
+clear is delivered
+Transmit: every frame written after the reset is whole, so a cut       480 cases of 12 frames of 4 to 96 bytes,
+frame is never continued, every frame not cut is written in order,     22 frames started between the clear and
+one TX_ABORT per cut frame, tx_ready low while the level is high       the level
+=====================================================================  ==========================================
+
+Zero-delay simulation gives every register the same value of a signal at
+an edge, so these testbenches check the order of events around the clear
+but not the single-register decisions of section 7, which rest on the
+netlist.
+
 tests/unit/rgmii_mac/plant.sh builds the four-port and reader testbenches
 on copies of rgmii_rx_read.sv with one planted fault each, and passes a
 fault only when its named check fails. The faults are a read of one word every four cycles
 (caught in both testbenches, by the overflow and the input-cost checks), a
 read that ignores the room behind it, an output slice that ignores
 rx_ready, a verdict kept across the reset, a cut frame ended without an
-error mark, an uncounted RX_ABORT, and an RX_ABORT counted for a frame
-cleared before its first word.
+error mark, an uncounted RX_ABORT, an RX_ABORT counted for a frame
+cleared before its first word, a receive slice that the level does not
+empty, and a transmit side that continues a cut frame after the reset.
+The last two use copies of rgmii_slice.sv and rgmii_tx_narrow.sv.
 
 The results and timing figures of the runs are kept in runs/ports_ooc.md.

@@ -33,6 +33,8 @@ module rgmii_event_cross #(
   // Counters
   // =========================================================================
 
+  logic [EVENTS-1:0] pulse;
+
   for (genvar e = 0; e < EVENTS; e++) begin : g_event
     logic [COUNT_W-1:0] src_count, src_gray, gray_at_dst, remote, local_count;
 
@@ -57,13 +59,19 @@ module rgmii_event_cross #(
 
     always_ff @(posedge dst_clk or posedge dst_side_rst) begin
       if (dst_side_rst) begin
-        local_count  <= '0;
-        dst_event[e] <= 1'b0;
+        local_count <= '0;
+        pulse[e]    <= 1'b0;
       end else begin
-        dst_event[e] <= (local_count != remote);
+        pulse[e] <= (local_count != remote);
         if (local_count != remote) local_count <= local_count + 1'b1;
       end
     end
   end
+
+  // A source reset clears pulse between edges, so the pulses pass one
+  // register on the destination reset alone before any counter takes them.
+  always_ff @(posedge dst_clk or posedge dst_rst)
+    if (dst_rst) dst_event <= '0;
+    else         dst_event <= pulse;
 
 endmodule

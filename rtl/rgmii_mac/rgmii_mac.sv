@@ -4,12 +4,16 @@
 module rgmii_mac
   import vnet_pkg::*;
 (
+  // Each domain reset is also the data input of a level synchronizer in
+  // the other domains.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic       clk_core,
   input  logic       rst_core,
   input  logic       rgmii_rxc,
   input  logic       rst_rxc,
   input  logic       clk_tx125,
   input  logic       rst_tx125,
+  /* verilator lint_on SYNCASYNCNET */
 
   input  logic [3:0] rgmii_rxd,
   input  logic       rgmii_rx_ctl,
@@ -33,13 +37,19 @@ module rgmii_mac
   localparam int TX_FIFO_WORDS = 512;
 
   // =========================================================================
-  // Resets seen from clk_core
+  // Line domain resets seen from clk_core
   // =========================================================================
+  // The clk_core logic that outlives a line domain reset takes it as a level
+  // that changes on clk_core edges only, so that every register deciding on
+  // it sees the same value in the same cycle. Both levels read high during
+  // a clk_core reset.
 
-  logic rxc_rst_at_core, tx_rst_at_core;
+  logic rxc_in_reset, tx_in_reset;
 
-  reset_sync u_rxc_at_core (.clk(clk_core), .rst_in(rst_rxc),   .rst_out(rxc_rst_at_core));
-  reset_sync u_tx_at_core  (.clk(clk_core), .rst_in(rst_tx125), .rst_out(tx_rst_at_core));
+  sync_bit #(.RESET_VALUE(1'b1)) u_rxc_level (
+    .clk(clk_core), .rst(rst_core), .d(rst_rxc), .q(rxc_in_reset));
+  sync_bit #(.RESET_VALUE(1'b1)) u_tx_level (
+    .clk(clk_core), .rst(rst_core), .d(rst_tx125), .q(tx_in_reset));
 
   // =========================================================================
   // Receive
@@ -100,7 +110,8 @@ module rgmii_mac
   // the block RAM output is slow, so it is registered before any decision
   rgmii_slice #(.WIDTH($bits(fword_t))) u_rx_slice (
     .clk       (clk_core),
-    .rst       (rst_core | rxc_rst_at_core),
+    .rst       (rst_core),
+    .flush     (rxc_in_reset),
     .in_valid  (fifo_data_valid),
     .in_ready  (fifo_data_ready),
     .in_data   (fifo_data_word),
@@ -132,7 +143,7 @@ module rgmii_mac
   rgmii_rx_read u_rx_read (
     .clk          (clk_core),
     .rst          (rst_core),
-    .peer_rst     (rxc_rst_at_core),
+    .peer_rst     (rxc_in_reset),
     .fifo_valid   (core_data_valid),
     .fifo_ready   (core_data_ready),
     .fifo_word    (core_data_word),
@@ -150,6 +161,7 @@ module rgmii_mac
   rgmii_slice #(.WIDTH($bits(fword_t))) u_rx_out (
     .clk       (clk_core),
     .rst       (rst_core),
+    .flush     (1'b0),
     .in_valid  (read_valid),
     .in_ready  (read_ready),
     .in_data   (read_word),
@@ -169,7 +181,7 @@ module rgmii_mac
   rgmii_tx_narrow u_tx_narrow (
     .clk         (clk_core),
     .rst         (rst_core),
-    .peer_rst    (tx_rst_at_core),
+    .peer_rst    (tx_in_reset),
     .in_word     (tx_word),
     .in_valid    (tx_valid),
     .in_ready    (tx_ready),
@@ -200,13 +212,17 @@ module rgmii_mac
     .rd_data  (fifo_line_word)
   );
 
-  logic core_rst_at_tx;
+  // The transmitter outlives a clk_core reset, so the slice in front of it
+  // is emptied by a level that changes on clk_tx125 edges only.
+  logic core_in_reset_at_tx;
 
-  reset_sync u_core_at_tx (.clk(clk_tx125), .rst_in(rst_core), .rst_out(core_rst_at_tx));
+  sync_bit #(.RESET_VALUE(1'b1)) u_core_level_at_tx (
+    .clk(clk_tx125), .rst(rst_tx125), .d(rst_core), .q(core_in_reset_at_tx));
 
   rgmii_slice #(.WIDTH(36)) u_tx_slice (
     .clk       (clk_tx125),
-    .rst       (rst_tx125 | core_rst_at_tx),
+    .rst       (rst_tx125),
+    .flush     (core_in_reset_at_tx),
     .in_valid  (fifo_line_valid),
     .in_ready  (fifo_line_ready),
     .in_data   (fifo_line_word),

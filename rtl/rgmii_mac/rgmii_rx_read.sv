@@ -6,7 +6,7 @@ module rgmii_rx_read
 (
   input  logic   clk,
   input  logic   rst,
-  input  logic   peer_rst,      // rgmii_rxc reset seen in clk_core
+  input  logic   peer_rst,      // rgmii_rxc reset, synchronized to clk
 
   input  logic   fifo_valid,
   output logic   fifo_ready,
@@ -73,8 +73,12 @@ module rgmii_rx_read
         started       <= 1'b0;
       end else if (status_take) begin
         next_valid <= 1'b1;
-        next_keep  <= status_good;
       end
+
+      // status_valid falls between edges when an rgmii_rxc reset clears the
+      // status FIFO, so the next verdict is loaded whenever its slot is free
+      // and next_valid alone depends on the take.
+      if (!next_valid) next_keep <= status_good;
 
       // words of a good frame
       if (take && current_keep) begin

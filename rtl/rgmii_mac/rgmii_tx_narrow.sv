@@ -6,7 +6,7 @@ module rgmii_tx_narrow
 (
   input  logic        clk,
   input  logic        rst,
-  input  logic        peer_rst,      // clk_tx125 reset seen in clk_core
+  input  logic        peer_rst,      // clk_tx125 reset, synchronized to clk
 
   input  fword_t      in_word,
   input  logic        in_valid,
@@ -51,7 +51,10 @@ module rgmii_tx_narrow
                    2'(5'(word_quads) * 5'd4 - word_bytes), hold.error};
   end
 
-  assign in_ready = !rst && !peer_rst && (discard || !hold_valid || (done && !over));
+  // fifo_ready falls between edges when a clk_tx125 reset clears the FIFO,
+  // so it reaches neither in_ready nor frame_open. A word is taken only into
+  // an empty hold, which costs one cycle a word at 2.3 times the line rate.
+  assign in_ready = !peer_rst && (discard || !hold_valid);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -66,14 +69,12 @@ module rgmii_tx_narrow
       event_abort <= 1'b0;
 
       if (peer_rst) begin
-        // the FIFO is cleared with the transmit domain, so the rest of an
-        // open frame is discarded once the reset ends
-        if (hold_valid || frame_open) begin
-          event_abort <= 1'b1;
-          discard     <= !(hold_valid && hold.last);
-        end
+        // The FIFO is cleared with the transmit domain, so the rest of an
+        // open frame is discarded once the reset ends. The decision rests on
+        // frame_open, which only words taken from in_word change.
+        if ((hold_valid || frame_open) && !discard) event_abort <= 1'b1;
+        discard    <= discard || frame_open;
         hold_valid <= 1'b0;
-        frame_open <= 1'b0;
         index      <= '0;
         quads      <= '0;
       end else begin
@@ -85,24 +86,18 @@ module rgmii_tx_narrow
         if (done) begin
           hold_valid <= 1'b0;
           index      <= '0;
-          if (hold.last) begin
-            quads      <= '0;
-            frame_open <= 1'b0;
-          end else if (over) begin
-            quads      <= '0;
-            frame_open <= 1'b0;
-            discard    <= 1'b1;
-          end
+          if (hold.last || over) quads <= '0;
+          if (!hold.last && over) discard <= 1'b1;
         end
 
         if (in_valid && in_ready) begin
+          frame_open <= !in_word.last;
           if (discard) begin
             if (in_word.last) discard <= 1'b0;
           end else begin
             hold       <= in_word;
             hold_valid <= 1'b1;
             index      <= '0;
-            frame_open <= !in_word.last;
           end
         end
       end

@@ -52,6 +52,7 @@ package tb_probe_pkg;
   // clk_tx125 reset ended, by the time of that cycle
   int     tx_first_cycle[longint];
   int     tx_taken_in_reset;
+  int     tx_taken_before_level;
 
   function automatic void note_tx_first_cycle(bit taken);
     if (!recording) return;
@@ -360,7 +361,7 @@ module tb_probe_mac_reset (
   input logic rst_rxc,
   input logic rst_tx125,
   input logic clk_core,
-  input logic tx_rst_at_core,
+  input logic tx_in_reset,
   input logic tx_valid,
   input logic tx_ready
 );
@@ -371,15 +372,19 @@ module tb_probe_mac_reset (
   always @(rst_rxc)   tb_probe_pkg::note_reset(rxc_name, rst_rxc);
   always @(rst_tx125) tb_probe_pkg::note_reset("tx125", rst_tx125);
 
+  // tx_in_reset also reads high through a clk_core reset, which is not a
+  // clk_tx125 reset
   always @(posedge clk_core)
-    if (tx_rst_at_core) begin
-      tx_reset_seen = 1;
+    if (tx_in_reset) begin
+      if (rst_tx125) tx_reset_seen = 1;
       if (tx_valid && tx_ready) tb_probe_pkg::tx_taken_in_reset++;
     end else if (tx_reset_seen) begin
       tx_reset_seen = 0;
       tb_probe_pkg::note_tx_first_cycle(tx_valid && tx_ready);
+    end else if (rst_tx125 && tx_valid && tx_ready) begin
+      tb_probe_pkg::tx_taken_before_level++;
     end
 endmodule
 
-bind rgmii_mac tb_probe_mac_reset u_tb_probe (.rst_rxc, .rst_tx125, .clk_core, .tx_rst_at_core, .tx_valid,
+bind rgmii_mac tb_probe_mac_reset u_tb_probe (.rst_rxc, .rst_tx125, .clk_core, .tx_in_reset, .tx_valid,
                                               .tx_ready);

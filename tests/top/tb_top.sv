@@ -1064,6 +1064,8 @@ module tb_top;
     foreach (tb_probe_pkg::tx_first_cycle[at])
       $display("tb_top: %0d MACs took a frame word in the first cycle after the clk_tx125 reset, at %0t",
                tb_probe_pkg::tx_first_cycle[at], at);
+    $display("tb_top: %0d frame words taken after a clk_tx125 reset asserted and before clk_core saw it",
+             tb_probe_pkg::tx_taken_before_level);
     if (u_sdram_a.violations + u_sdram_b.violations + u_flash.violations != 0)
       $fatal(1, "tb_top: device model violations");
     if (tb_probe_pkg::tx_taken_in_reset != 0)

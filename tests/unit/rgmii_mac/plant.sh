@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ---------------------------------------------------------------------------
-# plant.sh : planted faults that the receive read checks must catch
+# plant.sh : planted faults that the port checks must catch
 # ---------------------------------------------------------------------------
 set -uo pipefail
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -24,6 +24,8 @@ faults=(
   "abort_unforwarded~rgmii_rx_read.sv~event_abort <= cut_now && started;~event_abort <= cut_now;~tb_rgmii_rx_read_abort~no RX_ABORT for a frame cleared before its first word"
   "narrow_into_tunnel_in~rgmii_rx_read.sv~$narrow_from~$narrow_to~tb_rgmii_mac_tunnel_in~tunnel_in 1,596 bytes: no RX_OVERFLOW at line rate"
   "narrow_tunnel_in_cost~rgmii_rx_read.sv~$narrow_from~$narrow_to~tb_rgmii_mac_tunnel_in~tunnel_in 117 bytes: input costs at most words + 5"
+  "slice_kept~rgmii_slice.sv~end else if (flush) begin~end else if (1'b0) begin~tb_rgmii_rx_read_reset~rx reset window: every frame is good and whole or cut with an error word"
+  "cut_frame_continued~rgmii_tx_narrow.sv~discard    <= discard || frame_open;~discard    <= discard;~tb_rgmii_tx_narrow_reset~tx reset window: every frame written after the reset is whole"
 )
 
 passed=0

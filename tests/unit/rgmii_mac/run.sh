@@ -36,6 +36,8 @@ sources=(
   "$ROOT/tests/unit/rgmii_mac/tb_rgmii_mac_ports.sv"
   "$ROOT/tests/unit/rgmii_mac/tb_rgmii_mac_tunnel_in.sv"
   "$ROOT/tests/unit/rgmii_mac/tb_rgmii_rx_read_abort.sv"
+  "$ROOT/tests/unit/rgmii_mac/tb_rgmii_rx_read_reset.sv"
+  "$ROOT/tests/unit/rgmii_mac/tb_rgmii_tx_narrow_reset.sv"
 )
 for file in "${sources[@]}"; do
   [[ -f $file ]] || fail "missing $file"
@@ -69,6 +71,8 @@ run_bench tb_rgmii_mac
 run_bench tb_rgmii_mac_ports
 run_bench tb_rgmii_mac_tunnel_in
 run_bench tb_rgmii_rx_read_abort
+run_bench tb_rgmii_rx_read_reset
+run_bench tb_rgmii_tx_narrow_reset
 
 # the checks must catch a corrupted expectation
 "$OUT/tb_rgmii_mac/obj/tb_rgmii_mac" +break_check > "$OUT/run_break.log" 2>&1
