@@ -166,8 +166,7 @@ read data FIFO       sdram to core    256     129 bits, 4 DP16KD, commit at last
 write-done FIFO      sdram to core    16      1 bit, read every cycle
 ready, lost          sdram to core    2 flop  sync_bit, lost resets to 1
 overrun              sdram to core    2 flop  sticky level, edge counted in clk_core
-core_rst             core to sdram    3 flop  reset_sync, asynchronous assert
-sdram_rst            sdram to core    3 flop  reset_sync, asynchronous assert
+core_rst             core to sdram    2 flop  sync_bit level, high during sdram_rst
 ===================  ===============  ======  ==========================================
 
 The read data FIFO holds 25 buckets, and the channel keeps at most 16 reads in
@@ -399,8 +398,11 @@ design.
 A clk_sdram reset clears the controller and both sides of its FIFOs, drives
 NOP with all pins registered from reset values (no ODDRX1F reset is used, so
 the pins never show a command during reset), and restarts initialization and
-the zero clear. ready falls at once in clk_core and lost is set. Commands held
-in the channel are not accepted until the FIFOs are released.
+the zero clear. ready falls and lost is set in clk_core two or three cycles
+after the reset asserts, because the reset reaches their synchronizers only
+through initialized and lost_flag, so both change on clk_core edges alone.
+Commands held in the channel are not accepted from the assertion until the
+FIFOs are released.
 
 The part is not reset with the controller. It keeps its bank state and its
 timers, and a reset can arrive in any of its operations. The controller
@@ -438,9 +440,22 @@ A clk_core reset clears the core side of the FIFOs. Jobs already taken from
 the command FIFO still run, so the SDRAM stays consistent, but the bucket
 words and write-done reports of every job taken before the reset are dropped,
 so the channel never sees a stale or partial bucket. The SDRAM contents are
-kept. Jobs are counted one cycle after they are taken and one cycle after
-they finish. This is safe because no job is taken while the reset is seen in
-clk_sdram and none finishes within a cycle of being taken.
+kept. clk_sdram sees the reset as core_in_reset, a sync_bit level that rises
+two or three cycles after the reset asserts and falls two or three cycles
+after it ends, before the command FIFO has left reset. Jobs are counted one
+cycle after they are taken and one cycle after they finish. This is safe
+because no job is taken while core_in_reset is high and none finishes within
+a cycle of being taken.
+
+The FIFOs are cleared before core_in_reset rises, so job_valid can fall
+between two edges. The decode stage loads its fields whenever it is empty,
+dec_valid alone takes job_valid, and a job is counted from the rise of
+dec_valid, so a job that the clear cut in that cycle is either decoded,
+run and counted, or not taken at all. A push that the cleared read or
+write-done FIFO refuses is not an overrun. A refusal is judged three cycles
+late and ignored while core_in_reset is high, which covers the FIFO clear as
+long as core_rst reaches the level's synchronizer within its bound of one
+clk_sdram period.
 
 11. Verification
 ================
@@ -471,8 +486,9 @@ slot_and_flag_writes_with_masks     metadata byte 0 kept by WRITE_SLOT, WRITE_FL
 random_reads_and_writes (x2)        random mix over the whole part, row crossings,
                                     the last buckets, refresh under load
 bucket_read_rate                    64 back-to-back reads against 2.19 M buckets/s
-core_reset_mid_traffic              clk_core reset with reads in flight, read in
-                                    the first cycle after it
+core_reset_mid_traffic              four clk_core resets one cycle apart with reads
+                                    in flight, a read in the first cycle after
+                                    each, and no overrun reported
 sdram_reset_mid_traffic             clk_sdram reset in mid-traffic, ready, lost,
                                     re-initialization
 sdram_reset_cuts_read_burst         clk_sdram reset two cycles into a read burst

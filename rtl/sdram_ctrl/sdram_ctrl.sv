@@ -11,7 +11,10 @@ module sdram_ctrl
   parameter int EVENTS       = 4
 ) (
   input  logic               core_clk,
+  // also the data input of a level synchronizer on clk_sdram
+  /* verilator lint_off SYNCASYNCNET */
   input  logic               core_rst,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic               cmd_valid,
   output logic               cmd_ready,
   input  sd_cmd_t            cmd,
@@ -72,11 +75,12 @@ module sdram_ctrl
   // Clock crossings
   // =========================================================================
 
-  logic          core_rst_at_sd;
-  logic          sd_rst_at_core;
+  // The clk_sdram logic that outlives a clk_core reset takes it as a level
+  // that changes on clk_sdram edges only.
+  logic          core_in_reset;
 
-  reset_sync u_core_rst_at_sd (.clk(sdram_clk), .rst_in(core_rst),  .rst_out(core_rst_at_sd));
-  reset_sync u_sd_rst_at_core (.clk(core_clk),  .rst_in(sdram_rst), .rst_out(sd_rst_at_core));
+  sync_bit #(.RESET_VALUE(1'b1)) u_core_level (
+    .clk(sdram_clk), .rst(sdram_rst), .d(core_rst), .q(core_in_reset));
 
   // commands
   logic          job_valid, job_ready;
@@ -123,12 +127,12 @@ module sdram_ctrl
   logic          overrun_at_core, overrun_at_core_q;
   logic          ready_q;
 
-  sync_bit u_ready_sync (.clk(core_clk), .rst(core_rst | sd_rst_at_core),
-                         .d(initialized), .q(ready));
+  // A clk_sdram reset reaches these levels through their inputs alone, so
+  // they change on clk_core edges only, two or three cycles after it.
+  sync_bit u_ready_sync (.clk(core_clk), .rst(core_rst), .d(initialized), .q(ready));
   sync_bit #(.RESET_VALUE(1'b1)) u_lost_sync (
-    .clk(core_clk), .rst(core_rst | sd_rst_at_core), .d(lost_flag), .q(lost));
-  sync_bit u_overrun_sync (.clk(core_clk), .rst(core_rst | sd_rst_at_core),
-                           .d(overrun), .q(overrun_at_core));
+    .clk(core_clk), .rst(core_rst), .d(lost_flag), .q(lost));
+  sync_bit u_overrun_sync (.clk(core_clk), .rst(core_rst), .d(overrun), .q(overrun_at_core));
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
@@ -429,7 +433,13 @@ module sdram_ctrl
   // A command is taken only into an empty decode stage. Every job lasts
   // longer than two cycles, so this costs no throughput and keeps the job
   // slots off the FIFO read path.
-  assign job_ready = in_run && !core_rst_at_sd && !dec_valid;
+  assign job_ready = in_run && !core_in_reset && !dec_valid;
+
+  // job_valid falls between edges when a clk_core reset clears the FIFO, so
+  // dec_valid alone takes it. The stage loads whenever it is free, and a job
+  // counts as taken in the cycle after dec_valid rises.
+  logic dec_valid_q;
+  logic dec_new;
 
   always_ff @(posedge sdram_clk or posedge sdram_rst) begin
     if (sdram_rst)                   dec_valid <= 1'b0;
@@ -437,8 +447,14 @@ module sdram_ctrl
     else if (dec_take)               dec_valid <= 1'b0;
   end
 
+  always_ff @(posedge sdram_clk or posedge sdram_rst)
+    if (sdram_rst) dec_valid_q <= 1'b0;
+    else           dec_valid_q <= dec_valid;
+
+  assign dec_new = dec_valid && !dec_valid_q;
+
   always_ff @(posedge sdram_clk)
-    if (job_valid && job_ready) begin
+    if (job_ready) begin
       dec_kind   <= kind_of(job_cmd.kind);
       dec_word   <= first_word_of(job_cmd.kind, job_cmd.bucket, job_cmd.slot);
       dec_bursts <= bursts_of(job_cmd.kind);
@@ -925,12 +941,11 @@ module sdram_ctrl
   logic [4:0]  writes_drop;
   logic        bucket_end;
   logic        bucket_end_q;   // counters follow one cycle late
-  logic        read_taken, write_taken, write_finished;
-  logic        read_taken_q, write_taken_q;
+  logic        write_finished;
+  logic        read_counted, write_counted;
 
-  assign read_taken     = job_valid && job_ready && job_cmd.kind == SD_READ_BUCKET;
-  assign write_taken    = job_valid && job_ready &&
-                          (job_cmd.kind == SD_WRITE_SLOT || job_cmd.kind == SD_WRITE_FLAGS);
+  assign read_counted   = dec_new && dec_kind == J_READ;
+  assign write_counted  = dec_new && (dec_kind == J_SLOT || dec_kind == J_FLAGS);
   assign write_finished = do_burst && cur.reports && cur_last;
   assign bucket_end     = word_valid && bucket_word == 6'd39;
 
@@ -946,13 +961,21 @@ module sdram_ctrl
 
   assign done_push = write_done_q && writes_drop == '0;
 
+  // A push refused while a clk_core reset clears the FIFOs is not an
+  // overrun. The refusal is judged three cycles late, when core_in_reset has
+  // caught up with the asynchronous clear of the FIFO write sides.
+  logic [2:0] refused;
+
+  always_ff @(posedge sdram_clk or posedge sdram_rst)
+    if (sdram_rst) refused <= '0;
+    else           refused <= {refused[1:0],
+                               (push_valid && !push_ready) || (done_push && !done_room)};
+
   always_ff @(posedge sdram_clk or posedge sdram_rst) begin
     if (sdram_rst) begin
       bucket_word   <= '0;
       reads_out     <= '0;
-      read_taken_q  <= 1'b0;
       bucket_end_q  <= 1'b0;
-      write_taken_q <= 1'b0;
       reads_drop    <= '0;
       writes_out    <= '0;
       writes_drop   <= '0;
@@ -969,23 +992,21 @@ module sdram_ctrl
       end
 
       // Jobs are counted one cycle after they are taken. No job is taken
-      // while core_rst_at_sd is high, and none finishes within a cycle.
-      read_taken_q  <= read_taken;
-      write_taken_q <= write_taken;
+      // while core_in_reset is high, and none finishes within a cycle.
       bucket_end_q  <= bucket_end;
-      reads_out     <= reads_out + 5'(read_taken_q) - 5'(bucket_end_q);
-      writes_out    <= writes_out + 5'(write_taken_q) - 5'(write_done_q);
+      reads_out     <= reads_out + 5'(read_counted) - 5'(bucket_end_q);
+      writes_out    <= writes_out + 5'(write_counted) - 5'(write_done_q);
 
       // a clk_core reset forgets every job taken so far
-      if (core_rst_at_sd) begin
-        reads_drop  <= reads_out + 5'(read_taken_q) - 5'(bucket_end_q);
-        writes_drop <= writes_out + 5'(write_taken_q) - 5'(write_done_q);
+      if (core_in_reset) begin
+        reads_drop  <= reads_out + 5'(read_counted) - 5'(bucket_end_q);
+        writes_drop <= writes_out + 5'(write_counted) - 5'(write_done_q);
       end else begin
         if (bucket_end_q && reads_drop != '0)   reads_drop  <= reads_drop - 1'b1;
         if (write_done_q && writes_drop != '0)   writes_drop <= writes_drop - 1'b1;
       end
 
-      if ((push_valid && !push_ready) || (done_push && !done_room)) overrun <= 1'b1;
+      if (refused[2] && !core_in_reset) overrun <= 1'b1;
     end
   end
 

@@ -130,6 +130,10 @@ module tb_sdram_ctrl;
         dut.cur_valid, dut.cur.kind, dut.cur_index, dut.cur.bursts, dut.cur.split, dut.cur_act0, dut.cur_act1,
         dut.cur.base, dut.nxt_valid, dut.nxt.base, dut.nxt_act0, dut.bank_open);
 
+  // overrun pulses, none of which a reset may cause
+  int overruns = 0;
+  always @(posedge core_clk) if (events[3]) overruns++;
+
   // contention on DQ
   int contention = 0;
   always @(posedge sdram_clk or negedge sdram_clk)
@@ -408,28 +412,34 @@ module tb_sdram_ctrl;
     end_test(me);
   endtask
 
-  // clk_core reset in mid-traffic, then a read in the first cycle after it
+  // clk_core reset in mid-traffic, then a read in the first cycle after it.
+  // Four resets one clk_core cycle apart meet every phase of the bucket
+  // words' pushes.
   task automatic test_core_reset();
-    int me;
+    int me, overruns_before;
     me = u_sdram.errors;
+    overruns_before = overruns;
     begin_test("core_reset_mid_traffic");
-    for (int i = 0; i < 12; i++) read_bucket(100 + 13 * i);
-    write_slot(300, 1, random_slot());
-    repeat (60) @(posedge core_clk);
-    @(negedge core_clk) core_rst = 1;
-    cmd_q.delete();
-    expect_bucket.delete();
-    expect_image.delete();
-    words.delete();
-    repeat (4) @(negedge core_clk);
-    // writes taken before the reset land in SDRAM, and they are not reported
-    writes_sent = dones_seen;
-    read_bucket(7);
-    core_rst = 0;
-    wait_drain();
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 12; i++) read_bucket(100 + 13 * i);
+      if (k == 0) write_slot(300, 1, random_slot());
+      repeat (60 + k) @(posedge core_clk);
+      @(negedge core_clk) core_rst = 1;
+      cmd_q.delete();
+      expect_bucket.delete();
+      expect_image.delete();
+      words.delete();
+      repeat (4) @(negedge core_clk);
+      // writes taken before the reset land in SDRAM, and they are not reported
+      writes_sent = dones_seen;
+      read_bucket(7);
+      core_rst = 0;
+      wait_drain();
+    end
     read_bucket(51);
     wait_drain();
     if (buckets_in == 0) fail("no bucket after reset");
+    if (overruns != overruns_before) fail("overrun reported for words that the reset cleared");
     end_test(me);
   endtask
 
