@@ -184,7 +184,13 @@ Design weaknesses found by tests, probes, reviews and reasoning
     rated load. The retry is argued in the documents but not in the Murphi
     pipeline model.
 17. The CDC FIFO gives a writer no sign that its read side was reset; each
-    writer synchronizes the peer reset itself (rgmii_mac, sdram_ctrl).
+    writer synchronizes the peer reset itself (rgmii_mac, sdram_ctrl). The
+    joint reset clears a FIFO side between two edges of the other side's
+    clock. rgmii_mac and sdram_ctrl take every decision on such a FIFO
+    output in one register, but lookup_chan still takes sdram_ctrl's
+    cmd_ready, rd_valid and wr_done into several registers at a clk_sdram
+    reset, and host_link's clk_core side does the same with its crossing
+    FIFOs at a link reset (runs/reset_levels.md).
 18. A full port queue stops tunnel_out's single output stream, and a
     DIRECT frame waiting for room blocks the whole punt class for up to
     about 75 us.
