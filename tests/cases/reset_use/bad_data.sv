@@ -1,0 +1,20 @@
+// ---------------------------------------------------------------------------
+// bad_data.sv : peer reset level sampled as data
+// ---------------------------------------------------------------------------
+module reset_use_bad_data (
+  input  logic clk,
+  input  logic rst_in,
+  input  logic peer_rst_in,
+  output logic peer_seen
+);
+
+  logic rst, peer_rst;
+
+  reset_sync u_rst  (.clk(clk), .rst_in(rst_in),      .rst_out(rst));
+  reset_sync u_peer (.clk(clk), .rst_in(peer_rst_in), .rst_out(peer_rst));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) peer_seen <= 1'b0;
+    else     peer_seen <= peer_rst;
+
+endmodule
