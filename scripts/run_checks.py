@@ -35,6 +35,8 @@ def ci_list():
                 "python3 scripts/check_lpf.py --self-test && "
                 "python3 scripts/check_lpf.py constraints/vnet_top.lpf", 120),
         ("lint", "bash flow/lint.sh", 600),
+        ("reset-use", "python3 scripts/check_reset_use.py --self-test && "
+                      "python3 scripts/check_reset_use.py", 300),
         ("cases-generated", "python3 scripts/gen_cases.py --check", 120),
         ("model-tests", "bash tests/model/run.sh", 900),
         ("model-reference", "bash tests/model/reference.sh", 900),

@@ -47,8 +47,10 @@ The test command, run by CI, is
 
 It runs, in parallel and each with a time limit, the checks of
 `scripts/run_checks.py ci`: generated files up to date, pin plan and LPF,
-Verilator lint of the whole design, the model's unit tests and reference
-run, the tests of the place-and-route report reader, every unit test under tests/unit, the top-level testbench on the short
+Verilator lint of the whole design, a netlist check that every `reset_sync`
+output drives only asynchronous resets, the model's unit tests and reference
+run, the tests of the place-and-route report reader and of the reset check,
+every unit test under tests/unit, the top-level testbench on the short
 scenarios, Yosys synthesis and nextpnr packing of the whole design, and the
 planted faults. It ends with `checks: N passed, N failed`. `.ci/run`
 installs what the checks use and calls `make test`; Yosys (with read_slang),
