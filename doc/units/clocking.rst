@@ -113,6 +113,15 @@ reg_block, which made it. A lock is taken through a two-register
 synchronizer on clk_25m, so a PLL that loses lock resets its domains until
 it locks again.
 
+A ``reset_sync`` output asserts at any point in its clock's period and
+releases on a clock edge, so registers that use its level as data can
+disagree at the edge where the assertion arrives. The level is therefore
+used as data only by registers on the same clock that it also resets,
+synchronously or asynchronously, and the next edge overwrites any
+disagreement before the release. Any other register or memory that depends
+on the level takes it from a ``sync_bit`` instead. The reset-use check of CI
+(scripts/check_reset_use.py) enforces this on the netlist.
+
 4. Clock Crossings
 ==================
 

@@ -48,7 +48,8 @@ The test command, run by CI, is
 It runs, in parallel and each with a time limit, the checks of
 `scripts/run_checks.py ci`: generated files up to date, pin plan and LPF,
 Verilator lint of the whole design, a netlist check that every `reset_sync`
-output drives only asynchronous resets, the model's unit tests and reference
+output drives only asynchronous resets and registers on its clock that it
+resets, the model's unit tests and reference
 run, the tests of the place-and-route report reader and of the reset check,
 every unit test under tests/unit, the top-level testbench on the short
 scenarios, Yosys synthesis and nextpnr packing of the whole design, and the
