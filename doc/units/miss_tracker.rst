@@ -274,19 +274,32 @@ at most 7.5 million frames a second at 114 bytes. A channel's slot takes a
 completion every second cycle at most, 45 million a second, and both
 together one a cycle. S1 also waits in three cases that only delay an op:
 one cycle behind a reply, whose value row is written in the empty S3 cycle
-that follows it, while the release engine reads a value row, and in the
-cycle in which a replay takes T.
+that follows it, while the release engine reads an entry row or a value row,
+and in the cycle in which a replay takes T.
 
-An op that can push into the decision, request or release task queue is
-admitted only while each of them has 10 free places (16 deep, registered),
-because up to nine admitted ops can still push ahead of it. A replay adds
-no op to these, because it takes T in place of the op that S1 would have
+Only lookups push into the decision and request queues (16 deep each). A
+lookup is admitted only while each of them has 10 free places (registered),
+because up to nine admitted ops can still push ahead of it. A replay adds no
+op to these, because it takes T in place of the op that S1 would have
 loaded, and it can let later ops of other sets push first, so the argument
-counts ops in the pipeline and not their order. A lookup is
-admitted only while 10 descriptors are ready or no other descriptor is free.
-Every push at S3 therefore finds room. Tokens are checked for room when they
-fill the direct-op register, and release checks and answers need none, so a
-release check is never held behind a full queue.
+counts ops in the pipeline and not their order. A lookup is also admitted
+only while 10 descriptors are ready or no other descriptor is free. Every
+push at S3 therefore finds room. Replies, updates, tokens, answers, release
+checks and the link-up scan are admitted without a check.
+
+Replies and tokens push release tasks. The task queue has a place for each
+of the 256 entries, because an entry pushes one task when it becomes ready
+and is freed only by the release of its own list, so the queue never fills.
+No admission therefore depends on the release engine, which waits for the
+hold copies of the tunnels. A tunnel writes a copy when the frame reaches
+the head of its ingress buffer, which needs only the decisions of the frames
+ahead of it, and those come from completions that are admitted whatever the
+release engine does. The decision queue drains to the
+prefix_engine, whose outputs the tunnels always take, and the request queue
+drains to the host link. A task holds only the entry number. The release
+engine reads the head descriptor, its ingress and frame tag, and the key
+from the entry row when it takes the task, and none of these change while
+the entry is ready.
 
 The sweep needs no room in the output queues, so the hold bound does not
 depend on the release engine or on the punt class. Its discard walks go to a
@@ -306,7 +319,9 @@ completion taken before the free.
 
 The release engine takes one resolved entry at a time from the release task
 queue, or one expired entry from the discard queue, in turn when both wait.
-For each descriptor it waits for the copy's arrival mark, reads the first
+For a task it first reads the entry row, in a cycle in which S2 is empty,
+and reads it again when a write to the row met the read. For each
+descriptor it waits for the copy's arrival mark, reads the first
 word address, reads the entry's value row when the frame starts
 (again when a value write to the entry met the read), asks the prefix port
 for a frame with the absent mark, and sends the words on the release stream
@@ -395,7 +410,8 @@ Descriptor first words   512 x 11         1 DP16KD
 Punt-sent generations    256 x 8          LUT RAM
 Age stamps               256 x 6          LUT RAM
 Tags                     32 x 8 x 16      LUT RAM
-Output and task queues   16 deep          LUT RAM
+Output queues            16 deep          LUT RAM
+Release task queue       256 x 8          LUT RAM
 Discard queue            256 x 27         LUT RAM
 =======================  ===============  ============================
 
@@ -501,6 +517,12 @@ Hold bound window                        24 misses each allocated 11.5 us after 
 clk_core reset                           Reset in mid-traffic with back-pressure, no transfer in reset,
                                          completions, a stale reply and a stale token offered in the first
                                          cycle after it, held off and then taken whole, generation kept
+Release engine waiting for a copy        The copy of the first resolved entry's frame is held back. The
+                                         replies of 40 more held misses, the token of an outbound punt,
+                                         an unmatched token, a hit and a new miss are all taken and
+                                         decided meanwhile and nothing is released. Once the copy is
+                                         written, the 43 frames leave in the order of their replies and
+                                         token
 Full set                                 32 OVERLOAD keys of one set take ways 0 to 31 in order, a 33rd
                                          key of the set is dropped as DROP_NO_ENTRY while a key of
                                          another set takes way 0 of its own set, freed ways 2 and 5 are

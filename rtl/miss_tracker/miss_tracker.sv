@@ -171,13 +171,6 @@ module miss_tracker
     logic                overload;
   } message_t;
 
-  typedef struct packed {
-    logic [ENTRY_W-1:0]  entry;
-    logic [DESC_W-1:0]   head;
-    logic [10:0]         head_info;
-    key_t                key;
-  } task_t;
-
   // discard walk of an expired entry's list
   typedef struct packed {
     logic [ENTRY_W-1:0]  entry;
@@ -407,10 +400,11 @@ module miss_tracker
   // Op selection
   // =========================================================================
   // Highest first: link-up scan, sweep, release check, token, answer, then
-  // the channels in turn. Ops that can push into the decision, request or
-  // task queue wait for room, and lookups also wait for enough ready
-  // descriptors, so S3 never stalls. The sweep never waits for room, so the
-  // hold bound does not depend on the release engine or the host link.
+  // the channels in turn. Only lookups push into the decision and request
+  // queues, so only they wait for room and for enough ready descriptors,
+  // and S3 never stalls. No op waits for the release engine, which waits
+  // for the tunnels' copies, because the task queue has a place for every
+  // entry. The sweep never waits for room in the output queues.
 
   logic               s1_valid, s2_valid, r_valid, f_valid, s3_valid;
   pipe_op_t           s1, s2, r_op, f_op, s3;
@@ -439,8 +433,7 @@ module miss_tracker
 
   // Direct ops (link-up scan, sweep, release check, token, answer) fill a
   // register of their own, highest first, and take precedence over the
-  // completion candidate. An op that needs room has it checked when it
-  // fills the register. Both choices are made from registers alone, and
+  // completion candidate. Both choices are made from registers alone, and
   // chosen ops wait in a two-entry queue that S1's load only pops.
   logic               dcand_valid;
   pipe_op_t           dcand;
@@ -470,7 +463,7 @@ module miss_tracker
         dcand_next.entry   = rchk_entry;
         dcand_next.desc    = rchk_desc;
         dcand_next.discard = rchk_discard;
-      end else if (token_pending && room) begin
+      end else if (token_pending) begin
         take_token       = 1'b1;
         dcand_next.kind  = K_TOKEN;
         dcand_next.entry = token_entry_q;
@@ -497,7 +490,7 @@ module miss_tracker
     if (!dcand_valid || take_dcand) dcand <= dcand_next;
   end
 
-  assign cand_ok = cand_valid && room && (cand.op != OP_LOOKUP || desc_enough);
+  assign cand_ok = cand_valid && (cand.op != OP_LOOKUP || (room && desc_enough));
 
   always_comb begin
     q_op           = '0;
@@ -726,12 +719,13 @@ module miss_tracker
   logic               s3_key_match, s3_gen_match, s3_report, s3_age_due, s3_query_due;
   logic               s3_fit_plus, s3_fit_minus, reserved_last;
   logic [11:0]        avail_plus, avail_minus;
-  logic               rel_value_read;
+  logic               rel_value_read, rel_row_read;
   logic [ENTRY_W-1:0] rel_value_entry;
   logic [8:0]         entry_raddr;
 
   assign s2_entry    = {s2.set, s2_way};
-  assign entry_raddr = rel_value_read ? {1'b1, rel_value_entry} : {1'b0, s2_entry};
+  assign entry_raddr = rel_value_read || rel_row_read ? {rel_value_read, rel_value_entry}
+                                                      : {1'b0, s2_entry};
 
   always_ff @(posedge clk)
     ram_q <= entry_mem[entry_raddr];
@@ -783,7 +777,7 @@ module miss_tracker
   logic               dec_push, req_push, query_push, task_push, discard_push, query_fits;
   decision_t          dec_data;
   message_t           msg_data;
-  task_t              task_data;
+  logic [ENTRY_W-1:0] task_data;
   discard_t           discard_data;
   logic               row_we, value_we, value_later, link_we, stamp_we;
   logic [EPOCH_W-1:0] next_stamp;
@@ -795,7 +789,8 @@ module miss_tracker
   logic [11:0]        avail_words;
   logic [DESC_W-1:0]  dq_head;
   logic               dq_any;
-  logic [4:0]         dec_free, req_free, query_free, task_free;
+  logic [4:0]         dec_free, req_free, query_free;
+  logic [8:0]         task_free;
 
   logic               live_match, hold_ok, ready_now, lookup_op, update_op, free_now;
   entry_state_t       next_state;
@@ -843,11 +838,7 @@ module miss_tracker
     msg_data.ingress   = s3.ingress;
     msg_data.entry     = s3_entry;
 
-    task_data           = '0;
-    task_data.entry     = s3_entry;
-    task_data.head      = s3_state.head;
-    task_data.head_info = s3_state.head_info;
-    task_data.key       = s3_key.key;
+    task_data           = s3_entry;
 
     discard_data        = '0;
     discard_data.entry  = s3_entry;
@@ -1247,7 +1238,7 @@ module miss_tracker
 
   logic               dec_any, req_any, query_any, task_any, discard_any;
   message_t           req_head, query_head;
-  task_t              task_head;
+  logic [ENTRY_W-1:0] task_head;
   discard_t           discard_head;
   logic               req_pop, query_pop, task_pop, discard_pop;
   logic [8:0]         discard_free;
@@ -1270,11 +1261,20 @@ module miss_tracker
     .pop(query_pop), .not_empty(query_any), .head(query_head),
     .free(query_free));
 
-  mt_fifo #(.WIDTH($bits(task_t)), .DEPTH(16)) u_task_fifo (
+  // A task names only its entry, and an entry pushes at most one task
+  // before its release frees it, so a place per entry never fills. The
+  // release engine reads the head and key from the entry row.
+  mt_fifo #(.WIDTH(ENTRY_W), .DEPTH(ENTRIES)) u_task_fifo (
     .clk, .rst,
     .push(s3_valid && task_push), .push_data(task_data),
     .pop(task_pop), .not_empty(task_any), .head(task_head),
     .free(task_free));
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && s3_valid && task_push && task_free == '0)
+      $error("miss_tracker: a release task found its queue full");
+`endif
 
   // Every discard holds at least one descriptor until its walk, so the queue
   // fills only when more than 246 lists wait for their walk, and only then
@@ -1290,13 +1290,12 @@ module miss_tracker
   // cycle of a reset, before the queues have been cleared.
   assign dec_valid = dec_any && !rst;
 
-  // Room counts every op that can still push before S3, so the queues
+  // Room counts every lookup that can still push before S3, so the queues
   // never overflow and S3 never waits. Only the sweep pushes queries, and
   // S3 checks the query queue itself.
   always_ff @(posedge clk)
     if (rst) room <= 1'b0;
-    else     room <= dec_free >= 5'(QUEUE_ROOM) && req_free >= 5'(QUEUE_ROOM)
-                     && task_free >= 5'(QUEUE_ROOM);
+    else     room <= dec_free >= 5'(QUEUE_ROOM) && req_free >= 5'(QUEUE_ROOM);
 
   assign query_fits = query_free != '0;
 
@@ -1676,14 +1675,13 @@ module miss_tracker
   // registered, and offered two cycles after the one before it.
 
   typedef enum logic [4:0] {
-    R_IDLE, R_ARRIVE, R_FIRST, R_VALUE_REQ, R_VALUE, R_PREFIX_REQ, R_PREFIX_RSP,
-    R_READ, R_WAIT, R_WORD, R_SPLICE, R_CHECK, R_NEXT, R_LINK, R_FREE
+    R_IDLE, R_ROW_REQ, R_ROW, R_ARRIVE, R_FIRST, R_VALUE_REQ, R_VALUE, R_PREFIX_REQ,
+    R_PREFIX_RSP, R_READ, R_WAIT, R_WORD, R_SPLICE, R_CHECK, R_NEXT, R_LINK, R_FREE
   } rel_state_t;
 
   rel_state_t         rel_state;
-  /* verilator lint_off UNUSEDSIGNAL */
-  task_t              rel_task;       // head fields are copied out at the start
-  /* verilator lint_on UNUSEDSIGNAL */
+  key_t               rel_key;
+  logic               row_stale;
   logic [10:0]        rel_info;
   logic [1:0]         rel_delay;
   logic [WORD_A_W-1:0] rel_addr, b_addr;
@@ -1707,7 +1705,6 @@ module miss_tracker
   logic [DESC_W-1:0]  rel_tail;
   desc_link_t         rel_link;
 
-  assign rel_entry   = rel_task.entry;
   // releases and discard walks take turns when both wait
   logic               discard_turn;
 
@@ -1747,10 +1744,12 @@ module miss_tracker
 
   assign f_value = entry_value_t'(f_row_bits[$bits(entry_value_t)-1:0]);
 
-  // entry RAM read port for the value row, taken while S2 is empty
-  assign value_slot        = rel_state == R_VALUE_REQ;
+  // entry RAM read port for the task's row and the value row, taken while
+  // S2 is empty
+  assign value_slot        = rel_state == R_VALUE_REQ || rel_state == R_ROW_REQ;
   assign rel_value_read    = rel_state == R_VALUE_REQ && !s2_valid;
-  assign rel_value_entry   = rel_task.entry;
+  assign rel_row_read      = rel_state == R_ROW_REQ && !s2_valid;
+  assign rel_value_entry   = rel_entry;
   assign desc_read_release = rel_state == R_LINK && rel_delay == 2'd2;
 
   assign rel_rchk_req = rel_state == R_CHECK && !rchk_pending;
@@ -1760,7 +1759,7 @@ module miss_tracker
   assign splice_count = rel_count;
 
   assign mt_req_valid = rel_state == R_PREFIX_REQ && !rst;
-  assign mt_req_key   = rel_task.key;
+  assign mt_req_key   = rel_key;
   assign mt_req_tag   = '0;
   assign mt_rsp_ready = rel_state == R_PREFIX_RSP;
 
@@ -1773,20 +1772,17 @@ module miss_tracker
     end else begin
       if (dfree_to_queue || dfree_to_list) dfree_valid <= 1'b0;
 
-      if (value_write && value_write_entry == rel_task.entry) value_stale <= 1'b1;
+      if (value_write && value_write_entry == rel_entry) value_stale <= 1'b1;
 
       unique case (rel_state)
         R_IDLE: if (task_pop) begin
-          rel_task     <= task_head;
+          rel_entry    <= task_head;
           rel_discard  <= 1'b0;
           rel_local    <= 1'b0;
-          rel_desc     <= task_head.head;
-          rel_info     <= task_head.head_info;
           discard_turn <= 1'b1;
-          rel_state    <= R_ARRIVE;
+          rel_state    <= R_ROW_REQ;
         end else if (discard_pop) begin
-          rel_task       <= '0;
-          rel_task.entry <= discard_head.entry;
+          rel_entry      <= discard_head.entry;
           rel_discard    <= 1'b1;
           rel_local      <= !discard_head.punted;
           rel_tail       <= discard_head.tail;
@@ -1794,6 +1790,23 @@ module miss_tracker
           rel_info       <= '0;
           discard_turn   <= 1'b0;
           rel_state      <= R_ARRIVE;
+        end
+
+        // Head and key of a task's entry stay fixed until its release
+        // frees it. The row is read again when a write to it met the read.
+        R_ROW_REQ: if (!s2_valid) begin
+          row_stale <= entry_write && entry_write_addr == {1'b0, rel_entry};
+          rel_delay <= 2'd1;
+          rel_state <= R_ROW;
+        end
+        R_ROW: begin
+          rel_delay <= rel_delay - 1'b1;
+          if (rel_delay == 2'd0) begin
+            rel_key   <= f_row.key.key;
+            rel_desc  <= f_row.state.head;
+            rel_info  <= f_row.state.head_info;
+            rel_state <= row_stale ? R_ROW_REQ : R_ARRIVE;
+          end
         end
 
         // wait for the copy, then read its first word address
@@ -1814,7 +1827,7 @@ module miss_tracker
         // the value is read when the frame starts and read again when a
         // value write to the entry met the read
         R_VALUE_REQ: if (!s2_valid) begin
-          value_stale <= value_write && value_write_entry == rel_task.entry;
+          value_stale <= value_write && value_write_entry == rel_entry;
           rel_delay   <= 2'd1;
           rel_state   <= R_VALUE;
         end
@@ -1824,12 +1837,12 @@ module miss_tracker
             rel_decision           <= '0;
             rel_decision.ingress   <= rel_info[10:8];
             rel_decision.frame_tag <= rel_info[7:0];
-            rel_decision.key       <= rel_task.key;
+            rel_decision.key       <= rel_key;
             rel_decision.action    <= ACT_FORWARD;
             rel_decision.value     <= f_value.value;
             rel_decision.nexthop   <= f_value.nexthop;
-            rel_decision.entry     <= rel_task.entry;
-            if (value_stale || (value_write && value_write_entry == rel_task.entry))
+            rel_decision.entry     <= rel_entry;
+            if (value_stale || (value_write && value_write_entry == rel_entry))
               rel_state <= R_VALUE_REQ;
             else
               rel_state <= f_value.absent ? R_PREFIX_REQ : R_READ;

@@ -273,7 +273,7 @@ bind miss_tracker tb_probe_miss_tracker u_tb_probe (
   .s3_entry       (s3_entry),
   .s3_gen         (s3_state.gen),
   .released_now   (rel_taken && rel_word.last && !rel_discard),
-  .released_entry (rel_task.entry));
+  .released_entry (rel_entry));
 
 // ===========================================================================
 // tunnel_out and tunnel_in: hold copies and released frames

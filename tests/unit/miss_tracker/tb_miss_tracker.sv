@@ -213,6 +213,39 @@ module tb_miss_tracker;
     repeat (n) @(posedge clk);
   endtask
 
+  // Offers a completion on channel 0, or a token, for at most `limit`
+  // cycles and leaves whether it was taken in `offer_taken`.
+  bit offer_taken;
+
+  task automatic offer_cpl(input chan_cpl_t c, input int limit);
+    int waited = 0;
+    @(negedge clk);
+    cpl_a = c;
+    cpl_a_valid = 1'b1;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (!cpl_a_ready && waited < limit);
+    offer_taken = cpl_a_ready;
+    @(negedge clk);
+    cpl_a_valid = 1'b0;
+  endtask
+
+  task automatic offer_token(input logic [7:0] entry, input logic [7:0] gen, input int limit);
+    int waited = 0;
+    @(negedge clk);
+    token_valid = 1'b1;
+    token_entry = entry;
+    token_gen   = gen;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (!token_ready && waited < limit);
+    offer_taken = token_ready;
+    @(negedge clk);
+    token_valid = 1'b0;
+  endtask
+
   // Results are left in module variables, because output arguments of
   // tasks that wait are not copied back by the simulator.
   decision_t d, d2;
@@ -1418,6 +1451,112 @@ module tb_miss_tracker;
     hold_write(d.desc, 2, 900);
     send_cpl(OP_REFILL, RES_DONE, make_key(50), INGRESS_HOST, 8'd0, make_value(52), entry2, gen2);
     expect_release(2, 900, ACT_FORWARD, make_value(52), 8'd100, 0, "release after reset");
+
+    // -----------------------------------------------------------------------
+    // Admission while the release engine waits for a copy
+    // -----------------------------------------------------------------------
+
+    // The copy of the first resolved entry's frame is held back, so the
+    // release engine waits for it. The replies of 40 more held misses, the
+    // token of an outbound punt, a hit and a new miss must still be taken
+    // and decided, and the releases then follow in the order of the replies.
+    begin
+      key_t              first_key;
+      logic [7:0]        first_entry, first_gen, punt_entry, punt_gen, late_entry, late_gen;
+      logic [DESC_W-1:0] first_desc, late_desc;
+      logic [7:0]        held_entry [40], held_gen [40];
+      int                taken, waited;
+      bit                frames_ok;
+
+      first_key = make_key(6000);
+      send_cpl(OP_LOOKUP, RES_HOST, first_key, INGRESS_HOST, 8'd1, '0);
+      next_decision("miss whose copy is held back");
+      first_desc = d.desc;
+      expect_request(MSG_REQUEST, first_key, "request of the miss whose copy is held back");
+      first_entry = msg_entry;
+      first_gen = msg_gen;
+      for (int i = 0; i < 40; i++) begin
+        send_cpl(OP_LOOKUP, RES_HOST, make_key(6001 + i), INGRESS_HOST, 8'(2 + i), '0);
+        next_decision("miss behind the held-back copy");
+        hold_write(d.desc, 1, 6001 + i);
+        expect_request(MSG_REQUEST, make_key(6001 + i), "request behind the held-back copy");
+        held_entry[i] = msg_entry;
+        held_gen[i] = msg_gen;
+      end
+
+      send_cpl(OP_LOOKUP, RES_OVERLOAD, make_key(6050), INGRESS_HOST, 8'd50, '0);
+      next_decision("punt behind the held-back copy");
+      punt_entry = d.entry;
+      punt_gen = d.gen;
+      send_cpl(OP_LOOKUP, RES_HIT, make_key(6050), INGRESS_HOST, 8'd51, make_value(6050));
+      next_decision("frame held behind the punt");
+      check(d.action == ACT_HOLD, "frame behind the punt holds");
+      hold_write(d.desc, 1, 6050);
+      send_cpl(OP_REFILL, RES_DONE, make_key(6050), INGRESS_HOST, 8'd0, make_value(6050),
+               punt_entry, punt_gen);
+
+      send_cpl(OP_REFILL, RES_DONE, first_key, INGRESS_HOST, 8'd0, make_value(6000),
+               first_entry, first_gen);
+      wait_cycles(50);
+      taken = 0;
+      for (int i = 0; i < 40; i++) begin
+        offer_cpl(make_cpl(OP_REFILL, RES_DONE, make_key(6001 + i), INGRESS_HOST, 8'd0,
+                           make_value(6001 + i), held_entry[i], held_gen[i], 0, 1), 200);
+        if (offer_taken) taken++;
+      end
+      check(taken == 40, $sformatf("%0d of 40 replies taken while the release engine waits for a copy",
+                                   taken));
+      wait_cycles(30);
+      count_before = event_count[9];
+      offer_token(punt_entry, punt_gen, 200);
+      taken = offer_taken;
+      offer_token(first_entry, first_gen + 8'd1, 200);
+      wait_cycles(30);
+      check(taken && offer_taken && event_count[9] == count_before + 1,
+            "tokens pass S3 while the release engine waits for a copy");
+
+      offer_cpl(make_cpl(OP_LOOKUP, RES_HIT, make_key(6060), INGRESS_HOST, 8'd60, make_value(6060),
+                         0, 0, 0, 1), 200);
+      next_decision("hit while the release engine waits");
+      check(offer_taken && d.action == ACT_FORWARD && d.frame_tag == 8'd60,
+            "hit decided while the release engine waits for a copy");
+      offer_cpl(make_cpl(OP_LOOKUP, RES_HOST, make_key(6061), INGRESS_HOST, 8'd61, '0, 0, 0, 0, 1), 200);
+      next_decision("miss while the release engine waits");
+      late_desc = d.desc;
+      check(offer_taken && d.action == ACT_HOLD && d.frame_tag == 8'd61,
+            "new miss decided while the release engine waits for a copy");
+      expect_request(MSG_REQUEST, make_key(6061), "request while the release engine waits");
+      late_entry = msg_entry;
+      late_gen = msg_gen;
+      check(released_words.size() == 0, "no frame released ahead of the held-back copy");
+
+      hold_write(first_desc, 1, 6000);
+      hold_write(late_desc, 1, 6061);
+      send_cpl(OP_REFILL, RES_DONE, make_key(6061), INGRESS_HOST, 8'd0, make_value(6061),
+               late_entry, late_gen);
+      waited = 0;
+      while (released_words.size() < 43 && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+      end
+      frames_ok = released_words.size() == 43;
+      for (int i = 0; frames_ok && i < 43; i++) begin
+        int n;
+        logic [7:0] tag;
+        n = i == 0 ? 6000 : i <= 40 ? 6000 + i : i == 41 ? 6050 : 6061;
+        tag = i <= 40 ? 8'(1 + i) : i == 41 ? 8'd51 : 8'd61;
+        if (released_words[i].data != frame_data(n, 0) || !released_words[i].last
+            || released_decisions[i].action != ACT_FORWARD
+            || released_decisions[i].value != make_value(n)
+            || released_decisions[i].frame_tag != tag)
+          frames_ok = 0;
+      end
+      check(frames_ok, "43 frames released after the copy, in the order of their replies and token");
+      released_words.delete();
+      released_decisions.delete();
+      released_in.delete();
+      wait_cycles(50);
+    end
 
     // -----------------------------------------------------------------------
     // Entry sets
