@@ -397,8 +397,8 @@ then waits for its next query and answer.
 6. Resources
 ============
 
-The stores and their mapping from the synthesis of run 16 in
-runs/miss_tracker_ooc.md (commit 784763d) are given below.
+The stores and their mapping from the synthesis of run 20 in
+runs/miss_tracker_ooc.md (commit debe5a0) are given below.
 
 =======================  ===============  ============================
 Store                    Size             Mapping
@@ -417,12 +417,12 @@ Discard queue            256 x 27         LUT RAM
 
 Row {0, e} of the entry RAM holds entry e's state (48 bits) and key, ingress
 and overload flag (164 bits), and row {1, e} its value, next hop and absent
-mark. The unit uses exactly its 24 blocks. Run 18 (commit 8b44151) maps
-the unit to 9,756 LUT4, 527 TRELLIS_DPR16X4 and 7,441 flip-flops, over the
-unit's estimate of 5,000 LUTs. Out of context it reaches 113.68 MHz (seed
-1) and 111.40 MHz (seed 2), above the 90 MHz clock but short of the
-120 MHz check. The worst paths run through the op queue at the head of the
-pipeline (runs/miss_tracker_ooc.md, sections 3 and 6).
+mark. The unit uses exactly its 24 blocks. Run 20 maps the unit to 9,929
+LUT4, 512 TRELLIS_DPR16X4 and 7,460 flip-flops, over the unit's estimate of
+5,000 LUTs. Out of context it reaches 120.39 MHz (seed 1) and 113.87 MHz
+(seed 2), above the 90 MHz clock, and seed 2 is short of the 120 MHz check.
+The worst path of seed 2 runs from S1 into the tag compares
+(runs/miss_tracker_ooc.md, sections 3 and 6).
 
 7. Reset
 ========

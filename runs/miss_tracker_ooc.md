@@ -45,6 +45,8 @@ the LUTs used as distributed RAM and by carry chains. Lint is
 | 16 | 6-bit age stamps in LUT RAM, zero bound due at once (commit 784763d) | 8,839 | 12,289 | 479 | 7,526 | 24 | 112.18 MHz | 113.07 MHz |
 | 17 | 8 sets of 32 ways, signature replay, compares in T (not committed) | 9,805 | 13,597 | 527 | 7,921 | 24 | 92.07 MHz | 87.75 MHz |
 | 18 | as run 17, compares in S1, grouped lowest-way choice in T (commit 8b44151) | 9,756 | 13,508 | 527 | 7,441 | 24 | 113.68 MHz | 111.40 MHz |
+| 19 | main at commit 42a25fb, with the quarter restart of DR-42 | 9,776 | 13,588 | 527 | 7,441 | 24 | 115.79 MHz | 112.17 MHz |
+| 20 | release task queue of 256 entry numbers, head and key read from the entry row, room for lookups only (commit debe5a0) | 9,929 | 13,641 | 512 | 7,460 | 24 | 120.39 MHz | 113.87 MHz |
 
 Run 4 is the RTL as it stood before this pass. Seed 1 is the figure of its
 earlier record, and seed 2 was run in this pass on the same netlist.
@@ -228,6 +230,36 @@ a replay. The flip-flops fall by 85, because T no longer holds the tags.
 The frequencies stay within the seed-to-seed spread of earlier runs, so
 the change neither closes nor widens the gap to 120 MHz.
 
+Run 20 mends a deadlock of the miss path. A completion was admitted only
+while the 16-deep release task queue had 10 free places, and tokens waited
+for the same room. The release engine waits for the hold copy of the
+descriptor it walks, a tunnel writes a copy only when its frame reaches the
+head of the ingress buffer, and the frame ahead of it waits for its
+decision, a lookup that was not admitted while seven or more tasks waited
+behind the missing copy. The engine then stopped in both directions, with
+replies unacknowledged and no discard at the bound. In run 20 a task is
+only the entry number, the queue has a place for each of the 256 entries
+and so never fills, and only lookups wait for room in the decision and
+request queues. The release engine reads the head descriptor and key from
+the entry row when it takes a task.
+
+Run 19 is the RTL before the change, flowed the same way on an export of
+42a25fb. The task queue of 188-bit entries (47 DPR16X4) becomes one of
+8-bit entries (32 DPR16X4), and its 16:1 read mux, the row read and the
+key load from the row cost 153 LUT4 in synthesis (53 placed). Neither worst
+path runs through the changed logic:
+
+    Info:   clk-to-q  0.40  0.40 Source desc_virgin_TRELLIS_FF_Q_3.Q
+    Info:      setup  0.00  8.31 Source arrived_TRELLIS_FF_Q_462.DI
+    Info:   clk-to-q  0.40  0.40 Source s1_TRELLIS_FF_Q_14.Q
+    Info:      setup  0.00  8.78 Source t_sig_hit_TRELLIS_FF_Q_29.DI
+
+Run 19 ended at the hold-bound epoch on both seeds (8.64 ns from
+bound_cycles, 8.91 ns from quarter_acc). Seed 1 of run 20 meets 120 MHz
+and seed 2 does not. Neither worst path of run 20 touches the changed
+logic, so the difference to run 19 is taken as placement spread, and the
+unit still misses the check on seed 2.
+
 ## 4. RAM
 
 Before this pass the unit took 31 DP16KD. Yosys' memory mapping, counted
@@ -321,16 +353,24 @@ replays in event 16. A copy of the RTL of run 18 without the reply's wait
 for an op at F stops at the testbench assertion ("a replay took the empty
 cycle behind a reply", 1,469.7 us), so run.sh reports it as failed.
 
+The sixth pass added a case in which the release engine waits for a copy
+that is held back (unit chapter, section 9), and the test passes 2,638
+checks on the RTL of run 20. On the RTL of run 19 it fails 8 checks, first
+"11 of 40 replies taken while the release engine waits for a copy", and
+ends at the testbench time-out. A copy of the RTL of run 20 with a 16-deep
+task queue stops at the new assertion ("a release task found its queue
+full", 713.6 us), so run.sh reports it as failed.
+
 ## 6. Status
 
-The unit does not meet the 120 MHz check after five passes. The RTL left in
-the tree is that of run 18, at 113.68 MHz (seed 1) and 111.40 MHz (seed 2),
-so it closes the 90 MHz clock on both seeds with 8.80 and 8.98 ns paths
-against 11.11 ns, without the third of margin that the check asks for. The
-paths that remain run through the op queue at the head of the pipeline
-(section 3), and they are mostly routing. The 24 blocks of the budget are
-met. The LUT count (9,756 in synthesis, 13,508 with LUT RAM and carries)
-exceeds the 5,000 estimate. This was not reduced.
+The unit does not meet the 120 MHz check on both seeds. The RTL left in
+the tree is that of run 20, at 120.39 MHz (seed 1) and 113.87 MHz (seed 2),
+so it closes the 90 MHz clock on both seeds with 8.31 and 8.78 ns paths
+against 11.11 ns, and seed 2 lacks the third of margin that the check asks
+for. The worst paths run from the descriptor queue into the arrival marks
+and from S1 into the tag compares (section 3). The 24 blocks of
+the budget are met. The LUT count (9,929 in synthesis, 13,641 with LUT RAM
+and carries) exceeds the 5,000 estimate. This was not reduced.
 
 Every run was placed and routed only out of context, so the long routes from
 the two lookup channels on the sides of the die to the completion slots are

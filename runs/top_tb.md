@@ -408,3 +408,39 @@ dr29_hold_exact with the same first failure, exit 0.
 This run was made on a branch from d6e177f without the MAC receive path of
 section 9, which is why dr29_hold_exact still failed there. The joined
 design is run by CI on the commit that carries this record.
+
+## 11. Run with the release task queue of 256 entries (debe5a0)
+
+The miss_tracker of debe5a0 admits every op other than a lookup without a
+room check and gives the release task queue a place for each entry
+(units/miss_tracker.rst, section 4.2). `TOP_TB_JOBS=3 bash tests/top/run.sh
+short` was run on the tree of that commit from 16:02 to 16:20 and ended as
+below, exit 0:
+
+```
+PASS dr36_clash_pair: 101 passed, 0 failed
+PASS murphi_mc_update_lost_link_up: 12 passed, 0 failed
+PASS bad_input_reference: wrong next-hop MACs fail (6 passed, 10 failed)
+PASS bad_input_testbench: wrong next-hop MACs fail (83 passed, 293 failed)
+40 passed, 0 failed
+```
+
+Every scenario of tests/cases and every Murphi counterexample scenario
+passed, with no listed miss. Two scenarios that were generated with the
+Builder of scripts/gen_cases.py and not committed reproduced the deadlock
+first: 300 tenant frames of 200 bytes at the link rate over 32 host-only
+keys with replies 20 us after each request, and 50 inbound frames of 256
+bytes back to back on each port over 24 host-only keys with replies after
+2 us. On an export of 42a25fb both stopped with table messages never
+acknowledged:
+
+```
+FAIL p_outbound: simulation exit 1 (TIMEOUT, not quiet 600 us after the last event, 11 table messages unacknowledged, oldest REPLY seq 30, 4 resends), checker: 0 passed, 1 failed
+FAIL p_inbound: simulation exit 1 (TIMEOUT, not quiet 600 us after the last event, 9 table messages unacknowledged, oldest REPLY seq 47, 5 resends), checker: 0 passed, 1 failed
+```
+
+On debe5a0 they passed with 330 and 271 checks. The frames that did not
+leave were dropped as DROP_LIST_FULL (69 of 300 outbound and 18 of 200
+inbound) where the hold space ran out. Those scenarios are not in the
+repository, so no committed top-level scenario yet covers the deadlock.
+`run.sh long` was not run.
