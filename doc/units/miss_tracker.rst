@@ -492,7 +492,9 @@ Full hold buffer                         Frames of 100 and 48 words fill 2,048 w
                                          released intact, then a second fill of uneven frames through the
                                          free lists on both hold streams
 All descriptors                          512 distinct descriptors, the 513th frame dropped, 512 frames
-                                         released in order, descriptors reused
+                                         released in order, descriptors reused. Then 64 one-word misses
+                                         are released one at a time through the free lists, some of
+                                         them spliced while the shortest list has no known head
 Both channels, back-pressure             40 completions on each channel at once with every output
                                          stalled at random, one decision each in channel order, both hold
                                          streams and both release streams at once, absent releases

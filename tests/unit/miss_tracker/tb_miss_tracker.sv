@@ -246,6 +246,13 @@ module tb_miss_tracker;
     token_valid = 1'b0;
   endtask
 
+  // a splice that starts while the shortest free list has no known head,
+  // read by name
+  int splice_met = 0;
+
+  always @(posedge clk)
+    if (dut.splice_req && !dut.list_known[dut.short_list]) splice_met = 1;
+
   // Results are left in module variables, because output arguments of
   // tasks that wait are not copied back by the simulator.
   decision_t d, d2;
@@ -999,6 +1006,37 @@ module tb_miss_tracker;
     hold_write(d.desc, 1, 600);
     send_cpl(OP_REFILL, RES_DONE, make_key(41), INGRESS_HOST, 8'd0, make_value(42), entry1, gen1);
     expect_release(1, 600, ACT_FORWARD, make_value(42), 8'd1, 0, "frame after descriptor fill");
+    wait_cycles(50);
+
+    // Every word now comes from a free list, and the list of the word taken
+    // ahead for the next copy has no known head until that copy starts. Of
+    // 64 held misses of one word, released one at a time, some must splice
+    // while that list is the shortest, and every release must still end.
+    begin
+      bit released_each = 1;
+      int met = 0;
+      for (int i = 0; i < 64; i++) begin
+        int failed_before;
+        send_cpl(OP_LOOKUP, RES_HOST, make_key(4100 + i), INGRESS_HOST, 8'(i), '0, 0, 0, 0, 1);
+        next_decision("one-word miss through the free lists");
+        hold_write(d.desc, 1, 4100 + i);
+        expect_request(MSG_REQUEST, make_key(4100 + i), "one-word miss request");
+        entry1 = msg_entry;
+        gen1 = msg_gen;
+        splice_met = 0;
+        failed_before = failed;
+        send_cpl(OP_REFILL, RES_DONE, make_key(4100 + i), INGRESS_HOST, 8'd0, make_value(4100 + i),
+                 entry1, gen1);
+        expect_release(1, 4100 + i, ACT_FORWARD, make_value(4100 + i), 8'(i), 0, "one-word release");
+        wait_cycles(20);
+        if (failed != failed_before) released_each = 0;
+        met += splice_met;
+        if (!released_each) break;
+      end
+      $display("- one-word releases: %0d splices met the shortest list without a known head", met);
+      check(released_each, "one-word misses released through the free lists");
+      check(met != 0, "a splice met the shortest list while its head was unknown");
+    end
     wait_cycles(50);
 
     // -----------------------------------------------------------------------

@@ -354,12 +354,24 @@ for an op at F stops at the testbench assertion ("a replay took the empty
 cycle behind a reply", 1,469.7 us), so run.sh reports it as failed.
 
 The sixth pass added a case in which the release engine waits for a copy
-that is held back (unit chapter, section 9), and the test passes 2,638
+that is held back (unit chapter, section 9), and the test passes 2,960
 checks on the RTL of run 20. On the RTL of run 19 it fails 8 checks, first
-"11 of 40 replies taken while the release engine waits for a copy", and
-ends at the testbench time-out. A copy of the RTL of run 20 with a 16-deep
+"11 of 40 replies taken while the release engine waits for a copy". A
+copy of the RTL of run 20 with a 16-deep
 task queue stops at the new assertion ("a release task found its queue
 full", 713.6 us), so run.sh reports it as failed.
+
+On the RTL of run 20 the planted fault F02 (the splice waits for the
+shortest free list instead of taking another known list) was no longer
+caught. `python3 scripts/plant_faults.py run` reported "F02 NOT CAUGHT",
+because the earlier test caught it only through a splice in the hold-bound
+window case that met the shortest list without a known head, and the
+changed release timing no longer produced one. The test now also releases
+64 one-word misses one at a time through the free lists after the
+descriptor fill. 32 of their splices meet the shortest list without a
+known head on the RTL of run 20 (and of run 19), and the check that at
+least one does fails with F02 planted, so `plant_faults.py run --only F01
+F02 F03` reports all three caught again.
 
 ## 6. Status
 
