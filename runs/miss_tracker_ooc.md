@@ -357,9 +357,9 @@ The sixth pass added a case in which the release engine waits for a copy
 that is held back (unit chapter, section 9), and the test passes 2,960
 checks on the RTL of run 20. On the RTL of run 19 it fails 8 checks, first
 "11 of 40 replies taken while the release engine waits for a copy". A
-copy of the RTL of run 20 with a 16-deep
-task queue stops at the new assertion ("a release task found its queue
-full", 713.6 us), so run.sh reports it as failed.
+copy of the RTL of run 20 with a 16-deep task queue stops at the new
+assertion ("a release task found its queue full", 713.6 us), so run.sh
+reports it as failed.
 
 On the RTL of run 20 the planted fault F02 (the splice waits for the
 shortest free list instead of taking another known list) was no longer
