@@ -429,9 +429,9 @@ Every scenario of tests/cases and every Murphi counterexample scenario
 passed, with no listed miss. Two scenarios that were generated with the
 Builder of scripts/gen_cases.py and not committed reproduced the deadlock
 first: 300 tenant frames of 200 bytes at the link rate over 32 host-only
-keys with replies 20 us after each request, and 50 inbound frames of 256
-bytes back to back on each port over 24 host-only keys with replies after
-2 us. On an export of 42a25fb both stopped with table messages never
+keys with replies 20 us after each request, and 50 inbound frames (inner
+frames of 186 bytes) back to back on each port over 24 host-only keys with
+replies after 2 us. On an export of 42a25fb both stopped with table messages never
 acknowledged:
 
 ```
