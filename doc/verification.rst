@@ -85,6 +85,9 @@ Line                                                   Meaning
 ``underlay_ipv6 IPV6``                                 Engine's underlay IPv6 address
 ``vxlan_port N``                                       VXLAN UDP port (4789 when absent)
 ``hold_bound_ns N``                                    Hold bound register (200,000 when absent)
+``table_loaded BITS``                                  Table-loaded bits written at the start (3 when
+                                                       absent). A channel whose bit is clear stays in the
+                                                       table-lost state, so its lookups end HOST
 ``nexthop INDEX PORT MAC``                             Next-hop entry: egress port and outer destination MAC
 ``route VNI FAMILY PREFIX LENGTH VALUE NEXTHOP``       Prefix of a network, FAMILY 4 or 6, PREFIX 32 hex
                                                        digits, route target VALUE and next hop
@@ -254,7 +257,8 @@ Line                               Probe point and contents
 ``T sent ENTRY GEN``               Punt-sent report taken by the miss_tracker (a PUNT header taken
                                    by host_link, or a PUNT dropped while the link is down)
 ``T link up|down``                 ``link_up`` at the miss_tracker changes
-``T sdram CHANNEL valid|lost``     Table-lost state of a channel changes
+``T sdram CHANNEL valid|lost``     Table-lost state of a channel changes, and at the epoch a
+                                   channel still lost
 ``T reset DOMAIN assert|release``  Reset of one domain asserted or released
 ``T end``                          Run ended with every queue empty
 =================================  ================================================================

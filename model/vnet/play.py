@@ -54,6 +54,7 @@ class Play:
         self.host_slots = {key: slot for key, (_, _, slot) in plan.host.items()}
         self.prefixes = PrefixTable(plan.routes)
         self.lines = [{}, {}]                     # cache: line -> bucket
+        self.lost = [not plan.table_loaded >> channel & 1 for channel in (0, 1)]
         self.channel_free = [0, 0]
         self.channel_last = [0, 0]
         self.ack_last = [0, 0]
@@ -116,6 +117,9 @@ class Play:
         self.lines_out = []
         self.write(EPOCH - 5 * US, "link", "up")
         self.write(EPOCH, "epoch")
+        for channel in (0, 1):
+            if self.lost[channel]:
+                self.write(EPOCH, "sdram", channel, "lost")
         for event in self.plan.events:
             self.at(EPOCH + event.time * NS, self.stimulus, event)
         last_event = max((event.time for event in self.plan.events), default=0)
@@ -594,9 +598,11 @@ class Play:
         self.channel_free[channel] = start + CYCLE
         result_time = start + CACHE_LATENCY
         request["overload"] = False
-        if request["op"] == pkg.OP_LOOKUP and not cached and len(self.reads[channel]) >= pkg.SDRAM_READ_QUEUE:
+        # a lookup of a lost table completes as HOST without a read
+        reads = not cached and not (request["op"] == pkg.OP_LOOKUP and self.lost[channel])
+        if request["op"] == pkg.OP_LOOKUP and reads and len(self.reads[channel]) >= pkg.SDRAM_READ_QUEUE:
             request["overload"] = True
-        elif not cached and request["op"] != pkg.OP_REFILL:
+        elif reads and request["op"] != pkg.OP_REFILL:
             sdram_start = max(start, self.reads[channel][-1] if self.reads[channel] else 0)
             done = sdram_start + SDRAM_READ + SDRAM_LATENCY
             self.reads[channel].append(done)
@@ -624,6 +630,8 @@ class Play:
             cpl.update(ingress=frame["ingress"], frame_tag=frame["tag"], frame_words=frame["words"])
             if request["overload"]:
                 result, value, nexthop = pkg.RES_OVERLOAD, 0, 0
+            elif self.lost[channel]:
+                result, value, nexthop = pkg.RES_HOST, 0, 0
             else:
                 line = self.lines[channel].get(bucket & 0xFF)
                 if isinstance(line, tuple) and line[0] == bucket:

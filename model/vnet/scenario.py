@@ -36,6 +36,7 @@ CONFIG_FIELDS = {
     "underlay_ipv6": ("addr",),
     "vxlan_port": ("port",),
     "hold_bound_ns": ("time",),
+    "table_loaded": ("bits",),
     "nexthop": ("index", "port", "mac"),
     "route": ("vni", "family", "prefix", "length", "value", "nexthop"),
     "key": ("key", "channel", "bucket"),
@@ -89,6 +90,7 @@ class Scenario:
     underlay_ipv6: int = 0
     vxlan_port: int = 4789
     hold_bound_ns: int = 200_000
+    table_loaded: int = 3                                          # table-loaded bits written at the start
     nexthops: dict = dataclasses.field(default_factory=dict)       # index -> (port, mac)
     routes: list = dataclasses.field(default_factory=list)         # (vni, family, prefix, length, value, nexthop)
     keys: dict = dataclasses.field(default_factory=dict)           # key -> (channel, bucket)
@@ -126,6 +128,8 @@ class Scenario:
         out.append(f"underlay_ipv6 {self.underlay_ipv6:032x}")
         out.append(f"vxlan_port {self.vxlan_port}")
         out.append(f"hold_bound_ns {self.hold_bound_ns}")
+        if self.table_loaded != 3:
+            out.append(f"table_loaded {self.table_loaded}")
         for name in ("host_reply_ns", "host_punt_ns", "host_query_ns", "host_retry_ns"):
             out.append(f"{name} {getattr(self, name)}")
         for index in sorted(self.nexthops):
@@ -234,6 +238,10 @@ def parse(text):
 def _apply_config(scenario, kind, values, number):
     if kind == "port_mac":
         scenario.port_macs[values[0]] = values[1]
+    elif kind == "table_loaded":
+        if values[0] not in range(4):
+            raise ScenarioError(f"line {number}: table_loaded takes bits 0 to 3")
+        scenario.table_loaded = values[0]
     elif kind in ("underlay_ipv4", "underlay_ipv6", "vxlan_port", "hold_bound_ns",
                   "host_reply_ns", "host_punt_ns", "host_query_ns", "host_retry_ns"):
         setattr(scenario, kind, values[0])

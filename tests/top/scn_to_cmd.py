@@ -64,6 +64,7 @@ def main(argv):
         for address, data in routes:
             out.append(f"reg {address:04x} {data:08x}")
     out.append(f"table_loaded {registers.TABLE_LOADED:04x} {registers.RESET_REQUEST:04x}")
+    out.append(f"table_loaded_bits {plan.table_loaded}")
     out.append(f"table_seq {registers.TABLE_SEQ:04x}")
 
     for channel in (0, 1):

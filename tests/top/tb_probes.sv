@@ -65,6 +65,13 @@ package tb_probe_pkg;
     sdram_state[channel] = state;
     if (recording) record_log::add("sdram", $sformatf("%0d %s", channel, state));
   endfunction
+
+  // A channel whose table-loaded bit was left clear starts the record lost.
+  function automatic void start_recording();
+    recording = 1;
+    foreach (sdram_state[channel])
+      if (sdram_state[channel] == "lost") record_log::add("sdram", $sformatf("%0d lost", channel));
+  endfunction
 endpackage
 
 // ===========================================================================

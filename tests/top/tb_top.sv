@@ -166,6 +166,7 @@ module tb_top;
   logic [31:0]   config_data[$];
   int            routes_unloaded;
   int            table_loaded_address, reset_request_address;
+  int            table_loaded_bits;
   int            preload_channel[$];
   int            preload_word[$];
   logic [31:0]   preload_data[$];
@@ -237,6 +238,7 @@ module tb_top;
           table_loaded_address  = next_word(handle).atohex();
           reset_request_address = next_word(handle).atohex();
         end
+        "table_loaded_bits": table_loaded_bits = next_word(handle).atoi();
         "table_seq": table_seq_address = next_word(handle).atohex();
         "preload": begin
           preload_channel.push_back(next_word(handle).atoi());
@@ -490,7 +492,7 @@ module tb_top;
     longint deadline;
     config_pending = 1;
     foreach (config_address[i]) reg_write(config_address[i], config_data[i]);
-    if (table_loaded) reg_write(table_loaded_address, 32'd3);
+    if (table_loaded) reg_write(table_loaded_address, 32'(table_loaded_bits));
     deadline = $time + 200_000_000;
     while (u_host.queued() != 0 && u_host.up && $time < deadline) #(100_000);
     if (u_host.queued() != 0 && u_host.up)
@@ -964,6 +966,7 @@ module tb_top;
     host_reply_ns = 20_000;
     host_punt_ns  = 20_000;
     host_query_ns = 5_000;
+    table_loaded_bits = 3;
     table_seq_address = -1;
     read_commands(command_path);
     retry_ps = (host_retry_ns != 0 ? host_retry_ns : 50_000) * 1000;
@@ -999,13 +1002,14 @@ module tb_top;
       if (preload_channel[i] == 0) u_sdram_a.poke(preload_word[i], preload_data[i]);
       else                         u_sdram_b.poke(preload_word[i], preload_data[i]);
     end
-    reg_write(table_loaded_address, 32'd3);
+    reg_write(table_loaded_address, 32'(table_loaded_bits));
     reg_read(table_loaded_address, status, ok);
-    if (!ok || status[1:0] != 2'b11) $display("tb_top: table-loaded bits read back as %b", status[1:0]);
+    if (!ok || status[1:0] != 2'(table_loaded_bits))
+      $display("tb_top: table-loaded bits read back as %b", status[1:0]);
 
     epoch_ps = $time;
     record_log::add("epoch");
-    tb_probe_pkg::recording = 1;
+    tb_probe_pkg::start_recording();
     sdram_resets_seen = tb_probe_pkg::sdram_resets;
     started = 1;
 
