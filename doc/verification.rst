@@ -360,15 +360,17 @@ and every update or refill completion must belong to the oldest message of
 that queue, with the same number, op and key. A gap is expected neither to
 complete nor to be acknowledged. A message below TABLE_SEQ is late when its
 number has no applied mark, and then completes like a next message, or a
-repeat when it has one. A repeat must not complete, and its
-acknowledgement is predicted once every table message taken before it has
-been acknowledged, with the result recorded for its number. Marks and
-results survive a clk_core reset. A message that completed before such a
-reset without its acknowledgement being seen may or may not have its mark,
-so the model holds it as uncertain until a second completion or a bare
-acknowledgement decides it, and fails the run if neither comes while the
-link is up. A REG_DATA answer to a read of TABLE_SEQ must
-carry the model's value.
+repeat when it has one. A next or late message still in its queue at the
+end of the record has never completed, so it cannot be acknowledged, and it
+fails unless the link went down within 20 us after its ``msg_in`` line. A
+repeat must not complete, and its acknowledgement is predicted once every
+table message taken before it has been acknowledged, with the result
+recorded for its number. Marks and results survive a clk_core reset. A
+message that completed before such a reset without its acknowledgement
+being seen may or may not have its mark, so the model holds it as uncertain
+until a second completion or a bare acknowledgement decides it, and fails
+the run if neither comes while the link is up. A REG_DATA answer to a read
+of TABLE_SEQ must carry the model's value.
 
 4.4 Frames and Messages
 -----------------------
@@ -534,7 +536,7 @@ completion of a gap, two completions swapped, an acknowledgement repeated,
 an acknowledgement of a gap, a repeat acknowledged with a new result or
 applied again, a wrong TABLE_SEQ read-back, a HOST acknowledgement before
 the STATUS of the loss, a fill_line reply completing as HOST, a removed or
-late ``sent`` line, a PUNT_ANSWER with another key, a generation reused
+late ``sent`` line, a refill completion removed with its acknowledgement, a PUNT_ANSWER with another key, a generation reused
 after a clk_core reset, a free moved before link-up, an OVERLOAD after an
 absent fill_line reply, an absent write_slot reply whose slot the checker
 would have written, a changed frame_words, a DROP_LIST_FULL for a frame
@@ -800,7 +802,8 @@ specification states.
   Replies and resends depend on the run and are timed by the host model.
 * A table message whose header was taken (``msg_in``) and which was then
   cut by the link going down is still counted as taken. The record does
-  not show the cut.
+  not show the cut, so a message taken less than 20 us before a link-down
+  need not complete.
 * The reference run reports each punt sent as its header leaves, so its
   records never exercise the age of a punt held back in the engine.
 * The reference run decides every completion in the cycle of its

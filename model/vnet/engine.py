@@ -202,6 +202,7 @@ class Checker:
         self.unacked = {}                    # (channel, seq) -> (bucket, images before)
         self.link_up = False
         self.link_down_since = 0
+        self.link_downs = []
         self.link_up_since = 0
         self.lost = [False, False]
         self.sdram_reset_at = None
@@ -624,6 +625,22 @@ class Checker:
         for queue in self.handed:
             for handed, cpl, _ in queue:
                 self.fail(handed, f"completion of {pkg.key_text(cpl['key'])} handed over and never decided")
+
+    def check_all_completed(self):
+        """Every table message passed to its channel completes and is
+        acknowledged (specification 3.5). A clk_core reset empties the
+        channels, and a message taken just before the link went down may
+        have been cut."""
+        for queue in self.in_channel:
+            for message in queue:
+                if message.unsure:
+                    continue
+                if any(0 <= down - message.time <= RESET_WINDOW for down in self.link_downs):
+                    self.report.counters["table messages cut by link down"] += 1
+                    continue
+                self.report.fail(f"{pkg.MSG_NAMES[message.kind]} seq {message.seq} of "
+                                 f"{pkg.key_text(message.key)} taken at {message.time} ps never completed, so "
+                                 f"it is never acknowledged")
 
     def lookup_results(self, channel, bucket, key):
         cached = self.caches[channel].image(bucket)
@@ -1164,6 +1181,7 @@ class Checker:
         self.link_up = up
         if not up:
             self.link_down_since = line.time
+            self.link_downs.append(line.time)
             self.report.counters["link down"] += 1
             self.check_link_cause(line)
             self.make_optional(lambda item: item.dest[0] == "host")
@@ -1509,6 +1527,7 @@ class Checker:
             if message.unsure and self.link_up:
                 self.report.fail(f"table message seq {message.seq} taken after a clk_core reset was neither "
                                  f"applied again nor acknowledged as a repeat")
+        self.check_all_completed()
         for flow, queue in self.pending.items():
             for frame in queue:
                 self.lost_frames.append((frame, None))

@@ -316,6 +316,47 @@ def test_missing_expire_fails():
     assert failures(lines)
 
 
+def reply_left_in_channel(lines):
+    """Removes the last refill completion, its decision and its
+    acknowledgement, as if that REPLY never left its channel."""
+    index, fields = lines.find("cpl", lambda cpl: cpl["op"] == 3)[-1]
+    seq = fields["update_seq"]
+    time = lines.lines[index].split()[0]
+    gone = [index, next(i for i, line in enumerate(lines.lines) if line.split()[:2] == [time, "decide"])]
+    for position, line in enumerate(lines.lines[1:], start=1):
+        parts = line.split()
+        if parts[1] in ("msg_out", "host_recv") and parts[3][:2] == "85" and int(parts[3][6:10], 16) == seq:
+            gone.append(position)
+    for position in sorted(gone, reverse=True):
+        del lines.lines[position]
+    return seq
+
+
+def never_completed(lines, seq):
+    return [failure for failure in failures(lines) if f"REPLY seq {seq} " in failure and "never completed" in failure]
+
+
+def test_reply_never_completed_fails():
+    lines = Lines(cases.merge()[0])
+    seq = reply_left_in_channel(lines)
+    assert never_completed(lines, seq)
+
+
+@pytest.mark.parametrize("after_us, exempt", [(1, True), (25, False)])
+def test_reply_cut_by_link_down(after_us, exempt):
+    lines = Lines(cases.merge()[0])
+    seq = reply_left_in_channel(lines)
+    taken = [int(line.split()[0]) for line in lines.lines[1:]
+             if line.split()[1] == "msg_in" and line.split()[3].startswith("04")][-1]
+    down = taken + after_us * 1_000_000
+    end = len(lines.lines) - 1
+    position = next((index for index, line in enumerate(lines.lines[1:end], start=1) if int(line.split()[0]) > down),
+                    end)
+    lines.lines.insert(position, f"{down} link down")
+    lines.lines[-1] = f"{max(down, int(lines.lines[-1].split()[0]))} end"
+    assert bool(never_completed(lines, seq)) != exempt
+
+
 # ===========================================================================
 # Broken records and the command line
 # ===========================================================================
