@@ -525,7 +525,7 @@ busy 10 ms after its last event stops with an error, so a lock-up of the
 table-message protocol fails instead of running on.
 
 Every committed scenario was played and checked with the commands below
-(``bash tests/model/reference.sh`` runs them all), and all 28 ended with 0
+(``bash tests/model/reference.sh`` runs them all), and all 32 ended with 0
 failed. The checker was also run on records changed by hand: a missing
 record, a record cut short, an unparsable line, one flipped byte of a port
 frame, two frames of one flow swapped, and a HIT turned into an OVERLOAD on
@@ -654,7 +654,27 @@ dr36_clash_pair             Two host-only IPv4 keys of one tenant, K and K XOR 0
                             that share the miss_tracker's set and signature, 40 frames
                             each, one every 2 us in turn. Each key takes its own entry
                             and every frame is held
+miss_backlog_inbound        Table lost, 50 VXLAN frames of 256 bytes a port back to
+                            back on all four ports over 24 host-only IPv4 keys,
+                            replies after 2 us, then a frame of a new key on each port
+miss_backlog_outbound       Table lost, 300 tenant frames of 200 bytes over 32
+                            host-only keys as fast as the frame class takes them,
+                            replies after 20 us, then a frame of a new key
+miss_backlog_cached         32 host-only keys, each in an overflowed bucket of its own
+                            cache line that a hit has cached, 300 tenant frames of 60
+                            to 160 bytes, replies after 2 us, then a frame of a new key
 ==========================  ===========================================================
+
+The miss_backlog scenarios keep the release engine busy while the
+lookups behind it wait for their decisions, because every lookup ends HOST
+and each reply releases a list while frames of other keys keep arriving.
+Every frame must leave in its flow's order or be dropped as the decision
+table permits, every REPLY must complete and be acknowledged, and the
+frames of the last key, which the engine has not seen before, must draw a
+request and leave. The reference run, which queues no host message on the
+link, drops 154 frames of miss_backlog_outbound and 55 of
+miss_backlog_cached as DROP_LIST_FULL, because their frames arrive faster
+than the replies free the hold space.
 
 Every scenario keeps H9 for its own UPDATE events. The generator places
 an UPDATE no earlier than 5 us after the one two before it, which leaves

@@ -33,6 +33,9 @@ UNDERLAY_IPV6 = int(ipaddress.IPv6Address("2001:db8:ff::1"))
 MAPPED = 0xFFFF << 32
 HOST_LINK_NS_PER_BYTE = 0.84      # 9.6 Gb/s with framing
 PORT_NS_PER_BYTE = 8
+RATED_FRAME_BYTES = 256           # on the wire, FCS included
+FCS_BYTES = 4
+OUTER_IPV4_BYTES = 50             # Ethernet, IPv4, UDP and VXLAN headers
 
 # 24 held frames of 1,400 bytes fill the 2,048 words: 23 of them reserve 89
 # words each (88 of frame and the descriptor word) and leave 1 free. They are
@@ -168,8 +171,10 @@ class Builder:
 
     # -- configuration ------------------------------------------------------
 
-    def place(self, key, value, nexthop, in_sdram=True, prefix_flag=False):
-        """Adds an entry to the host table and, when it fits, to SDRAM."""
+    def place(self, key, value, nexthop, in_sdram=True, prefix_flag=False, overflow=True):
+        """Adds an entry to the host table and, when it fits, to SDRAM.
+        An entry left out of SDRAM sets its bucket's overflow bit unless
+        ``overflow`` is clear (a scenario whose table stays lost)."""
         channel, bucket = self.scenario.note_key(key)
         meta = pkg.make_meta(valid=1, nexthop=nexthop, prefix_flag=int(prefix_flag))
         self.host[key] = (value, meta)
@@ -181,7 +186,8 @@ class Builder:
                 self.mirror[(channel, bucket)] = image
                 self.scenario.slots[(channel, bucket, slot)] = (key, value, tables.insert_meta(meta))
                 return slot
-        self.set_overflow(key)
+        if overflow:
+            self.set_overflow(key)
         return None
 
     def set_overflow(self, key):
@@ -991,6 +997,101 @@ def dr36():
     return builder.finish(tail=200_000)
 
 
+# ===========================================================================
+# Release backlog
+# ===========================================================================
+# Misses that keep the release engine busy while later lookups wait for
+# their decisions: every lookup ends HOST, the host answers each request
+# after a fixed delay, and one more key arrives at the end to show that the
+# engine still takes new misses.
+
+def lost_table_keys(builder, vnis, per_vni, ipv6_of=lambda vni: False):
+    """Entries that only the host holds, for a scenario whose table stays
+    lost, so no bucket needs its overflow bit."""
+    keys, values = [], {}
+    for vni in vnis:
+        ipv6 = ipv6_of(vni)
+        for host in range(1, per_vni + 1):
+            key = pkg.make_key(vni, ipv6, tenant_address(builder.rng, vni, ipv6, host))
+            value = remote_value(builder.rng, ipv6_outer=ipv6)
+            builder.place(key, value, builder.rng.randrange(16), in_sdram=False, overflow=False)
+            keys.append(key)
+            values[key] = value
+    return keys, values
+
+
+def miss_backlog_inbound():
+    builder = Builder("miss_backlog_inbound", 301,
+                      "Inbound misses at the rated size: table lost, 50 VXLAN frames of 256 bytes a port back "
+                      "to back on all four ports over 24 host-only keys, replies after 2 us.")
+    builder.scenario.table_loaded = 0
+    builder.scenario.host_reply_ns = 2_000
+    keys, values = lost_table_keys(builder, range(0xE00001, 0xE00005), 6)
+    fresh, fresh_values = lost_table_keys(builder, [0xE00005], 1)
+    inner = RATED_FRAME_BYTES - FCS_BYTES - OUTER_IPV4_BYTES
+    builder.at(2_000)
+    for _ in range(50):
+        for port in range(4):
+            key = builder.rng.choice(keys)
+            receive_from(builder, port, key, values[key], size=inner, gap=0)
+    builder.at(max(builder.port_free) + 20_000)
+    for port in range(4):
+        receive_from(builder, port, fresh[0], fresh_values[fresh[0]], size=inner, gap=0)
+    return builder.finish(tail=30_000)
+
+
+def miss_backlog_outbound():
+    builder = Builder("miss_backlog_outbound", 302,
+                      "Outbound misses: table lost, 300 tenant frames of 200 bytes as fast as the frame class "
+                      "takes them over 32 host-only keys, replies after 20 us.")
+    builder.scenario.table_loaded = 0
+    builder.scenario.host_reply_ns = 20_000
+    keys, _ = lost_table_keys(builder, range(0xE00011, 0xE00015), 8, ipv6_of=lambda vni: vni % 2 == 0)
+    fresh, _ = lost_table_keys(builder, [0xE00015], 1)
+    builder.at(2_000)
+    for _ in range(300):
+        send_to(builder, builder.rng.choice(keys), size=200, gap=0)
+    builder.at(builder.time + 150_000)
+    send_to(builder, fresh[0], size=200, gap=0)
+    return builder.finish(tail=60_000)
+
+
+def miss_backlog_cached():
+    builder = Builder("miss_backlog_cached", 303,
+                      "Cached misses: 32 host-only keys, each in an overflowed bucket of its own cache line "
+                      "that a hit has cached, 300 tenant frames of 60 to 160 bytes, replies after 2 us.")
+    builder.scenario.host_reply_ns = 2_000
+    rng = builder.rng
+    residents, keys, lines = [], [], set()
+    vni, host = 0xE00021, 1
+    while len(keys) < 33:
+        resident = pkg.make_key(vni, False, tenant_address(rng, vni, False, host))
+        channel, bucket = hashing.locate(resident)
+        host += 1
+        if (channel, bucket & 0xFF) in lines:
+            continue
+        lines.add((channel, bucket & 0xFF))
+
+        # four entries in SDRAM and a fifth at the host, so the bucket overflows (H1)
+        others = colliding(resident, 4, rng)
+        for key in [resident] + others[:3]:
+            builder.place(key, remote_value(rng, ipv6_outer=False), rng.randrange(16))
+        missing = others[3]
+        builder.place(missing, remote_value(rng, ipv6_outer=False), rng.randrange(16), in_sdram=False)
+        residents.append(resident)
+        keys.append(missing)
+    fresh = keys.pop()
+    builder.at(2_000)
+    for resident in residents[:-1]:
+        send_to(builder, resident, size=60)
+    builder.at(builder.time + 10_000)
+    for _ in range(300):
+        send_to(builder, rng.choice(keys), size=rng.randrange(60, 161), gap=0)
+    builder.at(builder.time + 60_000)
+    send_to(builder, fresh, size=60, gap=0)
+    return builder.finish(tail=30_000)
+
+
 def ci_set():
     cases = [
         mixed("ci_mixed", 1, 400, "Mixed traffic of 210 tenants, IPv4 and IPv6 inner and outer, with "
@@ -998,6 +1099,7 @@ def ci_set():
         dr01(), dr02(), dr03(), dr04(), dr05(), dr06(), dr07(),
         a1(), a2(), a3(), a4(), a5(), a6(),
         dr21(), dr22(), dr24(), dr26(), dr27(), dr28(), dr29(), dr36(),
+        miss_backlog_inbound(), miss_backlog_outbound(), miss_backlog_cached(),
     ]
     for domain, duration in (("core", 2_000), ("sdram", 2_000), ("tx125", 1_000), ("rxc0", 1_000),
                              ("rxc2", 1_000), ("link_rx", 5_000), ("link_tx", 5_000)):
