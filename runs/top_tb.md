@@ -408,3 +408,57 @@ dr29_hold_exact with the same first failure, exit 0.
 This run was made on a branch from d6e177f without the MAC receive path of
 section 9, which is why dr29_hold_exact still failed there. The joined
 design is run by CI on the commit that carries this record.
+
+## 11. Release backlog scenarios (4600c95)
+
+The three miss_backlog scenarios (verification plan, section 8) were added
+with the `table_loaded` scenario line and the checker rule that a table
+message passed to its channel must complete. `TOP_TB_JOBS=3 bash
+tests/top/run.sh short` was run on the tree of 4600c95 (15 min 41 s) and
+ended as below, exit 1:
+
+```
+PASS dr36_clash_pair: 101 passed, 0 failed
+FAIL miss_backlog_cached: simulation exit 1 (TIMEOUT, not quiet 600 us after the last event, 13 table messages unacknowledged, oldest REPLY seq 16, 4 resends), checker: 0 passed, 1 failed
+FAIL miss_backlog_inbound: simulation exit 1 (TIMEOUT, not quiet 600 us after the last event, 6 table messages unacknowledged, oldest REPLY seq 71, 7 resends), checker: 0 passed, 1 failed
+FAIL miss_backlog_outbound: simulation exit 1 (TIMEOUT, not quiet 600 us after the last event, 11 table messages unacknowledged, oldest REPLY seq 41, 5 resends), checker: 0 passed, 1 failed
+PASS murphi_mc_ack_before_tracker: 366 passed, 0 failed
+40 passed, 3 failed
+```
+
+Every earlier scenario, the Murphi scenarios and both bad-input checks
+passed with the new rule. The three new ones stopped on the miss_tracker
+of this commit. A copy of tb_top that prints the miss_tracker state at the
+drain deadline (not committed) showed the same state in all three: the
+release engine in R_ARRIVE, 8 or 9 free places in the release task
+queue, `room` low, both completion slots full, the decision queue empty
+and neither hold write stream valid. With an end line added by hand the
+checker names what stopped, for example in miss_backlog_inbound:
+
+```
+FAIL REPLY seq 71 of 14680065/10.1.0.1 taken at 428362248 ps never completed, so it is never acknowledged
+FAIL line 2151 (441107712 ps cpl): completion of 14680069/10.5.0.1 handed over and never decided
+FAIL frame of 14680069/10.5.0.1 ingress 2 arriving at 401317180 ps never completed its lookup
+324 passed, 13 failed
+```
+
+The last line is the new key of the scenario, which drew no request. In
+the same records the entries whose replies were stuck still expired at the
+bound (7, 13 and 14 expiries), so the sweep kept running.
+
+To see that the scenarios can pass, the testbench was also built in the
+build folder from a copy of rtl/ whose release task queue had 256 places,
+with `room` judged on it (a trial, not committed). The three scenarios then
+passed, the hold-full decisions being permitted by the decision table:
+
+| Scenario | Current miss_tracker | Wall time | Trial queue of 256 | Wall time |
+|---|---|---|---|---|
+| miss_backlog_inbound | stopped, 6 REPLY unacknowledged | 69 s | 286 passed, 0 failed (17 DROP_LIST_FULL, 2 PUNT) | 45 s |
+| miss_backlog_outbound | stopped, 11 REPLY unacknowledged | 72 s | 298 passed, 0 failed (92 DROP_LIST_FULL, 6 PUNT) | 53 s |
+| miss_backlog_cached | stopped, 13 REPLY unacknowledged | 64 s | 381 passed, 0 failed (33 DROP_LIST_FULL) | 50 s |
+
+Wall times are for three runs at once on the shared machine. Of the
+trial's 142 DROP_LIST_FULL and 8 PUNT decisions, 10 were permitted only
+because frames released less than 0.35 us earlier may still hold their
+words, which the checker allows for 20 us (verification plan, section 10).
+The drop counters were not read, and `run.sh long` was not run.
