@@ -85,6 +85,9 @@ Line                                                   Meaning
 ``underlay_ipv6 IPV6``                                 Engine's underlay IPv6 address
 ``vxlan_port N``                                       VXLAN UDP port (4789 when absent)
 ``hold_bound_ns N``                                    Hold bound register (200,000 when absent)
+``table_loaded BITS``                                  Table-loaded bits written at the start (3 when
+                                                       absent). A channel whose bit is clear stays in the
+                                                       table-lost state, so its lookups end HOST
 ``nexthop INDEX PORT MAC``                             Next-hop entry: egress port and outer destination MAC
 ``route VNI FAMILY PREFIX LENGTH VALUE NEXTHOP``       Prefix of a network, FAMILY 4 or 6, PREFIX 32 hex
                                                        digits, route target VALUE and next hop
@@ -254,7 +257,8 @@ Line                               Probe point and contents
 ``T sent ENTRY GEN``               Punt-sent report taken by the miss_tracker (a PUNT header taken
                                    by host_link, or a PUNT dropped while the link is down)
 ``T link up|down``                 ``link_up`` at the miss_tracker changes
-``T sdram CHANNEL valid|lost``     Table-lost state of a channel changes
+``T sdram CHANNEL valid|lost``     Table-lost state of a channel changes, and at the epoch a
+                                   channel still lost
 ``T reset DOMAIN assert|release``  Reset of one domain asserted or released
 ``T end``                          Run ended with every queue empty
 =================================  ================================================================
@@ -356,15 +360,17 @@ and every update or refill completion must belong to the oldest message of
 that queue, with the same number, op and key. A gap is expected neither to
 complete nor to be acknowledged. A message below TABLE_SEQ is late when its
 number has no applied mark, and then completes like a next message, or a
-repeat when it has one. A repeat must not complete, and its
-acknowledgement is predicted once every table message taken before it has
-been acknowledged, with the result recorded for its number. Marks and
-results survive a clk_core reset. A message that completed before such a
-reset without its acknowledgement being seen may or may not have its mark,
-so the model holds it as uncertain until a second completion or a bare
-acknowledgement decides it, and fails the run if neither comes while the
-link is up. A REG_DATA answer to a read of TABLE_SEQ must
-carry the model's value.
+repeat when it has one. A next or late message still in its queue at the
+end of the record has never completed, so it cannot be acknowledged, and it
+fails unless the link went down within 20 us after its ``msg_in`` line. A
+repeat must not complete, and its acknowledgement is predicted once every
+table message taken before it has been acknowledged, with the result
+recorded for its number. Marks and results survive a clk_core reset. A
+message that completed before such a reset without its acknowledgement
+being seen may or may not have its mark, so the model holds it as uncertain
+until a second completion or a bare acknowledgement decides it, and fails
+the run if neither comes while the link is up. A REG_DATA answer to a read
+of TABLE_SEQ must carry the model's value.
 
 4.4 Frames and Messages
 -----------------------
@@ -519,7 +525,7 @@ busy 10 ms after its last event stops with an error, so a lock-up of the
 table-message protocol fails instead of running on.
 
 Every committed scenario was played and checked with the commands below
-(``bash tests/model/reference.sh`` runs them all), and all 28 ended with 0
+(``bash tests/model/reference.sh`` runs them all), and all 32 ended with 0
 failed. The checker was also run on records changed by hand: a missing
 record, a record cut short, an unparsable line, one flipped byte of a port
 frame, two frames of one flow swapped, and a HIT turned into an OVERLOAD on
@@ -530,7 +536,7 @@ completion of a gap, two completions swapped, an acknowledgement repeated,
 an acknowledgement of a gap, a repeat acknowledged with a new result or
 applied again, a wrong TABLE_SEQ read-back, a HOST acknowledgement before
 the STATUS of the loss, a fill_line reply completing as HOST, a removed or
-late ``sent`` line, a PUNT_ANSWER with another key, a generation reused
+late ``sent`` line, a refill completion removed with its acknowledgement, a PUNT_ANSWER with another key, a generation reused
 after a clk_core reset, a free moved before link-up, an OVERLOAD after an
 absent fill_line reply, an absent write_slot reply whose slot the checker
 would have written, a changed frame_words, a DROP_LIST_FULL for a frame
@@ -648,7 +654,27 @@ dr36_clash_pair             Two host-only IPv4 keys of one tenant, K and K XOR 0
                             that share the miss_tracker's set and signature, 40 frames
                             each, one every 2 us in turn. Each key takes its own entry
                             and every frame is held
+miss_backlog_inbound        Table lost, 50 VXLAN frames of 256 bytes a port back to
+                            back on all four ports over 24 host-only IPv4 keys,
+                            replies after 2 us, then a frame of a new key on each port
+miss_backlog_outbound       Table lost, 300 tenant frames of 200 bytes over 32
+                            host-only keys as fast as the frame class takes them,
+                            replies after 20 us, then a frame of a new key
+miss_backlog_cached         32 host-only keys, each in an overflowed bucket of its own
+                            cache line that a hit has cached, 300 tenant frames of 60
+                            to 160 bytes, replies after 2 us, then a frame of a new key
 ==========================  ===========================================================
+
+The miss_backlog scenarios keep the release engine busy while the
+lookups behind it wait for their decisions, because every lookup ends HOST
+and each reply releases a list while frames of other keys keep arriving.
+Every frame must leave in its flow's order or be dropped as the decision
+table permits, every REPLY must complete and be acknowledged, and the
+frames of the last key, which the engine has not seen before, must draw a
+request and leave. The reference run, which queues no host message on the
+link, drops 154 frames of miss_backlog_outbound and 55 of
+miss_backlog_cached as DROP_LIST_FULL, because their frames arrive faster
+than the replies free the hold space.
 
 Every scenario keeps H9 for its own UPDATE events. The generator places
 an UPDATE no earlier than 5 us after the one two before it, which leaves
@@ -796,7 +822,8 @@ specification states.
   Replies and resends depend on the run and are timed by the host model.
 * A table message whose header was taken (``msg_in``) and which was then
   cut by the link going down is still counted as taken. The record does
-  not show the cut.
+  not show the cut, so a message taken less than 20 us before a link-down
+  need not complete.
 * The reference run reports each punt sent as its header leaves, so its
   records never exercise the age of a punt held back in the engine.
 * The reference run decides every completion in the cycle of its
