@@ -23,8 +23,11 @@ miss_tracker's fourth pass (quarters counted in cycles, the discard queue,
 6-bit age epochs and the DR-33 update rule), and the clk_core reset
 carried on a primary clock network. It found DR-41 to DR-45. A review of
 the entry table of 8 sets of 32 ways with its signature replay found DR-46
-to DR-48. Every fix below is part of the specification, in the section
-named, except where a row says that it is not fixed.
+to DR-48. A review of the change that carries the rgmii_rxc, clk_tx125
+and clk_core resets into other domains as synchronized levels in rgmii_mac
+and sdram_ctrl found DR-60 and DR-61. Every fix below is part of the
+specification, in the section named, except where a row says that it is
+not fixed.
 
 Severity is high when the case reorders a flow, forwards with a wrong or
 removed mapping, loses an acknowledged update, stops a class or key for
@@ -528,6 +531,55 @@ DR-48   Found by the same review, which worked the      high      Not fixed, bec
         0.885 Erlang and wraps in about 5.8 ms at the
         rated load, and in 0.66 ms when entries live
         only briefly.
+DR-60   Found by the review of the reset levels across  low       Not fixed, because the RTL must change. The     rgmii_mac tb_rgmii_mac_tx_window "a
+        domains. Frame A's last word leaves the hold              transmit side can mark a word taken with        frame queued whole at a clk_tx125 reset
+        of rgmii_tx_narrow, and frame B waits whole in            frame_open low as a frame's first word, a       is sent after it" (listed miss, 3 of 23
+        its port queue, offered on tx_word. rst_tx125             decision that rests on tx_word alone. When the  such cases lost)
+        asserts just after that clk_core edge. The                level rises with such a word in the hold, the
+        joint reset clears the transmit FIFO at once,             hold is kept, its index and quad count restart
+        but tx_in_reset rises two or three cycles                 at zero and no TX_ABORT is counted, so the
+        later, so tx_ready, which no longer looks at              frame is written whole once the FIFO is back.
+        the FIFO, stays high and B's first word is                A first word of a single-word frame that the
+        taken into the empty hold at the next edge.               FIFO committed before the clear is then
+        When the level rises, B is counted as TX_ABORT            written again, which is correct, because the
+        and its rest is taken and dropped after the               clear removed it. Otherwise specification 9.3
+        reset. B never leaves the port, although                  and the unit chapter must state that a frame
+        specification 9.3 says that the port queues               offered in those cycles is lost and counted.
+        keep their frames and resume with whole
+        frames, and the requirements let no port
+        accept a transfer while the logic behind it is
+        in reset. The same happens to a frame offered
+        to an idle port one or two cycles after the
+        reset asserts. The sentence of specification
+        9.2 that a word taken in those cycles belongs
+        to the cut transfer does not hold for B.
+        Before the change the transmit side saw the
+        reset as soon as the FIFO did.
+DR-61   Found by the same review, and it confirms the   high      Not fixed, because the RTL must change.         Not covered. The case needs two
+        remainder named in known issue 17 of the                  sdram_ctrl can pass wr_done through one         registers to see one net at different
+        README. lookup_chan has three SDRAM writes out            register on core_rst alone, rd_valid and        edges, which zero-delay simulation
+        (writes_out 3, no done credit). A clk_sdram               rd_data through a slice emptied by a level      cannot show, and no testbench that
+        reset asserts in the clk_core cycle in which              that follows sdram_rst, as rgmii_slice does,    delivers wr_done to credit_done and
+        the done of the first write is offered. The               and take commands into a register whose ready   writes_out at different edges was
+        write-done FIFO's valid falls between two                 does not depend on the FIFO's room, so that     written.
+        edges, and at the next edge credit_done takes             lookup_chan sees each FIFO output change on
+        the done through done_in while writes_out, on             clk_core edges only. The host_link crossings
+        another path, does not. sd_ready falls two or             of the same known issue were not worked
+        three cycles later, and the loss sets                     through by this review.
+        credit_lost to writes_out, 3 against the 2
+        writes still unfinished. The three
+        acknowledgements take the done and two lost
+        credits, one lost credit stays, lost_any stays
+        high, and back_cmd_req is never raised again.
+        After the table is reloaded the first update
+        that needs an SDRAM write waits in B_COMMAND
+        for good, and every later lookup and update of
+        that channel waits behind it until a clk_core
+        reset. With the split the other way,
+        writes_out counts the done and credit_done
+        does not, and the last acknowledgement waits
+        for a credit that never comes, so the
+        acknowledgement queue stops instead.
 ======  ==============================================  ========  ==============================================  ========================================
 
 DR-40 changes the block RAM count of the plan. The four MACs take 20
@@ -627,6 +679,41 @@ probability of about 2.4e-4 at the rated load, which costs about 0.001
 cycles a lookup. The 917 LUT4 that the change adds and the unit's miss of
 the 120 MHz check are already recorded in runs/miss_tracker_ooc.md (run
 18), and the review found nothing further there.
+
+The review of the reset levels worked the change of commits 0e7f449 and
+eaa3efe through its RTL and specification, by hand and, for DR-60, with a
+unit testbench. An rgmii_rxc, clk_tx125 or clk_core reset alone at the
+first word, a middle word and the last word of a frame and between frames,
+two resets of different domains overlapping, and a reset that ends while
+its level is still high gave no failing case beyond DR-60. Each level
+falls two or three cycles after its reset ends and the FIFO behind it
+returns after five, and while a level is high the reader, the transmit
+side and the decode stage take nothing. RX_ABORT and TX_ABORT are counted
+once for each cut frame, because started and frame_open decide them and
+the level clears or settles both in its first cycle, and a refused push
+is judged three cycles late while core_in_reset is still high at both
+ends of a clk_core reset, so no overrun is counted. The overrun check
+needs core_rst at the level's first register within one clk_sdram period
+of its own clear of the FIFO, and the 8 ns bound gives that, because the
+clear reaches the FIFO through a reset synchronizer and cannot come
+earlier than the reset itself. An over-length frame whose terminator
+meets the clear can change which frame carries the TX_ABORT, never the
+count. The
+transmit write rate was recomputed with one idle cycle a word: 19 cycles
+(211 ns) for a 60-byte frame against 672 ns on the line, 80 cycles (0.89
+us) for 256 bytes against 2.24 us, and 498 cycles (5.53 us) for 1,592
+bytes against 12.9 us. Two maximum frames do not fit the 512-word FIFO
+together, and the second is committed once the first has sent 284 of its
+398 words, 3.6 us before it ends, so frames leave back to back. Each port
+of egress_queues has a read slot every fourth cycle, 16 bytes in four
+cycles against the MAC's 16 in five, so its two-word buffer is never the
+limit. lookup_chan's remaining crossings were confirmed with DR-61, and
+host_link's were not worked through. With the DR-60 check,
+tests/unit/rgmii_mac/run.sh passed 74 checks with none failing, one of
+them the listed miss. On a copy of rgmii_tx_narrow that holds off a
+frame's first word while the FIFO refuses words, the listed check reports
+a pass (0 of 23 lost), as it must. No top-level scenario and no synthesis
+was run for this review.
 
 ================
 4. Cover Status

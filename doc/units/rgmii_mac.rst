@@ -526,6 +526,13 @@ frame is never continued, every frame not cut is written in order,     22 frames
 one TX_ABORT per cut frame, tx_ready low while the level is high       the level
 =====================================================================  ==========================================
 
+tb_rgmii_mac_tx_window sends a frame with a second one waiting behind it
+through the whole MAC and asserts rst_tx125 after each clk_core edge of
+both, and after the edges around a frame offered to an idle port. It
+checks that every frame whose first word was not taken when the reset
+asserted is sent whole after it. The check is a listed miss, because a
+frame whose first word is taken before tx_in_reset rises is dropped.
+
 Zero-delay simulation gives every register the same value of a signal at
 an edge, so these testbenches check the order of events around the clear
 but not the single-register decisions of section 7, which rest on the

@@ -38,6 +38,7 @@ sources=(
   "$ROOT/tests/unit/rgmii_mac/tb_rgmii_rx_read_abort.sv"
   "$ROOT/tests/unit/rgmii_mac/tb_rgmii_rx_read_reset.sv"
   "$ROOT/tests/unit/rgmii_mac/tb_rgmii_tx_narrow_reset.sv"
+  "$ROOT/tests/unit/rgmii_mac/tb_rgmii_mac_tx_window.sv"
 )
 for file in "${sources[@]}"; do
   [[ -f $file ]] || fail "missing $file"
@@ -58,8 +59,9 @@ run_bench() {
   fi
   "$dir/obj/$top" > "$dir/run.log" 2>&1
   local status=$?
-  grep -E "^(PASS|FAIL) " "$dir/run.log"
-  passed=$((passed + $(grep -c "^PASS " "$dir/run.log")))
+  # a listed miss (XFAIL) fails as expected and counts as passed
+  grep -E "^(PASS|FAIL|XFAIL) " "$dir/run.log"
+  passed=$((passed + $(grep -cE "^(PASS|XFAIL) " "$dir/run.log")))
   failed=$((failed + $(grep -c "^FAIL " "$dir/run.log")))
   if [[ $status -ne 0 || $(grep -cE "^[0-9]+ passed, [0-9]+ failed$" "$dir/run.log") -ne 1 ]]; then
     echo "FAIL $top did not finish cleanly (exit $status)"
@@ -73,6 +75,7 @@ run_bench tb_rgmii_mac_tunnel_in
 run_bench tb_rgmii_rx_read_abort
 run_bench tb_rgmii_rx_read_reset
 run_bench tb_rgmii_tx_narrow_reset
+run_bench tb_rgmii_mac_tx_window
 
 # the checks must catch a corrupted expectation
 "$OUT/tb_rgmii_mac/obj/tb_rgmii_mac" +break_check > "$OUT/run_break.log" 2>&1
