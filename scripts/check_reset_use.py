@@ -4,7 +4,8 @@
 # ---------------------------------------------------------------------------
 """Fails when a reset_sync output is used where it can leave registers split.
 
-Usage: check_reset_use.py [--top NAME FILE ...] [--reset-sync FILE] [--out DIR]
+Usage: check_reset_use.py [--top NAME FILE ...] [--reset-sync FILE] [--waivers FILE]
+                          [--out DIR]
        check_reset_use.py --self-test
 
 A reset_sync output rises asynchronously, falls just after an edge of its
@@ -43,6 +44,13 @@ technology mapping. The reset_sync body is elaborated alone and must release
 its output on the rising edge of clk from a register that rst_in presets
 asynchronously, with rst_in used for nothing else. A netlist that cannot be
 built or read and a design without a reset_sync instance fail.
+A rejected sink passes only when a line of the waiver list names it, and is
+then reported as WAIVED with the reason given there. Each line holds a
+register or memory path, a source file or file:line and the reason, split by
+whitespace, and "*" in the path or source matches any text. A line that
+matches no rejected sink fails, so the list holds only what the design still
+needs. The whole design is read with tests/cases/reset_use/waivers.txt, and
+files named on the command line with no waivers unless --waivers is given.
 --self-test runs the designs under tests/cases/reset_use and fails unless
 each gives its expected verdict.
 """
@@ -60,6 +68,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases" / "reset_use"
 RESET_SYNC = ROOT / "rtl" / "common" / "reset_sync.sv"
 SYNC_BIT = ROOT / "rtl" / "common" / "sync_bit.sv"
+WAIVERS = CASES / "waivers.txt"
 
 # Pass-through cells, with inversion. Joint resets are the OR of reset
 # levels and an active-low reset is the inverted level, so only what these
@@ -124,23 +133,27 @@ OUTPUT = "top-level output"
 SINK_CLASSES = (MEMORY, NO_RESET, OTHER_CLOCK, OUTPUT, "other")
 LEVEL_ACCEPTED = "level use reaching only registers it resets"
 
-# self-test: case file, top, expected verdict, text a finding must hold
+# self-test: case file, top, expected verdict, text a finding must hold,
+# waiver list
 SELF_TEST = [
-    ("good_async_only.sv", "reset_use_good", "pass", None),
-    ("good_sync_reset.sv", "reset_use_good_sync_reset", "pass", None),
-    ("bad_data.sv", "reset_use_bad_data", "fail", f"{NO_RESET} ($adff)"),
-    ("bad_enable.sv", "reset_use_bad_enable", "fail", f"{NO_RESET} ($adffe)"),
-    ("bad_sync_reset.sv", "reset_use_bad_sync_reset", "fail", f"{NO_RESET} ($sdffce)"),
-    ("bad_logic.sv", "reset_use_bad_logic", "fail", f"{NO_RESET} ($adff)"),
-    ("bad_memory.sv", "reset_use_bad_memory", "fail", f"{MEMORY} ($memwr_v2"),
-    ("bad_no_reset.sv", "reset_use_bad_no_reset", "fail", f"{NO_RESET} ($dffe)"),
-    ("bad_other_clock.sv", "reset_use_bad_other_clock", "fail", f"{OTHER_CLOCK} ("),
-    ("bad_inverted_reset.sv", "reset_use_bad_inverted_reset", "fail", "opposite polarity"),
-    ("bad_port.sv", "reset_use_bad_port", "fail", OUTPUT),
-    ("bad_unknown_cell.sv", "reset_use_bad_unknown_cell", "fail", "unknown cell type"),
-    ("bad_body.sv", "reset_use_bad_body", "fail", "reset_sync body"),
-    ("bad_no_instance.sv", "reset_use_bad_no_instance", "fail", "no reset_sync instance"),
-    ("bad_syntax.sv", "reset_use_bad_syntax", "fail", "netlist not built"),
+    ("good_async_only.sv", "reset_use_good", "pass", None, None),
+    ("good_sync_reset.sv", "reset_use_good_sync_reset", "pass", None, None),
+    ("bad_data.sv", "reset_use_bad_data", "fail", f"{NO_RESET} ($adff)", None),
+    ("bad_enable.sv", "reset_use_bad_enable", "fail", f"{NO_RESET} ($adffe)", None),
+    ("bad_sync_reset.sv", "reset_use_bad_sync_reset", "fail", f"{NO_RESET} ($sdffce)", None),
+    ("bad_logic.sv", "reset_use_bad_logic", "fail", f"{NO_RESET} ($adff)", None),
+    ("bad_memory.sv", "reset_use_bad_memory", "fail", f"{MEMORY} ($memwr_v2", None),
+    ("bad_no_reset.sv", "reset_use_bad_no_reset", "fail", f"{NO_RESET} ($dffe)", None),
+    ("bad_other_clock.sv", "reset_use_bad_other_clock", "fail", f"{OTHER_CLOCK} (", None),
+    ("bad_inverted_reset.sv", "reset_use_bad_inverted_reset", "fail", "opposite polarity", None),
+    ("bad_port.sv", "reset_use_bad_port", "fail", OUTPUT, None),
+    ("bad_unknown_cell.sv", "reset_use_bad_unknown_cell", "fail", "unknown cell type", None),
+    ("bad_body.sv", "reset_use_bad_body", "fail", "reset_sync body", None),
+    ("bad_no_instance.sv", "reset_use_bad_no_instance", "fail", "no reset_sync instance", None),
+    ("bad_syntax.sv", "reset_use_bad_syntax", "fail", "netlist not built", None),
+    ("bad_data.sv", "reset_use_bad_data", "pass", "WAIVED", "waived_data.txt"),
+    ("bad_data.sv", "reset_use_bad_data", "fail", "matches no rejected sink",
+     "stale_waiver.txt"),
 ]
 
 
@@ -943,6 +956,75 @@ def check(design, body):
     return problems, reports, accepted
 
 
+# ===========================================================================
+# Waivers
+# ===========================================================================
+
+def pattern(text):
+    return re.compile("".join(".*" if c == "*" else re.escape(c) for c in text) + "$")
+
+
+def read_waivers(path):
+    """Waiver lines as (place, path pattern, source pattern, reason)."""
+    if path is None:
+        return []
+    try:
+        lines = pathlib.Path(path).read_text().splitlines()
+    except OSError as error:
+        raise CheckError(f"waiver list not read: {path} ({error.strerror})")
+    waivers = []
+    for number, line in enumerate(lines, 1):
+        fields = line.split(None, 2)
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) < 3:
+            raise CheckError(f"waiver list {path}:{number}: path, source and reason needed")
+        waivers.append((f"{pathlib.Path(path).name}:{number}", pattern(fields[0]),
+                        pattern(fields[1]), fields[2].strip()))
+    return waivers
+
+
+def waiver_for(waivers, name, line):
+    """First waiver that names one rejected sink, None if there is none."""
+    source = line.split(":")[0]
+    for waiver in waivers:
+        _, path, place, _ = waiver
+        if path.match(name) and (place.match(line) or place.match(source)):
+            return waiver
+    return None
+
+
+def apply_waivers(reports, waivers):
+    """Reports with the waived sinks taken out, the waived sinks by instance,
+    and the waivers that match nothing."""
+    kept, waived, used = [], defaultdict(dict), set()
+    for instance, peers, uses, failed_uses, rejected in reports:
+        left = {}
+        for key, value in rejected.items():
+            waiver = waiver_for(waivers, value[4], value[3])
+            if waiver is None:
+                left[key] = value
+            else:
+                waived[instance][key] = (*value, waiver[3])
+                used.add(waiver[0])
+        if left:
+            kept.append((instance, peers, uses, failed_uses, left))
+    stale = [w[0] for w in waivers if w[0] not in used]
+    return kept, waived, stale
+
+
+def print_waived(waived):
+    for instance, sinks in sorted(waived.items()):
+        groups = defaultdict(list)
+        for _, description, _, line, name, reason in sinks.values():
+            groups[(line, description, reason)].append(name)
+        for (line, description, reason), names in sorted(groups.items()):
+            names = sorted(set(names))
+            listed = ", ".join(names[:3]) + (" ..." if len(names) > 3 else "")
+            print(f"check_reset_use: WAIVED {instance}: {description} x{len(names)} {line}  "
+                  f"{listed}: {reason}")
+
+
 def print_reports(design, reports):
     for instance, peers, uses, failed_uses, rejected in reports:
         clock = clock_name(design, clock_root(design, design.bit(instance, "clk")))
@@ -970,19 +1052,26 @@ def print_reports(design, reports):
               + (f" ({listed})" if listed else ""))
 
 
-def run(files, top, reset_sync, out, quiet=False):
-    """Messages of one design (none when it passes), printed unless quiet."""
+def run(files, top, reset_sync, out, quiet=False, waiver_file=None):
+    """Messages of one design (none when it passes) and notes of the waived
+    sinks, printed unless quiet."""
     start = time.monotonic()
+    waived, stale = {}, []
     try:
+        waivers = read_waivers(waiver_file)
         design, body = build(files, top, reset_sync, out)
         problems, reports, accepted = check(design, body)
+        reports, waived, stale = apply_waivers(reports, waivers)
     except CheckError as error:
         design, problems, reports, accepted = None, [str(error)], [], Counter()
+    problems += [f"waiver at {place} matches no rejected sink" for place in stale]
     instances = sum(c["type"] == "reset_sync" for c in design.cells.values()) if design else 0
     sinks = sum(len(r[4]) for r in reports)
+    waived_sinks = sum(len(w) for w in waived.values())
     if not quiet:
         for problem in problems:
             print(f"check_reset_use: {problem}")
+        print_waived(waived)
         print_reports(design, reports)
         tally = ", ".join(f"{count} {kind}" for kind, count in sorted(accepted.items()))
         print(f"check_reset_use: accepted inputs: {tally or 'none'}")
@@ -992,10 +1081,12 @@ def run(files, top, reset_sync, out, quiet=False):
         print(f"check_reset_use: {verdict}, {top}: {plural(instances, 'reset_sync instance')}, "
               f"{plural(uses, 'level use')} with {failed:,} rejected, "
               f"{plural(sinks, 'rejected sink')} from {plural(len(reports), 'instance')}, "
-              f"{time.monotonic() - start:.1f} s")
+              f"{waived_sinks} waived, {time.monotonic() - start:.1f} s")
     messages = problems + [f"{instance}: {r[1]} at {r[3]}"
                            for instance, *_, rejected in reports for r in rejected.values()]
-    return messages, instances, sum(accepted.values())
+    notes = [f"{instance}: WAIVED {r[1]} at {r[3]}: {r[5]}"
+             for instance, sinks in waived.items() for r in sinks.values()]
+    return messages, notes, instances, sum(accepted.values())
 
 
 def case_sources(name):
@@ -1008,15 +1099,19 @@ def case_sources(name):
 
 def self_test(out):
     wrong = 0
-    for name, top, expected, text in SELF_TEST:
+    for name, top, expected, text, waivers in SELF_TEST:
         files, reset_sync = case_sources(name)
-        messages, instances, accepted = run(files, top, reset_sync, out / top, quiet=True)
+        waiver_file = CASES / waivers if waivers else None
+        messages, notes, instances, accepted = run(files, top, reset_sync,
+                                                   out / (waivers or top), quiet=True,
+                                                   waiver_file=waiver_file)
         verdict = "fail" if messages else "pass"
-        shown = next((m for m in messages if text and text in m), None)
+        shown = next((m for m in messages + notes if text and text in m), None)
         good = verdict == expected and (text is None or shown is not None)
         detail = shown or (messages[0] if messages
                            else f"{instances} instances, {accepted} inputs accepted")
-        print(f"check_reset_use: {name:24s} expected {expected}, got {verdict} "
+        label = f"{name} + {waivers}" if waivers else name
+        print(f"check_reset_use: {label:24s} expected {expected}, got {verdict} "
               f"({detail}) {'ok' if good else 'WRONG'}")
         wrong += not good
     return wrong
@@ -1027,6 +1122,7 @@ def main():
     parser.add_argument("files", nargs="*")
     parser.add_argument("--top", default="vnet_top")
     parser.add_argument("--reset-sync", default=str(RESET_SYNC))
+    parser.add_argument("--waivers", default=None)
     parser.add_argument("--out", default=str(ROOT / "build" / "reset_use"))
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
@@ -1041,14 +1137,17 @@ def main():
         return 0
 
     files = args.files
+    waiver_file = args.waivers
     if not files:
+        waiver_file = waiver_file or str(WAIVERS)
         listed = subprocess.run([sys.executable, str(ROOT / "scripts" / "rtl_files.py")],
                                 capture_output=True, text=True)
         files = listed.stdout.split()
         if listed.returncode != 0 or not files:
             print("check_reset_use: FAIL, no source list from rtl_files.py")
             return 1
-    messages, _, _ = run(files, args.top, args.reset_sync, out / args.top)
+    messages, *_ = run(files, args.top, args.reset_sync, out / args.top,
+                       waiver_file=waiver_file)
     return 1 if messages else 0
 
 

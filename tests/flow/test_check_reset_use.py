@@ -19,17 +19,42 @@ def run(args):
     return subprocess.run([sys.executable, str(SCRIPT), *args], capture_output=True, text=True)
 
 
-@pytest.mark.parametrize("name, top, expected, text", check_reset_use.SELF_TEST,
-                         ids=[case[0] for case in check_reset_use.SELF_TEST])
-def test_case_verdict(tmp_path, name, top, expected, text):
+@pytest.mark.parametrize("name, top, expected, text, waivers", check_reset_use.SELF_TEST,
+                         ids=[case[0] + (f"+{case[4]}" if case[4] else "")
+                              for case in check_reset_use.SELF_TEST])
+def test_case_verdict(tmp_path, name, top, expected, text, waivers):
     files, reset_sync = check_reset_use.case_sources(name)
+    extra = ["--waivers", str(check_reset_use.CASES / waivers)] if waivers else []
     result = run(["--top", top, "--reset-sync", str(reset_sync), "--out", str(tmp_path),
-                  *map(str, files)])
+                  *extra, *map(str, files)])
     assert result.returncode == (0 if expected == "pass" else 1), result.stdout + result.stderr
     verdict = "PASS" if expected == "pass" else "FAIL"
     assert f"check_reset_use: {verdict}, {top}" in result.stdout
     if text:
         assert text in result.stdout
+
+
+def test_waiver_names_reason_and_unlisted_sink_fails(tmp_path):
+    files, _ = check_reset_use.case_sources("bad_logic.sv")
+    waivers = tmp_path / "waivers.txt"
+    waivers.write_text("peer_cycles  *  Names a register of another case.\n")
+    result = run(["--top", "reset_use_bad_logic", "--out", str(tmp_path),
+                  "--waivers", str(waivers), *map(str, files)])
+    assert result.returncode == 1
+    assert "waiver at waivers.txt:1 matches no rejected sink" in result.stdout
+    assert "register without this reset" in result.stdout
+
+
+def test_waiver_line_needs_reason(tmp_path):
+    waivers = tmp_path / "waivers.txt"
+    waivers.write_text("# comment\nq_*  rtl/x.sv\n")
+    with pytest.raises(check_reset_use.CheckError, match="waivers.txt:2"):
+        check_reset_use.read_waivers(waivers)
+
+
+def test_design_waivers_are_read():
+    waivers = check_reset_use.read_waivers(check_reset_use.WAIVERS)
+    assert all(reason for *_, reason in waivers)
 
 
 def test_logic_names_instance_and_kept_register(tmp_path):
