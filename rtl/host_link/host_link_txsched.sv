@@ -157,6 +157,80 @@ module host_link_txsched
   logic [CLASSES-1:0][STARVE_BITS-1:0] starve_count;
 
   always_ff @(posedge clk) begin
+    ev_dropped <= 1'b0;
+    ev_length  <= 1'b0;
+
+    // drained messages end at their last word
+    for (int c = 0; c < CLASSES; c++)
+      if (draining[c] && in_valid[c] && in_word[c].last) draining[c] <= 1'b0;
+
+    if (!link_up) begin
+      // Messages cut by the link going down are consumed to their end.
+      active  <= 1'b0;
+      sent    <= '0;
+      padding <= '0;
+      msg_active <= '0;
+      starve_count <= '0;
+      starved <= 1'b0;
+      for (int c = 0; c < CLASSES; c++)
+        if (msg_active[c]) begin
+          ev_dropped <= 1'b1;
+          if (!padding[c]) draining[c] <= 1'b1;
+        end
+    end else begin
+      // over-long messages are dropped whole
+      for (int c = 0; c < CLASSES; c++)
+        if (!msg_active[c] && !draining[c] && in_valid[c] && too_long[c]) begin
+          draining[c] <= 1'b1;
+          ev_dropped  <= 1'b1;
+        end
+
+      if (start) begin
+        active          <= 1'b1;
+        current         <= pick;
+        last_served     <= pick;
+        words_left      <= plan_words[pick];
+        cell_first      <= !msg_active[pick];
+        cell_last       <= plan_last[pick];
+        cell_bytes      <= plan_bytes[pick];
+        cell_count      <= sent[pick];
+        cell_start_word <= 1'b1;
+        for (int c = 0; c < CLASSES; c++)
+          if (pick_mask[c]) begin
+            sent[c]       <= sent[c] + 1'b1;
+            msg_active[c] <= 1'b1;
+            remaining[c]  <= plan_remaining[c];
+          end
+      end
+
+      if (push) begin
+        cell_start_word    <= 1'b0;
+        words_left         <= words_left - 1'b1;
+        remaining[current] <= remaining[current] - 12'd16;
+        if (words_left == 4'd1) active <= 1'b0;
+
+        if (final_word) begin
+          msg_active[current] <= 1'b0;
+          padding[current]    <= 1'b0;
+          if (!padding[current] && !cur_in.last) begin
+            draining[current] <= 1'b1;
+            ev_length         <= 1'b1;
+          end
+        end else if (!padding[current] && cur_in.last) begin
+          padding[current] <= 1'b1;
+          ev_length        <= 1'b1;
+        end
+      end
+
+      // starvation watchdog
+      for (int c = 0; c < CLASSES; c++) begin
+        if (!waiting[c])                      starve_count[c] <= '0;
+        else if (!(&starve_count[c]))         starve_count[c] <= starve_count[c] + 1'b1;
+        else                                  starved <= 1'b1;
+      end
+    end
+
+    // reset last, so the data fields take no reset
     if (rst) begin
       active       <= 1'b0;
       current      <= '0;
@@ -172,79 +246,6 @@ module host_link_txsched
       ev_dropped   <= 1'b0;
       ev_length    <= 1'b0;
       cell_start_word <= 1'b0;
-    end else begin
-      ev_dropped <= 1'b0;
-      ev_length  <= 1'b0;
-
-      // drained messages end at their last word
-      for (int c = 0; c < CLASSES; c++)
-        if (draining[c] && in_valid[c] && in_word[c].last) draining[c] <= 1'b0;
-
-      if (!link_up) begin
-        // Messages cut by the link going down are consumed to their end.
-        active  <= 1'b0;
-        sent    <= '0;
-        padding <= '0;
-        msg_active <= '0;
-        starve_count <= '0;
-        starved <= 1'b0;
-        for (int c = 0; c < CLASSES; c++)
-          if (msg_active[c]) begin
-            ev_dropped <= 1'b1;
-            if (!padding[c]) draining[c] <= 1'b1;
-          end
-      end else begin
-        // over-long messages are dropped whole
-        for (int c = 0; c < CLASSES; c++)
-          if (!msg_active[c] && !draining[c] && in_valid[c] && too_long[c]) begin
-            draining[c] <= 1'b1;
-            ev_dropped  <= 1'b1;
-          end
-
-        if (start) begin
-          active          <= 1'b1;
-          current         <= pick;
-          last_served     <= pick;
-          words_left      <= plan_words[pick];
-          cell_first      <= !msg_active[pick];
-          cell_last       <= plan_last[pick];
-          cell_bytes      <= plan_bytes[pick];
-          cell_count      <= sent[pick];
-          cell_start_word <= 1'b1;
-          for (int c = 0; c < CLASSES; c++)
-            if (pick_mask[c]) begin
-              sent[c]       <= sent[c] + 1'b1;
-              msg_active[c] <= 1'b1;
-              remaining[c]  <= plan_remaining[c];
-            end
-        end
-
-        if (push) begin
-          cell_start_word    <= 1'b0;
-          words_left         <= words_left - 1'b1;
-          remaining[current] <= remaining[current] - 12'd16;
-          if (words_left == 4'd1) active <= 1'b0;
-
-          if (final_word) begin
-            msg_active[current] <= 1'b0;
-            padding[current]    <= 1'b0;
-            if (!padding[current] && !cur_in.last) begin
-              draining[current] <= 1'b1;
-              ev_length         <= 1'b1;
-            end
-          end else if (!padding[current] && cur_in.last) begin
-            padding[current] <= 1'b1;
-            ev_length        <= 1'b1;
-          end
-        end
-
-        // starvation watchdog
-        for (int c = 0; c < CLASSES; c++) begin
-          if (!waiting[c])                      starve_count[c] <= '0;
-          else if (!(&starve_count[c]))         starve_count[c] <= starve_count[c] + 1'b1;
-          else                                  starved <= 1'b1;
-        end
-      end
     end
   end
 

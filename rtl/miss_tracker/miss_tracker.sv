@@ -1173,6 +1173,54 @@ module miss_tracker
                             && answer_word.data[119:104] == 16'd48;
 
   always_ff @(posedge clk) begin
+    if (token_valid && token_ready) begin
+      token_pending <= 1'b1;
+      token_entry_q <= token_entry;
+      token_gen_q   <= token_gen;
+    end else if (take_token) begin
+      token_pending <= 1'b0;
+    end
+
+    // words past the fourth, or a last word before it, spoil the message
+    if (answer_valid && answer_ready) begin
+      unique case (answer_index)
+        3'd0: begin
+          answer_entry_q <= answer_word.data[103:96];
+          answer_gen_q   <= answer_word.data[95:88];
+        end
+        3'd1: answer_key_q[159:32] <= answer_word.data;
+        3'd2: answer_key_q[31:0]   <= answer_word.data[127:96];
+        default: ;
+      endcase
+      if (answer_index == 3'd0) answer_bad <= !answer_header_ok;
+      if (answer_word.last) begin
+        answer_pending <= 1'b1;
+        answer_index   <= '0;
+        if (answer_index != 3'd3) answer_bad <= 1'b1;
+      end else if (answer_index != 3'd4) begin
+        answer_index <= answer_index + 1'b1;
+      end
+    end else if (take_answer) begin
+      answer_pending <= 1'b0;
+    end
+
+    if (rel_rchk_req) begin
+      rchk_pending <= 1'b1;
+      rchk_entry   <= rel_entry;
+      rchk_desc    <= rel_desc;
+      rchk_discard <= rel_discard;
+    end else if (take_rchk) begin
+      rchk_pending <= 1'b0;
+    end
+
+    if (take_sweep) begin
+      sweep_div <= '0;
+      sweep_ptr <= sweep_ptr + 1'b1;
+    end else if (up && sweep_div != 2'(SWEEP_GAP - 1)) begin
+      sweep_div <= sweep_div + 1'b1;
+    end
+
+    // reset last, so the data fields take no reset
     if (rst) begin
       token_pending  <= 1'b0;
       answer_pending <= 1'b0;
@@ -1181,54 +1229,6 @@ module miss_tracker
       rchk_pending   <= 1'b0;
       sweep_div      <= '0;
       sweep_ptr      <= '0;
-    end else begin
-      if (token_valid && token_ready) begin
-        token_pending <= 1'b1;
-        token_entry_q <= token_entry;
-        token_gen_q   <= token_gen;
-      end else if (take_token) begin
-        token_pending <= 1'b0;
-      end
-
-      // words past the fourth, or a last word before it, spoil the message
-      if (answer_valid && answer_ready) begin
-        unique case (answer_index)
-          3'd0: begin
-            answer_entry_q <= answer_word.data[103:96];
-            answer_gen_q   <= answer_word.data[95:88];
-          end
-          3'd1: answer_key_q[159:32] <= answer_word.data;
-          3'd2: answer_key_q[31:0]   <= answer_word.data[127:96];
-          default: ;
-        endcase
-        if (answer_index == 3'd0) answer_bad <= !answer_header_ok;
-        if (answer_word.last) begin
-          answer_pending <= 1'b1;
-          answer_index   <= '0;
-          if (answer_index != 3'd3) answer_bad <= 1'b1;
-        end else if (answer_index != 3'd4) begin
-          answer_index <= answer_index + 1'b1;
-        end
-      end else if (take_answer) begin
-        answer_pending <= 1'b0;
-      end
-
-      if (rel_rchk_req) begin
-        rchk_pending <= 1'b1;
-        rchk_entry   <= rel_entry;
-        rchk_desc    <= rel_desc;
-        rchk_discard <= rel_discard;
-      end else if (take_rchk) begin
-        rchk_pending <= 1'b0;
-      end
-
-      if (take_sweep) begin
-        sweep_div <= '0;
-        sweep_ptr <= sweep_ptr + 1'b1;
-      end else if (up && sweep_div != 2'(SWEEP_GAP - 1)) begin
-        sweep_div <= sweep_div + 1'b1;
-      end
-
     end
   end
 
@@ -1428,29 +1428,30 @@ module miss_tracker
     desc_f <= desc_q;
     if (dq_pop) for (int i = 0; i < DQ_DEPTH - 1; i++) dq[i] <= dq[i + 1];
     if (dq_push) dq[dq_count - 4'(dq_pop)] <= dq_push_data;
+    dq_count <= dq_count + 4'(dq_push) - 4'(dq_pop);
+    if (virgin_push && !chase_wait && !dfree_to_queue) desc_virgin <= desc_virgin + 1'b1;
+
+    // a chase reads the list head, which joins the queue two cycles later
+    if (chase_start) chase_busy <= 1'b1;
+    chase_wait <= chase_busy && !chase_wait;
+    if (chase_wait) begin
+      chase_busy  <= 1'b0;
+      dlist_head  <= desc_f.next;
+      dlist_count <= dlist_count - 1'b1;
+    end
+
+    if (dfree_to_list) begin
+      dlist_head  <= dfree_desc;
+      dlist_count <= dlist_count + 1'b1;
+    end
+
+    // reset last, so the data fields take no reset
     if (rst) begin
       dq_count    <= '0;
       desc_virgin <= '0;
       dlist_count <= '0;
       chase_busy  <= 1'b0;
       chase_wait  <= 1'b0;
-    end else begin
-      dq_count <= dq_count + 4'(dq_push) - 4'(dq_pop);
-      if (virgin_push && !chase_wait && !dfree_to_queue) desc_virgin <= desc_virgin + 1'b1;
-
-      // a chase reads the list head, which joins the queue two cycles later
-      if (chase_start) chase_busy <= 1'b1;
-      chase_wait <= chase_busy && !chase_wait;
-      if (chase_wait) begin
-        chase_busy  <= 1'b0;
-        dlist_head  <= desc_f.next;
-        dlist_count <= dlist_count - 1'b1;
-      end
-
-      if (dfree_to_list) begin
-        dlist_head  <= dfree_desc;
-        dlist_count <= dlist_count + 1'b1;
-      end
     end
   end
 
@@ -1568,6 +1569,52 @@ module miss_tracker
   end
 
   always_ff @(posedge clk) begin
+    list_reveal <= '0;
+    for (int l = 0; l < LISTS; l++)
+      if (list_reveal[l]) begin
+        list_head[l]  <= a_dout[128 +: WORD_A_W];
+        list_known[l] <= 1'b1;
+      end
+
+    if (splice_go) begin
+      list_head[splice_list]  <= splice_first;
+      list_count[splice_list] <= list_count[splice_list] + 12'(splice_count);
+      list_nz[splice_list]    <= 1'b1;
+    end
+
+    if (reveal_go) begin
+      list_reveal[cur_list] <= 1'b1;
+      cur_reveal            <= 1'b0;
+    end
+
+    if (wr_take) begin
+      wr_busy <= !wr_word.last;
+      if (!wr_busy) begin
+        wr_from_in <= wr_sel_in;
+        wr_desc    <= wr_desc_now;
+        wr_first   <= cur;
+      end
+      if (cur_reveal) list_reveal[cur_list] <= 1'b1;
+      if (wr_word.last) cur_valid <= 1'b0;
+    end
+
+    // take the next word's address, ahead of the word when idle
+    if ((wr_take && !wr_word.last) || (!cur_valid && !splice_go && pick_ok)) begin
+      cur        <= pick_addr;
+      cur_valid  <= 1'b1;
+      cur_list   <= pick_list;
+      cur_reveal <= !pick_virgin;
+      if (pick_virgin) begin
+        word_virgin <= word_virgin + 1'b1;
+        virgin_left <= word_virgin != 12'(HOLD_WORDS - 1);
+      end else begin
+        list_known[pick_list] <= 1'b0;
+        list_count[pick_list] <= list_count[pick_list] - 1'b1;
+        list_nz[pick_list]    <= list_count[pick_list] != 12'd1;
+      end
+    end
+
+    // reset last, so the data fields take no reset
     if (rst) begin
       wr_busy     <= 1'b0;
       cur_valid   <= 1'b0;
@@ -1578,51 +1625,6 @@ module miss_tracker
       list_reveal <= '0;
       list_nz     <= '0;
       for (int l = 0; l < LISTS; l++) list_count[l] <= '0;
-    end else begin
-      list_reveal <= '0;
-      for (int l = 0; l < LISTS; l++)
-        if (list_reveal[l]) begin
-          list_head[l]  <= a_dout[128 +: WORD_A_W];
-          list_known[l] <= 1'b1;
-        end
-
-      if (splice_go) begin
-        list_head[splice_list]  <= splice_first;
-        list_count[splice_list] <= list_count[splice_list] + 12'(splice_count);
-        list_nz[splice_list]    <= 1'b1;
-      end
-
-      if (reveal_go) begin
-        list_reveal[cur_list] <= 1'b1;
-        cur_reveal            <= 1'b0;
-      end
-
-      if (wr_take) begin
-        wr_busy <= !wr_word.last;
-        if (!wr_busy) begin
-          wr_from_in <= wr_sel_in;
-          wr_desc    <= wr_desc_now;
-          wr_first   <= cur;
-        end
-        if (cur_reveal) list_reveal[cur_list] <= 1'b1;
-        if (wr_word.last) cur_valid <= 1'b0;
-      end
-
-      // take the next word's address, ahead of the word when idle
-      if ((wr_take && !wr_word.last) || (!cur_valid && !splice_go && pick_ok)) begin
-        cur        <= pick_addr;
-        cur_valid  <= 1'b1;
-        cur_list   <= pick_list;
-        cur_reveal <= !pick_virgin;
-        if (pick_virgin) begin
-          word_virgin <= word_virgin + 1'b1;
-          virgin_left <= word_virgin != 12'(HOLD_WORDS - 1);
-        end else begin
-          list_known[pick_list] <= 1'b0;
-          list_count[pick_list] <= list_count[pick_list] - 1'b1;
-          list_nz[pick_list]    <= list_count[pick_list] != 12'd1;
-        end
-      end
     end
   end
 
@@ -1765,147 +1767,148 @@ module miss_tracker
 
   always_ff @(posedge clk) begin
     rel_events <= '0;
+    if (dfree_to_queue || dfree_to_list) dfree_valid <= 1'b0;
+
+    if (value_write && value_write_entry == rel_entry) value_stale <= 1'b1;
+
+    unique case (rel_state)
+      R_IDLE: if (task_pop) begin
+        rel_entry    <= task_head;
+        rel_discard  <= 1'b0;
+        rel_local    <= 1'b0;
+        discard_turn <= 1'b1;
+        rel_state    <= R_ROW_REQ;
+      end else if (discard_pop) begin
+        rel_entry      <= discard_head.entry;
+        rel_discard    <= 1'b1;
+        rel_local      <= !discard_head.punted;
+        rel_tail       <= discard_head.tail;
+        rel_desc       <= discard_head.head;
+        rel_info       <= '0;
+        discard_turn   <= 1'b0;
+        rel_state      <= R_ARRIVE;
+      end
+
+      // Head and key of a task's entry stay fixed until its release
+      // frees it. The row is read again when a write to it met the read.
+      R_ROW_REQ: if (!s2_valid) begin
+        row_stale <= entry_write && entry_write_addr == {1'b0, rel_entry};
+        rel_delay <= 2'd1;
+        rel_state <= R_ROW;
+      end
+      R_ROW: begin
+        rel_delay <= rel_delay - 1'b1;
+        if (rel_delay == 2'd0) begin
+          rel_key   <= f_row.key.key;
+          rel_desc  <= f_row.state.head;
+          rel_info  <= f_row.state.head_info;
+          rel_state <= row_stale ? R_ROW_REQ : R_ARRIVE;
+        end
+      end
+
+      // wait for the copy, then read its first word address
+      R_ARRIVE: if (arrived_q && arrive_settled) begin
+        rel_delay <= 2'd2;
+        rel_state <= R_FIRST;
+      end
+      R_FIRST: begin
+        rel_delay <= rel_delay - 1'b1;
+        if (rel_delay == 2'd0) begin
+          rel_addr  <= first_f;
+          rel_count <= '0;
+          rel_to_in <= rel_info[10:8] != INGRESS_HOST;
+          rel_state <= rel_discard ? R_READ : R_VALUE_REQ;
+        end
+      end
+
+      // the value is read when the frame starts and read again when a
+      // value write to the entry met the read
+      R_VALUE_REQ: if (!s2_valid) begin
+        value_stale <= value_write && value_write_entry == rel_entry;
+        rel_delay   <= 2'd1;
+        rel_state   <= R_VALUE;
+      end
+      R_VALUE: begin
+        rel_delay <= rel_delay - 1'b1;
+        if (rel_delay == 2'd0) begin
+          rel_decision           <= '0;
+          rel_decision.ingress   <= rel_info[10:8];
+          rel_decision.frame_tag <= rel_info[7:0];
+          rel_decision.key       <= rel_key;
+          rel_decision.action    <= ACT_FORWARD;
+          rel_decision.value     <= f_value.value;
+          rel_decision.nexthop   <= f_value.nexthop;
+          rel_decision.entry     <= rel_entry;
+          if (value_stale || (value_write && value_write_entry == rel_entry))
+            rel_state <= R_VALUE_REQ;
+          else
+            rel_state <= f_value.absent ? R_PREFIX_REQ : R_READ;
+        end
+      end
+      R_PREFIX_REQ: if (mt_req_ready) rel_state <= R_PREFIX_RSP;
+      R_PREFIX_RSP: if (mt_rsp_valid) begin
+        rel_decision.action  <= mt_rsp_action;
+        rel_decision.value   <= mt_rsp_value;
+        rel_decision.nexthop <= mt_rsp_nexthop;
+        rel_state <= R_READ;
+      end
+
+      // words
+      R_READ: rel_state <= R_WAIT;
+      R_WAIT: begin
+        rel_data  <= b_dout;
+        rel_state <= R_WORD;
+      end
+      R_WORD: if (rel_taken) begin
+        rel_count <= rel_count + 1'b1;
+        if (rel_word.last) begin
+          rel_events[rel_discard ? 11 : 15] <= 1'b1;
+          rel_state <= R_SPLICE;
+        end else begin
+          rel_addr  <= rel_data[128 +: WORD_A_W];
+          rel_state <= R_WAIT;
+        end
+      end
+
+      // return the words, then ask S3 whether the list goes on
+      R_SPLICE: if (splice_go && rel_local) begin
+        rel_more  <= rel_desc != rel_tail;
+        rel_delay <= 2'd2;
+        rel_state <= rel_desc != rel_tail ? R_LINK : R_FREE;
+      end else if (splice_go) begin
+        rel_state <= R_CHECK;
+      end
+      R_CHECK:  if (!rchk_pending) rel_state <= R_NEXT;
+      // A descriptor is freed only after the check, so it cannot join the
+      // same list again while the check is pending, and after its link has
+      // been read.
+      R_NEXT: if (s3_valid && s3.kind == K_RCHK) begin
+        rel_more  <= rchk_more;
+        rel_delay <= 2'd2;
+        rel_state <= rchk_more ? R_LINK : R_FREE;
+      end
+      R_LINK: begin
+        rel_delay <= rel_delay - 1'b1;
+        if (rel_delay == 2'd0) begin
+          rel_link  <= desc_f;
+          rel_state <= R_FREE;
+        end
+      end
+      R_FREE: if (!dfree_valid) begin
+        dfree_valid <= 1'b1;
+        dfree_desc  <= rel_desc;
+        rel_desc    <= rel_link.next;
+        rel_info    <= rel_link.next_info;
+        rel_state   <= rel_more ? R_ARRIVE : R_IDLE;
+      end
+      default: rel_state <= R_IDLE;
+    endcase
+
+    // reset last, so the data fields take no reset
     if (rst) begin
       rel_state    <= R_IDLE;
       dfree_valid  <= 1'b0;
       discard_turn <= 1'b0;
-    end else begin
-      if (dfree_to_queue || dfree_to_list) dfree_valid <= 1'b0;
-
-      if (value_write && value_write_entry == rel_entry) value_stale <= 1'b1;
-
-      unique case (rel_state)
-        R_IDLE: if (task_pop) begin
-          rel_entry    <= task_head;
-          rel_discard  <= 1'b0;
-          rel_local    <= 1'b0;
-          discard_turn <= 1'b1;
-          rel_state    <= R_ROW_REQ;
-        end else if (discard_pop) begin
-          rel_entry      <= discard_head.entry;
-          rel_discard    <= 1'b1;
-          rel_local      <= !discard_head.punted;
-          rel_tail       <= discard_head.tail;
-          rel_desc       <= discard_head.head;
-          rel_info       <= '0;
-          discard_turn   <= 1'b0;
-          rel_state      <= R_ARRIVE;
-        end
-
-        // Head and key of a task's entry stay fixed until its release
-        // frees it. The row is read again when a write to it met the read.
-        R_ROW_REQ: if (!s2_valid) begin
-          row_stale <= entry_write && entry_write_addr == {1'b0, rel_entry};
-          rel_delay <= 2'd1;
-          rel_state <= R_ROW;
-        end
-        R_ROW: begin
-          rel_delay <= rel_delay - 1'b1;
-          if (rel_delay == 2'd0) begin
-            rel_key   <= f_row.key.key;
-            rel_desc  <= f_row.state.head;
-            rel_info  <= f_row.state.head_info;
-            rel_state <= row_stale ? R_ROW_REQ : R_ARRIVE;
-          end
-        end
-
-        // wait for the copy, then read its first word address
-        R_ARRIVE: if (arrived_q && arrive_settled) begin
-          rel_delay <= 2'd2;
-          rel_state <= R_FIRST;
-        end
-        R_FIRST: begin
-          rel_delay <= rel_delay - 1'b1;
-          if (rel_delay == 2'd0) begin
-            rel_addr  <= first_f;
-            rel_count <= '0;
-            rel_to_in <= rel_info[10:8] != INGRESS_HOST;
-            rel_state <= rel_discard ? R_READ : R_VALUE_REQ;
-          end
-        end
-
-        // the value is read when the frame starts and read again when a
-        // value write to the entry met the read
-        R_VALUE_REQ: if (!s2_valid) begin
-          value_stale <= value_write && value_write_entry == rel_entry;
-          rel_delay   <= 2'd1;
-          rel_state   <= R_VALUE;
-        end
-        R_VALUE: begin
-          rel_delay <= rel_delay - 1'b1;
-          if (rel_delay == 2'd0) begin
-            rel_decision           <= '0;
-            rel_decision.ingress   <= rel_info[10:8];
-            rel_decision.frame_tag <= rel_info[7:0];
-            rel_decision.key       <= rel_key;
-            rel_decision.action    <= ACT_FORWARD;
-            rel_decision.value     <= f_value.value;
-            rel_decision.nexthop   <= f_value.nexthop;
-            rel_decision.entry     <= rel_entry;
-            if (value_stale || (value_write && value_write_entry == rel_entry))
-              rel_state <= R_VALUE_REQ;
-            else
-              rel_state <= f_value.absent ? R_PREFIX_REQ : R_READ;
-          end
-        end
-        R_PREFIX_REQ: if (mt_req_ready) rel_state <= R_PREFIX_RSP;
-        R_PREFIX_RSP: if (mt_rsp_valid) begin
-          rel_decision.action  <= mt_rsp_action;
-          rel_decision.value   <= mt_rsp_value;
-          rel_decision.nexthop <= mt_rsp_nexthop;
-          rel_state <= R_READ;
-        end
-
-        // words
-        R_READ: rel_state <= R_WAIT;
-        R_WAIT: begin
-          rel_data  <= b_dout;
-          rel_state <= R_WORD;
-        end
-        R_WORD: if (rel_taken) begin
-          rel_count <= rel_count + 1'b1;
-          if (rel_word.last) begin
-            rel_events[rel_discard ? 11 : 15] <= 1'b1;
-            rel_state <= R_SPLICE;
-          end else begin
-            rel_addr  <= rel_data[128 +: WORD_A_W];
-            rel_state <= R_WAIT;
-          end
-        end
-
-        // return the words, then ask S3 whether the list goes on
-        R_SPLICE: if (splice_go && rel_local) begin
-          rel_more  <= rel_desc != rel_tail;
-          rel_delay <= 2'd2;
-          rel_state <= rel_desc != rel_tail ? R_LINK : R_FREE;
-        end else if (splice_go) begin
-          rel_state <= R_CHECK;
-        end
-        R_CHECK:  if (!rchk_pending) rel_state <= R_NEXT;
-        // A descriptor is freed only after the check, so it cannot join the
-        // same list again while the check is pending, and after its link has
-        // been read.
-        R_NEXT: if (s3_valid && s3.kind == K_RCHK) begin
-          rel_more  <= rchk_more;
-          rel_delay <= 2'd2;
-          rel_state <= rchk_more ? R_LINK : R_FREE;
-        end
-        R_LINK: begin
-          rel_delay <= rel_delay - 1'b1;
-          if (rel_delay == 2'd0) begin
-            rel_link  <= desc_f;
-            rel_state <= R_FREE;
-          end
-        end
-        R_FREE: if (!dfree_valid) begin
-          dfree_valid <= 1'b1;
-          dfree_desc  <= rel_desc;
-          rel_desc    <= rel_link.next;
-          rel_info    <= rel_link.next_info;
-          rel_state   <= rel_more ? R_ARRIVE : R_IDLE;
-        end
-        default: rel_state <= R_IDLE;
-      endcase
     end
   end
 

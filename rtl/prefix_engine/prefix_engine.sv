@@ -413,10 +413,8 @@ module prefix_engine
   assign order_pop       = head_ready && (!dec_out_valid || dec_out_ready);
   assign main_result_pop = order_pop && head_prefix;
 
-  always_ff @(posedge clk)
-    if (rst) begin
-      dec_out_valid <= 1'b0;
-    end else if (!dec_out_valid || dec_out_ready) begin
+  always_ff @(posedge clk) begin
+    if (!dec_out_valid || dec_out_ready) begin
       dec_out_valid <= head_ready;
       if (head_ready) begin
         dec_out <= order_head;
@@ -427,6 +425,12 @@ module prefix_engine
         end
       end
     end
+
+    // reset last, so the data fields take no reset
+    if (rst) begin
+      dec_out_valid <= 1'b0;
+    end
+  end
 
   // =========================================================================
   // miss_tracker answers
@@ -460,10 +464,8 @@ module prefix_engine
 
   assign mt_pop = !mt_result_empty && (!mt_rsp_valid || mt_rsp_ready);
 
-  always_ff @(posedge clk)
-    if (rst) begin
-      mt_rsp_valid <= 1'b0;
-    end else if (!mt_rsp_valid || mt_rsp_ready) begin
+  always_ff @(posedge clk) begin
+    if (!mt_rsp_valid || mt_rsp_ready) begin
       mt_rsp_valid <= !mt_result_empty;
       if (!mt_result_empty) begin
         mt_rsp_tag     <= mt_tag_head;
@@ -472,6 +474,12 @@ module prefix_engine
         mt_rsp_nexthop <= mt_result.nexthop;
       end
     end
+
+    // reset last, so the data fields take no reset
+    if (rst) begin
+      mt_rsp_valid <= 1'b0;
+    end
+  end
 
   // =========================================================================
   // Table writes
@@ -522,24 +530,26 @@ module prefix_engine
   assign root_write_held = write_held && |region[4:2];
   assign wr_ready  = !rst && !write_held;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    if (wr_valid && wr_ready) begin
+      write_held <= 1'b1;
+      write_addr <= wr_addr;
+      write_data <= wr_data;
+    end else if (write_now) begin
+      write_held <= 1'b0;
+    end
+
+    // lookups started before a root or directory write must finish
+    // before any later write may reuse what they read
+    if (write_now && |region[4:2])        fence <= inflight - 5'(completion);
+    else if (fence != '0 && completion)   fence <= fence - 5'd1;
+
+    // reset last, so the data fields take no reset
     if (rst) begin
       write_held <= 1'b0;
       fence      <= '0;
-    end else begin
-      if (wr_valid && wr_ready) begin
-        write_held <= 1'b1;
-        write_addr <= wr_addr;
-        write_data <= wr_data;
-      end else if (write_now) begin
-        write_held <= 1'b0;
-      end
-
-      // lookups started before a root or directory write must finish
-      // before any later write may reuse what they read
-      if (write_now && |region[4:2])        fence <= inflight - 5'(completion);
-      else if (fence != '0 && completion)   fence <= fence - 5'd1;
     end
+  end
 
   // =========================================================================
   // Tables

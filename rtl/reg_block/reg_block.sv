@@ -254,6 +254,149 @@ module reg_block
   logic [31:0] write_data;
 
   always_ff @(posedge clk) begin
+    malformed   <= 1'b0;
+    gap_seen    <= 1'b0;
+    repeat_seen <= 1'b0;
+
+    // After a write of TABLE_SEQ, a number taken as next may still be in
+    // flight from before the write, so its mark is not yet in the RAM.
+    // Such messages take the slow path until every acknowledgement owed
+    // at the write has been taken.
+    if (write_strobe && write_addr == A_TABLE_SEQ) begin
+      table_seq  <= write_data[15:0];
+      marks_owed <= 1'b1;
+    end else if (in_flight == '0) begin
+      marks_owed <= 1'b0;
+    end
+
+    case (rx_state)
+      R_HEADER: if (rx_take) begin
+        header      <= ctl_rx_data.data;
+        number      <= header_number;
+        fill_line   <= header_fill;
+        sort_next   <= header_table && distance == 16'd0;
+        sort_apply  <= header_table && (distance == 16'd0 || distance[15]);
+        fast_ok     <= !marks_owed;
+        received    <= '0;
+        if (!header_ok) begin
+          malformed <= 1'b1;
+          rx_state  <= ctl_rx_data.last ? R_HEADER : R_DRAIN;
+        end else if (header_table) begin
+          rx_state <= R_ENTRY;
+        end else begin
+          rx_state <= R_REG_WAIT;
+        end
+      end
+
+      // Entry block. A fill_line image follows only after the channel is
+      // known, because it is written straight into that channel's image RAM.
+      R_ENTRY: if (rx_take) begin
+        entry_block <= {entry_block[255:0], ctl_rx_data.data};
+        received    <= received + 1'b1;
+        if (received == 4'd2) begin
+          if (fill_line == ctl_rx_data.last) begin
+            malformed <= 1'b1;
+            rx_state  <= ctl_rx_data.last ? R_HEADER : R_DRAIN;
+          end else if (ctl_rx_data.last &&
+                       (ctl_rx_data.error || ctl_rx_data.empty != '0)) begin
+            malformed <= 1'b1;
+            rx_state  <= R_HEADER;
+          end else begin
+            rx_state <= R_HASH;
+          end
+        end else if (ctl_rx_data.last) begin
+          malformed <= 1'b1;
+          rx_state  <= R_HEADER;
+        end
+      end
+
+      R_DRAIN: if (rx_take && ctl_rx_data.last) rx_state <= R_HEADER;
+
+      // channel and bucket of the key
+      R_HASH: begin
+        hash     <= h3(key_t'(entry_block[383:224]));
+        received <= '0;
+        rx_state <= R_BUCKET;
+      end
+
+      R_BUCKET: begin
+        bucket  <= bucket_of(hash);
+        channel <= hash[0];
+        if (!fill_line)
+          rx_state <= R_SORT;
+        else if (sort_apply && pending_valid[hash[0]])
+          rx_state <= R_IMAGE_WAIT;
+        else
+          rx_state <= R_IMAGE;
+      end
+
+      R_IMAGE_WAIT: if (!(sort_apply && pending_valid[channel])) rx_state <= R_IMAGE;
+
+      R_IMAGE: if (rx_take) begin
+        received <= received + 1'b1;
+        if (received == 4'd9) begin
+          if (!ctl_rx_data.last) begin
+            malformed <= 1'b1;
+            rx_state  <= R_DRAIN;
+          end else if (ctl_rx_data.error || ctl_rx_data.empty != '0) begin
+            malformed <= 1'b1;
+            rx_state  <= R_HEADER;
+          end else begin
+            rx_state <= R_SORT;
+          end
+        end else if (ctl_rx_data.last) begin
+          malformed <= 1'b1;
+          rx_state  <= R_HEADER;
+        end
+      end
+
+      R_SORT: begin
+        if (!sort_apply) begin
+          gap_seen <= 1'b1;
+          rx_state <= R_HEADER;
+        end else if (fast_next) begin
+          if (!pending_valid[channel]) begin
+            table_seq <= table_seq + 1'b1;
+            rx_state  <= R_HEADER;
+          end
+        end else begin
+          rx_state <= R_SETTLE;
+        end
+      end
+
+      // An earlier number, or a next one whose mark may be set, is decided
+      // once every table message taken before it has been acknowledged, so
+      // the RAM holds the mark and result of its first copy.
+      R_SETTLE: if (!table_busy && in_flight == '0) rx_state <= R_MARK_READ;
+
+      R_MARK_READ: rx_state <= R_MARK_LATE;
+
+      R_MARK_LATE: begin
+        repeat_seen <= entry_marked;
+        rx_state    <= R_MARKED;
+      end
+
+      R_MARKED: if (!repeat_mark || repeat_sent) begin
+        if (sort_next) table_seq <= table_seq + 1'b1;
+        rx_state <= R_HEADER;
+      end
+
+      // register messages keep their place behind table messages
+      R_REG_WAIT: if (!table_busy)
+        rx_state <= (header_kind == MSG_REG_WRITE) ? R_WRITE : R_READ;
+
+      R_WRITE: if (!write_hold) rx_state <= R_HEADER;
+
+      R_READ: rx_state <= R_READ_WAIT;
+
+      R_READ_WAIT: if (read_done) rx_state <= R_REPLY;
+
+      R_REPLY: if (reply_sent) rx_state <= R_HEADER;
+
+      default: rx_state <= R_HEADER;
+    endcase
+
+    // reset last, so the data fields take no reset
     if (rst) begin
       rx_state    <= R_HEADER;
       malformed   <= 1'b0;
@@ -267,148 +410,6 @@ module reg_block
       fast_ok     <= 1'b0;
       marks_owed  <= 1'b0;
       table_seq   <= '0;
-    end else begin
-      malformed   <= 1'b0;
-      gap_seen    <= 1'b0;
-      repeat_seen <= 1'b0;
-
-      // After a write of TABLE_SEQ, a number taken as next may still be in
-      // flight from before the write, so its mark is not yet in the RAM.
-      // Such messages take the slow path until every acknowledgement owed
-      // at the write has been taken.
-      if (write_strobe && write_addr == A_TABLE_SEQ) begin
-        table_seq  <= write_data[15:0];
-        marks_owed <= 1'b1;
-      end else if (in_flight == '0) begin
-        marks_owed <= 1'b0;
-      end
-
-      case (rx_state)
-        R_HEADER: if (rx_take) begin
-          header      <= ctl_rx_data.data;
-          number      <= header_number;
-          fill_line   <= header_fill;
-          sort_next   <= header_table && distance == 16'd0;
-          sort_apply  <= header_table && (distance == 16'd0 || distance[15]);
-          fast_ok     <= !marks_owed;
-          received    <= '0;
-          if (!header_ok) begin
-            malformed <= 1'b1;
-            rx_state  <= ctl_rx_data.last ? R_HEADER : R_DRAIN;
-          end else if (header_table) begin
-            rx_state <= R_ENTRY;
-          end else begin
-            rx_state <= R_REG_WAIT;
-          end
-        end
-
-        // Entry block. A fill_line image follows only after the channel is
-        // known, because it is written straight into that channel's image RAM.
-        R_ENTRY: if (rx_take) begin
-          entry_block <= {entry_block[255:0], ctl_rx_data.data};
-          received    <= received + 1'b1;
-          if (received == 4'd2) begin
-            if (fill_line == ctl_rx_data.last) begin
-              malformed <= 1'b1;
-              rx_state  <= ctl_rx_data.last ? R_HEADER : R_DRAIN;
-            end else if (ctl_rx_data.last &&
-                         (ctl_rx_data.error || ctl_rx_data.empty != '0)) begin
-              malformed <= 1'b1;
-              rx_state  <= R_HEADER;
-            end else begin
-              rx_state <= R_HASH;
-            end
-          end else if (ctl_rx_data.last) begin
-            malformed <= 1'b1;
-            rx_state  <= R_HEADER;
-          end
-        end
-
-        R_DRAIN: if (rx_take && ctl_rx_data.last) rx_state <= R_HEADER;
-
-        // channel and bucket of the key
-        R_HASH: begin
-          hash     <= h3(key_t'(entry_block[383:224]));
-          received <= '0;
-          rx_state <= R_BUCKET;
-        end
-
-        R_BUCKET: begin
-          bucket  <= bucket_of(hash);
-          channel <= hash[0];
-          if (!fill_line)
-            rx_state <= R_SORT;
-          else if (sort_apply && pending_valid[hash[0]])
-            rx_state <= R_IMAGE_WAIT;
-          else
-            rx_state <= R_IMAGE;
-        end
-
-        R_IMAGE_WAIT: if (!(sort_apply && pending_valid[channel])) rx_state <= R_IMAGE;
-
-        R_IMAGE: if (rx_take) begin
-          received <= received + 1'b1;
-          if (received == 4'd9) begin
-            if (!ctl_rx_data.last) begin
-              malformed <= 1'b1;
-              rx_state  <= R_DRAIN;
-            end else if (ctl_rx_data.error || ctl_rx_data.empty != '0) begin
-              malformed <= 1'b1;
-              rx_state  <= R_HEADER;
-            end else begin
-              rx_state <= R_SORT;
-            end
-          end else if (ctl_rx_data.last) begin
-            malformed <= 1'b1;
-            rx_state  <= R_HEADER;
-          end
-        end
-
-        R_SORT: begin
-          if (!sort_apply) begin
-            gap_seen <= 1'b1;
-            rx_state <= R_HEADER;
-          end else if (fast_next) begin
-            if (!pending_valid[channel]) begin
-              table_seq <= table_seq + 1'b1;
-              rx_state  <= R_HEADER;
-            end
-          end else begin
-            rx_state <= R_SETTLE;
-          end
-        end
-
-        // An earlier number, or a next one whose mark may be set, is decided
-        // once every table message taken before it has been acknowledged, so
-        // the RAM holds the mark and result of its first copy.
-        R_SETTLE: if (!table_busy && in_flight == '0) rx_state <= R_MARK_READ;
-
-        R_MARK_READ: rx_state <= R_MARK_LATE;
-
-        R_MARK_LATE: begin
-          repeat_seen <= entry_marked;
-          rx_state    <= R_MARKED;
-        end
-
-        R_MARKED: if (!repeat_mark || repeat_sent) begin
-          if (sort_next) table_seq <= table_seq + 1'b1;
-          rx_state <= R_HEADER;
-        end
-
-        // register messages keep their place behind table messages
-        R_REG_WAIT: if (!table_busy)
-          rx_state <= (header_kind == MSG_REG_WRITE) ? R_WRITE : R_READ;
-
-        R_WRITE: if (!write_hold) rx_state <= R_HEADER;
-
-        R_READ: rx_state <= R_READ_WAIT;
-
-        R_READ_WAIT: if (read_done) rx_state <= R_REPLY;
-
-        R_REPLY: if (reply_sent) rx_state <= R_HEADER;
-
-        default: rx_state <= R_HEADER;
-      endcase
     end
   end
 

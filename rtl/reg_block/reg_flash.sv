@@ -60,6 +60,36 @@ module reg_flash #(
   logic [DIV_W-1:0] divide;
 
   always_ff @(posedge clk) begin
+    byte_done <= 1'b0;
+    if (byte_go) begin
+      byte_busy <= 1'b1;
+      shift_out <= byte_tx;
+      mosi      <= byte_tx[7];
+      bit_index <= 3'd7;
+      divide    <= '0;
+      sck       <= 1'b0;
+    end else if (byte_busy) begin
+      if (divide == DIV_W'(DIVIDER - 1)) begin
+        divide <= '0;
+        if (!sck) begin
+          sck     <= 1'b1;
+          byte_rx <= {byte_rx[6:0], miso};
+        end else begin
+          sck <= 1'b0;
+          if (bit_index == 3'd0) begin
+            byte_busy <= 1'b0;
+            byte_done <= 1'b1;
+          end else begin
+            bit_index <= bit_index - 1'b1;
+            mosi      <= shift_out[bit_index - 1'b1];
+          end
+        end
+      end else begin
+        divide <= divide + 1'b1;
+      end
+    end
+
+    // reset last, so the data fields take no reset
     if (rst) begin
       byte_busy <= 1'b0;
       byte_done <= 1'b0;
@@ -67,35 +97,6 @@ module reg_flash #(
       mosi      <= 1'b0;
       divide    <= '0;
       bit_index <= '0;
-    end else begin
-      byte_done <= 1'b0;
-      if (byte_go) begin
-        byte_busy <= 1'b1;
-        shift_out <= byte_tx;
-        mosi      <= byte_tx[7];
-        bit_index <= 3'd7;
-        divide    <= '0;
-        sck       <= 1'b0;
-      end else if (byte_busy) begin
-        if (divide == DIV_W'(DIVIDER - 1)) begin
-          divide <= '0;
-          if (!sck) begin
-            sck     <= 1'b1;
-            byte_rx <= {byte_rx[6:0], miso};
-          end else begin
-            sck <= 1'b0;
-            if (bit_index == 3'd0) begin
-              byte_busy <= 1'b0;
-              byte_done <= 1'b1;
-            end else begin
-              bit_index <= bit_index - 1'b1;
-              mosi      <= shift_out[bit_index - 1'b1];
-            end
-          end
-        end else begin
-          divide <= divide + 1'b1;
-        end
-      end
     end
   end
 
@@ -175,6 +176,187 @@ module reg_flash #(
   assign word_next  = {word[23:0], byte_rx};
 
   always_ff @(posedge clk) begin
+    byte_go       <= 1'b0;
+    engine_write  <= 1'b0;
+    refused_pulse <= 1'b0;
+
+    if (cmd_valid && refuse) begin
+      refused       <= 1'b1;
+      refused_pulse <= 1'b1;
+    end
+
+    case (state)
+      S_IDLE: begin
+        if (cmd_valid && !refuse) begin
+          busy    <= 1'b1;
+          done    <= 1'b0;
+          refused <= 1'b0;
+          op      <= cmd_op;
+          addr    <= cmd_addr;
+          length  <= cmd_length;
+          count   <= '0;
+          cs_n    <= 1'b0;
+          byte_go <= 1'b1;
+          if (cmd_op == OP_READ) begin
+            byte_tx <= SPI_READ;
+            state   <= S_COMMAND;
+          end else begin
+            byte_tx <= SPI_WREN;
+            state   <= S_WREN;
+          end
+        end
+      end
+
+      // write enable
+      S_WREN: if (byte_done) begin
+        cs_n  <= 1'b1;
+        gap   <= 5'(CS_GAP - 1);
+        state <= S_WREN_GAP;
+      end
+
+      S_WREN_GAP: begin
+        if (gap != '0) begin
+          gap <= gap - 1'b1;
+        end else begin
+          cs_n    <= 1'b0;
+          byte_go <= 1'b1;
+          byte_tx <= (op == OP_ERASE) ? SPI_ERASE : SPI_PROGRAM;
+          state   <= S_COMMAND;
+        end
+      end
+
+      // opcode and address
+      S_COMMAND: if (byte_done) begin
+        byte_go   <= 1'b1;
+        byte_tx   <= addr[23:16];
+        addr_left <= 2'd2;
+        state     <= S_ADDRESS;
+      end
+
+      S_ADDRESS: if (byte_done) begin
+        if (addr_left != 2'd0) begin
+          byte_go   <= 1'b1;
+          byte_tx   <= (addr_left == 2'd2) ? addr[15:8] : addr[7:0];
+          addr_left <= addr_left - 1'b1;
+        end else if (op == OP_ERASE) begin
+          cs_n  <= 1'b1;
+          gap   <= 5'(CS_GAP - 1);
+          state <= S_END_GAP;
+        end else if (op == OP_PROGRAM) begin
+          state <= S_FETCH;
+        end else begin
+          byte_go <= 1'b1;
+          byte_tx <= 8'h00;
+          state   <= S_READ_DATA;
+        end
+      end
+
+      // program data, one buffer word per four bytes
+      S_FETCH: begin
+        engine_addr <= count[7:2];
+        state       <= S_FETCH_WAIT;
+      end
+
+      S_FETCH_WAIT: begin
+        state <= S_WRITE_DATA;
+      end
+
+      S_WRITE_DATA: begin
+        if (!byte_busy && !byte_done && count[1:0] == 2'd0 && !byte_go) begin
+          word    <= {ram_rdata[23:0], 8'h00};
+          byte_go <= 1'b1;
+          byte_tx <= ram_rdata[31:24];
+        end else if (byte_done) begin
+          count <= count_next;
+          if (count_next == length) begin
+            cs_n  <= 1'b1;
+            gap   <= 5'(CS_GAP - 1);
+            state <= S_END_GAP;
+          end else if (count_next[1:0] == 2'd0) begin
+            state <= S_FETCH;
+          end else begin
+            word    <= {word[23:0], 8'h00};
+            byte_go <= 1'b1;
+            byte_tx <= word[31:24];
+          end
+        end
+      end
+
+      // read data, stored big-endian and left-aligned in the last word
+      S_READ_DATA: if (byte_done) begin
+        word  <= word_next;
+        count <= count_next;
+        if (count[1:0] == 2'd3 || count_next == length) begin
+          engine_write <= 1'b1;
+          engine_addr  <= count[7:2];
+          engine_wdata <= word_next << {~count[1:0], 3'b000};
+          state        <= S_STORE;
+        end else begin
+          byte_go <= 1'b1;
+          byte_tx <= 8'h00;
+        end
+      end
+
+      S_STORE: begin
+        if (count == length) begin
+          cs_n  <= 1'b1;
+          gap   <= 5'(CS_GAP - 1);
+          state <= S_END_GAP;
+        end else begin
+          byte_go <= 1'b1;
+          byte_tx <= 8'h00;
+          state   <= S_READ_DATA;
+        end
+      end
+
+      // end of command, then status polling for erase and program
+      S_END_GAP: begin
+        if (gap != '0) begin
+          gap <= gap - 1'b1;
+        end else if (op == OP_READ) begin
+          busy  <= 1'b0;
+          done  <= 1'b1;
+          state <= S_IDLE;
+        end else begin
+          cs_n    <= 1'b0;
+          byte_go <= 1'b1;
+          byte_tx <= SPI_RDSR;
+          state   <= S_POLL_COMMAND;
+        end
+      end
+
+      S_POLL_COMMAND: if (byte_done) begin
+        byte_go <= 1'b1;
+        byte_tx <= 8'h00;
+        state   <= S_POLL_READ;
+      end
+
+      S_POLL_READ: if (byte_done) begin
+        status_byte <= byte_rx;
+        if (byte_rx[0]) begin
+          byte_go <= 1'b1;
+          byte_tx <= 8'h00;
+        end else begin
+          cs_n  <= 1'b1;
+          gap   <= 5'(CS_GAP - 1);
+          state <= S_POLL_GAP;
+        end
+      end
+
+      S_POLL_GAP: begin
+        if (gap != '0) begin
+          gap <= gap - 1'b1;
+        end else begin
+          busy  <= 1'b0;
+          done  <= 1'b1;
+          state <= S_IDLE;
+        end
+      end
+
+      default: state <= S_IDLE;
+    endcase
+
+    // reset last, so the data fields take no reset
     if (rst) begin
       state         <= S_IDLE;
       busy          <= 1'b0;
@@ -186,186 +368,6 @@ module reg_flash #(
       byte_go       <= 1'b0;
       engine_write  <= 1'b0;
       gap           <= '0;
-    end else begin
-      byte_go       <= 1'b0;
-      engine_write  <= 1'b0;
-      refused_pulse <= 1'b0;
-
-      if (cmd_valid && refuse) begin
-        refused       <= 1'b1;
-        refused_pulse <= 1'b1;
-      end
-
-      case (state)
-        S_IDLE: begin
-          if (cmd_valid && !refuse) begin
-            busy    <= 1'b1;
-            done    <= 1'b0;
-            refused <= 1'b0;
-            op      <= cmd_op;
-            addr    <= cmd_addr;
-            length  <= cmd_length;
-            count   <= '0;
-            cs_n    <= 1'b0;
-            byte_go <= 1'b1;
-            if (cmd_op == OP_READ) begin
-              byte_tx <= SPI_READ;
-              state   <= S_COMMAND;
-            end else begin
-              byte_tx <= SPI_WREN;
-              state   <= S_WREN;
-            end
-          end
-        end
-
-        // write enable
-        S_WREN: if (byte_done) begin
-          cs_n  <= 1'b1;
-          gap   <= 5'(CS_GAP - 1);
-          state <= S_WREN_GAP;
-        end
-
-        S_WREN_GAP: begin
-          if (gap != '0) begin
-            gap <= gap - 1'b1;
-          end else begin
-            cs_n    <= 1'b0;
-            byte_go <= 1'b1;
-            byte_tx <= (op == OP_ERASE) ? SPI_ERASE : SPI_PROGRAM;
-            state   <= S_COMMAND;
-          end
-        end
-
-        // opcode and address
-        S_COMMAND: if (byte_done) begin
-          byte_go   <= 1'b1;
-          byte_tx   <= addr[23:16];
-          addr_left <= 2'd2;
-          state     <= S_ADDRESS;
-        end
-
-        S_ADDRESS: if (byte_done) begin
-          if (addr_left != 2'd0) begin
-            byte_go   <= 1'b1;
-            byte_tx   <= (addr_left == 2'd2) ? addr[15:8] : addr[7:0];
-            addr_left <= addr_left - 1'b1;
-          end else if (op == OP_ERASE) begin
-            cs_n  <= 1'b1;
-            gap   <= 5'(CS_GAP - 1);
-            state <= S_END_GAP;
-          end else if (op == OP_PROGRAM) begin
-            state <= S_FETCH;
-          end else begin
-            byte_go <= 1'b1;
-            byte_tx <= 8'h00;
-            state   <= S_READ_DATA;
-          end
-        end
-
-        // program data, one buffer word per four bytes
-        S_FETCH: begin
-          engine_addr <= count[7:2];
-          state       <= S_FETCH_WAIT;
-        end
-
-        S_FETCH_WAIT: begin
-          state <= S_WRITE_DATA;
-        end
-
-        S_WRITE_DATA: begin
-          if (!byte_busy && !byte_done && count[1:0] == 2'd0 && !byte_go) begin
-            word    <= {ram_rdata[23:0], 8'h00};
-            byte_go <= 1'b1;
-            byte_tx <= ram_rdata[31:24];
-          end else if (byte_done) begin
-            count <= count_next;
-            if (count_next == length) begin
-              cs_n  <= 1'b1;
-              gap   <= 5'(CS_GAP - 1);
-              state <= S_END_GAP;
-            end else if (count_next[1:0] == 2'd0) begin
-              state <= S_FETCH;
-            end else begin
-              word    <= {word[23:0], 8'h00};
-              byte_go <= 1'b1;
-              byte_tx <= word[31:24];
-            end
-          end
-        end
-
-        // read data, stored big-endian and left-aligned in the last word
-        S_READ_DATA: if (byte_done) begin
-          word  <= word_next;
-          count <= count_next;
-          if (count[1:0] == 2'd3 || count_next == length) begin
-            engine_write <= 1'b1;
-            engine_addr  <= count[7:2];
-            engine_wdata <= word_next << {~count[1:0], 3'b000};
-            state        <= S_STORE;
-          end else begin
-            byte_go <= 1'b1;
-            byte_tx <= 8'h00;
-          end
-        end
-
-        S_STORE: begin
-          if (count == length) begin
-            cs_n  <= 1'b1;
-            gap   <= 5'(CS_GAP - 1);
-            state <= S_END_GAP;
-          end else begin
-            byte_go <= 1'b1;
-            byte_tx <= 8'h00;
-            state   <= S_READ_DATA;
-          end
-        end
-
-        // end of command, then status polling for erase and program
-        S_END_GAP: begin
-          if (gap != '0) begin
-            gap <= gap - 1'b1;
-          end else if (op == OP_READ) begin
-            busy  <= 1'b0;
-            done  <= 1'b1;
-            state <= S_IDLE;
-          end else begin
-            cs_n    <= 1'b0;
-            byte_go <= 1'b1;
-            byte_tx <= SPI_RDSR;
-            state   <= S_POLL_COMMAND;
-          end
-        end
-
-        S_POLL_COMMAND: if (byte_done) begin
-          byte_go <= 1'b1;
-          byte_tx <= 8'h00;
-          state   <= S_POLL_READ;
-        end
-
-        S_POLL_READ: if (byte_done) begin
-          status_byte <= byte_rx;
-          if (byte_rx[0]) begin
-            byte_go <= 1'b1;
-            byte_tx <= 8'h00;
-          end else begin
-            cs_n  <= 1'b1;
-            gap   <= 5'(CS_GAP - 1);
-            state <= S_POLL_GAP;
-          end
-        end
-
-        S_POLL_GAP: begin
-          if (gap != '0) begin
-            gap <= gap - 1'b1;
-          end else begin
-            busy  <= 1'b0;
-            done  <= 1'b1;
-            state <= S_IDLE;
-          end
-        end
-
-        default: state <= S_IDLE;
-      endcase
     end
   end
 

@@ -626,7 +626,6 @@ module sdram_ctrl
 
       if (do_burst) begin
         cur_index <= next_index;
-        cur_addr  <= cur_addr + 11'd8;
         cur_more  <= cur_more2;
         cur_more2 <= next_index + 1'b1 < cur.bursts;
         cur_group <= next_index >= cur.split;
@@ -636,7 +635,6 @@ module sdram_ctrl
 
       if (swap_now) begin
         cur_valid <= nxt_valid;
-        cur_addr  <= nxt.base[10:0];
         cur_index <= '0;
         cur_more  <= nxt_valid && nxt.has_bursts;
         cur_more2 <= nxt.bursts > 4'd1;
@@ -650,15 +648,18 @@ module sdram_ctrl
         if (nxt_valid && nxt.kind == J_CLEAR) lost_flag <= 1'b0;
       end
 
-      // a fill job writes zero words and leaves the data field unused
-      if (dec_take) begin
-        nxt       <= make_job(dec_kind, dec_word, dec_bursts, dec_data);
-        nxt_valid <= 1'b1;
-      end else if (fill_issue) begin
-        nxt       <= make_job(J_FILL, fill_word[23:0], 4'd8, nxt.data);
-        nxt_valid <= 1'b1;
-      end
+      if (dec_take || fill_issue) nxt_valid <= 1'b1;
     end
+  end
+
+  // job fields, without reset
+  always_ff @(posedge sdram_clk) begin
+    if (do_burst) cur_addr <= cur_addr + 11'd8;
+    if (swap_now) cur_addr <= nxt.base[10:0];
+
+    // a fill job writes zero words and leaves the data field unused
+    if (dec_take)        nxt <= make_job(dec_kind, dec_word, dec_bursts, dec_data);
+    else if (fill_issue) nxt <= make_job(J_FILL, fill_word[23:0], 4'd8, nxt.data);
   end
 
   // the job itself is enabled by the registered swap alone
@@ -980,6 +981,16 @@ module sdram_ctrl
     else           refused <= {refused[1:0],
                                (push_valid && !push_ready) || (done_push && !done_room)};
 
+  // read data packing, without reset
+  always_ff @(posedge sdram_clk)
+    if (word_valid)
+      case (bucket_word[1:0])
+        2'd0: pack[95:64] <= dq_read;
+        2'd1: pack[63:32] <= dq_read;
+        2'd2: pack[31:0]  <= dq_read;
+        default: ;
+      endcase
+
   always_ff @(posedge sdram_clk or posedge sdram_rst) begin
     if (sdram_rst) begin
       bucket_word   <= '0;
@@ -992,12 +1003,6 @@ module sdram_ctrl
     end else begin
       if (word_valid) begin
         bucket_word <= bucket_end ? 6'd0 : bucket_word + 1'b1;
-        case (bucket_word[1:0])
-          2'd0: pack[95:64] <= dq_read;
-          2'd1: pack[63:32] <= dq_read;
-          2'd2: pack[31:0]  <= dq_read;
-          default: ;
-        endcase
       end
 
       // Jobs are counted one cycle after they are taken. No job is taken

@@ -256,15 +256,7 @@ module tunnel_out
 `endif
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      write_state <= W_HEADER;
-      wr_ptr      <= '0;
-      tag_next    <= '0;
-      words       <= '0;
-      store       <= 1'b1;
-      cur_tag     <= '0;
-      cur_vni     <= '0;
-    end else if (accept) begin
+    if (accept) begin
       case (write_state)
         W_HEADER: begin
           if (header.kind == MSG_TENANT) begin
@@ -288,6 +280,17 @@ module tunnel_out
         end
         default: if (tenant_word.last) write_state <= W_HEADER;
       endcase
+    end
+
+    // reset last, so the data fields take no reset
+    if (rst) begin
+      write_state <= W_HEADER;
+      wr_ptr      <= '0;
+      tag_next    <= '0;
+      words       <= '0;
+      store       <= 1'b1;
+      cur_tag     <= '0;
+      cur_vni     <= '0;
     end
   end
 
