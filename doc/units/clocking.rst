@@ -122,6 +122,14 @@ disagreement before the release. Any other register or memory that depends
 on the level takes it from a ``sync_bit`` instead. The reset-use check of CI
 (scripts/check_reset_use.py) enforces this on the netlist.
 
+The exceptions are data registers and memories of the same domain that are
+loaded through a ready or valid which the reset holds low at a port. A load
+at the asserting edge can happen or not, and is harmless because a valid
+bit, state or count cleared by the same reset guards the value until it is
+rewritten. Each such sink is named with its guard in the check's waiver
+list (tests/cases/reset_use/waivers.txt), and the check fails on a rejected
+sink that the list does not name and on a line that names no sink.
+
 4. Clock Crossings
 ==================
 
