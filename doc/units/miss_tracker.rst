@@ -523,6 +523,11 @@ Release engine waiting for a copy        The copy of the first resolved entry's 
                                          decided meanwhile and nothing is released. Once the copy is
                                          written, the 43 frames leave in the order of their replies and
                                          token
+Release rate at 256 bytes                16 inbound copies of 18 words and 16 outbound copies of 14
+                                         words, each the only frame of its entry, are resolved together
+                                         and leave in the order of their replies. Their spacing against
+                                         the 24.84 cycles a frame of eight port directions at 256 bytes
+                                         is a listed miss (DR-49)
 Full set                                 32 OVERLOAD keys of one set take ways 0 to 31 in order, a 33rd
                                          key of the set is dropped as DROP_NO_ENTRY while a key of
                                          another set takes way 0 of its own set, freed ways 2 and 5 are

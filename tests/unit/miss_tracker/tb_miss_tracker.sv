@@ -126,6 +126,16 @@ module tb_miss_tracker;
     if (watch_free && events[13] && free_seen < 0) free_seen = cycle_count;
   end
 
+  // cycle of the first word of each released frame, for the release rate
+  int  release_starts [$];
+  bit  release_mid = 0;
+
+  always @(posedge clk)
+    if ((rel_out_valid && rel_out_ready) || (rel_in_valid && rel_in_ready)) begin
+      if (!release_mid) release_starts.push_back(cycle_count);
+      release_mid = !(rel_out_valid ? rel_out_word.last : rel_in_word.last);
+    end
+
   // =========================================================================
   // Checks
   // =========================================================================
@@ -1556,6 +1566,47 @@ module tb_miss_tracker;
       released_decisions.delete();
       released_in.delete();
       wait_cycles(50);
+    end
+
+    // Released frames at 256 bytes: 16 inbound copies of 18 words and 16
+    // outbound copies of 14 words, each the only frame of its entry, are
+    // resolved together. Eight port directions at 256 bytes carry 3,623,188
+    // frames a second, so a frame may take 24.84 cycles.
+    begin
+      key_t        rate_key [32];
+      logic [7:0]  rate_entry [32], rate_gen [32];
+      int          rate_words [32];
+      ingress_t    rate_ingress [32];
+      int          first, spacing;
+
+      released_words.delete();
+      released_decisions.delete();
+      released_in.delete();
+      for (int i = 0; i < 32; i++) begin
+        rate_key[i] = make_key(8100 + i);
+        rate_words[i] = i % 2 == 0 ? 18 : 14;
+        rate_ingress[i] = i % 2 == 0 ? 3'(1 + i / 2 % 4) : INGRESS_HOST;
+        send_cpl(OP_LOOKUP, RES_HOST, rate_key[i], rate_ingress[i], 8'(i), '0, 0, 0, 0, rate_words[i]);
+        next_decision("miss for the release rate");
+        check(d.action == ACT_HOLD, "miss for the release rate holds");
+        hold_write(d.desc, rate_words[i], 8100 + i, i % 2 == 0);
+        expect_request(MSG_REQUEST, rate_key[i], "request for the release rate");
+        rate_entry[i] = msg_entry;
+        rate_gen[i] = msg_gen;
+      end
+      first = release_starts.size();
+      for (int i = 0; i < 32; i++)
+        send_cpl(OP_REFILL, RES_DONE, rate_key[i], rate_ingress[i], 8'd0, make_value(8100 + i),
+                 rate_entry[i], rate_gen[i], 0, 1, i % 2);
+      for (int i = 0; i < 32; i++)
+        expect_release(rate_words[i], 8100 + i, ACT_FORWARD, make_value(8100 + i), 8'(i), i % 2 == 0,
+                       "frame of the release rate");
+      check(release_starts.size() == first + 32, "32 frames of the release rate start");
+      spacing = release_starts.size() >= first + 32
+                ? (release_starts[first + 31] - release_starts[first + 8]) * 100 / 23 : 0;
+      check_listed_miss(spacing > 0 && spacing <= 2484,
+                        $sformatf("released frames at 256 bytes take %0d.%02d cycles each, budget 24.84",
+                                  spacing / 100, spacing % 100));
     end
 
     // -----------------------------------------------------------------------
