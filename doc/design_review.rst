@@ -23,8 +23,12 @@ miss_tracker's fourth pass (quarters counted in cycles, the discard queue,
 6-bit age epochs and the DR-33 update rule), and the clk_core reset
 carried on a primary clock network. It found DR-41 to DR-45. A review of
 the entry table of 8 sets of 32 ways with its signature replay found DR-46
-to DR-48. Every fix below is part of the specification, in the section
-named, except where a row says that it is not fixed.
+to DR-48. A review of the miss_tracker's admission change, in which the
+release task queue holds one entry number for each of the 256 entries,
+the release engine reads the head and key from the entry row and only
+lookups wait for room, found DR-49. Every fix below is part of the
+specification, in the section named, except where a row says that it is
+not fixed.
 
 Severity is high when the case reorders a flow, forwards with a wrong or
 removed mapping, loses an acknowledged update, stops a class or key for
@@ -528,6 +532,28 @@ DR-48   Found by the same review, which worked the      high      Not fixed, bec
         0.885 Erlang and wraps in about 5.8 ms at the
         rated load, and in 0.66 ms when entries live
         only briefly.
+DR-49   Found by the review of the miss_tracker's       medium    Not fixed, because the RTL or the               miss_tracker "released frames at 256
+        admission change, which reads the entry row               specification must change. A frame at 256       bytes" (listed miss), which reports a
+        when the release engine takes a task. At 256              bytes may take 24.84 cycles of the engine on    pass with a budget of 70 cycles
+        bytes with every lookup ending HOST, as for               average. The engine must then move about one
+        keys held only by the host (DR-47), every                 word a cycle, which needs two frames in flight
+        frame is held and released. The engine sends              because a word names the next one only two
+        one word every two cycles and spends 26 to 28             cycles after its read, and must overlap each
+        more cycles on each frame, so 16 inbound                  frame's own steps (arrival mark, first word,
+        copies of 18 words and 16 outbound copies of              value read, release check and link read) with
+        14 words, each the only frame of its entry,               the words of the frame before. Otherwise
+        leave one every 60.65 cycles (56.13 before the            specification 11.5 must give the release rate,
+        change). That is 1.48 million frames a second             and 11.6 and the known issues must state the
+        against the 3.62 million of eight port                    misses beyond it. The row read costs 2 to 5
+        directions (specification 11.1). Specification            cycles a task and is paid once for a list of
+        11.6 sizes the hold buffer for 8 Gb/s of                  several frames.
+        misses against the 20 us round trip but not
+        against this rate. At that load the copies
+        take 58.0 million words a second and the
+        releases return 23.7 million, so the buffer is
+        full about 46 us after the misses start, and
+        from then on 59% of the misses are punted (row
+        9 of specification 4.3) or dropped (row 2).
 ======  ==============================================  ========  ==============================================  ========================================
 
 DR-40 changes the block RAM count of the plan. The four MACs take 20
@@ -627,6 +653,56 @@ cycles a lookup. The 917 LUT4 that the change adds and the unit's miss of
 the 120 MHz check are already recorded in runs/miss_tracker_ooc.md (run
 18), and the review found nothing further there.
 
+The review of the admission change worked the cases below through the RTL
+of commit debe5a0, with top-level scenarios and a unit testbench written
+for the review and not committed, and found no fault beyond DR-49. No
+admission waits on the release engine any longer. Only lookups push
+decisions and requests and take descriptors. The decision queue drains
+through the prefix_engine to the tunnels, which always take decisions,
+the request queue drains to the control merge, which drops while the link
+is down, and when fewer than 10 descriptors are ready either the rest
+come back from the free lists or all of them are held, and the lookup is
+then admitted and dropped or punted. Three inputs that stop the top-level testbench
+on the RTL before the change (commit 42a25fb), with replies left
+unacknowledged 600 us after the last event, pass the checker on
+debe5a0. Every key is held only by the host, and the inputs are four
+ports of 256-byte frames back to back over 24 keys with replies after
+2 us, 300 tenant frames of 200 bytes over 32 keys with replies after
+20 us, and 300 tenant frames of 60 to 160 bytes over 32 keys with replies
+after 2 us. Both directions at once over 64 keys, 600 tenant frames of 60
+bytes over 96 keys, and a clk_core reset in the middle of the first input
+pass as well.
+
+An entry pushes its one task when the reply or the token that it still
+lacks arrives, so once for each allocation. The sweep, a PUNT_ANSWER and
+the link-up scan act only on an entry that is not ready, and a reply or
+token for a ready entry is counted as unmatched, so only the entry's own
+release frees it, and a stale task can neither meet a new generation nor
+outlive a clk_core reset, which empties the queue. The review's unit
+testbench filled the queue to exactly 256 tasks behind a discard walk that waited
+for its copy, without the full-queue assertion, and all 256 frames then
+left in the order of their replies. While an entry is ready, only appends
+write its state row, and they change only the tail, so the head and key
+read at the task start are right whether or not a write meets the read.
+One such meeting was seen in 373 row reads and the row was read again. A
+clk_core reset with 60 tasks queued left the queue empty and the engine
+idle, the stale replies unmatched, and the next allocations of the same
+keys released. Replies, updates, tokens, answers, release checks and the
+link-up scan push no decision, request or query, so the room argument of
+section 4.2 of the miss_tracker chapter covers every push at S3, and the
+sweep keeps its own check of the discard queue.
+
+The task queue takes 32 DPR16X4 and its 8-bit 16:1 read mux. On the same
+tools the unit maps to 9,929 LUT4, 512 DPR16X4 and 7,460 flip-flops
+(13,641 logic cells placed), against 9,776, 527, 7,441 and 13,588 before
+the change, and reaches 120.39 and 113.87 MHz against 115.79 and 112.17,
+on worst paths that do not pass through the task queue (run 19 of
+runs/miss_tracker_ooc.md). Without replays the row read holds S1 for at
+most three cycles a task, 4.5 million cycles a second at the release rate
+of DR-49,
+against the 79 million a second that the 11.0 million completions of
+specification 11.5 leave free.
+
 ================
 4. Cover Status
 ================
@@ -725,3 +801,13 @@ murphi_mc_punt_sent_before_query, dr02_hold_full and ci_mixed passed each
 of them. The Python model checks each expiry against a window of the
 scenario's single bound and keeps no quarters, so it was not changed. No
 synthesis or out-of-context timing was run for the fix.
+
+The case of DR-49 is a listed-miss check of the miss_tracker unit
+testbench. It fails at 60.65 cycles a frame on commit debe5a0 and at 56.13
+on the RTL before the admission change, and reports a pass on a copy of
+the testbench whose budget is 70 cycles. With it,
+tests/unit/miss_tracker/run.sh passed 2,832 checks with none failing,
+five of them listed misses. On debe5a0 flow/lint.sh was clean and the
+short top-level run passed 40 checks with no listed miss. The top-level
+scenarios and the unit testbench of the other cases of this review are
+not part of the repository, and no model test was run for it.
