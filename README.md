@@ -21,7 +21,7 @@ figure names the record under `runs/` that made it.
 |---|---|
 | doc/specification.rst | Formats, lookup and update semantics, miss ordering, host link, encapsulation, clocks and resets, flash, budgets; the unit chapters are included from doc/units/ |
 | doc/interface.rst | Pins, host-link messages and cells, register map, outcomes where requests meet |
-| doc/design_review.rst | Review table: DR-01 to DR-48 with failing case, severity, fix and cover |
+| doc/design_review.rst | Review table: DR-01 to DR-49 with failing case, severity, fix and cover |
 | doc/verification.rst | Model, scenario and record formats, checker rules |
 | doc/units/protocol_models.rst | The two Murphi models, their invariants, cuts and findings |
 
@@ -74,7 +74,7 @@ What is met and what is open, with the run that shows it.
 
 | Item | Status | Run or record |
 |---|---|---|
-| Specification, interface, review table, verification plan | Written; DR-01 to DR-48 with fixes or the reason for none | doc/ |
+| Specification, interface, review table, verification plan | Written; DR-01 to DR-49 with fixes or the reason for none | doc/ |
 | Bit-exact model, generator, checker | 412 tests pass, 18 marked expected failures (rules the specification replaced, and open review findings such as DR-47); the reference run plays and checks all 29 scenarios | tests/model, tests/model/reference.sh |
 | Murphi models | `make model`: 14 runs, the longest 99 s, 750 s in all; 26 planted model faults caught by `make -C murphi faults`, and the two runs of the earlier numbering rule kept as faults f16 and f17 (they failed as recorded, not rerun as faults) | runs/murphi.md |
 | Every unit written at full size | Yes, each with its own unit test | tests/unit/*/run.sh |
@@ -124,7 +124,9 @@ Timing and size
    estimates of every clock are in runs/pnr.md; clk_core is estimated at
    41 to 49 MHz against 90 on every run.
 5. Out-of-context misses (target a third above the clock): miss_tracker
-   113.68 and 111.40 MHz with the entry table of 8 sets of 32 ways (runs 17 and 18), on the op queue at the head of the pipeline, against 120 (runs/miss_tracker_ooc.md); host_link link_rx
+   113.87 MHz on seed 2 and 120.39 on seed 1 (run 19), on the signature
+   compare at the head of the pipeline, against 120
+   (runs/miss_tracker_ooc.md); host_link link_rx
    149.1 and 163.8 MHz and link_tx 192.1 and 193.6 against 200, on the
    training sequencer and the transmit FIFO read (runs/host_link_ooc.md);
    the four MACs placed together with tunnel_in miss 166 MHz on one or two
@@ -139,7 +141,7 @@ Timing and size
    7). nextpnr takes no pin delay constraints for ECP5, so no tool checks
    it.
 8. Units over their estimates after the area passes: the miss_tracker
-   (9,756 LUT4 against 5,000), host_link (4,616 against 4,000), and
+   (9,929 LUT4 against 5,000), host_link (4,616 against 4,000), and
    the block RAMs, 179 of 208 against the plan's 148: the MAC receive
    FIFOs hold whole frame-bus words (20 blocks against 12, DR-40) and the
    tunnels keep their tag tables in block RAM (16 against 12).
@@ -230,3 +232,11 @@ Design weaknesses found by tests, probes, reviews and reasoning
     parsed. No field that decides an output falls there for any length up
     to 1,600 bytes and all eight layouts, by a check that is not kept in
     the repository.
+31. The miss_tracker's release engine sends one word every two cycles and
+    spends 26 to 28 more cycles on each frame, so at 256 bytes it releases
+    about 1.48 million frames a second against the 3.62 million of eight
+    port directions. When every lookup ends HOST, the hold buffer is full
+    within about 60 us of the first miss, however short the host's round
+    trip (46 us with a round trip of 20 us), and from then on 59% of the
+    misses are punted or dropped as DROP_LIST_FULL (DR-49, a listed-miss
+    check in the miss_tracker unit testbench).

@@ -45,6 +45,7 @@ the LUTs used as distributed RAM and by carry chains. Lint is
 | 16 | 6-bit age stamps in LUT RAM, zero bound due at once (commit 784763d) | 8,839 | 12,289 | 479 | 7,526 | 24 | 112.18 MHz | 113.07 MHz |
 | 17 | 8 sets of 32 ways, signature replay, compares in T (not committed) | 9,805 | 13,597 | 527 | 7,921 | 24 | 92.07 MHz | 87.75 MHz |
 | 18 | as run 17, compares in S1, grouped lowest-way choice in T (commit 8b44151) | 9,756 | 13,508 | 527 | 7,441 | 24 | 113.68 MHz | 111.40 MHz |
+| 19 | release task queue of entry numbers, 256 places, entry row read at each task, room for lookups only (commit debe5a0) | 9,929 | 13,641 | 512 | 7,460 | 24 | 120.39 MHz | 113.87 MHz |
 
 Run 4 is the RTL as it stood before this pass. Seed 1 is the figure of its
 earlier record, and seed 2 was run in this pass on the same netlist.
@@ -228,6 +229,25 @@ a replay. The flip-flops fall by 85, because T no longer holds the tags.
 The frequencies stay within the seed-to-seed spread of earlier runs, so
 the change neither closes nor widens the gap to 120 MHz.
 
+Run 19 is the admission change that removed the deadlock of the release
+task queue: the queue holds one 8-bit entry number for each of the 256
+entries, and the release engine reads the head and key from the entry
+row. The tools and the hold-bound rule of DR-42 have changed since run
+18, so the RTL before the change (commit 42a25fb) was run again with
+`flow/ooc.sh miss_tracker` on an export: 9,776 LUT4, 13,588 placed, 527
+DPR16X4, 7,441 flip-flops, 24 DP16KD, 115.79 and 112.17 MHz. Against
+that, the queue of 188-bit tasks (47 DPR16X4) becomes one of 32 DPR16X4
+with a 16:1 read mux of 8 bits, and with the row read the change costs
+153 LUT4 in synthesis and 53 placed cells. Seed 2 fails on the
+signature compare from S1 into T (8.78 ns), and the worst path of seed 1
+runs from the unused-descriptor count into the arrival marks (8.31 ns).
+Neither passes through the task queue, and both are mostly routing:
+
+    Info:   clk-to-q  0.40  0.40 Source s1_TRELLIS_FF_Q_14.Q
+    Info:      setup  0.00  8.78 Source t_sig_hit_TRELLIS_FF_Q_29.DI
+    Info:   clk-to-q  0.40  0.40 Source desc_virgin_TRELLIS_FF_Q_3.Q
+    Info:      setup  0.00  8.31 Source arrived_TRELLIS_FF_Q_462.DI
+
 ## 4. RAM
 
 Before this pass the unit took 31 DP16KD. Yosys' memory mapping, counted
@@ -323,14 +343,14 @@ cycle behind a reply", 1,469.7 us), so run.sh reports it as failed.
 
 ## 6. Status
 
-The unit does not meet the 120 MHz check after five passes. The RTL left in
-the tree is that of run 18, at 113.68 MHz (seed 1) and 111.40 MHz (seed 2),
-so it closes the 90 MHz clock on both seeds with 8.80 and 8.98 ns paths
-against 11.11 ns, without the third of margin that the check asks for. The
-paths that remain run through the op queue at the head of the pipeline
-(section 3), and they are mostly routing. The 24 blocks of the budget are
-met. The LUT count (9,756 in synthesis, 13,508 with LUT RAM and carries)
-exceeds the 5,000 estimate. This was not reduced.
+The unit does not meet the 120 MHz check on both seeds after five passes.
+The RTL left in the tree is that of run 19, at 120.39 MHz (seed 1) and
+113.87 MHz (seed 2), so it closes the 90 MHz clock on both seeds, with the
+third of margin that the check asks for on seed 1 only. The worst paths
+run through the signature compare at the head of the pipeline and into
+the arrival marks (section 3), and they are mostly routing. The 24 blocks of the
+budget are met. The LUT count (9,929 in synthesis, 13,641 with LUT RAM and
+carries) exceeds the 5,000 estimate. This was not reduced.
 
 Every run was placed and routed only out of context, so the long routes from
 the two lookup channels on the sides of the die to the completion slots are
