@@ -27,6 +27,7 @@ module rgmii_tx_narrow
   logic [1:0] index;
   logic [8:0] quads;         // quads of this frame already written
   logic       frame_open;    // a word of the frame was taken, its last not yet
+  logic       hold_first;    // the held word is the only word of its frame taken
   logic       discard;
 
   // quads in the held word
@@ -63,20 +64,26 @@ module rgmii_tx_narrow
       index       <= '0;
       quads       <= '0;
       frame_open  <= 1'b0;
+      hold_first  <= 1'b0;
       discard     <= 1'b0;
       event_abort <= 1'b0;
     end else begin
       event_abort <= 1'b0;
 
       if (peer_rst) begin
-        // The FIFO is cleared with the transmit domain, so the rest of an
-        // open frame is discarded once the reset ends. The decision rests on
-        // frame_open, which only words taken from in_word change.
-        if ((hold_valid || frame_open) && !discard) event_abort <= 1'b1;
-        discard    <= discard || frame_open;
-        hold_valid <= 1'b0;
-        index      <= '0;
-        quads      <= '0;
+        // The FIFO is cleared with the transmit domain. A frame whose only
+        // word taken is still held lost nothing that the port queue still
+        // has, so it is written again from its first quad once the reset
+        // ends. Otherwise the rest of the open frame is discarded. Both
+        // decisions rest on registers that only words taken from in_word
+        // change.
+        if (!(hold_valid && hold_first)) begin
+          if ((hold_valid || frame_open) && !discard) event_abort <= 1'b1;
+          discard    <= discard || frame_open;
+          hold_valid <= 1'b0;
+        end
+        index <= '0;
+        quads <= '0;
       end else begin
         if (push) begin
           index <= index + 2'd1;
@@ -97,6 +104,7 @@ module rgmii_tx_narrow
           end else begin
             hold       <= in_word;
             hold_valid <= 1'b1;
+            hold_first <= !frame_open;
             index      <= '0;
           end
         end

@@ -59,9 +59,8 @@ run_bench() {
   fi
   "$dir/obj/$top" > "$dir/run.log" 2>&1
   local status=$?
-  # a listed miss (XFAIL) fails as expected and counts as passed
-  grep -E "^(PASS|FAIL|XFAIL) " "$dir/run.log"
-  passed=$((passed + $(grep -cE "^(PASS|XFAIL) " "$dir/run.log")))
+  grep -E "^(PASS|FAIL) " "$dir/run.log"
+  passed=$((passed + $(grep -c "^PASS " "$dir/run.log")))
   failed=$((failed + $(grep -c "^FAIL " "$dir/run.log")))
   if [[ $status -ne 0 || $(grep -cE "^[0-9]+ passed, [0-9]+ failed$" "$dir/run.log") -ne 1 ]]; then
     echo "FAIL $top did not finish cleanly (exit $status)"

@@ -54,18 +54,6 @@ module tb_rgmii_mac_tx_window;
     end
   endtask
 
-  // A listed miss states what the unit must do and fails on the current RTL.
-  // A pass means the fault is fixed and the listing must go.
-  task automatic check_listed_miss(bit ok, string name);
-    if (ok) begin
-      failed++;
-      $display("FAIL listed miss passes: %s", name);
-    end else begin
-      passed++;
-      $display("XFAIL listed miss: %s", name);
-    end
-  endtask
-
   // =========================================================================
   // Frames and wire capture
   // =========================================================================
@@ -268,9 +256,9 @@ module tb_rgmii_mac_tx_window;
     check(bad_after == 0, $sformatf("tx window: a frame sent after the reset leaves whole (%0d cases not)", bad_after));
     check(bad_aborts == 0, $sformatf("tx window: at most one TX_ABORT a reset (%0d cases more)", bad_aborts));
     check(window_takes > 0, "tx window: a queued frame's first word was offered between the clear and the level");
-    check_listed_miss(lost_queued == 0,
-                      $sformatf("tx window: a frame queued whole at a clk_tx125 reset is sent after it (%0d of %0d lost)",
-                                lost_queued, queued_cases));
+    check(lost_queued == 0,
+          $sformatf("tx window: a frame queued whole at a clk_tx125 reset is sent after it (%0d of %0d lost)",
+                    lost_queued, queued_cases));
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -83,10 +83,26 @@ module tb_rgmii_tx_narrow_reset;
   int     ready_in_reset;
   bit     cleared;
 
+  // A frame whose first word alone was taken and is still held when the
+  // level rises is written whole after the reset. The hold is still full
+  // when fewer than 16 of its bytes reached the FIFO before the clear.
+  int     pushed_at_clear;
+  bit     level_seen;
+  int     kept;
+
   // source and counters at the clock edge
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!rst) begin
+      if (peer_rst && !level_seen) begin
+        level_seen = 1'b1;
+        if (next_frame < FRAMES && next_word == 1 && pushed_at_clear < 16)
+          kept = next_frame;
+        else if (next_word == 0 && next_frame > 0 && frame_bytes[next_frame - 1] <= 16 &&
+                 !contains(committed_before, next_frame - 1))
+          kept = next_frame - 1;
+      end
+
       if (event_abort) aborts <= aborts + 1;
       if (peer_rst && in_ready) ready_in_reset <= ready_in_reset + 1;
 
@@ -133,6 +149,7 @@ module tb_rgmii_tx_narrow_reset;
     if (!rst) begin
       if (cycle == clear_at) begin
         fifo_ready = 1'b0;
+        pushed_at_clear = sink_bytes.size();
         sink_bytes.delete();
         cleared = 1'b1;
       end
@@ -150,7 +167,7 @@ module tb_rgmii_tx_narrow_reset;
   int passed = 0;
   int failed = 0;
   int bad_whole, bad_cut_continued, bad_missing, bad_aborts, bad_ready;
-  int cases, window_starts, cut_cases;
+  int cases, window_starts, cut_cases, kept_cases;
 
   function automatic bit contains(int list [$], int value);
     foreach (list[i]) if (list[i] == value) return 1;
@@ -192,6 +209,9 @@ module tb_rgmii_tx_narrow_reset;
     aborts         = 0;
     ready_in_reset = 0;
     cleared        = 1'b0;
+    level_seen     = 1'b0;
+    kept           = -1;
+    pushed_at_clear = 0;
     fifo_ready     = 1'b0;
     peer_rst       = 1'b0;
     in_valid       = 1'b0;
@@ -205,10 +225,12 @@ module tb_rgmii_tx_narrow_reset;
     repeat (80) @(posedge clk);
 
     // frames with a word taken before the level, not written whole before
-    // the clear, are cut
+    // the clear and not kept in the hold, are cut
     foreach (first_take[f])
-      if (first_take[f] >= 0 && first_take[f] < clear_at + lag && !contains(committed_before, f))
+      if (first_take[f] >= 0 && first_take[f] < clear_at + lag && !contains(committed_before, f) &&
+          f != kept)
         cut.push_back(f);
+    if (kept >= 0) kept_cases++;
     foreach (first_take[f])
       if (!contains(committed_before, f) && !contains(cut, f)) expected_after.push_back(f);
 
@@ -248,8 +270,8 @@ module tb_rgmii_tx_narrow_reset;
           seed++;
         end
 
-    $display("  %0d cases, %0d with a frame cut, %0d frames started between the clear and the level",
-             cases, cut_cases, window_starts);
+    $display("  %0d cases, %0d with a frame cut, %0d with a held first word kept, %0d frames started between the clear and the level",
+             cases, cut_cases, kept_cases, window_starts);
     check(bad_whole == 0,
           $sformatf("tx reset window: every frame written before the clear is whole (%0d cases not)", bad_whole));
     check(bad_cut_continued == 0,
@@ -261,7 +283,7 @@ module tb_rgmii_tx_narrow_reset;
     check(bad_aborts == 0, $sformatf("tx reset window: one TX_ABORT per cut frame (%0d cases not)", bad_aborts));
     check(bad_ready == 0, $sformatf("tx reset window: in_ready low while the level is high (%0d cases not)",
                                     bad_ready));
-    check(window_starts > 0 && cut_cases > 0,
+    check(window_starts > 0 && cut_cases > 0 && kept_cases > 0,
           "tx reset window: frames started between the clear and the level were played");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
