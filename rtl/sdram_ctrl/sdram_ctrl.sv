@@ -82,29 +82,63 @@ module sdram_ctrl
   sync_bit #(.RESET_VALUE(1'b1)) u_core_level (
     .clk(sdram_clk), .rst(sdram_rst), .d(core_rst), .q(core_in_reset));
 
-  // commands
+  // A clk_sdram reset clears the clk_core side of each FIFO between two
+  // clk_core edges. The ports therefore show registers alone, each FIFO
+  // output is taken by one register, and ready, which falls two or three
+  // cycles after the reset asserts, empties the command and read registers.
+
+  // commands, one register whose ready never depends on the FIFO's room
   logic          job_valid, job_ready;
   sd_cmd_t       job_cmd;
+  logic          cmd_held;
+  sd_cmd_t       cmd_word;
+  logic          cmd_room;
+
+  assign cmd_ready = ready && !cmd_held;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst)                    cmd_held <= 1'b0;
+    else if (!ready)                 cmd_held <= 1'b0;
+    else if (cmd_valid && cmd_ready) cmd_held <= 1'b1;
+    else if (cmd_room)               cmd_held <= 1'b0;
+
+  always_ff @(posedge core_clk)
+    if (cmd_ready) cmd_word <= cmd;
 
   cdc_fifo #(.WIDTH(CMD_W), .DEPTH(16)) u_cmd_fifo (
-    .wr_clk(core_clk), .wr_rst(core_rst), .wr_valid(cmd_valid), .wr_ready(cmd_ready),
-    .wr_data(cmd), .wr_last(1'b1),
+    .wr_clk(core_clk), .wr_rst(core_rst), .wr_valid(cmd_held), .wr_ready(cmd_room),
+    .wr_data(cmd_word), .wr_last(1'b1),
     .rd_clk(sdram_clk), .rd_rst(sdram_rst), .rd_valid(job_valid), .rd_ready(job_ready),
     .rd_data(job_cmd));
 
   // read data, a bucket becomes visible at its last word
   logic          push_valid, push_ready;
   logic [128:0]  push_word;
+  logic          pop_valid, pop_ready;
   logic [128:0]  pop_word;
+  logic [128:0]  read_word;
 
   cdc_fifo #(.WIDTH(129), .DEPTH(256), .COMMIT_LAST(1'b1)) u_read_fifo (
     .wr_clk(sdram_clk), .wr_rst(sdram_rst), .wr_valid(push_valid), .wr_ready(push_ready),
     .wr_data(push_word), .wr_last(push_word[128]),
-    .rd_clk(core_clk), .rd_rst(core_rst), .rd_valid(rd_valid), .rd_ready(rd_ready),
+    .rd_clk(core_clk), .rd_rst(core_rst), .rd_valid(pop_valid), .rd_ready(pop_ready),
     .rd_data(pop_word));
 
-  assign rd_data = pop_word[127:0];
-  assign rd_last = pop_word[128];
+  // the data register loads whenever free, so rd_valid alone takes pop_valid
+  wire read_load = !rd_valid || rd_ready;
+
+  assign pop_ready = read_load && ready;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst)       rd_valid <= 1'b0;
+    else if (!ready)    rd_valid <= 1'b0;
+    else if (read_load) rd_valid <= pop_valid;
+
+  always_ff @(posedge core_clk)
+    if (read_load) read_word <= pop_word;
+
+  assign rd_data = read_word[127:0];
+  assign rd_last = read_word[128];
 
   // write done
   logic          done_push;
@@ -118,7 +152,9 @@ module sdram_ctrl
     .rd_clk(core_clk), .rd_rst(core_rst), .rd_valid(done_pop), .rd_ready(1'b1),
     .rd_data(done_word));
 
-  assign wr_done = done_pop & done_word;
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) wr_done <= 1'b0;
+    else          wr_done <= done_pop & done_word;
 
   // status
   logic          initialized;

@@ -243,7 +243,7 @@ module tb_sdram_ctrl;
 
   always @(posedge core_clk) begin
     if (cmd_valid && cmd_ready) begin
-      if (cmd.kind == SD_WRITE_SLOT || cmd_q[0].kind == SD_WRITE_FLAGS) writes_sent++;
+      if (cmd.kind == SD_WRITE_SLOT || cmd.kind == SD_WRITE_FLAGS) writes_sent++;
       void'(cmd_q.pop_front());
     end
     cmd_valid <= cmd_q.size() > 0;
@@ -282,6 +282,33 @@ module tb_sdram_ctrl;
   end
 
   assign rd_ready = 1'b1;
+
+  // Commands not yet taken at a clk_sdram reset are dropped, and so is the
+  // one on offer, so that no later take is matched to a new command.
+  task automatic forget_commands();
+    cmd_q.delete();
+    cmd_valid = 1'b0;
+  endtask
+
+  // =========================================================================
+  // Outputs on clk_core edges
+  // =========================================================================
+  // The channel takes these outputs into several registers, so none of them
+  // may change between two clk_core edges, in particular when a clk_sdram
+  // reset clears the FIFOs. The clk_core reset itself is excluded.
+
+  realtime core_edge = -1.0;
+  int      off_edge = 0;
+
+  always @(posedge core_clk) core_edge = $realtime;
+
+  always @(cmd_ready or rd_valid or rd_last or wr_done or ready or lost)
+    if (!core_rst && $realtime != core_edge) begin
+      off_edge++;
+      if (off_edge <= 5)
+        $display("  %0t: sdram_ctrl output changed between clk_core edges (cmd_ready %0d rd_valid %0d wr_done %0d ready %0d lost %0d)",
+                 $time, cmd_ready, rd_valid, wr_done, ready, lost);
+    end
 
   int watch_bucket = -1;
   initial void'($value$plusargs("watch=%d", watch_bucket));
@@ -566,11 +593,11 @@ module tb_sdram_ctrl;
     repeat (30) @(posedge core_clk);
     @(negedge sdram_clk) sdram_rst = 1;
     u_sdram.contents_lost();
+    forget_commands();
     repeat (4) @(negedge sdram_clk);
     sdram_rst = 0;
     @(posedge core_clk);
     if (ready) fail("ready during re-initialization");
-    cmd_q.delete();
     expect_bucket.delete();
     expect_image.delete();
     words.delete();
@@ -638,25 +665,29 @@ module tb_sdram_ctrl;
     // one-cycle reset, so the part carries it on after the reset has ended.
     @(negedge sdram_clk) sdram_rst = 1;
     u_sdram.contents_lost();
+    forget_commands();
     repeat ((cut == CUT_WRITE) ? 1 : 4) @(negedge sdram_clk);
     lanes = u_sdram.lanes_written;
     row_open = u_sdram.active[0] || u_sdram.active[1] || u_sdram.active[2] || u_sdram.active[3];
     if (cut == CUT_ROW && !row_open) fail("the reset left no row open");
-    cmd_q.delete();
+    sdram_rst = 0;
+
+    // A read offered in the first cycle after the reset ends. A domain reset
+    // lasts at least 640 ns, so ready has fallen by its end, and a command
+    // taken before that fall is lost with the reset. These resets are
+    // shorter, so the read is offered once ready is low.
+    while (ready) @(posedge core_clk);
     expect_bucket.delete();
     expect_image.delete();
     words.delete();
     writes_sent = dones_seen;
     ref_word.delete();
     ref_known.delete();
-
-    // a read offered in the first cycle after the reset ends
     for (int w = bucket_word(3); w < bucket_word(3) + 40; w++) begin
       ref_word[w]  = '0;
       ref_known[w] = 1;
     end
     read_bucket(3);
-    sdram_rst = 0;
     repeat (12) @(posedge sdram_clk);
     if (u_sdram.lanes_written != lanes)
       fail($sformatf("%0d byte lanes written after the reset", u_sdram.lanes_written - lanes));
@@ -673,6 +704,58 @@ module tb_sdram_ctrl;
     read_bucket(700);
     wait_drain();
     if (buckets_in == 0) fail("no bucket after reset");
+    end_test(me);
+  endtask
+
+  // clk_sdram reset at every phase of clk_core, in mixed traffic
+  task automatic test_sdram_reset_phases();
+    int me, n, off_edge_before, ready_high, pulses;
+    me = u_sdram.errors;
+    off_edge_before = off_edge;
+    ready_high = 0;
+    pulses = 0;
+    begin_test("sdram_reset_at_every_core_phase");
+    for (int p = 0; p < 12; p++) begin
+      for (int i = 0; i < 6; i++) begin
+        read_bucket(1000 + 11 * i);
+        write_slot(1200 + 5 * i, i % 4, random_slot());
+      end
+      repeat (40 + 3 * p) @(posedge core_clk);
+      #(0.9 * p + 0.3);
+      if (cmd_ready) ready_high++;
+      if (rd_valid || wr_done) pulses++;
+      sdram_rst = 1;
+      u_sdram.contents_lost();
+      forget_commands();
+      #80;
+      sdram_rst = 0;
+      while (ready) @(posedge core_clk);
+      expect_bucket.delete();
+      expect_image.delete();
+      words.delete();
+      writes_sent = dones_seen;
+      ref_word.delete();
+      ref_known.delete();
+      n = 0;
+      while (!ready && n < 100000) begin
+        @(posedge core_clk);
+        n++;
+      end
+      if (!ready) fail("never ready after the reset");
+      for (int w = bucket_word(5); w < bucket_word(5) + 40; w++) begin
+        ref_word[w]  = '0;
+        ref_known[w] = 1;
+      end
+      write_slot(5, p % 4, random_slot());
+      read_bucket(5);
+      wait_drain();
+    end
+    if (ready_high == 0) fail("cmd_ready never high at a reset");
+    if (pulses == 0) fail("rd_valid or wr_done never high at a reset");
+    if (off_edge != off_edge_before)
+      fail($sformatf("%0d output changes between clk_core edges", off_edge - off_edge_before));
+    $display("  12 resets, %0d with cmd_ready high, %0d with rd_valid or wr_done high at the assertion",
+             ready_high, pulses);
     end_test(me);
   endtask
 
@@ -765,12 +848,20 @@ module tb_sdram_ctrl;
     test_sdram_reset_cut(CUT_WRITE);
     test_sdram_reset_cut(CUT_ROW);
     test_sdram_reset_cut(CUT_REFRESH);
+    test_sdram_reset_phases();
     test_random(300);
     test_checks_fire();
 
     if (contention != 0) begin
       $display("FAIL DQ contention in %0d half cycles", contention);
       failed++;
+    end
+    if (off_edge != 0) begin
+      $display("FAIL outputs changed between clk_core edges %0d times", off_edge);
+      failed++;
+    end else begin
+      $display("PASS outputs change on clk_core edges only");
+      passed++;
     end
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
