@@ -531,20 +531,20 @@ DR-48   Found by the same review, which worked the      high      Not fixed, bec
         0.885 Erlang and wraps in about 5.8 ms at the
         rated load, and in 0.66 ms when entries live
         only briefly.
-DR-60   Found by the review of the reset levels across  low       Not fixed, because the RTL must change. The     rgmii_mac tb_rgmii_mac_tx_window "a
-        domains. Frame A's last word leaves the hold              transmit side can mark a word taken with        frame queued whole at a clk_tx125 reset
-        of rgmii_tx_narrow, and frame B waits whole in            frame_open low as a frame's first word, a       is sent after it" (listed miss, 3 of 23
-        its port queue, offered on tx_word. rst_tx125             decision that rests on tx_word alone. When the  such cases lost)
-        asserts just after that clk_core edge. The                level rises with such a word in the hold, the
-        joint reset clears the transmit FIFO at once,             hold is kept, its index and quad count restart
-        but tx_in_reset rises two or three cycles                 at zero and no TX_ABORT is counted, so the
-        later, so tx_ready, which no longer looks at              frame is written whole once the FIFO is back.
-        the FIFO, stays high and B's first word is                A first word of a single-word frame that the
-        taken into the empty hold at the next edge.               FIFO committed before the clear is then
-        When the level rises, B is counted as TX_ABORT            written again, which is correct, because the
-        and its rest is taken and dropped after the               clear removed it. Otherwise specification 9.3
-        reset. B never leaves the port, although                  and the unit chapter must state that a frame
-        specification 9.3 says that the port queues               offered in those cycles is lost and counted.
+DR-60   Found by the review of the reset levels across  low       Fixed. A word that rgmii_tx_narrow takes into   rgmii_mac tb_rgmii_mac_tx_window "a
+        domains. Frame A's last word leaves the hold              its hold with frame_open low is marked as the   frame queued whole at a clk_tx125 reset
+        of rgmii_tx_narrow, and frame B waits whole in            only word of its frame taken (hold_first).      is sent after it" (0 of 23 lost, 3
+        its port queue, offered on tx_word. rst_tx125             When tx_in_reset rises with such a word held,   before the fix) and
+        asserts just after that clk_core edge. The                the hold is kept, its index and quad count      tb_rgmii_tx_narrow_reset (141 of 480
+        joint reset clears the transmit FIFO at once,             restart at zero and no TX_ABORT is counted, so  cases keep the held word)
+        but tx_in_reset rises two or three cycles                 the frame is written whole once the FIFO is
+        later, so tx_ready, which no longer looks at              back. A frame with a later word taken is cut
+        the FIFO, stays high and B's first word is                as before. The rule is that a clk_tx125 reset
+        taken into the empty hold at the next edge.               cuts only a frame of which a word has left the
+        When the level rises, B is counted as TX_ABORT            hold (specification 9.2, rgmii_mac chapter,
+        and its rest is taken and dropped after the               section 7).
+        reset. B never leaves the port, although
+        specification 9.3 says that the port queues
         keep their frames and resume with whole
         frames, and the requirements let no port
         accept a transfer while the logic behind it is
@@ -555,23 +555,23 @@ DR-60   Found by the review of the reset levels across  low       Not fixed, bec
         to the cut transfer does not hold for B.
         Before the change the transmit side saw the
         reset as soon as the FIFO did.
-DR-61   Found by the same review, and it confirms the   high      Not fixed, because the RTL must change.         Not covered. The case needs two
-        remainder named in known issue 17 of the                  sdram_ctrl can pass wr_done through one         registers to see one net at different
-        README. lookup_chan has three SDRAM writes out            register on core_rst alone, rd_valid and        edges, which zero-delay simulation
-        (writes_out 3, no done credit). A clk_sdram               rd_data through a slice emptied by a level      cannot show, and no testbench that
-        reset asserts in the clk_core cycle in which              that follows sdram_rst, as rgmii_slice does,    delivers wr_done to credit_done and
-        the done of the first write is offered. The               and take commands into a register whose ready   writes_out at different edges was
-        write-done FIFO's valid falls between two                 does not depend on the FIFO's room, so that     written.
-        edges, and at the next edge credit_done takes             lookup_chan sees each FIFO output change on
-        the done through done_in while writes_out, on             clk_core edges only. The host_link crossings
-        another path, does not. sd_ready falls two or             of the same known issue were not worked
-        three cycles later, and the loss sets                     through by this review.
-        credit_lost to writes_out, 3 against the 2
-        writes still unfinished. The three
-        acknowledgements take the done and two lost
-        credits, one lost credit stays, lost_any stays
-        high, and back_cmd_req is never raised again.
-        After the table is reloaded the first update
+DR-61   Found by the same review, and it confirms the   high      Fixed. Every clk_core output of sdram_ctrl      sdram_ctrl tb_sdram_ctrl
+        remainder named in known issue 17 of the                  that lookup_chan decides on is a register.      "sdram_reset_at_every_core_phase" and
+        README. lookup_chan has three SDRAM writes out            Commands enter a register whose ready is ready  "outputs change on clk_core edges only"
+        (writes_out 3, no done credit). A clk_sdram               with no command held, read words pass a         (17 changes between edges before the
+        reset asserts in the clk_core cycle in which              one-entry register whose data loads whenever    fix). The split itself needs a netlist.
+        the done of the first write is offered. The               it is free, and wr_done is registered. ready,
+        write-done FIFO's valid falls between two                 which falls two or three cycles after the
+        edges, and at the next edge credit_done takes             clk_sdram reset asserts, empties the command
+        the done through done_in while writes_out, on             and read registers. Each FIFO output is
+        another path, does not. sd_ready falls two or             therefore taken by one register, and
+        three cycles later, and the loss sets                     cmd_ready, rd_valid and wr_done change on
+        credit_lost to writes_out, 3 against the 2                clk_core edges only. A command taken before
+        writes still unfinished. The three                        ready falls is lost with the reset and counted
+        acknowledgements take the done and two lost               by lookup_chan at the loss, whose interface is
+        credits, one lost credit stays, lost_any stays            unchanged (sdram_ctrl chapter, section 10).
+        high, and back_cmd_req is never raised again.             The host_link crossings of known issue 17 stay
+        After the table is reloaded the first update              open.
         that needs an SDRAM write waits in B_COMMAND
         for good, and every later lookup and update of
         that channel waits behind it until a clk_core
@@ -708,12 +708,10 @@ together, and the second is committed once the first has sent 284 of its
 of egress_queues has a read slot every fourth cycle, 16 bytes in four
 cycles against the MAC's 16 in five, so its two-word buffer is never the
 limit. lookup_chan's remaining crossings were confirmed with DR-61, and
-host_link's were not worked through. With the DR-60 check,
-tests/unit/rgmii_mac/run.sh passed 74 checks with none failing, one of
-them the listed miss. On a copy of rgmii_tx_narrow that holds off a
-frame's first word while the FIFO refuses words, the listed check reports
-a pass (0 of 23 lost), as it must. No top-level scenario and no synthesis
-was run for this review.
+host_link's were not worked through. On a copy of rgmii_tx_narrow that
+holds off a frame's first word while the FIFO refuses words, the DR-60
+check reports no frame lost, as it does on the fixed RTL. No top-level
+scenario and no synthesis was run for this review.
 
 ================
 4. Cover Status

@@ -296,8 +296,10 @@ rst_rxc        Receive framing restarts and the receive FIFOs are cleared. The f
 rst_tx125      The transmitter and its FIFO are cleared. The frame on the line is cut by
                the ODDRX1F reset and not counted. The clk_core side holds tx_ready low
                during the reset, then takes and drops the rest of the frame it was
-               writing (TX_ABORT). Frames already committed to the FIFO are lost.
-               egress_queues keeps its queued frames.
+               writing (TX_ABORT). A frame whose first word alone was taken and is
+               still held is not cut, and is written whole after the reset. Frames
+               already committed to the FIFO are lost. egress_queues keeps its queued
+               frames.
 rst_core       The clk_core side and both FIFOs are cleared, and the receive framing is
                reset with them so that the tail of a cleared frame is never committed.
                A frame being sent is ended with an inverted FCS. tx_ready is low and
@@ -333,8 +335,13 @@ rst_core alone before they leave the unit.
 
 In those cycles the receive reader may still forward the word that its
 slice took, and the frame then ends with the error word. The transmit side
-may take a word into its hold, and a frame whose first word is taken there
-is cut, counted as TX_ABORT and its rest dropped. After a clk_core reset the
+may take a word into its hold. A word taken with frame_open low is marked
+as the only word of its frame taken (hold_first), and when the level rises
+with such a word held, the hold is kept with its index and quad count
+restarted and no TX_ABORT is counted. The FIFO's clear removed any quads
+of it already written, so the frame is written whole once the FIFO is
+back. A frame with a later word taken is cut, counted as TX_ABORT and its
+rest dropped. After a clk_core reset the
 transmitter sends at most three more bytes from its slice before the
 uncomplemented CRC, so the bytes on the wire are still the start of the
 frame. A level falls before the FIFO behind it has left reset, which takes
@@ -523,15 +530,16 @@ RX_ABORT per error word, and every good frame committed after the      between t
 clear is delivered
 Transmit: every frame written after the reset is whole, so a cut       480 cases of 12 frames of 4 to 96 bytes,
 frame is never continued, every frame not cut is written in order,     22 frames started between the clear and
-one TX_ABORT per cut frame, tx_ready low while the level is high       the level
+a frame whose first word alone is held at the level's rise is not      the level, 141 cases with such a held
+cut, one TX_ABORT per cut frame, tx_ready low while the level is high  first word
 =====================================================================  ==========================================
 
 tb_rgmii_mac_tx_window sends a frame with a second one waiting behind it
 through the whole MAC and asserts rst_tx125 after each clk_core edge of
 both, and after the edges around a frame offered to an idle port. It
 checks that every frame whose first word was not taken when the reset
-asserted is sent whole after it. The check is a listed miss, because a
-frame whose first word is taken before tx_in_reset rises is dropped.
+asserted is sent whole after it, which includes a frame whose first word
+is taken before tx_in_reset rises.
 
 Zero-delay simulation gives every register the same value of a signal at
 an edge, so these testbenches check the order of events around the clear

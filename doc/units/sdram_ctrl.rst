@@ -180,6 +180,11 @@ overrun              sdram to core    2 flop  sticky level, edge counted in clk_
 core_rst             core to sdram    2 flop  sync_bit level, high during sdram_rst
 ===================  ===============  ======  ==========================================
 
+The command, read data and write-done ports in clk_core are registers
+(section 10). They add one cycle to a command, a bucket word and a done,
+and the command register takes at most one command every second cycle,
+far more than the controller can run.
+
 The read data FIFO holds 25 buckets, and the channel keeps at most 16 reads in
 flight, so the controller never has to stall a burst. A push refused by the
 FIFO sets the overrun flag. The channel never reads at a rate below one word
@@ -411,8 +416,24 @@ the pins never show a command during reset), and restarts initialization and
 the zero clear. ready falls and lost is set in clk_core two or three cycles
 after the reset asserts, because the reset reaches their synchronizers only
 through initialized and lost_flag, so both change on clk_core edges alone.
-Commands held in the channel are not accepted from the assertion until the
-FIFOs are released.
+
+The joint reset clears the clk_core side of the three FIFOs at once, so
+their valid and ready fall between two clk_core edges. The channel takes
+cmd_ready, rd_valid and wr_done into several registers, so each of them
+is a register in clk_core, and each FIFO output is taken by one register.
+Commands enter a command register whose ready is ready with no command
+held, so cmd_ready never depends on the FIFO's room, and only the
+register's valid flag takes the FIFO's ready. Read words pass a one-entry
+register whose data loads whenever it is free, so only rd_valid takes the
+FIFO's valid. wr_done is the write-done FIFO's output registered on
+core_rst alone, because a done taken before the clear reports a write
+that has finished. ready empties the command and read registers and holds
+cmd_ready low from its fall until initialization is done. A command taken
+in the cycles between the clear and the fall of ready is lost with the
+reset, and the channel counts it as outstanding at the loss. A domain
+reset lasts at least 640 ns (clocking chapter, section 3.2), so ready has
+fallen before the reset ends, and a command offered in the first cycle
+after it is held off.
 
 The part is not reset with the controller. It keeps its bank state and its
 timers, and a reset can arrive in any of its operations. The controller
@@ -485,6 +506,11 @@ initialization wait, so a row left open through the wait is reported. The
 testbench checks every bucket read against a reference image taken when the
 read is queued, checks that every written word sits at the location of the
 address map, counts write-done reports, and flags DQ contention at the pads.
+Through every case it also fails when cmd_ready, rd_valid, rd_last,
+wr_done, ready or lost changes between two clk_core edges outside a
+clk_core reset. The resets of the cut cases are shorter than a domain
+reset, so their read is offered once ready has fallen, which is the first
+cycle after a reset of full length.
 
 ==================================  ==============================================
 Case                                Covers
@@ -516,6 +542,10 @@ sdram_reset_cuts_write_burst        as above for a write burst, with a one-cycle
 sdram_reset_leaves_row_open         clk_sdram reset between an ACTIVE and its
                                     burst, so that a row stays open
 sdram_reset_cuts_refresh            clk_sdram reset inside the tRFC of a refresh
+sdram_reset_at_every_core_phase     twelve clk_sdram resets of 80 ns at phases
+                                    0.3 to 10.2 ns after a clk_core edge, in
+                                    mixed reads and writes, each followed by a
+                                    write and read of one bucket
 model_and_capture_checks_fire       the model reports a tRCD violation, CKE low
                                     and a row open past tRAS(max), and an SDRAM
                                     clock phase of 6.8 ns fails the data check

@@ -192,15 +192,10 @@ Design weaknesses found by tests, probes, reviews and reasoning
     writer synchronizes the peer reset itself (rgmii_mac, sdram_ctrl). The
     joint reset clears a FIFO side between two edges of the other side's
     clock. rgmii_mac and sdram_ctrl take every decision on such a FIFO
-    output in one register, but lookup_chan still takes sdram_ctrl's
-    cmd_ready, rd_valid and wr_done into several registers at a clk_sdram
-    reset, and host_link's clk_core side does the same with its crossing
-    FIFOs at a link reset (runs/reset_levels.md). A done split this way
-    leaves one lost write credit, after which the channel never queues
-    another SDRAM write (DR-61). In the cycles before tx_in_reset rises,
-    the transmit side takes the first word of a frame waiting whole in its
-    port queue and drops the frame (DR-60, a listed-miss check in the
-    rgmii_mac unit testbench).
+    output in one register, and sdram_ctrl's clk_core outputs are
+    registers (DR-61), but host_link's clk_core side still takes its
+    crossing FIFOs into several registers at a link reset
+    (runs/reset_levels.md).
 18. A full port queue stops tunnel_out's single output stream, and a
     DIRECT frame waiting for room blocks the whole punt class for up to
     about 75 us.
