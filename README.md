@@ -9,8 +9,8 @@ memory over a 16-lane LVDS link), then a per-network prefix table. Misses
 that wait on the host are kept in order per flow. All RTL is SystemVerilog,
 with a bit-exact Python model.
 
-The synthesis, packing and top-level figures below come from commit
-`2655903`, the place-and-route runs from the commits named in runs/pnr.md,
+The synthesis, packing, model and top-level figures below come from
+commit `adbc96d`, the place-and-route runs from the commits named in runs/pnr.md,
 the Murphi runs from `0f1174b`, and the CI run of all checks from the
 commit that carries this README, unless a line names another run. Each
 figure names the record under `runs/` that made it.
@@ -79,16 +79,16 @@ What is met and what is open, with the run that shows it.
 
 | Item | Status | Run or record |
 |---|---|---|
-| Specification, interface, review table, verification plan | Written; DR-01 to DR-49 with fixes or the reason for none | doc/ |
-| Bit-exact model, generator, checker | 412 tests pass, 18 marked expected failures (rules the specification replaced, and open review findings such as DR-47); the reference run plays and checks all 29 scenarios | tests/model, tests/model/reference.sh |
+| Specification, interface, review table, verification plan | Written; DR-01 to DR-49, DR-60 and DR-61 with fixes or the reason for none | doc/ |
+| Bit-exact model, generator, checker | 418 tests pass, 18 marked expected failures (rules the specification replaced, and open review findings such as DR-47); the reference run plays and checks all 32 scenarios | tests/model, tests/model/reference.sh |
 | Murphi models | `make model`: 14 runs, the longest 99 s, 750 s in all; 26 planted model faults caught by `make -C murphi faults`, and the two runs of the earlier numbering rule kept as faults f16 and f17 (they failed as recorded, not rerun as faults) | runs/murphi.md |
 | Every unit written at full size | Yes, each with its own unit test | tests/unit/*/run.sh |
-| Whole design lint, synthesis, packing | Pass at 2655903: 47,882 LUT4, 2,583 CCU2C, 1,364 DPR16X4, 44,299 flip-flops, 179 of 208 DP16KD; 63,206 of 83,640 logic cells (76%) after packing | CI check synth-pack |
+| Whole design lint, synthesis, packing | Pass at adbc96d: 46,801 LUT4, 2,614 CCU2C, 1,352 DPR16X4, 45,316 flip-flops, 179 of 208 DP16KD; 62,139 of 83,640 logic cells (74%) after packing; every top-level port placed with its I/O standard (runs/lpf_netlist.md) | CI check synth-pack |
 | Full place and route | Open: no run has routed. Placement completes; router2 stalls with 36,000 or more overused wires at 73% to 86% of the logic cells (ten runs), and router1 from the placement of 96060b0 seed 2 had 32,879 of 295,153 arcs left when stopped after 6,337 s. Post-placement estimates: clk_core 41 to 49 MHz against 90 | runs/pnr.md |
-| Top-level testbench against the model | Pass: all 29 scenarios of tests/cases and the 7 Murphi counterexample scenarios agree with the model frame for frame, with no flow reordered, and no check is listed as a known miss | runs/top_tb.md |
+| Top-level testbench against the model | Pass: all 32 scenarios of tests/cases (among them the three release-backlog scenarios that stopped the engine before the admission change) and the 7 Murphi counterexample scenarios agree with the model frame for frame, with no flow reordered, and no check is listed as a known miss | runs/top_tb.md |
 | Out-of-context timing, a third above each clock | Met by lookup_chan, prefix_engine, reg_block, egress_queues, sdram_ctrl, tunnel_in, tunnel_out and rgmii_mac alone; missed by the miss_tracker, host_link's link clocks and the four MACs placed with tunnel_in (known issue 5) | runs/*_ooc.md |
 | Planted faults | All four caught: F01 to F03 by their unit tests, F04 (LPF clock halved) by the LPF check | tests/faults/faults.tsv, doc/design_review.rst section 4 |
-| CI | `.ci/run` on a clean clone of 8cdeeb2 with an empty HOME: 21 checks passed in 14 min 0 s | `.ci/run` |
+| CI | `.ci/run` on a clean clone of adbc96d with an empty HOME: 22 checks passed in 14 min 41 s | `.ci/run` |
 
 ## Known issues
 
@@ -122,7 +122,7 @@ Timing and size
    unit that was well over its estimate. The best router2 run (P7, be1eacd,
    seed 1) brought the overused wires down to 36,143 before stalling. The
    overuse lies on the slices' connection-box inputs over the whole die,
-   so the main limit is fill: the design takes 76% of the logic cells
+   so the main limit is fill: the design takes 74% of the logic cells (adbc96d)
    against 56% in the plan. The default router from the placement of
    96060b0 seed 2 (P12) was still converging, with 32,879 of 295,153 arcs
    left after 6,337 s, when the runs were stopped. Post-placement
@@ -251,3 +251,16 @@ Design weaknesses found by tests, probes, reviews and reasoning
     trip (46 us with a round trip of 20 us), and from then on 59% of the
     misses are punted or dropped as DROP_LIST_FULL (DR-49, a listed-miss
     check in the miss_tracker unit testbench).
+32. The reset-use check passes with 97 own-domain sinks waived
+    (tests/cases/reset_use/waivers.txt): data registers and 12 queue or
+    staging memories loaded through a ready or valid that the reset holds
+    low at a port. Each waiver names the valid bit, state or count that
+    guards the value until it is rewritten; those guards were read from the
+    reset branches, not traced or tested. The check follows `reset_sync`
+    outputs only, not the outputs of registers that they reset
+    asynchronously, so a FIFO output cleared between edges by a joint reset
+    (known issue 17) is found by review, not by the check.
+33. The top-level testbench does not read the drop counters, so a frame
+    dropped under rows 2, 6 or 7 of specification 4.3 is checked by its
+    decision only, and the checker lets a released frame keep its hold
+    space for 20 us (doc/verification.rst).
