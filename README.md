@@ -84,7 +84,7 @@ What is met and what is open, with the run that shows it.
 | Murphi models | `make model`: 14 runs, the longest 99 s, 750 s in all; 26 planted model faults caught by `make -C murphi faults`, and the two runs of the earlier numbering rule kept as faults f16 and f17 (they failed as recorded, not rerun as faults) | runs/murphi.md |
 | Every unit written at full size | Yes, each with its own unit test | tests/unit/*/run.sh |
 | Whole design lint, synthesis, packing | Pass at adbc96d: 46,801 LUT4, 2,614 CCU2C, 1,352 DPR16X4, 45,316 flip-flops, 179 of 208 DP16KD; 62,139 of 83,640 logic cells (74%) after packing; every top-level port placed with its I/O standard (runs/lpf_netlist.md) | CI check synth-pack |
-| Full place and route | Open: no run has routed. Placement completes; router2 stalls with 36,000 or more overused wires at 73% to 86% of the logic cells (ten runs), and router1 from the placement of 96060b0 seed 2 had 32,879 of 295,153 arcs left when stopped after 6,337 s. Post-placement estimates: clk_core 41 to 49 MHz against 90 | runs/pnr.md |
+| Full place and route | Routed once, not met: router1 completed seed 1 on the netlist of 42a25fb (P13, 14,147 s) with hold met and the bitstream packed; clk_core 71.34 MHz against 90, and 8 of 10 clocks missed (clk_sdram 115.26, clk_tx125 100.60, rgmii_rxc 90.16 to 111.11 against 125, link rx_sclk 139.14 against 150); seed 2 (P14) was stopped with 32,342 arcs left after 15,465 s; the other seeds and the current RTL were not run | runs/pnr.md |
 | Top-level testbench against the model | Pass: all 32 scenarios of tests/cases (among them the three release-backlog scenarios that stopped the engine before the admission change) and the 7 Murphi counterexample scenarios agree with the model frame for frame, with no flow reordered, and no check is listed as a known miss | runs/top_tb.md |
 | Out-of-context timing, a third above each clock | Met by lookup_chan, prefix_engine, reg_block, egress_queues, sdram_ctrl, tunnel_in, tunnel_out and rgmii_mac alone; missed by the miss_tracker, host_link's link clocks and the four MACs placed with tunnel_in (known issue 5) | runs/*_ooc.md |
 | Planted faults | All four caught: F01 to F03 by their unit tests, F04 (LPF clock halved) by the LPF check | tests/faults/faults.tsv, doc/design_review.rst section 4 |
@@ -113,21 +113,18 @@ Requirements not met
    window (DR-46, three listed-miss checks in the unit testbench).
 
 Timing and size
-4. The whole design does not route, so no clock has a routed figure, hold
-   is not reported and no bitstream exists (runs/pnr.md). Three different
-   attempts have failed: the default router at 85% of the logic cells
-   (runs/integration.md section 6), router2 at 86%, and router2 at 73% to
-   79% with the clk_core reset on a primary clock network, with the
-   analytic placer at a lower density, and with the area passes of every
-   unit that was well over its estimate. The best router2 run (P7, be1eacd,
-   seed 1) brought the overused wires down to 36,143 before stalling. The
-   overuse lies on the slices' connection-box inputs over the whole die,
-   so the main limit is fill: the design takes 74% of the logic cells (adbc96d)
-   against 56% in the plan. The default router from the placement of
-   96060b0 seed 2 (P12) was still converging, with 32,879 of 295,153 arcs
-   left after 6,337 s, when the runs were stopped. Post-placement
-   estimates of every clock are in runs/pnr.md; clk_core is estimated at
-   41 to 49 MHz against 90 on every run.
+4. The whole design misses timing at full size. The one routed run (P13,
+   router1, netlist of 42a25fb, seed 1, 14,147 s of routing) gives
+   clk_core 71.34 MHz against 90, clk_sdram 115.26, clk_tx125 100.60 and
+   the four rgmii_rxc 90.16 to 111.11 against 125, and link rx_sclk 139.14
+   against 150; link tx_sclk and clk_25m are met and hold is met. The worst
+   clk_core path (14.02 ns, 10.68 ns of it routing) runs combinationally
+   from the miss_tracker's query queue into the host link's transmit
+   scheduler. Router2 stalled on every fill tried (P1 to P10, 73% to 86%
+   of the logic cells), and router1 needs about four hours at 75%. Seeds 2
+   to 4 have no routed figure (P14 was stopped with 32,342 arcs left), and
+   the RTL after 42a25fb was not placed. The design takes 74% of the logic
+   cells (adbc96d) against 56% in the plan (runs/pnr.md).
 5. Out-of-context misses (target a third above the clock): miss_tracker
    113.87 MHz on seed 2 and 120.39 on seed 1 (run 20), on the signature
    compare at the head of the pipeline, against 120

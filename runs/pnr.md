@@ -3,10 +3,10 @@
 ## 1. Flow
 
 `make pnr SEED=n` runs `flow/pnr.sh`: nextpnr-ecp5 0.11.1 for the
-LFE5U-85F-8BG756 with the committed LPF, the static placer and, from this
-record on, router2 with `--threads 4` (PNR_THREADS). The router1 runs of
-section 4 were started by hand with the same options and `--router
-router1`. It reports every
+LFE5U-85F-8BG756 with the committed LPF and the static placer. P1 to P10
+used router2 with `--threads 4`, P11 and P12 router1 started by hand, and
+P13 and P14 the flow's default since 9871c90, router1 (PNR_ROUTER), after
+a netlist check of the LPF. It reports every
 clock's achieved frequency and the hold result with `scripts/pnr_report.py`
 whether or not timing is met, and packs the bitstream when the route is
 complete. No allow-fail or allow-unconstrained option is given.
@@ -58,7 +58,7 @@ The estimates after placement are these (MHz).
 | link rx_sclk      | 150.01 |  99.51 |  95.96 | 116.89 | 101.45 | 103.34 | 116.05 | 107.03 | 104.74 |
 | clk_25m           |  25.00 | 157.70 | 153.21 | 151.77 |  93.62 | 167.53 | 142.39 |  95.85 | 122.87 |
 
-The placement of P10 is drawn in runs/pictures/placement_96060b0_seed2.png
+The placement of P13 is drawn in runs/pictures/placement_42a25fb_seed1.png
 (each 4 x 4 pixel block shaded by the share of its bels in use).
 
 ## 3. Cause
@@ -101,11 +101,63 @@ P12 lowered the arcs left from 78,546 at 2,449 s to 32,879 at 6,337 s,
 about 11,700 every 1,000 s, so it might have completed in about another
 hour had that rate held. Neither run reached a routed timing report.
 
-## 5. Next
+## 5. First routed run
 
-Let router1 finish from the placement of P10 (`nextpnr-ecp5 --router
-router1`, about three hours in all) and read its routed figures and hold.
-To make the design routable with margin, bring the fill towards the plan's
-56% (the miss_tracker at 9,756 LUT4 against 5,000 is the largest excess
-left), and register the unit-to-unit buses, which cross the die at 128
-bits, so that the placer can spread the units.
+`bash flow/pnr.sh 1` and `bash flow/pnr.sh 2` were run side by side from
+15:45 on the netlist of 42a25fb (47,882 LUT4 before packing, 63,192 of
+83,640 logic cells, 75%). Router1 completed seed 1 (P13) after 14,147 s,
+with 300,739 arcs (688,490 arc routes with rip-up and 1,032,987 without over the run).
+Seed 2 (P14) had 32,342 arcs left after 15,465 s and was stopped there.
+
+```
+Info: Routing complete.
+Info: Router1 time 14146.88s
+ERROR: Max frequency for clock                   '$glbnet$clk_core': 71.34 MHz (FAIL at 90.00 MHz)
+pnr: nextpnr-ecp5 exit 1 on seed 1
+```
+
+Every clock of P13, routed, against its target, with the estimate after
+placement beside it:
+
+| Clock        | Target MHz | Routed MHz | After placement | Result |
+|--------------|-----------:|-----------:|----------------:|--------|
+| clk_core     |  90.00 |  71.34 |  54.55 | missed |
+| clk_sdram    | 125.00 | 115.26 |  75.76 | missed |
+| clk_tx125    | 125.00 | 100.60 |  65.78 | missed |
+| rgmii_rxc[0] | 125.00 |  97.90 |  75.00 | missed |
+| rgmii_rxc[1] | 125.00 | 105.63 |  82.27 | missed |
+| rgmii_rxc[2] | 125.00 |  90.16 |  68.96 | missed |
+| rgmii_rxc[3] | 125.00 | 111.11 |  98.90 | missed |
+| link tx_sclk | 150.01 | 170.62 | 145.33 | met    |
+| link rx_sclk | 150.01 | 139.14 | 100.82 | missed |
+| clk_25m      |  25.00 | 213.36 | 151.77 | met    |
+
+The routed log prints no hold violation count, which nextpnr prints only
+when there is a violation, so hold is met on P13 (scripts/pnr_report.py:
+`hold violations: 0`). The bitstream packed with ecppack (not kept). The
+edge clocks carry no fabric path and have no figure. Only set-up and hold
+within each clock are judged; the cross-domain paths that nextpnr lists
+are not bounded by any constraint.
+
+The worst clk_core path, 14.02 ns, runs from the read pointer of the
+miss_tracker's query queue through its LUT RAM and the host link's
+crossing-FIFO write data into the transmit scheduler's msg_active, with
+3.34 ns of logic and 10.68 ns of routing over 25 nets. It is a
+combinational path between two units, which the out-of-context runs
+cannot see. The other clocks' misses are likewise mostly routing.
+
+| Run | RTL     | Logic cells  | Placer, seed   | Router  | Result                               |
+|-----|---------|--------------|----------------|---------|--------------------------------------|
+| P13 | 42a25fb | 63,192 (75%) | static, seed 1 | router1 | routed in 14,147 s, clk_core 71.34 MHz, hold met, 8 clocks missed |
+| P14 | 42a25fb | 63,192 (75%) | static, seed 2 | router1 | 32,342 of 300,885 arcs left at 15,465 s, stopped |
+
+The later RTL of this record (adbc96d, 62,139 logic cells, 74%) was not
+placed.
+
+## 6. Next
+
+Register the unit-to-unit buses, starting with the miss_tracker's request
+and query queues into the host link, so that no path crosses two units
+combinationally, and route again from the current RTL on seeds 1 to 4.
+Bring the fill towards the plan's 56%, where the miss_tracker (9,929
+LUT4 against 5,000) is the largest excess left.
