@@ -403,8 +403,8 @@ Bit Name             Pulse
 7   framing_error    A header failed its CRC-16 and the receiver hunted
 8   cell_lost        A good cell showed a gap in its class's count
 9   rx_dropped       A received message was discarded (section 4.3). A message
-                     whose first cell is lost is counted only as crc_error,
-                     framing_error or cell_lost
+                     whose first cell never arrives or fails its header
+                     CRC-16 is counted only as framing_error or cell_lost
 10  tx_dropped       A transmit message was discarded (too long, or link down)
 11  tx_length        A transmit stream disagreed with its length field
 === ================ ======================================================
